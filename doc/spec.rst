@@ -1,0 +1,443 @@
+Mwanza-IQC specification
+========================
+
+Mwanza-IQC corrects quadrature skew and I/Q imbalance for the four receive
+channels of a phased-array receiver. Each channel takes 12-bit I and Q samples
+from its ADCs at one complex sample per ``clk_dsp`` cycle (150 MS/s), removes
+the DC offset, shifts Q against I with a cubic Farrow interpolator, and applies
+a widely-linear FIR before the rounded 14-bit result goes to the beamformer.
+A calibration engine captures raw and corrected samples during a calibration
+tone, correlates the corrected samples against a tone NCO and writes an updated
+image tap back into the coefficient memory.
+
+The block is built in two levels. The channel partition ``iqc_channel`` is
+hardened once and placed four times (``u_channel0`` to ``u_channel3``). The top
+``mwanza_iqc`` holds the four partitions, the capture memories, the calibration
+units, the register ring interface, the clock gates and the egress registers.
+Ports and registers are listed in :doc:`interface`, and the review findings in
+:doc:`design_review`.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Parameters and numeric formats
+------------------------------
+
+``IMAGE_TAPS`` (written N below) is the number of complex taps on the
+conjugate branch, from 2 to 6. The centre offset is ``D = (N - 1) div 2``.
+The chosen value and the synthesis run that chose it are given under `Sizing`_.
+
+All samples and coefficients are two's complement. Two helper functions define
+every rounding and saturation in the data path:
+
+* ``rnd(x, k) = floor((x + 2**(k-1)) / 2**k)`` for k of 1 or more, so halves
+  round towards plus infinity.
+* ``satW(x)`` clamps x to the range of a W-bit signed number.
+
+=================  ======  =====================================================
+quantity           bits    format
+=================  ======  =====================================================
+ADC sample         12      integer, full scale 2048
+internal sample    16      Q1.15, the ADC sample shifted left by 4
+``a``, ``b_k``     16      Q2.14 per component, 1.0 is 16384
+``mu``             16      Q1.15 fractional delay, -1.0 to just under 1.0
+output sample      14      Q1.13
+=================  ======  =====================================================
+
+Channel data path
+-----------------
+
+Sample n is the n-th sample taken by the partition's ADC input register. Each
+sample carries an input valid bit (the channel enable as registered with it)
+and a set tag (see `Coefficient sets`_). All arithmetic below is per sample
+and exact unless ``rnd`` or ``sat`` says otherwise.
+
+DC offset removal
+~~~~~~~~~~~~~~~~~
+
+Each component has its own 32-bit accumulator ``acc``, cleared by reset. With
+``x = adc << 4`` and ``k = cfg_dc_shift``:
+
+* ``mean = acc >>> k`` (arithmetic shift, so it rounds down)
+* ``d = x - mean``, an 18-bit result
+* ``u = sat16(d)`` is the stage's output
+* ``acc <= acc + d``, only for samples whose input valid bit is 1
+
+With ``cfg_dc_enable`` at 0 the output is ``x``, and ``acc`` is held at 0.
+The time constant is ``2**k`` samples. We expect k of 8 to 14 in use. The
+accumulator cannot overflow, because ``|acc|`` stays below ``2**(15+k)``.
+
+Farrow interpolator on Q
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let ``q(n)`` be the DC-free Q sample and ``i(n)`` the DC-free I sample. The
+interpolator fits a cubic Lagrange polynomial through
+``p_m = q(n-3)``, ``p_0 = q(n-2)``, ``p_1 = q(n-1)`` and ``p_2 = q(n)``,
+taken at t = -1, 0, 1 and 2, and evaluates it at ``t = mu``. The four
+sub-filters give six times the polynomial coefficients, so that every constant
+is a small integer:
+
+* ``f0 = p_0``
+* ``f1 = -2*p_m - 3*p_0 + 6*p_1 - p_2``
+* ``f2 = 3*p_m - 6*p_0 + 3*p_1``
+* ``f3 = -p_m + 3*p_0 - 3*p_1 + p_2``
+
+Horner evaluation runs in Q6.10 (16 bits, 1.0 is 1024), with ``mu6``, the
+set's ``mu`` divided by six (see `Coefficient sets`_):
+
+* ``h3 = rnd(f3, 5)``
+* ``h2 = sat16(rnd(f2, 5) + rnd(mu * h3, 15))``
+* ``h1 = sat16(rnd(f1, 5) + rnd(mu * h2, 15))``
+* ``y(n) = sat16(f0 + rnd(mu6 * h1, 12))``
+
+With ``mu = 0`` the result is exactly ``q(n-2)``. Positive ``mu`` moves Q
+later in time against I. The interpolator's output is the complex sample
+``z(n) = i(n-2) + j*y(n)``, so I takes the same two-sample centre delay.
+``mu`` and ``mu6`` come from the set named by sample n's tag.
+
+Widely-linear FIR
+~~~~~~~~~~~~~~~~~
+
+The FIR adds a direct complex gain on the centre sample to N complex taps on
+the conjugate of the interpolated samples:
+
+``w(n) = a * z(n-D) + sum over k = 0 .. N-1 of b_k * conj(z(n-k))``
+
+``a`` and every ``b_k`` come from the set named by sample n's tag. Each real
+product is a 16 x 16 multiply with a 32-bit result (Q3.29), and the two sums
+(real and imaginary) are exact. The output is ``out(n) = sat14(rnd(W, 16))``
+for each component W of ``w(n)``.
+
+Output valid
+~~~~~~~~~~~~
+
+Output n is valid when samples n-N-2 to n all had input valid 1 and sample
+n-N-2 was taken at or after the swap of the latest enable reload. This is the
+history of the Farrow (3 samples) and of the FIR (N-1 samples) refilled with
+the channel enabled and a fresh set loaded. An output that is not valid drives
+0 on both components, and ``out_valid`` and ``bfC_valid`` are 0 with it.
+
+Latency
+~~~~~~~
+
+An ADC sample applied at the ADC port in cycle t appears through the direct
+term at the beamformer port in cycle ``t + 20 + D``, which is 22 cycles for
+N = 5 or 6. That is 18 register stages (16 in the partition, the top's
+transport register and the beamformer output register) and the centre delays
+of the Farrow (2) and the FIR (D). Every channel has the same latency. The
+limit is 24.
+
+Coefficient sets
+----------------
+
+Word layout
+~~~~~~~~~~~
+
+A set for one band is four 64-bit words at RAM address ``band * 4 + word``.
+Bits 31 to 0 live in the RAM ``u_coef_ram_lo`` and bits 63 to 32 in
+``u_coef_ram_hi``.
+
+====  ===============  ===============  ===============  ===============
+word  bits 15:0        bits 31:16       bits 47:32       bits 63:48
+====  ===============  ===============  ===============  ===============
+0     ``a`` real       ``a`` imaginary  ``mu``           unused, kept
+1     ``b_0`` real     ``b_0`` imag.    ``b_1`` real     ``b_1`` imag.
+2     ``b_2`` real     ``b_2`` imag.    ``b_3`` real     ``b_3`` imag.
+3     ``b_4`` real     ``b_4`` imag.    ``b_5`` real     ``b_5`` imag.
+====  ===============  ===============  ===============  ===============
+
+Taps at N or above are stored but not used. ``mu6 = rnd(mu * 43691, 16)`` is
+computed when a set is loaded, since 43691 / 65536 is two thirds and ``mu6``
+has two more fraction bits than ``mu``.
+
+Register sets and tags
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition holds three register sets (0, 1 and 2) of ``a``, ``mu``,
+``mu6`` and the N taps. Every sample carries the number of the set that was
+current when the ADC input register took it, and the Farrow and the FIR use
+the set that their newest sample names. A reload fills a set that neither the
+current tag nor any sample in flight names, so the Farrow and the FIR never
+read a set while it is written. After reset every set is zero and the tag is 0.
+
+With a swap at sample n0, outputs n0 to n0+N-1 combine new coefficients with
+older interpolated samples: the FIR's window for output n0+j still holds
+``z(n0-1)`` and earlier, which were interpolated with the previous ``mu``.
+The model follows the same rule, and the bench checks it.
+
+Reload
+~~~~~~
+
+A reload reads the four words of band ``band_sel`` into the free set and then
+swaps: the free set becomes current for the sample that the ADC input register
+takes on the swap edge and every later one. A reload starts on any of these:
+
+* a ``band_load`` pulse at the partition, which the top sends for every write
+  of a channel's BAND register;
+* a rising ``cfg_enable``;
+* the end of a commit of the write buffer to the band on ``band_sel``.
+
+A start during a reload restarts it with the latest ``band_sel``. If the top
+writes the BAND register at edge E, ``band_sel`` changes after edge E+1, the
+RAM takes the first address at E+2 and the others at E+3 to E+5, each word is
+registered at the RAM's pins one edge later, and the swap is edge E+7. The
+first sample that uses the new set is therefore the one taken at edge E+7,
+inside the limit of 8 cycles. If all three sets are in use (two swaps within
+the 12 cycles that a sample takes from the input register to the FIR) the
+reload waits until one is free. Band writes cross from the 25 MHz ring, so
+they are at least 24 cycles apart and the wait does not happen in operation.
+
+Enable and disable
+~~~~~~~~~~~~~~~~~~
+
+On disable (``cfg_enable`` falls), samples take input valid 0 from the next
+edge, so no later output is valid. The top closes the channel's regional gate
+20 cycles later, once the pipeline has drained, and keeps the egress running
+until every channel's output is invalid. The DC accumulators and all sets keep
+their contents while the clock is stopped.
+
+On enable the top opens the channel's gate first and raises ``cfg_enable`` two
+cycles later. The partition reloads the current band, and outputs become valid
+as `Output valid`_ says: the first valid output is sample n0+N+2, where n0 is
+the enable reload's swap sample.
+
+Write buffer and commit
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Coefficient writes are collected in a buffer of four words in each partition,
+so that a set reaches the RAM as a whole. A write of word 0, 1 or 2 of band b
+stores the word in the buffer and is acknowledged at once; if the buffer held
+words of another band, they are dropped first. A write of word 3 stores it and
+commits: every stored word is written to the RAM in word order, and the write
+of word 3 is acknowledged when the commit ends. A reload of band b during the
+commit takes the stored words from the buffer and the rest from the RAM, so it
+sees the complete new set. A reload during the filling of the buffer reads
+only the RAM, so it sees the complete old set. A commit to the band on
+``band_sel`` starts a reload when it ends. Reads always read the RAM.
+
+Coefficient port
+~~~~~~~~~~~~~~~~
+
+The RAM port of a partition serves, in this order of priority: the reload,
+the commit, and reads from the top. The top keeps one request per partition
+open (``coef_req`` high with its fields held until ``coef_ack``) and itself
+orders LMS and ring requests (writes before reads, the LMS before the ring).
+
+==========================  =====================================================
+request                     longest wait from ``coef_req`` to ``coef_ack``
+==========================  =====================================================
+write of word 0 to 2        2 cycles
+write of word 3             12 cycles: a reload (4 RAM cycles) and the commit (4)
+read                        10 cycles: a reload (4) and the read with its register
+==========================  =====================================================
+
+A request to a disabled channel first opens its gate, which adds 3 cycles. A
+band write during the wait restarts the reload and adds 7 cycles each time,
+and band writes are at least 24 cycles apart.
+
+Top
+---
+
+Egress
+~~~~~~
+
+Each channel's ``out_*`` pass through a transport register in the strip above
+its partition and the beamformer output register that drives ``bfC_*``. The
+same depth serves every channel.
+
+Calibration run
+~~~~~~~~~~~~~~~
+
+A run is started by writing CAL_CTRL with ``start`` set and a non-zero channel
+mask while no run is busy. It goes through these steps:
+
+1. ``tone_req`` rises. The run waits for ``tone_ack`` high and then for a
+   cycle in which ``tone_sync`` and ``tone_ack`` are both high.
+2. Capture starts at that cycle. Every masked channel's BAND value is latched.
+   The raw capture RAM of channel C takes, at address n, the ADC sample applied
+   at ``adcC_*`` n cycles after the ``tone_sync`` cycle. The corrected capture
+   RAM takes, at the same address, the output that carries that sample through
+   the direct term, ``20 + D`` cycles later. Both take 256 words.
+3. ``tone_req`` falls after the last corrected word is written.
+4. A masked channel whose 256 corrected words were not all valid is skipped:
+   its bit in CAL_STATUS is set and nothing is written for it.
+5. The correlator runs over each masked channel that is not skipped, in
+   channel order, and the LMS reads its latched band's set, updates the centre
+   image tap ``b_D`` and writes the four words back.
+6. CAL_STATUS shows ``done``.
+
+A write to a masked channel's BAND register between capture start and the
+first write-back aborts the run: ``aborted`` is set, nothing is written and
+``tone_req`` falls. A band write after the first write-back lets the run finish
+into the latched band. From capture start to the end of the run, the ring's
+coefficient writes to a masked channel are refused with status BUSY, which
+keeps ring and LMS words out of each other's sets and out of the shared write
+buffer. Words that the ring stored in a masked channel's buffer before capture
+start, without their word 3, are dropped by the LMS write-back.
+
+Capture words
+~~~~~~~~~~~~~
+
+=========  ==============  ============  ==============  ==========
+RAM        bits 15:0       bits 30:16    bit 31          rest
+=========  ==============  ============  ==============  ==========
+raw        I in 11:0       Q in 27:16    ``raw_valid``   zero
+corrected  I in 13:0       Q in 29:16    ``out_valid``   zero
+=========  ==============  ============  ==============  ==========
+
+Tone NCO
+~~~~~~~~
+
+The NCO's phase for capture address n is ``n * TONE_INC`` modulo 2**16, so
+the phase is zero at the ``tone_sync`` sample. Its top 8 bits k index a
+quarter-wave table ``T(i) = round(2047 * sin(2*pi*i / 256))`` for i = 0 to 64:
+
+* ``sin(k)`` is ``T(i)``, ``T(64-i)``, ``-T(i)`` or ``-T(64-i)`` for the
+  quadrants ``k div 64`` = 0, 1, 2 and 3, with ``i = k mod 64``;
+* ``cos(k) = sin((k + 64) mod 256)``.
+
+Correlator
+~~~~~~~~~~
+
+For each channel the correlator forms, over the 256 corrected words
+``y(n) = yr + j*yi`` and the tone ``e(n) = cos + j*sin``:
+
+* ``Dacc = sum of y(n) * conj(e(n))``, the desired tone;
+* ``Iacc = sum of y(n) * e(n)``, the image.
+
+The sums are exact. The results are ``D = sat16(rnd(Dacc, 18))`` and
+``I = sat16(rnd(Iacc, 18))`` per component, and they stay readable in the
+CORR registers until the next run.
+
+LMS update
+~~~~~~~~~~
+
+With ``g = I * D`` (a complex product, 32 bits a component) and
+``s = LMS_SHIFT``, each component of the centre image tap becomes
+``b_D = sat16(b_D - rnd(g, s))`` (with s of 0 the shift is none). The other
+fields of the set are written back as they were read. A step of ``2**-s`` in
+this form moves ``b_D`` against the gradient of the image power, so repeated
+runs lower the image at the tone frequency.
+
+Ring interface
+--------------
+
+The ring is byte-wide on ``clk_ring``. A frame is four bytes, each with
+``ring_in_valid`` high; bytes of a frame may have gaps between them. The first
+byte is the header: bits 7 to 4 hold the hop count and bits 3 to 0 the code.
+
+======  ===========================================
+code    meaning
+======  ===========================================
+0x1     read request
+0x2     write request
+0x8     response OK
+0x9     response NOT_READY (``clk_dsp`` side in reset)
+0xA     response BUSY (refused: see the calibration run and CAP_DATA)
+0xB     response ERROR (unknown code or unmapped address)
+======  ===========================================
+
+Bytes 2 and 3 are the register address (high byte first) and byte 4 is the
+data. The node forwards every byte of a frame that is not for it one cycle
+later, with the hop count of a request decremented. A request with hop count 0
+is for this node: it is consumed, performed once, and answered with a response
+frame (hop count 0, the address echoed, and the read data or the written data)
+on four consecutive cycles. The ring master keeps at most one frame on the
+ring; a request that reaches the node while it still owes a response is
+dropped. Ring timing is checked at the ports against 16 ns budgets.
+
+The crossing into ``clk_dsp`` is a four-phase request and acknowledge. The held
+fields (code, address, write data, read data and status) have no reset, and
+each side takes them on the edge where its synchronized request or acknowledge
+first reads 1. A request that the ``clk_dsp`` side has taken completes once,
+with the fields it was issued with.
+
+Clocks, resets and modes
+------------------------
+
+======================  ==========  ==============================================
+clock                   period      drives
+======================  ==========  ==============================================
+``clk_dsp``             6.667 ns    data path, calibration, registers
+``clk_ring``            40 ns       ``ring_if``'s ring side, asynchronous to clk_dsp
+``clk_scan``            40 ns       both trees, in shift mode only
+======================  ==========  ==============================================
+
+The ``clk_dsp`` trunk passes through eight regional gates beside its root in the
+strip: ``ch0`` to ``ch3`` for the partitions, and ``calib`` (NCO, correlator,
+LMS), ``capture``, ``egress`` and ``control`` (register file, gate controller
+and the crossing's ``clk_dsp`` side). The control gate's enable is tied high.
+Each gate's enable comes from a ``gate_ctrl`` register through at most two
+gates.
+
+==========  ==================================================================
+gate        open while
+==========  ==================================================================
+chC         channel C is enabled, or drains (20 cycles after disable), or
+            ``rst_dsp_n`` is asserted or its partition's synchronizer has not
+            released, or a coefficient request to channel C is open
+calib       a calibration run is busy
+capture     a run is busy, or a ring read of a capture RAM is open
+egress      any channel gate is open
+control     always
+==========  ==================================================================
+
+Idle means every channel disabled and no run busy. Only the root, the eight
+gates, the control region and ``clk_ring`` then toggle.
+
+Resets
+~~~~~~
+
+``rst_dsp_n`` and ``rst_ring_n`` are asserted asynchronously and released
+through a two-flop synchronizer in each domain and level. The registers that
+drive a RAM's enables and addresses are cleared by a reset that is also
+asserted through two flops, so that every bit of them clears on one edge and a
+reset never lands in a RAM's sampling window.
+
+==============  ==========  =================================================
+reset           minimum     what it does alone
+==============  ==========  =================================================
+``rst_dsp_n``   160 ns      Every ``clk_dsp`` register clears: channels
+                (24 cycles  disabled, register sets and tags zero, calibration
+                of clk_dsp) idle, outputs 0 and not valid, all registers at
+                            their reset values. RAM contents stay. The ring
+                            node answers every request with NOT_READY until
+                            the ``clk_dsp`` side is out of reset, and a
+                            request it had taken completes at most once.
+``rst_ring_n``  160 ns      The ring side clears: ``ring_out_valid`` is 0, a
+                (4 cycles   partly received frame is dropped and no response
+                of          is owed. A request that the ``clk_dsp`` side had
+                clk_ring)   taken completes once there, and its response is
+                            lost. Registers keep their values.
+==============  ==========  =================================================
+
+A reset ends three edges after its pin rises: the ring node takes a frame whose
+first byte arrives at the third ``clk_ring`` edge after ``rst_ring_n`` rises,
+and the ``clk_dsp`` side serves requests from the third ``clk_dsp`` edge after
+``rst_dsp_n`` rises. The minimum lengths cover the synchronizers, the opening
+of the channel gates, the two-flop clear of the RAM controls and the return of
+the crossing's request to 0 on both sides.
+
+Modes
+~~~~~
+
+In ``func`` mode, ``test_mode`` and ``scan_en`` are 0. In ``shift`` mode both
+are 1: a clock mux at each root selects ``clk_scan``, ``test_mode`` forces every
+regional gate open, ``scan_en`` forces every leaf gate open, each reset mux
+passes its pin straight to the domain, and every RAM's ``A_MEN`` is held low.
+
+Scan
+----
+
+Full scan uses four chains in each partition and four at the top. Chains 4C to
+4C+3 run through partition C, and chains 16 to 19 are the top's, with chain 19
+holding the ``clk_ring`` domain. No chain crosses between clock trees or
+levels, and none ends on a synchronizer's first stage. Leaf clock gates are the
+kit's test-enabled gate, ``sg13g2_slgcp_1``.
+
+Sizing
+------
+
+``IMAGE_TAPS`` is 5 until the first synthesis of the partition shows which value
+from 2 to 6 comes nearest 27,000 cells as placed.
