@@ -159,7 +159,8 @@ Each partition holds three register sets (0, 1 and 2) of ``a``, ``mu``,
 current when the ADC input register took it, and the Farrow and the FIR use
 the set that their newest sample names. A reload fills a set that neither the
 current tag nor any sample in flight names, so the Farrow and the FIR never
-read a set while it is written. After reset every set is zero and the tag is 0.
+read a set while it is written. Reset clears the tag to 0 but not the sets:
+the enable reload fills a set before any output can be valid.
 
 With a swap at sample n0, outputs n0 to n0+N-1 combine new coefficients with
 older interpolated samples: the FIR's window for output n0+j still holds
@@ -398,8 +399,8 @@ reset never lands in a RAM's sampling window.
 ==============  ==========  =================================================
 reset           minimum     what it does alone
 ==============  ==========  =================================================
-``rst_dsp_n``   160 ns      Every ``clk_dsp`` register clears: channels
-                (24 cycles  disabled, register sets and tags zero, calibration
+``rst_dsp_n``   160 ns      Every ``clk_dsp`` control register clears:
+                (24 cycles  channels disabled, tags zero, calibration
                 of clk_dsp) idle, outputs 0 and not valid, all registers at
                             their reset values. RAM contents stay. The ring
                             node answers every request with NOT_READY until
@@ -414,8 +415,10 @@ reset           minimum     what it does alone
 
 A reset ends three edges after its pin rises: the ring node takes a frame whose
 first byte arrives at the third ``clk_ring`` edge after ``rst_ring_n`` rises,
-and the ``clk_dsp`` side serves requests from the third ``clk_dsp`` edge after
-``rst_dsp_n`` rises. The minimum lengths cover the synchronizers, the opening
+and the ``clk_dsp`` side leaves reset at the third ``clk_dsp`` edge after
+``rst_dsp_n`` rises. The ring side sees that release through its own two-flop
+synchronizer, so a request whose first byte arrives at the fourth ``clk_ring``
+edge after that ``clk_dsp`` edge, or later, is served. The minimum lengths cover the synchronizers, the opening
 of the channel gates, the two-flop clear of the RAM controls and the return of
 the crossing's request to 0 on both sides.
 
