@@ -106,7 +106,7 @@ address             name          type  reset  fields
 0x00A1              CAL_STATUS    RO    0x00   [0] busy, [1] done, [2] aborted,
                                                [7:4] channel skipped in the last run
 0x00A2, 0x00A3      TONE_INC      RW    0x00   NCO phase step, low byte first
-0x00A4              LMS_SHIFT     RW    0x10   [4:0] LMS step shift
+0x00A4              LMS_SHIFT     RW    0x0E   [4:0] LMS step shift
 0x00C0 + 8*C ..     CORR          RO    0x00   last run's D real, D imaginary, I real,
 0x00C7 + 8*C                                   I imaginary, each 16 bits, low byte first
 0x00E0              CAP_ADDR      RW    0x00   capture word address

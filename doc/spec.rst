@@ -32,7 +32,7 @@ All samples and coefficients are two's complement. Two helper functions define
 every rounding and saturation in the data path:
 
 * ``rnd(x, k) = floor((x + 2**(k-1)) / 2**k)`` for k of 1 or more, so halves
-  round towards plus infinity.
+  round towards plus infinity, and ``rnd(x, 0) = x``.
 * ``satW(x)`` clamps x to the range of a W-bit signed number.
 
 =================  ======  =====================================================
@@ -65,6 +65,9 @@ Each component has its own 32-bit accumulator ``acc``, cleared by reset. With
 * ``acc <= acc + d``, only for samples whose input valid bit is 1
 
 With ``cfg_dc_enable`` at 0 the output is ``x``, and ``acc`` is held at 0.
+The DC fields of CH_CTRL are meant to be written while the channel is
+disabled. A change while it is enabled takes effect within 4 samples, and
+outputs computed across the change are not defined.
 The time constant is ``2**k`` samples. We expect k of 8 to 14 in use. The
 accumulator cannot overflow, because ``|acc|`` stays below ``2**(15+k)``.
 
@@ -91,8 +94,8 @@ set's ``mu`` divided by six (see `Coefficient sets`_):
 * ``h1 = sat16(rnd(f1, 5) + rnd(mu * h2, 15))``
 * ``y(n) = sat16(f0 + rnd(mu6 * h1, 12))``
 
-With ``mu = 0`` the result is exactly ``q(n-2)``. Positive ``mu`` moves Q
-later in time against I. The interpolator's output is the complex sample
+With ``mu = 0`` the result is exactly ``q(n-2)``. Positive ``mu`` takes Q
+from a later instant, so it moves the Q stream earlier against I. The interpolator's output is the complex sample
 ``z(n) = i(n-2) + j*y(n)``, so I takes the same two-sample centre delay.
 ``mu`` and ``mu6`` come from the set named by sample n's tag.
 
@@ -113,7 +116,8 @@ Output valid
 ~~~~~~~~~~~~
 
 Output n is valid when samples n-N-2 to n all had input valid 1 and sample
-n-N-2 was taken at or after the swap of the latest enable reload. This is the
+n-N-2 was taken at or after the swap of the latest enable reload. Before the
+first enable no output is valid. This is the
 history of the Farrow (3 samples) and of the FIR (N-1 samples) refilled with
 the channel enabled and a fresh set loaded. An output that is not valid drives
 0 on both components, and ``out_valid`` and ``bfC_valid`` are 0 with it.
@@ -162,7 +166,7 @@ current tag nor any sample in flight names, so the Farrow and the FIR never
 read a set while it is written. Reset clears the tag to 0 but not the sets:
 the enable reload fills a set before any output can be valid.
 
-With a swap at sample n0, outputs n0 to n0+N-1 combine new coefficients with
+With a swap at sample n0, outputs n0 to n0+N-2 combine new coefficients with
 older interpolated samples: the FIR's window for output n0+j still holds
 ``z(n0-1)`` and earlier, which were interpolated with the previous ``mu``.
 The model follows the same rule, and the bench checks it.
@@ -186,7 +190,8 @@ registered at the RAM's pins one edge later, and the swap is edge E+7. The
 first sample that uses the new set is therefore the one taken at edge E+7,
 inside the limit of 8 cycles. If all three sets are in use (two swaps within
 the 12 cycles that a sample takes from the input register to the FIR) the
-reload waits until one is free. Band writes cross from the 25 MHz ring, so
+reload waits until one is free. Which free set a reload takes does not show
+at the ports. Band writes cross from the 25 MHz ring, so
 they are at least 24 cycles apart and the wait does not happen in operation.
 
 Enable and disable
@@ -314,12 +319,15 @@ CORR registers until the next run.
 LMS update
 ~~~~~~~~~~
 
-With ``g = I * D`` (a complex product, 32 bits a component) and
+With ``g = I * D`` (an exact complex product, 33 bits a component) and
 ``s = LMS_SHIFT``, each component of the centre image tap becomes
 ``b_D = sat16(b_D - rnd(g, s))`` (with s of 0 the shift is none). The other
-fields of the set are written back as they were read. A step of ``2**-s`` in
-this form moves ``b_D`` against the gradient of the image power, so repeated
-runs lower the image at the tone frequency.
+fields of the set are written back as they were read. The update moves
+``b_D`` against the gradient of the image power. For a tone of amplitude A
+(in ADC codes) each run scales the image by about ``1 - A**2 / 2**(s+8)``, so
+the loop converges while ``A**2 < 2**(s+9)``. The reset value of 14 converges
+for every tone up to full scale and takes a full-scale tone most of the way
+in one run.
 
 Ring interface
 --------------
