@@ -2,7 +2,7 @@
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-export PLATFORM_DIR SRAM_DIR
+export PLATFORM_DIR SRAM_DIR THREADS
 
 # synthesis: the script reads SYNTH_* from the environment
 SYNTH_SCRIPT := tools/synth.tcl
