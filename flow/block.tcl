@@ -1,0 +1,34 @@
+# Block-wide outline and cell settings shared by both levels
+
+# outline
+# Four partitions in a row under the top strip, with the channels and the die margin around them,
+# give the block its 1.67:1 outline.
+set block_ratio 1.67
+set channel_width 25.0
+set die_margin 20.0
+set strip_height 360.0
+
+# grids of the kit
+set site_width 0.48
+set row_height 3.78
+set track_pitch_y 0.42
+
+# memories
+set ram_master RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# scan flops
+set scan_masters {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+
+# synchronizer first stages, by register name, which no scan chain may end on
+set sync_first_stage {(^|\.)stage1(\$|\[|$)}
+
+# cells that layout may not add
+set layout_dont_use {
+    sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sighold
+    sg13g2_antennanp sg13g2_decap_* sg13g2_fill_* sg13g2_ebufn_* sg13g2_einvn_*
+}

@@ -1,0 +1,91 @@
+# Synthesis and layout through placement, for the partition and the top
+
+# A stage reruns only when its command or the content of an input changes (flow/stamp.py).
+
+STAMP := python3 flow/stamp.py
+CHANNEL := $(BUILD)/iqc_channel
+TOP := $(BUILD)/mwanza_iqc
+
+LIB_RTL ?= $(sort $(wildcard rtl/lib/*.sv))
+CHANNEL_RTL ?= $(LIB_RTL) $(sort $(wildcard rtl/channel/*.sv))
+TOP_RTL ?= $(CHANNEL_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+FLOW_COMMON := flow/load.tcl flow/block.tcl flow/tracks.tcl
+CHANNEL_SETTINGS := $(FLOW_COMMON) flow/iqc_channel/config.tcl constraints/iqc_channel/func.sdc
+TOP_SETTINGS := $(FLOW_COMMON) flow/mwanza_iqc/config.tcl constraints/mwanza_iqc/func.sdc
+PARTITION_VIEWS := $(CHANNEL)/iqc_channel.lef $(foreach corner,slow typ fast,$(CHANNEL)/iqc_channel_$(corner).lib)
+
+# $(call synth_stage,LEVEL,RTL,OPTIONS)
+define synth_stage
+$(STAMP) $(BUILD)/$(1)/stamps/1_synth --log $(BUILD)/$(1)/logs/1_synth.log \
+	--inputs $(2) constraints/$(1)/func.sdc $(SYNTH_SCRIPT) --outputs $(BUILD)/$(1)/1_synth.v -- \
+	env SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_SDC=constraints/$(1)/func.sdc \
+	SYNTH_FILES="$(2)" $(3) $(SYNTH)
+python3 flow/count_cells.py $(BUILD)/$(1)/1_synth.v | tee $(BUILD)/$(1)/1_synth_count.txt
+endef
+
+# $(call layout_stage,LEVEL,STAGE,INPUTS,OUTPUTS,SCRIPT,ENVIRONMENT)
+define layout_stage
+$(STAMP) $(BUILD)/$(1)/stamps/$(2) --log $(BUILD)/$(1)/logs/$(2).log \
+	--inputs $(3) $(5) --outputs $(4) -- \
+	env LEVEL=$(1) RESULTS=$(BUILD)/$(1) PARTITION_RESULTS=$(CHANNEL) $(6) $(PNR) $(5)
+endef
+
+# $(call place_stages,LEVEL,SETTINGS,PARTITION)
+define place_stages
+$(call layout_stage,$(1),2_1_floorplan,$(BUILD)/$(1)/1_synth.v $(2) $(3),$(BUILD)/$(1)/2_1_floorplan.odb,flow/$(1)/floorplan.tcl)
+$(call layout_stage,$(1),2_2_scan,$(BUILD)/$(1)/2_1_floorplan.odb $(2) $(3),$(BUILD)/$(1)/2_2_scan.odb,flow/scan_swap.tcl)
+$(call layout_stage,$(1),2_3_pdn,$(BUILD)/$(1)/2_2_scan.odb $(2) $(3),$(BUILD)/$(1)/2_3_pdn.odb,flow/$(1)/pdn.tcl)
+$(call layout_stage,$(1),3_1_global,$(BUILD)/$(1)/2_3_pdn.odb $(2) $(3),$(BUILD)/$(1)/3_1_global.odb,flow/global_place.tcl)
+$(call layout_stage,$(1),3_2_scan,$(BUILD)/$(1)/3_1_global.odb $(2) $(3),$(BUILD)/$(1)/3_2_scan.odb,flow/scan_stitch.tcl)
+$(call layout_stage,$(1),3_3_place,$(BUILD)/$(1)/3_2_scan.odb $(2) $(3),$(BUILD)/$(1)/3_3_place.odb $(BUILD)/$(1)/3_3_place.def,flow/legalize.tcl)
+$(call layout_stage,$(1),3_4_timing_func,$(BUILD)/$(1)/3_3_place.odb $(2) $(3),$(BUILD)/$(1)/reports/3_place_func_slow.summary,flow/report_timing.tcl,MODE=func)
+$(call layout_stage,$(1),3_4_timing_shift,$(BUILD)/$(1)/3_3_place.odb $(2) constraints/$(1)/shift.sdc $(3),$(BUILD)/$(1)/reports/3_place_shift_slow.summary,flow/report_timing.tcl,MODE=shift)
+python3 flow/check_floorplan.py $(1) $(BUILD)/$(1)/3_3_place.def $(if $(3),--partition-lef $(CHANNEL)/iqc_channel.lef)
+endef
+
+.PHONY: synth-channel place-channel views-channel synth-top place-top flow early images check-floorplan-bad
+
+synth-channel:
+	$(call synth_stage,iqc_channel,$(CHANNEL_RTL),SYNTH_BLACKBOX= SYNTH_PARAMETERS=IMAGE_TAPS=$(IMAGE_TAPS))
+
+place-channel: synth-channel
+	$(call place_stages,iqc_channel,$(CHANNEL_SETTINGS),)
+
+views-channel: place-channel
+	$(call layout_stage,iqc_channel,3_5_views_slow,$(CHANNEL)/3_3_place.odb $(CHANNEL_SETTINGS),$(CHANNEL)/iqc_channel_slow.lib $(CHANNEL)/iqc_channel.lef,flow/views.tcl,CORNER=slow)
+	$(call layout_stage,iqc_channel,3_5_views_typ,$(CHANNEL)/3_3_place.odb $(CHANNEL_SETTINGS),$(CHANNEL)/iqc_channel_typ.lib,flow/views.tcl,CORNER=typ)
+	$(call layout_stage,iqc_channel,3_5_views_fast,$(CHANNEL)/3_3_place.odb $(CHANNEL_SETTINGS),$(CHANNEL)/iqc_channel_fast.lib,flow/views.tcl,CORNER=fast)
+
+synth-top:
+	$(call synth_stage,mwanza_iqc,$(TOP_RTL),SYNTH_BLACKBOX=iqc_channel SYNTH_PARAMETERS=)
+
+place-top: synth-top views-channel
+	$(call place_stages,mwanza_iqc,$(TOP_SETTINGS),$(PARTITION_VIEWS))
+
+flow: place-channel place-top
+
+# early sign-off on each placed DEF
+early: flow
+	signoff run signoff/iqc_channel.toml --early $(CHANNEL)/3_3_place.def
+	signoff run signoff/mwanza_iqc.toml --early $(TOP)/3_3_place.def
+
+# layout pictures under runs/
+# $(call picture,LEVEL)
+define picture
+env IMAGE_DEF=$(BUILD)/$(1)/3_3_place.def IMAGE_PNG=$(BUILD)/$(1)/3_3_place.png IMAGE_WIDTH=1600 \
+	PARTITION_LEF=$(CHANNEL)/iqc_channel.lef $(VIEWER) flow/image.tcl > $(BUILD)/$(1)/logs/image.log 2>&1
+convert $(BUILD)/$(1)/3_3_place.png -resize 640x -colors 16 -strip runs/$(1)_placed.png
+endef
+
+images: flow
+	mkdir -p runs
+	$(call picture,iqc_channel)
+	$(call picture,mwanza_iqc)
+
+# The floorplan check must refuse a partition with a RAM turned pins-up.
+check-floorplan-bad:
+	mkdir -p $(BUILD)/tests
+	! python3 flow/check_floorplan.py iqc_channel tests/cases/floorplan_bad/flipped_ram.def > $(BUILD)/tests/floorplan_bad.log
+	grep -q "FAIL: u_coef_ram_hi.u_macro in R0" $(BUILD)/tests/floorplan_bad.log
+	@echo "check-floorplan-bad: refused as it must be"

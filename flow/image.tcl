@@ -1,0 +1,11 @@
+# Picture of a placed level, from its DEF
+
+set platform $::env(PLATFORM_DIR)
+source flow/block.tcl
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $::env(SRAM_DIR)/lef/$ram_master.lef
+if {[info exists ::env(PARTITION_LEF)]} { read_lef $::env(PARTITION_LEF) }
+read_def $::env(IMAGE_DEF)
+
+save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)

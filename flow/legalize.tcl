@@ -1,0 +1,24 @@
+# Design repair and legal placement
+
+source flow/load.tcl
+read_db $results/3_2_scan.odb
+read_sdc constraints/$level/func.sdc
+source $platform/setRC.tcl
+set_dont_use $layout_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# port buffers
+# Every port that switches gets a buffer of its own. The clock port is left to the tree.
+buffer_ports
+
+# slew, load and fanout
+# scan_en and test_mode stand under case analysis in func, so their nets need -case_ports to get
+# a buffer tree.
+estimate_parasitics -placement
+repair_design -case_ports
+
+detailed_placement
+check_placement
+
+write_db $results/3_3_place.odb
+write_def $results/3_3_place.def
