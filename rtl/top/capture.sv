@@ -1,0 +1,314 @@
+// Capture RAMs: a raw and a corrected 256-word buffer for each channel, with their read paths.
+// During a run the raw RAM at address n takes the ADC sample applied n cycles after the tone_sync
+// cycle, and the corrected RAM takes the output carrying that sample 20 + D cycles later, at the
+// same address. Afterwards the correlator streams the corrected words out, and outside a run the
+// ring reads single words. Every RAM output is registered at its pins before any mux.
+module capture #(
+  parameter int IMAGE_TAPS = 5
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             ram_rst_n,
+  input  logic             test_mode,
+  input  logic             scan_en,
+  input  logic [3:0][11:0] raw_i,
+  input  logic [3:0][11:0] raw_q,
+  input  logic [3:0]       raw_valid,
+  input  logic [3:0][13:0] corrected_i,
+  input  logic [3:0][13:0] corrected_q,
+  input  logic [3:0]       corrected_valid,
+  input  logic             start,
+  input  logic             stop,
+  input  logic [3:0]       mask,
+  output logic             done,
+  output logic [3:0]       all_valid,
+  input  logic             stream_request,
+  input  logic [1:0]       stream_channel,
+  input  logic [7:0]       stream_address,
+  output logic [27:0]      stream_word,
+  input  logic             ring_read_open,
+  input  logic [2:0]       ring_select,
+  input  logic [7:0]       ring_address,
+  output logic             ring_read_done,
+  output logic [31:0]      ring_read_data
+);
+
+  // Capture registers on both sides sit one cycle behind the partition ports, so the corrected
+  // side trails the raw side by the latency less the partition's input and transport registers.
+  localparam int          CENTRE = (IMAGE_TAPS - 1) / 2;
+  localparam logic [8:0]  LAG    = 9'(18 + CENTRE);
+  localparam logic [8:0]  LAST   = LAG + 9'd255;
+
+  logic             capturing;
+  logic [8:0]       capture_count;
+  logic [8:0]       next_count;
+  logic             next_active;
+  logic [7:0]       corrected_offset;
+  logic             raw_capture;
+  logic             corrected_capture;
+  logic [2:0]       ring_stage;
+  logic             ring_issue;
+
+  logic [3:0][24:0] raw_data;
+  logic [3:0][28:0] corrected_data;
+
+  logic [3:0]       raw_select;
+  logic [3:0]       corrected_select;
+  logic             raw_write;
+  logic             corrected_write;
+  logic [7:0]       raw_address;
+  logic [7:0]       corrected_address;
+
+  logic [3:0]       raw_returning;
+  logic [3:0]       corrected_returning;
+  logic [3:0][31:0] raw_rdata;
+  logic [3:0][31:0] corrected_rdata;
+  logic [3:0][24:0] raw_held;
+  logic [3:0][28:0] corrected_held;
+  logic [24:0]      raw_picked;
+  logic [28:0]      corrected_picked;
+
+  // capture sequence
+  assign next_count        = start ? 9'd0 : capture_count + 9'd1;
+  assign next_active       = (start | (capturing & (capture_count != LAST))) & ~stop;
+  assign corrected_offset  = 8'(next_count - LAG);
+  assign raw_capture       = next_active & (next_count < 9'd256);
+  assign corrected_capture = next_active & (next_count >= LAG) & (next_count <= LAST);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capturing <= 1'b0;
+      done      <= 1'b0;
+    end else begin
+      capturing <= next_active;
+      done      <= capturing & (capture_count == LAST) & ~stop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_active) begin
+      capture_count <= next_count;
+    end
+  end
+
+  // valid tracking
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      all_valid <= '0;
+    end else if (start) begin
+      all_valid <= 4'hF;
+    end else begin
+      for (int channel = 0; channel < 4; channel++) begin
+        if (corrected_select[channel] && corrected_write && !corrected_data[channel][28]) begin
+          all_valid[channel] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // write data, taken every cycle
+  always_ff @(posedge clk) begin
+    for (int channel = 0; channel < 4; channel++) begin
+      raw_data[channel]       <= {raw_valid[channel], raw_q[channel], raw_i[channel]};
+      corrected_data[channel] <= {corrected_valid[channel], corrected_q[channel], corrected_i[channel]};
+    end
+  end
+
+  // ring read
+  assign ring_issue     = ring_read_open & (ring_stage == 3'd0);
+  assign ring_read_done = ring_stage[2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_stage <= 3'd0;
+    end else begin
+      ring_stage <= {ring_stage[1:0], ring_issue};
+    end
+  end
+
+  // RAM controls
+  // These drive the RAM pins directly, so they clear on the two-flop reset, which asserts on a
+  // clock edge and never inside a RAM's sampling window.
+  always_ff @(posedge clk or negedge ram_rst_n) begin
+    if (!ram_rst_n) begin
+      raw_select        <= '0;
+      corrected_select  <= '0;
+      raw_write         <= 1'b0;
+      corrected_write   <= 1'b0;
+      raw_address       <= '0;
+      corrected_address <= '0;
+    end else begin
+      raw_write       <= raw_capture;
+      corrected_write <= corrected_capture;
+      for (int channel = 0; channel < 4; channel++) begin
+        if (raw_capture) begin
+          raw_select[channel] <= mask[channel];
+        end else begin
+          raw_select[channel] <= ring_issue && ring_select == {2'(channel), 1'b0};
+        end
+        if (corrected_capture) begin
+          corrected_select[channel] <= mask[channel];
+        end else if (stream_request) begin
+          corrected_select[channel] <= (stream_channel == 2'(channel));
+        end else begin
+          corrected_select[channel] <= ring_issue && ring_select == {2'(channel), 1'b1};
+        end
+      end
+      if (raw_capture) begin
+        raw_address <= next_count[7:0];
+      end else begin
+        raw_address <= ring_address;
+      end
+      if (corrected_capture) begin
+        corrected_address <= corrected_offset;
+      end else if (stream_request) begin
+        corrected_address <= stream_address;
+      end else begin
+        corrected_address <= ring_address;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      raw_returning       <= '0;
+      corrected_returning <= '0;
+    end else begin
+      raw_returning       <= raw_select & {4{~raw_write}};
+      corrected_returning <= corrected_select & {4{~corrected_write}};
+    end
+  end
+
+  // RAMs
+  iqc_sram_256x32 u_ram_raw0 (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .select    (raw_select[0]),
+    .write     (raw_write),
+    .addr      (raw_address),
+    .wdata     ({raw_data[0][24], 3'd0, raw_data[0][23:12], 4'd0, raw_data[0][11:0]}),
+    .rdata     (raw_rdata[0])
+  );
+
+  iqc_sram_256x32 u_ram_raw1 (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .select    (raw_select[1]),
+    .write     (raw_write),
+    .addr      (raw_address),
+    .wdata     ({raw_data[1][24], 3'd0, raw_data[1][23:12], 4'd0, raw_data[1][11:0]}),
+    .rdata     (raw_rdata[1])
+  );
+
+  iqc_sram_256x32 u_ram_raw2 (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .select    (raw_select[2]),
+    .write     (raw_write),
+    .addr      (raw_address),
+    .wdata     ({raw_data[2][24], 3'd0, raw_data[2][23:12], 4'd0, raw_data[2][11:0]}),
+    .rdata     (raw_rdata[2])
+  );
+
+  iqc_sram_256x32 u_ram_raw3 (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .select    (raw_select[3]),
+    .write     (raw_write),
+    .addr      (raw_address),
+    .wdata     ({raw_data[3][24], 3'd0, raw_data[3][23:12], 4'd0, raw_data[3][11:0]}),
+    .rdata     (raw_rdata[3])
+  );
+
+  iqc_sram_256x32 u_ram_cor0 (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .select    (corrected_select[0]),
+    .write     (corrected_write),
+    .addr      (corrected_address),
+    .wdata     ({corrected_data[0][28], 1'b0, corrected_data[0][27:14], 2'd0, corrected_data[0][13:0]}),
+    .rdata     (corrected_rdata[0])
+  );
+
+  iqc_sram_256x32 u_ram_cor1 (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .select    (corrected_select[1]),
+    .write     (corrected_write),
+    .addr      (corrected_address),
+    .wdata     ({corrected_data[1][28], 1'b0, corrected_data[1][27:14], 2'd0, corrected_data[1][13:0]}),
+    .rdata     (corrected_rdata[1])
+  );
+
+  iqc_sram_256x32 u_ram_cor2 (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .select    (corrected_select[2]),
+    .write     (corrected_write),
+    .addr      (corrected_address),
+    .wdata     ({corrected_data[2][28], 1'b0, corrected_data[2][27:14], 2'd0, corrected_data[2][13:0]}),
+    .rdata     (corrected_rdata[2])
+  );
+
+  iqc_sram_256x32 u_ram_cor3 (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .select    (corrected_select[3]),
+    .write     (corrected_write),
+    .addr      (corrected_address),
+    .wdata     ({corrected_data[3][28], 1'b0, corrected_data[3][27:14], 2'd0, corrected_data[3][13:0]}),
+    .rdata     (corrected_rdata[3])
+  );
+
+  // output registers at the RAM pins
+  // Only the bits that a capture writes are kept. The others are always written as 0.
+  for (genvar channel = 0; channel < 4; channel++) begin : g_held
+    logic        clk_raw;
+    logic        clk_corrected;
+    logic [24:0] raw_value;
+    logic [28:0] corrected_value;
+
+    iqc_clock_gate u_leaf_raw (
+      .clk         (clk),
+      .enable      (raw_returning[channel]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_raw)
+    );
+
+    iqc_clock_gate u_leaf_corrected (
+      .clk         (clk),
+      .enable      (corrected_returning[channel]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_corrected)
+    );
+
+    always_ff @(posedge clk_raw) begin
+      raw_value <= {raw_rdata[channel][31], raw_rdata[channel][27:16], raw_rdata[channel][11:0]};
+    end
+
+    always_ff @(posedge clk_corrected) begin
+      corrected_value <= {corrected_rdata[channel][31], corrected_rdata[channel][29:16], corrected_rdata[channel][13:0]};
+    end
+
+    assign raw_held[channel]       = raw_value;
+    assign corrected_held[channel] = corrected_value;
+  end
+
+  // correlator stream
+  always_ff @(posedge clk) begin
+    stream_word <= corrected_held[stream_channel][27:0];
+  end
+
+  // ring read data
+  assign raw_picked       = raw_held[ring_select[2:1]];
+  assign corrected_picked = corrected_held[ring_select[2:1]];
+
+  always_comb begin
+    if (ring_select[0]) begin
+      ring_read_data = {corrected_picked[28], 1'b0, corrected_picked[27:14], 2'd0, corrected_picked[13:0]};
+    end else begin
+      ring_read_data = {raw_picked[24], 3'd0, raw_picked[23:12], 4'd0, raw_picked[11:0]};
+    end
+  end
+
+endmodule

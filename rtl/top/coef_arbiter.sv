@@ -1,0 +1,84 @@
+// Coefficient port of one partition: one open request, writes before reads, the LMS before the ring
+module coef_arbiter (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        ram_rst_n,
+  input  logic        scan_en,
+  input  logic        gate_open,
+  input  logic        lms_req,
+  input  logic        lms_write,
+  input  logic [7:0]  lms_address,
+  input  logic [63:0] lms_wdata,
+  input  logic        ring_req,
+  input  logic        ring_write,
+  input  logic [7:0]  ring_address,
+  input  logic [63:0] ring_wdata,
+  input  logic        coef_ack,
+  output logic        coef_req,
+  output logic        coef_write,
+  output logic [7:0]  coef_address,
+  output logic [63:0] coef_wdata,
+  output logic        lms_done,
+  output logic        ring_done,
+  output logic        request_open
+);
+
+  logic pick_lms;
+  logic grant;
+  logic owner_lms;
+  logic clk_fields;
+
+  // priority
+  assign pick_lms = lms_req & (lms_write | ~ring_req | ~ring_write);
+
+  // A request waits for the channel's gate, which it opens through request_open.
+  assign grant        = ~coef_req & gate_open & (lms_req | ring_req);
+  assign request_open = lms_req | ring_req | coef_req;
+
+  // request flop
+  // coef_req can reach the partition's RAM controls, so it clears on the two-flop reset.
+  always_ff @(posedge clk or negedge ram_rst_n) begin
+    if (!ram_rst_n) begin
+      coef_req <= 1'b0;
+    end else if (coef_req) begin
+      coef_req <= ~coef_ack;
+    end else begin
+      coef_req <= grant;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owner_lms <= 1'b0;
+    end else if (grant) begin
+      owner_lms <= pick_lms;
+    end
+  end
+
+  // request fields
+  iqc_clock_gate u_leaf_fields (
+    .clk         (clk),
+    .enable      (grant),
+    .test_enable (scan_en),
+    .gated_clk   (clk_fields)
+  );
+
+  always_ff @(posedge clk_fields or negedge ram_rst_n) begin
+    if (!ram_rst_n) begin
+      coef_write   <= 1'b0;
+      coef_address <= '0;
+    end else begin
+      coef_write   <= pick_lms ? lms_write : ring_write;
+      coef_address <= pick_lms ? lms_address : ring_address;
+    end
+  end
+
+  always_ff @(posedge clk_fields) begin
+    coef_wdata <= pick_lms ? lms_wdata : ring_wdata;
+  end
+
+  // completion, in the cycle of coef_ack
+  assign lms_done  = coef_req & coef_ack & owner_lms;
+  assign ring_done = coef_req & coef_ack & ~owner_lms;
+
+endmodule

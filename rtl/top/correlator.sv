@@ -1,0 +1,149 @@
+// Time-shared correlator: one complex multiply-accumulate pass over a channel's corrected capture.
+// It streams the 256 corrected words out of the capture RAM, multiplies each against the tone,
+// and sums y * conj(e) for the desired tone and y * e for the image. The rounded sums of the last
+// pass over each channel stay in that channel's CORR registers.
+module correlator (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               start,
+  input  logic               cancel,
+  input  logic [1:0]         channel,
+  output logic               stream_request,
+  output logic [7:0]         stream_address,
+  output logic               phase_restart,
+  output logic               phase_advance,
+  input  logic [27:0]        stream_word,
+  input  logic signed [11:0] sine,
+  input  logic signed [11:0] cosine,
+  output logic               done,
+  output logic [3:0][63:0]   results,
+  output logic [63:0]        selected
+);
+
+  logic                reading;
+  logic [7:0]          read_count;
+  logic [6:1]          stage_valid;
+  logic                complete;
+
+  logic signed [13:0]  sample_real;
+  logic signed [13:0]  sample_imaginary;
+  logic signed [25:0]  real_cosine;
+  logic signed [25:0]  imaginary_sine;
+  logic signed [25:0]  imaginary_cosine;
+  logic signed [25:0]  real_sine;
+  logic signed [33:0]  desired_real;
+  logic signed [33:0]  desired_imaginary;
+  logic signed [33:0]  image_real;
+  logic signed [33:0]  image_imaginary;
+  logic [63:0]         rounded;
+
+  // sat16(rnd(sum, 18))
+  function automatic logic [15:0] round_result(input logic signed [33:0] sum);
+    logic signed [16:0] shifted;
+    shifted = 17'((35'(sum) + 35'sd131072) >>> 18);
+    if (shifted > 17'sd32767) begin
+      return 16'h7FFF;
+    end else if (shifted < -17'sd32768) begin
+      return 16'h8000;
+    end
+    return shifted[15:0];
+  endfunction
+
+  // read sequence
+  // The RAM address register, the RAM, its output register and the stream register take four
+  // cycles. The NCO's phase, index, table and sign registers take the same four.
+  assign stream_request = reading;
+  assign stream_address = read_count;
+  assign phase_restart  = reading & (read_count == 8'd0);
+  assign phase_advance  = reading;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reading     <= 1'b0;
+      stage_valid <= '0;
+    end else if (cancel) begin
+      reading     <= 1'b0;
+      stage_valid <= '0;
+    end else begin
+      if (start) begin
+        reading <= 1'b1;
+      end else if (read_count == 8'd255) begin
+        reading <= 1'b0;
+      end
+      stage_valid <= {stage_valid[5:1], reading};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      read_count <= 8'd0;
+    end else if (reading) begin
+      read_count <= read_count + 8'd1;
+    end
+  end
+
+  // products
+  assign sample_real      = stream_word[13:0];
+  assign sample_imaginary = stream_word[27:14];
+
+  always_ff @(posedge clk) begin
+    real_cosine      <= sample_real * cosine;
+    imaginary_sine   <= sample_imaginary * sine;
+    imaginary_cosine <= sample_imaginary * cosine;
+    real_sine        <= sample_real * sine;
+  end
+
+  // sums
+  // desired tone y * conj(e), image y * e
+  always_ff @(posedge clk) begin
+    if (start) begin
+      desired_real      <= '0;
+      desired_imaginary <= '0;
+      image_real        <= '0;
+      image_imaginary   <= '0;
+    end else if (stage_valid[5]) begin
+      desired_real      <= desired_real + 34'(real_cosine) + 34'(imaginary_sine);
+      desired_imaginary <= desired_imaginary + 34'(imaginary_cosine) - 34'(real_sine);
+      image_real        <= image_real + 34'(real_cosine) - 34'(imaginary_sine);
+      image_imaginary   <= image_imaginary + 34'(imaginary_cosine) + 34'(real_sine);
+    end
+  end
+
+  // results
+  assign complete = stage_valid[6] & ~stage_valid[5];
+  assign rounded  = {round_result(image_imaginary), round_result(image_real),
+                     round_result(desired_imaginary), round_result(desired_real)};
+  assign selected = results[channel];
+
+  for (genvar index = 0; index < 4; index++) begin : g_result
+    logic        clk_result;
+    logic [63:0] result_value;
+
+    iqc_clock_gate u_leaf_result (
+      .clk         (clk),
+      .enable      (complete && !cancel && channel == 2'(index)),
+      .test_enable (scan_en),
+      .gated_clk   (clk_result)
+    );
+
+    always_ff @(posedge clk_result or negedge rst_n) begin
+      if (!rst_n) begin
+        result_value <= '0;
+      end else begin
+        result_value <= rounded;
+      end
+    end
+
+    assign results[index] = result_value;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+    end else begin
+      done <= complete & ~cancel;
+    end
+  end
+
+endmodule
