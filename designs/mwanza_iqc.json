@@ -63,7 +63,8 @@
   "spec": "doc/spec.rst",
   "model": "model/iqc_model.py",
   "macros": [
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "iqc_channel"
   ],
   "platform": "ihp-sg13g2",
   "goal": null,
