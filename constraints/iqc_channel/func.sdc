@@ -38,5 +38,5 @@ set_output_delay {*}$dsp_ports -min 0.0 $data_outputs
 # reset
 # rst_dsp_n is asynchronous and only reaches the two-flop synchronizer and its bypass mux. Its
 # assertion is bounded to this level's half of the period, and hold has no meaning for it.
-set_max_delay $half_period -ignore_clock_latency -from [get_ports rst_dsp_n]
+set_max_delay $half_period -ignore_clock_latency -from [get_ports rst_dsp_n] -to [all_registers]
 set_false_path -hold -from [get_ports rst_dsp_n]

@@ -69,11 +69,12 @@ set_input_delay {*}$ring_ports 0.0 [get_ports {scan_in[19]}]
 set_output_delay {*}$ring_ports 0.0 [get_ports {scan_out[19]}]
 
 # resets
-# Both resets are asynchronous and reach only their domains' two-flop synchronizers and the
-# bypass muxes. Assertion is bounded to a period of the domain's clock, and hold has no meaning
-# for them.
-set_max_delay $dsp_period -ignore_clock_latency -from [get_ports rst_dsp_n]
-set_max_delay $ring_period -ignore_clock_latency -from [get_ports rst_ring_n]
+# Both resets are asynchronous and reach only two-flop synchronizers and the bypass muxes, here and
+# in every partition. Assertion is bounded to a period of the domain's clock, of which the wire to
+# a partition's pin gets half and the partition the other half, and hold has no meaning for them.
+set_max_delay $dsp_period -ignore_clock_latency -from [get_ports rst_dsp_n] -to [all_registers]
+set_max_delay [expr {$dsp_period / 2}] -ignore_clock_latency -to [get_pins u_channel*/rst_dsp_n]
+set_max_delay $ring_period -ignore_clock_latency -from [get_ports rst_ring_n] -to [all_registers]
 set_false_path -hold -from [get_ports {rst_dsp_n rst_ring_n}]
 
 # ring crossing
