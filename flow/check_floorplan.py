@@ -131,6 +131,18 @@ def box_of(design, sizes, name):
     return (x, y, x + width, y + height)
 
 
+def union_area(boxes):
+    """Area covered by boxes that may overlap, on the grid of their own edges."""
+    xs = sorted({box[0] for box in boxes} | {box[2] for box in boxes})
+    ys = sorted({box[1] for box in boxes} | {box[3] for box in boxes})
+    area = 0.0
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            if any(box[0] <= x0 and x1 <= box[2] and box[1] <= y0 and y1 <= box[3] for box in boxes):
+                area += (x1 - x0) * (y1 - y0)
+    return area
+
+
 def overlap(a, b):
     return min(a[2], b[2]) - max(a[0], b[0]) > 1e-3 and min(a[3], b[3]) - max(a[1], b[1]) > 1e-3
 
@@ -161,9 +173,8 @@ def check_area(checks, design, sizes, settings, level, core):
              if master not in settings["block_masters"] and not master.startswith(("sg13g2_fill", "sg13g2_decap"))]
     cell_area = sum(sizes[design.components[name][0]][0] * sizes[design.components[name][0]][1] for name in cells)
     core_area = (core[2] - core[0]) * (core[3] + 3.78 - core[1])
-    macro_area = sum(sizes[design.components[name][0]][0] * sizes[design.components[name][0]][1] for name in macros)
-    blocked = sum((box[2] - box[0]) * (box[3] - box[1]) for box in design.blockages)
-    utilization = cell_area / (core_area - macro_area - blocked)
+    closed = [box_of(design, sizes, name) for name in macros] + design.blockages
+    utilization = cell_area / (core_area - union_area(closed))
     target = float(settings["target_utilization" if level == "iqc_channel" else "strip_utilization"])
     checks.expect(utilization <= target + 0.02, f"utilization {utilization:.1%} as placed, at most {target:.0%} and 2 points")
     if level == "iqc_channel":

@@ -15,7 +15,7 @@ buffer_ports
 # scan_en and test_mode stand under case analysis in func, so their nets need -case_ports to get
 # a buffer tree.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -slew_margin 10 -cap_margin 10
 
 detailed_placement
 check_placement

@@ -8,6 +8,10 @@ set strip_utilization 0.60
 set layout_growth 0.15
 set strip_band_min 40.0
 
+# A band of rows under the partitions takes the ADC ports' buffers, so each stands between its
+# pin on the die edge and the partition's pin.
+set port_band 11.34
+
 # capture RAMs
 # Each channel's pair stands over its partition, against the side that leaves the west end free
 # for the ring node and the register file, the middle between the inner pairs for the root,

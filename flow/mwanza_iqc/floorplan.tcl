@@ -40,8 +40,8 @@ if {[llength $partitions] != 4 || [llength $rams] != 8} {
 }
 
 # outline
-# The die holds the four partitions in a row with channels between them, one more channel, the
-# strip on top, and the margin all round. The strip is the larger of what its cells need at the
+# The die holds the band of port rows, the four partitions in a row with channels between them,
+# one more channel, the strip on top, and the margin all round. The strip is the larger of what its cells need at the
 # strip utilization and the stacked RAMs with their bands of rows. Margins and channels snap to
 # sites across and rows up, so the partitions' pins fall on the top's tracks.
 set core_left [expr {ceil($die_margin / $site_width) * $site_width}]
@@ -53,7 +53,8 @@ set placed_area [expr {($cell_area + $scan_growth) * (1 + $layout_growth)}]
 set needed [expr {($placed_area / $strip_utilization + 8 * $ram_width * $ram_height) / $row_width}]
 set stacked [expr {2 * $ram_height + 3 * $strip_band_min}]
 set strip [expr {ceil(max($needed, $stacked) / $row_height) * $row_height}]
-set strip_bottom [expr {$core_bottom + $partition_height + $gap_y}]
+set partition_bottom [expr {$core_bottom + $port_band}]
+set strip_bottom [expr {$partition_bottom + $partition_height + $gap_y}]
 set core_top [expr {$strip_bottom + $strip}]
 set die_width [expr {2 * $core_left + $row_width}]
 set die_height [expr {$core_top + $core_bottom}]
@@ -72,14 +73,14 @@ proc channel_of {inst} {
 }
 
 # partitions
-# The partitions stand on the bottom of the core, a channel apart, all in R0 so that every copy
-# meets the same wiring at its pins.
+# The partitions stand on the port band, a channel apart, all in R0 so that every copy meets the
+# same wiring at its pins.
 set partition_x {}
 foreach inst $partitions {
     set channel [channel_of $inst]
     set x [expr {$core_left + $channel * ($partition_width + $gap_x)}]
     dict set partition_x $channel $x
-    place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation R0 -exact
+    place_macro -macro_name [$inst getName] -location [list $x $partition_bottom] -orientation R0 -exact
     $inst setPlacementStatus FIRM
 }
 
@@ -99,17 +100,24 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
     $inst setPlacementStatus FIRM
 }
-cut_rows -halo_width_x $ram_halo_x -halo_width_y $ram_halo_y
 
 # keep-outs
-# The channels beside and above the partitions carry their pins' wires, so no cell stands there.
+# Rows are cut flush with the macros, because a cut with a halo also drops the port band under the
+# partitions. The RAM halos are placement blockages instead. The channels beside and above the
+# partitions carry their pins' wires, so no cell stands there either.
+cut_rows -halo_width_x 0 -halo_width_y 0
+foreach inst $rams {
+    set box [$inst getBBox]
+    create_blockage -region [list [expr {[$box xMin] / double($dbu) - $ram_halo_x}] [expr {[$box yMin] / double($dbu) - $ram_halo_y}] \
+        [expr {[$box xMax] / double($dbu) + $ram_halo_x}] [expr {[$box yMax] / double($dbu) + $ram_halo_y}]]
+}
 foreach channel {0 1 2 3} {
     set x [dict get $partition_x $channel]
     if {$channel < 3} {
-        create_blockage -region [list [expr {$x + $partition_width}] $core_bottom [expr {$x + $partition_width + $gap_x}] $strip_bottom]
+        create_blockage -region [list [expr {$x + $partition_width}] $partition_bottom [expr {$x + $partition_width + $gap_x}] $strip_bottom]
     }
 }
-create_blockage -region [list $core_left [expr {$core_bottom + $partition_height}] [expr {$die_width - $core_left}] $strip_bottom]
+create_blockage -region [list $core_left [expr {$partition_bottom + $partition_height}] [expr {$die_width - $core_left}] $strip_bottom]
 
 # pins
 # A top pin that continues a partition pin stands on the die edge straight across from it.
