@@ -20,7 +20,11 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # boundary
-# The clock port gets no driving cell, so the timing views carry no driver delay in their arcs.
+# The timing views are written without the clock's driving cell, which would otherwise enter every
+# arc of the model and hide hold at the top.
+if {![info exists ::timing_views]} {
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports clk_dsp]
+}
 set data_inputs [get_ports {adc_* band_* cfg_* coef_addr* coef_req coef_wdata* coef_write scan_in*}]
 set data_outputs [all_outputs]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [concat $data_inputs [get_ports {rst_dsp_n test_mode scan_en}]]

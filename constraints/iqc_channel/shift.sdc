@@ -27,6 +27,7 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports rst_dsp_n]
 
 # boundary
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports clk_dsp]
 set data_inputs [get_ports {adc_* band_* cfg_* coef_addr* coef_req coef_wdata* coef_write scan_in*}]
 set data_outputs [all_outputs]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [concat $data_inputs [get_ports {rst_dsp_n test_mode scan_en}]]

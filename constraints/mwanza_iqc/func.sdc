@@ -54,19 +54,24 @@ set_output_delay {*}$ring_ports -max 16.0 [get_ports {ring_out*}]
 set_output_delay {*}$ring_ports -min 0.0 [get_ports {ring_out*}]
 
 # scan ports
-# The scan pins are static in functional operation. They are timed on the clock of their chain
-# with no outside delay, which leaves the whole top-level share of the period to the long wires
-# out to the partitions. Chain 19 holds the clk_ring domain.
+# The scan pins are static in functional operation, but they are timed on the clock of their chain
+# all the same. One nanosecond outside leaves the rest of the top's half period to the long wires
+# out to the far partitions. Chain 19 holds the clk_ring domain.
+set scan_budget 1.0
 set dsp_scan_in {}
 set dsp_scan_out {}
 for {set chain 0} {$chain < 19} {incr chain} {
     lappend dsp_scan_in [get_ports "scan_in\[$chain\]"]
     lappend dsp_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$dsp_ports 0.0 $dsp_scan_in
-set_output_delay {*}$dsp_ports 0.0 $dsp_scan_out
-set_input_delay {*}$ring_ports 0.0 [get_ports {scan_in[19]}]
-set_output_delay {*}$ring_ports 0.0 [get_ports {scan_out[19]}]
+set_input_delay {*}$dsp_ports -max $scan_budget $dsp_scan_in
+set_input_delay {*}$dsp_ports -min 0.0 $dsp_scan_in
+set_output_delay {*}$dsp_ports -max $scan_budget $dsp_scan_out
+set_output_delay {*}$dsp_ports -min 0.0 $dsp_scan_out
+set_input_delay {*}$ring_ports -max $scan_budget [get_ports {scan_in[19]}]
+set_input_delay {*}$ring_ports -min 0.0 [get_ports {scan_in[19]}]
+set_output_delay {*}$ring_ports -max $scan_budget [get_ports {scan_out[19]}]
+set_output_delay {*}$ring_ports -min 0.0 [get_ports {scan_out[19]}]
 
 # resets
 # Both resets are asynchronous and reach only two-flop synchronizers and the bypass muxes, here and

@@ -45,8 +45,8 @@ set_output_delay {*}$scan_ports -min 0.0 $data_outputs
 # tree crossing
 # In shift both trees run on clk_scan with different insertion delays. The only paths between them
 # are the ring crossing's functional paths into D pins, and every flop on them is a scan flop whose
-# SCE is scan_en, held at 1 here, so none of those D pins is ever loaded and their hold checks are
-# cut. No scan chain crosses between the trees.
+# SCE follows scan_en, held at 1 here (flow/check_floorplan.py holds every flop to that), so none of
+# those D pins is ever loaded and their hold checks are cut. No scan chain crosses between the trees.
 set ring_tree [get_cells {u_reset_sync_ring.* u_ring_if.u_node.* u_ring_if.u_acknowledge_sync.* u_ring_if.u_ready_sync.*}]
 set ring_names [lmap cell $ring_tree { get_full_name $cell }]
 set dsp_tree {}
