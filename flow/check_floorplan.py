@@ -360,6 +360,20 @@ def check_scan(checks, design, settings, level):
     flops = {name for name, master in masters.items() if master in scan_names}
     plain = {name for name, master in masters.items() if master in set(tcl_list(settings["scan_masters"])[::2])}
     checks.expect(not plain, f"every flop is a scan flop ({len(plain)} plain)")
+    # SCE must follow scan_en through buffers and pairs of inverters, so every flop loads SCD in shift.
+    enable_nets, frontier = {}, [(design.pins[port]["net"], 0) for port in design.pins if unescape(port) == "scan_en"]
+    while frontier:
+        net, inverted = frontier.pop()
+        if net is None or net in enable_nets:
+            continue
+        enable_nets[net] = inverted
+        for owner, pin in design.nets.get(net, []):
+            kind = re.match(r"sg13g2_(buf|inv)_", masters.get(owner, ""))
+            if owner != "PIN" and pin == "A" and kind:
+                output = "X" if kind.group(1) == "buf" else "Y"
+                frontier.append((design.net_of_pin.get((owner, output)), inverted ^ (kind.group(1) == "inv")))
+    loose = [name for name in flops if enable_nets.get(design.net_of_pin.get((name, "SCE"))) != 0]
+    checks.expect(not loose, f"every scan flop's SCE follows scan_en ({len(loose)} do not)")
     sync = re.compile(settings["sync_first_stage"])
     chains_of = tcl_dict(settings["scan_chains_of"])
     covered, lengths, faults = collections.Counter(), {}, []

@@ -1,4 +1,4 @@
-# Design repair and legal placement
+# Design and setup repair, and legal placement
 
 source flow/load.tcl
 read_db $results/3_2_scan.odb
@@ -17,6 +17,12 @@ buffer_ports
 estimate_parasitics -placement
 repair_design -case_ports -slew_margin 10 -cap_margin 10
 
+detailed_placement
+
+# setup repair on ideal clocks
+# Sizing and buffering only. Logic and pin order stay as synthesized, so the equivalence proof
+# pairs every cone without rebuilds.
+repair_timing -setup -skip_pin_swap -setup_margin 0.05
 detailed_placement
 check_placement
 

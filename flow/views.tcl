@@ -2,6 +2,7 @@
 
 source flow/load.tcl
 read_db $results/3_3_place.odb
+set ::timing_views 1
 read_sdc constraints/$level/func.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
