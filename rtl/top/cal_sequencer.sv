@@ -103,20 +103,14 @@ module cal_sequencer (
   // run state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state     <= RUN_IDLE;
-      tone_req  <= 1'b0;
-      written   <= 1'b0;
-      remaining <= 4'd0;
+      state    <= RUN_IDLE;
+      tone_req <= 1'b0;
     end else begin
-      if (lms_writing) begin
-        written <= 1'b1;
-      end
       case (state)
         RUN_IDLE: begin
           if (cal_busy) begin
             state    <= RUN_ARM;
             tone_req <= 1'b1;
-            written  <= 1'b0;
           end
         end
         RUN_ARM: begin
@@ -131,8 +125,7 @@ module cal_sequencer (
           if (abort_now) begin
             state <= RUN_ABORT;
           end else if (capture_done) begin
-            state     <= RUN_NEXT;
-            remaining <= capture_mask & capture_valid;
+            state <= RUN_NEXT;
           end
         end
         RUN_NEXT: begin
@@ -155,8 +148,7 @@ module cal_sequencer (
           if (abort_now) begin
             state <= RUN_ABORT;
           end else if (lms_finished) begin
-            state            <= RUN_NEXT;
-            remaining[channel] <= 1'b0;
+            state <= RUN_NEXT;
           end
         end
         default: begin
@@ -169,12 +161,20 @@ module cal_sequencer (
     end
   end
 
-  // run parameters, no reset
+  // run parameters and progress, no reset
   always_ff @(posedge clk) begin
     if (state == RUN_IDLE && cal_busy) begin
       capture_mask   <= cal_mask;
       lms_step_shift <= lms_shift;
       run_skipped    <= 4'd0;
+      written        <= 1'b0;
+    end else if (lms_writing) begin
+      written <= 1'b1;
+    end
+    if (state == RUN_CAPTURE && capture_done) begin
+      remaining <= capture_mask & capture_valid;
+    end else if (state == RUN_UPDATE && lms_finished) begin
+      remaining[channel] <= 1'b0;
     end
     if (capture_start) begin
       band_latched <= band_sel;

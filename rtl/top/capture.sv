@@ -92,10 +92,8 @@ module capture #(
   end
 
   // valid tracking
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      all_valid <= '0;
-    end else if (start) begin
+  always_ff @(posedge clk) begin
+    if (start) begin
       all_valid <= 4'hF;
     end else begin
       for (int channel = 0; channel < 4; channel++) begin
@@ -169,14 +167,9 @@ module capture #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      raw_returning       <= '0;
-      corrected_returning <= '0;
-    end else begin
-      raw_returning       <= raw_select & {4{~raw_write}};
-      corrected_returning <= corrected_select & {4{~corrected_write}};
-    end
+  always_ff @(posedge clk) begin
+    raw_returning       <= raw_select & {4{~raw_write}};
+    corrected_returning <= corrected_select & {4{~corrected_write}};
   end
 
   // RAMs

@@ -1,7 +1,6 @@
 // Coefficient port of one partition: one open request, writes before reads, the LMS before the ring
 module coef_arbiter (
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        ram_rst_n,
   input  logic        scan_en,
   input  logic        gate_open,
@@ -47,10 +46,8 @@ module coef_arbiter (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      owner_lms <= 1'b0;
-    end else if (grant) begin
+  always_ff @(posedge clk) begin
+    if (grant) begin
       owner_lms <= pick_lms;
     end
   end

@@ -42,13 +42,11 @@ module gate_ctrl (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         gate_channel[channel]  <= 1'b1;
-        enable_staged[channel] <= 1'b0;
         cfg_enable[channel]    <= 1'b0;
         drain_count[channel]   <= '0;
       end else begin
         gate_channel[channel]  <= channel_enable[channel] | cfg_enable[channel] | (drain_count[channel] != '0)
                                 | coef_open[channel] | settling;
-        enable_staged[channel] <= channel_enable[channel] & gate_channel[channel];
         cfg_enable[channel]    <= channel_enable[channel] & enable_staged[channel];
         if (cfg_enable[channel]) begin
           drain_count[channel] <= DRAIN_COUNT;
@@ -57,6 +55,10 @@ module gate_ctrl (
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    enable_staged <= channel_enable & gate_channel;
   end
 
   // calibration and capture gates

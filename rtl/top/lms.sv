@@ -1,5 +1,5 @@
 // LMS update of the centre image tap b_D of one channel, written back through the coefficient port.
-// It first forms g = I * D on one shared multiplier over seven cycles and rounds both components by
+// It first forms g = I * D on one shared multiplier over eight cycles and rounds both components by
 // LMS_SHIFT. Then for each word of the latched band's set it reads the word, replaces b_D in the
 // centre word, and writes the word back, so that the whole set is rewritten in word order.
 module lms #(
@@ -52,6 +52,8 @@ module lms #(
   logic signed [15:0] operand_desired;
   logic signed [15:0] operand_image_held;
   logic signed [15:0] operand_desired_held;
+  logic signed [23:0] partial_high;
+  logic signed [24:0] partial_low;
   logic signed [31:0] product;
   logic signed [32:0] sum;
   logic signed [17:0] rounded;
@@ -64,12 +66,14 @@ module lms #(
   logic [31:0]        updated_tap;
 
   // sat18(rnd(sum, shift)), where a shift of 0 leaves the sum as it is
-  // Saturating at 18 bits changes no result: any step beyond it saturates b_D all the same.
+  // The rounding adds the last bit shifted out instead of adding half before the shift, which is
+  // the same sum with a shorter carry. Saturating at 18 bits changes no result, because any step
+  // beyond it saturates b_D all the same.
   function automatic logic signed [17:0] round_step(input logic signed [32:0] value, input logic [4:0] amount);
-    logic signed [33:0] bias;
+    logic        round_bit;
     logic signed [33:0] shifted;
-    bias    = (amount == 5'd0) ? 34'sd0 : (34'sd1 <<< (amount - 5'd1));
-    shifted = (34'(value) + bias) >>> amount;
+    round_bit = (amount == 5'd0) ? 1'b0 : value[6'(amount) - 6'd1];
+    shifted   = 34'(value >>> amount) + 34'(round_bit);
     if (shifted > 34'sd131071) begin
       return 18'sd131071;
     end else if (shifted < -34'sd131072) begin
@@ -98,23 +102,18 @@ module lms #(
   // sequence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state        <= LMS_IDLE;
-      product_step <= 3'd0;
-      word_index   <= 2'd0;
+      state <= LMS_IDLE;
     end else if (cancel) begin
       state <= LMS_IDLE;
     end else begin
       case (state)
         LMS_IDLE: begin
           if (start) begin
-            state        <= LMS_PRODUCT;
-            product_step <= 3'd0;
-            word_index   <= 2'd0;
+            state <= LMS_PRODUCT;
           end
         end
         LMS_PRODUCT: begin
-          product_step <= product_step + 3'd1;
-          if (product_step == 3'd6) begin
+          if (product_step == 3'd7) begin
             state <= LMS_READ;
           end
         end
@@ -133,8 +132,7 @@ module lms #(
         end
         LMS_WRITE: begin
           if (request_done) begin
-            word_index <= word_index + 2'd1;
-            state      <= (word_index == 2'd3) ? LMS_FINISH : LMS_READ;
+            state <= (word_index == 2'd3) ? LMS_FINISH : LMS_READ;
           end
         end
         default: begin
@@ -144,24 +142,40 @@ module lms #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (state == LMS_IDLE) begin
+      product_step <= 3'd0;
+      word_index   <= 2'd0;
+    end else begin
+      if (state == LMS_PRODUCT) begin
+        product_step <= product_step + 3'd1;
+      end
+      if (state == LMS_WRITE && request_done) begin
+        word_index <= word_index + 2'd1;
+      end
+    end
+  end
+
   // g = I * D on one multiplier
-  // The operands for product k load at step k, the product one step later, and the sum one step
-  // after that: g real is I.re * D.re - I.im * D.im at step 4, g imaginary I.re * D.im + I.im * D.re
-  // at step 6.
+  // The operands for product k load at step k, its two partial products at k + 1, the product at
+  // k + 2 and the sum at k + 3. So g real, I.re * D.re - I.im * D.im, is rounded at step 5 and g
+  // imaginary, I.re * D.im + I.im * D.re, at step 7.
   assign operand_image   = product_step[0] ? image_imaginary : image_real;
   assign operand_desired = (product_step[0] ^ product_step[1]) ? desired_imaginary : desired_real;
 
   always_ff @(posedge clk) begin
     operand_image_held   <= operand_image;
     operand_desired_held <= operand_desired;
-    product              <= operand_image_held * operand_desired_held;
+    partial_high         <= operand_image_held * signed'(operand_desired_held[15:8]);
+    partial_low          <= operand_image_held * signed'({1'b0, operand_desired_held[7:0]});
+    product              <= 32'(signed'({partial_high, 8'd0})) + 32'(partial_low);
   end
 
   always_ff @(posedge clk) begin
     case (product_step)
-      3'd2, 3'd4: sum <= 33'(product);
-      3'd3: sum <= sum - 33'(product);
-      3'd5: sum <= sum + 33'(product);
+      3'd3, 3'd5: sum <= 33'(product);
+      3'd4: sum <= sum - 33'(product);
+      3'd6: sum <= sum + 33'(product);
       default: sum <= sum;
     endcase
   end
@@ -169,10 +183,10 @@ module lms #(
   assign rounded = round_step(sum, shift);
 
   always_ff @(posedge clk) begin
-    if (state == LMS_PRODUCT && product_step == 3'd4) begin
+    if (state == LMS_PRODUCT && product_step == 3'd5) begin
       step_real <= rounded;
     end
-    if (state == LMS_PRODUCT && product_step == 3'd6) begin
+    if (state == LMS_PRODUCT && product_step == 3'd7) begin
       step_imaginary <= rounded;
     end
   end

@@ -488,7 +488,6 @@ module mwanza_iqc #(
   // coefficient request arbiters
   coef_arbiter u_coef_arbiter0 (
     .clk          (clk_control),
-    .rst_n        (dsp_rst_n),
     .ram_rst_n    (ram_rst_n),
     .scan_en      (scan_en),
     .gate_open    (gate_channel[0]),
@@ -512,7 +511,6 @@ module mwanza_iqc #(
 
   coef_arbiter u_coef_arbiter1 (
     .clk          (clk_control),
-    .rst_n        (dsp_rst_n),
     .ram_rst_n    (ram_rst_n),
     .scan_en      (scan_en),
     .gate_open    (gate_channel[1]),
@@ -536,7 +534,6 @@ module mwanza_iqc #(
 
   coef_arbiter u_coef_arbiter2 (
     .clk          (clk_control),
-    .rst_n        (dsp_rst_n),
     .ram_rst_n    (ram_rst_n),
     .scan_en      (scan_en),
     .gate_open    (gate_channel[2]),
@@ -560,7 +557,6 @@ module mwanza_iqc #(
 
   coef_arbiter u_coef_arbiter3 (
     .clk          (clk_control),
-    .rst_n        (dsp_rst_n),
     .ram_rst_n    (ram_rst_n),
     .scan_en      (scan_en),
     .gate_open    (gate_channel[3]),

@@ -54,20 +54,15 @@ module ring_dsp_port (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= PORT_IDLE;
-      abandoned   <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
       case (state)
         PORT_IDLE: begin
-          abandoned <= 1'b0;
           if (request) begin
             state <= PORT_ISSUE;
           end
         end
         PORT_ISSUE, PORT_WAIT: begin
-          if (!request) begin
-            abandoned <= 1'b1;
-          end
           if (access_done) begin
             state       <= (abandoned || !request) ? PORT_IDLE : PORT_ACKNOWLEDGE;
             acknowledge <= ~abandoned & request;
@@ -82,6 +77,15 @@ module ring_dsp_port (
           end
         end
       endcase
+    end
+  end
+
+  // A request that falls before its access ends was abandoned by a ring reset.
+  always_ff @(posedge clk) begin
+    if (state == PORT_IDLE) begin
+      abandoned <= 1'b0;
+    end else if (!request) begin
+      abandoned <= 1'b1;
     end
   end
 

@@ -77,13 +77,15 @@ module ring_node (
   // frame position
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      byte_index   <= 2'd0;
-      frame_action <= FRAME_FORWARD;
+      byte_index <= 2'd0;
     end else if (ring_in_valid) begin
       byte_index <= byte_index + 2'd1;
-      if (header) begin
-        frame_action <= header_action;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header) begin
+      frame_action <= header_action;
     end
   end
 
