@@ -75,7 +75,7 @@ early: flow
 define picture
 env IMAGE_DEF=$(BUILD)/$(1)/3_3_place.def IMAGE_PNG=$(BUILD)/$(1)/3_3_place.png IMAGE_WIDTH=1600 \
 	PARTITION_LEF=$(CHANNEL)/iqc_channel.lef $(VIEWER) flow/image.tcl > $(BUILD)/$(1)/logs/image.log 2>&1
-convert $(BUILD)/$(1)/3_3_place.png -resize 640x -colors 16 -strip runs/$(1)_placed.png
+convert $(BUILD)/$(1)/3_3_place.png -resize 800x800 -colors 16 -strip runs/$(1)_placed.png
 endef
 
 images: flow

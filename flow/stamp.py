@@ -51,18 +51,18 @@ def main():
     start = time.monotonic()
     with args.log.open("w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
-    minutes = (time.monotonic() - start) / 60
+    seconds = time.monotonic() - start
 
     missing = [name for name in args.outputs if not Path(name).is_file()]
     if result.returncode != 0 or missing:
         lines = args.log.read_text(errors="replace").splitlines()
         print("\n".join(lines[-30:]), file=sys.stderr)
         reason = f"exit {result.returncode}" if result.returncode else f"no {' '.join(missing)}"
-        print(f"{stage}: failed ({reason}) after {minutes:.1f} min", file=sys.stderr)
+        print(f"{stage}: failed ({reason}) after {seconds:.0f} s", file=sys.stderr)
         return 1
 
     args.stamp.write_text(wanted + "\n")
-    print(f"{stage}: done in {minutes:.1f} min")
+    print(f"{stage}: done in {seconds:.0f} s")
     return 0
 
 
