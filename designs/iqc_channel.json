@@ -74,8 +74,7 @@
   "flow": {
     "config": "flow/iqc_channel/config.tcl",
     "sdc": [
-      "constraints/iqc_channel/func.sdc",
-      "constraints/iqc_channel/shift.sdc"
+      "constraints/iqc_channel/func.sdc"
     ]
   }
 }

@@ -91,8 +91,7 @@
   "flow": {
     "config": "flow/mwanza_iqc/config.tcl",
     "sdc": [
-      "constraints/mwanza_iqc/func.sdc",
-      "constraints/mwanza_iqc/shift.sdc"
+      "constraints/mwanza_iqc/func.sdc"
     ]
   }
 }

@@ -23,3 +23,29 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Port budgets: half the period on each side of every partition pin
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = ["adc_*", "band_*", "cfg_*", "coef_*", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 3.333]
+
+[[timing.port]]
+name = ["out_*", "raw_*", "coef_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 3.333]
+
+[[timing.port]]
+name = ["adc_*", "band_*", "cfg_*", "coef_*", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["out_*", "raw_*", "coef_*", "scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 20.0]

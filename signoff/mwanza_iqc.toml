@@ -29,3 +29,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Scan ports in func mode, and every data port on the scan clock in shift mode
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["adc*", "tone_*", "ring_in*", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["bf*", "tone_req", "ring_out*", "scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 20.0]
