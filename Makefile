@@ -11,6 +11,7 @@ IMAGE_TAPS ?= 5
 -include flow/flow.mk
 -include tb/sim.mk
 -include model/model.mk
+-include checks/checks.mk
 
 .PHONY: all
 all: flow
