@@ -209,7 +209,7 @@ module iqc_channel #(
     .tag_first  (stage_set[5]),
     .tag_second (stage_set[7]),
     .tag_third  (stage_set[9]),
-    .tag_fir    (stage_set[11]),
+    .tag_fir    (stage_set[10]),
     .mu_first   (mu_first),
     .mu_second  (mu_second),
     .mu6_third  (mu6_third),
@@ -238,18 +238,20 @@ module iqc_channel #(
   iqc_wl_fir #(
     .IMAGE_TAPS (IMAGE_TAPS)
   ) u_wl_fir (
-    .clk       (clk_dsp),
-    .rst_n     (rst_n),
-    .z_re      (z_re),
-    .z_im      (z_im),
-    .a_re      (a_re),
-    .a_im      (a_im),
-    .tap_re    (tap_re),
-    .tap_im    (tap_im),
-    .valid     (stage_valid[15]),
-    .out_i     (out_i),
-    .out_q     (out_q),
-    .out_valid (out_valid)
+    .clk         (clk_dsp),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .coef_update (stage_set[10] != stage_set[11]),
+    .z_re        (z_re),
+    .z_im        (z_im),
+    .a_re        (a_re),
+    .a_im        (a_im),
+    .tap_re      (tap_re),
+    .tap_im      (tap_im),
+    .valid       (stage_valid[15]),
+    .out_i       (out_i),
+    .out_q       (out_q),
+    .out_valid   (out_valid)
   );
 
   // coefficient port and RAMs

@@ -1,4 +1,4 @@
-// Sum or difference of two 16 x 16 products, split on the coefficient bytes over two registers
+// First half of c1 * s1 +/- c2 * s2: the products on the high and the low coefficient byte
 module iqc_product_pair #(
   parameter bit SUBTRACT = 1'b0
 ) (
@@ -7,17 +7,15 @@ module iqc_product_pair #(
   input  logic signed [15:0] sample_first,
   input  logic signed [15:0] coef_second,
   input  logic signed [15:0] sample_second,
-  output logic signed [32:0] result
+  output logic signed [24:0] high_sum,
+  output logic signed [24:0] low_sum
 );
 
   logic signed [24:0] high_first;
   logic signed [24:0] high_second;
   logic signed [24:0] low_first;
   logic signed [24:0] low_second;
-  logic signed [24:0] high_sum;
-  logic signed [24:0] low_sum;
 
-  // partial products
   assign high_first = 25'($signed(coef_first[15:8])) * 25'(sample_first);
   assign high_second = 25'($signed(coef_second[15:8])) * 25'(sample_second);
   assign low_first = 25'($signed({1'b0, coef_first[7:0]})) * 25'(sample_first);
@@ -31,11 +29,6 @@ module iqc_product_pair #(
       high_sum <= high_first + high_second;
       low_sum <= low_first + low_second;
     end
-  end
-
-  // final sum
-  always_ff @(posedge clk) begin
-    result <= (33'(high_sum) <<< 8) + 33'(low_sum);
   end
 
 endmodule

@@ -4,6 +4,8 @@ module iqc_wl_fir #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
+  input  logic                        coef_update,
   input  logic signed [15:0]          z_re,
   input  logic signed [15:0]          z_im,
   input  logic signed [15:0]          a_re,
@@ -19,6 +21,29 @@ module iqc_wl_fir #(
   localparam int CENTRE = (IMAGE_TAPS - 1) / 2;
   localparam int TERMS = IMAGE_TAPS + 1;
   localparam int FIRST_GROUP = (TERMS + 1) / 2;
+
+  // coefficients of the newest sample
+  // The set is picked one stage early, by the tag of the sample behind, and held here, so that
+  // the tag decode and the select stay out of the product stage. It reloads when the tag changes.
+  logic                        coef_clk;
+  logic signed [15:0]          a_re_held;
+  logic signed [15:0]          a_im_held;
+  logic [IMAGE_TAPS-1:0][15:0] tap_re_held;
+  logic [IMAGE_TAPS-1:0][15:0] tap_im_held;
+
+  iqc_clock_gate u_coef_gate (
+    .clk         (clk),
+    .enable      (coef_update),
+    .test_enable (scan_en),
+    .gated_clk   (coef_clk)
+  );
+
+  always_ff @(posedge coef_clk) begin
+    a_re_held <= a_re;
+    a_im_held <= a_im;
+    tap_re_held <= tap_re;
+    tap_im_held <= tap_im;
+  end
 
   // window, z(n) down to z(n-N+1)
   logic signed [15:0] history_re [IMAGE_TAPS-1];
@@ -43,76 +68,79 @@ module iqc_wl_fir #(
     assign window_im[k] = history_im[k - 1];
   end
 
-  // products, two registers
-  logic signed [32:0] term_re [TERMS];
-  logic signed [32:0] term_im [TERMS];
+  // partial products, on the high and low coefficient byte
+  logic signed [24:0] high_re [TERMS];
+  logic signed [24:0] high_im [TERMS];
+  logic signed [24:0] low_re [TERMS];
+  logic signed [24:0] low_im [TERMS];
 
   iqc_product_pair #(.SUBTRACT(1'b1)) u_direct_re (
     .clk           (clk),
-    .coef_first    (a_re),
+    .coef_first    (a_re_held),
     .sample_first  (window_re[CENTRE]),
-    .coef_second   (a_im),
+    .coef_second   (a_im_held),
     .sample_second (window_im[CENTRE]),
-    .result        (term_re[0])
+    .high_sum      (high_re[0]),
+    .low_sum       (low_re[0])
   );
 
   iqc_product_pair #(.SUBTRACT(1'b0)) u_direct_im (
     .clk           (clk),
-    .coef_first    (a_re),
+    .coef_first    (a_re_held),
     .sample_first  (window_im[CENTRE]),
-    .coef_second   (a_im),
+    .coef_second   (a_im_held),
     .sample_second (window_re[CENTRE]),
-    .result        (term_im[0])
+    .high_sum      (high_im[0]),
+    .low_sum       (low_im[0])
   );
 
   for (genvar k = 0; k < IMAGE_TAPS; k++) begin : g_tap
     iqc_product_pair #(.SUBTRACT(1'b0)) u_image_re (
       .clk           (clk),
-      .coef_first    (tap_re[k]),
+      .coef_first    (tap_re_held[k]),
       .sample_first  (window_re[k]),
-      .coef_second   (tap_im[k]),
+      .coef_second   (tap_im_held[k]),
       .sample_second (window_im[k]),
-      .result        (term_re[k + 1])
+      .high_sum      (high_re[k + 1]),
+      .low_sum       (low_re[k + 1])
     );
 
     iqc_product_pair #(.SUBTRACT(1'b1)) u_image_im (
       .clk           (clk),
-      .coef_first    (tap_im[k]),
+      .coef_first    (tap_im_held[k]),
       .sample_first  (window_re[k]),
-      .coef_second   (tap_re[k]),
+      .coef_second   (tap_re_held[k]),
       .sample_second (window_im[k]),
-      .result        (term_im[k + 1])
+      .high_sum      (high_im[k + 1]),
+      .low_sum       (low_im[k + 1])
     );
   end
 
-  // adder tree, two groups and then the total
+  // adder tree, two groups of terms and then the total
   logic signed [34:0] group_re [2];
   logic signed [34:0] group_im [2];
-  logic signed [34:0] first_re;
-  logic signed [34:0] first_im;
-  logic signed [34:0] second_re;
-  logic signed [34:0] second_im;
+  logic signed [34:0] sum_re [2];
+  logic signed [34:0] sum_im [2];
 
   always_comb begin
-    first_re = '0;
-    first_im = '0;
-    second_re = '0;
-    second_im = '0;
-    for (int t = 0; t < FIRST_GROUP; t++) begin
-      first_re = first_re + 35'(term_re[t]);
-      first_im = first_im + 35'(term_im[t]);
-    end
-    for (int t = FIRST_GROUP; t < TERMS; t++) begin
-      second_re = second_re + 35'(term_re[t]);
-      second_im = second_im + 35'(term_im[t]);
+    sum_re[0] = '0;
+    sum_re[1] = '0;
+    sum_im[0] = '0;
+    sum_im[1] = '0;
+    for (int t = 0; t < TERMS; t++) begin
+      if (t < FIRST_GROUP) begin
+        sum_re[0] = sum_re[0] + (35'(high_re[t]) <<< 8) + 35'(low_re[t]);
+        sum_im[0] = sum_im[0] + (35'(high_im[t]) <<< 8) + 35'(low_im[t]);
+      end else begin
+        sum_re[1] = sum_re[1] + (35'(high_re[t]) <<< 8) + 35'(low_re[t]);
+        sum_im[1] = sum_im[1] + (35'(high_im[t]) <<< 8) + 35'(low_im[t]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    group_re[0] <= first_re;
-    group_re[1] <= second_re;
-    group_im[0] <= first_im;
-    group_im[1] <= second_im;
+    group_re <= sum_re;
+    group_im <= sum_im;
   end
 
   // rounding, rnd(w, 16)
@@ -124,7 +152,7 @@ module iqc_wl_fir #(
     rounded_im <= 19'((group_im[0] + group_im[1] + 35'sd32768) >>> 16);
   end
 
-  // saturation, output register
+  // saturation to 14 bits
   function automatic logic [13:0] saturate14(logic signed [18:0] value);
     if (value > 19'sd8191) begin
       return 14'h1fff;
@@ -135,14 +163,23 @@ module iqc_wl_fir #(
     return value[13:0];
   endfunction
 
+  logic [13:0] result_i;
+  logic [13:0] result_q;
+
+  always_ff @(posedge clk) begin
+    result_i <= saturate14(rounded_re);
+    result_q <= saturate14(rounded_im);
+  end
+
+  // output register, 0 while not valid
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_i <= '0;
       out_q <= '0;
       out_valid <= 1'b0;
     end else begin
-      out_i <= valid ? saturate14(rounded_re) : '0;
-      out_q <= valid ? saturate14(rounded_im) : '0;
+      out_i <= valid ? result_i : '0;
+      out_q <= valid ? result_q : '0;
       out_valid <= valid;
     end
   end
