@@ -1,9 +1,9 @@
-// Channel partition. The ADC input register takes one complex sample a cycle and tags it with the
-// channel enable and the current coefficient set, and the sample then passes DC removal, the
-// Farrow interpolator on Q and the widely-linear FIR, sixteen registers from the ADC port to the
-// output port. Each stage reads the set its sample names, so a reloaded set swaps in at a sample
-// boundary, and an output is valid only once the filters' history has been refilled after the
-// latest enable reload.
+// One receive channel. The ADC input register takes a complex sample every cycle together with
+// the channel enable and the number of the current coefficient set, and the sample then passes DC
+// removal, the Farrow interpolator on Q and the widely-linear FIR, sixteen registers from the ADC
+// port to the output port. Every stage uses the set that its own sample names, so a reloaded set
+// swaps in at a sample boundary, and we mark an output valid only once the filters' history has
+// been refilled after the latest enable reload.
 module iqc_channel #(
   parameter int IMAGE_TAPS = 5
 ) (

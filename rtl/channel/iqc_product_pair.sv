@@ -1,4 +1,4 @@
-// First half of c1 * s1 +/- c2 * s2: the products on the high and the low coefficient byte
+// First stage of c1 * s1 +/- c2 * s2, with the products on the high and low coefficient byte summed apart
 module iqc_product_pair #(
   parameter bit SUBTRACT = 1'b0
 ) (

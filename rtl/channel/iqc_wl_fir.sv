@@ -1,4 +1,4 @@
-// Widely-linear FIR: direct term a * z(n-D), IMAGE_TAPS taps on conj(z), round and saturate to 14 bits
+// Widely-linear FIR with the direct term, IMAGE_TAPS taps on the conjugate and the 14-bit output register
 module iqc_wl_fir #(
   parameter int IMAGE_TAPS = 5
 ) (
