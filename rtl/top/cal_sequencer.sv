@@ -1,8 +1,8 @@
-// Calibration run sequencer: tone handshake, capture, then correlation and LMS channel by channel.
-// A run starts when the register file marks it busy. It raises tone_req, starts the capture in the
-// cycle after it sees tone_sync with tone_ack, and latches every masked channel's band there. After
-// the capture it visits each masked channel whose corrected words were all valid, in channel order.
-// A BAND write to a masked channel from capture start until the first LMS write aborts the run.
+// The sequencer runs a calibration from the tone handshake to the last coefficient write-back.
+// A run starts when the register file marks it busy. We raise tone_req, start the capture in the
+// cycle after tone_sync is seen with tone_ack, and latch the masked channels' bands there. Then each
+// masked channel whose corrected words were all valid is correlated and updated, in channel order,
+// and a BAND write to a masked channel before the first LMS write aborts the run.
 module cal_sequencer (
   input  logic            clk,
   input  logic            rst_n,

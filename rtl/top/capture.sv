@@ -1,7 +1,7 @@
-// Capture RAMs: a raw and a corrected 256-word buffer for each channel, with their read paths.
-// During a run the raw RAM at address n takes the ADC sample applied n cycles after the tone_sync
-// cycle, and the corrected RAM takes the output carrying that sample 20 + D cycles later, at the
-// same address. Afterwards the correlator streams the corrected words out, and outside a run the
+// Each channel has a raw and a corrected capture RAM of 256 words, written in the same cycles.
+// The raw RAM at address n takes the ADC sample applied n cycles after the tone_sync cycle, and the
+// corrected RAM takes the output that carries the same sample 20 + D cycles later, at the same
+// address. After the capture the correlator streams the corrected words out, and outside a run the
 // ring reads single words. Every RAM output is registered at its pins before any mux.
 module capture #(
   parameter int IMAGE_TAPS = 5

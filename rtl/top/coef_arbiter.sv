@@ -1,4 +1,4 @@
-// Coefficient port of one partition: one open request, writes before reads, the LMS before the ring
+// Coefficient port of one partition, with one request open at a time
 module coef_arbiter (
   input  logic        clk,
   input  logic        ram_rst_n,
@@ -27,7 +27,7 @@ module coef_arbiter (
   logic owner_lms;
   logic clk_fields;
 
-  // priority
+  // writes before reads, then the LMS before the ring
   assign pick_lms = lms_req & (lms_write | ~ring_req | ~ring_write);
 
   // A request waits for the channel's gate, which it opens through request_open.

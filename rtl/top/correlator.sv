@@ -1,7 +1,7 @@
-// Time-shared correlator: one complex multiply-accumulate pass over a channel's corrected capture.
-// It streams the 256 corrected words out of the capture RAM, multiplies each against the tone,
-// and sums y * conj(e) for the desired tone and y * e for the image. The rounded sums of the last
-// pass over each channel stay in that channel's CORR registers.
+// The correlator makes one complex multiply-accumulate pass over a channel's corrected capture.
+// It streams the 256 words out of the capture RAM, multiplies each by the tone, and sums y * conj(e)
+// for the desired tone and y * e for the image. The rounded sums stay in that channel's CORR
+// registers until its next pass.
 module correlator (
   input  logic               clk,
   input  logic               rst_n,

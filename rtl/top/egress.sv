@@ -14,8 +14,8 @@ module egress (
 );
 
   // transport registers
-  // No reset is needed here: the egress clock runs through every reset, so the partitions' cleared
-  // outputs reach these registers before the beamformer registers are released.
+  // The egress clock runs through every reset, so the partitions' cleared outputs reach these
+  // registers before the beamformer registers are released. They need no reset of their own.
   always_ff @(posedge clk) begin
     transport_i     <= out_i;
     transport_q     <= out_q;

@@ -1,4 +1,4 @@
-// Regional clock gate enables and the channel enable sequencing
+// Regional clock gate enables and channel enable sequencing
 module gate_ctrl (
   input  logic       clk,
   input  logic       rst_n,
@@ -35,9 +35,7 @@ module gate_ctrl (
     end
   end
 
-  // channel gates
-  // The gate opens first and cfg_enable rises two cycles after it. On disable cfg_enable falls at
-  // once and the gate closes 20 cycles later, once the pipeline has drained.
+  // channel gates and cfg_enable
   for (genvar channel = 0; channel < 4; channel++) begin : g_channel
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

@@ -1,7 +1,7 @@
-// LMS update of the centre image tap b_D of one channel, written back through the coefficient port.
-// It first forms g = I * D on one shared multiplier over eight cycles and rounds both components by
-// LMS_SHIFT. Then for each word of the latched band's set it reads the word, replaces b_D in the
-// centre word, and writes the word back, so that the whole set is rewritten in word order.
+// The LMS updates the centre image tap b_D of one channel and writes the set back through the
+// coefficient port. We first form g = I * D on one shared multiplier over eight cycles and round
+// both components by LMS_SHIFT. Then each word of the latched band's set is read, the centre word
+// gets its new b_D, and the word is written back, so the whole set is rewritten in word order.
 module lms #(
   parameter int IMAGE_TAPS = 5
 ) (

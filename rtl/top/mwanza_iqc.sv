@@ -1,4 +1,4 @@
-// Mwanza-IQC top: four channel partitions under a strip of calibration, capture, ring and egress logic
+// Mwanza-IQC top, with four channel partitions under a strip of calibration, capture, ring and egress logic
 module mwanza_iqc #(
   parameter int IMAGE_TAPS = 5
 ) (

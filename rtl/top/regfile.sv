@@ -1,7 +1,7 @@
-// Control and status registers on clk_dsp, reached one byte at a time from the ring.
-// Most accesses finish in the cycle after the crossing takes them. A COEF_CMD write waits for the
-// partition's acknowledge and a read of CAP_DATA at 0x00E4 waits for the capture RAM, and the
-// response leaves only then. Groups that load rarely sit behind their own leaf clock gates.
+// The register file holds the control and status registers on clk_dsp, reached a byte at a time
+// from the ring. Most accesses finish in the cycle after the crossing takes them. A COEF_CMD write
+// waits for the partition's acknowledge and a read of CAP_DATA at 0x00E4 waits for the capture RAM,
+// and only then does the response leave. Groups that load rarely sit behind their own leaf gates.
 module regfile #(
   parameter int IMAGE_TAPS = 5
 ) (
@@ -125,9 +125,7 @@ module regfile #(
     endcase
   end
 
-  // refusals
-  // Ring coefficient writes to a channel of the running calibration, and capture reads while a
-  // run is busy, are refused with BUSY.
+  // BUSY refusals
   always_comb begin
     if (access_write) begin
       refuse = is_coef_command & access_wdata[4] & cal_locked[access_wdata[1:0]];
@@ -332,7 +330,6 @@ module regfile #(
   end
 
   // calibration control and status
-  // A start is taken only with a non-zero mask and no run busy. The mask is stored on every write.
   assign cal_start = cal_ctrl_write & access_wdata[7] & (access_wdata[3:0] != 4'd0) & ~cal_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1,7 +1,7 @@
-// clk_dsp half of the ring crossing: takes a request, runs it on the register file, acknowledges.
-// The fields are copied on the edge where the synchronized request first reads 1. If the request
-// falls before the access ends, the ring side was reset: the access still completes once, and no
-// acknowledge is raised for it.
+// The clk_dsp half of the ring crossing runs one request at a time on the register file.
+// It copies the fields on the edge where the synchronized request first reads 1 and raises the
+// acknowledge when the access is done. A request that falls before its access ends was dropped by a
+// ring reset, so the access still completes once but is never acknowledged.
 module ring_dsp_port (
   input  logic        clk,
   input  logic        rst_n,
@@ -80,7 +80,7 @@ module ring_dsp_port (
     end
   end
 
-  // A request that falls before its access ends was abandoned by a ring reset.
+  // request dropped by a ring reset
   always_ff @(posedge clk) begin
     if (state == PORT_IDLE) begin
       abandoned <= 1'b0;

@@ -1,4 +1,4 @@
-// Register ring interface: the clk_ring node, the clk_dsp port and the synchronizers between them
+// Register ring interface with its clk_ring node, clk_dsp port and the synchronizers between them
 module ring_if (
   input  logic        clk_ring,
   input  logic        rst_ring_n,
@@ -63,7 +63,7 @@ module ring_if (
     .q     (acknowledge_synced)
   );
 
-  // The node answers NOT_READY while this reads 0, so it follows the clk_dsp side's reset.
+  // clk_dsp side out of reset
   iqc_sync2 u_ready_sync (
     .clk   (clk_ring),
     .rst_n (rst_ring_n),

@@ -1,7 +1,7 @@
-// Ring node on clk_ring: frame parsing, forwarding, responses and the ring half of the crossing.
+// The ring node runs on clk_ring and holds the ring half of the crossing.
 // Every byte of a frame that is not for this node leaves on ring_out one cycle after it arrived,
-// a request's hop count decremented. A request with hop count 0 is consumed, sent across to the
-// clk_dsp side as one four-phase transfer, and answered with a four-byte response frame.
+// with a request's hop count decremented. A request with hop count 0 is consumed, sent across to
+// the clk_dsp side as one four-phase transfer, and answered with a four-byte response frame.
 module ring_node (
   input  logic        clk,
   input  logic        rst_n,
@@ -144,8 +144,8 @@ module ring_node (
   end
 
   // response contents
-  // An acknowledge wins over a clk_dsp reset seen in the same cycle: the read data is a held
-  // field and is still good. Every status but OK carries 0.
+  // An acknowledge wins over a clk_dsp reset seen in the same cycle, because the read data is a
+  // held field and still good. Every status but OK carries 0.
   always_ff @(posedge clk) begin
     if (node_state == NODE_IDLE && request_complete) begin
       response_code <= dsp_ready ? STATUS_ERROR : STATUS_NOT_READY;

@@ -1,7 +1,6 @@
-// Calibration tone NCO: phase accumulator and quarter-wave sine and cosine table.
-// The phase restarts at 0 for capture address 0 and advances by TONE_INC for each address, so it
-// stays aligned to the tone_sync sample. Its top 8 bits pick a quarter-wave entry and a sign, and
-// the outputs leave three registers after the phase.
+// The tone NCO gives the sine and cosine of the calibration tone for each capture address.
+// Its phase restarts at 0 for address 0 and advances by TONE_INC for each address, so it stays
+// aligned to the tone_sync sample. The top 8 phase bits pick a quarter-wave entry and a sign.
 module tone_nco (
   input  logic               clk,
   input  logic               scan_en,
