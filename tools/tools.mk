@@ -8,8 +8,14 @@ export PLATFORM_DIR SRAM_DIR THREADS
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH = gatesyn $(SYNTH_SCRIPT)
 
-# layout: one Tcl stage per call, pinned to THREADS
+# layout: one Tcl stage per call, pinned to THREADS. Steps that need the tool's own commands are
+# procedures in the hooks file, which every stage sources.
 PNR = laypnr -no_splash -threads $(THREADS) -exit
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export LAYOUT_HOOKS
 
 # pictures, from DEF
 VIEWER = env QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 1 -exit
+
+# GDS merge
+GDS_MERGE = klayout -b -r

@@ -1,0 +1,29 @@
+# Layout steps written with the layout tool's own commands and options. Every flow stage sources
+# this file through flow/load.tcl, and calls these procedures by name.
+
+# clock tree
+# The tree builder spends skew on timing unless -max_skew bounds it. Sinks take the fanout limit
+# of the cells' Liberty, so clusters stay at cluster_size or less.
+proc build_clock_tree {cluster_size max_skew sink_slew} {
+    clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew \
+        -max_sink_slew $sink_slew -apply_ndr none
+}
+
+# design repair on nets under case analysis
+# scan_en and test_mode are held by case analysis in func, and get a buffer tree only with
+# -case_ports.
+proc repair_limits {slew_margin cap_margin} {
+    repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
+}
+
+# failing paths, by register, for the run records
+proc write_failing_paths {file} {
+    report_failing_paths -format tsv -slack_max 0 -file $file
+}
+
+# repair after detailed routing
+# Rounds of repair on extracted parasitics, each routed again and undone if it loses.
+proc repair_routed {rules setup_margin hold_margin} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules] -repair_args {-skip_pin_swap} -hold_args {-skip_pin_swap}
+}
