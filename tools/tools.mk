@@ -19,3 +19,11 @@ VIEWER = env QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 1 -exit
 
 # GDS merge
 GDS_MERGE = klayout -b -r
+
+# --- check scripts (checks/checks.mk) ---
+# Templates that the scripts fill in: {files} a file list, {top} the bench, {seed} and {module} a
+# random start, {vcd} a dump. Each runs on CHECK_THREADS, which checks/checks.mk sets.
+CHECK_SIM = poppy sim --threads $(CHECK_THREADS) -f {files} --top {top}
+CHECK_SIM_RANDOM_START = --two-state=random:{seed} --two-state-module {module}
+CHECK_SIM_DUMP = -vcd {vcd} +vcd_arrays
+CHECK_TIMER = laypnr -no_splash -threads $(CHECK_THREADS) -exit
