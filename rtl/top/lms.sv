@@ -72,7 +72,7 @@ module lms #(
   function automatic logic signed [17:0] round_step(input logic signed [32:0] value, input logic [4:0] amount);
     logic        round_bit;
     logic signed [33:0] shifted;
-    round_bit = (amount == 5'd0) ? 1'b0 : value[6'(amount) - 6'd1];
+    round_bit = (amount == 5'd0) ? 1'b0 : value[{1'b0, amount - 5'd1}];
     shifted   = 34'(value >>> amount) + 34'(round_bit);
     if (shifted > 34'sd131071) begin
       return 18'sd131071;
