@@ -1,4 +1,4 @@
-# Synthesis and layout through placement, for the partition and the top
+# Synthesis and layout of the partition and the top, from RTL to GDS and the partition's views
 
 # A stage reruns only when its command or the content of an input changes (flow/stamp.py).
 
@@ -10,10 +10,13 @@ LIB_RTL ?= $(sort $(wildcard rtl/lib/*.sv))
 CHANNEL_RTL ?= $(LIB_RTL) $(sort $(wildcard rtl/channel/*.sv))
 TOP_RTL ?= $(CHANNEL_RTL) $(sort $(wildcard rtl/top/*.sv))
 
-FLOW_COMMON := flow/load.tcl flow/block.tcl flow/tracks.tcl
+FLOW_COMMON := flow/load.tcl flow/block.tcl flow/tracks.tcl flow/constraints.tcl $(LAYOUT_HOOKS) flow/block_diodes.tcl
 CHANNEL_SETTINGS := $(FLOW_COMMON) flow/iqc_channel/config.tcl constraints/iqc_channel/func.sdc
 TOP_SETTINGS := $(FLOW_COMMON) flow/mwanza_iqc/config.tcl constraints/mwanza_iqc/func.sdc
 PARTITION_VIEWS := $(CHANNEL)/iqc_channel.lef $(foreach corner,slow typ fast,$(CHANNEL)/iqc_channel_$(corner).lib)
+
+# Repair after the clock tree works on the slow and the fast corner together.
+REPAIR_CORNERS := CORNERS="slow fast"
 
 # $(call synth_stage,LEVEL,RTL,OPTIONS)
 define synth_stage
@@ -44,7 +47,31 @@ $(call layout_stage,$(1),3_4_timing_shift,$(BUILD)/$(1)/3_3_place.odb $(2) const
 python3 flow/check_floorplan.py $(1) $(BUILD)/$(1)/3_3_place.def $(if $(3),--partition-lef $(CHANNEL)/iqc_channel.lef)
 endef
 
-.PHONY: synth-channel place-channel views-channel synth-top place-top flow early images check-floorplan-bad
+# $(call route_stages,LEVEL,SETTINGS,PARTITION)
+define route_stages
+$(call layout_stage,$(1),4_1_cts,$(BUILD)/$(1)/3_3_place.odb $(2) $(3),$(BUILD)/$(1)/4_1_cts.odb $(BUILD)/$(1)/4_1_cts.def,flow/cts.tcl,$(REPAIR_CORNERS))
+$(call layout_stage,$(1),5_1_grt,$(BUILD)/$(1)/4_1_cts.odb $(2) $(3),$(BUILD)/$(1)/5_1_grt.odb $(BUILD)/$(1)/5_1_grt.def,flow/global_route.tcl,$(REPAIR_CORNERS))
+$(call layout_stage,$(1),5_2_route,$(BUILD)/$(1)/5_1_grt.odb $(2) $(3),$(BUILD)/$(1)/5_2_route.odb $(BUILD)/$(1)/5_2_route.def,flow/detail_route.tcl,$(REPAIR_CORNERS))
+$(call layout_stage,$(1),6_1_final,$(BUILD)/$(1)/5_2_route.odb $(2) $(3),$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.spef,flow/finish.tcl,$(REPAIR_CORNERS))
+$(call layout_stage,$(1),6_2_timing_func,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(2) $(3),$(BUILD)/$(1)/reports/6_final_func.summary,flow/report_final.tcl,$(REPAIR_CORNERS) MODE=func)
+$(call layout_stage,$(1),6_2_timing_shift,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(2) constraints/$(1)/shift.sdc $(3),$(BUILD)/$(1)/reports/6_final_shift.summary,flow/report_final.tcl,$(REPAIR_CORNERS) MODE=shift)
+endef
+
+# $(call gds_stage,LEVEL,LEF,GDS)
+define gds_stage
+$(STAMP) $(BUILD)/$(1)/stamps/6_3_gds --log $(BUILD)/$(1)/logs/6_3_gds.log \
+	--inputs $(BUILD)/$(1)/final.def flow/gds.py $(2) $(3) --outputs $(BUILD)/$(1)/final.gds -- \
+	$(GDS_MERGE) flow/gds.py -rd def_file=$(BUILD)/$(1)/final.def -rd out=$(BUILD)/$(1)/final.gds \
+	-rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(2)" -rd gds="$(3)"
+endef
+
+KIT_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+
+.PHONY: synth-channel place-channel route-channel gds-channel views synth-top place-top route-top gds-top
+.PHONY: flow early images check-floorplan-bad
+
+# partition
 
 synth-channel:
 	$(call synth_stage,iqc_channel,$(CHANNEL_RTL),SYNTH_BLACKBOX= SYNTH_PARAMETERS=IMAGE_TAPS=$(IMAGE_TAPS))
@@ -52,18 +79,34 @@ synth-channel:
 place-channel: synth-channel
 	$(call place_stages,iqc_channel,$(CHANNEL_SETTINGS),)
 
-views-channel: place-channel
-	$(call layout_stage,iqc_channel,3_5_views_slow,$(CHANNEL)/3_3_place.odb $(CHANNEL_SETTINGS),$(CHANNEL)/iqc_channel_slow.lib $(CHANNEL)/iqc_channel.lef,flow/views.tcl,CORNER=slow)
-	$(call layout_stage,iqc_channel,3_5_views_typ,$(CHANNEL)/3_3_place.odb $(CHANNEL_SETTINGS),$(CHANNEL)/iqc_channel_typ.lib,flow/views.tcl,CORNER=typ)
-	$(call layout_stage,iqc_channel,3_5_views_fast,$(CHANNEL)/3_3_place.odb $(CHANNEL_SETTINGS),$(CHANNEL)/iqc_channel_fast.lib,flow/views.tcl,CORNER=fast)
+route-channel: place-channel
+	$(call route_stages,iqc_channel,$(CHANNEL_SETTINGS),)
+
+gds-channel: route-channel
+	$(call gds_stage,iqc_channel,$(KIT_LEF),$(KIT_GDS))
+
+# Each corner's view is written in a session of its own.
+views: route-channel
+	$(call layout_stage,iqc_channel,6_4_views_slow,$(CHANNEL)/final.odb $(CHANNEL)/final.spef $(CHANNEL_SETTINGS),$(CHANNEL)/iqc_channel_slow.lib $(CHANNEL)/iqc_channel.lef,flow/views.tcl,CORNER=slow)
+	$(call layout_stage,iqc_channel,6_4_views_typ,$(CHANNEL)/final.odb $(CHANNEL)/final.spef $(CHANNEL_SETTINGS),$(CHANNEL)/iqc_channel_typ.lib,flow/views.tcl,CORNER=typ)
+	$(call layout_stage,iqc_channel,6_4_views_fast,$(CHANNEL)/final.odb $(CHANNEL)/final.spef $(CHANNEL_SETTINGS),$(CHANNEL)/iqc_channel_fast.lib,flow/views.tcl,CORNER=fast)
+
+# top
 
 synth-top:
 	$(call synth_stage,mwanza_iqc,$(TOP_RTL),SYNTH_BLACKBOX=iqc_channel SYNTH_PARAMETERS=)
 
-place-top: synth-top views-channel
+place-top: synth-top views
 	$(call place_stages,mwanza_iqc,$(TOP_SETTINGS),$(PARTITION_VIEWS))
 
-flow: place-channel place-top
+route-top: place-top
+	$(call route_stages,mwanza_iqc,$(TOP_SETTINGS),$(PARTITION_VIEWS))
+
+gds-top: route-top gds-channel
+	$(call gds_stage,mwanza_iqc,$(KIT_LEF) $(CHANNEL)/iqc_channel.lef,$(KIT_GDS) $(CHANNEL)/final.gds)
+
+# both levels through detailed routing
+flow: route-channel route-top
 
 # early sign-off on each placed DEF
 early: flow
@@ -71,17 +114,19 @@ early: flow
 	signoff run signoff/mwanza_iqc.toml --early $(TOP)/3_3_place.def
 
 # layout pictures under runs/
-# $(call picture,LEVEL)
+# $(call picture,LEVEL,STAGE,NAME)
 define picture
-env IMAGE_DEF=$(BUILD)/$(1)/3_3_place.def IMAGE_PNG=$(BUILD)/$(1)/3_3_place.png IMAGE_WIDTH=1600 \
-	PARTITION_LEF=$(CHANNEL)/iqc_channel.lef $(VIEWER) flow/image.tcl > $(BUILD)/$(1)/logs/image.log 2>&1
-convert $(BUILD)/$(1)/3_3_place.png -resize 800x800 -colors 16 -strip runs/$(1)_placed.png
+env IMAGE_DEF=$(BUILD)/$(1)/$(2).def IMAGE_PNG=$(BUILD)/$(1)/$(2).png IMAGE_WIDTH=1600 \
+	PARTITION_LEF=$(CHANNEL)/iqc_channel.lef $(VIEWER) flow/image.tcl > $(BUILD)/$(1)/logs/image_$(2).log 2>&1
+convert $(BUILD)/$(1)/$(2).png -resize 800x800 -colors 16 -strip runs/$(1)_$(3).png
 endef
 
 images: flow
 	mkdir -p runs
-	$(call picture,iqc_channel)
-	$(call picture,mwanza_iqc)
+	$(call picture,iqc_channel,3_3_place,placed)
+	$(call picture,mwanza_iqc,3_3_place,placed)
+	$(call picture,iqc_channel,final,routed)
+	$(call picture,mwanza_iqc,final,routed)
 
 # The floorplan check must refuse a partition with a RAM turned pins-up.
 check-floorplan-bad:

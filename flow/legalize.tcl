@@ -12,10 +12,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 buffer_ports
 
 # slew, load and fanout
-# scan_en and test_mode stand under case analysis in func, so their nets need -case_ports to get
-# a buffer tree.
+# scan_en and test_mode stand under case analysis in func, and get their buffer trees here too.
 estimate_parasitics -placement
-repair_design -case_ports -slew_margin 10 -cap_margin 10
+repair_limits 10 10
 
 detailed_placement
 

@@ -7,14 +7,28 @@ set sram_dir $::env(SRAM_DIR)
 source flow/block.tcl
 source flow/$level/config.tcl
 
-# Liberty of one corner
-# Timing views are written one corner a session, so a stage loads the slow corner unless told.
-set corner slow
-if {[info exists ::env(CORNER)]} { set corner $::env(CORNER) }
-set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set ram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
-read_liberty $sram_dir/lib/${ram_master}_$ram_corner.lib
+# Liberty by corner
+# Timing views are written one corner a session, and a stage loads the slow corner unless told.
+# Repair after the clock tree loads the slow and fast corners together (CORNERS).
+set corners slow
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
+} elseif {[info exists ::env(CORNER)]} {
+    set corners $::env(CORNER)
+}
+set corner [lindex $corners 0]
+set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set ram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+set corner_option {}
+if {[llength $corners] > 1} { define_corners {*}$corners }
+foreach name $corners {
+    if {[llength $corners] > 1} { set corner_option [list -corner $name] }
+    read_liberty {*}$corner_option $platform/lib/sg13g2_stdcell_[dict get $cell_corners $name].lib
+    read_liberty {*}$corner_option $sram_dir/lib/${ram_master}_[dict get $ram_corners $name].lib
+    if {$level eq "mwanza_iqc"} {
+        read_liberty {*}$corner_option $::env(PARTITION_RESULTS)/iqc_channel_$name.lib
+    }
+}
 
 # physical views
 read_lef $platform/lef/sg13g2_tech.lef
@@ -23,7 +37,8 @@ read_lef $sram_dir/lef/$ram_master.lef
 
 # hardened partition
 if {$level eq "mwanza_iqc"} {
-    set partition_views $::env(PARTITION_RESULTS)
-    read_lef $partition_views/iqc_channel.lef
-    read_liberty $partition_views/iqc_channel_$corner.lib
+    read_lef $::env(PARTITION_RESULTS)/iqc_channel.lef
 }
+
+# steps that take the layout tool's own commands
+source $::env(LAYOUT_HOOKS)

@@ -21,5 +21,5 @@ check_setup -verbose >> $report.summary
 
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout capacitance slew} -digits 3 > $report.max
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 > $report.min
-report_failing_paths -format tsv -slack_max 0 -file $report.failing.tsv
+write_failing_paths $report.failing.tsv
 puts [exec cat $report.summary]

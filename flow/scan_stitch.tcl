@@ -52,6 +52,25 @@ proc net_of {iterm} {
     return $net
 }
 
+# What drove a scan output before the stitch, a tie or buffers from one, reads nothing now. It goes,
+# because a leftover net under the port's name would drive the port a second time in the netlist.
+proc remove_unread {net} {
+    if {[llength [$net getBTerms]] > 0} return
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+    }
+    set inputs {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend inputs [$pin getNet] }
+        }
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] { remove_unread $input }
+}
+
 # scan flops by clock root
 set flops_of {}
 foreach inst [$block getInsts] {
@@ -126,15 +145,7 @@ dict for {root chains} $scan_chains_of {
         set tied [$port_out getNet]
         $port_out disconnect
         $port_out connect $previous
-        if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-            foreach iterm [$tied getITerms] {
-                set inst [$iterm getInst]
-                if {[string match sg13g2_tie* [[$inst getMaster] getName]] && [llength [$tied getITerms]] == 1} {
-                    odb::dbInst_destroy $inst
-                }
-            }
-            if {[llength [$tied getITerms]] == 0} { odb::dbNet_destroy $tied }
-        }
+        if {$tied ne "NULL"} { remove_unread $tied }
         puts "scan chain $chain: [llength $order] flops on $root"
     }
 }

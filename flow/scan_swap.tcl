@@ -27,8 +27,10 @@ foreach inst [$block getInsts] {
         if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
         lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
     }
+    set region [$inst getRegion]
     odb::dbInst_destroy $inst
     set scan [odb::dbInst_create $block [$db findMaster [dict get $scan_masters $plain]] $name]
+    if {$region ne "NULL"} { $region addInst $scan }
     foreach {pin net} $connections { [$scan findITerm $pin] connect $net }
     [$scan findITerm SCE] connect $scan_enable
     incr swapped

@@ -1,11 +1,11 @@
-# Abstract and timing view of the placed partition, one corner a session
+# Abstract and timing view of the routed partition, one corner a session
 
 source flow/load.tcl
-read_db $results/3_3_place.odb
+read_db $results/final.odb
 set ::timing_views 1
+set ::clock_tree_built 1
 read_sdc constraints/$level/func.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+read_spef $results/final.spef
 
 write_timing_model -library_name ${level}_$corner $results/${level}_$corner.lib
 if {$corner eq "slow"} {

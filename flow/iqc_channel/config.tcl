@@ -9,24 +9,28 @@ set core_margin_x 3.84
 set core_margin_y 3.78
 
 # coefficient RAMs
-# Both RAMs stand in the north-east corner with their pins down. A band of rows above the upper
-# RAM lets the north pins over it reach the logic, and the rows between the two RAMs hold the
-# registers at the upper RAM's pins.
+# Both RAMs stand in the north-east corner with their pins down, a band of rows under the north
+# edge. The rows between the two RAMs hold the registers at the upper RAM's pins. Every wire to
+# those pins enters the gap from the west, so the column of rows beside the RAMs is kept at a
+# quarter density, which took the global route's overflow there from 1,853 tracks to 123.
 set ram_top_band 18.9
 set ram_gap 56.7
 set ram_halo_x 4.8
 set ram_halo_y 3.78
+set ram_side_band 24.0
+set ram_side_density 25
 
 # pins
-# adc_* enter on the south edge under the ingress logic. The north edge carries the samples out
-# to the west of the clock pin and the control, scan and coefficient ports over the RAMs to the east.
+# adc_* enter on the south edge under the ingress logic. The RAMs block Metal1 to Metal4, so no
+# wire can drop across them, and every other signal pin stands on the north edge west of the
+# RAMs: the sample outputs first, then the control, scan and coefficient ports next to the RAMs.
+# The clock pin takes the middle of the north edge.
 set pin_layer Metal4
 set south_pins {adc_i* adc_q*}
 set north_west_pins {out_i* out_q* out_valid raw_i* raw_q* raw_valid cfg_* band_*}
 set north_east_pins {rst_dsp_n test_mode scan_en scan_in* scan_out* coef_req coef_write coef_addr* coef_wdata* coef_ack coef_rdata*}
 set clock_pin clk_dsp
 set pin_edge_clearance 9.6
-set clock_pin_clearance 4.8
 set south_pin_pitch 4.8
 
 # power grid
@@ -45,3 +49,31 @@ set max_routing_layer Metal5
 # scan
 # Chains by the clock root of their flops
 set scan_chains_of {clk_dsp {0 1 2 3}}
+
+# clock tree
+# The kit's fanout limit of 8 holds on clock nets too. The tree's own skew is kept well inside the
+# 0.6 ns that the partition may have, because the port registers must lie within 300 ps of their
+# mean arrival. A slow-corner slew of 0.25 ns at the clock pins keeps the typical one under 150 ps.
+set tree_cluster_size 8
+set tree_max_skew 0.1
+set tree_sink_slew 0.25
+set tree_setup_margin 0.1
+
+# hold
+# Every hold check gets 0.05 ns of margin in layout, and the RAMs 0.1 ns more than the SDC's
+# 0.05 ns uncertainty.
+set hold_margin 0.05
+set ram_hold_uncertainty 0.15
+
+# global routing
+# Metal2 carries most pin access, so it keeps the most room.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_setup_margin 0.05
+
+# antennas
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# fill
+# Decap cells break Metal1 spacing next to some cells, so the rows take plain fill only.
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

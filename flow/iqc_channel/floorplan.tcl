@@ -65,9 +65,14 @@ foreach inst $rams y [list $upper_y $lower_y] {
 }
 cut_rows -halo_width_x $ram_halo_x -halo_width_y $ram_halo_y
 
+# Rows beside the RAMs' west edge are kept at part density, because every wire to the upper RAM's
+# pins and to the north ports passes down that side.
+set side_right [expr {$ram_x - $ram_halo_x}]
+create_blockage -region [list [expr {$side_right - $ram_side_band}] $lower_y $side_right $core_top] -max_density $ram_side_density
+
 # pins
-# The clock pin takes the middle of the north edge. The west group spreads over the edge to its
-# left, the east group to its right, and the ADC pins over the middle of the south edge.
+# The north pins spread over the edge west of the RAMs, the clock pin takes the middle of the north
+# edge, and the ADC pins the middle of the south edge.
 proc ports_matching {patterns} {
     set found {}
     foreach pattern $patterns {
@@ -93,10 +98,8 @@ proc spread_pins {names layer y from to} {
 
 set middle [expr {$die_width / 2}]
 place_pin -pin_name $clock_pin -layer $pin_layer -location [list [expr {round($middle / $site_width) * $site_width}] $die_height] -force_to_die_boundary
-spread_pins [ports_matching $north_west_pins] $pin_layer $die_height \
-    $pin_edge_clearance [expr {$middle - $clock_pin_clearance}]
-spread_pins [ports_matching $north_east_pins] $pin_layer $die_height \
-    [expr {$middle + $clock_pin_clearance}] [expr {$die_width - $pin_edge_clearance}]
+spread_pins [concat [ports_matching $north_west_pins] [ports_matching $north_east_pins]] $pin_layer $die_height \
+    $pin_edge_clearance [expr {$ram_x - $ram_halo_x - $pin_edge_clearance}]
 set south [ports_matching $south_pins]
 set south_span [expr {[llength $south] * $south_pin_pitch}]
 spread_pins $south $pin_layer 0 [expr {$middle - $south_span / 2}] [expr {$middle + $south_span / 2}]

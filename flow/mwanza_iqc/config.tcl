@@ -11,6 +11,7 @@ set strip_band_min 40.0
 # A band of rows under the partitions takes the ADC ports' buffers, so each stands between its
 # pin on the die edge and the partition's pin.
 set port_band 11.34
+set rail_clearance 1.26
 
 # capture RAMs
 # Each channel's pair stands over its partition, against the side that leaves the west end free
@@ -19,6 +20,14 @@ set port_band 11.34
 set pair_side {east west east west}
 set ram_halo_x 4.8
 set ram_halo_y 3.78
+
+# clock root
+# The root mux stands two rows under the north edge, each regional gate 6 um to one side of it. The
+# gate controller's fence is twice as wide as tall, at 50% utilization.
+set root_rows_down 2
+set gate_offset_x 6.0
+set regional_gates {u_gate_ch0 u_gate_ch1 u_gate_ch2 u_gate_ch3 u_gate_calib u_gate_capture u_gate_egress u_gate_control}
+set fence_utilization 0.5
 
 # pins
 # ADC pins stand under their partition's own ADC pins, beamformer pins over its sample outputs.
@@ -33,8 +42,10 @@ set west_pins {clk_ring rst_ring_n ring_in* ring_in_valid ring_out* ring_out_val
 # wide parallel lines never applies.
 set tm1_strap_width 4.0
 set tm1_strap_pitch 50.0
+set tm1_pair_spacing 2.0
 set tm2_strap_width 4.0
 set tm2_strap_pitch 30.0
+set tm2_pair_spacing 2.0
 set ram_strap_width 2.0
 set ram_strap_pitch 20.0
 
@@ -49,3 +60,36 @@ set max_routing_layer TopMetal1
 # Chains 0 to 15 run through the partitions. The top's own flops make chains 16 to 18 on clk_dsp
 # and chain 19 on clk_ring.
 set scan_chains_of {clk_dsp {16 17 18} clk_ring {19}}
+
+# clock tree
+# clk_scan runs to the root muxes through a buf_8 every 250 um. Each delay cell at the clk_ring root
+# adds about 0.5 ns at the slow corner.
+set scan_feed_cell sg13g2_buf_8
+set scan_feed_spacing 250.0
+set ring_delay_cell sg13g2_dlygate4sd3_1
+set ring_delay_step 0.5
+
+# The kit's fanout limit of 8 holds on clock nets too. The top's own registers are balanced against
+# the partitions' internal latency, which their timing views give.
+set tree_cluster_size 8
+set tree_max_skew 0.15
+set tree_sink_slew 0.25
+set tree_setup_margin 0.1
+
+# hold
+# Every hold check gets 0.05 ns of margin in layout, and the capture RAMs 0.1 ns more than the
+# SDC's 0.05 ns uncertainty.
+set hold_margin 0.05
+set ram_hold_uncertainty 0.15
+
+# global routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set route_setup_margin 0.05
+
+# antennas
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# fill
+# Decap cells break Metal1 spacing next to some cells, so the rows take plain fill only.
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

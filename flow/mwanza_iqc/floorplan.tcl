@@ -47,14 +47,15 @@ if {[llength $partitions] != 4 || [llength $rams] != 8} {
 set core_left [expr {ceil($die_margin / $site_width) * $site_width}]
 set core_bottom [expr {ceil($die_margin / $row_height) * $row_height}]
 set gap_x [expr {ceil($channel_width / $site_width) * $site_width}]
-set gap_y [expr {ceil($channel_width / $row_height) * $row_height}]
 set row_width [expr {4 * $partition_width + 3 * $gap_x}]
 set placed_area [expr {($cell_area + $scan_growth) * (1 + $layout_growth)}]
 set needed [expr {($placed_area / $strip_utilization + 8 * $ram_width * $ram_height) / $row_width}]
 set stacked [expr {2 * $ram_height + 3 * $strip_band_min}]
 set strip [expr {ceil(max($needed, $stacked) / $row_height) * $row_height}]
-set partition_bottom [expr {$core_bottom + $port_band}]
-set strip_bottom [expr {$partition_bottom + $partition_height + $gap_y}]
+# The partitions stand a rail's clearance above the port band, whose top supply rail would otherwise
+# lie half over their obstructions. The strip starts on a row.
+set partition_bottom [expr {$core_bottom + $port_band + $rail_clearance}]
+set strip_bottom [expr {$core_bottom + ceil(($port_band + $rail_clearance + $partition_height + $channel_width) / $row_height) * $row_height}]
 set core_top [expr {$strip_bottom + $strip}]
 set die_width [expr {2 * $core_left + $row_width}]
 set die_height [expr {$core_top + $core_bottom}]
@@ -74,14 +75,11 @@ proc channel_of {inst} {
 
 # partitions
 # The partitions stand on the port band, a channel apart, all in R0 so that every copy meets the
-# same wiring at its pins.
+# same wiring at its pins. They are placed after the RAMs' rows are cut.
 set partition_x {}
 foreach inst $partitions {
     set channel [channel_of $inst]
-    set x [expr {$core_left + $channel * ($partition_width + $gap_x)}]
-    dict set partition_x $channel $x
-    place_macro -macro_name [$inst getName] -location [list $x $partition_bottom] -orientation R0 -exact
-    $inst setPlacementStatus FIRM
+    dict set partition_x $channel [expr {$core_left + $channel * ($partition_width + $gap_x)}]
 }
 
 # capture RAMs
@@ -100,24 +98,91 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
     $inst setPlacementStatus FIRM
 }
+cut_rows -halo_width_x $ram_halo_x -halo_width_y $ram_halo_y
+
+foreach inst $partitions {
+    place_macro -macro_name [$inst getName] -location [list [dict get $partition_x [channel_of $inst]] $partition_bottom] -orientation R0 -exact
+    $inst setPlacementStatus FIRM
+}
+cut_rows -halo_width_x 0 -halo_width_y 0
+
+# clock roots and regional gates
+# The clk_dsp root mux stands under the clock pin in the middle of the strip, between the inner RAM
+# pairs, with the regional gates in a column on each side of it, the partitions' gates nearest.
+# Cells are found by the names of their wrappers.
+proc cell_of {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [$inst getName]]} { lappend found $inst }
+    }
+    if {[llength $found] == 0} { error "no cell matches $pattern" }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc on_site {x} {
+    global site_width
+    expr {round($x / $site_width) * $site_width}
+}
+
+# Each cell takes the orientation of the row it stands in, so its supply pins meet the rails.
+proc row_orientation {y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach row [[ord::get_db_block] getRows] {
+        if {abs([[$row getBBox] yMin] - round($y * $dbu)) < 2} { return [$row getOrient] }
+    }
+    error "no row at y $y"
+}
+
+set middle [on_site [expr {$die_width / 2}]]
+set root_y [expr {$core_top - $root_rows_down * $row_height}]
+set root [cell_of u_root_mux_dsp.u_cell]
+place_inst -name [$root getName] -location [list $middle $root_y] -orientation [row_orientation $root_y] -status FIRM
+
+# The clk_ring root mux stands on the row above, so that in shift clk_scan reaches both roots at
+# the same time.
+set ring_root [cell_of u_root_mux_ring.u_cell]
+set ring_y [expr {$root_y + $row_height}]
+place_inst -name [$ring_root getName] -location [list $middle $ring_y] -orientation [row_orientation $ring_y] -status FIRM
+set gates [lmap name $regional_gates { cell_of $name.u_cell }]
+foreach inst $gates index {0 1 2 3 4 5 6 7} {
+    set side [expr {$index % 2 ? 1 : -1}]
+    set x [on_site [expr {$middle + $side * $gate_offset_x - ($side < 0 ? [[$inst getMaster] getWidth] / double($dbu) : 0)}]]
+    set y [expr {$root_y - ($index / 2) * $row_height}]
+    place_inst -name [$inst getName] -location [list $x $y] -orientation [row_orientation $y] -status FIRM
+}
+
+# gate controller fence
+# gate_ctrl's cells stand in a fence right under the gates, so each enable path is short.
+set fenced [cell_of u_gate_ctrl.*]
+set fence_area 0.0
+foreach inst $fenced {
+    set fence_area [expr {$fence_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu * $dbu)}]
+}
+set fence_height [expr {ceil(sqrt($fence_area / $fence_utilization / 2) / $row_height) * $row_height}]
+set fence_width [on_site [expr {$fence_area / $fence_utilization / $fence_height}]]
+set fence_top [expr {$root_y - 4 * $row_height}]
+set fence [odb::dbRegion_create $block gate_ctrl]
+$fence setRegionType EXCLUSIVE
+odb::dbBox_create $fence [expr {round(($middle - $fence_width / 2) * $dbu)}] [expr {round(($fence_top - $fence_height) * $dbu)}] \
+    [expr {round(($middle + $fence_width / 2) * $dbu)}] [expr {round($fence_top * $dbu)}]
+foreach inst $fenced { $fence addInst $inst }
+puts [format "clock root at %.2f %.2f, gate_ctrl fence %.1f x %.1f um for %d cells" $middle $root_y $fence_width $fence_height [llength $fenced]]
 
 # keep-outs
-# Rows are cut flush with the macros, because a cut with a halo also drops the port band under the
-# partitions. The RAM halos are placement blockages instead. The channels beside and above the
-# partitions carry their pins' wires, so no cell stands there either.
-cut_rows -halo_width_x 0 -halo_width_y 0
-foreach inst $rams {
-    set box [$inst getBBox]
-    create_blockage -region [list [expr {[$box xMin] / double($dbu) - $ram_halo_x}] [expr {[$box yMin] / double($dbu) - $ram_halo_y}] \
-        [expr {[$box xMax] / double($dbu) + $ram_halo_x}] [expr {[$box yMax] / double($dbu) + $ram_halo_y}]]
-}
-foreach channel {0 1 2 3} {
+# The channels beside and above the partitions carry their pins' wires, so no cell stands there.
+foreach channel {0 1 2} {
     set x [dict get $partition_x $channel]
-    if {$channel < 3} {
-        create_blockage -region [list [expr {$x + $partition_width}] $partition_bottom [expr {$x + $partition_width + $gap_x}] $strip_bottom]
-    }
+    create_blockage -region [list [expr {$x + $partition_width}] $partition_bottom [expr {$x + $partition_width + $gap_x}] $strip_bottom]
 }
 create_blockage -region [list $core_left [expr {$partition_bottom + $partition_height}] [expr {$die_width - $core_left}] $strip_bottom]
+
+# Rows in those channels would only carry supply rails that touch the partitions' edges, so they go.
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] > round($partition_bottom * $dbu) && [$box yMin] < round($strip_bottom * $dbu)} {
+        odb::dbRow_destroy $row
+    }
+}
 
 # pins
 # A top pin that continues a partition pin stands on the die edge straight across from it.

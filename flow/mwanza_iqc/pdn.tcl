@@ -16,11 +16,34 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 # TopMetal2 carries the top's supply over the whole die, partitions included, and is where the
-# supply pins stand. TopMetal1 straps bring it down to the rails of the strip.
+# supply pins stand. TopMetal1 straps bring it down to the rails. They repeat with the partitions,
+# so that a VDD and VSS pair runs up the middle of each channel between them: those pairs are the
+# only way from the port band and from the TopMetal2 straps over the partitions to the strip.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set partition_left {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "iqc_channel"} continue
+    lappend partition_left [expr {[[$inst getBBox] xMin] / double($dbu)}]
+    set partition_width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+}
+set partition_left [lsort -real $partition_left]
+set repeat [expr {[lindex $partition_left 1] - [lindex $partition_left 0]}]
+set tm1_pitch [expr {$repeat / round($repeat / $tm1_strap_pitch)}]
+set tm1_pair [expr {2 * $tm1_strap_width + $tm1_pair_spacing}]
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set channel_middle [expr {[lindex $partition_left 0] + ($partition_width + $repeat) / 2 - $core_left}]
+set tm1_offset [expr {fmod($channel_middle - $tm1_pair / 2, $tm1_pitch)}]
+
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width -pitch $tm1_strap_pitch -offset [expr {$tm1_strap_pitch / 4}]
-add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_strap_width -pitch $tm2_strap_pitch -offset [expr {$tm2_strap_pitch / 4}] -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width -spacing $tm1_pair_spacing -pitch $tm1_pitch -offset $tm1_offset
+
+# Each VDD and VSS pair of TopMetal2 straps stands close together, and one pair runs along the port
+# band under the partitions.
+set tm2_pair [expr {2 * $tm2_strap_width + $tm2_pair_spacing}]
+add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_strap_width -spacing $tm2_pair_spacing -pitch $tm2_strap_pitch \
+    -offset [expr {($port_band - $tm2_pair) / 2}] -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -1,0 +1,41 @@
+# Clock tree, port budgets on the built tree, and setup and hold repair at the slow and fast corners
+
+source flow/load.tcl
+read_db $results/3_3_place.odb
+source flow/constraints.tcl
+set_dont_use $layout_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+if {$level eq "mwanza_iqc"} { source flow/mwanza_iqc/scan_clock.tcl }
+build_clock_tree $tree_cluster_size $tree_max_skew $tree_sink_slew
+
+# port budgets
+# The SDC counts port delays from the mean clock arrival at the registers, which the tree has
+# only now, so it is read again.
+set ::clock_tree_built 1
+source flow/constraints.tcl
+if {$level eq "mwanza_iqc"} { source flow/mwanza_iqc/ring_balance.tcl }
+estimate_parasitics -placement
+
+# repair on the tree
+repair_timing -setup -skip_pin_swap -setup_margin $tree_setup_margin
+repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# reports
+set report $results/reports/4_cts
+file mkdir [file dirname $report]
+report_clock_latency -digits 3 > $report.clock
+report_clock_skew -digits 3 >> $report.clock
+report_worst_slack -max -digits 3 > $report.summary
+report_tns -max -digits 3 >> $report.summary
+report_worst_slack -min -digits 3 >> $report.summary
+report_tns -min -digits 3 >> $report.summary
+report_design_area >> $report.summary
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 3 > $report.max
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 > $report.min
+puts [exec cat $report.summary]
+
+write_db $results/4_1_cts.odb
+write_def $results/4_1_cts.def

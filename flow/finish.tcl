@@ -1,0 +1,39 @@
+# Fill, the final database, and timing on extracted parasitics
+
+source flow/load.tcl
+read_db $results/5_2_route.odb
+set ::clock_tree_built 1
+source flow/constraints.tcl
+set_dont_use $layout_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# repair on extracted wires
+# Each round extracts, repairs, routes the touched nets again and keeps the round only if it gains.
+repair_routed $rc_rules $route_setup_margin $hold_margin
+
+# fill
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# The database and DEF are written before extraction, which drops the router's patches.
+write_db $results/final.odb
+write_def $results/final.def
+
+# timing on extracted parasitics
+extract_parasitics -ext_model_file $rc_rules
+write_spef $results/final.spef
+set report $results/reports/6_final
+file mkdir [file dirname $report]
+report_worst_slack -max -digits 3 > $report.summary
+report_tns -max -digits 3 >> $report.summary
+report_worst_slack -min -digits 3 >> $report.summary
+report_tns -min -digits 3 >> $report.summary
+report_design_area >> $report.summary
+report_clock_latency -digits 3 > $report.clock
+report_clock_skew -digits 3 >> $report.clock
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout capacitance slew} -digits 3 > $report.max
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 > $report.min
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.limits
+check_antennas -report_file $report.antenna.rpt
+puts [exec cat $report.summary]
