@@ -147,7 +147,7 @@ module ring_node (
   // An acknowledge wins over a clk_dsp reset seen in the same cycle, because the read data is a
   // held field and still good. Every status but OK carries 0.
   always_ff @(posedge clk) begin
-    if (node_state == NODE_IDLE && request_complete) begin
+    if (node_state == NODE_IDLE && request_complete && (!dsp_ready || request_unknown)) begin
       response_code <= dsp_ready ? STATUS_ERROR : STATUS_NOT_READY;
       response_data <= 8'h00;
     end else if (node_state == NODE_ISSUE && !dsp_ready) begin
