@@ -81,15 +81,16 @@ byte   contents
 =====  ==================================================================
 
 Codes are 0x1 read, 0x2 write, 0x8 OK, 0x9 NOT_READY, 0xA BUSY and 0xB ERROR.
-A response to a write carries the written data, and a response with an error
-status carries 0.
+A response to a write carries the written data, and a response other than OK
+carries 0.
 
 Registers
 ---------
 
 Registers are bytes in the ``clk_dsp`` domain. Writes to a read-only register
-are answered OK and change nothing. An address not in this table is answered
-ERROR. C is the channel, 0 to 3.
+are answered OK and change nothing, and bits that the table does not list read
+as 0. An address not in this table is answered ERROR. C is the channel, 0 to
+3.
 
 ==================  ============  ====  =====  ==============================================
 address             name          type  reset  fields
@@ -102,7 +103,8 @@ address             name          type  reset  fields
 0x0080 .. 0x0087    COEF_DATA     RW    0x00   the 64-bit word, byte 0x0080 is bits 7:0
 0x0088              COEF_ADDR     RW    0x00   band * 4 + word
 0x0089              COEF_CMD      WO    --     [1:0] channel, [4] 1 write / 0 read
-0x00A0              CAL_CTRL      RW    0x00   [3:0] channel mask, [7] start (reads 0)
+0x00A0              CAL_CTRL      RW    0x00   [3:0] channel mask, [7] start (reads 0,
+                                               ignored while a run is busy)
 0x00A1              CAL_STATUS    RO    0x00   [0] busy, [1] done, [2] aborted,
                                                [7:4] channel skipped in the last run
 0x00A2, 0x00A3      TONE_INC      RW    0x00   NCO phase step, low byte first
@@ -140,8 +142,8 @@ masked channel's band write between capture     the run aborts and writes nothin
 start and the first write-back
 masked channel's band write after the first     the run finishes into the latched band
 write-back
-masked channel disabled during capture          the channel is skipped and reported; its
-                                                set stays as it was
+masked channel whose corrected capture is not   the channel is skipped and reported; its
+valid throughout (disabled during capture)      set stays as it was
 ring words 0 to 2 in a buffer, then the LMS     the ring's stored words are dropped
 writes that channel
 coefficient write to another band before        the stored words of the first band are
@@ -149,7 +151,7 @@ word 3                                          dropped
 CAL_CTRL start while a run is busy              ignored
 ring read of CAP_DATA while a run is busy       refused with BUSY
 request while the ``clk_dsp`` side is in reset  NOT_READY
-request while the node owes a response          dropped, no response
+any frame while the node owes a response        dropped
 coefficient request to a disabled channel       its gate opens; the access is then served
 disable while a coefficient request is open     the request completes
 ==============================================  =============================================

@@ -199,7 +199,7 @@ Enable and disable
 
 On disable (``cfg_enable`` falls), samples take input valid 0 from the next
 edge, so no later output is valid. The top closes the channel's regional gate
-20 cycles later, once the pipeline has drained, and keeps the egress running
+20 edges after ``cfg_enable`` falls, once the pipeline has drained, and keeps the egress running
 until every channel's output is invalid. The DC accumulators and all sets keep
 their contents while the clock is stopped.
 
@@ -256,11 +256,14 @@ Calibration run
 ~~~~~~~~~~~~~~~
 
 A run is started by writing CAL_CTRL with ``start`` set and a non-zero channel
-mask while no run is busy. It goes through these steps:
+mask while no run is busy. The start clears ``done``, ``aborted`` and the
+skipped bits, and latches TONE_INC and LMS_SHIFT for the run. The run goes
+through these steps:
 
 1. ``tone_req`` rises. The run waits for ``tone_ack`` high and then for a
    cycle in which ``tone_sync`` and ``tone_ack`` are both high.
-2. Capture starts at that cycle. Every masked channel's BAND value is latched.
+2. Capture starts at that cycle, T. Every masked channel's BAND value as it
+   was in cycle T is latched.
    The raw capture RAM of channel C takes, at address n, the ADC sample applied
    at ``adcC_*`` n cycles after the ``tone_sync`` cycle. The corrected capture
    RAM takes, at the same address, the output that carries that sample through
@@ -268,14 +271,16 @@ mask while no run is busy. It goes through these steps:
 3. ``tone_req`` falls after the last corrected word is written.
 4. A masked channel whose 256 corrected words were not all valid is skipped:
    its bit in CAL_STATUS is set and nothing is written for it.
-5. The correlator runs over each masked channel that is not skipped, in
-   channel order, and the LMS reads its latched band's set, updates the centre
-   image tap ``b_D`` and writes the four words back.
+5. For each masked channel that is not skipped, in channel order, the
+   correlator runs over its corrected capture, and then the LMS reads its
+   latched band's set, updates the centre image tap ``b_D`` and writes the
+   four words back. The CORR registers of a channel change only when its
+   correlation completes.
 6. CAL_STATUS shows ``done``.
 
-A write to a masked channel's BAND register between capture start and the
-first write-back aborts the run: ``aborted`` is set, nothing is written and
-``tone_req`` falls. A band write after the first write-back lets the run finish
+A write to a masked channel's BAND register from the edge after T up to the
+edge where the LMS raises its first write request aborts the run: only
+``aborted`` is set, nothing is written and ``tone_req`` falls. A band write after the first write-back lets the run finish
 into the latched band. From capture start to the end of the run, the ring's
 coefficient writes to a masked channel are refused with status BUSY, which
 keeps ring and LMS words out of each other's sets and out of the shared write
@@ -348,13 +353,15 @@ code    meaning
 ======  ===========================================
 
 Bytes 2 and 3 are the register address (high byte first) and byte 4 is the
-data. The node forwards every byte of a frame that is not for it one cycle
-later, with the hop count of a request decremented. A request with hop count 0
+data. Codes 0x8 to 0xB are responses, and every other code is a request. The
+node forwards every byte of a frame that is not for it one cycle later: a
+response unchanged, and a request with its hop count decremented. A request
+with hop count 0 and a code other than read or write is answered ERROR. A request with hop count 0
 is for this node: it is consumed, performed once, and answered with a response
 frame (hop count 0, the address echoed, and the read data or the written data)
-on four consecutive cycles. The ring master keeps at most one frame on the
-ring; a request that reaches the node while it still owes a response is
-dropped. Ring timing is checked at the ports against 16 ns budgets.
+on four consecutive cycles. A response other than OK carries data 0. The ring
+master keeps at most one frame on the ring, and every frame that reaches the
+node while it still owes a response is dropped. Ring timing is checked at the ports against 16 ns budgets.
 
 The crossing into ``clk_dsp`` is a four-phase request and acknowledge. The held
 fields (code, address, write data, read data and status) have no reset, and
@@ -388,7 +395,7 @@ chC         channel C is enabled, or drains (20 cycles after disable), or
             released, or a coefficient request to channel C is open
 calib       a calibration run is busy
 capture     a run is busy, or a ring read of a capture RAM is open
-egress      any channel gate is open
+egress      any channel gate is open, and two cycles after the last one closes
 control     always
 ==========  ==================================================================
 
