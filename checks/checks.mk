@@ -1,0 +1,114 @@
+# The project's own checks of what sign-off does not measure, and their failure cases
+
+# Every check runs on at most four threads.
+CHECK_THREADS := 4
+CHECK_WORK := $(BUILD)/checks
+CHECK_CASES := tests/cases/checks
+CHECK_PYTHON := env CHECK_THREADS=$(CHECK_THREADS) OMP_NUM_THREADS=$(CHECK_THREADS) \
+	PYTHONPYCACHEPREFIX=$(abspath $(CHECK_WORK))/pycache python3
+
+# layouts
+# A check takes the latest layout of each level that it accepts. Where none exists, it is given
+# the routed name, so that it stops on the missing file.
+FINAL_DEF_NAME ?= final.def
+FINAL_SPEF_NAME ?= final.spef
+FINAL_GDS_NAME ?= final.gds
+TREE_DEF_NAME ?= 4_1_cts.def
+PLACED_DEF_NAME ?= 3_3_place.def
+latest = $(firstword $(wildcard $(foreach name,$(2),$(BUILD)/$(1)/$(name))) $(BUILD)/$(1)/$(firstword $(2)))
+PARTITION_LEF ?= $(BUILD)/iqc_channel/iqc_channel.lef
+
+# sources of the simulations
+CHECK_RTL ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/channel/*.sv)) \
+	$(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard sim/models/*.sv))
+CHECK_BENCH ?= tb/iqc_tb_pkg.sv tb/mwanza_iqc_tb.sv
+
+.PHONY: checks checks-tools checks-scan checks-reset checks-trunk checks-tm2 checks-flat
+.PHONY: checks-bad checks-scan-bad checks-reset-bad checks-trunk-bad checks-tm2-bad checks-flat-bad
+
+# Every check runs, and the target fails at the end if any of them did.
+checks:
+	@failed=""; \
+	for target in checks-scan checks-reset checks-trunk checks-tm2 checks-flat; do \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	test -z "$$failed" || { echo "checks failed:$$failed"; exit 1; }
+
+checks-tools:
+	@test -n "$(CHECK_SIM)" -a -n "$(CHECK_TIMER)" || { echo "checks: the simulator and timer command lines of tools/tools.mk are missing"; exit 1; }
+
+checks-scan:
+	$(CHECK_PYTHON) checks/scan_shift.py --work $(CHECK_WORK)/scan \
+		--partition-def $(call latest,iqc_channel,$(FINAL_DEF_NAME) $(PLACED_DEF_NAME)) \
+		--top-def $(call latest,mwanza_iqc,$(FINAL_DEF_NAME) $(PLACED_DEF_NAME)) --partition-lef $(PARTITION_LEF)
+
+checks-reset: checks-tools
+	$(CHECK_PYTHON) checks/reset_outputs.py --work $(CHECK_WORK)/reset \
+		--simulator "$(CHECK_SIM)" --random-start "$(CHECK_SIM_RANDOM_START)" -- $(CHECK_RTL)
+
+# The trunk is measured on the routed levels with their extracted parasitics, or on the clock tree
+# with parasitics estimated from the placement until routing exists.
+checks-trunk: checks-tools
+	$(CHECK_PYTHON) checks/trunk.py --work $(CHECK_WORK)/trunk --tool "$(CHECK_TIMER)" \
+		--partition-def $(call latest,iqc_channel,$(FINAL_DEF_NAME) $(TREE_DEF_NAME)) \
+		--top-def $(call latest,mwanza_iqc,$(FINAL_DEF_NAME) $(TREE_DEF_NAME)) --partition-lef $(PARTITION_LEF) \
+		$(addprefix --partition-spef ,$(wildcard $(BUILD)/iqc_channel/$(FINAL_SPEF_NAME))) \
+		$(addprefix --top-spef ,$(wildcard $(BUILD)/mwanza_iqc/$(FINAL_SPEF_NAME))) \
+		--simulator "$(CHECK_SIM)" --dump "$(CHECK_SIM_DUMP)" --rtl $(CHECK_RTL) --bench $(CHECK_BENCH)
+
+# The grid is complete from placement on, but sign-off takes the final GDS.
+checks-tm2:
+	$(CHECK_PYTHON) checks/tm2_spacing.py \
+		$(call latest,mwanza_iqc,$(FINAL_GDS_NAME) $(FINAL_DEF_NAME) $(TREE_DEF_NAME) $(PLACED_DEF_NAME)) \
+		--partition-lef $(PARTITION_LEF)
+
+# Without extracted parasitics the figures are estimates and the check fails.
+checks-flat: checks-tools
+	$(CHECK_PYTHON) checks/flat_timing.py --work $(CHECK_WORK)/flat --tool "$(CHECK_TIMER)" \
+		--partition-def $(call latest,iqc_channel,$(FINAL_DEF_NAME) $(TREE_DEF_NAME) $(PLACED_DEF_NAME)) \
+		--top-def $(call latest,mwanza_iqc,$(FINAL_DEF_NAME) $(TREE_DEF_NAME) $(PLACED_DEF_NAME)) \
+		--partition-lef $(PARTITION_LEF) \
+		$(addprefix --partition-spef ,$(wildcard $(BUILD)/iqc_channel/$(FINAL_SPEF_NAME))) \
+		$(addprefix --top-spef ,$(wildcard $(BUILD)/mwanza_iqc/$(FINAL_SPEF_NAME)))
+
+# failure cases
+# Each check must refuse its own small bad input, with the fault named.
+# $(call expect_failure,NAME,PATTERN,COMMAND)
+define expect_failure
+mkdir -p $(CHECK_WORK)/bad
+! $(3) > $(CHECK_WORK)/bad/$(1).log 2>&1
+grep -q "$(2)" $(CHECK_WORK)/bad/$(1).log
+@echo "$(1): refused as it must be"
+endef
+
+HIERARCHY := $(CHECK_CASES)/hierarchy
+HIERARCHY_LAYOUT := --partition-def $(HIERARCHY)/iqc_channel.def --top-def $(HIERARCHY)/mwanza_iqc.def \
+	--partition-lef $(HIERARCHY)/iqc_channel.lef --constraints $(HIERARCHY)
+
+checks-bad: checks-scan-bad checks-reset-bad checks-trunk-bad checks-tm2-bad checks-flat-bad
+	@echo "checks-bad: every check refused its bad input"
+
+checks-scan-bad:
+	$(call expect_failure,scan_shift,iqc_channel chain 0: 3 flops. bits came out after 2 cycles,\
+		$(CHECK_PYTHON) checks/scan_shift.py --work $(CHECK_WORK)/bad/scan_shift \
+		--partition-def $(CHECK_CASES)/scan_shift/iqc_channel.def)
+	grep -q "chain 3 ends on the synchronizer's first stage" $(CHECK_WORK)/bad/scan_shift.log
+
+checks-reset-bad: checks-tools
+	$(call expect_failure,reset_outputs,four-state: [0-9]* unknown samples,\
+		$(CHECK_PYTHON) checks/reset_outputs.py --work $(CHECK_WORK)/bad/reset_outputs \
+		--simulator "$(CHECK_SIM)" --random-start "$(CHECK_SIM_RANDOM_START)" -- $(CHECK_CASES)/reset_outputs/mwanza_iqc.sv)
+
+checks-trunk-bad: checks-tools
+	$(call expect_failure,trunk,ch0: skew [0-9.]* ns within the partition,\
+		$(CHECK_PYTHON) checks/trunk.py --work $(CHECK_WORK)/bad/trunk --tool "$(CHECK_TIMER)" $(HIERARCHY_LAYOUT) \
+		--workload-vcd $(HIERARCHY)/workload.vcd --workload-log $(HIERARCHY)/workload.log)
+	grep -q "idle power is [0-9.]*% of full load" $(CHECK_WORK)/bad/trunk.log
+
+checks-tm2-bad:
+	$(call expect_failure,tm2_spacing,wide TopMetal2 lines 4.00 um apart over 70.0 um,\
+		$(CHECK_PYTHON) checks/tm2_spacing.py $(CHECK_CASES)/tm2_spacing/mwanza_iqc.def)
+
+checks-flat-bad: checks-tools
+	$(call expect_failure,flat_timing,u_channel0/adc_i\[0\]: the top side takes,\
+		$(CHECK_PYTHON) checks/flat_timing.py --work $(CHECK_WORK)/bad/flat_timing --tool "$(CHECK_TIMER)" $(HIERARCHY_LAYOUT))
