@@ -102,7 +102,7 @@ checks-reset-bad: checks-tools
 checks-trunk-bad: checks-tools
 	$(call expect_failure,trunk,ch0: skew [0-9.]* ns within the partition,\
 		$(CHECK_PYTHON) checks/trunk.py --work $(CHECK_WORK)/bad/trunk --tool "$(CHECK_TIMER)" $(HIERARCHY_LAYOUT) \
-		--workload-vcd $(HIERARCHY)/workload.vcd --workload-log $(HIERARCHY)/workload.log)
+		--workload-vcd $(HIERARCHY)/workload.vcd --workload-log $(HIERARCHY)/workload_figures.txt)
 	grep -q "idle power is [0-9.]*% of full load" $(CHECK_WORK)/bad/trunk.log
 
 checks-tm2-bad:
