@@ -53,9 +53,9 @@ def split_misses(figures, means, pins):
         early = earliest - means[partition]
         side = "top" if direction == "input" else "partition"
         if late > 0:
-            misses.append(f"{partition}/{port}: the {side} side takes {late:.3f} ns over half the period")
+            misses.append(f"{partition}/{port}: the {side} side takes {late:.4f} ns over half the period")
         if early < 0:
-            misses.append(f"{partition}/{port}: arrives {-early:.3f} ns before the mean clock arrival")
+            misses.append(f"{partition}/{port}: arrives {-early:.4f} ns before the mean clock arrival")
         worst = late if worst is None else max(worst, late)
     return misses, untimed, worst
 
