@@ -399,7 +399,15 @@ egress      any channel gate is open, and two cycles after the last one closes
 control     always
 ==========  ==================================================================
 
-Idle means every channel disabled and no run busy. Only the root, the eight
+The trunk is built for about 3.5 ns of insertion delay. Its limits, measured
+flat from the ``clk_dsp`` port at the slow corner, are 5.1 ns of insertion
+delay to every flop and RAM, 0.6 ns of skew within a partition and 0.8 ns
+across the block. Each gate's enable launches at a leaf of the tree and is
+captured at the gate one period after the gate's early arrival, so placing the
+``gate_ctrl`` registers beside the gates keeps that path short.
+
+Idle means every channel disabled and no run busy. Idle standard-cell power
+must be at most 15% of the power at full load (all four channels enabled). Only the root, the eight
 gates, the control region and ``clk_ring`` then toggle.
 
 Resets
