@@ -52,7 +52,7 @@ define route_stages
 $(call layout_stage,$(1),4_1_cts,$(BUILD)/$(1)/3_3_place.odb $(2) $(3),$(BUILD)/$(1)/4_1_cts.odb $(BUILD)/$(1)/4_1_cts.def,flow/cts.tcl,$(REPAIR_CORNERS))
 $(call layout_stage,$(1),5_1_grt,$(BUILD)/$(1)/4_1_cts.odb $(2) $(3),$(BUILD)/$(1)/5_1_grt.odb $(BUILD)/$(1)/5_1_grt.def,flow/global_route.tcl,$(REPAIR_CORNERS))
 $(call layout_stage,$(1),5_2_route,$(BUILD)/$(1)/5_1_grt.odb $(2) $(3),$(BUILD)/$(1)/5_2_route.odb $(BUILD)/$(1)/5_2_route.def,flow/detail_route.tcl,$(REPAIR_CORNERS))
-$(call layout_stage,$(1),6_1_final,$(BUILD)/$(1)/5_2_route.odb $(2) $(3),$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.spef,flow/finish.tcl,$(REPAIR_CORNERS))
+$(call layout_stage,$(1),6_1_final,$(BUILD)/$(1)/5_2_route.odb $(2) $(3),$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef,flow/finish.tcl,$(REPAIR_CORNERS))
 $(call layout_stage,$(1),6_2_timing_func,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(2) $(3),$(BUILD)/$(1)/reports/6_final_func.summary,flow/report_final.tcl,$(REPAIR_CORNERS) MODE=func)
 $(call layout_stage,$(1),6_2_timing_shift,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(2) constraints/$(1)/shift.sdc $(3),$(BUILD)/$(1)/reports/6_final_shift.summary,flow/report_final.tcl,$(REPAIR_CORNERS) MODE=shift)
 endef
@@ -69,7 +69,7 @@ KIT_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcel
 KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
 
 .PHONY: synth-channel place-channel route-channel gds-channel views synth-top place-top route-top gds-top
-.PHONY: flow early images check-floorplan-bad
+.PHONY: flow eco-channel eco-top signoff ci-flow equivalence check-route-bad early images check-floorplan-bad
 
 # partition
 
@@ -107,6 +107,54 @@ gds-top: route-top gds-channel
 
 # both levels through detailed routing
 flow: route-channel route-top
+
+# ECO on a routed level, only where sign-off still finds misses: it writes eco.odb, eco.def and
+# eco.v beside final.*, and reads sign-off's extraction if that run left one.
+# $(call eco_stage,LEVEL,SETTINGS,PARTITION)
+define eco_stage
+$(call layout_stage,$(1),7_eco,$(BUILD)/$(1)/final.odb $(2) $(3),$(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.def,flow/eco.tcl,$(REPAIR_CORNERS) ECO_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/slow_1p08V_125C.spef)
+endef
+
+eco-channel: route-channel
+	$(call eco_stage,iqc_channel,$(CHANNEL_SETTINGS),)
+
+eco-top: route-top
+	$(call eco_stage,mwanza_iqc,$(TOP_SETTINGS),$(PARTITION_VIEWS))
+
+# sign-off of every level, the partition first, each whole, then the project's own checks
+SIGNOFF_OUT := $(BUILD)/signoff-runs
+
+signoff: gds-channel views gds-top
+	status=0; \
+	signoff run signoff/iqc_channel.toml --out $(SIGNOFF_OUT)/iqc_channel || status=1; \
+	signoff run signoff/mwanza_iqc.toml --out $(SIGNOFF_OUT)/mwanza_iqc || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+# CI: both levels through detailed routing, held to the flow's bar, then each routed netlist
+# proved equal to the RTL
+ci-flow: flow check-route-bad
+	status=0; \
+	python3 flow/check_route.py iqc_channel $(CHANNEL) || status=1; \
+	python3 flow/check_route.py mwanza_iqc $(TOP) || status=1; \
+	exit $$status
+	$(MAKE) --no-print-directory equivalence
+
+equivalence: flow
+	$(call equivalence,iqc_channel,$(CHANNEL_RTL),-G IMAGE_TAPS=$(IMAGE_TAPS),clk_dsp)
+	$(call equivalence,mwanza_iqc,$(TOP_RTL),--blackbox iqc_channel,clk_dsp clk_ring clk_scan)
+
+# The route check must refuse a layout with negative slack and a constraint that matches nothing.
+check-route-bad: route-channel
+	rm -rf $(BUILD)/tests/route_bad
+	mkdir -p $(BUILD)/tests/route_bad
+	cp -r $(CHANNEL)/logs $(CHANNEL)/reports $(BUILD)/tests/route_bad/
+	sed -i 's/^slack setup func slow .*/slack setup func slow -0.120/' $(BUILD)/tests/route_bad/reports/6_final_func.summary
+	echo "[WARNING STA-0366] port 'adc_x' not found." >> $(BUILD)/tests/route_bad/logs/5_1_grt.log
+	! python3 flow/check_route.py iqc_channel $(BUILD)/tests/route_bad --pending /dev/null > $(BUILD)/tests/route_bad.log
+	grep -q "FAIL: setup/func/slow: slack -0.120 ns" $(BUILD)/tests/route_bad.log
+	grep -q "FAIL: 5_1_grt: a constraint matches nothing" $(BUILD)/tests/route_bad.log
+	@echo "check-route-bad: refused as it must be"
 
 # early sign-off on each placed DEF
 early: flow

@@ -37,6 +37,10 @@ foreach inst [$block getInsts] {
     }
 }
 puts $summary "unconnected_supply_pins $unconnected"
+foreach supply {VDD VSS} {
+    puts $summary "grid_faults $supply [catch {check_power_grid -net $supply}]"
+}
+puts $summary "placement_faults [catch {check_placement -verbose}]"
 set unrouted {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue

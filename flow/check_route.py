@@ -1,0 +1,112 @@
+#!/usr/bin/env python3
+"""Holds a routed level to the flow's bar: every endpoint constrained, every constraint matching
+something, legal placement, connected supplies, every net routed, and no router violation or
+negative slack that signoff/pending does not list.
+
+    check_route.py LEVEL RESULTS [--pending signoff/pending]
+
+Exits 1 if anything fails, and names every failure.
+"""
+
+import argparse
+import fnmatch
+import re
+import sys
+from pathlib import Path
+
+MODES = ["func", "shift"]
+STAGE_LOGS = ["4_1_cts", "5_1_grt", "5_2_route", "6_1_final", "6_2_timing_func", "6_2_timing_shift"]
+UNMATCHED = re.compile(r"^\[WARNING \S+\] (.* not found\.|.* does nothing: .*)$", re.M)
+
+
+def pending_keys(path):
+    if not path.is_file():
+        return []
+    keys = []
+    for line in path.read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            keys.append(line.split()[0])
+    return keys
+
+
+def listed(keys, level, check, item):
+    wanted = f"{level}:{check}:{item}"
+    for key in keys:
+        parts = key.split(":")
+        if len(parts) == 2 and fnmatch.fnmatchcase(level, parts[0]) and parts[1] == check:
+            return True
+        if len(parts) == 3 and fnmatch.fnmatchcase(wanted, key):
+            return True
+    return False
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level")
+    parser.add_argument("results", type=Path)
+    parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
+    args = parser.parse_args()
+    keys = pending_keys(args.pending)
+    failures = []
+    notes = []
+
+    # constraints that match nothing, in every stage that read them
+    for stage in STAGE_LOGS:
+        log = args.results / "logs" / f"{stage}.log"
+        if not log.is_file():
+            failures.append(f"{stage}: no log, so the stage did not run")
+            continue
+        for match in UNMATCHED.finditer(log.read_text(errors="replace")):
+            failures.append(f"{stage}: a constraint matches nothing: {match.group(1)}")
+
+    # timing, supplies, placement and wiring of the final database
+    for mode in MODES:
+        path = args.results / "reports" / f"6_final_{mode}.summary"
+        if not path.is_file():
+            failures.append(f"{mode}: no final timing summary")
+            continue
+        text = path.read_text()
+        for side, corner, value in re.findall(r"^slack (setup|hold) \S+ (\S+) (\S+)$", text, re.M):
+            item = f"{side}/{mode}/{corner}"
+            if value == "none":
+                failures.append(f"{item}: no path was timed")
+            elif float(value) < 0:
+                message = f"{item}: slack {float(value):+.3f} ns"
+                (notes if listed(keys, args.level, "slack", item) else failures).append(message)
+        counts = dict(re.findall(r"^(unconstrained_endpoints|unconnected_supply_pins|placement_faults) (\d+)", text, re.M))
+        for name in ("unconstrained_endpoints", "unconnected_supply_pins", "placement_faults"):
+            if name not in counts:
+                failures.append(f"{mode}: {name} was not reported")
+            elif int(counts[name]):
+                failures.append(f"{mode}: {counts[name]} {name.replace('_', ' ')}")
+        for supply, fault in re.findall(r"^grid_faults (\S+) (\d+)", text, re.M):
+            if int(fault):
+                failures.append(f"{mode}: {supply} fails the power grid check")
+        unrouted = re.search(r"^unrouted_nets (\d+)(.*)$", text, re.M)
+        if not unrouted:
+            failures.append(f"{mode}: unrouted nets were not reported")
+        elif int(unrouted.group(1)):
+            failures.append(f"{mode}: {unrouted.group(1)} unrouted nets, such as{unrouted.group(2)}")
+
+    # router violations
+    drc = args.results / "reports" / "5_2_route.drc.rpt"
+    if not drc.is_file():
+        failures.append("no router violation report")
+    else:
+        rules = re.findall(r"^violation type: (.+)$", drc.read_text(), re.M)
+        for rule in sorted(set(rules)):
+            count = rules.count(rule)
+            message = f"router: {count} {rule} violations"
+            (notes if listed(keys, args.level, "routing", f"rules/{rule}") else failures).append(message)
+
+    for line in notes:
+        print(f"pending: {line}")
+    for line in failures:
+        print(f"FAIL: {line}")
+    print(f"{args.level}: {'routed layout fails the flow bar' if failures else 'routed layout meets the flow bar'}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
