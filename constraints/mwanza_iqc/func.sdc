@@ -77,6 +77,10 @@ set_output_delay {*}$ring_ports -min 0.0 [get_ports {scan_out[19]}]
 # Both resets are asynchronous and reach only two-flop synchronizers and the bypass muxes, here and
 # in every partition. Assertion is bounded to a period of the domain's clock, of which the wire to
 # a partition's pin gets half and the partition the other half, and hold has no meaning for them.
+# Each reset pin arrives at its clock's edge, so that the bounds below have a start. rst_dsp_n also
+# reaches the D pin of the RAM reset's synchronizer.
+set_input_delay 0.0 -clock clk_dsp [get_ports rst_dsp_n]
+set_input_delay 0.0 -clock clk_ring [get_ports rst_ring_n]
 set_max_delay $dsp_period -ignore_clock_latency -from [get_ports rst_dsp_n] -to [all_registers]
 set_max_delay [expr {$dsp_period / 2}] -ignore_clock_latency -to [get_pins u_channel*/rst_dsp_n]
 set_max_delay $ring_period -ignore_clock_latency -from [get_ports rst_ring_n] -to [all_registers]
