@@ -5,7 +5,8 @@ SHELL := /bin/bash
 ROOT := $(abspath .)
 BUILD := build
 THREADS ?= 8
-IMAGE_TAPS ?= 5
+# The sizing parameter lives in the RTL, and the model's cases follow it.
+IMAGE_TAPS := $(shell sed -n 's/.*localparam int IMAGE_TAPS = \([0-9]*\);.*/\1/p' rtl/lib/iqc_config_pkg.sv)
 
 -include tools/tools.mk
 -include flow/flow.mk

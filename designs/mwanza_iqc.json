@@ -1,6 +1,7 @@
 {
   "top": "mwanza_iqc",
   "files": [
+    "rtl/lib/iqc_config_pkg.sv",
     "rtl/lib/iqc_clock_gate.sv",
     "rtl/lib/iqc_clock_mux.sv",
     "rtl/lib/iqc_reset_mux.sv",

@@ -126,8 +126,8 @@ Latency
 ~~~~~~~
 
 An ADC sample applied at the ADC port in cycle t appears through the direct
-term at the beamformer port in cycle ``t + 20 + D``, which is 22 cycles for
-N = 5 or 6. That is 18 register stages (16 in the partition, the top's
+term at the beamformer port in cycle ``t + 20 + D``, which is 20 cycles at
+the chosen N of 2 (22 cycles for N of 5 or 6). That is 18 register stages (16 in the partition, the top's
 transport register and the beamformer output register) and the centre delays
 of the Farrow (2) and the FIR (D). Every channel has the same latency. The
 limit is 24.
@@ -465,5 +465,21 @@ kit's test-enabled gate, ``sg13g2_slgcp_1``.
 Sizing
 ------
 
-``IMAGE_TAPS`` is 5 until the first synthesis of the partition shows which value
-from 2 to 6 comes nearest 27,000 cells as placed.
+``IMAGE_TAPS`` is set in ``rtl/lib/iqc_config_pkg.sv``, which both levels and
+the Makefile read. The plan sized the partition for 5 taps and 27,000 cells as
+placed, and the rule was to take the tap count from 2 to 6 whose placed
+partition comes nearest that count. The first synthesis (``runs/synth_first.rst``)
+placed the partition at each of the two smallest counts:
+
+==========  =================  =================
+taps        synthesized cells  placed cells
+==========  =================  =================
+2           25,189             27,403
+3           30,919             33,449
+5           42,136             45,432
+==========  =================  =================
+
+Two taps is the nearest, so N is 2 and D is 0: the image branch has taps
+``b_0`` and ``b_1``, the LMS updates ``b_0`` (word 1, bits 31:0), and words 2
+and 3 are stored but unused. Each real multiplier costs about 1,000 cells
+here, and a complex tap needs four of them, so a tap adds about 5,700 cells.

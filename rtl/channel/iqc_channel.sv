@@ -5,7 +5,7 @@
 // swaps in at a sample boundary, and we mark an output valid only once the filters' history has
 // been refilled after the latest enable reload.
 module iqc_channel #(
-  parameter int IMAGE_TAPS = 5
+  parameter int IMAGE_TAPS = iqc_config_pkg::IMAGE_TAPS
 ) (
   input  logic        clk_dsp,
   input  logic        rst_dsp_n,

@@ -1,6 +1,6 @@
 // Three coefficient register sets, each word behind its own clock gate, read by the samples' tags
 module iqc_coef_sets #(
-  parameter int IMAGE_TAPS = 5
+  parameter int IMAGE_TAPS = iqc_config_pkg::IMAGE_TAPS
 ) (
   input  logic                        clk,
   input  logic                        scan_en,

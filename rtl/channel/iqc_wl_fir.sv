@@ -1,6 +1,6 @@
 // Widely-linear FIR with the direct term, IMAGE_TAPS taps on the conjugate and the 14-bit output register
 module iqc_wl_fir #(
-  parameter int IMAGE_TAPS = 5
+  parameter int IMAGE_TAPS = iqc_config_pkg::IMAGE_TAPS
 ) (
   input  logic                        clk,
   input  logic                        rst_n,

@@ -4,7 +4,7 @@
 // address. After the capture the correlator streams the corrected words out, and outside a run the
 // ring reads single words. Every RAM output is registered at its pins before any mux.
 module capture #(
-  parameter int IMAGE_TAPS = 5
+  parameter int IMAGE_TAPS = iqc_config_pkg::IMAGE_TAPS
 ) (
   input  logic             clk,
   input  logic             rst_n,

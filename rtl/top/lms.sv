@@ -3,7 +3,7 @@
 // both components by LMS_SHIFT. Then each word of the latched band's set is read, the centre word
 // gets its new b_D, and the word is written back, so the whole set is rewritten in word order.
 module lms #(
-  parameter int IMAGE_TAPS = 5
+  parameter int IMAGE_TAPS = iqc_config_pkg::IMAGE_TAPS
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,6 +1,6 @@
 // Mwanza-IQC top, with four channel partitions under a strip of calibration, capture, ring and egress logic
 module mwanza_iqc #(
-  parameter int IMAGE_TAPS = 5
+  parameter int IMAGE_TAPS = iqc_config_pkg::IMAGE_TAPS
 ) (
   input  logic        clk_dsp,
   input  logic        clk_ring,

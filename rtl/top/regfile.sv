@@ -3,7 +3,7 @@
 // waits for the partition's acknowledge and a read of CAP_DATA at 0x00E4 waits for the capture RAM,
 // and only then does the response leave. Groups that load rarely sit behind their own leaf gates.
 module regfile #(
-  parameter int IMAGE_TAPS = 5
+  parameter int IMAGE_TAPS = iqc_config_pkg::IMAGE_TAPS
 ) (
   input  logic             clk,
   input  logic             rst_n,
