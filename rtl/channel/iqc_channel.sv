@@ -45,31 +45,44 @@ module iqc_channel #(
   assign scan_out = 4'b0000;
 
   // resets
-  // rst_n clears most registers asynchronously and is also sampled to make the coefficient port's
-  // synchronous reset.
+  // Both the sample side and the coefficient port leave reset two edges after the synchronizer
+  // releases, so that they start on the same edge. The sample side's reset is asserted at once,
+  // and the coefficient port's two edges later and on an edge, since its registers drive the RAM
+  // pins. The bypass passes the pin in test mode, like the one inside the synchronizer.
   // verilator lint_off SYNCASYNCNET
-  logic rst_n;
+  logic rst_sync_n;
   // verilator lint_on SYNCASYNCNET
-  logic control_delayed_n;
+  logic rst_held_n;
+  logic rst_n;
   logic control_rst_n;
 
   iqc_reset_sync u_reset_sync (
     .clk       (clk_dsp),
     .rst_pin_n (rst_dsp_n),
     .test_mode (test_mode),
-    .rst_n     (rst_n)
+    .rst_n     (rst_sync_n)
   );
 
-  // The coefficient port's reset is asserted two edges after rst_n, so that it lands on an edge,
-  // and released with rst_n. The OR holds it inactive while rst_n falls.
+  iqc_sync2 u_reset_hold (
+    .clk   (clk_dsp),
+    .rst_n (rst_sync_n),
+    .d     (1'b1),
+    .q     (rst_held_n)
+  );
+
+  iqc_reset_mux u_reset_bypass (
+    .rst_sync_n (rst_held_n),
+    .rst_pin_n  (rst_dsp_n),
+    .test_mode  (test_mode),
+    .rst_n      (rst_n)
+  );
+
   iqc_sync2 u_control_reset_sync (
     .clk   (clk_dsp),
     .rst_n (1'b1),
-    .d     (rst_n),
-    .q     (control_delayed_n)
+    .d     (rst_sync_n),
+    .q     (control_rst_n)
   );
-
-  assign control_rst_n = control_delayed_n | rst_n;
 
   // ADC input register
   logic       dc_enable;
