@@ -127,7 +127,7 @@ module iqc_channel #(
     end else begin
       enable_previous <= raw_valid;
 
-      // A swap in the edge where the enable reload starts still belongs to an earlier reload.
+      // A swap at the edge where the enable reload starts still belongs to an earlier reload.
       if (enable_rise) begin
         enable_wait <= 1'b1;
       end else if (swap && !enable_start) begin

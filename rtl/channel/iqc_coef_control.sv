@@ -34,9 +34,9 @@ module iqc_coef_control (
   output logic        enable_start
 );
 
-  // Every register here takes the synchronous reset control_rst_n, because the command registers
-  // drive the RAM pins and all they are computed from must change on an edge. Inputs from the
-  // sample side, which resets asynchronously, are registered before they are used.
+  // The control registers here reset synchronously with control_rst_n, because the command
+  // registers drive the RAM pins and everything they are computed from must change on an edge.
+  // Inputs from the sample side, which resets asynchronously, are registered before they are used.
 
   // ports, registered
   logic       band_load_held;

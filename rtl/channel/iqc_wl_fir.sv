@@ -23,8 +23,8 @@ module iqc_wl_fir #(
   localparam int FIRST_GROUP = (TERMS + 1) / 2;
 
   // coefficients of the newest sample
-  // The set is picked one stage early, by the tag of the sample behind, and held here, so that
-  // the tag decode and the select stay out of the product stage. It reloads when the tag changes.
+  // We pick the set by the tag of the sample one stage back and hold it here, which keeps the tag
+  // decode and the select out of the product stage. The register loads only when the tag changes.
   logic                        coef_clk;
   logic signed [15:0]          a_re_held;
   logic signed [15:0]          a_im_held;
