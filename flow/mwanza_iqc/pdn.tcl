@@ -29,11 +29,21 @@ foreach inst [$block getInsts] {
 }
 set partition_left [lsort -real $partition_left]
 set repeat [expr {[lindex $partition_left 1] - [lindex $partition_left 0]}]
-set tm1_pitch [expr {$repeat / round($repeat / $tm1_strap_pitch)}]
+# The pitch must divide the repeat on the 5 nm grid, so it is the nearest such divisor.
+set grid_steps [expr {round($repeat * 200)}]
+set tm1_pitch ""
+foreach change {0 1 -1 2 -2 3 -3 4 -4} {
+    set count [expr {round($repeat / $tm1_strap_pitch) + $change}]
+    if {$count > 0 && $grid_steps % $count == 0} {
+        set tm1_pitch [expr {$grid_steps / $count / 200.0}]
+        break
+    }
+}
+if {$tm1_pitch eq ""} { error "no TopMetal1 pitch near $tm1_strap_pitch um divides the partition repeat of $repeat um" }
 set tm1_pair [expr {2 * $tm1_strap_width + $tm1_pair_spacing}]
 set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set channel_middle [expr {[lindex $partition_left 0] + ($partition_width + $repeat) / 2 - $core_left}]
-set tm1_offset [expr {fmod($channel_middle - $tm1_pair / 2, $tm1_pitch)}]
+set tm1_offset [expr {round(fmod($channel_middle - $tm1_pair / 2, $tm1_pitch) * 200) / 200.0}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
