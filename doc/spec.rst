@@ -59,7 +59,8 @@ DC offset removal
 Each component has its own 32-bit accumulator ``acc``, cleared by reset. With
 ``x = adc << 4`` and ``k = cfg_dc_shift``:
 
-* ``mean = acc >>> k`` (arithmetic shift, so it rounds down)
+* ``mean = sat17(acc >>> k)`` (an arithmetic shift, so it rounds down; the
+  clamp acts only when k was lowered while the accumulator held a large value)
 * ``d = x - mean``, an 18-bit result
 * ``u = sat16(d)`` is the stage's output
 * ``acc <= acc + d``, only for samples whose input valid bit is 1
@@ -183,7 +184,11 @@ takes on the swap edge and every later one. A reload starts on any of these:
 * a rising ``cfg_enable``;
 * the end of a commit of the write buffer to the band on ``band_sel``.
 
-A start during a reload restarts it with the latest ``band_sel``. If the top
+A start before the swap edge of a reload restarts it with the latest
+``band_sel``, and a start at the swap edge begins a new reload after it. The
+enable reload swaps at sample m+8, where m is the first sample taken with the
+channel enabled, so ``out_valid`` first rises N+26 cycles after
+``cfg_enable`` (28 cycles for N of 2). If the top
 writes the BAND register at edge E, ``band_sel`` changes after edge E+1, the
 RAM takes the first address at E+2 and the others at E+3 to E+5, each word is
 registered at the RAM's pins one edge later, and the swap is edge E+7. The
@@ -220,7 +225,8 @@ of word 3 is acknowledged when the commit ends. A reload of band b during the
 commit takes the stored words from the buffer and the rest from the RAM, so it
 sees the complete new set. A reload during the filling of the buffer reads
 only the RAM, so it sees the complete old set. A commit to the band on
-``band_sel`` starts a reload when it ends. Reads always read the RAM.
+``band_sel`` starts a reload when it ends, and the buffer is empty after every
+commit. Reads always read the RAM.
 
 Coefficient port
 ~~~~~~~~~~~~~~~~
@@ -234,7 +240,7 @@ orders LMS and ring requests (writes before reads, the LMS before the ring).
 request                     longest wait from ``coef_req`` to ``coef_ack``
 ==========================  =====================================================
 write of word 0 to 2        2 cycles
-write of word 3             12 cycles: a reload (4 RAM cycles) and the commit (4)
+write of word 3             13 cycles: a reload (4 RAM cycles) and the commit (4)
 read                        10 cycles: a reload (4) and the read with its register
 ==========================  =====================================================
 

@@ -192,7 +192,8 @@ class DcRemoval:
             self.accumulator = 0
             return sample
 
-        mean = self.accumulator >> self.shift
+        # A shift lowered while the channel was off can leave a mean beyond 17 bits
+        mean = sat(self.accumulator >> self.shift, 17)
         difference = sample - mean
         assert -(1 << 17) <= difference < (1 << 17)
         if valid:
@@ -281,6 +282,8 @@ class Channel:
         if valid_in and self.enabled:
             self.valid_count = min(self.valid_count + 1, self.history_needed)
         else:
+            # A disable ends the enable, and only the next enable swap counts again
+            self.enabled = False
             self.valid_count = 0
         valid = self.valid_count >= self.history_needed
 
