@@ -264,14 +264,20 @@ class OutputValid(unittest.TestCase):
             self.assertTrue(all(output[0] for output in outputs[first:]))
             self.assertTrue(all(output[1:] == (0, 0) for output in outputs[:first]))
 
-    def test_invalid_input_clears_history(self):
+    def test_disable_needs_next_enable_swap(self):
         taps = 5
         samples = random_samples(60, seed=8)
         valid_in = [n != 30 for n in range(60)]
         outputs = model.run_channel(samples, model.CoefSet(a=UNITY), image_taps=taps,
                                     valid_in=valid_in)
         invalid = [n for n, output in enumerate(outputs) if not output[0]]
-        self.assertEqual(invalid, list(range(30, 30 + taps + 3)))
+        self.assertEqual(invalid, list(range(30, 60)))
+
+        swap = model.Swap(sample=35, coef=model.CoefSet(a=UNITY), enable=True)
+        outputs = model.run_channel(samples, model.CoefSet(a=UNITY), [swap], image_taps=taps,
+                                    valid_in=valid_in)
+        invalid = [n for n, output in enumerate(outputs) if not output[0]]
+        self.assertEqual(invalid, list(range(30, 35 + taps + 2)))
 
 
 class Nco(unittest.TestCase):
