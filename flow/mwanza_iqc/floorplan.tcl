@@ -133,7 +133,17 @@ proc row_orientation {y} {
     error "no row at y $y"
 }
 
-set middle [on_site [expr {$die_width / 2}]]
+# The root takes the middle of the free column between the inner RAM pairs.
+set gap_left $core_left
+set gap_right [expr {$die_width - $core_left}]
+foreach inst $rams {
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] / double($dbu) - $ram_halo_x}]
+    set right [expr {[$box xMax] / double($dbu) + $ram_halo_x}]
+    if {$right <= $die_width / 2 && $right > $gap_left} { set gap_left $right }
+    if {$left >= $die_width / 2 && $left < $gap_right} { set gap_right $left }
+}
+set middle [on_site [expr {($gap_left + $gap_right) / 2}]]
 set root_y [expr {$core_top - $root_rows_down * $row_height}]
 set root [cell_of u_root_mux_dsp.u_cell]
 place_inst -name [$root getName] -location [list $middle $root_y] -orientation [row_orientation $root_y] -status FIRM
@@ -231,6 +241,30 @@ foreach name $west {
 foreach bterm [$block getBTerms] {
     if {[llength [$bterm getBPins]] == 0} { error "port [$bterm getName] has no pin" }
 }
+
+# port band
+# Only the ADC pins' buffers may stand in the band under the partitions, so it is closed but for a
+# window over each channel's ADC pins. Left open, the placer fills it with strip logic whose wires
+# then climb the channels.
+set windows {}
+foreach channel {0 1 2 3} {
+    set low ""
+    set high ""
+    foreach bterm [$block getBTerms] {
+        if {![string match "adc$channel*" [$bterm getName]]} continue
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {[$box xMin] / double($dbu)}]
+        if {$low eq "" || $x < $low} { set low $x }
+        if {$high eq "" || $x > $high} { set high $x }
+    }
+    lappend windows [expr {$low - $port_window_margin}] [expr {$high + $port_window_margin}]
+}
+set from $core_left
+foreach {low high} $windows {
+    create_blockage -region [list $from $core_bottom $low $partition_bottom]
+    set from $high
+}
+create_blockage -region [list $from $core_bottom [expr {$die_width - $core_left}] $partition_bottom]
 
 write_db $results/2_1_floorplan.odb
 write_def $results/2_1_floorplan.def
