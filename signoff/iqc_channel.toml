@@ -49,3 +49,10 @@ input_ns = [0.0, 20.0]
 name = ["out_*", "raw_*", "coef_*", "scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 20.0]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_dsp_n"]
+modes = ["func"]
+reason = "the reset pin is asserted asynchronously and released through the two-flop synchronizer u_reset_sync"
