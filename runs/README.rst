@@ -2,8 +2,8 @@ Runs
 ====
 
 One row per run that decided something. Its record, beside this file, has the paths, the
-diagnosis and the figures before and after. Timing is at the slow corner in func mode; hold is the
-worst hold slack there. Overflow and DRC count belong to global and detailed routing, and stay
+diagnosis and the figures before and after. Timing is in func mode, at the slow corner up to
+placement and at the worse of the slow and fast corners once routed; hold is the worst hold slack. Overflow and DRC count belong to global and detailed routing, and stay
 empty until a run reaches them. Area is the standard-cell area as placed.
 
 ==================  ===========  ============================  =======  ======  ======  ========  ===  ==========
@@ -15,12 +15,16 @@ place_first         iqc_channel  placement, design repair      -0.009   -0.009  
 place_first         iqc_channel  placement, setup repair       +0.288   0       -0.39                  607,374
 place_first         mwanza_iqc   placement, design repair      -0.340   -4.97   -0.52                  294,233
 place_first         mwanza_iqc   placement, setup repair       +0.460   0       -0.52                  296,833
+route_first         iqc_channel  detailed route, fill          +0.140   0       +0.073  491       0    392,203
+route_first         mwanza_iqc   detailed route, fill          +0.275   0       +0.054  2,614     0    306,320
 ==================  ===========  ============================  =======  ======  ======  ========  ===  ==========
 
 Figures marked * are synthesis's own estimate of the layout. Placement figures rest on ideal
-clocks and on the partition's abstract and placed timing view, so they are estimates.
+clocks and on the partition's abstract and placed timing view, so they are estimates. Routed
+figures rest on extracted parasitics, and the top's on the routed partition's views. Overflow is global routing's, in tracks over the
+adjusted capacity.
 
-Pictures of the placed levels, written by ``make images``:
+Pictures of the placed and routed levels, written by ``make images``:
 
-- ``iqc_channel_placed.png``
-- ``mwanza_iqc_placed.png``
+- ``iqc_channel_placed.png``, ``iqc_channel_routed.png``
+- ``mwanza_iqc_placed.png``, ``mwanza_iqc_routed.png``
