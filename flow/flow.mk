@@ -69,7 +69,7 @@ KIT_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcel
 KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
 
 .PHONY: synth-channel place-channel route-channel gds-channel views synth-top place-top route-top gds-top
-.PHONY: flow eco-channel eco-top signoff ci-flow equivalence check-route-bad early images check-floorplan-bad
+.PHONY: flow eco-channel eco-top power-sources signoff ci-flow equivalence check-route-bad early images check-floorplan-bad
 
 # partition
 
@@ -130,6 +130,11 @@ signoff: gds-channel views gds-top
 	signoff run signoff/mwanza_iqc.toml --out $(SIGNOFF_OUT)/mwanza_iqc || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
+
+# Supply feed points for sign-off's static drop at both levels, from the routed top. The files are
+# written beside the sign-off configurations, which include them.
+power-sources: route-top
+	python3 flow/power_sources.py $(TOP)/final.def $(CHANNEL)/iqc_channel.lef signoff
 
 # CI: both levels through detailed routing, held to the flow's bar, then each routed netlist
 # proved equal to the RTL
