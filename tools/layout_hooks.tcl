@@ -12,8 +12,8 @@ proc build_clock_tree {cluster_size max_skew sink_slew} {
 # design repair on nets under case analysis
 # scan_en and test_mode are held by case analysis in func, and get a buffer tree only with
 # -case_ports.
-proc repair_limits {slew_margin cap_margin} {
-    repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
+proc repair_limits {slew_margin cap_margin wire_length} {
+    repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $wire_length
 }
 
 # failing paths, by register, for the run records
