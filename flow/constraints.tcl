@@ -14,3 +14,17 @@ set ram_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical 
 if {[llength $ram_clock_pins] > 0} {
     set_clock_uncertainty -hold $ram_hold_uncertainty $ram_clock_pins
 }
+
+# partition pins
+# A partition counts its input pins from the mean clock arrival of its own registers and takes
+# half the period after it, so the top's side of a path from a port to a partition pin gets the
+# other half. The partition's timing view checks only against the whole period, so the flow holds
+# those paths to their half here, and pads hold into the partitions' pins by the RAMs' margin.
+if {$level eq "mwanza_iqc"} {
+    set partition_inputs [get_pins -quiet -of_objects [get_cells -quiet u_channel*] -filter "direction == input"]
+    set_clock_uncertainty -hold $partition_hold_uncertainty [get_pins -quiet u_channel*/clk_dsp]
+    if {[info exists ::clock_tree_built] && $::clock_tree_built && $mode eq "func"} {
+        set budget [expr {[mean_clock_arrival clk_dsp [lindex $corners 0]] + [get_property [get_clocks clk_dsp] period] / 2}]
+        set_max_delay $budget -ignore_clock_latency -from [all_inputs] -to $partition_inputs
+    }
+}

@@ -11,10 +11,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # Every port that switches gets a buffer of its own. The clock port is left to the tree.
 buffer_ports
 
-# slew, load and fanout
+# slew, load, fanout and wire length
 # scan_en and test_mode stand under case analysis in func, and get their buffer trees here too.
 estimate_parasitics -placement
-repair_limits 10 10
+repair_limits 10 10 $max_wire_length
 
 detailed_placement
 

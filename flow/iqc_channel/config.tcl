@@ -40,6 +40,7 @@ set ram_strap_width 2.0
 set ram_strap_pitch 20.0
 
 # placement
+set max_wire_length 0
 set place_density 0.66
 
 # routing

@@ -54,6 +54,9 @@ set ram_strap_width 2.0
 set ram_strap_pitch 20.0
 
 # placement
+# Nets longer than 400 um get repeaters before timing repair, which otherwise leaves a long net on a
+# single small buffer wherever it has slack.
+set max_wire_length 400
 set place_density 0.62
 
 # routing
@@ -81,10 +84,11 @@ set tree_sink_slew 0.25
 set tree_setup_margin 0.1
 
 # hold
-# Every hold check gets 0.05 ns of margin in layout, and the capture RAMs 0.1 ns more than the
-# SDC's 0.05 ns uncertainty.
+# Every hold check gets 0.05 ns of margin in layout, and the capture RAMs and the partitions' pins
+# 0.1 ns more than the SDC's 0.05 ns uncertainty.
 set hold_margin 0.05
 set ram_hold_uncertainty 0.15
+set partition_hold_uncertainty 0.15
 
 # global routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
