@@ -2602,13 +2602,23 @@ module mwanza_iqc_tb;
     end
     coef_data_sh = {8{8'ha5}};
     coef_addr_sh = 8'ha5;
+
+    // bits that no field holds read as 0
+    reg_write(A_CAL_CTRL, 8'h7f);
+    reg_expect(A_CAL_CTRL, 8'h0f, "CAL_CTRL with unused bits written");
+    reg_write(A_LMS_SHIFT, 8'hff);
+    reg_expect(A_LMS_SHIFT, 8'h1f, "LMS_SHIFT with unused bits written");
+    reg_write(A_CAP_SEL, 8'hff);
+    reg_expect(A_CAP_SEL, 8'h07, "CAP_SEL with unused bits written");
     reg_write(A_LMS_SHIFT, 8'h0e);
     reg_write(A_CAL_CTRL, 8'h00);
     reg_write(A_TONE_INC, 8'h00);
     reg_write(A_TONE_INC + 1, 8'h00);
     for (int c = 0; c < NCH; c++) begin
-      set_ctrl(c, 8'ha2);
+      set_ctrl(c, 8'hae);
       reg_expect(a_ctrl(c), 8'ha2, "CH_CTRL read after write");
+      set_band(c, 8'hff, id);
+      reg_expect(a_band(c), 8'h3f, "CH_BAND read after write");
       set_ctrl(c, 8'h52);
       reg_expect(a_ctrl(c), 8'h52, "CH_CTRL read after write");
       set_ctrl(c, 8'h00);
@@ -2661,12 +2671,12 @@ module mwanza_iqc_tb;
     reg_expect(A_TONE_INC, 8'h00, "TONE_INC after unknown codes");
 
     // frames for other nodes pass one cycle later, requests with one hop less
-    for (int k = 0; k < 24; k++) begin
+    for (int k = 0; k < 32; k++) begin
       int  hop;
       int  code;
       bit  gaps;
-      hop = (k < 15) ? k + 1 : pick(0, 15);
-      code = (k < 15) ? ((k % 2) ? WR : RD) : pick(8, 11);
+      hop = (k < 15) ? k + 1 : (k < 24) ? pick(0, 15) : pick(1, 15);
+      code = (k < 15) ? ((k % 2) ? WR : RD) : (k < 24) ? pick(8, 11) : unknown_codes[k % 6];
       gaps = (k % 3 == 2);
       ring_flush("before a frame for another node");
       ring_frame((hop << 4) | code, pick(0, 65535), pick(0, 255), gaps);
@@ -2681,7 +2691,7 @@ module mwanza_iqc_tb;
           fail($sformatf("frame for hop %0d code %0h was not forwarded", hop, code));
         end else begin
           int want;
-          want = (code < 8) ? (((hop - 1) << 4) | code) : ((hop << 4) | code);
+          want = (code >= OK && code <= ERROR) ? ((hop << 4) | code) : (((hop - 1) << 4) | code);
           if (f.b[0] != want[7:0]) begin
             fail($sformatf("forwarded header %02h, expected %02h", f.b[0], want[7:0]));
           end
@@ -2710,6 +2720,16 @@ module mwanza_iqc_tb;
     repeat (60) @(posedge clk_ring);
     ring_flush("after a dropped request");
     reg_expect(A_TONE_INC, 8'h00, "TONE_INC after a dropped request");
+
+    // so is a frame for another node
+    ring_frame(RD, A_TAPS, 0, 0);
+    ring_frame((5 << 4) | OK, A_ID, 8'h42, 0);
+    ring_wait(100, f, got);
+    if (!got || f.b[0] != OK || f.b[3] != taps) begin
+      fail("a request followed by a frame for another node was not answered");
+    end
+    repeat (60) @(posedge clk_ring);
+    ring_flush("after a frame dropped while a response was owed");
 
     // requests with gaps between their bytes
     for (int k = 0; k < 6; k++) begin
@@ -2976,6 +2996,69 @@ module mwanza_iqc_tb;
     check_set(0, L);
   endtask
 
+  // rst_dsp_n during the write-back of band L: each of its words is old or new,
+  // and every other band keeps its words
+  task automatic wb_reset_attempt(input int offset);
+    int          T;
+    int          L;
+    int          first_rc;
+    int          corr [4];
+    bit          skipped;
+    logic [63:0] words [4];
+    logic [63:0] old_words [3][4];
+    int          id;
+    logic [63:0] value;
+
+    L = band_sh[0];
+    for (int b = 0; b < 3; b++) begin
+      for (int w = 0; w < 4; w++) begin
+        old_words[b][w] = ram_sh[0][b * 4 + w];
+      end
+    end
+    cal_start(4'h1);
+    tone_capture(4, T);
+    cal_T = T;
+    wait_tone_fall(T, 0);
+    cal_expect(0, T, L, skipped, corr, words);
+    while (cyc < T + d_wb + offset - 1) begin
+      @(negedge clk_dsp);
+    end
+    #(1.3ns);
+    pulse_resets(1, 0, 200000);
+    tone_ack = 1'b0;
+    tone_allowed = 0;
+    ready_edge(1, 0, first_rc);
+    wait_ring_edge(first_rc);
+    for (int b = 0; b < 3; b++) begin
+      for (int w = 0; w < 4; w++) begin
+        coef_read(0, b, w, value, 0);
+        if (b == L && value != old_words[b][w] && value != words[w]) begin
+          fail($sformatf("word %0d of band %0d reads %016h after a reset in its write-back, neither %016h nor %016h",
+                         w, b, value, old_words[b][w], words[w]));
+        end
+        if (b != L && value != old_words[b][w]) begin
+          fail($sformatf("word %0d of band %0d changed to %016h in a reset during the write-back of band %0d",
+                         w, b, value, L));
+        end
+        ram_sh[0][b * 4 + w] = value;
+      end
+    end
+    $display("[%s] reset %0d cycles from the write-back swap: band %0d words %s%s%s%s", test_name, offset, L,
+             ram_sh[0][L * 4] == words[0] ? "n" : "o", ram_sh[0][L * 4 + 1] == words[1] ? "n" : "o",
+             ram_sh[0][L * 4 + 2] == words[2] ? "n" : "o", ram_sh[0][L * 4 + 3] == words[3] ? "n" : "o");
+
+    // set up again after the reset
+    tone_inc_sh = 4096;
+    lms_shift_sh = 18;
+    reg_write(A_TONE_INC, 8'h00);
+    reg_write(A_TONE_INC + 1, 8'h10);
+    reg_write(A_LMS_SHIFT, lms_shift_sh);
+    set_band(0, L, id);
+    enable_channel(0, 8'h00, SRC_TONE);
+    wait_valid(0);
+    wait_cycles(40);
+  endtask
+
   task automatic test_wbswap();
     logic [63:0] words [4];
     int          id;
@@ -3058,6 +3141,11 @@ module mwanza_iqc_tb;
     wait_valid(0);
     src_mode[0] = SRC_TONE;
     wait_cycles(100);
+
+    // resets in the write-back's commit, one aim per word
+    for (int offset = -13; offset <= -7; offset++) begin
+      wb_reset_attempt(offset);
+    end
   endtask
 
   // Each reset alone in mid-traffic
