@@ -448,7 +448,6 @@ module mwanza_iqc_tb;
   bit    obs_v [NCH][OBS];
   int    obs_i [NCH][OBS];
   int    obs_q [NCH][OBS];
-  bit    exp_v [NCH][OBS];
   int    adc_hist_i [NCH][OBS];
   int    adc_hist_q [NCH][OBS];
 
@@ -763,7 +762,6 @@ module mwanza_iqc_tb;
         end
       end
     end
-    exp_v[c][m % OBS] = ref_v;
 
     if (kept == 0) begin
       mismatches[c] = mismatches[c] + 1;

@@ -30,6 +30,7 @@ TB_ARGS_resets := +test=resets +seed=9
 TB_ARGS_resetmin0 := +test=resetmin +order=0 +seed=10 +verilator+rand+reset+2 +verilator+seed+10
 TB_ARGS_resetmin1 := +test=resetmin +order=1 +seed=11 +verilator+rand+reset+2 +verilator+seed+11
 RUN ?= $(TB_RUNS)
+tb_unknown := $(filter-out $(TB_RUNS),$(RUN))
 
 TB_VERILATOR := verilator --binary --timing -j $(TB_THREADS) --build-jobs $(TB_THREADS) \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY +define+FUNCTIONAL --top-module $(TB_TOP)
@@ -53,6 +54,7 @@ printf "%-10s %-5s %6d ms  %s\n" $(2) $$result $$milliseconds "$$(grep -h '^FIGU
 endef
 
 sim: $(TB_DIR)/verilator/V$(TB_TOP)
+	@test -z "$(tb_unknown)" || { echo "sim: no run named $(tb_unknown)"; exit 1; }
 	@failed=""; \
 	$(foreach run,$(RUN),$(call tb_run,$(TB_DIR)/verilator/V$(TB_TOP),$(run),$(TB_DIR))) \
 	test -z "$$failed" || { echo "sim: failed:$$failed (logs in $(TB_DIR))"; exit 1; }
@@ -60,6 +62,7 @@ sim: $(TB_DIR)/verilator/V$(TB_TOP)
 # The simulator's command line stands in tools/tools.mk as SIM_RUN.
 sim-alt: $(TB_BENCH) $(TB_RTL)
 	@test -n "$(SIM_RUN)" || { echo "sim-alt: SIM_RUN, the simulator's command line, is not set in tools/tools.mk"; exit 1; }
+	@test -z "$(tb_unknown)" || { echo "sim-alt: no run named $(tb_unknown)"; exit 1; }
 	@mkdir -p $(TB_DIR)/alt
 	@printf '%s\n' +define+FUNCTIONAL $(TB_BENCH) $(TB_RTL) $(TB_RAM) > $(TB_DIR)/alt/files.f
 	@failed=""; \
