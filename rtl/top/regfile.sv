@@ -52,7 +52,7 @@ module regfile #(
   localparam logic [1:0] STATUS_BUSY  = 2'd2;
   localparam logic [1:0] STATUS_ERROR = 2'd3;
 
-  localparam logic [4:0] LMS_SHIFT_RESET = 5'h10;
+  localparam logic [4:0] LMS_SHIFT_RESET = 5'd14;
 
   logic [3:0][5:0] band;
   logic [63:0]     coef_data;
