@@ -85,8 +85,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=vectors"
+      "+test=workload +seed=1",
+      "+test=vectors +cases=chan_identity,chan_mix,chan_skew_neg,chan_skew_pos",
+      "+test=band +seed=3",
+      "+test=enable +seed=4",
+      "+test=fullscale +seed=5",
+      "+test=ring +seed=6",
+      "+test=calib +seed=7",
+      "+test=wbswap +seed=8",
+      "+test=resets +seed=9",
+      "+test=resetmin +order=0 +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=resetmin +order=1 +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "flow": {
