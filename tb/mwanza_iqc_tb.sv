@@ -3353,7 +3353,11 @@ module mwanza_iqc_tb;
       order = 0;
     end
     $display("[%s] random start, order %0d", test_name, order);
-    #(120ns);
+
+    // order 0 resets from the first instant, order 1 lets the random state run first
+    if (order == 1) begin
+      #(120ns);
+    end
     if (order == 0) begin
       pulse_resets(1, 1, RESET_PS);
       port_check_on = 1;
@@ -3378,6 +3382,21 @@ module mwanza_iqc_tb;
     end
     reg_expect(A_CAL_STATUS, 8'h00, "CAL_STATUS after reset");
     tone_inc_sh = 0;
+
+    // traffic on every channel, so that state the reset missed shows at the outputs
+    load_random_bands(1, 3000);
+    for (int c = 0; c < NCH; c++) begin
+      src_amp[c] = 2000;
+      enable_channel(c, 8'h01, SRC_RANDOM);
+    end
+    wait_all_valid();
+    wait_cycles(200);
+    for (int c = 0; c < NCH; c++) begin
+      disable_channel(c);
+    end
+    for (int c = 0; c < NCH; c++) begin
+      wait_invalid(c);
+    end
 
     // length of an undisturbed write
     ring_access(WR, A_TONE_INC, 8'h01, status, data);

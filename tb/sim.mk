@@ -27,7 +27,7 @@ TB_ARGS_ring := +test=ring +seed=6
 TB_ARGS_calib := +test=calib +seed=7
 TB_ARGS_wbswap := +test=wbswap +seed=8
 TB_ARGS_resets := +test=resets +seed=9
-TB_ARGS_resetmin0 := +test=resetmin +order=0 +seed=10 +verilator+rand+reset+2 +verilator+seed+10
+TB_ARGS_resetmin0 := +test=resetmin +order=0 +seed=12 +verilator+rand+reset+2 +verilator+seed+12
 TB_ARGS_resetmin1 := +test=resetmin +order=1 +seed=11 +verilator+rand+reset+2 +verilator+seed+11
 RUN ?= $(TB_RUNS)
 tb_unknown := $(filter-out $(TB_RUNS),$(RUN))
