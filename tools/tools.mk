@@ -20,6 +20,9 @@ VIEWER = env QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 1 -exit
 # GDS merge
 GDS_MERGE = klayout -b -r
 
+# testbench in the project's simulator (tb/sim.mk)
+SIM_RUN = poppy sim --threads $(TB_THREADS) --seed 1
+
 # --- check scripts (checks/checks.mk) ---
 # Templates that the scripts fill in: {files} a file list, {top} the bench, {seed} and {module} a
 # random start, {vcd} a dump. Each runs on CHECK_THREADS, which checks/checks.mk sets.
