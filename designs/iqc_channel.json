@@ -76,10 +76,11 @@
       "+test=calib +seed=7",
       "+test=wbswap +seed=8",
       "+test=resets +seed=9",
-      "+test=resetmin +order=0 +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=resetmin +order=0 +seed=12 +verilator+rand+reset+2 +verilator+seed+12",
       "+test=resetmin +order=1 +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
     ],
-    "instance": "dut.u_channel0"
+    "instance": "dut.u_channel0",
+    "timescale": "1ns/1ps"
   },
   "flow": {
     "config": "flow/iqc_channel/config.tcl",
