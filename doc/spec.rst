@@ -412,9 +412,15 @@ across the block. Each gate's enable launches at a leaf of the tree and is
 captured at the gate one period after the gate's early arrival, so placing the
 ``gate_ctrl`` registers beside the gates keeps that path short.
 
-Idle means every channel disabled and no run busy. Idle standard-cell power
-must be at most 15% of the power at full load (all four channels enabled). Only the root, the eight
-gates, the control region and ``clk_ring`` then toggle.
+Every gate, regional and leaf, is also open while its domain's synchronized
+reset is asserted, so that every register sees clock edges during reset. A
+register then clears even in a simulation that starts from random values with
+the reset already low, where no falling reset edge occurs.
+
+Idle means every channel disabled and no run busy. Only the root, the eight
+gates, the control region and ``clk_ring`` then toggle, and idle standard-cell
+power must be at most 15% of the power at full load (all four channels
+enabled).
 
 Resets
 ~~~~~~
