@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by working concrete cases
+through it. Each finding that held is listed with its failing case, its
+severity, the change it caused and the test or run that covers it. Bench runs
+are named by their plusargs (see ``tb/README.rst``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A ring write to the coefficients of a disabled channel reaches a stopped
+       clock, and the crossing waits for ever.
+     - high
+     - The gate controller opens a channel's gate during reset until its
+       synchronizer releases, and while a coefficient request to it is open.
+     - ``test=ring``: tables loaded with every channel disabled, read back,
+       then enabled
+   * - R2
+     - A shifted 0 reaching a reset synchronizer's output resets a domain in
+       mid-shift.
+     - high
+     - A reset mux after every synchronizer passes the pin in test mode; the
+       pins are held inactive in ``shift`` only.
+     - ``checks/scan_shift`` through all 24 chains; ``shift`` timing in
+       sign-off
+   * - R3
+     - The LMS could not read the current set, its result never reached the
+       active set, and a band change during a run mixed sets or bands.
+     - high
+     - Band latched at capture start, abort rule, read and whole-set
+       write-back through the coefficient port, reload after a write to the
+       active band.
+     - ``test=calib``: two runs converge, band change in each phase
+   * - R4
+     - Valid rose on enable before the reload swapped and the history
+       refilled.
+     - high
+     - Output valid needs the enable reload's swap and N + 2 samples of
+       history.
+     - ``test=enable`` against the reference model
+   * - R5
+     - A reset of one side of the ring crossing cleared the held fields while
+       the other side sampled them.
+     - medium
+     - Held fields without reset, each side takes them on its synchronized
+       edge, a taken request completes once.
+     - ``test=resets``, and ``test=resetmin`` with each reset in every
+       ``clk_dsp`` cycle of a ring write
+   * - R6
+     - After a swap the FIR's window still holds samples interpolated with the
+       old ``mu``.
+     - medium
+     - The per-sample tag rule in the specification, followed by the model.
+     - ``test=band`` and ``test=vectors`` against the model
+   * - R7
+     - Outlines sized from the netlist before scan, tree and repair land near
+       75% utilization.
+     - high
+     - Utilization defined on the placed area, outlines fixed at RTL freeze
+       from the first full pass.
+     - ``flow/check_floorplan.py`` on the placed design
+   * - R8
+     - The locked cell ceiling is twice the estimate.
+     - medium
+     - Not adopted: the ceiling allows for synthesis settings. The README
+       reports the count against the estimate.
+     - ``runs/synth_first.rst``
+   * - R9
+     - The coefficient RAM's 5.2 ns read leaves no room behind it, and the
+       first reload address came through a register.
+     - medium
+     - RAM outputs registered at the pins, pins facing logic, first address
+       straight from the band pins (7 cycles).
+     - slow-corner timing in sign-off; ``test=band`` bound on the swap
+   * - R10
+     - In ``shift`` the two trees differ by about 3 ns and the scan flop keeps
+       its hold check on D.
+     - medium
+     - Paths between the ``clk_ring`` and ``clk_dsp`` trees are balanced for
+       hold or cut in the ``shift`` SDC with a reason.
+     - ``shift`` hold at the fast corner in sign-off; the floorplan check
+       holds every scan flop's enable to ``scan_en``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With two register sets, a reload soon after a swap overwrote the set
+       that the FIR still used for samples in flight.
+     - high
+     - Three sets and a set tag on every sample; a reload fills only a set
+       that no sample in flight names.
+     - ``test=wbswap``: second swaps 7 to 11 cycles after the first, which
+       need the third set
+   * - S2
+     - An asynchronously asserted reset cleared the RAM address bits on
+       different edges while the write enable was still high.
+     - high
+     - The RAM control registers clear on a reset that is also asserted
+       through two flops.
+     - ``test=wbswap``: ``rst_dsp_n`` at each word of a commit, then the
+       other bands read back
+   * - S3
+     - A channel disabled during capture was calibrated from frozen samples.
+     - medium
+     - Each channel's capture must be valid throughout, or the channel is
+       skipped and reported.
+     - ``test=calib``: channel disabled during capture
+   * - S4
+     - A ring set write interleaved with the LMS write-back left a mixed set.
+     - medium
+     - Ring coefficient writes to a masked channel are refused with BUSY from
+       capture start to the end of the run.
+     - ``test=calib``: BUSY refusal
+   * - S5
+     - A reload during the LMS write-back read two new words and two old ones.
+     - medium
+     - A four-word write buffer commits a set as a whole, and a reload during
+       the commit takes the buffered words.
+     - ``test=wbswap``: band writes aimed at the write-back's reload
