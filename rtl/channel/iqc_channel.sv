@@ -214,6 +214,7 @@ module iqc_channel #(
     .IMAGE_TAPS (IMAGE_TAPS)
   ) u_coef_sets (
     .clk        (clk_dsp),
+    .rst_n      (control_rst_n),
     .scan_en    (scan_en),
     .load_valid (load_valid),
     .load_word  (load_word),

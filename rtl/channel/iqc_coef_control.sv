@@ -133,8 +133,11 @@ module iqc_coef_control (
   assign commit_next = accept_commit ? stored_next : commit_remaining;
   assign commit_band = accept ? request_address[7:2] : buffer_band;
 
+  // The buffer's words drive the RAM pins, so its gates open during reset on the reset that
+  // asserts on an edge.
   iqc_write_buffer u_write_buffer (
     .clk          (clk),
+    .rst_n        (control_rst_n),
     .scan_en      (scan_en),
     .write_enable (accept),
     .write_word   (request_address[1:0]),
@@ -324,14 +327,14 @@ module iqc_coef_control (
 
   iqc_clock_gate u_read_gate_lo (
     .clk         (clk),
-    .enable      (read_enable),
+    .enable      (read_enable | ~control_rst_n),
     .test_enable (scan_en),
     .gated_clk   (read_clk_lo)
   );
 
   iqc_clock_gate u_read_gate_hi (
     .clk         (clk),
-    .enable      (read_enable),
+    .enable      (read_enable | ~control_rst_n),
     .test_enable (scan_en),
     .gated_clk   (read_clk_hi)
   );

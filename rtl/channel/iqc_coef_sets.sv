@@ -3,6 +3,7 @@ module iqc_coef_sets #(
   parameter int IMAGE_TAPS = iqc_config_pkg::IMAGE_TAPS
 ) (
   input  logic                        clk,
+  input  logic                        rst_n,
   input  logic                        scan_en,
   input  logic                        load_valid,
   input  logic [1:0]                  load_word,
@@ -55,7 +56,7 @@ module iqc_coef_sets #(
     for (genvar w = 0; w < WORDS; w++) begin : g_word
       iqc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (load_valid && load_set == 2'(s) && load_word == 2'(w)),
+        .enable      ((load_valid && load_set == 2'(s) && load_word == 2'(w)) | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (word_clk[w])
       );
@@ -63,7 +64,7 @@ module iqc_coef_sets #(
 
     iqc_clock_gate u_mu6_gate (
       .clk         (clk),
-      .enable      (mu6_load && load_set == 2'(s)),
+      .enable      ((mu6_load && load_set == 2'(s)) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (mu6_clk)
     );

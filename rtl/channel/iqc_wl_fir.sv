@@ -33,7 +33,7 @@ module iqc_wl_fir #(
 
   iqc_clock_gate u_coef_gate (
     .clk         (clk),
-    .enable      (coef_update),
+    .enable      (coef_update | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (coef_clk)
   );

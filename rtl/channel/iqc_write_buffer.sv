@@ -1,6 +1,7 @@
 // Four-word coefficient write buffer, each word behind its own clock gate
 module iqc_write_buffer (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_en,
   input  logic        write_enable,
   input  logic [1:0]  write_word,
@@ -19,7 +20,7 @@ module iqc_write_buffer (
 
     iqc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_enable && write_word == 2'(w)),
+      .enable      ((write_enable && write_word == 2'(w)) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (word_clk)
     );

@@ -263,14 +263,14 @@ module capture #(
 
     iqc_clock_gate u_leaf_raw (
       .clk         (clk),
-      .enable      (raw_returning[channel]),
+      .enable      (raw_returning[channel] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (clk_raw)
     );
 
     iqc_clock_gate u_leaf_corrected (
       .clk         (clk),
-      .enable      (corrected_returning[channel]),
+      .enable      (corrected_returning[channel] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (clk_corrected)
     );

@@ -55,7 +55,7 @@ module coef_arbiter (
   // request fields
   iqc_clock_gate u_leaf_fields (
     .clk         (clk),
-    .enable      (grant),
+    .enable      (grant | ~ram_rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_fields)
   );

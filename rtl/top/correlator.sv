@@ -122,7 +122,7 @@ module correlator (
 
     iqc_clock_gate u_leaf_result (
       .clk         (clk),
-      .enable      (complete && !cancel && channel == 2'(index)),
+      .enable      ((complete && !cancel && channel == 2'(index)) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (clk_result)
     );

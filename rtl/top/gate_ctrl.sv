@@ -60,10 +60,12 @@ module gate_ctrl (
   end
 
   // calibration and capture gates
+  // Both reset open, like every other gate, so that the registers behind them clear on clock
+  // edges even when the reset was already low at power-up and never fell.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gate_calib   <= 1'b0;
-      gate_capture <= 1'b0;
+      gate_calib   <= 1'b1;
+      gate_capture <= 1'b1;
     end else begin
       gate_calib   <= cal_busy;
       gate_capture <= cal_busy | capture_read_open;

@@ -197,7 +197,7 @@ module lms #(
 
   iqc_clock_gate u_leaf_word (
     .clk         (clk),
-    .enable      (word_load),
+    .enable      (word_load | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_word)
   );

@@ -645,6 +645,7 @@ module mwanza_iqc #(
 
   tone_nco u_tone_nco (
     .clk        (clk_calib),
+    .rst_n      (dsp_rst_n),
     .scan_en    (scan_en),
     .step_load  (step_load),
     .step_value (tone_inc),

@@ -190,7 +190,7 @@ module regfile #(
 
     iqc_clock_gate u_leaf_ctrl (
       .clk         (clk),
-      .enable      (ch_ctrl_write[channel]),
+      .enable      (ch_ctrl_write[channel] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (clk_ctrl)
     );
@@ -209,7 +209,7 @@ module regfile #(
 
     iqc_clock_gate u_leaf_band (
       .clk         (clk),
-      .enable      (band_write[channel]),
+      .enable      (band_write[channel] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (clk_band)
     );
@@ -226,7 +226,7 @@ module regfile #(
 
     iqc_clock_gate u_leaf_band_sel (
       .clk         (clk),
-      .enable      (band_written[channel]),
+      .enable      (band_written[channel] | ~ram_rst_n),
       .test_enable (scan_en),
       .gated_clk   (clk_band_sel)
     );
@@ -293,7 +293,7 @@ module regfile #(
 
     iqc_clock_gate u_leaf_byte (
       .clk         (clk),
-      .enable      (coef_data_load[index]),
+      .enable      (coef_data_load[index] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (clk_byte)
     );
@@ -316,7 +316,7 @@ module regfile #(
 
   iqc_clock_gate u_leaf_coef_address (
     .clk         (clk),
-    .enable      (coef_address_write),
+    .enable      (coef_address_write | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_coef_address)
   );
@@ -368,7 +368,7 @@ module regfile #(
 
     iqc_clock_gate u_leaf_byte (
       .clk         (clk),
-      .enable      (tone_inc_write[index]),
+      .enable      (tone_inc_write[index] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (clk_byte)
     );
@@ -406,7 +406,7 @@ module regfile #(
 
   iqc_clock_gate u_leaf_capture_address (
     .clk         (clk),
-    .enable      (capture_address_write),
+    .enable      (capture_address_write | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_capture_address)
   );
@@ -421,7 +421,7 @@ module regfile #(
 
   iqc_clock_gate u_leaf_capture_data (
     .clk         (clk),
-    .enable      (capture_finish),
+    .enable      (capture_finish | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_capture_data)
   );

@@ -90,6 +90,8 @@ module ring_dsp_port (
   end
 
   // request fields, no reset
+  // These two gates alone stay shut during reset. The fields have no reset to gain from it, and
+  // the ring side can still take a response that was acknowledged just before our reset asserted.
   iqc_clock_gate u_leaf_request (
     .clk         (clk),
     .enable      (take),

@@ -3,6 +3,7 @@
 // aligned to the tone_sync sample. The top 8 phase bits pick a quarter-wave entry and a sign.
 module tone_nco (
   input  logic               clk,
+  input  logic               rst_n,
   input  logic               scan_en,
   input  logic               step_load,
   input  logic [15:0]        step_value,
@@ -100,7 +101,7 @@ module tone_nco (
   // step, latched at the start of a run
   iqc_clock_gate u_leaf_step (
     .clk         (clk),
-    .enable      (step_load),
+    .enable      (step_load | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_step)
   );
