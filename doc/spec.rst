@@ -415,7 +415,10 @@ captured at the gate one period after the gate's early arrival, so placing the
 Every gate, regional and leaf, is also open while its domain's synchronized
 reset is asserted, so that every register sees clock edges during reset. A
 register then clears even in a simulation that starts from random values with
-the reset already low, where no falling reset edge occurs.
+the reset already low, where no falling reset edge occurs. The two leaf gates
+of the ring crossing's held fields are the exception: those fields have no
+reset, and a response that the ring side has acknowledged must keep its
+contents through a ``clk_dsp`` reset.
 
 Idle means every channel disabled and no run busy. Only the root, the eight
 gates, the control region and ``clk_ring`` then toggle, and idle standard-cell
