@@ -7,9 +7,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster $antenna_cell]
 
+# Diode names keep to letters, digits and underscores: a bracket in an instance name reads
+# differently in the netlist and in the parasitics, and leaves the net unannotated.
 proc add_diode {name net x y} {
-    global block diode_master
-    set diode [odb::dbInst_create $block $diode_master $name]
+    global block diode_master count
+    set diode [odb::dbInst_create $block $diode_master "[regsub -all {[^A-Za-z0-9_]+} $name _]_$count"]
     [$diode findITerm A] connect $net
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED

@@ -6,6 +6,20 @@ read_sdc constraints/$level/$mode.sdc
 source $platform/setRC.tcl
 set rc_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
+# The kit's extraction rules are nominal. The slow corner takes 1.12 times their capacitance and the
+# fast corner 0.88 times, as sign-off does, from copies beside the results.
+set rc_rules_slow $results/rc_slow.rules
+set rc_rules_fast $results/rc_fast.rules
+exec python3 flow/scale_rules.py $rc_rules 1.12 $rc_rules_slow
+exec python3 flow/scale_rules.py $rc_rules 0.88 $rc_rules_fast
+
+# scan paths
+# Stages that repair leave scan_en free, so the scan paths are timed and get hold repair for shift
+# as well. Reports, like sign-off, hold it at 0 in func.
+if {$mode eq "func" && [info exists repair_scan_paths]} {
+    unset_case_analysis [get_ports scan_en]
+}
+
 # RAM hold
 # Layout repairs hold into the RAMs against a larger uncertainty than the SDC's. The RAM's hold
 # tables at the slow corner are steep in the clock's slew, and extraction moves its clock pin

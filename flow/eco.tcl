@@ -3,6 +3,7 @@
 source flow/load.tcl
 read_db $results/final.odb
 set ::clock_tree_built 1
+set repair_scan_paths 1
 source flow/constraints.tcl
 set_dont_use $layout_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -12,9 +13,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set report $results/reports/7_eco
 file mkdir [file dirname $report]
 if {[info exists ::env(ECO_SPEF)] && [file isfile $::env(ECO_SPEF)]} {
-    read_spef $::env(ECO_SPEF)
+    read_spef -corner [lindex $corners 0] $::env(ECO_SPEF)
 } else {
-    extract_parasitics -ext_model_file $rc_rules
+    extract_parasitics -ext_model_file $rc_rules_slow
 }
 report_worst_slack -max -digits 3 > $report.before
 report_worst_slack -min -digits 3 >> $report.before
@@ -24,7 +25,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report.
 # Fill comes out first, so that new and larger cells find room. Each round of the repair routes the
 # touched nets again and is undone if it loses.
 remove_fillers
-repair_routed $rc_rules $route_setup_margin $hold_margin
+repair_routed $rc_rules_slow $route_setup_margin $hold_margin
 filler_placement $fill_cells
 global_connect
 check_placement
@@ -33,7 +34,7 @@ write_db $results/eco.odb
 write_def $results/eco.def
 write_verilog -remove_cells [concat $fill_cells $antenna_cell] $results/eco.v
 
-extract_parasitics -ext_model_file $rc_rules
+extract_parasitics -ext_model_file $rc_rules_slow
 report_worst_slack -max -digits 3 > $report.after
 report_worst_slack -min -digits 3 >> $report.after
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report.after

@@ -3,13 +3,15 @@
 source flow/load.tcl
 read_db $results/5_2_route.odb
 set ::clock_tree_built 1
+set repair_scan_paths 1
 source flow/constraints.tcl
 set_dont_use $layout_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # repair on extracted wires
-# Each round extracts, repairs, routes the touched nets again and keeps the round only if it gains.
-repair_routed $rc_rules $route_setup_margin $hold_margin
+# Each round extracts with the slow corner's capacitance, repairs, routes the touched nets again and
+# keeps the round only if it gains.
+repair_routed $rc_rules_slow $route_setup_margin $hold_margin
 
 # fill
 filler_placement $fill_cells
@@ -21,9 +23,16 @@ write_db $results/final.odb
 write_def $results/final.def
 write_verilog -remove_cells [concat $fill_cells $antenna_cell] $results/final.v
 
-# timing on extracted parasitics
+# parasitics of each corner
 extract_parasitics -ext_model_file $rc_rules
 write_spef $results/final.spef
+extract_parasitics -ext_model_file $rc_rules_slow
+write_spef $results/final_slow.spef
+extract_parasitics -ext_model_file $rc_rules_fast
+write_spef $results/final_fast.spef
+
+# timing
+foreach name $corners { read_spef -corner $name $results/final_$name.spef }
 set report $results/reports/6_final
 file mkdir [file dirname $report]
 report_worst_slack -max -digits 3 > $report.summary

@@ -10,7 +10,7 @@ LIB_RTL ?= $(sort $(wildcard rtl/lib/*.sv))
 CHANNEL_RTL ?= $(LIB_RTL) $(sort $(wildcard rtl/channel/*.sv))
 TOP_RTL ?= $(CHANNEL_RTL) $(sort $(wildcard rtl/top/*.sv))
 
-FLOW_COMMON := flow/load.tcl flow/block.tcl flow/tracks.tcl flow/constraints.tcl $(LAYOUT_HOOKS) flow/block_diodes.tcl
+FLOW_COMMON := flow/load.tcl flow/block.tcl flow/tracks.tcl flow/constraints.tcl flow/scale_rules.py $(LAYOUT_HOOKS) flow/block_diodes.tcl
 CHANNEL_SETTINGS := $(FLOW_COMMON) flow/iqc_channel/config.tcl constraints/iqc_channel/func.sdc
 TOP_SETTINGS := $(FLOW_COMMON) flow/mwanza_iqc/config.tcl constraints/mwanza_iqc/func.sdc
 PARTITION_VIEWS := $(CHANNEL)/iqc_channel.lef $(foreach corner,slow typ fast,$(CHANNEL)/iqc_channel_$(corner).lib)
@@ -52,9 +52,9 @@ define route_stages
 $(call layout_stage,$(1),4_1_cts,$(BUILD)/$(1)/3_3_place.odb $(2) $(3),$(BUILD)/$(1)/4_1_cts.odb $(BUILD)/$(1)/4_1_cts.def,flow/cts.tcl,$(REPAIR_CORNERS))
 $(call layout_stage,$(1),5_1_grt,$(BUILD)/$(1)/4_1_cts.odb $(2) $(3),$(BUILD)/$(1)/5_1_grt.odb $(BUILD)/$(1)/5_1_grt.def,flow/global_route.tcl,$(REPAIR_CORNERS))
 $(call layout_stage,$(1),5_2_route,$(BUILD)/$(1)/5_1_grt.odb $(2) $(3),$(BUILD)/$(1)/5_2_route.odb $(BUILD)/$(1)/5_2_route.def,flow/detail_route.tcl,$(REPAIR_CORNERS))
-$(call layout_stage,$(1),6_1_final,$(BUILD)/$(1)/5_2_route.odb $(2) $(3),$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef,flow/finish.tcl,$(REPAIR_CORNERS))
-$(call layout_stage,$(1),6_2_timing_func,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(2) $(3),$(BUILD)/$(1)/reports/6_final_func.summary,flow/report_final.tcl,$(REPAIR_CORNERS) MODE=func)
-$(call layout_stage,$(1),6_2_timing_shift,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(2) constraints/$(1)/shift.sdc $(3),$(BUILD)/$(1)/reports/6_final_shift.summary,flow/report_final.tcl,$(REPAIR_CORNERS) MODE=shift)
+$(call layout_stage,$(1),6_1_final,$(BUILD)/$(1)/5_2_route.odb $(2) $(3),$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final_slow.spef $(BUILD)/$(1)/final_fast.spef,flow/finish.tcl,$(REPAIR_CORNERS))
+$(call layout_stage,$(1),6_2_timing_func,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_slow.spef $(BUILD)/$(1)/final_fast.spef $(2) $(3),$(BUILD)/$(1)/reports/6_final_func.summary,flow/report_final.tcl,$(REPAIR_CORNERS) MODE=func)
+$(call layout_stage,$(1),6_2_timing_shift,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_slow.spef $(BUILD)/$(1)/final_fast.spef $(2) constraints/$(1)/shift.sdc $(3),$(BUILD)/$(1)/reports/6_final_shift.summary,flow/report_final.tcl,$(REPAIR_CORNERS) MODE=shift)
 endef
 
 # $(call gds_stage,LEVEL,LEF,GDS)
@@ -87,9 +87,9 @@ gds-channel: route-channel
 
 # Each corner's view is written in a session of its own.
 views: route-channel
-	$(call layout_stage,iqc_channel,6_4_views_slow,$(CHANNEL)/final.odb $(CHANNEL)/final.spef $(CHANNEL_SETTINGS),$(CHANNEL)/iqc_channel_slow.lib $(CHANNEL)/iqc_channel.lef,flow/views.tcl,CORNER=slow)
+	$(call layout_stage,iqc_channel,6_4_views_slow,$(CHANNEL)/final.odb $(CHANNEL)/final_slow.spef $(CHANNEL_SETTINGS),$(CHANNEL)/iqc_channel_slow.lib $(CHANNEL)/iqc_channel.lef,flow/views.tcl,CORNER=slow)
 	$(call layout_stage,iqc_channel,6_4_views_typ,$(CHANNEL)/final.odb $(CHANNEL)/final.spef $(CHANNEL_SETTINGS),$(CHANNEL)/iqc_channel_typ.lib,flow/views.tcl,CORNER=typ)
-	$(call layout_stage,iqc_channel,6_4_views_fast,$(CHANNEL)/final.odb $(CHANNEL)/final.spef $(CHANNEL_SETTINGS),$(CHANNEL)/iqc_channel_fast.lib,flow/views.tcl,CORNER=fast)
+	$(call layout_stage,iqc_channel,6_4_views_fast,$(CHANNEL)/final.odb $(CHANNEL)/final_fast.spef $(CHANNEL_SETTINGS),$(CHANNEL)/iqc_channel_fast.lib,flow/views.tcl,CORNER=fast)
 
 # top
 

@@ -5,7 +5,7 @@ source flow/load.tcl
 read_db $results/final.odb
 set ::clock_tree_built 1
 source flow/constraints.tcl
-read_spef $results/final.spef
+foreach name $corners { read_spef -corner $name $results/final_$name.spef }
 
 set report $results/reports/6_final_$mode
 file mkdir [file dirname $report]

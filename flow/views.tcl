@@ -5,7 +5,8 @@ read_db $results/final.odb
 set ::timing_views 1
 set ::clock_tree_built 1
 read_sdc constraints/$level/func.sdc
-read_spef $results/final.spef
+# The typical view takes the nominal extraction, the others their own corner's.
+read_spef [expr {$corner eq "typ" ? "$results/final.spef" : "$results/final_$corner.spef"}]
 
 write_timing_model -library_name ${level}_$corner $results/${level}_$corner.lib
 if {$corner eq "slow"} {
