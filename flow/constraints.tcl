@@ -1,4 +1,4 @@
-# Constraints of one mode, wire values and the layout's own hold margin at the RAMs
+# Constraints of one mode, the corners' extraction rules, and the margins that repair adds
 
 set mode func
 if {[info exists ::env(MODE)]} { set mode $::env(MODE) }
@@ -13,15 +13,17 @@ set rc_rules_fast $results/rc_fast.rules
 exec python3 flow/scale_rules.py $rc_rules 1.12 $rc_rules_slow
 exec python3 flow/scale_rules.py $rc_rules 0.88 $rc_rules_fast
 
+# Everything below holds only in stages that repair. Reports read the SDC as sign-off does.
+if {![info exists repair_stage]} return
+
 # scan paths
-# Stages that repair leave scan_en free, so the scan paths are timed and get hold repair for shift
-# as well. Reports, like sign-off, hold it at 0 in func.
-if {$mode eq "func" && [info exists repair_scan_paths]} {
+# Repair leaves scan_en free, so the scan paths are timed and get hold repair for shift as well.
+if {$mode eq "func"} {
     unset_case_analysis [get_ports scan_en]
 }
 
 # RAM hold
-# Layout repairs hold into the RAMs against a larger uncertainty than the SDC's. The RAM's hold
+# Repair works on hold into the RAMs against a larger uncertainty than the SDC's. The RAM's hold
 # tables at the slow corner are steep in the clock's slew, and extraction moves its clock pin
 # more than a flop's.
 set ram_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical * -filter "ref_name == $ram_master"] -filter "name == A_CLK"]

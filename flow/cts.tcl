@@ -2,7 +2,7 @@
 
 source flow/load.tcl
 read_db $results/3_3_place.odb
-set repair_scan_paths 1
+set repair_stage 1
 source flow/constraints.tcl
 set_dont_use $layout_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer

@@ -3,7 +3,7 @@
 source flow/load.tcl
 read_db $results/4_1_cts.odb
 set ::clock_tree_built 1
-set repair_scan_paths 1
+set repair_stage 1
 source flow/constraints.tcl
 set_dont_use $layout_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
