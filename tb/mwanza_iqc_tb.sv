@@ -1268,6 +1268,10 @@ module mwanza_iqc_tb;
     end
   endtask
 
+  // the last enable's first-sample event and the cycle its request was taken
+  int ctrl_on_id = -1;
+  int ctrl_request = 0;
+
   task automatic ctrl_body(input int c, input int value);
     int old;
     int id_on;
@@ -1297,6 +1301,8 @@ module mwanza_iqc_tb;
     ev_set_hi(id_enable, acc_resp_dc + 32);
     ev_set_hi(id_off, acc_resp_dc + 4);
     ctrl_sh[c] = value;
+    ctrl_on_id = id_on;
+    ctrl_request = acc_rq_dc;
   endtask
 
   // Coefficient write through COEF_DATA, COEF_ADDR and COEF_CMD
@@ -2896,12 +2902,14 @@ module mwanza_iqc_tb;
   // Band writes aimed at the write-back's own reload
   int d_wb = 0;
   int d_bw = 0;
+  int d_en = 0;
+  int d_second = 0;
 
   function automatic int ring_edge_cycle(int rc);
-    return ((3217 + 40000 * (rc - 1) - 1000) / dsp_period_ps) + 1;
+    return int'((3217 + 40000 * longint'(rc - 1) - 1000) / dsp_period_ps) + 1;
   endfunction
 
-  task automatic wb_attempt(input int offset, input int band, input bit disable_instead, output int gap,
+  task automatic wb_attempt(input int c, input int offset, input int band, input bit disable_instead, output int gap,
                             output bit restarted);
     int          T;
     int          L;
@@ -2916,11 +2924,13 @@ module mwanza_iqc_tb;
     logic [63:0] words [4];
     int          old_set;
     int          new_set;
+    int          request;
+    int          response;
 
     gap = INF;
     restarted = 0;
-    L = band_sh[0];
-    cal_start(4'h1);
+    L = band_sh[c];
+    cal_start(1 << c);
     wait_tone_req();
     tone_ack = 1'b1;
 
@@ -2939,24 +2949,26 @@ module mwanza_iqc_tb;
     cal_T = T;
 
     wait_tone_fall(T, 0);
-    cal_expect(0, T, L, skipped, corr, words);
-    old_set = band_content(0, L);
+    cal_expect(c, T, L, skipped, corr, words);
+    old_set = band_content(c, L);
     new_set = set_index(decode_set(words[0], words[1], words[2], words[3]));
-    id_wb = ev_add(0, EV_RELOAD, model_m[0] + 1, INF, 0, new_set, -1, -1, -1, "write-back");
+    id_wb = ev_add(c, EV_RELOAD, model_m[c] + 1, INF, 0, new_set, -1, -1, -1, "write-back");
     wait_ring_edge(rc_last - 3);
     id_band = -1;
     id_off = -1;
     if (disable_instead) begin
-      id_off = ev_add(0, EV_VALID_OFF, cyc + 12, INF, 1, -1, -1, -1, ctrl_sh[0] & 8'hfe, "disable");
-      ring_access(WR, a_ctrl(0), ctrl_sh[0] & 8'hfe, status, rdata);
-      ctrl_sh[0] = ctrl_sh[0] & 8'hfe;
+      id_off = ev_add(c, EV_VALID_OFF, cyc + 12, INF, 1, -1, -1, -1, ctrl_sh[c] & 8'hfe, "disable");
+      ring_access(WR, a_ctrl(c), ctrl_sh[c] & 8'hfe, status, rdata);
+      ctrl_sh[c] = ctrl_sh[c] & 8'hfe;
       ev_set_hi(id_off, acc_resp_dc + 4);
     end else begin
-      id_band = ev_add(0, EV_RELOAD, cyc + 20, INF, 1, (band == L) ? old_set : band_content(0, band),
+      id_band = ev_add(c, EV_RELOAD, cyc + 20, INF, 1, (band == L) ? old_set : band_content(c, band),
                        (band == L) ? new_set : -1, -1, -1, $sformatf("band%0d", band));
-      ring_access(WR, a_band(0), band, status, rdata);
-      band_sh[0] = band;
+      ring_access(WR, a_band(c), band, status, rdata);
+      band_sh[c] = band;
       ev_set_hi(id_band, acc_resp_dc + 20);
+      request = acc_rq_dc;
+      response = acc_resp_dc;
     end
     if (status != OK) begin
       fail($sformatf("write during the write-back answered %s", code_text(status)));
@@ -2969,18 +2981,20 @@ module mwanza_iqc_tb;
     ev_set_hi(id_wb, acc_resp_dc + 12);
     if (status == 8'h02) begin
       for (int w = 0; w < 4; w++) begin
-        ram_sh[0][L * 4 + w] = words[w];
+        ram_sh[c][L * 4 + w] = words[w];
       end
-      buf_mask[0] = 0;
-      check_corr(0, corr);
+      buf_mask[c] = 0;
+      check_corr(c, corr);
     end else if (status == 8'h04) begin
-      ev_set_hi(id_wb, model_m[0] + 1);
+      ev_set_hi(id_wb, model_m[c] + 1);
     end else begin
       fail($sformatf("CAL_STATUS reads %02h after a run, expected 02 or 04", status));
     end
     tone_allowed = 0;
     wait_resolved(id_wb);
-    wait_resolved(id_band);
+    if (id_band >= 0) begin
+      check_swap_bounds(id_band, request, response, $sformatf("band write %0d cycles from the write-back swap", offset));
+    end
     wait_resolved(id_off);
     if (status == 8'h04 && id_lo[id_wb] >= 0 && !id_unfired[id_wb]) begin
       fail("an aborted run reloaded its write-back");
@@ -2991,7 +3005,124 @@ module mwanza_iqc_tb;
     restarted = (status == 8'h02 && id_unfired[id_wb] && !disable_instead);
     $display("[%s] aim %0d: status %02h, write-back swap %0d..%0d, band swap %0d..%0d", test_name, offset, status,
              id_lo[id_wb], id_hi[id_wb], id_band >= 0 ? id_lo[id_band] : -1, id_band >= 0 ? id_hi[id_band] : -1);
-    check_set(0, L);
+    if (disable_instead) begin
+      src_mode[c] = SRC_ZERO;
+      set_ctrl(c, ctrl_sh[c] | 1);
+      wait_valid(c);
+      src_mode[c] = SRC_TONE;
+    end
+    check_set(c, L);
+  endtask
+
+  // A masked channel disabled after its capture and enabled again close to its own write-back.
+  // The write-back's requests open the gate, and the enable reload must still swap at the eighth
+  // sample after the first enabled one. With an earlier channel in the mask, the target's band
+  // moves after that channel's write-back, so its own commit goes to a band that is not current
+  // and must leave the enable reload alone.
+  task automatic wb_enable_attempt(input int c, input int offset, input int first = -1);
+    int          T;
+    int          L;
+    int          L_first;
+    int          status;
+    int          rdata;
+    int          rc_last;
+    int          id;
+    int          id_on;
+    int          id_enable;
+    int          id_first;
+    int          corr [4];
+    int          corr_first [4];
+    bit          skipped;
+    logic [63:0] words [4];
+    logic [63:0] words_first [4];
+    int          old_set;
+    int          new_set;
+    int          value;
+    int          aim;
+
+    L = band_sh[c];
+    L_first = (first >= 0) ? band_sh[first] : 0;
+    aim = (first >= 0) ? d_second : d_wb;
+    cal_start((1 << c) | ((first >= 0) ? (1 << first) : 0));
+    wait_tone_req();
+    tone_ack = 1'b1;
+
+    // the enable is taken at ring edge rc_last, its first enabled sample d_en cycles later
+    rc_last = rcyc + 8;
+    while (ring_edge_cycle(rc_last) - aim - offset + d_en < cyc + 12) begin
+      rc_last = rc_last + 1;
+    end
+    T = ring_edge_cycle(rc_last) - aim - offset + d_en;
+    while (cyc + 1 < T) begin
+      @(negedge clk_dsp);
+    end
+    tone_sync = 1'b1;
+    @(negedge clk_dsp);
+    tone_sync = 1'b0;
+    cal_T = T;
+
+    wait_tone_fall(T, 0);
+    disable_channel(c);
+    cal_expect(c, T, L, skipped, corr, words);
+    old_set = band_content(c, L);
+    new_set = set_index(decode_set(words[0], words[1], words[2], words[3]));
+    if (first >= 0) begin
+      cal_expect(first, T, L_first, skipped, corr_first, words_first);
+      id_first = ev_add(first, EV_RELOAD, model_m[first] + 1, INF, 1,
+                        set_index(decode_set(words_first[0], words_first[1], words_first[2], words_first[3])), -1, -1,
+                        -1, "write-back");
+      while (!ev_taken(id_first) && cyc < T + 3 * aim) begin
+        @(negedge clk_dsp);
+      end
+      if (!ev_taken(id_first)) begin
+        fail($sformatf("the write-back of channel %0d never showed at the outputs", first));
+      end
+      set_band(c, (L + 1) % 3, id);
+      old_set = band_content(c, band_sh[c]);
+      new_set = old_set;
+    end
+    wait_ring_edge(rc_last - 3);
+    value = ctrl_sh[c] | 1;
+    id_on = ev_add(c, EV_VALID_ON, cyc + 12, INF, 1, -1, -1, -1, value, "enable");
+    id_enable = ev_add(c, EV_ENABLE, cyc + 14, INF, 1, old_set, (new_set == old_set) ? -1 : new_set, -1, -1,
+                       "enable-reload");
+    ring_access(WR, a_ctrl(c), value, status, rdata);
+    if (status != OK) begin
+      fail($sformatf("enable during the write-back answered %s", code_text(status)));
+    end
+    ctrl_sh[c] = value;
+    ev_set_hi(id_on, acc_resp_dc + 20);
+    ev_set_hi(id_enable, acc_resp_dc + 32);
+
+    poll_idle(status);
+    if (first >= 0) begin
+      ev_set_hi(id_first, acc_resp_dc);
+    end
+    if (status != 8'h02) begin
+      fail($sformatf("CAL_STATUS reads %02h after a run, expected 02", status));
+    end
+    for (int w = 0; w < 4; w++) begin
+      ram_sh[c][L * 4 + w] = words[w];
+    end
+    buf_mask[c] = 0;
+    check_corr(c, corr);
+    if (first >= 0) begin
+      for (int w = 0; w < 4; w++) begin
+        ram_sh[first][L_first * 4 + w] = words_first[w];
+      end
+      buf_mask[first] = 0;
+      check_corr(first, corr_first);
+    end
+    tone_allowed = 0;
+    wait_resolved(id_on);
+    wait_resolved(id_enable);
+    $display("[%s] ch%0d enable aim %0d: first enabled sample %0d..%0d, write-back swap aimed at %0d, enable swap %0d..%0d",
+             test_name, c, offset, id_lo[id_on], id_hi[id_on], T + aim, id_lo[id_enable], id_hi[id_enable]);
+    check_set(c, L);
+    if (first >= 0) begin
+      check_set(first, L_first);
+      set_band(c, L, id);
+    end
   endtask
 
   // rst_dsp_n during the write-back of band L: each of its words is old or new,
@@ -3062,19 +3193,21 @@ module mwanza_iqc_tb;
     int          id;
     int          gap;
     bit          restarted;
-    int          three_sets;
+    int          three_sets [NCH];
     int          restarts;
     int          offsets [$];
 
     start_bench();
-    for (int b = 0; b < 3; b++) begin
-      random_set(words, 500);
-      if (centre % 2 == 0) begin
-        words[1 + centre / 2][31:0] = '0;
-      end else begin
-        words[1 + centre / 2][63:32] = '0;
+    for (int c = 0; c < NCH; c++) begin
+      for (int b = 0; b < 3; b++) begin
+        random_set(words, 500);
+        if (centre % 2 == 0) begin
+          words[1 + centre / 2][31:0] = '0;
+        end else begin
+          words[1 + centre / 2][63:32] = '0;
+        end
+        load_set(c, b, words);
       end
-      load_set(0, b, words);
     end
     tone_inc_sh = 4096;
     reg_write(A_TONE_INC, 8'h00);
@@ -3082,9 +3215,11 @@ module mwanza_iqc_tb;
     lms_shift_sh = 18;
     reg_write(A_LMS_SHIFT, 18);
     tone_sources(1500, 0);
-    src_image_r[0] = 300.0;
-    src_image_i[0] = -200.0;
-    enable_channel(0, 8'h00, SRC_TONE);
+    for (int c = 0; c < NCH; c++) begin
+      src_image_r[c] = 300.0 - 50.0 * c;
+      src_image_i[c] = -200.0 + 70.0 * c;
+      enable_channel(c, 8'h42, SRC_TONE);
+    end
     wait_all_valid();
 
     // band-write latency and the write-back's place in a run
@@ -3109,36 +3244,70 @@ module mwanza_iqc_tb;
     // Aims before the write-back's swap restart its reload. Aims -4 to -1 rewrite the
     // latched band during the commit, which must give the whole old or new set.
     // Aims 7 to 11 swap again while the old set is still in flight, so a third set is needed.
-    offsets = '{-14, -11, -9, -7, -5, -4, -3, -2, -1, 7, 8, 9, 10, 11};
-    three_sets = 0;
     restarts = 0;
-    foreach (offsets[k]) begin
-      wb_attempt(offsets[k], (offsets[k] >= -4 && offsets[k] <= -1) ? 0 : 1, 0, gap, restarted);
-      if (gap > 0 && gap < 12) begin
-        three_sets = three_sets + 1;
+    for (int c = 0; c < NCH; c++) begin
+      if (c == 0) begin
+        offsets = '{-14, -11, -9, -7, -5, -4, -3, -2, -1, 7, 8, 9, 10, 11};
+      end else begin
+        offsets = '{-9, -5, -3, 8, 10};
       end
-      restarts = restarts + restarted;
-      if (band_sh[0] != 0) begin
-        set_band(0, 0, id);
+      three_sets[c] = 0;
+      foreach (offsets[k]) begin
+        wb_attempt(c, offsets[k], (offsets[k] >= -4 && offsets[k] <= -1) ? 0 : 1, 0, gap, restarted);
+        if (gap > 0 && gap < 12) begin
+          three_sets[c] = three_sets[c] + 1;
+        end
+        restarts = restarts + restarted;
+        if (band_sh[c] != 0) begin
+          set_band(c, 0, id);
+        end
+        wait_cycles(40);
       end
-      wait_cycles(40);
+      $display("[%s] channel %0d: %0d swaps within 12 cycles of the write-back swap", test_name, c, three_sets[c]);
+      if (three_sets[c] == 0) begin
+        fail($sformatf("no band swap on channel %0d landed within 12 cycles after a write-back swap", c));
+      end
     end
-    $display("[%s] %0d swaps within 12 cycles of the write-back swap, %0d band writes restarted it", test_name,
-             three_sets, restarts);
-    if (three_sets == 0) begin
-      fail("no band swap landed within 12 cycles after a write-back swap");
-    end
+    $display("[%s] %0d band writes restarted a write-back reload", test_name, restarts);
     if (restarts == 0) begin
       fail("no band write restarted a write-back reload");
     end
 
     // a disable while the write-back's request is open: the request completes
-    wb_attempt(-12, 0, 1, gap, restarted);
+    wb_attempt(0, -12, 0, 1, gap, restarted);
+    wait_cycles(100);
+
+    // enable of a masked channel close to its write-back swap
+    disable_channel(0);
+    wait_invalid(0);
+    wait_cycles(30);
     src_mode[0] = SRC_ZERO;
-    set_ctrl(0, 8'h01);
+    set_ctrl(0, ctrl_sh[0] | 1);
+    wait_resolved(ctrl_on_id);
+    d_en = id_lo[ctrl_on_id] - ctrl_request;
     wait_valid(0);
     src_mode[0] = SRC_TONE;
-    wait_cycles(100);
+    $display("[%s] first enabled sample %0d cycles after the enable request is taken", test_name, d_en);
+    for (int c = 0; c < NCH; c++) begin
+      offsets = (c == 0) ? '{-2, -1, 0, 1, 2, 3, 4} : '{2, 4};
+      foreach (offsets[k]) begin
+        wb_enable_attempt(c, offsets[k]);
+        wait_cycles(40);
+      end
+    end
+
+    // the same with the target's band moved after an earlier channel's write-back
+    cal_run(4'h5, PH_NONE, 0, 0);
+    wait_resolved(cal_wb_id[2]);
+    d_second = id_lo[cal_wb_id[2]] - cal_T;
+    $display("[%s] the second channel's write-back swaps %0d cycles after capture start", test_name, d_second);
+    for (int c = 1; c < NCH; c++) begin
+      offsets = (c == 2) ? '{-5, -3, -1} : '{-4, -2};
+      foreach (offsets[k]) begin
+        wb_enable_attempt(c, offsets[k], 0);
+        wait_cycles(40);
+      end
+    end
 
     // resets in the write-back's commit, one aim per word
     for (int offset = -13; offset <= -7; offset++) begin
@@ -3450,6 +3619,8 @@ module mwanza_iqc_tb;
     endcase
     finish_run();
   end
+
+
 
   // watchdog
   initial begin
