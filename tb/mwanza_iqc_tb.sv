@@ -838,6 +838,23 @@ module mwanza_iqc_tb;
     dsp_reset_pending = 1;
   end
 
+  // rst_dsp_n acts at once: before the next clk_dsp edge every output is 0 and not valid
+  always @(negedge rst_dsp_n) begin
+    int edge_count;
+    edge_count = cyc;
+    #(200ps);
+    if (port_check_on && cyc == edge_count) begin
+      for (int c = 0; c < NCH; c++) begin
+        if (bf_valid[c] !== 1'b0 || bf_i[c] !== 14'd0 || bf_q[c] !== 14'd0) begin
+          fail($sformatf("bf%0d not cleared at once by rst_dsp_n: valid %b i %h q %h", c, bf_valid[c], bf_i[c], bf_q[c]));
+        end
+      end
+      if (tone_req !== 1'b0) begin
+        fail("tone_req not cleared at once by rst_dsp_n");
+      end
+    end
+  end
+
   always @(negedge clk_dsp) begin
     int m;
     m = cyc - 17;
@@ -1040,6 +1057,10 @@ module mwanza_iqc_tb;
       bytes[1] = mreq_addr[15:8];
       bytes[2] = mreq_addr[7:0];
       bytes[3] = mreq_data[7:0];
+      // a read's data byte carries nothing, so it gets a random value
+      if (mreq_kind == 0 && mreq_header == RD) begin
+        bytes[3] = next_random(NCH + 1) & 8'hff;
+      end
       for (int k = 0; k < 4; k++) begin
         gaps[k] = mreq_gaps ? pick(0, 2) : 0;
         sent_rc[k] = -1;
@@ -1759,6 +1780,48 @@ module mwanza_iqc_tb;
     return image_power(corr);
   endfunction
 
+  // capture word n of RAM sel as the specification gives it, from the ports seen in a run from T
+  function automatic logic [31:0] capture_want(int sel, int n, int T);
+    int c;
+    int m;
+    c = sel / 2;
+    if (sel % 2 == 0) begin
+      m = T + n;
+      return {1'b1, 3'b000, 12'(adc_hist_q[c][m % OBS]), 4'b0000, 12'(adc_hist_i[c][m % OBS])};
+    end
+    m = T + n + 2 + centre;
+    return {obs_v[c][m % OBS], 1'b0, 14'(obs_q[c][m % OBS]), 2'b00, 14'(obs_i[c][m % OBS])};
+  endfunction
+
+  task automatic capture_read(input int sel, input int n, output logic [31:0] word);
+    int data;
+    reg_write(A_CAP_ADDR, n);
+    reg_write(A_CAP_SEL, sel);
+    for (int b = 0; b < 4; b++) begin
+      reg_read(A_CAP_DATA + b, data);
+      word[8 * b +: 8] = data[7:0];
+    end
+  endtask
+
+  // A channel disabled in mid-capture: its raw words hold live samples before the disable, and
+  // once its gate has closed the input register no longer moves, so every later word is the
+  // same stopped sample with raw_valid 0.
+  task automatic check_frozen_capture(input int c, input int T);
+    logic [31:0] first;
+    logic [31:0] late;
+    logic [31:0] last;
+    capture_read(2 * c, 0, first);
+    capture_read(2 * c, 200, late);
+    capture_read(2 * c, 255, last);
+    if (first != capture_want(2 * c, 0, T)) begin
+      fail($sformatf("raw capture word 0 of channel %0d reads %08h, expected %08h", c, first, capture_want(2 * c, 0, T)));
+    end
+    if (late[31] || late != last) begin
+      fail($sformatf("raw capture of channel %0d, disabled in mid-capture, still moves: words 200 and 255 read %08h and %08h",
+                     c, late, last));
+    end
+  endtask
+
   // One calibration run over the channels in mask, with an optional disturbance:
   // a band write to channel target in one phase of the run, or a disable of it.
   task automatic cal_body(input int mask, input int phase, input int target, input int new_band,
@@ -1830,8 +1893,12 @@ module mwanza_iqc_tb;
       while (cyc < T + 60) begin
         @(negedge clk_dsp);
       end
-      disable_channel(target);
-      skip_expected = 1 << target;
+      for (int c = 0; c < NCH; c++) begin
+        if (target[c]) begin
+          disable_channel(c);
+        end
+      end
+      skip_expected = target;
     end
 
     wait_tone_fall(T, phase == PH_CAPTURE);
@@ -1901,6 +1968,13 @@ module mwanza_iqc_tb;
     for (int c = 0; c < NCH; c++) begin
       if (mask[c]) begin
         check_set(c, latched[c]);
+      end
+    end
+    if (phase == PH_DISABLE) begin
+      for (int c = 0; c < NCH; c++) begin
+        if (target[c]) begin
+          check_frozen_capture(c, T);
+        end
       end
     end
     settle();
@@ -2764,9 +2838,9 @@ module mwanza_iqc_tb;
     for (int c = 0; c < NCH; c++) begin
       set_band(c, 20 + c % 2, id);
     end
-    tone_inc_sh = 4096;
-    reg_write(A_TONE_INC, 8'h00);
-    reg_write(A_TONE_INC + 1, 8'h10);
+    tone_inc_sh = 16'h0F5B;
+    reg_write(A_TONE_INC, 8'h5B);
+    reg_write(A_TONE_INC + 1, 8'h0F);
     reg_write(A_LMS_SHIFT, 8'h0e);
     tone_sources(1600, 10);
     for (int c = 0; c < NCH; c++) begin
@@ -2787,16 +2861,7 @@ module mwanza_iqc_tb;
       for (int sel = 0; sel < 8; sel++) begin
         logic [31:0] want;
         logic [31:0] seen;
-        int          c;
-        int          m;
-        c = sel / 2;
-        if (sel % 2 == 0) begin
-          m = cal_T + n;
-          want = {1'b1, 3'b000, 12'(adc_hist_q[c][m % OBS]), 4'b0000, 12'(adc_hist_i[c][m % OBS])};
-        end else begin
-          m = cal_T + n + 2 + centre;
-          want = {obs_v[c][m % OBS], 1'b0, 14'(obs_q[c][m % OBS]), 2'b00, 14'(obs_i[c][m % OBS])};
-        end
+        want = capture_want(sel, n, cal_T);
         reg_write(A_CAP_SEL, sel);
         for (int b = 0; b < 4; b++) begin
           reg_read(A_CAP_DATA + b, data);
@@ -2825,8 +2890,20 @@ module mwanza_iqc_tb;
         end
       end
     end
+    // reads carry a data byte of their own, which must not reach CAP_SEL
     reg_expect(A_CAP_SEL, 7, "CAP_SEL");
+    reg_expect(A_CAP_SEL, 7, "CAP_SEL read again");
     reg_expect(A_CAP_ADDR, 255, "CAP_ADDR");
+    begin
+      logic [31:0] seen;
+      for (int b = 0; b < 4; b++) begin
+        reg_read(A_CAP_DATA + b, data);
+        seen[8 * b +: 8] = data[7:0];
+      end
+      if (seen != capture_want(7, 255, cal_T)) begin
+        fail($sformatf("CAP_DATA after reads of CAP_SEL gives %08h, expected %08h", seen, capture_want(7, 255, cal_T)));
+      end
+    end
     for (int c = 0; c < NCH; c++) begin
       check_status(c);
     end
@@ -2847,8 +2924,9 @@ module mwanza_iqc_tb;
         load_set(c, b, words);
       end
     end
-    tone_inc_sh = 4096;
-    reg_write(A_TONE_INC, 8'h00);
+    // a step with a non-zero low byte, so that the phase's low bits carry into the table index
+    tone_inc_sh = 16'h10A7;
+    reg_write(A_TONE_INC, 8'hA7);
     reg_write(A_TONE_INC + 1, 8'h10);
     reg_expect(A_LMS_SHIFT, 8'h0e, "LMS_SHIFT");
     // written anyway, so that a wrong reset value shows once and not in every later check
@@ -2880,14 +2958,24 @@ module mwanza_iqc_tb;
     cal_run(4'h2, PH_CORRELATE, 1, 2);
     cal_run(4'h3, PH_AFTER_FIRST, 1, 3);
 
-    // a masked channel disabled during capture is skipped
-    cal_run(4'h5, PH_DISABLE, 2, 0);
-    src_mode[2] = SRC_ZERO;
-    set_ctrl(2, 8'h00);
-    wait_cycles(30);
-    set_ctrl(2, 8'h01);
-    wait_valid(2);
-    src_mode[2] = SRC_TONE;
+    // masked channels disabled during capture are skipped
+    for (int run = 0; run < 2; run++) begin
+      int disabled;
+      disabled = (run == 0) ? 4'hA : 4'h5;
+      cal_run(4'hF, PH_DISABLE, disabled, 0);
+      for (int c = 0; c < NCH; c++) begin
+        if (disabled[c]) begin
+          src_mode[c] = SRC_ZERO;
+          set_ctrl(c, ctrl_sh[c] | 1);
+        end
+      end
+      for (int c = 0; c < NCH; c++) begin
+        if (disabled[c]) begin
+          wait_valid(c);
+          src_mode[c] = SRC_TONE;
+        end
+      end
+    end
 
     // ring words left in the buffer are dropped by the write-back
     random_set(words, 400);
@@ -3423,6 +3511,17 @@ module mwanza_iqc_tb;
       reg_expect(a_band(c), band_sh[c], "CH_BAND after rst_ring_n");
     end
     wait_cycles(200);
+
+    // rst_dsp_n while a calibration run asks for the tone
+    cal_start(4'h1);
+    wait_tone_req();
+    #(1.3ns);
+    pulse_resets(1, 0, 200000);
+    tone_allowed = 0;
+    ready_edge(1, 0, first_rc);
+    wait_ring_edge(first_rc);
+    reg_expect(A_CAL_STATUS, 8'h00, "CAL_STATUS after rst_dsp_n in a run");
+    wait_cycles(100);
   endtask
 
   // Resets at their minimum length from a random start, and in each cycle of a transfer
