@@ -46,3 +46,52 @@ input_ns = [0.0, 20.0]
 name = ["bf*", "tone_req", "ring_out*", "scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 20.0]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_dsp_n"]
+to = ["u_ram_reset_sync.stage1"]
+modes = ["func"]
+reason = "the reset of the RAM control registers is asserted and released through this two-flop synchronizer, so every bit of them clears on one edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dsp_n"]
+to = ["u_reset_sync_dsp.stage1", "u_reset_sync_dsp.stage2"]
+modes = ["func"]
+reason = "the clk_dsp reset pin is asserted asynchronously and released through the two-flop synchronizer u_reset_sync_dsp"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_reset_sync_ring.stage1", "u_reset_sync_ring.stage2"]
+modes = ["func"]
+reason = "the clk_ring reset pin is asserted asynchronously and released through the two-flop synchronizer u_reset_sync_ring"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_dsp_n"]
+to = ["u_channel*.rst_dsp_n"]
+modes = ["func"]
+reason = "each partition synchronizes its own reset (u_reset_sync inside iqc_channel), which the partition's own sign-off checks as a reset crossing"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_if.u_dsp_port.acknowledge", "u_ring_if.u_node.request"]
+reason = "request and acknowledge of the ring crossing's four-phase handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_if.u_dsp_port.ready"]
+reason = "the clk_dsp side's reset state, which the ring side synchronizes to answer NOT_READY while that side is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_if.u_node.request_write", "u_ring_if.u_node.request_wdata", "u_ring_if.u_node.request_address"]
+reason = "request fields held stable from before the request rises until the acknowledge returns; the clk_dsp side takes them on the edge where its synchronized request first reads 1"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_if.u_dsp_port.response_rdata", "u_ring_if.u_dsp_port.response_status"]
+reason = "response fields held stable while the acknowledge is high; the ring side takes them on the edge where its synchronized acknowledge first reads 1"
