@@ -1654,9 +1654,15 @@ module mwanza_iqc_tb;
     end
   endtask
 
+  // TONE_INC and LMS_SHIFT as the start of the current run latched them
+  int run_tone_inc = 0;
+  int run_lms_shift = 14;
+
   task automatic cal_start(input int mask);
     int data;
     tone_allowed = 1;
+    run_tone_inc = tone_inc_sh;
+    run_lms_shift = lms_shift_sh;
     reg_write(A_CAL_CTRL, 8'h80 | mask);
     reg_read(A_CAL_STATUS, data);
     if (!data[0]) begin
@@ -1687,7 +1693,7 @@ module mwanza_iqc_tb;
     tone_sync = 1'b0;
     wait_cycles(ack_delay);
     tone_ack = 1'b1;
-    period = (tone_inc_sh > 0) ? 65536 / tone_inc_sh : 16;
+    period = (run_tone_inc > 0) ? 65536 / run_tone_inc : 16;
     T = cyc + 5;
     T = T + ((period - (T - src_ref[0]) % period) % period);
     while (cyc + 1 < T) begin
@@ -1732,11 +1738,11 @@ module mwanza_iqc_tb;
       y_r[n] = obs_i[c][m % OBS];
       y_i[n] = obs_q[c][m % OBS];
     end
-    correlate(y_r, y_i, tone_inc_sh, corr);
+    correlate(y_r, y_i, run_tone_inc, corr);
     for (int w = 0; w < 4; w++) begin
       words[w] = ram_sh[c][latched * 4 + w];
     end
-    words[1 + centre / 2] = lms_word(words[1 + centre / 2], centre, corr, lms_shift_sh);
+    words[1 + centre / 2] = lms_word(words[1 + centre / 2], centre, corr, run_lms_shift);
   endtask
 
   task automatic poll_idle(output int status);
@@ -1864,6 +1870,16 @@ module mwanza_iqc_tb;
     end
 
     cal_start(mask);
+
+    // TONE_INC and LMS_SHIFT rewritten while the run holds its latched copies
+    if (busy_checks) begin
+      tone_inc_sh = run_tone_inc ^ 16'h35C3;
+      lms_shift_sh = run_lms_shift ^ 5'h05;
+      reg_write(A_TONE_INC, tone_inc_sh & 8'hff);
+      reg_write(A_TONE_INC + 1, tone_inc_sh >> 8);
+      reg_write(A_LMS_SHIFT, lms_shift_sh);
+      reg_expect(A_TONE_INC, tone_inc_sh & 8'hff, "TONE_INC written during a run");
+    end
     if (phase == PH_BEFORE) begin
       wait_tone_req();
       set_band(target, new_band, id);
@@ -1943,6 +1959,13 @@ module mwanza_iqc_tb;
 
     // end of the run
     poll_idle(status);
+    if (busy_checks) begin
+      tone_inc_sh = run_tone_inc;
+      lms_shift_sh = run_lms_shift;
+      reg_write(A_TONE_INC, tone_inc_sh & 8'hff);
+      reg_write(A_TONE_INC + 1, tone_inc_sh >> 8);
+      reg_write(A_LMS_SHIFT, lms_shift_sh);
+    end
     for (int c = 0; c < NCH; c++) begin
       ev_set_hi(cal_wb_id[c], acc_resp_dc + 12);
     end
