@@ -18,6 +18,8 @@ place_first         mwanza_iqc   placement, setup repair       +0.460   0       
 route_first         iqc_channel  detailed route, fill          +0.140   0       +0.073  491       0    392,203
 route_first         mwanza_iqc   detailed route, fill          +0.275   0       +0.054  2,614     0    306,320
 signoff_channel     iqc_channel  sign-off, PASS                +0.410   0       +0.046  363       0    389,252
+signoff_top         mwanza_iqc   sign-off, first run           -0.369   -1.98                     0
+signoff_top         mwanza_iqc   sign-off, PASS                +0.157   0       +0.049  2,680     0    304,841
 ==================  ===========  ============================  =======  ======  ======  ========  ===  ==========
 
 Figures marked * are synthesis's own estimate of the layout. Placement figures rest on ideal
