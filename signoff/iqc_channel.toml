@@ -1,5 +1,5 @@
 # Channel partition: files and settings that follow the implementation
-include = "signoff/iqc_channel.limits.toml"
+include = ["signoff/iqc_channel.limits.toml", "signoff/iqc_channel.power.toml"]
 design = "designs/iqc_channel.json"
 
 [files]

@@ -1,5 +1,5 @@
 # Block top: files and settings that follow the implementation
-include = "signoff/mwanza_iqc.limits.toml"
+include = ["signoff/mwanza_iqc.limits.toml", "signoff/mwanza_iqc.power.toml"]
 design = "designs/mwanza_iqc.json"
 
 [files]
