@@ -56,3 +56,8 @@ scheme = "reset"
 from = ["rst_dsp_n"]
 modes = ["func"]
 reason = "the reset pin is asserted asynchronously and released through the two-flop synchronizer u_reset_sync"
+
+# Power and drop at full load: the workload's window with all four channels running
+[power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"

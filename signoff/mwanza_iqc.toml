@@ -95,3 +95,10 @@ reason = "request fields held stable from before the request rises until the ack
 scheme = "qualified"
 from = ["u_ring_if.u_dsp_port.response_rdata", "u_ring_if.u_dsp_port.response_status"]
 reason = "response fields held stable while the acknowledge is high; the ring side takes them on the edge where its synchronized acknowledge first reads 1"
+
+# Power and drop at full load: the workload's window with all four channels running
+[power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+# Each partition's own power at full load, from its sign-off run over the same window (33.9 mW)
+macro_mw.iqc_channel = 33.9
