@@ -38,14 +38,26 @@ input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
 [[timing.port]]
-name = ["adc*", "tone_*", "ring_in*", "scan_in*"]
+name = ["tone_*", "ring_in*"]
 modes = ["shift"]
 input_ns = [0.0, 20.0]
 
 [[timing.port]]
-name = ["bf*", "tone_req", "ring_out*", "scan_out*"]
+name = ["bf*", "tone_req", "ring_out*"]
 modes = ["shift"]
 output_ns = [0.0, 20.0]
+
+# The ADC and scan pins pass straight between a top port and a partition pin, and the partition
+# takes half the scan period at its pin, so the outside gets 15 ns and the top's wires the rest.
+[[timing.port]]
+name = ["adc*", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 15.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 15.0]
 
 # Clock-domain crossings
 [[crossing]]
