@@ -477,6 +477,73 @@ holding the ``clk_ring`` domain. No chain crosses between clock trees or
 levels, and none ends on a synchronizer's first stage. Leaf clock gates are the
 kit's test-enabled gate, ``sg13g2_slgcp_1``.
 
+Floorplan
+---------
+
+The floorplan follows the data flow. Samples enter each partition on its
+south edge and leave on its north edge, and the strip above the partitions
+carries the egress registers, the capture RAMs and the calibration units.
+
+===========================  ==========================  =========================
+item                         size                        notes
+===========================  ==========================  =========================
+partition ``iqc_channel``    646.56 x 1217.16 um         0.787 mm2, placed four times
+die ``mwanza_iqc``           2702.88 x 1659.42 um        4.485 mm2, 1.63:1
+channels between partitions  25.44 um                    limit 30 um
+port band under partitions   11.34 um                    ADC input buffers
+strip                        full width, about 407 um    capture RAMs, calibration
+===========================  ==========================  =========================
+
+The partition's outline is derived in ``flow/iqc_channel/floorplan.tcl`` from
+the synthesized cell area: the scan flops' extra area is added, then 15% for
+the clock tree and repair, and the sum is taken at 62% of the core less the
+RAMs and their halos. The tree and repair added about 8% rather than 15%, so
+the placed cells fill 57.9% of that area (``runs/signoff_channel.rst``).
+
+In each partition the two coefficient RAMs stand in the north-east corner
+with their pins facing down, and a band of rows between them holds the
+registers at the upper RAM's pins. The RAMs block Metal1 to Metal4, so every
+north pin but the clock stands west of them: the sample outputs first, then
+the control, scan and coefficient ports. The clock pin is in the middle of the
+north edge and the ADC pins are spread along the south edge under the
+ingress. Partition signals use Metal2 to Metal5. Its grid has TopMetal1 straps
+(4 um at 50 um) with pins on TopMetal1, and Metal5 straps (2 um at 20 um)
+across the RAMs' Metal4 supply pins.
+
+At the top each channel's two capture RAMs stand stacked over the east part of
+its partition, so the partition's north pins face a free column of the strip.
+The clock root and the eight regional gates sit in the free middle column with
+the ``gate_ctrl`` registers fenced beside them, and ``ring_if`` and
+``regfile`` stand at the west end next to their pins. Top signals use Metal2
+to TopMetal1. TopMetal2 carries the top's supply straps, 4 um wide at a 30 um
+pitch, which join the partitions' TopMetal1 pins. No TopMetal2 line is wider
+than 5 um, so the kit's TM2.bR spacing never applies, and ``checks/`` measures
+that on the layout.
+
+The static drop limit of 3% is shared as 1.5% in each level. Sign-off feeds
+the top at both ends of every TopMetal2 strap and each partition where those
+straps cross its TopMetal1 pins (``flow/power_sources.py``).
+
+Clock trunk as built
+--------------------
+
+``clk_dsp`` enters in the middle of the north edge and runs to the root mux in
+the strip's middle column. Each regional gate drives its own tree: the four
+channel gates drive the partitions' clock pins, behind which each partition
+has its own tree of 8-sink clusters, and the top's gates drive the strip's
+registers and RAMs. ``clk_ring`` has its root mux beside the ``clk_dsp`` root
+and is delayed at its root to the ``clk_dsp`` insertion, so that in shift mode,
+where both trees run on ``clk_scan``, the paths between them hold.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 074f104, with ``IMAGE_TAPS`` of 2. The outlines
+above, which 62% partition utilization gives, are fixed with it: the
+partition is 646.56 x 1217.16 um (786,967 um2) and the die 2702.88 x
+1659.42 um (4,485,213 um2). After the freeze an RTL change needs a reason from
+a report, a review or a failing test.
+
 Sizing
 ------
 
