@@ -134,8 +134,10 @@ reload, commit and read on one coefficient RAM  reload first, then commit, then 
 LMS and ring requests to one partition          one open request at a time; writes before
                                                 reads, the LMS before the ring
 band write during a reload                      the reload restarts with the latest band
-band write, or word 3 to the active band,       a reload after the commit; the new set
-during a commit                                 swaps in whole
+band write during a commit                      the reload starts at once, ahead of the
+                                                commit's RAM writes, and swaps at E+7
+word 3 to the active band                       a reload when the commit ends; the new set
+                                                swaps in whole
 ring coefficient write to a masked channel      refused with BUSY from capture start to the
 during a calibration run                        end of the run
 masked channel's band write between capture     the run aborts and writes nothing

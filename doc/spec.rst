@@ -208,8 +208,10 @@ edge, so no later output is valid. The top closes the channel's regional gate
 until every channel's output is invalid. The DC accumulators and all sets keep
 their contents while the clock is stopped.
 
-On enable the top opens the channel's gate first and raises ``cfg_enable`` two
-cycles later. The partition reloads the current band, and outputs become valid
+On enable the top opens the channel's gate first and raises ``cfg_enable`` once
+the gate is open: two cycles after the CH_CTRL write when the gate was closed,
+and one cycle after it when the gate was already open (for a coefficient
+request, say). The partition reloads the current band, and outputs become valid
 as `Output valid`_ says: the first valid output is sample n0+N+2, where n0 is
 the enable reload's swap sample.
 
@@ -273,7 +275,9 @@ through these steps:
    The raw capture RAM of channel C takes, at address n, the ADC sample applied
    at ``adcC_*`` n cycles after the ``tone_sync`` cycle. The corrected capture
    RAM takes, at the same address, the output that carries that sample through
-   the direct term, ``20 + D`` cycles later. Both take 256 words.
+   the direct term, ``20 + D`` cycles later. Both take 256 words. A channel
+   disabled during the capture stops its ADC input register once its gate
+   closes, so its later raw words repeat that register with ``raw_valid`` 0.
 3. ``tone_req`` falls after the last corrected word is written.
 4. A masked channel whose 256 corrected words were not all valid is skipped:
    its bit in CAL_STATUS is set and nothing is written for it.
@@ -359,7 +363,7 @@ code    meaning
 ======  ===========================================
 
 Bytes 2 and 3 are the register address (high byte first) and byte 4 is the
-data. Codes 0x8 to 0xB are responses, and every other code is a request. The
+data, which a read request carries but the node ignores. Codes 0x8 to 0xB are responses, and every other code is a request. The
 node forwards every byte of a frame that is not for it one cycle later: a
 response unchanged, and a request with its hop count decremented. A request
 with hop count 0 and a code other than read or write is answered ERROR. A request with hop count 0
