@@ -14,7 +14,7 @@ iqc_channel,exceptions,7
 iqc_channel,hold_slack_ns,0.046417
 iqc_channel,max_delays_ns,3.3335
 iqc_channel,period_ns,6.667
-iqc_channel,power_mw,4.78264
+iqc_channel,power_mw,33.8706
 iqc_channel,setup_slack_ns,0.409641
 iqc_channel,synth_cells,24960
 iqc_channel,timed_endpoints,9683
