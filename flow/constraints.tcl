@@ -2,6 +2,10 @@
 
 set mode func
 if {[info exists ::env(MODE)]} { set mode $::env(MODE) }
+
+# Repair on the top times shift beside func (below), so func gets a mode of its own.
+set repair_modes [expr {[info exists repair_stage] && $level eq "mwanza_iqc" && $mode eq "func"}]
+if {$repair_modes} { set_mode func }
 read_sdc constraints/$level/$mode.sdc
 source $platform/setRC.tcl
 set rc_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -43,4 +47,25 @@ if {$level eq "mwanza_iqc"} {
         set budget [expr {[mean_clock_arrival clk_dsp [lindex $corners 0]] + [get_property [get_clocks clk_dsp] period] / 2}]
         set_max_delay $budget -ignore_clock_latency -from [all_inputs] -to $partition_inputs
     }
+}
+
+# shift as a second mode
+# Hold at the top's ports and the partitions' pins also depends on how clk_scan reaches the trees,
+# so repair times shift at both corners too, with the same margin at the partitions' pins. Func
+# stays the mode of commands.
+if {$repair_modes} {
+    if {![info exists shift_scenes]} {
+        set_mode shift
+        foreach name $corners {
+            lappend shift_scenes [define_scene ${name}_shift -mode shift -liberty [list \
+                $platform/lib/sg13g2_stdcell_[dict get $cell_corners $name].lib \
+                $sram_dir/lib/${ram_master}_[dict get $ram_corners $name].lib \
+                $::env(PARTITION_RESULTS)/iqc_channel_$name.lib]]
+        }
+        set_mode func
+    }
+    read_sdc -mode shift constraints/$level/shift.sdc
+    set_mode shift
+    set_clock_uncertainty -hold $partition_hold_uncertainty [get_pins -quiet u_channel*/clk_dsp]
+    set_mode func
 }

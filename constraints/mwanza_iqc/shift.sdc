@@ -42,6 +42,13 @@ set_input_delay {*}$scan_ports -min 0.0 $data_inputs
 set_output_delay {*}$scan_ports -max $half_period $data_outputs
 set_output_delay {*}$scan_ports -min 0.0 $data_outputs
 
+# pass-through ports
+# The ADC and scan pins run straight between a port and a partition pin, and the partition takes
+# half the scan period at its pin, so the outside gets 15 ns and the top's wires the rest.
+set through_budget 15.0
+set_input_delay {*}$scan_ports -max $through_budget [get_ports {adc* scan_in*}]
+set_output_delay {*}$scan_ports -max $through_budget [get_ports scan_out*]
+
 # tree crossing
 # In shift both trees run on clk_scan with different insertion delays. The only paths between them
 # are the ring crossing's functional paths into D pins, and every flop on them is a scan flop whose
