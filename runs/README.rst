@@ -20,6 +20,7 @@ route_first         mwanza_iqc   detailed route, fill          +0.275   0       
 signoff_channel     iqc_channel  sign-off, PASS                +0.410   0       +0.046  363       0    389,252
 signoff_top         mwanza_iqc   sign-off, first run           -0.369   -1.98                     0
 signoff_top         mwanza_iqc   sign-off, PASS                +0.157   0       +0.049  2,680     0    304,841
+signoff_top         mwanza_iqc   sign-off, PASS, shift repair  +0.152   0       +0.052  3,020     0    304,837
 ==================  ===========  ============================  =======  ======  ======  ========  ===  ==========
 
 Figures marked * are synthesis's own estimate of the layout. Placement figures rest on ideal

@@ -26,16 +26,16 @@ mwanza_iqc,bench_latency_spread_cycles,0
 mwanza_iqc,bench_load_end_ns,145018
 mwanza_iqc,bench_load_start_ns,129017
 mwanza_iqc,bench_samples_per_cycle,1
-mwanza_iqc,cell_area_um2,304841
+mwanza_iqc,cell_area_um2,304837
 mwanza_iqc,core_area_um2,4.29753e+06
 mwanza_iqc,die_area_um2,4.48521e+06
 mwanza_iqc,excepted_endpoints,136
 mwanza_iqc,exceptions,16
-mwanza_iqc,hold_slack_ns,0.007178
+mwanza_iqc,hold_slack_ns,0.051993
 mwanza_iqc,max_delays_ns,50.0005
 mwanza_iqc,period_ns,6.667
-mwanza_iqc,power_mw,21.5579
-mwanza_iqc,setup_slack_ns,0.156586
+mwanza_iqc,power_mw,141.875
+mwanza_iqc,setup_slack_ns,0.15221
 mwanza_iqc,synth_cells,12959
 mwanza_iqc,timed_endpoints,11702
-mwanza_iqc,wire_length_um,1.91178e+06
+mwanza_iqc,wire_length_um,1.91202e+06

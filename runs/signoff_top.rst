@@ -65,17 +65,60 @@ skew 0.136 ns in each partition and 0.410 ns across the block, idle power 0.6% o
 TopMetal2 spacing check passes, and flat timing meets the partition pin split in func at both
 corners but fails in shift (see below, and ``signoff/pending``).
 
+Shift at the ports
+------------------
+
+The project's flat timing check still failed in shift at the layout above::
+
+    FAIL: shift slow: u_channel2/scan_in[0]: the top side takes 1.536 ns over half the period
+    FAIL: shift fast: hold WNS -0.017 ns, TNS -0.017 ns (paths in shift_fast.tsv.min)
+
+The ADC and scan pins run straight from a top port to a partition pin. In shift the port took half
+the 40 ns scan period and the partition pin the other half, so the port buffer and the wire had no
+time at all: 112 pins missed the split at the slow corner, and at the fast corner 112 did and nine
+ADC pins reached their partition 0.002 ns before its mean clock arrival. The configuration now
+gives the outside 15 ns of the period at ``adc*``, ``scan_in*`` and ``scan_out*`` in shift
+(db84376), and ``shift.sdc`` sets the same maximum delays.
+
+Hold at the tone_sync and scan_in ports failed because the flow repaired hold in func only, where
+the scan paths are timed against clk_dsp, not against clk_scan as shift reaches the two trees. The
+top's repair stages now load shift as a second mode, with a scene at each corner and the same hold
+margin at the partition pins as in func, so every repair pads hold in both modes and still sees func
+setup. ``flow/constraints.tcl`` is shared with the partition, so the partition's stages ran again;
+its DEF, netlist, SPEF, timing views and GDS came out byte for byte the same, and its sign-off
+stands. On the rebuilt top, ``make checks`` passes all five checks (block skew 0.384 ns, idle
+power 0.6% of load).
+
+The fourth run failed only ``levels``: the partition's own sign-off ran at the same time and had
+not yet written its report when the top's run looked for it. The fifth, with ``--record``, signs
+the top off again::
+
+    SIGNOFF PASS mwanza_iqc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+==============================  ==================  ==================
+flat timing                     before              after
+==============================  ==================  ==================
+func, slow: setup / hold (ns)   +0.216 / +0.081     +0.287 / +0.222
+func, fast: setup / hold (ns)   +2.533 / +0.022     +2.548 / +0.068
+shift, slow: setup / hold (ns)  +10.826 / -0.012    +12.173 / +0.141
+shift, fast: setup / hold (ns)  +16.098 / -0.017    +16.655 / +0.050
+split misses, shift slow        112, up to +1.536   0, worst -3.516
+split misses, shift fast        121, up to +0.656   0, worst -4.363
+==============================  ==================  ==================
+
+==============================  ==================  ==================
+sign-off                        third run           fifth run
+==============================  ==================  ==================
+setup slack, func, slow (ns)    +0.157              +0.152
+hold slack, func, fast (ns)     +0.049              +0.052
+hold slack, shift, fast (ns)    +0.007              +0.078
+hold slack, shift, slow (ns)                        +0.286
+cell area (um2), own cells      304,841             304,837
+==============================  ==================  ==================
+
 Not checked, or open
 --------------------
 
-- Hold in shift at the fast corner is +0.007 ns at sign-off and -0.017 ns in flat timing, at the
-  tone_sync and scan_in ports: the flow repairs hold in func, with the scan paths timed, but not
-  the ports' paths as shift counts them, and flat timing counts their budget from a mean that
-  includes the partitions' registers.
-- In shift, the ADC and scan inputs run straight from a top port to a partition pin, and both the
-  top's port and the partition's pin take half the scan period, so flat timing finds the top's
-  side over its half on 133 pins, by up to 1.5 ns at the slow corner. No layout can meet that
-  split.
-- The static drop is fed over every TopMetal2 pin. The feed points of ``make power-sources``, at
-  both ends of each strap, are not yet in the configuration.
 - The top's figures at the partition pins rest on the partition's timing views.
+- Flat timing's shift hold at the fast corner is exactly the flow's 0.05 ns margin, at the
+  scan_in[16] port, so a later layout may want more there.
