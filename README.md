@@ -74,9 +74,9 @@ What rests on estimates or is not checked:
   flow's hold margin there.
 - The ECO stage (`flow/eco.tcl`) exists and has run only as a no-op, since no
   violation was left after routing.
-- Four mutants survive at the top and four in the partition, each explained
-  in the bench's record as not visible at the ports; both levels are above the
-  bars.
+- Four mutants survive at the top and five in the partition, each listed in
+  `tb/README.rst` with the reason it does not show at the ports; both levels
+  are above the bars.
 
 ## Building
 
