@@ -21,6 +21,8 @@ signoff_channel     iqc_channel  sign-off, PASS                +0.410   0       
 signoff_top         mwanza_iqc   sign-off, first run           -0.369   -1.98                     0
 signoff_top         mwanza_iqc   sign-off, PASS                +0.157   0       +0.049  2,680     0    304,841
 signoff_top         mwanza_iqc   sign-off, PASS, shift repair  +0.152   0       +0.052  3,020     0    304,837
+signoff_clean       iqc_channel  clean checkout, PASS          +0.410   0       +0.046            0    389,252
+signoff_clean       mwanza_iqc   clean checkout, PASS          +0.152   0       +0.052            0    304,837
 ==================  ===========  ============================  =======  ======  ======  ========  ===  ==========
 
 Figures marked * are synthesis's own estimate of the layout. Placement figures rest on ideal

@@ -57,7 +57,8 @@ reset, the trunk report, TopMetal2 spacing, and flat timing across the
 hierarchy in both modes at both corners. `signoff/pending` is empty. The RTL is
 frozen at 074f104 with `IMAGE_TAPS` of 2, and the outlines are stated in the
 specification. `make signoff` rebuilds both levels from a clean checkout and
-runs all of this; the last such run is named in `runs/README.rst`.
+runs all of this; the last such run, from a clean clone of 1b42c8e, passed
+everything in 22.5 minutes (`runs/signoff_clean.rst`).
 
 What rests on estimates or is not checked:
 
