@@ -20,8 +20,8 @@ with the floorplan and clocking), [doc/interface.rst](doc/interface.rst)
 
 ## Targets and results
 
-Figures come from the sign-off runs recorded in `runs/signoff_channel.rst`
-and `runs/signoff_top.rst` (figures in `runs/signoff.csv`), from the
+Figures come from the sign-off run of `make signoff` from a clean checkout
+(`runs/signoff_clean.rst`, figures in `runs/signoff.csv`), from the
 testbench's workload run, and from the project's own checks (`make checks`)
 on the same layout. Timing is at the slow corner (1.08 V, 125 C) for setup and
 the fast corner for hold, with extracted parasitics, 5% OCV derates and the
@@ -29,8 +29,8 @@ clock uncertainty.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clk_dsp period | 6.667 ns (150 MHz) | setup slack +0.410 ns (partition), +0.157 ns (top) | sign-off, both levels |
-| hold | no negative slack | +0.046 ns (partition), +0.049 ns func and +0.007 ns shift (top) | sign-off, both levels |
+| clk_dsp period | 6.667 ns (150 MHz) | setup slack +0.410 ns (partition), +0.152 ns (top) | sign-off, both levels |
+| hold | no negative slack | +0.046 ns (partition), +0.052 ns func and +0.078 ns shift (top) | sign-off, both levels |
 | throughput | one sample per cycle per channel | 1.000 | bench, `+test=workload` |
 | ADC to beamformer latency | at most 24 cycles, equal in every channel | 20 cycles, spread 0 | bench, `+test=workload` |
 | band change | new set within 8 cycles | swap at the 7th edge after the band write | bench, `+test=band` (bounded from the ring) |
@@ -42,7 +42,7 @@ clock uncertainty.
 | partition utilization | 62% | outline sized for 62%; 57.9% as placed | `runs/signoff_channel.rst` |
 | channels between partitions | at most 30 um | 25.44 um | floorplan |
 | outline | about 1.7:1, about 5 mm2 | 2702.88 x 1659.42 um, 1.63:1, 4.49 mm2 | floorplan |
-| cells as placed | about 126,000 | 4 x 27,768 + 19,157 = 130,229 | sign-off `placement` |
+| cells as placed | about 126,000 | 4 x 27,768 + 19,130 = 130,202 | sign-off `placement` |
 | DRC and LVS | clean, no waiver | clean at both levels | sign-off `drc`, `lvs` |
 | TopMetal2 spacing (TM2.bR) | 5 um between wide lines | no TopMetal2 line wider than 5 um | `checks/` TopMetal2 check |
 | mutants | 85% of 30, 70% of 20 in control | 29/30 and 17/20 (top), 26/30 and 19/20 (partition) | sign-off `mutants` |
