@@ -34,12 +34,12 @@ clock uncertainty.
 | throughput | one sample per cycle per channel | 1.000 | bench, `+test=workload` |
 | ADC to beamformer latency | at most 24 cycles, equal in every channel | 20 cycles, spread 0 | bench, `+test=workload` |
 | band change | new set within 8 cycles | swap at the 7th edge after the band write | bench, `+test=band` (bounded from the ring) |
-| trunk insertion delay | at most 5.1 ns | 1.99 to 2.25 ns (mean 1.88 ns over all sinks) | `runs/trunk_report.txt` |
+| trunk insertion delay | at most 5.1 ns | largest 2.25 ns (1.99 to 2.25 ns by region) | `runs/trunk_report.txt` |
 | skew within a partition | at most 0.6 ns | 0.136 ns in each partition | `runs/trunk_report.txt` |
 | skew across the block | at most 0.8 ns | 0.384 ns | `runs/trunk_report.txt` |
 | idle standard-cell power | at most 15% of full load | 0.6% (1.46 mW idle against 262.6 mW at full load) | `runs/trunk_report.txt` |
 | static IR drop | 1.5% per level | 0.05% (partition), 0.27% (top), at full load | sign-off `ir` |
-| partition utilization | 62% | outline sized for 62%; 57.9% as placed | `runs/signoff_channel.rst` |
+| partition utilization | 62% | outline sized for 62%; 63.2% by sign-off's count (cells and RAMs over the core), 57.9% of the core less RAMs and halos | `runs/signoff_channel.rst` |
 | channels between partitions | at most 30 um | 25.44 um | floorplan |
 | outline | about 1.7:1, about 5 mm2 | 2702.88 x 1659.42 um, 1.63:1, 4.49 mm2 | floorplan |
 | cells as placed | about 126,000 | 4 x 27,768 + 19,130 = 130,202 | sign-off `placement` |
