@@ -21,3 +21,14 @@ name = "clk_scan"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
+
+# Outline that 62% partition utilization gives (646.56 x 1217.16 um), fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 787000
+
+# Band change: the most clk_dsp edges, over every BAND register write of the bench, from the write
+# to the edge that takes the first sample with the new set
+[[goal]]
+figure = "bench_band_change_cycles"
+max = 8

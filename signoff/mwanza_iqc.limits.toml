@@ -66,3 +66,14 @@ max = 24
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# Outline of the block, four partitions under the strip (2702.88 x 1659.42 um), fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 4485300
+
+# Band change: the most clk_dsp edges, over every BAND register write of the bench, from the write
+# to the edge that takes the first sample with the new set
+[[goal]]
+figure = "bench_band_change_cycles"
+max = 8
