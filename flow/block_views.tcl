@@ -1,0 +1,72 @@
+# Hand-off views of a routed level: physical netlist and abstract, or one corner's timing model in one mode
+
+if {$::env(VIEW) eq "layout"} {
+    source flow/load.tcl
+    read_db $results/final.odb
+    file mkdir $results/views
+
+    # Fill, decap, diodes and spares stay in, with their supply pins, for LVS at the chip. The timing
+    # models are written from the same cells without the supply pins, which would become ports.
+    write_verilog -include_pwr_gnd $results/final_physical.v
+    write_verilog $results/views/timing.v
+
+    if {$level eq "mwanza_iqc"} {
+        write_abstract_lef -bloat_occupied_layers $results/views/${level}_abstract.lef
+
+        # Layers over the signal routing hold only the supply straps, which are the supply pins.
+        set tech [ord::get_db_tech]
+        set top_level [[$tech findLayer $max_routing_layer] getRoutingLevel]
+        set supply_layers {}
+        foreach layer [$tech getLayers] {
+            if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+                lappend supply_layers [$layer getName]
+            }
+        }
+        puts [exec python3 flow/handoff_lef.py $results/views/${level}_abstract.lef $results/$level.lef {*}$supply_layers]
+    }
+} else {
+    set level $::env(LEVEL)
+    set results $::env(RESULTS)
+    set partition_results $::env(PARTITION_RESULTS)
+    set platform $::env(PLATFORM_DIR)
+    set sram_dir $::env(SRAM_DIR)
+    set corner $::env(CORNER)
+    set mode $::env(MODE)
+    source flow/block.tcl
+
+    # libraries of the corner
+    set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+    set ram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+    read_liberty $platform/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+    read_liberty $sram_dir/lib/${ram_master}_[dict get $ram_corners $corner].lib
+
+    # flat block
+    # The partitions come in by their own netlist and parasitics rather than their timing views, so
+    # the arcs through a partition pin carry the partition's real paths.
+    read_verilog $results/views/timing.v
+    read_verilog $partition_results/views/timing.v
+    link_design -hier $level
+    set spef [expr {$corner eq "typ" ? "final.spef" : "final_$corner.spef"}]
+    read_spef $results/$spef
+    set partitions [get_cells -filter "ref_name == iqc_channel" *]
+    if {[llength $partitions] == 0} { error "no iqc_channel partition in the netlist of $level" }
+    foreach partition $partitions {
+        read_spef -path [get_full_name $partition] $partition_results/$spef
+    }
+
+    # constraints without driving cells
+    # A driving cell on the clock port would enter every arc of the model, and the chip adds its own.
+    set file [open constraints/$level/$mode.sdc]
+    set constraints [read $file]
+    close $file
+    regsub -all -line {^[ \t]*set_driving_cell\M(?:[^\n]*\\\n)*[^\n]*$} $constraints {} constraints
+    file mkdir $results/views
+    set file [open $results/views/${corner}_$mode.sdc w]
+    puts -nonewline $file $constraints
+    close $file
+
+    set ::clock_tree_built 1
+    read_sdc $results/views/${corner}_$mode.sdc
+    set_propagated_clock [all_clocks]
+    write_timing_model -library_name ${level}_$corner $results/views/${level}_${corner}_$mode.lib
+}

@@ -1,0 +1,70 @@
+# Hand-off of both levels for chip integration
+
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_CORNERS := slow typ fast
+
+.PHONY: views-top trunk-report handoff
+
+# block views
+# The block's models are written flat, with the partitions' own netlists and parasitics, one
+# session for each corner and mode. Each corner's model has every port's func arcs, on clk_dsp and
+# clk_ring, and the scan ports' arcs on clk_scan from shift. The other ports keep no clk_scan arcs,
+# because in shift every flop loads its scan input: their shift paths start or end at D pins that
+# no flop loads, and would only have the chip time and repair hold on paths that carry nothing.
+# $(call block_timing,CORNER,SPEF)
+define block_timing
+$(call layout_stage,mwanza_iqc,6_5_views_$(1)_func,$(TOP)/views/timing.v $(CHANNEL)/views/timing.v $(TOP)/$(2) $(CHANNEL)/$(2) flow/block.tcl constraints/mwanza_iqc/func.sdc,$(TOP)/views/mwanza_iqc_$(1)_func.lib,flow/block_views.tcl,VIEW=timing CORNER=$(1) MODE=func)
+$(call layout_stage,mwanza_iqc,6_5_views_$(1)_shift,$(TOP)/views/timing.v $(CHANNEL)/views/timing.v $(TOP)/$(2) $(CHANNEL)/$(2) flow/block.tcl constraints/mwanza_iqc/shift.sdc,$(TOP)/views/mwanza_iqc_$(1)_shift.lib,flow/block_views.tcl,VIEW=timing CORNER=$(1) MODE=shift)
+$(STAMP) $(TOP)/stamps/6_5_views_$(1) --log $(TOP)/logs/6_5_views_$(1).log \
+	--inputs $(TOP)/views/mwanza_iqc_$(1)_func.lib $(TOP)/views/mwanza_iqc_$(1)_shift.lib flow/handoff_liberty.py \
+	--outputs $(TOP)/mwanza_iqc_$(1).lib -- \
+	python3 flow/handoff_liberty.py $(TOP)/views/mwanza_iqc_$(1)_func.lib $(TOP)/views/mwanza_iqc_$(1)_shift.lib \
+	$(TOP)/mwanza_iqc_$(1).lib --clock clk_scan --ports 'scan_in*' 'scan_out*'
+endef
+
+views-top: route-top
+	$(call layout_stage,iqc_channel,6_5_views_layout,$(CHANNEL)/final.odb $(CHANNEL_SETTINGS),$(CHANNEL)/final_physical.v $(CHANNEL)/views/timing.v,flow/block_views.tcl,VIEW=layout)
+	$(call layout_stage,mwanza_iqc,6_5_views_layout,$(TOP)/final.odb $(TOP_SETTINGS) $(PARTITION_VIEWS) flow/handoff_lef.py,$(TOP)/final_physical.v $(TOP)/views/timing.v $(TOP)/mwanza_iqc.lef,flow/block_views.tcl,VIEW=layout)
+	$(call block_timing,slow,final_slow.spef)
+	$(call block_timing,typ,final.spef)
+	$(call block_timing,fast,final_fast.spef)
+
+# trunk report
+# The report is made again only when it is missing or older than the layouts that it measures.
+TRUNK_REPORT := $(CHECK_WORK)/trunk/trunk_report.txt
+TRUNK_INPUTS = $(CHANNEL)/final.def $(TOP)/final.def $(wildcard $(CHANNEL)/final*.spef $(TOP)/final*.spef) $(PARTITION_LEF) \
+	$(wildcard checks/trunk* checks/common.py checks/netlist.py) $(CHECK_BENCH)
+
+trunk-report: route-top
+	@if [ -f $(TRUNK_REPORT) ] && [ -z "$$(find $(TRUNK_INPUTS) -newer $(TRUNK_REPORT) 2>&1)" ]; then \
+		echo "trunk report: up to date"; \
+	else \
+		$(MAKE) --no-print-directory checks-trunk; \
+	fi
+	grep -q "^trunk: PASS" $(TRUNK_REPORT)
+
+# collection
+# $(call handoff_level,LEVEL)
+define handoff_level
+mkdir -p $(HANDOFF)/$(1)
+cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
+cp $(BUILD)/$(1)/final.odb $(HANDOFF)/$(1)/$(1).odb
+cp $(BUILD)/$(1)/final.def $(HANDOFF)/$(1)/$(1).def
+cp $(BUILD)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
+cp $(BUILD)/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
+cp $(BUILD)/$(1)/final_physical.v $(HANDOFF)/$(1)/$(1)_physical.v
+cp $(BUILD)/$(1)/final_slow.spef $(HANDOFF)/$(1)/$(1)_slow.spef
+cp $(BUILD)/$(1)/final.spef $(HANDOFF)/$(1)/$(1)_typ.spef
+cp $(BUILD)/$(1)/final_fast.spef $(HANDOFF)/$(1)/$(1)_fast.spef
+cp constraints/$(1)/func.sdc constraints/$(1)/shift.sdc $(HANDOFF)/$(1)/
+endef
+
+# The views check must still refuse its bad input. It then reads the collected files, and its
+# output goes with them.
+handoff: gds-channel views gds-top views-top trunk-report checks-views-bad
+	rm -rf $(HANDOFF)
+	$(call handoff_level,iqc_channel)
+	$(call handoff_level,mwanza_iqc)
+	cp $(TRUNK_REPORT) $(HANDOFF)/mwanza_iqc/
+	set -o pipefail; $(MAKE) -s --no-print-directory checks-views | tee $(HANDOFF)/mwanza_iqc/views_check.txt
+	python3 flow/handoff_manifest.py $(HANDOFF)
