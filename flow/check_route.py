@@ -60,6 +60,16 @@ def main():
         for match in UNMATCHED.finditer(log.read_text(errors="replace")):
             failures.append(f"{stage}: a constraint matches nothing: {match.group(1)}")
 
+    # overflow of the full global route, against the adjusted layer capacities
+    log = args.results / "logs" / "5_1_grt.log"
+    if log.is_file():
+        totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)$", log.read_text(errors="replace"), re.M)
+        if not totals:
+            failures.append("5_1_grt: no congestion report of the global route")
+        elif int(totals[0]):
+            message = f"5_1_grt: global route overflows by {totals[0]} tracks"
+            (notes if "global_route_overflow" in keys else failures).append(message)
+
     # timing, supplies, placement and wiring of the final database
     for mode in MODES:
         path = args.results / "reports" / f"6_final_{mode}.summary"

@@ -10,7 +10,8 @@ LIB_RTL ?= $(sort $(wildcard rtl/lib/*.sv))
 CHANNEL_RTL ?= $(LIB_RTL) $(sort $(wildcard rtl/channel/*.sv))
 TOP_RTL ?= $(CHANNEL_RTL) $(sort $(wildcard rtl/top/*.sv))
 
-FLOW_COMMON := flow/load.tcl flow/block.tcl flow/tracks.tcl flow/constraints.tcl flow/scale_rules.py $(LAYOUT_HOOKS) flow/block_diodes.tcl
+FLOW_COMMON := flow/load.tcl flow/block.tcl flow/tracks.tcl flow/constraints.tcl flow/scale_rules.py $(LAYOUT_HOOKS) flow/block_diodes.tcl \
+	flow/spares.tcl flow/decap.tcl
 CHANNEL_SETTINGS := $(FLOW_COMMON) flow/iqc_channel/config.tcl constraints/iqc_channel/func.sdc
 TOP_SETTINGS := $(FLOW_COMMON) flow/mwanza_iqc/config.tcl constraints/mwanza_iqc/func.sdc
 PARTITION_VIEWS := $(CHANNEL)/iqc_channel.lef $(foreach corner,slow typ fast,$(CHANNEL)/iqc_channel_$(corner).lib)
@@ -156,9 +157,11 @@ check-route-bad: route-channel
 	cp -r $(CHANNEL)/logs $(CHANNEL)/reports $(BUILD)/tests/route_bad/
 	sed -i 's/^slack setup func slow .*/slack setup func slow -0.120/' $(BUILD)/tests/route_bad/reports/6_final_func.summary
 	echo "[WARNING STA-0366] port 'adc_x' not found." >> $(BUILD)/tests/route_bad/logs/5_1_grt.log
+	sed -i -E '0,/^Total +[0-9]+ +[0-9]+ +[0-9.]+% +[0-9]+ \/ +[0-9]+ \/ +[0-9]+$$/s/[0-9]+$$/12/' $(BUILD)/tests/route_bad/logs/5_1_grt.log
 	! python3 flow/check_route.py iqc_channel $(BUILD)/tests/route_bad --pending /dev/null > $(BUILD)/tests/route_bad.log
 	grep -q "FAIL: setup/func/slow: slack -0.120 ns" $(BUILD)/tests/route_bad.log
 	grep -q "FAIL: 5_1_grt: a constraint matches nothing" $(BUILD)/tests/route_bad.log
+	grep -q "FAIL: 5_1_grt: global route overflows by 12 tracks" $(BUILD)/tests/route_bad.log
 	@echo "check-route-bad: refused as it must be"
 
 # early sign-off on each placed DEF

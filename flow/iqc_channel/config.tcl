@@ -20,6 +20,11 @@ set ram_halo_y 3.78
 set ram_side_band 24.0
 set ram_side_density 25
 
+# The upper RAM's pin registers crowd into the west end of the gap, where every wire to them also
+# enters, so the first 100 um of the gap are kept at 40% density.
+set ram_gap_mouth 100.0
+set ram_gap_mouth_density 40
+
 # pins
 # adc_* enter on the south edge under the ingress logic. The RAMs block Metal1 to Metal4, so no
 # wire can drop across them, and every other signal pin stands on the north edge west of the
@@ -67,14 +72,24 @@ set hold_margin 0.05
 set ram_hold_uncertainty 0.15
 
 # global routing
-# Metal2 carries most pin access, so it keeps the most room.
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Each layer keeps back the share of its tracks that detailed routing never fills. In the busiest
+# gcells the router filled 90 to 100% of Metal3 to Metal5 without a violation, but no more than 75
+# to 85% of Metal2, which also carries the cells' pin access.
+set layer_adjustments {Metal2 0.4 Metal3 0.1 Metal4 0.1 Metal5 0.1}
 set route_setup_margin 0.05
 
 # antennas
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 
+# decoupling
+# Decap cells fill the free sites within 40 um of the clock root and in the three rows under each
+# RAM's pins, where the clock and the RAMs draw their largest currents.
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_root_cell clk_dsp
+set decap_root_radius 40.0
+set decap_pin_band 11.34
+
 # fill
-# Decap cells break Metal1 spacing next to some cells, so the rows take plain fill only.
+# Decap cells placed after routing break Metal1 spacing, so the gaps left then take plain fill.
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -69,6 +69,9 @@ cut_rows -halo_width_x $ram_halo_x -halo_width_y $ram_halo_y
 # pins and to the north ports passes down that side.
 set side_right [expr {$ram_x - $ram_halo_x}]
 create_blockage -region [list [expr {$side_right - $ram_side_band}] $lower_y $side_right $core_top] -max_density $ram_side_density
+set gap_bottom [expr {$lower_y + $ram_height + $ram_halo_y}]
+set gap_top [expr {$upper_y - $ram_halo_y}]
+create_blockage -region [list $side_right $gap_bottom [expr {$side_right + $ram_gap_mouth}] $gap_top] -max_density $ram_gap_mouth_density
 
 # pins
 # The north pins spread over the edge west of the RAMs, the clock pin takes the middle of the north

@@ -25,6 +25,11 @@ set pair_side {east east east east}
 set ram_halo_x 4.8
 set ram_halo_y 3.78
 
+# No RAM pins face the band over a pair, so it keeps four rows, and the rest of the strip's height
+# goes to the band under the pair and the gap between its RAMs, where the pins are. Every wire
+# between a pair's pins and the column west of it enters those two bands at their west end.
+set over_band 15.12
+
 # clock root
 # The root mux stands two rows under the north edge, each regional gate 6 um to one side of it. The
 # gate controller's fence is twice as wide as tall, at 50% utilization.
@@ -91,13 +96,24 @@ set ram_hold_uncertainty 0.15
 set partition_hold_uncertainty 0.15
 
 # global routing
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Each layer keeps back the share of its tracks that detailed routing never fills. In the busiest
+# gcells the router filled 90 to 100% of Metal3 to Metal5 and of the TopMetal1 tracks between the
+# straps without a violation, but no more than 75 to 85% of Metal2, which also carries pin access.
+set layer_adjustments {Metal2 0.4 Metal3 0.1 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 set route_setup_margin 0.05
 
 # antennas
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 
+# decoupling
+# Decap cells fill the free sites within 40 um of the clock root and in the three rows under each
+# RAM's pins, where the clock and the RAMs draw their largest currents.
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_root_cell u_root_mux_dsp.u_cell
+set decap_root_radius 40.0
+set decap_pin_band 11.34
+
 # fill
-# Decap cells break Metal1 spacing next to some cells, so the rows take plain fill only.
+# Decap cells placed after routing break Metal1 spacing, so the gaps left then take plain fill.
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -84,8 +84,8 @@ foreach inst $partitions {
 
 # capture RAMs
 # A channel's two RAMs stand in a column over its partition on the side that pair_side gives,
-# with equal bands of rows under, between and over them. Pins face down into those rows.
-set band [expr {floor(($strip - 2 * $ram_height) / 3 / $row_height) * $row_height}]
+# with equal bands of rows under and between them and a narrow band over them. Pins face down.
+set band [expr {floor(($strip - 2 * $ram_height - $over_band) / 2 / $row_height) * $row_height}]
 set lower_y [expr {$strip_bottom + $band}]
 set upper_y [expr {$lower_y + ceil(($ram_height + $band) / $row_height) * $row_height}]
 set pair_used {}
