@@ -114,7 +114,8 @@ def measured_delay(inputs, outputs, longest):
 # checks of one level
 
 def check_level(level, netlist, sync_first, faults, partition_lengths=None):
-    scan_flops = {cell for cell, master in netlist.cells.items() if SCAN_FLOP.match(master)}
+    # Spare flops have their inputs tied and stand on no chain.
+    scan_flops = {cell for cell, master in netlist.cells.items() if SCAN_FLOP.match(master) and not cell.startswith("spare_")}
     rows, covered = {}, collections.Counter()
     for chain in CHAINS_OF_LEVEL[level]:
         known = len(faults)

@@ -27,6 +27,12 @@ set scan_masters {
 # synchronizer first stages, by register name, which no scan chain may end on
 set sync_first_stage {(^|\.)stage1(\$|\[|$)}
 
+# spare cells
+# Clusters of spare gates and a scan flop, about 1% of a level's cells, stand on a grid over the
+# logic at least 10 um from any macro.
+set spare_share 0.01
+set spare_clearance 10.0
+
 # cells that layout may not add
 set layout_dont_use {
     sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sighold

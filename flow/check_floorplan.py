@@ -357,7 +357,8 @@ def clock_root(design, masters, net, seen=None):
 def check_scan(checks, design, settings, level):
     masters = {name: master for name, (master, _) in design.components.items()}
     scan_names = set(tcl_list(settings["scan_masters"])[1::2])
-    flops = {name for name, master in masters.items() if master in scan_names}
+    # Spare flops (spare_*) have their clock, data and scan inputs tied, and stand on no chain.
+    flops = {name for name, master in masters.items() if master in scan_names and not unescape(name).startswith("spare_")}
     plain = {name for name, master in masters.items() if master in set(tcl_list(settings["scan_masters"])[::2])}
     checks.expect(not plain, f"every flop is a scan flop ({len(plain)} plain)")
     # SCE must follow scan_en through buffers and pairs of inverters, so every flop loads SCD in shift.

@@ -8,6 +8,10 @@ source flow/constraints.tcl
 set_dont_use $layout_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# decoupling
+source flow/decap.tcl
+check_placement
+
 read_guides $results/5_1_grt.guide
 set report $results/reports/5_2_route
 file mkdir [file dirname $report]

@@ -32,7 +32,7 @@ check_placement
 
 write_db $results/eco.odb
 write_def $results/eco.def
-write_verilog -remove_cells [concat $fill_cells $antenna_cell] $results/eco.v
+write_verilog -remove_cells [concat $fill_cells $decap_cells $antenna_cell] $results/eco.v
 
 extract_parasitics -ext_model_file $rc_rules_slow
 report_worst_slack -max -digits 3 > $report.after

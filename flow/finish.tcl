@@ -21,7 +21,7 @@ check_placement
 # The database and DEF are written before extraction, which drops the router's patches.
 write_db $results/final.odb
 write_def $results/final.def
-write_verilog -remove_cells [concat $fill_cells $antenna_cell] $results/final.v
+write_verilog -remove_cells [concat $fill_cells $decap_cells $antenna_cell] $results/final.v
 
 # parasitics of each corner
 extract_parasitics -ext_model_file $rc_rules

@@ -7,6 +7,9 @@ source $platform/setRC.tcl
 set_dont_use $layout_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# spare cells
+source flow/spares.tcl
+
 # port buffers
 # Every port that switches gets a buffer of its own. The clock port is left to the tree.
 buffer_ports
