@@ -128,6 +128,10 @@ module mwanza_iqc_tb;
     .ring_out_valid (ring_out_valid)
   );
 
+  localparam int DSP_FIRST_PS = 1000;
+  localparam int RING_FIRST_PS = 3217;
+  localparam int RING_PERIOD_PS = 40000;
+
   int  dsp_period_ps = 6667;
   int  cyc = 0;
   int  rcyc = 0;
@@ -140,7 +144,7 @@ module mwanza_iqc_tb;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       dsp_period_ps = int'(period_ns * 1000.0);
     end
-    #(1.0ns);
+    #(DSP_FIRST_PS * 1ps);
     forever begin
       clk_dsp = 1'b1;
       #((dsp_period_ps / 2) * 1ps);
@@ -150,14 +154,23 @@ module mwanza_iqc_tb;
   end
 
   initial begin
-    #(3.217ns);
+    #(RING_FIRST_PS * 1ps);
     forever begin
       clk_ring = 1'b1;
-      #(20ns);
+      #((RING_PERIOD_PS / 2) * 1ps);
       clk_ring = 1'b0;
-      #(20ns);
+      #((RING_PERIOD_PS / 2) * 1ps);
     end
   end
+
+  function automatic longint ring_edge_ps(int rc);
+    return RING_FIRST_PS + RING_PERIOD_PS * longint'(rc - 1);
+  endfunction
+
+  // clk_dsp edges up to and including ring edge rc, which is cyc as that ring edge sees it
+  function automatic int ring_edge_cycle(int rc);
+    return int'((ring_edge_ps(rc) - DSP_FIRST_PS) / dsp_period_ps) + 1;
+  endfunction
 
   always @(posedge clk_dsp) begin
     cyc = cyc + 1;
@@ -193,6 +206,7 @@ module mwanza_iqc_tb;
 
   task automatic finish_run();
     repeat (4) @(negedge clk_dsp);
+    band_change_report();
     if (errors == 0) begin
       $display("[%s] %0d cycles of clk_dsp, no errors", test_name, cyc);
       $display("BENCH PASS");
@@ -855,6 +869,29 @@ module mwanza_iqc_tb;
     end
   end
 
+`ifdef IQC_TB_PARTITION_PORTS
+  // partition outputs at the first clk_dsp edge after rst_dsp_n falls
+  // Only tb/sim.mk sets the define. Sign-off refuses a bench that reaches inside the design, and its
+  // top-level mutants flatten the partitions, so these names would not exist there.
+  property cleared_by_reset(logic out_valid, logic raw_valid);
+    @(posedge clk_dsp) port_check_on && $fell(rst_dsp_n) |-> !out_valid && !raw_valid;
+  endproperty
+
+  function automatic string reset_rule(int c);
+    return $sformatf("u_channel%0d out_valid or raw_valid still 1 at the first clk_dsp edge after rst_dsp_n fell, %s", c,
+                     "but the reset asserts asynchronously in each level");
+  endfunction
+
+  rst_dsp_n_async_channel0: assert property (cleared_by_reset(dut.u_channel0.out_valid, dut.u_channel0.raw_valid))
+    else fail(reset_rule(0));
+  rst_dsp_n_async_channel1: assert property (cleared_by_reset(dut.u_channel1.out_valid, dut.u_channel1.raw_valid))
+    else fail(reset_rule(1));
+  rst_dsp_n_async_channel2: assert property (cleared_by_reset(dut.u_channel2.out_valid, dut.u_channel2.raw_valid))
+    else fail(reset_rule(2));
+  rst_dsp_n_async_channel3: assert property (cleared_by_reset(dut.u_channel3.out_valid, dut.u_channel3.raw_valid))
+    else fail(reset_rule(3));
+`endif
+
   always @(negedge clk_dsp) begin
     int m;
     m = cyc - 17;
@@ -1242,30 +1279,74 @@ module mwanza_iqc_tb;
     end
   endtask
 
-  int swap_after_request [$];
-  int swap_before_response [$];
+  // band change figure, from the write edge E to the swap edge
+  int band_changes = 0;
+  int band_changes_unplaced = 0;
+  int band_change_least = INF;
+  int band_change_most = -1;
+
+  // E is the fourth clk_dsp edge after the ring edge that follows the request's last byte. An edge
+  // at the same instant as that ring edge counts as after it, since a simulator may order the two
+  // either way, and a late synchronizer only moves E later, so the count stays an upper bound.
+  function automatic int earliest_write_edge(int last_byte_rc);
+    longint raise_ps;
+    raise_ps = ring_edge_ps(last_byte_rc + 1);
+    return int'((raise_ps - DSP_FIRST_PS + dsp_period_ps - 1) / dsp_period_ps) + 1 + 3;
+  endfunction
+
+  task automatic note_band_change(int id, int write_edge, string what);
+    int count;
+    wait_resolved(id);
+    if (id_lo[id] < 0) begin
+      return;
+    end
+    if (id_lo[id] != id_hi[id]) begin
+      band_changes_unplaced = band_changes_unplaced + 1;
+      return;
+    end
+    count = id_lo[id] - write_edge;
+    band_changes = band_changes + 1;
+    band_change_least = (count < band_change_least) ? count : band_change_least;
+    band_change_most = (count > band_change_most) ? count : band_change_most;
+    if (debug) begin
+      $display("[%s] %s: write edge %0d at the earliest, new set from edge %0d, %0d edges", test_name, what,
+               write_edge, id_lo[id], count);
+    end
+  endtask
+
   int swap_ids [$];
   int swap_requests [$];
   int swap_responses [$];
+  int swap_write_edges [$];
+
+  // writes to a disabled channel or of the same set show no swap and are not counted
+  task automatic band_change_report();
+    int start;
+    start = cyc;
+    while (swap_ids.size() > 0 && cyc - start < 2000) begin
+      @(negedge clk_dsp);
+    end
+    if (band_changes + band_changes_unplaced == 0) begin
+      return;
+    end
+    $display("[%s] band writes: %0d swaps placed at %0d to %0d edges after the write edge, %0d not placed on one sample",
+             test_name, band_changes, band_change_least, band_change_most, band_changes_unplaced);
+    if (band_changes > 0) begin
+      $display("FIGURE band_change_cycles %0d", band_change_most);
+    end
+  endtask
 
   initial begin
     forever begin
       wait (swap_ids.size() > 0);
       check_swap_bounds(swap_ids[0], swap_requests[0], swap_responses[0], "band write");
-      note_swap(swap_ids[0], swap_requests[0], swap_responses[0]);
+      note_band_change(swap_ids[0], swap_write_edges[0], "band write");
       void'(swap_ids.pop_front());
       void'(swap_requests.pop_front());
       void'(swap_responses.pop_front());
+      void'(swap_write_edges.pop_front());
     end
   end
-
-  task automatic note_swap(int id, int request, int response);
-    wait_resolved(id);
-    if (id_lo[id] >= 0 && id_lo[id] == id_hi[id]) begin
-      swap_after_request.push_back(id_lo[id] - request);
-      swap_before_response.push_back(id_lo[id] - response);
-    end
-  endtask
 
   task automatic band_body(input int c, input int band, output int id, input bit mandatory);
     int status;
@@ -1286,6 +1367,7 @@ module mwanza_iqc_tb;
       swap_ids.push_back(id);
       swap_requests.push_back(acc_rq_dc);
       swap_responses.push_back(acc_resp_dc);
+      swap_write_edges.push_back(earliest_write_edge(acc_rq_rc));
     end
   endtask
 
@@ -1547,6 +1629,9 @@ module mwanza_iqc_tb;
   // ---------------------------------------------------------------------------
   // Resets
 
+  // the minimum length of either reset
+  localparam int RESET_PS = 160000;
+
   // rst_dsp_n and rst_ring_n at the pins; the dsp side of the node is served
   // again from the fourth clk_ring edge after the third clk_dsp edge of release.
   task automatic pulse_resets(bit dsp, bit ring, int length_ps);
@@ -1580,6 +1665,15 @@ module mwanza_iqc_tb;
       if (rcyc + 4 > first_rc) begin
         first_rc = rcyc + 4;
       end
+    end
+  endtask
+
+  // keeps a reset's assertion, and so its release, clear of a clk_ring edge
+  task automatic clear_of_ring_edge();
+    real phase;
+    phase = ($realtime / 1ps - RING_FIRST_PS) - RING_PERIOD_PS * $floor(($realtime / 1ps - RING_FIRST_PS) / RING_PERIOD_PS);
+    if (phase < 300.0 || phase > 39700.0) begin
+      #(700ps);
     end
   endtask
 
@@ -1682,15 +1776,19 @@ module mwanza_iqc_tb;
     end
   endtask
 
+  task automatic pulse_tone_sync();
+    tone_sync = 1'b1;
+    @(negedge clk_dsp);
+    tone_sync = 1'b0;
+  endtask
+
   // tone_ack after a delay, a tone_sync pulse before it that must be ignored,
   // then tone_sync at the tone's phase zero. T is the capture start cycle.
   task automatic tone_capture(input int ack_delay, output int T);
     int period;
     wait_tone_req();
     wait_cycles(2);
-    tone_sync = 1'b1;
-    @(negedge clk_dsp);
-    tone_sync = 1'b0;
+    pulse_tone_sync();
     wait_cycles(ack_delay);
     tone_ack = 1'b1;
     period = (run_tone_inc > 0) ? 65536 / run_tone_inc : 16;
@@ -1699,9 +1797,7 @@ module mwanza_iqc_tb;
     while (cyc + 1 < T) begin
       @(negedge clk_dsp);
     end
-    tone_sync = 1'b1;
-    @(negedge clk_dsp);
-    tone_sync = 1'b0;
+    pulse_tone_sync();
   endtask
 
   task automatic wait_tone_fall(input int T, input bit early);
@@ -2403,8 +2499,6 @@ module mwanza_iqc_tb;
     int          id;
     int          status;
     int          spare;
-    int          lowest;
-    int          highest;
 
     start_bench();
     load_random_bands(3, 3000);
@@ -2471,23 +2565,8 @@ module mwanza_iqc_tb;
       check_status(c);
     end
 
-    lowest = INF;
-    highest = -INF;
-    foreach (swap_after_request[k]) begin
-      lowest = (swap_after_request[k] < lowest) ? swap_after_request[k] : lowest;
-      highest = (swap_after_request[k] > highest) ? swap_after_request[k] : highest;
-    end
-    $display("[%s] %0d band writes resolved: new set %0d to %0d cycles after the request was taken", test_name,
-             swap_after_request.size(), lowest, highest);
-    lowest = INF;
-    highest = -INF;
-    foreach (swap_before_response[k]) begin
-      lowest = (swap_before_response[k] < lowest) ? swap_before_response[k] : lowest;
-      highest = (swap_before_response[k] > highest) ? swap_before_response[k] : highest;
-    end
-    $display("[%s] and %0d to %0d cycles from the first response byte", test_name, lowest, highest);
-    if (swap_after_request.size() < 12) begin
-      fail($sformatf("only %0d band swaps were resolved to one sample", swap_after_request.size()));
+    if (band_changes < 12) begin
+      fail($sformatf("only %0d band swaps were placed on one sample", band_changes));
     end
   endtask
 
@@ -3016,9 +3095,22 @@ module mwanza_iqc_tb;
   int d_en = 0;
   int d_second = 0;
 
-  function automatic int ring_edge_cycle(int rc);
-    return int'((3217 + 40000 * longint'(rc - 1) - 1000) / dsp_period_ps) + 1;
-  endfunction
+  // calibration run whose capture starts lead cycles after ring edge rc_last
+  task automatic start_aimed_run(input int mask, input int lead, output int rc_last, output int T);
+    cal_start(mask);
+    wait_tone_req();
+    tone_ack = 1'b1;
+    rc_last = rcyc + 8;
+    while (ring_edge_cycle(rc_last) + lead < cyc + 12) begin
+      rc_last = rc_last + 1;
+    end
+    T = ring_edge_cycle(rc_last) + lead;
+    while (cyc + 1 < T) begin
+      @(negedge clk_dsp);
+    end
+    pulse_tone_sync();
+    cal_T = T;
+  endtask
 
   task automatic wb_attempt(input int c, input int offset, input int band, input bit disable_instead, output int gap,
                             output bit restarted);
@@ -3037,27 +3129,14 @@ module mwanza_iqc_tb;
     int          new_set;
     int          request;
     int          response;
+    int          write_edge;
 
     gap = INF;
     restarted = 0;
     L = band_sh[c];
-    cal_start(1 << c);
-    wait_tone_req();
-    tone_ack = 1'b1;
 
     // the band write is taken at ring edge rc_last, its swap d_bw cycles later
-    rc_last = rcyc + 8;
-    while (ring_edge_cycle(rc_last) - d_wb - offset + d_bw < cyc + 12) begin
-      rc_last = rc_last + 1;
-    end
-    T = ring_edge_cycle(rc_last) - d_wb - offset + d_bw;
-    while (cyc + 1 < T) begin
-      @(negedge clk_dsp);
-    end
-    tone_sync = 1'b1;
-    @(negedge clk_dsp);
-    tone_sync = 1'b0;
-    cal_T = T;
+    start_aimed_run(1 << c, d_bw - d_wb - offset, rc_last, T);
 
     wait_tone_fall(T, 0);
     cal_expect(c, T, L, skipped, corr, words);
@@ -3080,6 +3159,7 @@ module mwanza_iqc_tb;
       ev_set_hi(id_band, acc_resp_dc + 20);
       request = acc_rq_dc;
       response = acc_resp_dc;
+      write_edge = earliest_write_edge(acc_rq_rc);
     end
     if (status != OK) begin
       fail($sformatf("write during the write-back answered %s", code_text(status)));
@@ -3105,6 +3185,7 @@ module mwanza_iqc_tb;
     wait_resolved(id_wb);
     if (id_band >= 0) begin
       check_swap_bounds(id_band, request, response, $sformatf("band write %0d cycles from the write-back swap", offset));
+      note_band_change(id_band, write_edge, $sformatf("band write aimed %0d cycles from the write-back swap", offset));
     end
     wait_resolved(id_off);
     if (status == 8'h04 && id_lo[id_wb] >= 0 && !id_unfired[id_wb]) begin
@@ -3154,23 +3235,9 @@ module mwanza_iqc_tb;
     L = band_sh[c];
     L_first = (first >= 0) ? band_sh[first] : 0;
     aim = (first >= 0) ? d_second : d_wb;
-    cal_start((1 << c) | ((first >= 0) ? (1 << first) : 0));
-    wait_tone_req();
-    tone_ack = 1'b1;
 
     // the enable is taken at ring edge rc_last, its first enabled sample d_en cycles later
-    rc_last = rcyc + 8;
-    while (ring_edge_cycle(rc_last) - aim - offset + d_en < cyc + 12) begin
-      rc_last = rc_last + 1;
-    end
-    T = ring_edge_cycle(rc_last) - aim - offset + d_en;
-    while (cyc + 1 < T) begin
-      @(negedge clk_dsp);
-    end
-    tone_sync = 1'b1;
-    @(negedge clk_dsp);
-    tone_sync = 1'b0;
-    cal_T = T;
+    start_aimed_run((1 << c) | ((first >= 0) ? (1 << first) : 0), d_en - aim - offset, rc_last, T);
 
     wait_tone_fall(T, 0);
     disable_channel(c);
@@ -3529,6 +3596,55 @@ module mwanza_iqc_tb;
       end
       reg_write(A_TONE_INC, 8'h5a);
     end
+
+    // rst_ring_n in a coefficient write the clk_dsp side has taken, then a request at once
+    begin
+      logic [63:0] words [4];
+      int          base;
+      random_set(words, 2500);
+      for (int k = 0; k < 8; k++) begin
+        reg_write(A_COEF_DATA + k, words[3][8 * k +: 8]);
+      end
+      coef_data_sh = words[3];
+      coef_data_known = 1;
+      reg_write(A_COEF_ADDR, 7 * 4 + 3);
+      coef_addr_sh = 7 * 4 + 3;
+      coef_addr_known = 1;
+      ring_flush("before a coefficient write cut by rst_ring_n");
+      base = rcyc;
+      fork
+        ring_frame(WR, A_COEF_CMD, 8'h13, 0);
+        begin
+          wait (sent_rc[3] > base);
+          while (cyc < earliest_write_edge(sent_rc[3])) begin
+            @(posedge clk_dsp);
+          end
+          #(1ns);
+          clear_of_ring_edge();
+          if (debug) begin
+            $display("[%s] rst_ring_n falls after edge %0d, the COEF_CMD write edge is %0d at the earliest",
+                     test_name, cyc, earliest_write_edge(sent_rc[3]));
+          end
+          pulse_resets(0, 1, RESET_PS);
+        end
+      join
+      ready_edge(0, 1, first_rc);
+      wait_ring_edge(first_rc);
+      ring_access(RD, A_ID, 0, status, data);
+      if (acc_rq_rc != first_rc + 3) begin
+        fail($sformatf("bench: first request after rst_ring_n started at ring edge %0d, not %0d", acc_rq_rc - 3,
+                       first_rc));
+      end
+      if (status != OK || data != 8'h1c) begin
+        fail($sformatf("read of ID after a coefficient write cut by rst_ring_n answered %s %02h", code_text(status), data));
+      end
+      ram_sh[3][7 * 4 + 3] = words[3];
+      ram_known[3][7 * 4 + 3] = 1;
+      buf_mask[3] = 0;
+      coef_read(3, 7, 3, words[3]);
+      ring_flush("after a coefficient write cut by rst_ring_n");
+    end
+
     for (int c = 0; c < NCH; c++) begin
       reg_expect(a_ctrl(c), ctrl_sh[c], "CH_CTRL after rst_ring_n");
       reg_expect(a_band(c), band_sh[c], "CH_BAND after rst_ring_n");
@@ -3548,7 +3664,6 @@ module mwanza_iqc_tb;
   endtask
 
   // Resets at their minimum length from a random start, and in each cycle of a transfer
-  localparam int RESET_PS = 160000;
 
   task automatic reset_in_transfer(input bit dsp, input bit ring, input int offset, input int value);
     int     base_rc;
@@ -3571,16 +3686,11 @@ module mwanza_iqc_tb;
     fork
       ring_frame(WR, A_TONE_INC, value, 0);
       begin
-        real phase;
         while (cyc < base_dc + offset) begin
           @(posedge clk_dsp);
         end
         #(1ns);
-        // keep the assertion, and so the release, clear of a clk_ring edge
-        phase = ($realtime / 1ps - 3217.0) - 40000.0 * $floor(($realtime / 1ps - 3217.0) / 40000.0);
-        if (phase < 300.0 || phase > 39700.0) begin
-          #(700ps);
-        end
+        clear_of_ring_edge();
         pulse_resets(dsp, ring, RESET_PS);
         ready_edge(dsp, ring, first_rc);
       end

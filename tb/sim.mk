@@ -32,10 +32,14 @@ TB_ARGS_resetmin1 := +test=resetmin +order=1 +seed=11 +verilator+rand+reset+2 +v
 RUN ?= $(TB_RUNS)
 tb_unknown := $(filter-out $(TB_RUNS),$(RUN))
 
-TB_VERILATOR := verilator --binary --timing -j $(TB_THREADS) --build-jobs $(TB_THREADS) \
-	-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY +define+FUNCTIONAL --top-module $(TB_TOP)
+# The partitions' own ports are probed in make sim alone. Sign-off's design check refuses a bench
+# that reaches inside the design, and its top-level mutants flatten the partitions.
+TB_DEFINES := +define+FUNCTIONAL +define+IQC_TB_PARTITION_PORTS
 
-.PHONY: sim sim-alt sim-build
+TB_VERILATOR := verilator --binary --timing -j $(TB_THREADS) --build-jobs $(TB_THREADS) \
+	-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY $(TB_DEFINES) --top-module $(TB_TOP)
+
+.PHONY: sim sim-alt sim-build sim-late-reset
 
 $(TB_DIR)/verilator/V$(TB_TOP): $(TB_BENCH) $(TB_RTL)
 	@mkdir -p $(TB_DIR)
@@ -64,7 +68,34 @@ sim-alt: $(TB_BENCH) $(TB_RTL)
 	@test -n "$(SIM_RUN)" || { echo "sim-alt: SIM_RUN, the simulator's command line, is not set in tools/tools.mk"; exit 1; }
 	@test -z "$(tb_unknown)" || { echo "sim-alt: no run named $(tb_unknown)"; exit 1; }
 	@mkdir -p $(TB_DIR)/alt
-	@printf '%s\n' +define+FUNCTIONAL $(TB_BENCH) $(TB_RTL) $(TB_RAM) > $(TB_DIR)/alt/files.f
+	@printf '%s\n' $(TB_DEFINES) $(TB_BENCH) $(TB_RTL) $(TB_RAM) > $(TB_DIR)/alt/files.f
 	@failed=""; \
 	$(foreach run,$(RUN),$(call tb_run,$(SIM_RUN) -f $(TB_DIR)/alt/files.f --top $(TB_TOP),$(run),$(TB_DIR)/alt)) \
 	test -z "$$failed" || { echo "sim-alt: failed:$$failed (logs in $(TB_DIR)/alt)"; exit 1; }
+
+# The partition reset rule must fail on a partition whose synchronizer asserts one edge late, a copy
+# generated here from the RTL. The recipe exits 1 when the bench misses it and 2 when it cannot run.
+TB_LATE_DIR := $(TB_DIR)/late_reset
+
+sim-late-reset: $(TB_BENCH) $(TB_RTL)
+	@mkdir -p $(TB_LATE_DIR)
+	@sed -e "s/stage2 <= 1'b0;/stage2 <= stage1;/" -e "s/^module iqc_reset_sync (/module iqc_reset_sync_late (/" \
+		rtl/lib/iqc_reset_sync.sv > $(TB_LATE_DIR)/iqc_reset_sync_late.sv
+	@sed -e "s/iqc_reset_sync u_reset_sync (/iqc_reset_sync_late u_reset_sync (/" \
+		rtl/channel/iqc_channel.sv > $(TB_LATE_DIR)/iqc_channel.sv
+	@grep -q "stage2 <= stage1;" $(TB_LATE_DIR)/iqc_reset_sync_late.sv \
+		&& grep -q "module iqc_reset_sync_late" $(TB_LATE_DIR)/iqc_reset_sync_late.sv \
+		&& grep -q "iqc_reset_sync_late u_reset_sync" $(TB_LATE_DIR)/iqc_channel.sv \
+		|| { echo "sim-late-reset: the RTL no longer has the lines the late copy is made from"; exit 2; }
+	@$(TB_VERILATOR) -Mdir $(TB_LATE_DIR)/verilator -o V$(TB_TOP) $(TB_BENCH) \
+		$(filter-out rtl/channel/iqc_channel.sv,$(TB_RTL)) $(TB_LATE_DIR)/iqc_reset_sync_late.sv \
+		$(TB_LATE_DIR)/iqc_channel.sv $(TB_RAM) > $(TB_LATE_DIR)/verilator.log 2>&1 \
+		|| { tail -40 $(TB_LATE_DIR)/verilator.log; exit 2; }
+	@$(TB_LATE_DIR)/verilator/V$(TB_TOP) $(TB_ARGS_resets) +period_ns=$(TB_PERIOD_NS) > $(TB_LATE_DIR)/resets.log 2>&1; \
+	if [ "$$(grep -v '^- ' $(TB_LATE_DIR)/resets.log | tail -1)" = "BENCH PASS" ]; then \
+		echo "sim-late-reset: the bench passed a partition whose reset asserts one edge late"; exit 1; \
+	elif grep -q "the reset asserts asynchronously in each level" $(TB_LATE_DIR)/resets.log; then \
+		echo "sim-late-reset: caught, $$(grep -c 'asserts asynchronously' $(TB_LATE_DIR)/resets.log) reports in $(TB_LATE_DIR)/resets.log"; \
+	else \
+		echo "sim-late-reset: the run failed without the reset rule's report (see $(TB_LATE_DIR)/resets.log)"; exit 2; \
+	fi
