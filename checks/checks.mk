@@ -23,6 +23,9 @@ CHECK_RTL ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/channel/*.sv
 	$(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard sim/models/*.sv))
 CHECK_BENCH ?= tb/iqc_tb_pkg.sv tb/mwanza_iqc_tb.sv
 
+# checks that run only under make signoff or make handoff
+-include checks/antenna.mk checks/views.mk
+
 .PHONY: checks checks-tools checks-scan checks-reset checks-trunk checks-tm2 checks-flat
 .PHONY: checks-bad checks-scan-bad checks-reset-bad checks-trunk-bad checks-tm2-bad checks-flat-bad
 
@@ -47,14 +50,20 @@ checks-reset: checks-tools
 		--simulator "$(CHECK_SIM)" --random-start "$(CHECK_SIM_RANDOM_START)" -- $(CHECK_RTL)
 
 # The trunk is measured on the routed levels with their extracted parasitics, or on the clock tree
-# with parasitics estimated from the placement until routing exists.
+# with parasitics estimated from the placement until routing exists. Power comes from the workload
+# run on the same netlists.
 checks-trunk: checks-tools
-	$(CHECK_PYTHON) checks/trunk.py --work $(CHECK_WORK)/trunk --tool "$(CHECK_TIMER)" \
+	mkdir -p $(CHECK_WORK)/trunk
+	set -o pipefail; $(CHECK_PYTHON) checks/trunk.py --work $(CHECK_WORK)/trunk --tool "$(CHECK_TIMER)" \
 		--partition-def $(call latest,iqc_channel,$(FINAL_DEF_NAME) $(TREE_DEF_NAME)) \
 		--top-def $(call latest,mwanza_iqc,$(FINAL_DEF_NAME) $(TREE_DEF_NAME)) --partition-lef $(PARTITION_LEF) \
 		$(addprefix --partition-spef ,$(wildcard $(BUILD)/iqc_channel/$(FINAL_SPEF_NAME))) \
+		$(addprefix --partition-slow-spef ,$(wildcard $(BUILD)/iqc_channel/$(FINAL_SPEF_NAME:.spef=_slow.spef))) \
+		$(addprefix --partition-fast-spef ,$(wildcard $(BUILD)/iqc_channel/$(FINAL_SPEF_NAME:.spef=_fast.spef))) \
 		$(addprefix --top-spef ,$(wildcard $(BUILD)/mwanza_iqc/$(FINAL_SPEF_NAME))) \
-		--simulator "$(CHECK_SIM)" --dump "$(CHECK_SIM_DUMP)" --rtl $(CHECK_RTL) --bench $(CHECK_BENCH)
+		$(addprefix --top-slow-spef ,$(wildcard $(BUILD)/mwanza_iqc/$(FINAL_SPEF_NAME:.spef=_slow.spef))) \
+		$(addprefix --top-fast-spef ,$(wildcard $(BUILD)/mwanza_iqc/$(FINAL_SPEF_NAME:.spef=_fast.spef))) \
+		--bench $(CHECK_BENCH) | tee $(CHECK_WORK)/trunk/trunk_report.txt
 
 # The grid is complete from placement on, but sign-off takes the final GDS.
 checks-tm2:
@@ -85,7 +94,8 @@ HIERARCHY := $(CHECK_CASES)/hierarchy
 HIERARCHY_LAYOUT := --partition-def $(HIERARCHY)/iqc_channel.def --top-def $(HIERARCHY)/mwanza_iqc.def \
 	--partition-lef $(HIERARCHY)/iqc_channel.lef --constraints $(HIERARCHY)
 
-checks-bad: checks-scan-bad checks-reset-bad checks-trunk-bad checks-tm2-bad checks-flat-bad
+checks-bad: checks-scan-bad checks-reset-bad checks-trunk-bad checks-tm2-bad checks-flat-bad checks-antenna-bad \
+	checks-views-bad
 	@echo "checks-bad: every check refused its bad input"
 
 checks-scan-bad:
@@ -102,7 +112,7 @@ checks-reset-bad: checks-tools
 checks-trunk-bad: checks-tools
 	$(call expect_failure,trunk,ch0: skew [0-9.]* ns within the partition,\
 		$(CHECK_PYTHON) checks/trunk.py --work $(CHECK_WORK)/bad/trunk --tool "$(CHECK_TIMER)" $(HIERARCHY_LAYOUT) \
-		--workload-vcd $(HIERARCHY)/workload.vcd --workload-log $(HIERARCHY)/workload_figures.txt)
+		--bench $(HIERARCHY)/workload_tb.sv)
 	grep -q "idle power is [0-9.]*% of full load" $(CHECK_WORK)/bad/trunk.log
 
 checks-tm2-bad:

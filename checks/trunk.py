@@ -1,24 +1,19 @@
 #!/usr/bin/env python3
-"""Trunk report: clk_dsp insertion delay and skew per region, and the idle-to-load power ratio.
-
-Arrivals are measured on the flat design at the slow corner, so a partition's registers see the
-top's branch to the partition pin plus the partition's own tree. Power comes from the testbench's
-workload run on the RTL: the toggles of every register and clock gate output in the load and idle
-windows are put on the same cells of the flat netlist, and the timer spreads them through the logic.
-"""
+"""Trunk report: clock insertion and skew per region in both modes at both corners, and idle power."""
 
 import argparse
 import collections
-import json
 import re
-import shlex
 import statistics
 import sys
+import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from common import CannotRun, RAM_MASTER, file_list, level_views, liberty, main_guard, need, run, table, verdict
+from common import (CannotRun, PLATFORM, RAM_MASTER, SRAM, THREADS, level_views, liberty, main_guard, need, run,
+                    table, verdict)
 from netlist import Netlist
+import trunk_activity
 
 HERE = Path(__file__).resolve().parent
 
@@ -27,165 +22,151 @@ INSERTION_LIMIT = 5.1
 PARTITION_SKEW_LIMIT = 0.6
 BLOCK_SKEW_LIMIT = 0.8
 IDLE_RATIO_LIMIT = 0.15
+ANNOTATED_LEAST = 0.95
 
-REGIONS = ["ch0", "ch1", "ch2", "ch3", "calib", "capture", "egress", "control"]
+TRUNK_REGIONS = ["ch0", "ch1", "ch2", "ch3", "calib", "capture", "egress", "control"]
 REGIONAL_GATE = re.compile(r"^u_gate_(\w+)\.u_cell$")
-WINDOWS = {"load": ("load_start_ns", "load_end_ns"), "idle": ("idle_start_ns", "idle_end_ns")}
+RING_ROOT = "u_root_mux_ring.u_cell"
+MODE_CLOCK = {"func": "clk_dsp", "shift": "clk_scan"}
+CORNER_NAME = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C", "typ": "typ_1p20V_25C"}
+CORNER_RC = {"slow": "maximum", "fast": "minimum", "typ": "nominal"}
+POWER_CORNERS = ["typ", "slow"]
 
 
-# clock arrivals
+def corner_libraries(corner):
+    if corner != "typ":
+        return liberty(corner)
+    return [need(PLATFORM / "lib/sg13g2_stdcell_typ_1p20V_25C.lib", "cell Liberty"),
+            need(SRAM / f"lib/{RAM_MASTER}_typ_1p20V_25C.lib", "RAM Liberty")]
 
-def read_arrivals(path):
-    sinks, branches = [], {}
-    for line in need(path, "arrival report").read_text().splitlines():
+
+# timer sessions
+
+def read_session(path):
+    sinks, branches, annotated = [], {}, {}
+    power = collections.defaultdict(dict)
+    for line in need(path, "timer result").read_text().splitlines():
         words = line.split("\t")
         try:
             if words[0] == "sink":
-                sinks.append((words[1], words[2], float(words[3]), float(words[4])))
+                sinks.append((words[1], words[2], words[3], float(words[4]), float(words[5])))
             elif words[0] == "branch":
                 branches[words[1]] = (float(words[2]), float(words[3]), float(words[4]))
+            elif words[0] == "annotated":
+                annotated[words[1]] = (int(words[2]), int(words[3]))
+            elif words[0] == "power":
+                power[words[1]][words[2]] = tuple(float(word) * 1e3 for word in words[3:7])
             else:
                 raise ValueError
         except (IndexError, ValueError):
             raise CannotRun(f"unreadable line in {path}: {line}")
-    if not sinks or len(branches) != 4:
-        raise CannotRun(f"{path} has {len(sinks)} sinks and {len(branches)} partition branches")
-    return sinks, branches
+    return sinks, branches, annotated, dict(power)
 
 
-def region_of(top, pin):
+def timer_session(args, views, mode, corner, arrivals, windows, tool=None, script="trunk.tcl"):
+    name = f"{mode}_{corner}" if script == "trunk.tcl" else f"{Path(script).stem}_{corner}"
+    result = args.work / f"{name}.tsv"
+    result.unlink(missing_ok=True)
+    environment = {"CHECK_MODE": mode, "CHECK_CORNER": corner,
+                   "CHECK_LIBS": " ".join(map(str, corner_libraries(corner))),
+                   "CHECK_TOP_NETLIST": str(views["top"]), "CHECK_PARTITION_NETLIST": str(views["partition"]),
+                   "CHECK_TOP_SPEF": str(views["spef"][corner][0]), "CHECK_PARTITION_SPEF": str(views["spef"][corner][1]),
+                   "CHECK_TREE": "1", "CHECK_RESULT": str(result), "CHECK_CONSTRAINTS": args.constraints,
+                   "CHECK_ARRIVALS": "1" if arrivals else "0", "CHECK_WINDOWS": " ".join(windows),
+                   "CHECK_ACTIVITY_DIR": str(args.work), "CHECK_RAM_MASTER": RAM_MASTER}
+    command = (tool or args.tool.split()) + [str(HERE / script)]
+    run(command, args.work / f"{name}.log", timeout=1800, env=environment)
+    return read_session(result)
+
+
+# regions
+
+def region_of(top, partitions, pin):
     instance, clock_pin = pin.rsplit("/", 1)
-    partition = re.match(r"u_channel(\d)/", pin)
-    if partition:
-        return f"ch{partition.group(1)}"
-    gates = [match.group(1) for cell in top.clock_path(top.pin_net(instance, clock_pin))
-             if (match := REGIONAL_GATE.match(cell))]
+    head = instance.split("/", 1)[0]
+    if head in partitions:
+        return f"ch{partitions.index(head)}"
+    path = top.clock_path(top.pin_net(instance, clock_pin))
+    gates = [match.group(1) for cell in path if (match := REGIONAL_GATE.match(cell))]
+    if not gates and RING_ROOT in path:
+        return "ring"
     return gates[0] if len(gates) == 1 else f"{len(gates)} regional gates"
 
 
-# workload activity
+def trunk_table(mode, corner, sinks, branches, regions, rams, faults):
+    """One mode and corner: rows of regions and the block, with faults against the limits."""
+    by_region = collections.defaultdict(list)
+    for pin, late, early in sinks:
+        by_region[regions[pin]].append((pin, late, early))
+    strays = sorted(region for region in by_region if region not in TRUNK_REGIONS + ["ring"])
+    for region in strays:
+        faults.append(f"{mode} {corner}: {len(by_region[region])} sinks pass {region}")
+    label = f"{mode} {corner}"
+    rows, largest = [], None
 
-def workload_run(args):
-    """The testbench's workload run on the RTL, dumped to a VCD. Gives the VCD and the run's log."""
-    work = args.work / "workload"
-    work.mkdir(parents=True, exist_ok=True)
-    listing = file_list(work, args.rtl, args.bench)
-    vcd = work / "workload.vcd"
-    vcd.unlink(missing_ok=True)
-    command = shlex.split(args.simulator.format(files=listing, top=args.bench_top)) + shlex.split(args.dump.format(vcd=vcd))
-    log = work / "workload.log"
-    run(command + ["+test=workload"], log, timeout=3600, exit_codes=(0, 1))
-    return vcd, log
+    def row(region, entries, limit, branch):
+        lates = [late for _, late, _ in entries]
+        earlies = [early for _, _, early in entries]
+        means = [(late + early) / 2 for _, late, early in entries]
+        skew = max(means) - min(means)
+        ok = max(lates) <= INSERTION_LIMIT and (limit is None or skew <= limit)
+        ram_count = sum(1 for pin, _, _ in entries if pin in rams)
+        rows.append([region, len(entries), ram_count, f"{branch[0]:.3f}" if branch else "-", f"{min(earlies):.3f}",
+                     f"{max(lates):.3f}", f"{statistics.mean(means):.3f}", f"{skew:.3f}",
+                     f"{limit:.1f}" if limit else "-", "pass" if ok else "FAIL"])
+        if max(lates) > INSERTION_LIMIT:
+            faults.append(f"{label} {region}: insertion delay {max(lates):.3f} ns, limit {INSERTION_LIMIT} ns")
+        return skew
 
-
-def windows_of(log):
-    figures = dict(re.findall(r"^FIGURE (\w+) ([\d.]+)$", need(log, "workload log").read_text(), re.M))
-    if re.search(r"^BENCH FAIL", log.read_text(), re.M):
-        raise CannotRun(f"the workload run failed its own checks ({log}), so its activity is not trusted")
-    try:
-        return {window: (float(figures[start]), float(figures[end])) for window, (start, end) in WINDOWS.items()}
-    except KeyError as missing:
-        raise CannotRun(f"{log} gives no FIGURE {missing.args[0]}")
-
-
-def vcd_activity(vcd, scope, wanted, windows):
-    """Toggle density (per ns) and duty of each wanted signal bit in each window. The keys of
-    wanted are dotted names under scope, with [bit] on vector bits."""
-    units = {"fs": 1e-6, "ps": 1e-3, "ns": 1.0, "us": 1e3}
-    step, depth, path, signals = None, [], scope.split("."), collections.defaultdict(list)
-    with open(need(vcd, "workload VCD"), errors="replace") as stream:
-        for line in stream:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "$timescale":
-                while "$end" not in line:
-                    line += next(stream)
-                match = re.search(r"(\d+)\s*(fs|ps|ns|us)", line)
-                step = int(match.group(1)) * units[match.group(2)] if match else None
-            elif words[0] == "$scope":
-                depth.append(words[2])
-            elif words[0] == "$upscope":
-                depth.pop()
-            elif words[0] == "$var" and depth[:len(path)] == path:
-                base = ".".join(depth[len(path):] + [words[4]])
-                bits = re.match(r"\[(\d+):(\d+)\]", words[5]) if len(words) > 6 else None
-                width = int(words[2])
-                for index in range(width):
-                    number = int(bits.group(2)) + index if bits else index
-                    name = base if width == 1 and not bits else f"{base}[{number}]"
-                    if name in wanted:
-                        signals[words[3]].append((index, name))
-            elif words[0] == "$enddefinitions":
-                break
-        if step is None:
-            raise CannotRun(f"{vcd} has no time scale")
-        found = {name for entries in signals.values() for _, name in entries}
-        value = {}
-        changed = {}
-        toggles = {window: collections.Counter() for window in windows}
-        high = {window: collections.Counter() for window in windows}
-        last = max(end for _, end in windows.values())
-        now = 0.0
-
-        def settle(name, bit, since, until):
-            if bit != "1":
-                return
-            for window, (start, end) in windows.items():
-                overlap = min(until, end) - max(since, start)
-                if overlap > 0:
-                    high[window][name] += overlap
-
-        for line in stream:
-            if not line.strip():
-                continue
-            if line[0] == "#":
-                now = int(line[1:]) * step
-                if now > last:
-                    break
-                continue
-            if line[0] == "b":
-                bits, code = line[1:].split()
-            elif line[0] in "01xz":
-                bits, code = line[0], line[1:].strip()
-            else:
-                continue
-            for index, name in signals.get(code, ()):
-                bit = bits[-1 - index] if index < len(bits) else ("0" if bits[0] in "01" else bits[0])
-                old = value.get(name)
-                if old == bit:
-                    continue
-                if old is not None:
-                    settle(name, old, changed[name], now)
-                    if old in "01" and bit in "01":
-                        for window, (start, end) in windows.items():
-                            if start <= now < end:
-                                toggles[window][name] += 1
-                value[name] = bit
-                changed[name] = now
-    for name, bit in value.items():
-        settle(name, bit, changed[name], last)
-    return {window: {name: (toggles[window][name] / (end - start), high[window][name] / (end - start)) for name in found}
-            for window, (start, end) in windows.items()}, found
+    for region in TRUNK_REGIONS + ["ring"] + strays:
+        entries = by_region.get(region)
+        if not entries:
+            if region in TRUNK_REGIONS:
+                faults.append(f"{label}: no sinks found behind the {region} gate")
+            continue
+        partition = region.startswith("ch")
+        skew = row(region, entries, PARTITION_SKEW_LIMIT if partition else None,
+                   branches.get(f"u_channel{region[2:]}") if partition else None)
+        if partition and skew > PARTITION_SKEW_LIMIT:
+            faults.append(f"{label} {region}: skew {skew:.3f} ns within the partition, limit {PARTITION_SKEW_LIMIT} ns")
+        worst = max(entries, key=lambda entry: entry[1])
+        if largest is None or worst[1] > largest[1]:
+            largest = worst
+    trunk = [entry for region in TRUNK_REGIONS for entry in by_region.get(region, [])]
+    if trunk:
+        block_skew = row("block", trunk, BLOCK_SKEW_LIMIT, None)
+        if block_skew > BLOCK_SKEW_LIMIT:
+            faults.append(f"{label}: skew across the block {block_skew:.3f} ns, limit {BLOCK_SKEW_LIMIT} ns")
+    if "ring" in by_region and trunk:
+        every = [(late + early) / 2 for _, late, early in trunk + by_region["ring"]]
+        spread = max(every) - min(every)
+    else:
+        spread = None
+    return rows, largest, spread
 
 
-def write_activity(work, windows, activity, cells_of, ports):
-    for window in windows:
-        with open(work / f"{window}.activity", "w") as out:
-            for cell, name in cells_of.items():
-                if name in activity[window]:
-                    out.write("cell\t{}\t{:.6g}\t{:.6g}\n".format(cell, *activity[window][name]))
-            for port in ports:
-                if port in activity[window]:
-                    out.write("port\t{}\t{:.6g}\t{:.6g}\n".format(port, *activity[window][port]))
+# power
+
+def total(power, region):
+    return power.get(region, (0, 0, 0, 0))[3]
 
 
-def standard_cell_power(path):
-    try:
-        groups = json.loads(need(path, "power report").read_text())
-        return (groups["Total"]["total"] - groups["Macro"]["total"] - groups["Pad"]["total"]) * 1e3
-    except (ValueError, KeyError) as problem:
-        raise CannotRun(f"unreadable power report {path}: {problem}")
+def standard_cells(power):
+    return sum(values[3] for region, values in power.items() if not region.startswith("ram:"))
+
+
+def macros(power):
+    return sum(values[3] for region, values in power.items() if region.startswith("ram:"))
+
+
+def power_rows(windows, corner, power, partitions):
+    rows = []
+    for window, (start, end) in windows.items():
+        regions = power[window]
+        rows.append([window, f"{start:.1f}", f"{end:.1f}", CORNER_NAME[corner], f"{total(regions, 'top'):.3f}",
+                     *[f"{total(regions, partition):.3f}" for partition in partitions],
+                     f"{standard_cells(regions):.3f}", f"{macros(regions):.3f}"])
+    return rows
 
 
 def body():
@@ -194,20 +175,21 @@ def body():
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--partition-def", required=True)
     parser.add_argument("--partition-lef", required=True)
-    parser.add_argument("--top-spef")
-    parser.add_argument("--partition-spef")
-    parser.add_argument("--workload-vcd", type=Path)
-    parser.add_argument("--workload-log", type=Path)
-    parser.add_argument("--simulator", help="command with {files} and {top}")
-    parser.add_argument("--dump", help="options with {vcd}")
-    parser.add_argument("--rtl", nargs="*", default=[])
-    parser.add_argument("--bench", nargs="*", default=[])
+    parser.add_argument("--top-spef", help="nominal parasitics, for the typical corner")
+    parser.add_argument("--partition-spef", help="nominal parasitics, for the typical corner")
+    parser.add_argument("--top-slow-spef")
+    parser.add_argument("--partition-slow-spef")
+    parser.add_argument("--top-fast-spef")
+    parser.add_argument("--partition-fast-spef")
+    parser.add_argument("--bench", nargs="*", default=[], help="testbench sources of the workload")
     parser.add_argument("--bench-top", default="mwanza_iqc_tb")
-    parser.add_argument("--vcd-scope", default="mwanza_iqc_tb.dut")
+    parser.add_argument("--workload", default="+test=workload +seed=1")
+    parser.add_argument("--open-timer", default="sta -no_init -no_splash -threads {threads} -exit")
     parser.add_argument("--constraints", default="constraints/mwanza_iqc")
     parser.add_argument("--work", required=True, type=Path)
     args = parser.parse_args()
 
+    started = time.monotonic()
     args.work.mkdir(parents=True, exist_ok=True)
     faults = []
     partition, partition_spef, partition_estimate = level_views(args.tool, args.work, "iqc_channel", args.partition_def,
@@ -215,92 +197,172 @@ def body():
     top, top_spef, top_estimate = level_views(args.tool, args.work, "mwanza_iqc", args.top_def, args.top_spef,
                                               args.partition_lef)
     estimated = partition_estimate or top_estimate
+    spef = {"typ": (top_spef, partition_spef),
+            "slow": (Path(args.top_slow_spef or top_spef), Path(args.partition_slow_spef or partition_spef)),
+            "fast": (Path(args.top_fast_spef or top_spef), Path(args.partition_fast_spef or partition_spef))}
+    nominal_only = {corner for corner in ("slow", "fast")
+                    if not (getattr(args, f"top_{corner}_spef") and getattr(args, f"partition_{corner}_spef"))}
+    for corner, files in spef.items():
+        for file in files:
+            need(file, f"{corner} parasitics")
+    views = {"top": top, "partition": partition, "spef": spef}
+
     partition_netlist = Netlist(partition, {RAM_MASTER: {"A_DOUT"}})
     partition_outputs = {port for port, (direction, _) in partition_netlist.ports.items() if direction == "output"}
     top_netlist = Netlist(top, {RAM_MASTER: {"A_DOUT"}, "iqc_channel": partition_outputs})
+    partitions = sorted(cell for cell, master in top_netlist.cells.items() if master == "iqc_channel")
+    rams = {f"{cell}/A_CLK" for cell, master in top_netlist.cells.items() if master == RAM_MASTER}
+    rams |= {f"{instance}/{cell}/A_CLK" for instance in partitions
+             for cell, master in partition_netlist.cells.items() if master == RAM_MASTER}
 
-    # Registers and clock gates of the flat netlist by their RTL names
-    windows, power_problem = {}, None
+    # activity of every net over the workload's windows
+    windows, activity, simulated, power_problem = {}, {}, None, None
     try:
-        if args.simulator:
-            args.workload_vcd, args.workload_log = workload_run(args)
-        if not args.workload_log or not args.workload_vcd:
-            raise CannotRun("no workload run is given (VCD and log of the testbench's workload)")
-        windows = windows_of(args.workload_log)
-        cells_of = {}
-        for prefix, netlist in [("", top_netlist)] + [(f"u_channel{channel}/", partition_netlist) for channel in range(4)]:
-            rtl_prefix = prefix.replace("/", ".")
-            for cell, master in netlist.cells.items():
-                if re.match(r"sg13g2_(s?df|\w*lgcp)", master):
-                    rtl = re.sub(r"\$_\w+$", "", cell)
-                    cells_of[prefix + cell] = rtl_prefix + rtl + (".GCLK" if "lgcp" in master else "")
-        ports = [bit for port, (direction, high) in top_netlist.ports.items() if direction == "input" and not port.startswith("clk_")
-                 for bit in ([port] if high is None else [f"{port}[{index}]" for index in range(high + 1)])]
-        activity, found = vcd_activity(args.workload_vcd, args.vcd_scope, set(cells_of.values()) | set(ports), windows)
-        covered = sum(1 for name in cells_of.values() if name in found) / len(cells_of)
-        if covered < 0.95:
-            faults.append(f"only {covered:.1%} of registers and clock gates found in the workload VCD")
-        write_activity(args.work, windows, activity, cells_of, ports)
+        if not args.bench:
+            raise CannotRun("no testbench is given for the workload")
+        bench = [need(source, "testbench source").resolve() for source in args.bench]
+        windows, saifs, simulated = trunk_activity.simulate(args.work / "workload", [top, partition], bench,
+                                                            args.bench_top, args.workload.split())
+        activity = trunk_activity.saif_activity(saifs, windows, [args.bench_top, "dut"], set(partitions))
+        trunk_activity.write_activity(args.work, activity)
     except CannotRun as problem:
         power_problem = str(problem)
-        faults.append(f"idle power not measured: {problem}")
 
-    # flat clock arrivals and power
-    result = args.work / "trunk.tsv"
-    result.unlink(missing_ok=True)
-    environment = {"CHECK_MODE": "func", "CHECK_CORNER": "slow", "CHECK_LIBS": " ".join(map(str, liberty("slow"))),
-                   "CHECK_TOP_NETLIST": str(top), "CHECK_PARTITION_NETLIST": str(partition),
-                   "CHECK_TOP_SPEF": str(top_spef), "CHECK_PARTITION_SPEF": str(partition_spef),
-                   "CHECK_TREE": "1", "CHECK_RESULT": str(result), "CHECK_CONSTRAINTS": args.constraints,
-                   "CHECK_WINDOWS": "" if power_problem else " ".join(windows), "CHECK_ACTIVITY_DIR": str(args.work)}
-    run(args.tool.split() + [str(HERE / "trunk.tcl")], args.work / "trunk.log", timeout=1800, env=environment)
-    sinks, branches = read_arrivals(result)
-
-    # regions
-    by_region = collections.defaultdict(list)
-    for pin, master, late, early in sinks:
-        by_region[region_of(top_netlist, pin)].append((late, (late + early) / 2))
-    strays = [region for region in by_region if region not in REGIONS]
-    for region in strays:
-        faults.append(f"{len(by_region[region])} clk_dsp sinks pass {region}")
-    rows = []
-    for region in REGIONS + strays:
-        if region not in by_region:
-            faults.append(f"no clk_dsp sinks found behind the {region} gate")
-            continue
-        lates = [late for late, _ in by_region[region]]
-        means = [mean for _, mean in by_region[region]]
-        skew = max(means) - min(means)
-        branch = branches.get(f"u_channel{region[2:]}") if region.startswith("ch") else None
-        limit = PARTITION_SKEW_LIMIT if branch else None
-        ok = max(lates) <= INSERTION_LIMIT and (limit is None or skew <= limit)
-        rows.append([region, len(lates), f"{branch[0]:.3f}" if branch else "-", f"{min(means):.3f}", f"{statistics.mean(means):.3f}",
-                     f"{max(lates):.3f}", f"{skew:.3f}", f"{limit:.1f}" if limit else "-", "pass" if ok else "FAIL"])
-        if max(lates) > INSERTION_LIMIT:
-            faults.append(f"{region}: insertion delay {max(lates):.3f} ns, limit {INSERTION_LIMIT} ns")
-        if limit and skew > limit:
-            faults.append(f"{region}: skew {skew:.3f} ns within the partition, limit {limit} ns")
-    every_late = [late for values in by_region.values() for late, _ in values]
-    every_mean = [mean for values in by_region.values() for _, mean in values]
-    block_skew = max(every_mean) - min(every_mean)
-    rows.append(["block", len(every_late), "-", f"{min(every_mean):.3f}", f"{statistics.mean(every_mean):.3f}",
-                 f"{max(every_late):.3f}", f"{block_skew:.3f}", f"{BLOCK_SKEW_LIMIT:.1f}",
-                 "pass" if block_skew <= BLOCK_SKEW_LIMIT and max(every_late) <= INSERTION_LIMIT else "FAIL"])
-    if block_skew > BLOCK_SKEW_LIMIT:
-        faults.append(f"skew across the block {block_skew:.3f} ns, limit {BLOCK_SKEW_LIMIT} ns")
-    print("clk_dsp at the slow corner, func mode" + (" (parasitics estimated from the placement)" if estimated else ""))
-    table(["region", "sinks", "partition pin (ns)", "earliest (ns)", "mean (ns)", "insertion (ns)", "skew (ns)",
-           "skew limit", "result"], rows)
-
-    # idle power
+    # clock arrivals, and power where it is reported
+    sessions = {}
+    for mode in MODE_CLOCK:
+        for corner in ("slow", "fast"):
+            power_windows = list(windows) if corner in POWER_CORNERS and mode == "func" and not power_problem else []
+            sessions[mode, corner] = timer_session(args, views, mode, corner, True, power_windows)
     if not power_problem:
-        power = {window: standard_cell_power(args.work / f"{window}.power.json") for window in windows}
-        ratio = power["idle"] / power["load"]
-        table(["window", "from (ns)", "to (ns)", "standard-cell power (mW)"],
-              [[window, f"{windows[window][0]:.1f}", f"{windows[window][1]:.1f}", f"{power[window]:.3f}"] for window in windows])
-        print(f"idle to full load: {ratio:.1%} (limit {IDLE_RATIO_LIMIT:.0%})")
+        sessions["func", "typ"] = timer_session(args, views, "func", "typ", False, list(windows))
+        open_timer = args.open_timer.format(threads=THREADS).split()
+        open_power = timer_session(args, views, "func", "typ", False, ["load"], tool=open_timer,
+                                   script="trunk_open_power.tcl")[3]
+
+    # regions of the sinks
+    pins = {pin for sinks, *_ in sessions.values() for _, pin, *_ in sinks}
+    regions = {pin: region_of(top_netlist, partitions, pin) for pin in pins}
+
+    # header
+    print("Trunk and idle power of the flat block: the top's netlist with the four partitions linked in.")
+    print(f"Inputs: top DEF {args.top_def}, partition DEF {args.partition_def}, each level's netlist written from its DEF,")
+    for corner in ("slow", "fast", "typ"):
+        note = " (estimated from the placement)" if estimated else (
+            " (nominal, the corner's own is missing)" if corner in nominal_only else "")
+        print(f"  {CORNER_NAME[corner]}: SPEF {spef[corner][0]} and {spef[corner][1]}{note}")
+    print(f"Workload: {' '.join(map(str, args.bench))} with {args.workload}, run on both netlists with cell models")
+    print("  from the kit's Liberty and the kit's RAM model, without cell delays.")
+    print("Insertion counts from the block's clock port (clk_dsp in func, clk_scan in shift) to the clock pin of every")
+    print("flop and RAM, through the partition's own tree: its max is the latest late arrival with the SDC's 1.05 late")
+    print("derate, its min the earliest early arrival with the 0.95 early derate. Skew is the spread of the mean of")
+    print("early and late arrival, which is the arrival without derates. Partition pin is the late arrival there.")
+    print("Sign-off's clock latency counts differently: the mean, not the largest, of that underated arrival, over the")
+    print("top's own registers alone (no RAM and no partition register, since its top run sees each partition as one")
+    print("Liberty cell), from the clock port, for the clock, mode and corner where the mean is largest.")
+
+    # trunk tables
+    largest = None
+    for (mode, corner), (sinks, branches, _, _) in sessions.items():
+        if corner == "typ":
+            continue
+        clock = MODE_CLOCK[mode]
+        chosen = [(pin, late, early) for name, pin, _, late, early in sinks if name == clock]
+        if not chosen:
+            faults.append(f"{mode} {corner}: no register is clocked by {clock}")
+            continue
+        found = {pin for pin, _, _ in chosen}
+        for ram in sorted(rams - found):
+            faults.append(f"{mode} {corner}: RAM clock pin {ram} is no {clock} sink")
+        rows, worst, spread = trunk_table(mode, corner, chosen, branches, regions, rams, faults)
+        print()
+        print(f"{clock} in {mode} at the {corner} corner ({CORNER_NAME[corner]}, {CORNER_RC[corner]} RC)")
+        table(["region", "sinks", "RAMs", "partition pin (ns)", "insertion min (ns)", "insertion max (ns)",
+               "mean (ns)", "skew (ns)", "skew limit (ns)", "result"], rows)
+        if spread is not None:
+            print(f"The ring row is the clk_ring tree, which {clock} also drives in {mode}. The block row and its limit")
+            print(f"cover the trunk alone: across both trees the arrivals spread {spread:.3f} ns, and shift.sdc cuts the")
+            print("hold checks between them.")
+        if worst and (largest is None or worst[1] > largest[0]):
+            largest = (worst[1], mode, corner, worst[0])
+    if largest:
+        print(f"\nLargest insertion: {largest[0]:.3f} ns in {largest[1]} at the {largest[2]} corner, at {largest[3]}"
+              f" (limit {INSERTION_LIMIT} ns).")
+
+    # sign-off's clock latency, measured the same way here
+    means = []
+    for (mode, corner), (sinks, *_) in sessions.items():
+        own = collections.defaultdict(list)
+        for clock, pin, master, late, early in sinks:
+            if master != RAM_MASTER and pin.split("/", 1)[0] not in partitions:
+                own[clock].append((late + early) / 2)
+        means += [(statistics.mean(values), clock, mode, corner) for clock, values in own.items()]
+    if means:
+        mean, clock, mode, corner = max(means)
+        print(f"Sign-off's measure taken here: {mean:.3f} ns, the mean arrival of {clock} at the top's own registers"
+              f" in {mode} at the {corner} corner.")
+
+    # RAM sinks
+    arrivals = {(mode, corner): {pin: (late, early) for name, pin, _, late, early in sessions[mode, corner][0]
+                                 if name == MODE_CLOCK[mode]}
+                for mode, corner in sessions if corner != "typ"}
+    if rams:
+        print("\nRAM clock pins, counted as sinks of their regions: early / late arrival (ns)")
+        columns = [key for key in arrivals]
+        ram_rows = [[ram, regions.get(ram, "-"), *[
+            "{1:.3f} / {0:.3f}".format(*arrivals[key][ram]) if ram in arrivals[key] else "none" for key in columns]]
+            for ram in sorted(rams)]
+        table(["RAM clock pin", "region", *[f"{mode} {corner}" for mode, corner in columns]], ram_rows)
+
+    # power
+    if power_problem:
+        for fault in faults:
+            print(f"FAIL: {fault}")
+        raise CannotRun(f"idle power not measured: {power_problem}")
+    print("\nStandard-cell power (mW) over the workload's windows, with every net's toggles from that run,")
+    print("in func with the nominal parasitics at the typical corner and the maximum at the slow one. Top is the top's")
+    print("own cells, each partition column its own cells, RAMs the RAM macros, which the ratio leaves out.")
+    power_by_corner = {corner: sessions["func", corner][3] for corner in POWER_CORNERS}
+    rows = [row for corner in POWER_CORNERS for row in power_rows(windows, corner, power_by_corner[corner], partitions)]
+    table(["window", "from (ns)", "to (ns)", "corner", "top", *[f"ch{index}" for index in range(len(partitions))],
+           "standard cells", "RAMs"], rows)
+    for corner in POWER_CORNERS:
+        annotated, leaf_pins = sessions["func", corner][2].get("load", (0, 0))
+        share = annotated / leaf_pins if leaf_pins else 0.0
+        if corner == "typ":
+            print(f"Activity from the workload on {annotated} of {leaf_pins} leaf pins ({share:.1%}), the rest spread by the timer.")
+        if share < ANNOTATED_LEAST:
+            faults.append(f"{CORNER_NAME[corner]}: activity on only {share:.1%} of the leaf pins, at least {ANNOTATED_LEAST:.0%}")
+        ratio = standard_cells(power_by_corner[corner]["idle"]) / standard_cells(power_by_corner[corner]["load"])
+        print(f"idle to full load at {CORNER_NAME[corner]}: {ratio:.1%} (limit {IDLE_RATIO_LIMIT:.0%})")
         if ratio > IDLE_RATIO_LIMIT:
-            faults.append(f"idle power is {ratio:.1%} of full load, limit {IDLE_RATIO_LIMIT:.0%}")
+            faults.append(f"{CORNER_NAME[corner]}: idle power is {ratio:.1%} of full load, limit {IDLE_RATIO_LIMIT:.0%}")
+
+    print("\nFull load at the typical corner, the same activity in the open timer, which adds each input pin's")
+    print("unconditional internal power group to its conditional ones in every state. Sign-off's power figures")
+    print("count this way, and its top counts each partition at its own run's figure, which takes channel 0's")
+    print("activity.")
+    ours = power_by_corner["typ"]["load"]
+    theirs = open_power["load"]
+    comparison = []
+    for region in ["top", *partitions]:
+        comparison.append([region, f"{total(ours, region):.3f}", f"{total(theirs, region):.3f}",
+                           f"{total(theirs, region) - total(ours, region):+.3f}"])
+    comparison.append(["standard cells", f"{standard_cells(ours):.3f}", f"{standard_cells(theirs):.3f}",
+                       f"{standard_cells(theirs) - standard_cells(ours):+.3f}"])
+    comparison.append(["RAMs", f"{macros(ours):.3f}", f"{macros(theirs):.3f}", f"{macros(theirs) - macros(ours):+.3f}"])
+    table(["region", "this check (mW)", "open timer (mW)", "difference (mW)"], comparison)
+    if partitions:
+        first = partitions[0]
+        composed = (total(theirs, "top") + total(theirs, "ram:top")
+                    + len(partitions) * (total(theirs, first) + total(theirs, f"ram:{first}")))
+        print(f"Added up as sign-off's top adds it, the top's own cells and RAMs and {len(partitions)} times {first} with its")
+        print(f"RAMs, the open timer's figure is {composed:.3f} mW, and {first} with its RAMs "
+              f"{total(theirs, first) + total(theirs, f'ram:{first}'):.3f} mW.")
+
+    if simulated:
+        print(f"\nWorkload on the routed netlists: {simulated['build']:.0f} s to build, {simulated['runs']:.0f} s for five runs;"
+              f" the whole check took {time.monotonic() - started:.0f} s.")
     return verdict("trunk", faults)
 
 
