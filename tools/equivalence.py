@@ -27,13 +27,14 @@ def main():
     parser.add_argument("--reference-flags", default="")
     parser.add_argument("--threads", default="8")
     parser.add_argument("--wall-seconds", default="1800")
+    parser.add_argument("--netlist", default="final.v", help="netlist in RESULTS, final.v unless an ECO wrote another")
     args = parser.parse_args()
 
-    folder = (args.results / "equiv").resolve()
+    folder = (args.results / ("equiv" if args.netlist == "final.v" else f"equiv_{Path(args.netlist).stem}")).resolve()
     shutil.rmtree(folder, ignore_errors=True)
     (folder / "in").mkdir(parents=True)
 
-    subprocess.run([sys.executable, "flow/strip_ports.py", str(args.results / "final.v"),
+    subprocess.run([sys.executable, "flow/strip_ports.py", str(args.results / args.netlist),
                     str(folder / "in" / "net.v"), "scan_out"], check=True)
     reference = ["gatesyn", "ref", "--top", args.level, *shlex.split(args.reference_flags)]
     for lib in args.libs:

@@ -35,8 +35,8 @@ CHECK_TIMER = laypnr -no_splash -threads $(CHECK_THREADS) -exit
 EQUIV_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 EQUIV_WALL_SECONDS ?= 1800
 
-# $(call equivalence,LEVEL,RTL,REFERENCE_FLAGS,CLOCKS)
+# $(call equivalence,LEVEL,RTL,REFERENCE_FLAGS,CLOCKS[,MORE_FLAGS])
 define equivalence
 python3 tools/equivalence.py $(1) $(BUILD)/$(1) --libs $(EQUIV_LIBS) --clocks $(4) --rtl $(2) \
-	--reference-flags "$(3)" --threads $(THREADS) --wall-seconds $(EQUIV_WALL_SECONDS)
+	--reference-flags "$(3)" --threads $(THREADS) --wall-seconds $(EQUIV_WALL_SECONDS) $(5)
 endef
