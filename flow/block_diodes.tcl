@@ -1,7 +1,10 @@
 # Antenna diodes at the hardened partitions' pins
-# The partition's abstract carries no antenna values, so the router cannot see how much gate or
-# metal lies behind a pin. Every net into a partition gets a diode beside its pin, and every cell
-# input that a partition drives gets one beside that cell.
+# The partition's abstract gives each pin's gate area, but not the metal of the stub inside the
+# partition, so every net into a partition gets a diode beside its pin, and every cell input that a
+# partition drives gets one beside that cell. The nets into the partition are then kept from
+# repair, because a hold buffer put in between would leave the diode on a net that no longer reaches
+# the pin. A buffer before a load that the partition drives is harmless, since the diode stays on
+# the partition's net and the buffer's own output guards the load.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -18,6 +21,7 @@ proc add_diode {name net x y} {
 }
 
 set count 0
+set guarded {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "iqc_channel"} continue
     foreach iterm [$inst getITerms] {
@@ -27,6 +31,7 @@ foreach inst [$block getInsts] {
         if {[$iterm isInputSignal]} {
             set box [$iterm getBBox]
             add_diode "diode_[$inst getName]_$pin_name" $net [$box xMin] [$box yMin]
+            lappend guarded $net
             incr count
         } else {
             foreach load [$net getITerms] {
@@ -38,6 +43,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
+foreach net [lsort -unique $guarded] { $net setDoNotTouch 1 }
 puts "partition pins: $count antenna diodes"
 global_connect
 detailed_placement

@@ -70,7 +70,7 @@ KIT_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcel
 KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
 
 .PHONY: synth-channel place-channel route-channel gds-channel views synth-top place-top route-top gds-top
-.PHONY: flow eco-channel eco-top power-sources signoff ci-flow equivalence check-route-bad early images check-floorplan-bad
+.PHONY: flow eco-channel eco-top eco-spare-channel eco-spare-top power-sources signoff ci-flow equivalence check-route-bad early images check-floorplan-bad
 
 # partition
 
@@ -116,13 +116,29 @@ define eco_stage
 $(call layout_stage,$(1),7_eco,$(BUILD)/$(1)/final.odb $(2) $(3),$(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.def,flow/eco.tcl,$(REPAIR_CORNERS) ECO_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/slow_1p08V_125C.spef)
 endef
 
+# Metal-only ECO in a scratch build: ECO_GATE's function moves onto the spare ECO_SPARE of the same
+# master, and only the touched nets are routed again. It writes eco.odb, eco.def and eco.v.
+# $(call eco_spare_stage,LEVEL,SETTINGS,PARTITION)
+define eco_spare_stage
+$(call layout_stage,$(1),7_eco_spare,$(BUILD)/$(1)/final.odb $(2) $(3),$(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.def $(BUILD)/$(1)/eco.v,flow/eco_spare.tcl,ECO_GATE=$(ECO_GATE) ECO_SPARE=$(ECO_SPARE))
+endef
+
+eco-spare-channel: route-channel
+	$(call eco_spare_stage,iqc_channel,$(CHANNEL_SETTINGS),)
+	$(call equivalence,iqc_channel,$(CHANNEL_RTL),-G IMAGE_TAPS=$(IMAGE_TAPS),clk_dsp,--netlist eco.v)
+
+eco-spare-top: route-top
+	$(call eco_spare_stage,mwanza_iqc,$(TOP_SETTINGS),$(PARTITION_VIEWS))
+	$(call equivalence,mwanza_iqc,$(TOP_RTL),--blackbox iqc_channel,clk_dsp clk_ring clk_scan,--netlist eco.v)
+
 eco-channel: route-channel
 	$(call eco_stage,iqc_channel,$(CHANNEL_SETTINGS),)
 
 eco-top: route-top
 	$(call eco_stage,mwanza_iqc,$(TOP_SETTINGS),$(PARTITION_VIEWS))
 
-# sign-off of every level, the partition first, each whole, then the project's own checks
+# sign-off of every level, the partition first, each whole, then the project's own checks and the
+# antenna deck
 SIGNOFF_OUT := $(BUILD)/signoff-runs
 
 signoff: gds-channel views gds-top
@@ -130,6 +146,7 @@ signoff: gds-channel views gds-top
 	signoff run signoff/iqc_channel.toml --out $(SIGNOFF_OUT)/iqc_channel || status=1; \
 	signoff run signoff/mwanza_iqc.toml --out $(SIGNOFF_OUT)/mwanza_iqc || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks-antenna || status=1; \
 	exit $$status
 
 # Supply feed points for sign-off's static drop at both levels, from the routed top. The files are
