@@ -10,11 +10,13 @@ set core_margin_y 3.78
 
 # coefficient RAMs
 # Both RAMs stand in the north-east corner with their pins down, a band of rows under the north
-# edge. The rows between the two RAMs hold the registers at the upper RAM's pins. Every wire to
-# those pins enters the gap from the west, so the column of rows beside the RAMs is kept at a
-# quarter density, which took the global route's overflow there from 1,853 tracks to 123.
+# edge. The rows between the two RAMs hold the registers and tie cells at the upper RAM's pins.
+# Every wire to those pins enters the gap from the west, so the column of rows beside the RAMs is
+# kept at a quarter density, which took the global route's overflow there from 1,853 tracks to 123.
+# The gap is 75.6 um, taken from the logic area under the lower RAM: at 56.7 um its west end still
+# overflowed.
 set ram_top_band 18.9
-set ram_gap 56.7
+set ram_gap 75.6
 set ram_halo_x 4.8
 set ram_halo_y 3.78
 set ram_side_band 24.0

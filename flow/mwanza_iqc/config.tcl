@@ -2,11 +2,16 @@
 
 # floorplan
 # The strip above the partitions is sized for 60% utilization of the top's own cells after scan,
-# clock tree and repair, but never lower than the stacked capture RAMs with a band of rows under,
-# between and over them.
+# clock tree and repair, but never lower than the stacked capture RAMs with bands of rows under and
+# between them and a narrow one over them.
 set strip_utilization 0.60
 set layout_growth 0.15
-set strip_band_min 40.0
+set strip_band_min 44.88
+
+# The channel between the partitions and the strip is 15.12 um wider than the others: the partitions'
+# north pins rise there, and its east end over each partition's coefficient ports was the tightest
+# place of the global route.
+set strip_gap_extra 15.12
 
 # A band of rows under the partitions takes the ADC ports' buffers, so each stands between its
 # pin on the die edge and the partition's pin.

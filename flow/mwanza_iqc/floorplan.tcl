@@ -41,21 +41,22 @@ if {[llength $partitions] != 4 || [llength $rams] != 8} {
 
 # outline
 # The die holds the band of port rows, the four partitions in a row with channels between them,
-# one more channel, the strip on top, and the margin all round. The strip is the larger of what its cells need at the
-# strip utilization and the stacked RAMs with their bands of rows. Margins and channels snap to
-# sites across and rows up, so the partitions' pins fall on the top's tracks.
+# a wider channel over them, the strip on top, and the margin all round. The strip is the larger of
+# what its cells need at the strip utilization and the stacked RAMs with their bands of rows.
+# Margins and channels snap to sites across and rows up, so the partitions' pins fall on the top's
+# tracks.
 set core_left [expr {ceil($die_margin / $site_width) * $site_width}]
 set core_bottom [expr {ceil($die_margin / $row_height) * $row_height}]
 set gap_x [expr {ceil($channel_width / $site_width) * $site_width}]
 set row_width [expr {4 * $partition_width + 3 * $gap_x}]
 set placed_area [expr {($cell_area + $scan_growth) * (1 + $layout_growth)}]
 set needed [expr {($placed_area / $strip_utilization + 8 * $ram_width * $ram_height) / $row_width}]
-set stacked [expr {2 * $ram_height + 3 * $strip_band_min}]
+set stacked [expr {2 * $ram_height + 2 * $strip_band_min + $over_band}]
 set strip [expr {ceil(max($needed, $stacked) / $row_height) * $row_height}]
 # The partitions stand a rail's clearance above the port band, whose top supply rail would otherwise
 # lie half over their obstructions. The strip starts on a row.
 set partition_bottom [expr {$core_bottom + $port_band + $rail_clearance}]
-set strip_bottom [expr {$core_bottom + ceil(($port_band + $rail_clearance + $partition_height + $channel_width) / $row_height) * $row_height}]
+set strip_bottom [expr {$core_bottom + ceil(($port_band + $rail_clearance + $partition_height + $channel_width + $strip_gap_extra) / $row_height) * $row_height}]
 set core_top [expr {$strip_bottom + $strip}]
 set die_width [expr {2 * $core_left + $row_width}]
 set die_height [expr {$core_top + $core_bottom}]
