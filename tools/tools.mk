@@ -25,10 +25,9 @@ SIM_RUN = poppy sim --threads $(TB_THREADS) --seed 1
 
 # --- check scripts (checks/checks.mk) ---
 # Templates that the scripts fill in: {files} a file list, {top} the bench, {seed} and {module} a
-# random start, {vcd} a dump. Each runs on CHECK_THREADS, which checks/checks.mk sets.
+# random start. Each runs on CHECK_THREADS, which checks/checks.mk sets.
 CHECK_SIM = poppy sim --threads $(CHECK_THREADS) -f {files} --top {top}
 CHECK_SIM_RANDOM_START = --two-state=random:{seed} --two-state-module {module}
-CHECK_SIM_DUMP = -vcd {vcd} +vcd_arrays
 CHECK_TIMER = laypnr -no_splash -threads $(CHECK_THREADS) -exit
 
 # equivalence of a level's routed netlist and its RTL (the job is written by tools/equivalence.py)
