@@ -68,5 +68,9 @@ if {$::env(VIEW) eq "layout"} {
     set ::clock_tree_built 1
     read_sdc $results/views/${corner}_$mode.sdc
     set_propagated_clock [all_clocks]
+
+    # The project's constraints place port delays at the mean clock arrival by a helper of the
+    # sign-off tool, so the chip gets them as the timer resolved them at the slow corner.
+    if {$corner eq "slow"} { write_sdc -no_timestamp $results/views/${level}_$mode.sdc }
     write_timing_model -library_name ${level}_$corner $results/views/${level}_${corner}_$mode.lib
 }

@@ -13,8 +13,8 @@ HANDOFF_CORNERS := slow typ fast
 # no flop loads, and would only have the chip time and repair hold on paths that carry nothing.
 # $(call block_timing,CORNER,SPEF)
 define block_timing
-$(call layout_stage,mwanza_iqc,6_5_views_$(1)_func,$(TOP)/views/timing.v $(CHANNEL)/views/timing.v $(TOP)/$(2) $(CHANNEL)/$(2) flow/block.tcl constraints/mwanza_iqc/func.sdc,$(TOP)/views/mwanza_iqc_$(1)_func.lib,flow/block_views.tcl,VIEW=timing CORNER=$(1) MODE=func)
-$(call layout_stage,mwanza_iqc,6_5_views_$(1)_shift,$(TOP)/views/timing.v $(CHANNEL)/views/timing.v $(TOP)/$(2) $(CHANNEL)/$(2) flow/block.tcl constraints/mwanza_iqc/shift.sdc,$(TOP)/views/mwanza_iqc_$(1)_shift.lib,flow/block_views.tcl,VIEW=timing CORNER=$(1) MODE=shift)
+$(call layout_stage,mwanza_iqc,6_5_views_$(1)_func,$(TOP)/views/timing.v $(CHANNEL)/views/timing.v $(TOP)/$(2) $(CHANNEL)/$(2) flow/block.tcl constraints/mwanza_iqc/func.sdc,$(TOP)/views/mwanza_iqc_$(1)_func.lib $(if $(filter slow,$(1)),$(TOP)/views/mwanza_iqc_func.sdc),flow/block_views.tcl,VIEW=timing CORNER=$(1) MODE=func)
+$(call layout_stage,mwanza_iqc,6_5_views_$(1)_shift,$(TOP)/views/timing.v $(CHANNEL)/views/timing.v $(TOP)/$(2) $(CHANNEL)/$(2) flow/block.tcl constraints/mwanza_iqc/shift.sdc,$(TOP)/views/mwanza_iqc_$(1)_shift.lib $(if $(filter slow,$(1)),$(TOP)/views/mwanza_iqc_shift.sdc),flow/block_views.tcl,VIEW=timing CORNER=$(1) MODE=shift)
 $(STAMP) $(TOP)/stamps/6_5_views_$(1) --log $(TOP)/logs/6_5_views_$(1).log \
 	--inputs $(TOP)/views/mwanza_iqc_$(1)_func.lib $(TOP)/views/mwanza_iqc_$(1)_shift.lib flow/handoff_liberty.py \
 	--outputs $(TOP)/mwanza_iqc_$(1).lib -- \
@@ -30,17 +30,14 @@ views-top: route-top
 	$(call block_timing,fast,final_fast.spef)
 
 # trunk report
-# The report is made again only when it is missing or older than the layouts that it measures.
+# The report is made again only when the content of a layout, a check script or the bench changes.
 TRUNK_REPORT := $(CHECK_WORK)/trunk/trunk_report.txt
 TRUNK_INPUTS = $(CHANNEL)/final.def $(TOP)/final.def $(wildcard $(CHANNEL)/final*.spef $(TOP)/final*.spef) $(PARTITION_LEF) \
 	$(wildcard checks/trunk* checks/common.py checks/netlist.py) $(CHECK_BENCH)
 
 trunk-report: route-top
-	@if [ -f $(TRUNK_REPORT) ] && [ -z "$$(find $(TRUNK_INPUTS) -newer $(TRUNK_REPORT) 2>&1)" ]; then \
-		echo "trunk report: up to date"; \
-	else \
-		$(MAKE) --no-print-directory checks-trunk; \
-	fi
+	$(STAMP) $(CHECK_WORK)/stamps/trunk --log $(CHECK_WORK)/trunk_report.log --inputs $(TRUNK_INPUTS) \
+		--outputs $(TRUNK_REPORT) -- $(MAKE) --no-print-directory checks-trunk
 	grep -q "^trunk: PASS" $(TRUNK_REPORT)
 
 # collection
@@ -66,5 +63,7 @@ handoff: gds-channel views gds-top views-top trunk-report checks-views-bad
 	$(call handoff_level,iqc_channel)
 	$(call handoff_level,mwanza_iqc)
 	cp $(TRUNK_REPORT) $(HANDOFF)/mwanza_iqc/
+	cp $(TOP)/views/mwanza_iqc_func.sdc $(HANDOFF)/mwanza_iqc/func_resolved.sdc
+	cp $(TOP)/views/mwanza_iqc_shift.sdc $(HANDOFF)/mwanza_iqc/shift_resolved.sdc
 	set -o pipefail; $(MAKE) -s --no-print-directory checks-views | tee $(HANDOFF)/mwanza_iqc/views_check.txt
 	python3 flow/handoff_manifest.py $(HANDOFF)

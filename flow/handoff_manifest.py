@@ -80,6 +80,10 @@ def describe(folder, relative):
         sourced = re.findall(r"^\s*source\s+(\S+)", path.read_text(), re.M)
         return (f"constraints of the {'functional' if match.group(1) == 'func' else 'scan shift'} mode"
                 + (f", which source {' '.join(sourced)}" if sourced else ""))
+    match = re.fullmatch(r"(func|shift)_resolved\.sdc", name)
+    if match:
+        return (f"constraints of the {'functional' if match.group(1) == 'func' else 'scan shift'} mode as the timer "
+                "resolved them at the slow corner, port delays as numbers and without the boundary driving cell")
     if name == "trunk_report.txt":
         return "clock trunk report: insertion delay and skew by region, idle against full-load power"
     if name == "views_check.txt":
