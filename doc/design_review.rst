@@ -138,3 +138,82 @@ Second review
      - A four-word write buffer commits a set as a whole, and a reload during
        the commit takes the buffered words.
      - ``test=wbswap``: band writes aimed at the write-back's reload
+
+Review of the signed-off layout
+-------------------------------
+
+The layout signed off at 1b42c8e was read again as a block owner's hand-off. These findings
+changed the flow and the records, not the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - Detailed routing started on global routes 380 tracks (partition) and
+       3,020 tracks (top) over capacity, most of them against layer
+       adjustments stricter than what detailed routing fills.
+     - medium
+     - Adjustments from detailed routing's track use, a taller and partly
+       less dense RAM gap in the partition, pin bands at the top widened from
+       the band over each pair, and a wider channel under the strip. 5 and 66
+       tracks remain, listed in ``signoff/pending``.
+     - ``runs/route_overflow.rst``; the route check in CI fails on any
+       overflow not listed
+   * - L2
+     - Antennas on nets into the partitions were never checked with the
+       stricter deck, and 42 pin diodes were cut off from their pins by hold
+       buffers added after them.
+     - medium
+     - The stricter deck runs under ``make signoff`` and fails over 220; the
+       nets into the partitions are kept from repair once their diodes are
+       in.
+     - ``checks-antenna`` and ``checks-antenna-bad``;
+       ``runs/antenna_strict.rst``
+   * - L3
+     - The trunk report covered func at the slow corner only, its insertion
+       differed from sign-off's latency, and its full-load power was 262.6 mW
+       against sign-off's 141.9 mW.
+     - medium
+     - Both modes at both corners with the RAMs as sinks, each figure's
+       definition stated, and power from the workload on the routed
+       netlists.
+     - ``checks-trunk``; ``runs/trunk_report.txt``, ``runs/trunk.rst``
+   * - L4
+     - No spare cells, and the ECO stage had never changed a routed layout.
+     - medium
+     - Spare clusters at 1% of the cells on both levels, and a metal-only
+       ECO stage that moves a gate onto a spare.
+     - ``runs/spares_decap.rst``: scratch ECO, no cell moved, proved equal
+       to the RTL
+   * - L5
+     - The rows carried no decoupling.
+     - low
+     - Decap cells around the clock root and under the RAM pins, placed
+       before detailed routing.
+     - ``runs/spares_decap.rst``: 4.56 pF a partition, 9.27 pF at the top
+   * - L6
+     - Mutants that the ports could show survived: the partition's reset
+       asserted one edge late, and the ring port's abandoned flag.
+     - low
+     - The partition's outputs are asserted clear on the first edge of a
+       reset, and a ring reset in mid-access with a request at the first
+       allowed edge joined the resets run. The first check reads inside the
+       design, which sign-off's bench rules refuse, so it runs only in the
+       project's own simulations, and the second mutant needs an access longer
+       than the ring allows at 150 MHz.
+     - ``make sim`` (``resets``) and ``make sim-late-reset``;
+       ``tb/README.rst``
+   * - L7
+     - Records disagreed: the partition's record said the drop at the real
+       supply points was never run, and the block came out at 1.63:1 against
+       the 1.67 that the flow asks for.
+     - low
+     - Records brought in line with their runs, and the specification's
+       floorplan section explains the ratio.
+     - ``runs/signoff_channel.rst``, ``runs/README.rst``

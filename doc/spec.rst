@@ -192,8 +192,18 @@ channel enabled, so ``out_valid`` first rises N+26 cycles after
 writes the BAND register at edge E, ``band_sel`` changes after edge E+1, the
 RAM takes the first address at E+2 and the others at E+3 to E+5, each word is
 registered at the RAM's pins one edge later, and the swap is edge E+7. The
-first sample that uses the new set is therefore the one taken at edge E+7,
-inside the limit of 8 cycles. If all three sets are in use (two swaps within
+first sample that uses the new set is therefore the one taken at edge E+7.
+
+The band change time is the count of ``clk_dsp`` edges from E to the edge that
+takes the first sample with the new set, so it is 7 for every BAND write
+against the limit of 8. The testbench places E from the ring ports: the ring
+node raises its request on the ``clk_ring`` edge after the one that takes the
+frame's last byte, the ``clk_dsp`` side takes the request on its third edge
+after that ring edge, and the BAND register takes the new value on the fourth,
+which is E. A synchronizer that resolves late moves E later and never earlier,
+so a count from this E is an upper bound.
+
+If all three sets are in use (two swaps within
 the 12 cycles that a sample takes from the input register to the FIR) the
 reload waits until one is free. Which free set a reload takes does not show
 at the ports. Band writes cross from the 25 MHz ring, so
@@ -409,10 +419,13 @@ egress      any channel gate is open, and two cycles after the last one closes
 control     always
 ==========  ==================================================================
 
-The trunk is built for about 3.5 ns of insertion delay. Its limits, measured
-flat from the ``clk_dsp`` port at the slow corner, are 5.1 ns of insertion
-delay to every flop and RAM, 0.6 ns of skew within a partition and 0.8 ns
-across the block. Each gate's enable launches at a leaf of the tree and is
+The trunk is built for about 3.5 ns of insertion delay. Its limits hold in
+both modes at every corner, measured flat from the clock port (``clk_dsp`` in
+func, ``clk_scan`` in shift) through the partitions' own trees: 5.1 ns of
+insertion delay to every flop and RAM, 0.6 ns of skew within a partition and
+0.8 ns across the block. The ``clk_ring`` tree is not part of the trunk. It is
+held to the insertion limit alone, since its registers never exchange data
+with the trunk's in the same clock's cycle. Each gate's enable launches at a leaf of the tree and is
 captured at the gate one period after the gate's early arrival, so placing the
 ``gate_ctrl`` registers beside the gates keeps that path short.
 
@@ -427,7 +440,8 @@ contents through a ``clk_dsp`` reset.
 Idle means every channel disabled and no run busy. Only the root, the eight
 gates, the control region and ``clk_ring`` then toggle, and idle standard-cell
 power must be at most 15% of the power at full load (all four channels
-enabled).
+enabled). Both figures come from the workload run on the routed netlists,
+with every net's activity from that run.
 
 Resets
 ~~~~~~
@@ -494,8 +508,9 @@ item                         size                        notes
 partition ``iqc_channel``    646.56 x 1217.16 um         0.787 mm2, placed four times
 die ``mwanza_iqc``           2702.88 x 1659.42 um        4.485 mm2, 1.63:1
 channels between partitions  25.44 um                    limit 30 um
+channel under the strip      40.32 um                    partition north pins
 port band under partitions   11.34 um                    ADC input buffers
-strip                        full width, about 407 um    capture RAMs, calibration
+strip                        full width, 343.98 um       capture RAMs, calibration
 ===========================  ==========================  =========================
 
 The partition's outline is derived in ``flow/iqc_channel/floorplan.tcl`` from
@@ -504,9 +519,17 @@ the clock tree and repair, and the sum is taken at 62% of the core less the
 RAMs and their halos. The tree and repair added about 8% rather than 15%, so
 the placed cells fill 57.9% of that area (``runs/signoff_channel.rst``).
 
+The width is solved so that four partitions under the strip give the block a
+1.67:1 outline (``flow/block.tcl``), but that solution takes the partition's
+height as its core area over its width. The partition's own core margins, the
+rounding to rows and the port band under the partitions are left out of it,
+and they add about 35 um to the block's height, so the block came out at
+1.63:1. The outline is frozen with the RTL, so it stays as built.
+
 In each partition the two coefficient RAMs stand in the north-east corner
-with their pins facing down, and a band of rows between them holds the
-registers at the upper RAM's pins. The RAMs block Metal1 to Metal4, so every
+with their pins facing down, and a band of rows 75.6 um tall between them
+holds the registers and tie cells at the upper RAM's pins. Its first 100 um
+from the west, where every wire to those pins enters, is kept at 40% density. The RAMs block Metal1 to Metal4, so every
 north pin but the clock stands west of them: the sample outputs first, then
 the control, scan and coefficient ports. The clock pin is in the middle of the
 north edge and the ADC pins are spread along the south edge under the
@@ -516,6 +539,9 @@ across the RAMs' Metal4 supply pins.
 
 At the top each channel's two capture RAMs stand stacked over the east part of
 its partition, so the partition's north pins face a free column of the strip.
+The band under each pair and the gap between its RAMs, which the RAM pins face,
+are 45.4 and 47.5 um tall, and the band over the pair, which no pin faces,
+13.5 um.
 The clock root and the eight regional gates sit in the free middle column with
 the ``gate_ctrl`` registers fenced beside them, and ``ring_if`` and
 ``regfile`` stand at the west end next to their pins. Top signals use Metal2
@@ -538,6 +564,29 @@ has its own tree of 8-sink clusters, and the top's gates drive the strip's
 registers and RAMs. ``clk_ring`` has its root mux beside the ``clk_dsp`` root
 and is delayed at its root to the ``clk_dsp`` insertion, so that in shift mode,
 where both trees run on ``clk_scan``, the paths between them hold.
+
+Spare cells and decoupling
+--------------------------
+
+Each level carries spare cells for fixes in metal after routing. They come in
+clusters of ten: two NAND2, two NOR2, two inverters, a MUX2, an AO21, an OAI21
+and a scan flop (``sg13g2_sdfrbpq_1``), which together can build any small
+function of two or three inputs and one register. The clusters stand on a grid
+over the logic, at least 10 um from any macro, and number 1% of the level's
+logic cells: 27 clusters (270 cells) in each partition and 15 (150 cells) at
+the top. Their inputs are tied, the flop's clock, data and scan inputs low and
+its reset high, and the logic cells are kept from repair. The flop stays free,
+because the tree builder stops on a flop that may not be touched, and it stands
+on no scan chain. Spares are left out of the cell counts that are compared
+with the planned size. A fix moves a gate's function onto a spare of the same
+kind and reroutes only the touched nets (``flow/eco_spare.tcl``, make
+``eco-spare-channel`` or ``eco-spare-top``).
+
+Decap cells (``sg13g2_decap_8`` and ``_4``) fill the free sites within 40 um of
+each level's clock root and in the three rows under every RAM's pins, where the
+clock and the RAMs draw their largest currents. They go in before detailed
+routing, because decap cells placed after routing break Metal1 spacing beside
+some cells.
 
 RTL freeze
 ----------
@@ -565,7 +614,7 @@ taps        synthesized cells  placed cells
 5           42,136             45,432
 ==========  =================  =================
 
-Two taps is the nearest, so N is 2 and D is 0: the image branch has taps
+Spare cells are not in these counts. Two taps is the nearest, so N is 2 and D is 0: the image branch has taps
 ``b_0`` and ``b_1``, the LMS updates ``b_0`` (word 1, bits 31:0), and words 2
 and 3 are stored but unused. Each real multiplier costs about 1,000 cells
 here, and a complex tap needs four of them, so a tap adds about 5,700 cells.
