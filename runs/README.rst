@@ -23,12 +23,26 @@ signoff_top         mwanza_iqc   sign-off, PASS                +0.157   0       
 signoff_top         mwanza_iqc   sign-off, PASS, shift repair  +0.152   0       +0.052  3,020     0    304,837
 signoff_clean       iqc_channel  clean checkout, PASS          +0.410   0       +0.046            0    389,252
 signoff_clean       mwanza_iqc   clean checkout, PASS          +0.152   0       +0.052            0    304,837
+route_overflow      iqc_channel  detailed route, fill          +0.196   0       +0.083  5         0
+route_overflow      mwanza_iqc   detailed route, fill          +0.092   0       +0.076  66        0
+spares_decap        mwanza_iqc   routed, decap-only spacers    -0.151           +0.072  86        0
+spares_decap        mwanza_iqc   routed, gaps filled           +0.084   0       +0.082  86        0
+signoff_channel     iqc_channel  sign-off, PASS, this layout   +0.166   0       +0.080  5         0    393,986
+signoff_top         mwanza_iqc   sign-off, PASS, this layout   +0.190   0       +0.074  66        0    310,803
 ==================  ===========  ============================  =======  ======  ======  ========  ===  ==========
 
 Figures marked * are synthesis's own estimate of the layout. Placement figures rest on ideal
 clocks and on the partition's abstract and placed timing view, so they are estimates. Routed
 figures rest on extracted parasitics, and the top's on the routed partition's views. Overflow is global routing's, in tracks over the
 adjusted capacity.
+
+Other records: ``trunk.rst`` (the trunk report in every mode and corner, ``trunk_report.txt``),
+``antenna_strict.rst`` (the stricter antenna deck) and ``release.rst`` (the sign-off of release
+1.0 and the clean-checkout run).
+
+Congestion maps of the global route before and after ``route_overflow``, written by
+``flow/congestion_map.py``: ``congestion_channel_before.png``, ``congestion_channel_after.png``,
+``congestion_top_before.png``, ``congestion_top_after.png``.
 
 Pictures of the placed and routed levels, written by ``make images``:
 

@@ -60,10 +60,41 @@ The outline is 646.56 x 1217.16 um, from the synthesized area plus scan and 15% 
 as placed fill 57.9% of the core less the RAMs and their halos, because the tree and repair added
 8% rather than the 15% allowed for.
 
+Layout with spares and decap cells
+----------------------------------
+
+The partition was signed off again on the layout of the global-route fixes, with its spare cells,
+decap cells and the 75.6 um RAM gap (``runs/route_overflow.rst``, ``runs/spares_decap.rst``), by
+``signoff run signoff/iqc_channel.toml --record --out build/signoff-runs/iqc_channel``::
+
+    SIGNOFF PASS iqc_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=====================================  ===========  =============
+figure                                 last run     this layout
+                                       above        
+=====================================  ===========  =============
+setup slack, func, slow (ns)           +0.410       +0.166
+hold slack, fast (ns)                  +0.046       +0.080
+clock latency, slow (ns)               1.116        1.292
+clock skew (ns)                        0.144        0.127
+static drop (% of supply)              0.006        0.050
+power at full load (mW)                33.9         34.4
+band change (cycles)                   (no goal)    7
+die area (um2)                         786,967      786,967
+cell area (um2)                        389,252      393,986
+placed cells                           27,768       28,085
+=====================================  ===========  =============
+
+Static drop
+-----------
+
+The first runs above fed the drop over every TopMetal1 pin of the partition, as sign-off does by
+default, and read 0.006%. Since then ``make power-sources`` feeds it only where the top's
+TopMetal2 straps cross those pins (520 points, ``signoff/iqc_channel.power.toml``), which the
+clean-checkout run of 1b42c8e used (``runs/signoff_clean.rst``) and this layout reads as 0.050%
+(0.60 mV).
+
 Not checked
 -----------
 
-The static drop is fed over every TopMetal1 pin of the partition, as sign-off does by default.
-Fed only where the top's TopMetal2 straps cross those pins (``make power-sources``), it will read
-higher, and that run has not been made. The partition's timing is its own; flat timing across
-its pins is the project's own check.
+The partition's timing is its own. Flat timing across its pins is the project's own check.

@@ -116,9 +116,43 @@ hold slack, shift, slow (ns)                        +0.286
 cell area (um2), own cells      304,841             304,837
 ==============================  ==================  ==================
 
+Layout with spares and decap cells
+----------------------------------
+
+The top was signed off again on the layout of the global-route fixes, with its spare cells, decap
+cells and the partition pin nets kept from repair (``runs/route_overflow.rst``,
+``runs/spares_decap.rst``). The first run, with ``--record``, passed every check::
+
+    SIGNOFF PASS mwanza_iqc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The configuration then took the partition's power from its own last run (34.4 mW for 33.9), and
+``signoff run --release`` passed on the same layout (``runs/release.rst``).
+
+====================================  =================  =================
+figure                                third run above    this layout
+====================================  =================  =================
+setup slack, func, slow (ns)          +0.157             +0.190
+hold slack, func, fast (ns)           +0.049             +0.074
+hold slack, shift, fast (ns)          +0.007             +0.087
+clock latency, slow (ns)              3.065              3.351
+clock skew, own registers (ns)        0.331              1.137
+clock-pin slew, typical (ps)          55.1               62.5
+static drop (% of supply)             0.030              0.271
+power at full load (mW)                                  142.0
+router / DRC markers                  0 / 0              0 / 0
+cell area (um2), own cells            304,841            310,803
+====================================  =================  =================
+
+The clock latency and skew are sign-off's measures over the top's own registers in shift, where
+``clk_scan`` also drives the ``clk_ring`` tree (``runs/trunk.rst``). The third run read the static drop
+before ``make power-sources`` fed the top at its straps' ends alone, which the clean-checkout run
+of 1b42c8e read as 0.27% (``runs/signoff_clean.rst``). The project's own checks passed on this layout. Flat timing reads +0.248 ns of
+setup in func at the slow corner and +0.088 and +0.096 ns of hold in func and shift at the fast
+corner, with every partition pin inside its half-period split.
+
 Not checked, or open
 --------------------
 
 - The top's figures at the partition pins rest on the partition's timing views.
-- Flat timing's shift hold at the fast corner is exactly the flow's 0.05 ns margin, at the
-  scan_in[16] port, so a later layout may want more there.
+- On the earlier layouts flat timing's shift hold at the fast corner was exactly the flow's
+  0.05 ns margin. On this layout it is +0.096 ns.

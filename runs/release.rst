@@ -1,0 +1,31 @@
+Release 1.0
+===========
+
+Release sign-off
+----------------
+
+``signoff run --release`` ran at both levels, with ``--out build/signoff-release/LEVEL``, on the
+layout that ``make gds-channel views gds-top`` built at beb4277. No later commit changes a layout
+stage: they add scripts, documents, the hand-off's resolved constraints and a CI step, and the top's
+configuration takes the partition's power from the partition's last run (34.4 mW)::
+
+    SIGNOFF PASS iqc_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS mwanza_iqc: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both runs compared their figures with ``runs/signoff.csv`` (``record``, 23 of 23 at each level).
+Sign-off notes that a release of over 10,000 cells runs the kit's DRC deck without its extra
+rules and without the density check. The project's own checks passed on the same layout
+(``make checks``: scan shift, reset outputs, trunk, TopMetal2 spacing, flat timing) and so did the
+stricter antenna deck (12.9 minutes, no marker).
+
+=============================  ==================  ==================
+figure                         ``iqc_channel``     ``mwanza_iqc``
+=============================  ==================  ==================
+setup slack, slow (ns)         +0.166              +0.190
+hold slack, fast (ns)          +0.080              +0.074
+shift hold, fast (ns)          +0.080              +0.087
+power at full load, typ (mW)   34.4                144.0
+static drop (% of supply)      0.050               0.275
+placed cells                   28,085              19,729
+mutants, all / control         26/30, 19/20        29/30, 17/20
+=============================  ==================  ==================

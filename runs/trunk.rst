@@ -1,0 +1,67 @@
+Trunk report in every mode and corner
+=====================================
+
+The trunk report of 1b42c8e timed ``clk_dsp`` in func at the slow corner only, its largest
+insertion (2.25 ns) sat beside a sign-off clock latency of 3.065 ns with no word on either, and
+its full load of 262.6 mW was far from sign-off's 141.9 mW over the same window. The check
+(``checks/trunk.py``, ``make checks-trunk``) now covers both modes at both corners, counts the 16
+RAM clock pins as sinks, states what each figure counts, and takes power from the workload run on
+the routed netlists. The report of this layout is ``runs/trunk_report.txt``.
+
+Insertion and skew
+------------------
+
+Insertion counts from the block's clock port (``clk_dsp`` in func, ``clk_scan`` in shift) to the
+clock pin of every flop and RAM, through each partition's own tree, as the late arrival with the
+5% derate. The slow corner now uses the slow extraction, as sign-off does, which took func at the
+slow corner from 2.25 to 2.35 ns in the partitions. The largest figures of this layout::
+
+    clk_dsp in func at the slow corner: block 1.924 to 2.578 ns, skew 0.430 ns; partitions 0.135 ns
+    clk_scan in shift at the slow corner: block 2.856 to 3.608 ns, skew 0.430 ns; ring 4.564 ns
+    Largest insertion: 4.564 ns in shift at the slow corner, at u_ring_if.u_node.response_data[3]$_DFFE_PP_/CLK (limit 5.1 ns).
+
+In shift, ``clk_scan`` also drives the ``clk_ring`` tree, which is delayed at its root to meet
+``clk_dsp`` in func and so runs about 1 ns later than the trunk there. Its 60 registers have a row
+of their own and are held to the insertion limit. The skew limits cover the trunk: across both
+trees the spread is 1.340 ns at the slow corner, and ``shift.sdc`` cuts the hold checks between
+them, since no chain crosses between the trees.
+
+Sign-off's clock latency is a different measure: the mean, not the largest, arrival without
+derates, over the top's own registers alone (its top run sees each partition as one Liberty cell),
+for the clock, mode and corner where that mean is largest. That is ``clk_scan`` in shift at the
+slow corner, because ``clk_scan`` reaches the root muxes about 0.94 ns after ``clk_dsp`` does in
+func. The report takes sign-off's measure on the same layout as 3.304 ns, and sign-off's top run
+of this layout reads 3.351 ns (``runs/signoff_top.rst``). The 3.065 ns of 1b42c8e was the same
+measure of that layout.
+
+Power
+-----
+
+Every net's toggles now come from the workload run on the routed netlists, in Verilator with cell
+models from the kit's Liberty, over the full-load and idle windows that the run's FIGURE lines
+mark. The run must pass its own checks. 99.7% of the leaf pins take their activity from it. At the
+typical corner the full load is 117.1 mW of standard cells and 0.36 mW of RAMs, and idle is 1.4%
+of full load (1.5% at the slow corner).
+
+The activity equals sign-off's: for channel 0, all 97,103 pins carried the same toggle densities
+as in sign-off's partition run. Two differences of counting remain, and the report shows them:
+
+- The open timer that sign-off runs adds each input pin's unconditional internal-power group to
+  the conditional ones in every state. The kit's scan flop has such a group on its clock pin, so
+  every clocked flop's clock-pin energy counts twice: 4.1 to 4.2 mW a partition, 1.2 mW at the
+  top. With the same activity the open timer reads 135.0 mW of standard cells.
+- Sign-off's top adds each partition at its own run's figure, which has channel 0's activity
+  (random samples, the busiest load): 4 x 34.7 mW against 29.8 to 34.6 mW for the four channels.
+
+Taken sign-off's way, with channel 0 at 34.67 mW four times, the open timer's figure is 145.1 mW.
+Sign-off's first top run of this layout read 142.0 mW with each partition at the 33.9 mW then in
+its configuration, which comes to the same 145.1 mW once the partitions are counted at 34.67 mW.
+The report judges its own figures, which count each flop's clock energy once.
+
+Not checked
+-----------
+
+The top's RAMs read 0.36 mW here against about 0.12 mW implied by sign-off's top figures, and the
+cause was not found. The failure case of the check exercises the skew and idle faults and the
+simulation path. Its refusals of a workload run without its pass line and of annotation under 95%
+were seen once while the check was written and have no committed case.

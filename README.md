@@ -15,69 +15,75 @@ times) under a top strip (`mwanza_iqc`), with 16 SRAM macros in all.
 The design is described in [doc/spec.rst](doc/spec.rst) (the specification,
 with the floorplan and clocking), [doc/interface.rst](doc/interface.rst)
 (ports, registers and what happens where requests meet),
-[doc/integration.rst](doc/integration.rst) and
-[doc/design_review.rst](doc/design_review.rst).
+[doc/integration.rst](doc/integration.rst) (placing, connecting and timing the
+block) and [doc/design_review.rst](doc/design_review.rst). The release note is
+[doc/release.rst](doc/release.rst).
 
-## Targets and results
+## Release 1.0
 
-Figures come from the sign-off run of `make signoff` from a clean checkout
-(`runs/signoff_clean.rst`, figures in `runs/signoff.csv`), from the
-testbench's workload run, and from the project's own checks (`make checks`)
-on the same layout. Timing is at the slow corner (1.08 V, 125 C) for setup and
-the fast corner for hold, with extracted parasitics, 5% OCV derates and the
-clock uncertainty.
+Release 1.0 is the layout built by `make` from the commit that
+`runs/release.rst` names. Its figures come from `signoff run --release` at both
+levels on that layout (SIGNOFF PASS at `iqc_channel` and `mwanza_iqc`), from the
+testbench's workload run, and from the project's own checks on the same layout.
+Timing is at the slow corner (1.08 V, 125 C) for setup and the fast corner for
+hold, with extracted parasitics, 5% OCV derates and the clock uncertainty.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clk_dsp period | 6.667 ns (150 MHz) | setup slack +0.410 ns (partition), +0.152 ns (top) | sign-off, both levels |
-| hold | no negative slack | +0.046 ns (partition), +0.052 ns func and +0.078 ns shift (top) | sign-off, both levels |
+| clk_dsp period | 6.667 ns (150 MHz) | setup slack +0.166 ns (partition), +0.190 ns (top) | sign-off, both levels |
+| hold | no negative slack | +0.080 ns (partition), +0.074 ns func and +0.087 ns shift (top) | sign-off, both levels |
 | throughput | one sample per cycle per channel | 1.000 | bench, `+test=workload` |
 | ADC to beamformer latency | at most 24 cycles, equal in every channel | 20 cycles, spread 0 | bench, `+test=workload` |
-| band change | new set within 8 cycles | swap at the 7th edge after the band write | bench, `+test=band` (bounded from the ring) |
-| trunk insertion delay | at most 5.1 ns | largest 2.25 ns (1.99 to 2.25 ns by region) | `runs/trunk_report.txt` |
-| skew within a partition | at most 0.6 ns | 0.136 ns in each partition | `runs/trunk_report.txt` |
-| skew across the block | at most 0.8 ns | 0.384 ns | `runs/trunk_report.txt` |
-| idle standard-cell power | at most 15% of full load | 0.6% (1.46 mW idle against 262.6 mW at full load) | `runs/trunk_report.txt` |
-| static IR drop | 1.5% per level | 0.05% (partition), 0.27% (top), at full load | sign-off `ir` |
-| partition utilization | 62% | outline sized for 62%; 63.2% by sign-off's count (cells and RAMs over the core), 57.9% of the core less RAMs and halos | `runs/signoff_channel.rst` |
+| band change | at most 8 cycles | 7 cycles in every run that places a BAND write | bench, FIGURE `band_change_cycles` |
+| trunk insertion delay | at most 5.1 ns, every mode and corner | 2.58 ns func, 3.61 ns shift (slow); 4.56 ns on the `clk_ring` tree in shift | `runs/trunk_report.txt` |
+| skew within a partition | at most 0.6 ns | 0.135 ns | `runs/trunk_report.txt` |
+| skew across the block | at most 0.8 ns | 0.430 ns | `runs/trunk_report.txt` |
+| idle standard-cell power | at most 15% of full load | 1.4% (1.64 mW against 117.1 mW, typical corner) | `runs/trunk_report.txt` |
+| static IR drop | 1.5% per level | 0.050% (partition), 0.275% (top), at full load | sign-off `ir` |
+| outline | fixed at RTL freeze | 646.56 x 1217.16 um and 2702.88 x 1659.42 um, unchanged (1.63:1) | sign-off `goals` |
+| partition utilization | 62% | 63.8% by sign-off's count (cells and RAMs over the core) | sign-off `size` |
 | channels between partitions | at most 30 um | 25.44 um | floorplan |
-| outline | about 1.7:1, about 5 mm2 | 2702.88 x 1659.42 um, 1.63:1, 4.49 mm2 | floorplan |
-| cells as placed | about 126,000 | 4 x 27,768 + 19,130 = 130,202 | sign-off `placement` |
+| cells as placed | about 126,000 | 4 x 28,085 + 19,729 = 132,069, of which 1,230 are spares | sign-off `placement` |
 | DRC and LVS | clean, no waiver | clean at both levels | sign-off `drc`, `lvs` |
-| TopMetal2 spacing (TM2.bR) | 5 um between wide lines | no TopMetal2 line wider than 5 um | `checks/` TopMetal2 check |
+| global route | no overflow | 5 tracks (partition), 66 (top): **open** | `runs/route_overflow.rst` |
+| antennas at partition pins | ratio at most 220 by the stricter deck | see `runs/antenna_strict.rst` | `checks-antenna` |
+| TopMetal2 spacing (TM2.bR) | 5 um between wide lines | no TopMetal2 line wider than 5 um | `checks-tm2` |
 | mutants | 85% of 30, 70% of 20 in control | 29/30 and 17/20 (top), 26/30 and 19/20 (partition) | sign-off `mutants` |
 | coverage | 90% of lines and branches | passes at both levels | sign-off `coverage` |
 
 ## Status
 
-Both levels pass a whole `signoff run` (SIGNOFF PASS at `iqc_channel` and at
-`mwanza_iqc`, records in `runs/`), and the project's own checks pass on the
-same layout: scan shift through all 24 chains, known control outputs after
-reset, the trunk report, TopMetal2 spacing, and flat timing across the
-hierarchy in both modes at both corners. `signoff/pending` is empty. The RTL is
-frozen at 074f104 with `IMAGE_TAPS` of 2, and the outlines are stated in the
-specification. `make signoff` rebuilds both levels from a clean checkout and
-runs all of this; the last such run, from a clean clone of 1b42c8e, passed
-everything in 22.5 minutes (`runs/signoff_clean.rst`).
+Closed: both levels pass `signoff run --release`, and the project's own checks
+pass on the same layout (scan shift through all 24 chains, known control
+outputs after reset, the trunk report in both modes at both corners, TopMetal2
+spacing, flat timing across the hierarchy, and the stricter antenna deck). The
+hand-off views build with `make handoff` and pass their own check. Spare cells
+sit at 1% on both levels, and a metal-only ECO onto a spare was proved equal to
+the RTL (`runs/spares_decap.rst`).
+
+Open:
+
+- Global routing ends 5 tracks over capacity in the partition and 66 at the
+  top, none short of a layer's own tracks. Detailed routing finishes without a
+  violation, and the item stands in `signoff/pending`.
+- Two surviving mutants per level are shown only by the project's own runs: the
+  partition's reset asserted one edge late is caught by assertions that read
+  inside the design, which sign-off's bench rules refuse (`make
+  sim-late-reset`), and the ring port's abandoned flag needs an access longer
+  than the ring allows at 150 MHz (`tb/README.rst`).
 
 What rests on estimates or is not checked:
 
-- The top is timed through the partition's abstract and Liberty views, so its
-  figures at the partition pins are estimates; the flat timing check covers
-  the hierarchy with both levels' netlists and parasitics.
+- The top is timed through the partition's abstract and Liberty views; the
+  flat timing check covers the hierarchy with both levels' netlists and
+  parasitics.
 - Power and static drop come from a simulation without cell delays, so glitch
-  power is left out, and the top's drop adds each partition's own full-load
-  power (33.9 mW) as a macro figure.
+  power is left out. Sign-off counts each scan flop's clock-pin energy twice and
+  each partition at channel 0's activity, so its full load (144.0 mW) is above
+  the trunk report's 117.5 mW (`runs/trunk.rst`).
 - The kit's SRAM views are used as given; the RAMs' insides are black boxes to
   LVS.
-- The stricter antenna deck for hardened-block pins was not run.
-- Flat timing's shift hold at the fast corner is +0.050 ns, exactly the
-  flow's hold margin there.
-- The ECO stage (`flow/eco.tcl`) exists and has run only as a no-op, since no
-  violation was left after routing.
-- Four mutants survive at the top and five in the partition, each listed in
-  `tb/README.rst` with the reason it does not show at the ports; both levels
-  are above the bars.
+- The top's ECO target (`eco-spare-top`) has not run.
 
 ## Building
 
@@ -92,11 +98,12 @@ the committed files.
 |---|---|
 | `make flow` | both levels from RTL through detailed routing |
 | `make gds-channel views gds-top` | GDS of both levels and the partition's abstract and timing views |
-| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/handoff` |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` at both levels and the project's own checks |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC, trunk report, manifest) under `build/handoff` |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` at both levels, the project's own checks and the stricter antenna deck |
 | `make sim`, `make sim RUN=band` | the testbench in Verilator, all runs or one |
 | `make model-test`, `make cases` | the reference model's tests, and the test vectors it generates |
 | `make checks` | the project's own checks: scan shift, reset outputs, trunk and idle power, TopMetal2 spacing, flat timing |
+| `make eco-spare-channel ECO_GATE=... ECO_SPARE=...` | a metal-only ECO onto a spare cell, with its equivalence proof |
 | `bash .ci/run` | what CI runs on every landing |
 
 ## Layout of the repository
