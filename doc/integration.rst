@@ -1,56 +1,273 @@
 Integration notes
 =================
 
-Mwanza-IQC is delivered as one hardened block. Its ports are listed in
-:doc:`interface`, and this page covers what the chip around it must provide and
-how software brings it up.
+Mwanza-IQC reaches the chip as one hard macro, ``mwanza_iqc``. Four copies of
+the channel partition stand in a row under a strip that holds the capture
+RAMs, the calibration units and the register ring node. Each channel takes its
+ADC samples on the south edge and sends corrected samples to the beamformer
+across the north edge, and the other signals enter from the west. Ports and
+registers are described in :doc:`interface`. The hand-off (``make handoff``)
+holds the GDS, abstract, netlists and SDC, with Liberty and SPEF at three
+corners. The figures below come from the runs listed under `Sources`_.
 
-Clocks and resets
------------------
+Outline and pins
+----------------
 
-``clk_dsp`` must come from the front end's sample-clock divider at 150 MHz,
-in phase with the ADC data, because the ADC inputs are timed against it with a
-2.4 ns input delay. ``clk_ring`` runs at up to 25 MHz and has no phase relation
-to ``clk_dsp``. ``clk_scan`` is used only with ``test_mode`` high.
+The abstract is 2702.88 x 1659.42 um (4.485 mm2), with its origin at the
+lower-left corner. The block was built and signed off in R0 (N), with the ADC
+pins on the south edge where the ADC interface abuts, and should be placed
+that way. Channel C's pins repeat channel 0's, shifted 672 um east for each
+step of C.
 
-Both resets are active low and may be asserted at any time. Each must stay low
-for at least 160 ns. They may be released in any order, and the ring node
-answers NOT_READY until the ``clk_dsp`` side is out of reset.
+======  ======  =====================================  =====  ==========================
+edge    layer   pins                                   count  position (um)
+======  ======  =====================================  =====  ==========================
+south   Metal4  ``adcC_i``, ``adcC_q``                 96     x 285.60 to 400.80 (C = 0)
+north   Metal4  ``bfC_i``, ``bfC_q``, ``bfC_valid``    116    x 29.76 to 56.16 (C = 0)
+north   Metal4  ``clk_dsp``                            1      x 1351.68
+west    Metal5  ring, tone, clocks, resets, test,      67     y 1296.54 to 1632.96
+                scan
+east            none                                   0      supply strap ends only
+======  ======  =====================================  =====  ==========================
 
-Bring-up
+Signal pins are 0.20 x 0.72 um at the edge, and with VDD and VSS the DEF
+lists 282 pins. The west pins run from ``clk_ring`` at the top to
+``scan_out`` at the bottom, about 5.1 um apart.
+
+Power
+-----
+
+The supply pins are the top's TopMetal2 straps. VDD and VSS each have 54
+straps, 4 um wide, running east-west over the whole width at a 30 um pitch.
+Each VSS strap has its VDD strap 2 um above it, so the pairs start at
+y = 21.35 + 30k um (k = 0 to 53) and leave 20 um of free TopMetal2 between
+them. Each strap is a pin over its whole length.
+
+The chip grid must join each strap at both ends, on the west and the east
+edge, because sign-off fed the block there and nowhere else. No chip grid can
+cross the block, since TopMetal2 is the top layer.
+
+==========  =====  =================  ==================================
+level       limit  static drop        from
+==========  =====  =================  ==================================
+top         1.5%   0.275% (3.30 mV)   release sign-off, worse supply
+partition   1.5%   0.050% (0.60 mV)   partition sign-off, worse supply
+block       3%     0.33%              the sum
+==========  =====  =================  ==================================
+
+The two levels' drops add up, since each partition is fed where the top's
+straps cross its pins. Of the specification's 3% static drop, shared as 1.5%
+in each level, the block as built takes 0.33%. A chip held to 3% from its pads
+to the cells therefore has 2.67% (about 32 mV at 1.20 V) for its grid up to
+the strap ends. Because the limits alone would let the block take all 3%, a
+changed layout must be measured again.
+
+=========================  ========  ===============  ============
+figure                     value     corner           from
+=========================  ========  ===============  ============
+full load, sign-off        144.0 mW  typical, 1.20 V  release sign-off
+full load, open timer      145.1 mW  typical, 1.20 V  trunk report
+full load, project count   97.6 mW   slow, 1.08 V     trunk report
+idle, project count        1.65 mW   typical, 1.20 V  trunk report
+=========================  ========  ===============  ============
+
+Full load is all four channels enabled, from 129,017.4 to 145,018.2 ns of the
+testbench's workload run (``+test=workload``, seed 1), simulated without cell
+delays. Idle is all channels disabled with no calibration run, from 147,478.4
+to 160,812.4 ns. Sign-off's top counts each partition at its own run's
+34.4 mW, which carries channel 0's activity. The open timer, which takes each
+channel's own activity, reads 145.1 mW, and the supply should be sized for
+that (about 120 mA). The project count is
+the trunk report's own, which takes the clock-pin internal power of the kit's
+scan flops once where sign-off and the open timer take it twice. No figure
+was taken at the fast corner.
+
+Routing over the block
+----------------------
+
+The block routes signals on Metal2 to TopMetal1 and keeps TopMetal2 for its
+supply. The abstract obstructs Metal1 to TopMetal1 over the whole outline,
+which leaves only the 20 um TopMetal2 gaps between strap pairs. We would keep
+chip signals off the block, which was timed with nothing above its 33,441 um
+of TopMetal1 wiring. A wire that must cross should run east-west in such a
+gap, at most 5 um wide so that the kit's TM2.bR spacing never applies, and
+the paths under it must then be timed again.
+
+Clocks
+------
+
+=============  ========  ============================================  ==================
+pin            period    source                                        slow model minimum
+=============  ========  ============================================  ==================
+``clk_dsp``    6.667 ns  the clock that launches the ADC samples       6.575 ns
+``clk_ring``   40 ns     the ring, asynchronous to ``clk_dsp``         11.97 ns
+``clk_scan``   40 ns     the tester, in shift only                     11.17 ns
+=============  ========  ============================================  ==================
+
+With ``test_mode`` low ``clk_scan`` reaches no register and should be held
+low. In shift both root muxes select it, and it drives both trees.
+
+The models give each clock pin's insertion delay as a minimum and maximum
+clock-tree latency without derates, for a rising edge with a 0.1 ns
+transition at the pin. At the slow corner it grows by about 0.04 ns for each
+further 0.1 ns. Because the port budgets count from the mean arrival at the
+port registers (sign-off's, with a ``sg13g2_buf_2`` on the port), the chip
+clock tree should reach each clock pin that much ahead of the chip registers
+at the block's ports.
+
+==========  =======  ==================  ======================
+clock       corner   model latency (ns)  mean at port registers
+==========  =======  ==================  ======================
+clk_dsp     slow     1.995 to 2.424      2.315 ns
+clk_dsp     fast     0.825 to 0.978      0.958 ns
+clk_ring    slow     2.149 to 2.160      2.236 ns
+clk_ring    fast     0.936 to 0.941      0.992 ns
+clk_scan    slow     3.010 to 4.350      3.351 ns
+clk_scan    fast     1.231 to 1.831      1.403 ns
+==========  =======  ==================  ======================
+
+The trunk report times the trees flat from the clock port through each
+partition's tree to each flop and RAM, with the 5% derates.
+
+=======================  ==============  ==========  ==============
+mode, corner             insertion (ns)  block skew  partition skew
+=======================  ==============  ==========  ==============
+func, slow               1.924 to 2.578  0.430 ns    0.135 ns
+func, fast               0.775 to 1.017  0.152 ns    0.049 ns
+shift, slow              2.856 to 3.608  0.430 ns    0.135 ns
+shift, fast              1.151 to 1.432  0.152 ns    0.049 ns
+shift, slow, ring tree   4.119 to 4.564
+limit                    5.1 at most     0.8 ns      0.6 ns
+=======================  ==============  ==========  ==============
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through
+two-flop synchronizers in each domain and level, so the chip may release them
+at any time and in either order. In shift each reset pin passes straight to
+its domain and must be held high.
+
+==============  =======  ============================================================
+reset           minimum  what it does alone
+==============  =======  ============================================================
+``rst_dsp_n``   160 ns   Clears every ``clk_dsp`` control register, so channels are
+                         disabled, outputs are 0 with ``bfC_valid`` low and
+                         calibration is idle. RAM contents stay. The ring node
+                         answers NOT_READY until the ``clk_dsp`` side is out of
+                         reset.
+``rst_ring_n``  160 ns   Clears the ring side, so ``ring_out_valid`` is low and a
+                         partly received frame is dropped. Registers keep their
+                         values. A request that the ``clk_dsp`` side had taken
+                         completes once, and its response is lost.
+==============  =======  ============================================================
+
+Timing
+------
+
+The specification sets the first four budgets, with a ``sg13g2_buf_2`` on
+each input and 20 fF on each output, and the scan rows come from the block's
+constraints. Each counts from the mean clock arrival at the port registers.
+An input budget is how late the data may reach the pin, and an output budget
+is what the chip keeps of the period. All minimums are 0 ns.
+
+===============================================  ===========  ======  =====
+ports                                            clock        budget  mode
+===============================================  ===========  ======  =====
+``adc*`` in                                      clk_dsp      2.4 ns  func
+``bf*`` out                                      clk_dsp      3.3 ns  func
+``tone_ack`` and ``tone_sync`` in, ``tone_req``  clk_dsp      3.0 ns  func
+``ring_in*`` in, ``ring_out*`` out               clk_ring     16 ns   func
+``scan_in``, ``scan_out`` (static in func)       their chain  1.0 ns  func
+``adc*``, ``scan_in``, ``scan_out``              clk_scan     15 ns   shift
+every other data port                            clk_scan     20 ns   shift
+===============================================  ===========  ======  =====
+
+The top's sign-off met every budget, with worst output slacks of 0.686 ns for
+setup (``scan_out[15]``, slow) and 0.088 ns for hold (``ring_out[2]``, fast).
+
+The models are written from the flat routed block and carry the func arcs
+with the scan ports' shift arcs on ``clk_scan``. The views check compares the
+slow model with flat timing at 21 ports and passes on this layout, within
+0.013 ns. Timing ``adc0_i[0]``, ``tone_ack`` and ``bf0_i[0]`` on both, with
+and without derates, shows what the models hold:
+
+* Setup and hold constraints at the inputs include the SDC's 5% derates.
+* Clock-to-output arcs and clock-tree latencies carry no derate, and the chip
+  timer derates them as it does any cell.
+* There is no clock uncertainty and no driving cell. The chip adds them (the
+  block used 0.2 ns for setup and 0.05 ns for hold on ``clk_dsp`` and
+  ``clk_scan``, and 1.0 ns on ``clk_ring``).
+* Reset pins have a setup arc only. ``test_mode`` and ``scan_en`` have no arcs
+  and should be held by case analysis in each mode.
+
+=======  ==========================  ==========  ====================================
+model    cells and RAMs              extraction  use
+=======  ==========================  ==========  ====================================
+slow     1.08 V, 125 C               maximum RC  setup, hold, transition, capacitance
+typ      1.20 V, 25 C                nominal RC  power and static drop
+fast     1.32 V, -40 C (RAMs -55 C)  minimum RC  hold
+=======  ==========================  ==========  ====================================
+
+Antennas
 --------
 
-After reset every channel is disabled and its outputs are 0 with
-``bfC_valid`` low. A typical sequence over the ring is:
+Every net into a partition has a diode beside the partition's pin, and the
+top's own nets were repaired in layout (1,103 ``sg13g2_antennanp`` cells in
+the routed top). Sign-off finds no net over an antenna rule, and the project's
+stricter check of the top's GDS lists no failing gate. The block's ports have
+no diodes. In the routed DEF each input port's net holds a single gate, an
+input buffer or hold delay cell, about 20 to 25 um from the pin for most
+ports. The longer ones are ``clk_dsp`` (145 um), ``rst_dsp_n`` (65 um),
+``rst_ring_n`` (96 um) and ``scan_in[8]`` to ``scan_in[15]`` (170 to 365 um).
 
-1. Write the coefficient sets of every band that will be used, four words per
-   band, through COEF_DATA, COEF_ADDR and COEF_CMD. This works with the
-   channels disabled.
-2. Write CH_BAND, and CH_CTRL with the DC settings and the enable bit.
-3. Outputs become valid once the enable reload has swapped the set in and
-   the filter history has refilled, a few cycles later.
-
-A band change is a write of CH_BAND. The new set is in use from the seventh
-``clk_dsp`` cycle after the register is written, at a sample boundary.
-
-Calibration
------------
-
-Software sets TONE_INC to the tone's frequency (the phase step per sample, in
-units of 2**-16 of a cycle), LMS_SHIFT to the step size, and starts a run with
-CAL_CTRL. The block asks for the tone with ``tone_req`` and needs ``tone_ack``
-high and a ``tone_sync`` pulse at the tone's phase zero. The run updates the
-centre image tap of each masked channel's current band and reports the result
-in CAL_STATUS and the CORR registers. A channel whose output was not valid
-through the capture is skipped and flagged. Repeating the run moves the tap
-closer to its optimum, and the convergence bound on LMS_SHIFT is given in
-:doc:`spec`.
+A chip wire on an input pin therefore charges that gate with no diode on the
+block's side. The abstract gives each input's gate area (0.109 to 1.934 um2)
+and the metal the block already hangs on it (up to 70 um2 on ``scan_in[12]``),
+which lets the chip's antenna check count both. A long chip wire to an input
+pin needs a diode (``sg13g2_antennanp``) beside the pin or a buffer near it.
+Outputs are driven by buffers whose drains are on the net.
 
 Test
 ----
 
-With ``test_mode`` and ``scan_en`` high the block shifts on ``clk_scan``
-through 20 chains, ``scan_in[j]`` to ``scan_out[j]``. Every clock gate is
-forced open, the resets pass straight from the pins, and no RAM is enabled, so
-the RAM contents survive a scan test. In functional operation both test inputs
-must be tied low.
+Full scan runs through 20 chains, ``scan_in[j]`` to ``scan_out[j]``. Shift
+needs ``test_mode``, ``scan_en`` and both resets high, and ``clk_scan`` at 40
+ns or slower. All clock gates are then open and the RAMs' ``A_MEN`` is held
+low, so the RAM contents survive a scan test. In func both test inputs must be
+tied low.
+
+==========  ==================================  =====  ============
+chains      runs through                        flops  clock tree
+==========  ==================================  =====  ============
+0 to 15     partition C for chains 4C to 4C+3   574    ``clk_dsp``
+16 to 18    the top                             758    ``clk_dsp``
+19          the top                             60     ``clk_ring``
+==========  ==================================  =====  ============
+
+Loading the chains takes 758 cycles, 30.3 us at 40 ns. The scan check sees
+random bits come out of each chain exactly its length later. In shift the
+arrivals across the two trees spread over 1.34 ns at the slow corner, and
+since no chain crosses between the trees, the constraints cut those hold
+checks. Capture (``test_mode`` high, ``scan_en`` low) is not a timed mode, and
+the ring crossing's paths between the trees are live in it, so patterns should
+mask those registers in capture.
+
+Sources
+-------
+
+==================  ================================================================
+name                file or run of this layout
+==================  ================================================================
+routed top          ``build/mwanza_iqc/final.def`` and its ``logs/2_1_floorplan.log``
+abstract, models    ``mwanza_iqc.lef``, ``mwanza_iqc_{slow,typ,fast}.lib`` from
+                    ``make views-top``
+views check         ``make checks-views`` on those views, ``views: PASS``
+release sign-off    ``signoff run --release`` at both levels, PASS (release record in
+                    the project's ``runs/release.rst``)
+trunk report        ``build/checks/trunk/trunk_report.txt``, ``trunk: PASS``
+scan check          ``make checks-scan``, ``scan shift: PASS``
+antenna check       ``make checks-antenna``, no line in ``mwanza_iqc_faults.txt``
+derate comparison   the slow model and the flat routed block timed in OpenROAD at
+                    ``adc0_i[0]``, ``tone_ack`` and ``bf0_i[0]``
+==================  ================================================================
