@@ -29,3 +29,25 @@ static drop (% of supply)      0.050               0.275
 placed cells                   28,085              19,729
 mutants, all / control         26/30, 19/20        29/30, 17/20
 =============================  ==================  ==================
+
+Clean checkout
+--------------
+
+``make signoff`` ran in a fresh clone of 344c04e, the commit released as 1.0, with ``build`` a
+link to an empty folder. It rebuilt both levels from the RTL to GDS, ran ``signoff run`` at both
+levels, the project's own checks and the stricter antenna deck, and ended with exit 0 after 34.1
+minutes (2,046 s)::
+
+    SIGNOFF PASS iqc_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS mwanza_iqc: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    scan shift: PASS
+    reset outputs: PASS
+    trunk: PASS
+    TopMetal2 spacing: PASS
+    flat timing: PASS
+    Antenna (strict deck): PASS
+
+``lock`` had nothing to compare in a clone outside the project's working folder, and CI runs it.
+Both routed DEFs of the clean run equal, byte for byte, those of the release sign-off above, and
+the clean run's figures are the same: setup +0.166 and +0.190 ns, hold +0.080 and +0.074 ns, full
+load 34.4 and 144.0 mW, static drop 0.050 and 0.275%.

@@ -74,8 +74,8 @@ mwanza_iqc   349        9.27 pF         8.83 pF              206 / 51 nW
 A decap_8 is 35.5 fF, 0.83 of the 42.6 fF that its 2.84 um2 of gate at 15 fF/um2 would give. The
 block adds 27.5 pF in all (four partitions and the top) for 0.61 uW of leakage at the typical
 corner, under 0.1% of the idle power of the trunk report (``runs/trunk_report.txt``), so the
-idle ratio does not move in its first decimal. One of the top's decap_4 cells was placed by the
-post-route repair's own gap filling rather than by ``flow/decap.tcl``.
+idle ratio does not move in its first decimal. One of the top's decap_4 cells (``FILLER_58_1213``) was
+not placed by ``flow/decap.tcl``, and where it came from was not traced.
 
 Not done
 --------

@@ -21,8 +21,9 @@ block) and [doc/design_review.rst](doc/design_review.rst). The release note is
 
 ## Release 1.0
 
-Release 1.0 is the layout built by `make` from the commit that
-`runs/release.rst` names. Its figures come from `signoff run --release` at both
+Release 1.0 is commit 344c04e and the layout that `make` builds from it. A
+`make signoff` from a clean checkout of that commit passed in 34.1 minutes
+(`runs/release.rst`). The figures come from `signoff run --release` at both
 levels on that layout (SIGNOFF PASS at `iqc_channel` and `mwanza_iqc`), from the
 testbench's workload run, and from the project's own checks on the same layout.
 Timing is at the slow corner (1.08 V, 125 C) for setup and the fast corner for
@@ -66,11 +67,11 @@ Open:
 - Global routing ends 5 tracks over capacity in the partition and 66 at the
   top, none short of a layer's own tracks. Detailed routing finishes without a
   violation, and the item stands in `signoff/pending`.
-- Two surviving mutants per level are shown only by the project's own runs: the
-  partition's reset asserted one edge late is caught by assertions that read
-  inside the design, which sign-off's bench rules refuse (`make
-  sim-late-reset`), and the ring port's abandoned flag needs an access longer
-  than the ring allows at 150 MHz (`tb/README.rst`).
+- Two of the partition's surviving mutants (its reset asserted one edge late)
+  are caught only by the project's own runs, since the assertions read inside
+  the design, which sign-off's bench rules refuse (`make sim-late-reset`). The
+  top's mutant 14, the ring port's abandoned flag, needs an access longer than
+  the ring allows at 150 MHz and survives (`tb/README.rst`).
 
 What rests on estimates or is not checked:
 
