@@ -29,6 +29,9 @@ spares_decap        mwanza_iqc   routed, decap-only spacers    -0.151           
 spares_decap        mwanza_iqc   routed, gaps filled           +0.084   0       +0.082  86        0
 signoff_channel     iqc_channel  sign-off, PASS, this layout   +0.166   0       +0.080  5         0    393,986
 signoff_top         mwanza_iqc   sign-off, PASS, this layout   +0.190   0       +0.074  66        0    310,803
+release             iqc_channel  release sign-off, PASS        +0.166   0       +0.080  5         0    393,986
+release             mwanza_iqc   release sign-off, PASS        +0.190   0       +0.074  66        0    310,803
+release             both         clean checkout of 344c04e     +0.166   0       +0.074  5 / 66    0
 ==================  ===========  ============================  =======  ======  ======  ========  ===  ==========
 
 Figures marked * are synthesis's own estimate of the layout. Placement figures rest on ideal
