@@ -127,6 +127,18 @@ def level_views(tool, work, level, def_file, spef, partition_lef=None):
     return netlist, need(spef or estimate, f"{level} parasitics"), spef is None
 
 
+def block_views(args):
+    """Both levels' netlists and parasitics for the flat block, from the layout options that the
+    flat checks share. Returns the partition's netlist and SPEF, the top's, and the levels whose
+    parasitics were estimated from the placement."""
+    partition, partition_spef, partition_estimate = level_views(args.tool, args.work, "iqc_channel",
+                                                                args.partition_def, args.partition_spef)
+    top, top_spef, top_estimate = level_views(args.tool, args.work, "mwanza_iqc", args.top_def, args.top_spef,
+                                              args.partition_lef)
+    estimated = [level for level, flag in (("iqc_channel", partition_estimate), ("mwanza_iqc", top_estimate)) if flag]
+    return partition, partition_spef, top, top_spef, estimated
+
+
 def file_list(work, sources, extra=()):
     """A simulator file list of the RTL, with the kit's RAM model read where it lies in its
     functional form."""

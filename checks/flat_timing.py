@@ -11,7 +11,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from common import CannotRun, level_views, liberty, main_guard, run, table, verdict
+from common import CannotRun, block_views, liberty, main_guard, run, table, verdict
 
 HERE = Path(__file__).resolve().parent
 MODES = ["func", "shift"]
@@ -73,16 +73,11 @@ def body():
     args = parser.parse_args()
 
     args.work.mkdir(parents=True, exist_ok=True)
-    partition, partition_spef, partition_estimate = level_views(args.tool, args.work, "iqc_channel", args.partition_def,
-                                                                args.partition_spef)
-    top, top_spef, top_estimate = level_views(args.tool, args.work, "mwanza_iqc", args.top_def, args.top_spef,
-                                              args.partition_lef)
-    estimated = partition_estimate or top_estimate
+    partition, partition_spef, top, top_spef, estimated = block_views(args)
 
     faults, rows = [], []
     if estimated:
-        faults.append("parasitics estimated from the placement: the extracted SPEF of "
-                      + " and ".join(level for level, flag in (("iqc_channel", partition_estimate), ("mwanza_iqc", top_estimate)) if flag)
+        faults.append("parasitics estimated from the placement: the extracted SPEF of " + " and ".join(estimated)
                       + " is missing, so these figures are no sign-off")
     for mode in MODES:
         for corner in CORNERS:

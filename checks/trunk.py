@@ -10,7 +10,7 @@ import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from common import (CannotRun, PLATFORM, RAM_MASTER, SRAM, THREADS, level_views, liberty, main_guard, need, run,
+from common import (CannotRun, PLATFORM, RAM_MASTER, SRAM, THREADS, block_views, liberty, main_guard, need, run,
                     table, verdict)
 from netlist import Netlist
 import trunk_activity
@@ -192,11 +192,7 @@ def body():
     started = time.monotonic()
     args.work.mkdir(parents=True, exist_ok=True)
     faults = []
-    partition, partition_spef, partition_estimate = level_views(args.tool, args.work, "iqc_channel", args.partition_def,
-                                                                args.partition_spef)
-    top, top_spef, top_estimate = level_views(args.tool, args.work, "mwanza_iqc", args.top_def, args.top_spef,
-                                              args.partition_lef)
-    estimated = partition_estimate or top_estimate
+    partition, partition_spef, top, top_spef, estimated = block_views(args)
     spef = {"typ": (top_spef, partition_spef),
             "slow": (Path(args.top_slow_spef or top_spef), Path(args.partition_slow_spef or partition_spef)),
             "fast": (Path(args.top_fast_spef or top_spef), Path(args.partition_fast_spef or partition_spef))}

@@ -14,7 +14,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from common import CannotRun, level_views, liberty, main_guard, need, run, table, verdict
+from common import CannotRun, block_views, liberty, main_guard, need, run, table, verdict
 
 HERE = Path(__file__).resolve().parent
 SHARE = 0.05
@@ -344,14 +344,10 @@ def body():
         directions[port] = "setup" if netlist[base][0] == "input" else "output"
 
     # flat block and the model, one session each for every mode
-    partition, partition_spef, partition_estimate = level_views(args.tool, args.work, "iqc_channel", args.partition_def,
-                                                                args.partition_spef)
-    top, top_spef, top_estimate = level_views(args.tool, args.work, "mwanza_iqc", args.top_def, args.top_spef,
-                                              args.partition_lef)
-    if partition_estimate or top_estimate:
+    partition, partition_spef, top, top_spef, estimated = block_views(args)
+    if estimated:
         faults.append("parasitics estimated from the placement: the extracted slow-corner SPEF of "
-                      + " and ".join(level for level, flag in (("iqc_channel", partition_estimate), ("mwanza_iqc", top_estimate)) if flag)
-                      + " is missing")
+                      + " and ".join(estimated) + " is missing")
     constraints = args.work / "constraints"
     constraints.mkdir(exist_ok=True)
     harness(netlist, args.module, args.work / "harness.v")
