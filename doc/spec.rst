@@ -529,13 +529,19 @@ and they add about 35 um to the block's height, so the block came out at
 In each partition the two coefficient RAMs stand in the north-east corner
 with their pins facing down, and a band of rows 75.6 um tall between them
 holds the registers and tie cells at the upper RAM's pins. Its first 100 um
-from the west, where every wire to those pins enters, is kept at 40% density. The RAMs block Metal1 to Metal4, so every
+from the west, where every wire to those pins enters, is kept at 40% density.
+A channel 24 um wide, free of cells, runs between the RAMs and the east edge,
+so that wires between the rows in the gap and the logic under the lower RAM
+can pass either end of it. The RAMs block Metal1 to Metal4, so every
 north pin but the clock stands west of them: the sample outputs first, then
 the control, scan and coefficient ports. The clock pin is in the middle of the
 north edge and the ADC pins are spread along the south edge under the
 ingress. Partition signals use Metal2 to Metal5. Its grid has TopMetal1 straps
 (4 um at 50 um) with pins on TopMetal1, and Metal5 straps (2 um at 20 um)
-across the RAMs' Metal4 supply pins.
+across the RAMs' Metal4 supply pins. At both levels the vias from the Metal1
+rails to the TopMetal1 straps are four cuts wide rather than the strap's ten,
+which leaves the lower layers' tracks along each strap free for signals; four
+cuts carry more than a rail may.
 
 At the top each channel's two capture RAMs stand stacked over the east part of
 its partition, so the partition's north pins face a free column of the strip.
@@ -545,7 +551,10 @@ are 45.4 and 47.5 um tall, and the band over the pair, which no pin faces,
 The clock root and the eight regional gates sit in the free middle column with
 the ``gate_ctrl`` registers fenced beside them, and ``ring_if`` and
 ``regfile`` stand at the west end next to their pins. Top signals use Metal2
-to TopMetal1. TopMetal2 carries the top's supply straps, 4 um wide at a 30 um
+to TopMetal1. TopMetal1 straps (pairs of 4 um at 56 um) bring the supply down
+to the strip's rails, one pair up the middle of each channel between the
+partitions; at that pitch no pair stands at the west end of a RAM pair, where
+the wires into its bands enter. TopMetal2 carries the top's supply straps, 4 um wide at a 30 um
 pitch, which join the partitions' TopMetal1 pins. No TopMetal2 line is wider
 than 5 um, so the kit's TM2.bR spacing never applies, and ``checks/`` measures
 that on the layout.

@@ -266,8 +266,9 @@ def check_macros(checks, design, sizes, pins, settings, level, core, partition_s
         checks.expect(room >= 2 * 3.78 and not blocked,
                       f"{unescape(name)} faces rows of logic ({room:.1f} um to the core edge{', faces ' + unescape(blocked[0]) if blocked else ''})")
     if level == "iqc_channel":
-        east = [name for name in rams if abs(boxes[name][2] - core[2]) < 0.5]
-        checks.expect(len(east) == 2, "both RAMs against the east edge")
+        channel = float(settings["ram_east_channel"])
+        east = [name for name in rams if abs(boxes[name][2] + channel - core[2]) < 0.5]
+        checks.expect(len(east) == 2, f"both RAMs by the east edge, with a {channel:g} um routing channel")
         stacked = len({round(boxes[name][0], 2) for name in rams}) == 1
         top = max(boxes[name][3] for name in rams)
         checks.expect(stacked and core[3] + 3.78 - top <= float(settings["ram_top_band"]) + 3.78,

@@ -60,15 +60,20 @@ def main():
         for match in UNMATCHED.finditer(log.read_text(errors="replace")):
             failures.append(f"{stage}: a constraint matches nothing: {match.group(1)}")
 
-    # overflow of the full global route, against the adjusted layer capacities
+    # overflow of the full global routes, against the adjusted layer capacities. The final route, of
+    # the repaired netlist with its diodes, gives the guides that detailed routing follows, and must
+    # fit. The first one, of the placed netlist, only gives repair its estimates, and is reported.
     log = args.results / "logs" / "5_1_grt.log"
     if log.is_file():
         totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)$", log.read_text(errors="replace"), re.M)
-        if not totals:
-            failures.append("5_1_grt: no congestion report of the global route")
-        elif int(totals[0]):
-            message = f"5_1_grt: global route overflows by {totals[0]} tracks"
-            (notes if "global_route_overflow" in keys else failures).append(message)
+        if len(totals) < 2:
+            failures.append(f"5_1_grt: {len(totals)} congestion reports where the first and the final global route give two")
+        else:
+            print(f"first global route: {totals[0]} tracks of overflow")
+            print(f"final global route: {totals[-1]} tracks of overflow")
+            if int(totals[-1]):
+                message = f"5_1_grt: the final global route overflows by {totals[-1]} tracks"
+                (notes if "global_route_overflow" in keys else failures).append(message)
 
     # timing, supplies, placement and wiring of the final database
     for mode in MODES:

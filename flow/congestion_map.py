@@ -2,6 +2,11 @@
 """Picture of a level's global-route overflow over its macros and cell density.
 
     congestion_map.py LEVEL.def CONGESTION.rpt OUT.png --lef LEF... [--scale UM_PER_PIXEL] [--window X0 Y0 X1 Y1]
+                      [--log GRT.log --route first|final]
+
+The router writes no congestion report for a route without overflow. With --log, a missing report
+is read as no overflow only where the log's congestion table of that route (the first or the last
+in the log) totals zero; otherwise it fails.
 """
 
 import argparse
@@ -55,11 +60,21 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--scale", type=float, default=2.0)
     parser.add_argument("--window", type=float, nargs=4)
+    parser.add_argument("--log", type=Path)
+    parser.add_argument("--route", choices=["first", "final"], default="final")
     args = parser.parse_args()
 
     sizes, _ = read_sizes(args.lef)
     die, components = read_def(args.def_file)
-    overflow = read_overflow(args.report)
+    if Path(args.report).is_file():
+        overflow = read_overflow(args.report)
+    elif args.log and args.log.is_file():
+        totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)$", args.log.read_text(errors="replace"), re.M)
+        if not totals or int(totals[0 if args.route == "first" else -1]):
+            sys.exit(f"{args.report}: no report, and {args.log} does not show a route without overflow")
+        overflow = []
+    else:
+        sys.exit(f"{args.report}: no such report")
     scale = args.scale
     width = int((die[2] - die[0]) / scale) + 1
     height = int((die[3] - die[1]) / scale) + 1

@@ -167,18 +167,20 @@ equivalence: flow
 	$(call equivalence,iqc_channel,$(CHANNEL_RTL),-G IMAGE_TAPS=$(IMAGE_TAPS),clk_dsp)
 	$(call equivalence,mwanza_iqc,$(TOP_RTL),--blackbox iqc_channel,clk_dsp clk_ring clk_scan)
 
-# The route check must refuse a layout with negative slack and a constraint that matches nothing.
+# The route check must refuse a layout with negative slack, a constraint that matches nothing, and
+# overflow in the final global route.
 check-route-bad: route-channel
 	rm -rf $(BUILD)/tests/route_bad
 	mkdir -p $(BUILD)/tests/route_bad
 	cp -r $(CHANNEL)/logs $(CHANNEL)/reports $(BUILD)/tests/route_bad/
 	sed -i 's/^slack setup func slow .*/slack setup func slow -0.120/' $(BUILD)/tests/route_bad/reports/6_final_func.summary
 	echo "[WARNING STA-0366] port 'adc_x' not found." >> $(BUILD)/tests/route_bad/logs/5_1_grt.log
-	sed -i -E '0,/^Total +[0-9]+ +[0-9]+ +[0-9.]+% +[0-9]+ \/ +[0-9]+ \/ +[0-9]+$$/s/[0-9]+$$/12/' $(BUILD)/tests/route_bad/logs/5_1_grt.log
+	tac $(BUILD)/tests/route_bad/logs/5_1_grt.log | sed -E '0,/^Total +[0-9]+ +[0-9]+ +[0-9.]+% +[0-9]+ \/ +[0-9]+ \/ +[0-9]+$$/s/[0-9]+$$/7/' | tac > $(BUILD)/tests/route_bad/grt.log
+	mv $(BUILD)/tests/route_bad/grt.log $(BUILD)/tests/route_bad/logs/5_1_grt.log
 	! python3 flow/check_route.py iqc_channel $(BUILD)/tests/route_bad --pending /dev/null > $(BUILD)/tests/route_bad.log
 	grep -q "FAIL: setup/func/slow: slack -0.120 ns" $(BUILD)/tests/route_bad.log
 	grep -q "FAIL: 5_1_grt: a constraint matches nothing" $(BUILD)/tests/route_bad.log
-	grep -q "FAIL: 5_1_grt: global route overflows by 12 tracks" $(BUILD)/tests/route_bad.log
+	grep -q "FAIL: 5_1_grt: the final global route overflows by 7 tracks" $(BUILD)/tests/route_bad.log
 	@echo "check-route-bad: refused as it must be"
 
 # early sign-off on each placed DEF

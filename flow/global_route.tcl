@@ -18,7 +18,7 @@ foreach {layer adjustment} $layer_adjustments {
 
 set report $results/reports/5_1_grt
 file mkdir [file dirname $report]
-global_route -congestion_report_file $report.congestion.rpt -verbose
+global_route -congestion_report_file $report.first.congestion.rpt -keep_to_tracks -verbose
 
 # repair on routed estimates
 estimate_parasitics -global_routing
@@ -34,6 +34,10 @@ global_route -start_incremental
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 detailed_placement
 global_route -end_incremental
+# final route
+# Repair and the diodes were routed incrementally. The guides come from a full route of the final
+# netlist on the layers' own tracks, whose overflow is then the one that detailed routing meets.
+global_route -congestion_report_file $report.congestion.rpt -keep_to_tracks -verbose
 check_placement
 check_antennas -report_file $report.antenna.rpt
 

@@ -18,6 +18,11 @@ set core_margin_y 3.78
 set ram_top_band 18.9
 set ram_gap 75.6
 set ram_halo_x 4.8
+# A channel of 24 um free of cells stands between the RAMs and the east edge. Wires between the rows
+# in the gap and the logic under the lower RAM can pass the RAMs only at their west end or their
+# east end, and the east end had only the die's 3.84 um margin: global routing sent a dozen wires
+# there and overflowed at the lower RAM's south-east corner.
+set ram_east_channel 24.0
 set ram_halo_y 3.78
 set ram_side_band 24.0
 set ram_side_density 25
@@ -74,10 +79,13 @@ set hold_margin 0.05
 set ram_hold_uncertainty 0.15
 
 # global routing
-# Each layer keeps back the share of its tracks that detailed routing never fills. In the busiest
-# gcells the router filled 90 to 100% of Metal3 to Metal5 without a violation, but no more than 75
-# to 85% of Metal2, which also carries the cells' pin access.
-set layer_adjustments {Metal2 0.4 Metal3 0.1 Metal4 0.1 Metal5 0.1}
+# Each layer keeps back the share of its tracks that detailed routing never fills (flow/track_use.py
+# on the routed DEF). Metal3 to Metal5 have 15 or 17 tracks in a gcell, of which a share of 0.1
+# leaves 13 or 15 once rounded down (87 to 88%), while detailed routing filled 78 to 93% of them in
+# the busiest 1% of gcells and up to 100% without a violation: 0.05 leaves 14 or 16 (93 to 94%).
+# Metal2 also carries the cells' pin access, and its busiest 1% of gcells were filled to under 50%:
+# 0.2.
+set layer_adjustments {Metal2 0.2 Metal3 0.05 Metal4 0.05 Metal5 0.05}
 set route_setup_margin 0.05
 
 # antennas

@@ -52,10 +52,10 @@ initialize_floorplan -site CoreSite \
 source flow/tracks.tcl
 
 # coefficient RAMs
-# Both are stacked against the east edge with the pins down (R0), the upper one a band below the
-# north edge. Each pin edge faces rows of logic.
+# Both are stacked by the east edge with the pins down (R0), the upper one a band below the north
+# edge, and a routing channel between them and the edge. Each pin edge faces rows of logic.
 set core_top [expr {$core_margin_y + $core_height}]
-set ram_x [expr {$core_margin_x + $core_width - $ram_width}]
+set ram_x [expr {$core_margin_x + $core_width - $ram_width - $ram_east_channel}]
 set upper_y [expr {$core_margin_y + floor(($core_height - $ram_top_band - $ram_height) / $row_height) * $row_height}]
 set lower_y [expr {$upper_y - ceil(($ram_gap + $ram_height) / $row_height) * $row_height}]
 set rams [lsort -command {apply {{a b} {string compare [$b getName] [$a getName]}}} $rams]
@@ -64,6 +64,11 @@ foreach inst $rams y [list $upper_y $lower_y] {
     $inst setPlacementStatus FIRM
 }
 cut_rows -halo_width_x $ram_halo_x -halo_width_y $ram_halo_y
+# The channel beside each RAM holds no cells.
+foreach y [list $lower_y $upper_y] {
+    create_blockage -region [list [expr {$ram_x + $ram_width}] [expr {$y - $ram_halo_y}] \
+        [expr {$core_margin_x + $core_width}] [expr {$y + $ram_height + $ram_halo_y}]]
+}
 
 # Rows beside the RAMs' west edge are kept at part density, because every wire to the upper RAM's
 # pins and to the north ports passes down that side.

@@ -20,7 +20,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width -pitch $tm1_strap_pitch -offset [expr {$tm1_strap_pitch / 4}]
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The vias from the rails to the straps are four cuts wide, not the strap's ten: a full-width
+# stack at every rail took eight of the fifteen Metal2 and Metal4 tracks in each gcell along a
+# strap. Four cuts carry 1.6 mA at the kit's 0.4 mA a cut, more than the 0.88 mA that a 0.44 um
+# rail may bring from both sides at 1 mA/um.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 
 # RAM grid
 # The RAM's supply pins run upright on Metal4, so Metal5 straps cross them over the whole macro.

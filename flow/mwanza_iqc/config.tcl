@@ -54,8 +54,12 @@ set west_pins {clk_ring rst_ring_n ring_in* ring_in_valid ring_out* ring_out_val
 # power grid
 # TopMetal2 straps stay at most 5 um wide and 5 um or more apart, so the kit's TM2.bR spacing for
 # wide parallel lines never applies.
+# The TopMetal1 pitch divides the partitions' repeat of 672 um. At 48 um a strap pair stood on the
+# west edge of every capture RAM pair, and its vias down to the rails cut tracks on every layer in
+# each row, just where every wire into the gap between the RAMs enters it. At 56 um the pair stands
+# 9 um clear of the RAM's halo.
 set tm1_strap_width 4.0
-set tm1_strap_pitch 50.0
+set tm1_strap_pitch 56.0
 set tm1_pair_spacing 2.0
 set tm2_strap_width 4.0
 set tm2_strap_pitch 30.0
@@ -101,10 +105,14 @@ set ram_hold_uncertainty 0.15
 set partition_hold_uncertainty 0.15
 
 # global routing
-# Each layer keeps back the share of its tracks that detailed routing never fills. In the busiest
-# gcells the router filled 90 to 100% of Metal3 to Metal5 and of the TopMetal1 tracks between the
-# straps without a violation, but no more than 75 to 85% of Metal2, which also carries pin access.
-set layer_adjustments {Metal2 0.4 Metal3 0.1 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+# Each layer keeps back the share of its tracks that detailed routing never fills (flow/track_use.py
+# on the routed DEF). Metal3 to Metal5 have 15 or 17 tracks in a gcell, of which a share of 0.1
+# leaves 13 or 15 once rounded down (87 to 88%), while detailed routing filled 91 to 93% of them in
+# the busiest 1% of gcells and up to 100% without a violation: 0.05 leaves 14 or 16 (93 to 94%).
+# Metal2 also carries pin access, and was filled up to 87%: 0.2. TopMetal1 keeps nothing back: a
+# gcell holds two or three of its tracks between the straps, 0.1 rounded that down to one or two,
+# and detailed routing filled every track left between the straps.
+set layer_adjustments {Metal2 0.2 Metal3 0.05 Metal4 0.05 Metal5 0.05 TopMetal1 0.0}
 set route_setup_margin 0.05
 
 # antennas

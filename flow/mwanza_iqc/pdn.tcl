@@ -54,7 +54,11 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width -spacing $tm1
 set tm2_pair [expr {2 * $tm2_strap_width + $tm2_pair_spacing}]
 add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_strap_width -spacing $tm2_pair_spacing -pitch $tm2_strap_pitch \
     -offset [expr {($port_band - $tm2_pair) / 2}] -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The vias from the rails to the straps are four cuts wide, not the strap's ten: a full-width
+# stack at every rail took eight of the fifteen Metal2 and Metal4 tracks in each gcell along a
+# strap. Four cuts carry 1.6 mA at the kit's 0.4 mA a cut, more than the 0.88 mA that a 0.44 um
+# rail may bring from both sides at 1 mA/um.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # capture RAM grid
