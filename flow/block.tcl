@@ -33,6 +33,9 @@ set sync_first_stage {(^|\.)stage1(\$|\[|$)}
 set spare_share 0.01
 set spare_clearance 10.0
 
+# buffers that may stand on a port net, and are kept there once placed
+set port_buffer_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # cells that layout may not add
 set layout_dont_use {
     sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sighold

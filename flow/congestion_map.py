@@ -4,9 +4,10 @@
     congestion_map.py LEVEL.def CONGESTION.rpt OUT.png --lef LEF... [--scale UM_PER_PIXEL] [--window X0 Y0 X1 Y1]
                       [--log GRT.log --route first|final]
 
-The router writes no congestion report for a route without overflow. With --log, a missing report
-is read as no overflow only where the log's congestion table of that route (the first or the last
-in the log) totals zero; otherwise it fails.
+The router writes a congestion report only for a route with overflow, and a later route without
+any writes the earlier route's markers into its own report. With --log, the route's congestion
+table in that log (the first or the last) decides: at a total of zero the map has no marks,
+whatever the report holds; otherwise the report must exist and give the marks.
 """
 
 import argparse
@@ -66,13 +67,16 @@ def main():
 
     sizes, _ = read_sizes(args.lef)
     die, components = read_def(args.def_file)
-    if Path(args.report).is_file():
-        overflow = read_overflow(args.report)
-    elif args.log and args.log.is_file():
+    total = None
+    if args.log:
         totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)$", args.log.read_text(errors="replace"), re.M)
-        if not totals or int(totals[0 if args.route == "first" else -1]):
-            sys.exit(f"{args.report}: no report, and {args.log} does not show a route without overflow")
+        if not totals:
+            sys.exit(f"{args.log}: no congestion table")
+        total = int(totals[0 if args.route == "first" else -1])
+    if total == 0:
         overflow = []
+    elif Path(args.report).is_file():
+        overflow = read_overflow(args.report)
     else:
         sys.exit(f"{args.report}: no such report")
     scale = args.scale

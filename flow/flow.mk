@@ -13,7 +13,8 @@ TOP_RTL ?= $(CHANNEL_RTL) $(sort $(wildcard rtl/top/*.sv))
 FLOW_COMMON := flow/load.tcl flow/block.tcl flow/tracks.tcl flow/constraints.tcl flow/scale_rules.py $(LAYOUT_HOOKS) flow/block_diodes.tcl \
 	flow/spares.tcl flow/decap.tcl
 CHANNEL_SETTINGS := $(FLOW_COMMON) flow/iqc_channel/config.tcl constraints/iqc_channel/func.sdc
-TOP_SETTINGS := $(FLOW_COMMON) flow/mwanza_iqc/config.tcl constraints/mwanza_iqc/func.sdc
+TOP_SETTINGS := $(FLOW_COMMON) flow/mwanza_iqc/config.tcl flow/mwanza_iqc/scan_clock.tcl flow/mwanza_iqc/ring_balance.tcl \
+	constraints/mwanza_iqc/func.sdc constraints/mwanza_iqc/shift.sdc
 PARTITION_VIEWS := $(CHANNEL)/iqc_channel.lef $(foreach corner,slow typ fast,$(CHANNEL)/iqc_channel_$(corner).lib)
 
 # Repair after the clock tree works on the slow and the fast corner together.

@@ -18,6 +18,9 @@ foreach {layer adjustment} $layer_adjustments {
 
 set report $results/reports/5_1_grt
 file mkdir [file dirname $report]
+# The router writes a congestion report only for a route with overflow, so none may stand from an
+# earlier run.
+file delete -force $report.first.congestion.rpt $report.congestion.rpt
 global_route -congestion_report_file $report.first.congestion.rpt -keep_to_tracks -verbose
 
 # repair on routed estimates
@@ -37,6 +40,7 @@ global_route -end_incremental
 # final route
 # Repair and the diodes were routed incrementally. The guides come from a full route of the final
 # netlist on the layers' own tracks, whose overflow is then the one that detailed routing meets.
+file delete -force $report.congestion.rpt
 global_route -congestion_report_file $report.congestion.rpt -keep_to_tracks -verbose
 check_placement
 check_antennas -report_file $report.antenna.rpt

@@ -11,8 +11,24 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 source flow/spares.tcl
 
 # port buffers
-# Every port that switches gets a buffer of its own. The clock port is left to the tree.
+# Every port that switches gets a buffer of its own. The clock port is left to the tree. A port that
+# timing-driven placement had already given a buffer keeps that one. Setup repair removes buffers
+# where that gains slack, and once took the reset port's, so every buffer on a port net is kept from
+# repair.
 buffer_ports
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    # clk_scan's feed to the root muxes is rebuilt after placement (flow/mwanza_iqc/scan_clock.tcl).
+    if {[$bterm getName] eq "clk_scan"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] in $port_buffer_cells} { lappend port_buffers [$inst getName] }
+    }
+}
+set_dont_touch $port_buffers
+puts "port buffers kept from repair: [llength $port_buffers]"
 
 # slew, load, fanout and wire length
 # scan_en and test_mode stand under case analysis in func, and get their buffer trees here too.

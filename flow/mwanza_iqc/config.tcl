@@ -6,7 +6,9 @@
 # between them and a narrow one over them.
 set strip_utilization 0.60
 set layout_growth 0.15
-set strip_band_min 44.88
+# The bands under and between the RAMs are 48.66 um or more; with the band over them, the stack of
+# 342.44 um is unchanged since RTL freeze, and so is the outline.
+set strip_band_min 48.66
 
 # The channel between the partitions and the strip is 15.12 um wider than the others: the partitions'
 # north pins rise there, and its east end over each partition's coefficient ports was the tightest
@@ -30,10 +32,12 @@ set pair_side {east east east east}
 set ram_halo_x 4.8
 set ram_halo_y 3.78
 
-# No RAM pins face the band over a pair, so it keeps four rows, and the rest of the strip's height
+# No RAM pins face the band over a pair, so it keeps two rows, and the rest of the strip's height
 # goes to the band under the pair and the gap between its RAMs, where the pins are. Every wire
-# between a pair's pins and the column west of it enters those two bands at their west end.
-set over_band 15.12
+# between a pair's pins and the column west of it enters those two bands at their west end. Routed,
+# the band over the pairs used 11% of its horizontal tracks on average, those under and between
+# them 49 to 67%, so a row went from the first to each of the others.
+set over_band 7.56
 
 # clock root
 # The root mux stands two rows under the north edge, each regional gate 6 um to one side of it. The
@@ -106,13 +110,14 @@ set partition_hold_uncertainty 0.15
 
 # global routing
 # Each layer keeps back the share of its tracks that detailed routing never fills (flow/track_use.py
-# on the routed DEF). Metal3 to Metal5 have 15 or 17 tracks in a gcell, of which a share of 0.1
-# leaves 13 or 15 once rounded down (87 to 88%), while detailed routing filled 91 to 93% of them in
+# on the routed DEF). Metal3 and Metal4 have 15 or 17 tracks in a gcell, of which a share of 0.1
+# leaves 13 or 15 once rounded down (87 to 88%), while detailed routing filled 91 to 96% of them in
 # the busiest 1% of gcells and up to 100% without a violation: 0.05 leaves 14 or 16 (93 to 94%).
-# Metal2 also carries pin access, and was filled up to 87%: 0.2. TopMetal1 keeps nothing back: a
+# In the bands under the RAM pairs it filled 99% of Metal5 in the busiest 1% of gcells: 0. Metal2
+# also carries pin access, and was filled up to 87%: 0.2. TopMetal1 keeps nothing back either: a
 # gcell holds two or three of its tracks between the straps, 0.1 rounded that down to one or two,
 # and detailed routing filled every track left between the straps.
-set layer_adjustments {Metal2 0.2 Metal3 0.05 Metal4 0.05 Metal5 0.05 TopMetal1 0.0}
+set layer_adjustments {Metal2 0.2 Metal3 0.05 Metal4 0.05 Metal5 0.0 TopMetal1 0.0}
 set route_setup_margin 0.05
 
 # antennas
