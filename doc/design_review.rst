@@ -159,12 +159,14 @@ changed the flow and the records, not the RTL.
        3,020 tracks (top) over capacity, most of them against layer
        adjustments stricter than what detailed routing fills.
      - medium
-     - Adjustments from detailed routing's track use, a taller and partly
-       less dense RAM gap in the partition, pin bands at the top widened from
-       the band over each pair, and a wider channel under the strip. 5 and 66
-       tracks remain, listed in ``signoff/pending``.
+     - Adjustments from detailed routing's track use, without the rounding
+       that halved TopMetal1; rail-to-strap vias four cuts wide; TopMetal1
+       straps at the top clear of the RAM pairs' ends; a routing channel east
+       of the partition's RAMs; a taller and partly less dense RAM gap in the
+       partition, and taller pin bands at the top. Detailed routing follows a
+       full route of the final netlist. No overflow remains at either level.
      - ``runs/route_overflow.rst``; the route check in CI fails on any
-       overflow not listed
+       overflow of the final route
    * - L2
      - Antennas on nets into the partitions were never checked with the
        stricter deck, and 42 pin diodes were cut off from their pins by hold

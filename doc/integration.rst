@@ -50,34 +50,35 @@ cross the block, since TopMetal2 is the top layer.
 ==========  =====  =================  ==================================
 level       limit  static drop        from
 ==========  =====  =================  ==================================
-top         1.5%   0.275% (3.30 mV)   release sign-off, worse supply
-partition   1.5%   0.050% (0.60 mV)   partition sign-off, worse supply
-block       3%     0.33%              the sum
+top         1.5%   0.269% (3.23 mV)   release sign-off, worse supply
+partition   1.5%   0.101% (1.21 mV)   partition sign-off, worse supply
+block       3%     0.37%              the sum
 ==========  =====  =================  ==================================
 
 The two levels' drops add up, since each partition is fed where the top's
 straps cross its pins. Of the specification's 3% static drop, shared as 1.5%
-in each level, the block as built takes 0.33%. A chip held to 3% from its pads
-to the cells therefore has 2.67% (about 32 mV at 1.20 V) for its grid up to
+in each level, the block as built takes 0.37%. A chip held to 3% from its pads
+to the cells therefore has 2.63% (about 32 mV at 1.20 V) for its grid up to
 the strap ends. Because the limits alone would let the block take all 3%, a
 changed layout must be measured again.
 
 =========================  ========  ===============  ============
 figure                     value     corner           from
 =========================  ========  ===============  ============
-full load, sign-off        144.0 mW  typical, 1.20 V  release sign-off
-full load, open timer      145.1 mW  typical, 1.20 V  trunk report
-full load, project count   97.6 mW   slow, 1.08 V     trunk report
-idle, project count        1.65 mW   typical, 1.20 V  trunk report
+full load, sign-off        140.9 mW  typical, 1.20 V  release sign-off
+full load, open timer      145.1 mW  typical, 1.20 V  trunk report, 1.0
+full load, project count   94.9 mW   slow, 1.08 V     trunk report
+idle, project count        1.62 mW   typical, 1.20 V  trunk report
 =========================  ========  ===============  ============
 
 Full load is all four channels enabled, from 129,017.4 to 145,018.2 ns of the
 testbench's workload run (``+test=workload``, seed 1), simulated without cell
 delays. Idle is all channels disabled with no calibration run, from 147,478.4
 to 160,812.4 ns. Sign-off's top counts each partition at its own run's
-34.4 mW, which carries channel 0's activity. The open timer, which takes each
-channel's own activity, reads 145.1 mW, and the supply should be sized for
-that (about 120 mA). The project count is
+33.6 mW, which carries channel 0's activity. The open timer, which takes each
+channel's own activity, read 145.1 mW on the layout of release 1.0, where
+sign-off read 144.0 mW, and the supply should be sized for that (about
+120 mA). The project count is
 the trunk report's own, which takes the clock-pin internal power of the kit's
 scan flops once where sign-off and the open timer take it twice. No figure
 was taken at the fast corner.
@@ -99,9 +100,9 @@ Clocks
 =============  ========  ============================================  ==================
 pin            period    source                                        slow model minimum
 =============  ========  ============================================  ==================
-``clk_dsp``    6.667 ns  the clock that launches the ADC samples       6.575 ns
-``clk_ring``   40 ns     the ring, asynchronous to ``clk_dsp``         11.97 ns
-``clk_scan``   40 ns     the tester, in shift only                     11.17 ns
+``clk_dsp``    6.667 ns  the clock that launches the ADC samples       6.580 ns
+``clk_ring``   40 ns     the ring, asynchronous to ``clk_dsp``         13.02 ns
+``clk_scan``   40 ns     the tester, in shift only                     12.22 ns
 =============  ========  ============================================  ==================
 
 With ``test_mode`` low ``clk_scan`` reaches no register and should be held
@@ -118,12 +119,12 @@ at the block's ports.
 ==========  =======  ==================  ======================
 clock       corner   model latency (ns)  mean at port registers
 ==========  =======  ==================  ======================
-clk_dsp     slow     1.995 to 2.424      2.315 ns
-clk_dsp     fast     0.825 to 0.978      0.958 ns
-clk_ring    slow     2.149 to 2.160      2.236 ns
-clk_ring    fast     0.936 to 0.941      0.992 ns
-clk_scan    slow     3.010 to 4.350      3.351 ns
-clk_scan    fast     1.231 to 1.831      1.403 ns
+clk_dsp     slow     1.913 to 2.349      2.210 ns
+clk_dsp     fast     0.773 to 0.947      0.920 ns
+clk_ring    slow     2.109 to 2.117      2.213 ns
+clk_ring    fast     0.924 to 0.928      0.991 ns
+clk_scan    slow     2.857 to 4.187      3.200 ns
+clk_scan    fast     1.157 to 1.770      1.362 ns
 ==========  =======  ==================  ======================
 
 The trunk report times the trees flat from the clock port through each
@@ -132,11 +133,11 @@ partition's tree to each flop and RAM, with the 5% derates.
 =======================  ==============  ==========  ==============
 mode, corner             insertion (ns)  block skew  partition skew
 =======================  ==============  ==========  ==============
-func, slow               1.924 to 2.578  0.430 ns    0.135 ns
-func, fast               0.775 to 1.017  0.152 ns    0.049 ns
-shift, slow              2.856 to 3.608  0.430 ns    0.135 ns
-shift, fast              1.151 to 1.432  0.152 ns    0.049 ns
-shift, slow, ring tree   4.119 to 4.564
+func, slow               1.837 to 2.489  0.437 ns    0.141 ns
+func, fast               0.723 to 0.981  0.174 ns    0.076 ns
+shift, slow              2.710 to 3.453  0.437 ns    0.141 ns
+shift, fast              1.081 to 1.377  0.174 ns    0.076 ns
+shift, slow, ring tree   3.966 to 4.393
 limit                    5.1 at most     0.8 ns      0.6 ns
 =======================  ==============  ==========  ==============
 
@@ -183,13 +184,13 @@ ports                                            clock        budget  mode
 every other data port                            clk_scan     20 ns   shift
 ===============================================  ===========  ======  =====
 
-The top's sign-off met every budget, with worst output slacks of 0.686 ns for
-setup (``scan_out[15]``, slow) and 0.088 ns for hold (``ring_out[2]``, fast).
+The top's sign-off met every budget, with worst output slacks of 0.854 ns for
+setup (``scan_out[15]``, slow) and 0.080 ns for hold (``ring_out[2]``, fast).
 
 The models are written from the flat routed block and carry the func arcs
 with the scan ports' shift arcs on ``clk_scan``. The views check compares the
 slow model with flat timing at 21 ports and passes on this layout, within
-0.013 ns. Timing ``adc0_i[0]``, ``tone_ack`` and ``bf0_i[0]`` on both, with
+0.006 ns. Timing ``adc0_i[0]``, ``tone_ack`` and ``bf0_i[0]`` on both, with
 and without derates, shows what the models hold:
 
 * Setup and hold constraints at the inputs include the SDC's 5% derates.

@@ -9,24 +9,24 @@ its clock.
 Top ports (``mwanza_iqc``)
 --------------------------
 
-==================================  =====  =====  ==========  ===================================
-port                                dir    bits   clock       notes
-==================================  =====  =====  ==========  ===================================
-``adcC_i``, ``adcC_q`` (C = 0..3)   in     12     clk_dsp     south edge, under partition C
-``bfC_i``, ``bfC_q``                out    14     clk_dsp     north edge, above partition C
-``bfC_valid``                       out    1      clk_dsp     data is 0 while this is 0
-``tone_req``                        out    1      clk_dsp     west; asks for the calibration tone
-``tone_ack``                        in     1      clk_dsp     west; the tone is present (level)
-``tone_sync``                       in     1      clk_dsp     west; tone phase zero (pulse)
-``ring_in``, ``ring_in_valid``      in     8, 1   clk_ring    west; ring bytes in
-``ring_out``, ``ring_out_valid``    out    8, 1   clk_ring    west; ring bytes out
-``clk_dsp``                         in     1                  north edge, middle
-``clk_ring``, ``clk_scan``          in     1                  west
-``rst_dsp_n``, ``rst_ring_n``       in     1      async       west; active low
-``test_mode``, ``scan_en``          in     1      static      west; 0 in func mode
-``scan_in``, ``scan_out``           in/out 20     clk_scan    west; chain 4C+j runs through
-                                                              partition C, 16 to 19 are the top's
-==================================  =====  =====  ==========  ===================================
+==================================  ======  =====  ==========  ===================================
+port                                dir     bits   clock       notes
+==================================  ======  =====  ==========  ===================================
+``adcC_i``, ``adcC_q`` (C = 0..3)   in      12     clk_dsp     south edge, under partition C
+``bfC_i``, ``bfC_q``                out     14     clk_dsp     north edge, above partition C
+``bfC_valid``                       out     1      clk_dsp     data is 0 while this is 0
+``tone_req``                        out     1      clk_dsp     west; asks for the calibration tone
+``tone_ack``                        in      1      clk_dsp     west; the tone is present (level)
+``tone_sync``                       in      1      clk_dsp     west; tone phase zero (pulse)
+``ring_in``, ``ring_in_valid``      in      8, 1   clk_ring    west; ring bytes in
+``ring_out``, ``ring_out_valid``    out     8, 1   clk_ring    west; ring bytes out
+``clk_dsp``                         in      1                  north edge, middle
+``clk_ring``, ``clk_scan``          in      1                  west
+``rst_dsp_n``, ``rst_ring_n``       in      1      async       west; active low
+``test_mode``, ``scan_en``          in      1      static      west; 0 in func mode
+``scan_in``, ``scan_out``           in/out  20     clk_scan    west; chain 4C+j runs through
+                                                                partition C, 16 to 19 are the top's
+==================================  ======  =====  ==========  ===================================
 
 Input and output budgets are counted from the mean clock arrival at the port
 registers: ADC inputs 2.4 ns, beamformer outputs 3.3 ns, tone signals 3.0 ns,
@@ -35,32 +35,32 @@ ring signals 16 ns on ``clk_ring``.
 Partition ports (``iqc_channel``)
 ---------------------------------
 
-===================  =====  =====  ======  ==============================================
-port                 dir    bits   edge    notes
-===================  =====  =====  ======  ==============================================
-``clk_dsp``          in     1      north   the partition's clock, from its regional gate
-``rst_dsp_n``        in     1      north   asynchronous, synchronized inside
-``test_mode``        in     1      north   static
-``scan_en``          in     1      north   static in func mode
-``scan_in``          in     4      north   chains 0 to 3
-``scan_out``         out    4      north
-``adc_i``, ``adc_q`` in     12     south   one sample per cycle
-``out_i``, ``out_q`` out    14     north   0 while ``out_valid`` is 0
-``out_valid``        out    1      north
-``raw_i``, ``raw_q`` out    12     north   the ADC input register
-``raw_valid``        out    1      north   input valid of that sample
-``cfg_enable``       in     1      north   channel enable
-``cfg_dc_enable``    in     1      north
-``cfg_dc_shift``     in     4      north   change only while disabled
-``band_sel``         in     6      north   current band
-``band_load``        in     1      north   one-cycle pulse: reload ``band_sel``
-``coef_req``         in     1      north   held with its fields until ``coef_ack``
-``coef_write``       in     1      north   1 write, 0 read
-``coef_addr``        in     8      north   band * 4 + word
-``coef_wdata``       in     64     north
-``coef_ack``         out    1      north   one-cycle pulse
-``coef_rdata``       out    64     north   valid with ``coef_ack`` of a read
-===================  =====  =====  ======  ==============================================
+=====================  =====  =====  ======  ==============================================
+port                   dir    bits   edge    notes
+=====================  =====  =====  ======  ==============================================
+``clk_dsp``            in     1      north   the partition's clock, from its regional gate
+``rst_dsp_n``          in     1      north   asynchronous, synchronized inside
+``test_mode``          in     1      north   static
+``scan_en``            in     1      north   static in func mode
+``scan_in``            in     4      north   chains 0 to 3
+``scan_out``           out    4      north
+``adc_i``, ``adc_q``   in     12     south   one sample per cycle
+``out_i``, ``out_q``   out    14     north   0 while ``out_valid`` is 0
+``out_valid``          out    1      north
+``raw_i``, ``raw_q``   out    12     north   the ADC input register
+``raw_valid``          out    1      north   input valid of that sample
+``cfg_enable``         in     1      north   channel enable
+``cfg_dc_enable``      in     1      north
+``cfg_dc_shift``       in     4      north   change only while disabled
+``band_sel``           in     6      north   current band
+``band_load``          in     1      north   one-cycle pulse: reload ``band_sel``
+``coef_req``           in     1      north   held with its fields until ``coef_ack``
+``coef_write``         in     1      north   1 write, 0 read
+``coef_addr``          in     8      north   band * 4 + word
+``coef_wdata``         in     64     north
+``coef_ack``           out    1      north   one-cycle pulse
+``coef_rdata``         out    64     north   valid with ``coef_ack`` of a read
+=====================  =====  =====  ======  ==============================================
 
 Every partition port but the clock, the reset and the static test inputs is
 driven by a register or feeds a register (or a RAM input) directly, and is

@@ -456,9 +456,9 @@ reset never lands in a RAM's sampling window.
 reset           minimum     what it does alone
 ==============  ==========  =================================================
 ``rst_dsp_n``   160 ns      Every ``clk_dsp`` control register clears:
-                (24 cycles  channels disabled, tags zero, calibration
-                of clk_dsp) idle, outputs 0 and not valid, all registers at
-                            their reset values. RAM contents stay. The ring
+                (24         channels disabled, tags zero, calibration
+                cycles of   idle, outputs 0 and not valid, all registers at
+                clk_dsp)    their reset values. RAM contents stay. The ring
                             node answers every request with NOT_READY until
                             the ``clk_dsp`` side is out of reset, and a
                             request it had taken completes at most once.
@@ -546,8 +546,8 @@ cuts carry more than a rail may.
 At the top each channel's two capture RAMs stand stacked over the east part of
 its partition, so the partition's north pins face a free column of the strip.
 The band under each pair and the gap between its RAMs, which the RAM pins face,
-are 45.4 and 47.5 um tall, and the band over the pair, which no pin faces,
-13.5 um.
+are 49.1 and 51.3 um tall, and the band over the pair, which no pin faces,
+6.0 um, the RAM's halo and a routing band without rows.
 The clock root and the eight regional gates sit in the free middle column with
 the ``gate_ctrl`` registers fenced beside them, and ``ring_if`` and
 ``regfile`` stand at the west end next to their pins. Top signals use Metal2

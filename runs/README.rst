@@ -32,20 +32,29 @@ signoff_top         mwanza_iqc   sign-off, PASS, this layout   +0.190   0       
 release             iqc_channel  release sign-off, PASS        +0.166   0       +0.080  5         0    393,986
 release             mwanza_iqc   release sign-off, PASS        +0.190   0       +0.074  66        0    310,803
 release             both         clean checkout of 344c04e     +0.166   0       +0.074  5 / 66    0
+route_overflow      iqc_channel  detailed route, no overflow   +0.291   0       +0.071  0         0
+route_overflow      mwanza_iqc   detailed route, no overflow   +0.087   0       +0.083  0         0
+signoff_channel     iqc_channel  sign-off, FAIL, port buffer   +0.238   0       +0.048  0         0
+signoff_channel     iqc_channel  sign-off, PASS, 91e0aaa       +0.376   0       +0.054  0         0    392,293
+signoff_top         mwanza_iqc   sign-off, PASS, 91e0aaa       +0.159   0       +0.073  0         0    311,529
 ==================  ===========  ============================  =======  ======  ======  ========  ===  ==========
 
 Figures marked * are synthesis's own estimate of the layout. Placement figures rest on ideal
 clocks and on the partition's abstract and placed timing view, so they are estimates. Routed
-figures rest on extracted parasitics, and the top's on the routed partition's views. Overflow is global routing's, in tracks over the
-adjusted capacity.
+figures rest on extracted parasitics, and the top's on the routed partition's views. Overflow is
+global routing's, in tracks over the adjusted capacity; from the second pass of ``route_overflow``
+on, it is that of the final route, whose guides detailed routing follows, and the first route's was
+0 as well.
 
 Other records: ``trunk.rst`` (the trunk report in every mode and corner, ``trunk_report.txt``),
 ``antenna_strict.rst`` (the stricter antenna deck) and ``release.rst`` (the sign-off of release
 1.0 and the clean-checkout run).
 
-Congestion maps of the global route before and after ``route_overflow``, written by
-``flow/congestion_map.py``: ``congestion_channel_before.png``, ``congestion_channel_after.png``,
-``congestion_top_before.png``, ``congestion_top_after.png``.
+Congestion maps of the global route before and after the first pass of ``route_overflow``, written
+by ``flow/congestion_map.py``: ``congestion_channel_before.png``, ``congestion_channel_after.png``,
+``congestion_top_before.png``, ``congestion_top_after.png``; and of the final routes after its
+second pass, with no gcell over capacity: ``congestion_channel_final.png``,
+``congestion_top_final.png``.
 
 Pictures of the placed and routed levels, written by ``make images``:
 

@@ -50,6 +50,15 @@ On the release layout
     no markers in any rule
     Antenna (strict deck): PASS
 
+On the layout without global-route overflow (91e0aaa)
+------------------------------------------------------
+
+``make checks-antenna`` on the top's GDS of 91e0aaa::
+
+    /var/cache/mwanza-iqc/build/mwanza_iqc/final.gds, cell mwanza_iqc: 2859580 GatPoly shapes, deck ran 10.3 min, threads 4
+    no markers in any rule
+    Antenna (strict deck): PASS
+
 Not done
 --------
 

@@ -98,3 +98,36 @@ Not checked
 -----------
 
 The partition's timing is its own. Flat timing across its pins is the project's own check.
+
+Layout without global-route overflow (91e0aaa)
+----------------------------------------------
+
+The second pass of ``runs/route_overflow.rst`` moved the RAMs 24 um from the east edge and narrowed
+the rail-to-strap vias. Its first sign-off run, at 7680015, failed one item::
+
+    FAIL  electrical   18 of 19 items passed
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_dsp_n
+
+Timing-driven placement had put a buffer on ``rst_dsp_n``, so the flow's port buffering passed the
+port by, and setup repair then removed that buffer. Every buffer on a port net is now kept from
+repair (``flow/legalize.tcl``). The run on 91e0aaa, with ``--record``,
+``--out build/signoff-runs/iqc_channel``::
+
+    SIGNOFF PASS iqc_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=====================================  ===========  =============
+figure                                 release 1.0  91e0aaa
+=====================================  ===========  =============
+setup slack, func, slow (ns)           +0.166       +0.376
+hold slack, fast (ns)                  +0.080       +0.054
+clock latency, slow (ns)               1.292        1.215
+clock skew (ns)                        0.127        0.115
+static drop (% of supply)              0.050        0.101
+power at full load (mW)                34.4         33.6
+cell area (um2)                        393,986      392,293
+placed cells                           28,085       27,956
+=====================================  ===========  =============
+
+The static drop doubled with the four-cut vias from the rails to the straps, and stays a
+fifteenth of the level's 1.5%. The worst point (1.21 mV) is a register near the west edge.
+

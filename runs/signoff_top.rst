@@ -156,3 +156,29 @@ Not checked, or open
 - The top's figures at the partition pins rest on the partition's timing views.
 - On the earlier layouts flat timing's shift hold at the fast corner was exactly the flow's
   0.05 ns margin. On this layout it is +0.096 ns.
+
+Layout without global-route overflow (91e0aaa)
+----------------------------------------------
+
+The top run on 91e0aaa, after the partition's, with the partition's power set to its run's
+33.6 mW, ``--record`` and ``--out build/signoff-runs/mwanza_iqc``::
+
+    SIGNOFF PASS mwanza_iqc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+====================================  =================  =================
+figure                                release 1.0        91e0aaa
+====================================  =================  =================
+setup slack, func, slow (ns)          +0.190             +0.159
+hold slack, func, fast (ns)           +0.074             +0.073
+hold slack, shift, fast (ns)          +0.087             +0.098
+clock latency, slow (ns)              3.351              3.200
+static drop (% of supply)             0.275              0.269
+power at full load (mW)               144.0              140.9
+cell area (um2), own cells            310,803            311,529
+placed cells                          19,729             19,933
+====================================  =================  =================
+
+The project's own checks passed on this layout. Flat timing reads +0.263 ns of setup in func at
+the slow corner and +0.086 and +0.075 ns of hold in func and shift at the fast corner, with every
+partition pin inside its half-period split.
+

@@ -48,8 +48,23 @@ design::
     iqc_channel: EQUIVALENT (exit 0)
 
 Detailed routing of the four nets took 0.8 s. The same change on the layout before the partition's
-RAM gap grew (``_31990_`` onto ``spare_13_0``) gave the same figures. The top's ECO target
-(``eco-spare-top``) was not run.
+RAM gap grew (``_31990_`` onto ``spare_13_0``) gave the same figures.
+
+The top's target ran too, in a scratch build of the flow at 91e0aaa with 4 threads
+(``BUILD=/var/cache/mwanza-iqc/eco-top/build``), moving the NAND2 ``_13523_``, the one nearest a
+spare of its master, onto ``spare_13_1``. Nothing of it is in the design::
+
+    gate _13523_ spare spare_13_1 master sg13g2_nand2_1
+    nets_routed 4
+    cells_moved 0
+    router_violations 0
+    wiring_faults 0
+    unrouted_nets 0
+
+    mwanza_iqc: EQUIVALENT (exit 0)
+
+The incremental global route took 0.16 s and detailed routing of the four nets 0.47 s. The proof
+compares the patched netlist with the RTL, with the partitions compared at their pins.
 
 Decap cells
 -----------

@@ -6,7 +6,8 @@ insertion (2.25 ns) sat beside a sign-off clock latency of 3.065 ns with no word
 its full load of 262.6 mW was far from sign-off's 141.9 mW over the same window. The check
 (``checks/trunk.py``, ``make checks-trunk``) now covers both modes at both corners, counts the 16
 RAM clock pins as sinks, states what each figure counts, and takes power from the workload run on
-the routed netlists. The report of this layout is ``runs/trunk_report.txt``.
+the routed netlists. ``runs/trunk_report.txt`` is the report of the layout of 91e0aaa, the one
+whose global routes end without overflow; the figures below are from it unless a layout is named.
 
 Insertion and skew
 ------------------
@@ -14,25 +15,25 @@ Insertion and skew
 Insertion counts from the block's clock port (``clk_dsp`` in func, ``clk_scan`` in shift) to the
 clock pin of every flop and RAM, through each partition's own tree, as the late arrival with the
 5% derate. The slow corner now uses the slow extraction, as sign-off does, which took func at the
-slow corner from 2.25 to 2.35 ns in the partitions. The largest figures of this layout::
+slow corner from 2.25 to 2.35 ns in the partitions. The largest figures::
 
-    clk_dsp in func at the slow corner: block 1.924 to 2.578 ns, skew 0.430 ns; partitions 0.135 ns
-    clk_scan in shift at the slow corner: block 2.856 to 3.608 ns, skew 0.430 ns; ring 4.564 ns
-    Largest insertion: 4.564 ns in shift at the slow corner, at u_ring_if.u_node.response_data[3]$_DFFE_PP_/CLK (limit 5.1 ns).
+    clk_dsp in func at the slow corner: block 1.837 to 2.489 ns, skew 0.437 ns; partitions 0.141 ns
+    clk_scan in shift at the slow corner: block 2.710 to 3.453 ns, skew 0.437 ns; ring 4.393 ns
+    Largest insertion: 4.393 ns in shift at the slow corner, at u_ring_if.u_node.response_data[1]$_DFFE_PP_/CLK (limit 5.1 ns).
 
 In shift, ``clk_scan`` also drives the ``clk_ring`` tree, which is delayed at its root to meet
 ``clk_dsp`` in func and so runs about 1 ns later than the trunk there. Its 60 registers have a row
 of their own and are held to the insertion limit. The skew limits cover the trunk: across both
-trees the spread is 1.340 ns at the slow corner, and ``shift.sdc`` cuts the hold checks between
+trees the spread is 1.331 ns at the slow corner, and ``shift.sdc`` cuts the hold checks between
 them, since no chain crosses between the trees.
 
 Sign-off's clock latency is a different measure: the mean, not the largest, arrival without
 derates, over the top's own registers alone (its top run sees each partition as one Liberty cell),
 for the clock, mode and corner where that mean is largest. That is ``clk_scan`` in shift at the
 slow corner, because ``clk_scan`` reaches the root muxes about 0.94 ns after ``clk_dsp`` does in
-func. The report takes sign-off's measure on the same layout as 3.304 ns, and sign-off's top run
-of this layout reads 3.351 ns (``runs/signoff_top.rst``). The 3.065 ns of 1b42c8e was the same
-measure of that layout.
+func. The report takes sign-off's measure on the same layout as 3.149 ns, and sign-off's top run
+of that layout reads 3.200 ns (release 1.0: 3.304 and 3.351 ns). The 3.065 ns of 1b42c8e was the
+same measure of that layout.
 
 Power
 -----
@@ -40,11 +41,12 @@ Power
 Every net's toggles now come from the workload run on the routed netlists, in Verilator with cell
 models from the kit's Liberty, over the full-load and idle windows that the run's FIGURE lines
 mark. The run must pass its own checks. 99.7% of the leaf pins take their activity from it. At the
-typical corner the full load is 117.1 mW of standard cells and 0.36 mW of RAMs, and idle is 1.4%
-of full load (1.5% at the slow corner).
+typical corner the full load is 113.9 mW of standard cells and 0.36 mW of RAMs, and idle is 1.4%
+of full load (1.5% at the slow corner); release 1.0 read 117.1 mW.
 
-The activity equals sign-off's: for channel 0, all 97,103 pins carried the same toggle densities
-as in sign-off's partition run. Two differences of counting remain, and the report shows them:
+The comparison with sign-off's figures below was made on the layout of release 1.0, and its two
+causes stand unchanged. The activity equalled sign-off's: for channel 0, all 97,103 pins carried the
+same toggle densities as in sign-off's partition run. Two differences of counting remain:
 
 - The open timer that sign-off runs adds each input pin's unconditional internal-power group to
   the conditional ones in every state. The kit's scan flop has such a group on its clock pin, so

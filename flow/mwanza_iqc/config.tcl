@@ -32,11 +32,12 @@ set pair_side {east east east east}
 set ram_halo_x 4.8
 set ram_halo_y 3.78
 
-# No RAM pins face the band over a pair, so it keeps two rows, and the rest of the strip's height
-# goes to the band under the pair and the gap between its RAMs, where the pins are. Every wire
-# between a pair's pins and the column west of it enters those two bands at their west end. Routed,
-# the band over the pairs used 11% of its horizontal tracks on average, those under and between
-# them 49 to 67%, so a row went from the first to each of the others.
+# No RAM pins face the band over a pair, so it is kept to 6 um, the RAM's halo and a routing band
+# without rows, and the rest of the strip's height goes to the band under the pair and the gap
+# between its RAMs, where the pins are. Every wire between a pair's pins and the column west of it
+# enters those two bands at their west end. Routed, the band over the pairs used 11% of its
+# horizontal tracks on average, those under and between them 49 to 67%, so a row went from the
+# first to each of the others.
 set over_band 7.56
 
 # clock root

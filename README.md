@@ -19,34 +19,35 @@ with the floorplan and clocking), [doc/interface.rst](doc/interface.rst)
 block) and [doc/design_review.rst](doc/design_review.rst). The release note is
 [doc/release.rst](doc/release.rst).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 344c04e and the layout that `make` builds from it. A
-`make signoff` from a clean checkout of that commit passed in 34.1 minutes
-(`runs/release.rst`). The figures come from `signoff run --release` at both
-levels on that layout (SIGNOFF PASS at `iqc_channel` and `mwanza_iqc`), from the
-testbench's workload run, and from the project's own checks on the same layout.
+Release 1.1 is the layout that `make` builds from the commit that
+`runs/release.rst` names; it replaces release 1.0 (344c04e), whose global
+routes still overflowed. The figures come from `signoff run` at both levels on
+that layout (SIGNOFF PASS at `iqc_channel` and `mwanza_iqc`), from the
+testbench's workload run, and from the project's own checks on the same layout;
+`runs/release.rst` adds the release sign-off and the clean-checkout run.
 Timing is at the slow corner (1.08 V, 125 C) for setup and the fast corner for
 hold, with extracted parasitics, 5% OCV derates and the clock uncertainty.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clk_dsp period | 6.667 ns (150 MHz) | setup slack +0.166 ns (partition), +0.190 ns (top) | sign-off, both levels |
-| hold | no negative slack | +0.080 ns (partition), +0.074 ns func and +0.087 ns shift (top) | sign-off, both levels |
+| clk_dsp period | 6.667 ns (150 MHz) | setup slack +0.376 ns (partition), +0.159 ns (top) | sign-off, both levels |
+| hold | no negative slack | +0.054 ns (partition), +0.073 ns func and +0.098 ns shift (top) | sign-off, both levels |
 | throughput | one sample per cycle per channel | 1.000 | bench, `+test=workload` |
 | ADC to beamformer latency | at most 24 cycles, equal in every channel | 20 cycles, spread 0 | bench, `+test=workload` |
 | band change | at most 8 cycles | 7 cycles in every run that places a BAND write | bench, FIGURE `band_change_cycles` |
-| trunk insertion delay | at most 5.1 ns, every mode and corner | 2.58 ns func, 3.61 ns shift (slow); 4.56 ns on the `clk_ring` tree in shift | `runs/trunk_report.txt` |
-| skew within a partition | at most 0.6 ns | 0.135 ns | `runs/trunk_report.txt` |
-| skew across the block | at most 0.8 ns | 0.430 ns | `runs/trunk_report.txt` |
-| idle standard-cell power | at most 15% of full load | 1.4% (1.64 mW against 117.1 mW, typical corner) | `runs/trunk_report.txt` |
-| static IR drop | 1.5% per level | 0.050% (partition), 0.275% (top), at full load | sign-off `ir` |
+| trunk insertion delay | at most 5.1 ns, every mode and corner | 2.49 ns func, 3.45 ns shift (slow); 4.39 ns on the `clk_ring` tree in shift | `runs/trunk_report.txt` |
+| skew within a partition | at most 0.6 ns | 0.141 ns | `runs/trunk_report.txt` |
+| skew across the block | at most 0.8 ns | 0.437 ns | `runs/trunk_report.txt` |
+| idle standard-cell power | at most 15% of full load | 1.4% (1.62 mW against 113.9 mW, typical corner) | `runs/trunk_report.txt` |
+| static IR drop | 1.5% per level | 0.101% (partition), 0.269% (top), at full load | sign-off `ir` |
 | outline | fixed at RTL freeze | 646.56 x 1217.16 um and 2702.88 x 1659.42 um, unchanged (1.63:1) | sign-off `goals` |
-| partition utilization | 62% | 63.8% by sign-off's count (cells and RAMs over the core) | sign-off `size` |
+| partition utilization | 62% | 63.6% (cells and RAMs over the core, from sign-off's cell area) | sign-off `size` |
 | channels between partitions | at most 30 um | 25.44 um | floorplan |
-| cells as placed | about 126,000 | 4 x 28,085 + 19,729 = 132,069, of which 1,230 are spares | sign-off `placement` |
+| cells as placed | about 126,000 | 4 x 27,956 + 19,933 = 131,757, of which 1,230 are spares | sign-off `placement` |
 | DRC and LVS | clean, no waiver | clean at both levels | sign-off `drc`, `lvs` |
-| global route | no overflow | 5 tracks (partition), 66 (top): **open** | `runs/route_overflow.rst` |
+| global route | no overflow | 0 tracks at both levels, in the first route and in the route that detailed routing follows | `runs/route_overflow.rst` |
 | antennas at partition pins | ratio at most 220 by the stricter deck | see `runs/antenna_strict.rst` | `checks-antenna` |
 | TopMetal2 spacing (TM2.bR) | 5 um between wide lines | no TopMetal2 line wider than 5 um | `checks-tm2` |
 | mutants | 85% of 30, 70% of 20 in control | 29/30 and 17/20 (top), 26/30 and 19/20 (partition) | sign-off `mutants` |
@@ -54,19 +55,17 @@ hold, with extracted parasitics, 5% OCV derates and the clock uncertainty.
 
 ## Status
 
-Closed: both levels pass `signoff run --release`, and the project's own checks
-pass on the same layout (scan shift through all 24 chains, known control
-outputs after reset, the trunk report in both modes at both corners, TopMetal2
-spacing, flat timing across the hierarchy, and the stricter antenna deck). The
-hand-off views build with `make handoff` and pass their own check. Spare cells
-sit at 1% on both levels, and a metal-only ECO onto a spare was proved equal to
-the RTL (`runs/spares_decap.rst`).
+Closed: both levels pass sign-off, and the project's own checks pass on the
+same layout (scan shift through all 24 chains, known control outputs after
+reset, the trunk report in both modes at both corners, TopMetal2 spacing, flat
+timing across the hierarchy, and the stricter antenna deck). Global routing
+ends without overflow at both levels. The hand-off views build with `make
+handoff` and pass their own check. Spare cells sit at 1% on both levels, and a
+metal-only ECO onto a spare was proved equal to the RTL at both levels
+(`runs/spares_decap.rst`).
 
 Open:
 
-- Global routing ends 5 tracks over capacity in the partition and 66 at the
-  top, none short of a layer's own tracks. Detailed routing finishes without a
-  violation, and the item stands in `signoff/pending`.
 - Two of the partition's surviving mutants (its reset asserted one edge late)
   are caught only by the project's own runs, since the assertions read inside
   the design, which sign-off's bench rules refuse (`make sim-late-reset`). The
@@ -80,11 +79,10 @@ What rests on estimates or is not checked:
   parasitics.
 - Power and static drop come from a simulation without cell delays, so glitch
   power is left out. Sign-off counts each scan flop's clock-pin energy twice and
-  each partition at channel 0's activity, so its full load (144.0 mW) is above
-  the trunk report's 117.5 mW (`runs/trunk.rst`).
+  each partition at channel 0's activity, so its full load (140.9 mW) is above
+  the trunk report's 114.3 mW (`runs/trunk.rst`).
 - The kit's SRAM views are used as given; the RAMs' insides are black boxes to
   LVS.
-- The top's ECO target (`eco-spare-top`) has not run.
 
 ## Building
 
