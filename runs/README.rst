@@ -37,6 +37,9 @@ route_overflow      mwanza_iqc   detailed route, no overflow   +0.087   0       
 signoff_channel     iqc_channel  sign-off, FAIL, port buffer   +0.238   0       +0.048  0         0
 signoff_channel     iqc_channel  sign-off, PASS, 91e0aaa       +0.376   0       +0.054  0         0    392,293
 signoff_top         mwanza_iqc   sign-off, PASS, 91e0aaa       +0.159   0       +0.073  0         0    311,529
+release             iqc_channel  release 1.1 sign-off, PASS    +0.376   0       +0.054  0         0    392,293
+release             mwanza_iqc   release 1.1 sign-off, PASS    +0.159   0       +0.073  0         0    311,529
+release             both         clean checkout of 75972cd     +0.376   0       +0.054  0 / 0     0
 ==================  ===========  ============================  =======  ======  ======  ========  ===  ==========
 
 Figures marked * are synthesis's own estimate of the layout. Placement figures rest on ideal
@@ -47,8 +50,8 @@ on, it is that of the final route, whose guides detailed routing follows, and th
 0 as well.
 
 Other records: ``trunk.rst`` (the trunk report in every mode and corner, ``trunk_report.txt``),
-``antenna_strict.rst`` (the stricter antenna deck) and ``release.rst`` (the sign-off of release
-1.0 and the clean-checkout run).
+``antenna_strict.rst`` (the stricter antenna deck) and ``release.rst`` (the sign-off of releases
+1.1 and 1.0, their clean-checkout runs and CI).
 
 Congestion maps of the global route before and after the first pass of ``route_overflow``, written
 by ``flow/congestion_map.py``: ``congestion_channel_before.png``, ``congestion_channel_after.png``,

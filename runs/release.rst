@@ -1,8 +1,80 @@
-Release 1.0
-===========
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 75972cd and the layout that ``make`` builds from it; the commits after it
+change only ``runs/`` and the README. It replaces release 1.0 (344c04e): the RTL, the outlines, the block's pins and its supply straps are the same, and the
+layout inside changed so that global routing ends without overflow (``route_overflow.rst``).
 
 Release sign-off
-----------------
+~~~~~~~~~~~~~~~~
+
+``signoff run --release`` ran at both levels, with ``--out build/signoff-release/LEVEL``, on the
+layout that ``make gds-channel views gds-top`` built at 91e0aaa. The commits after it change no
+layout stage but a comment in the top's settings, and the rebuild after that change gave DEFs and
+GDS files equal byte for byte to those signed off. The top's configuration takes the partition's
+power from the partition's run (33.6 mW)::
+
+    SIGNOFF PASS iqc_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS mwanza_iqc: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both runs compared their figures with ``runs/signoff.csv`` (``record``, 23 of 23 at each level),
+which the runs with ``--record`` on the same layout wrote. Sign-off notes that a release of over
+10,000 cells runs the kit's DRC deck without its extra rules and without the density check. The
+project's own checks passed on the same layout (``make checks``: scan shift, reset outputs, trunk,
+TopMetal2 spacing, flat timing), and so did the stricter antenna deck (10.3 minutes, no marker).
+``make handoff`` collected 32 files, and the views check passed within 0.006 ns of flat timing.
+
+=============================  ==================  ==================
+figure                         ``iqc_channel``     ``mwanza_iqc``
+=============================  ==================  ==================
+setup slack, slow (ns)         +0.376              +0.159
+hold slack, fast (ns)          +0.054              +0.073
+shift hold, fast (ns)          +0.054              +0.098
+power at full load, typ (mW)   33.6                140.9
+static drop (% of supply)      0.101               0.269
+placed cells                   27,956              19,933
+global route overflow          0                   0
+mutants, all / control         26/30, 19/20        29/30, 17/20
+=============================  ==================  ==================
+
+CI
+~~
+
+``.ci/run`` in a fresh clone of 75972cd, with ``build`` a link to an empty folder, an empty home
+folder and six threads, passed 10 of 10 steps in 10.0 minutes (599 s), the route check on both
+levels' final global routes included.
+
+Clean checkout
+~~~~~~~~~~~~~~
+
+``make signoff`` ran in a fresh clone of 75972cd, with ``build`` a link to an empty folder and an
+empty home folder, on eight threads. It rebuilt both levels from the RTL to GDS, ran ``signoff
+run`` at both levels, the project's own checks and the stricter antenna deck, and ended with exit 0
+after 33.4 minutes (2,003 s)::
+
+    SIGNOFF PASS iqc_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS mwanza_iqc: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    scan shift: PASS
+    reset outputs: PASS
+    trunk: PASS
+    TopMetal2 spacing: PASS
+    flat timing: PASS
+    Antenna (strict deck): PASS
+
+``lock`` had nothing to compare in a clone outside the project's working folder, and CI runs it;
+``record`` passed at both levels. Both routed DEFs of the clean run equal, byte for byte, those of
+the release sign-off above, and its figures are the same: setup +0.376 and +0.159 ns, hold +0.054
+and +0.073 ns, static drop 0.101 and 0.269%, full load 33.6 and 140.9 mW. The antenna deck ran
+10.5 minutes and found no marker.
+
+Release 1.0
+-----------
+
+Release sign-off
+~~~~~~~~~~~~~~~~
 
 ``signoff run --release`` ran at both levels, with ``--out build/signoff-release/LEVEL``, on the
 layout that ``make gds-channel views gds-top`` built at beb4277. No later commit changes a layout
@@ -31,7 +103,7 @@ mutants, all / control         26/30, 19/20        29/30, 17/20
 =============================  ==================  ==================
 
 Clean checkout
---------------
+~~~~~~~~~~~~~~
 
 ``make signoff`` ran in a fresh clone of 344c04e, the commit released as 1.0, with ``build`` a
 link to an empty folder. It rebuilt both levels from the RTL to GDS, ran ``signoff run`` at both

@@ -21,12 +21,13 @@ block) and [doc/design_review.rst](doc/design_review.rst). The release note is
 
 ## Release 1.1
 
-Release 1.1 is the layout that `make` builds from the commit that
-`runs/release.rst` names; it replaces release 1.0 (344c04e), whose global
-routes still overflowed. The figures come from `signoff run` at both levels on
-that layout (SIGNOFF PASS at `iqc_channel` and `mwanza_iqc`), from the
-testbench's workload run, and from the project's own checks on the same layout;
-`runs/release.rst` adds the release sign-off and the clean-checkout run.
+Release 1.1 is commit 75972cd and the layout that `make` builds from it; it
+replaces release 1.0 (344c04e), whose global routes still overflowed. A `make
+signoff` from a clean checkout of that commit passed in 33.4 minutes
+(`runs/release.rst`). The figures come from `signoff run --release` at both
+levels on that layout (SIGNOFF PASS at `iqc_channel` and `mwanza_iqc`), from
+the testbench's workload run, and from the project's own checks on the same
+layout.
 Timing is at the slow corner (1.08 V, 125 C) for setup and the fast corner for
 hold, with extracted parasitics, 5% OCV derates and the clock uncertainty.
 
@@ -55,8 +56,8 @@ hold, with extracted parasitics, 5% OCV derates and the clock uncertainty.
 
 ## Status
 
-Closed: both levels pass sign-off, and the project's own checks pass on the
-same layout (scan shift through all 24 chains, known control outputs after
+Closed: both levels pass `signoff run --release`, and the project's own checks
+pass on the same layout (scan shift through all 24 chains, known control outputs after
 reset, the trunk report in both modes at both corners, TopMetal2 spacing, flat
 timing across the hierarchy, and the stricter antenna deck). Global routing
 ends without overflow at both levels. The hand-off views build with `make
