@@ -27,3 +27,10 @@ proc repair_routed {rules setup_margin hold_margin} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $rules] -repair_args {-skip_pin_swap} -hold_args {-skip_pin_swap}
 }
+
+# global routing on the layers' own tracks
+# Without -keep_to_tracks the router takes closer tracks on the upper layers as a last resort once
+# it finds the die full, which changes the capacity that its overflow is counted against.
+proc route_on_tracks {report} {
+    global_route -congestion_report_file $report -keep_to_tracks -verbose
+}
