@@ -21,7 +21,7 @@ file mkdir [file dirname $report]
 # The router writes a congestion report only for a route with overflow, so none may stand from an
 # earlier run.
 file delete -force $report.first.congestion.rpt $report.congestion.rpt
-global_route -congestion_report_file $report.first.congestion.rpt -keep_to_tracks -verbose
+route_on_tracks $report.first.congestion.rpt
 
 # repair on routed estimates
 estimate_parasitics -global_routing
@@ -41,7 +41,7 @@ global_route -end_incremental
 # Repair and the diodes were routed incrementally. The guides come from a full route of the final
 # netlist on the layers' own tracks, whose overflow is then the one that detailed routing meets.
 file delete -force $report.congestion.rpt
-global_route -congestion_report_file $report.congestion.rpt -keep_to_tracks -verbose
+route_on_tracks $report.congestion.rpt
 check_placement
 check_antennas -report_file $report.antenna.rpt
 
