@@ -4,8 +4,11 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 is commit 75972cd and the layout that ``make`` builds from it; the commits after it
-change only ``runs/`` and the README. It replaces release 1.0 (344c04e): the RTL, the outlines, the block's pins and its supply straps are the same, and the
+Release 1.1 is commit 5148cf5 and the layout that ``make`` builds from it. The sign-off runs below
+ran on 91e0aaa and 75972cd; the two commits after those move the router's option for routing on
+the layers' own tracks from the global-route stage into ``tools/``, and ``make flow`` at 5148cf5
+rebuilt both routed DEFs equal byte for byte to those signed off. It replaces release 1.0
+(344c04e): the RTL, the outlines, the block's pins and its supply straps are the same, and the
 layout inside changed so that global routing ends without overflow (``route_overflow.rst``).
 
 Release sign-off
@@ -45,7 +48,8 @@ CI
 
 ``.ci/run`` in a fresh clone of 75972cd, with ``build`` a link to an empty folder, an empty home
 folder and six threads, passed 10 of 10 steps in 10.0 minutes (599 s), the route check on both
-levels' final global routes included.
+levels' final global routes included. At 5148cf5 it passed 10 of 10 again, on eight threads, in
+8.1 minutes (486 s).
 
 Clean checkout
 ~~~~~~~~~~~~~~

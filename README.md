@@ -21,10 +21,10 @@ block) and [doc/design_review.rst](doc/design_review.rst). The release note is
 
 ## Release 1.1
 
-Release 1.1 is commit 75972cd and the layout that `make` builds from it; it
+Release 1.1 is commit 5148cf5 and the layout that `make` builds from it; it
 replaces release 1.0 (344c04e), whose global routes still overflowed. A `make
-signoff` from a clean checkout of that commit passed in 33.4 minutes
-(`runs/release.rst`). The figures come from `signoff run --release` at both
+signoff` from a clean checkout of 75972cd, whose layout 5148cf5 rebuilds byte
+for byte, passed in 33.4 minutes (`runs/release.rst`). The figures come from `signoff run --release` at both
 levels on that layout (SIGNOFF PASS at `iqc_channel` and `mwanza_iqc`), from
 the testbench's workload run, and from the project's own checks on the same
 layout.
