@@ -16,7 +16,14 @@ from pathlib import Path
 
 MODES = ["func", "shift"]
 STAGE_LOGS = ["4_1_cts", "5_1_grt", "5_2_route", "6_1_final", "6_2_timing_func", "6_2_timing_shift"]
+CONGESTION_TOTAL = re.compile(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)$", re.M)
 UNMATCHED = re.compile(r"^\[WARNING \S+\] (.* not found\.|.* does nothing: .*)$", re.M)
+
+
+def route_totals(log):
+    """Overflow in tracks of each full global route in a stage log, from its congestion tables in
+    order: the first route's first, the final route's last. Incremental routes print no table."""
+    return [int(total) for total in CONGESTION_TOTAL.findall(log.read_text(errors="replace"))]
 
 
 def pending_keys(path):
@@ -65,13 +72,13 @@ def main():
     # fit. The first one, of the placed netlist, only gives repair its estimates, and is reported.
     log = args.results / "logs" / "5_1_grt.log"
     if log.is_file():
-        totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)$", log.read_text(errors="replace"), re.M)
+        totals = route_totals(log)
         if len(totals) < 2:
             failures.append(f"5_1_grt: {len(totals)} congestion reports where the first and the final global route give two")
         else:
             print(f"first global route: {totals[0]} tracks of overflow")
             print(f"final global route: {totals[-1]} tracks of overflow")
-            if int(totals[-1]):
+            if totals[-1]:
                 message = f"5_1_grt: the final global route overflows by {totals[-1]} tracks"
                 (notes if "global_route_overflow" in keys else failures).append(message)
 

@@ -21,6 +21,7 @@ import numpy
 
 sys.path.insert(0, str(Path(__file__).parent))
 from check_floorplan import read_sizes  # noqa: E402
+from check_route import route_totals  # noqa: E402
 
 
 def read_def(path):
@@ -69,10 +70,10 @@ def main():
     die, components = read_def(args.def_file)
     total = None
     if args.log:
-        totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)$", args.log.read_text(errors="replace"), re.M)
+        totals = route_totals(args.log)
         if not totals:
             sys.exit(f"{args.log}: no congestion table")
-        total = int(totals[0 if args.route == "first" else -1])
+        total = totals[0 if args.route == "first" else -1]
     if total == 0:
         overflow = []
     elif Path(args.report).is_file():
