@@ -41,8 +41,8 @@ Power
 Every net's toggles now come from the workload run on the routed netlists, in Verilator with cell
 models from the kit's Liberty, over the full-load and idle windows that the run's FIGURE lines
 mark. The run must pass its own checks. 99.7% of the leaf pins take their activity from it. At the
-typical corner the full load is 113.9 mW of standard cells and 0.36 mW of RAMs, and idle is 1.4%
-of full load (1.5% at the slow corner); release 1.0 read 117.1 mW.
+typical corner the full load is 113.9 mW of standard cells and 0.36 mW in the 16 RAMs, and idle is
+1.4% of full load (1.5% at the slow corner); release 1.0 read 117.1 mW.
 
 The comparison with sign-off's figures below was made on the layout of release 1.0, and its two
 causes stand unchanged. The activity equalled sign-off's: for channel 0, all 97,103 pins carried the
@@ -60,10 +60,60 @@ Sign-off's first top run of this layout read 142.0 mW with each partition at the
 its configuration, which comes to the same 145.1 mW once the partitions are counted at 34.67 mW.
 The report judges its own figures, which count each flop's clock energy once.
 
+RAM power
+---------
+
+The 0.36 mW of RAMs in the report is the sum over all 16 RAMs of the flat block, and all but 0.8 uW
+of it lies in the partitions' eight coefficient RAMs. The top's own eight capture RAMs read 0.79 uW,
+exactly what sign-off's top run reads for them, and each coefficient RAM reads 45.46 uW here and in
+sign-off's partition run. The two sides agree RAM by RAM. The earlier comparison had set the total
+of all 16 against sign-off's top, which holds only the capture RAMs and counts the coefficient RAMs
+inside each partition's 33.6 mW.
+
+The capture RAMs sit behind ``u_gate_capture``, which opens only for a calibration run or a ring
+read of the capture RAMs, and neither falls in the full-load window. Their clock pins see no edge,
+and only the Liberty leakage of 99.0 nW each remains. The coefficient RAMs take ``clk_dsp`` straight
+from the partition's tree and stay deselected (``A_MEN`` low) through the window. The RAM wrapper
+drives ``A_REN`` as the inverse of ``A_WEN``, so the read enable is high whenever the RAM is not
+written, and every rising clock edge falls in the kit's ``!A_MEN & !A_WEN & A_REN`` group on
+``A_CLK``. That group is 0.3024 pJ at the typical corner, which at 150 MHz comes to 45.36 uW.
+
+=================================  =====  ==============  ===================  ===================  ===================
+RAMs at full load, typical corner  count  A_CLK (per ns)  A_MEN, A_WEN, A_REN  this check (uW)      sign-off (uW)
+=================================  =====  ==============  ===================  ===================  ===================
+capture (``u_capture``)            8      0               0, 0, 1              0.099 each, 0.79     0.099 each, 0.79
+coefficient (``u_channelN``)       8      0.300           0, 0, 1              45.457 each, 363.65  45.457 each, 363.65
+all RAMs                           16                                          364.45               364.45
+=================================  =====  ==============  ===================  ===================  ===================
+
+This check's figures come from the run of ``runs/trunk_report.txt`` (``make checks-trunk`` on the
+layout of 91e0aaa, equal to release 1.1), whose typical-corner timer result holds 0.79 uW for the
+top's RAMs and 90.91 uW for each partition's. Each RAM's share was read in the open timer with that
+run's netlists, nominal parasitics and full-load activity. Sign-off's figures are from ``signoff run
+--release`` on the same layout (``build/signoff-release``), from ``power/instances.tsv`` of the top
+run and of the partition run. The top run's macro group of 134.4008 mW is the four partitions at
+33.6 mW and the capture RAMs' 0.0008 mW, and the partition run's macro group is its two coefficient
+RAMs, 0.0909 mW.
+
+Both sides average over the same window, 129,017.4 to 145,018.2 ns, and read the kit's typical RAM
+Liberty (sign-off's copy differs in the type of one timing arc alone). Each RAM's internal power is
+exactly the energy of the one ``A_CLK`` group that its enables select, so both honour the when
+conditions. The 1,540 input pins of the capture RAMs and of channel 0's RAMs carry the same toggle
+density and duty on both sides. The other channels' RAMs differ only in the level of held data pins,
+and across all 16 RAMs the only pins that toggle are the coefficient RAMs' clock pins. The open
+timer's double count of unconditional groups does not reach the RAMs, because ``A_CLK`` has no such
+group and the one on ``A_MEN`` sees no toggle, so it also reads 0.364 mW. Note that the kit's
+Liberty gives a clock edge with all three enables low no energy at all, so a wrapper that held
+``A_REN`` low while deselected would take these 0.36 mW away. The RTL was not changed for this.
+
 Not checked
 -----------
 
-The top's RAMs read 0.36 mW here against about 0.12 mW implied by sign-off's top figures, and the
-cause was not found. The failure case of the check exercises the skew and idle faults and the
-simulation path. Its refusals of a workload run without its pass line and of annotation under 95%
-were seen once while the check was written and have no committed case.
+No figure in either level's release sign-off report, nor any sum or difference of them that we
+tried, comes to the 0.12 mW that this record used to give as implied by sign-off's top figures, so
+where that figure came from is not known. Sign-off's own RAM figures are those in the table above.
+On this layout the open timer reads channel 0 with its RAMs at 33.83 mW against 33.61 mW in
+sign-off's partition run. The RAMs agree there, and the 0.23 mW in the standard cells was not
+traced. The failure case of the check exercises the skew and idle faults and the simulation path.
+Its refusals of a workload run without its pass line and of annotation under 95% were seen once
+while the check was written and have no committed case.
