@@ -19,3 +19,6 @@ all: flow
 
 # Hand-off views for chip integration
 -include flow/handoff.mk
+
+# Release 1.2's ECO on release 1.1's layout
+-include eco/eco.mk

@@ -1,0 +1,119 @@
+# Release 1.2: the symmetric output clamp as a metal-only ECO on release 1.1's routed partition
+# (eco/README.rst). Release 1.1 stays what make flow builds; everything of 1.2 is built under
+# $(ECO_SRC) and the ECO levels' folders.
+
+ECO_SRC := $(BUILD)/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
+# what the patched copy holds: the sources of the design, its bench, model and cases, and the
+# scripts that build and check them
+ECO_COPY := Makefile rtl tb model tests sim designs constraints flow tools checks doc
+
+.PHONY: eco-src eco-sim eco-model-test
+
+# The copy is made afresh in a scratch folder and then synchronised by content, so that files whose
+# content did not change keep their dates and nothing downstream is redone for them.
+eco-src:
+	@rm -rf $(BUILD)/eco/src.new && mkdir -p $(BUILD)/eco/src.new $(ECO_SRC)
+	@cp -a $(ECO_COPY) $(BUILD)/eco/src.new/
+	@for patch in $(ECO_PATCHES); do \
+		patch -p1 -s --no-backup-if-mismatch -d $(BUILD)/eco/src.new < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	@rsync -a --checksum --delete --exclude /build $(BUILD)/eco/src.new/ $(ECO_SRC)/
+	@rm -rf $(BUILD)/eco/src.new
+	@echo "eco: $(ECO_SRC) holds release 1.1's sources with $(words $(ECO_PATCHES)) patches"
+
+# the patched copy's bench and model, each built in the copy's own build folder
+eco-sim: eco-src
+	$(MAKE) -C $(ECO_SRC) --no-print-directory sim BUILD=build THREADS=$(THREADS)
+
+eco-model-test: eco-src
+	$(MAKE) -C $(ECO_SRC) --no-print-directory model-test BUILD=build
+
+# synthesis of the patched RTL, for sign-off's comparison of the ECO netlists (files.synth)
+ECO_CHANNEL := $(BUILD)/iqc_channel_eco
+ECO_TOP := $(BUILD)/mwanza_iqc_eco
+ECO_CHANNEL_RTL = $(addprefix $(ECO_SRC)/,$(CHANNEL_RTL))
+ECO_TOP_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+
+# $(call eco_synth_stage,LEVEL,FOLDER,RTL,OPTIONS)
+define eco_synth_stage
+$(STAMP) $(2)/stamps/1_synth --log $(2)/logs/1_synth.log \
+	--inputs $(3) constraints/$(1)/func.sdc $(SYNTH_SCRIPT) --outputs $(2)/1_synth.v -- \
+	env SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=constraints/$(1)/func.sdc SYNTH_FILES="$(3)" $(4) $(SYNTH)
+python3 flow/count_cells.py $(2)/1_synth.v | tee $(2)/1_synth_count.txt
+endef
+
+.PHONY: eco-synth
+eco-synth: eco-src
+	$(call eco_synth_stage,iqc_channel,$(ECO_CHANNEL),$(ECO_CHANNEL_RTL),SYNTH_BLACKBOX= SYNTH_PARAMETERS=IMAGE_TAPS=$(IMAGE_TAPS))
+	$(call eco_synth_stage,mwanza_iqc,$(ECO_TOP),$(ECO_TOP_RTL),SYNTH_BLACKBOX=iqc_channel SYNTH_PARAMETERS=)
+
+# the ECO on release 1.1's routed partition, and its timing
+ECO_CHANNEL_START := $(CHANNEL)/final.odb
+ECO_CHANNEL_CHANGE := eco/iqc_channel.tcl
+
+# $(call eco_layout_stage,FOLDER,LEVEL,STAGE,INPUTS,OUTPUTS,SCRIPT,ENVIRONMENT)
+define eco_layout_stage
+$(STAMP) $(1)/stamps/$(3) --log $(1)/logs/$(3).log --inputs $(4) $(6) --outputs $(5) -- \
+	env LEVEL=$(2) RESULTS=$(1) PARTITION_RESULTS=$(ECO_CHANNEL) $(7) $(PNR) $(6)
+endef
+
+.PHONY: eco-channel-route eco-partition
+eco-channel-route: route-channel eco-src
+	$(call eco_layout_stage,$(ECO_CHANNEL),iqc_channel,7_eco,$(ECO_CHANNEL_START) $(ECO_CHANNEL_CHANGE) $(CHANNEL_SETTINGS),$(foreach file,final.odb final.def final.v final.spef final_slow.spef final_fast.spef,$(ECO_CHANNEL)/$(file)),flow/eco_metal.tcl,ECO_START=$(ECO_CHANNEL_START) ECO_CHANGE=$(ECO_CHANNEL_CHANGE))
+
+# timing, GDS and views of the ECO partition
+ECO_CHANNEL_FINAL := $(ECO_CHANNEL)/final.odb $(ECO_CHANNEL)/final_slow.spef $(ECO_CHANNEL)/final_fast.spef
+ECO_PARTITION_VIEWS := $(ECO_CHANNEL)/iqc_channel.lef $(foreach corner,slow typ fast,$(ECO_CHANNEL)/iqc_channel_$(corner).lib)
+
+.PHONY: eco-channel-timing eco-channel-gds eco-channel-views eco-channel-equivalence
+eco-channel-timing: eco-channel-route
+	$(call eco_layout_stage,$(ECO_CHANNEL),iqc_channel,6_2_timing_func,$(ECO_CHANNEL_FINAL) $(CHANNEL_SETTINGS),$(ECO_CHANNEL)/reports/6_final_func.summary,flow/report_final.tcl,$(REPAIR_CORNERS) MODE=func)
+	$(call eco_layout_stage,$(ECO_CHANNEL),iqc_channel,6_2_timing_shift,$(ECO_CHANNEL_FINAL) $(CHANNEL_SETTINGS) constraints/iqc_channel/shift.sdc,$(ECO_CHANNEL)/reports/6_final_shift.summary,flow/report_final.tcl,$(REPAIR_CORNERS) MODE=shift)
+
+eco-channel-gds: eco-channel-route
+	$(STAMP) $(ECO_CHANNEL)/stamps/6_3_gds --log $(ECO_CHANNEL)/logs/6_3_gds.log \
+		--inputs $(ECO_CHANNEL)/final.def flow/gds.py $(KIT_LEF) $(KIT_GDS) --outputs $(ECO_CHANNEL)/final.gds -- \
+		$(GDS_MERGE) flow/gds.py -rd def_file=$(ECO_CHANNEL)/final.def -rd out=$(ECO_CHANNEL)/final.gds \
+		-rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(KIT_LEF)" -rd gds="$(KIT_GDS)"
+
+# Each corner's view is written in a session of its own. The abstract must come out as release
+# 1.1's, because the change keeps the pins, the outline and every layer that the abstract shows.
+eco-channel-views: eco-channel-route
+	$(call eco_layout_stage,$(ECO_CHANNEL),iqc_channel,6_4_views_slow,$(ECO_CHANNEL)/final.odb $(ECO_CHANNEL)/final_slow.spef $(CHANNEL_SETTINGS),$(ECO_CHANNEL)/iqc_channel_slow.lib $(ECO_CHANNEL)/iqc_channel.lef,flow/views.tcl,CORNER=slow)
+	$(call eco_layout_stage,$(ECO_CHANNEL),iqc_channel,6_4_views_typ,$(ECO_CHANNEL)/final.odb $(ECO_CHANNEL)/final.spef $(CHANNEL_SETTINGS),$(ECO_CHANNEL)/iqc_channel_typ.lib,flow/views.tcl,CORNER=typ)
+	$(call eco_layout_stage,$(ECO_CHANNEL),iqc_channel,6_4_views_fast,$(ECO_CHANNEL)/final.odb $(ECO_CHANNEL)/final_fast.spef $(CHANNEL_SETTINGS),$(ECO_CHANNEL)/iqc_channel_fast.lib,flow/views.tcl,CORNER=fast)
+	@cmp $(CHANNEL)/iqc_channel.lef $(ECO_CHANNEL)/iqc_channel.lef \
+		&& echo "eco: the partition's abstract equals release 1.1's" \
+		|| { echo "eco: the partition's abstract differs from release 1.1's"; exit 1; }
+
+eco-channel-equivalence: eco-channel-route eco-synth
+	$(call equivalence_at,iqc_channel,$(ECO_CHANNEL),$(ECO_CHANNEL_RTL),-G IMAGE_TAPS=$(IMAGE_TAPS),clk_dsp)
+
+eco-partition: eco-channel-timing eco-channel-gds eco-channel-views
+
+# the top at release 1.2
+# The top's own database, DEF, netlist and parasitics are release 1.1's, copied into the ECO top's
+# folder. It is timed on the ECO partition's views, and its GDS takes the ECO partition's GDS.
+ECO_TOP_COPIED := final.odb final.def final.v final.spef final_slow.spef final_fast.spef
+ECO_TOP_FINAL := $(ECO_TOP)/final.odb $(ECO_TOP)/final_slow.spef $(ECO_TOP)/final_fast.spef
+
+.PHONY: eco-top-copy eco-top-timing eco-top-gds eco-block
+eco-top-copy: route-top
+	$(STAMP) $(ECO_TOP)/stamps/6_0_copy --log $(ECO_TOP)/logs/6_0_copy.log \
+		--inputs $(addprefix $(TOP)/,$(ECO_TOP_COPIED)) --outputs $(addprefix $(ECO_TOP)/,$(ECO_TOP_COPIED)) -- \
+		cp $(addprefix $(TOP)/,$(ECO_TOP_COPIED)) $(ECO_TOP)/
+
+eco-top-timing: eco-top-copy eco-channel-views
+	$(call eco_layout_stage,$(ECO_TOP),mwanza_iqc,6_2_timing_func,$(ECO_TOP_FINAL) $(TOP_SETTINGS) $(ECO_PARTITION_VIEWS),$(ECO_TOP)/reports/6_final_func.summary,flow/report_final.tcl,$(REPAIR_CORNERS) MODE=func)
+	$(call eco_layout_stage,$(ECO_TOP),mwanza_iqc,6_2_timing_shift,$(ECO_TOP_FINAL) $(TOP_SETTINGS) $(ECO_PARTITION_VIEWS),$(ECO_TOP)/reports/6_final_shift.summary,flow/report_final.tcl,$(REPAIR_CORNERS) MODE=shift)
+
+eco-top-gds: eco-top-copy eco-channel-gds eco-channel-views
+	$(STAMP) $(ECO_TOP)/stamps/6_3_gds --log $(ECO_TOP)/logs/6_3_gds.log \
+		--inputs $(ECO_TOP)/final.def flow/gds.py $(KIT_LEF) $(ECO_CHANNEL)/iqc_channel.lef $(KIT_GDS) $(ECO_CHANNEL)/final.gds \
+		--outputs $(ECO_TOP)/final.gds -- \
+		$(GDS_MERGE) flow/gds.py -rd def_file=$(ECO_TOP)/final.def -rd out=$(ECO_TOP)/final.gds \
+		-rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(KIT_LEF) $(ECO_CHANNEL)/iqc_channel.lef" \
+		-rd gds="$(KIT_GDS) $(ECO_CHANNEL)/final.gds"
+
+eco-block: eco-top-timing eco-top-gds
