@@ -34,3 +34,9 @@ proc repair_routed {rules setup_margin hold_margin} {
 proc route_on_tracks {report} {
     global_route -congestion_report_file $report -keep_to_tracks -verbose
 }
+
+# antenna repair in metal alone
+# A metal-only ECO may add no diode, so the router bridges a violating wire up a layer instead.
+proc repair_antennas_in_metal {diode_cell} {
+    repair_antennas $diode_cell -jumper_only
+}
