@@ -87,7 +87,7 @@ eco-channel-views: eco-channel-route
 		&& echo "eco: the partition's abstract equals release 1.1's" \
 		|| { echo "eco: the partition's abstract differs from release 1.1's"; exit 1; }
 
-eco-channel-equivalence: eco-channel-route eco-synth
+eco-channel-equivalence: eco-channel-route eco-src
 	$(call equivalence_at,iqc_channel,$(ECO_CHANNEL),$(ECO_CHANNEL_RTL),-G IMAGE_TAPS=$(IMAGE_TAPS),clk_dsp)
 
 eco-partition: eco-channel-timing eco-channel-gds eco-channel-views
@@ -117,3 +117,44 @@ eco-top-gds: eco-top-copy eco-channel-gds eco-channel-views
 		-rd gds="$(KIT_GDS) $(ECO_CHANNEL)/final.gds"
 
 eco-block: eco-top-timing eco-top-gds
+
+# the project's own checks on the ECO layout
+# The checks take each level's layout from BUILD/LEVEL, so they run on a folder whose level folders
+# are links to the ECO's, with the patched RTL and bench.
+ECO_LAYOUT := $(BUILD)/eco/layout
+ECO_CHECK_RTL = $(addprefix $(ECO_SRC)/,$(CHECK_RTL))
+ECO_CHECK_BENCH = $(addprefix $(ECO_SRC)/,$(CHECK_BENCH))
+
+.PHONY: eco-checks eco-checks-antenna eco-layout-links
+eco-layout-links:
+	mkdir -p $(ECO_LAYOUT)
+	ln -sfn ../../iqc_channel_eco $(ECO_LAYOUT)/iqc_channel
+	ln -sfn ../../mwanza_iqc_eco $(ECO_LAYOUT)/mwanza_iqc
+
+eco-checks: eco-partition eco-block eco-layout-links
+	$(MAKE) --no-print-directory checks BUILD=$(ECO_LAYOUT) CHECK_WORK=$(BUILD)/eco/checks \
+		CHECK_RTL="$(ECO_CHECK_RTL)" CHECK_BENCH="$(ECO_CHECK_BENCH)"
+
+# the stricter antenna deck on the ECO top's GDS, about 12 minutes
+eco-checks-antenna: eco-block eco-layout-links
+	$(MAKE) --no-print-directory checks-antenna BUILD=$(ECO_LAYOUT) CHECK_WORK=$(BUILD)/eco/checks
+
+# The route check must refuse an ECO that moved a cell, left a net unrouted or broke the antenna
+# rule.
+.PHONY: check-eco-bad ci-eco
+check-eco-bad: eco-channel-timing
+	rm -rf $(BUILD)/tests/eco_bad
+	mkdir -p $(BUILD)/tests/eco_bad
+	cp -r $(ECO_CHANNEL)/logs $(ECO_CHANNEL)/reports $(BUILD)/tests/eco_bad/
+	sed -i 's/^cells_moved .*/cells_moved 2/; s/^unrouted_nets .*/unrouted_nets 1/' $(BUILD)/tests/eco_bad/reports/7_eco.summary
+	sed -i 's/Found 0 net violations/Found 3 net violations/' $(BUILD)/tests/eco_bad/logs/7_eco.log
+	! python3 flow/check_route.py iqc_channel $(BUILD)/tests/eco_bad --eco --pending /dev/null > $(BUILD)/tests/eco_bad.log
+	grep -q "FAIL: 7_eco: 2 cells moved" $(BUILD)/tests/eco_bad.log
+	grep -q "FAIL: 7_eco: 1 unrouted nets" $(BUILD)/tests/eco_bad.log
+	grep -q "FAIL: 7_eco: 3 nets break the antenna rule" $(BUILD)/tests/eco_bad.log
+	@echo "check-eco-bad: refused as it must be"
+
+# CI: the ECO stage on the partition built by ci-flow, its route check and its proof
+ci-eco: eco-channel-timing check-eco-bad
+	python3 flow/check_route.py iqc_channel $(ECO_CHANNEL) --eco
+	$(MAKE) --no-print-directory eco-channel-equivalence

@@ -3,7 +3,10 @@
 something, legal placement, connected supplies, every net routed, and no router violation or
 negative slack that signoff/pending does not list.
 
-    check_route.py LEVEL RESULTS [--pending signoff/pending]
+    check_route.py LEVEL RESULTS [--pending signoff/pending] [--eco]
+
+With --eco, RESULTS holds a metal-only ECO on a routed level (flow/eco_metal.tcl): its stage must
+also have added, removed and moved no cell, and left no antenna violation.
 
 Exits 1 if anything fails, and names every failure.
 """
@@ -16,6 +19,8 @@ from pathlib import Path
 
 MODES = ["func", "shift"]
 STAGE_LOGS = ["4_1_cts", "5_1_grt", "5_2_route", "6_1_final", "6_2_timing_func", "6_2_timing_shift"]
+ECO_STAGE_LOGS = ["7_eco", "6_2_timing_func", "6_2_timing_shift"]
+ECO_COUNTS = ["cells_added", "cells_moved", "router_violations", "wiring_faults", "unrouted_nets"]
 CONGESTION_TOTAL = re.compile(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)$", re.M)
 UNMATCHED = re.compile(r"^\[WARNING \S+\] (.* not found\.|.* does nothing: .*)$", re.M)
 
@@ -53,13 +58,14 @@ def main():
     parser.add_argument("level")
     parser.add_argument("results", type=Path)
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
+    parser.add_argument("--eco", action="store_true")
     args = parser.parse_args()
     keys = pending_keys(args.pending)
     failures = []
     notes = []
 
     # constraints that match nothing, in every stage that read them
-    for stage in STAGE_LOGS:
+    for stage in ECO_STAGE_LOGS if args.eco else STAGE_LOGS:
         log = args.results / "logs" / f"{stage}.log"
         if not log.is_file():
             failures.append(f"{stage}: no log, so the stage did not run")
@@ -71,7 +77,7 @@ def main():
     # the repaired netlist with its diodes, gives the guides that detailed routing follows, and must
     # fit. The first one, of the placed netlist, only gives repair its estimates, and is reported.
     log = args.results / "logs" / "5_1_grt.log"
-    if log.is_file():
+    if log.is_file() and not args.eco:
         totals = route_totals(log)
         if len(totals) < 2:
             failures.append(f"5_1_grt: {len(totals)} congestion reports where the first and the final global route give two")
@@ -111,8 +117,27 @@ def main():
         elif int(unrouted.group(1)):
             failures.append(f"{mode}: {unrouted.group(1)} unrouted nets, such as{unrouted.group(2)}")
 
+    # the ECO's own counts, and antennas on its new wires
+    if args.eco:
+        path = args.results / "reports" / "7_eco.summary"
+        counts = dict(re.findall(r"^(\w+) (\d+)$", path.read_text(), re.M)) if path.is_file() else {}
+        for name in ECO_COUNTS:
+            if name not in counts:
+                failures.append(f"7_eco: {name} was not reported")
+            elif int(counts[name]):
+                failures.append(f"7_eco: {counts[name]} {name.replace('_', ' ')}")
+        if "nets_routed" in counts:
+            print(f"ECO: {counts.get('spares_used', '?')} spares used, {counts['nets_routed']} nets routed")
+        antenna = args.results / "reports" / "7_eco.antenna.rpt"
+        log = args.results / "logs" / "7_eco.log"
+        found = re.findall(r"Found (\d+) net violations", log.read_text(errors="replace")) if log.is_file() else []
+        if not antenna.is_file() or not found:
+            failures.append("7_eco: no antenna check of the ECO's wires")
+        elif int(found[-1]) or antenna.read_text().strip():
+            failures.append(f"7_eco: {found[-1]} nets break the antenna rule")
+
     # router violations
-    drc = args.results / "reports" / "5_2_route.drc.rpt"
+    drc = args.results / "reports" / ("7_eco.drc.rpt" if args.eco else "5_2_route.drc.rpt")
     if not drc.is_file():
         failures.append("no router violation report")
     else:

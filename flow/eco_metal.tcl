@@ -116,6 +116,14 @@ global_route -verbose
 detailed_route -output_drc $report.drc.rpt -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $eco_top_layer -verbose 1
 
+# antennas on the new wires
+# Only the touched nets are ordinary nets here, so only they are checked and repaired.
+if {[check_antennas]} {
+    repair_antennas_in_metal $antenna_cell
+    detailed_route -output_drc $report.drc.rpt -bottom_routing_layer $min_routing_layer \
+        -top_routing_layer $eco_top_layer -verbose 1
+}
+
 # held wiring back
 foreach {net wire} $held {
     $net destroySWires
@@ -184,7 +192,7 @@ close $summary
 puts [exec cat $report.summary $report.spares]
 if {$added || $moved || $violations || $unrouted || $faults} { error "eco: the change is not clean" }
 
-# antennas on the new wires
+# antennas of the whole level
 check_antennas -report_file $report.antenna.rpt
 
 write_db $results/final.odb

@@ -138,16 +138,22 @@ eco-channel: route-channel
 eco-top: route-top
 	$(call eco_stage,mwanza_iqc,$(TOP_SETTINGS),$(PARTITION_VIEWS))
 
-# sign-off of every level, the partition first, each whole, then the project's own checks and the
-# antenna deck
+# sign-off of both releases: release 1.1, then release 1.2's ECO on it (eco/eco.mk). Each level
+# is signed off whole, the partition first, and then come the project's own checks, the antenna deck
+# and, for the ECO, its proof against the patched RTL.
 SIGNOFF_OUT := $(BUILD)/signoff-runs
 
-signoff: gds-channel views gds-top
+signoff: gds-channel views gds-top eco-synth eco-partition eco-block
 	status=0; \
 	signoff run signoff/iqc_channel.toml --out $(SIGNOFF_OUT)/iqc_channel || status=1; \
 	signoff run signoff/mwanza_iqc.toml --out $(SIGNOFF_OUT)/mwanza_iqc || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory checks-antenna || status=1; \
+	signoff run signoff/iqc_channel_eco.toml --out $(SIGNOFF_OUT)/iqc_channel_eco || status=1; \
+	signoff run signoff/mwanza_iqc_eco.toml --out $(SIGNOFF_OUT)/mwanza_iqc_eco || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-checks-antenna || status=1; \
+	$(MAKE) --no-print-directory eco-channel-equivalence || status=1; \
 	exit $$status
 
 # Supply feed points for sign-off's static drop at both levels, from the routed top. The files are
