@@ -28,6 +28,10 @@ port                                dir     bits   clock       notes
                                                                 partition C, 16 to 19 are the top's
 ==================================  ======  =====  ==========  ===================================
 
+From release 1.2, ``bfC_i`` and ``bfC_q`` lie between -8191 and +8191, so the
+beamformer can negate either one. Release 1.1 can also give -8192. The ports,
+their timing and every other output are the same in both releases.
+
 Input and output budgets are counted from the mean clock arrival at the port
 registers: ADC inputs 2.4 ns, beamformer outputs 3.3 ns, tone signals 3.0 ns,
 ring signals 16 ns on ``clk_ring``.
@@ -45,7 +49,7 @@ port                   dir    bits   edge    notes
 ``scan_in``            in     4      north   chains 0 to 3
 ``scan_out``           out    4      north
 ``adc_i``, ``adc_q``   in     12     south   one sample per cycle
-``out_i``, ``out_q``   out    14     north   0 while ``out_valid`` is 0
+``out_i``, ``out_q``   out    14     north   -8191 to +8191, 0 while ``out_valid`` is 0
 ``out_valid``          out    1      north
 ``raw_i``, ``raw_q``   out    12     north   the ADC input register
 ``raw_valid``          out    1      north   input valid of that sample

@@ -34,6 +34,7 @@ every rounding and saturation in the data path:
 * ``rnd(x, k) = floor((x + 2**(k-1)) / 2**k)`` for k of 1 or more, so halves
   round towards plus infinity, and ``rnd(x, 0) = x``.
 * ``satW(x)`` clamps x to the range of a W-bit signed number.
+* ``sat14s(x)`` clamps x to the symmetric range -8191 to +8191 (release 1.2 on).
 
 =================  ======  =====================================================
 quantity           bits    format
@@ -110,8 +111,12 @@ the conjugate of the interpolated samples:
 
 ``a`` and every ``b_k`` come from the set named by sample n's tag. Each real
 product is a 16 x 16 multiply with a 32-bit result (Q3.29), and the two sums
-(real and imaginary) are exact. The output is ``out(n) = sat14(rnd(W, 16))``
-for each component W of ``w(n)``.
+(real and imaginary) are exact. The output is ``out(n) = sat14s(rnd(W, 16))``
+for each component W of ``w(n)``, so both components lie between -8191 and
++8191. The beamformer forms a channel's conjugate by negating its Q component,
+and -8192 has no 14-bit negation. Release 1.1 and earlier clamp with
+``sat14`` instead, and give -8192 for a rounded value of -8192 or less. Nothing
+else differs between the releases.
 
 Output valid
 ~~~~~~~~~~~~
