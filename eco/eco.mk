@@ -158,3 +158,19 @@ check-eco-bad: eco-channel-timing
 ci-eco: eco-channel-timing check-eco-bad
 	python3 flow/check_route.py iqc_channel $(ECO_CHANNEL) --eco
 	$(MAKE) --no-print-directory eco-channel-equivalence
+
+# slack of the changed paths, before the ECO (release 1.1's partition) and after it
+ECO_ENDPOINTS := u_wl_fir.out_i\[0\]\$$_DFF_PN0_/D u_wl_fir.out_q\[0\]\$$_DFF_PN0_/D
+# $(call eco_paths,RESULTS,NAME)
+define eco_paths
+$(STAMP) $(ECO_CHANNEL)/stamps/7_eco_paths_$(2) --log $(ECO_CHANNEL)/logs/7_eco_paths_$(2).log \
+	--inputs $(1)/final.odb $(1)/final_slow.spef $(1)/final_fast.spef $(CHANNEL_SETTINGS) flow/eco_paths.tcl \
+	--outputs $(ECO_CHANNEL)/reports/7_eco_paths_$(2).txt -- \
+	env LEVEL=iqc_channel RESULTS=$(1) $(REPAIR_CORNERS) MODE=func ECO_ENDPOINTS="$(ECO_ENDPOINTS)" \
+	ECO_PATHS_REPORT=$(ECO_CHANNEL)/reports/7_eco_paths_$(2).txt $(PNR) flow/eco_paths.tcl
+endef
+
+.PHONY: eco-channel-paths
+eco-channel-paths: eco-channel-route
+	$(call eco_paths,$(CHANNEL),before)
+	$(call eco_paths,$(ECO_CHANNEL),after)
