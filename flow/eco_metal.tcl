@@ -130,6 +130,10 @@ foreach {net wire} $held {
     $net clearSpecial
     $wire attach $net
 }
+
+# fill
+# Every cell kept its place, so the fill of release 1.1 still closes every row and nothing is added.
+filler_placement $fill_cells
 global_connect
 
 # the change against the start
