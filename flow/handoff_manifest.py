@@ -1,12 +1,15 @@
 #!/usr/bin/env python3
 """Manifest of the hand-off folder: every file with its size, sha256 and what it holds.
 
-    handoff_manifest.py HANDOFF
+    handoff_manifest.py HANDOFF [--release RELEASE --reference RELEASE FOLDER]
 
 Writes HANDOFF/MANIFEST.txt and HANDOFF/SHA256SUMS (for sha256sum -c). A file that the manifest
-cannot describe stops it.
+cannot describe stops it. With a reference, every file is compared by sha256 with the file of the
+same name in the reference's hand-off, whose own SHA256SUMS must hold, and the manifest sums up the
+views that differ and compares the pins of every abstract and timing model.
 """
 
+import argparse
 import collections
 import hashlib
 import re
@@ -91,8 +94,152 @@ def describe(folder, relative):
     return None
 
 
-def main(folder):
-    folder = Path(folder)
+VIEWS = ["GDS", "database", "DEF", "LEF", "Liberty", "netlist", "physical netlist", "SPEF", "SDC", "resolved SDC",
+         "trunk report", "views check"]
+
+
+def view_of(relative):
+    level, name = relative.parts[0], relative.name
+    if name == f"{level}_physical.v":
+        return "physical netlist"
+    if name.endswith("_resolved.sdc"):
+        return "resolved SDC"
+    if name == "trunk_report.txt":
+        return "trunk report"
+    if name == "views_check.txt":
+        return "views check"
+    return {".gds": "GDS", ".odb": "database", ".def": "DEF", ".lef": "LEF", ".lib": "Liberty", ".v": "netlist",
+            ".spef": "SPEF", ".sdc": "SDC"}[relative.suffix]
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for chunk in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(chunk)
+    return digest.hexdigest()
+
+
+def reference_sums(folder):
+    """The reference's digests by file, after checking them against its files."""
+    listed = folder / "SHA256SUMS"
+    if not listed.is_file():
+        sys.exit(f"handoff_manifest: the reference {folder} has no SHA256SUMS")
+    sums = {}
+    for line in listed.read_text().splitlines():
+        match = re.fullmatch(r"([0-9a-f]{64})  (\S+)", line)
+        if not match:
+            sys.exit(f"handoff_manifest: {listed}: cannot read the line '{line}'")
+        sums[match.group(2)] = match.group(1)
+    present = {str(path.relative_to(folder)) for path in folder.rglob("*")
+               if path.is_file() and path.name not in ("MANIFEST.txt", "SHA256SUMS")}
+    if present != set(sums):
+        sys.exit(f"handoff_manifest: {listed} does not list exactly the reference's files "
+                 f"(unlisted: {' '.join(sorted(present - set(sums))) or 'none'}, "
+                 f"missing: {' '.join(sorted(set(sums) - present)) or 'none'})")
+    changed = [name for name, digest in sorted(sums.items()) if sha256(folder / name) != digest]
+    if changed:
+        sys.exit(f"handoff_manifest: the reference's files no longer match its SHA256SUMS: {' '.join(changed)}")
+    return sums
+
+
+def lef_parts(path):
+    text = path.read_text()
+    pins = {name: " ".join(body.split())
+            for name, body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S)}
+    size = re.search(r"^\s*SIZE\s+(.*?)\s*;", text, re.M)
+    obstructions = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", text, re.M | re.S)
+    return pins, size.group(1) if size else None, " ".join(obstructions.group(1).split()) if obstructions else None
+
+
+def liberty_pins(path):
+    return dict(re.findall(r'\bpin\s*\(\s*"?([^")]+?)"?\s*\)\s*\{\s*direction\s*:\s*(\w+)\s*;', path.read_text()))
+
+
+def names(items, most=6):
+    items = sorted(items)
+    return " ".join(items[:most]) + (f" and {len(items) - most} more" if len(items) > most else "")
+
+
+def pins_apart(pins, old_pins, reference_release):
+    """Pins that only one side has, or that have another direction or shape, as phrases."""
+    parts = []
+    if set(pins) - set(old_pins):
+        parts.append(f"only in this release {names(set(pins) - set(old_pins))}")
+    if set(old_pins) - set(pins):
+        parts.append(f"only in release {reference_release} {names(set(old_pins) - set(pins))}")
+    changed = [name for name in set(pins) & set(old_pins) if pins[name] != old_pins[name]]
+    if changed:
+        parts.append(f"changed {names(changed)}")
+    return parts
+
+
+def pin_line(relative, path, reference, equal, reference_release):
+    """How an abstract or a timing model compares with the reference, pins first."""
+    if relative.suffix == ".lef":
+        pins, size, obstructions = lef_parts(path)
+        if equal:
+            return f"equal to release {reference_release}'s, {len(pins)} pins with the supply pins"
+        old_pins, old_size, old_obstructions = lef_parts(reference)
+        changes = [f"pins {', '.join(pins_apart(pins, old_pins, reference_release))}"] if pins != old_pins else []
+        if size != old_size:
+            changes.append(f"outline {size}, {old_size} in release {reference_release}")
+        if obstructions != old_obstructions:
+            changes.append("obstructions differ")
+        return (f"DIFFERS from release {reference_release}'s: "
+                + ("; ".join(changes) if changes else "pins, outline and obstructions equal, the rest of the file differs"))
+    pins, old_pins = liberty_pins(path), liberty_pins(reference)
+    if not pins:
+        sys.exit(f"handoff_manifest: no pin with a direction in {path}")
+    state = "equal" if equal else "differs"
+    if pins == old_pins:
+        return f"file {state}, {len(pins)} pins with the names and directions of release {reference_release}"
+    return (f"file {state}, PINS DIFFER from release {reference_release}: "
+            f"{', '.join(pins_apart(pins, old_pins, reference_release))}")
+
+
+def comparison(folder, rows, release, reference_release, reference):
+    """The views by level against the reference, and the pins and the verdict."""
+    by_view = collections.defaultdict(list)
+    for file, size, digest, what, equal in rows:
+        relative = Path(file)
+        by_view[relative.parts[0], view_of(relative)].append((relative.name, equal))
+    levels = sorted({level for level, view in by_view})
+
+    width = max(len(level) for level in levels)
+    lines = [f"\nRelease {release} against release {reference_release} ({reference})\n\n",
+             f"{'level':<{width}}  {'view':<16}  {'files':>5}  {'equal':>5}  files that differ\n"]
+    differ, same = [], []
+    for level in levels:
+        for view in VIEWS:
+            files = by_view.get((level, view))
+            if not files:
+                continue
+            changed = [name for name, equal in files if not equal]
+            lines.append(f"{level:<{width}}  {view:<16}  {len(files):>5}  {len(files) - len(changed):>5}  "
+                         f"{' '.join(changed) or '-'}\n")
+            (differ if changed else same).append(f"{level} {view}")
+
+    verdict = ["\nPins of the abstracts and timing models\n\n"]
+    for file, size, digest, what, equal in rows:
+        relative = Path(file)
+        if relative.suffix in (".lef", ".lib"):
+            verdict.append(f"{file}: {pin_line(relative, folder / relative, reference / relative, equal, reference_release)}\n")
+    verdict.append(f"\nViews that differ from release {reference_release}: {', '.join(differ) or 'none'}\n")
+    verdict.append(f"Views equal to release {reference_release}: {', '.join(same) or 'none'}\n")
+    return lines, verdict
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("folder", type=Path)
+    parser.add_argument("--release")
+    parser.add_argument("--reference", nargs=2, metavar=("RELEASE", "FOLDER"))
+    args = parser.parse_args()
+    if bool(args.release) != bool(args.reference):
+        parser.error("--release and --reference go together")
+    folder = args.folder
+
     files = sorted(path.relative_to(folder) for path in folder.rglob("*")
                    if path.is_file() and path.name not in ("MANIFEST.txt", "SHA256SUMS"))
     if not files:
@@ -103,25 +250,45 @@ def main(folder):
         if what is None:
             unknown.append(str(relative))
             continue
-        digest = hashlib.sha256()
-        with open(folder / relative, "rb") as stream:
-            for chunk in iter(lambda: stream.read(1 << 20), b""):
-                digest.update(chunk)
-        rows.append((str(relative), (folder / relative).stat().st_size, digest.hexdigest(), what))
-        sums.append(f"{digest.hexdigest()}  {relative}\n")
+        digest = sha256(folder / relative)
+        rows.append((str(relative), (folder / relative).stat().st_size, digest, what))
+        sums.append(f"{digest}  {relative}\n")
     if unknown:
         sys.exit(f"handoff_manifest: no description for {' '.join(unknown)}")
 
+    # Every file must have its counterpart in the reference, and the reference every file here.
+    if args.reference:
+        reference_release, reference = args.reference[0], Path(args.reference[1])
+        old = reference_sums(reference)
+        mine = {row[0] for row in rows}
+        if mine != set(old):
+            sys.exit(f"handoff_manifest: {folder} and {reference} hold different files "
+                     f"(only here: {' '.join(sorted(mine - set(old))) or 'none'}, "
+                     f"only in the reference: {' '.join(sorted(set(old) - mine)) or 'none'})")
+        rows = [(file, size, digest, what, digest == old[file]) for file, size, digest, what in rows]
+
     width = max(len(row[0]) for row in rows)
-    lines = [f"Hand-off of mwanza_iqc and its partition iqc_channel, written by flow/handoff_manifest.py\n\n",
-             f"{'file':<{width}}  {'bytes':>11}  {'sha256':<64}  contents\n"]
-    lines += [f"{file:<{width}}  {size:>11}  {digest}  {what}\n" for file, size, digest, what in rows]
+    if args.reference:
+        against = f"release {reference_release}"
+        lines = [f"Hand-off of release {args.release} of mwanza_iqc and its partition iqc_channel, written by "
+                 f"flow/handoff_manifest.py\n",
+                 f"Every file is compared by sha256 with the file of the same name in release {reference_release}'s "
+                 f"hand-off, {reference}.\n\n",
+                 f"{'file':<{width}}  {'bytes':>11}  {'sha256':<64}  {against:<11}  contents\n"]
+        lines += [f"{file:<{width}}  {size:>11}  {digest}  {'equal' if equal else 'differs':<11}  {what}\n"
+                  for file, size, digest, what, equal in rows]
+        views, verdict = comparison(folder, rows, args.release, reference_release, reference)
+        lines += views + verdict
+    else:
+        lines = [f"Hand-off of mwanza_iqc and its partition iqc_channel, written by flow/handoff_manifest.py\n\n",
+                 f"{'file':<{width}}  {'bytes':>11}  {'sha256':<64}  contents\n"]
+        lines += [f"{file:<{width}}  {size:>11}  {digest}  {what}\n" for file, size, digest, what in rows]
     (folder / "MANIFEST.txt").write_text("".join(lines))
     (folder / "SHA256SUMS").write_text("".join(sums))
     print(f"handoff_manifest: {len(rows)} files in {folder / 'MANIFEST.txt'}")
+    if args.reference:
+        print("".join(verdict), end="")
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 2:
-        sys.exit(__doc__)
-    main(sys.argv[1])
+    main()
