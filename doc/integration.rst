@@ -254,6 +254,27 @@ checks. Capture (``test_mode`` high, ``scan_en`` low) is not a timed mode, and
 the ring crossing's paths between the trees are live in it, so patterns should
 mask those registers in capture.
 
+Release 1.2
+-----------
+
+Release 1.2 keeps both output components of every channel within -8191 to
++8191, so that the beamformer can negate either one. Release 1.1 can also give
+-8192 on ``bfC_i`` and ``bfC_q``. Nothing else that the chip sees changes. The
+pins, the outline, the supply straps, the obstructions and the routing rules
+over the block are release 1.1's, and the abstracts of the block and of the
+partition (``mwanza_iqc.lef``, ``iqc_channel.lef``) are equal byte for byte.
+The top's own database, DEF, netlist and SPEF are release 1.1's files.
+
+The change is a metal-only ECO inside the partition, on 27 of its spare
+cells, so the partition's GDS, netlists, SPEF and Liberty differ, and with them
+the block's GDS and Liberty. ``make handoff RELEASE=1.2`` collects release 1.2
+in ``build/handoff-1.2``, and its manifest marks every file that differs from
+release 1.1's. In the block's Liberty the arcs into the partitions (the ADC
+inputs, the clocks, ``rst_dsp_n`` and scan) move by a few picoseconds, because
+the partition's clock nets gained coupling to the new wires. The ``bfC_*``,
+ring and tone arcs are unchanged. The chip takes the new GDS and Liberty and
+keeps its floorplan, its grid connections and its routing over the block.
+
 Sources
 -------
 
