@@ -1,5 +1,71 @@
+Release notes
+=============
+
+Release 1.2
+-----------
+
+Release 1.2 is the third hand-off of Mwanza-IQC as a hard macro. It keeps both
+output components of every channel within -8191 to +8191 (``sat14s``), so that
+the beamformer can negate Q for the conjugate, and changes nothing else that
+the chip sees (:doc:`spec`, Widely-linear FIR). It is release 1.1's layout with
+a metal-only ECO in the partition, on 27 of its spare cells (``eco/README.rst``,
+``runs/eco.rst``). The commit that it is built from is named in
+``runs/release.rst``.
+
+Changes from 1.1
+~~~~~~~~~~~~~~~~
+
+* Bit 0 of each output register now takes ``r[0] | (r[13] & ~|r[12:1])`` of
+  its result register, which turns -8192 into -8191. The RTL, model, cases and
+  bench of release 1.2 are release 1.1's with the patches in ``eco/patches``.
+* The partition's cells, their places, the fill, the base layers, the clock
+  tree and its Metal5 and TopMetal1 wiring are release 1.1's. 69 nets were
+  routed again on Metal1 to Metal4.
+* The pins, outline, supply straps and abstracts of both levels, and the top's
+  own database, DEF, netlist and SPEF, are release 1.1's. The partition's GDS,
+  netlists, SPEF and Liberty and the block's GDS and Liberty differ
+  (:doc:`integration`, Release 1.2).
+
+``make handoff RELEASE=1.2`` builds the release under ``build/handoff-1.2``,
+with the same files as release 1.1 and a manifest that marks each file that
+differs from release 1.1's.
+
+Figures
+~~~~~~~
+
+The figures come from ``signoff run`` at both levels of release 1.2
+(``signoff/iqc_channel_eco.toml``, ``signoff/mwanza_iqc_eco.toml``) and from
+the project's own checks on its layout (``runs/eco.rst``, ``runs/release.rst``).
+
+=============================  ==================  ==================
+figure                         ``iqc_channel``     ``mwanza_iqc``
+=============================  ==================  ==================
+setup slack, slow (ns)         +0.369              +0.159
+hold slack, fast (ns)          +0.054              +0.073
+power at full load, typ (mW)   33.7                141.3
+static drop (% of supply)      0.101               0.270
+cells added, removed, moved    0, 0, 0             none (same DEF)
+nets routed again              69                  none (same DEF)
+=============================  ==================  ==================
+
+Throughput (one sample per cycle), latency (20 cycles in every channel) and
+band change (7 cycles) are release 1.1's. The clock trunk's insertion moved by
+7 ps at most, and its skew is 0.135 ns within a partition and 0.430 ns across
+the block. The worst path through the new gates has 1.463 ns of setup slack.
+
+Known limits
+~~~~~~~~~~~~
+
+Those of release 1.1 below stand. In addition:
+
+* Sign-off's frozen check cannot compare the top with release 1.1, because the
+  top's DEF is release 1.1's own file. It compares the top's netlist, ports and
+  clock tree, and the DEFs are shown equal by their checksums.
+* The Q output's clamp stands 130 to 370 um from the registers it joins, and
+  one of its gates drives a 1.44 ns slew. The path still has 1.46 ns of slack.
+
 Release 1.1
-===========
+-----------
 
 Release 1.1 is the second hand-off of Mwanza-IQC as a hard macro, and
 replaces release 1.0 (344c04e). It is the layout that ``make`` builds from the
@@ -7,7 +73,7 @@ commit named in ``runs/release.rst``, with the RTL frozen at 074f104
 (``IMAGE_TAPS`` of 2) and the outlines fixed with it.
 
 Changes from 1.0
-----------------
+~~~~~~~~~~~~~~~~
 
 The RTL, the outlines, the pins of the block and its supply straps are
 unchanged. The layout inside changed so that global routing ends without
@@ -27,7 +93,7 @@ overflow at both levels (``runs/route_overflow.rst``):
 The top's spare-cell ECO has now run as well (``runs/spares_decap.rst``).
 
 Contents
---------
+~~~~~~~~
 
 ``make handoff`` builds the release under ``build/handoff``, one folder for
 each level, with a manifest that gives every file's checksum and what it is:
@@ -48,7 +114,7 @@ each level, with a manifest that gives every file's checksum and what it is:
 How to place, connect and time the block is in :doc:`integration`.
 
 Figures
--------
+~~~~~~~
 
 The figures come from ``signoff run --release`` at both levels on the release
 layout, from the testbench's workload run, and from the project's own checks
@@ -72,7 +138,7 @@ slow corner, its skew 0.141 ns within a partition and 0.437 ns across the
 block, and idle power is 1.4% of full load.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 * The top is timed at sign-off through the partition's timing views. The flat
   timing check times the whole hierarchy, and the block's own Liberty models

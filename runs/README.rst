@@ -40,6 +40,8 @@ signoff_top         mwanza_iqc   sign-off, PASS, 91e0aaa       +0.159   0       
 release             iqc_channel  release 1.1 sign-off, PASS    +0.376   0       +0.054  0         0    392,293
 release             mwanza_iqc   release 1.1 sign-off, PASS    +0.159   0       +0.073  0         0    311,529
 release             both         clean checkout of 75972cd     +0.376   0       +0.054  0 / 0     0
+eco                 iqc_channel  metal-only ECO, PASS          +0.369   0       +0.054            0    392,293
+eco                 mwanza_iqc   ECO partition, sign-off PASS  +0.159   0       +0.073            0    311,529
 ==================  ===========  ============================  =======  ======  ======  ========  ===  ==========
 
 Figures marked * are synthesis's own estimate of the layout. Placement figures rest on ideal
@@ -49,7 +51,8 @@ global routing's, in tracks over the adjusted capacity; from the second pass of 
 on, it is that of the final route, whose guides detailed routing follows, and the first route's was
 0 as well.
 
-Other records: ``trunk.rst`` (the trunk report in every mode and corner, ``trunk_report.txt``),
+Other records: ``eco.rst`` (release 1.2's symmetric output clamp on the partition's spare cells),
+``trunk.rst`` (the trunk report in every mode and corner, ``trunk_report.txt``),
 ``antenna_strict.rst`` (the stricter antenna deck) and ``release.rst`` (the sign-off of releases
 1.1 and 1.0, their clean-checkout runs and CI).
 

@@ -20,6 +20,27 @@ iqc_channel,setup_slack_ns,0.375789
 iqc_channel,synth_cells,24960
 iqc_channel,timed_endpoints,9683
 iqc_channel,wire_length_um,1.18064e+06
+iqc_channel_eco,bench_band_change_cycles,7
+iqc_channel_eco,bench_idle_end_ns,160812
+iqc_channel_eco,bench_idle_start_ns,147478
+iqc_channel_eco,bench_latency_cycles,20
+iqc_channel_eco,bench_latency_spread_cycles,0
+iqc_channel_eco,bench_load_end_ns,145018
+iqc_channel_eco,bench_load_start_ns,129017
+iqc_channel_eco,bench_samples_per_cycle,1
+iqc_channel_eco,cell_area_um2,392293
+iqc_channel_eco,core_area_um2,772789
+iqc_channel_eco,die_area_um2,786967
+iqc_channel_eco,excepted_endpoints,4
+iqc_channel_eco,exceptions,7
+iqc_channel_eco,hold_slack_ns,0.054449
+iqc_channel_eco,max_delays_ns,3.3335
+iqc_channel_eco,period_ns,6.667
+iqc_channel_eco,power_mw,33.6837
+iqc_channel_eco,setup_slack_ns,0.369165
+iqc_channel_eco,synth_cells,25044
+iqc_channel_eco,timed_endpoints,9683
+iqc_channel_eco,wire_length_um,1.18714e+06
 mwanza_iqc,bench_band_change_cycles,7
 mwanza_iqc,bench_idle_end_ns,160812
 mwanza_iqc,bench_idle_start_ns,147478
@@ -41,3 +62,24 @@ mwanza_iqc,setup_slack_ns,0.15906
 mwanza_iqc,synth_cells,12959
 mwanza_iqc,timed_endpoints,11702
 mwanza_iqc,wire_length_um,1.85167e+06
+mwanza_iqc_eco,bench_band_change_cycles,7
+mwanza_iqc_eco,bench_idle_end_ns,160812
+mwanza_iqc_eco,bench_idle_start_ns,147478
+mwanza_iqc_eco,bench_latency_cycles,20
+mwanza_iqc_eco,bench_latency_spread_cycles,0
+mwanza_iqc_eco,bench_load_end_ns,145018
+mwanza_iqc_eco,bench_load_start_ns,129017
+mwanza_iqc_eco,bench_samples_per_cycle,1
+mwanza_iqc_eco,cell_area_um2,311529
+mwanza_iqc_eco,core_area_um2,4.29753e+06
+mwanza_iqc_eco,die_area_um2,4.48521e+06
+mwanza_iqc_eco,excepted_endpoints,136
+mwanza_iqc_eco,exceptions,16
+mwanza_iqc_eco,hold_slack_ns,0.073252
+mwanza_iqc_eco,max_delays_ns,50.0005
+mwanza_iqc_eco,period_ns,6.667
+mwanza_iqc_eco,power_mw,141.265
+mwanza_iqc_eco,setup_slack_ns,0.15906
+mwanza_iqc_eco,synth_cells,12959
+mwanza_iqc_eco,timed_endpoints,11702
+mwanza_iqc_eco,wire_length_um,1.85167e+06

@@ -13,7 +13,7 @@ gds = "build/iqc_channel_eco/final.gds"
 [frozen]
 start = "build/iqc_channel/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal5", "TopVia1", "TopMetal1"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
 reason = "the symmetric clamp is a metal-only ECO on release 1.1's routed partition"
 
 [[goal]]

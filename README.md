@@ -19,51 +19,63 @@ with the floorplan and clocking), [doc/interface.rst](doc/interface.rst)
 block) and [doc/design_review.rst](doc/design_review.rst). The release note is
 [doc/release.rst](doc/release.rst).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 5148cf5 and the layout that `make` builds from it; it
-replaces release 1.0 (344c04e), whose global routes still overflowed. A `make
-signoff` from a clean checkout of 75972cd, whose layout 5148cf5 rebuilds byte
-for byte, passed in 33.4 minutes (`runs/release.rst`). The figures come from `signoff run --release` at both
-levels on that layout (SIGNOFF PASS at `iqc_channel` and `mwanza_iqc`), from
-the testbench's workload run, and from the project's own checks on the same
-layout.
+Release 1.2 keeps both output components of every channel within -8191 to
++8191, so that the beamformer can negate Q to form the conjugate. It is
+release 1.1's layout with a metal-only ECO on 27 spare cells of the partition
+([eco/README.rst](eco/README.rst), `runs/eco.rst`): the cells, their places,
+the fill, the base layers, the clock tree and the Metal5 and TopMetal1 wiring
+are release 1.1's, and so are the pins, outlines, supply straps and abstracts
+of both levels and the top's own database. The figures come from `signoff run`
+at both levels of release 1.2 (SIGNOFF PASS at `iqc_channel_eco` and
+`mwanza_iqc_eco`), from the testbench's workload run, and from the project's
+own checks on its layout. The release commit and its clean-checkout run are in
+`runs/release.rst`.
 Timing is at the slow corner (1.08 V, 125 C) for setup and the fast corner for
 hold, with extracted parasitics, 5% OCV derates and the clock uncertainty.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clk_dsp period | 6.667 ns (150 MHz) | setup slack +0.376 ns (partition), +0.159 ns (top) | sign-off, both levels |
+| output range | -8191 to +8191 on every output | -8191 for sums of -8192 and -8193, +8191 for +8191, in every channel | bench, `+test=symmetric` |
+| clk_dsp period | 6.667 ns (150 MHz) | setup slack +0.369 ns (partition), +0.159 ns (top) | sign-off, both levels |
 | hold | no negative slack | +0.054 ns (partition), +0.073 ns func and +0.098 ns shift (top) | sign-off, both levels |
 | throughput | one sample per cycle per channel | 1.000 | bench, `+test=workload` |
 | ADC to beamformer latency | at most 24 cycles, equal in every channel | 20 cycles, spread 0 | bench, `+test=workload` |
 | band change | at most 8 cycles | 7 cycles in every run that places a BAND write | bench, FIGURE `band_change_cycles` |
-| trunk insertion delay | at most 5.1 ns, every mode and corner | 2.49 ns func, 3.45 ns shift (slow); 4.39 ns on the `clk_ring` tree in shift | `runs/trunk_report.txt` |
-| skew within a partition | at most 0.6 ns | 0.141 ns | `runs/trunk_report.txt` |
-| skew across the block | at most 0.8 ns | 0.437 ns | `runs/trunk_report.txt` |
-| idle standard-cell power | at most 15% of full load | 1.4% (1.62 mW against 113.9 mW, typical corner) | `runs/trunk_report.txt` |
-| static IR drop | 1.5% per level | 0.101% (partition), 0.269% (top), at full load | sign-off `ir` |
+| trunk insertion delay | at most 5.1 ns, every mode and corner | 2.49 ns func, 3.45 ns shift (slow); 4.39 ns on the `clk_ring` tree in shift | trunk report on the ECO layout |
+| skew within a partition | at most 0.6 ns | 0.135 ns | trunk report on the ECO layout |
+| skew across the block | at most 0.8 ns | 0.430 ns | trunk report on the ECO layout |
+| idle standard-cell power | at most 15% of full load | 1.4% (typical corner) | trunk report on the ECO layout |
+| static IR drop | 1.5% per level | 0.101% (partition), 0.270% (top), at full load | sign-off `ir` |
 | outline | fixed at RTL freeze | 646.56 x 1217.16 um and 2702.88 x 1659.42 um, unchanged (1.63:1) | sign-off `goals` |
-| partition utilization | 62% | 63.6% (cells and RAMs over the core, from sign-off's cell area) | sign-off `size` |
-| channels between partitions | at most 30 um | 25.44 um | floorplan |
-| cells as placed | about 126,000 | 4 x 27,956 + 19,933 = 131,757, of which 1,230 are spares | sign-off `placement` |
+| cells as placed | about 126,000 | 4 x 27,956 + 19,933 = 131,757, of which 1,230 are spares (27 now in use) | sign-off `placement` |
+| metal-only ECO | no cell added, removed or moved | 0, 0 and 0; 69 nets routed again; no change on Metal5 to TopMetal1 | sign-off `frozen` |
 | DRC and LVS | clean, no waiver | clean at both levels | sign-off `drc`, `lvs` |
-| global route | no overflow | 0 tracks at both levels, in the first route and in the route that detailed routing follows | `runs/route_overflow.rst` |
-| antennas at partition pins | ratio at most 220 by the stricter deck | see `runs/antenna_strict.rst` | `checks-antenna` |
-| TopMetal2 spacing (TM2.bR) | 5 um between wide lines | no TopMetal2 line wider than 5 um | `checks-tm2` |
+| antennas at partition pins | ratio at most 220 by the stricter deck | no marker on the ECO top's GDS | `eco-checks-antenna` |
 | mutants | 85% of 30, 70% of 20 in control | 29/30 and 17/20 (top), 26/30 and 19/20 (partition) | sign-off `mutants` |
 | coverage | 90% of lines and branches | passes at both levels | sign-off `coverage` |
 
+## Release 1.1
+
+Release 1.1 is commit 5148cf5 and the layout that `make flow` still builds,
+byte for byte, from this repository. Its outputs range from -8192 to +8191.
+It replaces release 1.0 (344c04e), whose global routes still overflowed. Its
+figures, its clean-checkout run (33.4 minutes at 75972cd) and its CI are in
+`runs/release.rst` and [doc/release.rst](doc/release.rst); it differs from
+release 1.2 in setup slack (+0.376 ns in the partition), skew within a
+partition (0.141 ns) and full-load power (140.9 mW). `make signoff` signs off
+both releases.
+
 ## Status
 
-Closed: both levels pass `signoff run --release`, and the project's own checks
-pass on the same layout (scan shift through all 24 chains, known control outputs after
-reset, the trunk report in both modes at both corners, TopMetal2 spacing, flat
-timing across the hierarchy, and the stricter antenna deck). Global routing
-ends without overflow at both levels. The hand-off views build with `make
-handoff` and pass their own check. Spare cells sit at 1% on both levels, and a
-metal-only ECO onto a spare was proved equal to the RTL at both levels
-(`runs/spares_decap.rst`).
+Closed: both levels of both releases pass `signoff run`, and the project's own
+checks pass on both layouts (scan shift through all 24 chains, known control
+outputs after reset, the trunk report in both modes at both corners, TopMetal2
+spacing, flat timing across the hierarchy, and the stricter antenna deck).
+Global routing of release 1.1 ends without overflow at both levels. The
+hand-off views of either release build with `make handoff` and pass their own
+check. The ECO netlist of release 1.2 is proved equal to its RTL.
 
 Open:
 
@@ -80,8 +92,11 @@ What rests on estimates or is not checked:
   parasitics.
 - Power and static drop come from a simulation without cell delays, so glitch
   power is left out. Sign-off counts each scan flop's clock-pin energy twice and
-  each partition at channel 0's activity, so its full load (140.9 mW) is above
-  the trunk report's 114.3 mW (`runs/trunk.rst`).
+  each partition at channel 0's activity, so its full load (141.3 mW) is above
+  the trunk report's 114.2 mW (`runs/trunk.rst`).
+- Sign-off's frozen check cannot compare the top of release 1.2 with release
+  1.1's, since the top's DEF is release 1.1's own file; it compares the top's
+  netlist, ports and clock tree.
 - The kit's SRAM views are used as given; the RAMs' insides are black boxes to
   LVS.
 
@@ -98,9 +113,10 @@ the committed files.
 |---|---|
 | `make flow` | both levels from RTL through detailed routing |
 | `make gds-channel views gds-top` | GDS of both levels and the partition's abstract and timing views |
-| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC, trunk report, manifest) under `build/handoff` |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` at both levels, the project's own checks and the stricter antenna deck |
-| `make sim`, `make sim RUN=band` | the testbench in Verilator, all runs or one |
+| `make eco-partition eco-block` | release 1.2: the ECO on release 1.1's routed partition, its timing, GDS and views, and the top on them |
+| `make handoff`, `make handoff RELEASE=1.2` | the hand-off views of both levels of a release (GDS, LEF, Liberty, netlists, SPEF, SDC, trunk report, manifest) under `build/handoff` or `build/handoff-1.2` |
+| `make signoff` | both releases from a clean checkout to GDS, then `signoff run` at both levels of each, the project's own checks and the stricter antenna deck on each layout, and the ECO's proof |
+| `make sim`, `make sim RUN=band` | the testbench in Verilator, all runs or one (`make eco-sim` for release 1.2's) |
 | `make model-test`, `make cases` | the reference model's tests, and the test vectors it generates |
 | `make checks` | the project's own checks: scan shift, reset outputs, trunk and idle power, TopMetal2 spacing, flat timing |
 | `make eco-spare-channel ECO_GATE=... ECO_SPARE=...` | a metal-only ECO onto a spare cell, with its equivalence proof |
@@ -110,7 +126,8 @@ the committed files.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog: `lib/` wrappers and sizing, `channel/` the partition, `top/` the top units |
+| `rtl/` | SystemVerilog of release 1.1: `lib/` wrappers and sizing, `channel/` the partition, `top/` the top units |
+| `eco/` | release 1.2: the patches to the RTL, model, cases and bench, the spares that take the change, and its make targets |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact Python reference model |
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
