@@ -46,3 +46,6 @@ define equivalence_at
 python3 tools/equivalence.py $(1) $(2) --libs $(EQUIV_LIBS) --clocks $(5) --rtl $(3) \
 	--reference-flags "$(4)" --threads $(THREADS) --wall-seconds $(EQUIV_WALL_SECONDS) $(6)
 endef
+
+# pictures with highlighted objects, which need the viewer's GUI (the script exits by itself)
+VIEWER_GUI = env QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads 1
