@@ -174,3 +174,10 @@ endef
 eco-channel-paths: eco-channel-route
 	$(call eco_paths,$(CHANNEL),before)
 	$(call eco_paths,$(ECO_CHANNEL),after)
+
+# picture of the ECO's area for runs/eco.rst: the routed nets and the four spare clusters
+.PHONY: eco-image
+eco-image: eco-channel-route
+	env IMAGE_DEF=$(ECO_CHANNEL)/final.def ECO_SUMMARY=$(ECO_CHANNEL)/reports/7_eco.summary IMAGE_AREA="0 700 320 1120" \
+		IMAGE_WIDTH=1200 IMAGE_PNG=$(ECO_CHANNEL)/eco_area.png $(VIEWER_GUI) flow/eco_image.tcl > $(ECO_CHANNEL)/logs/image_eco.log 2>&1
+	convert $(ECO_CHANNEL)/eco_area.png -resize 800x800 -colors 64 -strip runs/iqc_channel_eco_area.png

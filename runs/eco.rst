@@ -56,6 +56,12 @@ on its nets, x plus y)::
 The inputs that the functions leave unused stay on their clusters' low ties, and the o21ai and a21o
 inputs held high take their cluster's high tie.
 
+``iqc_channel_eco_area.png`` (``make eco-image``) shows the partition from x = 0 to 320 um and
+y = 700 to 1120 um, with the four spare clusters and the 69 routed nets highlighted. The result
+registers stand beside cluster 22 (left, middle), and the RAMs fill the right of the picture.
+
+.. image:: iqc_channel_eco_area.png
+
 Routing
 -------
 
