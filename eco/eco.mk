@@ -43,10 +43,14 @@ $(STAMP) $(2)/stamps/1_synth --log $(2)/logs/1_synth.log \
 python3 flow/count_cells.py $(2)/1_synth.v | tee $(2)/1_synth_count.txt
 endef
 
-.PHONY: eco-synth
-eco-synth: eco-src
+.PHONY: eco-synth eco-synth-channel eco-synth-top
+eco-synth-channel: eco-src
 	$(call eco_synth_stage,iqc_channel,$(ECO_CHANNEL),$(ECO_CHANNEL_RTL),SYNTH_BLACKBOX= SYNTH_PARAMETERS=IMAGE_TAPS=$(IMAGE_TAPS))
+
+eco-synth-top: eco-src
 	$(call eco_synth_stage,mwanza_iqc,$(ECO_TOP),$(ECO_TOP_RTL),SYNTH_BLACKBOX=iqc_channel SYNTH_PARAMETERS=)
+
+eco-synth: eco-synth-channel eco-synth-top
 
 # the ECO on release 1.1's routed partition, and its timing
 ECO_CHANNEL_START := $(CHANNEL)/final.odb
@@ -87,7 +91,8 @@ eco-channel-views: eco-channel-route
 		&& echo "eco: the partition's abstract equals release 1.1's" \
 		|| { echo "eco: the partition's abstract differs from release 1.1's"; exit 1; }
 
-eco-channel-equivalence: eco-channel-route eco-src
+# The proof takes the patched RTL's synthesis stages as hints.
+eco-channel-equivalence: eco-channel-route eco-synth-channel
 	$(call equivalence_at,iqc_channel,$(ECO_CHANNEL),$(ECO_CHANNEL_RTL),-G IMAGE_TAPS=$(IMAGE_TAPS),clk_dsp)
 
 eco-partition: eco-channel-timing eco-channel-gds eco-channel-views
