@@ -42,6 +42,9 @@ release             mwanza_iqc   release 1.1 sign-off, PASS    +0.159   0       
 release             both         clean checkout of 75972cd     +0.376   0       +0.054  0 / 0     0
 eco                 iqc_channel  metal-only ECO, PASS          +0.369   0       +0.054            0    392,293
 eco                 mwanza_iqc   ECO partition, sign-off PASS  +0.159   0       +0.073            0    311,529
+release             iqc_channel  release 1.2 sign-off, PASS    +0.369   0       +0.054            0    392,293
+release             mwanza_iqc   release 1.2 sign-off, PASS    +0.159   0       +0.073            0    311,529
+release             both         clean checkout of 8c752ac     +0.369   0       +0.054            0
 ==================  ===========  ============================  =======  ======  ======  ========  ===  ==========
 
 Figures marked * are synthesis's own estimate of the layout. Placement figures rest on ideal
@@ -54,7 +57,7 @@ on, it is that of the final route, whose guides detailed routing follows, and th
 Other records: ``eco.rst`` (release 1.2's symmetric output clamp on the partition's spare cells),
 ``trunk.rst`` (the trunk report in every mode and corner, ``trunk_report.txt``),
 ``antenna_strict.rst`` (the stricter antenna deck) and ``release.rst`` (the sign-off of releases
-1.1 and 1.0, their clean-checkout runs and CI).
+1.2, 1.1 and 1.0, their clean-checkout runs and CI).
 
 Congestion maps of the global route before and after the first pass of ``route_overflow``, written
 by ``flow/congestion_map.py``: ``congestion_channel_before.png``, ``congestion_channel_after.png``,

@@ -186,3 +186,6 @@ What failed on the way
   targets renamed. Release 1.1's own files were not written.
 - The bench's vectors run read release 1.1's cases from the repository until the patched copy
   passed its own cases folder (``+cases_dir``).
+- In CI's clean checkout the proof stopped at first, because it takes the patched synthesis's
+  stages as hints and the CI step had not synthesized the patched RTL. The proof's target now
+  depends on that synthesis (8c752ac).

@@ -1,6 +1,82 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 8c752ac. It adds the symmetric output clamp to release 1.1 as a metal-only
+ECO on the partition's spare cells (``eco.rst``), and release 1.1 stays what ``make flow`` builds
+from the same commit. The commits after 8c752ac change only records and the README.
+
+Release sign-off
+~~~~~~~~~~~~~~~~
+
+``signoff run --release`` ran at both levels of release 1.2, with ``--out
+build/signoff-release/LEVEL_eco``, on the layout that ``make eco-partition eco-block`` built at
+8c752ac. The partition's frozen check compares the ECO layout with release 1.1's routed DEF, and
+the top's configuration takes each partition at its release 1.2 power (33.7 mW)::
+
+    SIGNOFF PASS iqc_channel_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS mwanza_iqc_eco: 32 passed; not applicable: rebuilt, faults
+
+Both runs compared their figures with ``runs/signoff.csv`` (``record``, 23 of 23 at each level),
+which the runs with ``--record`` at 87daa0a wrote on the same layout. The partition's frozen check
+passed 11 of 11 items with ``cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0
+nets_rerouted=69``, and the top's 4 of 4. The project's own checks passed on the ECO layout with
+the patched bench (``make eco-checks``), the stricter antenna deck found no marker on the ECO top's
+GDS (10.9 minutes), and ``make eco-channel-equivalence`` proved the ECO netlist equal to the
+patched RTL. ``make handoff RELEASE=1.2`` collected 32 files, its manifest shows both abstracts
+equal to release 1.1's, and the views check passed.
+
+=============================  ==================  ==================
+figure                         ``iqc_channel``     ``mwanza_iqc``
+=============================  ==================  ==================
+setup slack, slow (ns)         +0.369              +0.159
+hold slack, fast (ns)          +0.054              +0.073
+shift hold, fast (ns)          +0.054              +0.098
+power at full load, typ (mW)   33.7                141.3
+static drop (% of supply)      0.101               0.270
+cells added, removed, moved    0, 0, 0             0, 0, same DEF
+nets rerouted                  69                  same DEF
+mutants, all / control         26/30, 19/20        29/30, 17/20
+=============================  ==================  ==================
+
+CI
+~~
+
+``.ci/run`` in a fresh clone of 8c752ac, with ``build`` a link to an empty folder, an empty home
+folder and eight threads, passed 14 of 14 steps in 15.9 minutes (951 s), while the clean-checkout
+run below shared the machine. Its new steps ran the patched copy's model tests, sign-off's function
+checks on both levels of release 1.2 (194 s and 132 s), and the ECO stage on the partition that the
+flow step had just built, with the route check, its bad input and the proof (45 s). At 18aa65b the
+ECO step had failed: the proof takes the patched synthesis as hints, and CI had not run it.
+
+Clean checkout
+~~~~~~~~~~~~~~
+
+``make signoff`` ran in a fresh clone of 8c752ac, with ``build`` a link to an empty folder and an
+empty home folder, on eight threads. It rebuilt both levels of release 1.1 from the RTL to GDS,
+signed them off, ran the project's own checks and the stricter antenna deck on them, then built
+release 1.2's patched copy, synthesis and ECO, signed off both of its levels, ran the same checks
+and deck on the ECO layout, and proved the ECO netlist against the patched RTL. It ended with exit
+0 after 69.6 minutes (4,173 s)::
+
+    SIGNOFF PASS iqc_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS mwanza_iqc: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    scan shift: PASS, reset outputs: PASS, trunk: PASS, TopMetal2 spacing: PASS, flat timing: PASS
+    Antenna (strict deck): PASS
+    SIGNOFF PASS iqc_channel_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS mwanza_iqc_eco: 31 passed; not applicable: lock, rebuilt, faults
+    scan shift: PASS, reset outputs: PASS, trunk: PASS, TopMetal2 spacing: PASS, flat timing: PASS
+    Antenna (strict deck): PASS
+    iqc_channel: EQUIVALENT (exit 0)
+
+``lock`` had nothing to compare in a clone outside the project's working folder, and CI runs it;
+``record`` passed at all four levels. The routed DEFs of release 1.1 (both levels) and of the ECO
+partition, and the ECO partition's abstract, are equal byte for byte to those signed off above.
+The GDS files differ only in the dates of the library and its structures. The antenna deck ran
+10.3 minutes on release 1.1's top and 10.0 minutes on release 1.2's.
+
 Release 1.1
 -----------
 

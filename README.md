@@ -28,10 +28,12 @@ release 1.1's layout with a metal-only ECO on 27 spare cells of the partition
 the fill, the base layers, the clock tree and the Metal5 and TopMetal1 wiring
 are release 1.1's, and so are the pins, outlines, supply straps and abstracts
 of both levels and the top's own database. The figures come from `signoff run`
-at both levels of release 1.2 (SIGNOFF PASS at `iqc_channel_eco` and
-`mwanza_iqc_eco`), from the testbench's workload run, and from the project's
-own checks on its layout. The release commit and its clean-checkout run are in
-`runs/release.rst`.
+with `--release` at both levels of release 1.2 (SIGNOFF PASS at
+`iqc_channel_eco` and `mwanza_iqc_eco`), from the testbench's workload run, and
+from the project's own checks on its layout. Release 1.2 is commit 8c752ac. A
+`make signoff` from a clean checkout of it, which rebuilds and signs off both
+releases, passed in 69.6 minutes, and CI passed 14 of 14 steps
+(`runs/release.rst`).
 Timing is at the slow corner (1.08 V, 125 C) for setup and the fast corner for
 hold, with extracted parasitics, 5% OCV derates and the clock uncertainty.
 
