@@ -35,20 +35,12 @@ ECO_TOP := $(BUILD)/mwanza_iqc_eco
 ECO_CHANNEL_RTL = $(addprefix $(ECO_SRC)/,$(CHANNEL_RTL))
 ECO_TOP_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 
-# $(call eco_synth_stage,LEVEL,FOLDER,RTL,OPTIONS)
-define eco_synth_stage
-$(STAMP) $(2)/stamps/1_synth --log $(2)/logs/1_synth.log \
-	--inputs $(3) constraints/$(1)/func.sdc $(SYNTH_SCRIPT) --outputs $(2)/1_synth.v -- \
-	env SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=constraints/$(1)/func.sdc SYNTH_FILES="$(3)" $(4) $(SYNTH)
-python3 flow/count_cells.py $(2)/1_synth.v | tee $(2)/1_synth_count.txt
-endef
-
 .PHONY: eco-synth eco-synth-channel eco-synth-top
 eco-synth-channel: eco-src
-	$(call eco_synth_stage,iqc_channel,$(ECO_CHANNEL),$(ECO_CHANNEL_RTL),SYNTH_BLACKBOX= SYNTH_PARAMETERS=IMAGE_TAPS=$(IMAGE_TAPS))
+	$(call synth_stage,iqc_channel,$(ECO_CHANNEL_RTL),SYNTH_BLACKBOX= SYNTH_PARAMETERS=IMAGE_TAPS=$(IMAGE_TAPS),$(ECO_CHANNEL))
 
 eco-synth-top: eco-src
-	$(call eco_synth_stage,mwanza_iqc,$(ECO_TOP),$(ECO_TOP_RTL),SYNTH_BLACKBOX=iqc_channel SYNTH_PARAMETERS=)
+	$(call synth_stage,mwanza_iqc,$(ECO_TOP_RTL),SYNTH_BLACKBOX=iqc_channel SYNTH_PARAMETERS=,$(ECO_TOP))
 
 eco-synth: eco-synth-channel eco-synth-top
 
@@ -56,15 +48,9 @@ eco-synth: eco-synth-channel eco-synth-top
 ECO_CHANNEL_START := $(CHANNEL)/final.odb
 ECO_CHANNEL_CHANGE := eco/iqc_channel.tcl
 
-# $(call eco_layout_stage,FOLDER,LEVEL,STAGE,INPUTS,OUTPUTS,SCRIPT,ENVIRONMENT)
-define eco_layout_stage
-$(STAMP) $(1)/stamps/$(3) --log $(1)/logs/$(3).log --inputs $(4) $(6) --outputs $(5) -- \
-	env LEVEL=$(2) RESULTS=$(1) PARTITION_RESULTS=$(ECO_CHANNEL) $(7) $(PNR) $(6)
-endef
-
 .PHONY: eco-channel-route eco-partition
 eco-channel-route: route-channel eco-src
-	$(call eco_layout_stage,$(ECO_CHANNEL),iqc_channel,7_eco,$(ECO_CHANNEL_START) $(ECO_CHANNEL_CHANGE) $(CHANNEL_SETTINGS),$(foreach file,final.odb final.def final.v final.spef final_slow.spef final_fast.spef,$(ECO_CHANNEL)/$(file)),flow/eco_metal.tcl,ECO_START=$(ECO_CHANNEL_START) ECO_CHANGE=$(ECO_CHANNEL_CHANGE))
+	$(call layout_stage,iqc_channel,7_eco,$(ECO_CHANNEL_START) $(ECO_CHANNEL_CHANGE) $(CHANNEL_SETTINGS),$(foreach file,final.odb final.def final.v final.spef final_slow.spef final_fast.spef,$(ECO_CHANNEL)/$(file)),flow/eco_metal.tcl,ECO_START=$(ECO_CHANNEL_START) ECO_CHANGE=$(ECO_CHANNEL_CHANGE),$(ECO_CHANNEL),$(ECO_CHANNEL))
 
 # timing, GDS and views of the ECO partition
 ECO_CHANNEL_FINAL := $(ECO_CHANNEL)/final.odb $(ECO_CHANNEL)/final_slow.spef $(ECO_CHANNEL)/final_fast.spef
@@ -72,21 +58,18 @@ ECO_PARTITION_VIEWS := $(ECO_CHANNEL)/iqc_channel.lef $(foreach corner,slow typ 
 
 .PHONY: eco-channel-timing eco-channel-gds eco-channel-views eco-channel-equivalence
 eco-channel-timing: eco-channel-route
-	$(call eco_layout_stage,$(ECO_CHANNEL),iqc_channel,6_2_timing_func,$(ECO_CHANNEL_FINAL) $(CHANNEL_SETTINGS),$(ECO_CHANNEL)/reports/6_final_func.summary,flow/report_final.tcl,$(REPAIR_CORNERS) MODE=func)
-	$(call eco_layout_stage,$(ECO_CHANNEL),iqc_channel,6_2_timing_shift,$(ECO_CHANNEL_FINAL) $(CHANNEL_SETTINGS) constraints/iqc_channel/shift.sdc,$(ECO_CHANNEL)/reports/6_final_shift.summary,flow/report_final.tcl,$(REPAIR_CORNERS) MODE=shift)
+	$(call layout_stage,iqc_channel,6_2_timing_func,$(ECO_CHANNEL_FINAL) $(CHANNEL_SETTINGS),$(ECO_CHANNEL)/reports/6_final_func.summary,flow/report_final.tcl,$(REPAIR_CORNERS) MODE=func,$(ECO_CHANNEL),$(ECO_CHANNEL))
+	$(call layout_stage,iqc_channel,6_2_timing_shift,$(ECO_CHANNEL_FINAL) $(CHANNEL_SETTINGS) constraints/iqc_channel/shift.sdc,$(ECO_CHANNEL)/reports/6_final_shift.summary,flow/report_final.tcl,$(REPAIR_CORNERS) MODE=shift,$(ECO_CHANNEL),$(ECO_CHANNEL))
 
 eco-channel-gds: eco-channel-route
-	$(STAMP) $(ECO_CHANNEL)/stamps/6_3_gds --log $(ECO_CHANNEL)/logs/6_3_gds.log \
-		--inputs $(ECO_CHANNEL)/final.def flow/gds.py $(KIT_LEF) $(KIT_GDS) --outputs $(ECO_CHANNEL)/final.gds -- \
-		$(GDS_MERGE) flow/gds.py -rd def_file=$(ECO_CHANNEL)/final.def -rd out=$(ECO_CHANNEL)/final.gds \
-		-rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(KIT_LEF)" -rd gds="$(KIT_GDS)"
+	$(call gds_stage,iqc_channel,$(KIT_LEF),$(KIT_GDS),$(ECO_CHANNEL))
 
 # Each corner's view is written in a session of its own. The abstract must come out as release
 # 1.1's, because the change keeps the pins, the outline and every layer that the abstract shows.
 eco-channel-views: eco-channel-route
-	$(call eco_layout_stage,$(ECO_CHANNEL),iqc_channel,6_4_views_slow,$(ECO_CHANNEL)/final.odb $(ECO_CHANNEL)/final_slow.spef $(CHANNEL_SETTINGS),$(ECO_CHANNEL)/iqc_channel_slow.lib $(ECO_CHANNEL)/iqc_channel.lef,flow/views.tcl,CORNER=slow)
-	$(call eco_layout_stage,$(ECO_CHANNEL),iqc_channel,6_4_views_typ,$(ECO_CHANNEL)/final.odb $(ECO_CHANNEL)/final.spef $(CHANNEL_SETTINGS),$(ECO_CHANNEL)/iqc_channel_typ.lib,flow/views.tcl,CORNER=typ)
-	$(call eco_layout_stage,$(ECO_CHANNEL),iqc_channel,6_4_views_fast,$(ECO_CHANNEL)/final.odb $(ECO_CHANNEL)/final_fast.spef $(CHANNEL_SETTINGS),$(ECO_CHANNEL)/iqc_channel_fast.lib,flow/views.tcl,CORNER=fast)
+	$(call layout_stage,iqc_channel,6_4_views_slow,$(ECO_CHANNEL)/final.odb $(ECO_CHANNEL)/final_slow.spef $(CHANNEL_SETTINGS),$(ECO_CHANNEL)/iqc_channel_slow.lib $(ECO_CHANNEL)/iqc_channel.lef,flow/views.tcl,CORNER=slow,$(ECO_CHANNEL),$(ECO_CHANNEL))
+	$(call layout_stage,iqc_channel,6_4_views_typ,$(ECO_CHANNEL)/final.odb $(ECO_CHANNEL)/final.spef $(CHANNEL_SETTINGS),$(ECO_CHANNEL)/iqc_channel_typ.lib,flow/views.tcl,CORNER=typ,$(ECO_CHANNEL),$(ECO_CHANNEL))
+	$(call layout_stage,iqc_channel,6_4_views_fast,$(ECO_CHANNEL)/final.odb $(ECO_CHANNEL)/final_fast.spef $(CHANNEL_SETTINGS),$(ECO_CHANNEL)/iqc_channel_fast.lib,flow/views.tcl,CORNER=fast,$(ECO_CHANNEL),$(ECO_CHANNEL))
 	@cmp $(CHANNEL)/iqc_channel.lef $(ECO_CHANNEL)/iqc_channel.lef \
 		&& echo "eco: the partition's abstract equals release 1.1's" \
 		|| { echo "eco: the partition's abstract differs from release 1.1's"; exit 1; }
@@ -110,16 +93,11 @@ eco-top-copy: route-top
 		cp $(addprefix $(TOP)/,$(ECO_TOP_COPIED)) $(ECO_TOP)/
 
 eco-top-timing: eco-top-copy eco-channel-views
-	$(call eco_layout_stage,$(ECO_TOP),mwanza_iqc,6_2_timing_func,$(ECO_TOP_FINAL) $(TOP_SETTINGS) $(ECO_PARTITION_VIEWS),$(ECO_TOP)/reports/6_final_func.summary,flow/report_final.tcl,$(REPAIR_CORNERS) MODE=func)
-	$(call eco_layout_stage,$(ECO_TOP),mwanza_iqc,6_2_timing_shift,$(ECO_TOP_FINAL) $(TOP_SETTINGS) $(ECO_PARTITION_VIEWS),$(ECO_TOP)/reports/6_final_shift.summary,flow/report_final.tcl,$(REPAIR_CORNERS) MODE=shift)
+	$(call layout_stage,mwanza_iqc,6_2_timing_func,$(ECO_TOP_FINAL) $(TOP_SETTINGS) $(ECO_PARTITION_VIEWS),$(ECO_TOP)/reports/6_final_func.summary,flow/report_final.tcl,$(REPAIR_CORNERS) MODE=func,$(ECO_TOP),$(ECO_CHANNEL))
+	$(call layout_stage,mwanza_iqc,6_2_timing_shift,$(ECO_TOP_FINAL) $(TOP_SETTINGS) $(ECO_PARTITION_VIEWS),$(ECO_TOP)/reports/6_final_shift.summary,flow/report_final.tcl,$(REPAIR_CORNERS) MODE=shift,$(ECO_TOP),$(ECO_CHANNEL))
 
 eco-top-gds: eco-top-copy eco-channel-gds eco-channel-views
-	$(STAMP) $(ECO_TOP)/stamps/6_3_gds --log $(ECO_TOP)/logs/6_3_gds.log \
-		--inputs $(ECO_TOP)/final.def flow/gds.py $(KIT_LEF) $(ECO_CHANNEL)/iqc_channel.lef $(KIT_GDS) $(ECO_CHANNEL)/final.gds \
-		--outputs $(ECO_TOP)/final.gds -- \
-		$(GDS_MERGE) flow/gds.py -rd def_file=$(ECO_TOP)/final.def -rd out=$(ECO_TOP)/final.gds \
-		-rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(KIT_LEF) $(ECO_CHANNEL)/iqc_channel.lef" \
-		-rd gds="$(KIT_GDS) $(ECO_CHANNEL)/final.gds"
+	$(call gds_stage,mwanza_iqc,$(KIT_LEF) $(ECO_CHANNEL)/iqc_channel.lef,$(KIT_GDS) $(ECO_CHANNEL)/final.gds,$(ECO_TOP))
 
 eco-block: eco-top-timing eco-top-gds
 

@@ -20,20 +20,22 @@ PARTITION_VIEWS := $(CHANNEL)/iqc_channel.lef $(foreach corner,slow typ fast,$(C
 # Repair after the clock tree works on the slow and the fast corner together.
 REPAIR_CORNERS := CORNERS="slow fast"
 
-# $(call synth_stage,LEVEL,RTL,OPTIONS)
+# A level's stages run in BUILD/LEVEL, and release 1.2's ECO (eco/eco.mk) gives a FOLDER of its
+# own, with its own partition's views.
+# $(call synth_stage,LEVEL,RTL,OPTIONS[,FOLDER])
 define synth_stage
-$(STAMP) $(BUILD)/$(1)/stamps/1_synth --log $(BUILD)/$(1)/logs/1_synth.log \
-	--inputs $(2) constraints/$(1)/func.sdc $(SYNTH_SCRIPT) --outputs $(BUILD)/$(1)/1_synth.v -- \
-	env SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_SDC=constraints/$(1)/func.sdc \
+$(STAMP) $(or $(4),$(BUILD)/$(1))/stamps/1_synth --log $(or $(4),$(BUILD)/$(1))/logs/1_synth.log \
+	--inputs $(2) constraints/$(1)/func.sdc $(SYNTH_SCRIPT) --outputs $(or $(4),$(BUILD)/$(1))/1_synth.v -- \
+	env SYNTH_TOP=$(1) SYNTH_OUT=$(or $(4),$(BUILD)/$(1)) SYNTH_SDC=constraints/$(1)/func.sdc \
 	SYNTH_FILES="$(2)" $(3) $(SYNTH)
-python3 flow/count_cells.py $(BUILD)/$(1)/1_synth.v | tee $(BUILD)/$(1)/1_synth_count.txt
+python3 flow/count_cells.py $(or $(4),$(BUILD)/$(1))/1_synth.v | tee $(or $(4),$(BUILD)/$(1))/1_synth_count.txt
 endef
 
-# $(call layout_stage,LEVEL,STAGE,INPUTS,OUTPUTS,SCRIPT,ENVIRONMENT)
+# $(call layout_stage,LEVEL,STAGE,INPUTS,OUTPUTS,SCRIPT,ENVIRONMENT[,FOLDER,PARTITION_FOLDER])
 define layout_stage
-$(STAMP) $(BUILD)/$(1)/stamps/$(2) --log $(BUILD)/$(1)/logs/$(2).log \
+$(STAMP) $(or $(7),$(BUILD)/$(1))/stamps/$(2) --log $(or $(7),$(BUILD)/$(1))/logs/$(2).log \
 	--inputs $(3) $(5) --outputs $(4) -- \
-	env LEVEL=$(1) RESULTS=$(BUILD)/$(1) PARTITION_RESULTS=$(CHANNEL) $(6) $(PNR) $(5)
+	env LEVEL=$(1) RESULTS=$(or $(7),$(BUILD)/$(1)) PARTITION_RESULTS=$(or $(8),$(CHANNEL)) $(6) $(PNR) $(5)
 endef
 
 # $(call place_stages,LEVEL,SETTINGS,PARTITION)
@@ -59,11 +61,11 @@ $(call layout_stage,$(1),6_2_timing_func,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/f
 $(call layout_stage,$(1),6_2_timing_shift,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_slow.spef $(BUILD)/$(1)/final_fast.spef $(2) constraints/$(1)/shift.sdc $(3),$(BUILD)/$(1)/reports/6_final_shift.summary,flow/report_final.tcl,$(REPAIR_CORNERS) MODE=shift)
 endef
 
-# $(call gds_stage,LEVEL,LEF,GDS)
+# $(call gds_stage,LEVEL,LEF,GDS[,FOLDER])
 define gds_stage
-$(STAMP) $(BUILD)/$(1)/stamps/6_3_gds --log $(BUILD)/$(1)/logs/6_3_gds.log \
-	--inputs $(BUILD)/$(1)/final.def flow/gds.py $(2) $(3) --outputs $(BUILD)/$(1)/final.gds -- \
-	$(GDS_MERGE) flow/gds.py -rd def_file=$(BUILD)/$(1)/final.def -rd out=$(BUILD)/$(1)/final.gds \
+$(STAMP) $(or $(4),$(BUILD)/$(1))/stamps/6_3_gds --log $(or $(4),$(BUILD)/$(1))/logs/6_3_gds.log \
+	--inputs $(or $(4),$(BUILD)/$(1))/final.def flow/gds.py $(2) $(3) --outputs $(or $(4),$(BUILD)/$(1))/final.gds -- \
+	$(GDS_MERGE) flow/gds.py -rd def_file=$(or $(4),$(BUILD)/$(1))/final.def -rd out=$(or $(4),$(BUILD)/$(1))/final.gds \
 	-rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(2)" -rd gds="$(3)"
 endef
 
