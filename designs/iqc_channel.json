@@ -72,6 +72,7 @@
       "+test=band +seed=3",
       "+test=enable +seed=4",
       "+test=fullscale +seed=5",
+      "+test=symmetric",
       "+test=ring +seed=6",
       "+test=calib +seed=7",
       "+test=wbswap +seed=8",

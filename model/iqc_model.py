@@ -39,6 +39,11 @@ def sat(value, bits):
     return max(low, min(high, value))
 
 
+def sat_symmetric(value, bits):
+    high = (1 << (bits - 1)) - 1
+    return max(-high, min(high, value))
+
+
 def to_signed(value, bits):
     value &= (1 << bits) - 1
     if value >> (bits - 1):
@@ -227,8 +232,10 @@ def widely_linear(window, coef, image_taps):
     return real, imag
 
 
+# The beamformer negates Q for the conjugate, and -8192 has no 14-bit negation,
+# so the output range is -8191 to +8191 (sat14s).
 def round_output(value):
-    return sat(rnd(value, 16), 14)
+    return sat_symmetric(rnd(value, 16), 14)
 
 
 # Channel

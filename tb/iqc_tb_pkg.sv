@@ -28,6 +28,8 @@ package iqc_tb_pkg;
     int     cnt;
     bit     dc_en;
     int     dc_k;
+    longint round_i;
+    longint round_q;
   } chan_state_t;
 
   function automatic longint rnd(longint x, int k);
@@ -47,6 +49,19 @@ package iqc_tb_pkg;
     end
     if (x < bottom) begin
       return bottom;
+    end
+    return x;
+  endfunction
+
+  // satW with a symmetric range (sat14s at 14 bits): the most negative code leaves as the one above it
+  function automatic longint sat_symmetric(longint x, int width);
+    longint top;
+    top = (64'sd1 <<< (width - 1)) - 1;
+    if (x > top) begin
+      return top;
+    end
+    if (x < -top) begin
+      return -top;
     end
     return x;
   endfunction
@@ -116,6 +131,8 @@ package iqc_tb_pkg;
     st.cnt = 0;
     st.dc_en = 0;
     st.dc_k = 0;
+    st.round_i = 0;
+    st.round_q = 0;
     return st;
   endfunction
 
@@ -167,7 +184,8 @@ package iqc_tb_pkg;
   endfunction
 
   // One sample through DC removal, Farrow and FIR. The caller applies any swap
-  // or valid change of this sample to the state first.
+  // or valid change of this sample to the state first. The rounded sums before
+  // the output clamp stay in round_i and round_q.
   function automatic void step(inout chan_state_t st, input coef_set_t cs, input int taps,
                                input int adc_i, input int adc_q,
                                output bit valid, output int out_i, output int out_q);
@@ -232,8 +250,10 @@ package iqc_tb_pkg;
       st.cnt = 0;
     end
     valid = (st.cnt >= taps + 3);
-    out_i = valid ? int'(sat(rnd(w_r, 16), 14)) : 0;
-    out_q = valid ? int'(sat(rnd(w_i, 16), 14)) : 0;
+    st.round_i = rnd(w_r, 16);
+    st.round_q = rnd(w_i, 16);
+    out_i = valid ? int'(sat_symmetric(st.round_i, 14)) : 0;
+    out_q = valid ? int'(sat_symmetric(st.round_q, 14)) : 0;
 
     // history
     st.uq[2] = st.uq[1];

@@ -17,12 +17,13 @@ tb_comma := ,
 tb_empty :=
 tb_space := $(tb_empty) $(tb_empty)
 TB_CASES := $(subst $(tb_space),$(tb_comma),$(sort $(patsubst tests/cases/%.coef.hex,%,$(wildcard tests/cases/*.coef.hex))))
-TB_RUNS := workload vectors band enable fullscale ring calib wbswap resets resetmin0 resetmin1
+TB_RUNS := workload vectors band enable fullscale symmetric ring calib wbswap resets resetmin0 resetmin1
 TB_ARGS_workload := +test=workload +seed=1
 TB_ARGS_vectors := +test=vectors +cases=$(TB_CASES)
 TB_ARGS_band := +test=band +seed=3
 TB_ARGS_enable := +test=enable +seed=4
 TB_ARGS_fullscale := +test=fullscale +seed=5
+TB_ARGS_symmetric := +test=symmetric
 TB_ARGS_ring := +test=ring +seed=6
 TB_ARGS_calib := +test=calib +seed=7
 TB_ARGS_wbswap := +test=wbswap +seed=8
