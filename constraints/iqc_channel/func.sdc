@@ -1,6 +1,11 @@
 # iqc_channel, functional mode
 
+# The faster grade's trial layout sets CLK_DSP_PERIOD in the environment. Every other run,
+# sign-off included, takes the 150 MHz clock.
 set period 6.667
+if {[info exists ::env(CLK_DSP_PERIOD)]} {
+    set period $::env(CLK_DSP_PERIOD)
+}
 set half_period [expr {$period / 2}]
 
 # clk_dsp

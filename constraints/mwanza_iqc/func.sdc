@@ -1,6 +1,11 @@
 # mwanza_iqc, functional mode
 
+# The faster grade's trial layout sets CLK_DSP_PERIOD in the environment. Every other run,
+# sign-off included, takes the 150 MHz clock.
 set dsp_period 6.667
+if {[info exists ::env(CLK_DSP_PERIOD)]} {
+    set dsp_period $::env(CLK_DSP_PERIOD)
+}
 set ring_period 40.0
 
 # clk_dsp
