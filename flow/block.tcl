@@ -33,6 +33,13 @@ set sync_first_stage {(^|\.)stage1(\$|\[|$)}
 set spare_share 0.01
 set spare_clearance 10.0
 
+# Besides the grid, each register group that a functional ECO is likely to touch gets clusters of
+# its own, so that every register of the group has one within spare_reach. They come on top of the
+# grid's share. Each level names its
+# groups in spare_groups, as a name and a list of patterns on register names, where a pattern that
+# starts with ! takes registers out of the group.
+set spare_reach 100.0
+
 # buffers that may stand on a port net, and are kept there once placed
 set port_buffer_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 

@@ -8,6 +8,7 @@ Exits 1 on the first run that finds a fault, and names every fault found.
 
 import argparse
 import collections
+import math
 import os
 import re
 import sys
@@ -414,6 +415,23 @@ def check_scan(checks, design, settings, level):
         check_partition_chains(checks, design, masters)
 
 
+def check_spares(checks, design, settings):
+    """Every register of a spare group has a spare cell within spare_reach of it."""
+    reach = float(settings["spare_reach"])
+    groups = tcl_dict(settings["spare_groups"])
+    spares = [where for name, (_, where) in design.components.items() if unescape(name).startswith("spare_") and where]
+    for group, terms in groups.items():
+        keep = [term for term in terms if not term.startswith("!")]
+        drop = [term[1:] for term in terms if term.startswith("!")]
+        registers = [where for name, (master, where) in design.components.items()
+                     if where and master.startswith("sg13g2_sdf") and not unescape(name).startswith("spare_")
+                     and matches(name, keep) and not matches(name, drop)]
+        farthest = max((min(math.dist(register[:2], spare[:2]) for spare in spares) for register in registers), default=None)
+        checks.expect(registers and farthest is not None and farthest <= reach,
+                      f"{group}: a spare cell within {reach:.0f} um of each of its {len(registers)} registers"
+                      f" (farthest {farthest if farthest is None else round(farthest, 1)} um)")
+
+
 def check_partition_chains(checks, design, masters):
     """Chains 0 to 15 run from the top's pins straight through the partitions."""
     net_of = {(unescape(owner), unescape(pin)): net for (owner, pin), net in design.net_of_pin.items()}
@@ -468,6 +486,7 @@ def main():
     check_macros(checks, design, sizes, pins, settings, args.level, core, partition_spans)
     check_layers(checks, design, settings, args.level)
     check_scan(checks, design, settings, args.level)
+    check_spares(checks, design, settings)
     if checks.faults:
         print(f"{args.level}: {len(checks.faults)} floorplan or scan faults")
         return 1

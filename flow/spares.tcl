@@ -73,8 +73,86 @@ while {[llength $points] < $cluster_count} {
     set points [spare_points $pitch]
 }
 
-# Every cluster takes evenly spaced points from the list, so the clusters cover the whole grid.
+# register groups
+# Each group is covered greedily: the first register still uncovered and every uncovered one within
+# reach of it give a centroid, which lies within reach of that first register, so every round covers
+# at least one. A centroid inside a keep-out moves to the nearest free point on rings around it.
+set reach [expr {round($spare_reach * $dbu)}]
+proc spare_near {x y} {
+    global dbu
+    if {[spare_site_free $x $y]} { return [list $x $y] }
+    for {set radius 5} {$radius <= 100} {incr radius 5} {
+        for {set angle 0} {$angle < 360} {incr angle 30} {
+            set px [expr {int($x + $radius * $dbu * cos($angle * 3.14159265 / 180))}]
+            set py [expr {int($y + $radius * $dbu * sin($angle * 3.14159265 / 180))}]
+            if {[spare_site_free $px $py]} { return [list $px $py] }
+        }
+    }
+    error "spares: no free point within 100 um of ($x, $y)"
+}
+
+set group_points {}
+set group_reports {}
+foreach {group pattern} $spare_groups {
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isSequential]} continue
+        set name [$inst getName]
+        set member 0
+        foreach term $pattern {
+            if {[string index $term 0] eq "!"} {
+                if {[string match [string range $term 1 end] $name]} { set member 0; break }
+            } elseif {[string match $term $name]} {
+                set member 1
+            }
+        }
+        if {$member} { lappend registers [$inst getLocation] }
+    }
+    if {[llength $registers] == 0} { error "spares: group $group ($pattern) holds no register" }
+    set uncovered $registers
+    set centres {}
+    while {[llength $uncovered] > 0} {
+        lassign [lindex $uncovered 0] seed_x seed_y
+        set sum_x 0.0
+        set sum_y 0.0
+        set near 0
+        foreach place $uncovered {
+            lassign $place px py
+            if {hypot($px - $seed_x, $py - $seed_y) <= $reach} {
+                set sum_x [expr {$sum_x + $px}]
+                set sum_y [expr {$sum_y + $py}]
+                incr near
+            }
+        }
+        set centre [list [expr {int($sum_x / $near)}] [expr {int($sum_y / $near)}]]
+        lappend centres $centre
+        set left {}
+        foreach place $uncovered {
+            lassign $place px py
+            if {hypot($px - [lindex $centre 0], $py - [lindex $centre 1]) > $reach} { lappend left $place }
+        }
+        set uncovered $left
+    }
+    foreach centre $centres {
+        set row_y ""
+        foreach row [$block getRows] {
+            set candidate [[$row getBBox] yMin]
+            if {$row_y eq "" || abs($candidate - [lindex $centre 1]) < abs($row_y - [lindex $centre 1])} { set row_y $candidate }
+        }
+        lappend group_points [spare_near [lindex $centre 0] $row_y]
+    }
+    lappend group_reports [format "%s: %d registers, %d clusters" $group [llength $registers] [llength $centres]]
+}
+
+# Group clusters come first, on top of the grid's share. The grid's clusters take evenly spaced
+# points from the list, so they cover the whole grid.
 set step [expr {double([llength $points]) / $cluster_count}]
+set grid_points {}
+for {set cluster 0} {$cluster < $cluster_count} {incr cluster} {
+    lappend grid_points [lindex $points [expr {int($cluster * $step)}]]
+}
+set cluster_points [concat $group_points $grid_points]
+set cluster_count [llength $cluster_points]
 set site [expr {round($site_width * $dbu)}]
 proc spare_tie {name master} {
     global block
@@ -86,7 +164,7 @@ proc spare_tie {name master} {
 
 set spare_cells 0
 for {set cluster 0} {$cluster < $cluster_count} {incr cluster} {
-    lassign [lindex $points [expr {int($cluster * $step)}]] x y
+    lassign [lindex $cluster_points $cluster] x y
     set placed {}
     set low_loads 0
     set low_tie ""
@@ -126,5 +204,8 @@ foreach inst [$block getInsts] {
     }
 }
 global_connect
+foreach line $group_reports {
+    puts "spares: $line"
+}
 puts [format "spares: %d clusters of %d cells, %d cells in all for %d cells of logic, grid pitch %.1f um" \
     $cluster_count [llength $spare_mix] $spare_cells $cell_count [expr {$pitch / double($dbu)}]]

@@ -53,6 +53,13 @@ set ram_strap_pitch 20.0
 
 # placement
 set max_wire_length 0
+
+# spare clusters beside the output registers and the coefficient control
+# The write buffer's words and the RAM read registers belong to the data path, and are left out.
+set spare_groups {
+    output_registers u_wl_fir.out_*
+    coefficient_control {u_coef_control.* !u_coef_control.u_write_buffer.* !u_coef_control.rdata_*}
+}
 set place_density 0.66
 
 # routing

@@ -78,6 +78,12 @@ set ram_strap_pitch 20.0
 set max_wire_length 400
 set place_density 0.62
 
+# spare clusters beside the gate controller and the ring port
+set spare_groups {
+    gate_controller u_gate_ctrl.*
+    ring_port u_ring_if.*
+}
+
 # routing
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
