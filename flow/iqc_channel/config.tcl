@@ -8,6 +8,12 @@ set layout_growth 0.15
 set core_margin_x 3.84
 set core_margin_y 3.78
 
+# The outline was fixed at RTL freeze, from the first full pass, at 646.56 x 1217.16 um. The
+# floorplan still derives it from the synthesized area and prints both, but builds the fixed one, so
+# that a later change of the logic keeps the outline and the pins where the top expects them.
+set frozen_core_width 638.88
+set frozen_core_height 1209.60
+
 # coefficient RAMs
 # Both RAMs stand in the north-east corner with their pins down, a band of rows under the north
 # edge. The rows between the two RAMs hold the registers and tie cells at the upper RAM's pins.

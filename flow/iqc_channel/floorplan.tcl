@@ -41,9 +41,13 @@ set linear [expr {3 * $channel_width + 2 * $die_margin - $block_ratio * ($channe
 set width [expr {(-$linear + sqrt($linear * $linear + 16 * $block_ratio * $core_area)) / 8}]
 set core_width [expr {round(($width - 2 * $core_margin_x) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+puts [format "outline: cells %.0f um2, scan growth %.0f um2, placed estimate %.0f um2" $cell_area $scan_growth $placed_area]
+puts [format "outline: the area gives a core of %.2f x %.2f um, utilization %.1f%% in the fixed core" $core_width $core_height \
+    [expr {100 * $placed_area / ($frozen_core_width * $frozen_core_height - 2 * $ram_width * $ram_height)}]]
+set core_width $frozen_core_width
+set core_height $frozen_core_height
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
-puts [format "outline: cells %.0f um2, scan growth %.0f um2, placed estimate %.0f um2" $cell_area $scan_growth $placed_area]
 puts [format "outline: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site CoreSite \
