@@ -20,5 +20,5 @@ all: flow
 # Hand-off views for chip integration
 -include flow/handoff.mk
 
-# Release 1.2's ECO on release 1.1's layout
+# Metal-only ECOs on a routed level
 -include eco/eco.mk

@@ -30,8 +30,8 @@ endif
 # Repair after the clock tree works on the slow and the fast corner together.
 REPAIR_CORNERS := CORNERS="slow fast"
 
-# A level's stages run in BUILD/LEVEL, and release 1.2's ECO (eco/eco.mk) gives a FOLDER of its
-# own, with its own partition's views.
+# A level's stages run in BUILD/LEVEL, and an ECO (eco/eco.mk) gives a FOLDER of its own, with its
+# own partition's views.
 # $(call synth_stage,LEVEL,RTL,OPTIONS[,FOLDER])
 define synth_stage
 $(STAMP) $(or $(4),$(BUILD)/$(1))/stamps/1_synth --log $(or $(4),$(BUILD)/$(1))/logs/1_synth.log \
@@ -150,22 +150,18 @@ eco-channel: route-channel
 eco-top: route-top
 	$(call eco_stage,mwanza_iqc,$(TOP_SETTINGS),$(PARTITION_VIEWS))
 
-# sign-off of both releases: release 1.1, then release 1.2's ECO on it (eco/eco.mk). Each level
-# is signed off whole, the partition first, and then come the project's own checks, the antenna deck
-# and, for the ECO, its proof against the patched RTL.
+# sign-off: each level whole, the partition first, then the project's own checks, the stricter
+# antenna deck, the spare cells' pin access and the proof of each routed netlist against the RTL
 SIGNOFF_OUT := $(BUILD)/signoff-runs
 
-signoff: gds-channel views gds-top eco-synth eco-partition eco-block
+signoff: gds-channel views gds-top
 	status=0; \
 	signoff run signoff/iqc_channel.toml --out $(SIGNOFF_OUT)/iqc_channel || status=1; \
 	signoff run signoff/mwanza_iqc.toml --out $(SIGNOFF_OUT)/mwanza_iqc || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory checks-antenna || status=1; \
-	signoff run signoff/iqc_channel_eco.toml --out $(SIGNOFF_OUT)/iqc_channel_eco || status=1; \
-	signoff run signoff/mwanza_iqc_eco.toml --out $(SIGNOFF_OUT)/mwanza_iqc_eco || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory eco-checks-antenna || status=1; \
-	$(MAKE) --no-print-directory eco-channel-equivalence || status=1; \
+	$(MAKE) --no-print-directory check-spares || status=1; \
+	$(MAKE) --no-print-directory equivalence || status=1; \
 	exit $$status
 
 # Supply feed points for sign-off's static drop at both levels, from the routed top. The files are

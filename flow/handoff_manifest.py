@@ -144,12 +144,15 @@ def reference_sums(folder):
 
 
 def lef_parts(path):
+    """Each pin's direction and shapes, its antenna figures apart, the outline and the obstructions."""
     text = path.read_text()
-    pins = {name: " ".join(body.split())
-            for name, body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S)}
+    bodies = dict(re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S))
+    antenna = re.compile(r"^\s*ANTENNA\w+\s.*?;\s*$", re.M)
+    pins = {name: " ".join(antenna.sub("", body).split()) for name, body in bodies.items()}
+    antennas = {name: " ".join(" ".join(antenna.findall(body)).split()) for name, body in bodies.items()}
     size = re.search(r"^\s*SIZE\s+(.*?)\s*;", text, re.M)
     obstructions = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", text, re.M | re.S)
-    return pins, size.group(1) if size else None, " ".join(obstructions.group(1).split()) if obstructions else None
+    return pins, antennas, size.group(1) if size else None, " ".join(obstructions.group(1).split()) if obstructions else None
 
 
 def liberty_pins(path):
@@ -177,17 +180,22 @@ def pins_apart(pins, old_pins, reference_release):
 def pin_line(relative, path, reference, equal, reference_release):
     """How an abstract or a timing model compares with the reference, pins first."""
     if relative.suffix == ".lef":
-        pins, size, obstructions = lef_parts(path)
+        pins, antennas, size, obstructions = lef_parts(path)
         if equal:
             return f"equal to release {reference_release}'s, {len(pins)} pins with the supply pins"
-        old_pins, old_size, old_obstructions = lef_parts(reference)
+        old_pins, old_antennas, old_size, old_obstructions = lef_parts(reference)
         changes = [f"pins {', '.join(pins_apart(pins, old_pins, reference_release))}"] if pins != old_pins else []
         if size != old_size:
             changes.append(f"outline {size}, {old_size} in release {reference_release}")
         if obstructions != old_obstructions:
             changes.append("obstructions differ")
-        return (f"DIFFERS from release {reference_release}'s: "
-                + ("; ".join(changes) if changes else "pins, outline and obstructions equal, the rest of the file differs"))
+        if changes:
+            return f"DIFFERS from release {reference_release}'s: " + "; ".join(changes)
+        moved = [name for name in pins if antennas[name] != old_antennas.get(name)]
+        if moved:
+            return (f"pins, directions, shapes, outline and obstructions equal to release {reference_release}'s; "
+                    f"the antenna figures of {len(moved)} of {len(pins)} pins differ")
+        return f"pins, outline and obstructions equal to release {reference_release}'s, the rest of the file differs"
     pins, old_pins = liberty_pins(path), liberty_pins(reference)
     if not pins:
         sys.exit(f"handoff_manifest: no pin with a direction in {path}")
