@@ -28,9 +28,9 @@ port                                dir     bits   clock       notes
                                                                 partition C, 16 to 19 are the top's
 ==================================  ======  =====  ==========  ===================================
 
-From release 1.2, ``bfC_i`` and ``bfC_q`` lie between -8191 and +8191, so the
-beamformer can negate either one. Release 1.1 can also give -8192. The ports,
-their timing and every other output are the same in both releases.
+``bfC_i`` and ``bfC_q`` lie between -8191 and +8191, so the beamformer can
+negate either one. Releases 1.0 and 1.1 can also give -8192. The ports, their
+timing and every other output are the same in every release.
 
 Input and output budgets are counted from the mean clock arrival at the port
 registers: ADC inputs 2.4 ns, beamformer outputs 3.3 ns, tone signals 3.0 ns,

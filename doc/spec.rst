@@ -34,7 +34,7 @@ every rounding and saturation in the data path:
 * ``rnd(x, k) = floor((x + 2**(k-1)) / 2**k)`` for k of 1 or more, so halves
   round towards plus infinity, and ``rnd(x, 0) = x``.
 * ``satW(x)`` clamps x to the range of a W-bit signed number.
-* ``sat14s(x)`` clamps x to the symmetric range -8191 to +8191 (release 1.2 on).
+* ``sat14s(x)`` clamps x to the symmetric range -8191 to +8191.
 
 =================  ======  =====================================================
 quantity           bits    format
@@ -114,9 +114,10 @@ product is a 16 x 16 multiply with a 32-bit result (Q3.29), and the two sums
 (real and imaginary) are exact. The output is ``out(n) = sat14s(rnd(W, 16))``
 for each component W of ``w(n)``, so both components lie between -8191 and
 +8191. The beamformer forms a channel's conjugate by negating its Q component,
-and -8192 has no 14-bit negation. Release 1.1 and earlier clamp with
-``sat14`` instead, and give -8192 for a rounded value of -8192 or less. Nothing
-else differs between the releases.
+and -8192 has no 14-bit negation. The clamp is a compare on the 14-bit result
+register ahead of the output register, so it adds no cycle. Releases 1.0 and
+1.1 clamp with ``sat14`` and can give -8192. Release 1.2 added the symmetric
+clamp as a metal-only ECO, and from release 1.3 on it is part of the RTL.
 
 Output valid
 ~~~~~~~~~~~~
@@ -293,7 +294,9 @@ through these steps:
    the direct term, ``20 + D`` cycles later. Both take 256 words. A channel
    disabled during the capture stops its ADC input register once its gate
    closes, so its later raw words repeat that register with ``raw_valid`` 0.
-3. ``tone_req`` falls after the last corrected word is written.
+3. ``tone_req`` falls after the last corrected word is written, on the edge
+   that ends cycle T + 276 + D, one cycle after the beamformer port carried
+   the last corrected output (cycle T + 275 + D).
 4. A masked channel whose 256 corrected words were not all valid is skipped:
    its bit in CAL_STATUS is set and nothing is written for it.
 5. For each masked channel that is not skipped, in channel order, the
