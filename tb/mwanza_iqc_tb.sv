@@ -1309,6 +1309,12 @@ module mwanza_iqc_tb;
     return int'((raise_ps - DSP_FIRST_PS + dsp_period_ps - 1) / dsp_period_ps) + 1 + 3;
   endfunction
 
+  // First sample that a request not yet sent can change. Its last byte reaches the node no earlier
+  // than the fourth clk_ring edge from now, so the bound holds at any clk_dsp period.
+  function automatic int first_changed_sample();
+    return earliest_write_edge(rcyc + 4) + 1;
+  endfunction
+
   task automatic note_band_change(int id, int write_edge, string what);
     int count;
     wait_resolved(id);
@@ -1368,7 +1374,7 @@ module mwanza_iqc_tb;
     int rdata;
     id = -1;
     if (ctrl_sh[c][0]) begin
-      id = ev_add(c, EV_RELOAD, cyc + 20, INF, mandatory, band_content(c, band), -1, -1, -1,
+      id = ev_add(c, EV_RELOAD, first_changed_sample(), INF, mandatory, band_content(c, band), -1, -1, -1,
                   $sformatf("band%0d", band));
     end
     ring_access(WR, a_band(c), band, status, rdata);
@@ -1402,10 +1408,11 @@ module mwanza_iqc_tb;
     id_enable = -1;
     id_off = -1;
     if (!old[0] && value[0]) begin
-      id_on = ev_add(c, EV_VALID_ON, cyc + 12, INF, 1, -1, -1, -1, value, "enable");
-      id_enable = ev_add(c, EV_ENABLE, cyc + 14, INF, 1, band_content(c, band_sh[c]), -1, -1, -1, "enable-reload");
+      id_on = ev_add(c, EV_VALID_ON, first_changed_sample(), INF, 1, -1, -1, -1, value, "enable");
+      id_enable = ev_add(c, EV_ENABLE, first_changed_sample(), INF, 1, band_content(c, band_sh[c]), -1, -1, -1,
+                         "enable-reload");
     end else if (old[0] && !value[0]) begin
-      id_off = ev_add(c, EV_VALID_OFF, cyc + 12, INF, 1, -1, -1, -1, value, "disable");
+      id_off = ev_add(c, EV_VALID_OFF, first_changed_sample(), INF, 1, -1, -1, -1, value, "disable");
     end else if (!value[0]) begin
       model_set_dc(c, value);
     end else if ((old ^ value) & 8'hf2) begin
@@ -1457,7 +1464,7 @@ module mwanza_iqc_tb;
       end
       words[3] = value;
       if (ctrl_sh[c][0] && band_sh[c] == band && !refusal_expected) begin
-        id = ev_add(c, EV_RELOAD, cyc + 20, INF, 1,
+        id = ev_add(c, EV_RELOAD, first_changed_sample(), INF, 1,
                     set_index(decode_set(words[0], words[1], words[2], words[3])), -1, -1, -1, "commit-reload");
       end
     end
@@ -1748,7 +1755,20 @@ module mwanza_iqc_tb;
   int cal_T = 0;
   int cal_corr [NCH][4];
   int cal_wb_id [NCH];
-  int cal_fall = 0;
+
+  // tone_req edges, each as the clk_dsp edge after which the port shows the new level
+  int   tone_rise = -1;
+  int   tone_fall = -1;
+  logic tone_level = 1'b0;
+
+  always @(negedge clk_dsp) begin
+    if (tone_req === 1'b1 && tone_level !== 1'b1) begin
+      tone_rise = cyc;
+    end else if (tone_req !== 1'b1 && tone_level === 1'b1) begin
+      tone_fall = cyc;
+    end
+    tone_level = tone_req;
+  end
 
   task automatic tone_sources(int amplitude, int dc);
     for (int c = 0; c < NCH; c++) begin
@@ -1815,20 +1835,19 @@ module mwanza_iqc_tb;
     pulse_tone_sync();
   endtask
 
+  // The fall is read from the monitor, so the bench's own ring accesses after capture start
+  // cannot move it.
   task automatic wait_tone_fall(input int T, input bit early);
-    int start;
-    start = cyc;
-    while (tone_req === 1'b1 && cyc - start < 3000) begin
+    while (tone_fall < tone_rise && cyc < T + 3000) begin
       @(negedge clk_dsp);
     end
-    cal_fall = cyc;
-    if (tone_req === 1'b1) begin
+    if (tone_fall < tone_rise) begin
       fail("tone_req did not fall after the capture");
-    end else if (!early && (cal_fall < T + 255 + 18 + centre || cal_fall > T + 255 + 20 + centre + 64)) begin
-      fail($sformatf("tone_req fell %0d cycles after capture start, the last corrected word is written about %0d cycles after it",
-                     cal_fall - T, 255 + 19 + centre));
+    end else if (!early && tone_fall != T + 276 + centre) begin
+      fail($sformatf("tone_req fell %0d cycles after capture start, the last corrected word sets it at %0d",
+                     tone_fall - T, 276 + centre));
     end else if (!early && debug) begin
-      $display("[%s] tone_req fell %0d cycles after capture start", test_name, cal_fall - T);
+      $display("[%s] tone_req fell %0d cycles after capture start", test_name, tone_fall - T);
     end
     tone_ack = 1'b0;
   endtask
@@ -1922,20 +1941,33 @@ module mwanza_iqc_tb;
 
   // A channel disabled in mid-capture: its raw words hold live samples before the disable, and
   // once its gate has closed the input register no longer moves, so every later word is the
-  // same stopped sample with raw_valid 0.
-  task automatic check_frozen_capture(input int c, input int T);
+  // same stopped sample with raw_valid 0. The disable's write edge lies at least five cycles before
+  // its response, cfg_enable falls within two more and the gate closes 20 after that, so the word
+  // 20 cycles after the response has stopped at any clk_dsp period.
+  task automatic check_frozen_capture(input int c, input int T, input int answer);
     logic [31:0] first;
     logic [31:0] late;
     logic [31:0] last;
+    int          stopped;
+    stopped = answer + 20 - T;
+    if (stopped > 254) begin
+      fail($sformatf("bench: channel %0d was disabled too late in the capture, its raw words stop after word %0d", c,
+                     stopped));
+      return;
+    end
+    if (debug) begin
+      $display("[%s] channel %0d disable answered %0d cycles after capture start, raw words stopped from word %0d",
+               test_name, c, answer - T, stopped);
+    end
     capture_read(2 * c, 0, first);
-    capture_read(2 * c, 200, late);
+    capture_read(2 * c, stopped, late);
     capture_read(2 * c, 255, last);
     if (first != capture_want(2 * c, 0, T)) begin
       fail($sformatf("raw capture word 0 of channel %0d reads %08h, expected %08h", c, first, capture_want(2 * c, 0, T)));
     end
     if (late[31] || late != last) begin
-      fail($sformatf("raw capture of channel %0d, disabled in mid-capture, still moves: words 200 and 255 read %08h and %08h",
-                     c, late, last));
+      fail($sformatf("raw capture of channel %0d, disabled in mid-capture, still moves: words %0d and 255 read %08h and %08h",
+                     c, stopped, late, last));
     end
   endtask
 
@@ -1955,6 +1987,7 @@ module mwanza_iqc_tb;
     int          skip_expected;
     int          first;
     int          other;
+    int          disable_answer [NCH];
 
     abort_expected = (phase == PH_CAPTURE || phase == PH_CORRELATE);
     skip_expected = 0;
@@ -2015,14 +2048,21 @@ module mwanza_iqc_tb;
         @(negedge clk_dsp);
       end
       set_band(target, new_band, id);
+      if (acc_resp_dc >= T + 276 + centre) begin
+        fail("bench: the band write meant for the capture was answered after it");
+      end
     end
+
+    // A ring write takes up to about 100 clk_dsp cycles at 5 ns, so the disables start soon after
+    // capture start. That leaves stopped raw words in the capture at periods down to about 4 ns.
     if (phase == PH_DISABLE) begin
-      while (cyc < T + 60) begin
+      while (cyc < T + 10) begin
         @(negedge clk_dsp);
       end
       for (int c = 0; c < NCH; c++) begin
         if (target[c]) begin
           disable_channel(c);
+          disable_answer[c] = acc_resp_dc;
         end
       end
       skip_expected = target;
@@ -2107,7 +2147,7 @@ module mwanza_iqc_tb;
     if (phase == PH_DISABLE) begin
       for (int c = 0; c < NCH; c++) begin
         if (target[c]) begin
-          check_frozen_capture(c, T);
+          check_frozen_capture(c, T, disable_answer[c]);
         end
       end
     end
@@ -3287,12 +3327,12 @@ module mwanza_iqc_tb;
     id_band = -1;
     id_off = -1;
     if (disable_instead) begin
-      id_off = ev_add(c, EV_VALID_OFF, cyc + 12, INF, 1, -1, -1, -1, ctrl_sh[c] & 8'hfe, "disable");
+      id_off = ev_add(c, EV_VALID_OFF, first_changed_sample(), INF, 1, -1, -1, -1, ctrl_sh[c] & 8'hfe, "disable");
       ring_access(WR, a_ctrl(c), ctrl_sh[c] & 8'hfe, status, rdata);
       ctrl_sh[c] = ctrl_sh[c] & 8'hfe;
       ev_set_hi(id_off, acc_resp_dc + 4);
     end else begin
-      id_band = ev_add(c, EV_RELOAD, cyc + 20, INF, 1, (band == L) ? old_set : band_content(c, band),
+      id_band = ev_add(c, EV_RELOAD, first_changed_sample(), INF, 1, (band == L) ? old_set : band_content(c, band),
                        (band == L) ? new_set : -1, -1, -1, $sformatf("band%0d", band));
       ring_access(WR, a_band(c), band, status, rdata);
       band_sh[c] = band;
@@ -3305,7 +3345,7 @@ module mwanza_iqc_tb;
       fail($sformatf("write during the write-back answered %s", code_text(status)));
     end
     if (acc_rq_rc != rc_last) begin
-      $display("[%s] note: request taken at ring edge %0d, aimed at %0d", test_name, acc_rq_rc, rc_last);
+      fail($sformatf("bench: request taken at ring edge %0d, aimed at %0d", acc_rq_rc, rc_last));
     end
 
     poll_idle(status);
@@ -3401,12 +3441,15 @@ module mwanza_iqc_tb;
     end
     wait_ring_edge(rc_last - 3);
     value = ctrl_sh[c] | 1;
-    id_on = ev_add(c, EV_VALID_ON, cyc + 12, INF, 1, -1, -1, -1, value, "enable");
-    id_enable = ev_add(c, EV_ENABLE, cyc + 14, INF, 1, old_set, (new_set == old_set) ? -1 : new_set, -1, -1,
-                       "enable-reload");
+    id_on = ev_add(c, EV_VALID_ON, first_changed_sample(), INF, 1, -1, -1, -1, value, "enable");
+    id_enable = ev_add(c, EV_ENABLE, first_changed_sample(), INF, 1, old_set, (new_set == old_set) ? -1 : new_set,
+                       -1, -1, "enable-reload");
     ring_access(WR, a_ctrl(c), value, status, rdata);
     if (status != OK) begin
       fail($sformatf("enable during the write-back answered %s", code_text(status)));
+    end
+    if (acc_rq_rc != rc_last) begin
+      fail($sformatf("bench: enable taken at ring edge %0d, aimed at %0d", acc_rq_rc, rc_last));
     end
     ctrl_sh[c] = value;
     ev_set_hi(id_on, acc_resp_dc + 20);

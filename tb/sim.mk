@@ -40,7 +40,7 @@ TB_DEFINES := +define+FUNCTIONAL +define+IQC_TB_PARTITION_PORTS
 TB_VERILATOR := verilator --binary --timing -j $(TB_THREADS) --build-jobs $(TB_THREADS) \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY $(TB_DEFINES) --top-module $(TB_TOP)
 
-.PHONY: sim sim-alt sim-build sim-late-reset
+.PHONY: sim sim-alt sim-build sim-late-reset sim-late-tone
 
 $(TB_DIR)/verilator/V$(TB_TOP): $(TB_BENCH) $(TB_RTL)
 	@mkdir -p $(TB_DIR)
@@ -100,3 +100,34 @@ sim-late-reset: $(TB_BENCH) $(TB_RTL)
 	else \
 		echo "sim-late-reset: the run failed without the reset rule's report (see $(TB_LATE_DIR)/resets.log)"; exit 2; \
 	fi
+
+# The fall of tone_req must fail every run that checks it on a sequencer whose fall comes two edges
+# late, a copy generated here from the RTL. Exit codes as for sim-late-reset.
+TB_LATE_TONE_DIR := $(TB_DIR)/late_tone
+TB_LATE_TONE_RUNS := calib ring wbswap
+
+define tb_late_tone_run
+$(TB_LATE_TONE_DIR)/verilator/V$(TB_TOP) $(TB_ARGS_$(1)) +period_ns=$(TB_PERIOD_NS) > $(TB_LATE_TONE_DIR)/$(1).log 2>&1; \
+if [ "$$(grep -v '^- ' $(TB_LATE_TONE_DIR)/$(1).log | tail -1)" = "BENCH PASS" ]; then \
+	echo "sim-late-tone: the $(1) run passed a tone_req that falls two edges late"; exit 1; \
+elif grep -q "tone_req fell" $(TB_LATE_TONE_DIR)/$(1).log; then \
+	echo "sim-late-tone: $(1) caught, $$(grep -c 'tone_req fell' $(TB_LATE_TONE_DIR)/$(1).log) reports in $(TB_LATE_TONE_DIR)/$(1).log"; \
+else \
+	echo "sim-late-tone: the $(1) run failed without the fall's report (see $(TB_LATE_TONE_DIR)/$(1).log)"; exit 2; \
+fi;
+endef
+
+sim-late-tone: $(TB_BENCH) $(TB_RTL)
+	@mkdir -p $(TB_LATE_TONE_DIR)
+	@sed -e "s/if (abort_now || (state == RUN_CAPTURE \&\& capture_done)) begin/if (abort_now || fall_delay[1]) begin/" \
+		-e "/^  logic            after_capture;/a\\  logic [1:0]      fall_delay;" \
+		-e "/^  \/\/ run state/i\\  always_ff @(posedge clk) fall_delay <= {fall_delay[0], state == RUN_CAPTURE \&\& capture_done};\n" \
+		rtl/top/cal_sequencer.sv > $(TB_LATE_TONE_DIR)/cal_sequencer.sv
+	@grep -q "if (abort_now || fall_delay\[1\]) begin" $(TB_LATE_TONE_DIR)/cal_sequencer.sv \
+		&& grep -q "logic \[1:0\]      fall_delay;" $(TB_LATE_TONE_DIR)/cal_sequencer.sv \
+		&& grep -q "fall_delay <= {fall_delay\[0\]" $(TB_LATE_TONE_DIR)/cal_sequencer.sv \
+		|| { echo "sim-late-tone: the RTL no longer has the lines the late copy is made from"; exit 2; }
+	@$(TB_VERILATOR) -Mdir $(TB_LATE_TONE_DIR)/verilator -o V$(TB_TOP) $(TB_BENCH) \
+		$(filter-out rtl/top/cal_sequencer.sv,$(TB_RTL)) $(TB_LATE_TONE_DIR)/cal_sequencer.sv $(TB_RAM) \
+		> $(TB_LATE_TONE_DIR)/verilator.log 2>&1 || { tail -40 $(TB_LATE_TONE_DIR)/verilator.log; exit 2; }
+	@$(foreach run,$(TB_LATE_TONE_RUNS),$(call tb_late_tone_run,$(run))) true
