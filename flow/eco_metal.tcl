@@ -31,6 +31,17 @@ proc eco_net {name} {
     return $net
 }
 
+# A spare is free while every input stays on its cluster's ties.
+proc eco_spare_tied {inst} {
+    set cluster [join [lrange [split [$inst getName] _] 0 1] _]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} || [$iterm getIoType] ne "INPUT"} continue
+        set tie [$iterm getNet]
+        if {$tie eq "NULL" || ![string match ${cluster}_tie* [$tie getName]]} { return 0 }
+    }
+    return 1
+}
+
 # A spare takes a function: each named pin leaves its tie for the given net. The cluster's own
 # high tie serves where a function needs a constant 1, and a pin left out stays tied low.
 proc eco_spare {name master function pins} {
@@ -39,14 +50,8 @@ proc eco_spare {name master function pins} {
     if {$inst eq "NULL" || ![string match spare_* $name]} { error "eco: $name is no spare cell" }
     if {[[$inst getMaster] getName] ne $master} { error "eco: $name is [[$inst getMaster] getName], not $master" }
     if {[lsearch -exact $used_spares $name] >= 0} { error "eco: $name is used twice" }
+    if {![eco_spare_tied $inst]} { error "eco: $name has an input off its ties, so the spare is in use" }
     set cluster [join [lrange [split $name _] 0 1] _]
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND} || [$iterm getIoType] ne "INPUT"} continue
-        set tie [$iterm getNet]
-        if {$tie eq "NULL" || ![string match ${cluster}_tie* [$tie getName]]} {
-            error "eco: $name/[[$iterm getMTerm] getName] is not tied, so the spare is in use"
-        }
-    }
     $inst setDoNotTouch 0
     foreach {pin target} $pins {
         set iterm [$inst findITerm $pin]
@@ -63,7 +68,38 @@ proc eco_spare {name master function pins} {
     dict set ::functions $name $function
 }
 
-# A load pin of the design moves from one net to another.
+# The nearest free spare of a master to a cell, measured between their origins (x plus y), among
+# the spares whose pins all have access between the routed wires (flow/spare_access.tcl). The
+# router stops on a pin without access, so a spare that is nearer but shut in is only logged.
+proc eco_free_spare {master near} {
+    global block used_spares
+    set cell [$block findInst $near]
+    if {$cell eq "NULL"} { error "eco: no cell $near" }
+    if {![info exists ::access_ready]} {
+        uplevel #0 {source flow/spare_access.tcl}
+        access_index [spare_cells]
+        set ::access_ready 1
+    }
+    lassign [$cell getLocation] x0 y0
+    set candidates {}
+    foreach inst [spare_cells] {
+        if {[[$inst getMaster] getName] ne $master || [$inst getName] in $used_spares || ![eco_spare_tied $inst]} continue
+        lassign [$inst getLocation] x y
+        lappend candidates [list [expr {abs($x - $x0) + abs($y - $y0)}] $inst]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate distance inst
+        if {[spare_open $inst]} {
+            puts [format "eco: %s is the nearest free %s to %s, %.1f um" [$inst getName] $master $near [expr {$distance / double($dbu)}]]
+            return [$inst getName]
+        }
+        puts "eco: [$inst getName] is nearer, but a pin of it has no access"
+    }
+    error "eco: no free $master with access is left"
+}
+
+# A pin of the design moves from one net to another.
 proc eco_load {name pin source target} {
     global block touched
     set inst [$block findInst $name]
@@ -78,6 +114,7 @@ proc eco_load {name pin source target} {
 
 set functions [dict create]
 source $::env(ECO_CHANGE)
+if {![info exists eco_top_layer]} { error "eco: the change sets no eco_top_layer" }
 
 # held wiring
 # The router also moves wires of nets next to the ones it routes, so every other net is held as

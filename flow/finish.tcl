@@ -13,6 +13,15 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # keeps the round only if it gains.
 repair_routed $rc_rules_slow $route_setup_margin $hold_margin
 
+# The spare outputs' keep-outs (flow/global_route.tcl) are the level's only routing obstructions.
+set block [ord::get_db_block]
+set spare_keepouts 0
+foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+    incr spare_keepouts
+}
+puts "spare output keep-outs removed: $spare_keepouts"
+
 # fill
 filler_placement $fill_cells
 global_connect

@@ -64,7 +64,7 @@ endef
 # $(call route_stages,LEVEL,SETTINGS,PARTITION)
 define route_stages
 $(call layout_stage,$(1),4_1_cts,$(BUILD)/$(1)/3_3_place.odb $(2) $(3),$(BUILD)/$(1)/4_1_cts.odb $(BUILD)/$(1)/4_1_cts.def,flow/cts.tcl,$(REPAIR_CORNERS))
-$(call layout_stage,$(1),5_1_grt,$(BUILD)/$(1)/4_1_cts.odb $(2) $(3),$(BUILD)/$(1)/5_1_grt.odb $(BUILD)/$(1)/5_1_grt.def,flow/global_route.tcl,$(REPAIR_CORNERS))
+$(call layout_stage,$(1),5_1_grt,$(BUILD)/$(1)/4_1_cts.odb flow/spare_access.tcl $(2) $(3),$(BUILD)/$(1)/5_1_grt.odb $(BUILD)/$(1)/5_1_grt.def,flow/global_route.tcl,$(REPAIR_CORNERS))
 $(call layout_stage,$(1),5_2_route,$(BUILD)/$(1)/5_1_grt.odb $(2) $(3),$(BUILD)/$(1)/5_2_route.odb $(BUILD)/$(1)/5_2_route.def,flow/detail_route.tcl,$(REPAIR_CORNERS))
 $(call layout_stage,$(1),6_1_final,$(BUILD)/$(1)/5_2_route.odb $(2) $(3),$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final_slow.spef $(BUILD)/$(1)/final_fast.spef,flow/finish.tcl,$(REPAIR_CORNERS))
 $(call layout_stage,$(1),6_2_timing_func,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_slow.spef $(BUILD)/$(1)/final_fast.spef $(2) $(3),$(BUILD)/$(1)/reports/6_final_func.summary,flow/report_final.tcl,$(REPAIR_CORNERS) MODE=func)
@@ -83,7 +83,7 @@ KIT_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcel
 KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
 
 .PHONY: synth-channel place-channel route-channel gds-channel views synth-top place-top route-top gds-top
-.PHONY: flow eco-channel eco-top eco-spare-channel eco-spare-top power-sources signoff ci-flow equivalence check-route-bad early images check-floorplan-bad
+.PHONY: flow eco-channel eco-top power-sources signoff ci-flow equivalence check-route-bad early images check-floorplan-bad
 
 # partition
 
@@ -128,21 +128,6 @@ flow: route-channel route-top
 define eco_stage
 $(call layout_stage,$(1),7_eco,$(BUILD)/$(1)/final.odb $(2) $(3),$(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.def,flow/eco.tcl,$(REPAIR_CORNERS) ECO_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/slow_1p08V_125C.spef)
 endef
-
-# Metal-only ECO in a scratch build: ECO_GATE's function moves onto the spare ECO_SPARE of the same
-# master, and only the touched nets are routed again. It writes eco.odb, eco.def and eco.v.
-# $(call eco_spare_stage,LEVEL,SETTINGS,PARTITION)
-define eco_spare_stage
-$(call layout_stage,$(1),7_eco_spare,$(BUILD)/$(1)/final.odb $(2) $(3),$(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.def $(BUILD)/$(1)/eco.v,flow/eco_spare.tcl,ECO_GATE=$(ECO_GATE) ECO_SPARE=$(ECO_SPARE))
-endef
-
-eco-spare-channel: route-channel
-	$(call eco_spare_stage,iqc_channel,$(CHANNEL_SETTINGS),)
-	$(call equivalence,iqc_channel,$(CHANNEL_RTL),-G IMAGE_TAPS=$(IMAGE_TAPS),clk_dsp,--netlist eco.v)
-
-eco-spare-top: route-top
-	$(call eco_spare_stage,mwanza_iqc,$(TOP_SETTINGS),$(PARTITION_VIEWS))
-	$(call equivalence,mwanza_iqc,$(TOP_RTL),--blackbox iqc_channel,clk_dsp clk_ring clk_scan,--netlist eco.v)
 
 eco-channel: route-channel
 	$(call eco_stage,iqc_channel,$(CHANNEL_SETTINGS),)

@@ -37,6 +37,79 @@ global_route -start_incremental
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 detailed_placement
 global_route -end_incremental
+
+# spare outputs
+# One via position on every spare cell's free output keeps its Metal2 until the final stage, so
+# that a functional ECO can still reach the pin through the routed wiring. Without it a third of a
+# level's spare outputs had other nets' Metal2 over every via position. The position is the one
+# farthest from the cell's other pins, which their own ties must still reach, and the keep-out
+# covers the Metal2 of the smallest single-cut Via1 there. The keep-outs go in once the cells have
+# their last places, ahead of the route that detailed routing follows.
+source flow/spare_access.tcl
+set spare_layer [$access_tech findLayer Metal2]
+set pad {}
+foreach via $access_vias {
+    foreach shape $via {
+        lassign $shape layer a0 b0 a1 b1
+        if {$layer ne "Metal2"} continue
+        if {$pad eq {} || ($a1 - $a0) * ($b1 - $b0) < [lindex $pad 0]} { set pad [list [expr {($a1 - $a0) * ($b1 - $b0)}] $a0 $b0 $a1 $b1] }
+    }
+}
+lassign $pad area a0 b0 a1 b1
+puts [format "spare outputs: Metal2 keep-out %.3f x %.3f um" [expr {($a1 - $a0) / 1000.0}] [expr {($b1 - $b0) / 1000.0}]]
+lassign $access_cut c0 d0 c1 d1
+set spare_keepouts 0
+foreach inst [spare_cells] {
+    set transform [$inst getTransform]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] ne "NULL"} continue
+        set centre [$iterm getBBox]
+        set middle_x [expr {([$centre xMin] + [$centre xMax]) / 2}]
+        set middle_y [expr {([$centre yMin] + [$centre yMax]) / 2}]
+        set others {}
+        foreach other [$inst getITerms] {
+            if {$other eq $iterm || [$other getSigType] in {POWER GROUND}} continue
+            foreach mpin [[$other getMTerm] getMPins] {
+                foreach geometry [$mpin getGeometry] {
+                    if {[$geometry getTechLayer] eq "NULL" || [[$geometry getTechLayer] getName] ne "Metal1"} continue
+                    set rect [$geometry getBox]
+                    $transform apply $rect
+                    lappend others [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+                }
+            }
+        }
+        set best ""
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                if {[$geometry getTechLayer] eq "NULL" || [[$geometry getTechLayer] getName] ne "Metal1"} continue
+                set rect [$geometry getBox]
+                $transform apply $rect
+                foreach px [access_span $access_tracks(Metal2) [expr {[$rect xMin] - $c0}] [expr {[$rect xMax] - $c1}]] {
+                    foreach py [access_span $access_tracks(Metal1) [expr {[$rect yMin] - $d0}] [expr {[$rect yMax] - $d1}]] {
+                        set clearance 1e9
+                        foreach box $others {
+                            lassign $box e0 f0 e1 f1
+                            set dx [expr {max(0, $e0 - ($px + $a1), ($px + $a0) - $e1)}]
+                            set dy [expr {max(0, $f0 - ($py + $b1), ($py + $b0) - $f1)}]
+                            set clearance [expr {min($clearance, hypot($dx, $dy))}]
+                        }
+                        set score [list [expr {-$clearance}] [expr {hypot($px - $middle_x, $py - $middle_y)}]]
+                        if {$best eq "" || [lindex $score 0] < [lindex $best 0] ||
+                            ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] < [lindex $best 1])} {
+                            set best [list {*}$score $px $py]
+                        }
+                    }
+                }
+            }
+        }
+        if {$best eq ""} { error "spares: no via position on [$inst getName]/[[$iterm getMTerm] getName]" }
+        lassign $best clearance distance x y
+        odb::dbObstruction_create $access_block $spare_layer [expr {$x + $a0}] [expr {$y + $b0}] [expr {$x + $a1}] [expr {$y + $b1}]
+        incr spare_keepouts
+    }
+}
+puts "spare outputs with a via position kept clear: $spare_keepouts"
+
 # final route
 # Repair and the diodes were routed incrementally. The guides come from a full route of the final
 # netlist on the layers' own tracks, whose overflow is then the one that detailed routing meets.
