@@ -40,7 +40,7 @@ python3 tools/equivalence.py $(1) $(BUILD)/$(1) --libs $(EQUIV_LIBS) --clocks $(
 	--reference-flags "$(3)" --threads $(THREADS) --wall-seconds $(EQUIV_WALL_SECONDS) $(5)
 endef
 
-# the same proof on a level built in another folder (release 1.2's ECO)
+# the same proof on a level built in another folder (an ECO's)
 # $(call equivalence_at,LEVEL,RESULTS,RTL,REFERENCE_FLAGS,CLOCKS[,MORE_FLAGS])
 define equivalence_at
 python3 tools/equivalence.py $(1) $(2) --libs $(EQUIV_LIBS) --clocks $(5) --rtl $(3) \
