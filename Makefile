@@ -20,5 +20,8 @@ all: flow
 # Hand-off views for chip integration
 -include flow/handoff.mk
 
+# Trial layout of the faster grade
+-include flow/grade.mk
+
 # Metal-only ECOs on a routed level
 -include eco/eco.mk

@@ -588,16 +588,26 @@ Spare cells and decoupling
 Each level carries spare cells for fixes in metal after routing. They come in
 clusters of ten: two NAND2, two NOR2, two inverters, a MUX2, an AO21, an OAI21
 and a scan flop (``sg13g2_sdfrbpq_1``), which together can build any small
-function of two or three inputs and one register. The clusters stand on a grid
-over the logic, at least 10 um from any macro, and number 1% of the level's
-logic cells: 27 clusters (270 cells) in each partition and 15 (150 cells) at
-the top. Their inputs are tied, the flop's clock, data and scan inputs low and
+function of two or three inputs and one register. A grid of clusters over the
+logic, at least 10 um from any macro, holds 1% of the level's logic cells: 27
+clusters in each partition and 15 at the top. On top of the grid, the
+register groups that a functional fix is most likely to touch get clusters of
+their own, so that every register of the group has a spare within 100 um. In
+the partition these are the output registers (one cluster) and the coefficient
+control (five), and at the top the gate controller (one) and the ring port,
+whose registers spread along the strip's west half (six). The
+floorplan check holds every group to that reach.
+
+The spares' inputs are tied, the flop's clock, data and scan inputs low and
 its reset high, and the logic cells are kept from repair. The flop stays free,
 because the tree builder stops on a flop that may not be touched, and it stands
 on no scan chain. Spares are left out of the cell counts that are compared
-with the planned size. A fix moves a gate's function onto a spare of the same
-kind and reroutes only the touched nets (``flow/eco_spare.tcl``, make
-``eco-spare-channel`` or ``eco-spare-top``).
+with the planned size. Routed wires must leave every spare pin reachable, so
+one via position on each free spare output keeps its Metal2 clear from the
+last global route to the final stage, and ``make check-spares`` fails on any
+spare pin without a clear via position in the routed database. A fix gives
+spare cells new functions and reroutes only the touched nets
+(``eco/README.rst``, ``make eco``).
 
 Decap cells (``sg13g2_decap_8`` and ``_4``) fill the free sites within 40 um of
 each level's clock root and in the three rows under every RAM's pins, where the
