@@ -45,6 +45,12 @@ eco                 mwanza_iqc   ECO partition, sign-off PASS  +0.159   0       
 release             iqc_channel  release 1.2 sign-off, PASS    +0.369   0       +0.054            0    392,293
 release             mwanza_iqc   release 1.2 sign-off, PASS    +0.159   0       +0.073            0    311,529
 release             both         clean checkout of 8c752ac     +0.369   0       +0.054            0
+grade_165           iqc_channel  routed at 6.06 ns, b8242c9    +0.060   0       +0.081
+grade_165           mwanza_iqc   routed at 6.06 ns, b8242c9    -0.183   -1.398  +0.055
+grade_165           iqc_channel  routed at 6.06 ns, 710adc2    +0.064   0       +0.080  0         0
+grade_165           mwanza_iqc   routed at 6.06 ns, 710adc2    -0.015   -0.015  +0.068  0         0
+grade_165           iqc_channel  routed at 6.06 ns, a898ced    +0.066   0       +0.083  0         0    393,413
+grade_165           mwanza_iqc   routed at 6.06 ns, a898ced    -1.198   -9.978  +0.065  12        0    310,311
 ==================  ===========  ============================  =======  ======  ======  ========  ===  ==========
 
 Figures marked * are synthesis's own estimate of the layout. Placement figures rest on ideal
@@ -56,8 +62,11 @@ on, it is that of the final route, whose guides detailed routing follows, and th
 
 Other records: ``eco.rst`` (release 1.2's symmetric output clamp on the partition's spare cells),
 ``trunk.rst`` (the trunk report in every mode and corner, ``trunk_report.txt``),
-``antenna_strict.rst`` (the stricter antenna deck) and ``release.rst`` (the sign-off of releases
-1.2, 1.1 and 1.0, their clean-checkout runs and CI).
+``antenna_strict.rst`` (the stricter antenna deck), ``release.rst`` (the sign-off of releases
+1.2, 1.1 and 1.0, their clean-checkout runs and CI) and ``grade_165.rst`` (the 165 MHz grade's
+trial layout at 6.06 ns, its failing paths by class and the block model's minimum period). The
+``grade_165`` rows are timed at 6.06 ns, and the first pair's route figures were not kept. The
+third pair is the current trial, with spare keep-outs in global routing.
 
 Congestion maps of the global route before and after the first pass of ``route_overflow``, written
 by ``flow/congestion_map.py``: ``congestion_channel_before.png``, ``congestion_channel_after.png``,
