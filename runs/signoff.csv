@@ -7,19 +7,19 @@ iqc_channel,bench_latency_spread_cycles,0
 iqc_channel,bench_load_end_ns,145018
 iqc_channel,bench_load_start_ns,129017
 iqc_channel,bench_samples_per_cycle,1
-iqc_channel,cell_area_um2,392293
+iqc_channel,cell_area_um2,396414
 iqc_channel,core_area_um2,772789
 iqc_channel,die_area_um2,786967
 iqc_channel,excepted_endpoints,4
 iqc_channel,exceptions,7
-iqc_channel,hold_slack_ns,0.054301
+iqc_channel,hold_slack_ns,0.049663
 iqc_channel,max_delays_ns,3.3335
 iqc_channel,period_ns,6.667
-iqc_channel,power_mw,33.6061
-iqc_channel,setup_slack_ns,0.375789
-iqc_channel,synth_cells,24960
+iqc_channel,power_mw,34.3278
+iqc_channel,setup_slack_ns,0.400254
+iqc_channel,synth_cells,25044
 iqc_channel,timed_endpoints,9683
-iqc_channel,wire_length_um,1.18064e+06
+iqc_channel,wire_length_um,1.15562e+06
 iqc_channel_eco,bench_band_change_cycles,7
 iqc_channel_eco,bench_idle_end_ns,160812
 iqc_channel_eco,bench_idle_start_ns,147478
@@ -49,19 +49,19 @@ mwanza_iqc,bench_latency_spread_cycles,0
 mwanza_iqc,bench_load_end_ns,145018
 mwanza_iqc,bench_load_start_ns,129017
 mwanza_iqc,bench_samples_per_cycle,1
-mwanza_iqc,cell_area_um2,311529
+mwanza_iqc,cell_area_um2,314829
 mwanza_iqc,core_area_um2,4.29753e+06
 mwanza_iqc,die_area_um2,4.48521e+06
 mwanza_iqc,excepted_endpoints,136
 mwanza_iqc,exceptions,16
-mwanza_iqc,hold_slack_ns,0.073252
+mwanza_iqc,hold_slack_ns,0.07146
 mwanza_iqc,max_delays_ns,50.0005
 mwanza_iqc,period_ns,6.667
-mwanza_iqc,power_mw,140.865
-mwanza_iqc,setup_slack_ns,0.15906
+mwanza_iqc,power_mw,143.771
+mwanza_iqc,setup_slack_ns,0.066724
 mwanza_iqc,synth_cells,12959
 mwanza_iqc,timed_endpoints,11702
-mwanza_iqc,wire_length_um,1.85167e+06
+mwanza_iqc,wire_length_um,1.86238e+06
 mwanza_iqc_eco,bench_band_change_cycles,7
 mwanza_iqc_eco,bench_idle_end_ns,160812
 mwanza_iqc_eco,bench_idle_start_ns,147478
