@@ -8,7 +8,8 @@ ADC samples on the south edge and sends corrected samples to the beamformer
 across the north edge, and the other signals enter from the west. Ports and
 registers are described in :doc:`interface`. The hand-off (``make handoff``)
 holds the GDS, abstract, netlists and SDC, with Liberty and SPEF at three
-corners. The figures below come from the runs listed under `Sources`_.
+corners. The figures below are release 1.3's and come from the runs listed
+under `Sources`_.
 
 Outline and pins
 ----------------
@@ -50,38 +51,43 @@ cross the block, since TopMetal2 is the top layer.
 ==========  =====  =================  ==================================
 level       limit  static drop        from
 ==========  =====  =================  ==================================
-top         1.5%   0.269% (3.23 mV)   release sign-off, worse supply
-partition   1.5%   0.101% (1.21 mV)   partition sign-off, worse supply
-block       3%     0.37%              the sum
+top         1.5%   0.275% (3.30 mV)   top sign-off, VDD (estimate)
+partition   1.5%   0.081% (0.97 mV)   partition sign-off, VDD
+block       3%     0.36%              the sum
 ==========  =====  =================  ==================================
 
 The two levels' drops add up, since each partition is fed where the top's
 straps cross its pins. Of the specification's 3% static drop, shared as 1.5%
-in each level, the block as built takes 0.37%. A chip held to 3% from its pads
-to the cells therefore has 2.63% (about 32 mV at 1.20 V) for its grid up to
+in each level, the block as built takes 0.36%. A chip held to 3% from its pads
+to the cells therefore has 2.64% (about 32 mV at 1.20 V) for its grid up to
 the strap ends. Because the limits alone would let the block take all 3%, a
-changed layout must be measured again.
+changed layout must be measured again. The top's figure is an estimate,
+because its run sees each partition only through the partition's power figure
+(see below) and not through its cells.
 
-=========================  ========  ===============  ============
-figure                     value     corner           from
-=========================  ========  ===============  ============
-full load, sign-off        140.9 mW  typical, 1.20 V  release sign-off
-full load, open timer      145.1 mW  typical, 1.20 V  trunk report, 1.0
-full load, project count   94.9 mW   slow, 1.08 V     trunk report
-idle, project count        1.62 mW   typical, 1.20 V  trunk report
-=========================  ========  ===============  ============
+==================================  ========  ===============  =======================
+figure                              value     corner           from
+==================================  ========  ===============  =======================
+full load, sign-off                 143.8 mW  typical, 1.20 V  top sign-off (estimate)
+full load, open timer, channel 0    144.9 mW  typical, 1.20 V  trunk report
+full load, open timer, own channel  135.4 mW  typical, 1.20 V  trunk report
+full load, project count            96.9 mW   slow, 1.08 V     trunk report
+idle, project count                 1.66 mW   typical, 1.20 V  trunk report
+==================================  ========  ===============  =======================
 
 Full load is all four channels enabled, from 129,017.4 to 145,018.2 ns of the
 testbench's workload run (``+test=workload``, seed 1), simulated without cell
 delays. Idle is all channels disabled with no calibration run, from 147,478.4
 to 160,812.4 ns. Sign-off's top counts each partition at its own run's
-33.6 mW, which carries channel 0's activity. The open timer, which takes each
-channel's own activity, read 145.1 mW on the layout of release 1.0, where
-sign-off read 144.0 mW, and the supply should be sized for that (about
-120 mA). The project count is
-the trunk report's own, which takes the clock-pin internal power of the kit's
-scan flops once where sign-off and the open timer take it twice. No figure
-was taken at the fast corner.
+34.3 mW, which carries channel 0's activity, so its figure is an estimate. The
+trunk report runs the open timer on the same activity and adds it up in two
+ways. With four copies of channel 0, as sign-off adds it, it reads 144.9 mW,
+and the supply should be sized for that (about 121 mA). With each channel's
+own activity it reads 135.4 mW, because channel 0 is the busiest of the four.
+The project count is the trunk report's own, which takes the clock-pin
+internal power of the kit's scan flops once where sign-off and the open timer
+take it twice, and leaves out the RAMs (about 0.4 mW at full load). No figure was
+taken at the fast corner.
 
 Routing over the block
 ----------------------
@@ -89,7 +95,7 @@ Routing over the block
 The block routes signals on Metal2 to TopMetal1 and keeps TopMetal2 for its
 supply. The abstract obstructs Metal1 to TopMetal1 over the whole outline,
 which leaves only the 20 um TopMetal2 gaps between strap pairs. We would keep
-chip signals off the block, which was timed with nothing above its 33,441 um
+chip signals off the block, which was timed with nothing above its 32,605 um
 of TopMetal1 wiring. A wire that must cross should run east-west in such a
 gap, at most 5 um wide so that the kit's TM2.bR spacing never applies, and
 the paths under it must then be timed again.
@@ -100,9 +106,9 @@ Clocks
 =============  ========  ============================================  ==================
 pin            period    source                                        slow model minimum
 =============  ========  ============================================  ==================
-``clk_dsp``    6.667 ns  the clock that launches the ADC samples       6.580 ns
-``clk_ring``   40 ns     the ring, asynchronous to ``clk_dsp``         13.02 ns
-``clk_scan``   40 ns     the tester, in shift only                     12.22 ns
+``clk_dsp``    6.667 ns  the clock that launches the ADC samples       6.548 ns
+``clk_ring``   40 ns     the ring, asynchronous to ``clk_dsp``         11.40 ns
+``clk_scan``   40 ns     the tester, in shift only                     10.60 ns
 =============  ========  ============================================  ==================
 
 With ``test_mode`` low ``clk_scan`` reaches no register and should be held
@@ -119,12 +125,12 @@ at the block's ports.
 ==========  =======  ==================  ======================
 clock       corner   model latency (ns)  mean at port registers
 ==========  =======  ==================  ======================
-clk_dsp     slow     1.913 to 2.349      2.210 ns
-clk_dsp     fast     0.773 to 0.947      0.920 ns
-clk_ring    slow     2.109 to 2.117      2.213 ns
-clk_ring    fast     0.924 to 0.928      0.991 ns
-clk_scan    slow     2.857 to 4.187      3.200 ns
-clk_scan    fast     1.157 to 1.770      1.362 ns
+clk_dsp     slow     1.823 to 2.394      2.203 ns
+clk_dsp     fast     0.778 to 0.975      0.914 ns
+clk_ring    slow     2.226 to 2.235      2.303 ns
+clk_ring    fast     0.942 to 0.947      0.991 ns
+clk_scan    slow     2.786 to 4.210      3.196 ns
+clk_scan    fast     1.167 to 1.768      1.345 ns
 ==========  =======  ==================  ======================
 
 The trunk report times the trees flat from the clock port through each
@@ -133,11 +139,11 @@ partition's tree to each flop and RAM, with the 5% derates.
 =======================  ==============  ==========  ==============
 mode, corner             insertion (ns)  block skew  partition skew
 =======================  ==============  ==========  ==============
-func, slow               1.837 to 2.489  0.437 ns    0.141 ns
-func, fast               0.723 to 0.981  0.174 ns    0.076 ns
-shift, slow              2.710 to 3.453  0.437 ns    0.141 ns
-shift, fast              1.081 to 1.377  0.174 ns    0.076 ns
-shift, slow, ring tree   3.966 to 4.393
+func, slow               1.751 to 2.535  0.571 ns    0.168 ns
+func, fast               0.727 to 1.010  0.197 ns    0.059 ns
+shift, slow              2.642 to 3.520  0.571 ns    0.168 ns
+shift, fast              1.090 to 1.411  0.197 ns    0.059 ns
+shift, slow, ring tree   3.987 to 4.416
 limit                    5.1 at most     0.8 ns      0.6 ns
 =======================  ==============  ==========  ==============
 
@@ -184,14 +190,16 @@ ports                                            clock        budget  mode
 every other data port                            clk_scan     20 ns   shift
 ===============================================  ===========  ======  =====
 
-The top's sign-off met every budget, with worst output slacks of 0.854 ns for
-setup (``scan_out[15]``, slow) and 0.080 ns for hold (``ring_out[2]``, fast).
+The top's sign-off met every budget, with worst output slacks of 0.924 ns for
+setup (``scan_out[15]``, slow) and 0.088 ns for hold (``ring_out[3]``, fast).
 
 The models are written from the flat routed block and carry the func arcs
 with the scan ports' shift arcs on ``clk_scan``. The views check compares the
 slow model with flat timing at 21 ports and passes on this layout, within
 0.006 ns. Timing ``adc0_i[0]``, ``tone_ack`` and ``bf0_i[0]`` on both, with
-and without derates, shows what the models hold:
+and without derates, shows what the models hold. We did this on release 1.2's
+views and have not repeated it for release 1.3, whose models come from the
+same model writer:
 
 * Setup and hold constraints at the inputs include the SDC's 5% derates.
 * Clock-to-output arcs and clock-tree latencies carry no derate, and the chip
@@ -215,16 +223,17 @@ Antennas
 
 Every net into a partition has a diode beside the partition's pin, and the
 top's own nets were repaired in layout (1,103 ``sg13g2_antennanp`` cells in
-the routed top). Sign-off finds no net over an antenna rule, and the project's
-stricter check of the top's GDS lists no failing gate. The block's ports have
-no diodes. In the routed DEF each input port's net holds a single gate, an
-input buffer or hold delay cell, about 20 to 25 um from the pin for most
-ports. The longer ones are ``clk_dsp`` (145 um), ``rst_dsp_n`` (65 um),
-``rst_ring_n`` (96 um) and ``scan_in[8]`` to ``scan_in[15]`` (170 to 365 um).
+the routed top). Sign-off finds no net over an antenna rule at either level,
+and the project's stricter check of the top's GDS lists no failing gate. The
+block's ports have no diodes. In the routed DEF each input port's net
+holds a single gate, mostly an input buffer or a hold delay cell, which for
+most ports stands 21 to 36 um from the pin (to the cell's centre, along x and
+y). The longer ones are ``clk_dsp`` (145 um, to the root clock mux) and
+``scan_in[8]`` to ``scan_in[15]`` (237 to 311 um).
 
 A chip wire on an input pin therefore charges that gate with no diode on the
 block's side. The abstract gives each input's gate area (0.109 to 1.934 um2)
-and the metal the block already hangs on it (up to 70 um2 on ``scan_in[12]``),
+and the metal the block already hangs on it (up to 54 um2 on ``scan_in[15]``),
 which lets the chip's antenna check count both. A long chip wire to an input
 pin needs a diode (``sg13g2_antennanp``) beside the pin or a buffer near it.
 Outputs are driven by buffers whose drains are on the net.
@@ -248,32 +257,70 @@ chains      runs through                        flops  clock tree
 
 Loading the chains takes 758 cycles, 30.3 us at 40 ns. The scan check sees
 random bits come out of each chain exactly its length later. In shift the
-arrivals across the two trees spread over 1.34 ns at the slow corner, and
+arrivals across the two trees spread over 1.43 ns at the slow corner, and
 since no chain crosses between the trees, the constraints cut those hold
 checks. Capture (``test_mode`` high, ``scan_en`` low) is not a timed mode, and
 the ring crossing's paths between the trees are live in it, so patterns should
 mask those registers in capture.
 
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of release 1.2's function. The symmetric output
+clamp, which release 1.2 added as a metal-only ECO, is now in the RTL, and both
+levels were synthesized, placed and routed again with the same 150 MHz
+settings. The chip keeps its floorplan, its grid connections and its routing
+over the block. The pins, their positions and shapes, the outline, the supply
+straps and the obstructions are release 1.2's in both abstracts
+(``mwanza_iqc.lef``, ``iqc_channel.lef``). Only the antenna figures of the
+LEFs differ, on 217 of the partition's 244 pins and on 113 of the block's 282
+pins, because the routing inside changed. The chip's antenna check must
+therefore read the new ``mwanza_iqc.lef``.
+
+Every other view is new at both levels: the GDS, the databases, the DEFs, the
+netlists, the SPEF and the Liberty models. The functional SDCs differ from
+release 1.2's only by a few lines that let a trial layout take another
+``clk_dsp`` period from the environment (``CLK_DSP_PERIOD``). The chip flow
+must not set that variable, so that the block's constraints keep 6.667 ns. The
+shift SDCs are unchanged.
+
+The timing that the chip sees moves with the new layout:
+
+* The slow model gives ``clk_dsp`` a minimum period of 6.548 ns (6.580 ns in
+  release 1.2). Like release 1.2's, it follows the flow's own final timing of
+  the top, which has +0.119 ns of setup slack at 150 MHz.
+* The top's setup slack in sign-off is +0.067 ns, against +0.159 ns in release
+  1.2, on the LMS path from ``u_lms.product_step`` to
+  ``u_lms.operand_desired_held``. Sign-off's own extraction is thus about
+  0.05 ns tighter than the model, and the chip should not read the model's
+  minimum period as room to run ``clk_dsp`` faster.
+* The clock latencies and mean arrivals in `Clocks`_ moved by up to 0.12 ns.
+  The largest move is ``clk_ring`` at the slow corner, which now arrives about
+  0.1 ns later, so the chip's clock tree should be balanced again.
+
+Two changes in the layout flow do not touch the pins. Spare-cell clusters now
+stand beside the register groups that an ECO is likely to touch (the output
+registers, coefficient control, the gate controller and the ring port), and
+global routing keeps one via position clear on each spare output, so that all
+spares stay reachable (``make check-spares``). The partition's outline is
+now fixed at 646.56 x 1217.16 um instead of following the synthesized area,
+and it is the same as release 1.2's.
+
+``make handoff`` collects release 1.3 in ``build/handoff``. Its manifest
+compares every file with release 1.2's hand-off, which the Makefile builds from
+release 1.2's commit (8c752ac) unless an existing one is named.
+
 Release 1.2
 -----------
 
-Release 1.2 keeps both output components of every channel within -8191 to
-+8191, so that the beamformer can negate either one. Release 1.1 can also give
--8192 on ``bfC_i`` and ``bfC_q``. Nothing else that the chip sees changes. The
-pins, the outline, the supply straps, the obstructions and the routing rules
-over the block are release 1.1's, and the abstracts of the block and of the
-partition (``mwanza_iqc.lef``, ``iqc_channel.lef``) are equal byte for byte.
-The top's own database, DEF, netlist and SPEF are release 1.1's files.
-
-The change is a metal-only ECO inside the partition, on 27 of its spare
-cells, so the partition's GDS, netlists, SPEF and Liberty differ, and with them
-the block's GDS and Liberty. ``make handoff RELEASE=1.2`` collects release 1.2
-in ``build/handoff-1.2``, and its manifest marks every file that differs from
-release 1.1's. In the block's Liberty the arcs into the partitions (the ADC
-inputs, the clocks, ``rst_dsp_n`` and scan) move by a few picoseconds, because
-the partition's clock nets gained coupling to the new wires. The ``bfC_*``,
-ring and tone arcs are unchanged. The chip takes the new GDS and Liberty and
-keeps its floorplan, its grid connections and its routing over the block.
+Release 1.2 kept both output components of every channel within -8191 to
++8191, so that the beamformer can negate either one, where release 1.1 could
+also give -8192 on ``bfC_i`` and ``bfC_q``. The change was a metal-only ECO
+on 27 of the partition's spare cells. The pins, the outline, the supply
+straps, the obstructions and both abstracts were release 1.1's byte for byte,
+and so were the top's own database, DEF, netlist and SPEF. The partition's
+GDS, netlists, SPEF and Liberty differed, and with them the block's GDS and
+Liberty, whose arcs into the partitions moved by a few picoseconds.
 
 Sources
 -------
@@ -282,14 +329,20 @@ Sources
 name                file or run of this layout
 ==================  ================================================================
 routed top          ``build/mwanza_iqc/final.def`` and its ``logs/2_1_floorplan.log``
-abstract, models    ``mwanza_iqc.lef``, ``mwanza_iqc_{slow,typ,fast}.lib`` from
-                    ``make views-top``
-views check         ``make checks-views`` on those views, ``views: PASS``
-release sign-off    ``signoff run --release`` at both levels, PASS (release record in
-                    the project's ``runs/release.rst``)
-trunk report        ``build/checks/trunk/trunk_report.txt``, ``trunk: PASS``
+routed partition    ``build/iqc_channel/final.def``
+hand-off            ``make handoff`` in ``build/handoff``, with ``MANIFEST.txt``
+                    against release 1.2's hand-off in ``build/handoff-1.2``
+abstract, models    ``mwanza_iqc.lef``, ``mwanza_iqc_{slow,typ,fast}.lib`` in the
+                    hand-off
+views check         ``mwanza_iqc/views_check.txt`` in the hand-off, ``views: PASS``
+top sign-off        ``signoff run --record`` on the top, SIGNOFF PASS, in
+                    ``build/so13/mwanza_iqc_rec`` (figures in ``runs/signoff.csv``)
+partition sign-off  ``signoff run --record`` on the partition, SIGNOFF PASS, in
+                    ``build/so13/iqc_channel_rec`` (figures in ``runs/signoff.csv``)
+trunk report        ``mwanza_iqc/trunk_report.txt`` in the hand-off, ``trunk: PASS``
 scan check          ``make checks-scan``, ``scan shift: PASS``
-antenna check       ``make checks-antenna``, no line in ``mwanza_iqc_faults.txt``
-derate comparison   the slow model and the flat routed block timed in OpenROAD at
-                    ``adc0_i[0]``, ``tone_ack`` and ``bf0_i[0]``
+antenna check       ``make checks-antenna`` on the top's GDS, no line in
+                    ``mwanza_iqc_faults.txt``
+derate comparison   the slow model and the flat routed block of release 1.2 timed in
+                    OpenROAD at ``adc0_i[0]``, ``tone_ack`` and ``bf0_i[0]``
 ==================  ================================================================

@@ -1,6 +1,79 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is the fourth hand-off of Mwanza-IQC as a hard macro. Its function,
+pins, outlines and port cycles are release 1.2's, and it is built from RTL:
+release 1.2 carried the symmetric output clamp as a metal-only ECO, and the
+clamp is now part of the RTL, the reference model and the testbench
+(:doc:`spec`, Widely-linear FIR). Both levels were synthesized, placed and
+routed again with the 150 MHz settings. The commit that it is built from is
+named in ``runs/release.rst``.
+
+Changes from 1.2
+~~~~~~~~~~~~~~~~
+
+* The clamp is a compare on the result register ahead of the output register,
+  in ``rtl/channel/iqc_wl_fir.sv``. ``make flow`` builds it from RTL, and the
+  proof compares each routed netlist with that RTL.
+* Spare-cell clusters stand beside the output registers and the coefficient
+  control in each partition, and beside the gate controller and the ring port
+  at the top, on top of the 1% grid, so that every such register has a spare
+  within 100 um. Global routing keeps one via position clear on every free
+  spare output, and ``make check-spares`` fails on any spare pin that the
+  routed wiring shuts in. In release 1.1's layout, 20 spare pins had no
+  access left.
+* The partition's outline is built as fixed at RTL freeze rather than derived
+  from the synthesized area, which the clamp's cells would have widened by one
+  site.
+* The testbench holds at any ``clk_dsp`` period. It takes ``tone_req``'s fall
+  with a monitor and checks it on the exact edge that the specification gives,
+  and every run passes at 6.667, 6.06 and 5.0 ns (``tb/README.rst``).
+* The pins, their shapes, the outlines, the supply straps and the obstructions
+  of both abstracts are release 1.2's. The antenna figures of the abstracts'
+  pins, the GDS, databases, netlists, SPEF and Liberty of both levels differ
+  (:doc:`integration`, Release 1.3). The functional SDCs take ``clk_dsp``'s
+  period from ``CLK_DSP_PERIOD`` when a trial layout sets it, and are
+  otherwise release 1.2's.
+
+``make handoff`` builds the release under ``build/handoff``, and its manifest
+compares every file with release 1.2's hand-off, which it builds from release
+1.2's own commit.
+
+Figures
+~~~~~~~
+
+The figures come from ``signoff run`` at both levels and from the project's own
+checks on the layout (``runs/release.rst``).
+
+=============================  ==================  ==================
+figure                         ``iqc_channel``     ``mwanza_iqc``
+=============================  ==================  ==================
+setup slack, slow (ns)         +0.400              +0.067
+hold slack, fast (ns)          +0.050              +0.071
+power at full load, typ (mW)   34.3                143.8
+static drop (% of supply)      0.081               0.275
+cells as placed                28,263              20,313
+spare cells                    330                 220
+=============================  ==================  ==================
+
+Throughput (one sample per cycle), latency (20 cycles in every channel) and
+band change (7 cycles) are those of every release. The clock trunk's insertion
+is 2.54 ns in func and 3.52 ns in shift at the slow corner, with 0.168 ns of
+skew within a partition and 0.571 ns across the block, and idle power is 1.4%
+of full load.
+
+Known limits
+~~~~~~~~~~~~
+
+Those of release 1.1 below stand. Release 1.2's own two limits concerned its
+ECO and no longer apply. In addition, the top's setup slack is +0.067 ns,
+against +0.159 ns in releases 1.1 and 1.2. Its worst path runs from the LMS's
+step count through the operand select into ``u_lms.operand_desired_held``, and
+it is met at every corner.
+
 Release 1.2
 -----------
 

@@ -19,65 +19,77 @@ with the floorplan and clocking), [doc/interface.rst](doc/interface.rst)
 block) and [doc/design_review.rst](doc/design_review.rst). The release note is
 [doc/release.rst](doc/release.rst).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 keeps both output components of every channel within -8191 to
-+8191, so that the beamformer can negate Q to form the conjugate. It is
-release 1.1's layout with a metal-only ECO on 27 spare cells of the partition
-([eco/README.rst](eco/README.rst), `runs/eco.rst`): the cells, their places,
-the fill, the base layers, the clock tree and the Metal5 and TopMetal1 wiring
-are release 1.1's, and so are the pins, outlines, supply straps and abstracts
-of both levels and the top's own database. The figures come from `signoff run`
-with `--release` at both levels of release 1.2 (SIGNOFF PASS at
-`iqc_channel_eco` and `mwanza_iqc_eco`), from the testbench's workload run, and
-from the project's own checks on its layout. Release 1.2 is commit 8c752ac. A
-`make signoff` from a clean checkout of it, which rebuilds and signs off both
-releases, passed in 69.6 minutes, and CI passed 14 of 14 steps
-(`runs/release.rst`).
-Timing is at the slow corner (1.08 V, 125 C) for setup and the fast corner for
-hold, with extracted parasitics, 5% OCV derates and the clock uncertainty.
+Release 1.3 has release 1.2's function, pins and outlines, and is built from
+RTL: the symmetric output clamp (both output components of every channel within
+-8191 to +8191) is now ordinary logic ahead of the output register, where
+release 1.2 carried it as a metal-only ECO. Both levels were synthesized,
+placed and routed again with the 150 MHz settings. Spare-cell clusters now
+stand beside the registers that a functional ECO is most likely to touch, and
+every spare pin keeps a clear via position in the routed layout. The testbench
+holds at any `clk_dsp` period. The figures come from `signoff run` at both
+levels (SIGNOFF PASS at `iqc_channel` and `mwanza_iqc`), from the testbench's
+workload run, and from the project's own checks on the layout
+(`runs/release.rst`). Timing is at the slow corner (1.08 V, 125 C) for setup
+and the fast corner for hold, with extracted parasitics, 5% OCV derates and the
+clock uncertainty.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | output range | -8191 to +8191 on every output | -8191 for sums of -8192 and -8193, +8191 for +8191, in every channel | bench, `+test=symmetric` |
-| clk_dsp period | 6.667 ns (150 MHz) | setup slack +0.369 ns (partition), +0.159 ns (top) | sign-off, both levels |
-| hold | no negative slack | +0.054 ns (partition), +0.073 ns func and +0.098 ns shift (top) | sign-off, both levels |
+| clk_dsp period | 6.667 ns (150 MHz) | setup slack +0.400 ns (partition), +0.067 ns (top) | sign-off, both levels |
+| hold | no negative slack | +0.050 ns (partition), +0.071 ns func and +0.107 ns shift (top) | sign-off, both levels |
 | throughput | one sample per cycle per channel | 1.000 | bench, `+test=workload` |
 | ADC to beamformer latency | at most 24 cycles, equal in every channel | 20 cycles, spread 0 | bench, `+test=workload` |
 | band change | at most 8 cycles | 7 cycles in every run that places a BAND write | bench, FIGURE `band_change_cycles` |
-| trunk insertion delay | at most 5.1 ns, every mode and corner | 2.49 ns func, 3.45 ns shift (slow); 4.39 ns on the `clk_ring` tree in shift | trunk report on the ECO layout |
-| skew within a partition | at most 0.6 ns | 0.135 ns | trunk report on the ECO layout |
-| skew across the block | at most 0.8 ns | 0.430 ns | trunk report on the ECO layout |
-| idle standard-cell power | at most 15% of full load | 1.4% (typical corner) | trunk report on the ECO layout |
-| static IR drop | 1.5% per level | 0.101% (partition), 0.270% (top), at full load | sign-off `ir` |
+| trunk insertion delay | at most 5.1 ns, every mode and corner | 2.54 ns func, 3.52 ns shift (slow); 4.42 ns on the `clk_ring` tree in shift | trunk report |
+| skew within a partition | at most 0.6 ns | 0.168 ns | trunk report |
+| skew across the block | at most 0.8 ns | 0.571 ns | trunk report |
+| idle standard-cell power | at most 15% of full load | 1.4% (typical corner) | trunk report |
+| static IR drop | 1.5% per level | 0.081% (partition), 0.275% (top), at full load | sign-off `ir` |
 | outline | fixed at RTL freeze | 646.56 x 1217.16 um and 2702.88 x 1659.42 um, unchanged (1.63:1) | sign-off `goals` |
-| cells as placed | about 126,000 | 4 x 27,956 + 19,933 = 131,757, of which 1,230 are spares (27 now in use) | sign-off `placement` |
-| metal-only ECO | no cell added, removed or moved | 0, 0 and 0; 69 nets routed again; no change on Metal5 to TopMetal1 | sign-off `frozen` |
+| cells as placed | about 126,000 | 4 x 28,263 + 20,313 = 133,365, of which 1,540 are spares | sign-off `placement` |
+| spares | within reach of the ECO-prone registers, every pin reachable | within 100 um of every output, coefficient control, gate controller and ring port register; every spare pin has a clear via position | floorplan check, `make check-spares` |
 | DRC and LVS | clean, no waiver | clean at both levels | sign-off `drc`, `lvs` |
-| antennas at partition pins | ratio at most 220 by the stricter deck | no marker on the ECO top's GDS | `eco-checks-antenna` |
+| antennas at partition pins | ratio at most 220 by the stricter deck | no marker on the top's GDS | `make checks-antenna` |
 | mutants | 85% of 30, 70% of 20 in control | 29/30 and 17/20 (top), 26/30 and 19/20 (partition) | sign-off `mutants` |
-| coverage | 90% of lines and branches | passes at both levels | sign-off `coverage` |
+| coverage | 90% of lines and branches | 99.6% and 99.1% (top), 100% and 100% (partition) | sign-off `coverage` |
 
-## Release 1.1
+## Earlier releases
 
-Release 1.1 is commit 5148cf5 and the layout that `make flow` still builds,
-byte for byte, from this repository. Its outputs range from -8192 to +8191.
-It replaces release 1.0 (344c04e), whose global routes still overflowed. Its
-figures, its clean-checkout run (33.4 minutes at 75972cd) and its CI are in
-`runs/release.rst` and [doc/release.rst](doc/release.rst); it differs from
-release 1.2 in setup slack (+0.376 ns in the partition), skew within a
-partition (0.141 ns) and full-load power (140.9 mW). `make signoff` signs off
-both releases.
+Each earlier release is built and signed off from its own commit, with `make
+signoff` in a checkout of that commit (`runs/release.rst` has their figures,
+clean-checkout runs and CI).
+
+| release | commit | what it is | hand-off |
+|---|---|---|---|
+| 1.2 | 8c752ac | release 1.1's layout with the symmetric output clamp as a metal-only ECO on 27 spare cells of the partition; its `make signoff` signs off 1.1 and 1.2 | `make handoff RELEASE=1.2` |
+| 1.1 | 5148cf5 | outputs from -8192 to +8191; global routing without overflow | `make handoff` |
+| 1.0 | 344c04e | the first hand-off; its global routes still overflowed | `make handoff` |
+
+Release 1.2 signed off with setup slack of +0.369 ns (partition) and +0.159 ns
+(top), and release 1.1 with +0.376 ns and +0.159 ns. The top of release 1.3
+reads less (+0.067 ns), because its layout is a new one: the worst path runs
+from the LMS's step count (`u_lms.product_step`) through the operand select
+into `u_lms.operand_desired_held`.
 
 ## Status
 
-Closed: both levels of both releases pass `signoff run`, and the project's own
-checks pass on both layouts (scan shift through all 24 chains, known control
-outputs after reset, the trunk report in both modes at both corners, TopMetal2
-spacing, flat timing across the hierarchy, and the stricter antenna deck).
-Global routing of release 1.1 ends without overflow at both levels. The
-hand-off views of either release build with `make handoff` and pass their own
-check. The ECO netlist of release 1.2 is proved equal to its RTL.
+Closed: both levels pass `signoff run`, and the project's own checks pass on the
+layout (scan shift through all 24 chains, known control outputs after reset,
+the trunk report in both modes at both corners, TopMetal2 spacing, flat timing
+across the hierarchy, the spares' pin access and the stricter antenna deck).
+Global routing ends without overflow at both levels. The hand-off views build
+with `make handoff` and pass their own check, and their manifest compares every
+file with release 1.2's. Each routed netlist is proved equal to the RTL
+(`make equivalence`, EQUIVALENT at both levels).
+
+The testbench passes every run at `clk_dsp` periods of 6.667, 6.06 and 5.0 ns
+(`tb/README.rst`). A trial layout at the faster grade's 6.06 ns
+(`runs/grade_165.rst`, `make grade`) misses at the top by 0.015 to 1.198 ns
+across three placements, and the record classes every failing endpoint and
+names the change at its cause. Nothing of it is in the release.
 
 Open:
 
@@ -94,11 +106,11 @@ What rests on estimates or is not checked:
   parasitics.
 - Power and static drop come from a simulation without cell delays, so glitch
   power is left out. Sign-off counts each scan flop's clock-pin energy twice and
-  each partition at channel 0's activity, so its full load (141.3 mW) is above
-  the trunk report's 114.2 mW (`runs/trunk.rst`).
-- Sign-off's frozen check cannot compare the top of release 1.2 with release
-  1.1's, since the top's DEF is release 1.1's own file; it compares the top's
-  netlist, ports and clock tree.
+  each partition at channel 0's activity, so its full load (143.8 mW) is above
+  the trunk report's 117.1 mW (`runs/trunk.rst`). The block's slow model
+  gives `clk_dsp` a minimum period of 6.548 ns, from the flow's own extraction,
+  while sign-off's reads the top's slack 0.05 ns lower
+  ([doc/integration.rst](doc/integration.rst), Release 1.3).
 - The kit's SRAM views are used as given; the RAMs' insides are black boxes to
   LVS.
 
@@ -115,21 +127,22 @@ the committed files.
 |---|---|
 | `make flow` | both levels from RTL through detailed routing |
 | `make gds-channel views gds-top` | GDS of both levels and the partition's abstract and timing views |
-| `make eco-partition eco-block` | release 1.2: the ECO on release 1.1's routed partition, its timing, GDS and views, and the top on them |
-| `make handoff`, `make handoff RELEASE=1.2` | the hand-off views of both levels of a release (GDS, LEF, Liberty, netlists, SPEF, SDC, trunk report, manifest) under `build/handoff` or `build/handoff-1.2` |
-| `make signoff` | both releases from a clean checkout to GDS, then `signoff run` at both levels of each, the project's own checks and the stricter antenna deck on each layout, and the ECO's proof |
-| `make sim`, `make sim RUN=band` | the testbench in Verilator, all runs or one (`make eco-sim` for release 1.2's) |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC, trunk report) under `build/handoff`, with a manifest that compares every file with release 1.2's |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at both levels, the project's own checks, the stricter antenna deck, the spares' pin access and the proof of each routed netlist |
+| `make sim`, `make sim RUN=band` | the testbench in Verilator, all runs or one; `TB_PERIOD_NS=6.06` runs it at another `clk_dsp` period |
 | `make model-test`, `make cases` | the reference model's tests, and the test vectors it generates |
 | `make checks` | the project's own checks: scan shift, reset outputs, trunk and idle power, TopMetal2 spacing, flat timing |
-| `make eco-spare-channel ECO_GATE=... ECO_SPARE=...` | a metal-only ECO onto a spare cell, with its equivalence proof |
+| `make check-spares` | the pin access of every spare cell in both routed layouts |
+| `make eco ECO_NAME=... ECO_PATCH=... ECO_CHANGE=...` | a metal-only ECO on the routed partition: a patch to a copy of the sources and a spare list, with its route check and proof (`eco/README.rst`) |
+| `make grade` | the trial layout at 6.06 ns in `build/grade`, and its failing endpoints by class |
 | `bash .ci/run` | what CI runs on every landing |
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog of release 1.1: `lib/` wrappers and sizing, `channel/` the partition, `top/` the top units |
-| `eco/` | release 1.2: the patches to the RTL, model, cases and bench, the spares that take the change, and its make targets |
+| `rtl/` | SystemVerilog: `lib/` wrappers and sizing, `channel/` the partition, `top/` the top units |
+| `eco/` | the make targets of a metal-only ECO on spare cells, and the scratch change that CI runs |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact Python reference model |
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
