@@ -68,11 +68,14 @@ endef
 
 # release 1.2's hand-off, from its own commit
 # Release 1.2 builds its hand-off against release 1.1's, which it builds too, all in its own folder.
+# Its ECO compares the partition's abstract with release 1.1's, which its hand-off target does not
+# build first, so the partition's views are made ahead of it.
 $(HANDOFF_REFERENCE)/SHA256SUMS:
 	rm -rf $(REFERENCE_BUILD)
 	mkdir -p $(REFERENCE_BUILD)/source $(REFERENCE_BUILD)/build
 	git archive $(REFERENCE_COMMIT) | tar -x -C $(REFERENCE_BUILD)/source
 	ln -s ../build $(REFERENCE_BUILD)/source/build
+	$(MAKE) -C $(REFERENCE_BUILD)/source --no-print-directory views THREADS=$(THREADS)
 	$(MAKE) -C $(REFERENCE_BUILD)/source --no-print-directory handoff RELEASE=$(REFERENCE_RELEASE) THREADS=$(THREADS)
 
 handoff-reference: $(HANDOFF_REFERENCE)/SHA256SUMS

@@ -64,7 +64,7 @@ clean-checkout runs and CI).
 
 | release | commit | what it is | hand-off |
 |---|---|---|---|
-| 1.2 | 8c752ac | release 1.1's layout with the symmetric output clamp as a metal-only ECO on 27 spare cells of the partition; its `make signoff` signs off 1.1 and 1.2 | `make handoff RELEASE=1.2` |
+| 1.2 | 8c752ac | release 1.1's layout with the symmetric output clamp as a metal-only ECO on 27 spare cells of the partition; its `make signoff` signs off 1.1 and 1.2 | `make views handoff RELEASE=1.2` (its hand-off needs release 1.1's views built first) |
 | 1.1 | 5148cf5 | outputs from -8192 to +8191; global routing without overflow | `make handoff` |
 | 1.0 | 344c04e | the first hand-off; its global routes still overflowed | `make handoff` |
 
