@@ -45,6 +45,9 @@ eco                 mwanza_iqc   ECO partition, sign-off PASS  +0.159   0       
 release             iqc_channel  release 1.2 sign-off, PASS    +0.369   0       +0.054            0    392,293
 release             mwanza_iqc   release 1.2 sign-off, PASS    +0.159   0       +0.073            0    311,529
 release             both         clean checkout of 8c752ac     +0.369   0       +0.054            0
+release             iqc_channel  release 1.3 sign-off, PASS    +0.400   0       +0.050  0         0    396,414
+release             mwanza_iqc   release 1.3 sign-off, PASS    +0.067   0       +0.071  0         0    314,829
+release             both         clean checkout of 5b0a0e0     +0.400   0       +0.050  0 / 0     0
 grade_165           iqc_channel  routed at 6.06 ns, b8242c9    +0.060   0       +0.081
 grade_165           mwanza_iqc   routed at 6.06 ns, b8242c9    -0.183   -1.398  +0.055
 grade_165           iqc_channel  routed at 6.06 ns, 710adc2    +0.064   0       +0.080  0         0
@@ -63,7 +66,7 @@ on, it is that of the final route, whose guides detailed routing follows, and th
 Other records: ``eco.rst`` (release 1.2's symmetric output clamp on the partition's spare cells),
 ``trunk.rst`` (the trunk report in every mode and corner, ``trunk_report.txt``),
 ``antenna_strict.rst`` (the stricter antenna deck), ``release.rst`` (the sign-off of releases
-1.2, 1.1 and 1.0, their clean-checkout runs and CI) and ``grade_165.rst`` (the 165 MHz grade's
+1.3, 1.2, 1.1 and 1.0, their clean-checkout runs and CI) and ``grade_165.rst`` (the 165 MHz grade's
 trial layout at 6.06 ns, its failing paths by class and the block model's minimum period). The
 ``grade_165`` rows are timed at 6.06 ns, and the first pair's route figures were not kept. The
 third pair is the current trial, with spare keep-outs in global routing.

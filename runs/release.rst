@@ -1,6 +1,116 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 5b0a0e0. It carries release 1.2's function in its own sources: the
+symmetric output clamp, which release 1.2 added as a metal-only ECO, is part of the RTL, the
+reference model, the cases and the testbench, and ``make flow`` builds it from RTL. Both levels were
+synthesized, placed and routed again with the 150 MHz settings, with spare clusters beside the
+registers that an ECO is likely to touch and a via position kept clear on every spare output. The
+commits after 5b0a0e0 change only records and the README.
+
+Release sign-off
+~~~~~~~~~~~~~~~~
+
+``signoff run --release`` ran at both levels, with ``--out build/signoff-release/LEVEL13``, at
+9532aeb, on the layout that ``make gds-channel views gds-top`` built. The release commit
+5b0a0e0 adds only the build of release 1.2's hand-off ahead of its views (``flow/handoff.mk``)
+and a line of the README, and no sign-off input. The top's configuration takes each partition at
+its own run's power (34.3 mW)::
+
+    SIGNOFF PASS iqc_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS mwanza_iqc: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both runs compared their figures with ``runs/signoff.csv`` (``record``, 23 of 23 at each level),
+which the runs with ``--record`` at 0d4c223's layout wrote (the same DEFs). On the same layout the
+project's own checks passed (``make checks``: scan shift through all 24 chains, reset outputs,
+trunk in both modes and corners, TopMetal2 spacing, flat timing), the stricter antenna deck found no
+marker on the top's GDS (9.5 minutes), ``make check-spares`` found a clear via position on every pin
+of all 550 spare cells, and ``make equivalence`` proved both routed netlists EQUIVALENT to the RTL.
+
+=============================  ==================  ==================
+figure                         ``iqc_channel``     ``mwanza_iqc``
+=============================  ==================  ==================
+setup slack, slow (ns)         +0.400              +0.067
+hold slack, fast (ns)          +0.050              +0.071
+shift hold, fast (ns)          +0.050              +0.107
+power at full load, typ (mW)   34.3                143.8
+static drop (% of supply)      0.081               0.275
+placed cells                   28,263              20,313
+spare cells                    330                 220
+global route overflow          0                   0
+mutants, all / control         26/30, 19/20        29/30, 17/20
+=============================  ==================  ==================
+
+The top's worst setup path runs from ``u_lms.product_step[1]`` into
+``u_lms.operand_desired_held[11]`` (+0.067 ns). The block's slow model, written by the flow on its
+own extraction, gives ``clk_dsp`` a minimum period of 6.548 ns (+0.119 ns at 150 MHz), against
+6.580 ns for release 1.2 (``grade_165.rst`` shows how the model's figure is formed).
+
+Trunk report (``build/checks/trunk/trunk_report.txt``), the slow corner::
+
+    clk_dsp  func   block  11474 sinks  16 RAMs  insertion 1.751 to 2.535 ns  skew 0.571 (limit 0.8)
+    clk_dsp  func   ch0    2298 sinks   2 RAMs   insertion 1.783 to 2.148 ns  skew 0.168 (limit 0.6)
+    clk_scan shift  ring   60 sinks              insertion 3.987 to 4.416 ns
+    Largest insertion: 4.416 ns in shift at the slow corner (limit 5.1 ns)
+    idle to full load at typ_1p20V_25C: 1.4% (limit 15%)
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` collected 32 files in ``build/handoff``, and the views check passed. Its manifest
+compares every file with release 1.2's hand-off, which ``make handoff-reference`` built from commit
+8c752ac in ``build/release-1.2`` (release 1.2's flow, ECO and hand-off, with release 1.1's as its
+own reference). That rebuild equals release 1.2's hand-off of its release run in every file but the
+two GDS files, which differ in their dates, and the trunk report's line of run times:
+
+=================  ========================================================================
+view               against release 1.2
+=================  ========================================================================
+LEF, both levels   pins, directions, shapes, outline and obstructions equal; the antenna
+                   figures of 217 of the partition's 244 pins and of 113 of the block's 282
+                   pins differ, because the routing inside is new
+Liberty            every model differs, with the same 242 and 280 pins, names and directions
+GDS, database,     differ: a new layout at both levels
+DEF, netlists,
+SPEF
+SDC                ``func.sdc`` of both levels differs by the lines that read
+                   ``CLK_DSP_PERIOD``; ``shift.sdc`` is equal
+=================  ========================================================================
+
+CI
+~~
+
+``.ci/run`` in a fresh clone of 0d4c223, with ``build`` empty and an empty home folder, on eight
+threads, passed 13 of 13 steps in 10.1 minutes (606 s). Its new steps are the late ``tone_req``
+fall (78 s), the spares' pin access with its refused case (16 s) and the generic ECO's scratch
+change on the partition that the flow step had just built (50 s). Its flow step rebuilt both routed
+DEFs equal byte for byte to those signed off. The commits after 0d4c223 change documents and the
+build of the hand-off's reference, which no CI step runs.
+
+Clean checkout
+~~~~~~~~~~~~~~
+
+``make signoff`` ran in a fresh clone of 5b0a0e0, with ``build`` a link to an empty folder and an
+empty home folder, on eight threads. It rebuilt both levels from the RTL to GDS, ran ``signoff
+run`` at both levels, the project's own checks, the stricter antenna deck, the spares' pin access
+and the proof of both routed netlists, and ended with exit 0 after 33.4 minutes (2,006 s)::
+
+    SIGNOFF PASS iqc_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS mwanza_iqc: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    scan shift: PASS, reset outputs: PASS, trunk: PASS, TopMetal2 spacing: PASS, flat timing: PASS
+    Antenna (strict deck): PASS
+    spares: iqc_channel: every spare pin has access
+    spares: mwanza_iqc: every spare pin has access
+    iqc_channel: EQUIVALENT (exit 0)
+    mwanza_iqc: EQUIVALENT (exit 0)
+
+``lock`` had nothing to compare in a clone outside the project's working folder, and CI runs it;
+``record`` passed 23 of 23 at both levels. Both routed DEFs equal, byte for byte, those of the
+release sign-off above. The antenna deck ran 10.1 minutes and found no marker.
+
 Release 1.2
 -----------
 

@@ -29,9 +29,10 @@ placed and routed again with the 150 MHz settings. Spare-cell clusters now
 stand beside the registers that a functional ECO is most likely to touch, and
 every spare pin keeps a clear via position in the routed layout. The testbench
 holds at any `clk_dsp` period. The figures come from `signoff run` at both
-levels (SIGNOFF PASS at `iqc_channel` and `mwanza_iqc`), from the testbench's
-workload run, and from the project's own checks on the layout
-(`runs/release.rst`). Timing is at the slow corner (1.08 V, 125 C) for setup
+levels (SIGNOFF PASS at `iqc_channel` and `mwanza_iqc` with `--release`), from the
+testbench's workload run, and from the project's own checks on the layout.
+Release 1.3 is commit 5b0a0e0. A `make signoff` from a clean checkout of it
+passed in 33.4 minutes, and CI passed 13 of 13 steps (`runs/release.rst`). Timing is at the slow corner (1.08 V, 125 C) for setup
 and the fast corner for hold, with extracted parasitics, 5% OCV derates and the
 clock uncertainty.
 
