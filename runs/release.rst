@@ -87,8 +87,8 @@ CI
 threads, passed 13 of 13 steps in 10.1 minutes (606 s). Its new steps are the late ``tone_req``
 fall (78 s), the spares' pin access with its refused case (16 s) and the generic ECO's scratch
 change on the partition that the flow step had just built (50 s). Its flow step rebuilt both routed
-DEFs equal byte for byte to those signed off. The commits after 0d4c223 change documents and the
-build of the hand-off's reference, which no CI step runs.
+DEFs equal byte for byte to those signed off. At 9231331, the records commit after the release,
+it passed 13 of 13 again in 10.4 minutes (624 s).
 
 Clean checkout
 ~~~~~~~~~~~~~~
