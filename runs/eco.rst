@@ -5,6 +5,10 @@ Release 1.2 keeps every output within -8191 to +8191 (``doc/spec.rst``, Widely-l
 change went in as a metal-only ECO on release 1.1's routed partition (``eco/README.rst``), so that
 the four partitions and the top keep their cells, places, fill and base layers.
 
+The files and make targets named below are those of release 1.2's commit, 8c752ac. From release
+1.3 on the clamp is part of the RTL, and the ECO scripts take any patch and spare list
+(``eco/README.rst``), so those files and targets are no longer in the tree.
+
 Logic on the spares
 -------------------
 
