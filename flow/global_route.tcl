@@ -57,10 +57,8 @@ foreach via $access_vias {
 }
 lassign $pad area a0 b0 a1 b1
 puts [format "spare outputs: Metal2 keep-out %.3f x %.3f um" [expr {($a1 - $a0) / 1000.0}] [expr {($b1 - $b0) / 1000.0}]]
-lassign $access_cut c0 d0 c1 d1
 set spare_keepouts 0
 foreach inst [spare_cells] {
-    set transform [$inst getTransform]
     foreach iterm [$inst getITerms] {
         if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] ne "NULL"} continue
         set centre [$iterm getBBox]
@@ -69,37 +67,22 @@ foreach inst [spare_cells] {
         set others {}
         foreach other [$inst getITerms] {
             if {$other eq $iterm || [$other getSigType] in {POWER GROUND}} continue
-            foreach mpin [[$other getMTerm] getMPins] {
-                foreach geometry [$mpin getGeometry] {
-                    if {[$geometry getTechLayer] eq "NULL" || [[$geometry getTechLayer] getName] ne "Metal1"} continue
-                    set rect [$geometry getBox]
-                    $transform apply $rect
-                    lappend others [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-                }
-            }
+            lappend others {*}[access_metal1 $other]
         }
         set best ""
-        foreach mpin [[$iterm getMTerm] getMPins] {
-            foreach geometry [$mpin getGeometry] {
-                if {[$geometry getTechLayer] eq "NULL" || [[$geometry getTechLayer] getName] ne "Metal1"} continue
-                set rect [$geometry getBox]
-                $transform apply $rect
-                foreach px [access_span $access_tracks(Metal2) [expr {[$rect xMin] - $c0}] [expr {[$rect xMax] - $c1}]] {
-                    foreach py [access_span $access_tracks(Metal1) [expr {[$rect yMin] - $d0}] [expr {[$rect yMax] - $d1}]] {
-                        set clearance 1e9
-                        foreach box $others {
-                            lassign $box e0 f0 e1 f1
-                            set dx [expr {max(0, $e0 - ($px + $a1), ($px + $a0) - $e1)}]
-                            set dy [expr {max(0, $f0 - ($py + $b1), ($py + $b0) - $f1)}]
-                            set clearance [expr {min($clearance, hypot($dx, $dy))}]
-                        }
-                        set score [list [expr {-$clearance}] [expr {hypot($px - $middle_x, $py - $middle_y)}]]
-                        if {$best eq "" || [lindex $score 0] < [lindex $best 0] ||
-                            ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] < [lindex $best 1])} {
-                            set best [list {*}$score $px $py]
-                        }
-                    }
-                }
+        foreach position [access_positions $iterm] {
+            lassign $position px py
+            set clearance 1e9
+            foreach box $others {
+                lassign $box e0 f0 e1 f1
+                set dx [expr {max(0, $e0 - ($px + $a1), ($px + $a0) - $e1)}]
+                set dy [expr {max(0, $f0 - ($py + $b1), ($py + $b0) - $f1)}]
+                set clearance [expr {min($clearance, hypot($dx, $dy))}]
+            }
+            set score [list [expr {-$clearance}] [expr {hypot($px - $middle_x, $py - $middle_y)}]]
+            if {$best eq "" || [lindex $score 0] < [lindex $best 0] ||
+                ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] < [lindex $best 1])} {
+                set best [list {*}$score $px $py]
             }
         }
         if {$best eq ""} { error "spares: no via position on [$inst getName]/[[$iterm getMTerm] getName]" }

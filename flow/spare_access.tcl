@@ -159,44 +159,62 @@ proc access_clear {skip layer x0 y0 x1 y1} {
     return 1
 }
 
-# Via positions whose cut lands on a pin's Metal1, and how many of them are clear. A position is
-# clear when the via's Metal1, cut and Metal2 keep the kit's spacing to every shape of other nets.
-# Shapes of the pin's own net do not count, because an ECO that takes the spare moves the pin off
-# its tie and routes that net again.
-proc spare_pin_access {iterm} {
-    global access_vias access_tracks access_cut
-    set inst [$iterm getInst]
-    set mterm [$iterm getMTerm]
-    set skip [list "[$inst getName]/[$mterm getName]"]
-    if {[$iterm getNet] ne "NULL"} { lappend skip [[$iterm getNet] getName] }
-    set transform [$inst getTransform]
-    set positions 0
-    set open 0
-    foreach mpin [$mterm getMPins] {
+# A pin's Metal1 shapes where the cell stands, each as {x0 y0 x1 y1}
+proc access_metal1 {iterm} {
+    set transform [[$iterm getInst] getTransform]
+    set boxes {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
         foreach geometry [$mpin getGeometry] {
             if {[$geometry getTechLayer] eq "NULL" || [[$geometry getTechLayer] getName] ne "Metal1"} continue
             set rect [$geometry getBox]
             $transform apply $rect
-            lassign $access_cut c0 d0 c1 d1
-            foreach x [access_span $access_tracks(Metal2) [expr {[$rect xMin] - $c0}] [expr {[$rect xMax] - $c1}]] {
-                foreach y [access_span $access_tracks(Metal1) [expr {[$rect yMin] - $d0}] [expr {[$rect yMax] - $d1}]] {
-                    incr positions
-                    foreach via $access_vias {
-                        set clear 1
-                        foreach box $via {
-                            lassign $box layer a0 b0 a1 b1
-                            if {![access_clear $skip $layer [expr {$x + $a0}] [expr {$y + $b0}] [expr {$x + $a1}] [expr {$y + $b1}]]} {
-                                set clear 0
-                                break
-                            }
-                        }
-                        if {$clear} { incr open; break }
-                    }
-                }
+            lappend boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+    }
+    return $boxes
+}
+
+# Via positions whose cut lands on a pin's Metal1, shape by shape, as {x y}
+proc access_positions {iterm} {
+    global access_tracks access_cut
+    lassign $access_cut c0 d0 c1 d1
+    set positions {}
+    foreach box [access_metal1 $iterm] {
+        lassign $box x0 y0 x1 y1
+        foreach x [access_span $access_tracks(Metal2) [expr {$x0 - $c0}] [expr {$x1 - $c1}]] {
+            foreach y [access_span $access_tracks(Metal1) [expr {$y0 - $d0}] [expr {$y1 - $d1}]] {
+                lappend positions [list $x $y]
             }
         }
     }
-    return [list $open $positions]
+    return $positions
+}
+
+# A pin's via positions, and how many of them are clear. A position is clear when the via's Metal1,
+# cut and Metal2 keep the kit's spacing to every shape of other nets. Shapes of the pin's own net do
+# not count, because an ECO that takes the spare moves the pin off its tie and routes that net
+# again.
+proc spare_pin_access {iterm} {
+    global access_vias
+    set skip [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[$iterm getNet] ne "NULL"} { lappend skip [[$iterm getNet] getName] }
+    set positions [access_positions $iterm]
+    set open 0
+    foreach position $positions {
+        lassign $position x y
+        foreach via $access_vias {
+            set clear 1
+            foreach box $via {
+                lassign $box layer a0 b0 a1 b1
+                if {![access_clear $skip $layer [expr {$x + $a0}] [expr {$y + $b0}] [expr {$x + $a1}] [expr {$y + $b1}]]} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} { incr open; break }
+        }
+    }
+    return [list $open [llength $positions]]
 }
 
 # Coordinates for a cut between low and high, as the router tries them: on a track, halfway
