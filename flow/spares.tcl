@@ -45,18 +45,24 @@ proc spare_site_free {x y} {
     return 1
 }
 
+set spare_rows {}
+foreach row [$block getRows] { lappend spare_rows [[$row getBBox] yMin] }
+set spare_rows [lsort -integer -unique $spare_rows]
+proc spare_row {y} {
+    global spare_rows
+    set row_y ""
+    foreach candidate $spare_rows {
+        if {$row_y eq "" || abs($candidate - $y) < abs($row_y - $y)} { set row_y $candidate }
+    }
+    return $row_y
+}
+
 proc spare_points {pitch} {
     global block
     set core [$block getCoreArea]
-    set rows {}
-    foreach row [$block getRows] { lappend rows [[$row getBBox] yMin] }
-    set rows [lsort -integer -unique $rows]
     set points {}
     for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {set y [expr {$y + $pitch}]} {
-        set row_y ""
-        foreach candidate $rows {
-            if {$row_y eq "" || abs($candidate - $y) < abs($row_y - $y)} { set row_y $candidate }
-        }
+        set row_y [spare_row $y]
         for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {set x [expr {$x + $pitch}]} {
             if {[spare_site_free $x $row_y]} { lappend points [list [expr {int($x)}] $row_y] }
         }
@@ -134,12 +140,7 @@ foreach {group pattern} $spare_groups {
         set uncovered $left
     }
     foreach centre $centres {
-        set row_y ""
-        foreach row [$block getRows] {
-            set candidate [[$row getBBox] yMin]
-            if {$row_y eq "" || abs($candidate - [lindex $centre 1]) < abs($row_y - [lindex $centre 1])} { set row_y $candidate }
-        }
-        lappend group_points [spare_near [lindex $centre 0] $row_y]
+        lappend group_points [spare_near [lindex $centre 0] [spare_row [lindex $centre 1]]]
     }
     lappend group_reports [format "%s: %d registers, %d clusters" $group [llength $registers] [llength $centres]]
 }
