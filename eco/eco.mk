@@ -3,9 +3,11 @@
 # Without a name the ECO is the scratch change that CI runs.
 ECO_NAME ?= scratch
 ECO_LEVEL ?= iqc_channel
+SCRATCH_PATCH := eco/scratch/invert_out_i7.patch
+SCRATCH_CHANGE := eco/scratch/invert_out_i7.tcl
 ifeq ($(ECO_NAME),scratch)
-ECO_PATCH ?= eco/scratch/invert_out_i7.patch
-ECO_CHANGE ?= eco/scratch/invert_out_i7.tcl
+ECO_PATCH ?= $(SCRATCH_PATCH)
+ECO_CHANGE ?= $(SCRATCH_CHANGE)
 endif
 ECO_DIR := $(BUILD)/eco/$(ECO_NAME)
 ECO_SRC := $(ECO_DIR)/src
@@ -150,8 +152,8 @@ check-eco-bad: eco-timing
 
 # CI: the scratch change on the routed partition, its route check and the check's refusal, and the
 # proof both ways
-ECO_SCRATCH := ECO_NAME=scratch ECO_LEVEL=iqc_channel ECO_PATCH=eco/scratch/invert_out_i7.patch \
-	ECO_CHANGE=eco/scratch/invert_out_i7.tcl ECO_START=$(BUILD)/iqc_channel/final.odb
+ECO_SCRATCH := ECO_NAME=scratch ECO_LEVEL=iqc_channel ECO_PATCH=$(SCRATCH_PATCH) ECO_CHANGE=$(SCRATCH_CHANGE) \
+	ECO_START=$(BUILD)/iqc_channel/final.odb
 
 ci-eco:
 	$(MAKE) --no-print-directory eco-check check-eco-bad eco-equivalence eco-start-differs $(ECO_SCRATCH)
