@@ -9,7 +9,10 @@ symmetric output clamp, which release 1.2 added as a metal-only ECO, is part of 
 reference model, the cases and the testbench, and ``make flow`` builds it from RTL. Both levels were
 synthesized, placed and routed again with the 150 MHz settings, with spare clusters beside the
 registers that an ECO is likely to touch and a via position kept clear on every spare output. The
-commits after 5b0a0e0 change only records and the README.
+commits after 5b0a0e0 change records and the README, and three of them (b5c17e8, e28a6d4, a0b6863)
+fold repeated loops of the spare scripts and the ECO's make file into one place each. After them
+``make flow`` rebuilt both routed DEFs equal byte for byte to the released ones, and the spare
+access tables and the scratch ECO's DEF came out unchanged.
 
 Release sign-off
 ~~~~~~~~~~~~~~~~
