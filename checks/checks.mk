@@ -18,6 +18,14 @@ PLACED_DEF_NAME ?= 3_3_place.def
 latest = $(firstword $(wildcard $(foreach name,$(2),$(BUILD)/$(1)/$(name))) $(BUILD)/$(1)/$(firstword $(2)))
 PARTITION_LEF ?= $(BUILD)/iqc_channel/iqc_channel.lef
 
+# Extracted parasitics of both levels, nominal and at each corner, where they exist
+BLOCK_SPEFS = $(addprefix --partition-spef ,$(wildcard $(BUILD)/iqc_channel/$(FINAL_SPEF_NAME))) \
+	$(addprefix --partition-slow-spef ,$(wildcard $(BUILD)/iqc_channel/$(FINAL_SPEF_NAME:.spef=_slow.spef))) \
+	$(addprefix --partition-fast-spef ,$(wildcard $(BUILD)/iqc_channel/$(FINAL_SPEF_NAME:.spef=_fast.spef))) \
+	$(addprefix --top-spef ,$(wildcard $(BUILD)/mwanza_iqc/$(FINAL_SPEF_NAME))) \
+	$(addprefix --top-slow-spef ,$(wildcard $(BUILD)/mwanza_iqc/$(FINAL_SPEF_NAME:.spef=_slow.spef))) \
+	$(addprefix --top-fast-spef ,$(wildcard $(BUILD)/mwanza_iqc/$(FINAL_SPEF_NAME:.spef=_fast.spef)))
+
 # sources of the simulations
 CHECK_RTL ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/channel/*.sv)) \
 	$(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard sim/models/*.sv))
@@ -26,7 +34,7 @@ CHECK_BENCH ?= tb/iqc_tb_pkg.sv tb/mwanza_iqc_tb.sv
 # checks that run only under make signoff or make handoff
 -include checks/antenna.mk checks/views.mk
 
-.PHONY: checks checks-tools checks-scan checks-reset checks-trunk checks-tm2 checks-flat
+.PHONY: checks checks-tools checks-scan checks-reset checks-trunk checks-tm2 checks-flat checks-flat-both
 .PHONY: checks-bad checks-scan-bad checks-reset-bad checks-trunk-bad checks-tm2-bad checks-flat-bad
 
 # Every check runs, and the target fails at the end if any of them did.
@@ -57,12 +65,7 @@ checks-trunk: checks-tools
 	set -o pipefail; $(CHECK_PYTHON) checks/trunk.py --work $(CHECK_WORK)/trunk --tool "$(CHECK_TIMER)" \
 		--partition-def $(call latest,iqc_channel,$(FINAL_DEF_NAME) $(TREE_DEF_NAME)) \
 		--top-def $(call latest,mwanza_iqc,$(FINAL_DEF_NAME) $(TREE_DEF_NAME)) --partition-lef $(PARTITION_LEF) \
-		$(addprefix --partition-spef ,$(wildcard $(BUILD)/iqc_channel/$(FINAL_SPEF_NAME))) \
-		$(addprefix --partition-slow-spef ,$(wildcard $(BUILD)/iqc_channel/$(FINAL_SPEF_NAME:.spef=_slow.spef))) \
-		$(addprefix --partition-fast-spef ,$(wildcard $(BUILD)/iqc_channel/$(FINAL_SPEF_NAME:.spef=_fast.spef))) \
-		$(addprefix --top-spef ,$(wildcard $(BUILD)/mwanza_iqc/$(FINAL_SPEF_NAME))) \
-		$(addprefix --top-slow-spef ,$(wildcard $(BUILD)/mwanza_iqc/$(FINAL_SPEF_NAME:.spef=_slow.spef))) \
-		$(addprefix --top-fast-spef ,$(wildcard $(BUILD)/mwanza_iqc/$(FINAL_SPEF_NAME:.spef=_fast.spef))) \
+		$(BLOCK_SPEFS) \
 		--bench $(CHECK_BENCH) | tee $(CHECK_WORK)/trunk/trunk_report.txt
 
 # The grid is complete from placement on, but sign-off takes the final GDS.
@@ -71,14 +74,22 @@ checks-tm2:
 		$(call latest,mwanza_iqc,$(FINAL_GDS_NAME) $(FINAL_DEF_NAME) $(TREE_DEF_NAME) $(PLACED_DEF_NAME)) \
 		--partition-lef $(PARTITION_LEF)
 
-# Without extracted parasitics the figures are estimates and the check fails.
+# Each corner is timed on its own extraction, as the levels' final timing is, and the nominal one
+# only as a note. Without extracted parasitics the figures are estimates and the check fails.
+# func is timed at each period of FLAT_PERIODS, by default the CLK_DSP_PERIOD of a grade's layout,
+# else at the SDC's own. Release 2.0 signs off one layout at both its periods, as checks-flat-both does.
+FLAT_PERIODS ?= $(CLK_DSP_PERIOD)
+FLAT_BOTH_PERIODS := 6.667 6.06
+
 checks-flat: checks-tools
 	$(CHECK_PYTHON) checks/flat_timing.py --work $(CHECK_WORK)/flat --tool "$(CHECK_TIMER)" \
 		--partition-def $(call latest,iqc_channel,$(FINAL_DEF_NAME) $(TREE_DEF_NAME) $(PLACED_DEF_NAME)) \
 		--top-def $(call latest,mwanza_iqc,$(FINAL_DEF_NAME) $(TREE_DEF_NAME) $(PLACED_DEF_NAME)) \
-		--partition-lef $(PARTITION_LEF) \
-		$(addprefix --partition-spef ,$(wildcard $(BUILD)/iqc_channel/$(FINAL_SPEF_NAME))) \
-		$(addprefix --top-spef ,$(wildcard $(BUILD)/mwanza_iqc/$(FINAL_SPEF_NAME)))
+		--partition-lef $(PARTITION_LEF) $(BLOCK_SPEFS) \
+		$(if $(strip $(FLAT_PERIODS)),--periods $(FLAT_PERIODS))
+
+checks-flat-both:
+	$(MAKE) --no-print-directory checks-flat FLAT_PERIODS="$(FLAT_BOTH_PERIODS)"
 
 # failure cases
 # Each check must refuse its own small bad input, with the fault named.
@@ -119,6 +130,20 @@ checks-tm2-bad:
 	$(call expect_failure,tm2_spacing,wide TopMetal2 lines 4.00 um apart over 70.0 um,\
 		$(CHECK_PYTHON) checks/tm2_spacing.py $(CHECK_CASES)/tm2_spacing/mwanza_iqc.def)
 
+# The hierarchy's split miss, then a long wire in flat_corner that meets setup on the nominal
+# extraction and misses on the slow corner's, then the same layout without the corners' extraction.
+FLAT_CORNER := $(CHECK_CASES)/flat_corner
+FLAT_NOMINAL_SPEFS := --top-spef $(FLAT_CORNER)/mwanza_iqc.spef --partition-spef $(FLAT_CORNER)/iqc_channel.spef
+FLAT_CORNER_SPEFS := $(foreach corner,slow fast,--top-$(corner)-spef $(FLAT_CORNER)/mwanza_iqc_$(corner).spef \
+	--partition-$(corner)-spef $(FLAT_CORNER)/iqc_channel_$(corner).spef)
+
 checks-flat-bad: checks-tools
 	$(call expect_failure,flat_timing,u_channel0/adc_i\[0\]: the top side takes,\
 		$(CHECK_PYTHON) checks/flat_timing.py --work $(CHECK_WORK)/bad/flat_timing --tool "$(CHECK_TIMER)" $(HIERARCHY_LAYOUT))
+	$(call expect_failure,flat_timing_corner,FAIL: func slow: setup WNS -0\.[0-9]* ns,\
+		$(CHECK_PYTHON) checks/flat_timing.py --work $(CHECK_WORK)/bad/flat_timing_corner --tool "$(CHECK_TIMER)" \
+		$(HIERARCHY_LAYOUT) $(FLAT_NOMINAL_SPEFS) $(FLAT_CORNER_SPEFS))
+	grep -Eq "^func +6\.667 +slow +0\.[0-9]+ " $(CHECK_WORK)/bad/flat_timing_corner.log
+	$(call expect_failure,flat_timing_nominal,slow corner: the extraction of that corner is missing,\
+		$(CHECK_PYTHON) checks/flat_timing.py --work $(CHECK_WORK)/bad/flat_timing_nominal --tool "$(CHECK_TIMER)" \
+		$(HIERARCHY_LAYOUT) $(FLAT_NOMINAL_SPEFS))

@@ -16,6 +16,16 @@ foreach {name command} {
 report_checks -path_delay max -group_path_count 3 -digits 3 > $::env(CHECK_RESULT).max
 report_checks -path_delay min -group_path_count 3 -digits 3 > $::env(CHECK_RESULT).min
 
+# failing endpoints
+foreach {side flag} {setup max hold min} {
+    set paths [find_timing_paths -path_delay $flag -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+    foreach path $paths {
+        set slack [get_property $path slack]
+        if {$slack >= 0} continue
+        puts $out "failing\t$side\t$slack\t[get_full_name [get_property $path endpoint]]"
+    }
+}
+
 # mean clock arrival of each partition's registers
 # RAMs are left out, as they are in the port budgets of the constraints.
 set clock [expr {$mode eq "func" ? "clk_dsp" : "clk_scan"}]
