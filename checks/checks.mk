@@ -125,6 +125,8 @@ checks-trunk-bad: checks-tools
 		$(CHECK_PYTHON) checks/trunk.py --work $(CHECK_WORK)/bad/trunk --tool "$(CHECK_TIMER)" $(HIERARCHY_LAYOUT) \
 		--bench $(HIERARCHY)/workload_tb.sv)
 	grep -q "idle power is [0-9.]*% of full load" $(CHECK_WORK)/bad/trunk.log
+	grep -q "at 6.060 ns: idle power is [0-9.]*% of full load" $(CHECK_WORK)/bad/trunk.log
+	grep -q "no leaf clock gate found" $(CHECK_WORK)/bad/trunk.log
 
 checks-tm2-bad:
 	$(call expect_failure,tm2_spacing,wide TopMetal2 lines 4.00 um apart over 70.0 um,\

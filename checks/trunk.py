@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Trunk report: clock insertion and skew per region in both modes at both corners, and idle power."""
+"""Trunk report: clock insertion and skew per region, clock gate enables and idle power."""
 
 import argparse
 import collections
+import math
 import re
 import statistics
 import sys
@@ -12,7 +13,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from common import (CannotRun, PLATFORM, RAM_MASTER, SRAM, THREADS, block_views, liberty, main_guard, need, run,
                     table, verdict)
-from netlist import Netlist
+from netlist import PASS_THROUGH, Netlist
 import trunk_activity
 
 HERE = Path(__file__).resolve().parent
@@ -43,28 +44,36 @@ def corner_libraries(corner):
 # timer sessions
 
 def read_session(path):
-    sinks, branches, annotated = [], {}, {}
-    power = collections.defaultdict(dict)
+    found = {"sinks": [], "branches": {}, "annotated": {}, "power": collections.defaultdict(dict), "periods": {},
+             "gates": {}}
     for line in need(path, "timer result").read_text().splitlines():
         words = line.split("\t")
         try:
             if words[0] == "sink":
-                sinks.append((words[1], words[2], words[3], float(words[4]), float(words[5])))
+                found["sinks"].append((words[1], words[2], words[3], float(words[4]), float(words[5])))
             elif words[0] == "branch":
-                branches[words[1]] = (float(words[2]), float(words[3]), float(words[4]))
+                found["branches"][words[1]] = (float(words[2]), float(words[3]), float(words[4]))
             elif words[0] == "annotated":
-                annotated[words[1]] = (int(words[2]), int(words[3]))
+                found["annotated"][words[1]] = (int(words[2]), int(words[3]))
             elif words[0] == "power":
-                power[words[1]][words[2]] = tuple(float(word) * 1e3 for word in words[3:7])
+                found["power"][words[1]][words[2]] = tuple(float(word) * 1e3 for word in words[3:7])
+            elif words[0] == "period":
+                found["periods"][words[1]] = float(words[2])
+            elif words[0] == "gate":
+                found["gates"][words[1]] = float(words[2])
             else:
                 raise ValueError
         except (IndexError, ValueError):
             raise CannotRun(f"unreadable line in {path}: {line}")
-    return sinks, branches, annotated, dict(power)
+    found["power"] = dict(found["power"])
+    return found
 
 
-def timer_session(args, views, mode, corner, arrivals, windows, tool=None, script="trunk.tcl"):
-    name = f"{mode}_{corner}" if script == "trunk.tcl" else f"{Path(script).stem}_{corner}"
+def timer_session(args, views, mode, corner, period, windows, activity, arrivals=False, gates=False, tool=None,
+                  script="trunk.tcl"):
+    """One mode at one corner. func is timed at the clk_dsp period given, and must come out at it."""
+    stem = mode if script == "trunk.tcl" else Path(script).stem
+    name = f"{stem}_{corner}_{period}" if mode == "func" else f"{stem}_{corner}"
     result = args.work / f"{name}.tsv"
     result.unlink(missing_ok=True)
     environment = {"CHECK_MODE": mode, "CHECK_CORNER": corner,
@@ -72,11 +81,20 @@ def timer_session(args, views, mode, corner, arrivals, windows, tool=None, scrip
                    "CHECK_TOP_NETLIST": str(views["top"]), "CHECK_PARTITION_NETLIST": str(views["partition"]),
                    "CHECK_TOP_SPEF": str(views["spef"][corner][0]), "CHECK_PARTITION_SPEF": str(views["spef"][corner][1]),
                    "CHECK_TREE": "1", "CHECK_RESULT": str(result), "CHECK_CONSTRAINTS": args.constraints,
-                   "CHECK_ARRIVALS": "1" if arrivals else "0", "CHECK_WINDOWS": " ".join(windows),
-                   "CHECK_ACTIVITY_DIR": str(args.work), "CHECK_RAM_MASTER": RAM_MASTER}
+                   "CHECK_ARRIVALS": "1" if arrivals else "0", "CHECK_GATES": "1" if gates else "0",
+                   "CHECK_WINDOWS": " ".join(windows), "CHECK_ACTIVITY_DIR": str(activity or args.work),
+                   "CHECK_RAM_MASTER": RAM_MASTER, "CLK_DSP_PERIOD": period}
     command = (tool or args.tool.split()) + [str(HERE / script)]
     run(command, args.work / f"{name}.log", timeout=1800, env=environment)
-    return read_session(result)
+    found = read_session(result)
+    if mode == "func":
+        timed = found["periods"].get("clk_dsp")
+        if timed is None or abs(timed - float(period)) > 0.0005:
+            raise CannotRun(f"{result.name}: clk_dsp is timed at {timed} ns, not at the {period} ns asked for")
+    missing = [window for window in windows if window not in found["power"]]
+    if missing:
+        raise CannotRun(f"{result.name} gives no power for the {' and '.join(missing)} window")
+    return found
 
 
 # regions
@@ -145,6 +163,92 @@ def trunk_table(mode, corner, sinks, branches, regions, rams, faults):
     return rows, largest, spread
 
 
+# clock gate enables
+
+def enable_source(netlist, cell):
+    """The master that drives a clock gate's enable, seen back through buffers and inverters."""
+    net = netlist.pin_net(cell, "GATE")
+    for _ in range(64):
+        found = netlist.driver(net) if net else None
+        if found is None:
+            return None
+        driver = found[0]
+        if not PASS_THROUGH.match(netlist.cells[driver]):
+            return netlist.cells[driver]
+        net = netlist.pin_net(driver, "A")
+    return None
+
+
+def gate_unit(cell):
+    """The partition or top unit of a clock gate."""
+    return cell.split("/", 1)[0] if "/" in cell else cell.split(".", 1)[0]
+
+
+def session_label(key):
+    mode, corner, period = key
+    return f"{mode} {corner} {float(period):.3f}" if mode == "func" else f"{mode} {corner}"
+
+
+def gate_tables(sessions, keys, top_netlist, partition_netlist, partitions, regions_of, grade, faults):
+    """Setup slack of the regional gates' enables, one row per region, and the worst leaf gate
+    enable of each unit, in every session of keys. A gate whose enable the timer does not check
+    must be tied to a constant."""
+    cells = sorted(sessions[keys[0]]["gates"])
+    for key in keys:
+        if set(sessions[key]["gates"]) != set(cells):
+            raise CannotRun(f"the {session_label(key)} session names other clock gates than the "
+                            f"{session_label(keys[0])} session")
+    if not cells:
+        raise CannotRun("the timer finds no clock gate")
+    tied = {}
+    for cell in cells:
+        netlist, local = (partition_netlist, cell.split("/", 1)[1]) if "/" in cell else (top_netlist, cell)
+        tied[cell] = bool(re.match(r"sg13g2_tie", enable_source(netlist, local) or ""))
+    for key in keys:
+        for cell in cells:
+            if math.isinf(sessions[key]["gates"][cell]) and not tied[cell]:
+                faults.append(f"{session_label(key)}: the enable of {cell} has no setup check and is not tied")
+
+    def slacks(group):
+        values = []
+        for key in keys:
+            timed = [sessions[key]["gates"][cell] for cell in group if not math.isinf(sessions[key]["gates"][cell])]
+            values.append(f"{min(timed):+.3f}" if timed else "tied" if all(tied[cell] for cell in group) else "none")
+        return values
+
+    def worst_at_grade(group):
+        timed = [cell for cell in group if not math.isinf(sessions[grade]["gates"][cell])]
+        return min(timed, key=lambda cell: sessions[grade]["gates"][cell]) if timed else "-"
+
+    regional, leaves = [], collections.defaultdict(list)
+    for cell in cells:
+        match = REGIONAL_GATE.match(cell)
+        if match:
+            regional.append(match.group(1))
+        else:
+            leaves[gate_unit(cell)].append(cell)
+    for region in TRUNK_REGIONS:
+        if region not in regional:
+            faults.append(f"no regional gate u_gate_{region}.u_cell")
+    regional_rows = [[region, f"u_gate_{region}.u_cell", *slacks([f"u_gate_{region}.u_cell"])]
+                     for region in TRUNK_REGIONS if region in regional]
+    region_of_gate = {cell: regions_of(f"{cell}/CLK") for group in leaves.values() for cell in group}
+    by_region = collections.defaultdict(list)
+    for cell, region in region_of_gate.items():
+        by_region[region].append(cell)
+    order = TRUNK_REGIONS + sorted(set(by_region) - set(TRUNK_REGIONS))
+    region_rows = [[region, len(by_region[region]), *slacks(by_region[region]), worst_at_grade(by_region[region])]
+                   for region in order if region in by_region]
+    unit_rows = []
+    for unit in sorted(leaves, key=lambda name: (name in partitions, name)):
+        group = leaves[unit]
+        where = sorted({region_of_gate[cell] for cell in group})
+        unit_rows.append([unit, len(group), " ".join(where), *slacks(group), worst_at_grade(group)])
+    if not unit_rows:
+        faults.append("no leaf clock gate found")
+    return regional_rows, region_rows, unit_rows
+
+
 # power
 
 def total(power, region):
@@ -159,14 +263,18 @@ def macros(power):
     return sum(values[3] for region, values in power.items() if region.startswith("ram:"))
 
 
-def power_rows(windows, corner, power, partitions):
+def power_rows(windows, corner, period, power, partitions):
     rows = []
     for window, (start, end) in windows.items():
         regions = power[window]
-        rows.append([window, f"{start:.1f}", f"{end:.1f}", CORNER_NAME[corner], f"{total(regions, 'top'):.3f}",
-                     *[f"{total(regions, partition):.3f}" for partition in partitions],
+        rows.append([window, f"{start:.1f}", f"{end:.1f}", f"{float(period):.3f}", CORNER_NAME[corner],
+                     f"{total(regions, 'top'):.3f}", *[f"{total(regions, partition):.3f}" for partition in partitions],
                      f"{standard_cells(regions):.3f}", f"{macros(regions):.3f}"])
     return rows
+
+
+def frequency(period):
+    return f"{1000 / float(period):.0f} MHz"
 
 
 def body():
@@ -186,10 +294,19 @@ def body():
     parser.add_argument("--workload", default="+test=workload +seed=1")
     parser.add_argument("--open-timer", default="sta -no_init -no_splash -threads {threads} -exit")
     parser.add_argument("--constraints", default="constraints/mwanza_iqc")
+    parser.add_argument("--periods", nargs="+", default=["6.667", "6.06"],
+                        help="clk_dsp periods (ns) of the power and gate figures, the release's first")
     parser.add_argument("--work", required=True, type=Path)
     args = parser.parse_args()
 
     started = time.monotonic()
+    for period in args.periods:
+        try:
+            if float(period) <= 0:
+                raise ValueError
+        except ValueError:
+            raise CannotRun(f"{period} is no clk_dsp period")
+    periods, release, grade = args.periods, args.periods[0], args.periods[-1]
     args.work.mkdir(parents=True, exist_ok=True)
     faults = []
     partition, partition_spef, top, top_spef, estimated = block_views(args)
@@ -211,33 +328,42 @@ def body():
     rams |= {f"{instance}/{cell}/A_CLK" for instance in partitions
              for cell, master in partition_netlist.cells.items() if master == RAM_MASTER}
 
-    # activity of every net over the workload's windows
-    windows, activity, simulated, power_problem = {}, {}, None, None
+    # activity of every net over the workload's windows, at each period
+    windows, simulated, power_problem = {}, None, None
     try:
         if not args.bench:
             raise CannotRun("no testbench is given for the workload")
         bench = [need(source, "testbench source").resolve() for source in args.bench]
-        windows, saifs, simulated = trunk_activity.simulate(args.work / "workload", [top, partition], bench,
-                                                            args.bench_top, args.workload.split())
-        activity = trunk_activity.saif_activity(saifs, windows, [args.bench_top, "dut"], set(partitions))
-        trunk_activity.write_activity(args.work, activity)
+        runs, simulated = trunk_activity.simulate(args.work / "workload", [top, partition], bench, args.bench_top,
+                                                  args.workload.split(), periods)
+        for period, (period_windows, saifs) in runs.items():
+            activity = trunk_activity.saif_activity(saifs, period_windows, [args.bench_top, "dut"], set(partitions))
+            trunk_activity.write_activity(args.work / "workload" / period, activity)
+            windows[period] = period_windows
     except CannotRun as problem:
         power_problem = str(problem)
 
-    # clock arrivals, and power where it is reported
+    # Clock arrivals come from the release's period alone, and gate enables from every session but the
+    # typical corner's. shift times clk_scan and runs once.
     sessions = {}
     for mode in MODE_CLOCK:
         for corner in ("slow", "fast"):
-            power_windows = list(windows) if corner in POWER_CORNERS and mode == "func" and not power_problem else []
-            sessions[mode, corner] = timer_session(args, views, mode, corner, True, power_windows)
+            for period in periods if mode == "func" else [release]:
+                power_windows = list(windows.get(period, {})) if corner in POWER_CORNERS and mode == "func" else []
+                sessions[mode, corner, period] = timer_session(args, views, mode, corner, period, power_windows,
+                                                               args.work / "workload" / period,
+                                                               arrivals=period == release, gates=True)
     if not power_problem:
-        sessions["func", "typ"] = timer_session(args, views, "func", "typ", False, list(windows))
+        for period in periods:
+            sessions["func", "typ", period] = timer_session(args, views, "func", "typ", period, list(windows[period]),
+                                                            args.work / "workload" / period)
         open_timer = args.open_timer.format(threads=THREADS).split()
-        open_power = timer_session(args, views, "func", "typ", False, ["load"], tool=open_timer,
-                                   script="trunk_open_power.tcl")[3]
+        open_power = timer_session(args, views, "func", "typ", release, ["load"], args.work / "workload" / release,
+                                   tool=open_timer, script="trunk_open_power.tcl")["power"]
+    trunk_sessions = {(mode, corner): sessions[mode, corner, release] for mode in MODE_CLOCK for corner in ("slow", "fast")}
 
     # regions of the sinks
-    pins = {pin for sinks, *_ in sessions.values() for _, pin, *_ in sinks}
+    pins = {pin for found in trunk_sessions.values() for _, pin, *_ in found["sinks"]}
     regions = {pin: region_of(top_netlist, partitions, pin) for pin in pins}
 
     # header
@@ -259,9 +385,8 @@ def body():
 
     # trunk tables
     largest = None
-    for (mode, corner), (sinks, branches, _, _) in sessions.items():
-        if corner == "typ":
-            continue
+    for (mode, corner), found_session in trunk_sessions.items():
+        sinks, branches = found_session["sinks"], found_session["branches"]
         clock = MODE_CLOCK[mode]
         chosen = [(pin, late, early) for name, pin, _, late, early in sinks if name == clock]
         if not chosen:
@@ -287,9 +412,9 @@ def body():
 
     # sign-off's clock latency, measured the same way here
     means = []
-    for (mode, corner), (sinks, *_) in sessions.items():
+    for (mode, corner), found_session in trunk_sessions.items():
         own = collections.defaultdict(list)
-        for clock, pin, master, late, early in sinks:
+        for clock, pin, master, late, early in found_session["sinks"]:
             if master != RAM_MASTER and pin.split("/", 1)[0] not in partitions:
                 own[clock].append((late + early) / 2)
         means += [(statistics.mean(values), clock, mode, corner) for clock, values in own.items()]
@@ -299,9 +424,9 @@ def body():
               f" in {mode} at the {corner} corner.")
 
     # RAM sinks
-    arrivals = {(mode, corner): {pin: (late, early) for name, pin, _, late, early in sessions[mode, corner][0]
+    arrivals = {(mode, corner): {pin: (late, early) for name, pin, _, late, early in found_session["sinks"]
                                  if name == MODE_CLOCK[mode]}
-                for mode, corner in sessions if corner != "typ"}
+                for (mode, corner), found_session in trunk_sessions.items()}
     if rams:
         print("\nRAM clock pins, counted as sinks of their regions: early / late arrival (ns)")
         columns = [key for key in arrivals]
@@ -310,35 +435,62 @@ def body():
             for ram in sorted(rams)]
         table(["RAM clock pin", "region", *[f"{mode} {corner}" for mode, corner in columns]], ram_rows)
 
+    # clock gate enables
+    gate_keys = sorted((key for key in sessions if key[1] != "typ"),
+                       key=lambda key: (list(MODE_CLOCK).index(key[0]), periods.index(key[2]), key[1] != "slow"))
+    regional_rows, region_rows, unit_rows = gate_tables(sessions, gate_keys, top_netlist, partition_netlist, partitions,
+                                                        lambda pin: region_of(top_netlist, partitions, pin),
+                                                        ("func", "slow", grade), faults)
+    columns = [session_label(key) for key in gate_keys]
+    worst = f"worst at {session_label(('func', 'slow', grade))}"
+    print("\nSetup slack (ns) of the clock gate enables, in func at each clk_dsp period and in shift, where clk_scan")
+    print("runs at its own period, each on the corner's own extraction. Regional gates, one per region:")
+    table(["region", "gate", *columns], regional_rows)
+    if region_rows:
+        print("Worst leaf gate enable in each region, by the regional gate that its clock passes:")
+        table(["region", "gates", *columns, worst], region_rows)
+    if unit_rows:
+        print("Worst leaf gate enable of each unit:")
+        table(["unit", "gates", "region", *columns, worst], unit_rows)
+
     # power
     if power_problem:
         for fault in faults:
             print(f"FAIL: {fault}")
         raise CannotRun(f"idle power not measured: {power_problem}")
-    print("\nStandard-cell power (mW) over the workload's windows, with every net's toggles from that run,")
-    print("in func with the nominal parasitics at the typical corner and the maximum at the slow one. Top is the top's")
-    print("own cells, each partition column its own cells, RAMs the RAM macros, which the ratio leaves out.")
-    power_by_corner = {corner: sessions["func", corner][3] for corner in POWER_CORNERS}
-    rows = [row for corner in POWER_CORNERS for row in power_rows(windows, corner, power_by_corner[corner], partitions)]
-    table(["window", "from (ns)", "to (ns)", "corner", "top", *[f"ch{index}" for index in range(len(partitions))],
-           "standard cells", "RAMs"], rows)
-    for corner in POWER_CORNERS:
-        annotated, leaf_pins = sessions["func", corner][2].get("load", (0, 0))
-        share = annotated / leaf_pins if leaf_pins else 0.0
-        if corner == "typ":
-            print(f"Activity from the workload on {annotated} of {leaf_pins} leaf pins ({share:.1%}), the rest spread by the timer.")
-        if share < ANNOTATED_LEAST:
-            faults.append(f"{CORNER_NAME[corner]}: activity on only {share:.1%} of the leaf pins, at least {ANNOTATED_LEAST:.0%}")
-        ratio = standard_cells(power_by_corner[corner]["idle"]) / standard_cells(power_by_corner[corner]["load"])
-        print(f"idle to full load at {CORNER_NAME[corner]}: {ratio:.1%} (limit {IDLE_RATIO_LIMIT:.0%})")
-        if ratio > IDLE_RATIO_LIMIT:
-            faults.append(f"{CORNER_NAME[corner]}: idle power is {ratio:.1%} of full load, limit {IDLE_RATIO_LIMIT:.0%}")
+    print("\nStandard-cell power (mW) over the workload's windows, with every net's toggles from that run at each")
+    print("clk_dsp period, in func with the nominal parasitics at the typical corner and the maximum at the slow one.")
+    print("Top is the top's own cells, each partition column its own cells, RAMs the RAM macros, which the ratio")
+    print("leaves out.")
+    power = {(corner, period): sessions["func", corner, period]["power"] for period in periods for corner in POWER_CORNERS}
+    rows = [row for period in periods for corner in POWER_CORNERS
+            for row in power_rows(windows[period], corner, period, power[corner, period], partitions)]
+    table(["window", "from (ns)", "to (ns)", "period (ns)", "corner", "top",
+           *[f"ch{index}" for index in range(len(partitions))], "standard cells", "RAMs"], rows)
+    for period in periods:
+        for corner in POWER_CORNERS:
+            annotated, leaf_pins = sessions["func", corner, period]["annotated"].get("load", (0, 0))
+            share = annotated / leaf_pins if leaf_pins else 0.0
+            label = f"{CORNER_NAME[corner]} at {float(period):.3f} ns"
+            if corner == "typ":
+                print(f"Activity at {float(period):.3f} ns from the workload on {annotated} of {leaf_pins} leaf pins"
+                      f" ({share:.1%}), the rest spread by the timer.")
+            if share < ANNOTATED_LEAST:
+                faults.append(f"{label}: activity on only {share:.1%} of the leaf pins, at least {ANNOTATED_LEAST:.0%}")
+            load = standard_cells(power[corner, period]["load"])
+            if load <= 0:
+                raise CannotRun(f"{label}: no full-load power")
+            ratio = standard_cells(power[corner, period]["idle"]) / load
+            print(f"idle to full load at {CORNER_NAME[corner]}, {float(period):.3f} ns ({frequency(period)}):"
+                  f" {ratio:.1%} (limit {IDLE_RATIO_LIMIT:.0%})")
+            if ratio > IDLE_RATIO_LIMIT:
+                faults.append(f"{label}: idle power is {ratio:.1%} of full load, limit {IDLE_RATIO_LIMIT:.0%}")
 
-    print("\nFull load at the typical corner, the same activity in the open timer, which adds each input pin's")
-    print("unconditional internal power group to its conditional ones in every state. Sign-off's power figures")
-    print("count this way, and its top counts each partition at its own run's figure, which takes channel 0's")
-    print("activity.")
-    ours = power_by_corner["typ"]["load"]
+    print(f"\nFull load at the typical corner at {float(release):.3f} ns, the same activity in the open timer, which")
+    print("adds each input pin's unconditional internal power group to its conditional ones in every state.")
+    print("Sign-off's power figures count this way, and its top counts each partition at its own run's figure,")
+    print("which takes channel 0's activity.")
+    ours = power["typ", release]["load"]
     theirs = open_power["load"]
     comparison = []
     for region in ["top", *partitions]:
@@ -357,8 +509,8 @@ def body():
               f"{total(theirs, first) + total(theirs, f'ram:{first}'):.3f} mW.")
 
     if simulated:
-        print(f"\nWorkload on the routed netlists: {simulated['build']:.0f} s to build, {simulated['runs']:.0f} s for five runs;"
-              f" the whole check took {time.monotonic() - started:.0f} s.")
+        print(f"\nWorkload on the routed netlists: {simulated['build']:.0f} s to build, {simulated['runs']:.0f} s for"
+              f" {5 * len(periods)} runs; the whole check took {time.monotonic() - started:.0f} s.")
     return verdict("trunk", faults)
 
 

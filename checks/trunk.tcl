@@ -1,4 +1,5 @@
-# Clock arrival at every register and RAM, and the power of each workload window, in one mode at one corner
+# Clock arrival at every register and RAM, setup slack of every clock gate enable and the power of each
+# workload window, in one mode at one corner
 
 source checks/flat_load.tcl
 set_cmd_units -time ns
@@ -17,6 +18,20 @@ if {$::env(CHECK_ARRIVALS)} {
         set pin [get_pins $partition/clk_dsp]
         puts $out [join [list branch $partition [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] \
             [get_property $pin slew_max_rise]] \t]
+    }
+}
+
+# clock periods
+foreach clock [all_clocks] {
+    puts $out [join [list period [get_name $clock] [get_property $clock period]] \t]
+}
+
+# setup slack of every clock gate's enable
+if {$::env(CHECK_GATES)} {
+    foreach pin [get_pins -hierarchical */GATE] {
+        set cell [get_cells -of_objects $pin]
+        if {![string match *lgcp* [get_property $cell ref_name]]} continue
+        puts $out [join [list gate [get_full_name $cell] [get_property $pin slack_max]] \t]
     }
 }
 

@@ -74,11 +74,15 @@ tracing_off -file "*/{ram}*"
 
 # workload windows
 
-def windows_of(log):
-    """The full-load and idle windows (ns) of a workload run that passed its own checks."""
+def windows_of(log, period):
+    """The full-load and idle windows (ns) of a workload run that passed its own checks at the clk_dsp
+    period (ns) asked for."""
     text = need(log, "workload log").read_text(errors="replace")
     if not re.search(r"^BENCH PASS$", text, re.M) or re.search(r"^BENCH FAIL", text, re.M):
         raise CannotRun(f"the workload run did not pass its own checks ({log}), so its activity is not used")
+    ran = re.findall(r"clk_dsp period (\d+) ps", text)
+    if ran != [str(round(float(period) * 1000))]:
+        raise CannotRun(f"{log} does not give one clk_dsp period of {period} ns")
     figures = dict(re.findall(r"^FIGURE (\w+) ([\d.]+)$", text, re.M))
     try:
         return {window: (float(figures[start]), float(figures[end])) for window, (start, end) in WINDOWS.items()}
@@ -120,40 +124,61 @@ def build(work, netlists, bench, bench_top):
     return need(objects / "bench", "workload bench")
 
 
-def simulate(work, netlists, bench, bench_top, plusargs):
-    """Runs the workload once to find its windows, then once for each window edge with a SAIF cut
-    there, all four at once. Gives the windows, the SAIF files and the times taken."""
+def cut_runs(base, folder, cuts, period, windows):
+    """The runs with a SAIF cut at each window edge, at most THREADS at a time."""
+    waiting = list(cuts.items())
+    running = {}
+    try:
+        while waiting or running:
+            while waiting and len(running) < THREADS:
+                name, cut = waiting.pop(0)
+                (folder / f"{name}.saif").unlink(missing_ok=True)
+                log = open(folder / f"{name}.log", "w")
+                running[name] = (subprocess.Popen(base + [f"+saif={folder / name}.saif", f"+cut_ps={cut}"], stdout=log,
+                                                  stderr=subprocess.STDOUT, cwd=Path.cwd()), log, time.monotonic())
+            time.sleep(1)
+            for name, (process, log, started) in list(running.items()):
+                code = process.poll()
+                if code is None and time.monotonic() - started < 900:
+                    continue
+                del running[name]
+                log.close()
+                if code is None:
+                    process.kill()
+                    process.wait()
+                    raise CannotRun(f"the workload run cut at {name} ran past 900 s")
+                if code != 0:
+                    raise CannotRun(f"the workload run cut at {name} exited with {code} (log {folder / name}.log)")
+                if windows_of(folder / f"{name}.log", period) != windows:
+                    raise CannotRun(f"the workload run cut at {name} moved the windows")
+    finally:
+        for process, log, _ in running.values():
+            process.kill()
+            process.wait()
+            log.close()
+
+
+def simulate(work, netlists, bench, bench_top, plusargs, periods):
+    """Runs the workload at each clk_dsp period once to find its windows, then once for each window
+    edge with a SAIF cut there. Gives the windows and SAIF files of each period, and the times taken."""
     work.mkdir(parents=True, exist_ok=True)
     started = time.monotonic()
     binary = build(work, netlists, bench, bench_top)
     built = time.monotonic()
-    base = [str(binary), "+verilator+seed+1", "+verilator+rand+reset+2", *plusargs]
-    run(base, work / "workload.log", timeout=600)
-    windows = windows_of(work / "workload.log")
-
-    cuts = {f"{window}_{side}": round(edge * 1000) for window, edges in windows.items()
-            for side, edge in zip(("start", "end"), edges)}
-    running = {}
-    for name, cut in cuts.items():
-        (work / f"{name}.saif").unlink(missing_ok=True)
-        log = open(work / f"{name}.log", "w")
-        running[name] = (subprocess.Popen(base + [f"+saif={work / name}.saif", f"+cut_ps={cut}"], stdout=log,
-                                          stderr=subprocess.STDOUT, cwd=Path.cwd()), log)
-    for name, (process, log) in running.items():
-        try:
-            code = process.wait(timeout=900)
-        except subprocess.TimeoutExpired:
-            process.kill()
-            raise CannotRun(f"the workload run cut at {name} ran past 900 s")
-        finally:
-            log.close()
-        if code != 0:
-            raise CannotRun(f"the workload run cut at {name} exited with {code} (log {work / name}.log)")
-        if windows_of(work / f"{name}.log") != windows:
-            raise CannotRun(f"the workload run cut at {name} moved the windows")
+    found = {}
+    for period in periods:
+        folder = work / period
+        folder.mkdir(exist_ok=True)
+        base = [str(binary), "+verilator+seed+1", "+verilator+rand+reset+2", *plusargs, f"+period_ns={period}"]
+        run(base, folder / "workload.log", timeout=600)
+        windows = windows_of(folder / "workload.log", period)
+        cuts = {f"{window}_{side}": round(edge * 1000) for window, edges in windows.items()
+                for side, edge in zip(("start", "end"), edges)}
+        cut_runs(base, folder, cuts, period, windows)
+        saifs = {window: (folder / f"{window}_start.saif", folder / f"{window}_end.saif") for window in windows}
+        found[period] = (windows, saifs)
     finished = time.monotonic()
-    saifs = {window: (work / f"{window}_start.saif", work / f"{window}_end.saif") for window in windows}
-    return windows, saifs, {"build": built - started, "runs": finished - built}
+    return found, {"build": built - started, "runs": finished - built}
 
 
 # activity of each window
@@ -214,10 +239,10 @@ def saif_activity(saifs, windows, scope, partitions):
     return activity
 
 
-def write_activity(work, activity):
+def write_activity(folder, activity):
     files = {}
     for window, nets in activity.items():
-        files[window] = work / f"{window}.activity"
+        files[window] = folder / f"{window}.activity"
         with open(files[window], "w") as out:
             for net, (density, duty) in nets.items():
                 out.write(f"{net}\t{density:.6g}\t{duty:.6g}\n")

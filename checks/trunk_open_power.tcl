@@ -17,5 +17,8 @@ set_cmd_units -time ns
 
 source checks/trunk_power.tcl
 set out [open $::env(CHECK_RESULT) w]
+foreach clock [all_clocks] {
+    puts $out [join [list period [get_name $clock] [get_property $clock period]] \t]
+}
 window_power load $::env(CHECK_ACTIVITY_DIR)/load.activity $out $::env(CHECK_RAM_MASTER)
 close $out

@@ -1,6 +1,10 @@
 # Small hierarchy for the check scripts' failure cases, functional mode
 
-create_clock -name clk_dsp -period 6.667 [get_ports clk_dsp]
+set dsp_period 6.667
+if {[info exists ::env(CLK_DSP_PERIOD)]} {
+    set dsp_period $::env(CLK_DSP_PERIOD)
+}
+create_clock -name clk_dsp -period $dsp_period [get_ports clk_dsp]
 create_clock -name clk_ring -period 40.0 [get_ports clk_ring]
 set_clock_uncertainty -setup 0.2 [get_clocks clk_dsp]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_dsp]

@@ -19,7 +19,14 @@ module mwanza_iqc_tb;
     .tone_req   (tone_req)
   );
 
-  always #5 clk_dsp = ~clk_dsp;
+  // clk_dsp from +period_ns
+  real period_ns = 10.0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    $display("[workload] clk_dsp period %0d ps", int'(period_ns * 1000.0));
+    forever #(period_ns / 2) clk_dsp = ~clk_dsp;
+  end
 
   always @(posedge clk_dsp) begin
     tone_ack <= ~tone_ack;
