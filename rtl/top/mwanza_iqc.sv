@@ -93,9 +93,11 @@ module mwanza_iqc #(
   logic [3:0]       bf_valid;
 
   // register access
+  logic             request_write;
+  logic [15:0]      request_address;
+  logic [7:0]       request_wdata;
+  logic             access_take;
   logic             access_start;
-  logic             access_write;
-  logic [15:0]      access_address;
   logic [7:0]       access_wdata;
   logic             access_done;
   logic [7:0]       access_rdata;
@@ -409,22 +411,24 @@ module mwanza_iqc #(
 
   // register ring
   ring_if u_ring_if (
-    .clk_ring       (clk_ring_root),
-    .rst_ring_n     (ring_rst_n),
-    .clk_dsp        (clk_control),
-    .rst_dsp_n      (dsp_rst_n),
-    .scan_en        (scan_en),
-    .ring_in        (ring_in),
-    .ring_in_valid  (ring_in_valid),
-    .ring_out       (ring_out),
-    .ring_out_valid (ring_out_valid),
-    .access_start   (access_start),
-    .access_write   (access_write),
-    .access_address (access_address),
-    .access_wdata   (access_wdata),
-    .access_done    (access_done),
-    .access_rdata   (access_rdata),
-    .access_status  (access_status)
+    .clk_ring        (clk_ring_root),
+    .rst_ring_n      (ring_rst_n),
+    .clk_dsp         (clk_control),
+    .rst_dsp_n       (dsp_rst_n),
+    .scan_en         (scan_en),
+    .ring_in         (ring_in),
+    .ring_in_valid   (ring_in_valid),
+    .ring_out        (ring_out),
+    .ring_out_valid  (ring_out_valid),
+    .request_write   (request_write),
+    .request_address (request_address),
+    .request_wdata   (request_wdata),
+    .access_take     (access_take),
+    .access_start    (access_start),
+    .access_wdata    (access_wdata),
+    .access_done     (access_done),
+    .access_rdata    (access_rdata),
+    .access_status   (access_status)
   );
 
   regfile #(
@@ -434,9 +438,11 @@ module mwanza_iqc #(
     .rst_n             (dsp_rst_n),
     .ram_rst_n         (ram_rst_n),
     .scan_en           (scan_en),
+    .request_write     (request_write),
+    .request_address   (request_address),
+    .request_wdata     (request_wdata),
+    .access_take       (access_take),
     .access_start      (access_start),
-    .access_write      (access_write),
-    .access_address    (access_address),
     .access_wdata      (access_wdata),
     .access_done       (access_done),
     .access_rdata      (access_rdata),

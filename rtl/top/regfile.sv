@@ -1,7 +1,9 @@
 // The register file holds the control and status registers on clk_dsp, reached a byte at a time
-// from the ring. Most accesses finish in the cycle after the crossing takes them. A COEF_CMD write
-// waits for the partition's acknowledge and a read of CAP_DATA at 0x00E4 waits for the capture RAM,
-// and only then does the response leave. Groups that load rarely sit behind their own leaf gates.
+// from the ring. Each request's address is decoded into one-hot selects and a command class on the
+// edge where the crossing takes it, so the read data is an AND-OR of each register with its select
+// and every write enable is a select with the access strobe. Most accesses finish in the cycle after
+// the crossing takes them, while a COEF_CMD write waits for the partition's acknowledge and a read
+// of CAP_DATA at 0x00E4 for the capture RAM. Groups that load rarely sit behind their own leaf gates.
 module regfile #(
   parameter int IMAGE_TAPS = iqc_config_pkg::IMAGE_TAPS
 ) (
@@ -9,9 +11,11 @@ module regfile #(
   input  logic             rst_n,
   input  logic             ram_rst_n,
   input  logic             scan_en,
+  input  logic             request_write,
+  input  logic [15:0]      request_address,
+  input  logic [7:0]       request_wdata,
+  input  logic             access_take,
   input  logic             access_start,
-  input  logic             access_write,
-  input  logic [15:0]      access_address,
   input  logic [7:0]       access_wdata,
   output logic             access_done,
   output logic [7:0]       access_rdata,
@@ -61,17 +65,49 @@ module regfile #(
   logic            cal_aborted;
   logic [3:0]      cal_skipped;
 
-  logic [7:0]      address;
-  logic            page_zero;
-  logic [1:0]      register_channel;
-  logic [2:0]      byte_select;
-  logic            is_coef_command;
-  logic            is_capture_data;
+  logic            request_mapped;
+  logic            clk_select;
+
   logic            mapped;
-  logic [7:0]      read_value;
-  logic            refuse;
-  logic            accepted;
-  logic            write_strobe;
+  logic            plain_access;
+  logic            coef_command;
+  logic            capture_command;
+  logic            capture_data_read;
+  logic [3:0]      coef_write_channel;
+
+  logic            id_read_select;
+  logic            taps_read_select;
+  logic [3:0]      ch_ctrl_read_select;
+  logic [3:0]      ch_band_read_select;
+  logic [3:0]      ch_status_read_select;
+  logic [7:0]      coef_data_read_select;
+  logic            coef_address_read_select;
+  logic            cal_ctrl_read_select;
+  logic            cal_status_read_select;
+  logic [1:0]      tone_inc_read_select;
+  logic            lms_shift_read_select;
+  logic [31:0]     correlation_read_select;
+  logic            capture_address_read_select;
+  logic            capture_select_read_select;
+  logic [3:0]      capture_data_read_select;
+
+  logic [3:0]      ch_ctrl_write_select;
+  logic [3:0]      ch_band_write_select;
+  logic [7:0]      coef_data_write_select;
+  logic            coef_address_write_select;
+  logic            cal_ctrl_write_select;
+  logic [1:0]      tone_inc_write_select;
+  logic            lms_shift_write_select;
+  logic            capture_address_write_select;
+  logic            capture_select_write_select;
+
+  logic [7:0]      channel_rdata;
+  logic [7:0]      correlation_rdata;
+  logic [7:0]      capture_rdata;
+  logic [7:0]      global_rdata;
+
+  logic            coef_refused;
+  logic            capture_refused;
   logic            start_coef;
   logic            start_capture;
   logic            coef_finish;
@@ -91,90 +127,162 @@ module regfile #(
   logic            capture_address_write;
   logic            capture_select_write;
 
-  // address decode
-  assign address          = access_address[7:0];
-  assign page_zero        = (access_address[15:8] == 8'h00);
-  assign register_channel = 2'(address[6:4] - 3'd1);
-  assign byte_select      = address[2:0];
-  assign is_coef_command  = (address == 8'h89);
-  assign is_capture_data  = (address[7:2] == 6'b1110_01);
-
-  // read values
+  // mapped addresses
   always_comb begin
-    mapped     = page_zero;
-    read_value = 8'h00;
-    casez (address)
-      8'h00: read_value = BLOCK_ID;
-      8'h01: read_value = TAPS;
-      8'h10, 8'h20, 8'h30, 8'h40: read_value = {dc_shift[register_channel], 2'b00, dc_enable[register_channel], channel_enable[register_channel]};
-      8'h11, 8'h21, 8'h31, 8'h41: read_value = {2'b00, band[register_channel]};
-      8'h12, 8'h22, 8'h32, 8'h42: read_value = {7'd0, output_valid[register_channel]};
-      8'b1000_0???: read_value = coef_data[8*byte_select +: 8];
-      8'h88: read_value = ring_coef_address;
-      8'h89: read_value = 8'h00;
-      8'hA0: read_value = {4'h0, cal_mask};
-      8'hA1: read_value = {cal_skipped, 1'b0, cal_aborted, cal_done, cal_busy};
-      8'hA2: read_value = tone_inc[7:0];
-      8'hA3: read_value = tone_inc[15:8];
-      8'hA4: read_value = {3'd0, lms_shift};
-      8'b110?_????: read_value = correlation[address[4:3]][8*byte_select +: 8];
-      8'hE0: read_value = capture_address;
-      8'hE1: read_value = {5'd0, capture_select};
-      8'b1110_01??: read_value = capture_data[8*byte_select[1:0] +: 8];
-      default: mapped = 1'b0;
+    casez (request_address)
+      16'h0000, 16'h0001, 16'h0088, 16'h0089, 16'h00E0, 16'h00E1: request_mapped = 1'b1;
+      16'h0010, 16'h0011, 16'h0012, 16'h0020, 16'h0021, 16'h0022: request_mapped = 1'b1;
+      16'h0030, 16'h0031, 16'h0032, 16'h0040, 16'h0041, 16'h0042: request_mapped = 1'b1;
+      16'h00A0, 16'h00A1, 16'h00A2, 16'h00A3, 16'h00A4: request_mapped = 1'b1;
+      16'b0000_0000_1000_0???: request_mapped = 1'b1;
+      16'b0000_0000_110?_????: request_mapped = 1'b1;
+      16'b0000_0000_1110_01??: request_mapped = 1'b1;
+      default: request_mapped = 1'b0;
     endcase
   end
 
-  // BUSY refusals
-  always_comb begin
-    if (access_write) begin
-      refuse = is_coef_command & access_wdata[4] & cal_locked[access_wdata[1:0]];
-    end else begin
-      refuse = is_capture_data & cal_busy;
+  // request decode
+  // The selects and the command class are decoded from the ring node's held fields, which are
+  // stable on the edge where the port takes the request, and load on that edge. Like the port's
+  // held fields they have no reset and their gate stays shut during reset, since they are read only
+  // while an access is open.
+  iqc_clock_gate u_leaf_select (
+    .clk         (clk),
+    .enable      (access_take),
+    .test_enable (scan_en),
+    .gated_clk   (clk_select)
+  );
+
+  always_ff @(posedge clk_select) begin
+    mapped            <= request_mapped;
+    plain_access      <= request_write ? (request_address != 16'h0089) : (request_address != 16'h00E4);
+    coef_command      <= request_write && request_address == 16'h0089;
+    capture_command   <= !request_write && request_address == 16'h00E4;
+    capture_data_read <= !request_write && request_address[15:2] == 14'b0000_0000_1110_01;
+    for (int channel = 0; channel < 4; channel++) begin
+      coef_write_channel[channel] <= request_write && request_address == 16'h0089 && request_wdata[4] && request_wdata[1:0] == 2'(channel);
+    end
+
+    id_read_select              <= request_address == 16'h0000;
+    taps_read_select            <= request_address == 16'h0001;
+    coef_address_read_select    <= request_address == 16'h0088;
+    cal_ctrl_read_select        <= request_address == 16'h00A0;
+    cal_status_read_select      <= request_address == 16'h00A1;
+    lms_shift_read_select       <= request_address == 16'h00A4;
+    capture_address_read_select <= request_address == 16'h00E0;
+    capture_select_read_select  <= request_address == 16'h00E1;
+    for (int channel = 0; channel < 4; channel++) begin
+      ch_ctrl_read_select[channel]   <= request_address == 16'(16'h0010 + 16'h0010 * channel);
+      ch_band_read_select[channel]   <= request_address == 16'(16'h0011 + 16'h0010 * channel);
+      ch_status_read_select[channel] <= request_address == 16'(16'h0012 + 16'h0010 * channel);
+    end
+    for (int index = 0; index < 8; index++) begin
+      coef_data_read_select[index] <= request_address == 16'(16'h0080 + index);
+    end
+    for (int index = 0; index < 2; index++) begin
+      tone_inc_read_select[index] <= request_address == 16'(16'h00A2 + index);
+    end
+    for (int index = 0; index < 32; index++) begin
+      correlation_read_select[index] <= request_address == 16'(16'h00C0 + index);
+    end
+    for (int index = 0; index < 4; index++) begin
+      capture_data_read_select[index] <= request_address == 16'(16'h00E4 + index);
+    end
+
+    coef_address_write_select    <= request_write && request_address == 16'h0088;
+    cal_ctrl_write_select        <= request_write && request_address == 16'h00A0;
+    lms_shift_write_select       <= request_write && request_address == 16'h00A4;
+    capture_address_write_select <= request_write && request_address == 16'h00E0;
+    capture_select_write_select  <= request_write && request_address == 16'h00E1;
+    for (int channel = 0; channel < 4; channel++) begin
+      ch_ctrl_write_select[channel] <= request_write && request_address == 16'(16'h0010 + 16'h0010 * channel);
+      ch_band_write_select[channel] <= request_write && request_address == 16'(16'h0011 + 16'h0010 * channel);
+    end
+    for (int index = 0; index < 8; index++) begin
+      coef_data_write_select[index] <= request_write && request_address == 16'(16'h0080 + index);
+    end
+    for (int index = 0; index < 2; index++) begin
+      tone_inc_write_select[index] <= request_write && request_address == 16'(16'h00A2 + index);
     end
   end
 
-  assign accepted      = access_start & mapped & ~refuse;
-  assign write_strobe  = accepted & access_write;
-  assign start_coef    = write_strobe & is_coef_command;
-  assign start_capture = accepted & ~access_write & (address == 8'hE4);
+  // read data
+  always_comb begin
+    channel_rdata = 8'h00;
+    for (int channel = 0; channel < 4; channel++) begin
+      channel_rdata = channel_rdata
+                    | ({8{ch_ctrl_read_select[channel]}} & {dc_shift[channel], 2'b00, dc_enable[channel], channel_enable[channel]})
+                    | ({8{ch_band_read_select[channel]}} & {2'b00, band[channel]})
+                    | ({8{ch_status_read_select[channel]}} & {7'd0, output_valid[channel]});
+    end
+  end
+
+  always_comb begin
+    correlation_rdata = 8'h00;
+    for (int index = 0; index < 32; index++) begin
+      correlation_rdata = correlation_rdata | ({8{correlation_read_select[index]}} & correlation[index / 8][8 * (index % 8) +: 8]);
+    end
+  end
+
+  // A read of 0x00E4 answers OK only in the cycle that the capture read ends, so it takes the
+  // capture's read data, which CAP_DATA loads on the same edge.
+  always_comb begin
+    capture_rdata = {8{capture_data_read_select[0]}} & capture_read_data[7:0];
+    for (int index = 1; index < 4; index++) begin
+      capture_rdata = capture_rdata | ({8{capture_data_read_select[index]}} & capture_data[8 * index +: 8]);
+    end
+  end
+
+  always_comb begin
+    global_rdata = ({8{id_read_select}} & BLOCK_ID)
+                 | ({8{taps_read_select}} & TAPS)
+                 | ({8{coef_address_read_select}} & ring_coef_address)
+                 | ({8{cal_ctrl_read_select}} & {4'h0, cal_mask})
+                 | ({8{cal_status_read_select}} & {cal_skipped, 1'b0, cal_aborted, cal_done, cal_busy})
+                 | ({8{lms_shift_read_select}} & {3'd0, lms_shift})
+                 | ({8{capture_address_read_select}} & capture_address)
+                 | ({8{capture_select_read_select}} & {5'd0, capture_select});
+    for (int index = 0; index < 8; index++) begin
+      global_rdata = global_rdata | ({8{coef_data_read_select[index]}} & coef_data[8 * index +: 8]);
+    end
+    for (int index = 0; index < 2; index++) begin
+      global_rdata = global_rdata | ({8{tone_inc_read_select[index]}} & tone_inc[8 * index +: 8]);
+    end
+  end
+
+  assign access_rdata = channel_rdata | correlation_rdata | capture_rdata | global_rdata;
+
+  // BUSY refusals
+  assign coef_refused    = |(coef_write_channel & cal_locked);
+  assign capture_refused = capture_data_read & cal_busy;
 
   // response
+  // A waiting command answers OK when it ends, whatever the refusal inputs read by then.
+  assign start_coef       = access_start & coef_command & ~coef_refused;
+  assign start_capture    = access_start & capture_command & ~cal_busy;
   assign coef_finish      = |(ring_coef_req & ring_coef_done);
   assign coef_read_finish = coef_finish & ~ring_coef_write;
   assign capture_finish   = capture_read_open & capture_read_done;
-  assign access_done      = (access_start & ~start_coef & ~start_capture) | coef_finish | capture_finish;
-
-  always_comb begin
-    if (capture_read_open) begin
-      access_rdata  = capture_read_data[7:0];
-      access_status = STATUS_OK;
-    end else if (ring_coef_req != '0) begin
-      access_rdata  = 8'h00;
-      access_status = STATUS_OK;
-    end else begin
-      access_rdata  = read_value;
-      access_status = !mapped ? STATUS_ERROR : refuse ? STATUS_BUSY : STATUS_OK;
-    end
-  end
+  assign access_done      = (access_start & (plain_access | coef_refused | capture_refused)) | coef_finish | capture_finish;
+  assign access_status    = !mapped ? STATUS_ERROR : (access_start & (coef_refused | capture_refused)) ? STATUS_BUSY : STATUS_OK;
 
   // write strobes
   for (genvar channel = 0; channel < 4; channel++) begin : g_strobe
-    assign ch_ctrl_write[channel] = write_strobe & (address == 8'(8'h10 + 8'h10 * channel));
-    assign band_write[channel]    = write_strobe & (address == 8'(8'h11 + 8'h10 * channel));
+    assign ch_ctrl_write[channel] = access_start & ch_ctrl_write_select[channel];
+    assign band_write[channel]    = access_start & ch_band_write_select[channel];
   end
 
   for (genvar index = 0; index < 8; index++) begin : g_coef_strobe
-    assign coef_data_write[index] = write_strobe & (address == 8'(8'h80 + index));
+    assign coef_data_write[index] = access_start & coef_data_write_select[index];
   end
 
-  assign coef_address_write    = write_strobe & (address == 8'h88);
-  assign cal_ctrl_write        = write_strobe & (address == 8'hA0);
-  assign tone_inc_write[0]     = write_strobe & (address == 8'hA2);
-  assign tone_inc_write[1]     = write_strobe & (address == 8'hA3);
-  assign lms_shift_write       = write_strobe & (address == 8'hA4);
-  assign capture_address_write = write_strobe & (address == 8'hE0);
-  assign capture_select_write  = write_strobe & (address == 8'hE1);
+  assign coef_address_write    = access_start & coef_address_write_select;
+  assign cal_ctrl_write        = access_start & cal_ctrl_write_select;
+  assign tone_inc_write[0]     = access_start & tone_inc_write_select[0];
+  assign tone_inc_write[1]     = access_start & tone_inc_write_select[1];
+  assign lms_shift_write       = access_start & lms_shift_write_select;
+  assign capture_address_write = access_start & capture_address_write_select;
+  assign capture_select_write  = access_start & capture_select_write_select;
 
   // channel registers
   // A BAND write reaches band_sel and band_load one edge later, through the transport registers

@@ -1,22 +1,20 @@
 // The clk_dsp half of the ring crossing runs one request at a time on the register file.
-// It copies the fields on the edge where the synchronized request first reads 1 and raises the
-// acknowledge when the access is done. A request that falls before its access ends was dropped by a
-// ring reset, so the access still completes once but is never acknowledged.
+// On the edge where the synchronized request first reads 1 it copies the write data and the
+// register file decodes the address, and it raises the acknowledge when the access is done. A
+// request that falls before its access ends was dropped by a ring reset, so the access still
+// completes once but is never acknowledged.
 module ring_dsp_port (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        request,
-  input  logic        request_write,
-  input  logic [15:0] request_address,
   input  logic [7:0]  request_wdata,
   output logic        ready,
   output logic        acknowledge,
   output logic [7:0]  response_rdata,
   output logic [1:0]  response_status,
+  output logic        access_take,
   output logic        access_start,
-  output logic        access_write,
-  output logic [15:0] access_address,
   output logic [7:0]  access_wdata,
   input  logic        access_done,
   input  logic [7:0]  access_rdata,
@@ -38,6 +36,7 @@ module ring_dsp_port (
   logic        clk_response;
 
   assign take         = (state == PORT_IDLE) & request;
+  assign access_take  = take;
   assign access_start = (state == PORT_ISSUE);
   assign finish       = (state == PORT_ISSUE || state == PORT_WAIT) && access_done;
 
@@ -89,9 +88,10 @@ module ring_dsp_port (
     end
   end
 
-  // request fields, no reset
-  // These two gates alone stay shut during reset. The fields have no reset to gain from it, and
-  // the ring side can still take a response that was acknowledged just before our reset asserted.
+  // write data, no reset
+  // These two gates and the register file's select gate alone stay shut during reset. The fields
+  // have no reset to gain from it, and the ring side can still take a response that was
+  // acknowledged just before our reset asserted.
   iqc_clock_gate u_leaf_request (
     .clk         (clk),
     .enable      (take),
@@ -100,9 +100,7 @@ module ring_dsp_port (
   );
 
   always_ff @(posedge clk_request) begin
-    access_write   <= request_write;
-    access_address <= request_address;
-    access_wdata   <= request_wdata;
+    access_wdata <= request_wdata;
   end
 
   // response fields, no reset

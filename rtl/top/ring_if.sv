@@ -9,9 +9,11 @@ module ring_if (
   input  logic        ring_in_valid,
   output logic [7:0]  ring_out,
   output logic        ring_out_valid,
+  output logic        request_write,
+  output logic [15:0] request_address,
+  output logic [7:0]  request_wdata,
+  output logic        access_take,
   output logic        access_start,
-  output logic        access_write,
-  output logic [15:0] access_address,
   output logic [7:0]  access_wdata,
   input  logic        access_done,
   input  logic [7:0]  access_rdata,
@@ -20,9 +22,6 @@ module ring_if (
 
   logic        request;
   logic        request_synced;
-  logic        request_write;
-  logic [15:0] request_address;
-  logic [7:0]  request_wdata;
   logic        acknowledge;
   logic        acknowledge_synced;
   logic [7:0]  response_rdata;
@@ -76,16 +75,13 @@ module ring_if (
     .rst_n           (rst_dsp_n),
     .scan_en         (scan_en),
     .request         (request_synced),
-    .request_write   (request_write),
-    .request_address (request_address),
     .request_wdata   (request_wdata),
     .ready           (dsp_out_of_reset),
     .acknowledge     (acknowledge),
     .response_rdata  (response_rdata),
     .response_status (response_status),
+    .access_take     (access_take),
     .access_start    (access_start),
-    .access_write    (access_write),
-    .access_address  (access_address),
     .access_wdata    (access_wdata),
     .access_done     (access_done),
     .access_rdata    (access_rdata),
