@@ -28,6 +28,7 @@ module capture #(
   output logic [27:0]      stream_word,
   input  logic             ring_read_open,
   input  logic [2:0]       ring_select,
+  input  logic [7:0]       ring_pick,
   input  logic [7:0]       ring_address,
   output logic             ring_read_done,
   output logic [31:0]      ring_read_data
@@ -65,8 +66,6 @@ module capture #(
   logic [3:0][31:0] corrected_rdata;
   logic [3:0][24:0] raw_held;
   logic [3:0][28:0] corrected_held;
-  logic [24:0]      raw_picked;
-  logic [28:0]      corrected_picked;
 
   // capture sequence
   assign next_count        = start ? 9'd0 : capture_count + 9'd1;
@@ -293,14 +292,13 @@ module capture #(
   end
 
   // ring read data
-  assign raw_picked       = raw_held[ring_select[2:1]];
-  assign corrected_picked = corrected_held[ring_select[2:1]];
-
+  // ring_pick is a one-hot copy of ring_select, so the held words meet in an AND-OR.
   always_comb begin
-    if (ring_select[0]) begin
-      ring_read_data = {corrected_picked[28], 1'b0, corrected_picked[27:14], 2'd0, corrected_picked[13:0]};
-    end else begin
-      ring_read_data = {raw_picked[24], 3'd0, raw_picked[23:12], 4'd0, raw_picked[11:0]};
+    ring_read_data = 32'd0;
+    for (int channel = 0; channel < 4; channel++) begin
+      ring_read_data = ring_read_data
+                     | ({32{ring_pick[2 * channel]}} & {raw_held[channel][24], 3'd0, raw_held[channel][23:12], 4'd0, raw_held[channel][11:0]})
+                     | ({32{ring_pick[2 * channel + 1]}} & {corrected_held[channel][28], 1'b0, corrected_held[channel][27:14], 2'd0, corrected_held[channel][13:0]});
     end
   end
 

@@ -119,6 +119,7 @@ module mwanza_iqc #(
   logic [4:0]       lms_shift;
   logic             capture_read_open;
   logic [2:0]       capture_select;
+  logic [7:0]       capture_pick;
   logic [7:0]       capture_address;
   logic             capture_read_done;
   logic [31:0]      capture_read_data;
@@ -471,6 +472,7 @@ module mwanza_iqc #(
     .correlation       (correlation),
     .capture_read_open (capture_read_open),
     .capture_select    (capture_select),
+    .capture_pick      (capture_pick),
     .capture_address   (capture_address),
     .capture_read_done (capture_read_done),
     .capture_read_data (capture_read_data)
@@ -644,6 +646,7 @@ module mwanza_iqc #(
     .stream_word       (stream_word),
     .ring_read_open    (capture_read_open),
     .ring_select       (capture_select),
+    .ring_pick         (capture_pick),
     .ring_address      (capture_address),
     .ring_read_done    (capture_read_done),
     .ring_read_data    (capture_read_data)

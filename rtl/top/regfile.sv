@@ -44,6 +44,7 @@ module regfile #(
   input  logic [3:0][63:0] correlation,
   output logic             capture_read_open,
   output logic [2:0]       capture_select,
+  output logic [7:0]       capture_pick,
   output logic [7:0]       capture_address,
   input  logic             capture_read_done,
   input  logic [31:0]      capture_read_data
@@ -496,10 +497,12 @@ module regfile #(
   logic clk_capture_address;
   logic clk_capture_data;
 
+  // capture_pick is a one-hot copy of CAP_SEL for the capture's read data.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_read_open <= 1'b0;
       capture_select    <= 3'd0;
+      capture_pick      <= 8'b0000_0001;
     end else begin
       if (start_capture) begin
         capture_read_open <= 1'b1;
@@ -508,6 +511,7 @@ module regfile #(
       end
       if (capture_select_write) begin
         capture_select <= access_wdata[2:0];
+        capture_pick   <= 8'b0000_0001 << access_wdata[2:0];
       end
     end
   end
