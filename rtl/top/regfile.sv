@@ -102,10 +102,12 @@ module regfile #(
   logic            capture_address_write_select;
   logic            capture_select_write_select;
 
-  logic [7:0]      channel_rdata;
-  logic [7:0]      correlation_rdata;
-  logic [7:0]      capture_rdata;
-  logic [7:0]      global_rdata;
+  // Each group's read data stays a net of its own, so synthesis does not merge the groups into
+  // one tree across the strip and each OR can stand beside its registers.
+  (* keep *) logic [7:0] channel_rdata;
+  (* keep *) logic [7:0] correlation_rdata;
+  (* keep *) logic [7:0] capture_rdata;
+  (* keep *) logic [7:0] global_rdata;
 
   logic            coef_refused;
   logic            capture_refused;
