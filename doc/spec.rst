@@ -395,7 +395,11 @@ The crossing into ``clk_dsp`` is a four-phase request and acknowledge. The held
 fields (code, address, write data, read data and status) have no reset, and
 each side takes them on the edge where its synchronized request or acknowledge
 first reads 1. A request that the ``clk_dsp`` side has taken completes once,
-with the fields it was issued with.
+with the fields it was issued with. That side holds the address and code in
+decoded form, as one-hot register selects and a command class that the
+register file loads on the same edge. The read data is then an AND-OR of each
+register with its select, formed by group, and each write enable is a select
+with the access strobe, so no later cycle decodes the address.
 
 Clocks, resets and modes
 ------------------------
@@ -440,10 +444,10 @@ captured at the gate one period after the gate's early arrival, so placing the
 Every gate, regional and leaf, is also open while its domain's synchronized
 reset is asserted, so that every register sees clock edges during reset. A
 register then clears even in a simulation that starts from random values with
-the reset already low, where no falling reset edge occurs. The two leaf gates
-of the ring crossing's held fields are the exception: those fields have no
-reset, and a response that the ring side has acknowledged must keep its
-contents through a ``clk_dsp`` reset.
+the reset already low, where no falling reset edge occurs. The three leaf
+gates of the ring crossing's held fields, the register selects among them, are
+the exception: those fields have no reset, and a response that the ring side
+has acknowledged must keep its contents through a ``clk_dsp`` reset.
 
 Idle means every channel disabled and no run busy. Only the root, the eight
 gates, the control region and ``clk_ring`` then toggle, and idle standard-cell
