@@ -93,9 +93,11 @@ module mwanza_iqc #(
   logic [3:0]       bf_valid;
 
   // register access
+  logic             request_write;
+  logic [15:0]      request_address;
+  logic [7:0]       request_wdata;
+  logic             access_take;
   logic             access_start;
-  logic             access_write;
-  logic [15:0]      access_address;
   logic [7:0]       access_wdata;
   logic             access_done;
   logic [7:0]       access_rdata;
@@ -117,6 +119,7 @@ module mwanza_iqc #(
   logic [4:0]       lms_shift;
   logic             capture_read_open;
   logic [2:0]       capture_select;
+  logic [7:0]       capture_pick;
   logic [7:0]       capture_address;
   logic             capture_read_done;
   logic [31:0]      capture_read_data;
@@ -409,22 +412,24 @@ module mwanza_iqc #(
 
   // register ring
   ring_if u_ring_if (
-    .clk_ring       (clk_ring_root),
-    .rst_ring_n     (ring_rst_n),
-    .clk_dsp        (clk_control),
-    .rst_dsp_n      (dsp_rst_n),
-    .scan_en        (scan_en),
-    .ring_in        (ring_in),
-    .ring_in_valid  (ring_in_valid),
-    .ring_out       (ring_out),
-    .ring_out_valid (ring_out_valid),
-    .access_start   (access_start),
-    .access_write   (access_write),
-    .access_address (access_address),
-    .access_wdata   (access_wdata),
-    .access_done    (access_done),
-    .access_rdata   (access_rdata),
-    .access_status  (access_status)
+    .clk_ring        (clk_ring_root),
+    .rst_ring_n      (ring_rst_n),
+    .clk_dsp         (clk_control),
+    .rst_dsp_n       (dsp_rst_n),
+    .scan_en         (scan_en),
+    .ring_in         (ring_in),
+    .ring_in_valid   (ring_in_valid),
+    .ring_out        (ring_out),
+    .ring_out_valid  (ring_out_valid),
+    .request_write   (request_write),
+    .request_address (request_address),
+    .request_wdata   (request_wdata),
+    .access_take     (access_take),
+    .access_start    (access_start),
+    .access_wdata    (access_wdata),
+    .access_done     (access_done),
+    .access_rdata    (access_rdata),
+    .access_status   (access_status)
   );
 
   regfile #(
@@ -434,9 +439,11 @@ module mwanza_iqc #(
     .rst_n             (dsp_rst_n),
     .ram_rst_n         (ram_rst_n),
     .scan_en           (scan_en),
+    .request_write     (request_write),
+    .request_address   (request_address),
+    .request_wdata     (request_wdata),
+    .access_take       (access_take),
     .access_start      (access_start),
-    .access_write      (access_write),
-    .access_address    (access_address),
     .access_wdata      (access_wdata),
     .access_done       (access_done),
     .access_rdata      (access_rdata),
@@ -465,6 +472,7 @@ module mwanza_iqc #(
     .correlation       (correlation),
     .capture_read_open (capture_read_open),
     .capture_select    (capture_select),
+    .capture_pick      (capture_pick),
     .capture_address   (capture_address),
     .capture_read_done (capture_read_done),
     .capture_read_data (capture_read_data)
@@ -638,6 +646,7 @@ module mwanza_iqc #(
     .stream_word       (stream_word),
     .ring_read_open    (capture_read_open),
     .ring_select       (capture_select),
+    .ring_pick         (capture_pick),
     .ring_address      (capture_address),
     .ring_read_done    (capture_read_done),
     .ring_read_data    (capture_read_data)
