@@ -23,7 +23,10 @@ module cal_sequencer (
   output logic            correlate_start,
   output logic            correlate_cancel,
   input  logic            correlate_done,
-  output logic [1:0]      channel,
+  output logic [3:0]      stream_channel,
+  output logic [3:0]      result_channel,
+  output logic [3:0]      read_channel,
+  output logic [3:0]      request_channel,
   output logic            lms_start,
   output logic            lms_cancel,
   output logic [5:0]      lms_band,
@@ -60,6 +63,8 @@ module cal_sequencer (
   logic            after_capture;
   logic [3:0]      remaining;
   logic [1:0]      lowest;
+  logic [1:0]      channel;
+  logic [3:0]      lowest_select;
   logic [3:0][5:0] band_latched;
 
   // tone inputs
@@ -99,6 +104,8 @@ module cal_sequencer (
       end
     end
   end
+
+  assign lowest_select = 4'b0001 << lowest;
 
   // run state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -183,11 +190,23 @@ module cal_sequencer (
       run_skipped <= capture_mask & ~capture_valid;
     end
     if (state == RUN_NEXT && remaining != 4'd0) begin
-      channel <= lowest;
+      channel  <= lowest;
+      lms_band <= band_latched[lowest];
     end
   end
 
-  assign lms_band    = band_latched[channel];
+  // channel selects, one copy for each group of muxes
+  // Each copy feeds one group only, so that placement can put it beside its muxes, which lie far
+  // apart along the strip.
+  always_ff @(posedge clk) begin
+    if (state == RUN_NEXT && remaining != 4'd0) begin
+      stream_channel  <= lowest_select;
+      result_channel  <= lowest_select;
+      read_channel    <= lowest_select;
+      request_channel <= lowest_select;
+    end
+  end
+
   assign run_end     = (state == RUN_FINISH) || (state == RUN_ABORT);
   assign run_aborted = (state == RUN_ABORT);
   assign locked      = after_capture || run_end ? capture_mask : 4'd0;

@@ -23,7 +23,7 @@ module capture #(
   output logic             done,
   output logic [3:0]       all_valid,
   input  logic             stream_request,
-  input  logic [1:0]       stream_channel,
+  input  logic [3:0]       stream_channel,
   input  logic [7:0]       stream_address,
   output logic [27:0]      stream_word,
   input  logic             ring_read_open,
@@ -67,6 +67,7 @@ module capture #(
   logic [3:0][28:0] corrected_held;
   logic [24:0]      raw_picked;
   logic [28:0]      corrected_picked;
+  logic [27:0]      stream_picked;
 
   // capture sequence
   assign next_count        = start ? 9'd0 : capture_count + 9'd1;
@@ -147,7 +148,7 @@ module capture #(
         if (corrected_capture) begin
           corrected_select[channel] <= mask[channel];
         end else if (stream_request) begin
-          corrected_select[channel] <= (stream_channel == 2'(channel));
+          corrected_select[channel] <= stream_channel[channel];
         end else begin
           corrected_select[channel] <= ring_issue && ring_select == {2'(channel), 1'b1};
         end
@@ -288,8 +289,15 @@ module capture #(
   end
 
   // correlator stream
+  always_comb begin
+    stream_picked = '0;
+    for (int channel = 0; channel < 4; channel++) begin
+      stream_picked |= corrected_held[channel][27:0] & {28{stream_channel[channel]}};
+    end
+  end
+
   always_ff @(posedge clk) begin
-    stream_word <= corrected_held[stream_channel][27:0];
+    stream_word <= stream_picked;
   end
 
   // ring read data

@@ -8,7 +8,7 @@ module correlator (
   input  logic               scan_en,
   input  logic               start,
   input  logic               cancel,
-  input  logic [1:0]         channel,
+  input  logic [3:0]         channel,
   output logic               stream_request,
   output logic [7:0]         stream_address,
   output logic               phase_restart,
@@ -114,7 +114,13 @@ module correlator (
   assign complete = stage_valid[6] & ~stage_valid[5];
   assign rounded  = {round_result(image_imaginary), round_result(image_real),
                      round_result(desired_imaginary), round_result(desired_real)};
-  assign selected = results[channel];
+
+  always_comb begin
+    selected = '0;
+    for (int index = 0; index < 4; index++) begin
+      selected |= results[index] & {64{channel[index]}};
+    end
+  end
 
   for (genvar index = 0; index < 4; index++) begin : g_result
     logic        clk_result;
@@ -122,7 +128,7 @@ module correlator (
 
     iqc_clock_gate u_leaf_result (
       .clk         (clk),
-      .enable      ((complete && !cancel && channel == 2'(index)) | ~rst_n),
+      .enable      ((complete & ~cancel & channel[index]) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (clk_result)
     );

@@ -5,24 +5,25 @@
 module lms #(
   parameter int IMAGE_TAPS = iqc_config_pkg::IMAGE_TAPS
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        start,
-  input  logic        cancel,
-  input  logic [1:0]  channel,
-  input  logic [5:0]  band,
-  input  logic [4:0]  shift,
-  input  logic        hold_writes,
-  input  logic [63:0] correlation,
-  output logic [3:0]  request,
-  output logic        request_write,
-  output logic [7:0]  request_address,
-  output logic [63:0] request_wdata,
-  input  logic        request_done,
-  input  logic [63:0] rdata,
-  output logic        writing,
-  output logic        finished
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             start,
+  input  logic             cancel,
+  input  logic [3:0]       read_channel,
+  input  logic [3:0]       request_channel,
+  input  logic [5:0]       band,
+  input  logic [4:0]       shift,
+  input  logic             hold_writes,
+  input  logic [63:0]      correlation,
+  output logic [3:0]       request,
+  output logic             request_write,
+  output logic [7:0]       request_address,
+  output logic [63:0]      request_wdata,
+  input  logic             request_done,
+  input  logic [3:0][63:0] rdata,
+  output logic             writing,
+  output logic             finished
 );
 
   // b_D sits in word 1 + D / 2, in the low or high half by D mod 2.
@@ -64,6 +65,7 @@ module lms #(
   logic               word_load;
   logic               clk_word;
   logic [31:0]        updated_tap;
+  logic [63:0]        rdata_picked;
 
   // sat18(rnd(sum, shift)), where a shift of 0 leaves the sum as it is
   // The rounding adds the last bit shifted out instead of adding half before the shift, which is
@@ -195,6 +197,13 @@ module lms #(
   assign updated_tap = {apply_step(word[CENTRE_BIT+16 +: 16], step_imaginary), apply_step(word[CENTRE_BIT +: 16], step_real)};
   assign word_load   = (state == LMS_READ && request_done) || (state == LMS_UPDATE && word_index == CENTRE_WORD);
 
+  always_comb begin
+    rdata_picked = '0;
+    for (int index = 0; index < 4; index++) begin
+      rdata_picked |= rdata[index] & {64{read_channel[index]}};
+    end
+  end
+
   iqc_clock_gate u_leaf_word (
     .clk         (clk),
     .enable      (word_load | ~rst_n),
@@ -204,7 +213,7 @@ module lms #(
 
   always_ff @(posedge clk_word) begin
     if (state == LMS_READ) begin
-      word <= rdata;
+      word <= rdata_picked;
     end else begin
       word[CENTRE_BIT +: 32] <= updated_tap;
     end
@@ -214,7 +223,7 @@ module lms #(
   assign request_write   = (state == LMS_WRITE);
   assign request_address = {band, word_index};
   assign request_wdata   = word;
-  assign request         = (state == LMS_READ || state == LMS_WRITE) ? (4'b0001 << channel) : 4'b0000;
+  assign request         = (state == LMS_READ || state == LMS_WRITE) ? request_channel : 4'b0000;
   assign writing         = (state == LMS_WRITE);
   assign finished        = (state == LMS_FINISH);
 

@@ -138,7 +138,10 @@ module mwanza_iqc #(
   logic             correlate_start;
   logic             correlate_cancel;
   logic             correlate_done;
-  logic [1:0]       cal_channel;
+  logic [3:0]       stream_channel;
+  logic [3:0]       result_channel;
+  logic [3:0]       read_channel;
+  logic [3:0]       request_channel;
   logic [3:0][63:0] correlation;
   logic [63:0]      correlation_selected;
   logic             lms_start;
@@ -599,7 +602,10 @@ module mwanza_iqc #(
     .correlate_start  (correlate_start),
     .correlate_cancel (correlate_cancel),
     .correlate_done   (correlate_done),
-    .channel          (cal_channel),
+    .stream_channel   (stream_channel),
+    .result_channel   (result_channel),
+    .read_channel     (read_channel),
+    .request_channel  (request_channel),
     .lms_start        (lms_start),
     .lms_cancel       (lms_cancel),
     .lms_band         (lms_band),
@@ -633,7 +639,7 @@ module mwanza_iqc #(
     .done              (capture_done),
     .all_valid         (capture_valid),
     .stream_request    (stream_request),
-    .stream_channel    (cal_channel),
+    .stream_channel    (stream_channel),
     .stream_address    (stream_address),
     .stream_word       (stream_word),
     .ring_read_open    (capture_read_open),
@@ -661,7 +667,7 @@ module mwanza_iqc #(
     .scan_en        (scan_en),
     .start          (correlate_start),
     .cancel         (correlate_cancel),
-    .channel        (cal_channel),
+    .channel        (result_channel),
     .stream_request (stream_request),
     .stream_address (stream_address),
     .phase_restart  (phase_restart),
@@ -682,7 +688,8 @@ module mwanza_iqc #(
     .scan_en         (scan_en),
     .start           (lms_start),
     .cancel          (lms_cancel),
-    .channel         (cal_channel),
+    .read_channel    (read_channel),
+    .request_channel (request_channel),
     .band            (lms_band),
     .shift           (lms_step_shift),
     .hold_writes     (hold_writes),
@@ -692,7 +699,7 @@ module mwanza_iqc #(
     .request_address (lms_request_address),
     .request_wdata   (lms_request_wdata),
     .request_done    (|lms_coef_done),
-    .rdata           (coef_rdata[cal_channel]),
+    .rdata           (coef_rdata),
     .writing         (lms_writing),
     .finished        (lms_finished)
   );
