@@ -25,6 +25,7 @@ module correlator (
   logic [7:0]          read_count;
   logic [6:1]          stage_valid;
   logic                complete;
+  logic [3:0]          clear;
 
   logic signed [13:0]  sample_real;
   logic signed [13:0]  sample_imaginary;
@@ -95,18 +96,33 @@ module correlator (
   end
 
   // sums
+  // Each sum clears from a register of its own, one edge after start and five edges before its
+  // first word, so that start itself drives only the read sequence.
+  always_ff @(posedge clk) begin
+    clear <= {4{start}};
+  end
+
   // desired tone y * conj(e), image y * e
   always_ff @(posedge clk) begin
-    if (start) begin
-      desired_real      <= '0;
-      desired_imaginary <= '0;
-      image_real        <= '0;
-      image_imaginary   <= '0;
+    if (clear[0]) begin
+      desired_real <= '0;
     end else if (stage_valid[5]) begin
-      desired_real      <= desired_real + 34'(real_cosine) + 34'(imaginary_sine);
+      desired_real <= desired_real + 34'(real_cosine) + 34'(imaginary_sine);
+    end
+    if (clear[1]) begin
+      desired_imaginary <= '0;
+    end else if (stage_valid[5]) begin
       desired_imaginary <= desired_imaginary + 34'(imaginary_cosine) - 34'(real_sine);
-      image_real        <= image_real + 34'(real_cosine) - 34'(imaginary_sine);
-      image_imaginary   <= image_imaginary + 34'(imaginary_cosine) + 34'(real_sine);
+    end
+    if (clear[2]) begin
+      image_real <= '0;
+    end else if (stage_valid[5]) begin
+      image_real <= image_real + 34'(real_cosine) - 34'(imaginary_sine);
+    end
+    if (clear[3]) begin
+      image_imaginary <= '0;
+    end else if (stage_valid[5]) begin
+      image_imaginary <= image_imaginary + 34'(imaginary_cosine) + 34'(real_sine);
     end
   end
 
