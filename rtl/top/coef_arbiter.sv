@@ -18,6 +18,7 @@ module coef_arbiter (
   output logic [7:0]  coef_address,
   output logic [63:0] coef_wdata,
   output logic        lms_done,
+  output logic        lms_read_done,
   output logic        ring_done,
   output logic        request_open
 );
@@ -25,6 +26,7 @@ module coef_arbiter (
   logic pick_lms;
   logic grant;
   logic owner_lms;
+  logic lms_reading;
   logic clk_fields;
 
   // writes before reads, then the LMS before the ring
@@ -52,6 +54,17 @@ module coef_arbiter (
     end
   end
 
+  // An LMS read stays marked while it is open, so that its completion is one gate.
+  always_ff @(posedge clk or negedge ram_rst_n) begin
+    if (!ram_rst_n) begin
+      lms_reading <= 1'b0;
+    end else if (coef_req) begin
+      lms_reading <= lms_reading & ~coef_ack;
+    end else begin
+      lms_reading <= grant & pick_lms & ~lms_write;
+    end
+  end
+
   // request fields
   iqc_clock_gate u_leaf_fields (
     .clk         (clk),
@@ -75,7 +88,8 @@ module coef_arbiter (
   end
 
   // completion, in the cycle of coef_ack
-  assign lms_done  = coef_req & coef_ack & owner_lms;
-  assign ring_done = coef_req & coef_ack & ~owner_lms;
+  assign lms_done      = coef_req & coef_ack & owner_lms;
+  assign ring_done     = coef_req & coef_ack & ~owner_lms;
+  assign lms_read_done = lms_reading & coef_ack;
 
 endmodule

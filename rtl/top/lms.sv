@@ -17,10 +17,11 @@ module lms #(
   input  logic             hold_writes,
   input  logic [63:0]      correlation,
   output logic [3:0]       request,
-  output logic             request_write,
+  output logic [3:0]       request_write,
   output logic [7:0]       request_address,
   output logic [63:0]      request_wdata,
   input  logic             request_done,
+  input  logic [3:0]       read_done,
   input  logic [3:0][63:0] rdata,
   output logic             writing,
   output logic             finished
@@ -31,19 +32,24 @@ module lms #(
   localparam logic [1:0] CENTRE_WORD = 2'(1 + CENTRE / 2);
   localparam int         CENTRE_BIT  = 32 * (CENTRE % 2);
 
-  typedef enum logic [2:0] {
-    LMS_IDLE,
-    LMS_PRODUCT,
-    LMS_READ,
-    LMS_UPDATE,
-    LMS_ISSUE,
-    LMS_WRITE,
-    LMS_FINISH
-  } lms_state_t;
+  // one-hot state
+  localparam int LMS_IDLE    = 0;
+  localparam int LMS_PRODUCT = 1;
+  localparam int LMS_READ    = 2;
+  localparam int LMS_UPDATE  = 3;
+  localparam int LMS_ISSUE   = 4;
+  localparam int LMS_WRITE   = 5;
+  localparam int LMS_FINISH  = 6;
 
-  lms_state_t         state;
-  logic [2:0]         product_step;
+  logic [6:0]         state;
+  logic [6:0]         next_state;
+  logic [7:0]         step;
   logic [1:0]         word_index;
+  logic               last_word;
+  logic               update_centre;
+  logic [1:0]         image_pick;
+  logic [1:0]         desired_pick;
+  logic [63:0]        rdata_picked;
 
   logic signed [15:0] desired_real;
   logic signed [15:0] desired_imaginary;
@@ -65,7 +71,6 @@ module lms #(
   logic               word_load;
   logic               clk_word;
   logic [31:0]        updated_tap;
-  logic [63:0]        rdata_picked;
 
   // sat18(rnd(sum, shift)), where a shift of 0 leaves the sum as it is
   // The rounding adds the last bit shifted out instead of adding half before the shift, which is
@@ -102,57 +107,41 @@ module lms #(
   assign image_imaginary   = correlation[63:48];
 
   // sequence
+  assign last_word = (word_index == 2'd3);
+
+  assign next_state[LMS_IDLE]    = cancel | (state[LMS_IDLE] & ~start) | state[LMS_FINISH];
+  assign next_state[LMS_PRODUCT] = ~cancel & ((state[LMS_IDLE] & start) | (state[LMS_PRODUCT] & ~step[7]));
+  assign next_state[LMS_READ]    = ~cancel & ((state[LMS_PRODUCT] & step[7]) | (state[LMS_READ] & ~request_done)
+                                              | (state[LMS_WRITE] & request_done & ~last_word));
+  assign next_state[LMS_UPDATE]  = ~cancel & state[LMS_READ] & request_done;
+  assign next_state[LMS_ISSUE]   = ~cancel & (state[LMS_UPDATE] | (state[LMS_ISSUE] & hold_writes));
+  assign next_state[LMS_WRITE]   = ~cancel & ((state[LMS_ISSUE] & ~hold_writes) | (state[LMS_WRITE] & ~request_done));
+  assign next_state[LMS_FINISH]  = ~cancel & state[LMS_WRITE] & request_done & last_word;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= LMS_IDLE;
-    end else if (cancel) begin
-      state <= LMS_IDLE;
+      state         <= 7'(1 << LMS_IDLE);
+      update_centre <= 1'b0;
     end else begin
-      case (state)
-        LMS_IDLE: begin
-          if (start) begin
-            state <= LMS_PRODUCT;
-          end
-        end
-        LMS_PRODUCT: begin
-          if (product_step == 3'd7) begin
-            state <= LMS_READ;
-          end
-        end
-        LMS_READ: begin
-          if (request_done) begin
-            state <= LMS_UPDATE;
-          end
-        end
-        LMS_UPDATE: begin
-          state <= LMS_ISSUE;
-        end
-        LMS_ISSUE: begin
-          if (!hold_writes) begin
-            state <= LMS_WRITE;
-          end
-        end
-        LMS_WRITE: begin
-          if (request_done) begin
-            state <= (word_index == 2'd3) ? LMS_FINISH : LMS_READ;
-          end
-        end
-        default: begin
-          state <= LMS_IDLE;
-        end
-      endcase
+      state         <= next_state;
+      update_centre <= next_state[LMS_UPDATE] & (word_index == CENTRE_WORD);
     end
   end
 
+  // product steps, one-hot, with the operand selects of the next step
   always_ff @(posedge clk) begin
-    if (state == LMS_IDLE) begin
-      product_step <= 3'd0;
+    if (state[LMS_IDLE]) begin
+      step         <= 8'b0000_0001;
+      image_pick   <= 2'b01;
+      desired_pick <= 2'b01;
       word_index   <= 2'd0;
     end else begin
-      if (state == LMS_PRODUCT) begin
-        product_step <= product_step + 3'd1;
+      if (state[LMS_PRODUCT]) begin
+        step         <= {step[6:0], step[7]};
+        image_pick   <= {step[0] | step[2] | step[4] | step[6], step[1] | step[3] | step[5] | step[7]};
+        desired_pick <= {step[0] | step[1] | step[4] | step[5], step[2] | step[3] | step[6] | step[7]};
       end
-      if (state == LMS_WRITE && request_done) begin
+      if (state[LMS_WRITE] && request_done) begin
         word_index <= word_index + 2'd1;
       end
     end
@@ -162,8 +151,8 @@ module lms #(
   // The operands for product k load at step k, its two partial products at k + 1, the product at
   // k + 2 and the sum at k + 3. So g real, I.re * D.re - I.im * D.im, is rounded at step 5 and g
   // imaginary, I.re * D.im + I.im * D.re, at step 7.
-  assign operand_image   = product_step[0] ? image_imaginary : image_real;
-  assign operand_desired = (product_step[0] ^ product_step[1]) ? desired_imaginary : desired_real;
+  assign operand_image   = (image_real & {16{image_pick[0]}}) | (image_imaginary & {16{image_pick[1]}});
+  assign operand_desired = (desired_real & {16{desired_pick[0]}}) | (desired_imaginary & {16{desired_pick[1]}});
 
   always_ff @(posedge clk) begin
     operand_image_held   <= operand_image;
@@ -174,28 +163,31 @@ module lms #(
   end
 
   always_ff @(posedge clk) begin
-    case (product_step)
-      3'd3, 3'd5: sum <= 33'(product);
-      3'd4: sum <= sum - 33'(product);
-      3'd6: sum <= sum + 33'(product);
-      default: sum <= sum;
-    endcase
+    if (step[3] || step[5]) begin
+      sum <= 33'(product);
+    end else if (step[4]) begin
+      sum <= sum - 33'(product);
+    end else if (step[6]) begin
+      sum <= sum + 33'(product);
+    end
   end
 
   assign rounded = round_step(sum, shift);
 
   always_ff @(posedge clk) begin
-    if (state == LMS_PRODUCT && product_step == 3'd5) begin
+    if (step[5]) begin
       step_real <= rounded;
     end
-    if (state == LMS_PRODUCT && product_step == 3'd7) begin
+    if (step[7]) begin
       step_imaginary <= rounded;
     end
   end
 
   // word buffer
+  // The word loads on the arbiters' read-done flags rather than on the state and request_done,
+  // which keeps the gate's enable within two gates of registers.
   assign updated_tap = {apply_step(word[CENTRE_BIT+16 +: 16], step_imaginary), apply_step(word[CENTRE_BIT +: 16], step_real)};
-  assign word_load   = (state == LMS_READ && request_done) || (state == LMS_UPDATE && word_index == CENTRE_WORD);
+  assign word_load   = (|read_done) | update_centre;
 
   always_comb begin
     rdata_picked = '0;
@@ -212,7 +204,7 @@ module lms #(
   );
 
   always_ff @(posedge clk_word) begin
-    if (state == LMS_READ) begin
+    if (state[LMS_READ]) begin
       word <= rdata_picked;
     end else begin
       word[CENTRE_BIT +: 32] <= updated_tap;
@@ -220,11 +212,20 @@ module lms #(
   end
 
   // coefficient requests
-  assign request_write   = (state == LMS_WRITE);
+  // Each arbiter takes its request and write flag from registers of its own, loaded with the state.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request       <= '0;
+      request_write <= '0;
+    end else begin
+      request       <= request_channel & {4{next_state[LMS_READ] | next_state[LMS_WRITE]}};
+      request_write <= {4{next_state[LMS_WRITE]}};
+    end
+  end
+
   assign request_address = {band, word_index};
   assign request_wdata   = word;
-  assign request         = (state == LMS_READ || state == LMS_WRITE) ? request_channel : 4'b0000;
-  assign writing         = (state == LMS_WRITE);
-  assign finished        = (state == LMS_FINISH);
+  assign writing         = state[LMS_WRITE];
+  assign finished        = state[LMS_FINISH];
 
 endmodule

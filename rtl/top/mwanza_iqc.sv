@@ -111,6 +111,7 @@ module mwanza_iqc #(
   logic [63:0]      ring_coef_wdata;
   logic [3:0]       ring_coef_done;
   logic [3:0]       lms_coef_done;
+  logic [3:0]       lms_read_done;
   logic             cal_busy;
   logic [3:0]       cal_mask;
   logic [15:0]      tone_inc;
@@ -150,7 +151,7 @@ module mwanza_iqc #(
   logic [4:0]       lms_step_shift;
   logic             hold_writes;
   logic [3:0]       lms_request;
-  logic             lms_request_write;
+  logic [3:0]       lms_request_write;
   logic [7:0]       lms_request_address;
   logic [63:0]      lms_request_wdata;
   logic             lms_writing;
@@ -490,95 +491,99 @@ module mwanza_iqc #(
 
   // coefficient request arbiters
   coef_arbiter u_coef_arbiter0 (
-    .clk          (clk_control),
-    .ram_rst_n    (ram_rst_n),
-    .scan_en      (scan_en),
-    .gate_open    (gate_channel[0]),
-    .lms_req      (lms_request[0]),
-    .lms_write    (lms_request_write),
-    .lms_address  (lms_request_address),
-    .lms_wdata    (lms_request_wdata),
-    .ring_req     (ring_coef_req[0]),
-    .ring_write   (ring_coef_write),
-    .ring_address (ring_coef_address),
-    .ring_wdata   (ring_coef_wdata),
-    .coef_ack     (coef_ack[0]),
-    .coef_req     (coef_req[0]),
-    .coef_write   (coef_write[0]),
-    .coef_address (coef_address[0]),
-    .coef_wdata   (coef_wdata[0]),
-    .lms_done     (lms_coef_done[0]),
-    .ring_done    (ring_coef_done[0]),
-    .request_open (coef_open[0])
+    .clk           (clk_control),
+    .ram_rst_n     (ram_rst_n),
+    .scan_en       (scan_en),
+    .gate_open     (gate_channel[0]),
+    .lms_req       (lms_request[0]),
+    .lms_write     (lms_request_write[0]),
+    .lms_address   (lms_request_address),
+    .lms_wdata     (lms_request_wdata),
+    .ring_req      (ring_coef_req[0]),
+    .ring_write    (ring_coef_write),
+    .ring_address  (ring_coef_address),
+    .ring_wdata    (ring_coef_wdata),
+    .coef_ack      (coef_ack[0]),
+    .coef_req      (coef_req[0]),
+    .coef_write    (coef_write[0]),
+    .coef_address  (coef_address[0]),
+    .coef_wdata    (coef_wdata[0]),
+    .lms_done      (lms_coef_done[0]),
+    .lms_read_done (lms_read_done[0]),
+    .ring_done     (ring_coef_done[0]),
+    .request_open  (coef_open[0])
   );
 
   coef_arbiter u_coef_arbiter1 (
-    .clk          (clk_control),
-    .ram_rst_n    (ram_rst_n),
-    .scan_en      (scan_en),
-    .gate_open    (gate_channel[1]),
-    .lms_req      (lms_request[1]),
-    .lms_write    (lms_request_write),
-    .lms_address  (lms_request_address),
-    .lms_wdata    (lms_request_wdata),
-    .ring_req     (ring_coef_req[1]),
-    .ring_write   (ring_coef_write),
-    .ring_address (ring_coef_address),
-    .ring_wdata   (ring_coef_wdata),
-    .coef_ack     (coef_ack[1]),
-    .coef_req     (coef_req[1]),
-    .coef_write   (coef_write[1]),
-    .coef_address (coef_address[1]),
-    .coef_wdata   (coef_wdata[1]),
-    .lms_done     (lms_coef_done[1]),
-    .ring_done    (ring_coef_done[1]),
-    .request_open (coef_open[1])
+    .clk           (clk_control),
+    .ram_rst_n     (ram_rst_n),
+    .scan_en       (scan_en),
+    .gate_open     (gate_channel[1]),
+    .lms_req       (lms_request[1]),
+    .lms_write     (lms_request_write[1]),
+    .lms_address   (lms_request_address),
+    .lms_wdata     (lms_request_wdata),
+    .ring_req      (ring_coef_req[1]),
+    .ring_write    (ring_coef_write),
+    .ring_address  (ring_coef_address),
+    .ring_wdata    (ring_coef_wdata),
+    .coef_ack      (coef_ack[1]),
+    .coef_req      (coef_req[1]),
+    .coef_write    (coef_write[1]),
+    .coef_address  (coef_address[1]),
+    .coef_wdata    (coef_wdata[1]),
+    .lms_done      (lms_coef_done[1]),
+    .lms_read_done (lms_read_done[1]),
+    .ring_done     (ring_coef_done[1]),
+    .request_open  (coef_open[1])
   );
 
   coef_arbiter u_coef_arbiter2 (
-    .clk          (clk_control),
-    .ram_rst_n    (ram_rst_n),
-    .scan_en      (scan_en),
-    .gate_open    (gate_channel[2]),
-    .lms_req      (lms_request[2]),
-    .lms_write    (lms_request_write),
-    .lms_address  (lms_request_address),
-    .lms_wdata    (lms_request_wdata),
-    .ring_req     (ring_coef_req[2]),
-    .ring_write   (ring_coef_write),
-    .ring_address (ring_coef_address),
-    .ring_wdata   (ring_coef_wdata),
-    .coef_ack     (coef_ack[2]),
-    .coef_req     (coef_req[2]),
-    .coef_write   (coef_write[2]),
-    .coef_address (coef_address[2]),
-    .coef_wdata   (coef_wdata[2]),
-    .lms_done     (lms_coef_done[2]),
-    .ring_done    (ring_coef_done[2]),
-    .request_open (coef_open[2])
+    .clk           (clk_control),
+    .ram_rst_n     (ram_rst_n),
+    .scan_en       (scan_en),
+    .gate_open     (gate_channel[2]),
+    .lms_req       (lms_request[2]),
+    .lms_write     (lms_request_write[2]),
+    .lms_address   (lms_request_address),
+    .lms_wdata     (lms_request_wdata),
+    .ring_req      (ring_coef_req[2]),
+    .ring_write    (ring_coef_write),
+    .ring_address  (ring_coef_address),
+    .ring_wdata    (ring_coef_wdata),
+    .coef_ack      (coef_ack[2]),
+    .coef_req      (coef_req[2]),
+    .coef_write    (coef_write[2]),
+    .coef_address  (coef_address[2]),
+    .coef_wdata    (coef_wdata[2]),
+    .lms_done      (lms_coef_done[2]),
+    .lms_read_done (lms_read_done[2]),
+    .ring_done     (ring_coef_done[2]),
+    .request_open  (coef_open[2])
   );
 
   coef_arbiter u_coef_arbiter3 (
-    .clk          (clk_control),
-    .ram_rst_n    (ram_rst_n),
-    .scan_en      (scan_en),
-    .gate_open    (gate_channel[3]),
-    .lms_req      (lms_request[3]),
-    .lms_write    (lms_request_write),
-    .lms_address  (lms_request_address),
-    .lms_wdata    (lms_request_wdata),
-    .ring_req     (ring_coef_req[3]),
-    .ring_write   (ring_coef_write),
-    .ring_address (ring_coef_address),
-    .ring_wdata   (ring_coef_wdata),
-    .coef_ack     (coef_ack[3]),
-    .coef_req     (coef_req[3]),
-    .coef_write   (coef_write[3]),
-    .coef_address (coef_address[3]),
-    .coef_wdata   (coef_wdata[3]),
-    .lms_done     (lms_coef_done[3]),
-    .ring_done    (ring_coef_done[3]),
-    .request_open (coef_open[3])
+    .clk           (clk_control),
+    .ram_rst_n     (ram_rst_n),
+    .scan_en       (scan_en),
+    .gate_open     (gate_channel[3]),
+    .lms_req       (lms_request[3]),
+    .lms_write     (lms_request_write[3]),
+    .lms_address   (lms_request_address),
+    .lms_wdata     (lms_request_wdata),
+    .ring_req      (ring_coef_req[3]),
+    .ring_write    (ring_coef_write),
+    .ring_address  (ring_coef_address),
+    .ring_wdata    (ring_coef_wdata),
+    .coef_ack      (coef_ack[3]),
+    .coef_req      (coef_req[3]),
+    .coef_write    (coef_write[3]),
+    .coef_address  (coef_address[3]),
+    .coef_wdata    (coef_wdata[3]),
+    .lms_done      (lms_coef_done[3]),
+    .lms_read_done (lms_read_done[3]),
+    .ring_done     (ring_coef_done[3]),
+    .request_open  (coef_open[3])
   );
 
   // calibration
@@ -699,6 +704,7 @@ module mwanza_iqc #(
     .request_address (lms_request_address),
     .request_wdata   (lms_request_wdata),
     .request_done    (|lms_coef_done),
+    .read_done       (lms_read_done),
     .rdata           (coef_rdata),
     .writing         (lms_writing),
     .finished        (lms_finished)
