@@ -54,8 +54,8 @@ module capture #(
 
   logic [3:0]       raw_select;
   logic [3:0]       corrected_select;
-  logic             raw_write;
-  logic             corrected_write;
+  logic [3:0]       raw_write;
+  logic [3:0]       corrected_write;
   logic [7:0]       raw_address;
   logic [7:0]       corrected_address;
 
@@ -98,7 +98,7 @@ module capture #(
       all_valid <= 4'hF;
     end else begin
       for (int channel = 0; channel < 4; channel++) begin
-        if (corrected_select[channel] && corrected_write && !corrected_data[channel][28]) begin
+        if (corrected_select[channel] && corrected_write[channel] && !corrected_data[channel][28]) begin
           all_valid[channel] <= 1'b0;
         end
       end
@@ -127,18 +127,19 @@ module capture #(
 
   // RAM controls
   // These drive the RAM pins directly, so they clear on the two-flop reset, which asserts on a
-  // clock edge and never inside a RAM's sampling window.
+  // clock edge and never inside a RAM's sampling window. Each RAM has write enables of its own,
+  // so that they stand beside it.
   always_ff @(posedge clk or negedge ram_rst_n) begin
     if (!ram_rst_n) begin
       raw_select        <= '0;
       corrected_select  <= '0;
-      raw_write         <= 1'b0;
-      corrected_write   <= 1'b0;
+      raw_write         <= '0;
+      corrected_write   <= '0;
       raw_address       <= '0;
       corrected_address <= '0;
     end else begin
-      raw_write       <= raw_capture;
-      corrected_write <= corrected_capture;
+      raw_write       <= {4{raw_capture}};
+      corrected_write <= {4{corrected_capture}};
       for (int channel = 0; channel < 4; channel++) begin
         if (raw_capture) begin
           raw_select[channel] <= mask[channel];
@@ -169,8 +170,8 @@ module capture #(
   end
 
   always_ff @(posedge clk) begin
-    raw_returning       <= raw_select & {4{~raw_write}};
-    corrected_returning <= corrected_select & {4{~corrected_write}};
+    raw_returning       <= raw_select & ~raw_write;
+    corrected_returning <= corrected_select & ~corrected_write;
   end
 
   // RAMs
@@ -178,7 +179,7 @@ module capture #(
     .clk       (clk),
     .test_mode (test_mode),
     .select    (raw_select[0]),
-    .write     (raw_write),
+    .write     (raw_write[0]),
     .addr      (raw_address),
     .wdata     ({raw_data[0][24], 3'd0, raw_data[0][23:12], 4'd0, raw_data[0][11:0]}),
     .rdata     (raw_rdata[0])
@@ -188,7 +189,7 @@ module capture #(
     .clk       (clk),
     .test_mode (test_mode),
     .select    (raw_select[1]),
-    .write     (raw_write),
+    .write     (raw_write[1]),
     .addr      (raw_address),
     .wdata     ({raw_data[1][24], 3'd0, raw_data[1][23:12], 4'd0, raw_data[1][11:0]}),
     .rdata     (raw_rdata[1])
@@ -198,7 +199,7 @@ module capture #(
     .clk       (clk),
     .test_mode (test_mode),
     .select    (raw_select[2]),
-    .write     (raw_write),
+    .write     (raw_write[2]),
     .addr      (raw_address),
     .wdata     ({raw_data[2][24], 3'd0, raw_data[2][23:12], 4'd0, raw_data[2][11:0]}),
     .rdata     (raw_rdata[2])
@@ -208,7 +209,7 @@ module capture #(
     .clk       (clk),
     .test_mode (test_mode),
     .select    (raw_select[3]),
-    .write     (raw_write),
+    .write     (raw_write[3]),
     .addr      (raw_address),
     .wdata     ({raw_data[3][24], 3'd0, raw_data[3][23:12], 4'd0, raw_data[3][11:0]}),
     .rdata     (raw_rdata[3])
@@ -218,7 +219,7 @@ module capture #(
     .clk       (clk),
     .test_mode (test_mode),
     .select    (corrected_select[0]),
-    .write     (corrected_write),
+    .write     (corrected_write[0]),
     .addr      (corrected_address),
     .wdata     ({corrected_data[0][28], 1'b0, corrected_data[0][27:14], 2'd0, corrected_data[0][13:0]}),
     .rdata     (corrected_rdata[0])
@@ -228,7 +229,7 @@ module capture #(
     .clk       (clk),
     .test_mode (test_mode),
     .select    (corrected_select[1]),
-    .write     (corrected_write),
+    .write     (corrected_write[1]),
     .addr      (corrected_address),
     .wdata     ({corrected_data[1][28], 1'b0, corrected_data[1][27:14], 2'd0, corrected_data[1][13:0]}),
     .rdata     (corrected_rdata[1])
@@ -238,7 +239,7 @@ module capture #(
     .clk       (clk),
     .test_mode (test_mode),
     .select    (corrected_select[2]),
-    .write     (corrected_write),
+    .write     (corrected_write[2]),
     .addr      (corrected_address),
     .wdata     ({corrected_data[2][28], 1'b0, corrected_data[2][27:14], 2'd0, corrected_data[2][13:0]}),
     .rdata     (corrected_rdata[2])
@@ -248,7 +249,7 @@ module capture #(
     .clk       (clk),
     .test_mode (test_mode),
     .select    (corrected_select[3]),
-    .write     (corrected_write),
+    .write     (corrected_write[3]),
     .addr      (corrected_address),
     .wdata     ({corrected_data[3][28], 1'b0, corrected_data[3][27:14], 2'd0, corrected_data[3][13:0]}),
     .rdata     (corrected_rdata[3])
