@@ -39,6 +39,14 @@ module correlator (
   logic signed [33:0]  image_imaginary;
   logic [63:0]         rounded;
 
+  logic [3:0][13:0]    sample_operand;
+  logic [3:0][11:0]    tone_operand;
+  logic [3:0][25:0]    product;
+  logic [3:0][33:0]    sum_current;
+  logic [3:0][33:0]    sum_first;
+  logic [3:0][33:0]    sum_second;
+  logic [3:0][33:0]    sum_next;
+
   // sat16(rnd(sum, 18))
   function automatic logic [15:0] round_result(input logic signed [33:0] sum);
     logic signed [16:0] shifted;
@@ -84,15 +92,42 @@ module correlator (
     end
   end
 
-  // products
+  // products, each Booth-coded into one adder
   assign sample_real      = stream_word[13:0];
   assign sample_imaginary = stream_word[27:14];
+  assign sample_operand   = {sample_real, sample_imaginary, sample_imaginary, sample_real};
+  assign tone_operand     = {sine, cosine, sine, cosine};
+
+  for (genvar index = 0; index < 4; index++) begin : g_product
+    logic [25:0] partial_sum;
+    logic [25:0] partial_carry;
+
+    iqc_booth_multiply #(
+      .A_WIDTH (14),
+      .B_WIDTH (12)
+    ) u_multiply (
+      .a          (sample_operand[index]),
+      .b          (tone_operand[index]),
+      .sum_word   (partial_sum),
+      .carry_word (partial_carry)
+    );
+
+    iqc_prefix_add #(
+      .WIDTH (26)
+    ) u_add (
+      .a         (partial_sum),
+      .b         (partial_carry),
+      .carry_in  (1'b0),
+      .sum       (product[index]),
+      .carry_out ()
+    );
+  end
 
   always_ff @(posedge clk) begin
-    real_cosine      <= sample_real * cosine;
-    imaginary_sine   <= sample_imaginary * sine;
-    imaginary_cosine <= sample_imaginary * cosine;
-    real_sine        <= sample_real * sine;
+    real_cosine      <= product[0];
+    imaginary_sine   <= product[1];
+    imaginary_cosine <= product[2];
+    real_sine        <= product[3];
   end
 
   // sums
@@ -103,26 +138,54 @@ module correlator (
   end
 
   // desired tone y * conj(e), image y * e
+  // Each sum adds two products in one carry-save row and one adder. A product that is subtracted
+  // enters the row inverted, and its +1 takes the carry word's free bit 0.
+  localparam logic [3:0] SUBTRACT = 4'b0110;
+
+  assign sum_current = {image_imaginary, image_real, desired_imaginary, desired_real};
+  assign sum_first   = {34'(imaginary_cosine), 34'(real_cosine), 34'(imaginary_cosine), 34'(real_cosine)};
+  assign sum_second  = {34'(real_sine), 34'(imaginary_sine), 34'(real_sine), 34'(imaginary_sine)};
+
+  for (genvar index = 0; index < 4; index++) begin : g_sum
+    logic [33:0] second;
+    logic [33:0] row_sum;
+    logic [33:0] row_carry;
+
+    assign second    = sum_second[index] ^ {34{SUBTRACT[index]}};
+    assign row_sum   = sum_current[index] ^ sum_first[index] ^ second;
+    assign row_carry = (sum_current[index] & sum_first[index]) | (sum_current[index] & second) | (sum_first[index] & second);
+
+    iqc_prefix_add #(
+      .WIDTH (34)
+    ) u_add (
+      .a         (row_sum),
+      .b         ({row_carry[32:0], SUBTRACT[index]}),
+      .carry_in  (1'b0),
+      .sum       (sum_next[index]),
+      .carry_out ()
+    );
+  end
+
   always_ff @(posedge clk) begin
     if (clear[0]) begin
       desired_real <= '0;
     end else if (stage_valid[5]) begin
-      desired_real <= desired_real + 34'(real_cosine) + 34'(imaginary_sine);
+      desired_real <= sum_next[0];
     end
     if (clear[1]) begin
       desired_imaginary <= '0;
     end else if (stage_valid[5]) begin
-      desired_imaginary <= desired_imaginary + 34'(imaginary_cosine) - 34'(real_sine);
+      desired_imaginary <= sum_next[1];
     end
     if (clear[2]) begin
       image_real <= '0;
     end else if (stage_valid[5]) begin
-      image_real <= image_real + 34'(real_cosine) - 34'(imaginary_sine);
+      image_real <= sum_next[2];
     end
     if (clear[3]) begin
       image_imaginary <= '0;
     end else if (stage_valid[5]) begin
-      image_imaginary <= image_imaginary + 34'(imaginary_cosine) + 34'(real_sine);
+      image_imaginary <= sum_next[3];
     end
   end
 
