@@ -59,9 +59,15 @@ module lms #(
   logic signed [15:0] operand_desired;
   logic signed [15:0] operand_image_held;
   logic signed [15:0] operand_desired_held;
-  logic signed [23:0] partial_high;
-  logic signed [24:0] partial_low;
+  logic [31:0]        booth_sum;
+  logic [31:0]        booth_carry;
+  logic [31:0]        partial_sum;
+  logic [31:0]        partial_carry;
+  logic [31:0]        product_next;
   logic signed [31:0] product;
+  logic [32:0]        half;
+  logic [32:0]        sum_addend;
+  logic [32:0]        sum_next;
   logic signed [32:0] sum;
   logic signed [17:0] rounded;
   logic signed [17:0] step_real;
@@ -71,34 +77,32 @@ module lms #(
   logic               word_load;
   logic               clk_word;
   logic [31:0]        updated_tap;
+  logic [1:0][18:0]   tap_operand;
+  logic [1:0][18:0]   step_operand;
+  logic [1:0][18:0]   difference;
 
   // sat18(rnd(sum, shift)), where a shift of 0 leaves the sum as it is
-  // The rounding adds the last bit shifted out instead of adding half before the shift, which is
-  // the same sum with a shorter carry. Saturating at 18 bits changes no result, because any step
-  // beyond it saturates b_D all the same.
+  // The sum already holds the half that rnd adds, so the rounding here is a shift. Saturating at
+  // 18 bits changes no result, because any step beyond it saturates b_D all the same.
   function automatic logic signed [17:0] round_step(input logic signed [32:0] value, input logic [4:0] amount);
-    logic        round_bit;
-    logic signed [33:0] shifted;
-    round_bit = (amount == 5'd0) ? 1'b0 : value[{1'b0, amount - 5'd1}];
-    shifted   = 34'(value >>> amount) + 34'(round_bit);
-    if (shifted > 34'sd131071) begin
+    logic signed [32:0] shifted;
+    shifted = value >>> amount;
+    if (shifted > 33'sd131071) begin
       return 18'sd131071;
-    end else if (shifted < -34'sd131072) begin
+    end else if (shifted < -33'sd131072) begin
       return -18'sd131072;
     end
     return shifted[17:0];
   endfunction
 
   // sat16(tap - step)
-  function automatic logic [15:0] apply_step(input logic signed [15:0] tap, input logic signed [17:0] amount);
-    logic signed [18:0] difference;
-    difference = 19'(tap) - 19'(amount);
-    if (difference > 19'sd32767) begin
+  function automatic logic [15:0] saturate_tap(input logic signed [18:0] value);
+    if (value > 19'sd32767) begin
       return 16'h7FFF;
-    end else if (difference < -19'sd32768) begin
+    end else if (value < -19'sd32768) begin
       return 16'h8000;
     end
-    return difference[15:0];
+    return value[15:0];
   endfunction
 
   assign desired_real      = correlation[15:0];
@@ -154,21 +158,53 @@ module lms #(
   assign operand_image   = (image_real & {16{image_pick[0]}}) | (image_imaginary & {16{image_pick[1]}});
   assign operand_desired = (desired_real & {16{desired_pick[0]}}) | (desired_imaginary & {16{desired_pick[1]}});
 
+  // The partial products stay in carry-save form until the product's adder.
+  iqc_booth_multiply #(
+    .A_WIDTH (16),
+    .B_WIDTH (16)
+  ) u_multiply (
+    .a          (operand_image_held),
+    .b          (operand_desired_held),
+    .sum_word   (booth_sum),
+    .carry_word (booth_carry)
+  );
+
+  iqc_prefix_add #(
+    .WIDTH (32)
+  ) u_product (
+    .a         (partial_sum),
+    .b         (partial_carry),
+    .carry_in  (1'b0),
+    .sum       (product_next),
+    .carry_out ()
+  );
+
   always_ff @(posedge clk) begin
     operand_image_held   <= operand_image;
     operand_desired_held <= operand_desired;
-    partial_high         <= operand_image_held * signed'(operand_desired_held[15:8]);
-    partial_low          <= operand_image_held * signed'({1'b0, operand_desired_held[7:0]});
-    product              <= 32'(signed'({partial_high, 8'd0})) + 32'(partial_low);
+    partial_sum          <= booth_sum;
+    partial_carry        <= booth_carry;
+    product              <= product_next;
   end
 
+  // One adder forms g. Its first product takes with it the half of the result's last bit that
+  // rnd adds, since sum >>> shift plus the last bit shifted out equals (sum + half) >>> shift.
+  assign half       = (shift == 5'd0) ? 33'd0 : 33'd1 << (shift - 5'd1);
+  assign sum_addend = (step[3] | step[5]) ? half : sum;
+
+  iqc_prefix_add #(
+    .WIDTH (33)
+  ) u_sum (
+    .a         (sum_addend),
+    .b         (33'(product) ^ {33{step[4]}}),
+    .carry_in  (step[4]),
+    .sum       (sum_next),
+    .carry_out ()
+  );
+
   always_ff @(posedge clk) begin
-    if (step[3] || step[5]) begin
-      sum <= 33'(product);
-    end else if (step[4]) begin
-      sum <= sum - 33'(product);
-    end else if (step[6]) begin
-      sum <= sum + 33'(product);
+    if (step[3] || step[4] || step[5] || step[6]) begin
+      sum <= sum_next;
     end
   end
 
@@ -183,11 +219,28 @@ module lms #(
     end
   end
 
+  // centre tap update
+  assign tap_operand  = {19'(signed'(word[CENTRE_BIT+16 +: 16])), 19'(signed'(word[CENTRE_BIT +: 16]))};
+  assign step_operand = {19'(step_imaginary), 19'(step_real)};
+
+  for (genvar index = 0; index < 2; index++) begin : g_update
+    iqc_prefix_add #(
+      .WIDTH (19)
+    ) u_subtract (
+      .a         (tap_operand[index]),
+      .b         (~step_operand[index]),
+      .carry_in  (1'b1),
+      .sum       (difference[index]),
+      .carry_out ()
+    );
+  end
+
+  assign updated_tap = {saturate_tap(difference[1]), saturate_tap(difference[0])};
+
   // word buffer
   // The word loads on the arbiters' read-done flags rather than on the state and request_done,
   // which keeps the gate's enable within two gates of registers.
-  assign updated_tap = {apply_step(word[CENTRE_BIT+16 +: 16], step_imaginary), apply_step(word[CENTRE_BIT +: 16], step_real)};
-  assign word_load   = (|read_done) | update_centre;
+  assign word_load = (|read_done) | update_centre;
 
   always_comb begin
     rdata_picked = '0;
