@@ -315,6 +315,12 @@ keeps ring and LMS words out of each other's sets and out of the shared write
 buffer. Words that the ring stored in a masked channel's buffer before capture
 start, without their word 3, are dropped by the LMS write-back.
 
+The sequencer keeps the channel in process as a one-hot register for each group
+of selects that it drives (the capture stream, the correlator's results, and
+the LMS's read data and requests), so that each copy can stand beside its
+selects. The LMS takes the requests to the four coefficient arbiters from
+registers loaded with its own one-hot state.
+
 Capture words
 ~~~~~~~~~~~~~
 
@@ -324,6 +330,9 @@ RAM        bits 15:0       bits 30:16    bit 31          rest
 raw        I in 11:0       Q in 27:16    ``raw_valid``   zero
 corrected  I in 13:0       Q in 29:16    ``out_valid``   zero
 =========  ==============  ============  ==============  ==========
+
+Each of the eight capture RAMs takes its select and write enable from
+registers of its own.
 
 Tone NCO
 ~~~~~~~~
@@ -349,6 +358,11 @@ The sums are exact. The results are ``D = sat16(rnd(Dacc, 18))`` and
 ``I = sat16(rnd(Iacc, 18))`` per component, and they stay readable in the
 CORR registers until the next run.
 
+Each product comes from radix-4 Booth partial products in a carry-save tree,
+and each sum adds its two products through one carry-save row into a single
+adder. The sums clear from registers of their own on the cycle after the
+sequencer starts a pass.
+
 LMS update
 ~~~~~~~~~~
 
@@ -361,6 +375,12 @@ fields of the set are written back as they were read. The update moves
 the loop converges while ``A**2 < 2**(s+9)``. The reset value of 14 converges
 for every tone up to full scale and takes a full-scale tone most of the way
 in one run.
+
+The LMS forms the four products of g in turn on one 16 x 16 multiplier, whose
+Booth partial products stay in carry-save form until the product's adder. The
+half that ``rnd`` adds enters the adder of g with the first product of each
+component, so the rounding itself is a shift, and the centre tap's new value
+comes from a parallel-prefix subtractor.
 
 Ring interface
 --------------
