@@ -23,7 +23,7 @@ module capture #(
   output logic             done,
   output logic [3:0]       all_valid,
   input  logic             stream_request,
-  input  logic [1:0]       stream_channel,
+  input  logic [3:0]       stream_channel,
   input  logic [7:0]       stream_address,
   output logic [27:0]      stream_word,
   input  logic             ring_read_open,
@@ -55,8 +55,8 @@ module capture #(
 
   logic [3:0]       raw_select;
   logic [3:0]       corrected_select;
-  logic             raw_write;
-  logic             corrected_write;
+  logic [3:0]       raw_write;
+  logic [3:0]       corrected_write;
   logic [7:0]       raw_address;
   logic [7:0]       corrected_address;
 
@@ -66,6 +66,9 @@ module capture #(
   logic [3:0][31:0] corrected_rdata;
   logic [3:0][24:0] raw_held;
   logic [3:0][28:0] corrected_held;
+  logic [24:0]      raw_picked;
+  logic [28:0]      corrected_picked;
+  logic [27:0]      stream_picked;
 
   // capture sequence
   assign next_count        = start ? 9'd0 : capture_count + 9'd1;
@@ -96,7 +99,7 @@ module capture #(
       all_valid <= 4'hF;
     end else begin
       for (int channel = 0; channel < 4; channel++) begin
-        if (corrected_select[channel] && corrected_write && !corrected_data[channel][28]) begin
+        if (corrected_select[channel] && corrected_write[channel] && !corrected_data[channel][28]) begin
           all_valid[channel] <= 1'b0;
         end
       end
@@ -125,18 +128,19 @@ module capture #(
 
   // RAM controls
   // These drive the RAM pins directly, so they clear on the two-flop reset, which asserts on a
-  // clock edge and never inside a RAM's sampling window.
+  // clock edge and never inside a RAM's sampling window. Each RAM has write enables of its own,
+  // so that they stand beside it.
   always_ff @(posedge clk or negedge ram_rst_n) begin
     if (!ram_rst_n) begin
       raw_select        <= '0;
       corrected_select  <= '0;
-      raw_write         <= 1'b0;
-      corrected_write   <= 1'b0;
+      raw_write         <= '0;
+      corrected_write   <= '0;
       raw_address       <= '0;
       corrected_address <= '0;
     end else begin
-      raw_write       <= raw_capture;
-      corrected_write <= corrected_capture;
+      raw_write       <= {4{raw_capture}};
+      corrected_write <= {4{corrected_capture}};
       for (int channel = 0; channel < 4; channel++) begin
         if (raw_capture) begin
           raw_select[channel] <= mask[channel];
@@ -146,7 +150,7 @@ module capture #(
         if (corrected_capture) begin
           corrected_select[channel] <= mask[channel];
         end else if (stream_request) begin
-          corrected_select[channel] <= (stream_channel == 2'(channel));
+          corrected_select[channel] <= stream_channel[channel];
         end else begin
           corrected_select[channel] <= ring_issue && ring_select == {2'(channel), 1'b1};
         end
@@ -167,8 +171,8 @@ module capture #(
   end
 
   always_ff @(posedge clk) begin
-    raw_returning       <= raw_select & {4{~raw_write}};
-    corrected_returning <= corrected_select & {4{~corrected_write}};
+    raw_returning       <= raw_select & ~raw_write;
+    corrected_returning <= corrected_select & ~corrected_write;
   end
 
   // RAMs
@@ -176,7 +180,7 @@ module capture #(
     .clk       (clk),
     .test_mode (test_mode),
     .select    (raw_select[0]),
-    .write     (raw_write),
+    .write     (raw_write[0]),
     .addr      (raw_address),
     .wdata     ({raw_data[0][24], 3'd0, raw_data[0][23:12], 4'd0, raw_data[0][11:0]}),
     .rdata     (raw_rdata[0])
@@ -186,7 +190,7 @@ module capture #(
     .clk       (clk),
     .test_mode (test_mode),
     .select    (raw_select[1]),
-    .write     (raw_write),
+    .write     (raw_write[1]),
     .addr      (raw_address),
     .wdata     ({raw_data[1][24], 3'd0, raw_data[1][23:12], 4'd0, raw_data[1][11:0]}),
     .rdata     (raw_rdata[1])
@@ -196,7 +200,7 @@ module capture #(
     .clk       (clk),
     .test_mode (test_mode),
     .select    (raw_select[2]),
-    .write     (raw_write),
+    .write     (raw_write[2]),
     .addr      (raw_address),
     .wdata     ({raw_data[2][24], 3'd0, raw_data[2][23:12], 4'd0, raw_data[2][11:0]}),
     .rdata     (raw_rdata[2])
@@ -206,7 +210,7 @@ module capture #(
     .clk       (clk),
     .test_mode (test_mode),
     .select    (raw_select[3]),
-    .write     (raw_write),
+    .write     (raw_write[3]),
     .addr      (raw_address),
     .wdata     ({raw_data[3][24], 3'd0, raw_data[3][23:12], 4'd0, raw_data[3][11:0]}),
     .rdata     (raw_rdata[3])
@@ -216,7 +220,7 @@ module capture #(
     .clk       (clk),
     .test_mode (test_mode),
     .select    (corrected_select[0]),
-    .write     (corrected_write),
+    .write     (corrected_write[0]),
     .addr      (corrected_address),
     .wdata     ({corrected_data[0][28], 1'b0, corrected_data[0][27:14], 2'd0, corrected_data[0][13:0]}),
     .rdata     (corrected_rdata[0])
@@ -226,7 +230,7 @@ module capture #(
     .clk       (clk),
     .test_mode (test_mode),
     .select    (corrected_select[1]),
-    .write     (corrected_write),
+    .write     (corrected_write[1]),
     .addr      (corrected_address),
     .wdata     ({corrected_data[1][28], 1'b0, corrected_data[1][27:14], 2'd0, corrected_data[1][13:0]}),
     .rdata     (corrected_rdata[1])
@@ -236,7 +240,7 @@ module capture #(
     .clk       (clk),
     .test_mode (test_mode),
     .select    (corrected_select[2]),
-    .write     (corrected_write),
+    .write     (corrected_write[2]),
     .addr      (corrected_address),
     .wdata     ({corrected_data[2][28], 1'b0, corrected_data[2][27:14], 2'd0, corrected_data[2][13:0]}),
     .rdata     (corrected_rdata[2])
@@ -246,7 +250,7 @@ module capture #(
     .clk       (clk),
     .test_mode (test_mode),
     .select    (corrected_select[3]),
-    .write     (corrected_write),
+    .write     (corrected_write[3]),
     .addr      (corrected_address),
     .wdata     ({corrected_data[3][28], 1'b0, corrected_data[3][27:14], 2'd0, corrected_data[3][13:0]}),
     .rdata     (corrected_rdata[3])
@@ -287,8 +291,15 @@ module capture #(
   end
 
   // correlator stream
+  always_comb begin
+    stream_picked = '0;
+    for (int channel = 0; channel < 4; channel++) begin
+      stream_picked |= corrected_held[channel][27:0] & {28{stream_channel[channel]}};
+    end
+  end
+
   always_ff @(posedge clk) begin
-    stream_word <= corrected_held[stream_channel][27:0];
+    stream_word <= stream_picked;
   end
 
   // ring read data
