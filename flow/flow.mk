@@ -17,15 +17,13 @@ TOP_SETTINGS := $(FLOW_COMMON) flow/mwanza_iqc/config.tcl flow/mwanza_iqc/scan_c
 	constraints/mwanza_iqc/func.sdc constraints/mwanza_iqc/shift.sdc
 PARTITION_VIEWS := $(CHANNEL)/iqc_channel.lef $(foreach corner,slow typ fast,$(CHANNEL)/iqc_channel_$(corner).lib)
 
-# A trial of the faster grade runs the whole flow in a folder of its own at another clk_dsp period,
-# for example make flow BUILD=build/grade CLK_DSP_PERIOD=6.06. The SDCs read it from the
-# environment, and it enters every stage's command, so a stage never passes for another period's.
-GRADE_PERIOD = $(if $(CLK_DSP_PERIOD),CLK_DSP_PERIOD=$(CLK_DSP_PERIOD))
-ifneq ($(CLK_DSP_PERIOD),)
-ifeq ($(BUILD),build)
-$(error CLK_DSP_PERIOD needs a BUILD folder of its own, away from the 150 MHz layout)
-endif
-endif
+# clk_dsp period
+# Release 2.0 is one layout per level, signed off at 150 MHz and at 165 MHz, so every stage builds
+# and times it at the faster clock. The SDCs read the period from the environment, and it enters
+# every stage's command, so a stage never passes for another period's. It is not exported: the
+# 150 MHz sign-off reads the same SDCs and must take their own 6.667 ns.
+CLK_DSP_PERIOD ?= 6.06
+LAYOUT_PERIOD = CLK_DSP_PERIOD=$(CLK_DSP_PERIOD)
 
 # Repair after the clock tree works on the slow and the fast corner together.
 REPAIR_CORNERS := CORNERS="slow fast"
@@ -37,7 +35,7 @@ define synth_stage
 $(STAMP) $(or $(4),$(BUILD)/$(1))/stamps/1_synth --log $(or $(4),$(BUILD)/$(1))/logs/1_synth.log \
 	--inputs $(2) constraints/$(1)/func.sdc $(SYNTH_SCRIPT) --outputs $(or $(4),$(BUILD)/$(1))/1_synth.v -- \
 	env SYNTH_TOP=$(1) SYNTH_OUT=$(or $(4),$(BUILD)/$(1)) SYNTH_SDC=constraints/$(1)/func.sdc \
-	SYNTH_FILES="$(2)" $(3) $(GRADE_PERIOD) $(SYNTH)
+	SYNTH_FILES="$(2)" $(3) $(LAYOUT_PERIOD) $(SYNTH)
 python3 flow/count_cells.py $(or $(4),$(BUILD)/$(1))/1_synth.v | tee $(or $(4),$(BUILD)/$(1))/1_synth_count.txt
 endef
 
@@ -45,7 +43,7 @@ endef
 define layout_stage
 $(STAMP) $(or $(7),$(BUILD)/$(1))/stamps/$(2) --log $(or $(7),$(BUILD)/$(1))/logs/$(2).log \
 	--inputs $(3) $(5) --outputs $(4) -- \
-	env LEVEL=$(1) RESULTS=$(or $(7),$(BUILD)/$(1)) PARTITION_RESULTS=$(or $(8),$(CHANNEL)) $(6) $(GRADE_PERIOD) $(PNR) $(5)
+	env LEVEL=$(1) RESULTS=$(or $(7),$(BUILD)/$(1)) PARTITION_RESULTS=$(or $(8),$(CHANNEL)) $(6) $(LAYOUT_PERIOD) $(PNR) $(5)
 endef
 
 # $(call place_stages,LEVEL,SETTINGS,PARTITION)

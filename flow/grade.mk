@@ -1,11 +1,12 @@
-# Trial layout of a faster grade, and its failing endpoints in classes
+# Trial layout at a clk_dsp period of choice, and its failing endpoints in classes
 #
 #   make grade                          clk_dsp at 6.06 ns in build/grade
 #   make grade GRADE_CLK_PERIOD=6.25    another period, in the same folder
 #
-# The whole flow, the block's models and the flat timing check run at the grade's period in a
-# folder of their own. Endpoints within GRADE_MARGIN of failing are then listed for the partition,
-# the top and the flat block, and flow/grade_classes.py classes them into GRADE_BUILD/grade_classes.txt.
+# The whole flow, the block's models and the flat timing check run at the trial's period in a
+# folder of their own, never the main build's. Endpoints within GRADE_MARGIN of failing are then
+# listed for the partition, the top and the flat block, and flow/grade_classes.py classes them into
+# GRADE_BUILD/grade_classes.txt.
 # The block's slow model is also written again beside the timer's own minimum period, for the grade
 # and for release 1.2's hand-off in GRADE_REFERENCE, under GRADE_BUILD/model.
 
@@ -21,7 +22,9 @@ GRADE_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(GRAD
 
 .PHONY: grade grade-layout grade-flat grade-paths grade-model grade-model-reference
 
+# A trial in the main build's folder would replace the release's layout with another period's.
 grade-layout:
+	test "$(abspath $(GRADE_BUILD))" != "$(abspath $(BUILD))"
 	$(MAKE) --no-print-directory flow views-top BUILD=$(GRADE_BUILD) CLK_DSP_PERIOD=$(GRADE_CLK_PERIOD)
 
 # The flat check fails at a period that the layout misses, which is what a trial may find, so its
