@@ -11,8 +11,10 @@ set port [$block findBTerm clk_scan]
 # every buffer between the pin and the muxes
 set repair_buffers {}
 set net [$port getNet]
-while {[$net getITermCount] == 1} {
-    set load [[lindex [$net getITerms] 0] getInst]
+while 1 {
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    if {[llength $loads] != 1} break
+    set load [[lindex $loads 0] getInst]
     if {$load in $roots || ![string match sg13g2_buf_* [[$load getMaster] getName]]} break
     lappend repair_buffers [$load getName]
     set net [[$load findITerm X] getNet]
