@@ -3,17 +3,26 @@
 
 # clock tree
 # The tree builder spends skew on timing unless -max_skew bounds it. Sinks take the fanout limit
-# of the cells' Liberty, so clusters stay at cluster_size or less.
+# of the cells' Liberty, so clusters stay at cluster_size or less. A clock latency set on a sink
+# beforehand is built into the tree as skew and then taken off the sink (-latency_as_skew).
 proc build_clock_tree {cluster_size max_skew sink_slew} {
     clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew \
-        -max_sink_slew $sink_slew -apply_ndr none
+        -max_sink_slew $sink_slew -apply_ndr none -latency_as_skew
+}
+
+# global placement from a seed
+# The placer's own seed draws another placement of the same netlist. Its default is 1.
+proc place_from_seed {density seed} {
+    global_placement -timing_driven -routability_driven -density $density -random_seed $seed
 }
 
 # design repair on nets under case analysis
 # scan_en and test_mode are held by case analysis in func, and get a buffer tree only with
-# -case_ports.
+# -case_ports. A slew limit that is already tighter than the margin leaves, such as the RAM pins',
+# keeps its own value with -spare_tight_limits.
 proc repair_limits {slew_margin cap_margin wire_length} {
-    repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $wire_length
+    repair_design -case_ports -spare_tight_limits -slew_margin $slew_margin -cap_margin $cap_margin \
+        -max_wire_length $wire_length
 }
 
 # failing paths, by register, for the run records
@@ -31,8 +40,8 @@ proc repair_routed {rules setup_margin hold_margin} {
 # global routing on the layers' own tracks
 # Without -keep_to_tracks the router takes closer tracks on the upper layers as a last resort once
 # it finds the die full, which changes the capacity that its overflow is counted against.
-proc route_on_tracks {report} {
-    global_route -congestion_report_file $report -keep_to_tracks -verbose
+proc route_on_tracks {report {allow_congestion 0}} {
+    global_route -congestion_report_file $report -keep_to_tracks -verbose {*}[expr {$allow_congestion ? "-allow_congestion" : ""}]
 }
 
 # antenna repair in metal alone
