@@ -39,14 +39,22 @@ if {[llength $ram_clock_pins] > 0} {
 # A partition counts its input pins from the mean clock arrival of its own registers and takes
 # half the period after it, so the top's side of a path from a port to a partition pin gets the
 # other half. The partition's timing view checks only against the whole period, so the flow holds
-# those paths to their half here, and pads hold into the partitions' pins by the RAMs' margin.
+# those paths to their half, and pads hold into the partitions' pins by the RAMs' margin.
 if {$level eq "mwanza_iqc"} {
     set partition_inputs [get_pins -quiet -of_objects [get_cells -quiet u_channel*] -filter "direction == input"]
     set_clock_uncertainty -hold $partition_hold_uncertainty [get_pins -quiet u_channel*/clk_dsp]
-    if {[info exists ::clock_tree_built] && $::clock_tree_built && $mode eq "func"} {
-        set budget [expr {[mean_clock_arrival clk_dsp [lindex $corners 0]] + [get_property [get_clocks clk_dsp] period] / 2}]
-        set_max_delay $budget -ignore_clock_latency -from [all_inputs] -to $partition_inputs
-    }
+}
+
+# A stage sets the budget behind the tree once its wires have parasitics. Without them the mean
+# arrival at the top read 1.45 ns against 1.86 ns on placed wires and 2.02 ns extracted, while the
+# port's own delay counts from a register's arrival with its wires, so every port path to a
+# partition pin missed by that much.
+proc budget_partition_inputs {} {
+    global level mode corners partition_inputs
+    if {$level ne "mwanza_iqc" || $mode ne "func"} return
+    set budget [expr {[mean_clock_arrival clk_dsp [lindex $corners 0]] + [get_property [get_clocks clk_dsp] period] / 2}]
+    set_max_delay $budget -ignore_clock_latency -from [all_inputs] -to $partition_inputs
+    puts [format "partition inputs: %.3f ns from the clock edge" $budget]
 }
 
 # shift as a second mode

@@ -17,6 +17,7 @@ set ::clock_tree_built 1
 source flow/constraints.tcl
 if {$level eq "mwanza_iqc"} { source flow/mwanza_iqc/ring_balance.tcl }
 estimate_parasitics -placement
+budget_partition_inputs
 
 # repair on the tree
 repair_timing -setup -skip_pin_swap -setup_margin $tree_setup_margin

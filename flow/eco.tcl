@@ -17,6 +17,7 @@ if {[info exists ::env(ECO_SPEF)] && [file isfile $::env(ECO_SPEF)]} {
 } else {
     extract_parasitics -ext_model_file $rc_rules_slow
 }
+budget_partition_inputs
 report_worst_slack -max -digits 3 > $report.before
 report_worst_slack -min -digits 3 >> $report.before
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report.before

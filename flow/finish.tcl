@@ -11,6 +11,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # repair on extracted wires
 # Each round extracts with the slow corner's capacitance, repairs, routes the touched nets again and
 # keeps the round only if it gains.
+extract_parasitics -ext_model_file $rc_rules_slow
+budget_partition_inputs
 repair_routed $rc_rules_slow $route_setup_margin $hold_margin
 
 # The spare outputs' keep-outs (flow/global_route.tcl) are the level's only routing obstructions.

@@ -25,6 +25,7 @@ route_on_tracks $report.first.congestion.rpt
 
 # repair on routed estimates
 estimate_parasitics -global_routing
+budget_partition_inputs
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -setup_margin $route_setup_margin
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
