@@ -21,7 +21,9 @@ file mkdir [file dirname $report]
 # The router writes a congestion report only for a route with overflow, so none may stand from an
 # earlier run.
 file delete -force $report.first.congestion.rpt $report.congestion.rpt
-route_on_tracks $report.first.congestion.rpt
+# The first route only gives repair its estimates, so it may end with overflow. At 6.06 ns some
+# placements stopped here on 50 to 60 tracks.
+route_on_tracks $report.first.congestion.rpt 1
 
 # repair on routed estimates
 estimate_parasitics -global_routing
