@@ -44,7 +44,11 @@ set spare_reach 100.0
 set port_buffer_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # cells that layout may not add
+# Repair takes no x1 buffer. At 6.06 ns the wire-length repeaters and timing repair's buffers were
+# buf_1 cells on 400 um of placed wire, which the routes stretched to slews of 1.2 to 1.8 ns: half
+# of the top's drivers above 1 ns after routing.
 set layout_dont_use {
+    sg13g2_buf_1
     sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sighold
     sg13g2_antennanp sg13g2_decap_* sg13g2_fill_* sg13g2_ebufn_* sg13g2_einvn_*
 }

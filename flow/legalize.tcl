@@ -33,7 +33,7 @@ puts "port buffers kept from repair: [llength $port_buffers]"
 # slew, load, fanout and wire length
 # scan_en and test_mode stand under case analysis in func, and get their buffer trees here too.
 estimate_parasitics -placement
-repair_limits 10 10 $max_wire_length
+repair_limits $slew_margin $cap_margin $max_wire_length
 
 detailed_placement
 

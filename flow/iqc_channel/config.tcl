@@ -58,7 +58,12 @@ set ram_strap_width 2.0
 set ram_strap_pitch 20.0
 
 # placement
+# The partition's paths run through short wires, and its worst stages had slews under 0.35 ns at
+# 6.06 ns, so design repair keeps only 10% of the kit's limits in hand. Margins like the top's cost
+# the partition 0.1 ns at placement for 700 buffers.
 set max_wire_length 0
+set slew_margin 10
+set cap_margin 10
 
 # spare clusters beside the output registers and the coefficient control
 # The write buffer's words and the RAM read registers belong to the data path, and are left out.

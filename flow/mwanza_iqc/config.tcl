@@ -78,6 +78,14 @@ set ram_strap_pitch 20.0
 set max_wire_length 400
 set place_density 0.62
 
+# Control paths failed at 6.06 ns through x1 gates driving 45 to 230 fF at 0.7 to 1.8 ns a stage,
+# well inside the kit's limits of 2.5 ns and 0.3 pF. By the slow Liberty an x1 gate stays within
+# 0.5 ns up to 17 to 53 fF, about 50 to 230 um of wire. Design repair, at placement and on the
+# global routes, keeps 60% of the slew limit and 70% of the load limit in hand (1.0 ns, and 90 fF
+# on an x1 cell). At 76% and 85% it added 1,000 to 1,600 cells and the global route overflowed.
+set slew_margin 60
+set cap_margin 70
+
 # spare clusters beside the gate controller and the ring port
 set spare_groups {
     gate_controller u_gate_ctrl.*
