@@ -26,7 +26,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report.
 # Fill comes out first, so that new and larger cells find room. Each round of the repair routes the
 # touched nets again and is undone if it loses.
 remove_fillers
-repair_routed $rc_rules_slow $route_setup_margin $hold_margin
+repair_routed $rc_rules_slow $routed_setup_margin $hold_margin
 filler_placement $fill_cells
 global_connect
 check_placement

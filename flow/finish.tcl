@@ -13,7 +13,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # keeps the round only if it gains.
 extract_parasitics -ext_model_file $rc_rules_slow
 budget_partition_inputs
-repair_routed $rc_rules_slow $route_setup_margin $hold_margin
+repair_routed $rc_rules_slow $routed_setup_margin $hold_margin
 
 # The spare outputs' keep-outs (flow/global_route.tcl) are the level's only routing obstructions.
 set block [ord::get_db_block]

@@ -32,7 +32,7 @@ global_route -start_incremental
 # Slew and load are repaired again on the routed lengths, without the wire length limit, which on
 # the routes' detours asked for a thousand repeaters more and crowded the global route.
 repair_limits $slew_margin $cap_margin 0
-repair_timing -setup -skip_pin_swap -setup_margin $route_setup_margin
+repair_timing -setup -skip_pin_swap -setup_margin $global_route_setup_margin
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

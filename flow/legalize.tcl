@@ -40,7 +40,7 @@ detailed_placement
 # setup repair on ideal clocks
 # Sizing and buffering only. Logic and pin order stay as synthesized, so the equivalence proof
 # pairs every cone without rebuilds.
-repair_timing -setup -skip_pin_swap -setup_margin 0.05
+repair_timing -setup -skip_pin_swap -setup_margin $place_setup_margin
 detailed_placement
 check_placement
 

@@ -65,6 +65,11 @@ set max_wire_length 0
 set slew_margin 10
 set cap_margin 10
 
+# setup margins
+# Sign-off read the partition 0.085 ns above the flow in releases 1.1 and 1.2, so the flow's own
+# 0.05 ns, with 0.1 ns on the tree, leaves room enough.
+set place_setup_margin 0.05
+
 # spare clusters beside the output registers and the coefficient control
 # The write buffer's words and the RAM read registers belong to the data path, and are left out.
 set spare_groups {
@@ -104,7 +109,10 @@ set ram_hold_uncertainty 0.15
 # Metal2 also carries the cells' pin access, and its busiest 1% of gcells were filled to under 50%:
 # 0.2.
 set layer_adjustments {Metal2 0.2 Metal3 0.05 Metal4 0.05 Metal5 0.05}
-set route_setup_margin 0.05
+set global_route_setup_margin 0.05
+
+# routed repair
+set routed_setup_margin 0.05
 
 # antennas
 set antenna_cell sg13g2_antennanp

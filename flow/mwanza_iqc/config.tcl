@@ -86,6 +86,12 @@ set place_density 0.62
 set slew_margin 60
 set cap_margin 70
 
+# setup margins
+# Sign-off read the top's worst path 0.05 ns below the flow in release 1.3 (+0.067 against
+# +0.119 ns) and 0.07 ns above it in release 1.2, so repair aims at 0.1 ns on routed wires and on
+# the global routes, and 0.05 ns further ahead on the tree's and the placement's estimates.
+set place_setup_margin 0.15
+
 # spare clusters beside the gate controller and the ring port
 set spare_groups {
     gate_controller u_gate_ctrl.*
@@ -114,7 +120,7 @@ set ring_delay_step 0.5
 set tree_cluster_size 8
 set tree_max_skew 0.15
 set tree_sink_slew 0.25
-set tree_setup_margin 0.1
+set tree_setup_margin 0.15
 
 # hold
 # Every hold check gets 0.05 ns of margin in layout, and the capture RAMs and the partitions' pins
@@ -133,7 +139,10 @@ set partition_hold_uncertainty 0.15
 # gcell holds two or three of its tracks between the straps, 0.1 rounded that down to one or two,
 # and detailed routing filled every track left between the straps.
 set layer_adjustments {Metal2 0.2 Metal3 0.05 Metal4 0.05 Metal5 0.0 TopMetal1 0.0}
-set route_setup_margin 0.05
+set global_route_setup_margin 0.1
+
+# routed repair
+set routed_setup_margin 0.1
 
 # antennas
 set antenna_cell sg13g2_antennanp
