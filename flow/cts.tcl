@@ -8,6 +8,15 @@ set_dont_use $layout_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 if {$level eq "mwanza_iqc"} { source flow/mwanza_iqc/scan_clock.tcl }
+
+# early RAM clocks
+# Each RAM kind's clock pins take a latency that ram_clock_early gives, ahead of the rest of the
+# tree. The tree builder builds it in as skew and takes it off the pins again.
+foreach {pattern early} $ram_clock_early {
+    set rams [get_cells -hierarchical $pattern -filter "ref_name == $ram_master"]
+    set_clock_latency [expr {-$early}] [get_pins -of_objects $rams -filter "name == A_CLK"]
+    puts [format "early RAM clocks: %d RAMs of %s %.3f ns ahead" [llength $rams] $pattern $early]
+}
 build_clock_tree $tree_cluster_size $tree_max_skew $tree_sink_slew
 
 # port budgets

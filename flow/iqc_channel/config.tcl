@@ -95,6 +95,13 @@ set tree_max_skew 0.1
 set tree_sink_slew 0.25
 set tree_setup_margin 0.1
 
+# early RAM clocks
+# A coefficient RAM's clock-to-output takes 5.46 ns of the 6.06, so its read into the register at
+# its pins had +0.066 ns, while the path from band_load into the lower RAM's address had +0.14 ns.
+# Both RAMs' clocks therefore arrive 0.04 ns ahead of their output registers', which balances the
+# two at about +0.10 ns.
+set ram_clock_early {u_coef_ram_* 0.04}
+
 # hold
 # Every hold check gets 0.05 ns of margin in layout, and the RAMs 0.1 ns more than the SDC's
 # 0.05 ns uncertainty.

@@ -122,6 +122,14 @@ set tree_max_skew 0.15
 set tree_sink_slew 0.25
 set tree_setup_margin 0.15
 
+# early RAM clocks
+# A capture RAM's clock-to-output takes 5.13 to 5.44 ns at the slow corner, so its read failed by
+# 0.017 ns at 6.06 ns with no wire in the path, its clock arriving 0.133 ns after its register's.
+# Every capture RAM's clock arrives 0.4 ns ahead of its output registers', which leaves the read
+# about 0.3 ns. The paths into the RAMs then need that much in hand, which their enables have once
+# each comes from a register copy beside its RAM.
+set ram_clock_early {u_capture.u_ram_* 0.4}
+
 # hold
 # Every hold check gets 0.05 ns of margin in layout, and the capture RAMs and the partitions' pins
 # 0.1 ns more than the SDC's 0.05 ns uncertainty.
