@@ -25,6 +25,12 @@ PARTITION_VIEWS := $(CHANNEL)/iqc_channel.lef $(foreach corner,slow typ fast,$(C
 CLK_DSP_PERIOD ?= 6.06
 LAYOUT_PERIOD = CLK_DSP_PERIOD=$(CLK_DSP_PERIOD)
 
+# Other placements of the same netlist show how far the results move with placement alone.
+# PLACE_VARIANT=N draws the global placer's seed anew, for example make route-top BUILD=build/p1
+# PLACE_VARIANT=1. It enters the command of global placement alone, and 0 is the release's own.
+PLACE_VARIANT ?= 0
+PLACE_SEED = $(if $(filter-out 0,$(PLACE_VARIANT)),PLACE_VARIANT=$(PLACE_VARIANT))
+
 # Repair after the clock tree works on the slow and the fast corner together.
 REPAIR_CORNERS := CORNERS="slow fast"
 
@@ -51,7 +57,7 @@ define place_stages
 $(call layout_stage,$(1),2_1_floorplan,$(BUILD)/$(1)/1_synth.v $(2) $(3),$(BUILD)/$(1)/2_1_floorplan.odb,flow/$(1)/floorplan.tcl)
 $(call layout_stage,$(1),2_2_scan,$(BUILD)/$(1)/2_1_floorplan.odb $(2) $(3),$(BUILD)/$(1)/2_2_scan.odb,flow/scan_swap.tcl)
 $(call layout_stage,$(1),2_3_pdn,$(BUILD)/$(1)/2_2_scan.odb $(2) $(3),$(BUILD)/$(1)/2_3_pdn.odb,flow/$(1)/pdn.tcl)
-$(call layout_stage,$(1),3_1_global,$(BUILD)/$(1)/2_3_pdn.odb $(2) $(3),$(BUILD)/$(1)/3_1_global.odb,flow/global_place.tcl)
+$(call layout_stage,$(1),3_1_global,$(BUILD)/$(1)/2_3_pdn.odb $(2) $(3),$(BUILD)/$(1)/3_1_global.odb,flow/global_place.tcl,$(PLACE_SEED))
 $(call layout_stage,$(1),3_2_scan,$(BUILD)/$(1)/3_1_global.odb $(2) $(3),$(BUILD)/$(1)/3_2_scan.odb,flow/scan_stitch.tcl)
 $(call layout_stage,$(1),3_3_place,$(BUILD)/$(1)/3_2_scan.odb $(2) $(3),$(BUILD)/$(1)/3_3_place.odb $(BUILD)/$(1)/3_3_place.def,flow/legalize.tcl)
 $(call layout_stage,$(1),3_4_timing_func,$(BUILD)/$(1)/3_3_place.odb $(2) $(3),$(BUILD)/$(1)/reports/3_place_func_slow.summary,flow/report_timing.tcl,MODE=func)
