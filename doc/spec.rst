@@ -403,10 +403,14 @@ Clocks, resets and modes
 ======================  ==========  ==============================================
 clock                   period      drives
 ======================  ==========  ==============================================
-``clk_dsp``             6.667 ns    data path, calibration, registers
+``clk_dsp``             6.06 ns     data path, calibration, registers
 ``clk_ring``            40 ns       ``ring_if``'s ring side, asynchronous to clk_dsp
 ``clk_scan``            40 ns       both trees, in shift mode only
 ======================  ==========  ==============================================
+
+Release 2.0 builds each level's layout at 6.06 ns (165 MHz), and the same
+layout is signed off at 6.667 ns (150 MHz) as well. The SDCs keep 6.667 ns as
+their default, and the flow passes the faster period to every stage.
 
 The ``clk_dsp`` trunk passes through eight regional gates beside its root in the
 strip: ``ch0`` to ``ch3`` for the partitions, and ``calib`` (NCO, correlator,
@@ -581,6 +585,29 @@ has its own tree of 8-sink clusters, and the top's gates drive the strip's
 registers and RAMs. ``clk_ring`` has its root mux beside the ``clk_dsp`` root
 and is delayed at its root to the ``clk_dsp`` insertion, so that in shift mode,
 where both trees run on ``clk_scan``, the paths between them hold.
+
+Every RAM's clock is built into its tree ahead of the registers that take its
+read data, by 0.04 ns for the partition's coefficient RAMs and by 0.4 ns for
+the capture RAMs. The RAM's clock-to-output takes 5.1 to 5.5 ns of the 6.06 ns
+period at the slow corner, so the read needs the early clock, while the paths
+into the RAMs have the time to spare. The partition's offset is small because
+the path from its port ``band_load`` into a RAM's address has only the half
+period that a port path gets. The final timing lists each RAM's clock arrival against its output registers' and
+the slack on both sides of it (``reports/6_final_func.rams``).
+
+Layout flow
+-----------
+
+Repair in the partition keeps 10% of the kit's slew and load limits in hand.
+At the top it keeps 60% and 70% (1.0 ns, and 90 fF on an x1 cell), at
+placement and again on the global routes, because the top's control paths run
+through small gates on long wires across the strip. Repair adds no x1 buffer
+at either level. Setup repair aims at 0.05 ns in the partition (0.1 ns on the
+tree) and at 0.1 ns at the top on the routes (0.15 ns on the placement and the
+tree), which covers the difference between the flow's extraction and
+sign-off's at the top. The half-period budgets of the partitions' input pins
+are set once a stage has its wires' parasitics. ``PLACE_VARIANT`` gives another
+placement of the same netlist from a new seed of the global placer.
 
 Spare cells and decoupling
 --------------------------
