@@ -54,6 +54,8 @@ grade_165           iqc_channel  routed at 6.06 ns, 710adc2    +0.064   0       
 grade_165           mwanza_iqc   routed at 6.06 ns, 710adc2    -0.015   -0.015  +0.068  0         0
 grade_165           iqc_channel  routed at 6.06 ns, a898ced    +0.066   0       +0.083  0         0    393,413
 grade_165           mwanza_iqc   routed at 6.06 ns, a898ced    -1.198   -9.978  +0.065  12        0    310,311
+flow_165            iqc_channel  routed at 6.06 ns, f51f715    +0.078   0       +0.072  0         0    399,335
+flow_165            mwanza_iqc   routed at 6.06 ns, f51f715    -0.647   -1.572  +0.070  0         0    324,583
 ==================  ===========  ============================  =======  ======  ======  ========  ===  ==========
 
 Figures marked * are synthesis's own estimate of the layout. Placement figures rest on ideal
@@ -69,7 +71,9 @@ Other records: ``eco.rst`` (release 1.2's symmetric output clamp on the partitio
 1.3, 1.2, 1.1 and 1.0, their clean-checkout runs and CI) and ``grade_165.rst`` (the 165 MHz grade's
 trial layout at 6.06 ns, its failing paths by class and the block model's minimum period). The
 ``grade_165`` rows are timed at 6.06 ns, and the first pair's route figures were not kept. The
-third pair is the current trial, with spare keep-outs in global routing.
+third pair is the current trial, with spare keep-outs in global routing. ``flow_165.rst`` sets the
+flow for release 2.0's layout at 6.06 ns (repair of slow stages, early RAM clocks, setup margins by
+stage, placement variants) on release 1.3's RTL. Its rows are the release's own placement.
 
 Congestion maps of the global route before and after the first pass of ``route_overflow``, written
 by ``flow/congestion_map.py``: ``congestion_channel_before.png``, ``congestion_channel_after.png``,
