@@ -105,7 +105,9 @@ capture, 8             0.381 to 0.542            0.135 to 0.191            +0.36
 
 The worst setup into the RAMs is +0.086 ns in the partition (``band_load``) and +1.745 ns at the
 top. Hold out of the RAMs is +1.589 ns or more at the fast corner. The offset is smaller at the
-fast corner because the tree's cells are faster there.
+fast corner because the tree's cells are faster there. The early clocks widen the trunk's skew.
+``make checks-trunk BUILD=build`` passed, with 0.702 ns across the block at the slow corner against
+the limit of 0.8 ns (0.571 ns in release 1.3), and 0.544 ns of it within the capture region.
 
 Placements
 ----------
@@ -133,8 +135,9 @@ Failed or not checked
   On release 1.3's RTL the paths into the RAMs have +1.745 ns anyway, so that was not needed here.
 - The partition's offset came out at 0.10 to 0.15 ns at the slow corner where 0.04 ns was
   planned, within the tree's own skew.
-- Sign-off, the flat check, the own checks, equivalence, GDS and the hand-off views were not run
-  on this layout, and no setting was judged on sign-off's extraction.
+- Sign-off, the flat check, the own checks other than the trunk report, equivalence, GDS and the
+  hand-off views were not run on this layout, and no setting was judged on sign-off's extraction.
+- The trunk's skew across the block now has 0.1 ns left to its limit.
 - The trials ran from the working tree before the commits. The committed settings equal those of
   ``build/e13v0`` to ``build/e13v3`` but for one change in the spare clusters, which there joined a
   placement region when their point fell in one. Variants 0 and 1 of the top read -0.607 and
