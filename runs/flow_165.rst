@@ -16,7 +16,7 @@ a top port to a partition pin to half the period after the mean clock arrival, a
 that budget right after the clock tree was built, before any wire had parasitics. The mean
 arrival then read 1.45 ns, against 1.86 ns on placed wires and 2.02 ns extracted, while the ports'
 own delays count from a register's arrival with its wires. Every ADC and scan path into a
-partition therefore missed by about 0.3 ns at 6.06 ns, and repair at every stage spent itself
+partition therefore missed by 0.25 to 0.33 ns at 6.06 ns, and repair at every stage spent itself
 on paths it could not mend. Each stage now sets the budget once its wires have parasitics
 (``flow/constraints.tcl``). With nothing else changed the top went from -1.198 ns to -0.039 ns,
 and to -0.006 ns in a second placement.
@@ -25,20 +25,22 @@ The remaining top misses ran through x1 gates and buf_1 repeaters driving 45 to 
 strip at 0.7 to 1.8 ns a stage, far inside the kit's limits of 2.5 ns and 0.3 pF. By the slow
 Liberty an x1 gate stays within 0.5 ns up to 17 to 53 fF, or about 50 to 230 um of wire. After
 routing, half of the top's drivers with a slew above 1 ns were buf_1 cells, most of them repeaters
-that repair had put on 400 um of placed wire. Repair now takes no x1 buffer, and at the top design repair keeps 60% of
-the slew limit and 70% of the load limit in hand (1.0 ns, 90 fF on an x1 cell), at placement and
-again on the global routes. The partition keeps 10%, since its paths run through short wires.
-Tighter margins cost more than they gave. At 76% and 85% the top gained nothing in two placements,
-and a third stopped at the first global route. A 0.6 ns slew limit in every repair stage added 1,600
-cells, and the final global route overflowed in both placements.
+that repair had put on 400 um of placed wire. Repair now takes no x1 buffer. At the top, design
+repair keeps 60% of the slew limit and 70% of the load limit in hand (1.0 ns, 90 fF on an x1
+cell), at placement and again on the global routes. The partition keeps 10%, since its paths run
+through short wires. Tighter margins cost more than they gave. At 76% and 85% the top gained
+nothing in two placements, and a third stopped at the first global route. A 0.6 ns slew limit in
+every repair stage added 1,600 cells, and the final global route overflowed in both placements.
 
 The RAM reads are now clocked early (``ram_clock_early``). Before the tree is built, each RAM's
 clock pin takes a negative latency, which the tree builder builds in as skew and takes off the pin
-again. The capture RAMs get 0.4 ns and the partition's coefficient RAMs 0.04 ns. Setup repair aims
-at 0.1 ns at the top on the global routes and routed wires and at 0.15 ns on the placement and
-the tree. Sign-off read the top 0.05 ns below the flow in release 1.3 and 0.07 ns above it in
-release 1.2. The partition keeps 0.05 ns (0.1 ns on the tree), since sign-off read it 0.085 ns
-above the flow in releases 1.1 and 1.2. ``PLACE_VARIANT=N`` draws the global placer's seed anew.
+again. The capture RAMs get 0.4 ns and the partition's coefficient RAMs 0.04 ns.
+
+Setup repair aims at 0.1 ns at the top on the global routes and routed wires and at 0.15 ns on the
+placement and the tree, because sign-off read the top 0.05 ns below the flow in release 1.3 and
+0.07 ns above it in release 1.2. The partition keeps 0.05 ns (0.1 ns on the tree), since sign-off
+read it 0.085 ns above the flow in releases 1.1 and 1.2. ``PLACE_VARIANT=N`` draws the global
+placer's seed anew.
 
 The top's control (``u_ring_if.u_dsp_port``, ``u_regfile``, ``u_cal_sequencer``) was also tried
 in a placement region, with the units' registers by module path and every gate whose loads all
