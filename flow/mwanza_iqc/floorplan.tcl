@@ -179,6 +179,10 @@ odb::dbBox_create $fence [expr {round(($middle - $fence_width / 2) * $dbu)}] [ex
 foreach inst $fenced { $fence addInst $inst }
 puts [format "clock root at %.2f %.2f, gate_ctrl fence %.1f x %.1f um for %d cells" $middle $root_y $fence_width $fence_height [llength $fenced]]
 
+# The ring port, register file and calibration sequencer are left to the placer. Each free column of
+# the strip serves the partition under it, and a region for them in one column pushed that
+# partition's coefficient arbiter and egress out, which overflowed global routing.
+
 # keep-outs
 # The channels beside and above the partitions carry their pins' wires, so no cell stands there.
 foreach channel {0 1 2} {
