@@ -3,8 +3,8 @@ Layout flow at 6.06 ns
 
 Release 2.0 builds one layout per level at 6.06 ns (165 MHz) and signs it off at 150 MHz as well.
 This record sets the flow for it, with the period of every stage, repair of slow stages, early
-RAM clocks, setup margins by stage and placement variants. Every run here laid out release 1.3's RTL,
-so the logic-depth misses that the RTL changes of release 2.0 address are still in it. The
+RAM clocks, setup margins by stage and placement variants. Every run here laid out release 1.3's
+RTL, so the logic-depth misses that the RTL changes of release 2.0 address are still in it. The
 starting point is ``grade_165.rst``'s run at a898ced. The flow as committed at e8f3a31, run with
 ``CLK_DSP_PERIOD=6.06`` in ``build/base``, gave the same figures.
 
