@@ -17,6 +17,7 @@ if {[info exists ::env(ECO_SPEF)] && [file isfile $::env(ECO_SPEF)]} {
 } else {
     extract_parasitics -ext_model_file $rc_rules_slow
 }
+budget_partition_inputs
 report_worst_slack -max -digits 3 > $report.before
 report_worst_slack -min -digits 3 >> $report.before
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report.before
@@ -25,7 +26,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report.
 # Fill comes out first, so that new and larger cells find room. Each round of the repair routes the
 # touched nets again and is undone if it loses.
 remove_fillers
-repair_routed $rc_rules_slow $route_setup_margin $hold_margin
+repair_routed $rc_rules_slow $routed_setup_margin $hold_margin
 filler_placement $fill_cells
 global_connect
 check_placement

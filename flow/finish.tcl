@@ -11,7 +11,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # repair on extracted wires
 # Each round extracts with the slow corner's capacitance, repairs, routes the touched nets again and
 # keeps the round only if it gains.
-repair_routed $rc_rules_slow $route_setup_margin $hold_margin
+extract_parasitics -ext_model_file $rc_rules_slow
+budget_partition_inputs
+repair_routed $rc_rules_slow $routed_setup_margin $hold_margin
 
 # The spare outputs' keep-outs (flow/global_route.tcl) are the level's only routing obstructions.
 set block [ord::get_db_block]

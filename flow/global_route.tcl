@@ -21,12 +21,18 @@ file mkdir [file dirname $report]
 # The router writes a congestion report only for a route with overflow, so none may stand from an
 # earlier run.
 file delete -force $report.first.congestion.rpt $report.congestion.rpt
-route_on_tracks $report.first.congestion.rpt
+# The first route only gives repair its estimates, so it may end with overflow. At 6.06 ns some
+# placements stopped here on 50 to 60 tracks.
+route_on_tracks $report.first.congestion.rpt 1
 
 # repair on routed estimates
 estimate_parasitics -global_routing
+budget_partition_inputs
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap -setup_margin $route_setup_margin
+# Slew and load are repaired again on the routed lengths, without the wire length limit, which on
+# the routes' detours asked for a thousand repeaters more and crowded the global route.
+repair_limits $slew_margin $cap_margin 0
+repair_timing -setup -skip_pin_swap -setup_margin $global_route_setup_margin
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

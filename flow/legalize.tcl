@@ -33,14 +33,14 @@ puts "port buffers kept from repair: [llength $port_buffers]"
 # slew, load, fanout and wire length
 # scan_en and test_mode stand under case analysis in func, and get their buffer trees here too.
 estimate_parasitics -placement
-repair_limits 10 10 $max_wire_length
+repair_limits $slew_margin $cap_margin $max_wire_length
 
 detailed_placement
 
 # setup repair on ideal clocks
 # Sizing and buffering only. Logic and pin order stay as synthesized, so the equivalence proof
 # pairs every cone without rebuilds.
-repair_timing -setup -skip_pin_swap -setup_margin 0.05
+repair_timing -setup -skip_pin_swap -setup_margin $place_setup_margin
 detailed_placement
 check_placement
 

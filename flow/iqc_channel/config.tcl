@@ -58,7 +58,17 @@ set ram_strap_width 2.0
 set ram_strap_pitch 20.0
 
 # placement
+# The partition's paths run through short wires, and its worst stages had slews under 0.35 ns at
+# 6.06 ns, so design repair keeps only 10% of the kit's limits in hand. Margins like the top's cost
+# the partition 0.1 ns at placement for 700 buffers.
 set max_wire_length 0
+set slew_margin 10
+set cap_margin 10
+
+# setup margins
+# Sign-off read the partition 0.085 ns above the flow in releases 1.1 and 1.2, so the flow's own
+# 0.05 ns, with 0.1 ns on the tree, leaves room enough.
+set place_setup_margin 0.05
 
 # spare clusters beside the output registers and the coefficient control
 # The write buffer's words and the RAM read registers belong to the data path, and are left out.
@@ -85,6 +95,13 @@ set tree_max_skew 0.1
 set tree_sink_slew 0.25
 set tree_setup_margin 0.1
 
+# early RAM clocks
+# A coefficient RAM's clock-to-output takes 5.46 ns of the 6.06, so its read into the register at
+# its pins had +0.066 ns, while the path from band_load into the lower RAM's address had +0.14 ns.
+# Both RAMs' clocks therefore arrive 0.04 ns ahead of their output registers', which balances the
+# two at about +0.10 ns.
+set ram_clock_early {u_coef_ram_* 0.04}
+
 # hold
 # Every hold check gets 0.05 ns of margin in layout, and the RAMs 0.1 ns more than the SDC's
 # 0.05 ns uncertainty.
@@ -99,7 +116,10 @@ set ram_hold_uncertainty 0.15
 # Metal2 also carries the cells' pin access, and its busiest 1% of gcells were filled to under 50%:
 # 0.2.
 set layer_adjustments {Metal2 0.2 Metal3 0.05 Metal4 0.05 Metal5 0.05}
-set route_setup_margin 0.05
+set global_route_setup_margin 0.05
+
+# routed repair
+set routed_setup_margin 0.05
 
 # antennas
 set antenna_cell sg13g2_antennanp

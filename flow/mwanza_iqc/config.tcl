@@ -78,6 +78,20 @@ set ram_strap_pitch 20.0
 set max_wire_length 400
 set place_density 0.62
 
+# Control paths failed at 6.06 ns through x1 gates driving 45 to 230 fF at 0.7 to 1.8 ns a stage,
+# well inside the kit's limits of 2.5 ns and 0.3 pF. By the slow Liberty an x1 gate stays within
+# 0.5 ns up to 17 to 53 fF, about 50 to 230 um of wire. Design repair, at placement and on the
+# global routes, keeps 60% of the slew limit and 70% of the load limit in hand (1.0 ns, and 90 fF
+# on an x1 cell). At 76% and 85% it added 1,000 to 1,600 cells and the global route overflowed.
+set slew_margin 60
+set cap_margin 70
+
+# setup margins
+# Sign-off read the top's worst path 0.05 ns below the flow in release 1.3 (+0.067 against
+# +0.119 ns) and 0.07 ns above it in release 1.2, so repair aims at 0.1 ns on routed wires and on
+# the global routes, and 0.05 ns further ahead on the tree's and the placement's estimates.
+set place_setup_margin 0.15
+
 # spare clusters beside the gate controller and the ring port
 set spare_groups {
     gate_controller u_gate_ctrl.*
@@ -106,7 +120,15 @@ set ring_delay_step 0.5
 set tree_cluster_size 8
 set tree_max_skew 0.15
 set tree_sink_slew 0.25
-set tree_setup_margin 0.1
+set tree_setup_margin 0.15
+
+# early RAM clocks
+# A capture RAM's clock-to-output takes 5.13 to 5.44 ns at the slow corner, so its read failed by
+# 0.017 ns at 6.06 ns with no wire in the path, its clock arriving 0.133 ns after its register's.
+# Every capture RAM's clock arrives 0.4 ns ahead of its output registers', which leaves the read
+# about 0.3 ns. The paths into the RAMs then need that much in hand, which their enables have once
+# each comes from a register copy beside its RAM.
+set ram_clock_early {u_capture.u_ram_* 0.4}
 
 # hold
 # Every hold check gets 0.05 ns of margin in layout, and the capture RAMs and the partitions' pins
@@ -125,7 +147,10 @@ set partition_hold_uncertainty 0.15
 # gcell holds two or three of its tracks between the straps, 0.1 rounded that down to one or two,
 # and detailed routing filled every track left between the straps.
 set layer_adjustments {Metal2 0.2 Metal3 0.05 Metal4 0.05 Metal5 0.0 TopMetal1 0.0}
-set route_setup_margin 0.05
+set global_route_setup_margin 0.1
+
+# routed repair
+set routed_setup_margin 0.1
 
 # antennas
 set antenna_cell sg13g2_antennanp
