@@ -11,6 +11,7 @@ IMAGE_TAPS := $(shell sed -n 's/.*localparam int IMAGE_TAPS = \([0-9]*\);.*/\1/p
 -include tools/tools.mk
 -include flow/flow.mk
 -include tb/sim.mk
+-include tests/arith/arith.mk
 -include model/model.mk
 -include checks/checks.mk
 
