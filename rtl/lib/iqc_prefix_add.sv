@@ -1,5 +1,6 @@
 // Kogge-Stone adder: the carry into each bit is the group generate of all bits below it, formed in
-// log2(WIDTH) levels of prefix cells. The carry in is merged into bit 0's generate.
+// log2(WIDTH - 1) levels of prefix cells over the lower WIDTH - 1 bits. The carry in is merged into
+// bit 0's generate, and the carry out takes one more cell on the top bit.
 module iqc_prefix_add #(
   parameter int WIDTH = 16
 ) (
@@ -10,27 +11,34 @@ module iqc_prefix_add #(
   output logic             carry_out
 );
 
-  localparam int LEVELS = $clog2(WIDTH);
+  localparam int SPAN_BITS = WIDTH - 1;
+  localparam int LEVELS = $clog2(SPAN_BITS);
 
-  logic [WIDTH-1:0]             propagate;
-  logic [WIDTH-1:0]             carry;
-  logic [LEVELS:0][WIDTH-1:0]   group_generate;
-  logic [LEVELS:0][WIDTH-1:0]   group_propagate;
+  logic [WIDTH-1:0] propagate;
+  logic [WIDTH-1:0] generate_bit;
+  logic [WIDTH-1:0] carry;
 
   // bit terms
   assign propagate = a ^ b;
-  assign group_generate[0] = (a & b) | {{(WIDTH - 1){1'b0}}, propagate[0] & carry_in};
-  assign group_propagate[0] = propagate;
+  assign generate_bit = a & b;
 
   // prefix levels
+  // The group generates are kept as nets, or synthesis folds the levels back into a ripple chain
+  // wherever its own estimate sees time to spare, which the layout need not give.
+  (* keep *) logic [LEVELS:0][SPAN_BITS-1:0] group_generate;
+  logic [LEVELS:0][SPAN_BITS-1:0]            group_propagate;
+
+  assign group_generate[0] = {generate_bit[SPAN_BITS-1:1], generate_bit[0] | (propagate[0] & carry_in)};
+  assign group_propagate[0] = propagate[SPAN_BITS-1:0];
+
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
     localparam int SPAN = 1 << level;
 
-    for (genvar i = 0; i < WIDTH; i++) begin : g_bit
+    for (genvar i = 0; i < SPAN_BITS; i++) begin : g_bit
       if (i >= SPAN) begin : g_merge
         assign group_generate[level+1][i] = group_generate[level][i] | (group_propagate[level][i] & group_generate[level][i-SPAN]);
         assign group_propagate[level+1][i] = group_propagate[level][i] & group_propagate[level][i-SPAN];
-      end else begin : g_keep
+      end else begin : g_pass
         assign group_generate[level+1][i] = group_generate[level][i];
         assign group_propagate[level+1][i] = group_propagate[level][i];
       end
@@ -38,8 +46,8 @@ module iqc_prefix_add #(
   end
 
   // sum
-  assign carry = {group_generate[LEVELS][WIDTH-2:0], carry_in};
+  assign carry = {group_generate[LEVELS], carry_in};
   assign sum = propagate ^ carry;
-  assign carry_out = group_generate[LEVELS][WIDTH-1];
+  assign carry_out = generate_bit[WIDTH-1] | (propagate[WIDTH-1] & carry[WIDTH-1]);
 
 endmodule
