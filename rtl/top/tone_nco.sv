@@ -15,6 +15,7 @@ module tone_nco (
 
   logic [15:0] step;
   logic [15:0] phase;
+  logic [15:0] phase_next;
   logic        clk_step;
   logic [1:0]  quadrant;
   logic [5:0]  offset;
@@ -111,11 +112,19 @@ module tone_nco (
   end
 
   // phase
+  iqc_prefix_add #(.WIDTH(16)) u_phase_add (
+    .a         (phase),
+    .b         (step),
+    .carry_in  (1'b0),
+    .sum       (phase_next),
+    .carry_out ()
+  );
+
   always_ff @(posedge clk) begin
     if (restart) begin
       phase <= 16'd0;
     end else if (advance) begin
-      phase <= phase + step;
+      phase <= phase_next;
     end
   end
 
