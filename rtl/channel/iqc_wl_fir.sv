@@ -21,7 +21,6 @@ module iqc_wl_fir #(
 
   localparam int CENTRE = (IMAGE_TAPS - 1) / 2;
   localparam int TERMS = IMAGE_TAPS + 1;
-  localparam int FIRST_GROUP = (TERMS + 1) / 2;
 
   // coefficients of the newest sample
   // We pick the set by the tag of the sample one stage back and hold it here, which keeps the tag
@@ -117,40 +116,101 @@ module iqc_wl_fir #(
     );
   end
 
-  // adder tree, two groups of terms and then the total
-  logic signed [34:0] group_re [2];
-  logic signed [34:0] group_im [2];
-  logic signed [34:0] sum_re [2];
-  logic signed [34:0] sum_im [2];
+  // tap sum in carry-save form
+  // Every term's high and low part and the rounding half of rnd(W, 16) are rows of a tree of 3:2
+  // adders, which leaves two words per component for the final adder. The carry word's bit 0 is
+  // always 0 and has no register.
+  function automatic int rows_after_level(input int rows);
+    return rows / 3 * 2 + rows % 3;
+  endfunction
 
-  always_comb begin
-    sum_re[0] = '0;
-    sum_re[1] = '0;
-    sum_im[0] = '0;
-    sum_im[1] = '0;
-    for (int t = 0; t < TERMS; t++) begin
-      if (t < FIRST_GROUP) begin
-        sum_re[0] = sum_re[0] + (35'(high_re[t]) <<< 8) + 35'(low_re[t]);
-        sum_im[0] = sum_im[0] + (35'(high_im[t]) <<< 8) + 35'(low_im[t]);
-      end else begin
-        sum_re[1] = sum_re[1] + (35'(high_re[t]) <<< 8) + 35'(low_re[t]);
-        sum_im[1] = sum_im[1] + (35'(high_im[t]) <<< 8) + 35'(low_im[t]);
+  function automatic int tree_levels(input int rows);
+    int levels;
+    levels = 0;
+    while (rows > 2) begin
+      rows = rows_after_level(rows);
+      levels++;
+    end
+    return levels;
+  endfunction
+
+  function automatic int rows_at_level(input int rows, input int level);
+    for (int l = 0; l < level; l++) begin
+      rows = rows_after_level(rows);
+    end
+    return rows;
+  endfunction
+
+  localparam int ROWS = 2 * TERMS + 1;
+  localparam int LEVELS = tree_levels(ROWS);
+
+  logic [1:0][LEVELS:0][ROWS-1:0][34:0] tree;
+  logic [1:0][34:0]                     total_sum;
+  logic [1:0][34:1]                     total_carry;
+
+  for (genvar t = 0; t < TERMS; t++) begin : g_term
+    assign tree[0][0][2*t] = 35'(high_re[t]) << 8;
+    assign tree[0][0][2*t+1] = 35'(low_re[t]);
+    assign tree[1][0][2*t] = 35'(high_im[t]) << 8;
+    assign tree[1][0][2*t+1] = 35'(low_im[t]);
+  end
+
+  assign tree[0][0][ROWS-1] = 35'd32768;
+  assign tree[1][0][ROWS-1] = 35'd32768;
+
+  for (genvar c = 0; c < 2; c++) begin : g_component
+    for (genvar level = 0; level < LEVELS; level++) begin : g_level
+      localparam int IN_ROWS = rows_at_level(ROWS, level);
+      localparam int OUT_ROWS = rows_after_level(IN_ROWS);
+      localparam int GROUPS = IN_ROWS / 3;
+
+      for (genvar g = 0; g < GROUPS; g++) begin : g_adder
+        logic [34:0] x;
+        logic [34:0] y;
+        logic [34:0] z;
+
+        assign x = tree[c][level][3*g];
+        assign y = tree[c][level][3*g+1];
+        assign z = tree[c][level][3*g+2];
+        assign tree[c][level+1][2*g] = x ^ y ^ z;
+        assign tree[c][level+1][2*g+1] = ((x & y) | (x & z) | (y & z)) << 1;
+      end
+
+      for (genvar r = 3 * GROUPS; r < IN_ROWS; r++) begin : g_pass
+        assign tree[c][level+1][r-GROUPS] = tree[c][level][r];
+      end
+
+      for (genvar r = OUT_ROWS; r < ROWS; r++) begin : g_unused
+        assign tree[c][level+1][r] = '0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    group_re <= sum_re;
-    group_im <= sum_im;
+    total_sum[0] <= tree[0][LEVELS][0];
+    total_sum[1] <= tree[1][LEVELS][0];
+    total_carry[0] <= tree[0][LEVELS][1][34:1];
+    total_carry[1] <= tree[1][LEVELS][1][34:1];
   end
 
-  // rounding, rnd(w, 16)
+  // final adder, rnd(W, 16)
+  logic [1:0][34:0]   total;
   logic signed [18:0] rounded_re;
   logic signed [18:0] rounded_im;
 
+  for (genvar c = 0; c < 2; c++) begin : g_final
+    iqc_prefix_add #(.WIDTH(35)) u_add (
+      .a         (total_sum[c]),
+      .b         ({total_carry[c], 1'b0}),
+      .carry_in  (1'b0),
+      .sum       (total[c]),
+      .carry_out ()
+    );
+  end
+
   always_ff @(posedge clk) begin
-    rounded_re <= 19'((group_re[0] + group_re[1] + 35'sd32768) >>> 16);
-    rounded_im <= 19'((group_im[0] + group_im[1] + 35'sd32768) >>> 16);
+    rounded_re <= total[0][34:16];
+    rounded_im <= total[1][34:16];
   end
 
   // saturation to 14 bits
