@@ -4,6 +4,7 @@
     "rtl/lib/iqc_config_pkg.sv",
     "rtl/lib/iqc_clock_gate.sv",
     "rtl/lib/iqc_clock_mux.sv",
+    "rtl/lib/iqc_prefix_add.sv",
     "rtl/lib/iqc_reset_mux.sv",
     "rtl/lib/iqc_reset_sync.sv",
     "rtl/lib/iqc_sram_256x32.sv",
