@@ -132,6 +132,7 @@ the committed files.
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at both levels, the project's own checks, the stricter antenna deck, the spares' pin access and the proof of each routed netlist |
 | `make sim`, `make sim RUN=band` | the testbench in Verilator, all runs or one; `TB_PERIOD_NS=6.06` runs it at another `clk_dsp` period |
 | `make model-test`, `make cases` | the reference model's tests, and the test vectors it generates |
+| `make arith-check`, `make arith-prove` | the shared Booth multiply and prefix adder against the integer product and sum, in simulation and by proof |
 | `make checks` | the project's own checks: scan shift, reset outputs, trunk and idle power, TopMetal2 spacing, flat timing |
 | `make check-spares` | the pin access of every spare cell in both routed layouts |
 | `make eco ECO_NAME=... ECO_PATCH=... ECO_CHANGE=...` | a metal-only ECO on the routed partition: a patch to a copy of the sources and a spare list, with its route check and proof (`eco/README.rst`) |
@@ -154,3 +155,4 @@ the committed files.
 | `tools/` | everything that names a particular tool |
 | `runs/` | the table of runs, a record of each run that decided something, and layout pictures |
 | `tests/cases/` | test vectors from the model and bad inputs for the project's checks |
+| `tests/arith/` | the self-check and the proofs of the shared arithmetic |
