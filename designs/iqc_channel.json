@@ -46,6 +46,7 @@
   "bench": {
     "top": "mwanza_iqc_tb",
     "files": [
+      "rtl/lib/iqc_booth_multiply.sv",
       "rtl/top/cal_sequencer.sv",
       "rtl/top/capture.sv",
       "rtl/top/coef_arbiter.sv",
