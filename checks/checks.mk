@@ -34,7 +34,7 @@ CHECK_BENCH ?= tb/iqc_tb_pkg.sv tb/mwanza_iqc_tb.sv
 # checks that run only under make signoff or make handoff
 -include checks/antenna.mk checks/views.mk
 
-.PHONY: checks checks-tools checks-scan checks-reset checks-trunk checks-tm2 checks-flat checks-flat-both
+.PHONY: checks checks-tools checks-scan checks-reset checks-trunk checks-tm2 checks-flat
 .PHONY: checks-bad checks-scan-bad checks-reset-bad checks-trunk-bad checks-tm2-bad checks-flat-bad
 
 # Every check runs, and the target fails at the end if any of them did.
@@ -76,10 +76,9 @@ checks-tm2:
 
 # Each corner is timed on its own extraction, as the levels' final timing is, and the nominal one
 # only as a note. Without extracted parasitics the figures are estimates and the check fails.
-# func is timed at each period of FLAT_PERIODS, by default the CLK_DSP_PERIOD of a grade's layout,
-# else at the SDC's own. Release 2.0 signs off one layout at both its periods, as checks-flat-both does.
-FLAT_PERIODS ?= $(CLK_DSP_PERIOD)
-FLAT_BOTH_PERIODS := 6.667 6.06
+# func is timed at each period of FLAT_PERIODS. Release 2.0 signs off one layout at 150 and 165 MHz,
+# so both are the default, and a grade's trial names its own period.
+FLAT_PERIODS ?= 6.667 6.06
 
 checks-flat: checks-tools
 	$(CHECK_PYTHON) checks/flat_timing.py --work $(CHECK_WORK)/flat --tool "$(CHECK_TIMER)" \
@@ -88,8 +87,6 @@ checks-flat: checks-tools
 		--partition-lef $(PARTITION_LEF) $(BLOCK_SPEFS) \
 		$(if $(strip $(FLAT_PERIODS)),--periods $(FLAT_PERIODS))
 
-checks-flat-both:
-	$(MAKE) --no-print-directory checks-flat FLAT_PERIODS="$(FLAT_BOTH_PERIODS)"
 
 # failure cases
 # Each check must refuse its own small bad input, with the fault named.

@@ -31,7 +31,7 @@ grade-layout:
 # verdict is kept in a log and only a run that gave none stops here.
 grade-flat: grade-layout
 	mkdir -p $(GRADE_BUILD)
-	set -o pipefail; $(MAKE) --no-print-directory checks-flat BUILD=$(GRADE_BUILD) \
+	set -o pipefail; $(MAKE) --no-print-directory checks-flat BUILD=$(GRADE_BUILD) FLAT_PERIODS=$(GRADE_CLK_PERIOD) \
 		CLK_DSP_PERIOD=$(GRADE_CLK_PERIOD) CHECK_WORK=$(GRADE_BUILD)/checks | tee $(GRADE_BUILD)/flat_timing.txt || true
 	grep -Eq "^flat timing: (PASS|FAIL \([0-9]+\))$$" $(GRADE_BUILD)/flat_timing.txt
 
