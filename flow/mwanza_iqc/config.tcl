@@ -10,6 +10,11 @@ set layout_growth 0.15
 # 342.44 um is unchanged since RTL freeze, and so is the outline.
 set strip_band_min 48.66
 
+# The strip was fixed at RTL freeze at 343.98 um, which gives the outline of 2702.88 x 1659.42 um.
+# The floorplan still derives it and prints both, but builds the fixed one, so that more logic in
+# the strip keeps the outline and every north and west pin where the chip expects them.
+set frozen_strip 343.98
+
 # The channel between the partitions and the strip is 15.12 um wider than the others: the partitions'
 # north pins rise there, and its east end over each partition's coefficient ports was the tightest
 # place of the global route.

@@ -41,8 +41,9 @@ if {[llength $partitions] != 4 || [llength $rams] != 8} {
 
 # outline
 # The die holds the band of port rows, the four partitions in a row with channels between them,
-# a wider channel over them, the strip on top, and the margin all round. The strip is the larger of
-# what its cells need at the strip utilization and the stacked RAMs with their bands of rows.
+# a wider channel over them, the strip on top, and the margin all round. The strip's derived height
+# is the larger of what its cells need at the strip utilization and the stacked RAMs with their
+# bands of rows.
 # Margins and channels snap to sites across and rows up, so the partitions' pins fall on the top's
 # tracks.
 set core_left [expr {ceil($die_margin / $site_width) * $site_width}]
@@ -52,7 +53,8 @@ set row_width [expr {4 * $partition_width + 3 * $gap_x}]
 set placed_area [expr {($cell_area + $scan_growth) * (1 + $layout_growth)}]
 set needed [expr {($placed_area / $strip_utilization + 8 * $ram_width * $ram_height) / $row_width}]
 set stacked [expr {2 * $ram_height + 2 * $strip_band_min + $over_band}]
-set strip [expr {ceil(max($needed, $stacked) / $row_height) * $row_height}]
+set derived_strip [expr {ceil(max($needed, $stacked) / $row_height) * $row_height}]
+set strip $frozen_strip
 # The partitions stand a rail's clearance above the port band, whose top supply rail would otherwise
 # lie half over their obstructions. The strip starts on a row.
 set partition_bottom [expr {$core_bottom + $port_band + $rail_clearance}]
@@ -61,7 +63,8 @@ set core_top [expr {$strip_bottom + $strip}]
 set die_width [expr {2 * $core_left + $row_width}]
 set die_height [expr {$core_top + $core_bottom}]
 puts [format "outline: own cells %.0f um2, scan growth %.0f um2, placed estimate %.0f um2" $cell_area $scan_growth $placed_area]
-puts [format "outline: strip %.2f um (cells need %.2f, RAM stack %.2f), die %.2f x %.2f um" $strip $needed $stacked $die_width $die_height]
+puts [format "outline: the cells give a strip of %.2f um (cells need %.2f, RAM stack %.2f)" $derived_strip $needed $stacked]
+puts [format "outline: strip %.2f um as frozen, die %.2f x %.2f um" $strip $die_width $die_height]
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
