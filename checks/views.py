@@ -5,7 +5,8 @@ The abstract's pins and the ports of every timing model must equal the netlist's
 same direction and width, and every signal pin must reach the edge of the outline. Then we time a
 few ports of each interface twice with the same constraints at the slow corner: on the flat routed
 block, and on the slow model alone. Setup and clock-to-output must agree within 5% or 20 ps,
-whichever is larger.
+whichever is larger. Given the clk_dsp period at which the models were written, both are timed at
+it, and the slow model's minimum period of clk_dsp must not exceed it.
 """
 
 import argparse
@@ -66,6 +67,9 @@ foreach {port clock kind} $::env(CHECK_SAMPLES) {
         set value [expr {[llength $paths] ? [get_property [lindex $paths 0] arrival] : "none"}]
     }
     puts $out "$port\t$clock\t$kind\t$value"
+}
+foreach clock [all_clocks] {
+    puts $out "period\t[get_property $clock name]\tperiod\t[get_property $clock period]"
 }
 close $out
 """
@@ -272,6 +276,15 @@ def harness(netlist, module, path):
     path.write_text("\n".join(lines) + "\n")
 
 
+def minimum_period(path, clock):
+    """The larger of the rise and fall minimum_period of a clock pin in a timing model, or None."""
+    text = need(path, "slow model").read_text()
+    values = re.findall(rf'related_pin\s*:\s*"{clock}"\s*;\s*timing_type\s*:\s*minimum_period\s*;'
+                        r'\s*rise_constraint\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([\d.]+)"\s*\)\s*;?\s*\}'
+                        r'\s*fall_constraint\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([\d.]+)"\s*\)', text)
+    return max(float(value) for pair in values for value in pair) if values else None
+
+
 def read_measures(path):
     found = {}
     for line in need(path, "timing result").read_text().splitlines():
@@ -302,7 +315,14 @@ def body():
     parser.add_argument("--top-spef")
     parser.add_argument("--partition-spef")
     parser.add_argument("--constraints", default="constraints/mwanza_iqc")
+    parser.add_argument("--period", help="clk_dsp period (ns) at which the models were written")
     args = parser.parse_args()
+    if args.period is not None:
+        try:
+            if float(args.period) <= 0:
+                raise ValueError
+        except ValueError:
+            raise CannotRun(f"{args.period} is no clk_dsp period")
     args.work.mkdir(parents=True, exist_ok=True)
     faults = []
 
@@ -329,6 +349,19 @@ def body():
         faults += found
     rows.append([f"LEF {Path(args.lef).name}", args.module, lef_row[1], len(lef_faults), "pass" if not lef_faults else "FAIL"])
     table(["view", "cell", "ports", "faults", "result"], rows)
+
+    # minimum period of the slow model
+    if args.period is not None:
+        minimum = minimum_period(args.model, "clk_dsp")
+        if minimum is None:
+            faults.append(f"the slow model {Path(args.model).name} gives clk_dsp no minimum_period")
+            print(f"slow model: clk_dsp has no minimum_period, models written at {args.period} ns: FAIL")
+        else:
+            result = "pass" if minimum <= float(args.period) else "FAIL"
+            if result == "FAIL":
+                faults.append(f"the slow model's clk_dsp minimum period {minimum:.5f} ns is above the period of "
+                              f"{args.period} ns at which it was written")
+            print(f"slow model: clk_dsp minimum period {minimum:.5f} ns, written at {args.period} ns: {result}")
 
     # samples
     samples = [sample for sample in SAMPLES if not args.ports or sample[1] in args.ports]
@@ -366,9 +399,14 @@ def body():
                            "CHECK_TOP_NETLIST": str(top), "CHECK_PARTITION_NETLIST": str(partition),
                            "CHECK_TOP_SPEF": str(top_spef), "CHECK_PARTITION_SPEF": str(partition_spef), "CHECK_TREE": "0",
                            "CHECK_MODEL": str(need(args.model, "slow model")), "CHECK_HARNESS": str(args.work / "harness.v")}
+            if args.period is not None:
+                environment["CLK_DSP_PERIOD"] = args.period
             run(args.tool.split() + [str(args.work / f"{side}.tcl")], args.work / f"{side}_{mode}.log", timeout=1800,
                 env=environment)
             measures[(side, mode)] = read_measures(result)
+            timed = measures[(side, mode)].get(("period", "clk_dsp"))
+            if args.period is not None and mode == "func" and (timed is None or abs(timed - float(args.period)) > 0.0005):
+                raise CannotRun(f"{result.name}: clk_dsp is timed at {timed} ns, not at the {args.period} ns asked for")
 
     # comparison
     rows = []
