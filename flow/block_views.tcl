@@ -34,6 +34,14 @@ if {$::env(VIEW) eq "layout"} {
     set mode $::env(MODE)
     source flow/block.tcl
 
+    # The layout's clk_dsp period enters every stage. A session at the other grade's period gives it
+    # in SDC_PERIOD, which the SDC then reads in its place, and its files carry the period's name.
+    set suffix ""
+    if {[info exists ::env(SDC_PERIOD)]} {
+        set ::env(CLK_DSP_PERIOD) $::env(SDC_PERIOD)
+        set suffix _$::env(SDC_PERIOD)
+    }
+
     # libraries of the corner
     set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
     set ram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
@@ -71,6 +79,20 @@ if {$::env(VIEW) eq "layout"} {
 
     # The project's constraints place port delays at the mean clock arrival by a helper of the
     # sign-off tool, so the chip gets them as the timer resolved them at the slow corner.
-    if {$corner eq "slow"} { write_sdc -no_timestamp $results/views/${level}_$mode.sdc }
-    write_timing_model -library_name ${level}_$corner $results/views/${level}_${corner}_$mode.lib
+    if {$corner eq "slow"} { write_sdc -no_timestamp $results/views/${level}_$mode$suffix.sdc }
+    write_timing_model -library_name ${level}_$corner $results/views/${level}_${corner}_$mode$suffix.lib
+
+    # path behind clk_dsp's minimum period
+    # The model takes the period less the worst slack between clk_dsp registers, port paths left out.
+    if {$corner eq "slow" && $mode eq "func"} {
+        set report $results/views/${level}_min_period$suffix.txt
+        set clock [get_clocks clk_dsp]
+        set file [open $report w]
+        puts $file "clk_dsp period [get_property $clock period] ns, minimum period\
+            [format %.5f [expr {[sta::find_clk_min_period $clock 0] * 1e9}]] ns without port paths"
+        close $file
+        set registers [all_registers -clock clk_dsp]
+        report_checks -path_delay max -from $registers -to $registers -path_group clk_dsp -format full_clock_expanded \
+            -digits 4 >> $report
+    }
 }

@@ -8,6 +8,10 @@ RELEASE := 1.3
 HANDOFF_CORNERS := slow typ fast
 HANDOFF ?= $(BUILD)/handoff
 
+# clk_dsp periods of the two grades
+PERIOD_165 := 6.06
+PERIOD_150 := 6.667
+
 REFERENCE_RELEASE := 1.2
 REFERENCE_COMMIT := 8c752ac
 REFERENCE_BUILD := $(BUILD)/release-$(REFERENCE_RELEASE)
@@ -21,9 +25,11 @@ HANDOFF_REFERENCE ?= $(REFERENCE_BUILD)/build/handoff-$(REFERENCE_RELEASE)
 # clk_ring, and the scan ports' arcs on clk_scan from shift. The other ports keep no clk_scan arcs,
 # because in shift every flop loads its scan input: their shift paths start or end at D pins that
 # no flop loads, and would only have the chip time and repair hold on paths that carry nothing.
+# One more slow func session at the slower grade's period resolves its constraints and writes the
+# model again, which must come out the same.
 # $(call block_timing,CORNER,SPEF)
 define block_timing
-$(call layout_stage,mwanza_iqc,6_5_views_$(1)_func,$(TOP)/views/timing.v $(CHANNEL)/views/timing.v $(TOP)/$(2) $(CHANNEL)/$(2) flow/block.tcl constraints/mwanza_iqc/func.sdc,$(TOP)/views/mwanza_iqc_$(1)_func.lib $(if $(filter slow,$(1)),$(TOP)/views/mwanza_iqc_func.sdc),flow/block_views.tcl,VIEW=timing CORNER=$(1) MODE=func)
+$(call layout_stage,mwanza_iqc,6_5_views_$(1)_func,$(TOP)/views/timing.v $(CHANNEL)/views/timing.v $(TOP)/$(2) $(CHANNEL)/$(2) flow/block.tcl constraints/mwanza_iqc/func.sdc,$(TOP)/views/mwanza_iqc_$(1)_func.lib $(if $(filter slow,$(1)),$(TOP)/views/mwanza_iqc_func.sdc $(TOP)/views/mwanza_iqc_min_period.txt),flow/block_views.tcl,VIEW=timing CORNER=$(1) MODE=func)
 $(call layout_stage,mwanza_iqc,6_5_views_$(1)_shift,$(TOP)/views/timing.v $(CHANNEL)/views/timing.v $(TOP)/$(2) $(CHANNEL)/$(2) flow/block.tcl constraints/mwanza_iqc/shift.sdc,$(TOP)/views/mwanza_iqc_$(1)_shift.lib $(if $(filter slow,$(1)),$(TOP)/views/mwanza_iqc_shift.sdc),flow/block_views.tcl,VIEW=timing CORNER=$(1) MODE=shift)
 $(STAMP) $(TOP)/stamps/6_5_views_$(1) --log $(TOP)/logs/6_5_views_$(1).log \
 	--inputs $(TOP)/views/mwanza_iqc_$(1)_func.lib $(TOP)/views/mwanza_iqc_$(1)_shift.lib flow/handoff_liberty.py \
@@ -38,6 +44,7 @@ views-top: route-top
 	$(call block_timing,slow,final_slow.spef)
 	$(call block_timing,typ,final.spef)
 	$(call block_timing,fast,final_fast.spef)
+	$(call layout_stage,mwanza_iqc,6_5_views_slow_func_$(PERIOD_150),$(TOP)/views/timing.v $(CHANNEL)/views/timing.v $(TOP)/final_slow.spef $(CHANNEL)/final_slow.spef flow/block.tcl constraints/mwanza_iqc/func.sdc,$(TOP)/views/mwanza_iqc_func_$(PERIOD_150).sdc $(TOP)/views/mwanza_iqc_slow_func_$(PERIOD_150).lib $(TOP)/views/mwanza_iqc_min_period_$(PERIOD_150).txt,flow/block_views.tcl,VIEW=timing CORNER=slow MODE=func SDC_PERIOD=$(PERIOD_150))
 
 # trunk report
 # The report is made again only when the content of a layout, a check script or the bench changes.
