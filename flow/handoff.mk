@@ -1,10 +1,12 @@
 # Hand-off of both levels for chip integration, in build/handoff
 #
-# The manifest compares every file with release 1.2's hand-off. That one is built from release
-# 1.2's own commit, in a folder of its own, unless HANDOFF_REFERENCE names a hand-off of it that is
+# Release 2.0 is laid out at clk_dsp 6.06 ns and signed off at 6.667 ns as well. Its timing models
+# are written at the layout's period, and the functional constraints are resolved at both.
+# The manifest compares every file with release 1.3's hand-off. That one is built from release
+# 1.3's own commit, in a folder of its own, unless HANDOFF_REFERENCE names a hand-off of it that is
 # already built.
 
-RELEASE := 1.3
+RELEASE := 2.0
 HANDOFF_CORNERS := slow typ fast
 HANDOFF ?= $(BUILD)/handoff
 
@@ -12,12 +14,12 @@ HANDOFF ?= $(BUILD)/handoff
 PERIOD_165 := 6.06
 PERIOD_150 := 6.667
 
-REFERENCE_RELEASE := 1.2
-REFERENCE_COMMIT := 8c752ac
+REFERENCE_RELEASE := 1.3
+REFERENCE_COMMIT := 5b0a0e0
 REFERENCE_BUILD := $(BUILD)/release-$(REFERENCE_RELEASE)
 HANDOFF_REFERENCE ?= $(REFERENCE_BUILD)/build/handoff-$(REFERENCE_RELEASE)
 
-.PHONY: views-top trunk-report handoff handoff-reference
+.PHONY: views-top trunk-report handoff handoff-period handoff-reference
 
 # block views
 # The block's models are written flat, with the partitions' own netlists and parasitics, one
@@ -73,28 +75,36 @@ cp $(BUILD)/$(1)/final_fast.spef $(HANDOFF)/$(1)/$(1)_fast.spef
 cp constraints/$(1)/func.sdc constraints/$(1)/shift.sdc $(HANDOFF)/$(1)/
 endef
 
-# release 1.2's hand-off, from its own commit
-# Release 1.2 builds its hand-off against release 1.1's, which it builds too, all in its own folder.
-# Its ECO compares the partition's abstract with release 1.1's, which its hand-off target does not
-# build first, so the partition's views are made ahead of it.
+# release 1.3's hand-off, from its own commit
+# Release 1.3 takes its own 150 MHz clock, so no variable given to this make reaches it. Its
+# hand-off builds release 1.2's in turn, its manifest's reference, inside the same folder.
+$(HANDOFF_REFERENCE)/SHA256SUMS: MAKEOVERRIDES :=
 $(HANDOFF_REFERENCE)/SHA256SUMS:
 	rm -rf $(REFERENCE_BUILD)
 	mkdir -p $(REFERENCE_BUILD)/source $(REFERENCE_BUILD)/build
 	git archive $(REFERENCE_COMMIT) | tar -x -C $(REFERENCE_BUILD)/source
 	ln -s ../build $(REFERENCE_BUILD)/source/build
-	$(MAKE) -C $(REFERENCE_BUILD)/source --no-print-directory views THREADS=$(THREADS)
-	$(MAKE) -C $(REFERENCE_BUILD)/source --no-print-directory handoff RELEASE=$(REFERENCE_RELEASE) THREADS=$(THREADS)
+	env -u CLK_DSP_PERIOD $(MAKE) -C $(REFERENCE_BUILD)/source --no-print-directory handoff \
+		HANDOFF=build/handoff-$(REFERENCE_RELEASE) THREADS=$(THREADS)
 
 handoff-reference: $(HANDOFF_REFERENCE)/SHA256SUMS
 
-# The views check must still refuse its bad input. It then reads the collected files, and its
-# output goes with them.
-handoff: gds-channel views gds-top views-top trunk-report checks-views-bad handoff-reference
+# The layout and its models must be at the faster grade's period.
+handoff-period:
+	test "$(CLK_DSP_PERIOD)" = "$(PERIOD_165)" || { echo "handoff: release $(RELEASE) is built at clk_dsp $(PERIOD_165) ns"; exit 1; }
+
+# One set of timing models serves both grades, so the slow func model must come out the same at the
+# slower grade's period. The views check must still refuse its bad input. It then reads the
+# collected files, and its output goes with them.
+handoff: handoff-period gds-channel views gds-top views-top trunk-report checks-views-bad handoff-reference
+	cmp $(TOP)/views/mwanza_iqc_slow_func.lib $(TOP)/views/mwanza_iqc_slow_func_$(PERIOD_150).lib
 	rm -rf $(HANDOFF)
 	$(call handoff_level,iqc_channel)
 	$(call handoff_level,mwanza_iqc)
 	cp $(TRUNK_REPORT) $(HANDOFF)/mwanza_iqc/
-	cp $(TOP)/views/mwanza_iqc_func.sdc $(HANDOFF)/mwanza_iqc/func_resolved.sdc
+	cp $(TOP)/views/mwanza_iqc_func_$(PERIOD_150).sdc $(HANDOFF)/mwanza_iqc/func_resolved.sdc
+	cp $(TOP)/views/mwanza_iqc_func.sdc $(HANDOFF)/mwanza_iqc/func_165_resolved.sdc
 	cp $(TOP)/views/mwanza_iqc_shift.sdc $(HANDOFF)/mwanza_iqc/shift_resolved.sdc
 	set -o pipefail; $(MAKE) -s --no-print-directory checks-views | tee $(HANDOFF)/mwanza_iqc/views_check.txt
-	python3 flow/handoff_manifest.py $(HANDOFF) --release $(RELEASE) --reference $(REFERENCE_RELEASE) $(HANDOFF_REFERENCE)
+	python3 flow/handoff_manifest.py $(HANDOFF) --release $(RELEASE) --model-period $(CLK_DSP_PERIOD) \
+		--reference $(REFERENCE_RELEASE) $(HANDOFF_REFERENCE) --new mwanza_iqc/func_165_resolved.sdc

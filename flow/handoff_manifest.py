@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 """Manifest of the hand-off folder: every file with its size, sha256 and what it holds.
 
-    handoff_manifest.py HANDOFF [--release RELEASE --reference RELEASE FOLDER]
+    handoff_manifest.py HANDOFF --model-period NS [--release RELEASE --reference RELEASE FOLDER [--new FILE..]]
 
 Writes HANDOFF/MANIFEST.txt and HANDOFF/SHA256SUMS (for sha256sum -c). A file that the manifest
 cannot describe stops it. With a reference, every file is compared by sha256 with the file of the
-same name in the reference's hand-off, whose own SHA256SUMS must hold, and the manifest sums up the
-views that differ and compares the pins of every abstract and timing model.
+same name in the reference's hand-off, whose own SHA256SUMS must hold, and only the files named
+new may be missing there. The manifest sums up the views that differ and compares the pins of every
+abstract and timing model. An abstract whose pins, directions, shapes, outline or obstructions
+differ from the reference's, or a timing model whose pins differ, fails the manifest once written.
 """
 
 import argparse
@@ -36,7 +38,34 @@ def liberty_facts(path):
     temperature = re.search(r"nom_temperature\s*:\s*([-\d.]+)", text)
     clocks = sorted(set(re.findall(r'related_pin\s*:\s*"(\w+)"', text)))
     where = f"{float(voltage.group(1)):g} V, {float(temperature.group(1)):g} C" if voltage and temperature else "corner not stated"
-    return where, clocks
+    return where, clocks, minimum_period(text, "clk_dsp")
+
+
+def minimum_period(text, clock):
+    """The larger of the rise and fall minimum_period of a clock pin, or None."""
+    values = re.findall(rf'related_pin\s*:\s*"{clock}"\s*;\s*timing_type\s*:\s*minimum_period\s*;'
+                        r'\s*rise_constraint\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([\d.]+)"\s*\)\s*;?\s*\}'
+                        r'\s*fall_constraint\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([\d.]+)"\s*\)', text)
+    return max(float(value) for pair in values for value in pair) if values else None
+
+
+def clock_periods(text):
+    """Each clock's period as the resolved constraints give it."""
+    return ", ".join(f"{name} at {float(period):g} ns" for name, period in
+                     re.findall(r"^\s*create_clock\s+-name\s+(\w+)\s+-period\s+([\d.]+)", text, re.M))
+
+
+def written_period(text):
+    """The clk_dsp period of constraints as written, and the variable that may set it instead."""
+    clock = re.search(r"^\s*create_clock\s+-name\s+clk_dsp\s+-period\s+\$(\w+)", text, re.M)
+    if not clock:
+        return None
+    value = re.search(rf"^\s*set\s+{clock.group(1)}\s+([\d.]+)", text, re.M)
+    override = re.search(rf"^\s*set\s+{clock.group(1)}\s+\$::env\((\w+)\)", text, re.M)
+    if not value:
+        return None
+    return (f"clk_dsp at {float(value.group(1)):g} ns"
+            + (f", or at the period in {override.group(1)} where the environment sets it" if override else ""))
 
 
 def lef_facts(path):
@@ -48,11 +77,13 @@ def lef_facts(path):
                             for layer in re.findall(r"LAYER\s+(\S+)\s*;", port)})
     obstructions = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", text, re.M | re.S)
     blocked = re.findall(r"LAYER\s+(\S+)\s*;", obstructions.group(1)) if obstructions else []
-    return (f"abstract: {len(pins) - len(supply)} signal pins, supply pins {' '.join(supply)} on {' '.join(supply_layers)}, "
-            f"obstructions on {' '.join(blocked) if blocked else 'no layer'}")
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
+    outline = f"{size.group(1)} x {size.group(2)} um" if size else "no outline"
+    return (f"abstract: {outline}, {len(pins) - len(supply)} signal pins, supply pins {' '.join(supply)} on "
+            f"{' '.join(supply_layers)}, obstructions on {' '.join(blocked) if blocked else 'no layer'}")
 
 
-def describe(folder, relative):
+def describe(folder, relative, model_period):
     path = folder / relative
     level = relative.parts[0]
     name = relative.name
@@ -67,8 +98,10 @@ def describe(folder, relative):
         return lef_facts(path)
     match = re.fullmatch(rf"{level}_(slow|typ|fast)\.lib", name)
     if match:
-        where, clocks = liberty_facts(path)
-        return f"timing model at the {CORNERS[match.group(1)]} ({where}), arcs against {' '.join(clocks)}"
+        where, clocks, minimum = liberty_facts(path)
+        period = f"clk_dsp minimum period {minimum:g} ns" if minimum is not None else "no clk_dsp minimum period"
+        return (f"timing model at the {CORNERS[match.group(1)]} ({where}), written at clk_dsp {model_period:g} ns, "
+                f"{period}, arcs against {' '.join(clocks)}")
     if name == f"{level}.v":
         return f"gate netlist, {sum(instances(path).values())} instances without fill and antenna diodes"
     if name == f"{level}_physical.v":
@@ -80,13 +113,17 @@ def describe(folder, relative):
         return f"parasitics, {EXTRACTION[match.group(1)]}"
     match = re.fullmatch(r"(func|shift)\.sdc", name)
     if match:
-        sourced = re.findall(r"^\s*source\s+(\S+)", path.read_text(), re.M)
+        text = path.read_text()
+        sourced = re.findall(r"^\s*source\s+(\S+)", text, re.M)
+        period = written_period(text) if match.group(1) == "func" else None
         return (f"constraints of the {'functional' if match.group(1) == 'func' else 'scan shift'} mode"
-                + (f", which source {' '.join(sourced)}" if sourced else ""))
-    match = re.fullmatch(r"(func|shift)_resolved\.sdc", name)
+                + (f", {period}" if period else "") + (f", which source {' '.join(sourced)}" if sourced else ""))
+    match = re.fullmatch(r"(func|shift)(_165)?_resolved\.sdc", name)
     if match:
+        periods = clock_periods(path.read_text())
         return (f"constraints of the {'functional' if match.group(1) == 'func' else 'scan shift'} mode as the timer "
-                "resolved them at the slow corner, port delays as numbers and without the boundary driving cell")
+                f"resolved them at the slow corner with {periods or 'no clock'}, port delays as numbers and without "
+                "the boundary driving cell")
     if name == "trunk_report.txt":
         return "clock trunk report: insertion delay and skew by region, idle against full-load power"
     if name == "views_check.txt":
@@ -144,15 +181,25 @@ def reference_sums(folder):
 
 
 def lef_parts(path):
-    """Each pin's direction and shapes, its antenna figures apart, the outline and the obstructions."""
+    """Each pin's direction, shapes and other statements with its antenna figures apart, the
+    outline and the obstructions."""
     text = path.read_text()
     bodies = dict(re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S))
     antenna = re.compile(r"^\s*ANTENNA\w+\s.*?;\s*$", re.M)
-    pins = {name: " ".join(antenna.sub("", body).split()) for name, body in bodies.items()}
-    antennas = {name: " ".join(" ".join(antenna.findall(body)).split()) for name, body in bodies.items()}
+    port = re.compile(r"^\s*PORT\s*$(.*?)^\s*END\s*$", re.M | re.S)
+    direction_line = re.compile(r"^\s*DIRECTION\s.*?;\s*$", re.M)
+    pins, antennas = {}, {}
+    for name, body in bodies.items():
+        direction = re.search(r"^\s*DIRECTION\s+(\w+)", body, re.M)
+        pins[name] = {"direction": direction.group(1) if direction else None,
+                      "shapes": [" ".join(shape.split()) for shape in port.findall(body)],
+                      "statements": " ".join(direction_line.sub("", port.sub("", antenna.sub("", body))).split())}
+        antennas[name] = " ".join(" ".join(antenna.findall(body)).split())
     size = re.search(r"^\s*SIZE\s+(.*?)\s*;", text, re.M)
+    origin = re.search(r"^\s*ORIGIN\s+(.*?)\s*;", text, re.M)
+    outline = f"{size.group(1)}{f' at {origin.group(1)}' if origin else ''}" if size else None
     obstructions = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", text, re.M | re.S)
-    return pins, antennas, size.group(1) if size else None, " ".join(obstructions.group(1).split()) if obstructions else None
+    return pins, antennas, outline, " ".join(obstructions.group(1).split()) if obstructions else None
 
 
 def liberty_pins(path):
@@ -164,50 +211,63 @@ def names(items, most=6):
     return " ".join(items[:most]) + (f" and {len(items) - most} more" if len(items) > most else "")
 
 
-def pins_apart(pins, old_pins, reference_release):
-    """Pins that only one side has, or that have another direction or shape, as phrases."""
+def pins_apart(pins, old_pins, reference_release, aspects=(None,)):
+    """Pins that only one side has, or whose aspects differ, as phrases."""
     parts = []
     if set(pins) - set(old_pins):
-        parts.append(f"only in this release {names(set(pins) - set(old_pins))}")
+        parts.append(f"pins only in this release {names(set(pins) - set(old_pins))}")
     if set(old_pins) - set(pins):
-        parts.append(f"only in release {reference_release} {names(set(old_pins) - set(pins))}")
-    changed = [name for name in set(pins) & set(old_pins) if pins[name] != old_pins[name]]
-    if changed:
-        parts.append(f"changed {names(changed)}")
+        parts.append(f"pins only in release {reference_release} {names(set(old_pins) - set(pins))}")
+    for aspect in aspects:
+        changed = [name for name in set(pins) & set(old_pins)
+                   if (pins[name] if aspect is None else pins[name][aspect]) !=
+                   (old_pins[name] if aspect is None else old_pins[name][aspect])]
+        if changed:
+            label = {None: "direction", "statements": "other statements"}.get(aspect, aspect)
+            parts.append(f"{label} changed on {len(changed)} pin{'s' if len(changed) > 1 else ''} ({names(changed)})")
     return parts
 
 
 def pin_line(relative, path, reference, equal, reference_release):
-    """How an abstract or a timing model compares with the reference, pins first."""
+    """How an abstract or a timing model compares with the reference, pins first, and whether its
+    pins are the reference's."""
     if relative.suffix == ".lef":
-        pins, antennas, size, obstructions = lef_parts(path)
-        if equal:
-            return f"equal to release {reference_release}'s, {len(pins)} pins with the supply pins"
-        old_pins, old_antennas, old_size, old_obstructions = lef_parts(reference)
-        changes = [f"pins {', '.join(pins_apart(pins, old_pins, reference_release))}"] if pins != old_pins else []
-        if size != old_size:
-            changes.append(f"outline {size}, {old_size} in release {reference_release}")
+        pins, antennas, outline, obstructions = lef_parts(path)
+        old_pins, old_antennas, old_outline, old_obstructions = lef_parts(reference)
+        if not pins or outline is None:
+            sys.exit(f"handoff_manifest: {path} has no pins or no SIZE")
+        changes = pins_apart(pins, old_pins, reference_release, ("direction", "shapes", "statements"))
+        if outline != old_outline:
+            changes.append(f"outline {outline}, {old_outline} in release {reference_release}")
         if obstructions != old_obstructions:
             changes.append("obstructions differ")
         if changes:
-            return f"DIFFERS from release {reference_release}'s: " + "; ".join(changes)
+            return f"DIFFERS from release {reference_release}'s: " + "; ".join(changes), False
+        same = (f"its {len(pins)} pins with the supply pins, their directions and shapes, the outline {outline} and "
+                f"the obstructions are release {reference_release}'s")
+        if equal:
+            return f"equal to release {reference_release}'s byte for byte: {same}", True
         moved = [name for name in pins if antennas[name] != old_antennas.get(name)]
         if moved:
-            return (f"pins, directions, shapes, outline and obstructions equal to release {reference_release}'s; "
-                    f"the antenna figures of {len(moved)} of {len(pins)} pins differ")
-        return f"pins, outline and obstructions equal to release {reference_release}'s, the rest of the file differs"
+            return f"{same}; the antenna figures of {len(moved)} of {len(pins)} pins differ", True
+        return f"{same}; the rest of the file differs", True
     pins, old_pins = liberty_pins(path), liberty_pins(reference)
     if not pins:
         sys.exit(f"handoff_manifest: no pin with a direction in {path}")
     state = "equal" if equal else "differs"
     if pins == old_pins:
-        return f"file {state}, {len(pins)} pins with the names and directions of release {reference_release}"
+        return f"file {state}, {len(pins)} pins with the names and directions of release {reference_release}", True
     return (f"file {state}, PINS DIFFER from release {reference_release}: "
-            f"{', '.join(pins_apart(pins, old_pins, reference_release))}")
+            f"{', '.join(pins_apart(pins, old_pins, reference_release))}"), False
+
+
+def status(equal):
+    return "new" if equal is None else "equal" if equal else "differs"
 
 
 def comparison(folder, rows, release, reference_release, reference):
-    """The views by level against the reference, and the pins and the verdict."""
+    """The views by level against the reference, the pins, the verdict and the files whose pins
+    are not the reference's."""
     by_view = collections.defaultdict(list)
     for file, size, digest, what, equal in rows:
         relative = Path(file)
@@ -216,36 +276,52 @@ def comparison(folder, rows, release, reference_release, reference):
 
     width = max(len(level) for level in levels)
     lines = [f"\nRelease {release} against release {reference_release} ({reference})\n\n",
-             f"{'level':<{width}}  {'view':<16}  {'files':>5}  {'equal':>5}  files that differ\n"]
+             f"{'level':<{width}}  {'view':<16}  {'files':>5}  {'equal':>5}  files that differ or are new\n"]
     differ, same = [], []
     for level in levels:
         for view in VIEWS:
             files = by_view.get((level, view))
             if not files:
                 continue
-            changed = [name for name, equal in files if not equal]
+            changed = [name if equal is False else f"{name} (new)" for name, equal in files if not equal]
             lines.append(f"{level:<{width}}  {view:<16}  {len(files):>5}  {len(files) - len(changed):>5}  "
                          f"{' '.join(changed) or '-'}\n")
             (differ if changed else same).append(f"{level} {view}")
 
     verdict = ["\nPins of the abstracts and timing models\n\n"]
+    apart = []
     for file, size, digest, what, equal in rows:
         relative = Path(file)
         if relative.suffix in (".lef", ".lib"):
-            verdict.append(f"{file}: {pin_line(relative, folder / relative, reference / relative, equal, reference_release)}\n")
-    verdict.append(f"\nViews that differ from release {reference_release}: {', '.join(differ) or 'none'}\n")
+            if equal is None:
+                sys.exit(f"handoff_manifest: {file} is new, and an abstract or timing model needs release "
+                         f"{reference_release}'s to compare with")
+            line, kept = pin_line(relative, folder / relative, reference / relative, equal, reference_release)
+            verdict.append(f"{file}: {line}\n")
+            if not kept:
+                apart.append(file)
+    verdict.append(f"\nViews that differ from release {reference_release} or are new: {', '.join(differ) or 'none'}\n")
     verdict.append(f"Views equal to release {reference_release}: {', '.join(same) or 'none'}\n")
-    return lines, verdict
+    if apart:
+        verdict.append(f"Pins or outlines apart from release {reference_release}'s: {' '.join(apart)}\n")
+    else:
+        verdict.append(f"Every abstract keeps release {reference_release}'s pins, directions, shapes, outline and "
+                       f"obstructions, and every timing model its pins\n")
+    return lines, verdict, apart
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("folder", type=Path)
+    parser.add_argument("--model-period", type=float, required=True, help="clk_dsp period (ns) of the timing models")
     parser.add_argument("--release")
     parser.add_argument("--reference", nargs=2, metavar=("RELEASE", "FOLDER"))
+    parser.add_argument("--new", nargs="+", default=[], help="files that the reference does not have")
     args = parser.parse_args()
     if bool(args.release) != bool(args.reference):
         parser.error("--release and --reference go together")
+    if args.new and not args.reference:
+        parser.error("--new needs --reference")
     folder = args.folder
 
     files = sorted(path.relative_to(folder) for path in folder.rglob("*")
@@ -254,7 +330,7 @@ def main():
         sys.exit(f"handoff_manifest: {folder} holds no files")
     rows, sums, unknown = [], [], []
     for relative in files:
-        what = describe(folder, relative)
+        what = describe(folder, relative, args.model_period)
         if what is None:
             unknown.append(str(relative))
             continue
@@ -264,18 +340,25 @@ def main():
     if unknown:
         sys.exit(f"handoff_manifest: no description for {' '.join(unknown)}")
 
-    # Every file must have its counterpart in the reference, and the reference every file here.
+    # Every file must have its counterpart in the reference, but for the new ones, and the
+    # reference every file here.
     if args.reference:
         reference_release, reference = args.reference[0], Path(args.reference[1])
         old = reference_sums(reference)
-        mine = {row[0] for row in rows}
-        if mine != set(old):
+        mine, new = {row[0] for row in rows}, set(args.new)
+        if new - mine or new & set(old):
+            sys.exit(f"handoff_manifest: a file named new must be here and not in the reference "
+                     f"(not here: {' '.join(sorted(new - mine)) or 'none'}, "
+                     f"in the reference: {' '.join(sorted(new & set(old))) or 'none'})")
+        if mine - new != set(old):
             sys.exit(f"handoff_manifest: {folder} and {reference} hold different files "
-                     f"(only here: {' '.join(sorted(mine - set(old))) or 'none'}, "
+                     f"(only here: {' '.join(sorted(mine - new - set(old))) or 'none'}, "
                      f"only in the reference: {' '.join(sorted(set(old) - mine)) or 'none'})")
-        rows = [(file, size, digest, what, digest == old[file]) for file, size, digest, what in rows]
+        rows = [(file, size, digest, what, None if file in new else digest == old[file])
+                for file, size, digest, what in rows]
 
     width = max(len(row[0]) for row in rows)
+    apart = []
     if args.reference:
         against = f"release {reference_release}"
         lines = [f"Hand-off of release {args.release} of mwanza_iqc and its partition iqc_channel, written by "
@@ -283,9 +366,9 @@ def main():
                  f"Every file is compared by sha256 with the file of the same name in release {reference_release}'s "
                  f"hand-off, {reference}.\n\n",
                  f"{'file':<{width}}  {'bytes':>11}  {'sha256':<64}  {against:<11}  contents\n"]
-        lines += [f"{file:<{width}}  {size:>11}  {digest}  {'equal' if equal else 'differs':<11}  {what}\n"
+        lines += [f"{file:<{width}}  {size:>11}  {digest}  {status(equal):<11}  {what}\n"
                   for file, size, digest, what, equal in rows]
-        views, verdict = comparison(folder, rows, args.release, reference_release, reference)
+        views, verdict, apart = comparison(folder, rows, args.release, reference_release, reference)
         lines += views + verdict
     else:
         lines = [f"Hand-off of mwanza_iqc and its partition iqc_channel, written by flow/handoff_manifest.py\n\n",
@@ -296,6 +379,9 @@ def main():
     print(f"handoff_manifest: {len(rows)} files in {folder / 'MANIFEST.txt'}")
     if args.reference:
         print("".join(verdict), end="")
+    if apart:
+        sys.exit(f"handoff_manifest: FAIL: the pins or outline of {' '.join(apart)} are not release "
+                 f"{reference_release}'s")
 
 
 if __name__ == "__main__":
