@@ -263,6 +263,69 @@ checks. Capture (``test_mode`` high, ``scan_en`` low) is not a timed mode, and
 the ring crossing's paths between the trees are live in it, so patterns should
 mask those registers in capture.
 
+Release 2.0 hand-off
+--------------------
+
+Release 2.0 is the 165 MHz grade of the block. Each level has one layout,
+built with ``clk_dsp`` at 6.06 ns, and sign-off times it at 6.667 ns
+(150 MHz) and at 6.06 ns (165 MHz). Its figures are not in this document yet
+(see ``runs/``).
+
+``make flow views`` builds both levels, and ``make handoff`` then collects the
+hand-off in ``build/handoff``, with a folder for each level. Each folder holds
+the GDS, the routed database and DEF, the abstract (``LEVEL.lef``), timing
+models at the slow, typical and fast corners (``LEVEL_slow.lib``,
+``LEVEL_typ.lib``, ``LEVEL_fast.lib``), the gate netlist, the netlist for LVS
+(``LEVEL_physical.v``), the parasitics of each corner and the SDC of both
+modes. The top's GDS has the partition's merged in. The top's folder also
+holds the resolved SDCs, the trunk report and the output of the views check.
+``make handoff`` stops unless the layout and its models were built at 6.06 ns,
+which is the flow's default.
+
+===========================  ===================  ====================================
+file                         ``clk_dsp`` period   use
+===========================  ===================  ====================================
+``func.sdc``                 6.667 ns, or         either grade, as committed
+                             ``CLK_DSP_PERIOD``
+``func_resolved.sdc``        6.667 ns             the 150 MHz grade, top only
+``func_165_resolved.sdc``    6.06 ns              the 165 MHz grade, top only
+``shift.sdc``                none                 scan shift, ``clk_scan`` at 40 ns
+``shift_resolved.sdc``       none                 scan shift, top only
+===========================  ===================  ====================================
+
+Both levels' SDCs are release 1.3's files. The functional ones set ``clk_dsp``
+to 6.667 ns unless the environment sets ``CLK_DSP_PERIOD``, so a chip timed at
+165 MHz sets ``CLK_DSP_PERIOD=6.06`` where it reads them, as sign-off's 165 MHz
+runs do. The resolved copies are the top's constraints as the timer read them
+on this layout at the slow corner, with the port delays as numbers and without
+the driving cell. The two functional copies differ only in the ``clk_dsp``
+period and in the maximum delays set from it. These are one period from
+``rst_dsp_n`` to the registers and half a period to the partitions' reset
+pins, and one period on the crossings between ``clk_dsp`` and ``clk_ring``.
+
+Every timing model was written at 6.06 ns, and one set serves both grades. A
+model holds arcs and no period, so the chip gives ``clk_dsp`` its own. The
+block's slow functional model written again at 6.667 ns is the same file byte
+for byte, and ``make handoff`` checks that on every build. Its
+``minimum_period`` for ``clk_dsp`` is the period less the worst slack between
+``clk_dsp`` registers, with port paths left out, and so the same at either
+grade. The views check times the slow model and the flat block at 6.06 ns,
+and it fails if that minimum exceeds 6.06 ns. For the figure and the path
+behind it, see ``runs/``. The flow writes the path to
+``build/mwanza_iqc/views/mwanza_iqc_min_period.txt``.
+The slow model is for setup at either grade, the fast one for hold, and the
+typical one for power, as under `Timing`_.
+
+The manifest (``MANIFEST.txt``, with ``SHA256SUMS``) lists every file with its
+size, sha256 and contents, and compares each with release 1.3's hand-off. That
+one is built from release 1.3's commit (5b0a0e0) in ``build/release-1.3``,
+unless ``HANDOFF_REFERENCE`` names a copy already built.
+``func_165_resolved.sdc`` is the only file that release 1.3 does not have. For
+each abstract the manifest states whether its pins, their directions and
+shapes, its outline and its obstructions are release 1.3's, and for each timing
+model whether its pins are. It fails if any of them is not, since release 2.0
+must drop into release 1.3's place.
+
 Release 1.3
 -----------
 
