@@ -8,7 +8,7 @@
 # listed for the partition, the top and the flat block, and flow/grade_classes.py classes them into
 # GRADE_BUILD/grade_classes.txt.
 # The block's slow model is also written again beside the timer's own minimum period, for the grade
-# and for release 1.2's hand-off in GRADE_REFERENCE, under GRADE_BUILD/model.
+# and for the reference release's hand-off in GRADE_REFERENCE, under GRADE_BUILD/model.
 
 GRADE_BUILD ?= build/grade
 GRADE_CLK_PERIOD ?= 6.06
@@ -82,10 +82,10 @@ REFERENCE_MODEL_PARTITION := $(GRADE_REFERENCE)/iqc_channel/iqc_channel.v $(GRAD
 grade-model: grade-layout
 	$(call grade_model,$(GRADE_BUILD)/model/grade,$(GRADE_MODEL_TOP),$(GRADE_MODEL_PARTITION),constraints/mwanza_iqc/func.sdc,$(GRADE_CLK_PERIOD))
 
-# The hand-off keeps the SDC of its release, which always takes the 150 MHz clock. Release 1.2's
-# hand-off is built from its own commit unless GRADE_REFERENCE names one (flow/handoff.mk).
+# The hand-off keeps the SDC of its release, which always takes the 150 MHz clock. The reference
+# release's hand-off is built from its own commit unless GRADE_REFERENCE names one (flow/handoff.mk).
 grade-model-reference: $(if $(filter $(HANDOFF_REFERENCE),$(GRADE_REFERENCE)),handoff-reference)
-	$(call grade_model,$(GRADE_BUILD)/model/release-1.2,$(REFERENCE_MODEL_TOP),$(REFERENCE_MODEL_PARTITION),$(GRADE_REFERENCE)/mwanza_iqc/func.sdc,)
+	$(call grade_model,$(GRADE_BUILD)/model/release-$(REFERENCE_RELEASE),$(REFERENCE_MODEL_TOP),$(REFERENCE_MODEL_PARTITION),$(GRADE_REFERENCE)/mwanza_iqc/func.sdc,)
 
 # classes
 grade: grade-paths grade-model grade-model-reference
