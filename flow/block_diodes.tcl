@@ -15,7 +15,11 @@ set diode_master [[ord::get_db] findMaster $antenna_cell]
 proc add_diode {name net x y} {
     global block diode_master count
     set diode [odb::dbInst_create $block $diode_master "[regsub -all {[^A-Za-z0-9_]+} $name _]_$count"]
+    # The test_mode feed is kept from repair since placement, which also bars a new connection.
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$diode findITerm A] connect $net
+    $net setDoNotTouch $kept
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
 }

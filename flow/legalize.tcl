@@ -44,5 +44,26 @@ repair_timing -setup -skip_pin_swap -setup_margin $place_setup_margin
 detailed_placement
 check_placement
 
+# test_mode feed
+# test_mode stands under case analysis in every repair, so later repair sees no slew on its nets,
+# and after the tree it once hung two partitions' pins and three gates on one x1 inverter (2.7 ns).
+# Its feed as buffered here, through buffers and inverters, is kept from repair from now on.
+set test_nets {}
+set feed [list [[[ord::get_db_block] findBTerm test_mode] getNet]]
+while {[llength $feed] > 0} {
+    set net [lindex $feed 0]
+    set feed [lrange $feed 1 end]
+    lappend test_nets [$net getName]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend feed [$output getNet] }
+        }
+    }
+}
+set_dont_touch $test_nets
+puts "test_mode nets kept from repair: [llength $test_nets]"
+
 write_db $results/3_3_place.odb
 write_def $results/3_3_place.def
