@@ -139,14 +139,17 @@ eco-channel: route-channel
 eco-top: route-top
 	$(call eco_stage,mwanza_iqc,$(TOP_SETTINGS),$(PARTITION_VIEWS))
 
-# sign-off: each level whole, the partition first, then the project's own checks, the stricter
-# antenna deck, the spare cells' pin access and the proof of each routed netlist against the RTL
+# sign-off: each level whole at 150 and 165 MHz, the partition first, then the project's own checks,
+# the stricter antenna deck, the spare cells' pin access and the proof of each routed netlist against
+# the RTL
 SIGNOFF_OUT := $(BUILD)/signoff-runs
+SIGNOFF_CONFIGS := iqc_channel iqc_channel_165 mwanza_iqc mwanza_iqc_165
 
 signoff: gds-channel views gds-top
 	status=0; \
-	signoff run signoff/iqc_channel.toml --out $(SIGNOFF_OUT)/iqc_channel || status=1; \
-	signoff run signoff/mwanza_iqc.toml --out $(SIGNOFF_OUT)/mwanza_iqc || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		signoff run signoff/$$config.toml --out $(SIGNOFF_OUT)/$$config || status=1; \
+	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory checks-antenna || status=1; \
 	$(MAKE) --no-print-directory check-spares || status=1; \
