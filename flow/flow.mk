@@ -26,9 +26,12 @@ CLK_DSP_PERIOD ?= 6.06
 LAYOUT_PERIOD = CLK_DSP_PERIOD=$(CLK_DSP_PERIOD)
 
 # Other placements of the same netlist show how far the results move with placement alone.
-# PLACE_VARIANT=N draws the global placer's seed anew, for example make route-top BUILD=build/p1
-# PLACE_VARIANT=1. It enters the command of global placement alone, and 0 is the release's own.
-PLACE_VARIANT ?= 0
+# PLACE_VARIANT=N draws the global placer's seed anew, for example make route-top BUILD=build/p2
+# PLACE_VARIANT=2. It enters the command of global placement alone, and 0 is the placer's own start.
+# Release 2.0 takes variant 1. Of the three placements laid out, variant 0 brought partition 2's
+# ADC inputs 9 ps ahead of the partition's mean clock arrival in shift, which the flat check's
+# split refuses, and variant 2 met the top by 5 ps in the flow's timing.
+PLACE_VARIANT ?= 1
 PLACE_SEED = $(if $(filter-out 0,$(PLACE_VARIANT)),PLACE_VARIANT=$(PLACE_VARIANT))
 
 # Repair after the clock tree works on the slow and the fast corner together.
