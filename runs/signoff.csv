@@ -7,19 +7,40 @@ iqc_channel,bench_latency_spread_cycles,0
 iqc_channel,bench_load_end_ns,145018
 iqc_channel,bench_load_start_ns,129017
 iqc_channel,bench_samples_per_cycle,1
-iqc_channel,cell_area_um2,396414
+iqc_channel,cell_area_um2,406870
 iqc_channel,core_area_um2,772789
 iqc_channel,die_area_um2,786967
 iqc_channel,excepted_endpoints,4
 iqc_channel,exceptions,7
-iqc_channel,hold_slack_ns,0.049663
+iqc_channel,hold_slack_ns,0.081451
 iqc_channel,max_delays_ns,3.3335
 iqc_channel,period_ns,6.667
-iqc_channel,power_mw,34.3278
-iqc_channel,setup_slack_ns,0.400254
-iqc_channel,synth_cells,25044
-iqc_channel,timed_endpoints,9683
-iqc_channel,wire_length_um,1.15562e+06
+iqc_channel,power_mw,36.2469
+iqc_channel,setup_slack_ns,0.388988
+iqc_channel,synth_cells,25929
+iqc_channel,timed_endpoints,9659
+iqc_channel,wire_length_um,1.19027e+06
+iqc_channel_165,bench_band_change_cycles,7
+iqc_channel_165,bench_idle_end_ns,157885
+iqc_channel_165,bench_idle_start_ns,145765
+iqc_channel_165,bench_latency_cycles,20
+iqc_channel_165,bench_latency_spread_cycles,0
+iqc_channel_165,bench_load_end_ns,143329
+iqc_channel_165,bench_load_start_ns,128785
+iqc_channel_165,bench_samples_per_cycle,1
+iqc_channel_165,cell_area_um2,406870
+iqc_channel_165,core_area_um2,772789
+iqc_channel_165,die_area_um2,786967
+iqc_channel_165,excepted_endpoints,4
+iqc_channel_165,exceptions,7
+iqc_channel_165,hold_slack_ns,0.081451
+iqc_channel_165,max_delays_ns,3.03
+iqc_channel_165,period_ns,6.06
+iqc_channel_165,power_mw,39.8753
+iqc_channel_165,setup_slack_ns,0.021529
+iqc_channel_165,synth_cells,25929
+iqc_channel_165,timed_endpoints,9659
+iqc_channel_165,wire_length_um,1.19027e+06
 iqc_channel_eco,bench_band_change_cycles,7
 iqc_channel_eco,bench_idle_end_ns,160812
 iqc_channel_eco,bench_idle_start_ns,147478
