@@ -112,5 +112,5 @@ reason = "response fields held stable while the acknowledge is high; the ring si
 [power]
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
-# Each partition's own power at full load, from its sign-off run over the same window (36.247 mW)
-macro_mw.iqc_channel = 36.2
+# Each partition's own power at full load, from its sign-off run over the same window (36.520 mW)
+macro_mw.iqc_channel = 36.5

@@ -113,5 +113,5 @@ reason = "response fields held stable while the acknowledge is high; the ring si
 [power]
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
-# Each partition's own power at full load, from its grade sign-off run over the same window (39.875 mW)
-macro_mw.iqc_channel = 39.9
+# Each partition's own power at full load, from its grade sign-off run over the same window (40.176 mW)
+macro_mw.iqc_channel = 40.2

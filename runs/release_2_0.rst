@@ -1,0 +1,131 @@
+Release 2.0: one layout at 150 and 165 MHz
+==========================================
+
+Release 2.0 lays both levels out at ``clk_dsp`` 6.06 ns and signs the same layouts off at the
+specification's 6.667 ns (``signoff/iqc_channel.toml``, ``signoff/mwanza_iqc.toml``) and at the
+grade's 6.06 ns (``signoff/iqc_channel_165.toml``, ``signoff/mwanza_iqc_165.toml``). The RTL changes
+behind it are in ``grade_rtl.rst`` and the flow's settings in ``flow_165.rst``. This record covers
+what happened when the pieces came together: three faults that only the whole layout showed, the
+placements of the final netlist, sign-off at all four configurations, the flow against sign-off,
+and the project's own checks.
+
+Integration
+-----------
+
+The merged sources met at 6.06 ns in the flow's own timing on the first full run, with the top at
++0.014 ns before the partition's arithmetic came in and +0.161 ns after it. Three faults then
+showed, none of them in timing.
+
+- The top's outline grew. The strip is sized from the synthesized area of the top's own cells,
+  and release 2.0's one-hot copies, class registers and arithmetic asked for a strip of
+  355.32 um against the 343.98 um frozen at RTL freeze. The die came out at 2702.88 x 1670.76 um,
+  which moves every north and west pin and breaks the die-area goal of 4,485,300 um2. The strip
+  is now built at its frozen height, as the partition's outline already was
+  (``flow/mwanza_iqc/config.tcl``). The floorplan still prints the derived height.
+- Sign-off found eight pins over the slew limit at the top, the worst ``u_channel3/test_mode`` at
+  2.716 ns against 2.504 ns. ``test_mode`` stands under case analysis in every repair, so repair
+  saw no slew on its nets, and setup repair after the tree had hung the ``test_mode`` pins of two
+  partitions and three gates on one x1 inverter. The feed as buffered at placement is now kept
+  from later repair (``flow/legalize.tcl``), and the partition-pin diodes still join it
+  (``flow/block_diodes.tcl``).
+- The flat check's split failed in shift on the first layout with both fixes. Partition 2's ADC
+  inputs arrived up to 9 ps before the partition's mean clock arrival, at both corners (19 pins).
+  The flow holds the top's side of a path into a partition to its half period, but not to the
+  other end of the split, so the margin there rests on placement. See the next section.
+
+Placements
+----------
+
+The final netlist was laid out in three placements, ``PLACE_VARIANT`` 0 to 2, which differ only in
+the global placer's seed. Timing is the flow's final timing at 6.06 ns, setup at the slow corner
+and hold at the fast one, and the flat check on each corner's extraction.
+
+=====================================  ============  ============  ============
+figure                                 variant 0     variant 1     variant 2
+=====================================  ============  ============  ============
+partition, setup (ns)                  +0.051        +0.072        +0.011
+partition, hold (ns)                   +0.073        +0.056        +0.072
+top, setup (ns)                        +0.250        +0.164        +0.005
+top, hold (ns)                         +0.074        +0.077        +0.060
+top, final global route overflow       0             0             1 track
+flat, setup at 6.06 ns (ns)            +0.051        +0.072        +0.005
+flat, partition pin split              19 misses     pass          pass
+                                       in shift
+=====================================  ============  ============  ============
+
+Every placement meets setup and hold at both levels at 6.06 ns, where the trial layouts of
+``grade_165.rst`` moved between -0.015 and -1.198 ns at the top. The spread is now 0.245 ns at the
+top and 0.061 ns in the partition. Release 2.0 takes variant 1, the one placement that passes
+every check: variant 0 fails the split by 9 ps, and variant 2 leaves one track of overflow and only
+5 ps at the top. Variants 1 and 2 ran in ``build/p1`` and ``build/p2``, variant 0 in the main
+folder before the default changed, and the main folder's variant 1 is byte for byte the DEF of
+``build/p1``.
+
+The split is a weakness of the flow that this choice does not remove. In variant 1 the earliest
+ADC input still reaches partition 2 only 0.01 to 0.03 ns after its mean clock arrival in func, so
+a later change of placement can fail it again. Holding the top's side to the early end of the
+split in repair, as it is held to the late end, is the fix and was not made.
+
+Sign-off
+--------
+
+``signoff run`` at each configuration on the committed layout of variant 1, each run whole and one
+at a time, partition first, with ``--record``:
+
+=====================================  =============  ==============  =============  ==============
+figure                                 iqc_channel    iqc_channel     mwanza_iqc     mwanza_iqc
+                                       6.667 ns       _165, 6.06 ns   6.667 ns       _165, 6.06 ns
+=====================================  =============  ==============  =============  ==============
+verdict                                PASS           PASS            TOP_150_VERD   TOP_165_VERD
+setup, slow corner (ns)                +0.673         +0.066          TOP_150_SETUP  TOP_165_SETUP
+hold, fast corner (ns)                 +0.044         +0.044          TOP_150_HOLD   TOP_165_HOLD
+power at full load (mW)                36.52          40.18           TOP_150_POWER  TOP_165_POWER
+static drop (%)                        0.090          0.099           TOP_150_IR     TOP_165_IR
+=====================================  =============  ==============  =============  ==============
+
+TOP_PATHS
+
+The partition's worst setup path is the coefficient RAM read into ``u_coef_control.rdata_lo[2]``
+at both periods, and its worst hold path the ADC input ``adc_q[10]`` into ``raw_q[10]``. Mutants
+are caught 27 of 30 and 19 of 20 in control logic at the partition, and coverage is 100% of lines
+and branches.
+
+Flow against sign-off
+---------------------
+
+The flow's closure margins (``flow_165.rst``) allow for its timer reading a path differently from
+sign-off, which read release 1.3's top 0.05 ns below the flow and release 1.2's 0.07 ns above it.
+On release 2.0's worst paths, at the slow corner:
+
+FLOW_VS_SIGNOFF
+
+At 6.667 ns the same register paths gain exactly the 0.607 ns of the longer period in both timers,
+so the difference is the same at both periods.
+
+Own checks
+----------
+
+All ran on the committed layout of variant 1 in the main build folder.
+
+- ``make checks``: scan shift through every chain, reset outputs, the trunk report, TopMetal2
+  spacing and flat timing at 6.667 and 6.06 ns all pass. Flat timing reads +0.679 and +0.072 ns of
+  setup at the slow corner at the two periods and +0.077 ns of hold at the fast one, with no
+  partition pin off its half period.
+- The trunk report (``trunk_report.txt``) gives 4.702 ns of largest insertion (the ``clk_ring``
+  tree in shift, limit 5.1 ns), 0.109 ns of skew in each partition and 0.553 ns across the block
+  (limits 0.6 and 0.8 ns). The idle standard cells draw 2.0% of full load at the typical corner
+  at both 150 and 165 MHz (2.500 of 126.636 mW and 2.735 of 139.324 mW). Every regional gate's
+  enable keeps +1.510 ns at 6.06 ns at the slow corner and every leaf gate's +1.249 ns, against
+  -0.419 ns on release 1.3's layout at that period.
+- The stricter antenna deck finds no marker on the top's GDS, and ``make check-spares`` finds a clear
+  via position on every spare pin at both levels.
+- ``make ci-eco`` puts the scratch one-gate change on the routed partition: the route check
+  passes, and the proof is EQUIVALENT to the patched RTL.
+- ``make checks-bad`` refuses every bad input, with the flat check's three cases.
+
+EQUIV_LINE
+
+Not run
+-------
+
+NOT_RUN
