@@ -219,3 +219,71 @@ changed the flow and the records, not the RTL.
      - Records brought in line with their runs, and the specification's
        floorplan section explains the ratio.
      - ``runs/signoff_channel.rst``, ``runs/README.rst``
+
+Review of the 165 MHz grade
+---------------------------
+
+Release 2.0 runs ``clk_dsp`` at 6.06 ns as a drop-in for release 1.3. G1 to G3 are the
+cases that the grade had to meet. F1 to F3 are the findings of a review of release 1.3's grade
+record (``runs/grade_165.rst``), and they changed the checks and the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The block model's minimum period for ``clk_dsp`` follows the worst path
+       between its registers, 7.258 ns on the trial layout at a898ced (the
+       ring port's read mux), so the chip could not time the block at
+       6.06 ns.
+     - high
+     - RTL changes by class, with decodes registered beside their loads and
+       Booth products with prefix adders, and a flow set for 6.06 ns.
+     - the views check, which fails if the slow model's minimum period
+       exceeds 6.06 ns; ``runs/grade_165.rst``, ``runs/grade_rtl.rst``
+   * - G2
+     - A register added on a path to a port would move that port's cycles,
+       and release 2.0 must keep release 1.3's.
+     - high
+     - No unit whose cycles reach a port gains a cycle. Added registers are
+       one-hot copies, registered decodes or enables of their own, loaded on
+       an edge that already existed.
+     - the locked bench; the cycle-by-cycle port comparisons in
+       ``runs/grade_rtl.rst``
+   * - G3
+     - A bench that counts waits in ``clk_dsp`` cycles can pass at one
+       period and miss a fault at another.
+     - medium
+     - The bench counts waits across the ring in ``clk_ring`` edges and
+       checks each count that the specification fixes in ``clk_dsp`` cycles
+       at any period.
+     - every bench run at 6.667, 6.06 and 5.0 ns (``tb/README.rst``)
+   * - F1
+     - Flat timing read the nominal extraction at both corners and passed
+       layouts that the top's own timing failed (-0.667 ns against
+       -1.198 ns at a898ced).
+     - high
+     - Each corner is timed on its own extraction of both levels, and the
+       nominal reading stays as a note.
+     - ``checks-flat`` and ``checks-flat-bad``; the flat check fails at
+       -1.198 ns on the a898ced trial layout
+   * - F2
+     - The top's slack at 6.06 ns moved by more than 1 ns with placement
+       alone, from -0.015 to -1.198 ns across three layouts.
+     - medium
+     - Decodes registered next to their loads in the RTL, repair settings
+       each with its reason, and placement variants (``PLACE_VARIANT``).
+     - the placement record in ``runs/release_2_0.rst``
+   * - F3
+     - The flow and sign-off read the top's worst path about 0.05 to
+       0.07 ns apart, in either direction, so a layout that meets in the
+       flow can fail sign-off.
+     - medium
+     - Setup margins by stage and level, 0.1 to 0.15 ns at the top.
+     - the comparison of the flow with sign-off in
+       ``runs/release_2_0.rst``
