@@ -9,7 +9,8 @@ across the north edge, and the other signals enter from the west. Ports and
 registers are described in :doc:`interface`. The hand-off (``make handoff``)
 holds the GDS, abstract, netlists and SDC, with Liberty and SPEF at three
 corners. The figures below are release 1.3's and come from the runs listed
-under `Sources`_.
+under `Sources`_. What release 2.0 changes for the chip is under
+`Release 2.0`_.
 
 Outline and pins
 ----------------
@@ -263,13 +264,54 @@ checks. Capture (``test_mode`` high, ``scan_en`` low) is not a timed mode, and
 the ring crossing's paths between the trees are live in it, so patterns should
 mask those registers in capture.
 
+Release 2.0
+-----------
+
+Release 2.0 adds a 165 MHz grade. The same block runs ``clk_dsp`` at 6.667 ns
+(150 MHz) or at 6.06 ns (165 MHz), and the chip picks its grade by the period
+it gives ``clk_dsp``. Both levels were built again from new RTL, whose changes
+keep every port's cycles (``runs/grade_rtl.rst``), with one layout per level
+laid out at 6.06 ns (``runs/flow_165.rst``). Its views and how they are built
+are described under `Release 2.0 hand-off`_.
+
+The chip keeps what it built around release 1.3. In both abstracts the pins,
+their order, positions and shapes, the outline of 2702.88 x 1659.42 um, the
+supply straps and the obstructions are release 1.3's, and the hand-off's
+manifest fails if any of them is not. The floorplan, the grid connections at
+the strap ends and the routing over the block therefore stay as they are.
+Every port keeps release 1.3's cycles. The latency is 20 cycles in every
+channel, a band change takes 7 cycles, and the calibration tone falls on the
+edge that the specification gives, which the locked bench checks at both
+periods. The resets, the test sequence and the port budgets under `Timing`_
+are unchanged.
+
+At both levels the GDS, the databases, the DEFs, the netlists, the parasitics
+and the timing models are new. Since the routing inside is new, the chip's
+antenna check should read release 2.0's ``mwanza_iqc.lef``. The strip holds
+more registers than in release 1.3, so the lengths of the top's scan chains
+under `Test`_ no longer hold, and a test program should take them from release
+2.0's netlist. The clock tree inside is new as well, with the capture RAMs'
+clocks built about 0.4 ns ahead of their output registers, so the latencies
+and mean arrivals under `Clocks`_ are release 1.3's and the chip's clock tree
+should be balanced again against release 2.0's models.
+
+A chip at 165 MHz reads the functional SDCs with ``CLK_DSP_PERIOD=6.06``, or
+takes ``func_165_resolved.sdc``, and one set of timing models serves both
+grades. A chip at 150 MHz reads them as before, without the variable. Sign-off
+times the one layout at each grade and counts its power and static drop there,
+with ``signoff/mwanza_iqc.toml`` and ``signoff/iqc_channel.toml`` at 150 MHz
+and their ``_165`` copies at 165 MHz. Full-load power grows with the clock, so
+the supply and the grid up to the strap ends should be sized for the 165 MHz
+figures, and each of the top's runs counts every partition at the partition's
+own power at the same clock.
+
 Release 2.0 hand-off
 --------------------
 
 Release 2.0 is the 165 MHz grade of the block. Each level has one layout,
 built with ``clk_dsp`` at 6.06 ns, and sign-off times it at 6.667 ns
-(150 MHz) and at 6.06 ns (165 MHz). Its figures are not in this document yet
-(see ``runs/``).
+(150 MHz) and at 6.06 ns (165 MHz). What it changes for the chip is under
+`Release 2.0`_, and its figures are not in this document yet (see ``runs/``).
 
 ``make flow views`` builds both levels, and ``make handoff`` then collects the
 hand-off in ``build/handoff``, with a folder for each level. Each folder holds
