@@ -1,6 +1,87 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 is the fifth hand-off of Mwanza-IQC as a hard macro, and the first
+with two grades. Each level has one layout, built with ``clk_dsp`` at 6.06 ns,
+and sign-off times it at 6.667 ns (150 MHz) and at 6.06 ns (165 MHz). Its
+function, pins, outlines and supply straps and the cycles at every port are
+release 1.3's, so it drops into release 1.3's place at either grade.
+
+Changes from 1.3
+~~~~~~~~~~~~~~~~
+
+* The RTL removes the decodes and long sums behind the paths that missed
+  6.06 ns in release 1.3's trial (``runs/grade_165.rst``). The ring port's
+  ``clk_dsp`` side holds each request decoded into one-hot register selects
+  and a command class. The calibration sequencer keeps a one-hot copy of the
+  channel for each group of selects, the correlator's sums clear from
+  registers of their own, the LMS runs on a one-hot state with registered
+  requests to the arbiters, and each capture RAM has enables of its own. The
+  correlator and the LMS multiply with radix-4 Booth products in carry-save
+  form, and the NCO's phase, their sums and the FIR's tap sum resolve through
+  a prefix adder. No unit whose cycles reach a port gains a cycle
+  (``runs/grade_rtl.rst``).
+* The flow builds every stage at 6.06 ns. Repair sets the partitions' port
+  budgets once the stage's wires have parasitics, takes no x1 buffer and keeps
+  slew and load in hand at the top. Each stage has a setup margin of its own,
+  and the RAM clocks are built into the tree ahead of their output registers
+  (``runs/flow_165.rst``). ``PLACE_VARIANT`` draws another placement.
+* The flat check times each corner on its own extraction, at 6.667 and
+  6.06 ns. The views check fails if the slow model's minimum period for
+  ``clk_dsp`` exceeds 6.06 ns. The trunk report gives the slack of every gate
+  enable at both periods and the idle ratio at 165 MHz, and ``make
+  arith-check`` and ``make arith-prove`` check the shared multiply and adder.
+* The hand-off adds ``func_165_resolved.sdc``, and one set of timing models
+  serves both grades (:doc:`integration`, Release 2.0). Its manifest compares
+  every file with release 1.3's hand-off and fails unless both abstracts keep
+  release 1.3's pins, outlines, straps and obstructions.
+
+``make handoff`` builds the release under ``build/handoff``, and builds release
+1.3's hand-off from its own commit (5b0a0e0) to compare with.
+
+Figures
+~~~~~~~
+
+Sign-off runs at each level and grade on the one layout, with
+``signoff/iqc_channel.toml`` and ``signoff/mwanza_iqc.toml`` at 150 MHz and
+their ``_165`` copies at 165 MHz. Each top run counts every partition at the
+partition's own power at the same clock.
+
+Throughput (one sample per cycle), latency (20 cycles in every channel) and
+band change (7 cycles) are those of every release, at both grades. The bench
+catches 28 of 30 mutants and 17 of 20 in control at the top, and 27 of 30 and
+19 of 20 in the partition, and covers 99.6% of the top's lines and 99.0% of
+its branches and all of the partition's (``tb/README.rst``).
+
+Known limits
+~~~~~~~~~~~~
+
+Those of release 1.3 stand, but for its top's setup slack. In addition:
+
+* The top's slack at 6.06 ns moves with placement alone. Four placements of
+  the flow on release 1.3's RTL read from -0.647 to +0.188 ns
+  (``runs/flow_165.rst``), and a layout built again from the same sources
+  with another placement may read differently.
+* The slow model's minimum period for ``clk_dsp`` lies close to 6.06 ns. On an
+  earlier layout of release 2.0 it was 6.00914 ns, set by the partition's
+  coefficient RAM read into ``u_coef_control.rdata_hi``.
+* The capture RAMs' early clocks take most of the trunk's skew budget across
+  the block. On the flow's trial layout the skew was 0.702 ns against the
+  limit of 0.8 ns.
+* The top's mutant 0, a latched band bit that toggles through its own hold,
+  survives, because the LMS samples the band once and the locked bench sees
+  the right value in every run. Its mutant 17, the ring port's abandoned
+  flag, still needs a ``clk_dsp`` slower than 150 MHz to show.
+* The correlator's result leaf gates are 5 to 8 gates deep from the
+  sequencer's state, as in release 1.3. They met in every layout recorded.
+* The Booth multiply is proved at 8 x 5 and 10 x 8 only. At the design's
+  widths it rests on simulation of every input pair, which ``make
+  arith-check`` runs up to 17 x 8 and which ran outside it at 16 x 16 and
+  18 x 16.
+
 Release 1.3
 -----------
 
