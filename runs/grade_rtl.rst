@@ -146,15 +146,15 @@ another), so the wider products rest on simulation of every input pair at 16 x 1
 Cycles at the ports
 -------------------
 
-Each branch compared its ports cycle by cycle with its own base:
+Each branch compared its ports cycle by cycle with its own base.
 
-- Ring port: every run of the bench at 6.667, 6.06 and 5.0 ns, with the ports, the register
-  file's outputs and the handshake recorded on every edge, came out equal in 10 of 12 runs at each
-  period. The two ``resetmin`` runs differ only in the random power-up values of the held fields,
-  which have no reset, before the first access.
-- Calibration: every port in all 12 runs at 6.06 and 5.0 ns came out equal, and ``resetmin1``
-  differs only before its reset.
-- FIR: the new tap sum equals the old one cycle for cycle at N of 2, 3 and 6 on 400,000 random
+- The ring port's branch ran every run of the bench at 6.667, 6.06 and 5.0 ns, with the ports,
+  the register file's outputs and the handshake recorded on every edge. Ten of the 12 runs came
+  out equal at each period. The two ``resetmin`` runs differ only in the random power-up values of
+  the held fields, which have no reset, before the first access.
+- The calibration branch compared every port in all 12 runs at 6.06 and 5.0 ns. All came out
+  equal, but for ``resetmin1``, which differs only before its reset.
+- The FIR's new tap sum equals the old one cycle for cycle at N of 2, 3 and 6 on 400,000 random
   cycles, and the bench passes at 6.667 and 6.06 ns.
 
 Mutants on each branch stayed at or above release 1.3's. The ring branch's top caught 29 of 30 and
