@@ -99,6 +99,12 @@ foreach inst [spare_cells] {
 }
 puts "spare outputs with a via position kept clear: $spare_keepouts"
 
+# Later legalization once slid a spare 1.92 um off its keep-out, which left its output shut in, so
+# the spares hold their places from here on.
+foreach inst [spare_cells] {
+    $inst setPlacementStatus FIRM
+}
+
 # final route
 # Repair and the diodes were routed incrementally. The guides come from a full route of the final
 # netlist on the layers' own tracks, whose overflow is then the one that detailed routing meets.
