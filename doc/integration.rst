@@ -305,13 +305,34 @@ the supply and the grid up to the strap ends should be sized for the 165 MHz
 figures, and each of the top's runs counts every partition at the partition's
 own power at the same clock.
 
+Sign-off gives these figures for release 2.0 (``runs/release_2_0.rst``). Power
+is at the typical corner over the workload's full-load window, and the top's
+figure counts four partitions at channel 0's activity.
+
+=============================  ============  ============  ============  ============
+figure                         partition,    partition,    block,        block,
+                               150 MHz       165 MHz       150 MHz       165 MHz
+=============================  ============  ============  ============  ============
+setup slack, slow corner (ns)  +0.673        +0.066        +0.846        +0.239
+hold slack, fast corner (ns)   +0.044        +0.044        +0.073        +0.073
+power at full load (mW)        36.5          40.2          153.6         169.1
+static drop (%)                0.090         0.099         0.293         0.323
+=============================  ============  ============  ============  ============
+
+At 165 MHz the block draws 169.1 mW, 140 mA at 1.2 V. The trunk report reads the
+standard cells' full load at 126.6 mW (150 MHz) and 139.3 mW (165 MHz) at the
+typical corner, and the idle block 2.0% of it at either grade. The clock's
+largest insertion is 4.702 ns (the ``clk_ring`` tree in shift at the slow
+corner) and 2.725 ns for ``clk_dsp`` in func, with 0.553 ns of skew across the
+block, most of it the capture RAMs' early clocks.
+
 Release 2.0 hand-off
 --------------------
 
 Release 2.0 is the 165 MHz grade of the block. Each level has one layout,
 built with ``clk_dsp`` at 6.06 ns, and sign-off times it at 6.667 ns
 (150 MHz) and at 6.06 ns (165 MHz). What it changes for the chip is under
-`Release 2.0`_, and its figures are not in this document yet (see ``runs/``).
+`Release 2.0`_, with its sign-off figures.
 
 ``make flow views`` builds both levels, and ``make handoff`` then collects the
 hand-off in ``build/handoff``, with a folder for each level. Each folder holds

@@ -50,6 +50,23 @@ Sign-off runs at each level and grade on the one layout, with
 their ``_165`` copies at 165 MHz. Each top run counts every partition at the
 partition's own power at the same clock.
 
+=============================  ============  ============  ============  ============
+figure                         partition,    partition,    top,          top,
+                               150 MHz       165 MHz       150 MHz       165 MHz
+=============================  ============  ============  ============  ============
+setup slack, slow corner (ns)  +0.673        +0.066        +0.846        +0.239
+hold slack, fast corner (ns)   +0.044        +0.044        +0.073        +0.073
+power at full load (mW)        36.5          40.2          153.6         169.1
+static drop (%)                0.090         0.099         0.293         0.323
+=============================  ============  ============  ============  ============
+
+The partition's worst setup path is the coefficient RAM read and the top's the
+NCO's sine into the correlator. Flat timing across both levels reads +0.679
+and +0.072 ns of setup at the two periods and +0.077 ns of hold. The trunk's
+largest insertion is 4.702 ns (the ``clk_ring`` tree in shift), its skew
+0.109 ns in each partition and 0.553 ns across the block, and the idle
+standard cells draw 2.0% of full load at both grades (``runs/release_2_0.rst``).
+
 Throughput (one sample per cycle), latency (20 cycles in every channel) and
 band change (7 cycles) are those of every release, at both grades. The bench
 catches 28 of 30 mutants and 17 of 20 in control at the top, and 27 of 30 and
@@ -61,16 +78,18 @@ Known limits
 
 Those of release 1.3 stand, but for its top's setup slack. In addition:
 
-* The top's slack at 6.06 ns moves with placement alone. Four placements of
-  the flow on release 1.3's RTL read from -0.647 to +0.188 ns
-  (``runs/flow_165.rst``), and a layout built again from the same sources
-  with another placement may read differently.
-* The slow model's minimum period for ``clk_dsp`` lies close to 6.06 ns. On an
-  earlier layout of release 2.0 it was 6.00914 ns, set by the partition's
-  coefficient RAM read into ``u_coef_control.rdata_hi``.
-* The capture RAMs' early clocks take most of the trunk's skew budget across
-  the block. On the flow's trial layout the skew was 0.702 ns against the
-  limit of 0.8 ns.
+* The top's slack at 6.06 ns still moves with placement. Three placements of
+  the released netlist read +0.250, +0.164 and +0.005 ns at the top and
+  +0.051, +0.072 and +0.011 ns in the partition in the flow's timing. The
+  release takes the second, since the first brings partition 2's ADC inputs
+  9 ps ahead of the partition's mean clock arrival in shift and the third
+  leaves one track of overflow (``runs/release_2_0.rst``). The flow does not
+  hold that early end of the split, so another placement can miss it again.
+* The slow model's minimum period for ``clk_dsp`` is 5.988 ns, 0.072 ns under
+  the grade's period, set by the partition's path from the Farrow's last
+  Horner step into the FIR's direct term (``u_wl_fir.u_direct_im.high_sum``).
+* The capture RAMs' early clocks set most of the trunk's skew across the
+  block, 0.553 ns against the limit of 0.8 ns.
 * The top's mutant 0, a latched band bit that toggles through its own hold,
   survives, because the LMS samples the band once and the locked bench sees
   the right value in every run. Its mutant 17, the ring port's abandoned

@@ -56,6 +56,14 @@ grade_165           iqc_channel  routed at 6.06 ns, a898ced    +0.066   0       
 grade_165           mwanza_iqc   routed at 6.06 ns, a898ced    -1.198   -9.978  +0.065  12        0    310,311
 flow_165            iqc_channel  routed at 6.06 ns, f51f715    +0.078   0       +0.072  0         0    399,335
 flow_165            mwanza_iqc   routed at 6.06 ns, f51f715    -0.647   -1.572  +0.070  0         0    324,583
+release_2_0         iqc_channel  routed at 6.06 ns, variant 0  +0.051   0       +0.073  0         0
+release_2_0         mwanza_iqc   routed at 6.06 ns, variant 0  +0.250   0       +0.074  0         0
+release_2_0         iqc_channel  routed at 6.06 ns, variant 1  +0.072   0       +0.056  0         0    406,934
+release_2_0         mwanza_iqc   routed at 6.06 ns, variant 1  +0.164   0       +0.077  0         0    358,152
+release_2_0         iqc_channel  routed at 6.06 ns, variant 2  +0.011   0       +0.072  0         0
+release_2_0         mwanza_iqc   routed at 6.06 ns, variant 2  +0.005   0       +0.060  1         0
+release_2_0         iqc_channel  sign-off at 6.06 ns, PASS     +0.066   0       +0.044  0         0    406,934
+release_2_0         mwanza_iqc   sign-off at 6.06 ns, PASS     +0.239   0       +0.073  0         0    358,152
 ==================  ===========  ============================  =======  ======  ======  ========  ===  ==========
 
 Figures marked * are synthesis's own estimate of the layout. Placement figures rest on ideal
@@ -68,12 +76,16 @@ on, it is that of the final route, whose guides detailed routing follows, and th
 Other records: ``eco.rst`` (release 1.2's symmetric output clamp on the partition's spare cells),
 ``trunk.rst`` (the trunk report in every mode and corner, ``trunk_report.txt``),
 ``antenna_strict.rst`` (the stricter antenna deck), ``release.rst`` (the sign-off of releases
-1.3, 1.2, 1.1 and 1.0, their clean-checkout runs and CI) and ``grade_165.rst`` (the 165 MHz grade's
-trial layout at 6.06 ns, its failing paths by class and the block model's minimum period). The
-``grade_165`` rows are timed at 6.06 ns, and the first pair's route figures were not kept. The
-third pair is the current trial, with spare keep-outs in global routing. ``flow_165.rst`` sets the
-flow for release 2.0's layout at 6.06 ns (repair of slow stages, early RAM clocks, setup margins by
-stage, placement variants) on release 1.3's RTL. Its rows are the release's own placement.
+1.3, 1.2, 1.1 and 1.0, their clean-checkout runs and CI), ``grade_165.rst`` (the 165 MHz grade's
+trial layout at 6.06 ns, its failing paths by class and the block model's minimum period),
+``grade_rtl.rst`` (release 2.0's RTL changes by class), ``flow_165.rst`` (the flow at 6.06 ns on
+release 1.3's RTL) and ``release_2_0.rst`` (release 2.0's layout: the faults of integration, three
+placements of the final netlist, sign-off at both grades, the flow against sign-off and the own
+checks). The ``grade_165`` rows are timed at 6.06 ns, and the first pair's route figures were not
+kept. The third pair is the current trial, with spare keep-outs in global routing. The
+``flow_165`` rows are that record's own placement of release 1.3's RTL. The ``release_2_0`` rows
+are release 2.0's netlist in three placements, variant 1 being the release's, and its sign-off at
+the grade's period.
 
 Congestion maps of the global route before and after the first pass of ``route_overflow``, written
 by ``flow/congestion_map.py``: ``congestion_channel_before.png``, ``congestion_channel_after.png``,

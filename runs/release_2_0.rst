@@ -5,7 +5,7 @@ Release 2.0 lays both levels out at ``clk_dsp`` 6.06 ns and signs the same layou
 specification's 6.667 ns (``signoff/iqc_channel.toml``, ``signoff/mwanza_iqc.toml``) and at the
 grade's 6.06 ns (``signoff/iqc_channel_165.toml``, ``signoff/mwanza_iqc_165.toml``). The RTL changes
 behind it are in ``grade_rtl.rst`` and the flow's settings in ``flow_165.rst``. This record covers
-what happened when the pieces came together: three faults that only the whole layout showed, the
+what happened when the pieces came together: four faults that only the whole layout showed, the
 placements of the final netlist, sign-off at all four configurations, the flow against sign-off,
 and the project's own checks.
 
@@ -13,7 +13,7 @@ Integration
 -----------
 
 The merged sources met at 6.06 ns in the flow's own timing on the first full run, with the top at
-+0.014 ns before the partition's arithmetic came in and +0.161 ns after it. Three faults then
++0.014 ns before the partition's arithmetic came in and +0.161 ns after it. Four faults then
 showed, none of them in timing.
 
 - The top's outline grew. The strip is sized from the synthesized area of the top's own cells,
@@ -32,6 +32,11 @@ showed, none of them in timing.
   inputs arrived up to 9 ps before the partition's mean clock arrival, at both corners (19 pins).
   The flow holds the top's side of a path into a partition to its half period, but not to the
   other end of the split, so the margin there rests on placement. See the next section.
+- ``make check-spares`` failed at the top on the chosen placement: ``spare_2_5/Y`` had no via
+  position clear of other nets. Global routing had kept one clear, but routed repair's
+  legalization then slid the spare 1.92 um off its keep-out. The spares now hold their places
+  from global routing on (``flow/global_route.tcl``). The partition's timing came out the same to
+  the picosecond, and the top's moved from +0.1642 to +0.1644 ns.
 
 Placements
 ----------
@@ -69,21 +74,28 @@ split in repair, as it is held to the late end, is the fix and was not made.
 Sign-off
 --------
 
-``signoff run`` at each configuration on the committed layout of variant 1, each run whole and one
+``signoff run`` at each configuration on the layout of variant 1 at 71e89ae, each run whole and one
 at a time, partition first, with ``--record``:
 
 =====================================  =============  ==============  =============  ==============
 figure                                 iqc_channel    iqc_channel     mwanza_iqc     mwanza_iqc
                                        6.667 ns       _165, 6.06 ns   6.667 ns       _165, 6.06 ns
 =====================================  =============  ==============  =============  ==============
-verdict                                PASS           PASS            TOP_150_VERD   TOP_165_VERD
-setup, slow corner (ns)                +0.673         +0.066          TOP_150_SETUP  TOP_165_SETUP
-hold, fast corner (ns)                 +0.044         +0.044          TOP_150_HOLD   TOP_165_HOLD
-power at full load (mW)                36.52          40.18           TOP_150_POWER  TOP_165_POWER
-static drop (%)                        0.090          0.099           TOP_150_IR     TOP_165_IR
+verdict                                PASS           PASS            PASS           PASS
+setup, slow corner (ns)                +0.673         +0.066          +0.846         +0.239
+hold, fast corner (ns)                 +0.044         +0.044          +0.073         +0.073
+power at full load (mW)                36.52          40.18           153.56         169.11
+static drop (%)                        0.090          0.099           0.293          0.323
 =====================================  =============  ==============  =============  ==============
 
-TOP_PATHS
+At the top the worst setup path at both periods runs from the NCO's ``u_tone_nco.sine[5]`` into
+the correlator's ``u_correlator.real_sine[23]``, and the worst hold path is the ring node's own
+``ring_out`` register chain in func (+0.073 ns) and ``u_capture.corrected_returning[0]`` into
+``u_lms.state[2]``'s scan input in shift (+0.087 ns). The top's run found its partition's own run
+PASS on the same GDS (``levels``). Mutants are caught 28 of 30 and 17 of 20 in control at the top,
+and coverage is 99.6% of lines and 99.0% of branches, with the survivors and the uncovered lines
+of ``tb/README.rst``. The die stays at 2702.88 x 1659.42 um (4,485,213 um2 against the goal's
+4,485,300) and the partition at 646.56 x 1217.16 um.
 
 The partition's worst setup path is the coefficient RAM read into ``u_coef_control.rdata_lo[2]``
 at both periods, and its worst hold path the ADC input ``adc_q[10]`` into ``raw_q[10]``. Mutants
@@ -97,7 +109,21 @@ The flow's closure margins (``flow_165.rst``) allow for its timer reading a path
 sign-off, which read release 1.3's top 0.05 ns below the flow and release 1.2's 0.07 ns above it.
 On release 2.0's worst paths, at the slow corner:
 
-FLOW_VS_SIGNOFF
+===========  ======  ==========================================  =======  =========  ==========
+level        period  path                                        flow     sign-off   difference
+===========  ======  ==========================================  =======  =========  ==========
+partition    6.06    RAM read into ``rdata_lo[2]``               +0.072   +0.066     -0.006
+partition    6.667   RAM read into ``rdata_lo[2]``               +0.679   +0.673     -0.006
+top          6.06    ``sine[5]`` into ``real_sine[23]``          +0.164   +0.239     +0.075
+top          6.667   ``sine[5]`` into ``real_sine[23]``          +0.771   +0.846     +0.075
+===========  ======  ==========================================  =======  =========  ==========
+
+The flow's figures at 6.06 ns are its final timing. At 6.667 ns the partition's is the flat
+check's, which times both levels on the same extraction as the final timing, and the top's is the
+6.06 ns figure plus the 0.607 ns of the longer period, which was not timed on its own. Sign-off
+read the top 0.075 ns above the flow and the partition 0.006 ns below it. Both lie inside the
+flow's closure margins, 0.1 ns at the top and 0.05 ns in the partition, and the partition's margin
+had been set for sign-off reading above the flow, as it did in releases 1.1 and 1.2.
 
 At 6.667 ns the same register paths gain exactly the 0.607 ns of the longer period in both timers,
 so the difference is the same at both periods.
@@ -123,9 +149,13 @@ All ran on the committed layout of variant 1 in the main build folder.
   passes, and the proof is EQUIVALENT to the patched RTL.
 - ``make checks-bad`` refuses every bad input, with the flat check's three cases.
 
-EQUIV_LINE
+The proof of each routed netlist against the RTL (``make equivalence``) runs in ``make signoff``
+and in CI's flow step, whose results ``release.rst`` records.
 
 Not run
 -------
 
-NOT_RUN
+- The early end of the partition pins' split is not held by the flow (see Placements).
+- Variant 0 and variant 2 were not signed off. Their figures are the flow's and the flat check's.
+- The figures of the table above come from the layout of variant 1 before the spares were held in
+  place. The sign-off of the final layout is recorded in ``release.rst``.
