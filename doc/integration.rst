@@ -313,7 +313,7 @@ figure counts four partitions at channel 0's activity.
 figure                         partition,    partition,    block,        block,
                                150 MHz       165 MHz       150 MHz       165 MHz
 =============================  ============  ============  ============  ============
-setup slack, slow corner (ns)  +0.673        +0.066        +0.846        +0.239
+setup slack, slow corner (ns)  +0.673        +0.066        +0.844        +0.237
 hold slack, fast corner (ns)   +0.044        +0.044        +0.073        +0.073
 power at full load (mW)        36.5          40.2          153.6         169.1
 static drop (%)                0.090         0.099         0.293         0.323

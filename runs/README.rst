@@ -63,7 +63,7 @@ release_2_0         mwanza_iqc   routed at 6.06 ns, variant 1  +0.164   0       
 release_2_0         iqc_channel  routed at 6.06 ns, variant 2  +0.011   0       +0.072  0         0
 release_2_0         mwanza_iqc   routed at 6.06 ns, variant 2  +0.005   0       +0.060  1         0
 release_2_0         iqc_channel  sign-off at 6.06 ns, PASS     +0.066   0       +0.044  0         0    406,934
-release_2_0         mwanza_iqc   sign-off at 6.06 ns, PASS     +0.239   0       +0.073  0         0    358,152
+release_2_0         mwanza_iqc   sign-off at 6.06 ns, PASS     +0.237   0       +0.073  0         0    358,152
 ==================  ===========  ============================  =======  ======  ======  ========  ===  ==========
 
 Figures marked * are synthesis's own estimate of the layout. Placement figures rest on ideal

@@ -107,21 +107,22 @@ Flow against sign-off
 
 The flow's closure margins (``flow_165.rst``) allow for its timer reading a path differently from
 sign-off, which read release 1.3's top 0.05 ns below the flow and release 1.2's 0.07 ns above it.
-On release 2.0's worst paths, at the slow corner:
+On release 2.0's worst paths at the slow corner, on the final layout (sign-off's figures from the
+runs with ``--release`` in ``release.rst``):
 
 ===========  ======  ==========================================  =======  =========  ==========
 level        period  path                                        flow     sign-off   difference
 ===========  ======  ==========================================  =======  =========  ==========
 partition    6.06    RAM read into ``rdata_lo[2]``               +0.072   +0.066     -0.006
 partition    6.667   RAM read into ``rdata_lo[2]``               +0.679   +0.673     -0.006
-top          6.06    ``sine[5]`` into ``real_sine[23]``          +0.164   +0.239     +0.075
-top          6.667   ``sine[5]`` into ``real_sine[23]``          +0.771   +0.846     +0.075
+top          6.06    ``sine[5]`` into ``real_sine[23]``          +0.164   +0.237     +0.073
+top          6.667   ``sine[5]`` into ``real_sine[23]``          +0.771   +0.844     +0.073
 ===========  ======  ==========================================  =======  =========  ==========
 
 The flow's figures at 6.06 ns are its final timing. At 6.667 ns the partition's is the flat
 check's, which times both levels on the same extraction as the final timing, and the top's is the
 6.06 ns figure plus the 0.607 ns of the longer period, which was not timed on its own. Sign-off
-read the top 0.075 ns above the flow and the partition 0.006 ns below it. Both lie inside the
+read the top 0.073 ns above the flow and the partition 0.006 ns below it. Both lie inside the
 flow's closure margins, 0.1 ns at the top and 0.05 ns in the partition, and the partition's margin
 had been set for sign-off reading above the flow, as it did in releases 1.1 and 1.2.
 
@@ -157,5 +158,6 @@ Not run
 
 - The early end of the partition pins' split is not held by the flow (see Placements).
 - Variant 0 and variant 2 were not signed off. Their figures are the flow's and the flat check's.
-- The figures of the table above come from the layout of variant 1 before the spares were held in
-  place. The sign-off of the final layout is recorded in ``release.rst``.
+- The sign-off table above comes from the layout of variant 1 before the spares were held in place.
+  On the final layout the partition's figures are the same and the top reads +0.844 and +0.237 ns
+  of setup and +0.086 ns of shift hold (``release.rst``).

@@ -36,8 +36,8 @@ strip's long wires, clocks the RAMs early and holds a setup margin per stage
 `runs/release.rst`, release 1.3 (commit 5b0a0e0) stays the released design,
 and its figures are those of the release 1.3 row below.
 
-The figures come from `signoff run` at all four configurations on the layout of
-commit 71e89ae (SIGNOFF PASS at `iqc_channel`, `iqc_channel_165`,
+The figures come from `signoff run --release` at all four configurations on the layout of
+commit e3b3e76 (SIGNOFF PASS at `iqc_channel`, `iqc_channel_165`,
 `mwanza_iqc` and `mwanza_iqc_165`), from the testbench's workload run, and from
 the project's own checks (`runs/release_2_0.rst`). Timing is at the slow corner
 (1.08 V, 125 C) for setup and the fast corner for hold, with extracted
@@ -45,8 +45,8 @@ parasitics, 5% OCV derates and the clock uncertainty.
 
 | target | limit | 150 MHz | 165 MHz | from |
 |---|---|---|---|---|
-| clk_dsp period | 6.667 ns and 6.06 ns | setup slack +0.673 ns (partition), +0.846 ns (top) | +0.066 ns (partition), +0.239 ns (top) | sign-off, both levels |
-| hold | no negative slack | +0.044 ns (partition), +0.073 ns func and +0.087 ns shift (top) | the same | sign-off, both levels |
+| clk_dsp period | 6.667 ns and 6.06 ns | setup slack +0.673 ns (partition), +0.844 ns (top) | +0.066 ns (partition), +0.237 ns (top) | sign-off, both levels |
+| hold | no negative slack | +0.044 ns (partition), +0.073 ns func and +0.086 ns shift (top) | the same | sign-off, both levels |
 | flat timing across the hierarchy | no negative slack | +0.679 ns setup, +0.077 ns hold | +0.072 ns setup, +0.077 ns hold | `make checks`, flat |
 | block model | minimum period at most the grade's | 5.988 ns (written at 6.06 ns; the same at 6.667 ns) | 5.988 ns | hand-off views check |
 | output range | -8191 to +8191 on every output | as release 1.3, in every channel | the same | bench, `+test=symmetric` |
@@ -86,7 +86,7 @@ Release 1.3 signed off at 150 MHz with setup slack of +0.400 ns (partition) and
 ## Status
 
 Signed off at both grades: `signoff run` gives SIGNOFF PASS at all four
-configurations on the layout of commit 71e89ae, and the project's own checks
+configurations on the layout of commit e3b3e76, with `--release`, and the project's own checks
 pass on it (scan shift through all 24 chains, known control outputs after
 reset, the trunk report in both modes at both corners and both periods,
 TopMetal2 spacing, flat timing at 6.667 and 6.06 ns on each corner's
