@@ -1,6 +1,102 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is commit 50d6dea. It adds the 165 MHz grade to release 1.3's function, pins, outlines
+and port cycles, with one layout per level built at ``clk_dsp`` 6.06 ns and signed off at 6.667 and
+6.06 ns (``release_2_0.rst``). The commits after 50d6dea change records and the README.
+
+Release sign-off
+~~~~~~~~~~~~~~~~
+
+``signoff run --release`` ran at all four configurations, one at a time, partition first, with
+``--out build/so-release/NAME``, at e3b3e76, on the layout that ``make flow views gds-channel
+gds-top`` built. The release commit 50d6dea and its parent add only records and documents, and no
+sign-off input. Each top configuration takes each partition at its own run's power at the same
+clock (36.5 mW at 150 MHz, 40.2 mW at 165 MHz)::
+
+    SIGNOFF PASS iqc_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS iqc_channel_165: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS mwanza_iqc: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS mwanza_iqc_165: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every run compared its figures with ``runs/signoff.csv`` (``record``, 23 of 23 each), which the runs
+with ``--record`` on the layout of 71e89ae wrote. That layout differs from the released one only in
+the spares held in place from global routing on (e3b3e76), which left the partition's DEF equal but
+for the spares' placement status and moved the top's setup slack by 2 ps.
+
+=============================  =============  ==============  =============  ==============
+figure                         iqc_channel    iqc_channel     mwanza_iqc     mwanza_iqc
+                               6.667 ns       _165, 6.06 ns   6.667 ns       _165, 6.06 ns
+=============================  =============  ==============  =============  ==============
+setup slack, slow (ns)         +0.673         +0.066          +0.844         +0.237
+hold slack, fast (ns)          +0.044         +0.044          +0.073         +0.073
+shift hold, fast (ns)          +0.044         +0.044          +0.086         +0.086
+power at full load, typ (mW)   36.5           40.2            153.6          169.1
+static drop (% of supply)      0.090          0.099           0.293          0.323
+placed cells                   29,477         29,477          21,234         21,234
+global route overflow          0              0               0              0
+mutants, all / control         27/30, 19/20   27/30, 19/20    28/30, 17/20   28/30, 17/20
+=============================  =============  ==============  =============  ==============
+
+The partition's worst setup path is the coefficient RAM read into ``u_coef_control.rdata_lo[2]``,
+and the top's runs from ``u_tone_nco.sine[5]`` into ``u_correlator.real_sine[23]``. On the same
+layout the project's own checks passed (``make checks``, with flat timing at 6.667 and 6.06 ns),
+the stricter antenna deck found no marker on the top's GDS, and ``make check-spares`` found a clear
+via position on every pin of all 560 spare cells. The block's slow model gives ``clk_dsp`` a
+minimum period of 5.988 ns, from the partition's path out of the Farrow's last Horner step into
+the FIR's direct term.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` built release 2.0's views in ``build/handoff`` from the released layout. Its
+manifest compares every file with release 1.3's hand-off, built from 5b0a0e0 in
+``build/release-1.3``. Both abstracts keep release 1.3's pins, directions, shapes, outlines and
+obstructions, and every timing model its pins. Both levels' SDCs equal release 1.3's, and
+``func_165_resolved.sdc`` is new. The GDS, databases, DEFs, LEFs (antenna figures only), Liberty,
+netlists and SPEF differ, since the layout is new. The views check passes, and the block's slow
+model gives ``clk_dsp`` a minimum period of 5.988 ns against the 6.06 ns it was written at.
+
+Clean checkout
+~~~~~~~~~~~~~~
+
+``make signoff`` ran in a fresh clone of 50d6dea with an empty build folder, on the default eight
+threads, and ended with exit 0 after 55.4 minutes (3,325 s)::
+
+    SIGNOFF PASS iqc_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS iqc_channel_165: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS mwanza_iqc: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS mwanza_iqc_165: 31 passed; not applicable: frozen, rebuilt, faults
+    scan shift: PASS
+    reset outputs: PASS
+    trunk: PASS
+    TopMetal2 spacing: PASS
+    flat timing: PASS
+    Antenna (strict deck): PASS
+    spares: iqc_channel: every spare pin has access
+    spares: mwanza_iqc: every spare pin has access
+    iqc_channel: EQUIVALENT (exit 0)
+    mwanza_iqc: EQUIVALENT (exit 0)
+
+Its routed DEFs equal the signed-off ones byte for byte. Flat timing read +0.679 and +0.072 ns of
+setup at the slow corner at 6.667 and 6.06 ns and +0.077 ns of hold at the fast corner, with no
+partition pin off its half period. The trunk report gave a largest insertion of 4.699 ns, skew of
+0.109 ns in each partition and 0.554 ns across the block, and idle power of 2.0% of full load at
+the typical corner at both grades (2.501 of 126.637 mW and 2.736 of 139.324 mW). These differ by a
+few picoseconds from the checks of ``release_2_0.rst``, which ran before the spares were held in
+place, and whose figures the release and integration notes carry.
+
+CI
+~~
+
+``bash .ci/run`` passed 18 of 18 steps in a fresh clone of e3b3e76 with an empty ``HOME``, on four
+threads while the release sign-off shared the machine, in 1,066 s (17.8 minutes). Its new steps are the
+grade configurations' bench (37 and 40 s) and early checks, and the arithmetic checks (85 s). Its
+flow step rebuilt both levels and proved each routed netlist EQUIVALENT to the RTL (146 s).
+
 Release 1.3
 -----------
 

@@ -9,6 +9,17 @@ what happened when the pieces came together: four faults that only the whole lay
 placements of the final netlist, sign-off at all four configurations, the flow against sign-off,
 and the project's own checks.
 
+Lock and configurations
+-----------------------
+
+The grade's limits (``signoff/iqc_channel_165.limits.toml``, ``signoff/mwanza_iqc_165.limits.toml``)
+joined the locked files at e8f3a31, with their configurations, whose designs run the bench at
+``+period_ns=6.06`` and whose partition takes port budgets of 3.03 ns. On release 1.3's sources,
+before any change of this release, ``signoff lock`` passed, and ``signoff run --only
+lock,design,bench`` passed at all four configurations: 15 of 15 bench items at the partition and 17
+of 17 at the top, at 6.667 and at 6.06 ns, with a latency of 20 cycles, spread 0, one sample per
+cycle and a band change of 7 cycles at both periods.
+
 Integration
 -----------
 
@@ -132,7 +143,8 @@ so the difference is the same at both periods.
 Own checks
 ----------
 
-All ran on the committed layout of variant 1 in the main build folder.
+All ran on the layout of variant 1 in the main build folder, before the spares were held in place,
+and ``make signoff`` repeated each of them on the released layout (``release.rst``).
 
 - ``make checks``: scan shift through every chain, reset outputs, the trunk report, TopMetal2
   spacing and flat timing at 6.667 and 6.06 ns all pass. Flat timing reads +0.679 and +0.072 ns of

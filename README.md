@@ -32,9 +32,9 @@ LMS, NCO and FIR take Booth products, carry-save sums and prefix adders, with
 no port-visible unit gaining a cycle (`runs/grade_rtl.rst`). The flow sets the
 partitions' port budgets on real parasitics, keeps repair off x1 buffers on the
 strip's long wires, clocks the RAMs early and holds a setup margin per stage
-(`runs/flow_165.rst`). Until its release runs are recorded in
-`runs/release.rst`, release 1.3 (commit 5b0a0e0) stays the released design,
-and its figures are those of the release 1.3 row below.
+(`runs/flow_165.rst`). Release 2.0 is commit 50d6dea. `signoff run --release`
+passed at all four configurations, and `make signoff` from a clean checkout of
+it passed in 55 minutes (`runs/release.rst`).
 
 The figures come from `signoff run --release` at all four configurations on the layout of
 commit e3b3e76 (SIGNOFF PASS at `iqc_channel`, `iqc_channel_165`,
@@ -53,9 +53,9 @@ parasitics, 5% OCV derates and the clock uncertainty.
 | throughput | one sample per cycle per channel | 1.000 | 1.000 | bench, `+test=workload` |
 | ADC to beamformer latency | at most 24 cycles, equal in every channel | 20 cycles, spread 0 | 20 cycles, spread 0 | bench, `+test=workload` |
 | band change | at most 8 cycles | 7 cycles | 7 cycles | bench, FIGURE `band_change_cycles` |
-| trunk insertion delay | at most 5.1 ns, every mode and corner | 4.702 ns (`clk_ring` tree in shift), 2.725 ns `clk_dsp` in func | the same tree | trunk report |
+| trunk insertion delay | at most 5.1 ns, every mode and corner | 4.699 ns (`clk_ring` tree in shift), 2.727 ns `clk_dsp` in func | the same tree | trunk report |
 | skew within a partition | at most 0.6 ns | 0.109 ns | the same | trunk report |
-| skew across the block | at most 0.8 ns | 0.553 ns | the same | trunk report |
+| skew across the block | at most 0.8 ns | 0.554 ns | the same | trunk report |
 | idle standard-cell power | at most 15% of full load | 2.0% (typical corner) | 2.0% (typical corner) | trunk report |
 | power at full load | reported | 36.5 mW (partition), 153.6 mW (top) | 40.2 mW, 169.1 mW | sign-off `power` |
 | static IR drop | 1.5% per level | 0.090% (partition), 0.293% (top) | 0.099%, 0.323% | sign-off `ir` |
@@ -85,7 +85,7 @@ Release 1.3 signed off at 150 MHz with setup slack of +0.400 ns (partition) and
 
 ## Status
 
-Signed off at both grades: `signoff run` gives SIGNOFF PASS at all four
+Closed: `signoff run --release` gives SIGNOFF PASS at all four
 configurations on the layout of commit e3b3e76, with `--release`, and the project's own checks
 pass on it (scan shift through all 24 chains, known control outputs after
 reset, the trunk report in both modes at both corners and both periods,
