@@ -32,3 +32,8 @@ max = 787000
 [[goal]]
 figure = "bench_band_change_cycles"
 max = 8
+
+# Full-load power at the typical corner on the workload's activity: release 1.3's figure
+[[goal]]
+figure = "power_mw"
+max = 34.3

@@ -32,3 +32,9 @@ max = 787000
 [[goal]]
 figure = "bench_band_change_cycles"
 max = 8
+
+# Full-load power at the typical corner on the workload's activity: release 1.3's figure at 150 MHz
+# times the ratio between the grades measured on release 2.0, rounded up
+[[goal]]
+figure = "power_mw"
+max = 37.8

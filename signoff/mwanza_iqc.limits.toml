@@ -77,3 +77,8 @@ max = 4485300
 [[goal]]
 figure = "bench_band_change_cycles"
 max = 8
+
+# Full-load power at the typical corner on the workload's activity: release 1.3's figure
+[[goal]]
+figure = "power_mw"
+max = 143.8
