@@ -1,7 +1,7 @@
 # mwanza_iqc, functional mode
 
-# The faster grade's trial layout sets CLK_DSP_PERIOD in the environment. Every other run,
-# sign-off included, takes the 150 MHz clock.
+# Every stage of the flow and the 165 MHz sign-off set CLK_DSP_PERIOD=6.06. The 150 MHz sign-off
+# leaves it unset and takes 6.667 ns.
 set dsp_period 6.667
 if {[info exists ::env(CLK_DSP_PERIOD)]} {
     set dsp_period $::env(CLK_DSP_PERIOD)
