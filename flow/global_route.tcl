@@ -96,14 +96,12 @@ foreach inst [spare_cells] {
         odb::dbObstruction_create $access_block $spare_layer [expr {$x + $a0}] [expr {$y + $b0}] [expr {$x + $a1}] [expr {$y + $b1}]
         incr spare_keepouts
     }
-}
-puts "spare outputs with a via position kept clear: $spare_keepouts"
 
-# Later legalization once slid a spare 1.92 um off its keep-out, which left its output shut in, so
-# the spares hold their places from here on.
-foreach inst [spare_cells] {
+    # Later legalization once slid a spare 1.92 um off its keep-out, which left its output shut
+    # in, so each spare holds its place from the moment its keep-outs are in.
     $inst setPlacementStatus FIRM
 }
+puts "spare outputs with a via position kept clear: $spare_keepouts"
 
 # final route
 # Repair and the diodes were routed incrementally. The guides come from a full route of the final
