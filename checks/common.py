@@ -127,6 +127,18 @@ def level_views(tool, work, level, def_file, spef, partition_lef=None):
     return netlist, need(spef or estimate, f"{level} parasitics"), spef is None
 
 
+def layout_arguments(parser, nominal_use):
+    """Adds the layout and extraction options that block_views reads."""
+    parser.add_argument("--top-def", required=True)
+    parser.add_argument("--partition-def", required=True)
+    parser.add_argument("--partition-lef", required=True)
+    for level in ("top", "partition"):
+        parser.add_argument(f"--{level}-spef", help=f"nominal parasitics, {nominal_use}")
+    for corner in ("slow", "fast"):
+        for level in ("top", "partition"):
+            parser.add_argument(f"--{level}-{corner}-spef")
+
+
 def block_views(args):
     """Both levels' netlists and parasitics for the flat block, from the layout options that the
     flat checks share. Returns the partition's netlist and SPEF, the top's, and the levels whose

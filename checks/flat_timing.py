@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from common import CannotRun, block_views, liberty, main_guard, need, run, table, verdict
+from common import CannotRun, block_views, layout_arguments, liberty, main_guard, need, run, table, verdict
 
 HERE = Path(__file__).resolve().parent
 MODES = ["func", "shift"]
@@ -94,15 +94,7 @@ def session(args, views, mode, corner, period, extraction, name):
 def body():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tool", required=True)
-    parser.add_argument("--top-def", required=True)
-    parser.add_argument("--partition-def", required=True)
-    parser.add_argument("--partition-lef", required=True)
-    parser.add_argument("--top-spef", help="nominal parasitics, timed as a note")
-    parser.add_argument("--partition-spef", help="nominal parasitics, timed as a note")
-    parser.add_argument("--top-slow-spef")
-    parser.add_argument("--partition-slow-spef")
-    parser.add_argument("--top-fast-spef")
-    parser.add_argument("--partition-fast-spef")
+    layout_arguments(parser, "timed as a note")
     parser.add_argument("--periods", nargs="+", help="clk_dsp periods (ns) of func, else CLK_DSP_PERIOD or the SDC's own")
     parser.add_argument("--constraints", default="constraints/mwanza_iqc")
     parser.add_argument("--work", required=True, type=Path)

@@ -11,8 +11,8 @@ import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from common import (CannotRun, PLATFORM, RAM_MASTER, SRAM, THREADS, block_views, liberty, main_guard, need, run,
-                    table, verdict)
+from common import (CannotRun, PLATFORM, RAM_MASTER, SRAM, THREADS, block_views, layout_arguments, liberty, main_guard,
+                    need, run, table, verdict)
 from netlist import PASS_THROUGH, Netlist
 import trunk_activity
 
@@ -280,15 +280,7 @@ def frequency(period):
 def body():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tool", required=True)
-    parser.add_argument("--top-def", required=True)
-    parser.add_argument("--partition-def", required=True)
-    parser.add_argument("--partition-lef", required=True)
-    parser.add_argument("--top-spef", help="nominal parasitics, for the typical corner")
-    parser.add_argument("--partition-spef", help="nominal parasitics, for the typical corner")
-    parser.add_argument("--top-slow-spef")
-    parser.add_argument("--partition-slow-spef")
-    parser.add_argument("--top-fast-spef")
-    parser.add_argument("--partition-fast-spef")
+    layout_arguments(parser, "for the typical corner")
     parser.add_argument("--bench", nargs="*", default=[], help="testbench sources of the workload")
     parser.add_argument("--bench-top", default="mwanza_iqc_tb")
     parser.add_argument("--workload", default="+test=workload +seed=1")
