@@ -120,29 +120,8 @@ module iqc_wl_fir #(
   // Every term's high and low part and the rounding half of rnd(W, 16) are rows of a tree of 3:2
   // adders, which leaves two words per component for the final adder. The carry word's bit 0 is
   // always 0 and has no register.
-  function automatic int rows_after_level(input int rows);
-    return rows / 3 * 2 + rows % 3;
-  endfunction
-
-  function automatic int tree_levels(input int rows);
-    int levels;
-    levels = 0;
-    while (rows > 2) begin
-      rows = rows_after_level(rows);
-      levels++;
-    end
-    return levels;
-  endfunction
-
-  function automatic int rows_at_level(input int rows, input int level);
-    for (int l = 0; l < level; l++) begin
-      rows = rows_after_level(rows);
-    end
-    return rows;
-  endfunction
-
   localparam int ROWS = 2 * TERMS + 1;
-  localparam int LEVELS = tree_levels(ROWS);
+  localparam int LEVELS = iqc_config_pkg::tree_levels(ROWS);
 
   logic [1:0][LEVELS:0][ROWS-1:0][34:0] tree;
   logic [1:0][34:0]                     total_sum;
@@ -160,8 +139,8 @@ module iqc_wl_fir #(
 
   for (genvar c = 0; c < 2; c++) begin : g_component
     for (genvar level = 0; level < LEVELS; level++) begin : g_level
-      localparam int IN_ROWS = rows_at_level(ROWS, level);
-      localparam int OUT_ROWS = rows_after_level(IN_ROWS);
+      localparam int IN_ROWS = iqc_config_pkg::rows_at_level(ROWS, level);
+      localparam int OUT_ROWS = iqc_config_pkg::rows_after_level(IN_ROWS);
       localparam int GROUPS = IN_ROWS / 3;
 
       for (genvar g = 0; g < GROUPS; g++) begin : g_adder

@@ -12,31 +12,10 @@ module iqc_booth_multiply #(
   output logic        [A_WIDTH+B_WIDTH-1:0] carry_word
 );
 
-  function automatic int rows_after_level(input int rows);
-    return rows / 3 * 2 + rows % 3;
-  endfunction
-
-  function automatic int tree_levels(input int rows);
-    int levels;
-    levels = 0;
-    while (rows > 2) begin
-      rows = rows_after_level(rows);
-      levels++;
-    end
-    return levels;
-  endfunction
-
-  function automatic int rows_at_level(input int rows, input int level);
-    for (int l = 0; l < level; l++) begin
-      rows = rows_after_level(rows);
-    end
-    return rows;
-  endfunction
-
   localparam int WIDTH = A_WIDTH + B_WIDTH;
   localparam int DIGITS = (B_WIDTH + 1) / 2;
   localparam int ROWS = DIGITS + 1;
-  localparam int LEVELS = tree_levels(ROWS);
+  localparam int LEVELS = iqc_config_pkg::tree_levels(ROWS);
 
   // Booth digits
   logic signed [2*DIGITS-1:0] multiplier;
@@ -96,8 +75,8 @@ module iqc_booth_multiply #(
   // Each level takes the rows in groups of three into a sum and a carry row, and passes the one or
   // two rows left over on to the next level.
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
-    localparam int IN_ROWS = rows_at_level(ROWS, level);
-    localparam int OUT_ROWS = rows_after_level(IN_ROWS);
+    localparam int IN_ROWS = iqc_config_pkg::rows_at_level(ROWS, level);
+    localparam int OUT_ROWS = iqc_config_pkg::rows_after_level(IN_ROWS);
     localparam int GROUPS = IN_ROWS / 3;
 
     for (genvar g = 0; g < GROUPS; g++) begin : g_adder

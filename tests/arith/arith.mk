@@ -19,7 +19,8 @@ define arith_booth
 verilator --cc --exe --build -O3 -j $(ARITH_THREADS) -Wno-fatal --top-module iqc_booth_multiply \
 	-GA_WIDTH=$(call arith_a,$(1)) -GB_WIDTH=$(call arith_b,$(1)) \
 	-CFLAGS "-O2 -DA_WIDTH=$(call arith_a,$(1)) -DB_WIDTH=$(call arith_b,$(1))" \
-	-Mdir $(ARITH_DIR)/booth_$(1) rtl/lib/iqc_booth_multiply.sv tests/arith/booth_check.cpp > $(ARITH_DIR)/booth_$(1).log 2>&1
+	-Mdir $(ARITH_DIR)/booth_$(1) rtl/lib/iqc_config_pkg.sv rtl/lib/iqc_booth_multiply.sv tests/arith/booth_check.cpp \
+	> $(ARITH_DIR)/booth_$(1).log 2>&1
 $(ARITH_DIR)/booth_$(1)/Viqc_booth_multiply $(2)
 
 endef
