@@ -90,7 +90,7 @@ KIT_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcel
 KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
 
 .PHONY: synth-channel place-channel route-channel gds-channel views synth-top place-top route-top gds-top
-.PHONY: flow eco-channel eco-top power-sources signoff ci-flow equivalence check-route-bad early images check-floorplan-bad
+.PHONY: flow eco-channel eco-top power-sources power-groups signoff ci-flow equivalence check-route-bad early images check-floorplan-bad
 
 # partition
 
@@ -163,6 +163,23 @@ signoff: gds-channel views gds-top
 # written beside the sign-off configurations, which include them.
 power-sources: route-top
 	python3 flow/power_sources.py $(TOP)/final.def $(CHANNEL)/iqc_channel.lef signoff
+
+# Full-load power of both levels by group, unit and clock branch, from their sign-off runs. Another
+# folder's runs are named by the two run variables, for example those at 165 MHz:
+# make power-groups POWER_CHANNEL_RUN=build/signoff-runs/iqc_channel_165 POWER_TOP_RUN=build/signoff-runs/mwanza_iqc_165
+# The top's configuration gives the partitions' power and follows the top's run by name.
+POWER_CHANNEL_RUN ?= $(SIGNOFF_OUT)/iqc_channel
+POWER_TOP_RUN ?= $(SIGNOFF_OUT)/mwanza_iqc
+POWER_TOP_CONFIG ?= signoff/$(notdir $(POWER_TOP_RUN)).toml
+POWER_PARTITION_LEF ?= $(CHANNEL)/iqc_channel.lef
+
+power-groups:
+	mkdir -p $(BUILD)/power
+	python3 flow/power_groups.py $(POWER_CHANNEL_RUN)/layout/final.def $(POWER_CHANNEL_RUN) --lef $(KIT_LEF) \
+		--out $(BUILD)/power/$(notdir $(POWER_CHANNEL_RUN)).txt
+	python3 flow/power_groups.py $(POWER_TOP_RUN)/layout/final.def $(POWER_TOP_RUN) --lef $(KIT_LEF) \
+		$(POWER_PARTITION_LEF) --config $(POWER_TOP_CONFIG) --out $(BUILD)/power/$(notdir $(POWER_TOP_RUN)).txt
+	cat $(BUILD)/power/$(notdir $(POWER_CHANNEL_RUN)).txt $(BUILD)/power/$(notdir $(POWER_TOP_RUN)).txt
 
 # CI: both levels through detailed routing, held to the flow's bar, then each routed netlist
 # proved equal to the RTL
