@@ -4,10 +4,15 @@
 # clock tree
 # The tree builder spends skew on timing unless -max_skew bounds it. Sinks take the fanout limit
 # of the cells' Liberty, so clusters stay at cluster_size or less. A clock latency set on a sink
-# beforehand is built into the tree as skew and then taken off the sink (-latency_as_skew).
-proc build_clock_tree {cluster_size max_skew sink_slew} {
+# beforehand is built into the tree as skew and then taken off the sink (-latency_as_skew). Where
+# given, the leaves aim at aim_slew at the register pins (-max_slew) and are driven by leaf_cells
+# (-sink_clustering_buffer); the builder's own choice aims at a much sharper edge.
+proc build_clock_tree {cluster_size max_skew sink_slew aim_slew leaf_cells} {
+    set leaves {}
+    if {$aim_slew ne ""} { lappend leaves -max_slew $aim_slew }
+    if {[llength $leaf_cells]} { lappend leaves -sink_clustering_buffer $leaf_cells }
     clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew \
-        -max_sink_slew $sink_slew -apply_ndr none -latency_as_skew
+        -max_sink_slew $sink_slew -apply_ndr none -latency_as_skew {*}$leaves
 }
 
 # global placement from a seed
