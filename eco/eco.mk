@@ -78,8 +78,8 @@ eco-route: eco-settings $(ECO_START_TARGET)
 	$(call layout_stage,$(ECO_LEVEL),7_eco,$(ECO_START) $(ECO_CHANGE) $(ECO_SETTINGS) flow/spare_access.tcl,$(foreach file,final.odb final.def final.v final.spef final_slow.spef final_fast.spef,$(ECO_DIR)/$(file)),flow/eco_metal.tcl,ECO_START=$(ECO_START) ECO_CHANGE=$(ECO_CHANGE),$(ECO_DIR))
 
 eco-timing: eco-route
-	$(call layout_stage,$(ECO_LEVEL),6_2_timing_func,$(ECO_FINAL) $(ECO_SETTINGS),$(ECO_DIR)/reports/6_final_func.summary,flow/report_final.tcl,$(REPAIR_CORNERS) MODE=func,$(ECO_DIR))
-	$(call layout_stage,$(ECO_LEVEL),6_2_timing_shift,$(ECO_FINAL) $(sort $(ECO_SETTINGS) constraints/$(ECO_LEVEL)/shift.sdc),$(ECO_DIR)/reports/6_final_shift.summary,flow/report_final.tcl,$(REPAIR_CORNERS) MODE=shift,$(ECO_DIR))
+	$(call layout_stage,$(ECO_LEVEL),6_2_timing_func,$(ECO_FINAL) flow/tree_budgets.tcl $(ECO_SETTINGS),$(ECO_DIR)/reports/6_final_func.summary,flow/report_final.tcl,$(REPAIR_CORNERS) MODE=func,$(ECO_DIR))
+	$(call layout_stage,$(ECO_LEVEL),6_2_timing_shift,$(ECO_FINAL) flow/tree_budgets.tcl $(sort $(ECO_SETTINGS) constraints/$(ECO_LEVEL)/shift.sdc),$(ECO_DIR)/reports/6_final_shift.summary,flow/report_final.tcl,$(REPAIR_CORNERS) MODE=shift,$(ECO_DIR))
 
 eco-check: eco-timing
 	python3 flow/check_route.py $(ECO_LEVEL) $(ECO_DIR) --eco

@@ -17,7 +17,18 @@ foreach {pattern early} $ram_clock_early {
     set_clock_latency [expr {-$early}] [get_pins -of_objects $rams -filter "name == A_CLK"]
     puts [format "early RAM clocks: %d RAMs of %s %.3f ns ahead" [llength $rams] $pattern $early]
 }
-build_clock_tree $tree_cluster_size $tree_max_skew $tree_sink_slew
+build_clock_tree $tree_cluster_size $tree_max_skew $tree_sink_slew $tree_aim_slew $tree_leaf_cells
+
+# RAM output registers and root delay
+source flow/tree_budgets.tcl
+set ::clock_tree_built 1
+estimate_parasitics -placement
+if {[llength $ram_register_lead]} {
+    delay_ram_registers $ram_register_lead $ram_register_delay_cell
+}
+if {[llength $tree_root_delay_cells]} {
+    hold_mean_arrival [dict get $mean_arrival_reference 4_1_cts] $tree_root_delay_cells $tree_root_delay_tolerance
+}
 
 # port budgets
 # The SDC counts port delays from the mean clock arrival at the registers, which the tree has
@@ -47,6 +58,8 @@ report_design_area >> $report.summary
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 3 > $report.max
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 > $report.min
 puts [exec cat $report.summary]
+estimate_parasitics -placement
+check_tree_budgets 4_1_cts
 
 write_db $results/4_1_cts.odb
 write_def $results/4_1_cts.def

@@ -35,8 +35,13 @@ write_db $results/eco.odb
 write_def $results/eco.def
 write_verilog -remove_cells [concat $fill_cells $decap_cells $antenna_cell] $results/eco.v
 
+# The timer takes an extraction only from a SPEF.
 extract_parasitics -ext_model_file $rc_rules_slow
+write_spef $results/7_eco_slow.spef
+read_spef $results/7_eco_slow.spef
 report_worst_slack -max -digits 3 > $report.after
 report_worst_slack -min -digits 3 >> $report.after
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report.after
 puts [exec cat $report.before $report.after]
+source flow/tree_budgets.tcl
+check_tree_budgets 7_eco 6_1_final

@@ -58,3 +58,8 @@ report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 > $r
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.limits
 check_antennas -report_file $report.antenna.rpt
 puts [exec cat $report.summary]
+
+# The tree's budgets are checked on each corner's extraction. The stage fails after its outputs,
+# since extracting before them would drop the router's patches from the database.
+source flow/tree_budgets.tcl
+check_tree_budgets 6_1_final

@@ -27,11 +27,9 @@ LAYOUT_PERIOD = CLK_DSP_PERIOD=$(CLK_DSP_PERIOD)
 
 # Other placements of the same netlist show how far the results move with placement alone.
 # PLACE_VARIANT=N draws the global placer's seed anew, for example make route-top BUILD=build/p2
-# PLACE_VARIANT=2. It enters the command of global placement alone, and 0 is the placer's own start.
-# Release 2.0 takes variant 1. Of the three placements laid out, variant 0 brought partition 2's
-# ADC inputs 9 ps ahead of the partition's mean clock arrival in shift, which the flat check's
-# split refuses, and variant 2 met the top by 5 ps in the flow's timing.
-PLACE_VARIANT ?= 1
+# PLACE_VARIANT=2. It enters the command of global placement alone, and 0, the default, is the
+# placer's own start, which the release takes.
+PLACE_VARIANT ?= 0
 PLACE_SEED = $(if $(filter-out 0,$(PLACE_VARIANT)),PLACE_VARIANT=$(PLACE_VARIANT))
 
 # Repair after the clock tree works on the slow and the fast corner together.
@@ -70,12 +68,12 @@ endef
 
 # $(call route_stages,LEVEL,SETTINGS,PARTITION)
 define route_stages
-$(call layout_stage,$(1),4_1_cts,$(BUILD)/$(1)/3_3_place.odb $(2) $(3),$(BUILD)/$(1)/4_1_cts.odb $(BUILD)/$(1)/4_1_cts.def,flow/cts.tcl,$(REPAIR_CORNERS))
-$(call layout_stage,$(1),5_1_grt,$(BUILD)/$(1)/4_1_cts.odb flow/spare_access.tcl $(2) $(3),$(BUILD)/$(1)/5_1_grt.odb $(BUILD)/$(1)/5_1_grt.def,flow/global_route.tcl,$(REPAIR_CORNERS))
+$(call layout_stage,$(1),4_1_cts,$(BUILD)/$(1)/3_3_place.odb flow/tree_budgets.tcl $(2) $(3),$(BUILD)/$(1)/4_1_cts.odb $(BUILD)/$(1)/4_1_cts.def,flow/cts.tcl,$(REPAIR_CORNERS))
+$(call layout_stage,$(1),5_1_grt,$(BUILD)/$(1)/4_1_cts.odb flow/spare_access.tcl flow/tree_budgets.tcl $(2) $(3),$(BUILD)/$(1)/5_1_grt.odb $(BUILD)/$(1)/5_1_grt.def,flow/global_route.tcl,$(REPAIR_CORNERS))
 $(call layout_stage,$(1),5_2_route,$(BUILD)/$(1)/5_1_grt.odb $(2) $(3),$(BUILD)/$(1)/5_2_route.odb $(BUILD)/$(1)/5_2_route.def,flow/detail_route.tcl,$(REPAIR_CORNERS))
-$(call layout_stage,$(1),6_1_final,$(BUILD)/$(1)/5_2_route.odb $(2) $(3),$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final_slow.spef $(BUILD)/$(1)/final_fast.spef,flow/finish.tcl,$(REPAIR_CORNERS))
-$(call layout_stage,$(1),6_2_timing_func,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_slow.spef $(BUILD)/$(1)/final_fast.spef $(2) $(3),$(BUILD)/$(1)/reports/6_final_func.summary,flow/report_final.tcl,$(REPAIR_CORNERS) MODE=func)
-$(call layout_stage,$(1),6_2_timing_shift,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_slow.spef $(BUILD)/$(1)/final_fast.spef $(2) constraints/$(1)/shift.sdc $(3),$(BUILD)/$(1)/reports/6_final_shift.summary,flow/report_final.tcl,$(REPAIR_CORNERS) MODE=shift)
+$(call layout_stage,$(1),6_1_final,$(BUILD)/$(1)/5_2_route.odb flow/tree_budgets.tcl $(2) $(3),$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final_slow.spef $(BUILD)/$(1)/final_fast.spef,flow/finish.tcl,$(REPAIR_CORNERS))
+$(call layout_stage,$(1),6_2_timing_func,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_slow.spef $(BUILD)/$(1)/final_fast.spef flow/tree_budgets.tcl $(2) $(3),$(BUILD)/$(1)/reports/6_final_func.summary,flow/report_final.tcl,$(REPAIR_CORNERS) MODE=func)
+$(call layout_stage,$(1),6_2_timing_shift,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_slow.spef $(BUILD)/$(1)/final_fast.spef flow/tree_budgets.tcl $(2) constraints/$(1)/shift.sdc $(3),$(BUILD)/$(1)/reports/6_final_shift.summary,flow/report_final.tcl,$(REPAIR_CORNERS) MODE=shift)
 endef
 
 # $(call gds_stage,LEVEL,LEF,GDS[,FOLDER])
@@ -133,7 +131,7 @@ flow: route-channel route-top
 # eco.v beside final.*, and reads sign-off's extraction if that run left one.
 # $(call eco_stage,LEVEL,SETTINGS,PARTITION)
 define eco_stage
-$(call layout_stage,$(1),7_eco,$(BUILD)/$(1)/final.odb $(2) $(3),$(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.def,flow/eco.tcl,$(REPAIR_CORNERS) ECO_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/slow_1p08V_125C.spef)
+$(call layout_stage,$(1),7_eco,$(BUILD)/$(1)/final.odb flow/tree_budgets.tcl $(2) $(3),$(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.def,flow/eco.tcl,$(REPAIR_CORNERS) ECO_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/slow_1p08V_125C.spef)
 endef
 
 eco-channel: route-channel

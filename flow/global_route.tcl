@@ -121,6 +121,8 @@ report_design_area >> $report.summary
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 3 > $report.max
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 > $report.min
 puts [exec cat $report.summary]
+source flow/tree_budgets.tcl
+check_tree_budgets 5_1_grt
 
 write_db $results/5_1_grt.odb
 write_def $results/5_1_grt.def

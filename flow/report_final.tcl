@@ -53,12 +53,7 @@ close $summary
 # RAM clocks
 # Each RAM's clock arrival against the mean arrival at the registers that take its read data, both
 # late, at each corner, and the worst setup and hold slack into the RAM's pins and out of it.
-proc late_arrival {pin scene} {
-    with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
-    if {![regexp {\(clk_dsp \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} { error "no clk_dsp arrival at [get_full_name $pin]" }
-    return $late
-}
-
+source flow/tree_budgets.tcl
 proc worst_slack_of {side scene args} {
     set paths [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 {*}$args]
     if {[llength $paths] == 0} { return none }
@@ -68,24 +63,13 @@ proc worst_slack_of {side scene args} {
 if {$mode eq "func"} {
     set rams [open $report.rams w]
     puts $rams "ram\tcorner\tram_clock\tregister_clock\tearly\tsetup_in\thold_in\tsetup_out\thold_out"
-    foreach ram [get_cells -hierarchical * -filter "ref_name == $ram_master"] {
-        set clock_pin [get_pins -of_objects $ram -filter "name == A_CLK"]
-        set register_pins {}
-        foreach output [get_pins -of_objects $ram -filter "direction == output"] {
-            foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction == input"] {
-                set cell [get_cells -of_objects $load]
-                if {[get_property $cell is_sequential]} { lappend register_pins [get_pins -of_objects $cell -filter "name == CLK"] }
-            }
-        }
-        set inputs [get_pins -of_objects $ram -filter "direction == input && name != A_CLK"]
-        foreach name $corners {
-            set ram_clock [late_arrival $clock_pin $name]
-            set total 0.0
-            foreach pin $register_pins { set total [expr {$total + [late_arrival $pin $name]}] }
-            set register_clock [expr {$total / max(1, [llength $register_pins])}]
-            puts $rams [format "%s\t%s\t%.3f\t%.3f\t%.3f\t%s\t%s\t%s\t%s" [get_full_name $ram] $name $ram_clock $register_clock \
+    foreach name $corners {
+        foreach item [ram_clock_leads $name] {
+            lassign $item ram ram_clock register_clock
+            set inputs [get_pins -of_objects [get_cells $ram] -filter "direction == input && name != A_CLK"]
+            puts $rams [format "%s\t%s\t%.3f\t%.3f\t%.3f\t%s\t%s\t%s\t%s" $ram $name $ram_clock $register_clock \
                 [expr {$register_clock - $ram_clock}] [worst_slack_of max $name -to $inputs] [worst_slack_of min $name -to $inputs] \
-                [worst_slack_of max $name -from $ram] [worst_slack_of min $name -from $ram]]
+                [worst_slack_of max $name -from [get_cells $ram]] [worst_slack_of min $name -from [get_cells $ram]]]
         }
     }
     close $rams

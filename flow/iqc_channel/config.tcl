@@ -95,12 +95,40 @@ set tree_max_skew 0.1
 set tree_sink_slew 0.25
 set tree_setup_margin 0.1
 
-# early RAM clocks
+# The builder's own leaves aimed at 84 ps at the registers, with a buf_8 or buf_16 in front of every
+# cluster, and the tree drew 6.4 mW of the partition's 36.5 mW. A buf_2 drives eight clock pins and
+# their wire at about 0.16 ns at the slow corner, and 0.2 ns is the aim, which leaves about 0.13 ns
+# at the typical corner against its limit of 150 ps. In trial trees on the same placement the
+# toggling branches then drew half as much, the flops' clock pins the same (their internal power is
+# flat in slew up to 0.3 ns), and setup before repair came out 0.05 ns better.
+set tree_aim_slew 0.2
+set tree_leaf_cells sg13g2_buf_2
+
+# The top counts every path into and out of a partition from the partition's mean clock arrival, so
+# that mean stays within 0.05 ns of release 2.0's at the slow corner, taken at each stage on that
+# stage's own wires: placed after the tree, global routes, extraction. The smaller tree arrives about
+# 0.23 ns earlier, so the root takes cells until the mean is back within 0.02 ns of the reference.
+set mean_arrival_reference {4_1_cts 1.433 5_1_grt 1.427 6_1_final 1.388}
+set mean_arrival_window 0.05
+set tree_root_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
+set tree_root_delay_tolerance 0.02
+
+# RAM clocks
 # A coefficient RAM's clock-to-output takes 5.46 ns of the 6.06, so its read into the register at
-# its pins had +0.066 ns, while the path from band_load into the lower RAM's address had +0.14 ns.
-# Both RAMs' clocks therefore arrive 0.04 ns ahead of their output registers', which balances the
-# two at about +0.10 ns.
-set ram_clock_early {u_coef_ram_* 0.04}
+# its pins had +0.066 ns in release 2.0 with the RAM's clock 0.04 ns ahead of that register's. The
+# tree builder makes a RAM early by delaying every other sink, which put 0.3 to 0.5 ns on the whole
+# tree of buf_2 leaves and moved it by as much from one placement to the next. The tree is therefore
+# built plain, and the output registers of each RAM then take a buf_2 ahead of their clock pins on
+# each leaf net, which puts them 0.08 to 0.10 ns behind the RAM's clock. The path from band_load into
+# the lower RAM's address, which had +0.14 ns, gains what the RAM no longer leads by.
+set ram_clock_early {}
+set ram_register_lead {u_coef_ram_* 0.08}
+set ram_register_delay_cell sg13g2_buf_2
+
+# The tree's skew target of 0.1 ns is larger than that lead, and release 2.0's tree gave the lower
+# RAM only 0.026 ns on placed wires. Every stage from the tree on therefore fails when a RAM's clock
+# leads its output registers by less than the planned 0.05 ns at the slow corner.
+set ram_clock_lead {u_coef_ram_* 0.05}
 
 # hold
 # Every hold check gets 0.05 ns of margin in layout, and the RAMs 0.1 ns more than the SDC's

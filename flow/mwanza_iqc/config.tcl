@@ -127,6 +127,20 @@ set tree_max_skew 0.15
 set tree_sink_slew 0.25
 set tree_setup_margin 0.15
 
+# The strip keeps the builder's own leaves. With buf_2 or buf_4 leaves aiming at 0.2 ns, trial trees
+# on release 2.0's placement drew 0.4 to 0.5 mW less, but the strip's registers, balanced against
+# the partitions' fixed latency, then arrived 0.12 to 0.16 ns later on the mean. That mean is the
+# origin of every port budget of the block, so the strip's tree stays as it was.
+set tree_aim_slew {}
+set tree_leaf_cells {}
+
+# The block's mean clock arrival at the slow corner stays within 0.05 ns of release 2.0's, taken at
+# each stage on that stage's own wires. No root delay is needed while the tree stays as it was.
+set mean_arrival_reference {4_1_cts 2.287 5_1_grt 2.344 6_1_final 2.460}
+set mean_arrival_window 0.05
+set tree_root_delay_cells {}
+set tree_root_delay_tolerance 0.02
+
 # early RAM clocks
 # A capture RAM's clock-to-output takes 5.13 to 5.44 ns at the slow corner, so its read failed by
 # 0.017 ns at 6.06 ns with no wire in the path, its clock arriving 0.133 ns after its register's.
@@ -134,6 +148,11 @@ set tree_setup_margin 0.15
 # about 0.3 ns. The paths into the RAMs then need that much in hand, which their enables have once
 # each comes from a register copy beside its RAM.
 set ram_clock_early {u_capture.u_ram_* 0.4}
+
+# Every stage from the tree on fails when a capture RAM's clock leads its output registers by less
+# than 0.3 ns at the slow corner, which still leaves the read 0.15 ns.
+set ram_clock_lead {u_capture.u_ram_* 0.3}
+set ram_register_lead {}
 
 # hold
 # Every hold check gets 0.05 ns of margin in layout, and the capture RAMs and the partitions' pins

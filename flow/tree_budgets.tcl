@@ -1,0 +1,147 @@
+# Budgets that ride on the clock tree, held after the tree and after every later stage that changes cells
+
+# A pin's late clock arrival in one scene
+proc late_arrival {pin scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
+    if {![regexp {\(clk_dsp \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} { error "no clk_dsp arrival at [get_full_name $pin]" }
+    return $late
+}
+
+# Clock pins of the registers that take a RAM's read data
+proc ram_register_clocks {ram} {
+    set pins {}
+    foreach output [get_pins -of_objects $ram -filter "direction == output"] {
+        foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            if {[get_property $cell is_sequential]} { lappend pins [get_pins -of_objects $cell -filter "name == CLK"] }
+        }
+    }
+    if {![llength $pins]} { error "[get_full_name $ram] drives no register" }
+    return $pins
+}
+
+# RAM clocks against their output registers
+# Each RAM's clock pin and the mean late arrival at the registers that take its read data, in one scene.
+proc ram_clock_leads {scene} {
+    global ram_master
+    set leads {}
+    foreach ram [get_cells -quiet -hierarchical * -filter "ref_name == $ram_master"] {
+        set clock_pin [get_pins -of_objects $ram -filter "name == A_CLK"]
+        set register_pins [ram_register_clocks $ram]
+        set total 0.0
+        foreach pin $register_pins { set total [expr {$total + [late_arrival $pin $scene]}] }
+        set ram_clock [late_arrival $clock_pin $scene]
+        lappend leads [list [get_full_name $ram] $ram_clock [expr {$total / [llength $register_pins]}]]
+    }
+    return $leads
+}
+
+# The stage fails when a RAM's clock leads its output registers by less than its planned lead, or
+# when the mean clock arrival at the registers leaves the window around the stage's reference. Both
+# are taken at the slow corner, where the RAM reads and the port budgets bind.
+proc check_tree_budgets {stage {reference_stage ""}} {
+    global results corners ram_clock_lead mean_arrival_reference mean_arrival_window
+    set scene [lindex $corners 0]
+    set report [open $results/reports/$stage.budgets w]
+    set broken {}
+
+    foreach item [ram_clock_leads $scene] {
+        lassign $item ram ram_clock register_clock
+        set planned 0.0
+        foreach {pattern lead} $ram_clock_lead {
+            if {[string match $pattern $ram]} { set planned $lead }
+        }
+        set lead [expr {$register_clock - $ram_clock}]
+        puts $report [format "ram %s clock %.3f registers %.3f lead %.3f planned %.3f" $ram $ram_clock $register_clock $lead $planned]
+        if {$lead < $planned} { lappend broken [format "%s leads its output registers by %.3f ns, planned %.3f" $ram $lead $planned] }
+    }
+
+    set mean [mean_clock_arrival clk_dsp $scene]
+    set reference [dict get $mean_arrival_reference [expr {$reference_stage eq "" ? $stage : $reference_stage}]]
+    puts $report [format "mean clk_dsp %.3f reference %.3f window %.3f" $mean $reference $mean_arrival_window]
+    if {abs($mean - $reference) > $mean_arrival_window} {
+        lappend broken [format "the mean clock arrival %.3f ns is %+.3f ns off its reference %.3f" $mean [expr {$mean - $reference}] $reference]
+    }
+    close $report
+    puts [exec cat $results/reports/$stage.budgets]
+    if {[llength $broken]} { error "tree budgets at $stage: [join $broken {; }]" }
+}
+
+# RAM output registers
+# The tree builder makes a RAM early by delaying every other sink, which put 0.3 to 0.5 ns on the
+# whole tree. Instead the tree is built plain, and the output registers of a RAM whose clock leads
+# them by less than the target each get one cell ahead of their clock pins, on every leaf net that
+# they share, which delays them alone.
+proc delay_ram_registers {targets cell} {
+    global corners ram_master
+    set scene [lindex $corners 0]
+    foreach item [ram_clock_leads $scene] {
+        lassign $item ram ram_clock register_clock
+        set target 0.0
+        foreach {pattern lead} $targets {
+            if {[string match $pattern $ram]} { set target $lead }
+        }
+        if {$register_clock - $ram_clock >= $target} continue
+        set leaves {}
+        foreach pin [ram_register_clocks [get_cells $ram]] {
+            dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+        dict for {net pins} $leaves {
+            set inst [insert_buffer -load_pins $pins -buffer_cell $cell -buffer_name clk_ram_register]
+            set_dont_touch $inst
+        }
+        puts [format "RAM output registers: %s led by %.3f ns, %d leaf nets delayed" $ram [expr {$register_clock - $ram_clock}] [dict size $leaves]]
+    }
+}
+
+# root delay
+# A tree of smaller cells arrives earlier than the one that the level's budgets were set on. Cells go
+# in at the root, one at a time and the longest first, while they bring the mean clock arrival nearer
+# to the reference without passing it by more than the tolerance.
+# A buffer right behind the port counts as the port's own to the repair commands, which won't remove
+# it, so its loads go back to its input net by hand.
+proc take_out_root_cell {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal]} { set input_net [$iterm getNet] }
+        if {[$iterm isOutputSignal]} { set output_net [$iterm getNet] }
+    }
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+}
+
+proc hold_mean_arrival {reference cells tolerance} {
+    global corners
+    set scene [lindex $corners 0]
+    set root_net [get_nets -of_objects [get_ports clk_dsp]]
+    set mean [mean_clock_arrival clk_dsp $scene]
+    if {$mean <= 0} { error "root delay: clk_dsp has no propagated arrival at its registers" }
+    set added {}
+    set kept {}
+    foreach cell $cells {
+        while {$reference - $mean > $tolerance} {
+            if {[llength $added] >= 8} { error "root delay: eight cells leave the mean clock arrival at $mean against $reference" }
+            set inst [insert_buffer -net $root_net -buffer_cell $cell -buffer_name clk_root_delay]
+            set before $mean
+            set mean [mean_clock_arrival clk_dsp $scene]
+            if {$mean <= $before} { error "root delay: a $cell at the root left the mean clock arrival at $mean" }
+            if {$reference - $mean < -$tolerance} {
+                take_out_root_cell [get_full_name $inst]
+                set mean [mean_clock_arrival clk_dsp $scene]
+                break
+            }
+            lappend added $cell
+            lappend kept $inst
+        }
+    }
+    # Repair keeps its hands off them from here on.
+    foreach inst $kept { set_dont_touch $inst }
+    puts [format "root delay: %s, mean clock arrival %.3f against %.3f" [expr {[llength $added] ? $added : "none"}] $mean $reference]
+}
