@@ -50,11 +50,12 @@ if {$level eq "mwanza_iqc"} {
 # port's own delay counts from a register's arrival with its wires, so every port path to a
 # partition pin missed by that much.
 proc budget_partition_inputs {} {
-    global level mode corners partition_inputs
+    global level mode corners partition_inputs early_scenes
     if {$level ne "mwanza_iqc" || $mode ne "func"} return
     set budget [expr {[mean_clock_arrival clk_dsp [lindex $corners 0]] + [get_property [get_clocks clk_dsp] period] / 2}]
     set_max_delay $budget -ignore_clock_latency -from [all_inputs] -to $partition_inputs
     puts [format "partition inputs: %.3f ns from the clock edge" $budget]
+    if {[info exists early_scenes]} { time_early_scenes }
 }
 
 # shift as a second mode
@@ -75,5 +76,114 @@ if {$repair_modes} {
     read_sdc -mode shift constraints/$level/shift.sdc
     set_mode shift
     set_clock_uncertainty -hold $partition_hold_uncertainty [get_pins -quiet u_channel*/clk_dsp]
+    set_mode func
+}
+
+# early end at the partitions' pins
+# A partition's own hold repair took every input to change no earlier than the mean clock arrival
+# of its registers, which its timing view cannot show: a hold arc asks a pin to hold only past the
+# clock at the register behind it, less the delay in between, which comes well before the mean.
+# The mean is a time at one corner, which no constraint of a mode that holds both corners can
+# give, so each mode and corner gets a scene of its own that times hold at the partitions' pins
+# alone. There each partition's clock pin stands ideal at its registers' mean, and its hold arcs
+# count nothing.
+if {$repair_modes && [info exists ::clock_tree_built] && $::clock_tree_built && ![info exists early_scenes]} {
+    set top_cells [get_cells -quiet -hierarchical * -filter "is_memory == 1 || is_clock_gate == 1"]
+    foreach cell [all_registers] {
+        if {[get_property $cell ref_name] ne "iqc_channel"} { lappend top_cells $cell }
+    }
+    foreach base {func shift} {
+        foreach name $corners {
+            set early_mode ${base}_early_$name
+            set_mode $early_mode
+            define_scene ${name}_${base}_early -mode $early_mode -liberty [list \
+                $platform/lib/sg13g2_stdcell_[dict get $cell_corners $name].lib \
+                $sram_dir/lib/${ram_master}_[dict get $ram_corners $name].lib \
+                $::env(PARTITION_RESULTS)/iqc_channel_$name.lib]
+            read_sdc -mode $early_mode constraints/$level/$base.sdc
+            set_mode $early_mode
+            set_false_path -setup -to [get_cells u_channel*]
+            set_false_path -to $top_cells
+            set_false_path -to [all_outputs]
+            set_timing_derate -early -cell_check 0.0 [get_cells u_channel*]
+            # Repair holds the mean with its own hold margin alone. The ADC paths had about 0.1 ns
+            # between their early end at the fast corner and their late end at the slow corner at
+            # 6.06 ns, which the partitions' larger margin would overrun.
+            set_clock_uncertainty -hold 0.0 [get_pins u_channel*/clk_dsp]
+            lappend early_scenes $name $base
+        }
+    }
+    set_mode func
+}
+
+# A partition's mean clock arrival behind its clock pin, taken as the midpoint of the shortest and
+# longest clock tree path of its timing view at the pin's slew. Its registers lie nearer the
+# shortest, so the midpoint is the later and stricter time, by 0.03 ns at the slow corner.
+proc view_latency {name slew} {
+    global view_tables
+    if {![info exists view_tables] || ![dict exists $view_tables $name]} {
+        set file [open $::env(PARTITION_RESULTS)/iqc_channel_$name.lib]
+        set text [read $file]
+        close $file
+        foreach side {min max} {
+            set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]*)"\)} $side]
+            if {![regexp $pattern $text -> template values]} { error "iqc_channel_$name.lib has no $side clock tree path" }
+            set pattern [format {lu_table_template\(%s\) \{\s*variable_1 : input_net_transition;\s*index_1\("([^"]*)"\)} $template]
+            if {![regexp $pattern $text -> index]} { error "iqc_channel_$name.lib has no slew index for $template" }
+            dict set view_tables $name $side [list [split $index ,] [split $values ,]]
+        }
+    }
+    set total 0.0
+    foreach side {min max} {
+        lassign [dict get $view_tables $name $side] index values
+        set at [expr {[llength $index] - 2}]
+        for {set point 0} {$point < [llength $index] - 2} {incr point} {
+            if {$slew < [lindex $index [expr {$point + 1}]]} { set at $point; break }
+        }
+        lassign [lrange $index $at $at+1] x0 x1
+        lassign [lrange $values $at $at+1] y0 y1
+        set total [expr {$total + $y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+    }
+    expr {$total / 2}
+}
+
+# At the top the partitions are macros, which mean_clock_arrival leaves out, so the ports count
+# from the top's registers alone, 0.17 ns after the block's mean in func at the slow corner. In
+# the scenes above they start from the block's mean instead, taken as the partitions' or the top's,
+# whichever is earlier, at the early arrival of a register there, which falls short of its mean
+# by the same share as at the partitions' clock pins.
+proc time_early_scenes {} {
+    global early_scenes
+    foreach {name base} $early_scenes {
+        set clock [expr {$base eq "func" ? "clk_dsp" : "clk_scan"}]
+        set scene [expr {$base eq "func" ? $name : "${name}_shift"}]
+        set_mode $base
+        set means {}
+        set early_sum 0.0
+        set middle_sum 0.0
+        foreach pin [get_pins u_channel*/clk_dsp] {
+            with_output_to_variable text { report_arrival -scene $scene -digits 6 $pin }
+            if {![regexp [format {\(%s \^\) r (\S+):(\S+)} $clock] $text -> early late]} {
+                error "partition inputs: no $clock arrival at [get_full_name $pin] in $scene"
+            }
+            with_output_to_variable text { report_slews -scenes $scene -digits 6 $pin }
+            if {![regexp {\^ \S+:(\S+)} $text -> slew]} { error "partition inputs: no slew at [get_full_name $pin] in $scene" }
+            set middle [expr {($early + $late) / 2}]
+            dict set means $pin [expr {$middle + [view_latency $name $slew]}]
+            set early_sum [expr {$early_sum + $early}]
+            set middle_sum [expr {$middle_sum + $middle}]
+        }
+        set partitions_mean [expr {[tcl::mathop::+ {*}[dict values $means]] / [dict size $means]}]
+        set block_mean [expr {min($partitions_mean, [mean_clock_arrival $clock $scene])}]
+        set launch [expr {$block_mean * $early_sum / $middle_sum}]
+
+        set_mode ${base}_early_$name
+        dict for {pin mean} $means {
+            set_clock_latency $mean $pin
+        }
+        set_input_delay -min $launch -clock $clock -add_delay [all_inputs -no_clocks]
+        puts [format "partition inputs, %s %s: ports from %.3f ns, partitions' mean %s" $base $name $launch \
+            [join [lmap mean [dict values $means] { format %.3f $mean }] " "]]
+    }
     set_mode func
 }

@@ -12,6 +12,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # Each round extracts with the slow corner's capacitance, repairs, routes the touched nets again and
 # keeps the round only if it gains.
 extract_parasitics -ext_model_file $rc_rules_slow
+# The timer takes an extraction only from a SPEF. Without one the top's mean arrival read 1.79 ns
+# against 2.39 ns, and the partition pins' budgets missed by that much.
+if {$level eq "mwanza_iqc"} {
+    write_spef $results/6_1_budget.spef
+    read_spef $results/6_1_budget.spef
+}
 budget_partition_inputs
 repair_routed $rc_rules_slow $routed_setup_margin $hold_margin
 
