@@ -88,7 +88,7 @@ KIT_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcel
 KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
 
 .PHONY: synth-channel place-channel route-channel gds-channel views synth-top place-top route-top gds-top
-.PHONY: flow eco-channel eco-top power-sources power-groups signoff ci-flow equivalence check-route-bad early images check-floorplan-bad
+.PHONY: flow eco-channel eco-top power-sources power-groups signoff ci-flow equivalence check-route-bad check-tree-budgets-bad early images check-floorplan-bad
 
 # partition
 
@@ -181,7 +181,7 @@ power-groups:
 
 # CI: both levels through detailed routing, held to the flow's bar, then each routed netlist
 # proved equal to the RTL
-ci-flow: flow check-route-bad
+ci-flow: flow check-route-bad check-tree-budgets-bad
 	status=0; \
 	python3 flow/check_route.py iqc_channel $(CHANNEL) || status=1; \
 	python3 flow/check_route.py mwanza_iqc $(TOP) || status=1; \
@@ -194,6 +194,14 @@ equivalence: flow
 
 # The route check must refuse a layout with negative slack, a constraint that matches nothing, and
 # overflow in the final global route.
+# The tree's budget check refuses a plan that the partition's tree does not meet.
+check-tree-budgets-bad: route-channel
+	mkdir -p $(BUILD)/tests/tree_budgets_bad
+	env LEVEL=iqc_channel RESULTS=$(CHANNEL) BAD_RESULTS=$(BUILD)/tests/tree_budgets_bad $(REPAIR_CORNERS) $(LAYOUT_PERIOD) \
+		$(PNR) flow/tree_budgets_bad.tcl > $(BUILD)/tests/tree_budgets_bad.log 2>&1 || { tail -5 $(BUILD)/tests/tree_budgets_bad.log; exit 1; }
+	test $$(grep -c "^refused: tree budgets at 4_1_cts" $(BUILD)/tests/tree_budgets_bad.log) -eq 2
+	@echo "check-tree-budgets-bad: refused as it must be"
+
 check-route-bad: route-channel
 	rm -rf $(BUILD)/tests/route_bad
 	mkdir -p $(BUILD)/tests/route_bad

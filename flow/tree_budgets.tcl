@@ -56,11 +56,16 @@ proc check_tree_budgets {stage {reference_stage ""}} {
         if {$lead < $planned} { lappend broken [format "%s leads its output registers by %.3f ns, planned %.3f" $ram $lead $planned] }
     }
 
+    # A level without a reference is budgeted from its own mean, which is only reported.
     set mean [mean_clock_arrival clk_dsp $scene]
-    set reference [dict get $mean_arrival_reference [expr {$reference_stage eq "" ? $stage : $reference_stage}]]
-    puts $report [format "mean clk_dsp %.3f reference %.3f window %.3f" $mean $reference $mean_arrival_window]
-    if {abs($mean - $reference) > $mean_arrival_window} {
-        lappend broken [format "the mean clock arrival %.3f ns is %+.3f ns off its reference %.3f" $mean [expr {$mean - $reference}] $reference]
+    if {[llength $mean_arrival_reference]} {
+        set reference [dict get $mean_arrival_reference [expr {$reference_stage eq "" ? $stage : $reference_stage}]]
+        puts $report [format "mean clk_dsp %.3f reference %.3f window %.3f" $mean $reference $mean_arrival_window]
+        if {abs($mean - $reference) > $mean_arrival_window} {
+            lappend broken [format "the mean clock arrival %.3f ns is %+.3f ns off its reference %.3f" $mean [expr {$mean - $reference}] $reference]
+        }
+    } else {
+        puts $report [format "mean clk_dsp %.3f" $mean]
     }
     close $report
     puts [exec cat $results/reports/$stage.budgets]

@@ -88,6 +88,9 @@ set place_density 0.62
 # 0.5 ns up to 17 to 53 fF, about 50 to 230 um of wire. Design repair, at placement and on the
 # global routes, keeps 60% of the slew limit and 70% of the load limit in hand (1.0 ns, and 90 fF
 # on an x1 cell). At 76% and 85% it added 1,000 to 1,600 cells and the global route overflowed.
+# With power in view the margins stay. The paths they serve are control and calibration paths,
+# which are still at full load: in release 2.0 the strip's data cells drew 0.97 mW there, of
+# which 0.37 mW on the ADC feeds and 0.24 mW in egress, and all its other logic 0.001 mW.
 set slew_margin 60
 set cap_margin 70
 
@@ -134,9 +137,13 @@ set tree_setup_margin 0.15
 set tree_aim_slew {}
 set tree_leaf_cells {}
 
-# The block's mean clock arrival at the slow corner stays within 0.05 ns of release 2.0's, taken at
-# each stage on that stage's own wires. No root delay is needed while the tree stays as it was.
-set mean_arrival_reference {4_1_cts 2.287 5_1_grt 2.344 6_1_final 2.460}
+# The strip's registers are balanced against the latest clock tree path of the partitions' views,
+# which the delayed RAM output registers took 0.22 ns later than in release 2.0 while the
+# partitions' mean stayed. On release 2.0's placement the block's mean then came 0.15 ns later,
+# and 0.26 ns on the default placement, so the block is budgeted again from its own mean rather
+# than held to release 2.0's: its SDC counts every port from that mean, sign-off checks the ports
+# at both corners, and the flat check both ends of the split. The mean is reported at each stage.
+set mean_arrival_reference {}
 set mean_arrival_window 0.05
 set tree_root_delay_cells {}
 set tree_root_delay_tolerance 0.02
