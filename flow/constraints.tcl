@@ -41,20 +41,44 @@ if {[llength $ram_clock_pins] > 0} {
 # other half. The partition's timing view checks only against the whole period, so the flow holds
 # those paths to their half, and pads hold into the partitions' pins by the RAMs' margin.
 if {$level eq "mwanza_iqc"} {
-    set partition_inputs [get_pins -quiet -of_objects [get_cells -quiet u_channel*] -filter "direction == input"]
     set_clock_uncertainty -hold $partition_hold_uncertainty [get_pins -quiet u_channel*/clk_dsp]
 }
 
+# late end at the partitions' pins
 # A stage sets the budget behind the tree once its wires have parasitics. Without them the mean
-# arrival at the top read 1.45 ns against 1.86 ns on placed wires and 2.02 ns extracted, while the
-# port's own delay counts from a register's arrival with its wires, so every port path to a
-# partition pin missed by that much.
+# arrival at the top read 1.45 ns against 1.86 ns on placed wires and 2.02 ns extracted. Each
+# partition's pins may be reached up to half a period after its own mean. The ports count from the
+# top's registers, whose mean came 0.15 to 0.25 ns after the partitions' once the strip's tree
+# followed their latest clock tree path, while the block counts them from a register near the mean
+# of every register, partitions' included. Flat timing put that 0.16 ns before the top's mean with
+# the means 0.25 ns apart, so the budget grows by half the gap between the means. A partition's timing view adds its setup time to the
+# budget, which is negative where the register behind a pin is clocked late (0.6 ns at the ADC
+# pins), so each pin's budget is first read back and then cut by it.
 proc budget_partition_inputs {} {
-    global level mode corners partition_inputs early_scenes
+    global level mode corners early_scenes
     if {$level ne "mwanza_iqc" || $mode ne "func"} return
-    set budget [expr {[mean_clock_arrival clk_dsp [lindex $corners 0]] + [get_property [get_clocks clk_dsp] period] / 2}]
-    set_max_delay $budget -ignore_clock_latency -from [all_inputs] -to $partition_inputs
-    puts [format "partition inputs: %.3f ns from the clock edge" $budget]
+    set scene [lindex $corners 0]
+    set half [expr {[get_property [get_clocks clk_dsp] period] / 2}]
+    set times [partition_clock_times $scene clk_dsp $scene]
+    set partitions_mean [expr {[tcl::mathop::+ {*}[lmap {pin time} $times { lindex $time 2 }]] / [dict size $times]}]
+    set gap [expr {max(0.0, [mean_clock_arrival clk_dsp $scene] - $partitions_mean) / 2}]
+    set cut 0
+    dict for {clock_pin time} $times {
+        set budget [expr {[lindex $time 2] + $half + $gap}]
+        foreach pin [get_pins -of_objects [get_cells -of_objects $clock_pin] -filter "direction == input"] {
+            # The clock, the reset and the static test inputs carry no budget.
+            if {[regexp {/(clk_dsp|rst_dsp_n|test_mode|scan_en)$} [get_full_name $pin]]} continue
+            set_max_delay $budget -ignore_clock_latency -from [all_inputs] -to $pin
+            set path [lindex [find_timing_paths -from [all_inputs] -to $pin -path_delay max -scenes $scene -group_path_count 1] 0]
+            if {$path eq ""} continue
+            set credit [expr {[get_property $path required] - $budget}]
+            if {$credit > 0.0005} {
+                set_max_delay [expr {$budget - $credit}] -ignore_clock_latency -from [all_inputs] -to $pin
+                incr cut
+            }
+        }
+    }
+    puts [format "partition inputs: half a period after each partition's mean and %.3f ns, %d pins cut by their setup time" $gap $cut]
     if {[info exists early_scenes]} { time_early_scenes }
 }
 
@@ -116,35 +140,33 @@ if {$repair_modes && [info exists ::clock_tree_built] && $::clock_tree_built && 
     set_mode func
 }
 
-# A partition's mean clock arrival behind its clock pin, taken as the midpoint of the shortest and
-# longest clock tree path of its timing view at the pin's slew. Its registers lie nearer the
-# shortest, so the midpoint is the later and stricter time, by 0.03 ns at the slow corner.
-proc view_latency {name slew} {
-    global view_tables
-    if {![info exists view_tables] || ![dict exists $view_tables $name]} {
-        set file [open $::env(PARTITION_RESULTS)/iqc_channel_$name.lib]
-        set text [read $file]
+# A partition's mean clock arrival behind its clock pin at one corner, which its views stage writes.
+# The midpoint of the shortest and longest clock tree path of its timing view came 0.05 to 0.08 ns
+# after it, which padded the ADC paths for hold until they missed the late end.
+proc partition_latency {name} {
+    global partition_latencies
+    if {![info exists partition_latencies] || ![dict exists $partition_latencies $name]} {
+        set file [open $::env(PARTITION_RESULTS)/iqc_channel_$name.mean]
+        set value [string trim [read $file]]
         close $file
-        foreach side {min max} {
-            set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]*)"\)} $side]
-            if {![regexp $pattern $text -> template values]} { error "iqc_channel_$name.lib has no $side clock tree path" }
-            set pattern [format {lu_table_template\(%s\) \{\s*variable_1 : input_net_transition;\s*index_1\("([^"]*)"\)} $template]
-            if {![regexp $pattern $text -> index]} { error "iqc_channel_$name.lib has no slew index for $template" }
-            dict set view_tables $name $side [list [split $index ,] [split $values ,]]
-        }
+        if {![string is double -strict $value]} { error "iqc_channel_$name.mean holds no time: $value" }
+        dict set partition_latencies $name $value
     }
-    set total 0.0
-    foreach side {min max} {
-        lassign [dict get $view_tables $name $side] index values
-        set at [expr {[llength $index] - 2}]
-        for {set point 0} {$point < [llength $index] - 2} {incr point} {
-            if {$slew < [lindex $index [expr {$point + 1}]]} { set at $point; break }
+    dict get $partition_latencies $name
+}
+
+# Each partition's clock pin in one scene: its early and middle arrival, and its registers' mean.
+proc partition_clock_times {scene clock corner} {
+    set times {}
+    foreach pin [get_pins u_channel*/clk_dsp] {
+        with_output_to_variable text { report_arrival -scene $scene -digits 6 $pin }
+        if {![regexp [format {\(%s \^\) r (\S+):(\S+)} $clock] $text -> early late]} {
+            error "partition inputs: no $clock arrival at [get_full_name $pin] in $scene"
         }
-        lassign [lrange $index $at $at+1] x0 x1
-        lassign [lrange $values $at $at+1] y0 y1
-        set total [expr {$total + $y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+        set middle [expr {($early + $late) / 2}]
+        dict set times $pin [list $early $middle [expr {$middle + [partition_latency $corner]}]]
     }
-    expr {$total / 2}
+    return $times
 }
 
 # At the top the partitions are macros, which mean_clock_arrival leaves out, so the ports count
@@ -161,15 +183,9 @@ proc time_early_scenes {} {
         set means {}
         set early_sum 0.0
         set middle_sum 0.0
-        foreach pin [get_pins u_channel*/clk_dsp] {
-            with_output_to_variable text { report_arrival -scene $scene -digits 6 $pin }
-            if {![regexp [format {\(%s \^\) r (\S+):(\S+)} $clock] $text -> early late]} {
-                error "partition inputs: no $clock arrival at [get_full_name $pin] in $scene"
-            }
-            with_output_to_variable text { report_slews -scenes $scene -digits 6 $pin }
-            if {![regexp {\^ \S+:(\S+)} $text -> slew]} { error "partition inputs: no slew at [get_full_name $pin] in $scene" }
-            set middle [expr {($early + $late) / 2}]
-            dict set means $pin [expr {$middle + [view_latency $name $slew]}]
+        dict for {pin times} [partition_clock_times $scene $clock $name] {
+            lassign $times early middle mean
+            dict set means $pin $mean
             set early_sum [expr {$early_sum + $early}]
             set middle_sum [expr {$middle_sum + $middle}]
         }

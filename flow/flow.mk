@@ -15,7 +15,7 @@ FLOW_COMMON := flow/load.tcl flow/block.tcl flow/tracks.tcl flow/constraints.tcl
 CHANNEL_SETTINGS := $(FLOW_COMMON) flow/iqc_channel/config.tcl constraints/iqc_channel/func.sdc
 TOP_SETTINGS := $(FLOW_COMMON) flow/mwanza_iqc/config.tcl flow/mwanza_iqc/scan_clock.tcl flow/mwanza_iqc/ring_balance.tcl \
 	constraints/mwanza_iqc/func.sdc constraints/mwanza_iqc/shift.sdc
-PARTITION_VIEWS := $(CHANNEL)/iqc_channel.lef $(foreach corner,slow typ fast,$(CHANNEL)/iqc_channel_$(corner).lib)
+PARTITION_VIEWS := $(CHANNEL)/iqc_channel.lef $(foreach corner,slow typ fast,$(CHANNEL)/iqc_channel_$(corner).lib $(CHANNEL)/iqc_channel_$(corner).mean)
 
 # clk_dsp period
 # Release 2.0 is one layout per level, signed off at 150 MHz and at 165 MHz, so every stage builds
@@ -106,9 +106,9 @@ gds-channel: route-channel
 
 # Each corner's view is written in a session of its own.
 views: route-channel
-	$(call layout_stage,iqc_channel,6_4_views_slow,$(CHANNEL)/final.odb $(CHANNEL)/final_slow.spef $(CHANNEL_SETTINGS),$(CHANNEL)/iqc_channel_slow.lib $(CHANNEL)/iqc_channel.lef,flow/views.tcl,CORNER=slow)
-	$(call layout_stage,iqc_channel,6_4_views_typ,$(CHANNEL)/final.odb $(CHANNEL)/final.spef $(CHANNEL_SETTINGS),$(CHANNEL)/iqc_channel_typ.lib,flow/views.tcl,CORNER=typ)
-	$(call layout_stage,iqc_channel,6_4_views_fast,$(CHANNEL)/final.odb $(CHANNEL)/final_fast.spef $(CHANNEL_SETTINGS),$(CHANNEL)/iqc_channel_fast.lib,flow/views.tcl,CORNER=fast)
+	$(call layout_stage,iqc_channel,6_4_views_slow,$(CHANNEL)/final.odb $(CHANNEL)/final_slow.spef $(CHANNEL_SETTINGS),$(CHANNEL)/iqc_channel_slow.lib $(CHANNEL)/iqc_channel_slow.mean $(CHANNEL)/iqc_channel.lef,flow/views.tcl,CORNER=slow)
+	$(call layout_stage,iqc_channel,6_4_views_typ,$(CHANNEL)/final.odb $(CHANNEL)/final.spef $(CHANNEL_SETTINGS),$(CHANNEL)/iqc_channel_typ.lib $(CHANNEL)/iqc_channel_typ.mean,flow/views.tcl,CORNER=typ)
+	$(call layout_stage,iqc_channel,6_4_views_fast,$(CHANNEL)/final.odb $(CHANNEL)/final_fast.spef $(CHANNEL_SETTINGS),$(CHANNEL)/iqc_channel_fast.lib $(CHANNEL)/iqc_channel_fast.mean,flow/views.tcl,CORNER=fast)
 
 # top
 

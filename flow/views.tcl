@@ -9,6 +9,13 @@ read_sdc constraints/$level/func.sdc
 read_spef [expr {$corner eq "typ" ? "$results/final.spef" : "$results/final_$corner.spef"}]
 
 write_timing_model -library_name ${level}_$corner $results/${level}_$corner.lib
+
+# The mean clock arrival at the registers behind the clock pin, from which the partition counts its
+# port budgets. The top takes it for the split at the partition's pins, since the view's clock tree
+# paths give only the shortest and longest.
+set mean [open $results/${level}_$corner.mean w]
+puts $mean [mean_clock_arrival clk_dsp]
+close $mean
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $results/$level.lef
 }

@@ -1,15 +1,28 @@
 # clk_ring tree balance
 # In shift clk_scan drives both trees from their root muxes, which stand side by side, and the scan
 # chains and ports are timed against one mean arrival. The clk_ring tree is therefore delayed at its
-# root until it meets the insertion delay of the clk_dsp tree at the slow corner. Its own clock is
-# asynchronous to clk_dsp in func, so the extra latency costs nothing there.
+# root until its registers meet the mean arrival of clk_scan in shift at the slow corner. Its own
+# clock is asynchronous to clk_dsp in func, so the extra latency costs nothing there. Balanced in
+# func instead, as in release 2.0, the ring registers came 1.07 ns after the mean in shift, and
+# 1.67 ns once the block's tree arrived later and took a third delay cell, against a limit of 1.2.
 
 set block [ord::get_db_block]
 set root_net [[[$block findInst u_root_mux_ring.u_cell] findITerm X] getNet]
+set ring_pins [all_registers -clock_pins -clock clk_ring]
 
 proc ring_gap {} {
+    global ring_pins
     estimate_parasitics -placement
-    expr {[mean_clock_arrival clk_dsp slow] - [mean_clock_arrival clk_ring slow]}
+    set_mode shift
+    set total 0.0
+    foreach pin $ring_pins {
+        with_output_to_variable text { report_arrival -scene slow_shift -digits 6 $pin }
+        if {![regexp {\(clk_scan \^\) r (\S+):(\S+)} $text -> early late]} { error "clk_ring balance: no clk_scan arrival at [get_full_name $pin]" }
+        set total [expr {$total + ($early + $late) / 2}]
+    }
+    set gap [expr {[mean_clock_arrival clk_scan slow_shift] - $total / [llength $ring_pins]}]
+    set_mode func
+    return $gap
 }
 
 set before [ring_gap]
