@@ -112,5 +112,6 @@ reason = "response fields held stable while the acknowledge is high; the ring si
 [power]
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
-# Each partition's own power at full load, from its sign-off run over the same window (36.520 mW)
-macro_mw.iqc_channel = 36.5
+# Each partition's own power at full load, from its sign-off run over the same window, rounded up:
+# 32.882 mW by signoff run signoff/iqc_channel.toml on the partition layout of release 2.1
+macro_mw.iqc_channel = 32.9

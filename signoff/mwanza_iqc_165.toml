@@ -113,5 +113,6 @@ reason = "response fields held stable while the acknowledge is high; the ring si
 [power]
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
-# Each partition's own power at full load, from its grade sign-off run over the same window (40.176 mW)
-macro_mw.iqc_channel = 40.2
+# Each partition's own power at full load, from its grade sign-off run over the same window, rounded up:
+# 36.174 mW by signoff run signoff/iqc_channel_165.toml on the partition layout of release 2.1
+macro_mw.iqc_channel = 36.2
