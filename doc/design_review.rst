@@ -287,3 +287,84 @@ record (``runs/grade_165.rst``), and they changed the checks and the flow.
      - Setup margins by stage and level, 0.1 to 0.15 ns at the top.
      - the comparison of the flow with sign-off in
        ``runs/release_2_0.rst``
+
+Review of the power recovery
+----------------------------
+
+Release 2.1 gives back the power that release 2.0 spent at 150 MHz, on one layout per level
+that still signs off at both grades. P1 to P5 are the faults that a review of its plan found,
+and R1 to R3 the findings of a review of release 2.0's records and layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The partition's worst path at 6.06 ns, the coefficient RAM's read into its register
+       (+0.066 ns), rests on the RAM's clock leading that register by 0.04 ns, while the tree's
+       own skew target is 0.1 ns. Release 2.0's tree gave the lower RAM 0.026 ns on placed
+       wires.
+     - high
+     - The tree is built without an early RAM clock, and the RAM's output registers take a
+       buf_2 ahead of their clock pins on each leaf net, which makes them 0.08 to 0.17 ns
+       later than the RAM. Every stage from the tree on fails when a RAM leads its output
+       registers by less than 0.05 ns at the slow corner (0.3 ns for the top's capture RAMs).
+     - the ``.budgets`` report of each stage; ``make check-tree-budgets-bad``; the check
+       refuses release 2.0's tree (``runs/power_2_1.rst``)
+   * - P2
+     - A partition's mean clock arrival is the origin of every budget at its pins, so a tree
+       that moves it moves every path between the top and the partition.
+     - high
+     - Cells at the partition's clock root hold its mean within 0.05 ns of release 2.0's at the
+       slow corner, and every stage from the tree on fails outside that window. The top's
+       repair holds both ends of the split at every partition pin, in both modes and at both
+       corners. The block's own mean moved, so its port budgets are set again from it.
+     - the ``.budgets`` reports; ``checks-flat`` with the split at both ends, both corners
+       and both modes; sign-off's port checks
+   * - P3
+     - Weaker leaf buffers slow the edge at the flops' clock pins, which raises their internal
+       power and their clock-to-output at the slow corner.
+     - medium
+     - The leaf size was chosen from trial trees read with the workload's activity and the
+       slow corner's timing together. The flops' clock-pin power is flat in slew up to
+       0.33 ns in the kit's Liberty, and the buf_2 leaves aim at 0.2 ns.
+     - the trial table in ``runs/power_2_1.rst``; sign-off's clock slew (107 ps against
+       150 ps at the typical corner) and setup at both periods
+   * - P4
+     - The 165 MHz goals follow from release 2.0's measured ratio between the grades, not from
+       a separate budget.
+     - low
+     - Both grades are signed off on the same layout, and each configuration carries its own
+       goal.
+     - sign-off at all four configurations
+   * - P5
+     - The branches under the leaf gates are shut at full load, so a smaller tree there saves
+       nothing at the goal and can only cost shift skew and hold.
+     - low
+     - The gated branches take the same buf_2 leaves, since shift hold and skew allow them.
+     - shift hold in sign-off and the flat check; the trunk report's shift skew
+   * - R1
+     - Release 2.0's layout was a chosen placement seed. The default placement missed the early
+       end of the split by 9 ps in shift at 19 ADC pins of partition 2.
+     - medium
+     - Repair holds both ends at every partition pin (P2), and the release takes the default
+       placement.
+     - ``checks-flat`` on the default placement and two others (``runs/power_2_1.rst``)
+   * - R2
+     - ``runs/trunk_report.txt`` was release 1.1's report, while release 2.0's records cited
+       other figures.
+     - low
+     - ``make trunk-record`` writes the report of record with its commit and layout digests.
+     - ``runs/trunk_report.txt``
+   * - R3
+     - The clock tree was never planned for power: 239 buf_8 and 54 buf_16 drove 1,492 flops
+       and drew 6.4 mW of the partition's 36.5 mW.
+     - high
+     - buf_2 leaves aiming at 0.2 ns, chosen from trial trees.
+     - sign-off's power at all four configurations; ``runs/power_2_0.rst`` and
+       ``runs/power_2_1.rst``

@@ -606,18 +606,38 @@ Clock trunk as built
 the strip's middle column. Each regional gate drives its own tree: the four
 channel gates drive the partitions' clock pins, behind which each partition
 has its own tree of 8-sink clusters, and the top's gates drive the strip's
-registers and RAMs. ``clk_ring`` has its root mux beside the ``clk_dsp`` root
-and is delayed at its root to the ``clk_dsp`` insertion, so that in shift mode,
-where both trees run on ``clk_scan``, the paths between them hold.
+registers and RAMs. ``clk_ring`` has its root mux beside the ``clk_dsp`` root.
+In shift mode both trees run on ``clk_scan``, and the ``clk_ring`` tree is
+delayed at its root only as far as its registers need to meet the mean arrival
+of ``clk_scan`` there, so that the paths between the two trees hold.
 
-Every RAM's clock is built into its tree ahead of the registers that take its
-read data, by 0.04 ns for the partition's coefficient RAMs and by 0.4 ns for
-the capture RAMs. The RAM's clock-to-output takes 5.1 to 5.5 ns of the 6.06 ns
-period at the slow corner, so the read needs the early clock, while the paths
-into the RAMs have the time to spare. The partition's offset is small because
-the path from its port ``band_load`` into a RAM's address has only the half
-period that a port path gets. The final timing lists each RAM's clock arrival against its output registers' and
-the slack on both sides of it (``reports/6_final_func.rams``).
+The partition's clusters are driven by buf_2 cells aiming at 0.2 ns of slew at
+the slow corner, about 0.11 ns at the typical corner, against the limit of
+150 ps there. A buf_2 carries eight clock pins and their wire, and the flops'
+clock-pin power does not rise with a slew up to 0.3 ns, so the tree draws half
+of what buf_8 and buf_16 leaves drew for the same flops (``runs/power_2_1.rst``).
+The strip keeps the tree builder's own leaves, because smaller ones moved the
+block's mean clock arrival.
+
+Every RAM's clock arrives ahead of the registers that take its read data. The
+RAM's clock-to-output takes 5.1 to 5.5 ns of the 6.06 ns period at the slow
+corner, so the read needs that lead, while the paths into the RAMs have time to
+spare. The capture RAMs' clocks are built into the strip's tree 0.4 ns early.
+In the partition, the coefficient RAMs' output registers take a buf_2 ahead of
+their clock pins on each leaf net after the tree is built, which puts them 0.1
+to 0.17 ns behind the RAM, because a RAM built in early made the builder delay
+every other sink. The partition's port ``band_load`` reaches a RAM's address
+within the half period that a port path gets, and the lead comes out of that.
+
+Three budgets ride on the tree and are checked after the tree and after every
+later stage that changes cells, and the stage fails when one is broken: each
+RAM leads its output registers by at least 0.05 ns (partition) or 0.3 ns
+(capture RAMs) at the slow corner; the partition's mean clock arrival stays
+within 0.05 ns of release 2.0's at the slow corner, which cells at its clock
+root hold; and the block's ports and the partitions' pins are budgeted from the
+means that the tree gives (``reports/*.budgets``, ``flow/tree_budgets.tcl``).
+The final timing lists each RAM's clock arrival against its output registers'
+and the slack on both sides of it (``reports/6_final_func.rams``).
 
 Layout flow
 -----------
@@ -630,7 +650,9 @@ at either level. Setup repair aims at 0.05 ns in the partition (0.1 ns on the
 tree) and at 0.1 ns at the top on the routes (0.15 ns on the placement and the
 tree), which covers the difference between the flow's extraction and
 sign-off's at the top. The half-period budgets of the partitions' input pins
-are set once a stage has its wires' parasitics. ``PLACE_VARIANT`` gives another
+are set once a stage has its wires' parasitics, at both ends: no signal may
+reach a partition's input before the partition's mean clock arrival, nor later
+than half a period after it, in both modes and at both corners. ``PLACE_VARIANT`` gives another
 placement of the same netlist from a new seed of the global placer.
 
 Spare cells and decoupling
