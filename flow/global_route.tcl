@@ -29,6 +29,10 @@ route_on_tracks $report.first.congestion.rpt 1
 estimate_parasitics -global_routing
 budget_partition_inputs
 global_route -start_incremental
+source flow/tree_budgets.tcl
+if {[llength $tree_root_delay_cells]} {
+    hold_mean_arrival [dict get $mean_arrival_reference 5_1_grt] $tree_root_delay_cells $tree_root_delay_tolerance
+}
 # Slew and load are repaired again on the routed lengths, without the wire length limit, which on
 # the routes' detours asked for a thousand repeaters more and crowded the global route.
 repair_limits $slew_margin $cap_margin 0
@@ -121,7 +125,6 @@ report_design_area >> $report.summary
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 3 > $report.max
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 > $report.min
 puts [exec cat $report.summary]
-source flow/tree_budgets.tcl
 check_tree_budgets 5_1_grt
 
 write_db $results/5_1_grt.odb

@@ -102,7 +102,9 @@ proc delay_ram_registers {targets cell} {
 # root delay
 # A tree of smaller cells arrives earlier than the one that the level's budgets were set on. Cells go
 # in at the root, one at a time and the longest first, while they bring the mean clock arrival nearer
-# to the reference without passing it by more than the tolerance.
+# to the reference without passing it by more than the tolerance. The tree and the global routes
+# each choose them, since the mean moved by up to 0.045 ns from the tree to the global routes in
+# one placement and not at all in another, against a window of 0.05 ns.
 # A buffer right behind the port counts as the port's own to the repair commands, which won't remove
 # it, so its loads go back to its input net by hand.
 proc take_out_root_cell {name} {
@@ -125,6 +127,16 @@ proc take_out_root_cell {name} {
 proc hold_mean_arrival {reference cells tolerance} {
     global corners
     set scene [lindex $corners 0]
+    set mean [mean_clock_arrival clk_dsp $scene]
+    if {abs($reference - $mean) <= $tolerance} {
+        puts [format "root delay: kept, mean clock arrival %.3f against %.3f" $mean $reference]
+        return
+    }
+    # A later stage takes out the cells that an earlier one put in, and chooses again.
+    foreach inst [get_cells -quiet clk_root_delay*] {
+        unset_dont_touch $inst
+        take_out_root_cell [get_full_name $inst]
+    }
     set root_net [get_nets -of_objects [get_ports clk_dsp]]
     set mean [mean_clock_arrival clk_dsp $scene]
     if {$mean <= 0} { error "root delay: clk_dsp has no propagated arrival at its registers" }
