@@ -7,19 +7,19 @@ iqc_channel,bench_latency_spread_cycles,0
 iqc_channel,bench_load_end_ns,145018
 iqc_channel,bench_load_start_ns,129017
 iqc_channel,bench_samples_per_cycle,1
-iqc_channel,cell_area_um2,406934
+iqc_channel,cell_area_um2,399685
 iqc_channel,core_area_um2,772789
 iqc_channel,die_area_um2,786967
 iqc_channel,excepted_endpoints,4
 iqc_channel,exceptions,7
-iqc_channel,hold_slack_ns,0.044264
+iqc_channel,hold_slack_ns,0.073044
 iqc_channel,max_delays_ns,3.3335
 iqc_channel,period_ns,6.667
-iqc_channel,power_mw,36.5201
-iqc_channel,setup_slack_ns,0.672548
+iqc_channel,power_mw,32.8821
+iqc_channel,setup_slack_ns,0.468688
 iqc_channel,synth_cells,25929
 iqc_channel,timed_endpoints,9659
-iqc_channel,wire_length_um,1.21953e+06
+iqc_channel,wire_length_um,1.18463e+06
 iqc_channel_165,bench_band_change_cycles,7
 iqc_channel_165,bench_idle_end_ns,157885
 iqc_channel_165,bench_idle_start_ns,145765
@@ -28,19 +28,19 @@ iqc_channel_165,bench_latency_spread_cycles,0
 iqc_channel_165,bench_load_end_ns,143329
 iqc_channel_165,bench_load_start_ns,128785
 iqc_channel_165,bench_samples_per_cycle,1
-iqc_channel_165,cell_area_um2,406934
+iqc_channel_165,cell_area_um2,399685
 iqc_channel_165,core_area_um2,772789
 iqc_channel_165,die_area_um2,786967
 iqc_channel_165,excepted_endpoints,4
 iqc_channel_165,exceptions,7
-iqc_channel_165,hold_slack_ns,0.044264
+iqc_channel_165,hold_slack_ns,0.073044
 iqc_channel_165,max_delays_ns,3.03
 iqc_channel_165,period_ns,6.06
-iqc_channel_165,power_mw,40.176
-iqc_channel_165,setup_slack_ns,0.065547
+iqc_channel_165,power_mw,36.1737
+iqc_channel_165,setup_slack_ns,0.096942
 iqc_channel_165,synth_cells,25929
 iqc_channel_165,timed_endpoints,9659
-iqc_channel_165,wire_length_um,1.21953e+06
+iqc_channel_165,wire_length_um,1.18463e+06
 iqc_channel_eco,bench_band_change_cycles,7
 iqc_channel_eco,bench_idle_end_ns,160812
 iqc_channel_eco,bench_idle_start_ns,147478
@@ -70,19 +70,19 @@ mwanza_iqc,bench_latency_spread_cycles,0
 mwanza_iqc,bench_load_end_ns,145018
 mwanza_iqc,bench_load_start_ns,129017
 mwanza_iqc,bench_samples_per_cycle,1
-mwanza_iqc,cell_area_um2,358152
+mwanza_iqc,cell_area_um2,353581
 mwanza_iqc,core_area_um2,4.29753e+06
 mwanza_iqc,die_area_um2,4.48521e+06
 mwanza_iqc,excepted_endpoints,379
 mwanza_iqc,exceptions,16
-mwanza_iqc,hold_slack_ns,0.072629
+mwanza_iqc,hold_slack_ns,0.070648
 mwanza_iqc,max_delays_ns,50.0005
 mwanza_iqc,period_ns,6.667
-mwanza_iqc,power_mw,153.564
-mwanza_iqc,setup_slack_ns,0.845799
+mwanza_iqc,power_mw,139.179
+mwanza_iqc,setup_slack_ns,0.720514
 mwanza_iqc,synth_cells,15057
 mwanza_iqc,timed_endpoints,12333
-mwanza_iqc,wire_length_um,2.06704e+06
+mwanza_iqc,wire_length_um,2.02554e+06
 mwanza_iqc_165,bench_band_change_cycles,7
 mwanza_iqc_165,bench_idle_end_ns,157885
 mwanza_iqc_165,bench_idle_start_ns,145765
@@ -91,19 +91,19 @@ mwanza_iqc_165,bench_latency_spread_cycles,0
 mwanza_iqc_165,bench_load_end_ns,143329
 mwanza_iqc_165,bench_load_start_ns,128785
 mwanza_iqc_165,bench_samples_per_cycle,1
-mwanza_iqc_165,cell_area_um2,358152
+mwanza_iqc_165,cell_area_um2,353581
 mwanza_iqc_165,core_area_um2,4.29753e+06
 mwanza_iqc_165,die_area_um2,4.48521e+06
 mwanza_iqc_165,excepted_endpoints,379
 mwanza_iqc_165,exceptions,16
-mwanza_iqc_165,hold_slack_ns,0.072629
+mwanza_iqc_165,hold_slack_ns,0.070648
 mwanza_iqc_165,max_delays_ns,49.09
 mwanza_iqc_165,period_ns,6.06
-mwanza_iqc_165,power_mw,169.114
-mwanza_iqc_165,setup_slack_ns,0.238798
+mwanza_iqc_165,power_mw,153.133
+mwanza_iqc_165,setup_slack_ns,0.113514
 mwanza_iqc_165,synth_cells,15057
 mwanza_iqc_165,timed_endpoints,12333
-mwanza_iqc_165,wire_length_um,2.06704e+06
+mwanza_iqc_165,wire_length_um,2.02554e+06
 mwanza_iqc_eco,bench_band_change_cycles,7
 mwanza_iqc_eco,bench_idle_end_ns,160812
 mwanza_iqc_eco,bench_idle_start_ns,147478
