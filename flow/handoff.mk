@@ -1,12 +1,12 @@
 # Hand-off of both levels for chip integration, in build/handoff
 #
-# Release 2.0 is laid out at clk_dsp 6.06 ns and signed off at 6.667 ns as well. Its timing models
+# Release 2.1 is laid out at clk_dsp 6.06 ns and signed off at 6.667 ns as well. Its timing models
 # are written at the layout's period, and the functional constraints are resolved at both.
-# The manifest compares every file with release 1.3's hand-off. That one is built from release
-# 1.3's own commit, in a folder of its own, unless HANDOFF_REFERENCE names a hand-off of it that is
+# The manifest compares every file with release 2.0's hand-off. That one is built from release
+# 2.0's own commit, in a folder of its own, unless HANDOFF_REFERENCE names a hand-off of it that is
 # already built.
 
-RELEASE := 2.0
+RELEASE := 2.1
 HANDOFF_CORNERS := slow typ fast
 HANDOFF ?= $(BUILD)/handoff
 
@@ -14,8 +14,8 @@ HANDOFF ?= $(BUILD)/handoff
 PERIOD_165 := 6.06
 PERIOD_150 := 6.667
 
-REFERENCE_RELEASE := 1.3
-REFERENCE_COMMIT := 5b0a0e0
+REFERENCE_RELEASE := 2.0
+REFERENCE_COMMIT := 50d6dea
 REFERENCE_BUILD := $(BUILD)/release-$(REFERENCE_RELEASE)
 HANDOFF_REFERENCE ?= $(REFERENCE_BUILD)/build/handoff-$(REFERENCE_RELEASE)
 
@@ -75,9 +75,10 @@ cp $(BUILD)/$(1)/final_fast.spef $(HANDOFF)/$(1)/$(1)_fast.spef
 cp constraints/$(1)/func.sdc constraints/$(1)/shift.sdc $(HANDOFF)/$(1)/
 endef
 
-# release 1.3's hand-off, from its own commit
-# Release 1.3 takes its own 150 MHz clock, so no variable given to this make reaches it. Its
-# hand-off builds release 1.2's in turn, its manifest's reference, inside the same folder.
+# release 2.0's hand-off, from its own commit
+# Release 2.0's make reads the period from its own default, so no variable given to this make
+# reaches it. Its hand-off builds release 1.3's in turn, its manifest's reference, inside the same
+# folder.
 $(HANDOFF_REFERENCE)/SHA256SUMS: MAKEOVERRIDES :=
 $(HANDOFF_REFERENCE)/SHA256SUMS:
 	rm -rf $(REFERENCE_BUILD)
@@ -107,4 +108,4 @@ handoff: handoff-period gds-channel views gds-top views-top trunk-report checks-
 	cp $(TOP)/views/mwanza_iqc_shift.sdc $(HANDOFF)/mwanza_iqc/shift_resolved.sdc
 	set -o pipefail; $(MAKE) -s --no-print-directory checks-views | tee $(HANDOFF)/mwanza_iqc/views_check.txt
 	python3 flow/handoff_manifest.py $(HANDOFF) --release $(RELEASE) --model-period $(CLK_DSP_PERIOD) \
-		--reference $(REFERENCE_RELEASE) $(HANDOFF_REFERENCE) --new mwanza_iqc/func_165_resolved.sdc
+		--reference $(REFERENCE_RELEASE) $(HANDOFF_REFERENCE)
