@@ -10,7 +10,7 @@ registers are described in :doc:`interface`. The hand-off (``make handoff``)
 holds the GDS, abstract, netlists and SDC, with Liberty and SPEF at three
 corners. The figures below are release 1.3's and come from the runs listed
 under `Sources`_. What release 2.0 changes for the chip is under
-`Release 2.0`_.
+`Release 2.0`_, and what release 2.1 changes under `Release 2.1`_.
 
 Outline and pins
 ----------------
@@ -263,6 +263,42 @@ since no chain crosses between the trees, the constraints cut those hold
 checks. Capture (``test_mode`` high, ``scan_en`` low) is not a timed mode, and
 the ring crossing's paths between the trees are live in it, so patterns should
 mask those registers in capture.
+
+Release 2.1
+-----------
+
+Release 2.1 gives back at 150 MHz the power that release 2.0 spent on the 165 MHz grade, and is a
+drop-in for release 2.0. The function, the pins and their order, the outlines, the supply straps,
+the abstracts' shapes and every port's cycles are release 2.0's, and the hand-off's manifest fails
+if a pin or shape of either abstract differs. One layout per level signs off at both grades, as in
+release 2.0, and a chip picks its grade by the period that it gives ``clk_dsp``.
+
+What changes for the chip is inside the clock trees and what follows from them. The partition's
+tree is built from small leaf drivers (``runs/power_2_1.rst``), which cut the block's full-load
+power by 14.4 mW at 150 MHz. The clock latencies change: each partition keeps its mean arrival
+within 0.05 ns of release 2.0's, but the strip's registers follow the partitions' latest
+registers and arrive later, and the ``clk_ring`` tree is now balanced for shift, where
+``clk_scan`` drives both trees. The timing models, the netlists, the parasitics, the GDS and the
+databases are therefore new, and the chip's clock tree should be balanced again against release
+2.1's models. The SDCs, the port budgets under `Timing`_ and the grid connections stay.
+
+===================================  ============  ============  ============  ============
+figure                               partition,    partition,    block,        block,
+                                     150 MHz       165 MHz       150 MHz       165 MHz
+===================================  ============  ============  ============  ============
+power at full load (mW)              32.9          36.2          139.2         153.1
+power at full load, release 2.0      36.5          40.2          153.6         169.1
+setup slack, slow corner (ns)        +0.469        +0.097        +0.721        +0.114
+hold slack, fast corner (ns)         +0.073        +0.073        +0.071        +0.071
+static drop (%)                      0.079         0.087         0.264         0.291
+===================================  ============  ============  ============  ============
+
+The goals were 34.3 and 143.8 mW at 150 MHz and 37.8 and 158.4 mW at 165 MHz. Power is sign-off's,
+at the typical corner over the workload's full-load window, and the block counts four partitions at
+channel 0's activity. The trunk report (``runs/trunk_report.txt``) gives a largest insertion of
+3.993 ns (``clk_scan`` in shift at the slow corner, against 4.702 ns in release 2.0, whose
+``clk_ring`` tree carried delay cells), 0.283 ns of skew in each partition and 0.618 ns across the
+block, and an idle ratio of 2.0% at the typical corner at both grades.
 
 Release 2.0
 -----------
