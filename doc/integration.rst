@@ -300,6 +300,13 @@ channel 0's activity. The trunk report (``runs/trunk_report.txt``) gives a large
 ``clk_ring`` tree carried delay cells), 0.283 ns of skew in each partition and 0.618 ns across the
 block, and an idle ratio of 2.0% at the typical corner at both grades.
 
+``make handoff`` builds release 2.1's views as it built release 2.0's (`Release 2.0 hand-off`_),
+and its manifest compares every file with release 2.0's hand-off, built from commit 50d6dea. Every
+view differs in content, since the layouts are new, and the manifest checks that both abstracts
+keep release 2.0's pins, directions, shapes, outline and obstructions and every timing model its
+pins. The block's slow model gives ``clk_dsp`` a minimum period of 5.987 ns, within the 6.06 ns of
+the faster grade.
+
 Release 2.0
 -----------
 

@@ -1,6 +1,50 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 is the sixth hand-off of Mwanza-IQC, a drop-in for release 2.0 that gives back at
+150 MHz the power that the 165 MHz grade had cost. Its function, pins, outlines, supply straps,
+abstract shapes and the cycles at every port are release 2.0's, and one layout per level still
+signs off at both grades.
+
+Changes from 2.0
+~~~~~~~~~~~~~~~~
+
+* The partition's clock tree drives its clusters from buf_2 cells aiming at 0.2 ns of slew at the
+  slow corner, where the tree builder had put a buf_8 or buf_16 in front of every cluster. Its
+  toggling branches drew 6.4 mW of the partition's 36.5 mW (``runs/power_2_0.rst``), and the
+  partition now draws 32.9 mW (``runs/power_2_1.rst``).
+* The coefficient RAMs' output registers take a cell ahead of their clock pins after the tree is
+  built, in place of an early RAM clock, and cells at the partition's clock root hold its mean
+  clock arrival within 0.05 ns of release 2.0's. Every stage from the tree on fails when a RAM
+  leads its output registers by less than planned or the mean leaves its window.
+* The top's repair holds both ends of the split at every partition pin, in both modes and at both
+  corners, from each partition's own mean, and the release takes the flow's default placement.
+  Flat timing passes on it and on two other placements.
+* The ``clk_ring`` tree is balanced in shift, where ``clk_scan`` drives both trees, and needs no
+  delay cell. The trunk's largest insertion falls from 4.702 to 3.993 ns.
+* ``make power-groups`` splits each level's sign-off power by group and unit, and ``make
+  trunk-record`` writes the trunk report of record under ``runs/``.
+
+``make handoff`` builds the release under ``build/handoff``, and builds release 2.0's hand-off from
+its own commit (50d6dea) to compare with.
+
+Figures
+~~~~~~~
+
+=============================  ============  ============  ============  ============
+figure                         partition,    partition,    top,          top,
+                               150 MHz       165 MHz       150 MHz       165 MHz
+=============================  ============  ============  ============  ============
+power at full load (mW)        32.9          36.2          139.2         153.1
+goal (mW)                      34.3          37.8          143.8         158.4
+setup slack, slow corner (ns)  +0.469        +0.097        +0.721        +0.114
+hold slack, fast corner (ns)   +0.073        +0.073        +0.071        +0.071
+static drop (%)                0.079         0.087         0.264         0.291
+=============================  ============  ============  ============  ============
+
 Release 2.0
 -----------
 

@@ -64,6 +64,14 @@ release_2_0         iqc_channel  routed at 6.06 ns, variant 2  +0.011   0       
 release_2_0         mwanza_iqc   routed at 6.06 ns, variant 2  +0.005   0       +0.060  1         0
 release_2_0         iqc_channel  sign-off at 6.06 ns, PASS     +0.066   0       +0.044  0         0    406,934
 release_2_0         mwanza_iqc   sign-off at 6.06 ns, PASS     +0.237   0       +0.073  0         0    358,152
+power_2_1           iqc_channel  routed at 6.06 ns, variant 0  +0.073   0       +0.078  0         0    399,690
+power_2_1           mwanza_iqc   routed at 6.06 ns, variant 0  +0.125   0       +0.073  0         0    353,580
+power_2_1           iqc_channel  routed at 6.06 ns, variant 1  +0.067   0       +0.093  0         0
+power_2_1           mwanza_iqc   routed at 6.06 ns, variant 1  +0.029   0       +0.073  0         0
+power_2_1           iqc_channel  routed at 6.06 ns, variant 2  +0.054   0       +0.062  0         0
+power_2_1           mwanza_iqc   routed at 6.06 ns, variant 2  +0.106   0       +0.080  1         0
+power_2_1           iqc_channel  sign-off at 6.06 ns, PASS     +0.097   0       +0.073  0         0    399,690
+power_2_1           mwanza_iqc   sign-off at 6.06 ns, PASS     +0.114   0       +0.071  0         0    353,580
 ==================  ===========  ============================  =======  ======  ======  ========  ===  ==========
 
 Figures marked * are synthesis's own estimate of the layout. Placement figures rest on ideal
@@ -85,7 +93,9 @@ checks). The ``grade_165`` rows are timed at 6.06 ns, and the first pair's route
 kept. The third pair is the current trial, with spare keep-outs in global routing. The
 ``flow_165`` rows are that record's own placement of release 1.3's RTL. The ``release_2_0`` rows
 are release 2.0's netlist in three placements, variant 1 being the release's, and its sign-off at
-the grade's period.
+the grade's period. The ``power_2_1`` rows are release 2.1's layout in three placements, variant 0
+being the release's, and its sign-off at the grade's period; variant 2's top ends its global route
+one track over, which the route check refuses.
 
 Congestion maps of the global route before and after the first pass of ``route_overflow``, written
 by ``flow/congestion_map.py``: ``congestion_channel_before.png``, ``congestion_channel_after.png``,

@@ -68,14 +68,85 @@ placement drew 0.4 to 0.5 mW less, but moved the block's mean arrival by 0.12 to
 strip balances its registers against the partitions' latest clock tree path, which the delayed RAM
 output registers made 0.22 ns later, so the block's mean moved anyway: by 0.15 ns on release 2.0's
 placement and 0.26 ns on the default one. The block is therefore budgeted again from its own mean,
-which its SDC already counts every port from.
+which its SDC already counts every port from, and the top's stage reports carry the mean without a
+window.
 
 The first routed top failed two checks. Sign-off's port skew in shift read 1.667 ns against
-1.2 ns, with the ring port's registers late: the clk_ring tree had been delayed at its root to
-meet clk_dsp in func, but in shift both trees start at clk_scan, and there the ring registers had
-already been 1.07 ns late in release 2.0. The ring tree is now balanced in shift, which took no
-delay cell and left 0.075 ns. The flat check then failed the late end of the split by up to
-0.038 ns at 49 ADC pins at 6.06 ns: the flow counted the partitions' pins from the top's own mean,
-0.15 to 0.25 ns after the partitions'. Each partition's pins now count from that partition's mean
-as its timing view gives it, which still read 0.05 to 0.08 ns late against flat timing and failed
-by 0.018 ns at 24 pins, so the late end keeps 0.1 ns in hand.
+1.2 ns, with the ring port's registers late: the ``clk_ring`` tree had been delayed at its root to
+meet ``clk_dsp`` in func, but in shift both trees start at ``clk_scan``, and there the ring
+registers had already been 1.07 ns late in release 2.0. The ring tree is now balanced in shift,
+which took no delay cell and left 0.075 ns (sign-off's port skew in shift: 0.075 ns). The flat
+check then failed the late end of the split by up to 0.053 ns at the ADC pins at 6.06 ns. Two
+causes stood behind it. The early end had been held from the midpoint of the partition view's
+shortest and longest clock tree paths, which came 0.05 to 0.08 ns after the partitions' true mean,
+so hold repair padded the ADC paths with up to 0.35 ns of delay cells. And the late end's budget
+had the partition view's own setup time added by the timer, 0.6 ns of credit at the ADC pins, so
+repair never saw the miss. The partition's views stage now writes its own mean, both ends count
+from it, each pin's late budget is cut by its view's setup time, and the ports count from half
+the gap between the top's mean and the partitions'.
+
+Placements
+----------
+
+Each placement is the same netlist with another seed of the global placer. The release takes the
+default, variant 0. Flow figures are the routed levels' own timing at 6.06 ns; the split is the
+flat check's, with the margin to the late end at the slow corner and to the early end at the fast
+corner in each mode (negative late and positive early pass).
+
+=======  ============  ===========  ============  ===========  ================  ================
+variant  partition     top setup    partition     flat setup   late end, func    early end,
+         setup (ns)    (ns)         mean at       6.06 ns (ns) slow (ns)         shift fast (ns)
+                                    final (ns)
+=======  ============  ===========  ============  ===========  ================  ================
+0        +0.073        +0.125       1.396         +0.073       -0.066            +0.072
+1        +0.067        +0.029       1.398         +0.029       -0.072            +0.067
+2        +0.054        +0.106       1.422         +0.054       -0.019            +0.076
+=======  ============  ===========  ============  ===========  ================  ================
+
+Variant 1 first failed its partition's window on extracted wires (1.446 ns against 1.388 ns): its
+mean drifted 0.045 ns from the tree to the global routes, where release 2.0's drifted the other
+way. The root cells are now chosen again on the global routes where the mean has left the
+tolerance, and variant 1 then took two buf_2 there in place of the tree's delay cell. The default
+placement kept its cell, and its DEFs were equal before and after that change.
+
+Sign-off
+--------
+
+``signoff run --record`` gave SIGNOFF PASS at all four configurations on the default placement
+(commit 05e69cc's layout, unchanged since), and ``signoff run --release`` then passed at all four
+on commit 8cb4a8e, with ``record`` 23 of 23 each.
+
+==========================  ===========  ===========  ===========  ===========
+figure                      partition,   partition,   block,       block,
+                            150 MHz      165 MHz      150 MHz      165 MHz
+==========================  ===========  ===========  ===========  ===========
+power at full load (mW)     32.882       36.174       139.18       153.13
+goal (mW)                   34.3         37.8         143.8        158.4
+release 2.0 (mW)            36.520       40.176       153.56       169.12
+setup slack (ns)            +0.469       +0.097       +0.721       +0.114
+hold slack (ns)             +0.073       +0.073       +0.071       +0.071
+static drop (%)             0.079        0.087        0.264        0.291
+clock slew, typical (ps)    107          107          65           65
+==========================  ===========  ===========  ===========  ===========
+
+From the partition's sign-off at 150 MHz::
+
+    PASS  power        3 of 3 items passed
+    figures: ... power_mw=32.882 period_ns=6.667 setup_slack_ns=0.46869 hold_slack_ns=0.073044
+    SIGNOFF PASS iqc_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's own checks passed on the same layout: scan shift through all 24 chains, known control
+outputs after reset, the trunk report (largest insertion 3.993 ns, skew 0.283 ns in each partition
+and 0.618 ns across the block, idle 2.0% of full load at the typical corner at both grades, every
+regional gate enable at least +1.756 ns and every leaf enable +0.453 ns at 6.06 ns), TopMetal2
+spacing, flat timing at both periods and the stricter antenna deck. The leaf enables' worst,
+``u_coef_arbiter3.u_leaf_fields``, had +1.249 ns in release 2.0, since the strip's registers now
+arrive later against the partitions.
+
+Not done
+--------
+
+Power recovery on paths with slack and leaf gates in the RTL, the second and third steps of the
+plan, were not tried: the tree alone took both levels 1.4 to 5.3 mW under their goals, and the
+partition's setup at 6.06 ns (+0.097 ns at sign-off) leaves little for downsizing. The strip's own
+tree was left as it was (above). Glitch power is outside sign-off's figure and was not measured.

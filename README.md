@@ -20,52 +20,65 @@ with the floorplan and clocking), [doc/interface.rst](doc/interface.rst)
 block) and [doc/design_review.rst](doc/design_review.rst). The release note is
 [doc/release.rst](doc/release.rst).
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 adds a 165 MHz grade and is a drop-in for release 1.3: the same
-function, pins and their order, outlines, supply straps and cycles at every
-port. Each level has one layout, built with `clk_dsp` at 6.06 ns, which sign-off
-times at the specification's 6.667 ns and at the grade's 6.06 ns. To get there
-the RTL decodes the ring port's requests, the calibration channel and the LMS
-state into registered one-hot selects beside their loads, and the correlator,
-LMS, NCO and FIR take Booth products, carry-save sums and prefix adders, with
-no port-visible unit gaining a cycle (`runs/grade_rtl.rst`). The flow sets the
-partitions' port budgets on real parasitics, keeps repair off x1 buffers on the
-strip's long wires, clocks the RAMs early and holds a setup margin per stage
-(`runs/flow_165.rst`). Release 2.0 is commit 50d6dea. `signoff run --release`
-passed at all four configurations, and `make signoff` from a clean checkout of
-it passed in 55 minutes (`runs/release.rst`).
+Release 2.1 gives back at 150 MHz the power that the 165 MHz grade had cost,
+and is a drop-in for release 2.0: the same function, pins and their order,
+outlines, supply straps, abstract shapes and cycles at every port. Each level
+still has one layout, built with `clk_dsp` at 6.06 ns and signed off at 6.667
+and 6.06 ns. The partition's clock tree drives its clusters from small buffers
+instead of the builder's buf_8 and buf_16, the coefficient RAMs keep their lead
+over their output registers without delaying the whole tree, and the flow fails
+a stage when a RAM's lead or a partition's mean clock arrival leaves its budget
+(`runs/power_2_0.rst`, `runs/power_2_1.rst`). The top's repair holds both ends
+of the half-period split at every partition pin, and the release takes the
+flow's default placement.
 
-The figures come from `signoff run --release` at all four configurations on the layout of
-commit e3b3e76 (SIGNOFF PASS at `iqc_channel`, `iqc_channel_165`,
-`mwanza_iqc` and `mwanza_iqc_165`), from the testbench's workload run, and from
-the project's own checks (`runs/release_2_0.rst`). Timing is at the slow corner
-(1.08 V, 125 C) for setup and the fast corner for hold, with extracted
-parasitics, 5% OCV derates and the clock uncertainty.
+Release 2.0 (commit 50d6dea) stays the released design until release 2.1's
+release runs are recorded. The figures below come from `signoff run --record`
+at all four configurations on the layout of commit 8cb4a8e (SIGNOFF PASS at
+`iqc_channel`, `iqc_channel_165`, `mwanza_iqc` and `mwanza_iqc_165`), from the
+testbench's workload run, and from the project's own checks on the same layout
+(`runs/power_2_1.rst`). Timing is at the slow corner (1.08 V, 125 C) for setup
+and the fast corner for hold, with extracted parasitics, 5% OCV derates and the
+clock uncertainty.
 
 | target | limit | 150 MHz | 165 MHz | from |
 |---|---|---|---|---|
-| clk_dsp period | 6.667 ns and 6.06 ns | setup slack +0.673 ns (partition), +0.844 ns (top) | +0.066 ns (partition), +0.237 ns (top) | sign-off, both levels |
-| hold | no negative slack | +0.044 ns (partition), +0.073 ns func and +0.086 ns shift (top) | the same | sign-off, both levels |
-| flat timing across the hierarchy | no negative slack | +0.679 ns setup, +0.077 ns hold | +0.072 ns setup, +0.077 ns hold | `make checks`, flat |
-| block model | minimum period at most the grade's | 5.988 ns (written at 6.06 ns; the same at 6.667 ns) | 5.988 ns | hand-off views check |
-| output range | -8191 to +8191 on every output | as release 1.3, in every channel | the same | bench, `+test=symmetric` |
+| power at full load | at most 34.3 and 143.8 mW (150 MHz), 37.8 and 158.4 mW (165 MHz) | 32.9 mW (partition), 139.2 mW (block); release 2.0: 36.5, 153.6 | 36.2 mW, 153.1 mW; release 2.0: 40.2, 169.1 | sign-off `power`, `goals` |
+| clk_dsp period | 6.667 ns and 6.06 ns | setup slack +0.469 ns (partition), +0.721 ns (top) | +0.097 ns (partition), +0.114 ns (top) | sign-off, both levels |
+| hold | no negative slack | +0.073 ns (partition), +0.071 ns func and +0.089 ns shift (top) | the same | sign-off, both levels |
+| flat timing across the hierarchy | no negative slack, both ends of the split | +0.680 ns setup, +0.044 ns hold (func), +0.007 ns hold (shift) | +0.073 ns setup | `make checks`, flat |
+| block model | minimum period at most the grade's | 5.987 ns (written at 6.06 ns; the same at 6.667 ns) | 5.987 ns | hand-off views check |
 | throughput | one sample per cycle per channel | 1.000 | 1.000 | bench, `+test=workload` |
 | ADC to beamformer latency | at most 24 cycles, equal in every channel | 20 cycles, spread 0 | 20 cycles, spread 0 | bench, `+test=workload` |
 | band change | at most 8 cycles | 7 cycles | 7 cycles | bench, FIGURE `band_change_cycles` |
-| trunk insertion delay | at most 5.1 ns, every mode and corner | 4.699 ns (`clk_ring` tree in shift), 2.727 ns `clk_dsp` in func | the same tree | trunk report |
-| skew within a partition | at most 0.6 ns | 0.109 ns | the same | trunk report |
-| skew across the block | at most 0.8 ns | 0.554 ns | the same | trunk report |
+| trunk insertion delay | at most 5.1 ns, every mode and corner | 3.993 ns (`clk_scan` in shift), 3.053 ns `clk_dsp` in func | the same tree | trunk report |
+| skew within a partition | at most 0.6 ns | 0.283 ns | the same | trunk report |
+| skew across the block | at most 0.8 ns | 0.618 ns | the same | trunk report |
 | idle standard-cell power | at most 15% of full load | 2.0% (typical corner) | 2.0% (typical corner) | trunk report |
-| power at full load | reported | 36.5 mW (partition), 153.6 mW (top) | 40.2 mW, 169.1 mW | sign-off `power` |
-| static IR drop | 1.5% per level | 0.090% (partition), 0.293% (top) | 0.099%, 0.323% | sign-off `ir` |
+| static IR drop | 1.5% per level | 0.079% (partition), 0.264% (top) | 0.087%, 0.291% | sign-off `ir` |
 | outline | fixed at RTL freeze | 646.56 x 1217.16 um and 2702.88 x 1659.42 um, unchanged | the same | sign-off `goals` |
-| utilization as placed | 62% partition, about 60% strip | 58.7% (partition), 61.6% (strip) | the same | floorplan check |
-| cells as placed | about 126,000 | 4 x 29,477 + 21,234 = 139,142, fill, decap and diodes aside | the same | routed DEFs |
+| utilization as placed | 62% partition, about 60% strip | 58.4% (partition), 61.3% (strip) | the same | floorplan check |
+| cells as placed | about 126,000 | 4 x 29,352 + 20,901 = 138,309, fill, decap and diodes aside | the same | routed DEFs |
 | DRC and LVS | clean, no waiver | clean at both levels | clean | sign-off `drc`, `lvs` |
 | antennas at partition pins | ratio at most 220 by the stricter deck | no marker on the top's GDS | the same GDS | `make checks-antenna` |
 | mutants | 85% of 30, 70% of 20 in control | 28/30 and 17/20 (top), 27/30 and 19/20 (partition) | the same | sign-off `mutants` |
 | coverage | 90% of lines and branches | 99.6% and 99.0% (top), 100% and 100% (partition) | the same | sign-off `coverage` |
+| output range | -8191 to +8191 on every output | as release 1.3, in every channel | the same | bench, `+test=symmetric` |
+
+## Release 2.0
+
+Release 2.0 (commit 50d6dea) added the 165 MHz grade as a drop-in for release
+1.3. The RTL decodes the ring port's requests, the calibration channel and the
+LMS state into registered one-hot selects beside their loads, and the
+correlator, LMS, NCO and FIR take Booth products, carry-save sums and prefix
+adders, with no port-visible unit gaining a cycle (`runs/grade_rtl.rst`). It
+signed off with setup slack of +0.673 and +0.066 ns (partition) and +0.844 and
++0.237 ns (top) at 150 and 165 MHz, and drew 36.5 and 153.6 mW at 150 MHz
+(`runs/release_2_0.rst`). `signoff run --release` passed at all four
+configurations, and `make signoff` from a clean checkout of it passed in
+55 minutes (`runs/release.rst`).
 
 ## Earlier releases
 
@@ -75,6 +88,7 @@ clean-checkout runs and CI).
 
 | release | commit | what it is | hand-off |
 |---|---|---|---|
+| 2.0 | 50d6dea | the 165 MHz grade on one layout per level, signed off at 150 and 165 MHz | `make handoff` |
 | 1.3 | 5b0a0e0 | release 1.2's function built from RTL at 150 MHz, with spare clusters beside the ECO-prone registers | `make handoff` |
 | 1.2 | 8c752ac | release 1.1's layout with the symmetric output clamp as a metal-only ECO on 27 spare cells of the partition; its `make signoff` signs off 1.1 and 1.2 | `make views handoff RELEASE=1.2` (its hand-off needs release 1.1's views built first) |
 | 1.1 | 5148cf5 | outputs from -8192 to +8191; global routing without overflow | `make handoff` |
@@ -85,16 +99,15 @@ Release 1.3 signed off at 150 MHz with setup slack of +0.400 ns (partition) and
 
 ## Status
 
-Closed: `signoff run --release` gives SIGNOFF PASS at all four
-configurations on the layout of commit e3b3e76, with `--release`, and the project's own checks
-pass on it (scan shift through all 24 chains, known control outputs after
-reset, the trunk report in both modes at both corners and both periods,
-TopMetal2 spacing, flat timing at 6.667 and 6.06 ns on each corner's
-extraction, the spares' pin access and the stricter antenna deck). Global
-routing ends without overflow at both levels. The hand-off builds with `make
-handoff`, passes its views check and keeps release 1.3's abstracts, pins and
-outlines, which its manifest compares file by file. The testbench passes every
-run at `clk_dsp` periods of 6.667, 6.06 and 5.0 ns.
+Closed for release 2.1: `signoff run --record` gives SIGNOFF PASS at all four
+configurations on the layout of commit 8cb4a8e, and every power goal is met.
+The project's own checks pass on it (scan shift through all 24 chains, known
+control outputs after reset, the trunk report in both modes at both corners
+and both periods, TopMetal2 spacing, flat timing at 6.667 and 6.06 ns on each
+corner's extraction with both ends of the split, the spares' pin access and
+the stricter antenna deck). Flat timing also passes on two other placements of
+the same netlist. Global routing ends without overflow at both levels. The
+testbench passes every run at `clk_dsp` periods of 6.667, 6.06 and 5.0 ns.
 
 Open:
 
@@ -104,13 +117,13 @@ Open:
   mutant 17, the ring port's abandoned flag, needs an access longer than the
   ring allows at 150 MHz, and its mutant 0, a latched band bit that toggles
   through its own hold, lands on the right value now that the LMS samples the
-  band once. The bench is locked for this release, so both survive
-  (`tb/README.rst`).
-- The flow holds the top's side of a path into a partition to the late end of
-  the half-period split but not to the early end. Of three placements of the
-  released netlist, one brought partition 2's ADC inputs 9 ps ahead of the
-  partition's mean clock arrival in shift, which the flat check refuses, and
-  the release takes another (`runs/release_2_0.rst`).
+  band once. The bench is locked, so both survive (`tb/README.rst`).
+- Power recovery by sizing and leaf gates in the RTL were not tried, since the
+  clock tree alone met every goal. The strip keeps the tree builder's own
+  leaves, because smaller ones moved the block's mean clock arrival
+  (`runs/power_2_1.rst`).
+- Placement variant 2 ends the top's global route one track over capacity,
+  which the route check refuses, though its flat timing passes.
 
 What rests on estimates or is not checked:
 
@@ -119,8 +132,8 @@ What rests on estimates or is not checked:
   parasitics at each corner's extraction.
 - Power and static drop come from a simulation without cell delays, so glitch
   power is left out. Sign-off counts each partition at channel 0's activity,
-  so its full load (153.6 mW at 150 MHz) is above the trunk report's
-  126.6 mW.
+  so its full load (139.2 mW at 150 MHz) is above the trunk report's
+  112.4 mW.
 - The Booth multiply is proved at 8 x 5 and 10 x 8; at the design's widths it
   rests on simulation of every input pair.
 - The kit's SRAM views are used as given; the RAMs' insides are black boxes to
@@ -139,7 +152,9 @@ the committed files.
 |---|---|
 | `make flow` | both levels from RTL through detailed routing |
 | `make gds-channel views gds-top` | GDS of both levels and the partition's abstract and timing views |
-| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC at each grade, trunk report) under `build/handoff`, with a manifest that compares every file with release 1.3's |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC at each grade, trunk report) under `build/handoff`, with a manifest that compares every file with release 2.0's |
+| `make power-groups` | each level's sign-off power by group (clock tree, flops, logic, RAMs) and by unit |
+| `make trunk-record` | the trunk report of record, `runs/trunk_report.txt`, with its commit and layout digests |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at both levels at 150 and 165 MHz, the project's own checks, the stricter antenna deck, the spares' pin access and the proof of each routed netlist |
 | `make sim`, `make sim RUN=band` | the testbench in Verilator, all runs or one; `TB_PERIOD_NS=6.06` runs it at another `clk_dsp` period |
 | `make model-test`, `make cases` | the reference model's tests, and the test vectors it generates |
