@@ -143,6 +143,29 @@ spacing, flat timing at both periods and the stricter antenna deck. The leaf ena
 ``u_coef_arbiter3.u_leaf_fields``, had +1.249 ns in release 2.0, since the strip's registers now
 arrive later against the partitions.
 
+Where the power went
+--------------------
+
+``make power-groups`` on the release runs splits the change by group (``runs/power_groups_2_1.txt``,
+against ``runs/power_groups_2_0.txt``), in mW at 150 MHz:
+
+==============================  ===========  ===========  ===========  ===========
+group                           partition,   partition,   top's own,   top's own,
+                                release 2.0  release 2.1  release 2.0  release 2.1
+==============================  ===========  ===========  ===========  ===========
+clock tree, toggling            6.383        2.853        2.454        2.316
+flops clocked every cycle       15.738       15.447       3.996        3.922
+data buffers and inverters      3.309        3.350        0.971        1.191
+other logic                     10.896       11.015       0.001        0.001
+total                           36.520       32.882       7.565        7.579
+==============================  ===========  ===========  ===========  ===========
+
+The partition's toggling tree went from 300 cells to 235, and drew 3.53 mW less. The flops clocked
+every cycle drew 0.29 mW less on the new placement, so the slower edges at their clock pins cost
+them nothing, as the kit's tables say. The top's own cells stayed where they were: its tree was
+kept, and its data cells grew by 0.22 mW, in egress (0.12 mW) and capture (0.07 mW), while the ADC
+feeds stayed at 0.38 mW.
+
 Not done
 --------
 

@@ -1,6 +1,99 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 is commit da1dda1. It gives back at 150 MHz the power that release 2.0 spent, as a
+drop-in for release 2.0, with one layout per level built at ``clk_dsp`` 6.06 ns and signed off at
+6.667 and 6.06 ns (``power_2_1.rst``). The commits after da1dda1 change records and the README.
+
+Release sign-off
+~~~~~~~~~~~~~~~~
+
+``signoff run --release`` ran at all four configurations, one at a time, partition first, with
+``--out build/so-release21/NAME``, at 8cb4a8e, on the layout that the flow built at 05e69cc and
+rebuilt equal byte for byte at c9e79c1. The commits from 8cb4a8e to da1dda1 add documents, records,
+the tools' README and the hand-off's reference release, and no sign-off input. Each top
+configuration takes each partition at its own run's power at the same clock (32.9 mW at 150 MHz,
+36.2 mW at 165 MHz)::
+
+    SIGNOFF PASS iqc_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS iqc_channel_165: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS mwanza_iqc: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS mwanza_iqc_165: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every run compared its figures with ``runs/signoff.csv`` (``record``, 23 of 23 each), which the runs
+with ``--record`` on the same layout wrote, and met its power goal.
+
+=============================  =============  ==============  =============  ==============
+figure                         iqc_channel    iqc_channel     mwanza_iqc     mwanza_iqc
+                               6.667 ns       _165, 6.06 ns   6.667 ns       _165, 6.06 ns
+=============================  =============  ==============  =============  ==============
+power at full load, typ (mW)   32.882         36.174          139.18         153.13
+power goal (mW)                34.3           37.8            143.8          158.4
+setup slack, slow (ns)         +0.469         +0.097          +0.721         +0.114
+hold slack, fast (ns)          +0.073         +0.073          +0.071         +0.071
+shift hold, fast (ns)          +0.073         +0.073          +0.089         +0.089
+static drop (% of supply)      0.079          0.087           0.264          0.291
+placed cells                   29,352         29,352          20,901         20,901
+global route overflow          0              0               0              0
+mutants, all / control         27/30, 19/20   27/30, 19/20    28/30, 17/20   28/30, 17/20
+=============================  =============  ==============  =============  ==============
+
+On the same layout the project's own checks passed (``make checks``, with flat timing at 6.667 and
+6.06 ns and both ends of the split), the stricter antenna deck found no marker on the top's GDS,
+``make check-spares`` found a clear via position on every pin of every spare cell, and ``make
+equivalence`` proved both routed netlists EQUIVALENT to the RTL. The trunk report of record is
+``runs/trunk_report.txt``.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` built release 2.1's views in ``build/handoff`` from the released layout. Its
+manifest compares every file with release 2.0's hand-off, the one that ``make handoff`` built at
+release 2.0 (commit 50d6dea's views, in ``build/release-2.0/build/handoff-2.0``). Both abstracts keep
+release 2.0's pins, directions, shapes, outlines and obstructions, and every timing model its pins.
+The shift SDCs equal release 2.0's; the functional SDCs differ in their comment on
+``CLK_DSP_PERIOD`` alone, and every other view differs, since the layout is new. The views check
+passes, and the block's slow model gives ``clk_dsp`` a minimum period of 5.987 ns against the
+6.06 ns it was written at.
+
+Clean checkout
+~~~~~~~~~~~~~~
+
+``make signoff`` ran in a fresh clone of da1dda1 with an empty build folder, on the default eight
+threads, and ended with exit 0 after 59.2 minutes (3,551 s), while CI shared the machine for its
+first 20 minutes::
+
+    SIGNOFF PASS iqc_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS iqc_channel_165: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS mwanza_iqc: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS mwanza_iqc_165: 31 passed; not applicable: frozen, rebuilt, faults
+    scan shift: PASS
+    reset outputs: PASS
+    trunk: PASS
+    TopMetal2 spacing: PASS
+    flat timing: PASS
+    Antenna (strict deck): PASS
+    spares: iqc_channel: every spare pin has access
+    spares: mwanza_iqc: every spare pin has access
+    iqc_channel: EQUIVALENT (exit 0)
+    mwanza_iqc: EQUIVALENT (exit 0)
+
+Its routed DEFs equal the signed-off ones byte for byte. Flat timing read +0.680 and +0.073 ns of
+setup at the slow corner at 6.667 and 6.06 ns, and +0.044 ns (func) and +0.007 ns (shift) of hold at
+the fast corner, with no partition pin off either end of its split. The trunk report gave a largest
+insertion of 3.993 ns and idle power of 2.0% of full load at the typical corner at both grades.
+
+CI
+~~
+
+``bash .ci/run`` passed 18 of 18 steps in a fresh clone of da1dda1 with an empty ``HOME``, on four
+threads while the clean checkout's ``make signoff`` shared the machine, in 1,208 s (20.1 minutes).
+Its flow step rebuilt both levels with routed DEFs equal byte for byte to the released ones, ran
+the tree budget check's bad case, and proved each routed netlist EQUIVALENT to the RTL (405 s).
+
 Release 2.0
 -----------
 

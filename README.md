@@ -34,12 +34,13 @@ a stage when a RAM's lead or a partition's mean clock arrival leaves its budget
 of the half-period split at every partition pin, and the release takes the
 flow's default placement.
 
-Release 2.0 (commit 50d6dea) stays the released design until release 2.1's
-release runs are recorded. The figures below come from `signoff run --record`
-at all four configurations on the layout of commit 8cb4a8e (SIGNOFF PASS at
-`iqc_channel`, `iqc_channel_165`, `mwanza_iqc` and `mwanza_iqc_165`), from the
-testbench's workload run, and from the project's own checks on the same layout
-(`runs/power_2_1.rst`). Timing is at the slow corner (1.08 V, 125 C) for setup
+Release 2.1 is commit da1dda1. `signoff run --release` passed at all four
+configurations on its layout (SIGNOFF PASS at `iqc_channel`, `iqc_channel_165`,
+`mwanza_iqc` and `mwanza_iqc_165`), and `make signoff` from a clean checkout of
+it passed in 59 minutes, with routed DEFs equal to the signed-off ones
+(`runs/release.rst`). The figures below come from those runs at commit
+8cb4a8e, whose layout da1dda1 keeps, from the testbench's workload run, and
+from the project's own checks on the same layout (`runs/power_2_1.rst`). Timing is at the slow corner (1.08 V, 125 C) for setup
 and the fast corner for hold, with extracted parasitics, 5% OCV derates and the
 clock uncertainty.
 
@@ -99,8 +100,11 @@ Release 1.3 signed off at 150 MHz with setup slack of +0.400 ns (partition) and
 
 ## Status
 
-Closed for release 2.1: `signoff run --record` gives SIGNOFF PASS at all four
+Closed for release 2.1: `signoff run --release` gives SIGNOFF PASS at all four
 configurations on the layout of commit 8cb4a8e, and every power goal is met.
+The hand-off builds with `make handoff`, passes its views check and keeps
+release 2.0's abstracts, pins and outlines, which its manifest compares file by
+file.
 The project's own checks pass on it (scan shift through all 24 chains, known
 control outputs after reset, the trunk report in both modes at both corners
 and both periods, TopMetal2 spacing, flat timing at 6.667 and 6.06 ns on each
