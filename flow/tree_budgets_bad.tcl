@@ -19,7 +19,6 @@ puts "refused: $message"
 
 # a reference 0.1 ns past the window
 set ram_clock_lead {}
-set reference [dict get $mean_arrival_reference 4_1_cts]
 dict set mean_arrival_reference 4_1_cts [expr {[mean_clock_arrival clk_dsp [lindex $corners 0]] + $mean_arrival_window + 0.1}]
 if {![catch {check_tree_budgets 4_1_cts} message]} { error "tree budgets: a mean 0.15 ns off its reference passed" }
 if {![string match "*mean clock arrival*off its reference*" $message]} { error "tree budgets: wrong refusal: $message" }
