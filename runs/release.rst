@@ -6,7 +6,7 @@ Release 2.1
 
 Release 2.1 is commit da1dda1. It gives back at 150 MHz the power that release 2.0 spent, as a
 drop-in for release 2.0, with one layout per level built at ``clk_dsp`` 6.06 ns and signed off at
-6.667 and 6.06 ns (``power_2_1.rst``). The commits after da1dda1 change records and the README.
+6.667 and 6.06 ns (``power_2_1.rst``). The commits after da1dda1 change records, the README and the tree budget check's bad case (a757d1e drops a variable it never read), none of them a layout input.
 
 Release sign-off
 ~~~~~~~~~~~~~~~~
