@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Holds a routed level to the flow's bar: every endpoint constrained, every constraint matching
 something, legal placement, connected supplies, every net routed, and no router violation or
-negative slack that tb/pending does not list.
+negative slack that signoff/pending does not list.
 
-    check_route.py LEVEL RESULTS [--pending tb/pending] [--eco]
+    check_route.py LEVEL RESULTS [--pending signoff/pending] [--eco]
 
 With --eco, RESULTS holds a metal-only ECO on a routed level (flow/eco_metal.tcl): its stage must
 also have added, removed and moved no cell, and left no antenna violation.
@@ -57,7 +57,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level")
     parser.add_argument("results", type=Path)
-    parser.add_argument("--pending", type=Path, default=Path("tb/pending"))
+    parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
     parser.add_argument("--eco", action="store_true")
     args = parser.parse_args()
     keys = pending_keys(args.pending)
