@@ -160,4 +160,8 @@ request while the ``clk_dsp`` side is in reset  NOT_READY
 any frame while the node owes a response        dropped
 coefficient request to a disabled channel       its gate opens; the access is then served
 disable while a coefficient request is open     the request completes
+request after a ring reset, while the           the dropped access ends once and is not
+``clk_dsp`` side still performs the access      answered, then the new request is taken
+that the reset dropped (slow or stopped         and answered with its own result
+``clk_dsp``)
 ==============================================  =============================================
