@@ -17,6 +17,25 @@ set rc_rules_fast $results/rc_fast.rules
 exec python3 flow/scale_rules.py $rc_rules 1.12 $rc_rules_slow
 exec python3 flow/scale_rules.py $rc_rules 0.88 $rc_rules_fast
 
+# extraction for timing
+# The timer takes an extraction only from a SPEF, so every extraction that a stage times on is
+# written out and read back before any budget or report rests on it. Without that the top's mean
+# clock arrival read 1.79 ns against 2.39 ns extracted.
+proc extract_for_timing {rules spef args} {
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef
+    read_spef {*}$args $spef
+}
+
+# A pin's early and late arrival of one clock in one scene
+proc clock_arrival {pin scene clock} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 6 $pin }
+    if {![regexp [format {\(%s \^\) r (\S+):(\S+)} $clock] $text -> early late]} {
+        error "no $clock arrival at [get_full_name $pin] in $scene"
+    }
+    return [list $early $late]
+}
+
 # Everything below holds only in stages that repair. Reports read the SDC as sign-off does.
 if {![info exists repair_stage]} return
 
@@ -60,26 +79,34 @@ proc budget_partition_inputs {} {
     set scene [lindex $corners 0]
     set half [expr {[get_property [get_clocks clk_dsp] period] / 2}]
     set times [partition_clock_times $scene clk_dsp $scene]
-    set partitions_mean [expr {[tcl::mathop::+ {*}[lmap {pin time} $times { lindex $time 2 }]] / [dict size $times]}]
-    set gap [expr {max(0.0, [mean_clock_arrival clk_dsp $scene] - $partitions_mean) / 2}]
-    set cut 0
+    set gap [expr {max(0.0, [mean_clock_arrival clk_dsp $scene] - [partitions_mean $times]) / 2}]
+    set budgets {}
+    set pins {}
     dict for {clock_pin time} $times {
         set budget [expr {[lindex $time 2] + $half + $gap}]
         foreach pin [get_pins -of_objects [get_cells -of_objects $clock_pin] -filter "direction == input"] {
             # The clock, the reset and the static test inputs carry no budget.
             if {[regexp {/(clk_dsp|rst_dsp_n|test_mode|scan_en)$} [get_full_name $pin]]} continue
             set_max_delay $budget -ignore_clock_latency -from [all_inputs] -to $pin
-            set path [lindex [find_timing_paths -from [all_inputs] -to $pin -path_delay max -scenes $scene -group_path_count 1] 0]
-            if {$path eq ""} continue
-            set credit [expr {[get_property $path required] - $budget}]
-            if {$credit > 0.0005} {
-                set_max_delay [expr {$budget - $credit}] -ignore_clock_latency -from [all_inputs] -to $pin
-                incr cut
-            }
+            dict set budgets [get_full_name $pin] [list $budget $pin]
+            lappend pins $pin
+        }
+    }
+
+    # One search gives the worst path into every pin, whose required time shows the setup credit.
+    set cut 0
+    set paths [find_timing_paths -from [all_inputs] -to $pins -path_delay max -scenes $scene \
+        -group_path_count [llength $pins] -endpoint_path_count 1]
+    foreach path $paths {
+        lassign [dict get $budgets [get_full_name [get_property $path endpoint]]] budget pin
+        set credit [expr {[get_property $path required] - $budget}]
+        if {$credit > 0.0005} {
+            set_max_delay [expr {$budget - $credit}] -ignore_clock_latency -from [all_inputs] -to $pin
+            incr cut
         }
     }
     puts [format "partition inputs: half a period after each partition's mean and %.3f ns, %d pins cut by their setup time" $gap $cut]
-    if {[info exists early_scenes]} { time_early_scenes }
+    if {[info exists early_scenes]} { time_early_scenes [dict create $scene $times] }
 }
 
 # shift as a second mode
@@ -159,14 +186,15 @@ proc partition_latency {name} {
 proc partition_clock_times {scene clock corner} {
     set times {}
     foreach pin [get_pins u_channel*/clk_dsp] {
-        with_output_to_variable text { report_arrival -scene $scene -digits 6 $pin }
-        if {![regexp [format {\(%s \^\) r (\S+):(\S+)} $clock] $text -> early late]} {
-            error "partition inputs: no $clock arrival at [get_full_name $pin] in $scene"
-        }
+        lassign [clock_arrival $pin $scene $clock] early late
         set middle [expr {($early + $late) / 2}]
         dict set times $pin [list $early $middle [expr {$middle + [partition_latency $corner]}]]
     }
     return $times
+}
+
+proc partitions_mean {times} {
+    expr {[tcl::mathop::+ {*}[lmap {pin time} $times { lindex $time 2 }]] / [dict size $times]}
 }
 
 # At the top the partitions are macros, which mean_clock_arrival leaves out, so the ports count
@@ -174,32 +202,34 @@ proc partition_clock_times {scene clock corner} {
 # the scenes above they start from the block's mean instead, taken as the partitions' or the top's,
 # whichever is earlier, at the early arrival of a register there, which falls short of its mean
 # by the same share as at the partitions' clock pins.
-proc time_early_scenes {} {
+proc time_early_scenes {known_times} {
     global early_scenes
     foreach {name base} $early_scenes {
         set clock [expr {$base eq "func" ? "clk_dsp" : "clk_scan"}]
         set scene [expr {$base eq "func" ? $name : "${name}_shift"}]
         set_mode $base
-        set means {}
+        if {[dict exists $known_times $scene]} {
+            set times [dict get $known_times $scene]
+        } else {
+            set times [partition_clock_times $scene $clock $name]
+        }
         set early_sum 0.0
         set middle_sum 0.0
-        dict for {pin times} [partition_clock_times $scene $clock $name] {
-            lassign $times early middle mean
-            dict set means $pin $mean
+        dict for {pin time} $times {
+            lassign $time early middle
             set early_sum [expr {$early_sum + $early}]
             set middle_sum [expr {$middle_sum + $middle}]
         }
-        set partitions_mean [expr {[tcl::mathop::+ {*}[dict values $means]] / [dict size $means]}]
-        set block_mean [expr {min($partitions_mean, [mean_clock_arrival $clock $scene])}]
+        set block_mean [expr {min([partitions_mean $times], [mean_clock_arrival $clock $scene])}]
         set launch [expr {$block_mean * $early_sum / $middle_sum}]
 
         set_mode ${base}_early_$name
-        dict for {pin mean} $means {
-            set_clock_latency $mean $pin
+        dict for {pin time} $times {
+            set_clock_latency [lindex $time 2] $pin
         }
         set_input_delay -min $launch -clock $clock -add_delay [all_inputs -no_clocks]
         puts [format "partition inputs, %s %s: ports from %.3f ns, partitions' mean %s" $base $name $launch \
-            [join [lmap mean [dict values $means] { format %.3f $mean }] " "]]
+            [join [lmap time [dict values $times] { format %.3f [lindex $time 2] }] " "]]
     }
     set_mode func
 }

@@ -33,7 +33,6 @@ if {[llength $tree_root_delay_cells]} {
 # port budgets
 # The SDC counts port delays from the mean clock arrival at the registers, which the tree has
 # only now, so it is read again.
-set ::clock_tree_built 1
 source flow/constraints.tcl
 if {$level eq "mwanza_iqc"} { source flow/mwanza_iqc/ring_balance.tcl }
 estimate_parasitics -placement

@@ -11,13 +11,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # repair on extracted wires
 # Each round extracts with the slow corner's capacitance, repairs, routes the touched nets again and
 # keeps the round only if it gains.
-extract_parasitics -ext_model_file $rc_rules_slow
-# The timer takes an extraction only from a SPEF. Without one the top's mean arrival read 1.79 ns
-# against 2.39 ns, and the partition pins' budgets missed by that much.
-if {$level eq "mwanza_iqc"} {
-    write_spef $results/6_1_budget.spef
-    read_spef $results/6_1_budget.spef
-}
+extract_for_timing $rc_rules_slow $results/6_1_budget.spef
 budget_partition_inputs
 repair_routed $rc_rules_slow $routed_setup_margin $hold_margin
 
@@ -43,13 +37,10 @@ write_verilog -remove_cells [concat $fill_cells $decap_cells $antenna_cell] $res
 # parasitics of each corner
 extract_parasitics -ext_model_file $rc_rules
 write_spef $results/final.spef
-extract_parasitics -ext_model_file $rc_rules_slow
-write_spef $results/final_slow.spef
-extract_parasitics -ext_model_file $rc_rules_fast
-write_spef $results/final_fast.spef
+extract_for_timing $rc_rules_slow $results/final_slow.spef -corner slow
+extract_for_timing $rc_rules_fast $results/final_fast.spef -corner fast
 
 # timing
-foreach name $corners { read_spef -corner $name $results/final_$name.spef }
 set report $results/reports/6_final
 file mkdir [file dirname $report]
 report_worst_slack -max -digits 3 > $report.summary

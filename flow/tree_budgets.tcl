@@ -1,12 +1,5 @@
 # Budgets that ride on the clock tree, held after the tree and after every later stage that changes cells
 
-# A pin's late clock arrival in one scene
-proc late_arrival {pin scene} {
-    with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
-    if {![regexp {\(clk_dsp \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} { error "no clk_dsp arrival at [get_full_name $pin]" }
-    return $late
-}
-
 # Clock pins of the registers that take a RAM's read data
 proc ram_register_clocks {ram} {
     set pins {}
@@ -29,11 +22,20 @@ proc ram_clock_leads {scene} {
         set clock_pin [get_pins -of_objects $ram -filter "name == A_CLK"]
         set register_pins [ram_register_clocks $ram]
         set total 0.0
-        foreach pin $register_pins { set total [expr {$total + [late_arrival $pin $scene]}] }
-        set ram_clock [late_arrival $clock_pin $scene]
+        foreach pin $register_pins { set total [expr {$total + [lindex [clock_arrival $pin $scene clk_dsp] 1]}] }
+        set ram_clock [lindex [clock_arrival $clock_pin $scene clk_dsp] 1]
         lappend leads [list [get_full_name $ram] $ram_clock [expr {$total / [llength $register_pins]}]]
     }
     return $leads
+}
+
+# The last of the pattern and lead pairs that matches a RAM, else 0
+proc ram_lead {ram pairs} {
+    set lead 0.0
+    foreach {pattern value} $pairs {
+        if {[string match $pattern $ram]} { set lead $value }
+    }
+    return $lead
 }
 
 # The stage fails when a RAM's clock leads its output registers by less than its planned lead, or
@@ -47,10 +49,7 @@ proc check_tree_budgets {stage {reference_stage ""}} {
 
     foreach item [ram_clock_leads $scene] {
         lassign $item ram ram_clock register_clock
-        set planned 0.0
-        foreach {pattern lead} $ram_clock_lead {
-            if {[string match $pattern $ram]} { set planned $lead }
-        }
+        set planned [ram_lead $ram $ram_clock_lead]
         set lead [expr {$register_clock - $ram_clock}]
         puts $report [format "ram %s clock %.3f registers %.3f lead %.3f planned %.3f" $ram $ram_clock $register_clock $lead $planned]
         if {$lead < $planned} { lappend broken [format "%s leads its output registers by %.3f ns, planned %.3f" $ram $lead $planned] }
@@ -78,14 +77,11 @@ proc check_tree_budgets {stage {reference_stage ""}} {
 # them by less than the target each get one cell ahead of their clock pins, on every leaf net that
 # they share, which delays them alone.
 proc delay_ram_registers {targets cell} {
-    global corners ram_master
+    global corners
     set scene [lindex $corners 0]
     foreach item [ram_clock_leads $scene] {
         lassign $item ram ram_clock register_clock
-        set target 0.0
-        foreach {pattern lead} $targets {
-            if {[string match $pattern $ram]} { set target $lead }
-        }
+        set target [ram_lead $ram $targets]
         if {$register_clock - $ram_clock >= $target} continue
         set leaves {}
         foreach pin [ram_register_clocks [get_cells $ram]] {
@@ -99,12 +95,6 @@ proc delay_ram_registers {targets cell} {
     }
 }
 
-# root delay
-# A tree of smaller cells arrives earlier than the one that the level's budgets were set on. Cells go
-# in at the root, one at a time and the longest first, while they bring the mean clock arrival nearer
-# to the reference without passing it by more than the tolerance. The tree and the global routes
-# each choose them, since the mean moved by up to 0.045 ns from the tree to the global routes in
-# one placement and not at all in another, against a window of 0.05 ns.
 # A buffer right behind the port counts as the port's own to the repair commands, which won't remove
 # it, so its loads go back to its input net by hand.
 proc take_out_root_cell {name} {
@@ -124,6 +114,12 @@ proc take_out_root_cell {name} {
     odb::dbNet_destroy $output_net
 }
 
+# root delay
+# A tree of smaller cells arrives earlier than the one that the level's budgets were set on. Cells go
+# in at the root, one at a time and the longest first, while they bring the mean clock arrival nearer
+# to the reference without passing it by more than the tolerance. The tree and the global routes
+# each choose them, since the mean moved by up to 0.045 ns from the tree to the global routes in
+# one placement and not at all in another, against a window of 0.05 ns.
 proc hold_mean_arrival {reference cells tolerance} {
     global corners
     set scene [lindex $corners 0]

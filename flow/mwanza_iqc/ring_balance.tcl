@@ -16,8 +16,7 @@ proc ring_gap {} {
     set_mode shift
     set total 0.0
     foreach pin $ring_pins {
-        with_output_to_variable text { report_arrival -scene slow_shift -digits 6 $pin }
-        if {![regexp {\(clk_scan \^\) r (\S+):(\S+)} $text -> early late]} { error "clk_ring balance: no clk_scan arrival at [get_full_name $pin]" }
+        lassign [clock_arrival $pin slow_shift clk_scan] early late
         set total [expr {$total + ($early + $late) / 2}]
     }
     set gap [expr {[mean_clock_arrival clk_scan slow_shift] - $total / [llength $ring_pins]}]
