@@ -21,6 +21,9 @@ all: flow
 # Hand-off views for chip integration
 -include flow/handoff.mk
 
+# Data slews of the routed levels
+-include flow/slew.mk
+
 # Trial layout of the faster grade
 -include flow/grade.mk
 
