@@ -36,8 +36,8 @@ foreach name $libraries {
 }
 
 # extraction
-# Every driver with a load must have its parasitics. The spare cells' outputs are left open, and
-# are the only drivers that the SPEF may leave out.
+# Every driver with a load must have its parasitics. Open outputs, such as the spare cells' and
+# the capture RAMs' unused data bits, have none.
 with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {

@@ -97,6 +97,10 @@ the grade's period. The ``power_2_1`` rows are release 2.1's layout in three pla
 being the release's, and its sign-off at the grade's period; variant 2's top ends its global route
 one track over, which the route check refuses.
 
+``slew_2_1.rst`` holds the data slews of release 2.1's routed levels from ``make slew-report``,
+the proposed slew limit for design repair in the next layout, and the partition's utilization by
+two counts.
+
 Congestion maps of the global route before and after the first pass of ``route_overflow``, written
 by ``flow/congestion_map.py``: ``congestion_channel_before.png``, ``congestion_channel_after.png``,
 ``congestion_top_before.png``, ``congestion_top_after.png``; and of the final routes after its

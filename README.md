@@ -158,6 +158,7 @@ the committed files.
 | `make gds-channel views gds-top` | GDS of both levels and the partition's abstract and timing views |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC at each grade, trunk report) under `build/handoff`, with a manifest that compares every file with release 2.0's |
 | `make power-groups` | each level's sign-off power by group (clock tree, flops, logic, RAMs) and by unit |
+| `make slew-report` | each routed level's data slews at the slow corner in func: pins over 0.5 and 1.0 ns and the worst ten with their drivers, in `build/slew_report.txt` |
 | `make trunk-record` | the trunk report of record, `runs/trunk_report.txt`, with its commit and layout digests |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at both levels at 150 and 165 MHz, the project's own checks, the stricter antenna deck, the spares' pin access and the proof of each routed netlist |
 | `make sim`, `make sim RUN=band` | the testbench in Verilator, all runs or one; `TB_PERIOD_NS=6.06` runs it at another `clk_dsp` period |
