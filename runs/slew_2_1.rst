@@ -210,4 +210,13 @@ Shift mode and the typical and fast corners were not measured. Pins under case a
 insides appear only in the partition's own report. The resizing of ``rebuffer1935`` was timed on
 the old parasitics and with the SDC's hold uncertainty, not the 0.15 ns of the RAMs in repair. The
 repair trials were neither legalized nor routed, ran with fill in place, and say nothing about
-power or the slews after routing. Sign-off's own slews were compared only on ``net1935``.
+power or the slews after routing.
+
+Sign-off's own slews were compared on two nets. On ``net1935`` they agree (1.107 against 1.102 ns).
+At the top they do not: sign-off's electrical check reads its worst pin as ``_20185_/A1`` at
+2.447 ns, against its limit of 2.507 ns, where our timer reads 1.029 ns. That pin is the far end of
+``net5981``, which a buf_4 (``max_length5985``) drives with 519 fF of wire from
+``u_channel3/coef_rdata[3]`` to the LMS, 1.3 mm away. The two timers degrade a slew along a long
+resistive wire differently, and the flow's repair, which reads our timer, sees no reason to split
+that wire. The top's repair limit should therefore be checked against sign-off's reading of long
+nets, not only against ours. This was not looked into further.
