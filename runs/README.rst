@@ -72,6 +72,8 @@ power_2_1           iqc_channel  routed at 6.06 ns, variant 2  +0.054   0       
 power_2_1           mwanza_iqc   routed at 6.06 ns, variant 2  +0.106   0       +0.080  1         0
 power_2_1           iqc_channel  sign-off at 6.06 ns, PASS     +0.097   0       +0.073  0         0    399,690
 power_2_1           mwanza_iqc   sign-off at 6.06 ns, PASS     +0.114   0       +0.071  0         0    353,580
+flow_code_2_2       iqc_channel  routed at 6.06 ns, e800100    +0.073   0       +0.078  0         0    399,690
+flow_code_2_2       mwanza_iqc   routed at 6.06 ns, e800100    +0.125   0       +0.073  0         0    353,580
 ==================  ===========  ============================  =======  ======  ======  ========  ===  ==========
 
 Figures marked * are synthesis's own estimate of the layout. Placement figures rest on ideal
@@ -96,6 +98,10 @@ are release 2.0's netlist in three placements, variant 1 being the release's, an
 the grade's period. The ``power_2_1`` rows are release 2.1's layout in three placements, variant 0
 being the release's, and its sign-off at the grade's period; variant 2's top ends its global route
 one track over, which the route check refuses.
+
+``flow_code_2_2.rst`` holds release 2.2's flow code, whose ``flow_code_2_2`` rows are release 2.1's
+layout built again from an empty folder, equal byte for byte, with the stage times before and after
+and the ECO's before-report at the top before and after its mend.
 
 ``slew_2_1.rst`` holds the data slews of release 2.1's routed levels from ``make slew-report``,
 the proposed slew limit for design repair in the next layout, and the partition's utilization by
