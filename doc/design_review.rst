@@ -368,3 +368,77 @@ and R1 to R3 the findings of a review of release 2.0's records and layout.
      - buf_2 leaves aiming at 0.2 ns, chosen from trial trees.
      - sign-off's power at all four configurations; ``runs/power_2_0.rst`` and
        ``runs/power_2_1.rst``
+
+Review of release 2.1
+---------------------
+
+Release 2.1's layout, flow and bench were read again after its release. Release 2.2 changes no
+layout, so the findings that need one are planned for the next layout change and listed as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The strip's tree balances the top's registers against the partitions' latest clock tree
+       path. Twelve RAM output registers delayed by 0.1 ns inside the partition moved the whole
+       block's clock latency by 0.15 to 0.26 ns (channel 0's mean from the block's clock port went
+       from 2.233 to 2.397 ns at the slow corner in func), and with it the origin of every port
+       budget, while the partitions' own mean stayed within its window.
+     - medium
+     - None in release 2.2, whose layout stays. The next layout change balances the strip against
+       the partitions' mean, which their views stage already writes, and holds the block's mean in
+       a stated window. Listed as open in ``doc/integration.rst`` and the README.
+     - none yet; the trunk report of record gives the means (``runs/trunk_report.txt``)
+   * - W2
+     - Flat timing reads +0.007 ns of shift hold at the fast corner from ``scan_in[16]`` into a
+       strip register, and the top's own sign-off +0.089 ns. Both count the ports from a mean
+       clock arrival, but the flat mean includes the partitions' registers.
+     - medium
+     - ``doc/integration.rst`` states that the chip times the block from its models, which count
+       from the edge at the block's clock pin, and gives each scan input's hold there at the fast
+       corner (1.238 ns for ``scan_in[16]``).
+     - the fast model of the hand-off; ``checks-flat`` in shift
+   * - W3
+     - The README gave the partition's utilization as 58.4% by the floorplan check's own count,
+       while the placer reports 65% on the same layout, and the check accepts 47 to 64%.
+     - low
+     - The specification names the count that the outline was sized with and derives the check's
+       window from it. The README gives both figures, each with its count.
+     - the floorplan check in CI; ``runs/slew_2_1.rst`` (both counts on the routed partition)
+   * - W4
+     - Mutants survived the locked bench at both levels: top 0, 17, 95, 103 and 107, partition 8,
+       12, 13 and 95.
+     - medium
+     - MUTANTS
+     - MUTANTS_COVER
+   * - W5
+     - ``flow/eco.tcl`` set the top's partition budgets and wrote its before-report on an
+       extraction that the timer never read. On the routed top it saw 0.425 ns of hold misses that
+       were not there and repaired the top into -0.386 ns of setup.
+     - high
+     - One procedure, ``extract_for_timing``, writes and reads back every extraction that a stage
+       times on, before any budget rests on it.
+     - CI's repair ECO on the routed top; ``runs/flow_code_2_2.rst``
+   * - W6
+     - The parse of a pin's clock arrival was written three times, at 4 and 6 digits, and the
+       partition budgets ran one path search per pin.
+     - low
+     - One ``clock_arrival`` procedure, one path search over all partition pins, the partitions'
+       clock times once per stage. Every routed DEF and netlist is release 2.1's.
+     - ``make flow`` from an empty folder against release 2.1's digests
+       (``runs/flow_code_2_2.rst``); CI's routed DEFs
+   * - W7
+     - The partition's design repair keeps 10% of the kit's 2.5 ns slew limit in hand, on the
+       ground that its worst stages stayed under 0.35 ns. Its worst setup path at 150 MHz runs
+       through an inv_1 that drives 176 fF with a 1.107 ns edge, and 46 of its nets and 80 of the
+       top's are over 1.0 ns at the slow corner.
+     - medium
+     - None in release 2.2. The specification sets 0.75 ns of data slew at the slow corner for
+       design repair at both levels in the next layout change, and the README lists it as open.
+     - ``make slew-report`` (``runs/slew_2_1.rst``)

@@ -264,6 +264,51 @@ checks. Capture (``test_mode`` high, ``scan_en`` low) is not a timed mode, and
 the ring crossing's paths between the trees are live in it, so patterns should
 mask those registers in capture.
 
+Release 2.2
+-----------
+
+Release 2.2 changes the testbench, the flow's code and the documents, and no layout. Every routed
+DEF and netlist is release 2.1's byte for byte, and so are the abstracts and timing models, so the
+chip keeps what it built around release 2.1. The hand-off's manifest compares every file with
+release 2.1's.
+
+Two points about the clock, both true of release 2.1 as well, are stated here for the chip.
+
+The strip's tree balances the top's registers against the partitions' latest clock tree path, not
+their mean. When release 2.1 delayed twelve RAM output registers in each partition by about 0.1 ns,
+the whole block's clock latency moved by 0.15 to 0.26 ns (channel 0's mean from the block's clock
+port went from 2.233 to 2.397 ns at the slow corner in func), and with it the origin of every port
+budget, while each partition's own mean stayed within 0.05 ns. This is open. The next layout
+change will balance the strip against the partitions' mean, which the partition's views stage
+already writes, and hold the block's mean in a stated window, so that a change inside a partition
+no longer moves the chip's clock balance.
+
+The chip gets its origin from the block's models. Their arcs count from the edge at the block's
+clock pin, with the block's own clock tree inside them, so a chip that loads the abstract and the
+Liberty models needs no origin of the block's. The block's SDCs count every port from a register's
+clock pin instead (``-reference_pin``), chosen near the mean clock arrival of every register of the
+flat block, partitions included. That origin serves a chip that times the block's flat netlist,
+and it lies earlier than the top's own registers' mean, which is what the top's sign-off counts
+from. This is why flat timing reads +0.007 ns of shift hold at ``scan_in[16]`` at the fast corner,
+and the top's sign-off +0.089 ns, on the same layout. The hold that the chip must give each scan
+input, after the rising edge of ``clk_scan`` at the block's pin, is the fast model's hold
+constraint. With 0.1 ns transitions at both pins (the worse of a rising and a falling input) it is:
+
+================================================  ===================================
+scan inputs                                       hold after ``clk_scan`` (ns), fast
+================================================  ===================================
+``scan_in[0]`` to ``scan_in[3]`` (partition 0)    1.054, 1.042, 0.978, 1.062
+``scan_in[4]`` to ``scan_in[7]`` (partition 1)    0.917, 0.900, 0.893, 0.926
+``scan_in[8]`` to ``scan_in[11]`` (partition 2)   0.875, 0.861, 0.881, 0.810
+``scan_in[12]`` to ``scan_in[15]`` (partition 3)  0.857, 0.762, 0.754, 0.846
+``scan_in[16]`` to ``scan_in[18]`` (the strip)    1.238, 1.144, 1.021
+``scan_in[19]`` (the ``clk_ring`` chain)          0.330
+================================================  ===================================
+
+The chip adds its own hold uncertainty (the block used 0.05 ns) and the transitions that it
+actually drives, and it holds the scan inputs against ``clk_scan`` only in shift, since in func
+they are static.
+
 Release 2.1
 -----------
 

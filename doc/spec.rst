@@ -571,6 +571,19 @@ the clock tree and repair, and the sum is taken at 62% of the core less the
 RAMs and their halos. The tree and repair added about 8% rather than 15%, so
 the placed cells fill 57.9% of that area (``runs/signoff_channel.rst``).
 
+Utilization in this project means that count: standard cells, without fill
+and decap, over the core less the RAMs. The floorplan check reads it on the
+placed design before the clock tree, and takes off the RAMs' outlines and the
+placement blockages beside them but not their halos, which the DEF does not
+hold, so it reads about 0.6 points under the sizing count. It accepts 47% to
+64%. The top end is the target and 2 points for the rounding of the outline to
+rows and sites. The bottom end is the target less the whole 15-point allowance
+for the tree and repair, which passes a placement without them (62/1.15, or
+53.9%) from a synthesis up to 13% smaller than the one the outline was sized
+on. The layout tool's own figure counts cells and RAMs over the whole core. On
+release 2.1's partition the check reads 58.4% as placed and 59.9% routed, and
+the layout tool 64.5% routed (``runs/slew_2_1.rst``).
+
 The width is solved so that four partitions under the strip give the block a
 1.67:1 outline (``flow/block.tcl``), but that solution takes the partition's
 height as its core area over its width. The partition's own core margins, the
@@ -670,6 +683,19 @@ are set once a stage has its wires' parasitics, at both ends: no signal may
 reach a partition's input before the partition's mean clock arrival, nor later
 than half a period after it, in both modes and at both corners. ``PLACE_VARIANT`` gives another
 placement of the same netlist from a new seed of the global placer.
+
+The partition's 10% rests on an estimate that did not hold. On release 2.1's routed layout 46 of
+its nets and 80 of the top's have data edges over 1.0 ns at the slow corner, all of the
+partition's behind x1 drivers, and its worst setup path passes an inv_1 with a 1.107 ns edge on
+176 fF (``runs/slew_2_1.rst``). The next layout change will therefore hold 0.75 ns of data slew at
+the slow corner in design repair at both levels, 30% of the kit's 2.507 ns. By the kit's slow
+tables an x1 inverter stays within 0.75 ns up to about 120 fF and an x2 up to about 240 fF, so
+repair must size or split every such net, and extraction adds about 10% to the placement's
+estimate, which leaves the routed edges under about 0.85 ns. A trial repair on the routed
+databases put that at 90 buffers in the partition and 129 at the top. Sign-off reads some of the
+top's long nets far slower than our timer (2.447 ns against 1.029 ns at the end of a 1.3 mm wire),
+so the top's figure must be checked on sign-off's reading as well. Release 2.2 keeps release
+2.1's layout and its margins.
 
 Spare cells and decoupling
 --------------------------
