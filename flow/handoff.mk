@@ -1,12 +1,12 @@
 # Hand-off of both levels for chip integration, in build/handoff
 #
-# Release 2.1 is laid out at clk_dsp 6.06 ns and signed off at 6.667 ns as well. Its timing models
+# Release 2.2 is laid out at clk_dsp 6.06 ns and signed off at 6.667 ns as well. Its timing models
 # are written at the layout's period, and the functional constraints are resolved at both.
-# The manifest compares every file with release 2.0's hand-off. That one is built from release
-# 2.0's own commit, in a folder of its own, unless HANDOFF_REFERENCE names a hand-off of it that is
+# The manifest compares every file with release 2.1's hand-off. That one is built from release
+# 2.1's own commit, in a folder of its own, unless HANDOFF_REFERENCE names a hand-off of it that is
 # already built.
 
-RELEASE := 2.1
+RELEASE := 2.2
 HANDOFF_CORNERS := slow typ fast
 HANDOFF ?= $(BUILD)/handoff
 
@@ -14,8 +14,8 @@ HANDOFF ?= $(BUILD)/handoff
 PERIOD_165 := 6.06
 PERIOD_150 := 6.667
 
-REFERENCE_RELEASE := 2.0
-REFERENCE_COMMIT := 50d6dea
+REFERENCE_RELEASE := 2.1
+REFERENCE_COMMIT := da1dda1
 REFERENCE_BUILD := $(BUILD)/release-$(REFERENCE_RELEASE)
 HANDOFF_REFERENCE ?= $(REFERENCE_BUILD)/build/handoff-$(REFERENCE_RELEASE)
 
@@ -75,10 +75,10 @@ cp $(BUILD)/$(1)/final_fast.spef $(HANDOFF)/$(1)/$(1)_fast.spef
 cp constraints/$(1)/func.sdc constraints/$(1)/shift.sdc $(HANDOFF)/$(1)/
 endef
 
-# release 2.0's hand-off, from its own commit
-# Release 2.0's make reads the period from its own default, so no variable given to this make
-# reaches it. Its hand-off builds release 1.3's in turn, its manifest's reference, inside the same
-# folder.
+# release 2.1's hand-off, from its own commit
+# Release 2.1's make reads the period from its own default, so no variable given to this make
+# reaches it. Its hand-off builds release 2.0's in turn, its manifest's reference, inside the same
+# folder, and that one release 1.3's.
 $(HANDOFF_REFERENCE)/SHA256SUMS: MAKEOVERRIDES :=
 $(HANDOFF_REFERENCE)/SHA256SUMS:
 	rm -rf $(REFERENCE_BUILD)
