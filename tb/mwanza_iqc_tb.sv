@@ -138,18 +138,31 @@ module mwanza_iqc_tb;
   int  ring_edge_dc = 0;
   real dsp_edge_time = 0.0;
 
+  // The divider may lengthen clk_dsp or hold it low between cycles. Each half takes the period
+  // as it stands when the half begins, so both halves of a cycle are at least half the shorter
+  // period. dsp_period_ps stays the nominal period, from which ring edges are mapped to cycles.
+  int  dsp_running_ps = 6667;
+  bit  dsp_hold = 0;
+  bit  dsp_held = 0;
+
   // clk_dsp from +period_ns; clk_ring at 40 ns with its own phase
   initial begin
     real period_ns;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       dsp_period_ps = int'(period_ns * 1000.0);
     end
+    dsp_running_ps = dsp_period_ps;
     #(DSP_FIRST_PS * 1ps);
     forever begin
       clk_dsp = 1'b1;
-      #((dsp_period_ps / 2) * 1ps);
+      #((dsp_running_ps / 2) * 1ps);
       clk_dsp = 1'b0;
-      #((dsp_period_ps - dsp_period_ps / 2) * 1ps);
+      #((dsp_running_ps - dsp_running_ps / 2) * 1ps);
+      if (dsp_hold) begin
+        dsp_held = 1;
+        wait (!dsp_hold);
+        dsp_held = 0;
+      end
     end
   end
 
@@ -3197,6 +3210,11 @@ module mwanza_iqc_tb;
     int          first_corr [NCH][4];
     int          status;
     longint      image;
+    int          id;
+    int          address;
+    int          base_swap [2];
+    int          swap [2];
+    logic [1:0]  moved;
 
     start_bench();
     for (int c = 0; c < NCH; c++) begin
@@ -3267,6 +3285,99 @@ module mwanza_iqc_tb;
     coef_write(0, band_sh[0], 3, words[3], status);
     check_set(0, band_sh[0]);
     wait_cycles(100);
+
+    // Channel 3 writes back into band 35 after channel 2's pass, which a ring read of channel 2
+    // moves by a few cycles. Bit 5 of the latched band must hold through the whole run.
+    random_set(words, 400);
+    words[0][47:32] = 16'(pick(-2000, 2000));
+    load_set(3, 35, words);
+    set_band(3, 35, id);
+    address = ((band_sh[2] + 1) % 4) * 4 + 1;
+    shifted_pass_attempt(-1, address, base_swap[0], base_swap[1]);
+    moved = 0;
+    for (int aim = base_swap[0] - 65; aim <= base_swap[0] - 60; aim++) begin
+      shifted_pass_attempt(aim, address, swap[0], swap[1]);
+      if (swap[1] >= 0 && base_swap[1] >= 0) begin
+        moved[(swap[1] - base_swap[1]) & 1] = 1;
+      end
+    end
+    if (moved != 2'b11) begin
+      fail("bench: the ring reads did not move channel 3's write-back by both an even and an odd count of cycles");
+    end
+  endtask
+
+  // A run over channels 2 and 3 with a ring read of channel 2 whose request is taken about aim
+  // cycles after capture start, or with none for an aim below 0. Gives each channel's write-back
+  // swap in cycles after capture start, or -1 where it was not placed on one sample.
+  task automatic shifted_pass_attempt(input int aim, input int address, output int swap_channel2,
+                                      output int swap_channel3);
+    int          T;
+    int          rc_last;
+    int          status;
+    int          data;
+    int          latched [2];
+    int          ids [2];
+    int          corr [2][4];
+    bit          skipped;
+    logic [63:0] words [2][4];
+    logic [63:0] value;
+
+    for (int k = 0; k < 2; k++) begin
+      latched[k] = band_sh[2 + k];
+    end
+    if (coef_addr_sh != address) begin
+      reg_write(A_COEF_ADDR, address);
+      coef_addr_sh = address;
+    end
+    // the request's last byte is taken at ring edge rc_last, and the clk_dsp side takes it about nine
+    // cycles later
+    start_aimed_run(4'hC, (aim >= 0) ? 9 - aim : 0, rc_last, T);
+    wait_tone_fall(T, 0);
+    for (int k = 0; k < 2; k++) begin
+      cal_expect(2 + k, T, latched[k], skipped, corr[k], words[k]);
+      if (skipped) begin
+        fail($sformatf("bench: channel %0d capture not all valid", 2 + k));
+      end
+      ids[k] = ev_add(2 + k, EV_RELOAD, model_m[2 + k] + 1, INF, 1,
+                      set_index(decode_set(words[k][0], words[k][1], words[k][2], words[k][3])), -1, -1, -1,
+                      "write-back");
+    end
+    if (aim >= 0) begin
+      wait_ring_edge(rc_last - 3);
+      reg_write(A_COEF_CMD, 2);
+      for (int k = 0; k < 8; k++) begin
+        reg_read(A_COEF_DATA + k, data);
+        value[8 * k +: 8] = data[7:0];
+      end
+      coef_data_sh = value;
+      if (value != ram_sh[2][address]) begin
+        fail($sformatf("channel 2 coefficient word %0d read during a run gives %016h, expected %016h", address, value,
+                       ram_sh[2][address]));
+      end
+    end
+    poll_idle(status);
+    for (int k = 0; k < 2; k++) begin
+      ev_set_hi(ids[k], acc_resp_dc + 12);
+    end
+    if (status != 8'h02) begin
+      fail($sformatf("CAL_STATUS reads %02h at the end of the run, expected 02", status));
+    end
+    tone_allowed = 0;
+    for (int k = 0; k < 2; k++) begin
+      for (int w = 0; w < 4; w++) begin
+        ram_sh[2 + k][latched[k] * 4 + w] = words[k][w];
+      end
+      buf_mask[2 + k] = 0;
+      check_corr(2 + k, corr[k]);
+    end
+    for (int k = 0; k < 2; k++) begin
+      wait_resolved(ids[k]);
+      check_set(2 + k, latched[k]);
+    end
+    swap_channel2 = (id_lo[ids[0]] == id_hi[ids[0]]) ? id_lo[ids[0]] - T : -1;
+    swap_channel3 = (id_lo[ids[1]] == id_hi[ids[1]]) ? id_lo[ids[1]] - T : -1;
+    $display("[%s] ring read aimed at %0d: write-back swaps of channels 2 and 3 at %0d and %0d", test_name, aim,
+             swap_channel2, swap_channel3);
   endtask
 
   // Band writes aimed at the write-back's own reload
@@ -3844,6 +3955,101 @@ module mwanza_iqc_tb;
     wait_ring_edge(first_rc);
     reg_expect(A_CAL_STATUS, 8'h00, "CAL_STATUS after rst_dsp_n in a run");
     wait_cycles(100);
+
+    // rst_ring_n in a coefficient access while clk_dsp is held, one and two clk_dsp cycles inside it
+    ring_reset_in_held_access(3, 9, 1, dsp_period_ps, 0);
+    ring_reset_in_held_access(2, 9, 2, 3 * dsp_period_ps, 4000);
+  endtask
+
+  // The clk_dsp side takes a write of word 3 to channel c, band, and clk_dsp is held low from the
+  // edge after its register write. rst_ring_n drops the access, and clk_dsp runs for edges cycles of
+  // period_ps inside the reset, which is all the clk_dsp side sees of the dropped request before
+  // the next one. A read of ID follows at the first ring edge allowed, and clk_dsp runs again
+  // hold_ns after the node has raised that request. The access is then still open at the nominal
+  // rate, so the read must wait for it and get its own answer.
+  task automatic ring_reset_in_held_access(input int c, input int band, input int edges, input int period_ps,
+                                           input int hold_ns);
+    logic [63:0] words [4];
+    logic [63:0] value;
+    int          base;
+    int          first_rc;
+    int          held_at;
+    int          status;
+    int          data;
+
+    random_set(words, 2500);
+    value = words[3];
+    for (int k = 0; k < 8; k++) begin
+      reg_write(A_COEF_DATA + k, value[8 * k +: 8]);
+    end
+    coef_data_sh = value;
+    coef_data_known = 1;
+    reg_write(A_COEF_ADDR, band * 4 + 3);
+    coef_addr_sh = band * 4 + 3;
+    coef_addr_known = 1;
+    ring_flush("before a coefficient write cut by rst_ring_n with clk_dsp held");
+
+    // Edges are counted from the ring edge where the node raises its request, and not mapped from
+    // the nominal period, because an earlier hold has moved every later clk_dsp edge.
+    base = rcyc;
+    fork
+      ring_frame(WR, A_COEF_CMD, 8'h10 | c, 0);
+      begin
+        wait (sent_rc[3] > base);
+        while (rcyc < sent_rc[3] + 1) begin
+          @(posedge clk_ring);
+        end
+        repeat (5) @(posedge clk_dsp);
+        dsp_hold = 1;
+        wait (dsp_held);
+        held_at = cyc;
+        clear_of_ring_edge();
+        fork
+          pulse_resets(0, 1, RESET_PS);
+          begin
+            #(20ns);
+            dsp_running_ps = period_ps;
+            dsp_hold = 0;
+            repeat (edges) @(posedge clk_dsp);
+            dsp_hold = 1;
+            wait (dsp_held);
+            dsp_running_ps = dsp_period_ps;
+          end
+        join
+      end
+    join
+
+    // the next request, with clk_dsp still held until the node has raised it
+    ready_edge(0, 1, first_rc);
+    wait_ring_edge(first_rc);
+    base = rcyc;
+    fork
+      ring_access(RD, A_ID, 0, status, data);
+      begin
+        wait (sent_rc[3] > base);
+        while (rcyc < sent_rc[3] + 1) begin
+          @(posedge clk_ring);
+        end
+        #(hold_ns * 1ns);
+        $display("[%s] clk_dsp held from edge %0d, %0d edges inside rst_ring_n, running %0d ns after the next request",
+                 test_name, held_at, edges, hold_ns);
+        dsp_hold = 0;
+      end
+    join
+    if (status != OK || data != 8'h1c) begin
+      fail($sformatf("read of ID after a coefficient write dropped with clk_dsp held answered %s %02h, not OK 1c",
+                     code_text(status), data));
+    end
+    repeat (60) @(posedge clk_ring);
+    ring_flush("after a coefficient write dropped with clk_dsp held");
+
+    // A replay of the dropped write would now send another COEF_DATA.
+    reg_write(A_COEF_DATA, ~value[7:0]);
+    coef_data_sh[7:0] = ~value[7:0];
+    ram_sh[c][band * 4 + 3] = value;
+    ram_known[c][band * 4 + 3] = 1;
+    buf_mask[c] = 0;
+    coef_read(c, band, 3, words[3]);
   endtask
 
   // Resets at their minimum length from a random start, and in each cycle of a transfer
