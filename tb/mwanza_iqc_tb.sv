@@ -3961,6 +3961,15 @@ module mwanza_iqc_tb;
     ring_reset_in_held_access(2, 9, 2, 3 * dsp_period_ps, 4000);
   endtask
 
+  // returns at the ring edge after the one that took the last byte of a request sent after ring edge base
+  task automatic wait_request_raised(input int base);
+    do begin
+      @(posedge clk_ring);
+      #(2ps);
+    end while (sent_rc[3] <= base);
+    @(posedge clk_ring);
+  endtask
+
   // The clk_dsp side takes a write of word 3 to channel c, band, and clk_dsp is held low from the
   // edge after its register write. rst_ring_n drops the access, and clk_dsp runs for edges cycles of
   // period_ps inside the reset, which is all the clk_dsp side sees of the dropped request before
@@ -3995,10 +4004,7 @@ module mwanza_iqc_tb;
     fork
       ring_frame(WR, A_COEF_CMD, 8'h10 | c, 0);
       begin
-        wait (sent_rc[3] > base);
-        while (rcyc < sent_rc[3] + 1) begin
-          @(posedge clk_ring);
-        end
+        wait_request_raised(base);
         repeat (5) @(posedge clk_dsp);
         dsp_hold = 1;
         wait (dsp_held);
@@ -4026,12 +4032,9 @@ module mwanza_iqc_tb;
     fork
       ring_access(RD, A_ID, 0, status, data);
       begin
-        wait (sent_rc[3] > base);
-        while (rcyc < sent_rc[3] + 1) begin
-          @(posedge clk_ring);
-        end
+        wait_request_raised(base);
         #(hold_ns * 1ns);
-        $display("[%s] clk_dsp held from edge %0d, %0d edges inside rst_ring_n, running %0d ns after the next request",
+        $display("[%s] clk_dsp held from edge %0d, %0d cycles inside rst_ring_n, running %0d ns after the next request",
                  test_name, held_at, edges, hold_ns);
         dsp_hold = 0;
       end
