@@ -156,6 +156,12 @@ two-flop synchronizers in each domain and level, so the chip may release them
 at any time and in either order. In shift each reset pin passes straight to
 its domain and must be held high.
 
+``clk_dsp`` may be slowed or stopped by the front end's divider at any time
+(``doc/spec.rst``, clocks), with one condition: it must give at least one
+rising edge while ``rst_ring_n`` is asserted. A ring reset with ``clk_dsp``
+stopped throughout, followed by a request while a dropped coefficient access is
+still open, gets the dropped access's answer.
+
 ==============  =======  ============================================================
 reset           minimum  what it does alone
 ==============  =======  ============================================================

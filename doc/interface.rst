@@ -162,6 +162,7 @@ coefficient request to a disabled channel       its gate opens; the access is th
 disable while a coefficient request is open     the request completes
 request after a ring reset, while the           the dropped access ends once and is not
 ``clk_dsp`` side still performs the access      answered, then the new request is taken
-that the reset dropped (slow or stopped         and answered with its own result
-``clk_dsp``)
+that the reset dropped (slow or stopped         and answered with its own result;
+``clk_dsp``)                                    ``clk_dsp`` must give a rising edge during
+                                                the ring reset
 ==============================================  =============================================

@@ -440,14 +440,19 @@ their default, and the flow passes the faster period to every stage.
 controls. Every period of 6.06 ns or longer works, and the divider may lengthen
 the period, or stop the clock while it is low, at any time and for any length,
 as long as each phase lasts at least 3.03 ns. A ``rst_dsp_n`` reset must then
-still span 24 edges of the clock as it runs. Every register keeps its state
+still span 24 edges of the clock as it runs, and ``clk_dsp`` must give at least
+one rising edge while ``rst_ring_n`` is asserted. Every register keeps its state
 while the clock is stopped, and nothing is taken at the ADC ports, so the
 channels' throughput follows the clock. The ring side has no time-out. A
 request that the ``clk_dsp`` side has taken is answered when its access ends,
 however long that takes. When a ring reset drops such a request, the
 ``clk_dsp`` side still performs the access once and its response is lost, and a
 request that the ring side sends after the reset is taken only once the dropped
-access has ended, and is answered with its own result. At 150 MHz the dropped
+access has ended, and is answered with its own result. The ``clk_dsp`` side
+learns of the drop only from an edge that samples the ring side's request low,
+which is what the edge during the ring reset gives. Without one the new request
+looks like the old one still held, and it is answered with the dropped access's
+result. At 150 MHz the dropped
 access always ends first, because the next request needs at least 400 ns to
 cross after a reset of minimum length, and the longest access takes under 45
 cycles.
