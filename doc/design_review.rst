@@ -442,3 +442,15 @@ layout, so the findings that need one are planned for the next layout change and
      - None in release 2.2. The specification sets 0.75 ns of data slew at the slow corner for
        design repair at both levels in the next layout change, and the README lists it as open.
      - ``make slew-report`` (``runs/slew_2_1.rst``)
+   * - W8
+     - With ``clk_dsp`` stopped through a whole ring reset, the ``clk_dsp`` side never samples
+       the ring side's request low. A request that follows while a dropped coefficient access is
+       still open is taken as the old one and answered with the dropped access's result (``OK
+       00`` for a read of ID, in a trial run of the testbench).
+     - medium
+     - None in release 2.2, whose RTL and layout stay. The specification asks the chip for at
+       least one rising edge of ``clk_dsp`` while ``rst_ring_n`` is asserted, and the integration
+       notes repeat it. A later RTL change can let the ring side mark each request, so that the
+       ``clk_dsp`` side tells a new one from a held one.
+     - ``test=resets``: its last phase, with one ``clk_dsp`` edge inside the reset, the least that
+       the rule allows
