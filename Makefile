@@ -12,6 +12,7 @@ IMAGE_TAPS := $(shell sed -n 's/.*localparam int IMAGE_TAPS = \([0-9]*\);.*/\1/p
 -include flow/flow.mk
 -include tb/sim.mk
 -include tests/arith/arith.mk
+-include tests/proofs/proofs.mk
 -include model/model.mk
 -include checks/checks.mk
 
