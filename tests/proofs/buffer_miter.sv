@@ -65,6 +65,7 @@ module buffer_miter (
   port_rules rules (
     .clk         (clk),
     .rst_dsp_n   (rst_dsp_n),
+    .band_load   (band_load),
     .coef_req    (coef_req),
     .coef_fields ({coef_write, coef_addr, coef_wdata}),
     .coef_ack    (coef_ack),

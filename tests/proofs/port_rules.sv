@@ -2,6 +2,7 @@
 module port_rules (
   input  logic        clk,
   input  logic        rst_dsp_n,
+  input  logic        band_load,
   input  logic        coef_req,
   input  logic [72:0] coef_fields,
   input  logic        coef_ack,
@@ -28,6 +29,20 @@ module port_rules (
   always_comb begin
     if (reset_before && reset_edges != 5'd24) begin
       assume (!rst_dsp_n);
+    end
+  end
+
+  // band writes
+  // band_load is a one-cycle pulse, and band writes are at least 24 cycles apart.
+  logic [4:0] band_edges = 5'd23;
+
+  always_ff @(posedge clk) begin
+    band_edges <= band_load ? 5'd0 : (band_edges == 5'd23 ? 5'd23 : band_edges + 5'd1);
+  end
+
+  always_comb begin
+    if (rst_dsp_n && band_edges != 5'd23) begin
+      assume (!band_load);
     end
   end
 
