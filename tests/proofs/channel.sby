@@ -21,8 +21,13 @@ setattr -unset keep w:*
 connect -set gold.u_coef_ram_lo.rdata ram_rdata_lo
 connect -set gold.u_coef_ram_hi.rdata ram_rdata_hi
 sets: cutpoint w:gold.load_data
+sets: connect -unset gold.u_coef_sets.mu6_value
+sets: connect -set gold.u_coef_sets.mu6_value gold.u_coef_sets.mu_loaded
+sets: connect -unset mutant_sets.mu6_value
+sets: connect -set mutant_sets.mu6_value mutant_sets.mu_loaded
 prep
 formalff -declockgate
+opt_merge -share_all
 opt_clean
 
 [files]

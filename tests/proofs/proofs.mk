@@ -2,11 +2,11 @@
 # mutant-proofs runs each proof and fails unless every one passes. mutant-proofs-bad runs the buffer
 # miter on a write buffer whose word 1 slot takes every write, which a commit reads, and exits 0 only
 # when that proof fails. Each proof gives up after five minutes, and an error or a time-out is not a
-# pass in either target. top95 and partition95 do not close (tests/proofs/README.rst), and
-# make mutant-proofs PROOF_NAMES="top95 partition95" runs them again.
+# pass in either target. partition95 does not close (tests/proofs/README.rst), and
+# make mutant-proofs PROOF_NAMES=partition95 shows its counterexample.
 
 PROOF_DIR := $(BUILD)/proofs
-PROOF_NAMES ?= top103 top107 partition12
+PROOF_NAMES ?= top95 top103 top107 partition12
 
 # the miter of each proof, and the file its mutant is made from
 PROOF_UNIT_top95 := sets

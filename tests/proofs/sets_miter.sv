@@ -106,6 +106,36 @@ module sets_miter (
     .started     (started)
   );
 
+  // mu6 of the reload target
+  // The mutant also writes mu6 after the words other than word 0, and that can differ from the
+  // design only in the target of a reload that has not yet written mu6 from its word 0. These
+  // properties lead the engine to that.
+  logic target_empty = 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (!gold.control_rst_n || gold.u_coef_control.new_target) begin
+      target_empty <= 1'b1;
+    end else if (gold.u_coef_sets.mu6_load) begin
+      target_empty <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    if (started) begin
+      for (int s = 0; s < 3; s++) begin
+        assert (gold.u_coef_sets.mu6_set[s] == mutant_sets.mu6_set[s]
+                || (gold.swap_set == 2'(s) && target_empty));
+      end
+      if (gold.control_rst_n && !target_empty && !gold.u_coef_sets.mu6_load) begin
+        assert (gold.u_coef_sets.mu6_set[gold.swap_set] == gold.u_coef_sets.mu_set[gold.swap_set]);
+        assert (mutant_sets.mu6_set[gold.swap_set] == gold.u_coef_sets.mu_set[gold.swap_set]);
+      end
+      if (gold.swap) begin
+        assert (!target_empty);
+      end
+    end
+  end
+
   // coefficients that a valid output uses
   // The Farrow's result for sample n reaches outputs n and n+1, so a Farrow coefficient counts when
   // either is valid. The FIR takes its copy of a set on a tag change and uses it for the sample in

@@ -163,6 +163,7 @@ the committed files.
 | `make sim`, `make sim RUN=band` | the testbench in Verilator, all runs or one; `TB_PERIOD_NS=6.06` runs it at another `clk_dsp` period |
 | `make model-test`, `make cases` | the reference model's tests, and the test vectors it generates |
 | `make arith-check`, `make arith-prove` | the shared Booth multiply and prefix adder against the integer product and sum, in simulation and by proof |
+| `make mutant-proofs`, `make mutant-proofs-bad` | proofs that survivors of the mutant check cannot show at the partition's ports, and the same proof failing on a visible mutant (`tests/proofs/README.rst`) |
 | `make checks` | the project's own checks: scan shift, reset outputs, trunk and idle power, TopMetal2 spacing, flat timing |
 | `make check-spares` | the pin access of every spare cell in both routed layouts |
 | `make eco ECO_NAME=... ECO_PATCH=... ECO_CHANGE=...` | a metal-only ECO on the routed partition: a patch to a copy of the sources and a spare list, with its route check and proof (`eco/README.rst`) |
@@ -187,3 +188,4 @@ the committed files.
 | `runs/` | the table of runs, a record of each run that decided something, and layout pictures |
 | `tests/cases/` | test vectors from the model and bad inputs for the project's checks |
 | `tests/arith/` | the self-check and the proofs of the shared arithmetic |
+| `tests/proofs/` | the proofs on the mutant check's survivors |
