@@ -107,9 +107,10 @@ module sets_miter (
   );
 
   // mu6 of the reload target
-  // The mutant also writes mu6 after the words other than word 0, and that can differ from the
-  // design only in the target of a reload that has not yet written mu6 from its word 0. These
-  // properties lead the engine to that.
+  // The mutant also writes mu6 after the words other than word 0, which can differ from the design
+  // only in the target of a reload that has not yet written mu6 from its own word 0. These
+  // properties lead the engine to that invariant. The script writes mu6 as mu in both copies, so
+  // outside that state the target's mu6 equals its mu.
   logic target_empty = 1'b1;
 
   always_ff @(posedge clk) begin
