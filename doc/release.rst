@@ -1,6 +1,39 @@
 Release notes
 =============
 
+Release 2.2
+-----------
+
+Release 2.2 is a maintenance release of release 2.1. It changes no layout: every routed DEF,
+netlist, SPEF, abstract and timing model is release 2.1's byte for byte, and so every figure of
+release 2.1 stands.
+
+Changes from 2.1
+~~~~~~~~~~~~~~~~
+
+* The testbench is no longer locked, and two new phases catch the top's mutants 0 and 17. The
+  ``calib`` run ends with calibration runs whose channel-3 pass a ring read moves by an odd and an
+  even count of cycles, so the latched band is read at both parities. The ``resets`` run ends with
+  a ring reset while ``clk_dsp`` is held in a coefficient write, which the specification now
+  allows. The top's mutants rise from 28 to 30 of 30.
+* ``make mutant-proofs`` proves survivors equivalent at their unit's ports under the
+  specification's port rules (``tests/proofs/README.rst``).
+* The specification says what the block does when the front end's divider slows or stops
+  ``clk_dsp``. The bench found one case it cannot handle, a ring reset with ``clk_dsp`` stopped
+  throughout, and the specification now asks the chip for a clock edge during a ring reset
+  (design review W8).
+* The flow's clock-arrival parse and its extraction for timing each stand once. The top's ECO now
+  reads its extraction before it sets budgets and reports, and the top's tree, global route and
+  final stages run 120 s faster (``runs/flow_code_2_2.rst``).
+* Data slews of both routed levels are measured by ``make slew-report`` (``runs/slew_2_1.rst``),
+  and the specification sets the slew limit for the next layout change.
+* The design review holds rows W1 to W8 from a review of release 2.1, and the integration notes
+  give the chip its clock origin and each scan input's hold at the fast corner.
+* Open items are listed in ``signoff/pending``, which replaces ``tb/pending``.
+
+``make handoff`` builds the release under ``build/handoff`` and compares every file with release
+2.1's hand-off, built from its own commit (da1dda1).
+
 Release 2.1
 -----------
 

@@ -141,8 +141,8 @@ eco-top: route-top
 	$(call eco_stage,mwanza_iqc,$(TOP_SETTINGS),$(PARTITION_VIEWS))
 
 # sign-off: each level whole at 150 and 165 MHz, the partition first, then the project's own checks,
-# the stricter antenna deck, the spare cells' pin access and the proof of each routed netlist against
-# the RTL
+# the stricter antenna deck, the spare cells' pin access, the proof of each routed netlist against
+# the RTL and the proofs of the surviving mutants
 SIGNOFF_OUT := $(BUILD)/signoff-runs
 SIGNOFF_CONFIGS := iqc_channel iqc_channel_165 mwanza_iqc mwanza_iqc_165
 
@@ -155,6 +155,7 @@ signoff: gds-channel views gds-top
 	$(MAKE) --no-print-directory checks-antenna || status=1; \
 	$(MAKE) --no-print-directory check-spares || status=1; \
 	$(MAKE) --no-print-directory equivalence || status=1; \
+	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-bad || status=1; \
 	exit $$status
 
 # Supply feed points for sign-off's static drop at both levels, from the routed top. The files are

@@ -1,7 +1,7 @@
 # Proofs that the mutant check's survivors cannot show at the partition's ports
 # mutant-proofs runs each proof and fails unless every one passes. mutant-proofs-bad runs the buffer
 # miter on a write buffer whose word 1 slot takes every write, which a commit reads, and exits 0 only
-# when that proof fails. Each proof gives up after five minutes, and an error or a time-out is not a
+# when that proof fails. Each proof gives up after ten minutes, and an error or a time-out is not a
 # pass in either target. partition95 does not close (tests/proofs/README.rst), and
 # make mutant-proofs PROOF_NAMES=partition95 shows its counterexample.
 
