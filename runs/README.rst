@@ -103,6 +103,9 @@ one track over, which the route check refuses.
 layout built again from an empty folder, equal byte for byte, with the stage times before and after
 and the ECO's before-report at the top before and after its mend.
 
+``bench_2_2.rst`` holds release 2.2's testbench phases that catch the top's mutants 0 and 17, the
+mutant counts and coverage before and after, and the proofs of four survivors.
+
 ``slew_2_1.rst`` holds the data slews of release 2.1's routed levels from ``make slew-report``,
 the proposed slew limit for design repair in the next layout, and the partition's utilization by
 two counts.
