@@ -415,8 +415,13 @@ layout, so the findings that need one are planned for the next layout change and
      - Mutants survived the locked bench at both levels: top 0, 17, 95, 103 and 107, partition 8,
        12, 13 and 95.
      - medium
-     - MUTANTS
-     - MUTANTS_COVER
+     - The bench was unlocked. Two new phases catch top 0 and 17 (``calib`` and ``resets``), and
+       proofs at the unit's ports under the specification's port rules cover top 95, 103 and 107
+       and partition 12 in func mode. Partition 95 shows within the partition's port rules, which
+       give no spacing of reloads, and 8 and 13 show only inside the design, so all three stay
+       listed with their reasons.
+     - sign-off's mutant check at both levels (top 30/30 and 17/20); ``make mutant-proofs`` and
+       ``make mutant-proofs-bad``; ``make sim-late-reset`` (``runs/bench_2_2.rst``)
    * - W5
      - ``flow/eco.tcl`` set the top's partition budgets and wrote its before-report on an
        extraction that the timer never read. On the routed top it saw 0.425 ns of hold misses that

@@ -20,29 +20,35 @@ with the floorplan and clocking), [doc/interface.rst](doc/interface.rst)
 block) and [doc/design_review.rst](doc/design_review.rst). The release note is
 [doc/release.rst](doc/release.rst).
 
-## Release 2.1
+## Release 2.2
 
-Release 2.1 gives back at 150 MHz the power that the 165 MHz grade had cost,
-and is a drop-in for release 2.0: the same function, pins and their order,
-outlines, supply straps, abstract shapes and cycles at every port. Each level
-still has one layout, built with `clk_dsp` at 6.06 ns and signed off at 6.667
-and 6.06 ns. The partition's clock tree drives its clusters from small buffers
-instead of the builder's buf_8 and buf_16, the coefficient RAMs keep their lead
-over their output registers without delaying the whole tree, and the flow fails
-a stage when a RAM's lead or a partition's mean clock arrival leaves its budget
-(`runs/power_2_0.rst`, `runs/power_2_1.rst`). The top's repair holds both ends
-of the half-period split at every partition pin, and the release takes the
-flow's default placement.
+Release 2.2 is a maintenance release of release 2.1 and changes no layout: every
+routed DEF, netlist, SPEF, abstract and timing model of both levels is release
+2.1's byte for byte, so release 2.1's layout and every figure below stand. What
+changed is the testbench, the flow's code and the documents
+([doc/release.rst](doc/release.rst)):
 
-Release 2.1 is commit da1dda1. `signoff run --release` passed at all four
-configurations on its layout (SIGNOFF PASS at `iqc_channel`, `iqc_channel_165`,
-`mwanza_iqc` and `mwanza_iqc_165`), and `make signoff` from a clean checkout of
-it passed in 59 minutes, with routed DEFs equal to the signed-off ones
-(`runs/release.rst`). The figures below come from those runs at commit
-8cb4a8e, whose layout da1dda1 keeps, from the testbench's workload run, and
-from the project's own checks on the same layout (`runs/power_2_1.rst`). Timing is at the slow corner (1.08 V, 125 C) for setup
-and the fast corner for hold, with extracted parasitics, 5% OCV derates and the
-clock uncertainty.
+- The testbench is no longer locked. Two new phases catch the top's mutants 0
+  and 17, so the top's mutant count rises from 28 to 30 of 30, and four other
+  survivors are proved invisible at their unit's ports (`make mutant-proofs`,
+  `runs/bench_2_2.rst`). The specification now says what happens when the front
+  end's divider slows or stops `clk_dsp`.
+- The flow reads a pin's clock arrival and extracts for timing in one procedure
+  each, the top's ECO reads its extraction before it sets budgets, and the top's
+  layout stages run 120 s faster, with every routed file unchanged
+  (`runs/flow_code_2_2.rst`).
+- The data slews of both routed levels are measured (`make slew-report`,
+  `runs/slew_2_1.rst`), and the design review gains rows W1 to W8.
+
+Release 2.2 is signed off on the layout that release 2.1 built, at commit
+ad032c3: `signoff run --record` and then `signoff run --release` gave SIGNOFF
+PASS at `iqc_channel`, `iqc_channel_165`, `mwanza_iqc` and `mwanza_iqc_165`,
+with every recorded figure equal to release 2.1's (`runs/release.rst`). The
+figures below were measured by release 2.1's sign-off runs at commit 8cb4a8e
+and read again by those of release 2.2, from the testbench's workload run, and
+from the project's own checks on the same layout (`runs/power_2_1.rst`).
+Timing is at the slow corner (1.08 V, 125 C) for setup and the fast corner for
+hold, with extracted parasitics, 5% OCV derates and the clock uncertainty.
 
 | target | limit | 150 MHz | 165 MHz | from |
 |---|---|---|---|---|
@@ -60,13 +66,26 @@ clock uncertainty.
 | idle standard-cell power | at most 15% of full load | 2.0% (typical corner) | 2.0% (typical corner) | trunk report |
 | static IR drop | 1.5% per level | 0.079% (partition), 0.264% (top) | 0.087%, 0.291% | sign-off `ir` |
 | outline | fixed at RTL freeze | 646.56 x 1217.16 um and 2702.88 x 1659.42 um, unchanged | the same | sign-off `goals` |
-| utilization as placed | 62% partition, about 60% strip | 58.4% (partition), 61.3% (strip) | the same | floorplan check |
+| utilization | 62% partition (cells over the core less the RAMs), about 60% strip | 58.4% (partition) and 61.3% (strip) as placed by that count; the layout tool's count, cells and RAMs over the whole core, reads 64.5% on the routed partition | the same | floorplan check; `runs/slew_2_1.rst` |
 | cells as placed | about 126,000 | 4 x 29,352 + 20,901 = 138,309, fill, decap and diodes aside | the same | routed DEFs |
 | DRC and LVS | clean, no waiver | clean at both levels | clean | sign-off `drc`, `lvs` |
 | antennas at partition pins | ratio at most 220 by the stricter deck | no marker on the top's GDS | the same GDS | `make checks-antenna` |
-| mutants | 85% of 30, 70% of 20 in control | 28/30 and 17/20 (top), 27/30 and 19/20 (partition) | the same | sign-off `mutants` |
-| coverage | 90% of lines and branches | 99.6% and 99.0% (top), 100% and 100% (partition) | the same | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 30/30 and 17/20 (top), 27/30 and 19/20 (partition); release 2.1: 28/30 at the top | the same | sign-off `mutants`, release 2.2's bench |
+| coverage | 90% of lines and branches | 99.6% and 99.0% (top), 100% and 100% (partition) | the same | sign-off `coverage`, release 2.2's bench |
 | output range | -8191 to +8191 on every output | as release 1.3, in every channel | the same | bench, `+test=symmetric` |
+
+## Release 2.1
+
+Release 2.1 (commit da1dda1) gave back at 150 MHz the power that the 165 MHz
+grade had cost, as a drop-in for release 2.0. The partition's clock tree drives
+its clusters from buf_2 cells instead of the builder's buf_8 and buf_16, the
+coefficient RAMs keep their lead over their output registers without delaying
+the whole tree, and the flow fails a stage when a RAM's lead or a partition's
+mean clock arrival leaves its budget (`runs/power_2_0.rst`,
+`runs/power_2_1.rst`). It drew 32.9 and 139.2 mW at 150 MHz against 36.5 and
+153.6 mW in release 2.0. `signoff run --release` passed at all four
+configurations on commit 8cb4a8e, and `make signoff` from a clean checkout of it
+passed in 59 minutes (`runs/release.rst`). Its layout is release 2.2's.
 
 ## Release 2.0
 
@@ -89,6 +108,7 @@ clean-checkout runs and CI).
 
 | release | commit | what it is | hand-off |
 |---|---|---|---|
+| 2.1 | da1dda1 | release 2.0's function with a low-power clock tree, signed off at 150 and 165 MHz; release 2.2 keeps its layout | `make handoff` |
 | 2.0 | 50d6dea | the 165 MHz grade on one layout per level, signed off at 150 and 165 MHz | `make handoff` |
 | 1.3 | 5b0a0e0 | release 1.2's function built from RTL at 150 MHz, with spare clusters beside the ECO-prone registers | `make handoff` |
 | 1.2 | 8c752ac | release 1.1's layout with the symmetric output clamp as a metal-only ECO on 27 spare cells of the partition; its `make signoff` signs off 1.1 and 1.2 | `make views handoff RELEASE=1.2` (its hand-off needs release 1.1's views built first) |
@@ -100,28 +120,38 @@ Release 1.3 signed off at 150 MHz with setup slack of +0.400 ns (partition) and
 
 ## Status
 
-Closed for release 2.1: `signoff run --release` gives SIGNOFF PASS at all four
-configurations on the layout of commit 8cb4a8e, and every power goal is met.
-The hand-off builds with `make handoff`, passes its views check and keeps
-release 2.0's abstracts, pins and outlines, which its manifest compares file by
-file.
+Closed for release 2.2: `signoff run --release` gives SIGNOFF PASS at all four
+configurations on release 2.1's layout with release 2.2's bench, and every
+power goal is met. The hand-off builds with `make handoff`, passes its views
+check, and its manifest finds every file equal to release 2.1's hand-off.
 The project's own checks pass on it (scan shift through all 24 chains, known
 control outputs after reset, the trunk report in both modes at both corners
 and both periods, TopMetal2 spacing, flat timing at 6.667 and 6.06 ns on each
-corner's extraction with both ends of the split, the spares' pin access and
-the stricter antenna deck). Flat timing also passes on two other placements of
-the same netlist. Global routing ends without overflow at both levels. The
-testbench passes every run at `clk_dsp` periods of 6.667, 6.06 and 5.0 ns.
+corner's extraction with both ends of the split, the spares' pin access, the
+stricter antenna deck and the proofs of the mutant survivors). Global routing
+ends without overflow at both levels. The testbench passes every run at
+`clk_dsp` periods of 6.667, 6.06 and 5.0 ns. `signoff/pending` lists nothing.
 
 Open:
 
-- Partition mutants 8, 12 and 13 (its reset synchronizer and bypass) are caught
-  only by the project's own runs, since the assertions read inside the design,
-  which sign-off's bench rules refuse (`make sim-late-reset`). The top's
-  mutant 17, the ring port's abandoned flag, needs an access longer than the
-  ring allows at 150 MHz, and its mutant 0, a latched band bit that toggles
-  through its own hold, lands on the right value now that the LMS samples the
-  band once. The bench is locked, so both survive (`tb/README.rst`).
+- The strip's tree balances the top's registers against the partitions'
+  latest clock tree path, so a change inside a partition moves the block's
+  clock latency and the origin of every port budget (design review W1). The
+  next layout change balances it against the partitions' mean.
+- Design repair keeps 10% of the kit's slew limit in hand in the partition,
+  and 46 partition nets and 80 top nets have data edges over 1.0 ns at the
+  slow corner. The next layout change holds 0.75 ns (design review W7,
+  `runs/slew_2_1.rst`). Sign-off reads one top net at 2.447 ns against its
+  limit of 2.507 ns, where our timer reads 1.029 ns.
+- With `clk_dsp` stopped through a whole ring reset, the next request can get
+  a dropped access's answer. The specification asks the chip for a `clk_dsp`
+  edge during a ring reset (design review W8). An RTL fix waits for the next
+  RTL change.
+- Mutant survivors: partition 95 is neither caught nor proved, because the
+  specification states no spacing of reloads at the partition's ports, and
+  partition 8 and 13 (the reset one edge late) are caught only by the
+  project's own assertions, which sign-off's bench rules refuse. Partition 12
+  is proved in func mode only (`tb/README.rst`).
 - Power recovery by sizing and leaf gates in the RTL were not tried, since the
   clock tree alone met every goal. The strip keeps the tree builder's own
   leaves, because smaller ones moved the block's mean clock arrival
@@ -147,8 +177,8 @@ What rests on estimates or is not checked:
 
 The flow needs the IHP SG13G2 kit in `$PDK_ROOT`, the synthesis, layout,
 simulation and equivalence tools that [tools/README.rst](tools/README.rst)
-names, OpenROAD and KLayout for pictures and the GDS merge, Verilator, and the
-installed `signoff` command, which is the project's sign-off and is not part
+names, OpenROAD and KLayout for pictures and the GDS merge, Verilator,
+SymbiYosys with Z3 for the proofs, and the installed `signoff` command, which is the project's sign-off and is not part
 of this repository. `build/` is a scratch folder; every result is rebuilt from
 the committed files.
 
@@ -156,11 +186,11 @@ the committed files.
 |---|---|
 | `make flow` | both levels from RTL through detailed routing |
 | `make gds-channel views gds-top` | GDS of both levels and the partition's abstract and timing views |
-| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC at each grade, trunk report) under `build/handoff`, with a manifest that compares every file with release 2.0's |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC at each grade, trunk report) under `build/handoff`, with a manifest that compares every file with release 2.1's |
 | `make power-groups` | each level's sign-off power by group (clock tree, flops, logic, RAMs) and by unit |
 | `make slew-report` | each routed level's data slews at the slow corner in func: pins over 0.5 and 1.0 ns and the worst ten with their drivers, in `build/slew_report.txt` |
 | `make trunk-record` | the trunk report of record, `runs/trunk_report.txt`, with its commit and layout digests |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at both levels at 150 and 165 MHz, the project's own checks, the stricter antenna deck, the spares' pin access and the proof of each routed netlist |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at both levels at 150 and 165 MHz, the project's own checks, the stricter antenna deck, the spares' pin access, the proof of each routed netlist and the mutant proofs |
 | `make sim`, `make sim RUN=band` | the testbench in Verilator, all runs or one; `TB_PERIOD_NS=6.06` runs it at another `clk_dsp` period |
 | `make model-test`, `make cases` | the reference model's tests, and the test vectors it generates |
 | `make arith-check`, `make arith-prove` | the shared Booth multiply and prefix adder against the integer product and sum, in simulation and by proof |
