@@ -74,6 +74,9 @@ power_2_1           iqc_channel  sign-off at 6.06 ns, PASS     +0.097   0       
 power_2_1           mwanza_iqc   sign-off at 6.06 ns, PASS     +0.114   0       +0.071  0         0    353,580
 flow_code_2_2       iqc_channel  routed at 6.06 ns, e800100    +0.073   0       +0.078  0         0    399,690
 flow_code_2_2       mwanza_iqc   routed at 6.06 ns, e800100    +0.125   0       +0.073  0         0    353,580
+release             iqc_channel  release 2.2 sign-off, PASS    +0.469   0       +0.073  0         0    399,690
+release             mwanza_iqc   release 2.2 sign-off, PASS    +0.721   0       +0.071  0         0    353,580
+release             both         clean checkout of 5170292     +0.469   0       +0.071  0 / 0     0
 ==================  ===========  ============================  =======  ======  ======  ========  ===  ==========
 
 Figures marked * are synthesis's own estimate of the layout. Placement figures rest on ideal
@@ -85,7 +88,7 @@ on, it is that of the final route, whose guides detailed routing follows, and th
 
 Other records: ``eco.rst`` (release 1.2's symmetric output clamp on the partition's spare cells),
 ``trunk.rst`` (the trunk report in every mode and corner, ``trunk_report.txt``),
-``antenna_strict.rst`` (the stricter antenna deck), ``release.rst`` (the sign-off of releases
+``antenna_strict.rst`` (the stricter antenna deck), ``release.rst`` (the sign-off of releases 2.2, 2.1,
 1.3, 1.2, 1.1 and 1.0, their clean-checkout runs and CI), ``grade_165.rst`` (the 165 MHz grade's
 trial layout at 6.06 ns, its failing paths by class and the block model's minimum period),
 ``grade_rtl.rst`` (release 2.0's RTL changes by class), ``flow_165.rst`` (the flow at 6.06 ns on

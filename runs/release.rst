@@ -1,6 +1,76 @@
 Releases
 ========
 
+Release 2.2
+-----------
+
+Release 2.2 is commit 5170292. It keeps release 2.1's layout and changes the testbench, the flow's
+code and the documents (``bench_2_2.rst``, ``flow_code_2_2.rst``, ``slew_2_1.rst``).
+
+Release sign-off
+~~~~~~~~~~~~~~~~
+
+``signoff run --record`` and then ``signoff run --release`` ran at all four configurations, one at
+a time, partition first, with ``--out build/so22-rec/NAME`` and ``build/so22-rel/NAME``, at ad032c3,
+on release 2.1's layout as the flow rebuilt it from release 2.2's sources (every routed DEF and
+netlist equal byte for byte, ``flow_code_2_2.rst``). The commit from ad032c3 to 5170292 changes the
+README and documents only. The record runs left ``runs/signoff.csv`` as it was, since every
+recorded figure equals release 2.1's; of all the figures in the reports only the mutant share at the
+top (93.3 to 100%) and the bench's own run time differ::
+
+    SIGNOFF PASS iqc_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS iqc_channel_165: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS mwanza_iqc: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS mwanza_iqc_165: 31 passed; not applicable: frozen, rebuilt, faults
+
+=============================  =============  ==============  =============  ==============
+figure                         iqc_channel    iqc_channel     mwanza_iqc     mwanza_iqc
+                               6.667 ns       _165, 6.06 ns   6.667 ns       _165, 6.06 ns
+=============================  =============  ==============  =============  ==============
+power at full load, typ (mW)   32.882         36.174          139.18         153.13
+setup slack, slow (ns)         +0.469         +0.097          +0.721         +0.114
+hold slack, fast (ns)          +0.073         +0.073          +0.071         +0.071
+shift hold, fast (ns)          +0.073         +0.073          +0.089         +0.089
+static drop (% of supply)      0.079          0.087           0.264          0.291
+mutants, all / control         27/30, 19/20   27/30, 19/20    30/30, 17/20   30/30, 17/20
+record                         23 of 23       23 of 23        23 of 23       23 of 23
+=============================  =============  ==============  =============  ==============
+
+CI (``.ci/run``) in a fresh clone of ad032c3 with an empty HOME, on 4 threads, passed 20 of 20 in
+22.1 minutes, with its routed DEFs and netlists equal to release 2.1's, and the repair ECO on the
+routed top and the mutant proofs among its steps. An earlier CI run of 9b12b4e passed 19 of 19 in
+18.3 minutes.
+
+Clean checkout
+~~~~~~~~~~~~~~
+
+``make signoff`` in a fresh clone of 5170292 with an empty build folder, at 8 threads, passed in
+56.6 minutes. It gave SIGNOFF PASS at all four configurations (record 23 of 23 each), and the
+project's scripts passed: scan shift, reset outputs, trunk, TopMetal2 spacing, flat timing, the
+stricter antenna deck, the spares' pin access, both proofs EQUIVALENT, and the mutant proofs with
+their bad case caught::
+
+    top95        PASS      129 s  abc pdr
+    top103       PASS       61 s  abc pdr
+    top107       PASS        7 s  abc pdr
+    partition12  PASS        1 s  abc pdr
+    slot1        FAIL        6 s  abc pdr
+    mutant-proofs-bad: caught, buffer_miter.sv:88.7-88.67 step 35
+
+Its routed DEFs and netlists equal release 2.1's byte for byte (``final.def`` d57102d0... and
+4138ab62...). Its GDS files differ from the signed-off ones only in the dates of the library and
+cell headers: with those zeroed, both levels' files hash equal.
+
+Hand-off
+~~~~~~~~
+
+``make handoff HANDOFF_REFERENCE=build/handoff-2.1`` built release 2.2's views at 5170292, against
+release 2.1's hand-off as built at its release (its ``SHA256SUMS`` checked). The manifest found all
+34 files equal to release 2.1's byte for byte, the GDS, databases, DEFs, netlists, SPEF, Liberty,
+abstracts, SDCs, the trunk report and the views check included, so no file differs even in a date
+or a commit. The trunk report, which reruns when the bench changes, came out equal, which also
+shows that the workload run is unchanged. ``runs/trunk_report.txt`` stays the report of record.
+
 Release 2.1
 -----------
 

@@ -43,7 +43,10 @@ changed is the testbench, the flow's code and the documents
 Release 2.2 is signed off on the layout that release 2.1 built, at commit
 ad032c3: `signoff run --record` and then `signoff run --release` gave SIGNOFF
 PASS at `iqc_channel`, `iqc_channel_165`, `mwanza_iqc` and `mwanza_iqc_165`,
-with every recorded figure equal to release 2.1's (`runs/release.rst`). The
+with every recorded figure equal to release 2.1's, and `make signoff` from a
+clean checkout of the release commit 5170292 passed in 57 minutes with routed
+DEFs equal to the signed-off ones (`runs/release.rst`). CI passed 20 of 20 in
+22 minutes. The
 figures below were measured by release 2.1's sign-off runs at commit 8cb4a8e
 and read again by those of release 2.2, from the testbench's workload run, and
 from the project's own checks on the same layout (`runs/power_2_1.rst`).
