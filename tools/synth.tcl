@@ -4,16 +4,20 @@ set top $::env(SYNTH_TOP)
 set out $::env(SYNTH_OUT)
 set platform $::env(PLATFORM_DIR)
 set sram $::env(SRAM_DIR)
-set ram RM_IHPSG13_1P_256x32_c2_bm_bist
+# RAMs of the level: the kit's 256 x 32 unless SYNTH_RAMS names others
+set rams RM_IHPSG13_1P_256x32_c2_bm_bist
+if {[info exists ::env(SYNTH_RAMS)] && $::env(SYNTH_RAMS) ne ""} {
+    set rams $::env(SYNTH_RAMS)
+}
 
 set_thread_count $::env(THREADS)
 
 # libraries, slow corner first so that it sets the units
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram/lib/${ram}_slow_1p08V_125C.lib
+foreach ram $rams { read_liberty $sram/lib/${ram}_slow_1p08V_125C.lib }
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $sram/lef/$ram.lef
+foreach ram $rams { read_lef $sram/lef/$ram.lef }
 
 # cells kept out of the netlist
 # Scan flops come in by the swap after the floorplan, and the clock gates and muxes only through the
@@ -28,6 +32,9 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 set options {}
 foreach name $::env(SYNTH_BLACKBOX) { lappend options -blackbox $name }
 foreach parameter $::env(SYNTH_PARAMETERS) { lappend options -parameter $parameter }
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach name $::env(SYNTH_DEFINES) { lappend options -define $name }
+}
 read_rtl -top $top {*}$options {*}$::env(SYNTH_FILES)
 
 # registers as written
