@@ -19,6 +19,7 @@
     "rtl/channel/iqc_product_pair.sv",
     "rtl/channel/iqc_wl_fir.sv",
     "rtl/channel/iqc_write_buffer.sv",
+    "rtl/capture_256/iqc_capture_ram.sv",
     "rtl/top/cal_sequencer.sv",
     "rtl/top/capture.sv",
     "rtl/top/coef_arbiter.sv",

@@ -8,7 +8,7 @@ TOP := $(BUILD)/mwanza_iqc
 
 LIB_RTL ?= $(sort $(wildcard rtl/lib/*.sv))
 CHANNEL_RTL ?= $(LIB_RTL) $(sort $(wildcard rtl/channel/*.sv))
-TOP_RTL ?= $(CHANNEL_RTL) $(sort $(wildcard rtl/top/*.sv))
+TOP_RTL ?= $(CHANNEL_RTL) $(sort $(wildcard rtl/capture_256/*.sv rtl/top/*.sv))
 
 FLOW_COMMON := flow/load.tcl flow/block.tcl flow/tracks.tcl flow/constraints.tcl flow/scale_rules.py $(LAYOUT_HOOKS) flow/block_diodes.tcl \
 	flow/spares.tcl flow/decap.tcl

@@ -4,7 +4,8 @@
 // address. After the capture the correlator streams the corrected words out, and outside a run the
 // ring reads single words. Every RAM output is registered at its pins before any mux.
 module capture #(
-  parameter int IMAGE_TAPS = iqc_config_pkg::IMAGE_TAPS
+  parameter int IMAGE_TAPS    = iqc_config_pkg::IMAGE_TAPS,
+  parameter int CAPTURE_DEPTH = 256
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -176,7 +177,7 @@ module capture #(
   end
 
   // RAMs
-  iqc_sram_256x32 u_ram_raw0 (
+  iqc_capture_ram u_ram_raw0 (
     .clk       (clk),
     .test_mode (test_mode),
     .select    (raw_select[0]),
@@ -186,7 +187,7 @@ module capture #(
     .rdata     (raw_rdata[0])
   );
 
-  iqc_sram_256x32 u_ram_raw1 (
+  iqc_capture_ram u_ram_raw1 (
     .clk       (clk),
     .test_mode (test_mode),
     .select    (raw_select[1]),
@@ -196,7 +197,7 @@ module capture #(
     .rdata     (raw_rdata[1])
   );
 
-  iqc_sram_256x32 u_ram_raw2 (
+  iqc_capture_ram u_ram_raw2 (
     .clk       (clk),
     .test_mode (test_mode),
     .select    (raw_select[2]),
@@ -206,7 +207,7 @@ module capture #(
     .rdata     (raw_rdata[2])
   );
 
-  iqc_sram_256x32 u_ram_raw3 (
+  iqc_capture_ram u_ram_raw3 (
     .clk       (clk),
     .test_mode (test_mode),
     .select    (raw_select[3]),
@@ -216,7 +217,7 @@ module capture #(
     .rdata     (raw_rdata[3])
   );
 
-  iqc_sram_256x32 u_ram_cor0 (
+  iqc_capture_ram u_ram_cor0 (
     .clk       (clk),
     .test_mode (test_mode),
     .select    (corrected_select[0]),
@@ -226,7 +227,7 @@ module capture #(
     .rdata     (corrected_rdata[0])
   );
 
-  iqc_sram_256x32 u_ram_cor1 (
+  iqc_capture_ram u_ram_cor1 (
     .clk       (clk),
     .test_mode (test_mode),
     .select    (corrected_select[1]),
@@ -236,7 +237,7 @@ module capture #(
     .rdata     (corrected_rdata[1])
   );
 
-  iqc_sram_256x32 u_ram_cor2 (
+  iqc_capture_ram u_ram_cor2 (
     .clk       (clk),
     .test_mode (test_mode),
     .select    (corrected_select[2]),
@@ -246,7 +247,7 @@ module capture #(
     .rdata     (corrected_rdata[2])
   );
 
-  iqc_sram_256x32 u_ram_cor3 (
+  iqc_capture_ram u_ram_cor3 (
     .clk       (clk),
     .test_mode (test_mode),
     .select    (corrected_select[3]),

@@ -1,6 +1,14 @@
 // Mwanza-IQC top, with four channel partitions under a strip of calibration, capture, ring and egress logic
+// The deep-capture derivative is the same source with 512-word capture RAMs, built with MWANZA_IQC_DEEP.
+`ifdef MWANZA_IQC_DEEP
+module mwanza_iqc_deep #(
+  parameter int IMAGE_TAPS    = iqc_config_pkg::IMAGE_TAPS,
+  parameter int CAPTURE_DEPTH = 512
+`else
 module mwanza_iqc #(
-  parameter int IMAGE_TAPS = iqc_config_pkg::IMAGE_TAPS
+  parameter int IMAGE_TAPS    = iqc_config_pkg::IMAGE_TAPS,
+  parameter int CAPTURE_DEPTH = 256
+`endif
 ) (
   input  logic        clk_dsp,
   input  logic        clk_ring,
@@ -633,7 +641,8 @@ module mwanza_iqc #(
   );
 
   capture #(
-    .IMAGE_TAPS (IMAGE_TAPS)
+    .IMAGE_TAPS    (IMAGE_TAPS),
+    .CAPTURE_DEPTH (CAPTURE_DEPTH)
   ) u_capture (
     .clk               (clk_capture),
     .rst_n             (dsp_rst_n),
