@@ -28,7 +28,7 @@ BLOCK_SPEFS = $(addprefix --partition-spef ,$(wildcard $(BUILD)/iqc_channel/$(FI
 
 # sources of the simulations
 CHECK_RTL ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/channel/*.sv)) \
-	$(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard sim/models/*.sv))
+	$(sort $(wildcard rtl/capture_256/*.sv rtl/top/*.sv)) $(sort $(wildcard sim/models/*.sv))
 CHECK_BENCH ?= tb/iqc_tb_pkg.sv tb/mwanza_iqc_tb.sv
 
 # checks that run only under make signoff or make handoff

@@ -8,7 +8,7 @@ TB_PERIOD_NS ?= 6.667
 TB_BENCH := tb/iqc_tb_pkg.sv tb/mwanza_iqc_tb.sv
 TB_RTL := rtl/lib/iqc_config_pkg.sv \
 	$(filter-out rtl/lib/iqc_config_pkg.sv,$(sort $(wildcard rtl/lib/*.sv))) \
-	$(sort $(wildcard rtl/channel/*.sv)) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard sim/models/*.sv))
+	$(sort $(wildcard rtl/channel/*.sv)) $(sort $(wildcard rtl/capture_256/*.sv rtl/top/*.sv)) $(sort $(wildcard sim/models/*.sv))
 TB_RAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 TB_RAM := $(TB_RAM_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(TB_RAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
