@@ -25,6 +25,9 @@ all: flow
 # Data slews of the routed levels
 -include flow/slew.mk
 
+# Release 2.1's files that the partition and base top keep
+-include flow/digests.mk
+
 # Trial layout of the faster grade
 -include flow/grade.mk
 
