@@ -1,8 +1,9 @@
-// Each channel has a raw and a corrected capture RAM of 256 words, written in the same cycles.
-// The raw RAM at address n takes the ADC sample applied n cycles after the tone_sync cycle, and the
-// corrected RAM takes the output that carries the same sample 20 + D cycles later, at the same
-// address. After the capture the correlator streams the corrected words out, and outside a run the
-// ring reads single words. Every RAM output is registered at its pins before any mux.
+// Each channel has a raw and a corrected capture RAM of CAPTURE_DEPTH words, written in the same
+// cycles. The raw RAM at address n takes the ADC sample applied n cycles after the tone_sync cycle,
+// and the corrected RAM takes the output that carries the same sample 20 + D cycles later, at the
+// same address. After the capture the correlator streams the corrected words out, and outside a run
+// the ring reads single words. Every RAM output is registered at its pins before any mux, on the edge
+// after a read for 256 words and on the second edge after it for 512, whose access time is longer.
 module capture #(
   parameter int IMAGE_TAPS    = iqc_config_pkg::IMAGE_TAPS,
   parameter int CAPTURE_DEPTH = 256
@@ -25,31 +26,38 @@ module capture #(
   output logic [3:0]       all_valid,
   input  logic             stream_request,
   input  logic [3:0]       stream_channel,
-  input  logic [7:0]       stream_address,
+  input  logic [$clog2(CAPTURE_DEPTH)-1:0] stream_address,
   output logic [27:0]      stream_word,
   input  logic             ring_read_open,
   input  logic [2:0]       ring_select,
   input  logic [7:0]       ring_pick,
-  input  logic [7:0]       ring_address,
+  input  logic [$clog2(CAPTURE_DEPTH)-1:0] ring_address,
   output logic             ring_read_done,
   output logic [31:0]      ring_read_data
 );
 
   // Capture registers on both sides sit one cycle behind the partition ports, so the corrected
   // side trails the raw side by the latency less the partition's input and transport registers.
-  localparam int          CENTRE = (IMAGE_TAPS - 1) / 2;
-  localparam logic [8:0]  LAG    = 9'(18 + CENTRE);
-  localparam logic [8:0]  LAST   = LAG + 9'd255;
+  localparam int ADDRESS_WIDTH = $clog2(CAPTURE_DEPTH);
+  localparam int COUNT_WIDTH   = ADDRESS_WIDTH + 1;
+  localparam int CENTRE        = (IMAGE_TAPS - 1) / 2;
 
-  logic             capturing;
-  logic [8:0]       capture_count;
-  logic [8:0]       next_count;
-  logic             next_active;
-  logic [7:0]       corrected_offset;
-  logic             raw_capture;
-  logic             corrected_capture;
-  logic [2:0]       ring_stage;
-  logic             ring_issue;
+  localparam logic [COUNT_WIDTH-1:0] LAG  = COUNT_WIDTH'(18 + CENTRE);
+  localparam logic [COUNT_WIDTH-1:0] LAST = LAG + COUNT_WIDTH'(CAPTURE_DEPTH - 1);
+
+  // The 512-word RAM's output settles only in the second cycle after a read.
+  localparam bit TWO_CYCLE_READ = CAPTURE_DEPTH > 256;
+  localparam int RING_STAGES    = TWO_CYCLE_READ ? 4 : 3;
+
+  logic                     capturing;
+  logic [COUNT_WIDTH-1:0]   capture_count;
+  logic [COUNT_WIDTH-1:0]   next_count;
+  logic                     next_active;
+  logic [ADDRESS_WIDTH-1:0] corrected_offset;
+  logic                     raw_capture;
+  logic                     corrected_capture;
+  logic [RING_STAGES-1:0]   ring_stage;
+  logic                     ring_issue;
 
   logic [3:0][24:0] raw_data;
   logic [3:0][28:0] corrected_data;
@@ -58,11 +66,15 @@ module capture #(
   logic [3:0]       corrected_select;
   logic [3:0]       raw_write;
   logic [3:0]       corrected_write;
-  logic [7:0]       raw_address;
-  logic [7:0]       corrected_address;
+  logic [ADDRESS_WIDTH-1:0] raw_address;
+  logic [ADDRESS_WIDTH-1:0] corrected_address;
 
+  logic [3:0]       raw_waiting;
+  logic [3:0]       corrected_waiting;
   logic [3:0]       raw_returning;
   logic [3:0]       corrected_returning;
+  logic [3:0]       raw_load;
+  logic [3:0]       corrected_load;
   logic [3:0][31:0] raw_rdata;
   logic [3:0][31:0] corrected_rdata;
   logic [3:0][24:0] raw_held;
@@ -72,10 +84,10 @@ module capture #(
   logic [27:0]      stream_picked;
 
   // capture sequence
-  assign next_count        = start ? 9'd0 : capture_count + 9'd1;
+  assign next_count        = start ? '0 : capture_count + COUNT_WIDTH'(1);
   assign next_active       = (start | (capturing & (capture_count != LAST))) & ~stop;
-  assign corrected_offset  = 8'(next_count - LAG);
-  assign raw_capture       = next_active & (next_count < 9'd256);
+  assign corrected_offset  = ADDRESS_WIDTH'(next_count - LAG);
+  assign raw_capture       = next_active & (next_count < COUNT_WIDTH'(CAPTURE_DEPTH));
   assign corrected_capture = next_active & (next_count >= LAG) & (next_count <= LAST);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -116,14 +128,14 @@ module capture #(
   end
 
   // ring read
-  assign ring_issue     = ring_read_open & (ring_stage == 3'd0);
-  assign ring_read_done = ring_stage[2];
+  assign ring_issue     = ring_read_open & (ring_stage == '0);
+  assign ring_read_done = ring_stage[RING_STAGES-1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ring_stage <= 3'd0;
+      ring_stage <= '0;
     end else begin
-      ring_stage <= {ring_stage[1:0], ring_issue};
+      ring_stage <= {ring_stage[RING_STAGES-2:0], ring_issue};
     end
   end
 
@@ -157,7 +169,7 @@ module capture #(
         end
       end
       if (raw_capture) begin
-        raw_address <= next_count[7:0];
+        raw_address <= next_count[ADDRESS_WIDTH-1:0];
       end else begin
         raw_address <= ring_address;
       end
@@ -171,10 +183,29 @@ module capture #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    raw_returning       <= raw_select & ~raw_write;
-    corrected_returning <= corrected_select & ~corrected_write;
+  // read returns
+  // With the two-cycle read a read waits one cycle before its output register loads.
+  if (TWO_CYCLE_READ) begin : g_read_wait
+    always_ff @(posedge clk) begin
+      raw_waiting       <= raw_select & ~raw_write;
+      corrected_waiting <= corrected_select & ~corrected_write;
+    end
+  end else begin : g_read_now
+    assign raw_waiting       = raw_select & ~raw_write;
+    assign corrected_waiting = corrected_select & ~corrected_write;
   end
+
+  always_ff @(posedge clk) begin
+    raw_returning       <= raw_waiting;
+    corrected_returning <= corrected_waiting;
+  end
+
+  // Each output register's gate opens for a returning read. With one-cycle reads it also opens in
+  // reset, like every other gate. With the two-cycle read it must not, since a reset in the middle
+  // of a read would then load the register while the RAM output still moves, and these registers
+  // have no reset to gain from it.
+  assign raw_load       = TWO_CYCLE_READ ? raw_returning : raw_returning | {4{~rst_n}};
+  assign corrected_load = TWO_CYCLE_READ ? corrected_returning : corrected_returning | {4{~rst_n}};
 
   // RAMs
   iqc_capture_ram u_ram_raw0 (
@@ -267,14 +298,14 @@ module capture #(
 
     iqc_clock_gate u_leaf_raw (
       .clk         (clk),
-      .enable      (raw_returning[channel] | ~rst_n),
+      .enable      (raw_load[channel]),
       .test_enable (scan_en),
       .gated_clk   (clk_raw)
     );
 
     iqc_clock_gate u_leaf_corrected (
       .clk         (clk),
-      .enable      (corrected_returning[channel] | ~rst_n),
+      .enable      (corrected_load[channel]),
       .test_enable (scan_en),
       .gated_clk   (clk_corrected)
     );
