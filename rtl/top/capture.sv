@@ -345,4 +345,40 @@ module capture #(
     end
   end
 
+  // two-cycle read rule
+  // A read at edge k is followed by no access at k + 1, and the output register loads at k + 2
+  // and at no other edge, which the multicycle path from each RAM's clock pin relies on. The check
+  // starts on the third edge after the first control reset, once the registers no longer hold their
+  // power-up values, and stays on through later resets.
+  if (TWO_CYCLE_READ) begin : g_access_rule
+    logic [1:0] rule_edges = 2'd0;
+    logic [7:0] reading;
+    logic [7:0] accessing;
+    logic [7:0] loading;
+
+    assign reading   = {corrected_select & ~corrected_write, raw_select & ~raw_write} & {8{~test_mode}};
+    assign accessing = {corrected_select, raw_select} & {8{~test_mode}};
+    assign loading   = {corrected_load, raw_load};
+
+    always_ff @(posedge clk) begin
+      if ((!ram_rst_n || rule_edges != 2'd0) && rule_edges != 2'd3) begin
+        rule_edges <= rule_edges + 2'd1;
+      end
+    end
+
+    for (genvar ram = 0; ram < 8; ram++) begin : g_ram
+      assert property (@(posedge clk) disable iff (rule_edges != 2'd3 || test_mode)
+                       $past(reading[ram]) |-> !accessing[ram])
+        else $error("capture RAM %0d takes an access on the edge after a read", ram);
+
+      assert property (@(posedge clk) disable iff (rule_edges != 2'd3 || test_mode)
+                       loading[ram] |-> $past(reading[ram], 2))
+        else $error("capture RAM %0d output register loads without a read two edges before", ram);
+
+      assert property (@(posedge clk) disable iff (rule_edges != 2'd3 || test_mode)
+                       $past(reading[ram], 2) && $past(rst_n) && rst_n |-> loading[ram])
+        else $error("capture RAM %0d output register misses the read of two edges before", ram);
+    end
+  end
+
 endmodule
