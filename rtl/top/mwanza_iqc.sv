@@ -54,6 +54,8 @@ module mwanza_iqc #(
   output logic        ring_out_valid
 );
 
+  localparam int CAPTURE_ADDRESS_WIDTH = $clog2(CAPTURE_DEPTH);
+
   // clocks and resets
   logic             clk_dsp_root;
   logic             clk_ring_root;
@@ -141,7 +143,7 @@ module mwanza_iqc #(
   logic             capture_done;
   logic [3:0]       capture_valid;
   logic             stream_request;
-  logic [7:0]       stream_address;
+  logic [CAPTURE_ADDRESS_WIDTH-1:0] stream_address;
   logic [27:0]      stream_word;
   logic             phase_restart;
   logic             phase_advance;
@@ -684,7 +686,9 @@ module mwanza_iqc #(
     .cosine     (cosine)
   );
 
-  correlator u_correlator (
+  correlator #(
+    .CAPTURE_DEPTH (CAPTURE_DEPTH)
+  ) u_correlator (
     .clk            (clk_calib),
     .rst_n          (dsp_rst_n),
     .scan_en        (scan_en),
