@@ -131,7 +131,7 @@ module mwanza_iqc #(
   logic             capture_read_open;
   logic [2:0]       capture_select;
   logic [7:0]       capture_pick;
-  logic [7:0]       capture_address;
+  logic [CAPTURE_ADDRESS_WIDTH-1:0] capture_address;
   logic             capture_read_done;
   logic [31:0]      capture_read_data;
 
@@ -447,7 +447,8 @@ module mwanza_iqc #(
   );
 
   regfile #(
-    .IMAGE_TAPS (IMAGE_TAPS)
+    .IMAGE_TAPS    (IMAGE_TAPS),
+    .CAPTURE_DEPTH (CAPTURE_DEPTH)
   ) u_regfile (
     .clk               (clk_control),
     .rst_n             (dsp_rst_n),

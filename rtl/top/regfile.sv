@@ -5,7 +5,8 @@
 // the crossing takes them, while a COEF_CMD write waits for the partition's acknowledge and a read
 // of CAP_DATA at 0x00E4 for the capture RAM. Groups that load rarely sit behind their own leaf gates.
 module regfile #(
-  parameter int IMAGE_TAPS = iqc_config_pkg::IMAGE_TAPS
+  parameter int IMAGE_TAPS    = iqc_config_pkg::IMAGE_TAPS,
+  parameter int CAPTURE_DEPTH = 256
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -45,7 +46,7 @@ module regfile #(
   output logic             capture_read_open,
   output logic [2:0]       capture_select,
   output logic [7:0]       capture_pick,
-  output logic [7:0]       capture_address,
+  output logic [$clog2(CAPTURE_DEPTH)-1:0] capture_address,
   input  logic             capture_read_done,
   input  logic [31:0]      capture_read_data
 );
@@ -58,6 +59,8 @@ module regfile #(
   localparam logic [1:0] STATUS_ERROR = 2'd3;
 
   localparam logic [4:0] LMS_SHIFT_RESET = 5'd14;
+
+  localparam bit CAPTURE_ADDRESS_HIGH = CAPTURE_DEPTH > 256;
 
   logic [3:0][5:0] band;
   logic [63:0]     coef_data;
@@ -108,6 +111,7 @@ module regfile #(
   (* keep *) logic [7:0] correlation_rdata;
   (* keep *) logic [7:0] capture_rdata;
   (* keep *) logic [7:0] global_rdata;
+  logic [7:0]            capture_address_high_rdata;
 
   logic            coef_refused;
   logic            capture_refused;
@@ -157,7 +161,7 @@ module regfile #(
   );
 
   always_ff @(posedge clk_select) begin
-    mapped            <= request_mapped;
+    mapped            <= request_mapped | (CAPTURE_ADDRESS_HIGH && request_address == 16'h00E2);
     plain_access      <= request_write ? (request_address != 16'h0089) : (request_address != 16'h00E4);
     coef_command      <= request_write && request_address == 16'h0089;
     capture_command   <= !request_write && request_address == 16'h00E4;
@@ -243,8 +247,9 @@ module regfile #(
                  | ({8{cal_ctrl_read_select}} & {4'h0, cal_mask})
                  | ({8{cal_status_read_select}} & {cal_skipped, 1'b0, cal_aborted, cal_done, cal_busy})
                  | ({8{lms_shift_read_select}} & {3'd0, lms_shift})
-                 | ({8{capture_address_read_select}} & capture_address)
-                 | ({8{capture_select_read_select}} & {5'd0, capture_select});
+                 | ({8{capture_address_read_select}} & capture_address[7:0])
+                 | ({8{capture_select_read_select}} & {5'd0, capture_select})
+                 | capture_address_high_rdata;
     for (int index = 0; index < 8; index++) begin
       global_rdata = global_rdata | ({8{coef_data_read_select[index]}} & coef_data[8 * index +: 8]);
     end
@@ -527,10 +532,33 @@ module regfile #(
 
   always_ff @(posedge clk_capture_address or negedge rst_n) begin
     if (!rst_n) begin
-      capture_address <= 8'h00;
+      capture_address[7:0] <= 8'h00;
     end else begin
-      capture_address <= access_wdata;
+      capture_address[7:0] <= access_wdata;
     end
+  end
+
+  // CAP_ADDR_HI, the capture address's bit 8, mapped with 512-word capture RAMs alone
+  if (CAPTURE_ADDRESS_HIGH) begin : g_capture_address_high
+    logic read_select;
+    logic write_select;
+
+    always_ff @(posedge clk_select) begin
+      read_select  <= request_address == 16'h00E2;
+      write_select <= request_write && request_address == 16'h00E2;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        capture_address[8] <= 1'b0;
+      end else if (access_start && write_select) begin
+        capture_address[8] <= access_wdata[0];
+      end
+    end
+
+    assign capture_address_high_rdata = {7'd0, read_select & capture_address[8]};
+  end else begin : g_capture_address_byte
+    assign capture_address_high_rdata = 8'h00;
   end
 
   iqc_clock_gate u_leaf_capture_data (
