@@ -73,8 +73,6 @@ module capture #(
   logic [3:0]       corrected_waiting;
   logic [3:0]       raw_returning;
   logic [3:0]       corrected_returning;
-  logic [3:0]       raw_load;
-  logic [3:0]       corrected_load;
   logic [3:0][31:0] raw_rdata;
   logic [3:0][31:0] corrected_rdata;
   logic [3:0][24:0] raw_held;
@@ -200,13 +198,6 @@ module capture #(
     corrected_returning <= corrected_waiting;
   end
 
-  // Each output register's gate opens for a returning read. With one-cycle reads it also opens in
-  // reset, like every other gate. With the two-cycle read it must not, since a reset in the middle
-  // of a read would then load the register while the RAM output still moves, and these registers
-  // have no reset to gain from it.
-  assign raw_load       = TWO_CYCLE_READ ? raw_returning : raw_returning | {4{~rst_n}};
-  assign corrected_load = TWO_CYCLE_READ ? corrected_returning : corrected_returning | {4{~rst_n}};
-
   // RAMs
   iqc_capture_ram u_ram_raw0 (
     .clk       (clk),
@@ -289,7 +280,10 @@ module capture #(
   );
 
   // output registers at the RAM pins
-  // Only the bits that a capture writes are kept. The others are always written as 0.
+  // Only the bits that a capture writes are kept. The others are always written as 0. Each gate
+  // opens for a returning read, and with one-cycle reads also in reset, like every other gate. With
+  // the two-cycle read it must not open in reset, since a reset in the middle of a read would then
+  // load the register while the RAM output still moves, and these registers have no reset anyway.
   for (genvar channel = 0; channel < 4; channel++) begin : g_held
     logic        clk_raw;
     logic        clk_corrected;
@@ -298,14 +292,14 @@ module capture #(
 
     iqc_clock_gate u_leaf_raw (
       .clk         (clk),
-      .enable      (raw_load[channel]),
+      .enable      (TWO_CYCLE_READ ? raw_returning[channel] : raw_returning[channel] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (clk_raw)
     );
 
     iqc_clock_gate u_leaf_corrected (
       .clk         (clk),
-      .enable      (corrected_load[channel]),
+      .enable      (TWO_CYCLE_READ ? corrected_returning[channel] : corrected_returning[channel] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (clk_corrected)
     );
@@ -352,13 +346,6 @@ module capture #(
   // power-up values, and stays on through later resets.
   if (TWO_CYCLE_READ) begin : g_access_rule
     logic [1:0] rule_edges = 2'd0;
-    logic [7:0] reading;
-    logic [7:0] accessing;
-    logic [7:0] loading;
-
-    assign reading   = {corrected_select & ~corrected_write, raw_select & ~raw_write} & {8{~test_mode}};
-    assign accessing = {corrected_select, raw_select} & {8{~test_mode}};
-    assign loading   = {corrected_load, raw_load};
 
     always_ff @(posedge clk) begin
       if ((!ram_rst_n || rule_edges != 2'd0) && rule_edges != 2'd3) begin
@@ -366,18 +353,37 @@ module capture #(
       end
     end
 
+    // RAMs are numbered as CAP_SEL numbers them, and a load is the enable at the output register's
+    // gate. The checks read the nets as they stood before the edge, as the RAM and the gate do.
     for (genvar ram = 0; ram < 8; ram++) begin : g_ram
-      assert property (@(posedge clk) disable iff (rule_edges != 2'd3 || test_mode)
-                       $past(reading[ram]) |-> !accessing[ram])
-        else $error("capture RAM %0d takes an access on the edge after a read", ram);
+      logic       accessing;
+      logic       reading;
+      logic       loading;
+      logic [1:0] read_before;
+      logic       reset_before;
 
-      assert property (@(posedge clk) disable iff (rule_edges != 2'd3 || test_mode)
-                       loading[ram] |-> $past(reading[ram], 2))
-        else $error("capture RAM %0d output register loads without a read two edges before", ram);
+      if (ram % 2 == 0) begin : g_raw
+        assign accessing = raw_select[ram / 2] & ~test_mode;
+        assign reading   = accessing & ~raw_write[ram / 2];
+        assign loading   = g_held[ram / 2].u_leaf_raw.enable;
+      end else begin : g_corrected
+        assign accessing = corrected_select[ram / 2] & ~test_mode;
+        assign reading   = accessing & ~corrected_write[ram / 2];
+        assign loading   = g_held[ram / 2].u_leaf_corrected.enable;
+      end
 
-      assert property (@(posedge clk) disable iff (rule_edges != 2'd3 || test_mode)
-                       $past(reading[ram], 2) && $past(rst_n) && rst_n |-> loading[ram])
-        else $error("capture RAM %0d output register misses the read of two edges before", ram);
+      always_ff @(posedge clk) begin
+        read_before  <= {read_before[0], reading};
+        reset_before <= ~rst_n;
+        if (rule_edges == 2'd3 && !test_mode) begin
+          assert (!(read_before[0] && accessing))
+            else $error("capture RAM %0d takes an access on the edge after a read", ram);
+          assert (!loading || read_before[1])
+            else $error("capture RAM %0d output register loads without a read two edges before", ram);
+          assert (!read_before[1] || loading || reset_before || !rst_n)
+            else $error("capture RAM %0d output register misses the read of two edges before", ram);
+        end
+      end
     end
   end
 
