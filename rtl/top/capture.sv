@@ -36,14 +36,14 @@ module capture #(
   output logic [31:0]      ring_read_data
 );
 
-  // Capture registers on both sides sit one cycle behind the partition ports, so the corrected
-  // side trails the raw side by the latency less the partition's input and transport registers.
   localparam int ADDRESS_WIDTH = $clog2(CAPTURE_DEPTH);
   localparam int COUNT_WIDTH   = ADDRESS_WIDTH + 1;
-  localparam int CENTRE        = (IMAGE_TAPS - 1) / 2;
 
-  localparam logic [COUNT_WIDTH-1:0] LAG  = COUNT_WIDTH'(18 + CENTRE);
-  localparam logic [COUNT_WIDTH-1:0] LAST = LAG + COUNT_WIDTH'(CAPTURE_DEPTH - 1);
+  // Capture registers on both sides sit one cycle behind the partition ports, so the corrected
+  // side trails the raw side by the latency less the partition's input and transport registers.
+  localparam int                     CENTRE = (IMAGE_TAPS - 1) / 2;
+  localparam logic [COUNT_WIDTH-1:0] LAG    = COUNT_WIDTH'(18 + CENTRE);
+  localparam logic [COUNT_WIDTH-1:0] LAST   = LAG + COUNT_WIDTH'(CAPTURE_DEPTH - 1);
 
   // The 512-word RAM's output settles only in the second cycle after a read.
   localparam bit TWO_CYCLE_READ = CAPTURE_DEPTH > 256;
