@@ -20,9 +20,11 @@ PORT_REGISTERS = 18
 # Samples between the input register and the FIR that still name a set
 IN_FLIGHT = 12
 
-CAPTURE_WORDS = 256
+# Capture words per channel and kind: mwanza_iqc and mwanza_iqc_deep
+CAPTURE_DEPTHS = (256, 512)
+DEFAULT_CAPTURE_DEPTH = 256
 NCO_AMPLITUDE = 2047
-DEFAULT_LMS_SHIFT = 16
+DEFAULT_LMS_SHIFT = 14
 
 
 # Rounding and saturation
@@ -369,8 +371,15 @@ def nco_tone(address, tone_inc):
 
 # Correlator and LMS
 
-def correlate(corrected, tone_inc):
-    """Return (D, I) for the corrected samples (yr, yi) of one capture."""
+def correlation_shift(depth=DEFAULT_CAPTURE_DEPTH):
+    """The rounding shift of the results, so that both depths give sum / (depth * 2**10)."""
+    if depth not in CAPTURE_DEPTHS:
+        raise ValueError(f"capture depth {depth} is not one of {CAPTURE_DEPTHS}")
+    return 10 + depth.bit_length() - 1
+
+
+def correlation_sums(corrected, tone_inc):
+    """Return the exact sums (Dacc, Iacc) over the corrected samples (yr, yi) of one capture."""
     desired = [0, 0]
     image = [0, 0]
     for address, sample in enumerate(corrected):
@@ -381,9 +390,18 @@ def correlate(corrected, tone_inc):
         product = complex_multiply(sample, tone)
         image[0] += product[0]
         image[1] += product[1]
+    return tuple(desired), tuple(image)
+
+
+def correlate(corrected, tone_inc, depth=DEFAULT_CAPTURE_DEPTH):
+    """Return (D, I) for the corrected samples (yr, yi) of one capture."""
+    shift = correlation_shift(depth)
+    if len(corrected) != depth:
+        raise ValueError(f"a capture of depth {depth} holds {len(corrected)} words")
+    desired, image = correlation_sums(corrected, tone_inc)
 
     def result(value):
-        return tuple(sat(rnd(part, 18), 16) for part in value)
+        return tuple(sat(rnd(part, shift), 16) for part in value)
 
     return result(desired), result(image)
 

@@ -349,18 +349,71 @@ class Nco(unittest.TestCase):
         self.assertEqual(model.nco_phase(3, 0x8001), 0x8003)
 
 
+def worst_case_capture(depth, tone_inc):
+    """Corrected words at full scale whose signs follow the tone, the largest |Dacc| for it."""
+    words = []
+    for address in range(depth):
+        cosine, sine = model.nco_tone(address, tone_inc)
+        words.append((8191 if cosine >= 0 else -8191, 8191 if sine >= 0 else -8191))
+    return words
+
+
+def fits_signed(value, bits):
+    return -2 ** (bits - 1) <= value < 2 ** (bits - 1)
+
+
 class Calibration(unittest.TestCase):
     def test_correlator_separates_tone_and_image(self):
         tone_inc = 20 * 256
-        pure = [model.nco_tone(n, tone_inc) for n in range(256)]
-        desired, image = model.correlate(pure, tone_inc)
-        self.assertEqual(image, (0, 0))
-        self.assertEqual(desired, (model.rnd(sum(c * c + s * s for c, s in pure), 18), 0))
+        for depth, shift in ((256, 18), (512, 19)):
+            with self.subTest(depth=depth):
+                pure = [model.nco_tone(n, tone_inc) for n in range(depth)]
+                desired, image = model.correlate(pure, tone_inc, depth)
+                self.assertEqual(image, (0, 0))
+                self.assertEqual(desired, (model.rnd(sum(c * c + s * s for c, s in pure), shift), 0))
 
-        mirrored = [(c, -s) for c, s in pure]
-        desired, image = model.correlate(mirrored, tone_inc)
-        self.assertEqual(desired, (0, 0))
-        self.assertGreater(image[0], 4000)
+                mirrored = [(c, -s) for c, s in pure]
+                desired, image = model.correlate(mirrored, tone_inc, depth)
+                self.assertEqual(desired, (0, 0))
+                self.assertGreater(image[0], 4000)
+
+    def test_depth_sets_the_result_shift(self):
+        self.assertEqual(model.correlation_shift(256), 18)
+        self.assertEqual(model.correlation_shift(512), 19)
+        self.assertEqual(model.correlation_shift(), 18)
+        with self.assertRaises(ValueError):
+            model.correlation_shift(384)
+        with self.assertRaises(ValueError):
+            model.correlate([(0, 0)] * 256, 0x1400, depth=512)
+
+    def test_both_depths_keep_the_scale(self):
+        # D and I are the sum over the capture divided by depth * 2**10 in both tops
+        generator = random.Random(5)
+        for tone_inc in (0x1400, 0x3700):
+            words = [(generator.randint(-8191, 8191), generator.randint(-8191, 8191))
+                     for _ in range(256)]
+            self.assertEqual(model.correlate(words * 2, tone_inc, depth=512),
+                             model.correlate(words, tone_inc, depth=256))
+
+        for tone_inc in (0x1400, 0x2555, 0x0A01):
+            pure = [model.nco_tone(n, tone_inc) for n in range(512)]
+            base, _ = model.correlate(pure[:256], tone_inc, depth=256)
+            deep, _ = model.correlate(pure, tone_inc, depth=512)
+            self.assertLessEqual(abs(deep[0] - base[0]), 2, (tone_inc, base, deep))
+
+    def test_sum_widths(self):
+        # Dacc and Iacc are 34 bits over 256 words and 35 bits over 512
+        for tone_inc in (0x1400, 0x2000, 0x0A01):
+            for depth, bits in ((256, 34), (512, 35)):
+                with self.subTest(tone_inc=tone_inc, depth=depth):
+                    words = worst_case_capture(depth, tone_inc)
+                    desired, image = model.correlation_sums(words, tone_inc)
+                    for part in desired + image:
+                        self.assertTrue(fits_signed(part, bits), part)
+                    negated, _ = model.correlation_sums([(-i, -q) for i, q in words], tone_inc)
+                    self.assertTrue(fits_signed(negated[0], bits), negated[0])
+            deep, _ = model.correlation_sums(worst_case_capture(512, tone_inc), tone_inc)
+            self.assertFalse(fits_signed(deep[0], 34), deep[0])
 
     def test_update_touches_only_the_centre_tap(self):
         coef = random_set(21)
@@ -379,32 +432,46 @@ class Calibration(unittest.TestCase):
         self.assertEqual(updated.taps[2][0], -32768)
 
     def test_runs_lower_the_image(self):
-        samples = calibration.imbalanced_tone(512, 20, 1024, gain=1.03, phase_degrees=2.0)
-        coef = model.CoefSet()
-        rejection = []
-        for _ in range(4):
-            coef, _, _, measured = calibration.calibration_run(samples, coef, 20, 13, 5)
-            rejection.append(measured)
-        self.assertTrue(all(b > a + 3 for a, b in zip(rejection, rejection[1:])), rejection)
-        self.assertGreater(rejection[-1], 50)
+        for depth in model.CAPTURE_DEPTHS:
+            with self.subTest(depth=depth):
+                samples = calibration.imbalanced_tone(2 * depth, 20, 1024, gain=1.03,
+                                                      phase_degrees=2.0)
+                coef = model.CoefSet()
+                rejection = []
+                for _ in range(4):
+                    coef, _, _, measured = calibration.calibration_run(samples, coef, 20, 13, 5,
+                                                                       depth=depth)
+                    rejection.append(measured)
+                self.assertTrue(all(b > a + 3 for a, b in zip(rejection, rejection[1:])),
+                                rejection)
+                self.assertGreater(rejection[-1], 50)
 
     def test_skewed_tone_converges(self):
-        samples = calibration.imbalanced_tone(512, 37, 1500, gain=0.97, phase_degrees=-4.0)
-        coef = model.CoefSet(mu=-1200)
-        rejection = []
-        for _ in range(3):
-            coef, _, _, measured = calibration.calibration_run(samples, coef, 37, 13, 5)
-            rejection.append(measured)
-        self.assertGreater(rejection[1], rejection[0] + 20, rejection)
-        self.assertGreater(rejection[2], rejection[1] + 20, rejection)
+        for depth in model.CAPTURE_DEPTHS:
+            with self.subTest(depth=depth):
+                samples = calibration.imbalanced_tone(2 * depth, 37, 1500, gain=0.97,
+                                                      phase_degrees=-4.0)
+                coef = model.CoefSet(mu=-1200)
+                rejection = []
+                for _ in range(3):
+                    coef, _, _, measured = calibration.calibration_run(samples, coef, 37, 13, 5,
+                                                                       depth=depth)
+                    rejection.append(measured)
+                self.assertGreater(rejection[1], rejection[0] + 20, rejection)
+                self.assertGreater(rejection[2], rejection[1] + 20, rejection)
 
     def test_loop_gain(self):
-        # Each run scales the image by 1 - amplitude**2 / 2**(LMS_SHIFT + 8)
-        samples = calibration.imbalanced_tone(512, 20, 1024, gain=1.03, phase_degrees=2.0)
-        coef = model.CoefSet()
-        coef, _, _, before = calibration.calibration_run(samples, coef, 20, 14, 5)
-        _, _, _, after = calibration.calibration_run(samples, coef, 20, 14, 5)
-        self.assertAlmostEqual(after - before, 2.5, delta=0.3)
+        # Each run scales the image by 1 - amplitude**2 / 2**(LMS_SHIFT + 8) at either depth
+        for depth in model.CAPTURE_DEPTHS:
+            with self.subTest(depth=depth):
+                samples = calibration.imbalanced_tone(2 * depth, 20, 1024, gain=1.03,
+                                                      phase_degrees=2.0)
+                coef = model.CoefSet()
+                coef, _, _, before = calibration.calibration_run(samples, coef, 20, 14, 5,
+                                                                 depth=depth)
+                _, _, _, after = calibration.calibration_run(samples, coef, 20, 14, 5,
+                                                             depth=depth)
+                self.assertAlmostEqual(after - before, 2.5, delta=0.3)
 
 
 if __name__ == "__main__":
