@@ -14,8 +14,11 @@ The block is built in two levels. The channel partition ``iqc_channel`` is
 hardened once and placed four times (``u_channel0`` to ``u_channel3``). The top
 ``mwanza_iqc`` holds the four partitions, the capture memories, the calibration
 units, the register ring interface, the clock gates and the egress registers.
-Ports and registers are listed in :doc:`interface`, and the review findings in
-:doc:`design_review`.
+A second top, ``mwanza_iqc_deep``, holds 512 samples per channel in each capture
+RAM instead of 256 and is otherwise the same block, on the same partition. What
+differs is described once, under `Deep-capture top`_, and every other section
+holds for both tops. Ports and registers are listed in :doc:`interface`, and the
+review findings in :doc:`design_review`.
 
 .. contents::
    :local:
@@ -765,3 +768,255 @@ Spare cells are not in these counts. Two taps is the nearest, so N is 2 and D is
 ``b_0`` and ``b_1``, the LMS updates ``b_0`` (word 1, bits 31:0), and words 2
 and 3 are stored but unused. Each real multiplier costs about 1,000 cells
 here, and a complex tap needs four of them, so a tap adds about 5,700 cells.
+
+Deep-capture top
+----------------
+
+Release 3.0 adds the top ``mwanza_iqc_deep`` for arrays whose calibration tone
+reaches the ADCs weaker. Its eight capture RAMs hold 512 samples per channel
+and kind instead of 256, so each correlation averages twice as many samples
+and its noise falls by 3 dB. It is built from the same RTL with the define
+``MWANZA_IQC_DEEP``, which names the module ``mwanza_iqc_deep`` and sets
+``CAPTURE_DEPTH`` to 512, and its file list takes the 512-word capture RAM
+wrapper (``rtl/capture_512``) where the base's takes the 256-word one
+(``rtl/capture_256``). Both wrappers are the module ``iqc_capture_ram`` with
+the macro instance ``u_macro``, so the base's instance names and netlist do not
+change. The partition is release 2.1's layout, used as it stands by both tops.
+
+Ports, clocks, modes, the 20 scan chains, the port budgets, the latency of 20
+cycles in every channel and the band change of 7 cycles are the base's, and so
+is every behaviour that this section does not name.
+
+================================  ===============================  ===============================
+item                              ``mwanza_iqc``                   ``mwanza_iqc_deep``
+================================  ===============================  ===============================
+capture RAM                       256 x 32, 416.64 x 118.78 um     512 x 32, 416.64 x 191.34 um
+capture words per channel, kind   256                              512
+capture RAM read                  one cycle                        two cycles
+correlator stream                 one word a cycle                 one word every two cycles
+``Dacc``, ``Iacc``                34 bits                          35 bits
+results ``D``, ``I``              ``sat16(rnd(sum, 18))``          ``sat16(rnd(sum, 19))``
+``tone_req`` falls at the end of  cycle T + 276 + D                cycle T + 532 + D
+capture word address              8 bits (CAP_ADDR)                9 bits (CAP_ADDR_HI[0], CAP_ADDR)
+capture RAM clock                 0.4 ns ahead of its registers    balanced with its registers
+die                               2702.88 x 1659.42 um             2702.88 x 1803.06 um
+================================  ===============================  ===============================
+
+Two-cycle read
+~~~~~~~~~~~~~~
+
+The capture RAMs of the deep top are the kit's
+``RM_IHPSG13_1P_512x32_c2_bm_bist`` (0.0797 mm2). The kit's Liberty gives it
+6.27 to 6.69 ns from clock to output at the slow corner, and up to 7.02 ns
+with the 5% derate, which is longer than the period of either grade (6.667
+and 6.06 ns). Read data therefore cannot be taken on the edge after the read
+is issued, and every read of a capture RAM, by the correlator or by the ring,
+takes two cycles:
+
+========  ============================================================
+edge      capture RAM
+========  ============================================================
+k         takes a read (``A_MEN`` high, read)
+k+1       takes no access
+k+2       its output register loads, at no other edge after the read
+========  ============================================================
+
+The output register's leaf gate opens on the read alone. In the base it also
+opens while the reset is asserted, like every other gate, but here that would
+load the register at k+1 with a moving output when a reset falls in the middle
+of a read. The output registers have no reset and need no edge during one, so
+in the deep top they are a further exception to the rule that every gate opens
+in reset. A reset during a read drops that read. The register may still load
+at k+2 after the reset, which does no harm because nothing takes the word.
+
+The functional SDC gives the path from each capture RAM's clock pin to its
+output registers a multicycle of 2 for setup (``set_multicycle_path``), with
+the hold check kept at the launching edge. Hold is safe there, since the
+kit's fast corner gives at least 1.86 ns from clock to output. An assertion in
+``capture.sv``, in a generate branch that exists only at a depth of 512, checks
+the rule on every capture RAM in every simulation, and it is the evidence for
+that multicycle. The base's early clock for the capture RAMs is not used. Their
+clocks are balanced with their output registers, so the address, data and
+enable paths into the RAMs get the whole period, and the 0.3 ns lead under
+`Clock trunk as built`_ is the base top's alone. Writes stay one per cycle
+during a capture, because a write drives no output and the kit gives no cycle
+time beyond the 0.4 ns minimum clock pulse.
+
+Capture and correlation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The capture is the base's over 512 words. Raw word n is the ADC sample
+applied n cycles after the ``tone_sync`` cycle T, and corrected word n is the
+output that carries that sample, 20 + D cycles later, at the same address.
+``tone_req`` falls on the edge that ends cycle T + 532 + D, one cycle after the
+beamformer port carried the last corrected output (cycle T + 531 + D). At the
+chosen N of 2 that is edge T + 532, so the front end holds the tone 256 cycles
+longer than for the base. A masked channel whose 512 corrected words were not
+all valid is skipped.
+
+The correlator streams a channel's 512 corrected words at one word every two
+cycles, as the two-cycle read allows, and the NCO advances at the same rate,
+so that word n still meets the tone at phase ``n * TONE_INC``. The sums stay
+exact and gain one bit:
+
+===============================  =======================  =======================
+quantity                         ``mwanza_iqc``           ``mwanza_iqc_deep``
+===============================  =======================  =======================
+product, per component           26 bits                  26 bits
+``Dacc``, ``Iacc``, per word     two products             two products
+``Dacc``, ``Iacc``, whole sum    34 bits, 256 words       35 bits, 512 words
+results ``D``, ``I``             ``sat16(rnd(sum, 18))``  ``sat16(rnd(sum, 19))``
+===============================  =======================  =======================
+
+A product of a corrected sample (at most 8191) and the tone (at most 2047) is
+under 2**24 in magnitude, so a word adds under 2**25 to each component, 256
+words stay under 2**33 and 512 words under 2**34. Rounding by one more bit
+keeps the results at the base's scale, the sum over N words divided by
+``N * 2**10`` in both tops. The LMS update, its ``LMS_SHIFT`` and its scaling
+of the image per run (about ``1 - A**2 / 2**(s+8)``) are therefore unchanged.
+For example, a capture that holds the same 256 words twice gives exactly the
+base's D and I, and the model checks this at both depths.
+
+Calibration run
+~~~~~~~~~~~~~~~
+
+A run follows the base's steps, and only its length changes. After the capture
+each channel that is not skipped takes a correlation of about 2 x 512 cycles
+and its pipeline, and then the LMS read, update and write-back, which take the
+base's cycles. With the coefficient port free, the run reaches these edges,
+where edge T + j is the edge that ends cycle T + j, as for ``tone_req``'s fall:
+
+======================================================  =========================
+event                                                   edge
+======================================================  =========================
+``tone_req`` falls                                      T + 532 + D
+CORR of the first channel that is not skipped changes   T + <cycles from the RTL>
+the LMS raises its first write request                  T + <cycles from the RTL>
+CAL_STATUS shows ``done``, one channel not skipped      T + <cycles from the RTL>
+each further channel that is not skipped                <cycles from the RTL> more
+======================================================  =========================
+
+The abort window for band writes runs, as in the base, from the edge after T
+to the edge where the LMS raises its first write request, which is edge
+T + <cycles from the RTL> above. A write to a masked channel's BAND register in
+that window aborts the run, and a later one lets the run finish into the
+latched band. If every masked channel is skipped, no write request is raised
+and the window stays open to the end of the run. As in the base, ring
+coefficient writes to a masked channel are refused with BUSY from capture
+start to the end of the run, and so are ring reads of CAP_DATA while a run is
+busy, so ring reads never meet the correlator's stream.
+
+Capture address
+~~~~~~~~~~~~~~~
+
+The capture word address has nine bits. Bit 8 is bit 0 of CAP_ADDR_HI at
+0x00E2, a register that only the deep top has. The base top leaves 0x00E2
+unmapped and answers it ERROR, as in release 2.2. A CAP_DATA read at 0x00E4
+reads the word at ``{CAP_ADDR_HI[0], CAP_ADDR}`` of the RAM that CAP_SEL names.
+It follows the two-cycle rule, so it takes one cycle more inside the ``clk_dsp``
+side than in the base, which changes no frame on the ring. The register is
+listed in :doc:`interface`.
+
+Floorplan of the deep top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The deep top keeps the base's arrangement. The four partitions stand in a row
+on the port band at the base's places, each channel's two capture RAMs stand
+stacked over the east part of its partition with their pins down, the root and
+``gate_ctrl`` sit between the inner pairs, and ``ring_if`` and ``regfile`` stand
+at the west end. Eight 512x32 RAMs side by side would need 3333.12 um of the
+strip's 2702.88 um row, so the stacked pair sets the strip's height.
+
+The RAM pins face the band under the pair and the gap between its RAMs, and
+each of these must be at least 48.66 um tall, which the floorplan check holds.
+The band over the pair faces no pins and needs only the RAM's 3.78 um halo.
+The RAM origins snap to the 3.78 um rows. The lower RAM stands a whole number
+of rows up from the strip's bottom edge, and the upper RAM on the first row at
+least one band above the lower RAM's top. A 512x32 RAM is 50.62 rows tall, so
+the gap comes out 1.44 um taller than the band under the pair, and the band
+over the pair takes what is left:
+
+==========================  ===========================  ===========================
+item                        ``mwanza_iqc``               ``mwanza_iqc_deep``
+==========================  ===========================  ===========================
+two RAMs                    2 x 118.78 = 237.56 um       2 x 191.34 = 382.68 um
+band under the pair         49.14 um (13 rows)           49.14 um (13 rows)
+gap between the RAMs        51.32 um                     50.58 um
+band over the pair          5.96 um                      5.22 um
+strip                       343.98 um (91 rows)          487.62 um (129 rows)
+die                         2702.88 x 1659.42 um         2702.88 x 1803.06 um
+die area                    4.485 mm2, 1.63:1            4.873 mm2, 1.50:1
+strip utilization           61.3%                        about 50%
+==========================  ===========================  ===========================
+
+The floorplan takes the band over the pair as a setting, and the band under
+the pair is half of the strip's height less the two RAMs and that setting,
+rounded down to whole rows. The base's setting of 7.56 um would leave only 12 rows (45.36 um)
+under the pair in the deep top's 129 rows, under the 48.66 um that the pins
+need, and keeping 7.56 um over the pair with 13 rows under it takes 130 rows.
+The deep top's setting is 5.22 um, the halo and 1.44 um more, which gives the
+pin bands of the table in 129 rows.
+The die is 38 rows (143.64 um) taller than the base's, at the same width.
+The strip's cells no longer set its height, so its utilization falls to about
+50%.
+
+The kit's LEF allows the RAM in R90 as well. Rotated, a pair stands side by
+side over about 480 um of the partition's 646.56 um, with its Metal2 pins
+facing sideways into a shared band, and the strip needs about 113 to 116 rows
+(about 4.71 to 4.74 mm2, 1.55:1). Its pin access and the Metal5 straps over
+the RAMs' Metal4 supply stripes then run the other way, so the two arrangements
+are compared at global route, and the one that routes without overflow and
+meets timing with less area is kept. That trial has not yet been run, and the
+stacked pairs stand until it has. The limits hold the stacked outline as a
+ceiling on the die area (4,873,500 um2), which the rotated one would come
+under.
+
+Neither arrangement reaches the 1.7:1 that the requirements ask for, which
+the base comes near at 1.63:1. The deep top departs from it because eight
+taller RAMs must fit over a row of partitions whose width and places are the
+base's, and only the strip can grow. The die's width, the partitions' places,
+the ADC pins and the x position of every north pin are the base's, so a chip
+can take either top on the same bus positions. The north pins move up with the
+edge, by 143.64 um for stacked pairs, and the west pins keep the base's
+places.
+
+Clock tree and data slew of the deep top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk is the base's. The root stands two rows under the north edge with
+the eight regional gates beside it and the ``gate_ctrl`` registers beside the
+gates. The partitions are 143.64 um further from the root, which we estimate
+adds about 0.1 ns of insertion (about 4.1 ns in shift, against the 5.1 ns
+limit), and the gate enables keep their two-gate limit with about 1.75 ns of
+slack by the same estimate.
+
+The deep top's layout is new, so it takes two changes that the base's layout
+will take only at its next change:
+
+* The strip's registers are balanced against each partition's mean clock
+  arrival, the origin of the partition's port budgets, and not against its
+  latest clock path. The block mean is the mean arrival of ``clk_dsp`` from the
+  block's clock port at every flop and RAM of the flat block, partitions
+  included, at the slow corner in func (the block row of the trunk report,
+  2.454 ns on release 2.1's base top). For the deep top it is
+  <ns from the layout>, and every stage from the clock tree on holds it within
+  0.05 ns of that figure and fails outside.
+* Design repair in the strip holds 0.75 ns of data slew at the slow corner.
+  The deep top's functional SDC sets that limit (``set_max_transition``), so
+  sign-off's electrical check holds it on sign-off's own extraction, pins
+  driven from a partition's output pin included. Our timer and sign-off read
+  one net of the base top at 1.029 and 2.447 ns, so ``make slew-report`` gives
+  both readings for the deep top's worst nets, and the cause of a difference
+  is found before the flow's figure is trusted.
+
+The partition keeps release 2.1's repair settings and layout, so its own data
+slew stays as measured until its next layout.
+
+The deep top's limits are the base's, level for level and grade for grade,
+with the die area above as a ceiling. Calibration is off at full load, so the
+larger RAMs add no switching power there, and the goals of 143.8 mW (150 MHz)
+and 158.4 mW (165 MHz) stand. The deep top has its own sign-off configurations
+at both grades (``signoff/mwanza_iqc_deep.toml`` and
+``signoff/mwanza_iqc_deep_165.toml``), its own flat timing with the partition,
+trunk report and equivalence proof, and its hand-off views carry the cell name
+``mwanza_iqc_deep``.
