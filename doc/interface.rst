@@ -28,6 +28,9 @@ port                                dir     bits   clock       notes
                                                                 partition C, 16 to 19 are the top's
 ==================================  ======  =====  ==========  ===================================
 
+The deep-capture top ``mwanza_iqc_deep`` has exactly these ports, with the
+same widths, clocks and budgets.
+
 ``bfC_i`` and ``bfC_q`` lie between -8191 and +8191, so the beamformer can
 negate either one. Releases 1.0 and 1.1 can also give -8192. The ports, their
 timing and every other output are the same in every release.
@@ -115,8 +118,10 @@ address             name          type  reset  fields
 0x00A4              LMS_SHIFT     RW    0x0E   [4:0] LMS step shift
 0x00C0 + 8*C ..     CORR          RO    0x00   last run's D real, D imaginary, I real,
 0x00C7 + 8*C                                   I imaginary, each 16 bits, low byte first
-0x00E0              CAP_ADDR      RW    0x00   capture word address
+0x00E0              CAP_ADDR      RW    0x00   capture word address, bits 7:0
 0x00E1              CAP_SEL       RW    0x00   [2:0] 2*C + kind (0 raw, 1 corrected)
+0x00E2              CAP_ADDR_HI   RW    0x00   [0] capture word address bit 8
+                                               (``mwanza_iqc_deep`` only)
 0x00E4 .. 0x00E7    CAP_DATA      RO    0x00   capture word, byte 0x00E4 is bits 7:0
 ==================  ============  ====  =====  ==============================================
 
@@ -125,6 +130,13 @@ COEF_ADDR: a write sends COEF_DATA, and a read fills COEF_DATA. Its response
 is sent when the partition acknowledges. A read of CAP_DATA at 0x00E4 reads
 the capture word at CAP_SEL and CAP_ADDR into CAP_DATA and returns its low
 byte, and reads of 0x00E5 to 0x00E7 return the other bytes of that word.
+
+The deep top's capture RAMs hold 512 words, and its CAP_DATA read at 0x00E4
+takes the word at address ``{CAP_ADDR_HI[0], CAP_ADDR}``. CAP_ADDR_HI's bits
+7:1 read 0 and ignore writes. The base top does not map 0x00E2, so an access
+there is answered ERROR, as in release 2.2. For example, on the deep top a
+read of 0x00E4 after the writes CAP_SEL = 0x03, CAP_ADDR_HI = 0x01 and
+CAP_ADDR = 0x2C returns the low byte of channel 1's corrected word 300.
 
 Where requests meet
 -------------------
@@ -165,4 +177,22 @@ request after a ring reset, while the           the dropped access ends once and
 that the reset dropped (slow or stopped         and answered with its own result;
 ``clk_dsp``)                                    ``clk_dsp`` must give a rising edge during
                                                 the ring reset
+==============================================  =============================================
+
+On the deep top the following outcomes differ from the base's. Every other
+row above holds for both tops.
+
+==============================================  =============================================
+case                                            outcome on ``mwanza_iqc_deep``
+==============================================  =============================================
+ring read or write of 0x00E2                    performed on CAP_ADDR_HI (the base top answers
+                                                ERROR)
+CAP_DATA read with CAP_ADDR_HI[0] at 1          the word at 256 + CAP_ADDR of CAP_SEL's RAM
+masked channel's band write between capture     the run aborts and writes nothing, in the
+start and the first write-back                  deep top's longer window, which the
+                                                specification gives in edges after T
+``rst_dsp_n`` asserted during a capture RAM     the read is dropped, and its output register
+read (correlator stream or CAP_DATA)            does not load on the edge after the read. A
+                                                ring request that the reset meets completes
+                                                at most once, as in the base
 ==============================================  =============================================
