@@ -10,7 +10,9 @@ registers are described in :doc:`interface`. The hand-off (``make handoff``)
 holds the GDS, abstract, netlists and SDC, with Liberty and SPEF at three
 corners. The figures below are release 1.3's and come from the runs listed
 under `Sources`_. What release 2.0 changes for the chip is under
-`Release 2.0`_, and what release 2.1 changes under `Release 2.1`_.
+`Release 2.0`_, and what release 2.1 changes under `Release 2.1`_. A second
+macro, ``mwanza_iqc_deep``, captures twice as many calibration samples, and
+what the chip sees differently with it is under `Deep-capture top`_.
 
 Outline and pins
 ----------------
@@ -269,6 +271,62 @@ since no chain crosses between the trees, the constraints cut those hold
 checks. Capture (``test_mode`` high, ``scan_en`` low) is not a timed mode, and
 the ring crossing's paths between the trees are live in it, so patterns should
 mask those registers in capture.
+
+Deep-capture top
+----------------
+
+Release 3.0 adds a second hard macro, ``mwanza_iqc_deep``, whose capture RAMs
+hold 512 samples per channel and kind, for arrays whose calibration tone
+reaches the ADCs weaker. A chip takes one of the two tops. Both are built from
+the same sources on the same partition, and the hand-off holds the deep top's
+GDS, abstract, timing models, netlists, parasitics and SDCs beside the base's,
+under the cell name ``mwanza_iqc_deep``. Its ports, their order and budgets,
+the clocks, the resets, the test sequence, the 20 scan chains, the latency of
+20 cycles and the band change of 7 cycles are the base's. The lengths of the
+top's own chains come from the deep top's netlist.
+
+The deep top is 143.64 um taller, because its taller RAM pairs make the strip
+38 rows higher. Everything below the strip keeps its place, so a chip can take
+either top on the same bus positions.
+
+==========================  ===============================  ===============================
+item                        ``mwanza_iqc``                   ``mwanza_iqc_deep``
+==========================  ===============================  ===============================
+outline                     2702.88 x 1659.42 um             2702.88 x 1803.06 um
+area                        4.485 mm2, 1.63:1                4.873 mm2, 1.50:1
+partitions                  in a row on the port band        the base's places
+ADC pins (south)            x 285.60 to 400.80 (C = 0)       the base's places
+beamformer pins (north)     x 29.76 to 56.16 (C = 0)         the base's x, 143.64 um higher
+``clk_dsp`` pin (north)     x 1351.68                        the base's x, 143.64 um higher
+west pins                   y 1296.54 to 1632.96             the base's places
+==========================  ===============================  ===============================
+
+The TopMetal2 supply straps keep their width, pitch and start, and the taller
+outline carries more pairs at its north end, which the deep top's abstract
+lists. The chip grid joins each at both ends, as for the base. The antenna
+figures of the pins are the deep top's own, so the chip's antenna check reads
+``mwanza_iqc_deep.lef``.
+
+The register map gains CAP_ADDR_HI at 0x00E2, whose bit 0 is bit 8 of the
+capture word address (:doc:`interface`). Software reads capture words 256 to
+511 through it. The base top answers 0x00E2 with ERROR, so a read of that
+address also tells software which top it talks to. A calibration run on the
+deep top holds ``tone_req`` high until edge T + 532 + D after the
+``tone_sync`` cycle T, 256 cycles longer than the base, so the front end must
+keep the tone on for that long. The run itself is longer, and the
+specification gives its edges.
+
+The deep top's strip is balanced against the partitions' mean clock arrival,
+and the block's mean arrival of ``clk_dsp`` from its clock pin at the slow
+corner in func is held within 0.05 ns of <ns from the layout>. The deep top's
+timing models carry that clock latency, so the chip balances its tree against
+the deep top's own models and not the base's figures under `Clocks`_. Its
+timing, power and static drop are its own sign-off figures at both grades,
+and the figures under `Power`_ and `Timing`_ are the base's. At full load the
+calibration is off, so the larger RAMs add no power there.
+
+Both tops share release 2.2's rule that ``clk_dsp`` must give at least one
+rising edge while ``rst_ring_n`` is asserted (see `Resets`_).
 
 Release 2.2
 -----------
