@@ -459,3 +459,84 @@ layout, so the findings that need one are planned for the next layout change and
        ``clk_dsp`` side tells a new one from a held one.
      - ``test=resets``: its last phase, with one ``clk_dsp`` edge inside the reset, the least that
        the rule allows
+
+Review of the deep-capture top
+------------------------------
+
+Release 3.0 adds the top ``mwanza_iqc_deep`` with 512-word capture RAMs, on release 2.1's partition
+and beside an unchanged base top. One reviewer read the requirements and the whole design with the
+deep top as its subject, and checked its figures against the kit's SRAM Liberty, LEF, datasheet and
+behavioural model and against the built base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The base's capture output registers sit behind leaf gates that also open while the reset
+       is asserted. On the deep top, a read at edge k followed by ``rst_dsp_n`` falling before
+       edge k+1 would load the register at k+1, while the 512x32 RAM's output is still moving
+       (6.27 to 6.69 ns from the clock at the slow corner). The multicycle hides that load from
+       timing, and the two-cycle rule forbids it.
+     - medium
+     - On the deep top the output registers' gates open on the read alone. The registers have
+       no reset, and a reset during a read drops it. The base keeps its gates as they are.
+     - the testbench's ``resets`` phase with ``rst_dsp_n`` asserted one cycle after a stream
+       read and one cycle after a ring read of a capture word, and the access assertion in
+       ``capture.sv`` on every capture RAM. Not yet run.
+   * - D2
+     - A generate block that picks the RAM macro in the shared RTL adds a scope to every base
+       RAM instance (``u_capture.u_ram_raw0.u_macro``). The base's netlist and DEF would then
+       differ from release 2.1's, and the flow's ``u_capture.u_ram_*`` settings for the early
+       clock and the lead would match nothing.
+     - medium
+     - The depth is a parameter for widths and counts only. Each top takes its capture RAM
+       wrapper by its file list, one module ``iqc_capture_ram`` with the instance ``u_macro``.
+     - CI's comparison of the base top's synthesized netlist and routed DEF digests with
+       release 2.1's, not yet run in CI. Compared by hand, the base's synthesized netlist is
+       release 2.1's (85c7adf6) with the deep top's first step in place.
+   * - D3
+     - The RAM origins snap to rows. With the base's setting of 7.56 um for the band over the
+       pair, the floorplan gives 45.36 um under the pair in 129 strip rows, below the 48.66 um
+       minimum, in the bands where Metal5 reached 99% in the base. Keeping 7.56 um takes 130 rows
+       and breaks the area limit.
+     - medium
+     - The band over the pair is 5.22 um, which gives 49.14 and 50.58 um pin bands in 129 rows.
+       The floorplan check fails when a pin band is under 48.66 um.
+     - the floorplan check on the deep top and its global route overflow. Not yet run.
+   * - D4
+     - ``make slew-report`` reads our timer, which read 1.029 ns on a net of the base top where
+       sign-off read 2.447 ns, so a 0.75 ns target held on the flow's reading can pass with nets
+       far over it.
+     - low
+     - The deep top's functional SDC sets 0.75 ns with ``set_max_transition``, so sign-off's
+       electrical check holds it on sign-off's own extraction. The slew report gives both
+       readings, and the cause of a difference is found.
+     - sign-off's electrical check on the deep top at both grades, and the slew report. Not yet
+       run.
+   * - D5
+     - The RAMs were taken to stand in R0 or MX only, but the kit's LEF declares ``SYMMETRY X Y
+       R90``. Pairs rotated side by side could need about 113 to 116 strip rows (4.71 to
+       4.74 mm2, 1.55:1). The deep top's 1.50:1 also departed from the requirements' 1.7:1
+       without a word.
+     - low
+     - Rotated pairs are tried against stacked pairs at global route. The area limit is the
+       stacked outline as a ceiling (4,873,500 um2), and the specification gives the departure
+       from 1.7:1 with its reason.
+     - the floorplan trial's run record, ``runs/deep_floorplan_trial.rst``. Not yet run.
+
+The review found no fault in the RAM's access time and area, the stack, row and die arithmetic,
+the setup multicycle with hold at the launching edge (the fast corner's clock to output is at least
+1.86 ns), the ring reads of capture words (refused with BUSY during a run, so they never meet the
+stream), full-load and idle power (the capture gate stays shut at full load), about 4.1 ns of shift
+insertion and 1.75 ns of gate enable slack with the partitions 143.64 um further from the root, and
+CI time near 29 minutes with the deep top added.
+
+The deep top's layout is new, so it also takes the fixes of W1 and W7 that the base's layout waits
+for. Its strip is balanced against the partitions' mean clock arrival, with the block mean held in a
+window of 0.05 ns, and design repair in its strip holds 0.75 ns of data slew at the slow corner.
