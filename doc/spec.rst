@@ -16,9 +16,10 @@ hardened once and placed four times (``u_channel0`` to ``u_channel3``). The top
 units, the register ring interface, the clock gates and the egress registers.
 A second top, ``mwanza_iqc_deep``, holds 512 samples per channel in each capture
 RAM instead of 256 and is otherwise the same block, on the same partition. What
-differs is described once, under `Deep-capture top`_, and every other section
-holds for both tops. Ports and registers are listed in :doc:`interface`, and the
-review findings in :doc:`design_review`.
+differs is described once, under `Deep-capture top`_, and the rest of this
+specification holds for both tops wherever that section does not say otherwise.
+Ports and registers are listed in :doc:`interface`, and the review findings in
+:doc:`design_review`.
 
 .. contents::
    :local:
