@@ -885,21 +885,22 @@ A run follows the base's steps, and only its length changes. After the capture
 each channel that is not skipped takes a correlation of about 2 x 512 cycles
 and its pipeline, and then the LMS read, update and write-back, which take the
 base's cycles. With the coefficient port free, the run reaches these edges,
+measured in simulation of both tops with N of 2,
 where edge T + j is the edge that ends cycle T + j, as for ``tone_req``'s fall:
 
-======================================================  =========================
-event                                                   edge
-======================================================  =========================
-``tone_req`` falls                                      T + 532 + D
-CORR of the first channel that is not skipped changes   T + <cycles from the RTL>
-the LMS raises its first write request                  T + <cycles from the RTL>
-CAL_STATUS shows ``done``, one channel not skipped      T + <cycles from the RTL>
-each further channel that is not skipped                <cycles from the RTL> more
-======================================================  =========================
+======================================================  ===============  ===============
+event                                                   ``mwanza_iqc``   deep top
+======================================================  ===============  ===============
+``tone_req`` falls                                      T + 276 + D      T + 532 + D
+CORR of the first channel that is not skipped changes   T + 539 + D      T + 1563 + D
+the LMS raises its first write request                  T + 556 + D      T + 1580 + D
+CAL_STATUS shows ``done``, one channel not skipped      T + 604 + D      T + 1628 + D
+each further channel that is not skipped                326 more         1094 more
+======================================================  ===============  ===============
 
 The abort window for band writes runs, as in the base, from the edge after T
 to the edge where the LMS raises its first write request, which is edge
-T + <cycles from the RTL> above. A write to a masked channel's BAND register in
+T + 1580 + D above. A write to a masked channel's BAND register in
 that window aborts the run, and a later one lets the run finish into the
 latched band. If every masked channel is skipped, no write request is raised
 and the window stays open to the end of the run. As in the base, ring
