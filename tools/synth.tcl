@@ -44,7 +44,8 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# A level's SDC may source another level's from the project's root, as the deep top's does.
+read_sdc -read_dir /opt/signoff -read_dir [pwd] $::env(SYNTH_SDC)
 
 synthesize -stages $out/1_synth_stages
 report_results > $out/1_synth_results.txt
