@@ -10,7 +10,7 @@ if {$::env(VIEW) eq "layout"} {
     write_verilog -include_pwr_gnd $results/final_physical.v
     write_verilog $results/views/timing.v
 
-    if {$level eq "mwanza_iqc"} {
+    if {$block_top} {
         write_abstract_lef -bloat_occupied_layers $results/views/${level}_abstract.lef
 
         # Layers over the signal routing hold only the supply straps, which are the supply pins.

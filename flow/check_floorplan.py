@@ -14,6 +14,8 @@ import re
 import sys
 from pathlib import Path
 
+PARTITION = "iqc_channel"
+BLOCK_TOPS = ["mwanza_iqc", "mwanza_iqc_deep"]
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 
@@ -21,10 +23,13 @@ OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 # settings
 
 def read_settings(paths):
-    """The 'set NAME VALUE' lines of the flow's Tcl settings, with braced values kept whole."""
+    """The 'set NAME VALUE' lines of the flow's Tcl settings, with braced values kept whole. A settings
+    file that sources another at its start takes that one's settings first."""
     settings = {}
     for path in paths:
         text = Path(path).read_text()
+        for source in re.findall(r"^source (\S+\.tcl)$", text, re.M):
+            settings.update(read_settings([source]))
         for match in re.finditer(r"^set (\w+) ", text, re.M):
             rest = text[match.end():]
             if rest.startswith("{"):
@@ -176,9 +181,9 @@ def check_area(checks, design, sizes, settings, level, core):
     core_area = (core[2] - core[0]) * (core[3] + 3.78 - core[1])
     closed = [box_of(design, sizes, name) for name in macros] + design.blockages
     utilization = cell_area / (core_area - union_area(closed))
-    target = float(settings["target_utilization" if level == "iqc_channel" else "strip_utilization"])
+    target = float(settings["target_utilization" if level == PARTITION else "strip_utilization"])
     checks.expect(utilization <= target + 0.02, f"utilization {utilization:.1%} as placed, at most {target:.0%} and 2 points")
-    if level == "iqc_channel":
+    if level == PARTITION:
         checks.expect(utilization >= target - 0.15, f"utilization {utilization:.1%} as placed, at least {target - 0.15:.0%}")
     unplaced = [name for name in cells if design.components[name][1] is None]
     checks.expect(not unplaced, f"every cell placed ({len(unplaced)} unplaced)")
@@ -234,7 +239,7 @@ def check_pins(checks, design, settings, level, partition_spans):
             if edge != "north" or abs(x - middle) > 10:
                 wrong.append(f"{plain} at {edge} x={x:.1f}, not the middle of the north edge")
             continue
-        if level == "iqc_channel":
+        if level == PARTITION:
             expected = "south" if matches(name, tcl_list(settings["south_pins"])) else "north"
         else:
             channel = re.match(r"(adc|bf)(\d)_", plain)
@@ -248,25 +253,45 @@ def check_pins(checks, design, settings, level, partition_spans):
     checks.expect(not wrong, f"pin sides ({len(wrong)} wrong{': ' + wrong[0] if wrong else ''})")
 
 
+# The edge that a RAM's pins face, by DEF orientation, for a RAM whose LEF has them on its bottom edge
+PIN_SIDES = {"N": "south", "FN": "south", "S": "north", "FS": "north", "W": "east", "FE": "east", "E": "west", "FW": "west"}
+
+# Orientations that each arrangement of a top's capture RAMs allows, and how the check names them
+ARRANGED = {"stacked": ({"N"}, "R0 with its pins down"), "side": ({"W", "E"}, "R90 or R270 with its pins to the side")}
+
+
+def facing_room(box, side, core):
+    """The strip of two rows in front of a RAM's pin edge, and the room to the core's edge there."""
+    depth = 2 * 3.78
+    if side == "south":
+        return (box[0], box[1] - depth, box[2], box[1]), box[1] - core[1]
+    if side == "north":
+        return (box[0], box[3], box[2], box[3] + depth), core[3] + 3.78 - box[3]
+    if side == "east":
+        return (box[2], box[1], box[2] + depth, box[3]), core[2] - box[2]
+    return (box[0] - depth, box[1], box[0], box[3]), box[0] - core[0]
+
+
 def check_macros(checks, design, sizes, pins, settings, level, core, partition_spans):
     rams = sorted(name for name, (master, _) in design.components.items() if master == settings["ram_master"])
-    expected = 2 if level == "iqc_channel" else 8
+    expected = 2 if level == PARTITION else 8
     checks.expect(len(rams) == expected, f"{len(rams)} RAMs, {expected} expected")
     pin_edge = min(box[1] for boxes in pins[settings["ram_master"]].values() for box in boxes)
     checks.expect(pin_edge < 1.0, "the RAM's LEF has its signal pins on its bottom edge")
+    arrangement = settings.get("pair_arrangement", "stacked")
+    allowed, wanted = ARRANGED["stacked" if level == PARTITION else arrangement]
     boxes = {name: box_of(design, sizes, name) for name in rams}
     for name in rams:
         orient = design.components[name][1][2]
         box = boxes[name]
-        checks.expect(orient == "N", f"{unescape(name)} in R0 with its pins down (found {orient})")
+        side = PIN_SIDES.get(orient, "south")
+        checks.expect(orient in allowed, f"{unescape(name)} in {wanted} (found {orient})")
         # The pin edge faces rows: two rows or more in front of it before the core edge or another macro.
-        pins_up = orient in ("S", "FS")
-        facing = (box[0], box[3], box[2], box[3] + 2 * 3.78) if pins_up else (box[0], box[1] - 2 * 3.78, box[2], box[1])
-        room = core[3] + 3.78 - box[3] if pins_up else box[1] - core[1]
+        facing, room = facing_room(box, side, core)
         blocked = [other for other, other_box in boxes.items() if other != name and overlap(facing, other_box)]
         checks.expect(room >= 2 * 3.78 and not blocked,
                       f"{unescape(name)} faces rows of logic ({room:.1f} um to the core edge{', faces ' + unescape(blocked[0]) if blocked else ''})")
-    if level == "iqc_channel":
+    if level == PARTITION:
         channel = float(settings["ram_east_channel"])
         east = [name for name in rams if abs(boxes[name][2] + channel - core[2]) < 0.5]
         checks.expect(len(east) == 2, f"both RAMs by the east edge, with a {channel:g} um routing channel")
@@ -280,6 +305,30 @@ def check_macros(checks, design, sizes, pins, settings, level, core, partition_s
             low, high = partition_spans[channel]
             checks.expect(low - 0.5 <= boxes[name][0] and boxes[name][2] <= high + 0.5,
                           f"{unescape(name)} over partition {channel}")
+        check_pin_bands(checks, design, sizes, settings, boxes, partition_spans, arrangement)
+
+
+def check_pin_bands(checks, design, sizes, settings, boxes, partition_spans, arrangement):
+    """The bands of rows that a channel's RAM pins face are at least strip_band_min wide: under and
+    between a stacked pair, or between a pair side by side, where both RAMs' pins face one band."""
+    least = float(settings["strip_band_min"])
+    top_of_partitions = max(box_of(design, sizes, name)[3] for name, (master, _) in design.components.items() if master == PARTITION)
+    strip_bottom = min((row[1] for row in design.rows if row[1] > top_of_partitions), default=None)
+    for channel, (low, high) in sorted(partition_spans.items()):
+        pair = sorted((box for name, box in boxes.items() if low - 0.5 <= box[0] and box[2] <= high + 0.5), key=lambda box: (box[1], box[0]))
+        if len(pair) != 2:
+            checks.expect(False, f"channel {channel}: {len(pair)} capture RAMs over the partition, 2 expected")
+            continue
+        if arrangement == "side":
+            left, right = sorted(pair)
+            band = right[0] - left[2]
+            checks.expect(band >= 2 * least - 1e-3, f"channel {channel}: shared pin band {band:.2f} um, at least {2 * least:.2f}")
+        else:
+            lower, upper = pair
+            under = lower[1] - strip_bottom if strip_bottom is not None else -1.0
+            between = upper[1] - lower[3]
+            checks.expect(under >= least - 1e-3 and between >= least - 1e-3,
+                          f"channel {channel}: pin bands {under:.2f} um under and {between:.2f} um between the RAMs, at least {least:.2f}")
 
 
 def check_layers(checks, design, settings, level):
@@ -287,11 +336,11 @@ def check_layers(checks, design, settings, level):
     high = [name for name, pin in design.pins.items() if pin["use"] not in ("POWER", "GROUND")
             and any(LAYERS.index(layer) > top for layer in pin["layers"])]
     checks.expect(not high, f"signal pins on {settings['max_routing_layer']} or lower ({len(high)} above)")
-    supply_layer = "TopMetal1" if level == "iqc_channel" else "TopMetal2"
+    supply_layer = "TopMetal1" if level == PARTITION else "TopMetal2"
     supply = {layer for name, pin in design.pins.items() if pin["use"] in ("POWER", "GROUND") for layer in pin["layers"]}
     checks.expect(supply == {supply_layer}, f"supply pins on {supply_layer} only (found {', '.join(sorted(supply)) or 'none'})")
     used = {shape[0] for shapes in design.special.values() for shape in shapes}
-    if level == "iqc_channel":
+    if level == PARTITION:
         checks.expect("TopMetal2" not in used, "no partition supply wire on TopMetal2")
     checks.expect(all(net in design.special for net in ("VDD", "VSS")), "VDD and VSS have a grid")
 
@@ -409,9 +458,9 @@ def check_scan(checks, design, settings, level):
     checks.expect(not faults, f"chains reach their scan outputs on one clock root, none ending on a synchronizer's first stage{': ' + faults[0] if faults else ''}")
     checks.expect(not missing and not twice, f"every scan flop on exactly one chain ({len(missing)} on none, {len(twice)} on two)")
     if lengths:
-        checks.expect(max(lengths.values()) - min(lengths.values()) <= max(2, 0.1 * max(lengths.values())) or level != "iqc_channel",
+        checks.expect(max(lengths.values()) - min(lengths.values()) <= max(2, 0.1 * max(lengths.values())) or level != PARTITION,
                       f"chain lengths {min(lengths.values())} to {max(lengths.values())}")
-    if level == "mwanza_iqc":
+    if level != PARTITION:
         check_partition_chains(checks, design, masters)
 
 
@@ -437,7 +486,7 @@ def check_partition_chains(checks, design, masters):
     net_of = {(unescape(owner), unescape(pin)): net for (owner, pin), net in design.net_of_pin.items()}
     port = {unescape(name): name for name in design.pins}
     partitions = {int(re.search(r"(\d+)", unescape(name)).group(1)): unescape(name)
-                  for name, master in masters.items() if master == "iqc_channel"}
+                  for name, master in masters.items() if master == PARTITION}
     broken = []
     for chain in range(16):
         channel, bit = divmod(chain, 4)
@@ -453,29 +502,32 @@ def check_partition_chains(checks, design, masters):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("level", choices=["iqc_channel", "mwanza_iqc"])
+    parser.add_argument("level", choices=[PARTITION, *BLOCK_TOPS])
     parser.add_argument("def_file")
     parser.add_argument("--partition-lef")
     parser.add_argument("--settings", default="flow")
     args = parser.parse_args()
 
     settings = read_settings([Path(args.settings, "block.tcl"), Path(args.settings, args.level, "config.tcl")])
+    # The flow's trial arrangement comes from the environment, as the floorplan takes it.
+    if args.level != PARTITION and os.environ.get("DEEP_PAIRS"):
+        settings["pair_arrangement"] = os.environ["DEEP_PAIRS"]
     platform = os.environ.get("PLATFORM_DIR", os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2"))
     sram = os.environ.get("SRAM_DIR", os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram"))
     lefs = [Path(platform, "lef/sg13g2_stdcell.lef"), Path(sram, "lef", settings["ram_master"] + ".lef")]
     if args.partition_lef:
         lefs.append(Path(args.partition_lef))
     sizes, pins = read_sizes(lefs)
-    settings["block_masters"] = {settings["ram_master"], "iqc_channel"}
+    settings["block_masters"] = {settings["ram_master"], PARTITION}
 
     design = Design(args.def_file)
     core = core_of(design)
     partition_spans = {}
     for name, (master, where) in design.components.items():
-        if master == "iqc_channel":
+        if master == PARTITION:
             channel = int(re.search(r"(\d+)", unescape(name)).group(1))
-            partition_spans[channel] = (where[0], where[0] + sizes["iqc_channel"][0])
-    if args.level == "mwanza_iqc":
+            partition_spans[channel] = (where[0], where[0] + sizes[PARTITION][0])
+    if args.level != PARTITION:
         settings["target_utilization"] = settings["strip_utilization"]
 
     checks = Checks()

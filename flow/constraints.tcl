@@ -4,7 +4,7 @@ set mode func
 if {[info exists ::env(MODE)]} { set mode $::env(MODE) }
 
 # Repair on the top times shift beside func (below), so func gets a mode of its own.
-set repair_modes [expr {[info exists repair_stage] && $level eq "mwanza_iqc" && $mode eq "func"}]
+set repair_modes [expr {[info exists repair_stage] && $block_top && $mode eq "func"}]
 if {$repair_modes} { set_mode func }
 read_sdc constraints/$level/$mode.sdc
 source $platform/setRC.tcl
@@ -59,7 +59,7 @@ if {[llength $ram_clock_pins] > 0} {
 # half the period after it, so the top's side of a path from a port to a partition pin gets the
 # other half. The partition's timing view checks only against the whole period, so the flow holds
 # those paths to their half, and pads hold into the partitions' pins by the RAMs' margin.
-if {$level eq "mwanza_iqc"} {
+if {$block_top} {
     set_clock_uncertainty -hold $partition_hold_uncertainty [get_pins -quiet u_channel*/clk_dsp]
 }
 
@@ -74,8 +74,8 @@ if {$level eq "mwanza_iqc"} {
 # budget, which is negative where the register behind a pin is clocked late (0.6 ns at the ADC
 # pins), so each pin's budget is first read back and then cut by it.
 proc budget_partition_inputs {} {
-    global level mode corners early_scenes
-    if {$level ne "mwanza_iqc" || $mode ne "func"} return
+    global block_top mode corners early_scenes
+    if {!$block_top || $mode ne "func"} return
     set scene [lindex $corners 0]
     set half [expr {[get_property [get_clocks clk_dsp] period] / 2}]
     set times [partition_clock_times $scene clk_dsp $scene]

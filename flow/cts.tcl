@@ -7,7 +7,7 @@ source flow/constraints.tcl
 set_dont_use $layout_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-if {$level eq "mwanza_iqc"} { source flow/mwanza_iqc/scan_clock.tcl }
+if {$block_top} { source flow/mwanza_iqc/scan_clock.tcl }
 
 # early RAM clocks
 # Each RAM kind's clock pins take a latency that ram_clock_early gives, ahead of the rest of the
@@ -34,7 +34,7 @@ if {[llength $tree_root_delay_cells]} {
 # The SDC counts port delays from the mean clock arrival at the registers, which the tree has
 # only now, so it is read again.
 source flow/constraints.tcl
-if {$level eq "mwanza_iqc"} { source flow/mwanza_iqc/ring_balance.tcl }
+if {$block_top} { source flow/mwanza_iqc/ring_balance.tcl }
 estimate_parasitics -placement
 budget_partition_inputs
 

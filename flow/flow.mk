@@ -5,16 +5,21 @@
 STAMP := python3 flow/stamp.py
 CHANNEL := $(BUILD)/iqc_channel
 TOP := $(BUILD)/mwanza_iqc
+DEEP := $(BUILD)/mwanza_iqc_deep
 
 LIB_RTL ?= $(sort $(wildcard rtl/lib/*.sv))
 CHANNEL_RTL ?= $(LIB_RTL) $(sort $(wildcard rtl/channel/*.sv))
 TOP_RTL ?= $(CHANNEL_RTL) $(sort $(wildcard rtl/capture_256/*.sv rtl/top/*.sv))
+DEEP_RTL ?= $(CHANNEL_RTL) $(sort $(wildcard rtl/capture_512/*.sv rtl/top/*.sv))
 
 FLOW_COMMON := flow/load.tcl flow/block.tcl flow/tracks.tcl flow/constraints.tcl flow/scale_rules.py $(LAYOUT_HOOKS) flow/block_diodes.tcl \
 	flow/spares.tcl flow/decap.tcl
 CHANNEL_SETTINGS := $(FLOW_COMMON) flow/iqc_channel/config.tcl constraints/iqc_channel/func.sdc
 TOP_SETTINGS := $(FLOW_COMMON) flow/mwanza_iqc/config.tcl flow/mwanza_iqc/scan_clock.tcl flow/mwanza_iqc/ring_balance.tcl \
 	constraints/mwanza_iqc/func.sdc constraints/mwanza_iqc/shift.sdc
+# The deep-capture top takes the base top's settings and constraints, and changes some in its own.
+DEEP_SETTINGS := $(TOP_SETTINGS) flow/mwanza_iqc_deep/config.tcl constraints/mwanza_iqc_deep/func.sdc \
+	constraints/mwanza_iqc_deep/shift.sdc
 PARTITION_VIEWS := $(CHANNEL)/iqc_channel.lef $(foreach corner,slow typ fast,$(CHANNEL)/iqc_channel_$(corner).lib $(CHANNEL)/iqc_channel_$(corner).mean)
 
 # clk_dsp period
@@ -37,10 +42,10 @@ REPAIR_CORNERS := CORNERS="slow fast"
 
 # A level's stages run in BUILD/LEVEL, and an ECO (eco/eco.mk) gives a FOLDER of its own, with its
 # own partition's views.
-# $(call synth_stage,LEVEL,RTL,OPTIONS[,FOLDER])
+# $(call synth_stage,LEVEL,RTL,OPTIONS[,FOLDER,MORE_INPUTS])
 define synth_stage
 $(STAMP) $(or $(4),$(BUILD)/$(1))/stamps/1_synth --log $(or $(4),$(BUILD)/$(1))/logs/1_synth.log \
-	--inputs $(2) constraints/$(1)/func.sdc $(SYNTH_SCRIPT) --outputs $(or $(4),$(BUILD)/$(1))/1_synth.v -- \
+	--inputs $(2) constraints/$(1)/func.sdc $(5) $(SYNTH_SCRIPT) --outputs $(or $(4),$(BUILD)/$(1))/1_synth.v -- \
 	env SYNTH_TOP=$(1) SYNTH_OUT=$(or $(4),$(BUILD)/$(1)) SYNTH_SDC=constraints/$(1)/func.sdc \
 	SYNTH_FILES="$(2)" $(3) $(LAYOUT_PERIOD) $(SYNTH)
 python3 flow/count_cells.py $(or $(4),$(BUILD)/$(1))/1_synth.v | tee $(or $(4),$(BUILD)/$(1))/1_synth_count.txt
@@ -53,23 +58,28 @@ $(STAMP) $(or $(7),$(BUILD)/$(1))/stamps/$(2) --log $(or $(7),$(BUILD)/$(1))/log
 	env LEVEL=$(1) RESULTS=$(or $(7),$(BUILD)/$(1)) PARTITION_RESULTS=$(or $(8),$(CHANNEL)) $(6) $(LAYOUT_PERIOD) $(PNR) $(5)
 endef
 
-# $(call place_stages,LEVEL,SETTINGS,PARTITION)
+# $(call place_stages,LEVEL,SETTINGS,PARTITION[,FLOORPLAN_ENVIRONMENT])
 define place_stages
-$(call layout_stage,$(1),2_1_floorplan,$(BUILD)/$(1)/1_synth.v $(2) $(3),$(BUILD)/$(1)/2_1_floorplan.odb,flow/$(1)/floorplan.tcl)
+$(call layout_stage,$(1),2_1_floorplan,$(BUILD)/$(1)/1_synth.v $(2) $(3),$(BUILD)/$(1)/2_1_floorplan.odb,flow/$(1)/floorplan.tcl,$(4))
 $(call layout_stage,$(1),2_2_scan,$(BUILD)/$(1)/2_1_floorplan.odb $(2) $(3),$(BUILD)/$(1)/2_2_scan.odb,flow/scan_swap.tcl)
-$(call layout_stage,$(1),2_3_pdn,$(BUILD)/$(1)/2_2_scan.odb $(2) $(3),$(BUILD)/$(1)/2_3_pdn.odb,flow/$(1)/pdn.tcl)
+$(call layout_stage,$(1),2_3_pdn,$(BUILD)/$(1)/2_2_scan.odb $(2) $(3),$(BUILD)/$(1)/2_3_pdn.odb,flow/$(1)/pdn.tcl,$(4))
 $(call layout_stage,$(1),3_1_global,$(BUILD)/$(1)/2_3_pdn.odb $(2) $(3),$(BUILD)/$(1)/3_1_global.odb,flow/global_place.tcl,$(PLACE_SEED))
 $(call layout_stage,$(1),3_2_scan,$(BUILD)/$(1)/3_1_global.odb $(2) $(3),$(BUILD)/$(1)/3_2_scan.odb,flow/scan_stitch.tcl)
 $(call layout_stage,$(1),3_3_place,$(BUILD)/$(1)/3_2_scan.odb $(2) $(3),$(BUILD)/$(1)/3_3_place.odb $(BUILD)/$(1)/3_3_place.def,flow/legalize.tcl)
 $(call layout_stage,$(1),3_4_timing_func,$(BUILD)/$(1)/3_3_place.odb $(2) $(3),$(BUILD)/$(1)/reports/3_place_func_slow.summary,flow/report_timing.tcl,MODE=func)
 $(call layout_stage,$(1),3_4_timing_shift,$(BUILD)/$(1)/3_3_place.odb $(2) constraints/$(1)/shift.sdc $(3),$(BUILD)/$(1)/reports/3_place_shift_slow.summary,flow/report_timing.tcl,MODE=shift)
-python3 flow/check_floorplan.py $(1) $(BUILD)/$(1)/3_3_place.def $(if $(3),--partition-lef $(CHANNEL)/iqc_channel.lef)
+$(if $(4),env $(4)) python3 flow/check_floorplan.py $(1) $(BUILD)/$(1)/3_3_place.def $(if $(3),--partition-lef $(CHANNEL)/iqc_channel.lef)
+endef
+
+# $(call grt_stages,LEVEL,SETTINGS,PARTITION)
+define grt_stages
+$(call layout_stage,$(1),4_1_cts,$(BUILD)/$(1)/3_3_place.odb flow/tree_budgets.tcl $(2) $(3),$(BUILD)/$(1)/4_1_cts.odb $(BUILD)/$(1)/4_1_cts.def,flow/cts.tcl,$(REPAIR_CORNERS))
+$(call layout_stage,$(1),5_1_grt,$(BUILD)/$(1)/4_1_cts.odb flow/spare_access.tcl flow/tree_budgets.tcl $(2) $(3),$(BUILD)/$(1)/5_1_grt.odb $(BUILD)/$(1)/5_1_grt.def,flow/global_route.tcl,$(REPAIR_CORNERS))
 endef
 
 # $(call route_stages,LEVEL,SETTINGS,PARTITION)
 define route_stages
-$(call layout_stage,$(1),4_1_cts,$(BUILD)/$(1)/3_3_place.odb flow/tree_budgets.tcl $(2) $(3),$(BUILD)/$(1)/4_1_cts.odb $(BUILD)/$(1)/4_1_cts.def,flow/cts.tcl,$(REPAIR_CORNERS))
-$(call layout_stage,$(1),5_1_grt,$(BUILD)/$(1)/4_1_cts.odb flow/spare_access.tcl flow/tree_budgets.tcl $(2) $(3),$(BUILD)/$(1)/5_1_grt.odb $(BUILD)/$(1)/5_1_grt.def,flow/global_route.tcl,$(REPAIR_CORNERS))
+$(call grt_stages,$(1),$(2),$(3))
 $(call layout_stage,$(1),5_2_route,$(BUILD)/$(1)/5_1_grt.odb $(2) $(3),$(BUILD)/$(1)/5_2_route.odb $(BUILD)/$(1)/5_2_route.def,flow/detail_route.tcl,$(REPAIR_CORNERS))
 $(call layout_stage,$(1),6_1_final,$(BUILD)/$(1)/5_2_route.odb flow/tree_budgets.tcl $(2) $(3),$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final_slow.spef $(BUILD)/$(1)/final_fast.spef,flow/finish.tcl,$(REPAIR_CORNERS))
 $(call layout_stage,$(1),6_2_timing_func,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_slow.spef $(BUILD)/$(1)/final_fast.spef flow/tree_budgets.tcl $(2) $(3),$(BUILD)/$(1)/reports/6_final_func.summary,flow/report_final.tcl,$(REPAIR_CORNERS) MODE=func)
@@ -86,8 +96,12 @@ endef
 
 KIT_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+DEEP_RAM := RM_IHPSG13_1P_512x32_c2_bm_bist
+DEEP_KIT_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(DEEP_RAM).lef
+DEEP_KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(DEEP_RAM).gds
 
 .PHONY: synth-channel place-channel route-channel gds-channel views synth-top place-top route-top gds-top
+.PHONY: synth-deep place-deep route-deep grt-deep gds-deep early-deep check-floorplan-deep check-floorplan-deep-bad
 .PHONY: flow eco-channel eco-top power-sources power-groups signoff ci-flow equivalence check-route-bad check-tree-budgets-bad early images check-floorplan-bad
 
 # partition
@@ -123,6 +137,43 @@ route-top: place-top
 
 gds-top: route-top gds-channel
 	$(call gds_stage,mwanza_iqc,$(KIT_LEF) $(CHANNEL)/iqc_channel.lef,$(KIT_GDS) $(CHANNEL)/final.gds)
+
+# deep-capture top
+# The same partition under a strip with 512 x 32 capture RAMs. Its SDC sources the base top's.
+# DEEP_PAIRS=side builds the trial arrangement, each channel's RAMs turned R90 side by side
+# (flow/mwanza_iqc_deep/floorplan.tcl), and enters the floorplan's and grid's commands alone.
+DEEP_PAIRS ?= stacked
+DEEP_ARRANGEMENT = $(if $(filter-out stacked,$(DEEP_PAIRS)),DEEP_PAIRS=$(DEEP_PAIRS))
+
+synth-deep:
+	$(call synth_stage,mwanza_iqc_deep,$(DEEP_RTL),SYNTH_BLACKBOX=iqc_channel SYNTH_PARAMETERS= SYNTH_DEFINES=MWANZA_IQC_DEEP SYNTH_RAMS=$(DEEP_RAM),,constraints/mwanza_iqc/func.sdc)
+
+place-deep: synth-deep views
+	$(call place_stages,mwanza_iqc_deep,$(DEEP_SETTINGS),$(PARTITION_VIEWS),$(DEEP_ARRANGEMENT))
+
+# through the global route, where floorplans are compared
+grt-deep: place-deep
+	$(call grt_stages,mwanza_iqc_deep,$(DEEP_SETTINGS),$(PARTITION_VIEWS))
+
+route-deep: place-deep
+	$(call route_stages,mwanza_iqc_deep,$(DEEP_SETTINGS),$(PARTITION_VIEWS))
+
+gds-deep: route-deep gds-channel
+	$(call gds_stage,mwanza_iqc_deep,$(DEEP_KIT_LEF) $(CHANNEL)/iqc_channel.lef,$(DEEP_KIT_GDS) $(CHANNEL)/final.gds)
+
+early-deep: place-deep
+	signoff run signoff/mwanza_iqc_deep.toml --early $(DEEP)/3_3_place.def
+
+check-floorplan-deep: place-deep
+	python3 flow/check_floorplan.py mwanza_iqc_deep $(DEEP)/3_3_place.def --partition-lef $(CHANNEL)/iqc_channel.lef
+
+# The floorplan check must refuse a deep top whose pin bands are narrower than 48.66 um.
+check-floorplan-deep-bad: views
+	mkdir -p $(BUILD)/tests
+	! python3 flow/check_floorplan.py mwanza_iqc_deep tests/cases/floorplan_bad/deep_pin_band.def \
+		--partition-lef $(CHANNEL)/iqc_channel.lef > $(BUILD)/tests/floorplan_deep_bad.log
+	test $$(grep -c "FAIL: channel [0-3]: pin bands 45.36 um under and 46.80 um between" $(BUILD)/tests/floorplan_deep_bad.log) -eq 4
+	@echo "check-floorplan-deep-bad: refused as it must be"
 
 # both levels through detailed routing
 flow: route-channel route-top

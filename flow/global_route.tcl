@@ -9,7 +9,7 @@ set_dont_use $layout_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # Diodes at the partitions' pins go in before the first route.
-if {$level eq "mwanza_iqc"} { source flow/block_diodes.tcl }
+if {$block_top} { source flow/block_diodes.tcl }
 
 # capacity by layer
 foreach {layer adjustment} $layer_adjustments {

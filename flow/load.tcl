@@ -1,6 +1,8 @@
 # Libraries, views and settings of one level, for every layout stage
 
 set level $::env(LEVEL)
+# The block tops, base and deep-capture, hold the four partitions.
+set block_top [expr {$level in {mwanza_iqc mwanza_iqc_deep}}]
 set results $::env(RESULTS)
 set platform $::env(PLATFORM_DIR)
 set sram_dir $::env(SRAM_DIR)
@@ -25,7 +27,7 @@ foreach name $corners {
     if {[llength $corners] > 1} { set corner_option [list -corner $name] }
     read_liberty {*}$corner_option $platform/lib/sg13g2_stdcell_[dict get $cell_corners $name].lib
     read_liberty {*}$corner_option $sram_dir/lib/${ram_master}_[dict get $ram_corners $name].lib
-    if {$level eq "mwanza_iqc"} {
+    if {$block_top} {
         read_liberty {*}$corner_option $::env(PARTITION_RESULTS)/iqc_channel_$name.lib
     }
 }
@@ -36,7 +38,7 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $sram_dir/lef/$ram_master.lef
 
 # hardened partition
-if {$level eq "mwanza_iqc"} {
+if {$block_top} {
     read_lef $::env(PARTITION_RESULTS)/iqc_channel.lef
 }
 

@@ -26,7 +26,7 @@ set scenes [sta::scenes]
 if {[llength $scenes] != 1} { error "slew report: [llength $scenes] scenes, one expected" }
 set scene [lindex $scenes 0]
 set wanted [list sg13g2_stdcell_[dict get $cell_corners slow] ${ram_master}_[dict get $ram_corners slow]]
-if {$level eq "mwanza_iqc"} { lappend wanted iqc_channel }
+if {$block_top} { lappend wanted iqc_channel }
 set libraries [lsort [lmap library [get_libs *] { get_name $library }]]
 foreach name $wanted {
     if {[lsearch -glob $libraries $name*] < 0} { error "slew report: no library $name* in the scene ($libraries)" }

@@ -15,6 +15,12 @@ set strip_band_min 48.66
 # the strip keeps the outline and every north and west pin where the chip expects them.
 set frozen_strip 343.98
 
+# The west pins spread over the frozen strip's height, and keep their places in a taller strip.
+set west_pin_span 343.98
+
+# Each channel's RAMs stand stacked, one over the other.
+set pair_arrangement stacked
+
 # The channel between the partitions and the strip is 15.12 um wider than the others: the partitions'
 # north pins rise there, and its east end over each partition's coefficient ports was the tightest
 # place of the global route.

@@ -1,9 +1,9 @@
-# mwanza_iqc floorplan: partitions in a row, capture RAMs in the strip, pins
+# Block top floorplan: partitions in a row, capture RAMs in the strip, pins
 
 source flow/load.tcl
 read_verilog $results/1_synth.v
-link_design mwanza_iqc
-read_sdc constraints/mwanza_iqc/func.sdc
+link_design $level
+read_sdc constraints/$level/func.sdc
 source $platform/setRC.tcl
 
 set db [ord::get_db]
@@ -92,14 +92,30 @@ foreach inst $partitions {
 set band [expr {floor(($strip - 2 * $ram_height - $over_band) / 2 / $row_height) * $row_height}]
 set lower_y [expr {$strip_bottom + $band}]
 set upper_y [expr {$lower_y + ceil(($ram_height + $band) / $row_height) * $row_height}]
+
+# Side by side, the pair stands turned a quarter over the same side of its partition, the first RAM
+# in R90 with its pins east and the second in R270 with its pins west, so that both face one band
+# of rows between them.
 set pair_used {}
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $rams] {
     set channel [channel_of $inst]
     set x [dict get $partition_x $channel]
-    if {[lindex $pair_side $channel] eq "east"} { set x [expr {$x + $partition_width - $ram_width}] }
-    set y [expr {[dict exists $pair_used $channel] ? $upper_y : $lower_y}]
+    set second [dict exists $pair_used $channel]
     dict set pair_used $channel 1
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+    if {$pair_arrangement eq "side"} {
+        set side_band [expr {ceil(2 * $strip_band_min / $site_width) * $site_width}]
+        set side_y [expr {$strip_bottom + $side_under_band}]
+        set pair_width [expr {2 * $ram_height + $side_band}]
+        if {[lindex $pair_side $channel] eq "east"} { set x [expr {$x + $partition_width - $pair_width}] }
+        if {$second} { set x [expr {$x + $ram_height + $side_band}] }
+        set x [expr {round($x / $site_width) * $site_width}]
+        set orientation [expr {$second ? "R270" : "R90"}]
+        place_macro -macro_name [$inst getName] -location [list $x $side_y] -orientation $orientation -exact
+    } else {
+        if {[lindex $pair_side $channel] eq "east"} { set x [expr {$x + $partition_width - $ram_width}] }
+        set y [expr {$second ? $upper_y : $lower_y}]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+    }
     $inst setPlacementStatus FIRM
 }
 cut_rows -halo_width_x $ram_halo_x -halo_width_y $ram_halo_y
@@ -230,7 +246,8 @@ foreach bterm [$block getBTerms] {
 }
 place_pin -pin_name $clock_pin -layer $vertical_pin_layer -location [list [on_track [expr {$die_width / 2}]] $die_height] -force_to_die_boundary
 
-# The west pins spread over the height of the strip, top to bottom in the order given.
+# The west pins spread over west_pin_span from the bottom of the strip, top to bottom in the order
+# given.
 set west {}
 foreach pattern $west_pins {
     set names {}
@@ -239,8 +256,8 @@ foreach pattern $west_pins {
     }
     lappend west {*}[lsort -dictionary $names]
 }
-set step [expr {($strip - 2 * $row_height) / max(1, [llength $west] - 1)}]
-set y [expr {$core_top - $row_height}]
+set step [expr {($west_pin_span - 2 * $row_height) / max(1, [llength $west] - 1)}]
+set y [expr {$strip_bottom + $west_pin_span - $row_height}]
 foreach name $west {
     place_pin -pin_name $name -layer $horizontal_pin_layer -location [list 0 [expr {round($y / $track_pitch_y) * $track_pitch_y}]] -force_to_die_boundary
     set y [expr {$y - $step}]

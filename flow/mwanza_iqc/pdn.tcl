@@ -1,4 +1,4 @@
-# mwanza_iqc power grid: Metal1 rails, TopMetal1 and TopMetal2 straps, pins on TopMetal2
+# Block top power grid: Metal1 rails, TopMetal1 and TopMetal2 straps, pins on TopMetal2
 
 source flow/load.tcl
 read_db $results/2_2_scan.odb
@@ -63,10 +63,16 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # capture RAM grid
 # The RAM's supply pins run upright on Metal4, so Metal5 straps cross them over the whole macro.
+# Turned a quarter, the RAM's pins run across instead, under the core grid's TopMetal1 straps,
+# which then join them by vias alone.
 define_pdn_grid -name ram -macro -cells $ram_master -grid_over_boundary
-add_pdn_stripe -grid ram -layer Metal5 -width $ram_strap_width -pitch $ram_strap_pitch -offset [expr {$ram_strap_pitch / 4}]
-add_pdn_connect -grid ram -layers {Metal4 Metal5}
-add_pdn_connect -grid ram -layers {Metal5 TopMetal1}
+if {$pair_arrangement eq "side"} {
+    add_pdn_connect -grid ram -layers {Metal4 TopMetal1}
+} else {
+    add_pdn_stripe -grid ram -layer Metal5 -width $ram_strap_width -pitch $ram_strap_pitch -offset [expr {$ram_strap_pitch / 4}]
+    add_pdn_connect -grid ram -layers {Metal4 Metal5}
+    add_pdn_connect -grid ram -layers {Metal5 TopMetal1}
+}
 
 # partition grid
 # A partition's supply pins are its own TopMetal1 straps, which the TopMetal2 straps cross.
