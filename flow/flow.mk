@@ -18,8 +18,8 @@ CHANNEL_SETTINGS := $(FLOW_COMMON) flow/iqc_channel/config.tcl constraints/iqc_c
 TOP_SETTINGS := $(FLOW_COMMON) flow/mwanza_iqc/config.tcl flow/mwanza_iqc/scan_clock.tcl flow/mwanza_iqc/ring_balance.tcl \
 	constraints/mwanza_iqc/func.sdc constraints/mwanza_iqc/shift.sdc
 # The deep-capture top takes the base top's settings and constraints, and changes some in its own.
-DEEP_SETTINGS := $(TOP_SETTINGS) flow/mwanza_iqc_deep/config.tcl constraints/mwanza_iqc_deep/func.sdc \
-	constraints/mwanza_iqc_deep/shift.sdc
+DEEP_SETTINGS := $(TOP_SETTINGS) flow/mwanza_iqc/floorplan.tcl flow/mwanza_iqc/pdn.tcl flow/mwanza_iqc_deep/config.tcl \
+	constraints/mwanza_iqc_deep/func.sdc constraints/mwanza_iqc_deep/shift.sdc
 PARTITION_VIEWS := $(CHANNEL)/iqc_channel.lef $(foreach corner,slow typ fast,$(CHANNEL)/iqc_channel_$(corner).lib $(CHANNEL)/iqc_channel_$(corner).mean)
 
 # clk_dsp period
@@ -276,7 +276,7 @@ early: flow
 # layout pictures under runs/
 # $(call picture,LEVEL,STAGE,NAME)
 define picture
-env IMAGE_DEF=$(BUILD)/$(1)/$(2).def IMAGE_PNG=$(BUILD)/$(1)/$(2).png IMAGE_WIDTH=1600 \
+env LEVEL=$(1) IMAGE_DEF=$(BUILD)/$(1)/$(2).def IMAGE_PNG=$(BUILD)/$(1)/$(2).png IMAGE_WIDTH=1600 \
 	PARTITION_LEF=$(CHANNEL)/iqc_channel.lef $(VIEWER) flow/image.tcl > $(BUILD)/$(1)/logs/image_$(2).log 2>&1
 convert $(BUILD)/$(1)/$(2).png -resize 800x800 -colors 16 -strip runs/$(1)_$(3).png
 endef

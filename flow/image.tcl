@@ -2,6 +2,7 @@
 
 set platform $::env(PLATFORM_DIR)
 source flow/block.tcl
+source flow/$::env(LEVEL)/config.tcl
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $::env(SRAM_DIR)/lef/$ram_master.lef

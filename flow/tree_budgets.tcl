@@ -2,14 +2,26 @@
 
 # Clock pins of the registers that take a RAM's read data
 proc ram_register_clocks {ram} {
+    set pins [register_clocks_behind [get_pins -of_objects $ram -filter "direction == output"]]
+    if {![llength $pins]} { error "[get_full_name $ram] drives no register" }
+    return $pins
+}
+
+# Clock pins of the registers that output pins drive, also through buffers, inverters and delay cells.
+# Where a read takes two cycles, the output registers need not stand at the RAM's pins, and repair
+# may buffer the wires to them.
+proc register_clocks_behind {outputs} {
     set pins {}
-    foreach output [get_pins -of_objects $ram -filter "direction == output"] {
+    foreach output $outputs {
         foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction == input"] {
             set cell [get_cells -of_objects $load]
-            if {[get_property $cell is_sequential]} { lappend pins [get_pins -of_objects $cell -filter "name == CLK"] }
+            if {[get_property $cell is_sequential]} {
+                lappend pins [get_pins -of_objects $cell -filter "name == CLK"]
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [get_property $cell ref_name]]} {
+                lappend pins {*}[register_clocks_behind [get_pins -of_objects $cell -filter "direction == output"]]
+            }
         }
     }
-    if {![llength $pins]} { error "[get_full_name $ram] drives no register" }
     return $pins
 }
 

@@ -103,12 +103,17 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     set second [dict exists $pair_used $channel]
     dict set pair_used $channel 1
     if {$pair_arrangement eq "side"} {
-        set side_band [expr {ceil(2 * $strip_band_min / $site_width) * $site_width}]
+        # The RAMs snap to sites away from the band, which keeps at least twice the band minimum.
         set side_y [expr {$strip_bottom + $side_under_band}]
-        set pair_width [expr {2 * $ram_height + $side_band}]
-        if {[lindex $pair_side $channel] eq "east"} { set x [expr {$x + $partition_width - $pair_width}] }
-        if {$second} { set x [expr {$x + $ram_height + $side_band}] }
-        set x [expr {round($x / $site_width) * $site_width}]
+        set sites [expr {ceil((2 * $strip_band_min + $ram_height) / $site_width - 1e-6)}]
+        if {[lindex $pair_side $channel] eq "east"} {
+            set right [expr {floor(($x + $partition_width - $ram_height) / $site_width + 1e-6) * $site_width}]
+            set left [expr {$right - $sites * $site_width}]
+        } else {
+            set left [expr {ceil($x / $site_width - 1e-6) * $site_width}]
+            set right [expr {$left + $sites * $site_width}]
+        }
+        set x [expr {$second ? $right : $left}]
         set orientation [expr {$second ? "R270" : "R90"}]
         place_macro -macro_name [$inst getName] -location [list $x $side_y] -orientation $orientation -exact
     } else {

@@ -13,13 +13,16 @@ set ram_master RM_IHPSG13_1P_512x32_c2_bm_bist
 set frozen_strip 487.62
 set over_band 5.22
 
-# Side by side (make DEEP_PAIRS=side), each pair stands turned a quarter over a shared pin band of
-# twice the band minimum, on a strip of 114 rows with one row under the RAMs.
+# Side by side (make DEEP_PAIRS=side), the trial's arrangement, each pair stands turned a quarter
+# over a shared pin band of twice the band minimum. The pair needs 113 rows, but the strip's cells
+# need 442.93 um at its utilization, and 114 rows placed them at 67.9%, so the strip takes 119 rows.
+# With the RAMs a row over the strip's bottom the global route overflowed under them, four rows up
+# it did not.
 if {[info exists ::env(DEEP_PAIRS)]} {
     set pair_arrangement $::env(DEEP_PAIRS)
     if {$pair_arrangement eq "side"} {
-        set frozen_strip 430.92
-        set side_under_band 3.78
+        set frozen_strip 449.82
+        set side_under_band 15.12
     }
 }
 
