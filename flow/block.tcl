@@ -43,6 +43,13 @@ set spare_reach 100.0
 # buffers that may stand on a port net, and are kept there once placed
 set port_buffer_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# clock tree and repair defaults, which a level's config may change
+# A level's mean clock arrival is that of its own registers, unless it is a block top whose
+# mean_arrival_of is block (flow/tree_budgets.tcl). Only such a top balances its registers against
+# the partitions' mean. Design repair keeps the SDC's slew limits unless repair_max_slew is set.
+set mean_arrival_of registers
+set repair_max_slew {}
+
 # cells that layout may not add
 # Repair takes no x1 buffer. At 6.06 ns the wire-length repeaters and timing repair's buffers were
 # buf_1 cells on 400 um of placed wire, which the routes stretched to slews of 1.2 to 1.8 ns: half

@@ -39,6 +39,13 @@ proc clock_arrival {pin scene clock} {
 # Everything below holds only in stages that repair. Reports read the SDC as sign-off does.
 if {![info exists repair_stage]} return
 
+# slew in repair
+# Where a level sets repair_max_slew, design repair holds that on every pin, below the SDC's limit,
+# so that the limit still holds on sign-off's extraction.
+if {[llength $repair_max_slew]} {
+    set_max_transition $repair_max_slew [current_design]
+}
+
 # scan paths
 # Repair leaves scan_en free, so the scan paths are timed and get hold repair for shift as well.
 if {$mode eq "func"} {

@@ -17,11 +17,15 @@ foreach {pattern early} $ram_clock_early {
     set_clock_latency [expr {-$early}] [get_pins -of_objects $rams -filter "name == A_CLK"]
     puts [format "early RAM clocks: %d RAMs of %s %.3f ns ahead" [llength $rams] $pattern $early]
 }
-build_clock_tree $tree_cluster_size $tree_max_skew $tree_sink_slew $tree_aim_slew $tree_leaf_cells
+set build {build_clock_tree $tree_cluster_size $tree_max_skew $tree_sink_slew $tree_aim_slew $tree_leaf_cells}
+eval $build
 
-# RAM output registers and root delay
+# RAM output registers, root delay and the partitions' mean
 source flow/tree_budgets.tcl
 set ::clock_tree_built 1
+if {$mean_arrival_of eq "block"} {
+    balance_partition_means $partition_balance_aim $partition_balance_tolerance $partition_balance_rounds $build
+}
 estimate_parasitics -placement
 if {[llength $ram_register_lead]} {
     delay_ram_registers $ram_register_lead $ram_register_delay_cell

@@ -18,8 +18,9 @@ CHANNEL_SETTINGS := $(FLOW_COMMON) flow/iqc_channel/config.tcl constraints/iqc_c
 TOP_SETTINGS := $(FLOW_COMMON) flow/mwanza_iqc/config.tcl flow/mwanza_iqc/scan_clock.tcl flow/mwanza_iqc/ring_balance.tcl \
 	constraints/mwanza_iqc/func.sdc constraints/mwanza_iqc/shift.sdc
 # The deep-capture top takes the base top's settings and constraints, and changes some in its own.
+# Its tree counts the partitions' registers in their netlist.
 DEEP_SETTINGS := $(TOP_SETTINGS) flow/mwanza_iqc/floorplan.tcl flow/mwanza_iqc/pdn.tcl flow/mwanza_iqc_deep/config.tcl \
-	constraints/mwanza_iqc_deep/func.sdc constraints/mwanza_iqc_deep/shift.sdc
+	constraints/mwanza_iqc_deep/func.sdc constraints/mwanza_iqc_deep/shift.sdc $(CHANNEL)/final.v
 PARTITION_VIEWS := $(CHANNEL)/iqc_channel.lef $(foreach corner,slow typ fast,$(CHANNEL)/iqc_channel_$(corner).lib $(CHANNEL)/iqc_channel_$(corner).mean)
 
 # clk_dsp period
@@ -102,6 +103,7 @@ DEEP_KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(DEEP_RA
 
 .PHONY: synth-channel place-channel route-channel gds-channel views synth-top place-top route-top gds-top
 .PHONY: synth-deep place-deep route-deep grt-deep gds-deep early-deep check-floorplan-deep check-floorplan-deep-bad
+.PHONY: check-tree-budgets-deep-bad
 .PHONY: flow eco-channel eco-top power-sources power-groups signoff ci-flow equivalence check-route-bad check-tree-budgets-bad early images check-floorplan-bad
 
 # partition
@@ -253,6 +255,14 @@ check-tree-budgets-bad: route-channel
 		$(PNR) flow/tree_budgets_bad.tcl > $(BUILD)/tests/tree_budgets_bad.log 2>&1 || { tail -5 $(BUILD)/tests/tree_budgets_bad.log; exit 1; }
 	test $$(grep -c "^refused: tree budgets at 4_1_cts" $(BUILD)/tests/tree_budgets_bad.log) -eq 2
 	@echo "check-tree-budgets-bad: refused as it must be"
+
+# The same on the deep-capture top, whose reference is the whole block's mean.
+check-tree-budgets-deep-bad: route-deep
+	mkdir -p $(BUILD)/tests/tree_budgets_deep_bad
+	env LEVEL=mwanza_iqc_deep RESULTS=$(DEEP) PARTITION_RESULTS=$(CHANNEL) BAD_RESULTS=$(BUILD)/tests/tree_budgets_deep_bad $(REPAIR_CORNERS) $(LAYOUT_PERIOD) \
+		$(PNR) flow/tree_budgets_bad.tcl > $(BUILD)/tests/tree_budgets_deep_bad.log 2>&1 || { tail -5 $(BUILD)/tests/tree_budgets_deep_bad.log; exit 1; }
+	test $$(grep -c "^refused: tree budgets at 4_1_cts" $(BUILD)/tests/tree_budgets_deep_bad.log) -eq 2
+	@echo "check-tree-budgets-deep-bad: refused as it must be"
 
 check-route-bad: route-channel
 	rm -rf $(BUILD)/tests/route_bad

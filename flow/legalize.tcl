@@ -3,6 +3,7 @@
 source flow/load.tcl
 read_db $results/3_2_scan.odb
 read_sdc constraints/$level/func.sdc
+if {[llength $repair_max_slew]} { set_max_transition $repair_max_slew [current_design] }
 source $platform/setRC.tcl
 set_dont_use $layout_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer

@@ -50,11 +50,47 @@ proc ram_lead {ram pairs} {
     return $lead
 }
 
+# block mean
+# The mean clock arrival of every register of a block top from the clk_dsp port: the top's own at
+# their clock pins, and each partition's at its clock pin plus the partition's own mean, by count.
+# It gives the top's registers' mean, the partitions' and the block's.
+proc partition_register_count {} {
+    global partition_registers
+    if {![info exists partition_registers]} {
+        set file [open $::env(PARTITION_RESULTS)/final.v]
+        set text [read $file]
+        close $file
+        # Spare flops have their clock tied and no place on the tree.
+        set partition_registers [expr {[regexp -all -line {^\s*sg13g2_sdfrbp\w* \\?(?!spare_)} $text]}]
+        if {$partition_registers == 0} { error "no registers in $::env(PARTITION_RESULTS)/final.v" }
+    }
+    return $partition_registers
+}
+
+proc block_mean_arrival {scene} {
+    set top_total 0.0
+    set top_count 0
+    foreach pin [all_registers -clock clk_dsp -rise_clock clk_dsp -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro] || [get_property $cell is_memory] || [get_property $cell is_clock_gate]} continue
+        if {[catch {clock_arrival $pin $scene clk_dsp} arrival]} continue
+        set top_total [expr {$top_total + ([lindex $arrival 0] + [lindex $arrival 1]) / 2}]
+        incr top_count
+    }
+    set times [partition_clock_times $scene clk_dsp $scene]
+    set partitions [partitions_mean $times]
+    set count [expr {[dict size $times] * [partition_register_count]}]
+    set top [expr {$top_total / $top_count}]
+    set block [expr {($top_total + $partitions * $count) / ($top_count + $count)}]
+    return [list $block $top $partitions $times]
+}
+
 # The stage fails when a RAM's clock leads its output registers by less than its planned lead, or
-# when the mean clock arrival at the registers leaves the window around the stage's reference. Both
-# are taken at the slow corner, where the RAM reads and the port budgets bind.
+# when the mean clock arrival leaves the window around the stage's reference. Both are taken at the
+# slow corner, where the RAM reads and the port budgets bind. The mean is the level's registers',
+# or a block top's whole block's (mean_arrival_of).
 proc check_tree_budgets {stage {reference_stage ""}} {
-    global results corners ram_clock_lead mean_arrival_reference mean_arrival_window
+    global results corners ram_clock_lead mean_arrival_reference mean_arrival_window mean_arrival_of
     set scene [lindex $corners 0]
     set report [open $results/reports/$stage.budgets w]
     set broken {}
@@ -68,7 +104,12 @@ proc check_tree_budgets {stage {reference_stage ""}} {
     }
 
     # A level without a reference is budgeted from its own mean, which is only reported.
-    set mean [mean_clock_arrival clk_dsp $scene]
+    if {$mean_arrival_of eq "block"} {
+        lassign [block_mean_arrival $scene] mean top partitions
+        puts $report [format "block mean clk_dsp %.3f top registers %.3f partitions %.3f gap %+.3f" $mean $top $partitions [expr {$top - $partitions}]]
+    } else {
+        set mean [mean_clock_arrival clk_dsp $scene]
+    }
     if {[llength $mean_arrival_reference]} {
         set reference [dict get $mean_arrival_reference [expr {$reference_stage eq "" ? $stage : $reference_stage}]]
         puts $report [format "mean clk_dsp %.3f reference %.3f window %.3f" $mean $reference $mean_arrival_window]
@@ -169,4 +210,27 @@ proc hold_mean_arrival {reference cells tolerance} {
     # Repair keeps its hands off them from here on.
     foreach inst $kept { set_dont_touch $inst }
     puts [format "root delay: %s, mean clock arrival %.3f against %.3f" [expr {[llength $added] ? $added : "none"}] $mean $reference]
+}
+
+# strip against the partitions' mean
+# The tree builder takes a partition's time behind its clock pin from the clock tree paths of its
+# timing view, not from its mean, so the top's registers can come before or after the partitions'.
+# While the gap between the two means lies further than the tolerance from the aim, the partitions'
+# clock pins take the difference as a latency, which the builder builds in as skew, and the tree is
+# built again. Each partition's own mean then lies within the tree's skew of the top's.
+proc balance_partition_means {aim tolerance rounds build} {
+    global corners
+    set scene [lindex $corners 0]
+    set latency 0.0
+    for {set round 1} {1} {incr round} {
+        estimate_parasitics -placement
+        lassign [block_mean_arrival $scene] block top partitions
+        set gap [expr {$top - $partitions}]
+        puts [format "partition balance, tree %d: top registers %.3f, partitions %.3f, gap %+.3f, block %.3f" $round $top $partitions $gap $block]
+        if {abs($gap - $aim) <= $tolerance} return
+        if {$round == $rounds} { error [format "partition balance: the top's mean is still %+.3f ns off the partitions', aiming at %+.3f, after %d trees" $gap $aim $rounds] }
+        set latency [expr {$latency + $gap - $aim}]
+        set_clock_latency $latency [get_pins u_channel*/clk_dsp]
+        uplevel #0 $build
+    }
 }

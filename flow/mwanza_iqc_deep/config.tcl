@@ -26,9 +26,31 @@ if {[info exists ::env(DEEP_PAIRS)]} {
     }
 }
 
+# placement
+# Design repair holds 0.6 ns on every pin, under the SDC's 0.75 ns, since the top's edges grew by up
+# to 60% from the placement's estimate to extraction in release 2.1.
+set repair_max_slew 0.6
+
+# clock tree
+# The top's registers are balanced against each partition's mean clock arrival, the origin of its
+# port budgets, rather than against the latest clock tree path of its timing view, so that a change
+# to one of a partition's leaves does not move the block. Extraction puts the top's registers 0.11
+# to 0.14 ns later than the placement's estimate does, and the partitions' within 0.01 ns, so the tree
+# aims the top's mean 0.13 ns before the partitions'.
+set mean_arrival_of block
+set partition_balance_aim -0.13
+set partition_balance_tolerance 0.03
+set partition_balance_rounds 4
+
+# The block's mean clock arrival from the clk_dsp port in func at the slow corner is 2.281 ns on the
+# extracted layout, and each stage from the tree on holds it within 0.05 ns of its own reading of
+# that layout, on the placement's estimate and on the global routes.
+set mean_arrival_reference {4_1_cts 2.270 5_1_grt 2.249 6_1_final 2.281}
+
 # RAM clocks
 # A capture RAM read takes two cycles here, so the RAM clocks are balanced with their output
-# registers rather than early, and the paths into the RAMs get the whole period. Every stage from the
-# tree on fails when a RAM's clock comes more than the tree's skew target after its registers'.
+# registers rather than early, and the paths into the RAMs get the whole period. A RAM clock that
+# comes after its output registers costs the read only what it lags, out of over 4 ns in hand, so
+# every stage from the tree on fails only when it lags them by more than 0.3 ns.
 set ram_clock_early {}
-set ram_clock_lead {u_capture.u_ram_* -0.15}
+set ram_clock_lead {u_capture.u_ram_* -0.3}
