@@ -50,6 +50,9 @@ set port_buffer_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g
 set mean_arrival_of registers
 set repair_max_slew {}
 
+# Extraction takes the platform's cut resistances unless a level lists the kit's (flow/load.tcl).
+set cut_resistances {}
+
 # cells that layout may not add
 # Repair takes no x1 buffer. At 6.06 ns the wire-length repeaters and timing repair's buffers were
 # buf_1 cells on 400 um of placed wire, which the routes stretched to slews of 1.2 to 1.8 ns: half

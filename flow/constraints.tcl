@@ -7,7 +7,7 @@ if {[info exists ::env(MODE)]} { set mode $::env(MODE) }
 set repair_modes [expr {[info exists repair_stage] && $block_top && $mode eq "func"}]
 if {$repair_modes} { set_mode func }
 read_sdc constraints/$level/$mode.sdc
-source $platform/setRC.tcl
+set_wire_values
 set rc_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # The kit's extraction rules are nominal. The slow corner takes 1.12 times their capacitance and the

@@ -3,7 +3,7 @@
 source flow/load.tcl
 read_db $results/2_3_pdn.odb
 read_sdc constraints/$level/func.sdc
-source $platform/setRC.tcl
+set_wire_values
 set_dont_use $layout_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 

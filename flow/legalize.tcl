@@ -4,7 +4,7 @@ source flow/load.tcl
 read_db $results/3_2_scan.odb
 read_sdc constraints/$level/func.sdc
 if {[llength $repair_max_slew]} { set_max_transition $repair_max_slew [current_design] }
-source $platform/setRC.tcl
+set_wire_values
 set_dont_use $layout_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 

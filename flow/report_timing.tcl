@@ -5,7 +5,7 @@ read_db $results/3_3_place.odb
 set mode func
 if {[info exists ::env(MODE)]} { set mode $::env(MODE) }
 read_sdc constraints/$level/$mode.sdc
-source $platform/setRC.tcl
+set_wire_values
 estimate_parasitics -placement
 
 set report $results/reports/3_place_${mode}_$corner

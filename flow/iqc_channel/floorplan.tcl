@@ -4,7 +4,7 @@ source flow/load.tcl
 read_verilog $results/1_synth.v
 link_design iqc_channel
 read_sdc constraints/iqc_channel/func.sdc
-source $platform/setRC.tcl
+set_wire_values
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -4,7 +4,7 @@ source flow/load.tcl
 read_verilog $results/1_synth.v
 link_design $level
 read_sdc constraints/$level/func.sdc
-source $platform/setRC.tcl
+set_wire_values
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -5,6 +5,12 @@ source flow/mwanza_iqc/config.tcl
 # capture RAMs
 set ram_master RM_IHPSG13_1P_512x32_c2_bm_bist
 
+# wire values
+# Every cut takes the kit's resistance, in ohm, over the platform's tenth of it. With the platform's,
+# a 1.3 mm net of the base top read a 1.029 ns edge where sign-off, which extracts with the kit's,
+# read 2.447 ns.
+set cut_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
 # floorplan
 # A stacked pair of 512 x 32 RAMs is 382.68 um tall. The RAM origins snap to rows, so the band over
 # the pair, which no pin faces, takes what is left: at 5.22 um, a little more than the RAM's halo,
@@ -34,18 +40,18 @@ set repair_max_slew 0.6
 # clock tree
 # The top's registers are balanced against each partition's mean clock arrival, the origin of its
 # port budgets, rather than against the latest clock tree path of its timing view, so that a change
-# to one of a partition's leaves does not move the block. Extraction puts the top's registers 0.11
-# to 0.14 ns later than the placement's estimate does, and the partitions' within 0.01 ns, so the tree
+# to one of a partition's leaves does not move the block. Extraction puts the top's registers 0.10
+# to 0.14 ns later than the placement's estimate does, and the partitions' within 0.02 ns, so the tree
 # aims the top's mean 0.13 ns before the partitions'.
 set mean_arrival_of block
 set partition_balance_aim -0.13
 set partition_balance_tolerance 0.03
 set partition_balance_rounds 4
 
-# The block's mean clock arrival from the clk_dsp port in func at the slow corner is 2.281 ns on the
+# The block's mean clock arrival from the clk_dsp port in func at the slow corner is 2.370 ns on the
 # extracted layout, and each stage from the tree on holds it within 0.05 ns of its own reading of
 # that layout, on the placement's estimate and on the global routes.
-set mean_arrival_reference {4_1_cts 2.270 5_1_grt 2.249 6_1_final 2.281}
+set mean_arrival_reference {4_1_cts 2.367 5_1_grt 2.352 6_1_final 2.370}
 
 # RAM clocks
 # A capture RAM read takes two cycles here, so the RAM clocks are balanced with their output
