@@ -127,5 +127,64 @@ foreach item [lrange $data_pins 0 9] {
     puts $out [join [list [get_full_name $pin] [get_property [get_cells -of_objects $pin] ref_name] [format %.3f $slew] \
         $driver $driver_cell $driver_pin [format %.1f $load] $fanout $input_slew $slack $net] "\t"]
 }
+
+# sign-off's extraction
+# Where sign-off's own extraction of the same layout is given, the same timer reads the worst pins
+# of both extractions on it, so that the two readings of each pin stand side by side. The
+# difference is then the extraction's alone.
+if {[info exists ::env(SIGNOFF_PARASITICS)]} {
+    set flow_worst [lmap item [lrange $data_pins 0 9] { lindex $item 0 }]
+    set flow_slews [lmap item [lrange $data_pins 0 9] { lindex $item 1 }]
+    read_spef $::env(SIGNOFF_PARASITICS)
+    set signoff_pins {}
+    foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
+        if {[$pin net] eq "NULL" || [sta::is_clock $pin]} continue
+        lappend signoff_pins [list $pin [get_property $pin slew_max]]
+    }
+    set signoff_pins [lsort -real -decreasing -index 1 $signoff_pins]
+    puts $out ""
+    puts $out "sign-off's extraction $::env(SIGNOFF_PARASITICS)"
+    foreach limit $thresholds {
+        set count 0
+        foreach item $signoff_pins { if {[lindex $item 1] > $limit} { incr count } }
+        puts $out [format "over %.1f ns: %d pins" $limit $count]
+    }
+    puts $out ""
+    puts $out [join {pin flow_extraction_ns signoff_extraction_ns} "\t"]
+    set shown {}
+    foreach pin $flow_worst slew $flow_slews {
+        dict set shown [get_full_name $pin] 1
+        puts $out [join [list [get_full_name $pin] [format %.3f $slew] [format %.3f [get_property $pin slew_max]]] "\t"]
+    }
+    read_spef $parasitics
+    foreach item [lrange $signoff_pins 0 9] {
+        lassign $item pin slew
+        if {[dict exists $shown [get_full_name $pin]]} continue
+        puts $out [join [list [get_full_name $pin] [format %.3f [get_property $pin slew_max]] [format %.3f $slew]] "\t"]
+    }
+
+    # Nets held by case analysis get no edge at their drivers in this timer, while sign-off's times
+    # them as if they switched. Their pins are read again with the test inputs free, on sign-off's
+    # extraction.
+    read_spef $::env(SIGNOFF_PARASITICS)
+    set held {}
+    foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
+        if {[$pin net] eq "NULL" || [sta::is_clock $pin]} continue
+        dict set held [get_full_name $pin] [get_property $pin slew_max]
+    }
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    set freed {}
+    dict for {name slew} $held {
+        set free [get_property [get_pins $name] slew_max]
+        if {$free > $slew + 0.01} { lappend freed [list $name $slew $free] }
+    }
+    puts $out ""
+    puts $out "test_mode and scan_en free, sign-off's extraction: [llength $freed] pins read slower"
+    puts $out [join {pin held_ns free_ns} "\t"]
+    foreach item [lrange [lsort -real -decreasing -index 2 $freed] 0 4] {
+        lassign $item name slew free
+        puts $out [join [list $name [format %.3f $slew] [format %.3f $free]] "\t"]
+    }
+}
 close $out
 puts [exec cat $report]
