@@ -103,7 +103,7 @@ DEEP_KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(DEEP_RA
 
 .PHONY: synth-channel place-channel route-channel gds-channel views synth-top place-top route-top gds-top
 .PHONY: synth-deep place-deep route-deep grt-deep gds-deep early-deep check-floorplan-deep check-floorplan-deep-bad
-.PHONY: check-tree-budgets-deep-bad
+.PHONY: check-tree-budgets-deep-bad images-deep power-sources-deep
 .PHONY: flow eco-channel eco-top power-sources power-groups signoff ci-flow equivalence check-route-bad check-tree-budgets-bad early images check-floorplan-bad
 
 # partition
@@ -216,6 +216,9 @@ signoff: gds-channel views gds-top
 power-sources: route-top
 	python3 flow/power_sources.py $(TOP)/final.def $(CHANNEL)/iqc_channel.lef signoff
 
+power-sources-deep: route-deep
+	python3 flow/power_sources.py $(DEEP)/final.def $(CHANNEL)/iqc_channel.lef signoff --level mwanza_iqc_deep
+
 # Full-load power of both levels by group, unit and clock branch, from their sign-off runs. Another
 # folder's runs are named by the two run variables, for example those at 165 MHz:
 # make power-groups POWER_CHANNEL_RUN=build/signoff-runs/iqc_channel_165 POWER_TOP_RUN=build/signoff-runs/mwanza_iqc_165
@@ -297,6 +300,11 @@ images: flow
 	$(call picture,mwanza_iqc,3_3_place,placed)
 	$(call picture,iqc_channel,final,routed)
 	$(call picture,mwanza_iqc,final,routed)
+
+images-deep: route-deep
+	mkdir -p runs
+	$(call picture,mwanza_iqc_deep,3_3_place,placed)
+	$(call picture,mwanza_iqc_deep,final,routed)
 
 # The floorplan check must refuse a partition with a RAM turned pins-up.
 check-floorplan-bad:

@@ -1,17 +1,21 @@
 #!/usr/bin/env python3
-"""Supply feed points of both levels for sign-off's static drop, from the routed top.
+"""Supply feed points of both levels for sign-off's static drop, from a routed block top.
 
-    power_sources.py TOP.def PARTITION.lef OUT_DIR
+    power_sources.py TOP.def PARTITION.lef OUT_DIR [--level LEVEL]
 
 The top is fed at both ends of each TopMetal2 strap, where they meet the die's west and east
 edges. A partition is fed where the top's TopMetal2 straps cross its TopMetal1 supply pins, so the
-two levels' drops add up to the block's. Writes OUT_DIR/mwanza_iqc.power.toml and
-OUT_DIR/iqc_channel.power.toml.
+two levels' drops add up to the block's. Writes OUT_DIR/LEVEL.power.toml for the top (LEVEL is
+mwanza_iqc unless given), and OUT_DIR/iqc_channel.power.toml from the base top alone, whose
+layout the partition's sign-off follows.
 """
 
+import argparse
 import re
 import sys
 from pathlib import Path
+
+BASE_TOP = "mwanza_iqc"
 
 NETS = ("VDD", "VSS")
 
@@ -60,7 +64,7 @@ def table(name, layer, points, source):
     return "\n".join(lines) + "\n"
 
 
-def main(top_def, partition_lef, out_dir):
+def main(top_def, partition_lef, out_dir, level):
     def_text = Path(top_def).read_text()
     straps, die = top_straps(def_text)
     origin = partition_place(def_text)
@@ -77,7 +81,8 @@ def main(top_def, partition_lef, out_dir):
                 top_points[net] += [(die[0] + width / 2, y), (die[2] - width / 2, y)]
         if not top_points[net]:
             sys.exit(f"power_sources: no TopMetal2 strap of {net} spans the die")
-    (out / "mwanza_iqc.power.toml").write_text(table("the block top", "TopMetal2", top_points, top_def))
+    name = "the block top" if level == BASE_TOP else f"the block top {level}"
+    (out / f"{level}.power.toml").write_text(table(name, "TopMetal2", top_points, top_def))
 
     # partition: every crossing of a top strap with a partition pin of the same net
     partition_points = {}
@@ -92,12 +97,17 @@ def main(top_def, partition_lef, out_dir):
                     partition_points[net].append(((px1 + px2) / 2, local_y))
         if not partition_points[net]:
             sys.exit(f"power_sources: no top strap of {net} crosses a partition pin")
-    (out / "iqc_channel.power.toml").write_text(table("each channel partition", "TopMetal1", partition_points, top_def))
-    print(f"power_sources: top {len(top_points['VDD'])} and {len(top_points['VSS'])} points, "
+    if level == BASE_TOP:
+        (out / "iqc_channel.power.toml").write_text(table("each channel partition", "TopMetal1", partition_points, top_def))
+    print(f"power_sources: {level} {len(top_points['VDD'])} and {len(top_points['VSS'])} points, "
           f"partition {len(partition_points['VDD'])} and {len(partition_points['VSS'])} points")
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 4:
-        sys.exit(__doc__)
-    main(*sys.argv[1:])
+    parser = argparse.ArgumentParser(usage=__doc__)
+    parser.add_argument("top_def")
+    parser.add_argument("partition_lef")
+    parser.add_argument("out_dir")
+    parser.add_argument("--level", default=BASE_TOP)
+    args = parser.parse_args()
+    main(args.top_def, args.partition_lef, args.out_dir, args.level)

@@ -18,6 +18,10 @@ sdc = ["constraints/mwanza_iqc_deep/shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# The partition's coefficient RAMs, which its RTL and model hold
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 [[macro]]
 name = "iqc_channel"
 lef = "build/iqc_channel/iqc_channel.lef"
