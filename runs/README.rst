@@ -80,6 +80,9 @@ release               both             clean checkout of 5170292     +0.469   0 
 deep_floorplan_trial  mwanza_iqc_deep  global route, stacked         +0.021   0       +0.006  0              350,529
 deep_floorplan_trial  mwanza_iqc_deep  global route, side by side a  -0.003   -0.032  -0.035  1              350,032
 deep_floorplan_trial  mwanza_iqc_deep  global route, side by side b  +0.026   0       -0.024  0              350,032
+deep_layout_1         mwanza_iqc_deep  routed at 6.06 ns, d1a3cc5    +0.117   0       +0.064  0         0    379,315
+deep_layout_1         mwanza_iqc_deep  sign-off at 6.06 ns, partial  +0.179   0       +0.062            0    379,315
+deep_layout_1         mwanza_iqc_deep  sign-off at 6.667, partial    +0.786   0       +0.062            0    379,315
 ====================  ===============  ============================  =======  ======  ======  ========  ===  ==========
 
 Figures marked * are synthesis's own estimate of the layout. Placement figures rest on ideal
@@ -116,6 +119,10 @@ mutant counts and coverage before and after, and the proofs of four survivors.
 stacked and side by side, at global route on the skeleton RTL, and why the stacked one is kept.
 Its rows are at 6.06 ns on the global routes' estimates.
 
+``deep_layout_1.rst`` holds the deep-capture top's first routed layout, its clock tree balanced
+against the partitions' mean, its slews against sign-off's and the two causes of their difference,
+and sign-off's timing and layout checks at both grades, which pass but for power and IR drop.
+
 ``slew_2_1.rst`` holds the data slews of release 2.1's routed levels from ``make slew-report``,
 the proposed slew limit for design repair in the next layout, and the partition's utilization by
 two counts.
@@ -130,3 +137,4 @@ Pictures of the placed and routed levels, written by ``make images``:
 
 - ``iqc_channel_placed.png``, ``iqc_channel_routed.png``
 - ``mwanza_iqc_placed.png``, ``mwanza_iqc_routed.png``
+- ``mwanza_iqc_deep_placed.png``, ``mwanza_iqc_deep_routed.png`` (``make images-deep``)
