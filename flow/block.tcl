@@ -53,6 +53,10 @@ set repair_max_slew {}
 # Extraction takes the platform's cut resistances unless a level lists the kit's (flow/load.tcl).
 set cut_resistances {}
 
+# The test_mode feed's nets are kept from repair after placement, and its cells only where a level
+# asks for it (flow/legalize.tcl).
+set keep_test_feed_cells 0
+
 # cells that layout may not add
 # Repair takes no x1 buffer. At 6.06 ns the wire-length repeaters and timing repair's buffers were
 # buf_1 cells on 400 um of placed wire, which the routes stretched to slews of 1.2 to 1.8 ns: half

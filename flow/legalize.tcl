@@ -50,6 +50,7 @@ check_placement
 # and after the tree it once hung two partitions' pins and three gates on one x1 inverter (2.7 ns).
 # Its feed as buffered here, through buffers and inverters, is kept from repair from now on.
 set test_nets {}
+set test_cells {}
 set feed [list [[[ord::get_db_block] findBTerm test_mode] getNet]]
 while {[llength $feed] > 0} {
     set net [lindex $feed 0]
@@ -58,6 +59,7 @@ while {[llength $feed] > 0} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+        lappend test_cells [$inst getName]
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend feed [$output getNet] }
         }
@@ -65,6 +67,13 @@ while {[llength $feed] > 0} {
 }
 set_dont_touch $test_nets
 puts "test_mode nets kept from repair: [llength $test_nets]"
+
+# Timing repair may still size the feed's buffers down, since it sees no edge on them. Where a level
+# keeps the feed's cells too, they keep the sizes that design repair gave them here.
+if {$keep_test_feed_cells} {
+    set_dont_touch $test_cells
+    puts "test_mode feed cells kept: [llength $test_cells]"
+}
 
 write_db $results/3_3_place.odb
 write_def $results/3_3_place.def

@@ -80,9 +80,9 @@ release               both             clean checkout of 5170292     +0.469   0 
 deep_floorplan_trial  mwanza_iqc_deep  global route, stacked         +0.021   0       +0.006  0              350,529
 deep_floorplan_trial  mwanza_iqc_deep  global route, side by side a  -0.003   -0.032  -0.035  1              350,032
 deep_floorplan_trial  mwanza_iqc_deep  global route, side by side b  +0.026   0       -0.024  0              350,032
-deep_layout_1         mwanza_iqc_deep  routed at 6.06 ns, d1a3cc5    +0.117   0       +0.064  0         0    379,315
-deep_layout_1         mwanza_iqc_deep  sign-off at 6.06 ns, partial  +0.179   0       +0.062            0    379,315
-deep_layout_1         mwanza_iqc_deep  sign-off at 6.667, partial    +0.786   0       +0.062            0    379,315
+deep_layout_1         mwanza_iqc_deep  routed at 6.06 ns             +0.185   0       +0.073  0         0    382,405
+deep_layout_1         mwanza_iqc_deep  sign-off at 6.06 ns, partial  +0.273   0       +0.070            0    382,405
+deep_layout_1         mwanza_iqc_deep  sign-off at 6.667, partial    +0.880   0       +0.070            0    382,405
 ====================  ===============  ============================  =======  ======  ======  ========  ===  ==========
 
 Figures marked * are synthesis's own estimate of the layout. Placement figures rest on ideal

@@ -33,6 +33,11 @@ if {[info exists ::env(DEEP_PAIRS)]} {
 }
 
 # placement
+# The tree stage's timing repair sized a buffer of the test_mode feed down from buf_4 to buf_2,
+# since test_mode shows no edge under case analysis, which left 210 fF on it and a 0.717 ns edge in
+# sign-off's reading. The feed's cells keep their placed sizes.
+set keep_test_feed_cells 1
+
 # Design repair holds 0.6 ns on every pin, under the SDC's 0.75 ns, since the top's edges grew by up
 # to 60% from the placement's estimate to extraction in release 2.1.
 set repair_max_slew 0.6
