@@ -236,12 +236,13 @@ power-groups:
 		$(POWER_PARTITION_LEF) --config $(POWER_TOP_CONFIG) --out $(BUILD)/power/$(notdir $(POWER_TOP_RUN)).txt
 	cat $(BUILD)/power/$(notdir $(POWER_CHANNEL_RUN)).txt $(BUILD)/power/$(notdir $(POWER_TOP_RUN)).txt
 
-# CI: both levels through detailed routing, held to the flow's bar, then each routed netlist
-# proved equal to the RTL
-ci-flow: flow check-route-bad check-tree-budgets-bad
+# CI: both levels and the deep-capture top through detailed routing, held to the flow's bar, then
+# each routed netlist proved equal to the RTL
+ci-flow: flow route-deep check-route-bad check-tree-budgets-bad check-tree-budgets-deep-bad check-floorplan-deep-bad
 	status=0; \
 	python3 flow/check_route.py iqc_channel $(CHANNEL) || status=1; \
 	python3 flow/check_route.py mwanza_iqc $(TOP) || status=1; \
+	python3 flow/check_route.py mwanza_iqc_deep $(DEEP) || status=1; \
 	exit $$status
 	$(MAKE) --no-print-directory equivalence
 
