@@ -59,9 +59,11 @@ set partition_balance_rounds 4
 set mean_arrival_reference {4_1_cts 2.367 5_1_grt 2.352 6_1_final 2.370}
 
 # RAM clocks
-# A capture RAM read takes two cycles here, so the RAM clocks are balanced with their output
-# registers rather than early, and the paths into the RAMs get the whole period. A RAM clock that
-# comes after its output registers costs the read only what it lags, out of over 4 ns in hand, so
-# every stage from the tree on fails only when it lags them by more than 0.3 ns.
+# A capture RAM read takes two cycles here, so the RAM clocks get no planned lead over their output
+# registers, and the paths into the RAMs keep the period less the tree's skew. Routed, the RAM clocks
+# come 0.11 to 0.19 ns before their registers, which sit behind leaf gates, and the paths into the
+# RAMs keep 2 ns. A RAM clock that comes after its output registers costs the read only what it
+# lags, out of over 4 ns in hand, so every stage from the tree on fails only when it lags them by
+# more than 0.3 ns.
 set ram_clock_early {}
 set ram_clock_lead {u_capture.u_ram_* -0.3}
