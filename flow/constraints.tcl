@@ -4,10 +4,10 @@ set mode func
 if {[info exists ::env(MODE)]} { set mode $::env(MODE) }
 
 # Repair on the top times shift beside func (below), so func gets a mode of its own.
-set repair_modes [expr {[info exists repair_stage] && $level eq "mwanza_iqc" && $mode eq "func"}]
+set repair_modes [expr {[info exists repair_stage] && $block_top && $mode eq "func"}]
 if {$repair_modes} { set_mode func }
 read_sdc constraints/$level/$mode.sdc
-source $platform/setRC.tcl
+set_wire_values
 set rc_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # The kit's extraction rules are nominal. The slow corner takes 1.12 times their capacitance and the
@@ -39,6 +39,13 @@ proc clock_arrival {pin scene clock} {
 # Everything below holds only in stages that repair. Reports read the SDC as sign-off does.
 if {![info exists repair_stage]} return
 
+# slew in repair
+# Where a level sets repair_max_slew, design repair holds that on every pin, below the SDC's limit,
+# so that the limit still holds on sign-off's extraction.
+if {[llength $repair_max_slew]} {
+    set_max_transition $repair_max_slew [current_design]
+}
+
 # scan paths
 # Repair leaves scan_en free, so the scan paths are timed and get hold repair for shift as well.
 if {$mode eq "func"} {
@@ -59,7 +66,7 @@ if {[llength $ram_clock_pins] > 0} {
 # half the period after it, so the top's side of a path from a port to a partition pin gets the
 # other half. The partition's timing view checks only against the whole period, so the flow holds
 # those paths to their half, and pads hold into the partitions' pins by the RAMs' margin.
-if {$level eq "mwanza_iqc"} {
+if {$block_top} {
     set_clock_uncertainty -hold $partition_hold_uncertainty [get_pins -quiet u_channel*/clk_dsp]
 }
 
@@ -74,8 +81,8 @@ if {$level eq "mwanza_iqc"} {
 # budget, which is negative where the register behind a pin is clocked late (0.6 ns at the ADC
 # pins), so each pin's budget is first read back and then cut by it.
 proc budget_partition_inputs {} {
-    global level mode corners early_scenes
-    if {$level ne "mwanza_iqc" || $mode ne "func"} return
+    global block_top mode corners early_scenes
+    if {!$block_top || $mode ne "func"} return
     set scene [lindex $corners 0]
     set half [expr {[get_property [get_clocks clk_dsp] period] / 2}]
     set times [partition_clock_times $scene clk_dsp $scene]

@@ -7,7 +7,7 @@ source flow/constraints.tcl
 set_dont_use $layout_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-if {$level eq "mwanza_iqc"} { source flow/mwanza_iqc/scan_clock.tcl }
+if {$block_top} { source flow/mwanza_iqc/scan_clock.tcl }
 
 # early RAM clocks
 # Each RAM kind's clock pins take a latency that ram_clock_early gives, ahead of the rest of the
@@ -17,11 +17,15 @@ foreach {pattern early} $ram_clock_early {
     set_clock_latency [expr {-$early}] [get_pins -of_objects $rams -filter "name == A_CLK"]
     puts [format "early RAM clocks: %d RAMs of %s %.3f ns ahead" [llength $rams] $pattern $early]
 }
-build_clock_tree $tree_cluster_size $tree_max_skew $tree_sink_slew $tree_aim_slew $tree_leaf_cells
+set build {build_clock_tree $tree_cluster_size $tree_max_skew $tree_sink_slew $tree_aim_slew $tree_leaf_cells}
+eval $build
 
-# RAM output registers and root delay
+# RAM output registers, root delay and the partitions' mean
 source flow/tree_budgets.tcl
 set ::clock_tree_built 1
+if {$mean_arrival_of eq "block"} {
+    balance_partition_means $partition_balance_aim $partition_balance_tolerance $partition_balance_rounds $build
+}
 estimate_parasitics -placement
 if {[llength $ram_register_lead]} {
     delay_ram_registers $ram_register_lead $ram_register_delay_cell
@@ -34,7 +38,7 @@ if {[llength $tree_root_delay_cells]} {
 # The SDC counts port delays from the mean clock arrival at the registers, which the tree has
 # only now, so it is read again.
 source flow/constraints.tcl
-if {$level eq "mwanza_iqc"} { source flow/mwanza_iqc/ring_balance.tcl }
+if {$block_top} { source flow/mwanza_iqc/ring_balance.tcl }
 estimate_parasitics -placement
 budget_partition_inputs
 

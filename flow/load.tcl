@@ -1,6 +1,8 @@
 # Libraries, views and settings of one level, for every layout stage
 
 set level $::env(LEVEL)
+# The block tops, base and deep-capture, hold the four partitions.
+set block_top [expr {$level in {mwanza_iqc mwanza_iqc_deep}}]
 set results $::env(RESULTS)
 set platform $::env(PLATFORM_DIR)
 set sram_dir $::env(SRAM_DIR)
@@ -25,7 +27,7 @@ foreach name $corners {
     if {[llength $corners] > 1} { set corner_option [list -corner $name] }
     read_liberty {*}$corner_option $platform/lib/sg13g2_stdcell_[dict get $cell_corners $name].lib
     read_liberty {*}$corner_option $sram_dir/lib/${ram_master}_[dict get $ram_corners $name].lib
-    if {$level eq "mwanza_iqc"} {
+    if {$block_top} {
         read_liberty {*}$corner_option $::env(PARTITION_RESULTS)/iqc_channel_$name.lib
     }
 }
@@ -36,8 +38,20 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $sram_dir/lef/$ram_master.lef
 
 # hardened partition
-if {$level eq "mwanza_iqc"} {
+if {$block_top} {
     read_lef $::env(PARTITION_RESULTS)/iqc_channel.lef
+}
+
+# wire and cut values
+# The platform's settings give Via1 to TopVia2 a tenth of the kit's resistance (2 ohm a cut on
+# Via1 to Via4 against the technology LEF's 20), which the database keeps and extraction reads. A
+# level whose cut_resistances gives the kit's values, in ohm, takes them back after the platform's.
+proc set_wire_values {} {
+    global platform cut_resistances
+    uplevel #0 [list source $platform/setRC.tcl]
+    foreach {layer ohms} $cut_resistances {
+        set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
 }
 
 # steps that take the layout tool's own commands
