@@ -10,7 +10,8 @@ from pathlib import Path
 THREADS = int(os.environ.get("CHECK_THREADS", "4"))
 PLATFORM = Path(os.environ.get("PLATFORM_DIR", os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2")))
 SRAM = Path(os.environ.get("SRAM_DIR", os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram")))
-RAM_MASTER = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+PARTITION_RAM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+CAPTURE_RAM = {"mwanza_iqc": "RM_IHPSG13_1P_256x32_c2_bm_bist", "mwanza_iqc_deep": "RM_IHPSG13_1P_512x32_c2_bm_bist"}
 CORNERS = {"slow": ("slow_1p08V_125C", "slow_1p08V_125C"), "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C")}
 
 
@@ -45,11 +46,18 @@ def run(command, log, timeout, env=None, cwd=None, exit_codes=(0,)):
     return log.read_text(errors="replace")
 
 
-def level_lefs(partition_lef=None):
+def ram_masters(top="mwanza_iqc"):
+    """The RAM masters of the block under a top, the partition's first."""
+    if top not in CAPTURE_RAM:
+        raise CannotRun(f"{top} is no top of the block, which has {' and '.join(CAPTURE_RAM)}")
+    return list(dict.fromkeys([PARTITION_RAM, CAPTURE_RAM[top]]))
+
+
+def level_lefs(partition_lef=None, top="mwanza_iqc"):
     lefs = [PLATFORM / "lef/sg13g2_tech.lef", PLATFORM / "lef/sg13g2_stdcell.lef"]
     if partition_lef:
         lefs.append(Path(partition_lef))
-    lefs.append(SRAM / f"lef/{RAM_MASTER}.lef")
+    lefs += [SRAM / f"lef/{ram}.lef" for ram in ram_masters(top)]
     for lef in lefs:
         need(lef, "LEF")
     return lefs
@@ -104,19 +112,19 @@ def settings(path):
     return found
 
 
-def liberty(corner):
-    cells, ram = CORNERS[corner]
+def liberty(corner, top="mwanza_iqc"):
+    cells, ram_corner = CORNERS[corner]
     return [need(PLATFORM / f"lib/sg13g2_stdcell_{cells}.lib", "cell Liberty"),
-            need(SRAM / f"lib/{RAM_MASTER}_{ram}.lib", "RAM Liberty")]
+            *[need(SRAM / f"lib/{ram}_{ram_corner}.lib", "RAM Liberty") for ram in ram_masters(top)]]
 
 
-def level_views(tool, work, level, def_file, spef, partition_lef=None):
+def level_views(tool, work, level, def_file, spef, partition_lef=None, top="mwanza_iqc"):
     """Netlist of a level written from its DEF, with its extracted SPEF, or one estimated from the
     placement when none is given. Returns the netlist, the SPEF and whether it is an estimate."""
     netlist = work / f"{level}.v"
     estimate = work / f"{level}_estimate.spef"
-    environment = {"CHECK_LIBS": " ".join(map(str, liberty("slow"))),
-                   "CHECK_LEFS": " ".join(map(str, level_lefs(partition_lef))),
+    environment = {"CHECK_LIBS": " ".join(map(str, liberty("slow", top))),
+                   "CHECK_LEFS": " ".join(map(str, level_lefs(partition_lef, top))),
                    "CHECK_DEF": str(need(def_file, f"{level} DEF")),
                    "CHECK_NETLIST": str(netlist),
                    "CHECK_ESTIMATE": "" if spef else str(estimate),
@@ -129,6 +137,7 @@ def level_views(tool, work, level, def_file, spef, partition_lef=None):
 
 def layout_arguments(parser, nominal_use):
     """Adds the layout and extraction options that block_views reads."""
+    parser.add_argument("--top", default="mwanza_iqc", help="top module and cell")
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--partition-def", required=True)
     parser.add_argument("--partition-lef", required=True)
@@ -143,21 +152,23 @@ def block_views(args):
     """Both levels' netlists and parasitics for the flat block, from the layout options that the
     flat checks share. Returns the partition's netlist and SPEF, the top's, and the levels whose
     parasitics were estimated from the placement."""
+    name = getattr(args, "top", "mwanza_iqc")
     partition, partition_spef, partition_estimate = level_views(args.tool, args.work, "iqc_channel",
-                                                                args.partition_def, args.partition_spef)
-    top, top_spef, top_estimate = level_views(args.tool, args.work, "mwanza_iqc", args.top_def, args.top_spef,
-                                              args.partition_lef)
-    estimated = [level for level, flag in (("iqc_channel", partition_estimate), ("mwanza_iqc", top_estimate)) if flag]
+                                                                args.partition_def, args.partition_spef, top=name)
+    top, top_spef, top_estimate = level_views(args.tool, args.work, name, args.top_def, args.top_spef,
+                                              args.partition_lef, name)
+    estimated = [level for level, flag in (("iqc_channel", partition_estimate), (name, top_estimate)) if flag]
     return partition, partition_spef, top, top_spef, estimated
 
 
-def file_list(work, sources, extra=()):
-    """A simulator file list of the RTL, with the kit's RAM model read where it lies in its
+def file_list(work, sources, extra=(), top="mwanza_iqc", defines=()):
+    """A simulator file list of the RTL, with the kit's RAM models read where they lie in their
     functional form."""
     paths = [need(source, "source") for source in sources]
     paths += [need(SRAM / "verilog" / name, "the kit's RAM model") for name in
-              (f"{RAM_MASTER}.v", "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
+              [f"{ram}.v" for ram in ram_masters(top)] + ["RM_IHPSG13_1P_core_behavioral_bm_bist.v"]]
     paths += [need(source, "source") for source in extra]
     listing = work / "files.f"
-    listing.write_text("+define+FUNCTIONAL\n" + "".join(f"{path.resolve()}\n" for path in paths))
+    listing.write_text("".join(f"+define+{name}\n" for name in ["FUNCTIONAL", *defines])
+                       + "".join(f"{path.resolve()}\n" for path in paths))
     return listing

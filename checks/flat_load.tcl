@@ -7,7 +7,7 @@ foreach lib $::env(CHECK_LIBS) {
 }
 read_verilog $::env(CHECK_TOP_NETLIST)
 read_verilog $::env(CHECK_PARTITION_NETLIST)
-link_design -hier mwanza_iqc
+link_design -hier $::env(CHECK_TOP)
 
 # parasitics
 read_spef $::env(CHECK_TOP_SPEF)

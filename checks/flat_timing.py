@@ -73,7 +73,7 @@ def session(args, views, mode, corner, period, extraction, name):
     result = args.work / f"{name}.tsv"
     result.unlink(missing_ok=True)
     environment = {"CHECK_MODE": mode, "CHECK_CORNER": corner,
-                   "CHECK_LIBS": " ".join(map(str, liberty(corner))),
+                   "CHECK_LIBS": " ".join(map(str, liberty(corner, args.top))), "CHECK_TOP": args.top,
                    "CHECK_TOP_NETLIST": str(views["top"]), "CHECK_PARTITION_NETLIST": str(views["partition"]),
                    "CHECK_TOP_SPEF": str(extraction[0]), "CHECK_PARTITION_SPEF": str(extraction[1]),
                    "CHECK_TREE": "0" if views["estimated"] else "1", "CHECK_RESULT": str(result),
@@ -96,9 +96,10 @@ def body():
     parser.add_argument("--tool", required=True)
     layout_arguments(parser, "timed as a note")
     parser.add_argument("--periods", nargs="+", help="clk_dsp periods (ns) of func, else CLK_DSP_PERIOD or the SDC's own")
-    parser.add_argument("--constraints", default="constraints/mwanza_iqc")
+    parser.add_argument("--constraints", help="folder of the top's SDC files, constraints/TOP unless given")
     parser.add_argument("--work", required=True, type=Path)
     args = parser.parse_args()
+    args.constraints = args.constraints or f"constraints/{args.top}"
 
     args.work.mkdir(parents=True, exist_ok=True)
     periods = args.periods or [os.environ.get("CLK_DSP_PERIOD")]
@@ -128,7 +129,7 @@ def body():
             extractions[corner] = ((need(own[0], f"top {corner} SPEF"), need(own[1], f"partition {corner} SPEF")),
                                    f"{corner}")
         else:
-            missing = [level for level, file in zip(("mwanza_iqc", "iqc_channel"), own) if not file]
+            missing = [level for level, file in zip((args.top, "iqc_channel"), own) if not file]
             faults.append(f"{corner} corner: the extraction of that corner is missing for {' and '.join(missing)}, "
                           "so it is timed on the nominal one, which no level's final timing reads")
             extractions[corner] = (nominal, "nominal")

@@ -23,14 +23,16 @@ def body():
     parser.add_argument("--random-start", required=True, help="options with {seed} and {module}")
     parser.add_argument("--work", required=True, type=Path)
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2])
+    parser.add_argument("--top", default="mwanza_iqc", help="top module, which its define names")
+    parser.add_argument("--define", nargs="*", default=[], help="defines of the RTL")
     parser.add_argument("sources", nargs="+")
     args = parser.parse_args()
 
     args.work.mkdir(parents=True, exist_ok=True)
-    listing = file_list(args.work, args.sources, [HERE / "reset_outputs_tb.sv"])
+    listing = file_list(args.work, args.sources, [HERE / "reset_outputs_tb.sv"], args.top, args.define)
 
     runs = [("four-state", "unknown", [])]
-    runs += [(f"seed {seed}", "random", shlex.split(args.random_start.format(seed=seed, module="mwanza_iqc")))
+    runs += [(f"seed {seed}", "random", shlex.split(args.random_start.format(seed=seed, module=args.top)))
              for seed in args.seeds]
     faults, rows, reference = [], [], None
     for name, start, options in runs:

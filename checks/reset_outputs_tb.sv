@@ -25,7 +25,11 @@ module reset_outputs_tb;
   string       phase = "start";
   bit          watching = 1'b0;
 
+`ifdef MWANZA_IQC_DEEP
+  mwanza_iqc_deep dut (
+`else
   mwanza_iqc dut (
+`endif
     .clk_dsp        (clk_dsp),
     .clk_ring       (clk_ring),
     .clk_scan       (1'b0),

@@ -15,12 +15,14 @@ from pathlib import Path
 import numpy
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from common import CannotRun, PLATFORM, RAM_MASTER, SRAM, THREADS, level_lefs, main_guard, need, run, settings, table, verdict
+from common import (CannotRun, PLATFORM, SRAM, THREADS, level_lefs, main_guard, need, ram_masters, run, settings, table,
+                    verdict)
 from netlist import CLOCK_MUX, Netlist
 
 HERE = Path(__file__).resolve().parent
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
-CHAINS_OF_LEVEL = {"iqc_channel": list(range(4)), "mwanza_iqc": list(range(20))}
+PARTITION_CHAINS = list(range(4))
+TOP_CHAINS = list(range(20))
 FLUSH = 64
 
 
@@ -64,14 +66,14 @@ def trace_chain(netlist, chain, scan_flops):
 
 # simulation
 
-def cell_models(work):
-    """Cell models from the slow Liberty, and an empty RAM: shift holds every RAM disabled."""
+def cell_models(work, rams):
+    """Cell models from the slow Liberty, and empty RAMs: shift holds every RAM disabled."""
     models = work / "sg13g2_cells.v"
     ram = work / "sg13g2_ram.v"
     liberty = need(PLATFORM / "lib/sg13g2_stdcell_slow_1p08V_125C.lib", "cell Liberty")
-    ram_liberty = need(SRAM / f"lib/{RAM_MASTER}_slow_1p08V_125C.lib", "RAM Liberty")
+    ram_liberties = [need(SRAM / f"lib/{master}_slow_1p08V_125C.lib", "RAM Liberty") for master in rams]
     script = (f"read_liberty -ignore_miss_func {liberty}; write_verilog -noattr {models}; design -reset; "
-              f"read_liberty -lib {ram_liberty}; write_verilog -noattr -blackboxes {ram}")
+              + "".join(f"read_liberty -lib {path}; " for path in ram_liberties) + f"write_verilog -noattr -blackboxes {ram}")
     run(["yosys", "-q", "-p", script], work / "cell_models.log", timeout=300, env={"TMPDIR": "/tmp"})
     text = models.read_text()
     if "module sg13g2_sdfrbpq_1" not in text or "module sg13g2_slgcp_1" in text:
@@ -84,7 +86,7 @@ def simulate(work, level, netlists, models, chains, cycles, seed):
     trace = work / f"{level}_trace.txt"
     defines = [f"+define+CHAINS={len(chains)}", f"+define+CYCLES={cycles}", f"+define+DUT={level}",
                f'+define+TRACE="{trace}"']
-    if level == "mwanza_iqc":
+    if level != "iqc_channel":
         defines.append("+define+TOP_LEVEL")
     command = ["verilator", "--binary", "--timing", "--x-initial", "unique", "--x-assign", "unique",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "--top-module", "scan_shift_tb",
@@ -117,14 +119,15 @@ def check_level(level, netlist, sync_first, faults, partition_lengths=None):
     # Spare flops have their inputs tied and stand on no chain.
     scan_flops = {cell for cell, master in netlist.cells.items() if SCAN_FLOP.match(master) and not cell.startswith("spare_")}
     rows, covered = {}, collections.Counter()
-    for chain in CHAINS_OF_LEVEL[level]:
+    top = level != "iqc_channel"
+    for chain in TOP_CHAINS if top else PARTITION_CHAINS:
         known = len(faults)
         order, partitions, trace_faults = trace_chain(netlist, chain, scan_flops)
         faults += trace_faults
         covered.update(order)
         trees = sorted({clock_tree(netlist, flop) for flop in order})
         length = len(order)
-        if level == "mwanza_iqc" and chain < 16:
+        if top and chain < 16:
             channel, bit = divmod(chain, 4)
             if partitions != [f"u_channel{channel}.scan_in[{bit}]"] or order:
                 faults.append(f"chain {chain} passes {partitions or 'no partition'} and {len(order)} top flops, "
@@ -151,6 +154,7 @@ def body():
     parser = argparse.ArgumentParser()
     parser.add_argument("--partition-def", required=True)
     parser.add_argument("--top-def")
+    parser.add_argument("--top", default="mwanza_iqc", help="top module of the top DEF")
     parser.add_argument("--partition-lef")
     parser.add_argument("--settings", default="flow/block.tcl")
     parser.add_argument("--work", required=True, type=Path)
@@ -162,40 +166,41 @@ def body():
     faults = []
 
     # netlists from the databases
+    rams = ram_masters(args.top)
     levels = [("iqc_channel", need(args.partition_def, "partition DEF"), None)]
     if args.top_def:
-        levels.append(("mwanza_iqc", need(args.top_def, "top DEF"), need(args.partition_lef, "partition LEF")))
+        levels.append((args.top, need(args.top_def, "top DEF"), need(args.partition_lef, "partition LEF")))
     netlist_files = {}
     for level, def_file, partition_lef in levels:
         netlist_files[level] = args.work / f"{level}.v"
-        lefs = " ".join(str(lef) for lef in level_lefs(partition_lef))
+        lefs = " ".join(str(lef) for lef in level_lefs(partition_lef, args.top))
         run(["openroad", "-no_splash", "-threads", str(THREADS), "-exit", str(HERE / "write_netlist.tcl")],
             args.work / f"{level}_netlist.log", timeout=600,
             env={"CHECK_LEFS": lefs, "CHECK_DEF": str(def_file), "CHECK_NETLIST": str(netlist_files[level])})
-    models = cell_models(args.work)
+    models = cell_models(args.work, rams)
 
     # chains in the netlists
-    ram_outputs = {RAM_MASTER: {"A_DOUT"}}
+    ram_outputs = {master: {"A_DOUT"} for master in rams}
     channel = Netlist(netlist_files["iqc_channel"], ram_outputs)
     results = []
     channel_rows, channel_flops = check_level("iqc_channel", channel, sync_first, faults)
     partition_lengths = [channel_rows[bit][0] for bit in range(4)]
     print(f"iqc_channel: {channel_flops} scan flops")
-    inputs, outputs = simulate(args.work, "iqc_channel", [netlist_files["iqc_channel"]], models, range(4),
+    inputs, outputs = simulate(args.work, "iqc_channel", [netlist_files["iqc_channel"]], models, PARTITION_CHAINS,
                                3 * max(partition_lengths) + FLUSH, args.seed)
     for chain, row in channel_rows.items():
         results.append(("iqc_channel", chain, *row, measured_delay(inputs[:, chain], outputs[:, chain], row[0])))
 
     if args.top_def:
         partition_outputs = {port for port, (direction, _) in channel.ports.items() if direction == "output"}
-        top = Netlist(netlist_files["mwanza_iqc"], dict(ram_outputs, iqc_channel=partition_outputs))
-        top_rows, top_flops = check_level("mwanza_iqc", top, sync_first, faults, partition_lengths)
-        print(f"mwanza_iqc: {top_flops} scan flops of its own")
+        top = Netlist(netlist_files[args.top], dict(ram_outputs, iqc_channel=partition_outputs))
+        top_rows, top_flops = check_level(args.top, top, sync_first, faults, partition_lengths)
+        print(f"{args.top}: {top_flops} scan flops of its own")
         longest = max(row[0] for row in top_rows.values())
-        inputs, outputs = simulate(args.work, "mwanza_iqc", [netlist_files["mwanza_iqc"], netlist_files["iqc_channel"]],
-                                   models, range(20), 3 * longest + FLUSH, args.seed)
+        inputs, outputs = simulate(args.work, args.top, [netlist_files[args.top], netlist_files["iqc_channel"]],
+                                   models, TOP_CHAINS, 3 * longest + FLUSH, args.seed)
         for chain, row in top_rows.items():
-            results.append(("mwanza_iqc", chain, *row, measured_delay(inputs[:, chain], outputs[:, chain], row[0])))
+            results.append((args.top, chain, *row, measured_delay(inputs[:, chain], outputs[:, chain], row[0])))
 
     rows = []
     for level, chain, length, trees, last, sound, delay in results:

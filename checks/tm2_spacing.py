@@ -21,7 +21,7 @@ NEAR = 30.0
 GDS_LAYER = (134, 0)
 
 
-def topmetal2(path, lefs):
+def topmetal2(path, lefs, cell):
     layout = kdb.Layout()
     options = kdb.LoadLayoutOptions()
     if path.suffix == ".def":
@@ -34,6 +34,8 @@ def topmetal2(path, lefs):
     if len(layout.top_cells()) != 1:
         raise CannotRun(f"{path} has {len(layout.top_cells())} top cells")
     top = layout.top_cell()
+    if top.name != cell:
+        raise CannotRun(f"the top cell of {path} is {top.name}, not {cell}")
     metal = kdb.Region()
     for index in layout.layer_indexes():
         info = layout.get_info(index)
@@ -51,12 +53,13 @@ def body():
     parser = argparse.ArgumentParser()
     parser.add_argument("layout", type=Path)
     parser.add_argument("--partition-lef", type=Path)
+    parser.add_argument("--top", default="mwanza_iqc", help="top cell")
     args = parser.parse_args()
 
     path = need(args.layout, "top layout")
     if path.suffix not in (".gds", ".def"):
         raise CannotRun(f"{path} is neither GDS nor DEF")
-    metal, dbu = topmetal2(path, level_lefs(args.partition_lef))
+    metal, dbu = topmetal2(path, level_lefs(args.partition_lef, args.top), args.top)
     if metal.is_empty():
         raise CannotRun(f"no TopMetal2 in {path}, so the grid is missing or the layers did not map")
 

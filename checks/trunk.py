@@ -11,8 +11,8 @@ import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from common import (CannotRun, PLATFORM, RAM_MASTER, SRAM, THREADS, block_views, layout_arguments, liberty, main_guard,
-                    need, run, table, verdict)
+from common import (CannotRun, PLATFORM, SRAM, THREADS, block_views, layout_arguments, liberty, main_guard, need,
+                    ram_masters, run, table, verdict)
 from netlist import PASS_THROUGH, Netlist
 import trunk_activity
 
@@ -34,11 +34,11 @@ CORNER_RC = {"slow": "maximum", "fast": "minimum", "typ": "nominal"}
 POWER_CORNERS = ["typ", "slow"]
 
 
-def corner_libraries(corner):
+def corner_libraries(corner, top):
     if corner != "typ":
-        return liberty(corner)
+        return liberty(corner, top)
     return [need(PLATFORM / "lib/sg13g2_stdcell_typ_1p20V_25C.lib", "cell Liberty"),
-            need(SRAM / f"lib/{RAM_MASTER}_typ_1p20V_25C.lib", "RAM Liberty")]
+            *[need(SRAM / f"lib/{ram}_typ_1p20V_25C.lib", "RAM Liberty") for ram in ram_masters(top)]]
 
 
 # timer sessions
@@ -77,13 +77,13 @@ def timer_session(args, views, mode, corner, period, windows, activity, arrivals
     result = args.work / f"{name}.tsv"
     result.unlink(missing_ok=True)
     environment = {"CHECK_MODE": mode, "CHECK_CORNER": corner,
-                   "CHECK_LIBS": " ".join(map(str, corner_libraries(corner))),
+                   "CHECK_LIBS": " ".join(map(str, corner_libraries(corner, args.top))), "CHECK_TOP": args.top,
                    "CHECK_TOP_NETLIST": str(views["top"]), "CHECK_PARTITION_NETLIST": str(views["partition"]),
                    "CHECK_TOP_SPEF": str(views["spef"][corner][0]), "CHECK_PARTITION_SPEF": str(views["spef"][corner][1]),
                    "CHECK_TREE": "1", "CHECK_RESULT": str(result), "CHECK_CONSTRAINTS": args.constraints,
                    "CHECK_ARRIVALS": "1" if arrivals else "0", "CHECK_GATES": "1" if gates else "0",
                    "CHECK_WINDOWS": " ".join(windows), "CHECK_ACTIVITY_DIR": str(activity or args.work),
-                   "CHECK_RAM_MASTER": RAM_MASTER, "CLK_DSP_PERIOD": period}
+                   "CHECK_RAM_MASTERS": " ".join(ram_masters(args.top)), "CLK_DSP_PERIOD": period}
     command = (tool or args.tool.split()) + [str(HERE / script)]
     run(command, args.work / f"{name}.log", timeout=1800, env=environment)
     found = read_session(result)
@@ -285,13 +285,15 @@ def body():
     parser.add_argument("--bench-top", default="mwanza_iqc_tb")
     parser.add_argument("--workload", default="+test=workload +seed=1")
     parser.add_argument("--open-timer", default="sta -no_init -no_splash -threads {threads} -exit")
-    parser.add_argument("--constraints", default="constraints/mwanza_iqc")
+    parser.add_argument("--define", nargs="*", default=[], help="defines of the workload's bench and RTL")
+    parser.add_argument("--constraints", help="folder of the top's SDC files, constraints/TOP unless given")
     parser.add_argument("--periods", nargs="+", default=["6.667", "6.06"],
                         help="clk_dsp periods (ns) of the power and gate figures, the release's first")
     parser.add_argument("--work", required=True, type=Path)
     args = parser.parse_args()
 
     started = time.monotonic()
+    args.constraints = args.constraints or f"constraints/{args.top}"
     for period in args.periods:
         try:
             if float(period) <= 0:
@@ -312,13 +314,14 @@ def body():
             need(file, f"{corner} parasitics")
     views = {"top": top, "partition": partition, "spef": spef}
 
-    partition_netlist = Netlist(partition, {RAM_MASTER: {"A_DOUT"}})
+    ram_outputs = {master: {"A_DOUT"} for master in ram_masters(args.top)}
+    partition_netlist = Netlist(partition, ram_outputs)
     partition_outputs = {port for port, (direction, _) in partition_netlist.ports.items() if direction == "output"}
-    top_netlist = Netlist(top, {RAM_MASTER: {"A_DOUT"}, "iqc_channel": partition_outputs})
+    top_netlist = Netlist(top, dict(ram_outputs, iqc_channel=partition_outputs))
     partitions = sorted(cell for cell, master in top_netlist.cells.items() if master == "iqc_channel")
-    rams = {f"{cell}/A_CLK" for cell, master in top_netlist.cells.items() if master == RAM_MASTER}
+    rams = {f"{cell}/A_CLK" for cell, master in top_netlist.cells.items() if master in ram_outputs}
     rams |= {f"{instance}/{cell}/A_CLK" for instance in partitions
-             for cell, master in partition_netlist.cells.items() if master == RAM_MASTER}
+             for cell, master in partition_netlist.cells.items() if master in ram_outputs}
 
     # activity of every net over the workload's windows, at each period
     windows, simulated, power_problem = {}, None, None
@@ -327,7 +330,7 @@ def body():
             raise CannotRun("no testbench is given for the workload")
         bench = [need(source, "testbench source").resolve() for source in args.bench]
         runs, simulated = trunk_activity.simulate(args.work / "workload", [top, partition], bench, args.bench_top,
-                                                  args.workload.split(), periods)
+                                                  args.workload.split(), periods, ram_masters(args.top), args.define)
         for period, (period_windows, saifs) in runs.items():
             activity = trunk_activity.saif_activity(saifs, period_windows, [args.bench_top, "dut"], set(partitions))
             trunk_activity.write_activity(args.work / "workload" / period, activity)
@@ -407,7 +410,7 @@ def body():
     for (mode, corner), found_session in trunk_sessions.items():
         own = collections.defaultdict(list)
         for clock, pin, master, late, early in found_session["sinks"]:
-            if master != RAM_MASTER and pin.split("/", 1)[0] not in partitions:
+            if master not in ram_outputs and pin.split("/", 1)[0] not in partitions:
                 own[clock].append((late + early) / 2)
         means += [(statistics.mean(values), clock, mode, corner) for clock, values in own.items()]
     if means:

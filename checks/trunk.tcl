@@ -38,6 +38,6 @@ if {$::env(CHECK_GATES)} {
 # power of each window
 source checks/trunk_power.tcl
 foreach window $::env(CHECK_WINDOWS) {
-    window_power $window $::env(CHECK_ACTIVITY_DIR)/$window.activity $out $::env(CHECK_RAM_MASTER)
+    window_power $window $::env(CHECK_ACTIVITY_DIR)/$window.activity $out $::env(CHECK_RAM_MASTERS)
 }
 close $out

@@ -5,7 +5,7 @@ import subprocess
 import time
 from pathlib import Path
 
-from common import PLATFORM, RAM_MASTER, SRAM, THREADS, CannotRun, need, run
+from common import PLATFORM, SRAM, THREADS, CannotRun, need, run
 
 HERE = Path(__file__).resolve().parent
 WINDOWS = {"load": ("load_start_ns", "load_end_ns"), "idle": ("idle_start_ns", "idle_end_ns")}
@@ -103,19 +103,20 @@ def cell_models(work):
     return models
 
 
-def build(work, netlists, bench, bench_top):
+def build(work, netlists, bench, bench_top, masters, defines):
     """The workload bench around the routed netlists, with cell models from Liberty and the kit's
     RAM model, built with a SAIF tracer on the netlists' own nets."""
     models = cell_models(work)
     rams = [need(SRAM / "verilog" / name, "the kit's RAM model") for name in
-            (f"{RAM_MASTER}.v", "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
+            [f"{master}.v" for master in masters] + ["RM_IHPSG13_1P_core_behavioral_bm_bist.v"]]
     (work / "harness.cpp").write_text(HARNESS)
     (work / "trace.vlt").write_text(TRACE_CONFIG.format(bench=bench_top, models=models.name, ram="RM_IHPSG13_1P_"))
     objects = work / "obj"
     # The model is compiled without optimization, because its build takes far longer than its runs.
     command = ["verilator", "--cc", "--exe", "--build", "--timing", "--trace-saif", "--trace-underscore",
                "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
-               "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-DFUNCTIONAL", "--x-initial", "unique", "--x-assign", "unique",
+               "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-DFUNCTIONAL", *[f"-D{name}" for name in defines],
+               "--x-initial", "unique", "--x-assign", "unique",
                "-j", str(THREADS), "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
                "--prefix", "Vbench", "--top-module", bench_top, "--Mdir", str(objects), "-o", "bench",
                str(work / "trace.vlt"), str(work / "harness.cpp"), *map(str, bench),
@@ -158,12 +159,12 @@ def cut_runs(base, folder, cuts, period, windows):
             log.close()
 
 
-def simulate(work, netlists, bench, bench_top, plusargs, periods):
+def simulate(work, netlists, bench, bench_top, plusargs, periods, masters, defines):
     """Runs the workload at each clk_dsp period once to find its windows, then once for each window
     edge with a SAIF cut there. Gives the windows and SAIF files of each period, and the times taken."""
     work.mkdir(parents=True, exist_ok=True)
     started = time.monotonic()
-    binary = build(work, netlists, bench, bench_top)
+    binary = build(work, netlists, bench, bench_top, masters, defines)
     built = time.monotonic()
     found = {}
     for period in periods:

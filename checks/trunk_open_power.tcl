@@ -5,7 +5,7 @@ foreach lib $::env(CHECK_LIBS) {
 }
 read_verilog $::env(CHECK_TOP_NETLIST)
 read_verilog $::env(CHECK_PARTITION_NETLIST)
-link_design mwanza_iqc
+link_design $::env(CHECK_TOP)
 read_spef $::env(CHECK_TOP_SPEF)
 foreach partition {u_channel0 u_channel1 u_channel2 u_channel3} {
     read_spef -path $partition $::env(CHECK_PARTITION_SPEF)
@@ -20,5 +20,5 @@ set out [open $::env(CHECK_RESULT) w]
 foreach clock [all_clocks] {
     puts $out [join [list period [get_name $clock] [get_property $clock period]] \t]
 }
-window_power load $::env(CHECK_ACTIVITY_DIR)/load.activity $out $::env(CHECK_RAM_MASTER)
+window_power load $::env(CHECK_ACTIVITY_DIR)/load.activity $out $::env(CHECK_RAM_MASTERS)
 close $out

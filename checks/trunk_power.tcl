@@ -1,6 +1,6 @@
 # Power of one workload window: the top's standard cells, each partition's, and the RAMs of each
 
-proc window_power {window activity_file out ram_master} {
+proc window_power {window activity_file out ram_masters} {
     set activity {}
     set file [open $activity_file]
     while {[gets $file line] >= 0} {
@@ -31,7 +31,7 @@ proc window_power {window activity_file out ram_master} {
         }
         set region top
         regexp {^(u_channel\d)/} [get_full_name $cell] -> region
-        if {[get_property $cell ref_name] eq $ram_master} { set region ram:$region }
+        if {[get_property $cell ref_name] in $ram_masters} { set region ram:$region }
         if {![dict exists $sums $region]} { dict set sums $region {0 0 0 0} }
         set power [sta::instance_power $cell [sta::cmd_scene]]
         dict set sums $region [lmap sum [dict get $sums $region] part $power { expr {$sum + $part} }]

@@ -317,6 +317,7 @@ def body():
     parser.add_argument("--constraints", default="constraints/mwanza_iqc")
     parser.add_argument("--period", help="clk_dsp period (ns) at which the models were written")
     args = parser.parse_args()
+    args.top = args.module
     if args.period is not None:
         try:
             if float(args.period) <= 0:
@@ -395,7 +396,8 @@ def body():
             result = args.work / f"{side}_{mode}.tsv"
             result.unlink(missing_ok=True)
             environment = {"CHECK_MODE": mode, "CHECK_CORNER": "slow", "CHECK_SAMPLES": wanted, "CHECK_RESULT": str(result),
-                           "CHECK_CONSTRAINTS": str(constraints), "CHECK_LIBS": " ".join(map(str, liberty("slow"))),
+                           "CHECK_CONSTRAINTS": str(constraints), "CHECK_LIBS": " ".join(map(str, liberty("slow", args.top))),
+                           "CHECK_TOP": args.top,
                            "CHECK_TOP_NETLIST": str(top), "CHECK_PARTITION_NETLIST": str(partition),
                            "CHECK_TOP_SPEF": str(top_spef), "CHECK_PARTITION_SPEF": str(partition_spef), "CHECK_TREE": "0",
                            "CHECK_MODEL": str(need(args.model, "slow model")), "CHECK_HARNESS": str(args.work / "harness.v")}
