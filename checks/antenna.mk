@@ -6,7 +6,7 @@ ANTENNA_CASE := $(CHECK_CASES)/antenna
 
 # The deck takes about 12 minutes on the top, so it runs under make signoff and not in CI.
 checks-antenna:
-	$(CHECK_PYTHON) checks/antenna.py $(call latest,mwanza_iqc,$(FINAL_GDS_NAME)) --top-cell mwanza_iqc \
+	$(CHECK_PYTHON) checks/antenna.py $(call latest,$(CHECK_TOP),$(FINAL_GDS_NAME)) --top-cell $(CHECK_TOP) \
 		--work $(CHECK_WORK)/antenna
 
 # Of the case's four wires, exactly the long Metal2 run and the Metal1 run whose diode is bridged

@@ -2,8 +2,25 @@
 
 # Every check runs on at most four threads.
 CHECK_THREADS := 4
-CHECK_WORK := $(BUILD)/checks
 CHECK_CASES := tests/cases/checks
+
+# top level
+# The checks take the base top unless CHECK_TOP names the deep-capture top, for example
+# make checks CHECK_TOP=mwanza_iqc_deep. The deep top's work goes to a folder of its own.
+CHECK_TOP ?= mwanza_iqc
+ifeq ($(CHECK_TOP),mwanza_iqc)
+CHECK_WORK := $(BUILD)/checks
+CHECK_CAPTURE := rtl/capture_256
+else ifeq ($(CHECK_TOP),mwanza_iqc_deep)
+CHECK_WORK := $(BUILD)/checks/$(CHECK_TOP)
+CHECK_CAPTURE := rtl/capture_512
+CHECK_TOP_OPTIONS := --top $(CHECK_TOP)
+CHECK_DEFINE_OPTIONS := --define MWANZA_IQC_DEEP
+# The trunk report judges the block mean against the one that the deep top's layout states.
+CHECK_BLOCK_MEAN ?= $(BUILD)/$(CHECK_TOP)/$(CHECK_TOP)_block.mean
+else
+$(error CHECK_TOP is mwanza_iqc or mwanza_iqc_deep, not $(CHECK_TOP))
+endif
 CHECK_PYTHON := env CHECK_THREADS=$(CHECK_THREADS) OMP_NUM_THREADS=$(CHECK_THREADS) \
 	PYTHONPYCACHEPREFIX=$(abspath $(CHECK_WORK))/pycache python3
 
@@ -22,13 +39,13 @@ PARTITION_LEF ?= $(BUILD)/iqc_channel/iqc_channel.lef
 BLOCK_SPEFS = $(addprefix --partition-spef ,$(wildcard $(BUILD)/iqc_channel/$(FINAL_SPEF_NAME))) \
 	$(addprefix --partition-slow-spef ,$(wildcard $(BUILD)/iqc_channel/$(FINAL_SPEF_NAME:.spef=_slow.spef))) \
 	$(addprefix --partition-fast-spef ,$(wildcard $(BUILD)/iqc_channel/$(FINAL_SPEF_NAME:.spef=_fast.spef))) \
-	$(addprefix --top-spef ,$(wildcard $(BUILD)/mwanza_iqc/$(FINAL_SPEF_NAME))) \
-	$(addprefix --top-slow-spef ,$(wildcard $(BUILD)/mwanza_iqc/$(FINAL_SPEF_NAME:.spef=_slow.spef))) \
-	$(addprefix --top-fast-spef ,$(wildcard $(BUILD)/mwanza_iqc/$(FINAL_SPEF_NAME:.spef=_fast.spef)))
+	$(addprefix --top-spef ,$(wildcard $(BUILD)/$(CHECK_TOP)/$(FINAL_SPEF_NAME))) \
+	$(addprefix --top-slow-spef ,$(wildcard $(BUILD)/$(CHECK_TOP)/$(FINAL_SPEF_NAME:.spef=_slow.spef))) \
+	$(addprefix --top-fast-spef ,$(wildcard $(BUILD)/$(CHECK_TOP)/$(FINAL_SPEF_NAME:.spef=_fast.spef)))
 
 # sources of the simulations
 CHECK_RTL ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/channel/*.sv)) \
-	$(sort $(wildcard rtl/capture_256/*.sv rtl/top/*.sv)) $(sort $(wildcard sim/models/*.sv))
+	$(sort $(wildcard $(CHECK_CAPTURE)/*.sv rtl/top/*.sv)) $(sort $(wildcard sim/models/*.sv))
 CHECK_BENCH ?= tb/iqc_tb_pkg.sv tb/mwanza_iqc_tb.sv
 
 # checks that run only under make signoff or make handoff
@@ -51,11 +68,13 @@ checks-tools:
 checks-scan:
 	$(CHECK_PYTHON) checks/scan_shift.py --work $(CHECK_WORK)/scan \
 		--partition-def $(call latest,iqc_channel,$(FINAL_DEF_NAME) $(PLACED_DEF_NAME)) \
-		--top-def $(call latest,mwanza_iqc,$(FINAL_DEF_NAME) $(PLACED_DEF_NAME)) --partition-lef $(PARTITION_LEF)
+		--top-def $(call latest,$(CHECK_TOP),$(FINAL_DEF_NAME) $(PLACED_DEF_NAME)) \
+		--partition-lef $(PARTITION_LEF) $(CHECK_TOP_OPTIONS)
 
 checks-reset: checks-tools
 	$(CHECK_PYTHON) checks/reset_outputs.py --work $(CHECK_WORK)/reset \
-		--simulator "$(CHECK_SIM)" --random-start "$(CHECK_SIM_RANDOM_START)" -- $(CHECK_RTL)
+		--simulator "$(CHECK_SIM)" --random-start "$(CHECK_SIM_RANDOM_START)" $(CHECK_TOP_OPTIONS) $(CHECK_DEFINE_OPTIONS) \
+		-- $(CHECK_RTL)
 
 # The trunk is measured on the routed levels with their extracted parasitics, or on the clock tree
 # with parasitics estimated from the placement until routing exists. Power comes from the workload
@@ -64,15 +83,17 @@ checks-trunk: checks-tools
 	mkdir -p $(CHECK_WORK)/trunk
 	set -o pipefail; $(CHECK_PYTHON) checks/trunk.py --work $(CHECK_WORK)/trunk --tool "$(CHECK_TIMER)" \
 		--partition-def $(call latest,iqc_channel,$(FINAL_DEF_NAME) $(TREE_DEF_NAME)) \
-		--top-def $(call latest,mwanza_iqc,$(FINAL_DEF_NAME) $(TREE_DEF_NAME)) --partition-lef $(PARTITION_LEF) \
-		$(BLOCK_SPEFS) \
+		--top-def $(call latest,$(CHECK_TOP),$(FINAL_DEF_NAME) $(TREE_DEF_NAME)) --partition-lef $(PARTITION_LEF) \
+		$(BLOCK_SPEFS) $(CHECK_TOP_OPTIONS) $(CHECK_DEFINE_OPTIONS) $(addprefix --block-mean ,$(CHECK_BLOCK_MEAN)) \
 		--bench $(CHECK_BENCH) | tee $(CHECK_WORK)/trunk/trunk_report.txt
+	$(if $(CHECK_BLOCK_MEAN),grep -q "^Block mean: " $(CHECK_WORK)/trunk/trunk_report.txt \
+		|| { echo "checks-trunk: the report gives no block mean"; exit 1; })
 
 # The grid is complete from placement on, but sign-off takes the final GDS.
 checks-tm2:
 	$(CHECK_PYTHON) checks/tm2_spacing.py \
-		$(call latest,mwanza_iqc,$(FINAL_GDS_NAME) $(FINAL_DEF_NAME) $(TREE_DEF_NAME) $(PLACED_DEF_NAME)) \
-		--partition-lef $(PARTITION_LEF)
+		$(call latest,$(CHECK_TOP),$(FINAL_GDS_NAME) $(FINAL_DEF_NAME) $(TREE_DEF_NAME) $(PLACED_DEF_NAME)) \
+		--partition-lef $(PARTITION_LEF) $(CHECK_TOP_OPTIONS)
 
 # Each corner is timed on its own extraction, as the levels' final timing is, and the nominal one
 # only as a note. Without extracted parasitics the figures are estimates and the check fails.
@@ -83,8 +104,8 @@ FLAT_PERIODS ?= 6.667 6.06
 checks-flat: checks-tools
 	$(CHECK_PYTHON) checks/flat_timing.py --work $(CHECK_WORK)/flat --tool "$(CHECK_TIMER)" \
 		--partition-def $(call latest,iqc_channel,$(FINAL_DEF_NAME) $(TREE_DEF_NAME) $(PLACED_DEF_NAME)) \
-		--top-def $(call latest,mwanza_iqc,$(FINAL_DEF_NAME) $(TREE_DEF_NAME) $(PLACED_DEF_NAME)) \
-		--partition-lef $(PARTITION_LEF) $(BLOCK_SPEFS) \
+		--top-def $(call latest,$(CHECK_TOP),$(FINAL_DEF_NAME) $(TREE_DEF_NAME) $(PLACED_DEF_NAME)) \
+		--partition-lef $(PARTITION_LEF) $(BLOCK_SPEFS) $(CHECK_TOP_OPTIONS) \
 		$(if $(strip $(FLAT_PERIODS)),--periods $(FLAT_PERIODS))
 
 
@@ -120,10 +141,14 @@ checks-reset-bad: checks-tools
 checks-trunk-bad: checks-tools
 	$(call expect_failure,trunk,ch0: skew [0-9.]* ns within the partition,\
 		$(CHECK_PYTHON) checks/trunk.py --work $(CHECK_WORK)/bad/trunk --tool "$(CHECK_TIMER)" $(HIERARCHY_LAYOUT) \
-		--bench $(HIERARCHY)/workload_tb.sv)
+		--bench $(HIERARCHY)/workload_tb.sv --block-mean $(HIERARCHY)/block.mean)
 	grep -q "idle power is [0-9.]*% of full load" $(CHECK_WORK)/bad/trunk.log
 	grep -q "at 6.060 ns: idle power is [0-9.]*% of full load" $(CHECK_WORK)/bad/trunk.log
 	grep -q "no leaf clock gate found" $(CHECK_WORK)/bad/trunk.log
+	grep -q "block mean [0-9.]* ns is +0.0[6-9][0-9] ns off the stated 1.400 ns" $(CHECK_WORK)/bad/trunk.log
+	$(call expect_failure,trunk_block_mean,stated block mean is missing,\
+		$(CHECK_PYTHON) checks/trunk.py --work $(CHECK_WORK)/bad/trunk_block_mean --tool "$(CHECK_TIMER)" $(HIERARCHY_LAYOUT) \
+		--bench $(HIERARCHY)/workload_tb.sv --block-mean $(HIERARCHY)/no_such.mean)
 
 checks-tm2-bad:
 	$(call expect_failure,tm2_spacing,wide TopMetal2 lines 4.00 um apart over 70.0 um,\

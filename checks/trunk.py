@@ -23,6 +23,7 @@ INSERTION_LIMIT = 5.1
 PARTITION_SKEW_LIMIT = 0.6
 BLOCK_SKEW_LIMIT = 0.8
 IDLE_RATIO_LIMIT = 0.15
+BLOCK_MEAN_WINDOW = 0.05
 ANNOTATED_LEAST = 0.95
 
 TRUNK_REGIONS = ["ch0", "ch1", "ch2", "ch3", "calib", "capture", "egress", "control"]
@@ -287,6 +288,8 @@ def body():
     parser.add_argument("--open-timer", default="sta -no_init -no_splash -threads {threads} -exit")
     parser.add_argument("--define", nargs="*", default=[], help="defines of the workload's bench and RTL")
     parser.add_argument("--constraints", help="folder of the top's SDC files, constraints/TOP unless given")
+    parser.add_argument("--block-mean", type=Path,
+                        help="file holding the stated block mean (ns), whose window the report then judges")
     parser.add_argument("--periods", nargs="+", default=["6.667", "6.06"],
                         help="clk_dsp periods (ns) of the power and gate figures, the release's first")
     parser.add_argument("--work", required=True, type=Path)
@@ -294,6 +297,13 @@ def body():
 
     started = time.monotonic()
     args.constraints = args.constraints or f"constraints/{args.top}"
+    stated_mean = None
+    if args.block_mean:
+        text = need(args.block_mean, "stated block mean").read_text().strip()
+        try:
+            stated_mean = float(text)
+        except ValueError:
+            raise CannotRun(f"{args.block_mean} holds no time: {text[:40]}")
     for period in args.periods:
         try:
             if float(period) <= 0:
@@ -417,6 +427,22 @@ def body():
         mean, clock, mode, corner = max(means)
         print(f"Sign-off's measure taken here: {mean:.3f} ns, the mean arrival of {clock} at the top's own registers"
               f" in {mode} at the {corner} corner.")
+
+    # block mean against its stated window
+    if stated_mean is not None:
+        block = [(late + early) / 2 for clock, pin, master, late, early in trunk_sessions["func", "slow"]["sinks"]
+                 if clock == "clk_dsp" and master not in ram_outputs]
+        if not block:
+            raise CannotRun("func slow: no clk_dsp register for the block mean")
+        block_mean = statistics.mean(block)
+        off = block_mean - stated_mean
+        print(f"Block mean: {block_mean:.3f} ns in func at the slow corner, stated {stated_mean:.3f} ns"
+              f" ({args.block_mean}), off by {off:+.3f} ns, window {BLOCK_MEAN_WINDOW} ns. It is the mean arrival")
+        print(f"of clk_dsp from its port at the {len(block)} registers of the block, partitions' included and RAMs"
+              " left out.")
+        if abs(off) > BLOCK_MEAN_WINDOW:
+            faults.append(f"func slow: block mean {block_mean:.3f} ns is {off:+.3f} ns off the stated {stated_mean:.3f} ns,"
+                          f" window {BLOCK_MEAN_WINDOW} ns")
 
     # RAM sinks
     arrivals = {(mode, corner): {pin: (late, early) for name, pin, _, late, early in found_session["sinks"]
