@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Proves a level's routed netlist equal to its RTL with eqcheck, against a reference from gatesyn.
 
-    equivalence.py LEVEL RESULTS --libs LIB.. --clocks CLOCK.. --rtl FILE.. [--reference-flags "..."]
+    equivalence.py LEVEL RESULTS --libs LIB.. --clocks CLOCK.. --rtl FILE.. [--reference-flags "..."] [--defines NAME..]
 
 Scan outputs come off both sides, and scan_en and test_mode are held at 0. eqcheck refuses a path
 through a link and inputs in its own folder, so it runs in the real folder with its inputs one below.
@@ -25,6 +25,7 @@ def main():
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--rtl", nargs="+", required=True)
     parser.add_argument("--reference-flags", default="")
+    parser.add_argument("--defines", nargs="*", default=[], help="macros that the RTL of the level is read with")
     parser.add_argument("--threads", default="8")
     parser.add_argument("--wall-seconds", default="1800")
     parser.add_argument("--netlist", default="final.v", help="netlist in RESULTS, final.v unless an ECO wrote another")
@@ -37,6 +38,8 @@ def main():
     subprocess.run([sys.executable, "flow/strip_ports.py", str(args.results / args.netlist),
                     str(folder / "in" / "net.v"), "scan_out"], check=True)
     reference = ["gatesyn", "ref", "--top", args.level, *shlex.split(args.reference_flags)]
+    for name in args.defines:
+        reference += ["-D", name]
     for lib in args.libs:
         reference += ["--lib", lib]
     reference += ["--remove-port", "scan_out", "--findings", str(folder / "in" / "findings.txt"),

@@ -32,18 +32,21 @@ CHECK_TIMER = laypnr -no_splash -threads $(CHECK_THREADS) -exit
 
 # equivalence of a level's routed netlist and its RTL (the job is written by tools/equivalence.py)
 EQUIV_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+# The deep-capture top holds the 512 x 32 RAMs alone, since its partitions are black boxes.
+EQUIV_LIBS_mwanza_iqc_deep = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 EQUIV_WALL_SECONDS ?= 1800
 
 # $(call equivalence,LEVEL,RTL,REFERENCE_FLAGS,CLOCKS[,MORE_FLAGS])
 define equivalence
-python3 tools/equivalence.py $(1) $(BUILD)/$(1) --libs $(EQUIV_LIBS) --clocks $(4) --rtl $(2) \
+python3 tools/equivalence.py $(1) $(BUILD)/$(1) --libs $(or $(EQUIV_LIBS_$(1)),$(EQUIV_LIBS)) --clocks $(4) --rtl $(2) \
 	--reference-flags "$(3)" --threads $(THREADS) --wall-seconds $(EQUIV_WALL_SECONDS) $(5)
 endef
 
 # the same proof on a level built in another folder (an ECO's)
 # $(call equivalence_at,LEVEL,RESULTS,RTL,REFERENCE_FLAGS,CLOCKS[,MORE_FLAGS])
 define equivalence_at
-python3 tools/equivalence.py $(1) $(2) --libs $(EQUIV_LIBS) --clocks $(5) --rtl $(3) \
+python3 tools/equivalence.py $(1) $(2) --libs $(or $(EQUIV_LIBS_$(1)),$(EQUIV_LIBS)) --clocks $(5) --rtl $(3) \
 	--reference-flags "$(4)" --threads $(THREADS) --wall-seconds $(EQUIV_WALL_SECONDS) $(6)
 endef
 
