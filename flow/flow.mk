@@ -142,9 +142,10 @@ eco-top: route-top
 
 # sign-off: each level whole at 150 and 165 MHz, the partition first, then the project's own checks,
 # the stricter antenna deck, the spare cells' pin access, the proof of each routed netlist against
-# the RTL and the proofs of the surviving mutants
+# the RTL and the proofs of the surviving mutants, and last the same checks and proof on the
+# deep-capture top
 SIGNOFF_OUT := $(BUILD)/signoff-runs
-SIGNOFF_CONFIGS := iqc_channel iqc_channel_165 mwanza_iqc mwanza_iqc_165
+SIGNOFF_CONFIGS := iqc_channel iqc_channel_165 mwanza_iqc mwanza_iqc_165 mwanza_iqc_deep mwanza_iqc_deep_165
 
 signoff: gds-channel views gds-top
 	status=0; \
@@ -156,6 +157,10 @@ signoff: gds-channel views gds-top
 	$(MAKE) --no-print-directory check-spares || status=1; \
 	$(MAKE) --no-print-directory equivalence || status=1; \
 	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-bad || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_TOP=mwanza_iqc_deep || status=1; \
+	$(MAKE) --no-print-directory checks-antenna CHECK_TOP=mwanza_iqc_deep || status=1; \
+	$(MAKE) --no-print-directory check-spares-deep || status=1; \
+	$(MAKE) --no-print-directory equivalence-deep || status=1; \
 	exit $$status
 
 # Supply feed points for sign-off's static drop at both levels, from the routed top. The files are
@@ -192,6 +197,18 @@ ci-flow: flow check-route-bad check-tree-budgets-bad
 equivalence: flow
 	$(call equivalence,iqc_channel,$(CHANNEL_RTL),-G IMAGE_TAPS=$(IMAGE_TAPS),clk_dsp)
 	$(call equivalence,mwanza_iqc,$(TOP_RTL),--blackbox iqc_channel,clk_dsp clk_ring clk_scan)
+
+# the deep-capture top's routed netlist against its RTL, read with its define
+.PHONY: equivalence-deep check-spares-deep
+DEEP_CHECK_RTL = $(CHANNEL_RTL) $(sort $(wildcard rtl/capture_512/*.sv rtl/top/*.sv))
+
+equivalence-deep:
+	$(call equivalence,mwanza_iqc_deep,$(DEEP_CHECK_RTL),--blackbox iqc_channel,clk_dsp clk_ring clk_scan,--defines MWANZA_IQC_DEEP)
+
+# pin access of the deep-capture top's spare cells
+check-spares-deep:
+	mkdir -p $(BUILD)/spares
+	$(call check_spares,mwanza_iqc_deep,$(BUILD)/mwanza_iqc_deep/final.odb,$(BUILD)/spares/mwanza_iqc_deep.txt)
 
 # The route check must refuse a layout with negative slack, a constraint that matches nothing, and
 # overflow in the final global route.
