@@ -16,8 +16,9 @@ CHECK_WORK := $(BUILD)/checks/$(CHECK_TOP)
 CHECK_CAPTURE := rtl/capture_512
 CHECK_TOP_OPTIONS := --top $(CHECK_TOP)
 CHECK_DEFINE_OPTIONS := --define MWANZA_IQC_DEEP
-# The trunk report judges the block mean against the one that the deep top's layout states.
-CHECK_BLOCK_MEAN ?= $(BUILD)/$(CHECK_TOP)/$(CHECK_TOP)_block.mean
+# The trunk report judges the block mean against the one that the deep top's layout settings state
+# for the stage it reads.
+CHECK_BLOCK_MEAN ?= flow/$(CHECK_TOP)/config.tcl
 else
 $(error CHECK_TOP is mwanza_iqc or mwanza_iqc_deep, not $(CHECK_TOP))
 endif
@@ -79,12 +80,15 @@ checks-reset: checks-tools
 # The trunk is measured on the routed levels with their extracted parasitics, or on the clock tree
 # with parasitics estimated from the placement until routing exists. Power comes from the workload
 # run on the same netlists.
+TRUNK_STAGE = $(if $(wildcard $(BUILD)/$(CHECK_TOP)/$(FINAL_DEF_NAME)),6_1_final,4_1_cts)
+
 checks-trunk: checks-tools
 	mkdir -p $(CHECK_WORK)/trunk
 	set -o pipefail; $(CHECK_PYTHON) checks/trunk.py --work $(CHECK_WORK)/trunk --tool "$(CHECK_TIMER)" \
 		--partition-def $(call latest,iqc_channel,$(FINAL_DEF_NAME) $(TREE_DEF_NAME)) \
 		--top-def $(call latest,$(CHECK_TOP),$(FINAL_DEF_NAME) $(TREE_DEF_NAME)) --partition-lef $(PARTITION_LEF) \
-		$(BLOCK_SPEFS) $(CHECK_TOP_OPTIONS) $(CHECK_DEFINE_OPTIONS) $(addprefix --block-mean ,$(CHECK_BLOCK_MEAN)) \
+		$(BLOCK_SPEFS) $(CHECK_TOP_OPTIONS) $(CHECK_DEFINE_OPTIONS) \
+		$(if $(CHECK_BLOCK_MEAN),--block-mean $(CHECK_BLOCK_MEAN) --block-mean-stage $(TRUNK_STAGE)) \
 		--bench $(CHECK_BENCH) | tee $(CHECK_WORK)/trunk/trunk_report.txt
 	$(if $(CHECK_BLOCK_MEAN),grep -q "^Block mean: " $(CHECK_WORK)/trunk/trunk_report.txt \
 		|| { echo "checks-trunk: the report gives no block mean"; exit 1; })
@@ -141,14 +145,14 @@ checks-reset-bad: checks-tools
 checks-trunk-bad: checks-tools
 	$(call expect_failure,trunk,ch0: skew [0-9.]* ns within the partition,\
 		$(CHECK_PYTHON) checks/trunk.py --work $(CHECK_WORK)/bad/trunk --tool "$(CHECK_TIMER)" $(HIERARCHY_LAYOUT) \
-		--bench $(HIERARCHY)/workload_tb.sv --block-mean $(HIERARCHY)/block.mean)
+		--bench $(HIERARCHY)/workload_tb.sv --block-mean $(HIERARCHY)/block_mean.tcl)
 	grep -q "idle power is [0-9.]*% of full load" $(CHECK_WORK)/bad/trunk.log
 	grep -q "at 6.060 ns: idle power is [0-9.]*% of full load" $(CHECK_WORK)/bad/trunk.log
 	grep -q "no leaf clock gate found" $(CHECK_WORK)/bad/trunk.log
 	grep -q "block mean [0-9.]* ns is +0.0[6-9][0-9] ns off the stated 1.400 ns" $(CHECK_WORK)/bad/trunk.log
-	$(call expect_failure,trunk_block_mean,stated block mean is missing,\
+	$(call expect_failure,trunk_block_mean,block_mean.tcl states no block mean for 4_1_cts,\
 		$(CHECK_PYTHON) checks/trunk.py --work $(CHECK_WORK)/bad/trunk_block_mean --tool "$(CHECK_TIMER)" $(HIERARCHY_LAYOUT) \
-		--bench $(HIERARCHY)/workload_tb.sv --block-mean $(HIERARCHY)/no_such.mean)
+		--bench $(HIERARCHY)/workload_tb.sv --block-mean $(HIERARCHY)/block_mean.tcl --block-mean-stage 4_1_cts)
 
 checks-tm2-bad:
 	$(call expect_failure,tm2_spacing,wide TopMetal2 lines 4.00 um apart over 70.0 um,\

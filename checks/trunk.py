@@ -12,7 +12,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from common import (CannotRun, PLATFORM, SRAM, THREADS, block_views, layout_arguments, liberty, main_guard, need,
-                    ram_masters, run, table, verdict)
+                    ram_masters, run, settings, table, verdict)
 from netlist import PASS_THROUGH, Netlist
 import trunk_activity
 
@@ -274,6 +274,17 @@ def power_rows(windows, corner, period, power, partitions):
     return rows
 
 
+def stated_block_mean(path, stage):
+    """The block mean in ns that a top's settings state for a stage, as one time or by stage."""
+    reference = settings(path).get("mean_arrival_reference", "")
+    words = reference.split()
+    text = words[0] if len(words) == 1 else dict(zip(words[0::2], words[1::2])).get(stage)
+    try:
+        return float(text)
+    except (TypeError, ValueError):
+        raise CannotRun(f"{path} states no block mean for {stage}: mean_arrival_reference {{{reference}}}")
+
+
 def frequency(period):
     return f"{1000 / float(period):.0f} MHz"
 
@@ -289,7 +300,8 @@ def body():
     parser.add_argument("--define", nargs="*", default=[], help="defines of the workload's bench and RTL")
     parser.add_argument("--constraints", help="folder of the top's SDC files, constraints/TOP unless given")
     parser.add_argument("--block-mean", type=Path,
-                        help="file holding the stated block mean (ns), whose window the report then judges")
+                        help="the top's layout settings, whose mean_arrival_reference states the block mean")
+    parser.add_argument("--block-mean-stage", default="6_1_final", help="the layout stage of the top DEF")
     parser.add_argument("--periods", nargs="+", default=["6.667", "6.06"],
                         help="clk_dsp periods (ns) of the power and gate figures, the release's first")
     parser.add_argument("--work", required=True, type=Path)
@@ -297,13 +309,7 @@ def body():
 
     started = time.monotonic()
     args.constraints = args.constraints or f"constraints/{args.top}"
-    stated_mean = None
-    if args.block_mean:
-        text = need(args.block_mean, "stated block mean").read_text().strip()
-        try:
-            stated_mean = float(text)
-        except ValueError:
-            raise CannotRun(f"{args.block_mean} holds no time: {text[:40]}")
+    stated_mean = stated_block_mean(args.block_mean, args.block_mean_stage) if args.block_mean else None
     for period in args.periods:
         try:
             if float(period) <= 0:
@@ -436,10 +442,10 @@ def body():
             raise CannotRun("func slow: no clk_dsp register for the block mean")
         block_mean = statistics.mean(block)
         off = block_mean - stated_mean
-        print(f"Block mean: {block_mean:.3f} ns in func at the slow corner, stated {stated_mean:.3f} ns"
-              f" ({args.block_mean}), off by {off:+.3f} ns, window {BLOCK_MEAN_WINDOW} ns. It is the mean arrival")
-        print(f"of clk_dsp from its port at the {len(block)} registers of the block, partitions' included and RAMs"
-              " left out.")
+        print(f"Block mean: {block_mean:.3f} ns in func at the slow corner, stated {stated_mean:.3f} ns at"
+              f" {args.block_mean_stage} ({args.block_mean}), off by {off:+.3f} ns, window {BLOCK_MEAN_WINDOW} ns.")
+        print(f"It is the mean arrival of clk_dsp from its port at the {len(block)} registers of the block, the"
+              " partitions' included and the RAMs left out.")
         if abs(off) > BLOCK_MEAN_WINDOW:
             faults.append(f"func slow: block mean {block_mean:.3f} ns is {off:+.3f} ns off the stated {stated_mean:.3f} ns,"
                           f" window {BLOCK_MEAN_WINDOW} ns")
