@@ -309,7 +309,13 @@ def body():
 
     started = time.monotonic()
     args.constraints = args.constraints or f"constraints/{args.top}"
-    stated_mean = stated_block_mean(args.block_mean, args.block_mean_stage) if args.block_mean else None
+    # A missing stated mean is reported once the figures are out.
+    stated_mean, mean_problem = None, None
+    if args.block_mean:
+        try:
+            stated_mean = stated_block_mean(args.block_mean, args.block_mean_stage)
+        except CannotRun as problem:
+            mean_problem = str(problem)
     for period in args.periods:
         try:
             if float(period) <= 0:
@@ -435,18 +441,22 @@ def body():
               f" in {mode} at the {corner} corner.")
 
     # block mean against its stated window
-    if stated_mean is not None:
+    if args.block_mean:
         block = [(late + early) / 2 for clock, pin, master, late, early in trunk_sessions["func", "slow"]["sinks"]
                  if clock == "clk_dsp" and master not in ram_outputs]
         if not block:
             raise CannotRun("func slow: no clk_dsp register for the block mean")
         block_mean = statistics.mean(block)
-        off = block_mean - stated_mean
-        print(f"Block mean: {block_mean:.3f} ns in func at the slow corner, stated {stated_mean:.3f} ns at"
-              f" {args.block_mean_stage} ({args.block_mean}), off by {off:+.3f} ns, window {BLOCK_MEAN_WINDOW} ns.")
+        if stated_mean is None:
+            print(f"Block mean: {block_mean:.3f} ns in func at the slow corner, with no stated value for"
+                  f" {args.block_mean_stage} in {args.block_mean}.")
+        else:
+            off = block_mean - stated_mean
+            print(f"Block mean: {block_mean:.3f} ns in func at the slow corner, stated {stated_mean:.3f} ns at"
+                  f" {args.block_mean_stage} ({args.block_mean}), off by {off:+.3f} ns, window {BLOCK_MEAN_WINDOW} ns.")
         print(f"It is the mean arrival of clk_dsp from its port at the {len(block)} registers of the block, the"
               " partitions' included and the RAMs left out.")
-        if abs(off) > BLOCK_MEAN_WINDOW:
+        if stated_mean is not None and abs(off) > BLOCK_MEAN_WINDOW:
             faults.append(f"func slow: block mean {block_mean:.3f} ns is {off:+.3f} ns off the stated {stated_mean:.3f} ns,"
                           f" window {BLOCK_MEAN_WINDOW} ns")
 
@@ -538,6 +548,10 @@ def body():
     if simulated:
         print(f"\nWorkload on the routed netlists: {simulated['build']:.0f} s to build, {simulated['runs']:.0f} s for"
               f" {5 * len(periods)} runs; the whole check took {time.monotonic() - started:.0f} s.")
+    if mean_problem:
+        for fault in faults:
+            print(f"FAIL: {fault}")
+        raise CannotRun(f"block mean not judged: {mean_problem}")
     return verdict("trunk", faults)
 
 
