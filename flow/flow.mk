@@ -198,7 +198,7 @@ eco-top: route-top
 SIGNOFF_OUT := $(BUILD)/signoff-runs
 SIGNOFF_CONFIGS := iqc_channel iqc_channel_165 mwanza_iqc mwanza_iqc_165 mwanza_iqc_deep mwanza_iqc_deep_165
 
-signoff: gds-channel views gds-top
+signoff: gds-channel views gds-top gds-deep
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 		signoff run signoff/$$config.toml --out $(SIGNOFF_OUT)/$$config || status=1; \
@@ -251,15 +251,13 @@ equivalence: flow
 
 # the deep-capture top's routed netlist against its RTL, read with its define
 .PHONY: equivalence-deep check-spares-deep
-DEEP_CHECK_RTL = $(CHANNEL_RTL) $(sort $(wildcard rtl/capture_512/*.sv rtl/top/*.sv))
-
-equivalence-deep:
-	$(call equivalence,mwanza_iqc_deep,$(DEEP_CHECK_RTL),--blackbox iqc_channel,clk_dsp clk_ring clk_scan,--defines MWANZA_IQC_DEEP)
+equivalence-deep: route-deep
+	$(call equivalence,mwanza_iqc_deep,$(DEEP_RTL),--blackbox iqc_channel,clk_dsp clk_ring clk_scan,--defines MWANZA_IQC_DEEP)
 
 # pin access of the deep-capture top's spare cells
-check-spares-deep:
+check-spares-deep: route-deep
 	mkdir -p $(BUILD)/spares
-	$(call check_spares,mwanza_iqc_deep,$(BUILD)/mwanza_iqc_deep/final.odb,$(BUILD)/spares/mwanza_iqc_deep.txt)
+	$(call check_spares,mwanza_iqc_deep,$(DEEP)/final.odb,$(BUILD)/spares/mwanza_iqc_deep.txt)
 
 # The route check must refuse a layout with negative slack, a constraint that matches nothing, and
 # overflow in the final global route.
