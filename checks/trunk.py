@@ -11,8 +11,8 @@ import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from common import (CannotRun, PLATFORM, RAM_MASTER, SRAM, THREADS, block_views, layout_arguments, liberty, main_guard,
-                    need, run, table, verdict)
+from common import (CannotRun, PLATFORM, SRAM, THREADS, block_views, layout_arguments, liberty, main_guard, need,
+                    ram_masters, run, settings, table, verdict)
 from netlist import PASS_THROUGH, Netlist
 import trunk_activity
 
@@ -23,6 +23,7 @@ INSERTION_LIMIT = 5.1
 PARTITION_SKEW_LIMIT = 0.6
 BLOCK_SKEW_LIMIT = 0.8
 IDLE_RATIO_LIMIT = 0.15
+BLOCK_MEAN_WINDOW = 0.05
 ANNOTATED_LEAST = 0.95
 
 TRUNK_REGIONS = ["ch0", "ch1", "ch2", "ch3", "calib", "capture", "egress", "control"]
@@ -34,11 +35,11 @@ CORNER_RC = {"slow": "maximum", "fast": "minimum", "typ": "nominal"}
 POWER_CORNERS = ["typ", "slow"]
 
 
-def corner_libraries(corner):
+def corner_libraries(corner, top):
     if corner != "typ":
-        return liberty(corner)
+        return liberty(corner, top)
     return [need(PLATFORM / "lib/sg13g2_stdcell_typ_1p20V_25C.lib", "cell Liberty"),
-            need(SRAM / f"lib/{RAM_MASTER}_typ_1p20V_25C.lib", "RAM Liberty")]
+            *[need(SRAM / f"lib/{ram}_typ_1p20V_25C.lib", "RAM Liberty") for ram in ram_masters(top)]]
 
 
 # timer sessions
@@ -77,13 +78,13 @@ def timer_session(args, views, mode, corner, period, windows, activity, arrivals
     result = args.work / f"{name}.tsv"
     result.unlink(missing_ok=True)
     environment = {"CHECK_MODE": mode, "CHECK_CORNER": corner,
-                   "CHECK_LIBS": " ".join(map(str, corner_libraries(corner))),
+                   "CHECK_LIBS": " ".join(map(str, corner_libraries(corner, args.top))), "CHECK_TOP": args.top,
                    "CHECK_TOP_NETLIST": str(views["top"]), "CHECK_PARTITION_NETLIST": str(views["partition"]),
                    "CHECK_TOP_SPEF": str(views["spef"][corner][0]), "CHECK_PARTITION_SPEF": str(views["spef"][corner][1]),
                    "CHECK_TREE": "1", "CHECK_RESULT": str(result), "CHECK_CONSTRAINTS": args.constraints,
                    "CHECK_ARRIVALS": "1" if arrivals else "0", "CHECK_GATES": "1" if gates else "0",
                    "CHECK_WINDOWS": " ".join(windows), "CHECK_ACTIVITY_DIR": str(activity or args.work),
-                   "CHECK_RAM_MASTER": RAM_MASTER, "CLK_DSP_PERIOD": period}
+                   "CHECK_RAM_MASTERS": " ".join(ram_masters(args.top)), "CLK_DSP_PERIOD": period}
     command = (tool or args.tool.split()) + [str(HERE / script)]
     run(command, args.work / f"{name}.log", timeout=1800, env=environment)
     found = read_session(result)
@@ -273,6 +274,17 @@ def power_rows(windows, corner, period, power, partitions):
     return rows
 
 
+def stated_block_mean(path, stage):
+    """The block mean in ns that a top's settings state for a stage, as one time or by stage."""
+    reference = settings(path).get("mean_arrival_reference", "")
+    words = reference.split()
+    text = words[0] if len(words) == 1 else dict(zip(words[0::2], words[1::2])).get(stage)
+    try:
+        return float(text)
+    except (TypeError, ValueError):
+        raise CannotRun(f"{path} states no block mean for {stage}: mean_arrival_reference {{{reference}}}")
+
+
 def frequency(period):
     return f"{1000 / float(period):.0f} MHz"
 
@@ -285,13 +297,25 @@ def body():
     parser.add_argument("--bench-top", default="mwanza_iqc_tb")
     parser.add_argument("--workload", default="+test=workload +seed=1")
     parser.add_argument("--open-timer", default="sta -no_init -no_splash -threads {threads} -exit")
-    parser.add_argument("--constraints", default="constraints/mwanza_iqc")
+    parser.add_argument("--define", nargs="*", default=[], help="defines of the workload's bench and RTL")
+    parser.add_argument("--constraints", help="folder of the top's SDC files, constraints/TOP unless given")
+    parser.add_argument("--block-mean", type=Path,
+                        help="the top's layout settings, whose mean_arrival_reference states the block mean")
+    parser.add_argument("--block-mean-stage", default="6_1_final", help="the layout stage of the top DEF")
     parser.add_argument("--periods", nargs="+", default=["6.667", "6.06"],
                         help="clk_dsp periods (ns) of the power and gate figures, the release's first")
     parser.add_argument("--work", required=True, type=Path)
     args = parser.parse_args()
 
     started = time.monotonic()
+    args.constraints = args.constraints or f"constraints/{args.top}"
+    # A missing stated mean is reported once the figures are out.
+    stated_mean, mean_problem = None, None
+    if args.block_mean:
+        try:
+            stated_mean = stated_block_mean(args.block_mean, args.block_mean_stage)
+        except CannotRun as problem:
+            mean_problem = str(problem)
     for period in args.periods:
         try:
             if float(period) <= 0:
@@ -312,13 +336,14 @@ def body():
             need(file, f"{corner} parasitics")
     views = {"top": top, "partition": partition, "spef": spef}
 
-    partition_netlist = Netlist(partition, {RAM_MASTER: {"A_DOUT"}})
+    ram_outputs = {master: {"A_DOUT"} for master in ram_masters(args.top)}
+    partition_netlist = Netlist(partition, ram_outputs)
     partition_outputs = {port for port, (direction, _) in partition_netlist.ports.items() if direction == "output"}
-    top_netlist = Netlist(top, {RAM_MASTER: {"A_DOUT"}, "iqc_channel": partition_outputs})
+    top_netlist = Netlist(top, dict(ram_outputs, iqc_channel=partition_outputs))
     partitions = sorted(cell for cell, master in top_netlist.cells.items() if master == "iqc_channel")
-    rams = {f"{cell}/A_CLK" for cell, master in top_netlist.cells.items() if master == RAM_MASTER}
+    rams = {f"{cell}/A_CLK" for cell, master in top_netlist.cells.items() if master in ram_outputs}
     rams |= {f"{instance}/{cell}/A_CLK" for instance in partitions
-             for cell, master in partition_netlist.cells.items() if master == RAM_MASTER}
+             for cell, master in partition_netlist.cells.items() if master in ram_outputs}
 
     # activity of every net over the workload's windows, at each period
     windows, simulated, power_problem = {}, None, None
@@ -327,7 +352,7 @@ def body():
             raise CannotRun("no testbench is given for the workload")
         bench = [need(source, "testbench source").resolve() for source in args.bench]
         runs, simulated = trunk_activity.simulate(args.work / "workload", [top, partition], bench, args.bench_top,
-                                                  args.workload.split(), periods)
+                                                  args.workload.split(), periods, ram_masters(args.top), args.define)
         for period, (period_windows, saifs) in runs.items():
             activity = trunk_activity.saif_activity(saifs, period_windows, [args.bench_top, "dut"], set(partitions))
             trunk_activity.write_activity(args.work / "workload" / period, activity)
@@ -407,13 +432,33 @@ def body():
     for (mode, corner), found_session in trunk_sessions.items():
         own = collections.defaultdict(list)
         for clock, pin, master, late, early in found_session["sinks"]:
-            if master != RAM_MASTER and pin.split("/", 1)[0] not in partitions:
+            if master not in ram_outputs and pin.split("/", 1)[0] not in partitions:
                 own[clock].append((late + early) / 2)
         means += [(statistics.mean(values), clock, mode, corner) for clock, values in own.items()]
     if means:
         mean, clock, mode, corner = max(means)
         print(f"Sign-off's measure taken here: {mean:.3f} ns, the mean arrival of {clock} at the top's own registers"
               f" in {mode} at the {corner} corner.")
+
+    # block mean against its stated window
+    if args.block_mean:
+        block = [(late + early) / 2 for clock, pin, master, late, early in trunk_sessions["func", "slow"]["sinks"]
+                 if clock == "clk_dsp" and master not in ram_outputs]
+        if not block:
+            raise CannotRun("func slow: no clk_dsp register for the block mean")
+        block_mean = statistics.mean(block)
+        if stated_mean is None:
+            print(f"Block mean: {block_mean:.3f} ns in func at the slow corner, with no stated value for"
+                  f" {args.block_mean_stage} in {args.block_mean}.")
+        else:
+            off = block_mean - stated_mean
+            print(f"Block mean: {block_mean:.3f} ns in func at the slow corner, stated {stated_mean:.3f} ns at"
+                  f" {args.block_mean_stage} ({args.block_mean}), off by {off:+.3f} ns, window {BLOCK_MEAN_WINDOW} ns.")
+        print(f"It is the mean arrival of clk_dsp from its port at the {len(block)} registers of the block, the"
+              " partitions' included and the RAMs left out.")
+        if stated_mean is not None and abs(off) > BLOCK_MEAN_WINDOW:
+            faults.append(f"func slow: block mean {block_mean:.3f} ns is {off:+.3f} ns off the stated {stated_mean:.3f} ns,"
+                          f" window {BLOCK_MEAN_WINDOW} ns")
 
     # RAM sinks
     arrivals = {(mode, corner): {pin: (late, early) for name, pin, _, late, early in found_session["sinks"]
@@ -503,6 +548,10 @@ def body():
     if simulated:
         print(f"\nWorkload on the routed netlists: {simulated['build']:.0f} s to build, {simulated['runs']:.0f} s for"
               f" {5 * len(periods)} runs; the whole check took {time.monotonic() - started:.0f} s.")
+    if mean_problem:
+        for fault in faults:
+            print(f"FAIL: {fault}")
+        raise CannotRun(f"block mean not judged: {mean_problem}")
     return verdict("trunk", faults)
 
 
