@@ -3,6 +3,7 @@
 package iqc_tb_pkg;
 
   localparam int MAX_TAPS = 6;
+  localparam int MAX_CAPTURE = 512;
 
   typedef struct {
     int ar;
@@ -289,19 +290,21 @@ package iqc_tb_pkg;
     return nco_sin((k + 64) % 256);
   endfunction
 
-  // Correlation of 256 corrected words against the tone, results as
-  // {D real, D imaginary, I real, I imaginary}
-  function automatic void correlate(input int y_r [256], input int y_i [256], input int tone_inc,
-                                    output int result [4]);
+  // Correlation of the first length corrected words against the tone, results as
+  // {D real, D imaginary, I real, I imaginary}. Each sum is divided by length * 2**10, so both
+  // capture depths give results on one scale.
+  function automatic void correlate(input int y_r [MAX_CAPTURE], input int y_i [MAX_CAPTURE], input int length,
+                                    input int tone_inc, output int result [4]);
     longint d_r;
     longint d_i;
     longint i_r;
     longint i_i;
+    int     shift;
     d_r = 0;
     d_i = 0;
     i_r = 0;
     i_i = 0;
-    for (int n = 0; n < 256; n++) begin
+    for (int n = 0; n < length; n++) begin
       int k;
       longint c;
       longint s;
@@ -313,10 +316,11 @@ package iqc_tb_pkg;
       i_r = i_r + y_r[n] * c - y_i[n] * s;
       i_i = i_i + y_i[n] * c + y_r[n] * s;
     end
-    result[0] = int'(sat(rnd(d_r, 18), 16));
-    result[1] = int'(sat(rnd(d_i, 18), 16));
-    result[2] = int'(sat(rnd(i_r, 18), 16));
-    result[3] = int'(sat(rnd(i_i, 18), 16));
+    shift = 10 + $clog2(length);
+    result[0] = int'(sat(rnd(d_r, shift), 16));
+    result[1] = int'(sat(rnd(d_i, shift), 16));
+    result[2] = int'(sat(rnd(i_r, shift), 16));
+    result[3] = int'(sat(rnd(i_i, shift), 16));
   endfunction
 
   // LMS step on the centre image tap of word 1 + centre / 2

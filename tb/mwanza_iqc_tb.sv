@@ -1,8 +1,15 @@
-// Self-checking top-level testbench of mwanza_iqc
+// Self-checking top-level testbench of mwanza_iqc and mwanza_iqc_deep
 `timescale 1ns / 1ps
 module mwanza_iqc_tb;
 
   import iqc_tb_pkg::*;
+
+  // capture words per channel and kind
+`ifdef MWANZA_IQC_DEEP
+  localparam int CAPTURE_DEPTH = 512;
+`else
+  localparam int CAPTURE_DEPTH = 256;
+`endif
 
   localparam int NCH = 4;
   localparam int MAXH = 160;
@@ -40,6 +47,7 @@ module mwanza_iqc_tb;
   localparam int A_CORR = 'h00C0;
   localparam int A_CAP_ADDR = 'h00E0;
   localparam int A_CAP_SEL = 'h00E1;
+  localparam int A_CAP_ADDR_HI = 'h00E2;
   localparam int A_CAP_DATA = 'h00E4;
 
   function automatic int a_ctrl(int c);
@@ -89,7 +97,11 @@ module mwanza_iqc_tb;
     end
   end
 
+`ifdef MWANZA_IQC_DEEP
+  mwanza_iqc_deep dut (
+`else
   mwanza_iqc dut (
+`endif
     .clk_dsp        (clk_dsp),
     .clk_ring       (clk_ring),
     .clk_scan       (clk_scan),
@@ -1856,9 +1868,9 @@ module mwanza_iqc_tb;
     end
     if (tone_fall < tone_rise) begin
       fail("tone_req did not fall after the capture");
-    end else if (!early && tone_fall != T + 276 + centre) begin
+    end else if (!early && tone_fall != T + CAPTURE_DEPTH + 20 + centre) begin
       fail($sformatf("tone_req fell %0d cycles after capture start, the last corrected word sets it at %0d",
-                     tone_fall - T, 276 + centre));
+                     tone_fall - T, CAPTURE_DEPTH + 20 + centre));
     end else if (!early && debug) begin
       $display("[%s] tone_req fell %0d cycles after capture start", test_name, tone_fall - T);
     end
@@ -1868,11 +1880,11 @@ module mwanza_iqc_tb;
   // correlation and updated set that the run must produce for channel c
   task automatic cal_expect(input int c, input int T, input int latched, output bit skipped, output int corr [4],
                             output logic [63:0] words [4]);
-    int y_r [256];
-    int y_i [256];
-    wait_checked(c, T + 255 + 2 + centre);
+    int y_r [MAX_CAPTURE];
+    int y_i [MAX_CAPTURE];
+    wait_checked(c, T + CAPTURE_DEPTH - 1 + 2 + centre);
     skipped = 0;
-    for (int n = 0; n < 256; n++) begin
+    for (int n = 0; n < CAPTURE_DEPTH; n++) begin
       int m;
       m = T + n + 2 + centre;
       if (!obs_v[c][m % OBS]) begin
@@ -1881,7 +1893,7 @@ module mwanza_iqc_tb;
       y_r[n] = obs_i[c][m % OBS];
       y_i[n] = obs_q[c][m % OBS];
     end
-    correlate(y_r, y_i, run_tone_inc, corr);
+    correlate(y_r, y_i, CAPTURE_DEPTH, run_tone_inc, corr);
     for (int w = 0; w < 4; w++) begin
       words[w] = ram_sh[c][latched * 4 + w];
     end
@@ -1916,16 +1928,17 @@ module mwanza_iqc_tb;
     return longint'(corr[2]) * corr[2] + longint'(corr[3]) * corr[3];
   endfunction
 
-  // image of channel c over 256 outputs from output index first, as the correlator measures it
+  // image of channel c over a capture's length of outputs from output index first, as the correlator
+  // measures it
   function automatic longint output_image(int c, int first);
-    int y_r [256];
-    int y_i [256];
+    int y_r [MAX_CAPTURE];
+    int y_i [MAX_CAPTURE];
     int corr [4];
-    for (int n = 0; n < 256; n++) begin
+    for (int n = 0; n < CAPTURE_DEPTH; n++) begin
       y_r[n] = obs_i[c][(first + n) % OBS];
       y_i[n] = obs_q[c][(first + n) % OBS];
     end
-    correlate(y_r, y_i, tone_inc_sh, corr);
+    correlate(y_r, y_i, CAPTURE_DEPTH, tone_inc_sh, corr);
     return image_power(corr);
   endfunction
 
@@ -1944,7 +1957,10 @@ module mwanza_iqc_tb;
 
   task automatic capture_read(input int sel, input int n, output logic [31:0] word);
     int data;
-    reg_write(A_CAP_ADDR, n);
+    reg_write(A_CAP_ADDR, n % 256);
+    if (CAPTURE_DEPTH > 256) begin
+      reg_write(A_CAP_ADDR_HI, n / 256);
+    end
     reg_write(A_CAP_SEL, sel);
     for (int b = 0; b < 4; b++) begin
       reg_read(A_CAP_DATA + b, data);
@@ -1963,7 +1979,7 @@ module mwanza_iqc_tb;
     logic [31:0] last;
     int          stopped;
     stopped = answer + 20 - T;
-    if (stopped > 254) begin
+    if (stopped > CAPTURE_DEPTH - 2) begin
       fail($sformatf("bench: channel %0d was disabled too late in the capture, its raw words stop after word %0d", c,
                      stopped));
       return;
@@ -1974,13 +1990,13 @@ module mwanza_iqc_tb;
     end
     capture_read(2 * c, 0, first);
     capture_read(2 * c, stopped, late);
-    capture_read(2 * c, 255, last);
+    capture_read(2 * c, CAPTURE_DEPTH - 1, last);
     if (first != capture_want(2 * c, 0, T)) begin
       fail($sformatf("raw capture word 0 of channel %0d reads %08h, expected %08h", c, first, capture_want(2 * c, 0, T)));
     end
     if (late[31] || late != last) begin
-      fail($sformatf("raw capture of channel %0d, disabled in mid-capture, still moves: words %0d and 255 read %08h and %08h",
-                     c, stopped, late, last));
+      fail($sformatf("raw capture of channel %0d, disabled in mid-capture, still moves: words %0d and %0d read %08h and %08h",
+                     c, stopped, CAPTURE_DEPTH - 1, late, last));
     end
   endtask
 
@@ -2061,7 +2077,7 @@ module mwanza_iqc_tb;
         @(negedge clk_dsp);
       end
       set_band(target, new_band, id);
-      if (acc_resp_dc >= T + 276 + centre) begin
+      if (acc_resp_dc >= T + CAPTURE_DEPTH + 20 + centre) begin
         fail("bench: the band write meant for the capture was answered after it");
       end
     end
@@ -2932,7 +2948,8 @@ module mwanza_iqc_tb;
     frame_t      f;
     bit          got;
     int          unknown_codes [6] = '{0, 3, 4, 7, 12, 15};
-    int          capture_words [7] = '{0, 1, 2, 77, 200, 254, 255};
+    int          capture_words [$] = '{0, 1, 2, 77, 200, 254, 255};
+    int          high = 0;
 
     start_bench();
 
@@ -2956,6 +2973,9 @@ module mwanza_iqc_tb;
     reg_expect(A_LMS_SHIFT, 8'h0e, "LMS_SHIFT after reset");
     reg_expect(A_CAP_ADDR, 8'h00, "CAP_ADDR after reset");
     reg_expect(A_CAP_SEL, 8'h00, "CAP_SEL after reset");
+    if (CAPTURE_DEPTH > 256) begin
+      reg_expect(A_CAP_ADDR_HI, 8'h00, "CAP_ADDR_HI after reset");
+    end
     for (int k = 1; k < 4; k++) begin
       reg_expect(A_CAP_DATA + k, 8'h00, "CAP_DATA after reset");
     end
@@ -2966,6 +2986,10 @@ module mwanza_iqc_tb;
     for (int k = 0; k < 8; k++) begin
       addresses.push_back(A_COEF_DATA + k);
       masks.push_back(8'hff);
+    end
+    if (CAPTURE_DEPTH > 256) begin
+      addresses.push_back(A_CAP_ADDR_HI);
+      masks.push_back(8'h01);
     end
     foreach (addresses[k]) begin
       reg_write(addresses[k], 8'h5a & masks[k]);
@@ -2983,6 +3007,11 @@ module mwanza_iqc_tb;
     reg_expect(A_LMS_SHIFT, 8'h1f, "LMS_SHIFT with unused bits written");
     reg_write(A_CAP_SEL, 8'hff);
     reg_expect(A_CAP_SEL, 8'h07, "CAP_SEL with unused bits written");
+    if (CAPTURE_DEPTH > 256) begin
+      reg_write(A_CAP_ADDR_HI, 8'hff);
+      reg_expect(A_CAP_ADDR_HI, 8'h01, "CAP_ADDR_HI with unused bits written");
+      reg_write(A_CAP_ADDR_HI, 8'h00);
+    end
     reg_write(A_LMS_SHIFT, 8'h0e);
     reg_write(A_CAL_CTRL, 8'h00);
     reg_write(A_TONE_INC, 8'h00);
@@ -3020,8 +3049,12 @@ module mwanza_iqc_tb;
     reg_expect(A_CAP_DATA + 2, 8'h00, "CAP_DATA after a write");
 
     // unmapped addresses are answered ERROR and change nothing
-    addresses = '{'h0002, 'h000f, 'h0013, 'h001f, 'h0050, 'h008a, 'h0090, 'h00a5, 'h00bf, 'h00e2, 'h00e3, 'h00e8,
+    addresses = '{'h0002, 'h000f, 'h0013, 'h001f, 'h0050, 'h008a, 'h0090, 'h00a5, 'h00bf, 'h00e3, 'h00e8,
                   'h00ff, 'h0100, 'h1011, 'h4088, 'h8000, 'hffff};
+    // CAP_ADDR_HI exists in the deep top alone
+    if (CAPTURE_DEPTH == 256) begin
+      addresses.push_back(A_CAP_ADDR_HI);
+    end
     foreach (addresses[k]) begin
       reg_read(addresses[k], data, ERROR);
       reg_write(addresses[k], 8'h3c, ERROR);
@@ -3147,12 +3180,20 @@ module mwanza_iqc_tb;
       check_status(c);
     end
 
-    // a calibration run over every channel fills the capture RAMs
+    // A calibration run over every channel fills the capture RAMs. In the deep top, word 511 comes
+    // right after word 255 with CAP_ADDR unchanged, so CAP_ADDR_HI alone moves the read.
     cal_run(4'hf, PH_NONE, 0, 0, 1);
+    if (CAPTURE_DEPTH > 256) begin
+      capture_words = '{0, 1, 2, 77, 200, 254, 255, 511, 256, 257, 300, 383, 444, 510, 255, 511};
+    end
     foreach (capture_words[k]) begin
       int n;
       n = capture_words[k];
-      reg_write(A_CAP_ADDR, n);
+      reg_write(A_CAP_ADDR, n % 256);
+      if (n / 256 != high) begin
+        high = n / 256;
+        reg_write(A_CAP_ADDR_HI, high);
+      end
       for (int sel = 0; sel < 8; sel++) begin
         logic [31:0] want;
         logic [31:0] seen;
@@ -3189,14 +3230,18 @@ module mwanza_iqc_tb;
     reg_expect(A_CAP_SEL, 7, "CAP_SEL");
     reg_expect(A_CAP_SEL, 7, "CAP_SEL read again");
     reg_expect(A_CAP_ADDR, 255, "CAP_ADDR");
+    if (CAPTURE_DEPTH > 256) begin
+      reg_expect(A_CAP_ADDR_HI, 1, "CAP_ADDR_HI");
+    end
     begin
       logic [31:0] seen;
       for (int b = 0; b < 4; b++) begin
         reg_read(A_CAP_DATA + b, data);
         seen[8 * b +: 8] = data[7:0];
       end
-      if (seen != capture_want(7, 255, cal_T)) begin
-        fail($sformatf("CAP_DATA after reads of CAP_SEL gives %08h, expected %08h", seen, capture_want(7, 255, cal_T)));
+      if (seen != capture_want(7, CAPTURE_DEPTH - 1, cal_T)) begin
+        fail($sformatf("CAP_DATA after reads of CAP_SEL gives %08h, expected %08h", seen,
+                       capture_want(7, CAPTURE_DEPTH - 1, cal_T)));
       end
     end
     for (int c = 0; c < NCH; c++) begin
@@ -3242,9 +3287,9 @@ module mwanza_iqc_tb;
     cal_run(4'h3, PH_NONE, 0, 0, 1);
     first_corr = cal_corr;
     cal_run(4'h3, PH_NONE, 0, 0);
-    wait_cycles(400);
+    wait_cycles(CAPTURE_DEPTH + 144);
     for (int c = 0; c < 2; c++) begin
-      image = output_image(c, model_m[c] - 300);
+      image = output_image(c, model_m[c] - CAPTURE_DEPTH - 44);
       $display("[%s] channel %0d image power: %0d, %0d, then %0d at the output", test_name, c,
                image_power(first_corr[c]), image_power(cal_corr[c]), image);
       if (image_power(cal_corr[c]) >= image_power(first_corr[c]) || image >= image_power(cal_corr[c])) begin

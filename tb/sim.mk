@@ -1,16 +1,32 @@
 # Top-level testbench: every run in Verilator (make sim) or in the project's simulator (make sim-alt)
 
 TB_TOP := mwanza_iqc_tb
-TB_DIR := $(BUILD)/tb
 TB_THREADS ?= 4
 TB_PERIOD_NS ?= 6.667
+
+# TB_DESIGN=mwanza_iqc_deep runs the same bench on the deep-capture top, in a folder of its own
+TB_DESIGN ?= mwanza_iqc
+ifeq ($(TB_DESIGN),mwanza_iqc_deep)
+TB_DIR := $(BUILD)/tb/deep
+TB_CAPTURE := rtl/capture_512
+TB_CAPTURE_RAM := RM_IHPSG13_1P_512x32_c2_bm_bist
+TB_DESIGN_DEFINES := +define+MWANZA_IQC_DEEP
+else
+TB_DIR := $(BUILD)/tb
+TB_CAPTURE := rtl/capture_256
+TB_CAPTURE_RAM := RM_IHPSG13_1P_256x32_c2_bm_bist
+TB_DESIGN_DEFINES :=
+endif
 
 TB_BENCH := tb/iqc_tb_pkg.sv tb/mwanza_iqc_tb.sv
 TB_RTL := rtl/lib/iqc_config_pkg.sv \
 	$(filter-out rtl/lib/iqc_config_pkg.sv,$(sort $(wildcard rtl/lib/*.sv))) \
-	$(sort $(wildcard rtl/channel/*.sv)) $(sort $(wildcard rtl/capture_256/*.sv rtl/top/*.sv)) $(sort $(wildcard sim/models/*.sv))
+	$(sort $(wildcard rtl/channel/*.sv)) $(sort $(wildcard $(TB_CAPTURE)/*.sv rtl/top/*.sv)) $(sort $(wildcard sim/models/*.sv))
 TB_RAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 TB_RAM := $(TB_RAM_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(TB_RAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+ifneq ($(TB_CAPTURE_RAM),RM_IHPSG13_1P_256x32_c2_bm_bist)
+TB_RAM += $(TB_RAM_DIR)/$(TB_CAPTURE_RAM).v
+endif
 
 # Runs and their plusargs. The resetmin runs start from Verilator's random state.
 tb_comma := ,
@@ -35,7 +51,7 @@ tb_unknown := $(filter-out $(TB_RUNS),$(RUN))
 
 # The partitions' own ports are probed in make sim alone. Sign-off's design check refuses a bench
 # that reaches inside the design, and its top-level mutants flatten the partitions.
-TB_DEFINES := +define+FUNCTIONAL +define+IQC_TB_PARTITION_PORTS
+TB_DEFINES := +define+FUNCTIONAL +define+IQC_TB_PARTITION_PORTS $(TB_DESIGN_DEFINES)
 
 TB_VERILATOR := verilator --binary --timing -j $(TB_THREADS) --build-jobs $(TB_THREADS) \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY $(TB_DEFINES) --top-module $(TB_TOP)
