@@ -4001,9 +4001,138 @@ module mwanza_iqc_tb;
     reg_expect(A_CAL_STATUS, 8'h00, "CAL_STATUS after rst_dsp_n in a run");
     wait_cycles(100);
 
+    // rst_dsp_n one cycle after capture RAM reads, then normal operation
+    resets_in_capture_reads();
+
     // rst_ring_n in a coefficient access while clk_dsp is held, one and two clk_dsp cycles inside it
     ring_reset_in_held_access(3, 9, 1, dsp_period_ps, 0);
     ring_reset_in_held_access(2, 9, 2, 3 * dsp_period_ps, 4000);
+  endtask
+
+  // channels and TONE_INC for the calibration runs of the resets run, after a rst_dsp_n
+  task automatic resets_tone_setup();
+    tone_inc_sh = 16'h0F5B;
+    reg_write(A_TONE_INC, 8'h5B);
+    reg_write(A_TONE_INC + 1, 8'h0F);
+    tone_sources(1600, 10);
+    for (int c = 0; c < NCH; c++) begin
+      enable_channel(c, 8'h00, SRC_TONE);
+    end
+    wait_all_valid();
+  endtask
+
+  task automatic expect_capture_word(input int sel, input int n, input int T, input string what);
+    logic [31:0] word;
+    capture_read(sel, n, word);
+    if (word != capture_want(sel, n, T)) begin
+      fail($sformatf("capture RAM %0d word %0d reads %08h %s, expected %08h", sel, n, word, what,
+                     capture_want(sel, n, T)));
+    end
+  endtask
+
+  // The deep top's capture RAMs take two cycles a read, and a read's output register must not load
+  // on the edge after the read. Its clock gate does not open in reset, so rst_dsp_n falls here in
+  // the cycle after a read. The correlator's stream reads every second edge, so each stream reset
+  // is made at two neighbouring cycles. A ring read of CAP_DATA is cut in every cycle around its
+  // RAM read. The design's own assertion catches a load at the wrong edge; the bench checks that
+  // the capture stays readable and that the next run is right.
+  task automatic resets_in_capture_reads();
+    int T;
+    int first_rc;
+    int status;
+    int data;
+    int base;
+    int write_edge;
+    int cut;
+    int cut_status [$];
+    frame_t f;
+    bit got;
+
+    resets_tone_setup();
+    for (int k = 0; k < 2; k++) begin
+      cal_start(4'hF);
+      tone_capture(4, T);
+      cal_T = T;
+      wait_tone_fall(T, 0);
+      cut = T + CAPTURE_DEPTH + 20 + centre + 40 + k;
+      while (cyc < cut) begin
+        @(negedge clk_dsp);
+      end
+      #(1.3ns);
+      pulse_resets(1, 0, RESET_PS);
+      tone_ack = 1'b0;
+      tone_allowed = 0;
+      ready_edge(1, 0, first_rc);
+      wait_ring_edge(first_rc);
+      if (debug) begin
+        $display("[%s] rst_dsp_n after edge %0d, %0d cycles after capture start", test_name, cut, cut - T);
+      end
+      reg_expect(A_CAL_STATUS, 8'h00, "CAL_STATUS after rst_dsp_n in the correlation");
+      expect_capture_word(1, k + 3, T, "after rst_dsp_n in the correlation");
+      expect_capture_word(3, CAPTURE_DEPTH - 2 + k, T, "after rst_dsp_n in the correlation");
+      expect_capture_word(0, CAPTURE_DEPTH / 2 + k, T, "after rst_dsp_n in the correlation");
+      resets_tone_setup();
+    end
+
+    // ring reads of CAP_DATA, each cut by rst_dsp_n after one clk_dsp edge from two before the
+    // earliest register edge to eight after it
+    for (int offset = -2; offset <= 8; offset++) begin
+      int sel;
+      int n;
+      sel = (offset + 2) % 8;
+      n = (CAPTURE_DEPTH - 1) - (CAPTURE_DEPTH / 11) * (offset + 2);
+      expect_capture_word(sel, n, cal_T, "before rst_dsp_n cut its read");
+      ring_flush("before a CAP_DATA read cut by rst_dsp_n");
+      base = rcyc;
+      fork
+        ring_frame(RD, A_CAP_DATA, 0, 0);
+        begin
+          wait (sent_rc[3] > base);
+          write_edge = earliest_write_edge(sent_rc[3]);
+          while (cyc < write_edge + offset) begin
+            @(posedge clk_dsp);
+          end
+          #(1ns);
+          clear_of_ring_edge();
+          pulse_resets(1, 0, RESET_PS);
+          ready_edge(1, 0, first_rc);
+        end
+      join
+      ring_wait(200, f, got);
+      if (!got) begin
+        fail($sformatf("no response to a CAP_DATA read cut by rst_dsp_n %0d edges from its register edge", offset));
+      end else begin
+        cut_status.push_back(f.b[0]);
+        if (f.b[0] != OK && f.b[0] != NOT_READY) begin
+          fail($sformatf("CAP_DATA read cut by rst_dsp_n answered %s", frame_text(f)));
+        end
+      end
+      if (rcyc >= first_rc) begin
+        first_rc = rcyc + 1;
+      end
+      wait_ring_edge(first_rc);
+      ring_flush("after a CAP_DATA read cut by rst_dsp_n");
+      expect_capture_word(sel, n, cal_T, "again after rst_dsp_n cut its read");
+      expect_capture_word((sel + 3) % 8, CAPTURE_DEPTH - 1 - n, cal_T, "after rst_dsp_n cut a read");
+    end
+    if (debug) begin
+      $display("[%s] CAP_DATA reads cut by rst_dsp_n answered %p", test_name, cut_status);
+    end
+
+    // a whole run after the resets
+    resets_tone_setup();
+    cal_run(4'hF, PH_NONE, 0, 0);
+    expect_capture_word(5, CAPTURE_DEPTH - 1, cal_T, "after the resets");
+    expect_capture_word(6, 0, cal_T, "after the resets");
+
+    // the held-clock phases that follow start with every channel disabled, as after a reset
+    for (int c = 0; c < NCH; c++) begin
+      disable_channel(c);
+    end
+    for (int c = 0; c < NCH; c++) begin
+      wait_invalid(c);
+    end
+    wait_cycles(100);
   endtask
 
   // returns at the ring edge after the one that took the last byte of a request sent after ring edge base
