@@ -1776,6 +1776,19 @@ module mwanza_iqc_tb;
   localparam int PH_CORRELATE = 3;
   localparam int PH_AFTER_FIRST = 4;
   localparam int PH_DISABLE = 5;
+  localparam int PH_AIMED_ABORT = 6;
+  localparam int PH_AIMED_FINISH = 7;
+
+  // write edge, in edges after T, of the band write of an aimed phase
+  int cal_aim_edge = 0;
+
+  // The LMS raises its first write request on this edge after T, with the coefficient ports free, and
+  // a masked channel's band write up to this edge aborts the run.
+`ifdef MWANZA_IQC_DEEP
+  localparam int RUN_WRITE_EDGE = 1600;
+`else
+  localparam int RUN_WRITE_EDGE = 555;
+`endif
 
   int cal_T = 0;
   int cal_corr [NCH][4];
@@ -1854,6 +1867,22 @@ module mwanza_iqc_tb;
     period = (run_tone_inc > 0) ? 65536 / run_tone_inc : 16;
     T = cyc + 5;
     T = T + ((period - (T - src_ref[0]) % period) % period);
+    while (cyc + 1 < T) begin
+      @(negedge clk_dsp);
+    end
+    pulse_tone_sync();
+  endtask
+
+  // Capture start T placed so that a request whose last byte the node takes at ring edge rc_last has
+  // its earliest write edge at T + aim.
+  task automatic aimed_tone_capture(input int aim, output int rc_last, output int T);
+    wait_tone_req();
+    tone_ack = 1'b1;
+    rc_last = rcyc + 8;
+    while (earliest_write_edge(rc_last) - aim < cyc + 12) begin
+      rc_last = rc_last + 1;
+    end
+    T = earliest_write_edge(rc_last) - aim;
     while (cyc + 1 < T) begin
       @(negedge clk_dsp);
     end
@@ -2017,8 +2046,9 @@ module mwanza_iqc_tb;
     int          first;
     int          other;
     int          disable_answer [NCH];
+    int          rc_last;
 
-    abort_expected = (phase == PH_CAPTURE || phase == PH_CORRELATE);
+    abort_expected = (phase == PH_CAPTURE || phase == PH_CORRELATE || phase == PH_AIMED_ABORT);
     skip_expected = 0;
     first = -1;
     other = -1;
@@ -2057,7 +2087,11 @@ module mwanza_iqc_tb;
       wait_tone_req();
       set_band(target, new_band, id);
     end
-    tone_capture(6, T);
+    if (phase == PH_AIMED_ABORT || phase == PH_AIMED_FINISH) begin
+      aimed_tone_capture(cal_aim_edge, rc_last, T);
+    end else begin
+      tone_capture(6, T);
+    end
     cal_T = T;
     for (int c = 0; c < NCH; c++) begin
       latched[c] = band_sh[c];
@@ -2118,11 +2152,23 @@ module mwanza_iqc_tb;
             fail($sformatf("bench: the LMS step of channel %0d is zero, so its write-back shows nothing", c));
           end
           if (!skipped[c] && ctrl_sh[c][0] && band_sh[c] == latched[c]) begin
-            cal_wb_id[c] = ev_add(c, EV_RELOAD, model_m[c] + 1, INF, !(phase == PH_AFTER_FIRST && c == target),
+            cal_wb_id[c] = ev_add(c, EV_RELOAD, model_m[c] + 1, INF,
+                                  !((phase == PH_AFTER_FIRST || phase == PH_AIMED_FINISH) && c == target),
                                   set_index(decode_set(words[c][0], words[c][1], words[c][2], words[c][3])), -1, -1,
                                   -1, "write-back");
           end
         end
+      end
+    end
+    if (phase == PH_AIMED_ABORT || phase == PH_AIMED_FINISH) begin
+      wait_ring_edge(rc_last - 3);
+      set_band(target, new_band, id);
+      if (acc_rq_rc != rc_last) begin
+        fail($sformatf("bench: band write taken at ring edge %0d, aimed at %0d", acc_rq_rc, rc_last));
+      end
+      if (debug) begin
+        $display("[%s] band write to channel %0d with its write edge at %0d to %0d edges after capture start", test_name,
+                 target, earliest_write_edge(acc_rq_rc) - T, earliest_write_edge(acc_rq_rc) + 1 - T);
       end
     end
     if (phase == PH_AFTER_FIRST) begin
@@ -3260,6 +3306,7 @@ module mwanza_iqc_tb;
     int          base_swap [2];
     int          swap [2];
     logic [1:0]  moved;
+    int          pass;
 
     start_bench();
     for (int c = 0; c < NCH; c++) begin
@@ -3283,10 +3330,17 @@ module mwanza_iqc_tb;
     wait_all_valid();
     wait_cycles(200);
 
-    // two runs, each lowering the image
+    // two runs, each lowering the image; the second gives the pass length from its write-back swaps
     cal_run(4'h3, PH_NONE, 0, 0, 1);
     first_corr = cal_corr;
     cal_run(4'h3, PH_NONE, 0, 0);
+    if (id_lo[cal_wb_id[0]] < 0 || id_lo[cal_wb_id[0]] != id_hi[cal_wb_id[0]] || id_lo[cal_wb_id[1]] < 0 ||
+        id_lo[cal_wb_id[1]] != id_hi[cal_wb_id[1]]) begin
+      fail("bench: the write-back swaps of channels 0 and 1 could not be placed on one sample");
+    end
+    pass = id_lo[cal_wb_id[1]] - id_lo[cal_wb_id[0]];
+    $display("[%s] write-back swaps %0d and %0d cycles after capture start, a pass of %0d cycles", test_name,
+             id_lo[cal_wb_id[0]] - cal_T, id_lo[cal_wb_id[1]] - cal_T, pass);
     wait_cycles(CAPTURE_DEPTH + 144);
     for (int c = 0; c < 2; c++) begin
       image = output_image(c, model_m[c] - CAPTURE_DEPTH - 44);
@@ -3302,6 +3356,14 @@ module mwanza_iqc_tb;
     cal_run(4'h1, PH_CAPTURE, 0, 2);
     cal_run(4'h2, PH_CORRELATE, 1, 2);
     cal_run(4'h3, PH_AFTER_FIRST, 1, 3);
+
+    // the end of the abort window, and a band write in the first and the second LMS
+    cal_aim_edge = RUN_WRITE_EDGE - 2;
+    cal_run(4'h3, PH_AIMED_ABORT, 0, 3);
+    cal_aim_edge = RUN_WRITE_EDGE + 2;
+    cal_run(4'h3, PH_AIMED_FINISH, 0, 0);
+    cal_aim_edge = RUN_WRITE_EDGE + pass - 2;
+    cal_run(4'h3, PH_AIMED_FINISH, 1, 0);
 
     // masked channels disabled during capture are skipped
     for (int run = 0; run < 2; run++) begin
