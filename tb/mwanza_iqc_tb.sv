@@ -18,7 +18,7 @@ module mwanza_iqc_tb;
   localparam int MAXID = 16384;
   localparam int MAXSETS = 2048;
   localparam int INF = 32'h3fff_ffff;
-  localparam int OBS = 65536;
+  localparam int OBS = 131072;
 
   // event kinds of the channel model
   localparam int EV_RELOAD = 0;
@@ -478,6 +478,7 @@ module mwanza_iqc_tb;
   int    ev_cont [NCH][MAXEV][3];
   int    ev_ncont [NCH][MAXEV];
   int    ev_dc [NCH][MAXEV];
+  int    ev_late [NCH][MAXEV];
   int    ev_gid [NCH][MAXEV];
   string ev_name [NCH][MAXEV];
 
@@ -574,6 +575,7 @@ module mwanza_iqc_tb;
     ev_cont[c][slot][2] = cont2;
     ev_ncont[c][slot] = (cont2 >= 0) ? 3 : (cont1 >= 0) ? 2 : 1;
     ev_dc[c][slot] = dc;
+    ev_late[c][slot] = 0;
     ev_gid[c][slot] = id;
     ev_name[c][slot] = name;
     id_slot[id] = slot;
@@ -590,6 +592,14 @@ module mwanza_iqc_tb;
       return;
     end
     ev_hi[id_chan[id]][id_slot[id]] = hi;
+  endfunction
+
+  // An enable reload that a commit to the current band restarts swaps up to cycles after m + 8
+  function automatic void ev_set_late(int id, int cycles);
+    if (id < 0 || !id_live[id]) begin
+      return;
+    end
+    ev_late[id_chan[id]][id_slot[id]] = cycles;
   endfunction
 
   function automatic void ev_set_optional(int id);
@@ -677,7 +687,8 @@ module mwanza_iqc_tb;
       return 0;
     end
     case (ev_kind[c][s])
-      EV_ENABLE: return br_st[b].en && m == br_st[b].en_at + 8;
+      EV_ENABLE: return br_st[b].en && br_st[b].en_at >= 0 && m >= br_st[b].en_at + 8 &&
+                        m <= br_st[b].en_at + 8 + ev_late[c][s];
       EV_VALID_ON: return !br_st[b].en;
       EV_VALID_OFF: return br_st[b].en;
       default: return 1;
@@ -1785,7 +1796,7 @@ module mwanza_iqc_tb;
   // The LMS raises its first write request on this edge after T, with the coefficient ports free, and
   // a masked channel's band write up to this edge aborts the run.
 `ifdef MWANZA_IQC_DEEP
-  localparam int RUN_WRITE_EDGE = 1600;
+  localparam int RUN_WRITE_EDGE = 1579;
 `else
   localparam int RUN_WRITE_EDGE = 555;
 `endif
@@ -3606,7 +3617,8 @@ module mwanza_iqc_tb;
 
   // A masked channel disabled after its capture and enabled again close to its own write-back.
   // The write-back's requests open the gate, and the enable reload must still swap at the eighth
-  // sample after the first enabled one. With an earlier channel in the mask, the target's band
+  // sample after the first enabled one, or later when the write-back's commit to the current band
+  // ends before that swap and restarts the reload. With an earlier channel in the mask, the target's band
   // moves after that channel's write-back, so its own commit goes to a band that is not current
   // and must leave the enable reload alone.
   task automatic wb_enable_attempt(input int c, input int offset, input int first = -1);
@@ -3662,6 +3674,8 @@ module mwanza_iqc_tb;
     id_on = ev_add(c, EV_VALID_ON, first_changed_sample(), INF, 1, -1, -1, -1, value, "enable");
     id_enable = ev_add(c, EV_ENABLE, first_changed_sample(), INF, 1, old_set, (new_set == old_set) ? -1 : new_set,
                        -1, -1, "enable-reload");
+    // a restarted reload swaps at most seven edges after the start that restarts it
+    ev_set_late(id_enable, 7);
     ring_access(WR, a_ctrl(c), value, status, rdata);
     if (status != OK) begin
       fail($sformatf("enable during the write-back answered %s", code_text(status)));
@@ -3868,7 +3882,7 @@ module mwanza_iqc_tb;
     src_mode[0] = SRC_TONE;
     $display("[%s] first enabled sample %0d cycles after the enable request is taken", test_name, d_en);
     for (int c = 0; c < NCH; c++) begin
-      offsets = (c == 0) ? '{-2, -1, 0, 1, 2, 3, 4} : '{2, 4};
+      offsets = (c == 0) ? '{-5, -4, -3, -2, -1, 0, 1, 2, 3, 4} : '{2, 4};
       foreach (offsets[k]) begin
         wb_enable_attempt(c, offsets[k]);
         wait_cycles(40);
@@ -4480,6 +4494,7 @@ module mwanza_iqc_tb;
     endcase
     finish_run();
   end
+
 
 
 
