@@ -1885,8 +1885,8 @@ module mwanza_iqc_tb;
   endtask
 
   // Capture start T placed so that a request whose last byte the node takes at ring edge rc_last has
-  // its earliest write edge at T + aim.
-  task automatic aimed_tone_capture(input int aim, output int rc_last, output int T);
+  // its earliest write edge at T + aim. The request must start by ring edge rc_last - 3.
+  task automatic aimed_capture_start(input int aim, output int rc_last, output int T);
     wait_tone_req();
     tone_ack = 1'b1;
     rc_last = rcyc + 8;
@@ -1894,10 +1894,18 @@ module mwanza_iqc_tb;
       rc_last = rc_last + 1;
     end
     T = earliest_write_edge(rc_last) - aim;
-    while (cyc + 1 < T) begin
-      @(negedge clk_dsp);
+  endtask
+
+  task automatic aimed_band_write(input int c, input int band, input int rc_last, input int T, output int id);
+    wait_ring_edge(rc_last - 3);
+    set_band(c, band, id);
+    if (acc_rq_rc != rc_last) begin
+      fail($sformatf("bench: band write taken at ring edge %0d, aimed at %0d", acc_rq_rc, rc_last));
     end
-    pulse_tone_sync();
+    if (debug) begin
+      $display("[%s] band write to channel %0d with its write edge at %0d to %0d edges after capture start", test_name,
+               c, earliest_write_edge(acc_rq_rc) - T, earliest_write_edge(acc_rq_rc) + 1 - T);
+    end
   endtask
 
   // The fall is read from the monitor, so the bench's own ring accesses after capture start
@@ -2058,6 +2066,8 @@ module mwanza_iqc_tb;
     int          other;
     int          disable_answer [NCH];
     int          rc_last;
+    bit          aimed;
+    bit          early_write;
 
     abort_expected = (phase == PH_CAPTURE || phase == PH_CORRELATE || phase == PH_AIMED_ABORT);
     skip_expected = 0;
@@ -2098,15 +2108,36 @@ module mwanza_iqc_tb;
       wait_tone_req();
       set_band(target, new_band, id);
     end
-    if (phase == PH_AIMED_ABORT || phase == PH_AIMED_FINISH) begin
-      aimed_tone_capture(cal_aim_edge, rc_last, T);
-    end else begin
-      tone_capture(6, T);
-    end
-    cal_T = T;
+    // An aimed write up to the tone's fall goes out while the capture starts. The band of cycle T
+    // is latched, which a write on edge T or later no longer changes.
+    aimed = (phase == PH_AIMED_ABORT || phase == PH_AIMED_FINISH);
+    early_write = aimed && cal_aim_edge <= CAPTURE_DEPTH + 20 + centre + 2;
     for (int c = 0; c < NCH; c++) begin
       latched[c] = band_sh[c];
     end
+    if (aimed && cal_aim_edge < 0) begin
+      latched[target] = new_band;
+    end
+    if (aimed) begin
+      aimed_capture_start(cal_aim_edge, rc_last, T);
+      fork
+        if (early_write) begin
+          aimed_band_write(target, new_band, rc_last, T, id);
+        end
+        begin
+          while (cyc + 1 < T) begin
+            @(negedge clk_dsp);
+          end
+          pulse_tone_sync();
+        end
+      join
+    end else begin
+      tone_capture(6, T);
+      for (int c = 0; c < NCH; c++) begin
+        latched[c] = band_sh[c];
+      end
+    end
+    cal_T = T;
 
     // refusals while the run is busy
     if (busy_checks) begin
@@ -2142,7 +2173,7 @@ module mwanza_iqc_tb;
       skip_expected = target;
     end
 
-    wait_tone_fall(T, phase == PH_CAPTURE);
+    wait_tone_fall(T, phase == PH_CAPTURE || (phase == PH_AIMED_ABORT && early_write));
     if (phase == PH_CORRELATE) begin
       set_band(target, new_band, id);
     end
@@ -2171,16 +2202,8 @@ module mwanza_iqc_tb;
         end
       end
     end
-    if (phase == PH_AIMED_ABORT || phase == PH_AIMED_FINISH) begin
-      wait_ring_edge(rc_last - 3);
-      set_band(target, new_band, id);
-      if (acc_rq_rc != rc_last) begin
-        fail($sformatf("bench: band write taken at ring edge %0d, aimed at %0d", acc_rq_rc, rc_last));
-      end
-      if (debug) begin
-        $display("[%s] band write to channel %0d with its write edge at %0d to %0d edges after capture start", test_name,
-                 target, earliest_write_edge(acc_rq_rc) - T, earliest_write_edge(acc_rq_rc) + 1 - T);
-      end
+    if (aimed && !early_write) begin
+      aimed_band_write(target, new_band, rc_last, T, id);
     end
     if (phase == PH_AFTER_FIRST) begin
       int start;
@@ -3368,7 +3391,16 @@ module mwanza_iqc_tb;
     cal_run(4'h2, PH_CORRELATE, 1, 2);
     cal_run(4'h3, PH_AFTER_FIRST, 1, 3);
 
-    // the end of the abort window, and a band write in the first and the second LMS
+    // Both ends of the abort window. Edge T ends cycle T, whose band is latched. A write on edge
+    // T - 1 gives the band of the run, one on edge T aborts it, and so do those around the tone's fall.
+    cal_aim_edge = -1;
+    cal_run(4'h1, PH_AIMED_FINISH, 0, 0);
+    cal_aim_edge = 0;
+    cal_run(4'h1, PH_AIMED_ABORT, 0, 1);
+    for (int k = -1; k <= 1; k++) begin
+      cal_aim_edge = CAPTURE_DEPTH + 20 + centre + k;
+      cal_run(4'h1, PH_AIMED_ABORT, 0, (band_sh[0] + 1) % 4);
+    end
     cal_aim_edge = RUN_WRITE_EDGE - 2;
     cal_run(4'h3, PH_AIMED_ABORT, 0, 3);
     cal_aim_edge = RUN_WRITE_EDGE + 2;
@@ -3674,8 +3706,11 @@ module mwanza_iqc_tb;
     id_on = ev_add(c, EV_VALID_ON, first_changed_sample(), INF, 1, -1, -1, -1, value, "enable");
     id_enable = ev_add(c, EV_ENABLE, first_changed_sample(), INF, 1, old_set, (new_set == old_set) ? -1 : new_set,
                        -1, -1, "enable-reload");
-    // a restarted reload swaps at most seven edges after the start that restarts it
-    ev_set_late(id_enable, 7);
+    // A commit to the current band can restart the enable reload, and the restarted reload swaps at
+    // most seven edges after the start. A commit to a band that is no longer current must not.
+    if (first < 0) begin
+      ev_set_late(id_enable, 7);
+    end
     ring_access(WR, a_ctrl(c), value, status, rdata);
     if (status != OK) begin
       fail($sformatf("enable during the write-back answered %s", code_text(status)));
