@@ -1793,12 +1793,12 @@ module mwanza_iqc_tb;
   // write edge, in edges after T, of the band write of an aimed phase
   int cal_aim_edge = 0;
 
-  // The LMS raises its first write request on this edge after T, with the coefficient ports free, and
-  // a masked channel's band write up to this edge aborts the run.
+  // The LMS raises its first write request on this edge after T less D, with the coefficient ports
+  // free, and a masked channel's band write before it aborts the run.
 `ifdef MWANZA_IQC_DEEP
-  localparam int RUN_WRITE_EDGE = 1579;
+  localparam int RUN_WRITE_EDGE = 1580;
 `else
-  localparam int RUN_WRITE_EDGE = 555;
+  localparam int RUN_WRITE_EDGE = 556;
 `endif
 
   int cal_T = 0;
@@ -3401,11 +3401,11 @@ module mwanza_iqc_tb;
       cal_aim_edge = CAPTURE_DEPTH + 20 + centre + k;
       cal_run(4'h1, PH_AIMED_ABORT, 0, (band_sh[0] + 1) % 4);
     end
-    cal_aim_edge = RUN_WRITE_EDGE - 2;
+    cal_aim_edge = RUN_WRITE_EDGE + centre - 1;
     cal_run(4'h3, PH_AIMED_ABORT, 0, 3);
-    cal_aim_edge = RUN_WRITE_EDGE + 2;
+    cal_aim_edge = RUN_WRITE_EDGE + centre + 1;
     cal_run(4'h3, PH_AIMED_FINISH, 0, 0);
-    cal_aim_edge = RUN_WRITE_EDGE + pass - 2;
+    cal_aim_edge = RUN_WRITE_EDGE + centre + pass - 2;
     cal_run(4'h3, PH_AIMED_FINISH, 1, 0);
 
     // masked channels disabled during capture are skipped
