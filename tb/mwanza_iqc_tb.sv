@@ -1,8 +1,15 @@
-// Self-checking top-level testbench of mwanza_iqc
+// Self-checking top-level testbench of mwanza_iqc and mwanza_iqc_deep
 `timescale 1ns / 1ps
 module mwanza_iqc_tb;
 
   import iqc_tb_pkg::*;
+
+  // capture words per channel and kind
+`ifdef MWANZA_IQC_DEEP
+  localparam int CAPTURE_DEPTH = 512;
+`else
+  localparam int CAPTURE_DEPTH = 256;
+`endif
 
   localparam int NCH = 4;
   localparam int MAXH = 160;
@@ -11,7 +18,7 @@ module mwanza_iqc_tb;
   localparam int MAXID = 16384;
   localparam int MAXSETS = 2048;
   localparam int INF = 32'h3fff_ffff;
-  localparam int OBS = 65536;
+  localparam int OBS = 131072;
 
   // event kinds of the channel model
   localparam int EV_RELOAD = 0;
@@ -40,6 +47,7 @@ module mwanza_iqc_tb;
   localparam int A_CORR = 'h00C0;
   localparam int A_CAP_ADDR = 'h00E0;
   localparam int A_CAP_SEL = 'h00E1;
+  localparam int A_CAP_ADDR_HI = 'h00E2;
   localparam int A_CAP_DATA = 'h00E4;
 
   function automatic int a_ctrl(int c);
@@ -89,7 +97,11 @@ module mwanza_iqc_tb;
     end
   end
 
+`ifdef MWANZA_IQC_DEEP
+  mwanza_iqc_deep dut (
+`else
   mwanza_iqc dut (
+`endif
     .clk_dsp        (clk_dsp),
     .clk_ring       (clk_ring),
     .clk_scan       (clk_scan),
@@ -466,6 +478,7 @@ module mwanza_iqc_tb;
   int    ev_cont [NCH][MAXEV][3];
   int    ev_ncont [NCH][MAXEV];
   int    ev_dc [NCH][MAXEV];
+  int    ev_late [NCH][MAXEV];
   int    ev_gid [NCH][MAXEV];
   string ev_name [NCH][MAXEV];
 
@@ -562,6 +575,7 @@ module mwanza_iqc_tb;
     ev_cont[c][slot][2] = cont2;
     ev_ncont[c][slot] = (cont2 >= 0) ? 3 : (cont1 >= 0) ? 2 : 1;
     ev_dc[c][slot] = dc;
+    ev_late[c][slot] = 0;
     ev_gid[c][slot] = id;
     ev_name[c][slot] = name;
     id_slot[id] = slot;
@@ -578,6 +592,14 @@ module mwanza_iqc_tb;
       return;
     end
     ev_hi[id_chan[id]][id_slot[id]] = hi;
+  endfunction
+
+  // An enable reload that a commit to the current band restarts swaps up to cycles after m + 8
+  function automatic void ev_set_late(int id, int cycles);
+    if (id < 0 || !id_live[id]) begin
+      return;
+    end
+    ev_late[id_chan[id]][id_slot[id]] = cycles;
   endfunction
 
   function automatic void ev_set_optional(int id);
@@ -665,7 +687,8 @@ module mwanza_iqc_tb;
       return 0;
     end
     case (ev_kind[c][s])
-      EV_ENABLE: return br_st[b].en && m == br_st[b].en_at + 8;
+      EV_ENABLE: return br_st[b].en && br_st[b].en_at >= 0 && m >= br_st[b].en_at + 8 &&
+                        m <= br_st[b].en_at + 8 + ev_late[c][s];
       EV_VALID_ON: return !br_st[b].en;
       EV_VALID_OFF: return br_st[b].en;
       default: return 1;
@@ -1764,6 +1787,19 @@ module mwanza_iqc_tb;
   localparam int PH_CORRELATE = 3;
   localparam int PH_AFTER_FIRST = 4;
   localparam int PH_DISABLE = 5;
+  localparam int PH_AIMED_ABORT = 6;
+  localparam int PH_AIMED_FINISH = 7;
+
+  // write edge, in edges after T, of the band write of an aimed phase
+  int cal_aim_edge = 0;
+
+  // The LMS raises its first write request on this edge after T less D, with the coefficient ports
+  // free, and a masked channel's band write before it aborts the run.
+`ifdef MWANZA_IQC_DEEP
+  localparam int RUN_WRITE_EDGE = 1580;
+`else
+  localparam int RUN_WRITE_EDGE = 556;
+`endif
 
   int cal_T = 0;
   int cal_corr [NCH][4];
@@ -1848,6 +1884,30 @@ module mwanza_iqc_tb;
     pulse_tone_sync();
   endtask
 
+  // Capture start T placed so that a request whose last byte the node takes at ring edge rc_last has
+  // its earliest write edge at T + aim. The request must start by ring edge rc_last - 3.
+  task automatic aimed_capture_start(input int aim, output int rc_last, output int T);
+    wait_tone_req();
+    tone_ack = 1'b1;
+    rc_last = rcyc + 8;
+    while (earliest_write_edge(rc_last) - aim < cyc + 12) begin
+      rc_last = rc_last + 1;
+    end
+    T = earliest_write_edge(rc_last) - aim;
+  endtask
+
+  task automatic aimed_band_write(input int c, input int band, input int rc_last, input int T, output int id);
+    wait_ring_edge(rc_last - 3);
+    set_band(c, band, id);
+    if (acc_rq_rc != rc_last) begin
+      fail($sformatf("bench: band write taken at ring edge %0d, aimed at %0d", acc_rq_rc, rc_last));
+    end
+    if (debug) begin
+      $display("[%s] band write to channel %0d with its write edge at %0d to %0d edges after capture start", test_name,
+               c, earliest_write_edge(acc_rq_rc) - T, earliest_write_edge(acc_rq_rc) + 1 - T);
+    end
+  endtask
+
   // The fall is read from the monitor, so the bench's own ring accesses after capture start
   // cannot move it.
   task automatic wait_tone_fall(input int T, input bit early);
@@ -1856,9 +1916,9 @@ module mwanza_iqc_tb;
     end
     if (tone_fall < tone_rise) begin
       fail("tone_req did not fall after the capture");
-    end else if (!early && tone_fall != T + 276 + centre) begin
+    end else if (!early && tone_fall != T + CAPTURE_DEPTH + 20 + centre) begin
       fail($sformatf("tone_req fell %0d cycles after capture start, the last corrected word sets it at %0d",
-                     tone_fall - T, 276 + centre));
+                     tone_fall - T, CAPTURE_DEPTH + 20 + centre));
     end else if (!early && debug) begin
       $display("[%s] tone_req fell %0d cycles after capture start", test_name, tone_fall - T);
     end
@@ -1868,11 +1928,11 @@ module mwanza_iqc_tb;
   // correlation and updated set that the run must produce for channel c
   task automatic cal_expect(input int c, input int T, input int latched, output bit skipped, output int corr [4],
                             output logic [63:0] words [4]);
-    int y_r [256];
-    int y_i [256];
-    wait_checked(c, T + 255 + 2 + centre);
+    int y_r [MAX_CAPTURE];
+    int y_i [MAX_CAPTURE];
+    wait_checked(c, T + CAPTURE_DEPTH - 1 + 2 + centre);
     skipped = 0;
-    for (int n = 0; n < 256; n++) begin
+    for (int n = 0; n < CAPTURE_DEPTH; n++) begin
       int m;
       m = T + n + 2 + centre;
       if (!obs_v[c][m % OBS]) begin
@@ -1881,7 +1941,7 @@ module mwanza_iqc_tb;
       y_r[n] = obs_i[c][m % OBS];
       y_i[n] = obs_q[c][m % OBS];
     end
-    correlate(y_r, y_i, run_tone_inc, corr);
+    correlate(y_r, y_i, CAPTURE_DEPTH, run_tone_inc, corr);
     for (int w = 0; w < 4; w++) begin
       words[w] = ram_sh[c][latched * 4 + w];
     end
@@ -1916,16 +1976,17 @@ module mwanza_iqc_tb;
     return longint'(corr[2]) * corr[2] + longint'(corr[3]) * corr[3];
   endfunction
 
-  // image of channel c over 256 outputs from output index first, as the correlator measures it
+  // image of channel c over a capture's length of outputs from output index first, as the correlator
+  // measures it
   function automatic longint output_image(int c, int first);
-    int y_r [256];
-    int y_i [256];
+    int y_r [MAX_CAPTURE];
+    int y_i [MAX_CAPTURE];
     int corr [4];
-    for (int n = 0; n < 256; n++) begin
+    for (int n = 0; n < CAPTURE_DEPTH; n++) begin
       y_r[n] = obs_i[c][(first + n) % OBS];
       y_i[n] = obs_q[c][(first + n) % OBS];
     end
-    correlate(y_r, y_i, tone_inc_sh, corr);
+    correlate(y_r, y_i, CAPTURE_DEPTH, tone_inc_sh, corr);
     return image_power(corr);
   endfunction
 
@@ -1944,7 +2005,10 @@ module mwanza_iqc_tb;
 
   task automatic capture_read(input int sel, input int n, output logic [31:0] word);
     int data;
-    reg_write(A_CAP_ADDR, n);
+    reg_write(A_CAP_ADDR, n % 256);
+    if (CAPTURE_DEPTH > 256) begin
+      reg_write(A_CAP_ADDR_HI, n / 256);
+    end
     reg_write(A_CAP_SEL, sel);
     for (int b = 0; b < 4; b++) begin
       reg_read(A_CAP_DATA + b, data);
@@ -1963,7 +2027,7 @@ module mwanza_iqc_tb;
     logic [31:0] last;
     int          stopped;
     stopped = answer + 20 - T;
-    if (stopped > 254) begin
+    if (stopped > CAPTURE_DEPTH - 2) begin
       fail($sformatf("bench: channel %0d was disabled too late in the capture, its raw words stop after word %0d", c,
                      stopped));
       return;
@@ -1974,13 +2038,13 @@ module mwanza_iqc_tb;
     end
     capture_read(2 * c, 0, first);
     capture_read(2 * c, stopped, late);
-    capture_read(2 * c, 255, last);
+    capture_read(2 * c, CAPTURE_DEPTH - 1, last);
     if (first != capture_want(2 * c, 0, T)) begin
       fail($sformatf("raw capture word 0 of channel %0d reads %08h, expected %08h", c, first, capture_want(2 * c, 0, T)));
     end
     if (late[31] || late != last) begin
-      fail($sformatf("raw capture of channel %0d, disabled in mid-capture, still moves: words %0d and 255 read %08h and %08h",
-                     c, stopped, late, last));
+      fail($sformatf("raw capture of channel %0d, disabled in mid-capture, still moves: words %0d and %0d read %08h and %08h",
+                     c, stopped, CAPTURE_DEPTH - 1, late, last));
     end
   endtask
 
@@ -2001,8 +2065,11 @@ module mwanza_iqc_tb;
     int          first;
     int          other;
     int          disable_answer [NCH];
+    int          rc_last;
+    bit          aimed;
+    bit          early_write;
 
-    abort_expected = (phase == PH_CAPTURE || phase == PH_CORRELATE);
+    abort_expected = (phase == PH_CAPTURE || phase == PH_CORRELATE || phase == PH_AIMED_ABORT);
     skip_expected = 0;
     first = -1;
     other = -1;
@@ -2041,11 +2108,36 @@ module mwanza_iqc_tb;
       wait_tone_req();
       set_band(target, new_band, id);
     end
-    tone_capture(6, T);
-    cal_T = T;
+    // An aimed write up to the tone's fall goes out while the capture starts. The band of cycle T
+    // is latched, which a write on edge T or later no longer changes.
+    aimed = (phase == PH_AIMED_ABORT || phase == PH_AIMED_FINISH);
+    early_write = aimed && cal_aim_edge <= CAPTURE_DEPTH + 20 + centre + 2;
     for (int c = 0; c < NCH; c++) begin
       latched[c] = band_sh[c];
     end
+    if (aimed && cal_aim_edge < 0) begin
+      latched[target] = new_band;
+    end
+    if (aimed) begin
+      aimed_capture_start(cal_aim_edge, rc_last, T);
+      fork
+        if (early_write) begin
+          aimed_band_write(target, new_band, rc_last, T, id);
+        end
+        begin
+          while (cyc + 1 < T) begin
+            @(negedge clk_dsp);
+          end
+          pulse_tone_sync();
+        end
+      join
+    end else begin
+      tone_capture(6, T);
+      for (int c = 0; c < NCH; c++) begin
+        latched[c] = band_sh[c];
+      end
+    end
+    cal_T = T;
 
     // refusals while the run is busy
     if (busy_checks) begin
@@ -2061,7 +2153,7 @@ module mwanza_iqc_tb;
         @(negedge clk_dsp);
       end
       set_band(target, new_band, id);
-      if (acc_resp_dc >= T + 276 + centre) begin
+      if (acc_resp_dc >= T + CAPTURE_DEPTH + 20 + centre) begin
         fail("bench: the band write meant for the capture was answered after it");
       end
     end
@@ -2081,7 +2173,7 @@ module mwanza_iqc_tb;
       skip_expected = target;
     end
 
-    wait_tone_fall(T, phase == PH_CAPTURE);
+    wait_tone_fall(T, phase == PH_CAPTURE || (phase == PH_AIMED_ABORT && early_write));
     if (phase == PH_CORRELATE) begin
       set_band(target, new_band, id);
     end
@@ -2102,12 +2194,16 @@ module mwanza_iqc_tb;
             fail($sformatf("bench: the LMS step of channel %0d is zero, so its write-back shows nothing", c));
           end
           if (!skipped[c] && ctrl_sh[c][0] && band_sh[c] == latched[c]) begin
-            cal_wb_id[c] = ev_add(c, EV_RELOAD, model_m[c] + 1, INF, !(phase == PH_AFTER_FIRST && c == target),
+            cal_wb_id[c] = ev_add(c, EV_RELOAD, model_m[c] + 1, INF,
+                                  !((phase == PH_AFTER_FIRST || phase == PH_AIMED_FINISH) && c == target),
                                   set_index(decode_set(words[c][0], words[c][1], words[c][2], words[c][3])), -1, -1,
                                   -1, "write-back");
           end
         end
       end
+    end
+    if (aimed && !early_write) begin
+      aimed_band_write(target, new_band, rc_last, T, id);
     end
     if (phase == PH_AFTER_FIRST) begin
       int start;
@@ -2932,7 +3028,8 @@ module mwanza_iqc_tb;
     frame_t      f;
     bit          got;
     int          unknown_codes [6] = '{0, 3, 4, 7, 12, 15};
-    int          capture_words [7] = '{0, 1, 2, 77, 200, 254, 255};
+    int          capture_words [$] = '{0, 1, 2, 77, 200, 254, 255};
+    int          high = 0;
 
     start_bench();
 
@@ -2956,6 +3053,9 @@ module mwanza_iqc_tb;
     reg_expect(A_LMS_SHIFT, 8'h0e, "LMS_SHIFT after reset");
     reg_expect(A_CAP_ADDR, 8'h00, "CAP_ADDR after reset");
     reg_expect(A_CAP_SEL, 8'h00, "CAP_SEL after reset");
+    if (CAPTURE_DEPTH > 256) begin
+      reg_expect(A_CAP_ADDR_HI, 8'h00, "CAP_ADDR_HI after reset");
+    end
     for (int k = 1; k < 4; k++) begin
       reg_expect(A_CAP_DATA + k, 8'h00, "CAP_DATA after reset");
     end
@@ -2966,6 +3066,10 @@ module mwanza_iqc_tb;
     for (int k = 0; k < 8; k++) begin
       addresses.push_back(A_COEF_DATA + k);
       masks.push_back(8'hff);
+    end
+    if (CAPTURE_DEPTH > 256) begin
+      addresses.push_back(A_CAP_ADDR_HI);
+      masks.push_back(8'h01);
     end
     foreach (addresses[k]) begin
       reg_write(addresses[k], 8'h5a & masks[k]);
@@ -2983,6 +3087,11 @@ module mwanza_iqc_tb;
     reg_expect(A_LMS_SHIFT, 8'h1f, "LMS_SHIFT with unused bits written");
     reg_write(A_CAP_SEL, 8'hff);
     reg_expect(A_CAP_SEL, 8'h07, "CAP_SEL with unused bits written");
+    if (CAPTURE_DEPTH > 256) begin
+      reg_write(A_CAP_ADDR_HI, 8'hff);
+      reg_expect(A_CAP_ADDR_HI, 8'h01, "CAP_ADDR_HI with unused bits written");
+      reg_write(A_CAP_ADDR_HI, 8'h00);
+    end
     reg_write(A_LMS_SHIFT, 8'h0e);
     reg_write(A_CAL_CTRL, 8'h00);
     reg_write(A_TONE_INC, 8'h00);
@@ -3020,8 +3129,12 @@ module mwanza_iqc_tb;
     reg_expect(A_CAP_DATA + 2, 8'h00, "CAP_DATA after a write");
 
     // unmapped addresses are answered ERROR and change nothing
-    addresses = '{'h0002, 'h000f, 'h0013, 'h001f, 'h0050, 'h008a, 'h0090, 'h00a5, 'h00bf, 'h00e2, 'h00e3, 'h00e8,
+    addresses = '{'h0002, 'h000f, 'h0013, 'h001f, 'h0050, 'h008a, 'h0090, 'h00a5, 'h00bf, 'h00e3, 'h00e8,
                   'h00ff, 'h0100, 'h1011, 'h4088, 'h8000, 'hffff};
+    // CAP_ADDR_HI exists in the deep top alone
+    if (CAPTURE_DEPTH == 256) begin
+      addresses.push_back(A_CAP_ADDR_HI);
+    end
     foreach (addresses[k]) begin
       reg_read(addresses[k], data, ERROR);
       reg_write(addresses[k], 8'h3c, ERROR);
@@ -3147,12 +3260,20 @@ module mwanza_iqc_tb;
       check_status(c);
     end
 
-    // a calibration run over every channel fills the capture RAMs
+    // A calibration run over every channel fills the capture RAMs. In the deep top, word 511 comes
+    // right after word 255 with CAP_ADDR unchanged, so CAP_ADDR_HI alone moves the read.
     cal_run(4'hf, PH_NONE, 0, 0, 1);
+    if (CAPTURE_DEPTH > 256) begin
+      capture_words = '{0, 1, 2, 77, 200, 254, 255, 511, 256, 257, 300, 383, 444, 510, 255, 511};
+    end
     foreach (capture_words[k]) begin
       int n;
       n = capture_words[k];
-      reg_write(A_CAP_ADDR, n);
+      reg_write(A_CAP_ADDR, n % 256);
+      if (n / 256 != high) begin
+        high = n / 256;
+        reg_write(A_CAP_ADDR_HI, high);
+      end
       for (int sel = 0; sel < 8; sel++) begin
         logic [31:0] want;
         logic [31:0] seen;
@@ -3189,14 +3310,18 @@ module mwanza_iqc_tb;
     reg_expect(A_CAP_SEL, 7, "CAP_SEL");
     reg_expect(A_CAP_SEL, 7, "CAP_SEL read again");
     reg_expect(A_CAP_ADDR, 255, "CAP_ADDR");
+    if (CAPTURE_DEPTH > 256) begin
+      reg_expect(A_CAP_ADDR_HI, 1, "CAP_ADDR_HI");
+    end
     begin
       logic [31:0] seen;
       for (int b = 0; b < 4; b++) begin
         reg_read(A_CAP_DATA + b, data);
         seen[8 * b +: 8] = data[7:0];
       end
-      if (seen != capture_want(7, 255, cal_T)) begin
-        fail($sformatf("CAP_DATA after reads of CAP_SEL gives %08h, expected %08h", seen, capture_want(7, 255, cal_T)));
+      if (seen != capture_want(7, CAPTURE_DEPTH - 1, cal_T)) begin
+        fail($sformatf("CAP_DATA after reads of CAP_SEL gives %08h, expected %08h", seen,
+                       capture_want(7, CAPTURE_DEPTH - 1, cal_T)));
       end
     end
     for (int c = 0; c < NCH; c++) begin
@@ -3215,6 +3340,7 @@ module mwanza_iqc_tb;
     int          base_swap [2];
     int          swap [2];
     logic [1:0]  moved;
+    int          pass;
 
     start_bench();
     for (int c = 0; c < NCH; c++) begin
@@ -3238,13 +3364,20 @@ module mwanza_iqc_tb;
     wait_all_valid();
     wait_cycles(200);
 
-    // two runs, each lowering the image
+    // two runs, each lowering the image; the second gives the pass length from its write-back swaps
     cal_run(4'h3, PH_NONE, 0, 0, 1);
     first_corr = cal_corr;
     cal_run(4'h3, PH_NONE, 0, 0);
-    wait_cycles(400);
+    if (id_lo[cal_wb_id[0]] < 0 || id_lo[cal_wb_id[0]] != id_hi[cal_wb_id[0]] || id_lo[cal_wb_id[1]] < 0 ||
+        id_lo[cal_wb_id[1]] != id_hi[cal_wb_id[1]]) begin
+      fail("bench: the write-back swaps of channels 0 and 1 could not be placed on one sample");
+    end
+    pass = id_lo[cal_wb_id[1]] - id_lo[cal_wb_id[0]];
+    $display("[%s] write-back swaps %0d and %0d cycles after capture start, a pass of %0d cycles", test_name,
+             id_lo[cal_wb_id[0]] - cal_T, id_lo[cal_wb_id[1]] - cal_T, pass);
+    wait_cycles(CAPTURE_DEPTH + 144);
     for (int c = 0; c < 2; c++) begin
-      image = output_image(c, model_m[c] - 300);
+      image = output_image(c, model_m[c] - CAPTURE_DEPTH - 44);
       $display("[%s] channel %0d image power: %0d, %0d, then %0d at the output", test_name, c,
                image_power(first_corr[c]), image_power(cal_corr[c]), image);
       if (image_power(cal_corr[c]) >= image_power(first_corr[c]) || image >= image_power(cal_corr[c])) begin
@@ -3257,6 +3390,23 @@ module mwanza_iqc_tb;
     cal_run(4'h1, PH_CAPTURE, 0, 2);
     cal_run(4'h2, PH_CORRELATE, 1, 2);
     cal_run(4'h3, PH_AFTER_FIRST, 1, 3);
+
+    // Both ends of the abort window. Edge T ends cycle T, whose band is latched. A write on edge
+    // T - 1 gives the band of the run, one on edge T aborts it, and so do those around the tone's fall.
+    cal_aim_edge = -1;
+    cal_run(4'h1, PH_AIMED_FINISH, 0, 0);
+    cal_aim_edge = 0;
+    cal_run(4'h1, PH_AIMED_ABORT, 0, 1);
+    for (int k = -1; k <= 1; k++) begin
+      cal_aim_edge = CAPTURE_DEPTH + 20 + centre + k;
+      cal_run(4'h1, PH_AIMED_ABORT, 0, (band_sh[0] + 1) % 4);
+    end
+    cal_aim_edge = RUN_WRITE_EDGE + centre - 1;
+    cal_run(4'h3, PH_AIMED_ABORT, 0, 3);
+    cal_aim_edge = RUN_WRITE_EDGE + centre + 1;
+    cal_run(4'h3, PH_AIMED_FINISH, 0, 0);
+    cal_aim_edge = RUN_WRITE_EDGE + centre + pass - 2;
+    cal_run(4'h3, PH_AIMED_FINISH, 1, 0);
 
     // masked channels disabled during capture are skipped
     for (int run = 0; run < 2; run++) begin
@@ -3499,7 +3649,8 @@ module mwanza_iqc_tb;
 
   // A masked channel disabled after its capture and enabled again close to its own write-back.
   // The write-back's requests open the gate, and the enable reload must still swap at the eighth
-  // sample after the first enabled one. With an earlier channel in the mask, the target's band
+  // sample after the first enabled one, or later when the write-back's commit to the current band
+  // ends before that swap and restarts the reload. With an earlier channel in the mask, the target's band
   // moves after that channel's write-back, so its own commit goes to a band that is not current
   // and must leave the enable reload alone.
   task automatic wb_enable_attempt(input int c, input int offset, input int first = -1);
@@ -3555,6 +3706,11 @@ module mwanza_iqc_tb;
     id_on = ev_add(c, EV_VALID_ON, first_changed_sample(), INF, 1, -1, -1, -1, value, "enable");
     id_enable = ev_add(c, EV_ENABLE, first_changed_sample(), INF, 1, old_set, (new_set == old_set) ? -1 : new_set,
                        -1, -1, "enable-reload");
+    // A commit to the current band can restart the enable reload, and the restarted reload swaps at
+    // most seven edges after the start. A commit to a band that is no longer current must not.
+    if (first < 0) begin
+      ev_set_late(id_enable, 7);
+    end
     ring_access(WR, a_ctrl(c), value, status, rdata);
     if (status != OK) begin
       fail($sformatf("enable during the write-back answered %s", code_text(status)));
@@ -3761,7 +3917,7 @@ module mwanza_iqc_tb;
     src_mode[0] = SRC_TONE;
     $display("[%s] first enabled sample %0d cycles after the enable request is taken", test_name, d_en);
     for (int c = 0; c < NCH; c++) begin
-      offsets = (c == 0) ? '{-2, -1, 0, 1, 2, 3, 4} : '{2, 4};
+      offsets = (c == 0) ? '{-5, -4, -3, -2, -1, 0, 1, 2, 3, 4} : '{2, 4};
       foreach (offsets[k]) begin
         wb_enable_attempt(c, offsets[k]);
         wait_cycles(40);
@@ -3956,9 +4112,138 @@ module mwanza_iqc_tb;
     reg_expect(A_CAL_STATUS, 8'h00, "CAL_STATUS after rst_dsp_n in a run");
     wait_cycles(100);
 
+    // rst_dsp_n one cycle after capture RAM reads, then normal operation
+    resets_in_capture_reads();
+
     // rst_ring_n in a coefficient access while clk_dsp is held, one and two clk_dsp cycles inside it
     ring_reset_in_held_access(3, 9, 1, dsp_period_ps, 0);
     ring_reset_in_held_access(2, 9, 2, 3 * dsp_period_ps, 4000);
+  endtask
+
+  // channels and TONE_INC for the calibration runs of the resets run, after a rst_dsp_n
+  task automatic resets_tone_setup();
+    tone_inc_sh = 16'h0F5B;
+    reg_write(A_TONE_INC, 8'h5B);
+    reg_write(A_TONE_INC + 1, 8'h0F);
+    tone_sources(1600, 10);
+    for (int c = 0; c < NCH; c++) begin
+      enable_channel(c, 8'h00, SRC_TONE);
+    end
+    wait_all_valid();
+  endtask
+
+  task automatic expect_capture_word(input int sel, input int n, input int T, input string what);
+    logic [31:0] word;
+    capture_read(sel, n, word);
+    if (word != capture_want(sel, n, T)) begin
+      fail($sformatf("capture RAM %0d word %0d reads %08h %s, expected %08h", sel, n, word, what,
+                     capture_want(sel, n, T)));
+    end
+  endtask
+
+  // The deep top's capture RAMs take two cycles a read, and a read's output register must not load
+  // on the edge after the read. Its clock gate does not open in reset, so rst_dsp_n falls here in
+  // the cycle after a read. The correlator's stream reads every second edge, so each stream reset
+  // is made at two neighbouring cycles. A ring read of CAP_DATA is cut in every cycle around its
+  // RAM read. The design's own assertion catches a load at the wrong edge; the bench checks that
+  // the capture stays readable and that the next run is right.
+  task automatic resets_in_capture_reads();
+    int T;
+    int first_rc;
+    int status;
+    int data;
+    int base;
+    int write_edge;
+    int cut;
+    int cut_status [$];
+    frame_t f;
+    bit got;
+
+    resets_tone_setup();
+    for (int k = 0; k < 2; k++) begin
+      cal_start(4'hF);
+      tone_capture(4, T);
+      cal_T = T;
+      wait_tone_fall(T, 0);
+      cut = T + CAPTURE_DEPTH + 20 + centre + 40 + k;
+      while (cyc < cut) begin
+        @(negedge clk_dsp);
+      end
+      #(1.3ns);
+      pulse_resets(1, 0, RESET_PS);
+      tone_ack = 1'b0;
+      tone_allowed = 0;
+      ready_edge(1, 0, first_rc);
+      wait_ring_edge(first_rc);
+      if (debug) begin
+        $display("[%s] rst_dsp_n after edge %0d, %0d cycles after capture start", test_name, cut, cut - T);
+      end
+      reg_expect(A_CAL_STATUS, 8'h00, "CAL_STATUS after rst_dsp_n in the correlation");
+      expect_capture_word(1, k + 3, T, "after rst_dsp_n in the correlation");
+      expect_capture_word(3, CAPTURE_DEPTH - 2 + k, T, "after rst_dsp_n in the correlation");
+      expect_capture_word(0, CAPTURE_DEPTH / 2 + k, T, "after rst_dsp_n in the correlation");
+      resets_tone_setup();
+    end
+
+    // ring reads of CAP_DATA, each cut by rst_dsp_n after one clk_dsp edge from two before the
+    // earliest register edge to eight after it
+    for (int offset = -2; offset <= 8; offset++) begin
+      int sel;
+      int n;
+      sel = (offset + 2) % 8;
+      n = (CAPTURE_DEPTH - 1) - (CAPTURE_DEPTH / 11) * (offset + 2);
+      expect_capture_word(sel, n, cal_T, "before rst_dsp_n cut its read");
+      ring_flush("before a CAP_DATA read cut by rst_dsp_n");
+      base = rcyc;
+      fork
+        ring_frame(RD, A_CAP_DATA, 0, 0);
+        begin
+          wait (sent_rc[3] > base);
+          write_edge = earliest_write_edge(sent_rc[3]);
+          while (cyc < write_edge + offset) begin
+            @(posedge clk_dsp);
+          end
+          #(1ns);
+          clear_of_ring_edge();
+          pulse_resets(1, 0, RESET_PS);
+          ready_edge(1, 0, first_rc);
+        end
+      join
+      ring_wait(200, f, got);
+      if (!got) begin
+        fail($sformatf("no response to a CAP_DATA read cut by rst_dsp_n %0d edges from its register edge", offset));
+      end else begin
+        cut_status.push_back(f.b[0]);
+        if (f.b[0] != OK && f.b[0] != NOT_READY) begin
+          fail($sformatf("CAP_DATA read cut by rst_dsp_n answered %s", frame_text(f)));
+        end
+      end
+      if (rcyc >= first_rc) begin
+        first_rc = rcyc + 1;
+      end
+      wait_ring_edge(first_rc);
+      ring_flush("after a CAP_DATA read cut by rst_dsp_n");
+      expect_capture_word(sel, n, cal_T, "again after rst_dsp_n cut its read");
+      expect_capture_word((sel + 3) % 8, CAPTURE_DEPTH - 1 - n, cal_T, "after rst_dsp_n cut a read");
+    end
+    if (debug) begin
+      $display("[%s] CAP_DATA reads cut by rst_dsp_n answered %p", test_name, cut_status);
+    end
+
+    // a whole run after the resets
+    resets_tone_setup();
+    cal_run(4'hF, PH_NONE, 0, 0);
+    expect_capture_word(5, CAPTURE_DEPTH - 1, cal_T, "after the resets");
+    expect_capture_word(6, 0, cal_T, "after the resets");
+
+    // the held-clock phases that follow start with every channel disabled, as after a reset
+    for (int c = 0; c < NCH; c++) begin
+      disable_channel(c);
+    end
+    for (int c = 0; c < NCH; c++) begin
+      wait_invalid(c);
+    end
+    wait_cycles(100);
   endtask
 
   // returns at the ring edge after the one that took the last byte of a request sent after ring edge base
@@ -4244,6 +4529,7 @@ module mwanza_iqc_tb;
     endcase
     finish_run();
   end
+
 
 
 
