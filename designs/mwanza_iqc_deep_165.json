@@ -70,6 +70,7 @@
   "spec": "doc/spec.rst",
   "model": "model/iqc_model.py",
   "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
     "iqc_channel"
   ],
