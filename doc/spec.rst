@@ -195,8 +195,8 @@ takes on the swap edge and every later one. A reload starts on any of these:
 * the end of a commit of the write buffer to the band on ``band_sel``.
 
 A start before the swap edge of a reload restarts it with the latest
-``band_sel``, and a start at the swap edge begins a new reload after it. The
-enable reload swaps at sample m+8, where m is the first sample taken with the
+``band_sel``, and a start at the swap edge begins a new reload after it. An
+enable reload that no other start meets swaps at sample m+8, where m is the first sample taken with the
 channel enabled, so ``out_valid`` first rises N+26 cycles after
 ``cfg_enable`` (28 cycles for N of 2). If the top
 writes the BAND register at edge E, ``band_sel`` changes after edge E+1, the
@@ -310,10 +310,11 @@ through these steps:
    correlation completes.
 6. CAL_STATUS shows ``done``.
 
-A write to a masked channel's BAND register from the edge after T up to the
-edge where the LMS raises its first write request aborts the run: only
-``aborted`` is set, nothing is written and ``tone_req`` falls. A band write after the first write-back lets the run finish
-into the latched band. From capture start to the end of the run, the ring's
+A write that a masked channel's BAND register takes on edge T or on any later
+edge before W, the edge where the LMS raises its first write request, aborts
+the run: only ``aborted`` is set, nothing is written and ``tone_req`` falls. A
+band write taken on edge W or later lets the run finish into the latched band,
+and so does one taken on edge T - 1, whose band the run latches. From capture start to the end of the run, the ring's
 coefficient writes to a masked channel are refused with status BUSY, which
 keeps ring and LMS words out of each other's sets and out of the shared write
 buffer. Words that the ring stored in a masked channel's buffer before capture
@@ -898,11 +899,11 @@ CAL_STATUS shows ``done``, one channel not skipped      T + 604 + D      T + 162
 each further channel that is not skipped                326 more         1094 more
 ======================================================  ===============  ===============
 
-The abort window for band writes runs, as in the base, from the edge after T
-to the edge where the LMS raises its first write request, which is edge
-T + 1580 + D above. A write to a masked channel's BAND register in
-that window aborts the run, and a later one lets the run finish into the
-latched band. If every masked channel is skipped, no write request is raised
+The abort window for band writes is the base's, from edge T up to the edge
+before W, the LMS's first write request, which is edge T + 1580 + D above. A
+write that a masked channel's BAND register takes in that window aborts the
+run, and one taken on edge W or later lets the run finish into the latched
+band. If every masked channel is skipped, no write request is raised
 and the window stays open to the end of the run. As in the base, ring
 coefficient writes to a masked channel are refused with BUSY from capture
 start to the end of the run, and so are ring reads of CAP_DATA while a run is
