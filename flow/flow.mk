@@ -250,6 +250,7 @@ ci-flow: flow route-deep check-route-bad check-tree-budgets-bad check-tree-budge
 	python3 flow/check_route.py mwanza_iqc_deep $(DEEP) || status=1; \
 	exit $$status
 	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory equivalence-deep
 
 equivalence: flow
 	$(call equivalence,iqc_channel,$(CHANNEL_RTL),-G IMAGE_TAPS=$(IMAGE_TAPS),clk_dsp)
