@@ -354,23 +354,19 @@ module capture #(
     end
 
     // RAMs are numbered as CAP_SEL numbers them, and a load is the enable at the output register's
-    // gate. The checks read the nets as they stood before the edge, as the RAM and the gate do.
+    // gate, which the checks read as it stood before the edge, as the gate does. Sign-off's reading
+    // of the RTL keeps the gate a module of its own, so the enable is named only inside assertions.
     for (genvar ram = 0; ram < 8; ram++) begin : g_ram
+      localparam int CHANNEL = ram / 2;
+      localparam bit RAW     = ram % 2 == 0;
+
       logic       accessing;
       logic       reading;
-      logic       loading;
       logic [1:0] read_before;
       logic       reset_before;
 
-      if (ram % 2 == 0) begin : g_raw
-        assign accessing = raw_select[ram / 2] & ~test_mode;
-        assign reading   = accessing & ~raw_write[ram / 2];
-        assign loading   = g_held[ram / 2].u_leaf_raw.enable;
-      end else begin : g_corrected
-        assign accessing = corrected_select[ram / 2] & ~test_mode;
-        assign reading   = accessing & ~corrected_write[ram / 2];
-        assign loading   = g_held[ram / 2].u_leaf_corrected.enable;
-      end
+      assign accessing = (RAW ? raw_select[CHANNEL] : corrected_select[CHANNEL]) & ~test_mode;
+      assign reading   = accessing & ~(RAW ? raw_write[CHANNEL] : corrected_write[CHANNEL]);
 
       always_ff @(posedge clk) begin
         read_before  <= {read_before[0], reading};
@@ -378,9 +374,11 @@ module capture #(
         if (rule_edges == 2'd3 && !test_mode) begin
           assert (!(read_before[0] && accessing))
             else $error("capture RAM %0d takes an access on the edge after a read", ram);
-          assert (!loading || read_before[1])
+          assert (!(RAW ? g_held[CHANNEL].u_leaf_raw.enable : g_held[CHANNEL].u_leaf_corrected.enable)
+                  || read_before[1])
             else $error("capture RAM %0d output register loads without a read two edges before", ram);
-          assert (!read_before[1] || loading || reset_before || !rst_n)
+          assert (!read_before[1] || reset_before || !rst_n
+                  || (RAW ? g_held[CHANNEL].u_leaf_raw.enable : g_held[CHANNEL].u_leaf_corrected.enable))
             else $error("capture RAM %0d output register misses the read of two edges before", ram);
         end
       end
