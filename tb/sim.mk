@@ -147,3 +147,34 @@ sim-late-tone: $(TB_BENCH) $(TB_RTL)
 		$(filter-out rtl/top/cal_sequencer.sv,$(TB_RTL)) $(TB_LATE_TONE_DIR)/cal_sequencer.sv $(TB_RAM) \
 		> $(TB_LATE_TONE_DIR)/verilator.log 2>&1 || { tail -40 $(TB_LATE_TONE_DIR)/verilator.log; exit 2; }
 	@$(foreach run,$(TB_LATE_TONE_RUNS),$(call tb_late_tone_run,$(run))) true
+
+# The deep-capture top's two-cycle read rule must stop the resets run on a capture whose output
+# registers' gates also open in reset, as the base's do, a copy generated here from the RTL. Exit
+# codes as for sim-late-reset.
+TB_RESET_GATE_DIR := $(BUILD)/tb/deep/reset_gate
+
+.PHONY: sim-reset-gate sim-reset-gate-deep
+
+sim-reset-gate:
+	@$(MAKE) --no-print-directory sim-reset-gate-deep TB_DESIGN=mwanza_iqc_deep
+
+sim-reset-gate-deep: $(TB_BENCH) $(TB_RTL)
+	@test "$(TB_DESIGN)" = mwanza_iqc_deep || { echo "sim-reset-gate: runs on the deep-capture top only"; exit 2; }
+	@mkdir -p $(TB_RESET_GATE_DIR)
+	@sed -e "s/TWO_CYCLE_READ ? raw_returning\[channel\] : raw_returning/raw_returning/" \
+		-e "s/TWO_CYCLE_READ ? corrected_returning\[channel\] : corrected_returning/corrected_returning/" \
+		rtl/top/capture.sv > $(TB_RESET_GATE_DIR)/capture.sv
+	@test $$(grep -c "_returning\[channel\] | ~rst_n)" $(TB_RESET_GATE_DIR)/capture.sv) -eq 2 \
+		&& test $$(grep -c "TWO_CYCLE_READ ? [a-z]*_returning" $(TB_RESET_GATE_DIR)/capture.sv) -eq 0 \
+		|| { echo "sim-reset-gate: the RTL no longer has the lines the copy is made from"; exit 2; }
+	@$(TB_VERILATOR) -Mdir $(TB_RESET_GATE_DIR)/verilator -o V$(TB_TOP) $(TB_BENCH) \
+		$(filter-out rtl/top/capture.sv,$(TB_RTL)) $(TB_RESET_GATE_DIR)/capture.sv $(TB_RAM) \
+		> $(TB_RESET_GATE_DIR)/verilator.log 2>&1 || { tail -40 $(TB_RESET_GATE_DIR)/verilator.log; exit 2; }
+	@$(TB_RESET_GATE_DIR)/verilator/V$(TB_TOP) $(TB_ARGS_resets) +period_ns=$(TB_PERIOD_NS) > $(TB_RESET_GATE_DIR)/resets.log 2>&1; \
+	if [ "$$(grep -v '^- ' $(TB_RESET_GATE_DIR)/resets.log | tail -1)" = "BENCH PASS" ]; then \
+		echo "sim-reset-gate: the bench passed capture gates that open in reset"; exit 1; \
+	elif grep -q "output register loads without a read two edges before" $(TB_RESET_GATE_DIR)/resets.log; then \
+		echo "sim-reset-gate: caught, $$(grep -c 'loads without a read' $(TB_RESET_GATE_DIR)/resets.log) reports in $(TB_RESET_GATE_DIR)/resets.log"; \
+	else \
+		echo "sim-reset-gate: the run failed without the read rule's report (see $(TB_RESET_GATE_DIR)/resets.log)"; exit 2; \
+	fi
