@@ -14,7 +14,7 @@ netlist and settings, and kept the stacked one.
   by stacked vias instead of Metal5 straps.
 
 The netlist is the deep top's synthesis of the skeleton RTL of f565778 (15,052 cells, the capture
-behaviour not yet written), at 6.06 ns. Both runs use commit ae4401b's settings with the side
+behaviour not yet written), at 6.06 ns. Both runs use the settings of d2e8ddc, with the side
 arrangement built by ``make grt-deep DEEP_PAIRS=side``.
 
 Strip height of the side arrangement

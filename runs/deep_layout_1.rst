@@ -102,11 +102,17 @@ and IR drop need the deep top's bench, which is on another branch: with it merge
 they read 139.7 mW (goal 143.8) at 6.667 ns and 153.7 mW (158.4) at 6.06 ns, and 0.26% and 0.29%
 of drop on VDD.
 
+The kit's DRC deck (``--only drc``, 59 minutes on 8 threads) passes every rule on the strip and
+fails one, ``metal1_pin_Offgrid``, with 4,096 markers. All of them lie inside the partitions, on
+two horizontal lines in each, and each is an edge pair of zero length 1 nm off the grid. This build
+has no passing run of the partition's own, so the deck read the partitions flat, in tiles, where
+the base top's sign-off takes them as black boxes on the partition's passing run of the same GDS
+(sha256 ``9952c9c3``). A run after the partition's, as ``make signoff`` orders them, was not made.
+
 Not checked
 -----------
 
-The kit's DRC and LVS decks, the stricter antenna deck, the equivalence proof, the own checks
-and the bench at gate level were not run on this layout, and power and IR drop failed on this
-branch as said. The capture behaviour may still change on its branch, and the block mean would
+The kit's LVS deck, the stricter antenna deck, the equivalence proof, the own checks and the bench
+at gate level were not run on this layout, and power and IR drop failed on this branch as said. The capture behaviour may still change on its branch, and the block mean would
 then be stated again. The fanout report of the final stage names one buffer at nine loads
 (``rebuffer1341``) while ``scan_en`` is free, which sign-off, with ``scan_en`` held, does not see.
