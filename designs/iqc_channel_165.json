@@ -47,6 +47,7 @@
     "top": "mwanza_iqc_tb",
     "files": [
       "rtl/lib/iqc_booth_multiply.sv",
+      "rtl/capture_256/iqc_capture_ram.sv",
       "rtl/top/cal_sequencer.sv",
       "rtl/top/capture.sv",
       "rtl/top/coef_arbiter.sv",
