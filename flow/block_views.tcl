@@ -43,10 +43,17 @@ if {$::env(VIEW) eq "layout"} {
     }
 
     # libraries of the corner
+    # The deep-capture top's capture RAMs are not the partitions' coefficient RAMs, and the flat
+    # block needs both.
+    set rams [list $ram_master]
+    source flow/$level/config.tcl
+    lappend rams $ram_master
     set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
     set ram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
     read_liberty $platform/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
-    read_liberty $sram_dir/lib/${ram_master}_[dict get $ram_corners $corner].lib
+    foreach ram [lsort -unique $rams] {
+        read_liberty $sram_dir/lib/${ram}_[dict get $ram_corners $corner].lib
+    }
 
     # flat block
     # The partitions come in by their own netlist and parasitics rather than their timing views, so
@@ -64,10 +71,23 @@ if {$::env(VIEW) eq "layout"} {
 
     # constraints without driving cells
     # A driving cell on the clock port would enter every arc of the model, and the chip adds its own.
-    set file [open constraints/$level/$mode.sdc]
-    set constraints [read $file]
-    close $file
-    regsub -all -line {^[ \t]*set_driving_cell\M(?:[^\n]*\\\n)*[^\n]*$} $constraints {} constraints
+    # The deep-capture top's SDC sources the base top's, which is read in its place so that its
+    # driving cells go too.
+    proc constraints_without_driving_cells {path} {
+        set file [open $path]
+        set text [read $file]
+        close $file
+        regsub -all -line {^[ \t]*set_driving_cell\M(?:[^\n]*\\\n)*[^\n]*$} $text {} text
+        set lines {}
+        foreach line [split $text \n] {
+            if {[regexp {^\s*source\s+(constraints/\S+)\s*$} $line -> sourced]} {
+                set line [string trimright [constraints_without_driving_cells $sourced] \n]
+            }
+            lappend lines $line
+        }
+        return [join $lines \n]
+    }
+    set constraints [constraints_without_driving_cells constraints/$level/$mode.sdc]
     file mkdir $results/views
     set file [open $results/views/${corner}_$mode.sdc w]
     puts -nonewline $file $constraints
