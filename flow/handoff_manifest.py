@@ -1,20 +1,25 @@
 #!/usr/bin/env python3
 """Manifest of the hand-off folder: every file with its size, sha256 and what it holds.
 
-    handoff_manifest.py HANDOFF --model-period NS [--release RELEASE --reference RELEASE FOLDER [--new FILE..]]
+    handoff_manifest.py HANDOFF --model-period NS [--release RELEASE --reference RELEASE FOLDER
+                        [--new FILE..] [--new-level LEVEL LIKE]..]
 
 Writes HANDOFF/MANIFEST.txt and HANDOFF/SHA256SUMS (for sha256sum -c). A file that the manifest
-cannot describe stops it. With a reference, every file is compared by sha256 with the file of the
-same name in the reference's hand-off, whose own SHA256SUMS must hold, and only the files named
-new may be missing there. The manifest sums up the views that differ and compares the pins of every
-abstract and timing model. An abstract whose pins, directions, shapes, outline or obstructions
-differ from the reference's, or a timing model whose pins differ, fails the manifest once written.
+cannot describe stops it, and so does a GDS whose top cell is not its level's. With a reference,
+every file is compared by sha256 with the file of the same name in the reference's hand-off, whose
+own SHA256SUMS must hold, and only the files named new may be missing there. A new level's files
+are all new, and the reference must have none of them. The manifest sums up the views that differ
+and compares the pins of every abstract and timing model. An abstract whose pins, directions,
+shapes, outline or obstructions differ from the reference's, or a timing model whose pins differ,
+fails the manifest once written. A new level's abstract and models have no counterpart in the
+reference, so their pins and directions are held to those of the level LIKE in this hand-off.
 """
 
 import argparse
 import collections
 import hashlib
 import re
+import struct
 import sys
 from pathlib import Path
 
@@ -68,6 +73,27 @@ def written_period(text):
             + (f", or at the period in {override.group(1)} where the environment sets it" if override else ""))
 
 
+def gds_cells(path):
+    """The cells that a GDSII file defines, and the cells that it places."""
+    defined, placed = [], set()
+    data = path.read_bytes()
+    position = 0
+    while position + 4 <= len(data):
+        length, record = struct.unpack_from(">HH", data, position)
+        if length < 4:
+            sys.exit(f"handoff_manifest: {path}: a record of {length} bytes at offset {position}")
+        if record in (0x0606, 0x1206):
+            name = data[position + 4:position + length].rstrip(b"\0").decode()
+            if record == 0x0606:
+                defined.append(name)
+            else:
+                placed.add(name)
+        elif record == 0x0400:
+            return defined, placed
+        position += length
+    sys.exit(f"handoff_manifest: {path} ends without ENDLIB")
+
+
 def lef_facts(path):
     text = path.read_text()
     pins = re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S)
@@ -88,8 +114,12 @@ def describe(folder, relative, model_period):
     level = relative.parts[0]
     name = relative.name
     if name == f"{level}.gds":
-        merged = " with the partition's layout merged in" if level == "mwanza_iqc" else ""
-        return f"layout{merged}, GDSII"
+        defined, placed = gds_cells(path)
+        tops = [cell for cell in defined if cell not in placed]
+        if tops != [level]:
+            sys.exit(f"handoff_manifest: {relative} has the top cells {' '.join(tops) or 'none'}, not {level}")
+        merged = " with the partition's layout merged in" if level != "iqc_channel" and "iqc_channel" in defined else ""
+        return f"layout{merged}, GDSII, top cell {level}"
     if name == f"{level}.odb":
         return "routed database of the layout tool"
     if name == f"{level}.def":
@@ -116,8 +146,19 @@ def describe(folder, relative, model_period):
         text = path.read_text()
         sourced = re.findall(r"^\s*source\s+(\S+)", text, re.M)
         period = written_period(text) if match.group(1) == "func" else None
+        # The project's SDCs that a level's constraints source lie under the same relative path.
+        owner = ""
+        if len(relative.parts) > 2:
+            inner = Path(*relative.parts[1:])
+            readers = [reader.name for reader in sorted((folder / level).glob("*.sdc"))
+                       if re.search(rf"^\s*source\s+{re.escape(str(inner))}\s*$", reader.read_text(), re.M)]
+            if not readers:
+                return None
+            same = folder / relative.parts[2] / name
+            owner = (f", as {level}/{' and '.join(readers)} source{'s' if len(readers) == 1 else ''} it"
+                     + (f", equal to {relative.parts[2]}/{name}" if same.is_file() and same.read_bytes() == path.read_bytes() else ""))
         return (f"constraints of the {'functional' if match.group(1) == 'func' else 'scan shift'} mode"
-                + (f", {period}" if period else "") + (f", which source {' '.join(sourced)}" if sourced else ""))
+                + (f", {period}" if period else "") + (f", which source {' '.join(sourced)}" if sourced else "") + owner)
     match = re.fullmatch(r"(func|shift)(_165)?_resolved\.sdc", name)
     if match:
         periods = clock_periods(path.read_text())
@@ -211,13 +252,13 @@ def names(items, most=6):
     return " ".join(items[:most]) + (f" and {len(items) - most} more" if len(items) > most else "")
 
 
-def pins_apart(pins, old_pins, reference_release, aspects=(None,)):
+def pins_apart(pins, old_pins, here, there, aspects=(None,)):
     """Pins that only one side has, or whose aspects differ, as phrases."""
     parts = []
     if set(pins) - set(old_pins):
-        parts.append(f"pins only in this release {names(set(pins) - set(old_pins))}")
+        parts.append(f"pins only in {here} {names(set(pins) - set(old_pins))}")
     if set(old_pins) - set(pins):
-        parts.append(f"pins only in release {reference_release} {names(set(old_pins) - set(pins))}")
+        parts.append(f"pins only in {there} {names(set(old_pins) - set(pins))}")
     for aspect in aspects:
         changed = [name for name in set(pins) & set(old_pins)
                    if (pins[name] if aspect is None else pins[name][aspect]) !=
@@ -236,7 +277,8 @@ def pin_line(relative, path, reference, equal, reference_release):
         old_pins, old_antennas, old_outline, old_obstructions = lef_parts(reference)
         if not pins or outline is None:
             sys.exit(f"handoff_manifest: {path} has no pins or no SIZE")
-        changes = pins_apart(pins, old_pins, reference_release, ("direction", "shapes", "statements"))
+        changes = pins_apart(pins, old_pins, "this release", f"release {reference_release}",
+                             ("direction", "shapes", "statements"))
         if outline != old_outline:
             changes.append(f"outline {outline}, {old_outline} in release {reference_release}")
         if obstructions != old_obstructions:
@@ -258,20 +300,45 @@ def pin_line(relative, path, reference, equal, reference_release):
     if pins == old_pins:
         return f"file {state}, {len(pins)} pins with the names and directions of release {reference_release}", True
     return (f"file {state}, PINS DIFFER from release {reference_release}: "
-            f"{', '.join(pins_apart(pins, old_pins, reference_release))}"), False
+            f"{', '.join(pins_apart(pins, old_pins, 'this release', f'release {reference_release}'))}"), False
+
+
+def like_line(relative, path, like_path, like):
+    """How a new level's abstract or timing model compares with the same view of the level it
+    follows, pins and directions alone, and whether they are that level's."""
+    level = relative.parts[0]
+    if not like_path.is_file():
+        sys.exit(f"handoff_manifest: {relative} is new, and {like_path} is not there to compare its pins with")
+    if relative.suffix == ".lef":
+        pins, _, outline, _ = lef_parts(path)
+        like_pins, _, like_outline, _ = lef_parts(like_path)
+        if not pins or outline is None:
+            sys.exit(f"handoff_manifest: {path} has no pins or no SIZE")
+        changes = pins_apart(pins, like_pins, level, like, ("direction",))
+        if changes:
+            return f"new, PINS DIFFER from {like}'s: " + "; ".join(changes), False
+        moved = [name for name in pins if pins[name]["shapes"] != like_pins[name]["shapes"]]
+        return (f"new, its {len(pins)} pins with the supply pins and their directions are {like}'s; outline {outline}, "
+                f"{like}'s {like_outline}; shapes of {len(moved)} pins differ from {like}'s"), True
+    pins, like_pins = liberty_pins(path), liberty_pins(like_path)
+    if not pins:
+        sys.exit(f"handoff_manifest: no pin with a direction in {path}")
+    if pins == like_pins:
+        return f"new, {len(pins)} pins with the names and directions of {like}'s", True
+    return f"new, PINS DIFFER from {like}'s: {', '.join(pins_apart(pins, like_pins, level, like))}", False
 
 
 def status(equal):
     return "new" if equal is None else "equal" if equal else "differs"
 
 
-def comparison(folder, rows, release, reference_release, reference):
+def comparison(folder, rows, release, reference_release, reference, likes):
     """The views by level against the reference, the pins, the verdict and the files whose pins
-    are not the reference's."""
+    are not the reference's or, for a new level, not those of the level it follows."""
     by_view = collections.defaultdict(list)
     for file, size, digest, what, equal in rows:
         relative = Path(file)
-        by_view[relative.parts[0], view_of(relative)].append((relative.name, equal))
+        by_view[relative.parts[0], view_of(relative)].append((str(Path(*relative.parts[1:])), equal))
     levels = sorted({level for level, view in by_view})
 
     width = max(len(level) for level in levels)
@@ -293,20 +360,33 @@ def comparison(folder, rows, release, reference_release, reference):
     for file, size, digest, what, equal in rows:
         relative = Path(file)
         if relative.suffix in (".lef", ".lib"):
-            if equal is None:
+            level = relative.parts[0]
+            if equal is None and level in likes:
+                like = likes[level]
+                like_path = folder / like / relative.name.replace(level, like, 1)
+                line, kept = like_line(relative, folder / relative, like_path, like)
+            elif equal is None:
                 sys.exit(f"handoff_manifest: {file} is new, and an abstract or timing model needs release "
                          f"{reference_release}'s to compare with")
-            line, kept = pin_line(relative, folder / relative, reference / relative, equal, reference_release)
+            else:
+                line, kept = pin_line(relative, folder / relative, reference / relative, equal, reference_release)
             verdict.append(f"{file}: {line}\n")
             if not kept:
                 apart.append(file)
-    verdict.append(f"\nViews that differ from release {reference_release} or are new: {', '.join(differ) or 'none'}\n")
+    counts = collections.Counter(status(row[4]) for row in rows)
+    verdict.append(f"\nFiles: {len(rows)}, {counts['equal']} equal to release {reference_release}'s, {counts['new']} new, "
+                   f"{counts['differs']} differ\n")
+    verdict.append(f"Views that differ from release {reference_release} or are new: {', '.join(differ) or 'none'}\n")
     verdict.append(f"Views equal to release {reference_release}: {', '.join(same) or 'none'}\n")
     if apart:
-        verdict.append(f"Pins or outlines apart from release {reference_release}'s: {' '.join(apart)}\n")
+        verdict.append(f"Pins or outlines apart from release {reference_release}'s, or from those of the level that a "
+                       f"new level follows: {' '.join(apart)}\n")
     else:
-        verdict.append(f"Every abstract keeps release {reference_release}'s pins, directions, shapes, outline and "
-                       f"obstructions, and every timing model its pins\n")
+        verdict.append(f"Every abstract that release {reference_release} has keeps its pins, directions, shapes, outline "
+                       f"and obstructions, and every such timing model its pins\n")
+        for level, like in sorted(likes.items()):
+            verdict.append(f"The new level {level} has the pins and directions of {like} in every abstract and timing "
+                           f"model\n")
     return lines, verdict, apart
 
 
@@ -317,12 +397,18 @@ def main():
     parser.add_argument("--release")
     parser.add_argument("--reference", nargs=2, metavar=("RELEASE", "FOLDER"))
     parser.add_argument("--new", nargs="+", default=[], help="files that the reference does not have")
+    parser.add_argument("--new-level", nargs=2, action="append", default=[], metavar=("LEVEL", "LIKE"),
+                        help="a level that the reference does not have, whose pins are those of LIKE")
     args = parser.parse_args()
     if bool(args.release) != bool(args.reference):
         parser.error("--release and --reference go together")
-    if args.new and not args.reference:
-        parser.error("--new needs --reference")
+    if (args.new or args.new_level) and not args.reference:
+        parser.error("--new and --new-level need --reference")
     folder = args.folder
+    likes = dict(args.new_level)
+    for level, like in likes.items():
+        if not (folder / level).is_dir() or not (folder / like).is_dir() or level == like:
+            sys.exit(f"handoff_manifest: the new level {level} and the level {like} it follows must both be in {folder}")
 
     files = sorted(path.relative_to(folder) for path in folder.rglob("*")
                    if path.is_file() and path.name not in ("MANIFEST.txt", "SHA256SUMS"))
@@ -345,7 +431,11 @@ def main():
     if args.reference:
         reference_release, reference = args.reference[0], Path(args.reference[1])
         old = reference_sums(reference)
-        mine, new = {row[0] for row in rows}, set(args.new)
+        mine = {row[0] for row in rows}
+        new = set(args.new) | {file for file in mine if Path(file).parts[0] in likes}
+        if any(Path(file).parts[0] in likes for file in old):
+            sys.exit(f"handoff_manifest: the reference {reference} already holds a level named new "
+                     f"({' '.join(sorted(likes))})")
         if new - mine or new & set(old):
             sys.exit(f"handoff_manifest: a file named new must be here and not in the reference "
                      f"(not here: {' '.join(sorted(new - mine)) or 'none'}, "
@@ -359,19 +449,20 @@ def main():
 
     width = max(len(row[0]) for row in rows)
     apart = []
+    tops = sorted({Path(row[0]).parts[0] for row in rows} - {"iqc_channel"})
+    held = f"{' and '.join(tops)} and {'their' if len(tops) > 1 else 'its'} partition iqc_channel"
     if args.reference:
         against = f"release {reference_release}"
-        lines = [f"Hand-off of release {args.release} of mwanza_iqc and its partition iqc_channel, written by "
-                 f"flow/handoff_manifest.py\n",
+        lines = [f"Hand-off of release {args.release} of {held}, written by flow/handoff_manifest.py\n",
                  f"Every file is compared by sha256 with the file of the same name in release {reference_release}'s "
                  f"hand-off, {reference}.\n\n",
                  f"{'file':<{width}}  {'bytes':>11}  {'sha256':<64}  {against:<11}  contents\n"]
         lines += [f"{file:<{width}}  {size:>11}  {digest}  {status(equal):<11}  {what}\n"
                   for file, size, digest, what, equal in rows]
-        views, verdict, apart = comparison(folder, rows, args.release, reference_release, reference)
+        views, verdict, apart = comparison(folder, rows, args.release, reference_release, reference, likes)
         lines += views + verdict
     else:
-        lines = [f"Hand-off of mwanza_iqc and its partition iqc_channel, written by flow/handoff_manifest.py\n\n",
+        lines = [f"Hand-off of {held}, written by flow/handoff_manifest.py\n\n",
                  f"{'file':<{width}}  {'bytes':>11}  {'sha256':<64}  contents\n"]
         lines += [f"{file:<{width}}  {size:>11}  {digest}  {what}\n" for file, size, digest, what in rows]
     (folder / "MANIFEST.txt").write_text("".join(lines))
@@ -381,7 +472,7 @@ def main():
         print("".join(verdict), end="")
     if apart:
         sys.exit(f"handoff_manifest: FAIL: the pins or outline of {' '.join(apart)} are not release "
-                 f"{reference_release}'s")
+                 f"{reference_release}'s or those of the level that a new level follows")
 
 
 if __name__ == "__main__":
