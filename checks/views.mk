@@ -1,18 +1,19 @@
 # Hand-off views of the block against its netlist and flat timing, on the files that make handoff collects
 # The models are timed at the layout's clk_dsp period, at which they were written.
 
-VIEWS_TOP = $(HANDOFF)/mwanza_iqc
+# CHECK_TOP=mwanza_iqc_deep reads the deep-capture top's files.
+VIEWS_TOP = $(HANDOFF)/$(CHECK_TOP)
 VIEWS_PARTITION = $(HANDOFF)/iqc_channel
 VIEWS_CASE := $(CHECK_CASES)/views
 
 .PHONY: checks-views checks-views-bad
 
 checks-views: checks-tools
-	$(CHECK_PYTHON) checks/views.py --work $(CHECK_WORK)/views --tool "$(CHECK_TIMER)" \
-		--netlist $(VIEWS_TOP)/mwanza_iqc.v --physical-netlist $(VIEWS_TOP)/mwanza_iqc_physical.v \
-		--lef $(VIEWS_TOP)/mwanza_iqc.lef --liberty $(foreach corner,slow typ fast,$(VIEWS_TOP)/mwanza_iqc_$(corner).lib) \
-		--model $(VIEWS_TOP)/mwanza_iqc_slow.lib \
-		--top-def $(VIEWS_TOP)/mwanza_iqc.def --top-spef $(VIEWS_TOP)/mwanza_iqc_slow.spef \
+	$(CHECK_PYTHON) checks/views.py --work $(CHECK_WORK)/views --tool "$(CHECK_TIMER)" --module $(CHECK_TOP) \
+		--netlist $(VIEWS_TOP)/$(CHECK_TOP).v --physical-netlist $(VIEWS_TOP)/$(CHECK_TOP)_physical.v \
+		--lef $(VIEWS_TOP)/$(CHECK_TOP).lef --liberty $(foreach corner,slow typ fast,$(VIEWS_TOP)/$(CHECK_TOP)_$(corner).lib) \
+		--model $(VIEWS_TOP)/$(CHECK_TOP)_slow.lib \
+		--top-def $(VIEWS_TOP)/$(CHECK_TOP).def --top-spef $(VIEWS_TOP)/$(CHECK_TOP)_slow.spef \
 		--partition-def $(VIEWS_PARTITION)/iqc_channel.def --partition-spef $(VIEWS_PARTITION)/iqc_channel_slow.spef \
 		--partition-lef $(VIEWS_PARTITION)/iqc_channel.lef --constraints $(VIEWS_TOP) --period $(CLK_DSP_PERIOD)
 

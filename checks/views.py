@@ -262,9 +262,13 @@ def check_lef(lef, netlist, physical, label):
                     " ".join(sorted(lef["obstructions"])) or "-"]
 
 
-def strip_driving_cells(source, target):
+def without_driving_cells(source, folder):
+    """Constraints without their driving cells. The project's SDCs that they source are read in
+    their place from under folder, as the hand-off keeps them beside a level's own."""
     text = need(source, "constraints").read_text()
-    target.write_text(re.sub(r"^[ \t]*set_driving_cell\b(?:[^\n]*\\\n)*[^\n]*$", "", text, flags=re.M))
+    text = re.sub(r"^[ \t]*set_driving_cell\b(?:[^\n]*\\\n)*[^\n]*$", "", text, flags=re.M)
+    return re.sub(r"^[ \t]*source[ \t]+(constraints/\S+)[ \t]*$",
+                  lambda match: without_driving_cells(Path(folder) / match.group(1), folder).rstrip("\n"), text, flags=re.M)
 
 
 def harness(netlist, module, path):
@@ -390,7 +394,7 @@ def body():
     (args.work / "model.tcl").write_text(MODEL)
     measures = {}
     for mode in sorted({sample[2] for sample in samples}):
-        strip_driving_cells(Path(args.constraints) / f"{mode}.sdc", constraints / f"{mode}.sdc")
+        (constraints / f"{mode}.sdc").write_text(without_driving_cells(Path(args.constraints) / f"{mode}.sdc", args.constraints))
         wanted = " ".join(f"{{{port}}} {clock} {directions[port]}" for _, port, sample_mode, clock in samples if sample_mode == mode)
         for side in ("flat", "model"):
             result = args.work / f"{side}_{mode}.tsv"
