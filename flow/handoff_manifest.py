@@ -328,6 +328,18 @@ def like_line(relative, path, like_path, like):
     return f"new, PINS DIFFER from {like}'s: {', '.join(pins_apart(pins, like_pins, level, like))}", False
 
 
+def lines_apart(path, reference):
+    """How a text report differs from the reference's, by the lines that differ."""
+    lines, old_lines = path.read_text().splitlines(), reference.read_text().splitlines()
+    if len(lines) != len(old_lines):
+        return f"{len(lines)} lines against {len(old_lines)}"
+    apart = [number for number, (line, old) in enumerate(zip(lines, old_lines), 1) if line != old]
+    shown = "; ".join(f"line {number} reads '{lines[number - 1].strip()}' against "
+                      f"'{old_lines[number - 1].strip()}'" for number in apart[:3])
+    return f"{len(apart)} line{'s' if len(apart) != 1 else ''} differ{'s' if len(apart) == 1 else ''}: {shown}" + (
+        f" and {len(apart) - 3} more" if len(apart) > 3 else "")
+
+
 def status(equal):
     return "new" if equal is None else "equal" if equal else "differs"
 
@@ -376,6 +388,10 @@ def comparison(folder, rows, release, reference_release, reference, likes):
     counts = collections.Counter(status(row[4]) for row in rows)
     verdict.append(f"\nFiles: {len(rows)}, {counts['equal']} equal to release {reference_release}'s, {counts['new']} new, "
                    f"{counts['differs']} differ\n")
+    for file, size, digest, what, equal in rows:
+        if equal is False and file.endswith(".txt"):
+            verdict.append(f"{file} differs from release {reference_release}'s: "
+                           f"{lines_apart(folder / file, reference / file)}\n")
     verdict.append(f"Views that differ from release {reference_release} or are new: {', '.join(differ) or 'none'}\n")
     verdict.append(f"Views equal to release {reference_release}: {', '.join(same) or 'none'}\n")
     if apart:
