@@ -154,9 +154,9 @@ def describe(folder, relative, model_period):
                        if re.search(rf"^\s*source\s+{re.escape(str(inner))}\s*$", reader.read_text(), re.M)]
             if not readers:
                 return None
-            same = folder / relative.parts[2] / name
+            same = folder / relative.parts[-2] / name
             owner = (f", as {level}/{' and '.join(readers)} source{'s' if len(readers) == 1 else ''} it"
-                     + (f", equal to {relative.parts[2]}/{name}" if same.is_file() and same.read_bytes() == path.read_bytes() else ""))
+                     + (f", equal to {relative.parts[-2]}/{name}" if same.is_file() and same.read_bytes() == path.read_bytes() else ""))
         return (f"constraints of the {'functional' if match.group(1) == 'func' else 'scan shift'} mode"
                 + (f", {period}" if period else "") + (f", which source {' '.join(sourced)}" if sourced else "") + owner)
     match = re.fullmatch(r"(func|shift)(_165)?_resolved\.sdc", name)
