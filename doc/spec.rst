@@ -1001,9 +1001,13 @@ will take only at its next change:
   latest clock path. The block mean is the mean arrival of ``clk_dsp`` from the
   block's clock port at every flop and RAM of the flat block, partitions
   included, at the slow corner in func (the block row of the trunk report,
-  2.454 ns on release 2.1's base top). For the deep top it is
-  <ns from the layout>, and every stage from the clock tree on holds it within
-  0.05 ns of that figure and fails outside.
+  2.454 ns on release 2.1's base top). For the deep top it is 2.370 ns, and
+  every stage from the clock tree on holds it within 0.05 ns of that figure and
+  fails outside. The flow reads it with each partition's registers at the mean
+  of the partition's timing view (1.377 ns from its pin). The trunk report
+  times each partition's own tree in place, where its registers come about
+  0.03 ns later, and reads 2.394 ns on the same routed layout, inside the same
+  window, which the report also holds.
 * Design repair in the strip holds 0.75 ns of data slew at the slow corner.
   The deep top's functional SDC sets that limit (``set_max_transition``), so
   sign-off's electrical check holds it on sign-off's own extraction, pins
