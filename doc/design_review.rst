@@ -464,7 +464,7 @@ Review of the deep-capture top
 ------------------------------
 
 Release 3.0 adds the top ``mwanza_iqc_deep`` with 512-word capture RAMs, on release 2.1's partition
-and beside an unchanged base top. One reviewer read the requirements and the whole design with the
+and beside an unchanged base top. The review took the requirements and the whole design with the
 deep top as its subject, and checked its figures against the kit's SRAM Liberty, LEF, datasheet and
 behavioural model and against the built base.
 
@@ -488,7 +488,9 @@ behavioural model and against the built base.
        no reset, and a reset during a read drops it. The base keeps its gates as they are.
      - the testbench's ``resets`` phase with ``rst_dsp_n`` asserted one cycle after a stream
        read and one cycle after a ring read of a capture word, and the access assertion in
-       ``capture.sv`` on every capture RAM. Not yet run.
+       ``capture.sv`` on every capture RAM. Every run passes on the deep top at 6.667, 6.06 and
+       5.0 ns, and ``make sim-reset-gate`` (in CI) shows the assertion stop the ``resets`` run on
+       a copy whose gates also open in reset.
    * - D2
      - A generate block that picks the RAM macro in the shared RTL adds a scope to every base
        RAM instance (``u_capture.u_ram_raw0.u_macro``). The base's netlist and DEF would then
@@ -497,9 +499,9 @@ behavioural model and against the built base.
      - medium
      - The depth is a parameter for widths and counts only. Each top takes its capture RAM
        wrapper by its file list, one module ``iqc_capture_ram`` with the instance ``u_macro``.
-     - CI's comparison of the base top's synthesized netlist and routed DEF digests with
-       release 2.1's, not yet run in CI. Compared by hand, the base's synthesized netlist is
-       release 2.1's (85c7adf6) with the deep top's first step in place.
+     - ``make check-base-digests`` in CI, which compares the partition's netlists, DEF, SPEFs
+       and views and the base top's netlists and DEF with release 2.1's digests and is seen to
+       refuse a DEF one byte longer. It passes with the deep top in place.
    * - D3
      - The RAM origins snap to rows. With the base's setting of 7.56 um for the band over the
        pair, the floorplan gives 45.36 um under the pair in 129 strip rows, below the 48.66 um
@@ -508,7 +510,9 @@ behavioural model and against the built base.
      - medium
      - The band over the pair is 5.22 um, which gives 49.14 and 50.58 um pin bands in 129 rows.
        The floorplan check fails when a pin band is under 48.66 um.
-     - the floorplan check on the deep top and its global route overflow. Not yet run.
+     - the floorplan check on the deep top (49.14 and 50.58 um), ``make
+       check-floorplan-deep-bad`` (refuses 45.36 um), and no overflow in the deep top's global
+       route (``runs/deep_layout_1.rst``).
    * - D4
      - ``make slew-report`` reads our timer, which read 1.029 ns on a net of the base top where
        sign-off read 2.447 ns, so a 0.75 ns target held on the flow's reading can pass with nets
@@ -517,8 +521,9 @@ behavioural model and against the built base.
      - The deep top's functional SDC sets 0.75 ns with ``set_max_transition``, so sign-off's
        electrical check holds it on sign-off's own extraction. The slew report gives both
        readings, and the cause of a difference is found.
-     - sign-off's electrical check on the deep top at both grades, and the slew report. Not yet
-       run.
+     - sign-off's electrical check on the deep top at both grades (worst pin 0.540 ns), and
+       ``make slew-report-deep``. The two causes of a difference, the platform's via resistance
+       and nets held by case analysis, are in ``runs/deep_layout_1.rst``.
    * - D5
      - The RAMs were taken to stand in R0 or MX only, but the kit's LEF declares ``SYMMETRY X Y
        R90``. Pairs rotated side by side could need about 113 to 116 strip rows (4.71 to
@@ -528,7 +533,8 @@ behavioural model and against the built base.
      - Rotated pairs are tried against stacked pairs at global route. The area limit is the
        stacked outline as a ceiling (4,873,500 um2), and the specification gives the departure
        from 1.7:1 with its reason.
-     - the floorplan trial's run record, ``runs/deep_floorplan_trial.rst``. Not yet run.
+     - the floorplan trial's run record, ``runs/deep_floorplan_trial.rst``: side by side needed
+       119 rows (4.771 mm2) and missed hold at global route, so the stacked pairs are kept.
 
 The review found no fault in the RAM's access time and area, the stack, row and die arithmetic,
 the setup multicycle with hold at the launching edge (the fast corner's clock to output is at least

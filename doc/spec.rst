@@ -969,10 +969,13 @@ facing sideways into a shared band, and the strip needs about 113 to 116 rows
 (about 4.71 to 4.74 mm2, 1.55:1). Its pin access and the Metal5 straps over
 the RAMs' Metal4 supply stripes then run the other way, so the two arrangements
 are compared at global route, and the one that routes without overflow and
-meets timing with less area is kept. That trial has not yet been run, and the
-stacked pairs stand until it has. The limits hold the stacked outline as a
+meets timing with less area is kept. The limits hold the stacked outline as a
 ceiling on the die area (4,873,500 um2), which the rotated one would come
-under.
+under. In the trial the rotated pairs needed 119 rows, not 113, since the
+strip's cells then set its height (61.8% placed, against the check's ceiling
+of 62%), which gives 4.771 mm2. At global route they left one RAM's address
+pins 0.024 ns short of hold, where the stacked pairs met setup and hold with
+no overflow, so the stacked pairs are kept (``runs/deep_floorplan_trial.rst``).
 
 Neither arrangement reaches the 1.7:1 that the requirements ask for, which
 the base comes near at 1.63:1. The deep top departs from it because eight
