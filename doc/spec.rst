@@ -949,7 +949,7 @@ band over the pair          5.96 um                      5.22 um
 strip                       343.98 um (91 rows)          487.62 um (129 rows)
 die                         2702.88 x 1659.42 um         2702.88 x 1803.06 um
 die area                    4.485 mm2, 1.63:1            4.873 mm2, 1.50:1
-strip utilization           61.3%                        about 50%
+strip utilization           61.3%                        53.8% as placed
 ==========================  ===========================  ===========================
 
 The floorplan takes the band over the pair as a setting, and the band under
@@ -960,8 +960,8 @@ need, and keeping 7.56 um over the pair with 13 rows under it takes 130 rows.
 The deep top's setting is 5.22 um, the halo and 1.44 um more, which gives the
 pin bands of the table in 129 rows.
 The die is 38 rows (143.64 um) taller than the base's, at the same width.
-The strip's cells no longer set its height, so its utilization falls to about
-50%.
+The strip's cells no longer set its height, so its utilization falls to 53.8%
+as placed, by the floorplan check's count.
 
 The kit's LEF allows the RAM in R90 as well. Rotated, a pair stands side by
 side over about 480 um of the partition's 646.56 um, with its Metal2 pins
