@@ -1,6 +1,28 @@
 Release notes
 =============
 
+Release 3.0, in preparation
+---------------------------
+
+Release 3.0 adds the deep-capture top ``mwanza_iqc_deep`` beside the base top, with eight 512 x 32
+capture RAMs on the unchanged partition. Release 2.2 stays the released design until 3.0 is
+declared.
+
+* The capture depth is a parameter of the shared RTL. The define ``MWANZA_IQC_DEEP`` names the
+  deep top, and each top's file list picks its capture RAM wrapper ``iqc_capture_ram``. The base
+  top's netlist and routed DEF, and every file of the partition, are release 2.1's byte for byte,
+  which ``make check-base-digests`` holds in CI.
+* On the deep top a capture RAM read takes two cycles, with assertions of the rule in the RTL, the
+  correlator streams a word every second cycle with 35-bit sums rounded by 19 bits, and
+  CAP_ADDR_HI at 0x00E2 holds the capture address's bit 8.
+* The testbench runs both tops from one source, with the deep top's calibration, capture reads
+  above word 255, aimed band writes across the longer run and resets one cycle after capture reads.
+* The deep top's own flow config and constraints: stacked RAM pairs in a strip of 129 rows, its
+  strip balanced against the partitions' mean clock arrival, design repair held to 0.75 ns of
+  data slew, and extraction with the kit's via resistance.
+* ``make signoff`` and ``make handoff`` cover both tops, and the hand-off's manifest compares with
+  release 2.2's.
+
 Release 2.2
 -----------
 

@@ -83,6 +83,8 @@ deep_floorplan_trial  mwanza_iqc_deep  global route, side by side b  +0.026   0 
 deep_layout_1         mwanza_iqc_deep  routed at 6.06 ns             +0.185   0       +0.073  0         0    382,405
 deep_layout_1         mwanza_iqc_deep  sign-off at 6.06 ns, partial  +0.273   0       +0.070            0    382,405
 deep_layout_1         mwanza_iqc_deep  sign-off at 6.667, partial    +0.880   0       +0.070            0    382,405
+signoff_deep          mwanza_iqc_deep  sign-off, PASS, 6.667 ns      +0.880   0       +0.070            0    382,405
+signoff_deep          mwanza_iqc_deep  sign-off, PASS, 6.06 ns       +0.273   0       +0.070            0    382,405
 ====================  ===============  ============================  =======  ======  ======  ========  ===  ==========
 
 Figures marked * are synthesis's own estimate of the layout. Placement figures rest on ideal
@@ -122,6 +124,10 @@ Its rows are at 6.06 ns on the global routes' estimates.
 ``deep_layout_1.rst`` holds the deep-capture top's first routed layout, its clock tree balanced
 against the partitions' mean, its slews against sign-off's and the two causes of their difference,
 and sign-off's timing and layout checks at both grades, which pass but for power and IR drop.
+
+``signoff_deep.rst`` holds the sign-off of the deep-capture top at 150 and 165 MHz with the
+partition and base top, the two faults of the design files that the first attempt found, and the
+project's own checks on the deep top, whose flat timing misses the half-period split at 36 ADC pins.
 
 ``slew_2_1.rst`` holds the data slews of release 2.1's routed levels from ``make slew-report``,
 the proposed slew limit for design repair in the next layout, and the partition's utilization by

@@ -3,8 +3,8 @@ First layout of the deep-capture top
 
 The deep-capture top is the base top's strip with eight 512 x 32 capture RAMs in stacked pairs
 (``runs/deep_floorplan_trial.rst``), over the base's partition as it stands. This record is its
-first layout through detailed routing, fill and the final reports, at 6.06 ns, on the RTL of
-deep-rtl merged at 3b5f873. The routed DEF has sha256
+first layout through detailed routing, fill and the final reports, at 6.06 ns, on the deep top's
+RTL as of commit 3b5f873. The routed DEF has sha256
 ``1b61092448b4e03e7061530f408b434c4802d842794ca2c06c02b256a4f50bec``. It is built by
 ``make route-deep gds-deep THREADS=8`` in about three minutes.
 
@@ -98,8 +98,7 @@ Sign-off
 ``signoff run signoff/mwanza_iqc_deep_165.toml --only timing,layout`` and the same at 6.667 ns pass
 every check but power and IR drop. Both configurations lacked the partition's 256 x 32 RAM as a
 macro, so the partition's model and the RTL did not elaborate, which failed macros as well. Power
-and IR drop need the deep top's bench, which is on another branch: with it merged in a scratch copy
-they read 139.7 mW (goal 143.8) at 6.667 ns and 153.7 mW (158.4) at 6.06 ns, and 0.26% and 0.29%
+and IR drop need the deep top's bench, which was not yet merged: with it in a scratch copy they read 139.7 mW (goal 143.8) at 6.667 ns and 153.7 mW (158.4) at 6.06 ns, and 0.26% and 0.29%
 of drop on VDD.
 
 The kit's DRC deck (``--only drc``, 59 minutes on 8 threads) passes every rule on the strip and
@@ -107,12 +106,13 @@ fails one, ``metal1_pin_Offgrid``, with 4,096 markers. All of them lie inside th
 two horizontal lines in each, and each is an edge pair of zero length 1 nm off the grid. This build
 has no passing run of the partition's own, so the deck read the partitions flat, in tiles, where
 the base top's sign-off takes them as black boxes on the partition's passing run of the same GDS
-(sha256 ``9952c9c3``). A run after the partition's, as ``make signoff`` orders them, was not made.
+(sha256 ``9952c9c3``). A run after the partition's, as ``make signoff`` orders them, was not made in this record;
+``signoff_deep.rst`` has one, whose DRC passes.
 
 Not checked
 -----------
 
 The kit's LVS deck, the stricter antenna deck, the equivalence proof, the own checks and the bench
-at gate level were not run on this layout, and power and IR drop failed on this branch as said. The capture behaviour may still change on its branch, and the block mean would
-then be stated again. The fanout report of the final stage names one buffer at nine loads
+at gate level were not run for this record (``signoff_deep.rst`` has them), and power and IR drop failed as said. The capture behaviour could still change, and the block
+mean would then be stated again. The fanout report of the final stage names one buffer at nine loads
 (``rebuffer1341``) while ``scan_en`` is free, which sign-off, with ``scan_en`` held, does not see.

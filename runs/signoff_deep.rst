@@ -1,0 +1,83 @@
+Sign-off of the deep-capture top
+================================
+
+The deep-capture top's first layout (routed DEF ``1b610924``, ``deep_layout_1.rst``) was signed
+off at 150 and 165 MHz with the partition and the base top, by ``signoff run --record`` at all six
+configurations, one at a time, partition first, with ``--out build/so30-rec/NAME``, at commit
+aa442c0. Every run passed, and the partition's and base top's recorded figures did not move, so
+``runs/signoff.csv`` only gained the deep top's rows::
+
+    SIGNOFF PASS iqc_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS iqc_channel_165: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS mwanza_iqc: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS mwanza_iqc_165: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS mwanza_iqc_deep: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS mwanza_iqc_deep_165: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The first attempt failed in two ways, both in the design files and not in the design:
+
+- The deep top's sign-off read of the RTL keeps every module apart, and the two-cycle read rule's
+  assertions named the output registers' gate enables through a net outside the assertions, a
+  hierarchical reference into the gate's module, which the read refuses. The enables are now
+  named inside the assertions alone, which the read leaves out. Both netlists stayed as they were.
+- The partition's bench, which runs it inside the top, did not list the base top's capture RAM
+  wrapper, so it did not build. Its file list now has ``rtl/capture_256``.
+
+Figures
+-------
+
+=============================  ===================  ======================
+figure                         mwanza_iqc_deep      mwanza_iqc_deep_165
+                               6.667 ns             6.06 ns
+=============================  ===================  ======================
+power at full load, typ (mW)   139.68 (goal 143.8)  153.68 (goal 158.4)
+setup slack, slow (ns)         +0.880               +0.273
+hold slack, fast (ns)          +0.070               +0.070
+shift hold, fast (ns)          +0.070               +0.070
+static drop (% of supply)      0.263                0.290
+worst data slew (ns)           0.540 (at most 0.75) 0.540
+die area (um2)                 4,873,455 (at most 4,873,500)
+mutants, all / control         29/30, 17/20         29/30, 17/20
+coverage, lines / branches     100%, 99.76%         100%, 99.76%
+DRC, router violations         0, 0                 0, 0
+=============================  ===================  ======================
+
+The surviving mutants are the NCO's ``phase[7]`` inverted, which the deep top cannot show because
+its NCO advances every second edge and the bit never reaches the table index (``tb/README.rst``),
+and the partition's 95, 103 and 107 as in the base.
+
+The project's own checks on the same layout
+-------------------------------------------
+
+``make checks CHECK_TOP=mwanza_iqc_deep``: scan shift through all 20 chains, known control
+outputs after reset, the trunk report and TopMetal2 spacing pass. Flat timing passes setup and
+hold at both periods and corners (setup +0.680 and +0.073 ns, hold +0.073 ns fast), but misses
+the half-period split at 6.06 ns at the slow corner::
+
+    func   6.060   slow    slow        0.073      0.000      0            0.340     0.000     0           952             36            +0.037           FAIL
+
+The 36 pins are the partitions' ADC inputs. Their paths from the ports arrive 0.13 ns later than
+in the base top (``u_channel0/adc_i[7]`` at 5.471 against 5.339 ns), while the partitions' mean
+clock arrivals are within 0.01 ns of the base's, and the base keeps 0.066 ns in hand there. The
+flow's own budget for the partition pins passed on this layout, so the flow and the check disagree
+on the top's side of these paths. The deep top's flow extracts with the kit's via resistance, the
+base's with the platform's tenth of it, which slows the deep top's port feeds, but the flow's
+budget then ought to see the same. The cause is not found yet, and the item stands in
+``signoff/pending``.
+
+The trunk report (``build/checks/mwanza_iqc_deep/trunk/trunk_report.txt``)::
+
+    Largest insertion: 3.745 ns in shift at the slow corner, at u_channel2/u_coef_control.rdata_lo[4]$_DFF_P_/CLK (limit 5.1 ns).
+    Block mean: 2.394 ns in func at the slow corner, stated 2.370 ns at 6_1_final (flow/mwanza_iqc_deep/config.tcl), off by +0.024 ns, window 0.05 ns.
+    idle to full load at typ_1p20V_25C, 6.667 ns (150 MHz): 2.0% (limit 15%)
+    idle to full load at typ_1p20V_25C, 6.060 ns (165 MHz): 2.0% (limit 15%)
+
+Skew is 0.283 ns within each partition and 0.396 ns across the block at the slow corner in func.
+The stricter antenna deck found no marker on the deep top's GDS (13.5 minutes), every spare cell's
+pins have access, and the routed netlist is equivalent to the RTL read with ``MWANZA_IQC_DEEP``.
+
+Not run
+-------
+
+``signoff run --release`` at the six configurations and ``make signoff`` from a clean checkout
+with the deep top were not run by this record.

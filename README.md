@@ -20,6 +20,57 @@ with the floorplan and clocking), [doc/interface.rst](doc/interface.rst)
 block) and [doc/design_review.rst](doc/design_review.rst). The release note is
 [doc/release.rst](doc/release.rst).
 
+## Released design and the deep-capture top
+
+Release 2.2 is the released design. Release 3.0, which adds the deep-capture
+top `mwanza_iqc_deep` beside it, is built, laid out and signed off at its
+configurations, but is not declared yet: its `signoff run --release` runs and
+a `make signoff` from a clean checkout are still to be made, and its flat
+timing misses its partitions' half-period split at 36 ADC pins by up to
+0.037 ns at 165 MHz (`signoff/pending`).
+
+The deep-capture top is a second top on the same, unchanged partition, for
+arrays whose calibration tone reaches the ADCs weaker. Its eight capture RAMs
+are the kit's 512 x 32 RAMs instead of 256 x 32, so each correlation averages
+512 samples per channel and its noise falls by 3 dB. A read of these RAMs
+takes two cycles, the correlator streams a word every second cycle, and the
+capture address gains bit 8 in the register CAP_ADDR_HI. Ports, clocks, modes,
+scan chains, port budgets and the channel path are the base top's. Both tops
+are built from one RTL source: the define `MWANZA_IQC_DEEP` names the top
+`mwanza_iqc_deep` and its file list takes the 512-word capture RAM wrapper
+(`doc/spec.rst`, section "Deep-capture top"). The base top's netlist and
+routed DEF, and every file of the partition, stay release 2.1's byte for byte,
+which CI holds (`make check-base-digests`).
+
+![Routed deep-capture top: the strip of 129 rows with stacked pairs of 512 x 32 RAMs](runs/mwanza_iqc_deep_routed.png)
+
+The figures below were measured on the deep top's first layout (routed DEF
+1b610924) by `signoff run --record` at commit aa442c0 with the testbench of
+that commit (`runs/signoff_deep.rst`), and by the project's own checks on the
+same layout (`make checks CHECK_TOP=mwanza_iqc_deep`, the stricter antenna
+deck, spare access and the equivalence proof).
+
+| target | limit | 150 MHz | 165 MHz | from |
+|---|---|---|---|---|
+| power at full load | at most 143.8 mW (150 MHz), 158.4 mW (165 MHz) | 139.7 mW | 153.7 mW | sign-off `power`, `goals` |
+| clk_dsp period | 6.667 ns and 6.06 ns | setup slack +0.880 ns | +0.273 ns | sign-off |
+| hold | no negative slack | +0.070 ns func, +0.070 ns shift | the same layout | sign-off |
+| flat timing across the hierarchy | no negative slack, both ends of the split | +0.680 ns setup, +0.340 ns hold (slow), +0.073 ns (fast) | +0.073 ns setup; the split misses by up to 0.037 ns at 36 ADC pins | `make checks`, flat |
+| throughput, latency, band change | as the base | 1 sample per cycle, 20 cycles with spread 0, 7 cycles | the same | bench, `+test=workload`, `band_change_cycles` |
+| trunk insertion delay | at most 5.1 ns | 3.745 ns (`clk_scan` in shift) | the same tree | trunk report |
+| skew within a partition, across the block | at most 0.6 and 0.8 ns | 0.283 and 0.396 ns | the same | trunk report |
+| block mean clock arrival | within 0.05 ns of 2.370 ns | 2.370 ns in the flow, 2.394 ns in the trunk report | the same | flow stages, trunk report |
+| idle standard-cell power | at most 15% of full load | 2.0% (typical corner) | 2.0% | trunk report |
+| static IR drop | 1.5% | 0.263% | 0.290% | sign-off `ir` |
+| data slew | 0.75 ns (`set_max_transition`) | worst pin 0.540 ns | the same layout | sign-off `electrical` |
+| outline | at most 4,873,500 um2 | 2702.88 x 1803.06 um, 4,873,455 um2, 1.50:1 | the same | sign-off `goals` |
+| strip utilization | as the floorplan check allows | 53.8% as placed | the same | floorplan check |
+| cells | 36,000 at the top | 15,126 synthesized, 21,624 placed (base 20,901) | the same | synthesis, `runs/deep_layout_1.rst` |
+| DRC and LVS | clean, no waiver | clean | clean | sign-off `drc`, `lvs` |
+| antennas at partition pins | ratio at most 220 by the stricter deck | no marker | the same GDS | `make checks-antenna CHECK_TOP=mwanza_iqc_deep` |
+| mutants | 26 of 30, 14 of 20 in control | 29/30 and 17/20 | the same bench | sign-off `mutants` |
+| coverage | 90% of lines and branches | 100% and 99.8% | the same bench | sign-off `coverage` |
+
 ## Release 2.2
 
 Release 2.2 is a maintenance release of release 2.1 and changes no layout: every
@@ -133,19 +184,44 @@ and both periods, TopMetal2 spacing, flat timing at 6.667 and 6.06 ns on each
 corner's extraction with both ends of the split, the spares' pin access, the
 stricter antenna deck and the proofs of the mutant survivors). Global routing
 ends without overflow at both levels. The testbench passes every run at
-`clk_dsp` periods of 6.667, 6.06 and 5.0 ns. `signoff/pending` lists nothing.
+`clk_dsp` periods of 6.667, 6.06 and 5.0 ns.
+
+The deep-capture top passes `signoff run` at both grades with the partition
+and base top (`runs/signoff_deep.rst`), and its own checks pass but flat
+timing's split, which `signoff/pending` lists. Its bench passes every run on
+both tops at 6.667, 6.06 and 5.0 ns. Its hand-off builds with `make handoff`
+and passes its views check, and the manifest finds every partition and base
+top file equal to release 2.2's but the trunk report's run-time line.
 
 Open:
 
-- The strip's tree balances the top's registers against the partitions'
+- Release 3.0 needs `signoff run --release` at all six configurations and a
+  `make signoff` from a clean checkout that includes the deep-capture top.
+- The deep top's flat timing at 6.06 ns reaches 36 of the partitions' ADC
+  pins up to 0.037 ns past half the period after the partition's mean clock
+  arrival, where the flow's own budget for those pins passed; the cause is not
+  found (`runs/signoff_deep.rst`).
+- The deep top's NCO mutant `phase[7]` survives: the deep top advances the NCO
+  every second edge and the bit never reaches the table index, which was
+  argued and tried in simulation but not proved (`tb/README.rst`).
+- In the floorplan trial the rotated RAM pairs missed hold by 0.024 ns at
+  global route and stood 0.2% under the strip's utilization ceiling, so the
+  stacked pairs were kept; taken through routing, the rotated pairs also
+  closed (`runs/deep_floorplan_trial.rst`).
+
+- The base top's strip tree balances its registers against the partitions'
   latest clock tree path, so a change inside a partition moves the block's
   clock latency and the origin of every port budget (design review W1). The
-  next layout change balances it against the partitions' mean.
+  deep top balances against the partitions' mean and holds the block mean
+  within 0.05 ns of 2.370 ns; the base top keeps its layout.
 - Design repair keeps 10% of the kit's slew limit in hand in the partition,
   and 46 partition nets and 80 top nets have data edges over 1.0 ns at the
-  slow corner. The next layout change holds 0.75 ns (design review W7,
-  `runs/slew_2_1.rst`). Sign-off reads one top net at 2.447 ns against its
-  limit of 2.507 ns, where our timer reads 1.029 ns.
+  slow corner. The deep top holds 0.75 ns (worst 0.540 ns in sign-off), and
+  the partition waits for its next layout (design review W7,
+  `runs/slew_2_1.rst`). Sign-off reads one base top net at 2.447 ns against
+  its limit of 2.507 ns, where our timer reads 1.029 ns: the platform's via
+  resistance, a tenth of the kit's, which the deep top's extraction replaces
+  (`runs/deep_layout_1.rst`).
 - With `clk_dsp` stopped through a whole ring reset, the next request can get
   a dropped access's answer. The specification asks the chip for a `clk_dsp`
   edge during a ring reset (design review W8). An RTL fix waits for the next
@@ -189,11 +265,15 @@ the committed files.
 |---|---|
 | `make flow` | both levels from RTL through detailed routing |
 | `make gds-channel views gds-top` | GDS of both levels and the partition's abstract and timing views |
-| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC at each grade, trunk report) under `build/handoff`, with a manifest that compares every file with release 2.1's |
+| `make handoff` | the hand-off views of the partition and both tops (GDS, LEF, Liberty, netlists, SPEF, SDC at each grade, trunk report) under `build/handoff`, with a manifest that compares every file with release 2.2's hand-off, named by `HANDOFF_REFERENCE` or built from its commit |
+| `make route-deep gds-deep` | the deep-capture top from RTL through detailed routing and GDS, in `build/mwanza_iqc_deep` |
+| `make checks CHECK_TOP=mwanza_iqc_deep` | the project's own checks on the deep-capture top (also `checks-antenna`, `checks-views`); `make check-spares-deep`, `make equivalence-deep` and `make slew-report-deep` likewise |
+| `make check-base-digests` | the partition's and base top's netlists, DEFs, SPEFs and views against release 2.1's digests |
+| `make sim TB_DESIGN=mwanza_iqc_deep` | the testbench on the deep-capture top; `make sim-reset-gate` shows its read rule's assertion stop a capture whose gates open in reset |
 | `make power-groups` | each level's sign-off power by group (clock tree, flops, logic, RAMs) and by unit |
 | `make slew-report` | each routed level's data slews at the slow corner in func: pins over 0.5 and 1.0 ns and the worst ten with their drivers, in `build/slew_report.txt` |
 | `make trunk-record` | the trunk report of record, `runs/trunk_report.txt`, with its commit and layout digests |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at both levels at 150 and 165 MHz, the project's own checks, the stricter antenna deck, the spares' pin access, the proof of each routed netlist and the mutant proofs |
+| `make signoff` | the partition and both tops from a clean checkout to GDS, then `signoff run` at all six configurations, the project's own checks of both tops, the stricter antenna deck, the spares' pin access, the proof of each routed netlist and the mutant proofs |
 | `make sim`, `make sim RUN=band` | the testbench in Verilator, all runs or one; `TB_PERIOD_NS=6.06` runs it at another `clk_dsp` period |
 | `make model-test`, `make cases` | the reference model's tests, and the test vectors it generates |
 | `make arith-check`, `make arith-prove` | the shared Booth multiply and prefix adder against the integer product and sum, in simulation and by proof |
