@@ -57,12 +57,24 @@ the half-period split at 6.06 ns at the slow corner::
     func   6.060   slow    slow        0.073      0.000      0            0.340     0.000     0           952             36            +0.037           FAIL
 
 The 36 pins are the partitions' ADC inputs. Their paths from the ports arrive 0.13 ns later than
-in the base top (``u_channel0/adc_i[7]`` at 5.471 against 5.339 ns), while the partitions' mean
-clock arrivals are within 0.01 ns of the base's, and the base keeps 0.066 ns in hand there. The
-flow's own budget for the partition pins passed on this layout, so the flow and the check disagree
-on the top's side of these paths. The deep top's flow extracts with the kit's via resistance, the
-base's with the platform's tenth of it, which slows the deep top's port feeds, but the flow's
-budget then ought to see the same. The cause is not found yet, and the item stands in
+in the base top, while the partitions' mean clock arrivals are within 0.01 ns of the base's, and
+the base keeps 0.066 ns in hand there. The path to ``u_channel0/adc_i[7]`` at the slow corner,
+from a session of the same flat setup::
+
+    base  2.400  4.977  input external delay
+          0.238  5.226  hold8224/X (sg13g2_dlygate4sd1_1)
+          0.114  5.339  input3591/X (sg13g2_buf_2)                    at the partition's pin
+    deep  2.400  4.914  input external delay
+          0.106  5.031  input4819/X (sg13g2_buf_2)
+          0.322  5.353  hold10925/X (sg13g2_dlygate4sd2_1)
+          0.117  5.470  hold10926/X (sg13g2_buf_2)                    at the partition's pin
+
+The ports count from a register near the block's mean, which clocks 0.063 ns earlier in the deep
+top than in the base against the partitions' trees, so hold into the partitions' ADC pins needed
+more delay, and the top's hold repair gave it in coarse steps (0.44 ns against 0.24 ns). The
+flow's budget for the partition pins did not hold these paths to their half of the period. A fix
+needs a new layout of the deep top: repair's hold padding on these feeds bounded by the split, and
+the flow's budget checked against the flat check's reading. The item stands in
 ``signoff/pending``.
 
 The trunk report (``build/checks/mwanza_iqc_deep/trunk/trunk_report.txt``)::

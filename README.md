@@ -199,8 +199,9 @@ Open:
   `make signoff` from a clean checkout that includes the deep-capture top.
 - The deep top's flat timing at 6.06 ns reaches 36 of the partitions' ADC
   pins up to 0.037 ns past half the period after the partition's mean clock
-  arrival, where the flow's own budget for those pins passed; the cause is not
-  found (`runs/signoff_deep.rst`).
+  arrival: the top's hold repair pads those feeds by 0.44 ns where the base
+  top's take 0.24 ns, and the flow's budget for the partition pins let it
+  (`runs/signoff_deep.rst`). The fix needs a new layout of the deep top.
 - The deep top's NCO mutant `phase[7]` survives: the deep top advances the NCO
   every second edge and the bit never reaches the table index, which was
   argued and tried in simulation but not proved (`tb/README.rst`).
