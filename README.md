@@ -192,6 +192,10 @@ timing's split, which `signoff/pending` lists. Its bench passes every run on
 both tops at 6.667, 6.06 and 5.0 ns. Its hand-off builds with `make handoff`
 and passes its views check, and the manifest finds every partition and base
 top file equal to release 2.2's but the trunk report's run-time line.
+CI passed 26 of 26 steps in 30 minutes at commit 902a483, with its bench and
+layout steps side by side on 8 threads while a `make signoff` shared the
+machine; one proof that must find a difference took 20 minutes of that, where
+it took about one minute in the run before.
 
 Open:
 
