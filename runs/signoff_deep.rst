@@ -88,8 +88,25 @@ Skew is 0.283 ns within each partition and 0.396 ns across the block at the slow
 The stricter antenna deck found no marker on the deep top's GDS (13.5 minutes), every spare cell's
 pins have access, and the routed netlist is equivalent to the RTL read with ``MWANZA_IQC_DEEP``.
 
+Clean checkout
+--------------
+
+``make signoff`` from a clean checkout of 902a483 with an empty build folder rebuilt every level,
+with the partition's and base top's files equal to release 2.1's digests and the deep top's
+routed DEF equal to ``1b610924``, and gave SIGNOFF PASS at all six configurations in 78 minutes::
+
+    SIGNOFF PASS iqc_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS iqc_channel_165: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS mwanza_iqc: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS mwanza_iqc_165: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS mwanza_iqc_deep: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS mwanza_iqc_deep_165: 31 passed; not applicable: frozen, rebuilt, faults
+
+Its own checks, antenna decks and proofs, which follow the sign-off runs, had not finished when
+this record was written, so that ``make signoff`` has no verdict; the deep top's flat timing would
+fail it as above.
+
 Not run
 -------
 
-``signoff run --release`` at the six configurations and ``make signoff`` from a clean checkout
-with the deep top were not run by this record.
+``signoff run --release`` at the six configurations was not run.

@@ -24,8 +24,9 @@ block) and [doc/design_review.rst](doc/design_review.rst). The release note is
 
 Release 2.2 is the released design. Release 3.0, which adds the deep-capture
 top `mwanza_iqc_deep` beside it, is built, laid out and signed off at its
-configurations, but is not declared yet: its `signoff run --release` runs and
-a `make signoff` from a clean checkout are still to be made, and its flat
+configurations, also from a clean checkout, but is not declared yet: its
+`signoff run --release` runs and a whole `make signoff` with the project's own
+checks are still to be made, and its flat
 timing misses its partitions' half-period split at 36 ADC pins by up to
 0.037 ns at 165 MHz (`signoff/pending`).
 
@@ -200,7 +201,9 @@ it took about one minute in the run before.
 Open:
 
 - Release 3.0 needs `signoff run --release` at all six configurations and a
-  `make signoff` from a clean checkout that includes the deep-capture top.
+  whole `make signoff` from a clean checkout. One from 902a483 gave SIGNOFF
+  PASS at all six configurations, but its own checks had not finished when it
+  was recorded (`runs/signoff_deep.rst`).
 - The deep top's flat timing at 6.06 ns reaches 36 of the partitions' ADC
   pins up to 0.037 ns past half the period after the partition's mean clock
   arrival: the top's hold repair pads those feeds by 0.44 ns where the base
