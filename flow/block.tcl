@@ -50,6 +50,10 @@ set port_buffer_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g
 set mean_arrival_of registers
 set repair_max_slew {}
 
+# A block top's budget at the partitions' pins (flow/constraints.tcl) ends half a period after each
+# partition's mean, less partition_input_margin, in ns, where a level sets one.
+set partition_input_margin 0.0
+
 # Extraction takes the platform's cut resistances unless a level lists the kit's (flow/load.tcl).
 set cut_resistances {}
 

@@ -81,7 +81,7 @@ if {$block_top} {
 # budget, which is negative where the register behind a pin is clocked late (0.6 ns at the ADC
 # pins), so each pin's budget is first read back and then cut by it.
 proc budget_partition_inputs {} {
-    global block_top mode corners early_scenes
+    global block_top mode corners early_scenes partition_input_margin
     if {!$block_top || $mode ne "func"} return
     set scene [lindex $corners 0]
     set half [expr {[get_property [get_clocks clk_dsp] period] / 2}]
@@ -90,7 +90,7 @@ proc budget_partition_inputs {} {
     set budgets {}
     set pins {}
     dict for {clock_pin time} $times {
-        set budget [expr {[lindex $time 2] + $half + $gap}]
+        set budget [expr {[lindex $time 2] + $half + $gap - $partition_input_margin}]
         foreach pin [get_pins -of_objects [get_cells -of_objects $clock_pin] -filter "direction == input"] {
             # The clock, the reset and the static test inputs carry no budget.
             if {[regexp {/(clk_dsp|rst_dsp_n|test_mode|scan_en)$} [get_full_name $pin]]} continue
@@ -112,7 +112,7 @@ proc budget_partition_inputs {} {
             incr cut
         }
     }
-    puts [format "partition inputs: half a period after each partition's mean and %.3f ns, %d pins cut by their setup time" $gap $cut]
+    puts [format "partition inputs: half a period after each partition's mean and %.3f ns, %d pins cut by their setup time" [expr {$gap - $partition_input_margin}] $cut]
     if {[info exists early_scenes]} { time_early_scenes [dict create $scene $times] }
 }
 

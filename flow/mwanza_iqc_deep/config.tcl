@@ -38,6 +38,17 @@ if {[info exists ::env(DEEP_PAIRS)]} {
 # sign-off's reading. The feed's cells keep their placed sizes.
 set keep_test_feed_cells 1
 
+# partition pins
+# Flat timing counts the ports from a register near the whole block's mean and reads each
+# partition's mean from its own registers. On the first routed layout it put the ADC paths 0.065 ns
+# nearer their half period than the flow's budget did: the ports' late arrival 0.095 ns later and
+# the partitions' means 0.03 ns later. The top's registers stand level with the partitions' here,
+# not 0.3 ns after them as in the base, so the ports' reference comes early against the partitions'
+# hold arcs, and hold repair padded the ADC feeds by 0.44 ns, up to the budget and 0.037 ns past
+# the half period in flat timing. The budget ends 0.1 ns before the half period, which bounds that
+# padding.
+set partition_input_margin 0.1
+
 # Design repair holds 0.6 ns on every pin, under the SDC's 0.75 ns, since the top's edges grew by up
 # to 60% from the placement's estimate to extraction in release 2.1.
 set repair_max_slew 0.6
