@@ -521,9 +521,10 @@ behavioural model and against the built base.
      - The deep top's functional SDC sets 0.75 ns with ``set_max_transition``, so sign-off's
        electrical check holds it on sign-off's own extraction. The slew report gives both
        readings, and the cause of a difference is found.
-     - sign-off's electrical check on the deep top at both grades (worst pin 0.540 ns), and
-       ``make slew-report-deep``. The two causes of a difference, the platform's via resistance
-       and nets held by case analysis, are in ``runs/deep_layout_1.rst``.
+     - sign-off's electrical check on the deep top at both grades (worst pin 0.569 ns on the
+       layout of ``runs/deep_layout_2.rst``), and ``make slew-report-deep``. The two causes of a
+       difference, the platform's via resistance and nets held by case analysis, are in
+       ``runs/deep_layout_1.rst``.
    * - D5
      - The RAMs were taken to stand in R0 or MX only, but the kit's LEF declares ``SYMMETRY X Y
        R90``. Pairs rotated side by side could need about 113 to 116 strip rows (4.71 to

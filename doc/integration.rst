@@ -319,7 +319,7 @@ specification gives its edges.
 The deep top's strip is balanced against the partitions' mean clock arrival,
 and the block's mean arrival of ``clk_dsp`` from its clock pin at the slow
 corner in func is held within 0.05 ns of 2.370 ns (the trunk report reads
-2.394 ns). The deep top's
+2.388 ns on the routed layout of ``runs/deep_layout_2.rst``). The deep top's
 timing models carry that clock latency, so the chip balances its tree against
 the deep top's own models and not the base's figures under `Clocks`_. Its
 timing, power and static drop are its own sign-off figures at both grades,

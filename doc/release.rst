@@ -19,7 +19,9 @@ declared.
   above word 255, aimed band writes across the longer run and resets one cycle after capture reads.
 * The deep top's own flow config and constraints: stacked RAM pairs in a strip of 129 rows, its
   strip balanced against the partitions' mean clock arrival, design repair held to 0.75 ns of
-  data slew, and extraction with the kit's via resistance.
+  data slew, and extraction with the kit's via resistance. Its budget at the partitions' pins ends
+  0.1 ns before their half period, which holds the ADC feeds' hold padding inside the half-period
+  split that flat timing checks.
 * ``make signoff`` and ``make handoff`` cover both tops, and the hand-off's manifest compares with
   release 2.2's.
 

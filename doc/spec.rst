@@ -1009,8 +1009,9 @@ will take only at its next change:
   fails outside. The flow reads it with each partition's registers at the mean
   of the partition's timing view (1.377 ns from its pin). The trunk report
   times each partition's own tree in place, where its registers come about
-  0.03 ns later, and reads 2.394 ns on the same routed layout, inside the same
-  window, which the report also holds.
+  0.03 ns later, and reads 2.388 ns on the routed layout of
+  ``runs/deep_layout_2.rst``, inside the same window, which the report also
+  holds.
 * Design repair in the strip holds 0.75 ns of data slew at the slow corner.
   The deep top's functional SDC sets that limit (``set_max_transition``), so
   sign-off's electrical check holds it on sign-off's own extraction, pins

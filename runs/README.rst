@@ -85,6 +85,9 @@ deep_layout_1         mwanza_iqc_deep  sign-off at 6.06 ns, partial  +0.273   0 
 deep_layout_1         mwanza_iqc_deep  sign-off at 6.667, partial    +0.880   0       +0.070            0    382,405
 signoff_deep          mwanza_iqc_deep  sign-off, PASS, 6.667 ns      +0.880   0       +0.070            0    382,405
 signoff_deep          mwanza_iqc_deep  sign-off, PASS, 6.06 ns       +0.273   0       +0.070            0    382,405
+deep_layout_2         mwanza_iqc_deep  routed at 6.06 ns, margin     +0.241   0       +0.081  0         0    384,488
+signoff_deep          mwanza_iqc_deep  2nd layout, PASS, 6.667 ns    +0.919   0       +0.072            0    384,488
+signoff_deep          mwanza_iqc_deep  2nd layout, PASS, 6.06 ns     +0.312   0       +0.072            0    384,488
 ====================  ===============  ============================  =======  ======  ======  ========  ===  ==========
 
 Figures marked * are synthesis's own estimate of the layout. Placement figures rest on ideal
@@ -125,9 +128,14 @@ Its rows are at 6.06 ns on the global routes' estimates.
 against the partitions' mean, its slews against sign-off's and the two causes of their difference,
 and sign-off's timing and layout checks at both grades, which pass but for power and IR drop.
 
-``signoff_deep.rst`` holds the sign-off of the deep-capture top at 150 and 165 MHz with the
-partition and base top, the two faults of the design files that the first attempt found, and the
-project's own checks on the deep top, whose flat timing misses the half-period split at 36 ADC pins.
+``deep_layout_2.rst`` holds the deep-capture top's second routed layout, with the flow's budget at
+the partitions' pins ended 0.1 ns before the half period, why hold repair had padded the ADC feeds
+past the split, and the flat check that now passes.
+
+``signoff_deep.rst`` holds the sign-off of the deep-capture top at 150 and 165 MHz: of the second
+layout by itself, and of the first with the partition and base top, the two faults of the design
+files that the first attempt found, and the project's own checks on both layouts, whose flat timing
+missed the half-period split at 36 ADC pins on the first.
 
 ``slew_2_1.rst`` holds the data slews of release 2.1's routed levels from ``make slew-report``,
 the proposed slew limit for design repair in the next layout, and the partition's utilization by

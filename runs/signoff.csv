@@ -112,20 +112,20 @@ mwanza_iqc_deep,bench_latency_spread_cycles,0
 mwanza_iqc_deep,bench_load_end_ns,145018
 mwanza_iqc_deep,bench_load_start_ns,129017
 mwanza_iqc_deep,bench_samples_per_cycle,1
-mwanza_iqc_deep,cell_area_um2,382405
+mwanza_iqc_deep,cell_area_um2,384488
 mwanza_iqc_deep,core_area_um2,4.67998e+06
 mwanza_iqc_deep,die_area_um2,4.87345e+06
 mwanza_iqc_deep,excepted_endpoints,817
 mwanza_iqc_deep,exceptions,18
-mwanza_iqc_deep,hold_slack_ns,0.069602
+mwanza_iqc_deep,hold_slack_ns,0.07248
 mwanza_iqc_deep,max_delays_ns,50.0005
 mwanza_iqc_deep,multicycles,3
 mwanza_iqc_deep,period_ns,6.667
-mwanza_iqc_deep,power_mw,139.68
-mwanza_iqc_deep,setup_slack_ns,0.879832
+mwanza_iqc_deep,power_mw,139.646
+mwanza_iqc_deep,setup_slack_ns,0.918559
 mwanza_iqc_deep,synth_cells,15126
 mwanza_iqc_deep,timed_endpoints,12434
-mwanza_iqc_deep,wire_length_um,2.10941e+06
+mwanza_iqc_deep,wire_length_um,2.11245e+06
 mwanza_iqc_deep_165,bench_band_change_cycles,7
 mwanza_iqc_deep_165,bench_idle_end_ns,157885
 mwanza_iqc_deep_165,bench_idle_start_ns,145765
@@ -134,20 +134,20 @@ mwanza_iqc_deep_165,bench_latency_spread_cycles,0
 mwanza_iqc_deep_165,bench_load_end_ns,143329
 mwanza_iqc_deep_165,bench_load_start_ns,128785
 mwanza_iqc_deep_165,bench_samples_per_cycle,1
-mwanza_iqc_deep_165,cell_area_um2,382405
+mwanza_iqc_deep_165,cell_area_um2,384488
 mwanza_iqc_deep_165,core_area_um2,4.67998e+06
 mwanza_iqc_deep_165,die_area_um2,4.87345e+06
 mwanza_iqc_deep_165,excepted_endpoints,817
 mwanza_iqc_deep_165,exceptions,18
-mwanza_iqc_deep_165,hold_slack_ns,0.069602
+mwanza_iqc_deep_165,hold_slack_ns,0.07248
 mwanza_iqc_deep_165,max_delays_ns,49.09
 mwanza_iqc_deep_165,multicycles,3
 mwanza_iqc_deep_165,period_ns,6.06
-mwanza_iqc_deep_165,power_mw,153.683
-mwanza_iqc_deep_165,setup_slack_ns,0.272832
+mwanza_iqc_deep_165,power_mw,153.646
+mwanza_iqc_deep_165,setup_slack_ns,0.311559
 mwanza_iqc_deep_165,synth_cells,15126
 mwanza_iqc_deep_165,timed_endpoints,12434
-mwanza_iqc_deep_165,wire_length_um,2.10941e+06
+mwanza_iqc_deep_165,wire_length_um,2.11245e+06
 mwanza_iqc_eco,bench_band_change_cycles,7
 mwanza_iqc_eco,bench_idle_end_ns,160812
 mwanza_iqc_eco,bench_idle_start_ns,147478

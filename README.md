@@ -24,11 +24,9 @@ block) and [doc/design_review.rst](doc/design_review.rst). The release note is
 
 Release 2.2 is the released design. Release 3.0, which adds the deep-capture
 top `mwanza_iqc_deep` beside it, is built, laid out and signed off at its
-configurations, also from a clean checkout, but is not declared yet: its
-`signoff run --release` runs and a whole `make signoff` with the project's own
-checks are still to be made, and its flat
-timing misses its partitions' half-period split at 36 ADC pins by up to
-0.037 ns at 165 MHz (`signoff/pending`).
+configurations with every own check passing, but is not declared yet: its
+`signoff run --release` runs and a whole `make signoff` from a clean checkout
+of its second layout are still to be made. `signoff/pending` lists no item.
 
 The deep-capture top is a second top on the same, unchanged partition, for
 arrays whose calibration tone reaches the ADCs weaker. Its eight capture RAMs
@@ -45,28 +43,29 @@ which CI holds (`make check-base-digests`).
 
 ![Routed deep-capture top: the strip of 129 rows with stacked pairs of 512 x 32 RAMs](runs/mwanza_iqc_deep_routed.png)
 
-The figures below were measured on the deep top's first layout (routed DEF
-1b610924) by `signoff run --record` at commit aa442c0 with the testbench of
-that commit (`runs/signoff_deep.rst`), and by the project's own checks on the
-same layout (`make checks CHECK_TOP=mwanza_iqc_deep`, the stricter antenna
-deck, spare access and the equivalence proof).
+The figures below were measured on the deep top's second layout (routed DEF
+daa9f25f, `runs/deep_layout_2.rst`) by `signoff run --record` at commit
+ca2135b with the testbench of that commit (`runs/signoff_deep.rst`), and by the
+project's own checks on the same layout (`make checks
+CHECK_TOP=mwanza_iqc_deep`, the stricter antenna deck, spare access and the
+equivalence proof).
 
 | target | limit | 150 MHz | 165 MHz | from |
 |---|---|---|---|---|
-| power at full load | at most 143.8 mW (150 MHz), 158.4 mW (165 MHz) | 139.7 mW | 153.7 mW | sign-off `power`, `goals` |
-| clk_dsp period | 6.667 ns and 6.06 ns | setup slack +0.880 ns | +0.273 ns | sign-off |
-| hold | no negative slack | +0.070 ns func, +0.070 ns shift | the same layout | sign-off |
-| flat timing across the hierarchy | no negative slack, both ends of the split | +0.680 ns setup, +0.340 ns hold (slow), +0.073 ns (fast) | +0.073 ns setup; the split misses by up to 0.037 ns at 36 ADC pins | `make checks`, flat |
+| power at full load | at most 143.8 mW (150 MHz), 158.4 mW (165 MHz) | 139.6 mW | 153.6 mW | sign-off `power`, `goals` |
+| clk_dsp period | 6.667 ns and 6.06 ns | setup slack +0.919 ns | +0.312 ns | sign-off |
+| hold | no negative slack | +0.072 ns func, +0.107 ns shift | the same layout | sign-off |
+| flat timing across the hierarchy | no negative slack, both ends of the split | +0.680 ns setup, +0.084 ns hold (fast); ADC pins 0.334 ns inside their half period | +0.073 ns setup; ADC pins 0.031 ns inside their half period | `make checks`, flat |
 | throughput, latency, band change | as the base | 1 sample per cycle, 20 cycles with spread 0, 7 cycles | the same | bench, `+test=workload`, `band_change_cycles` |
-| trunk insertion delay | at most 5.1 ns | 3.745 ns (`clk_scan` in shift) | the same tree | trunk report |
-| skew within a partition, across the block | at most 0.6 and 0.8 ns | 0.283 and 0.396 ns | the same | trunk report |
-| block mean clock arrival | within 0.05 ns of 2.370 ns | 2.370 ns in the flow, 2.394 ns in the trunk report | the same | flow stages, trunk report |
+| trunk insertion delay | at most 5.1 ns | 3.786 ns (`clk_scan` in shift) | the same tree | trunk report |
+| skew within a partition, across the block | at most 0.6 and 0.8 ns | 0.283 and 0.406 ns | the same | trunk report |
+| block mean clock arrival | within 0.05 ns of 2.370 ns | 2.364 ns in the flow, 2.388 ns in the trunk report | the same | flow stages, trunk report |
 | idle standard-cell power | at most 15% of full load | 2.0% (typical corner) | 2.0% | trunk report |
 | static IR drop | 1.5% | 0.263% | 0.290% | sign-off `ir` |
-| data slew | 0.75 ns (`set_max_transition`) | worst pin 0.540 ns | the same layout | sign-off `electrical` |
+| data slew | 0.75 ns (`set_max_transition`) | worst pin 0.569 ns | the same layout | sign-off `electrical` |
 | outline | at most 4,873,500 um2 | 2702.88 x 1803.06 um, 4,873,455 um2, 1.50:1 | the same | sign-off `goals` |
 | strip utilization | as the floorplan check allows | 53.8% as placed | the same | floorplan check |
-| cells | 36,000 at the top | 15,126 synthesized, 21,624 placed (base 20,901) | the same | synthesis, `runs/deep_layout_1.rst` |
+| cells | 36,000 at the top | 15,126 synthesized, 21,624 placed (base 20,901) | the same | synthesis, `runs/deep_layout_2.rst` |
 | DRC and LVS | clean, no waiver | clean | clean | sign-off `drc`, `lvs` |
 | antennas at partition pins | ratio at most 220 by the stricter deck | no marker | the same GDS | `make checks-antenna CHECK_TOP=mwanza_iqc_deep` |
 | mutants | 26 of 30, 14 of 20 in control | 29/30 and 17/20 | the same bench | sign-off `mutants` |
@@ -187,9 +186,9 @@ stricter antenna deck and the proofs of the mutant survivors). Global routing
 ends without overflow at both levels. The testbench passes every run at
 `clk_dsp` periods of 6.667, 6.06 and 5.0 ns.
 
-The deep-capture top passes `signoff run` at both grades with the partition
-and base top (`runs/signoff_deep.rst`), and its own checks pass but flat
-timing's split, which `signoff/pending` lists. Its bench passes every run on
+The deep-capture top's second layout passes `signoff run` at both grades, and
+all its own checks pass (`runs/signoff_deep.rst`); its first layout passed
+sign-off with the partition and base top but missed flat timing's split. Its bench passes every run on
 both tops at 6.667, 6.06 and 5.0 ns. Its hand-off builds with `make handoff`
 and passes its views check, and the manifest finds every partition and base
 top file equal to release 2.2's but the trunk report's run-time line.
@@ -201,14 +200,11 @@ it took about one minute in the run before.
 Open:
 
 - Release 3.0 needs `signoff run --release` at all six configurations and a
-  whole `make signoff` from a clean checkout. One from 902a483 gave SIGNOFF
-  PASS at all six configurations, but its own checks had not finished when it
-  was recorded (`runs/signoff_deep.rst`).
-- The deep top's flat timing at 6.06 ns reaches 36 of the partitions' ADC
-  pins up to 0.037 ns past half the period after the partition's mean clock
-  arrival: the top's hold repair pads those feeds by 0.44 ns where the base
-  top's take 0.24 ns, and the flow's budget for the partition pins let it
-  (`runs/signoff_deep.rst`). The fix needs a new layout of the deep top.
+  whole `make signoff` from a clean checkout of the second layout's commit.
+- The deep top's ADC pins keep only 0.031 ns before their half period at
+  6.06 ns in flat timing. The flow ends their budget 0.1 ns early, a margin
+  taken from one layout's readings, and does not read the ports as the flat
+  check does (`runs/deep_layout_2.rst`).
 - The deep top's NCO mutant `phase[7]` survives: the deep top advances the NCO
   every second edge and the bit never reaches the table index, which was
   argued and tried in simulation but not proved (`tb/README.rst`).
@@ -224,7 +220,7 @@ Open:
   within 0.05 ns of 2.370 ns; the base top keeps its layout.
 - Design repair keeps 10% of the kit's slew limit in hand in the partition,
   and 46 partition nets and 80 top nets have data edges over 1.0 ns at the
-  slow corner. The deep top holds 0.75 ns (worst 0.540 ns in sign-off), and
+  slow corner. The deep top holds 0.75 ns (worst 0.569 ns in sign-off), and
   the partition waits for its next layout (design review W7,
   `runs/slew_2_1.rst`). Sign-off reads one base top net at 2.447 ns against
   its limit of 2.507 ns, where our timer reads 1.029 ns: the platform's via
