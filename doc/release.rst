@@ -1,12 +1,13 @@
 Release notes
 =============
 
-Release 3.0, in preparation
----------------------------
+Release 3.0
+-----------
 
-Release 3.0 adds the deep-capture top ``mwanza_iqc_deep`` beside the base top, with eight 512 x 32
-capture RAMs on the unchanged partition. Release 2.2 stays the released design until 3.0 is
-declared.
+Release 3.0 (commit 6352dea) adds the deep-capture top ``mwanza_iqc_deep`` beside the base top,
+with eight 512 x 32 capture RAMs on the unchanged partition. ``signoff run --release`` passed at
+all six configurations, and ``make signoff`` from a clean checkout of the release commit passed
+(``runs/release.rst``).
 
 * The capture depth is a parameter of the shared RTL. The define ``MWANZA_IQC_DEEP`` names the
   deep top, and each top's file list picks its capture RAM wrapper ``iqc_capture_ram``. The base
@@ -24,6 +25,13 @@ declared.
   split that flat timing checks.
 * ``make signoff`` and ``make handoff`` cover both tops, and the hand-off's manifest compares with
   release 2.2's.
+
+Known in this release:
+
+* With this release's testbench the base top's control mutant 101 survives in the 165 MHz sign-off
+  (16 of 20 caught, the bar is 14), where release 2.2's bench caught it at both grades.
+* The deep top's ADC pins are reached 0.031 ns before the end of their half period at 6.06 ns in
+  flat timing, the smallest margin of the split in either top.
 
 Release 2.2
 -----------

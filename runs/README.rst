@@ -88,6 +88,10 @@ signoff_deep          mwanza_iqc_deep  sign-off, PASS, 6.06 ns       +0.273   0 
 deep_layout_2         mwanza_iqc_deep  routed at 6.06 ns, margin     +0.241   0       +0.081  0         0    384,488
 signoff_deep          mwanza_iqc_deep  2nd layout, PASS, 6.667 ns    +0.919   0       +0.072            0    384,488
 signoff_deep          mwanza_iqc_deep  2nd layout, PASS, 6.06 ns     +0.312   0       +0.072            0    384,488
+release               iqc_channel      release 3.0 sign-off, PASS    +0.469   0       +0.073  0         0    399,690
+release               mwanza_iqc       release 3.0 sign-off, PASS    +0.721   0       +0.071  0         0    353,580
+release               mwanza_iqc_deep  release 3.0 sign-off, PASS    +0.919   0       +0.072  0         0    384,488
+release               all three        clean checkout of 6352dea     +0.469   0       +0.071  0         0
 ====================  ===============  ============================  =======  ======  ======  ========  ===  ==========
 
 Figures marked * are synthesis's own estimate of the layout. Placement figures rest on ideal

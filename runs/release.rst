@@ -1,6 +1,86 @@
 Releases
 ========
 
+Release 3.0
+-----------
+
+Release 3.0 is commit 6352dea. It adds the deep-capture top ``mwanza_iqc_deep`` beside the base
+top, on the same partition, and keeps the partition's and the base top's files release 2.1's byte
+for byte (``signoff_deep.rst``, ``deep_layout_2.rst``).
+
+Release sign-off
+~~~~~~~~~~~~~~~~
+
+``signoff run --record`` ran at all six configurations at aa442c0 on the deep top's first layout,
+and again at ``mwanza_iqc_deep`` and ``mwanza_iqc_deep_165`` at ca2135b on its second, whose
+records ``runs/signoff.csv`` holds (``signoff_deep.rst``). ``signoff run --release`` then ran at
+all six configurations, one at a time, partition first, with ``--out build/so31-rel/NAME``, at
+6352dea, with ``signoff/pending`` empty. Every run passed, with every recorded figure within its
+record (23 of 23 at the partition and base top, 24 of 24 at the deep top)::
+
+    SIGNOFF PASS iqc_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS iqc_channel_165: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS mwanza_iqc: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS mwanza_iqc_165: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS mwanza_iqc_deep: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS mwanza_iqc_deep_165: 31 passed; not applicable: frozen, rebuilt, faults
+
+=============================  ============  ============  ============  ============  ============  ============
+figure                         iqc_channel   iqc_channel   mwanza_iqc    mwanza_iqc    mwanza_iqc    mwanza_iqc
+                               6.667 ns      _165, 6.06    6.667 ns      _165, 6.06    _deep, 6.667  _deep_165
+=============================  ============  ============  ============  ============  ============  ============
+power at full load, typ (mW)   32.882        36.174        139.18        153.13        139.65        153.65
+setup slack, slow (ns)         +0.469        +0.097        +0.721        +0.114        +0.919        +0.312
+hold slack, fast (ns)          +0.073        +0.073        +0.071        +0.071        +0.072        +0.072
+shift hold, fast (ns)          +0.073        +0.073        +0.089        +0.089        +0.107        +0.107
+static drop (% of supply)      0.079         0.087         0.264         0.291         0.263         0.290
+mutants, all / control         27/30, 19/20  27/30, 19/20  30/30, 17/20  30/30, 16/20  29/30, 17/20  29/30, 17/20
+=============================  ============  ============  ============  ============  ============  ============
+
+At ``mwanza_iqc_165`` the base top's control mutant 101 survives, as it did in the record runs at
+aa442c0, where release 2.2's bench caught it at both periods. This bench catches it in ``wbswap``
+at 6.667 ns but not at 6.06 ns (``tb/README.rst``). The count stays above the bar of 14 of 20.
+
+CI (``.ci/run``) in a fresh clone of 6352dea with an empty HOME, on 8 threads and alone on the
+machine, passed 26 of 26 steps in 33.0 minutes. The bench line took about 28 minutes; the layout
+line's longest step was the partition ECO (``make ci-eco``, 1184 s), most of it the equivalence
+proof of the patched netlist. CI of 902a483, with the same steps, took 1519 s. This run is over
+the 30 minutes that CI is to stay within.
+
+Clean checkout
+~~~~~~~~~~~~~~
+
+``make signoff`` in a fresh clone of 6352dea with an empty build folder, at 8 threads, passed in
+137.7 minutes, while the release runs above and a CI run shared the machine for part of it. It
+gave SIGNOFF PASS at all six configurations, with the same lines as above but without the record
+check, and the project's scripts passed on both tops: scan shift, reset outputs, trunk, TopMetal2
+spacing, flat timing, the stricter antenna deck, the spares' pin access and the three
+equivalence proofs (partition, base top, deep top) EQUIVALENT, and the mutant proofs with their
+bad case caught::
+
+    top95        PASS      194 s  abc pdr
+    top103       PASS       88 s  abc pdr
+    top107       PASS       12 s  abc pdr
+    partition12  PASS        1 s  abc pdr
+    slot1        FAIL        6 s  abc pdr
+    mutant-proofs-bad: caught, buffer_miter.sv:88.7-88.67 step 36
+
+Its routed DEFs equal the signed-off ones: the partition's ``d57102d0...`` and the base top's
+``4138ab62...`` (release 2.1's, and ``make check-base-digests`` passes there), and the deep top's
+``daa9f25f...``.
+
+Hand-off
+~~~~~~~~
+
+``make handoff HANDOFF_REFERENCE=...`` built release 3.0's views at 6352dea, against release 2.2's
+hand-off as built at its release. Both views checks pass. The
+manifest finds 54 files: 32 equal to release 2.2's byte for byte, 21 new (the deep top's) and one
+that differs, the base top's trunk report, whose only differing line is the workload's run time
+(169 s to build and 97 s for 10 runs against 154 s and 69 s). The report reruns when the bench
+changes, and every figure in it came out equal. Every abstract and timing model that release 2.2
+has keeps its pins, and the deep top's have the base top's pins and directions, with its own
+outline.
+
 Release 2.2
 -----------
 

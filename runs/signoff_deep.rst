@@ -157,8 +157,9 @@ Its own checks, antenna decks and proofs, which follow the sign-off runs, had no
 this record was written, so that ``make signoff`` has no verdict; the deep top's flat timing would
 fail it as above.
 
-Not run
+Release
 -------
 
-``signoff run --release`` at the six configurations was not run on either layout when this record
-was written.
+``signoff run --release`` at the six configurations on the second layout, at 6352dea, and
+``make signoff`` from a clean checkout of that commit passed; they are recorded in
+``release.rst``. No release run was made on the first layout.

@@ -20,13 +20,15 @@ with the floorplan and clocking), [doc/interface.rst](doc/interface.rst)
 block) and [doc/design_review.rst](doc/design_review.rst). The release note is
 [doc/release.rst](doc/release.rst).
 
-## Released design and the deep-capture top
+## Release 3.0
 
-Release 2.2 is the released design. Release 3.0, which adds the deep-capture
-top `mwanza_iqc_deep` beside it, is built, laid out and signed off at its
-configurations with every own check passing, but is not declared yet: its
-`signoff run --release` runs and a whole `make signoff` from a clean checkout
-of its second layout are still to be made. `signoff/pending` lists no item.
+Release 3.0 (commit 6352dea) is the released design. It adds the deep-capture
+top `mwanza_iqc_deep` beside the base top `mwanza_iqc`, on the same partition.
+`signoff run --release` gave SIGNOFF PASS at all six configurations
+(`iqc_channel`, `mwanza_iqc` and `mwanza_iqc_deep`, each at 150 and 165 MHz)
+with `signoff/pending` empty, and `make signoff` from a clean checkout of
+6352dea passed, both tops' own checks and proofs included
+(`runs/release.rst`).
 
 The deep-capture top is a second top on the same, unchanged partition, for
 arrays whose calibration tone reaches the ADCs weaker. Its eight capture RAMs
@@ -41,14 +43,27 @@ are built from one RTL source: the define `MWANZA_IQC_DEEP` names the top
 routed DEF, and every file of the partition, stay release 2.1's byte for byte,
 which CI holds (`make check-base-digests`).
 
+The partition's and the base top's figures therefore stand as release 2.1
+measured them (the table under [Release 2.2](#release-22)), and release 3.0's
+release runs at 6352dea read them again, each within its record
+(`runs/release.rst`):
+
+| figure | `iqc_channel` 150 / 165 MHz | `mwanza_iqc` 150 / 165 MHz | from |
+|---|---|---|---|
+| power at full load | 32.9 / 36.2 mW | 139.2 / 153.1 mW | `signoff run --release`, 6352dea |
+| setup slack | +0.469 / +0.097 ns | +0.721 / +0.114 ns | the same runs |
+| hold slack, func and shift | +0.073 ns | +0.071 and +0.089 ns | the same runs |
+| static IR drop | 0.079 / 0.087% | 0.264 / 0.291% | the same runs |
+| mutants, all and control | 27/30, 19/20 | 30/30 and 17/20 at 150 MHz, 16/20 at 165 MHz | the same runs |
+
 ![Routed deep-capture top: the strip of 129 rows with stacked pairs of 512 x 32 RAMs](runs/mwanza_iqc_deep_routed.png)
 
 The figures below were measured on the deep top's second layout (routed DEF
 daa9f25f, `runs/deep_layout_2.rst`) by `signoff run --record` at commit
-ca2135b with the testbench of that commit (`runs/signoff_deep.rst`), and by the
-project's own checks on the same layout (`make checks
-CHECK_TOP=mwanza_iqc_deep`, the stricter antenna deck, spare access and the
-equivalence proof).
+ca2135b (`runs/signoff_deep.rst`), read again by `signoff run --release` at
+6352dea with the same figures (`runs/release.rst`), and by the project's own
+checks on the same layout (`make checks CHECK_TOP=mwanza_iqc_deep`, the
+stricter antenna deck, spare access and the equivalence proof).
 
 | target | limit | 150 MHz | 165 MHz | from |
 |---|---|---|---|---|
@@ -73,7 +88,7 @@ equivalence proof).
 
 ## Release 2.2
 
-Release 2.2 is a maintenance release of release 2.1 and changes no layout: every
+Release 2.2 (commit 5170292) is a maintenance release of release 2.1 and changes no layout: every
 routed DEF, netlist, SPEF, abstract and timing model of both levels is release
 2.1's byte for byte, so release 2.1's layout and every figure below stand. What
 changed is the testbench, the flow's code and the documents
@@ -174,11 +189,11 @@ Release 1.3 signed off at 150 MHz with setup slack of +0.400 ns (partition) and
 
 ## Status
 
-Closed for release 2.2: `signoff run --release` gives SIGNOFF PASS at all four
-configurations on release 2.1's layout with release 2.2's bench, and every
-power goal is met. The hand-off builds with `make handoff`, passes its views
-check, and its manifest finds every file equal to release 2.1's hand-off.
-The project's own checks pass on it (scan shift through all 24 chains, known
+Closed for release 3.0: `signoff run --release` gives SIGNOFF PASS at all six
+configurations, and every power goal is met; `make signoff` from a clean
+checkout of 6352dea passed in 137.7 minutes on a shared machine
+(`runs/release.rst`). For the base top and the partition, on release 2.1's
+layout, the project's own checks pass (scan shift through all 24 chains, known
 control outputs after reset, the trunk report in both modes at both corners
 and both periods, TopMetal2 spacing, flat timing at 6.667 and 6.06 ns on each
 corner's extraction with both ends of the split, the spares' pin access, the
@@ -186,21 +201,26 @@ stricter antenna deck and the proofs of the mutant survivors). Global routing
 ends without overflow at both levels. The testbench passes every run at
 `clk_dsp` periods of 6.667, 6.06 and 5.0 ns.
 
-The deep-capture top's second layout passes `signoff run` at both grades, and
-all its own checks pass (`runs/signoff_deep.rst`); its first layout passed
-sign-off with the partition and base top but missed flat timing's split. Its bench passes every run on
-both tops at 6.667, 6.06 and 5.0 ns. Its hand-off builds with `make handoff`
-and passes its views check, and the manifest finds every partition and base
-top file equal to release 2.2's but the trunk report's run-time line.
-CI passed 26 of 26 steps in 30 minutes at commit 902a483, with its bench and
-layout steps side by side on 8 threads while a `make signoff` shared the
-machine; one proof that must find a difference took 20 minutes of that, where
-it took about one minute in the run before.
+The deep-capture top's second layout passes `signoff run --release` at both
+grades, and all its own checks pass (`runs/signoff_deep.rst`); its first
+layout passed sign-off but missed flat timing's split. The bench passes every
+run on both tops at 6.667, 6.06 and 5.0 ns. The hand-off builds both tops with
+`make handoff` and passes both views checks, and its manifest finds every
+partition and base top file equal to release 2.2's but the base trunk report's
+run-time line (`runs/release.rst`). CI passed 26 of 26 steps
+in 33 minutes from a fresh clone of 6352dea with an empty HOME, alone on
+this machine; its longest step is the partition ECO's equivalence proof
+(20 minutes). CI of 902a483, with the same steps, took 25 minutes.
 
 Open:
 
-- Release 3.0 needs `signoff run --release` at all six configurations and a
-  whole `make signoff` from a clean checkout of the second layout's commit.
+- CI took 33 minutes in its run at 6352dea, over the 30 minutes that it is to
+  stay within. The partition ECO's equivalence proof takes 20 of them on the
+  layout line while the bench line takes about 28; neither line was split.
+- With this bench the base top's control mutant 101 survives at 165 MHz
+  (16 of 20 control mutants caught, 17 at 150 MHz), where release 2.2's bench
+  caught it at both periods. A better test is not written yet
+  (`tb/README.rst`).
 - The deep top's ADC pins keep only 0.031 ns before their half period at
   6.06 ns in flat timing. The flow ends their budget 0.1 ns early, a margin
   taken from one layout's readings, and does not read the ports as the flat
