@@ -45,7 +45,11 @@ CI (``.ci/run``) in a fresh clone of 6352dea with an empty HOME, on 8 threads an
 machine, passed 26 of 26 steps in 33.0 minutes. The bench line took about 28 minutes; the layout
 line's longest step was the partition ECO (``make ci-eco``, 1184 s), most of it the equivalence
 proof of the patched netlist. CI of 902a483, with the same steps, took 1519 s. This run is over
-the 30 minutes that CI is to stay within.
+the 30 minutes that CI is to stay within, so 7f1547f routes the partition first as a step of its
+own, runs the partition ECO in a line of its own beside the tops' flow, and splits the bench steps
+into two lines. CI of 7f1547f in a fresh clone, alone on the machine, passed 27 of 27 in 23.6
+minutes; the ECO took 1348 s and the flow 716 s, both slower for sharing the machine with four
+lines, and the two bench lines ended before it.
 
 Clean checkout
 ~~~~~~~~~~~~~~

@@ -209,14 +209,12 @@ run on both tops at 6.667, 6.06 and 5.0 ns. The hand-off builds both tops with
 partition and base top file equal to release 2.2's but the base trunk report's
 run-time line (`runs/release.rst`). CI passed 26 of 26 steps
 in 33 minutes from a fresh clone of 6352dea with an empty HOME, alone on
-this machine; its longest step is the partition ECO's equivalence proof
-(20 minutes). CI of 902a483, with the same steps, took 25 minutes.
+this machine, with the partition ECO's equivalence proof (20 minutes) after
+the whole flow. With the partition routed first, its ECO in a line of its own
+and the bench in two lines, CI passed 27 of 27 in 23.6 minutes at 7f1547f.
 
 Open:
 
-- CI took 33 minutes in its run at 6352dea, over the 30 minutes that it is to
-  stay within. The partition ECO's equivalence proof takes 20 of them on the
-  layout line while the bench line takes about 28; neither line was split.
 - With this bench the base top's control mutant 101 survives at 165 MHz
   (16 of 20 control mutants caught, 17 at 150 MHz), where release 2.2's bench
   caught it at both periods. A better test is not written yet
