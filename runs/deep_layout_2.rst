@@ -14,7 +14,7 @@ clock tree stage on.
 Cause
 -----
 
-We read the ADC paths in the flow's own timing of the routed first layout (``flow/finish.tcl``'s
+The ADC paths, read in the flow's own timing of the routed first layout (``flow/finish.tcl``'s
 constraints, its slow extraction):
 
 - In the flow the path from ``adc0_q[11]`` to ``u_channel0/adc_q[11]`` took 0.546 ns from the port
@@ -113,6 +113,6 @@ the partition's mean, keeps 0.069 ns at the fast corner (0.092 ns on the first l
 Not checked
 -----------
 
-The budget's margin rests on one layout's readings. We did not make the flow read the ports the
-way the flat check does, so a later layout of the deep top could again come closer to the split
+The budget's margin rests on one layout's readings. The flow still does not read the ports the way
+the flat check does, so a later layout of the deep top could again come closer to the split
 than the flow shows; the flat check is the judge, and it runs under ``make signoff``.
