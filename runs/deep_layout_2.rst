@@ -28,9 +28,10 @@ constraints, its slow extraction):
   registers, which the deep top balances level with the partitions' mean. In the base top they
   stand 0.34 ns after it, so the base's ports start later against the partitions' hold arcs and
   took one ``dlygate4sd1`` (0.24 ns).
-- After routing the ADC paths kept 0.083 to 0.15 ns of hold slack in every scene, so the padding
-  was larger than the routed layout needs. Hold repair takes care not to break setup, but the
-  budget it saw was the flow's reading, 0.065 ns looser than the flat check's.
+- After routing, the two ADC paths read kept 0.108 to 0.195 ns of hold slack in every scene at the
+  fast corner and 0.257 to 0.281 ns at the slow one, so the padding was larger than the routed
+  layout needs. Hold repair takes care not to break setup, but the budget it saw was the flow's
+  reading, 0.065 ns looser than the flat check's.
 
 A trial that instead read the top's mean no earlier than the partitions' mean less the balance
 tolerance in the early scenes (which hold each partition pin to its mean) left the padding as it
