@@ -10,6 +10,7 @@ read_def $::env(CHECK_DEF)
 write_verilog $::env(CHECK_NETLIST)
 
 if {$::env(CHECK_ESTIMATE) ne ""} {
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    source [file join [file dirname [file normalize [info script]]] .. flow wire_values.tcl]
+    set_wire_values
     estimate_parasitics -placement -spef_file $::env(CHECK_ESTIMATE)
 }

@@ -54,9 +54,6 @@ set repair_max_slew {}
 # partition's mean, less partition_input_margin, in ns, where a level sets one.
 set partition_input_margin 0.0
 
-# Extraction takes the platform's cut resistances unless a level lists the kit's (flow/load.tcl).
-set cut_resistances {}
-
 # The test_mode feed's nets are kept from repair after placement, and its cells only where a level
 # asks for it (flow/legalize.tcl).
 set keep_test_feed_cells 0

@@ -22,6 +22,7 @@ exec python3 flow/scale_rules.py $rc_rules 0.88 $rc_rules_fast
 # written out and read back before any budget or report rests on it. Without that the top's mean
 # clock arrival read 1.79 ns against 2.39 ns extracted.
 proc extract_for_timing {rules spef args} {
+    check_cut_resistances
     extract_parasitics -ext_model_file $rules
     write_spef $spef
     read_spef {*}$args $spef

@@ -241,6 +241,7 @@ write_def $results/final.def
 write_verilog -remove_cells [concat $fill_cells $decap_cells $antenna_cell] $results/final.v
 
 # parasitics of each corner
+check_cut_resistances
 extract_parasitics -ext_model_file $rc_rules
 write_spef $results/final.spef
 extract_parasitics -ext_model_file $rc_rules_slow

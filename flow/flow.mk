@@ -12,7 +12,7 @@ CHANNEL_RTL ?= $(LIB_RTL) $(sort $(wildcard rtl/channel/*.sv))
 TOP_RTL ?= $(CHANNEL_RTL) $(sort $(wildcard rtl/capture_256/*.sv rtl/top/*.sv))
 DEEP_RTL ?= $(CHANNEL_RTL) $(sort $(wildcard rtl/capture_512/*.sv rtl/top/*.sv))
 
-FLOW_COMMON := flow/load.tcl flow/block.tcl flow/tracks.tcl flow/constraints.tcl flow/scale_rules.py $(LAYOUT_HOOKS) flow/block_diodes.tcl \
+FLOW_COMMON := flow/load.tcl flow/wire_values.tcl flow/block.tcl flow/tracks.tcl flow/constraints.tcl flow/scale_rules.py $(LAYOUT_HOOKS) flow/block_diodes.tcl \
 	flow/spares.tcl flow/decap.tcl
 CHANNEL_SETTINGS := $(FLOW_COMMON) flow/iqc_channel/config.tcl constraints/iqc_channel/func.sdc
 TOP_SETTINGS := $(FLOW_COMMON) flow/mwanza_iqc/config.tcl flow/mwanza_iqc/scan_clock.tcl flow/mwanza_iqc/ring_balance.tcl \
@@ -243,7 +243,7 @@ power-groups:
 
 # CI: both levels and the deep-capture top through detailed routing, held to the flow's bar, then
 # each routed netlist proved equal to the RTL
-ci-flow: flow route-deep check-route-bad check-tree-budgets-bad check-tree-budgets-deep-bad check-floorplan-deep-bad
+ci-flow: flow route-deep check-cut-resistances-bad check-route-bad check-tree-budgets-bad check-tree-budgets-deep-bad check-floorplan-deep-bad
 	status=0; \
 	python3 flow/check_route.py iqc_channel $(CHANNEL) || status=1; \
 	python3 flow/check_route.py mwanza_iqc $(TOP) || status=1; \
@@ -265,6 +265,15 @@ equivalence-deep: route-deep
 check-spares-deep: route-deep
 	mkdir -p $(BUILD)/spares
 	$(call check_spares,mwanza_iqc_deep,$(DEEP)/final.odb,$(BUILD)/spares/mwanza_iqc_deep.txt)
+
+# The cut check must stop a stage that times or extracts with the platform's cut resistances.
+.PHONY: check-cut-resistances-bad
+check-cut-resistances-bad:
+	mkdir -p $(BUILD)/tests
+	env LEVEL=iqc_channel RESULTS=$(CHANNEL) $(PNR) flow/wire_values_bad.tcl > $(BUILD)/tests/cut_resistances_bad.log 2>&1 \
+		|| { tail -5 $(BUILD)/tests/cut_resistances_bad.log; exit 1; }
+	grep -q "^refused: cut resistances: the database differs from the technology LEF" $(BUILD)/tests/cut_resistances_bad.log
+	@echo "check-cut-resistances-bad: refused as it must be"
 
 # The route check must refuse a layout with negative slack, a constraint that matches nothing, and
 # overflow in the final global route.

@@ -43,16 +43,7 @@ if {$block_top} {
 }
 
 # wire and cut values
-# The platform's settings give Via1 to TopVia2 a tenth of the kit's resistance (2 ohm a cut on
-# Via1 to Via4 against the technology LEF's 20), which the database keeps and extraction reads. A
-# level whose cut_resistances gives the kit's values, in ohm, takes them back after the platform's.
-proc set_wire_values {} {
-    global platform cut_resistances
-    uplevel #0 [list source $platform/setRC.tcl]
-    foreach {layer ohms} $cut_resistances {
-        set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
-    }
-}
+source flow/wire_values.tcl
 
 # steps that take the layout tool's own commands
 source $::env(LAYOUT_HOOKS)

@@ -5,12 +5,6 @@ source flow/mwanza_iqc/config.tcl
 # capture RAMs
 set ram_master RM_IHPSG13_1P_512x32_c2_bm_bist
 
-# wire values
-# Every cut takes the kit's resistance, in ohm, over the platform's tenth of it. With the platform's,
-# a 1.3 mm net of the base top read a 1.029 ns edge where sign-off, which extracts with the kit's,
-# read 2.447 ns.
-set cut_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
-
 # floorplan
 # A stacked pair of 512 x 32 RAMs is 382.68 um tall. The RAM origins snap to rows, so the band over
 # the pair, which no pin faces, takes what is left: at 5.22 um, a little more than the RAM's halo,
