@@ -167,6 +167,15 @@ proc take_out_root_cell {name} {
     odb::dbNet_destroy $output_net
 }
 
+# The mean that a level's budgets count from: its registers', or a block top's whole block's
+proc budget_mean_arrival {scene} {
+    global mean_arrival_of
+    if {$mean_arrival_of eq "block"} {
+        return [lindex [block_mean_arrival $scene] 0]
+    }
+    return [mean_clock_arrival clk_dsp $scene]
+}
+
 # root delay
 # A tree of smaller cells arrives earlier than the one that the level's budgets were set on. Cells go
 # in at the root, one at a time and the longest first, while they bring the mean clock arrival nearer
@@ -176,7 +185,7 @@ proc take_out_root_cell {name} {
 proc hold_mean_arrival {reference cells tolerance} {
     global corners
     set scene [lindex $corners 0]
-    set mean [mean_clock_arrival clk_dsp $scene]
+    set mean [budget_mean_arrival $scene]
     if {abs($reference - $mean) <= $tolerance} {
         puts [format "root delay: kept, mean clock arrival %.3f against %.3f" $mean $reference]
         return
@@ -187,7 +196,7 @@ proc hold_mean_arrival {reference cells tolerance} {
         take_out_root_cell [get_full_name $inst]
     }
     set root_net [get_nets -of_objects [get_ports clk_dsp]]
-    set mean [mean_clock_arrival clk_dsp $scene]
+    set mean [budget_mean_arrival $scene]
     if {$mean <= 0} { error "root delay: clk_dsp has no propagated arrival at its registers" }
     set added {}
     set kept {}
@@ -196,11 +205,11 @@ proc hold_mean_arrival {reference cells tolerance} {
             if {[llength $added] >= 8} { error "root delay: eight cells leave the mean clock arrival at $mean against $reference" }
             set inst [insert_buffer -net $root_net -buffer_cell $cell -buffer_name clk_root_delay]
             set before $mean
-            set mean [mean_clock_arrival clk_dsp $scene]
+            set mean [budget_mean_arrival $scene]
             if {$mean <= $before} { error "root delay: a $cell at the root left the mean clock arrival at $mean" }
             if {$reference - $mean < -$tolerance} {
                 take_out_root_cell [get_full_name $inst]
-                set mean [mean_clock_arrival clk_dsp $scene]
+                set mean [budget_mean_arrival $scene]
                 break
             }
             lappend added $cell

@@ -63,6 +63,11 @@ set partition_balance_rounds 4
 # that layout, on the placement's estimate and on the global routes.
 set mean_arrival_reference {4_1_cts 2.367 5_1_grt 2.352 6_1_final 2.370}
 
+# The balanced tree's absolute arrival moves by 0.1 ns from one build to the next, so the root takes
+# delay cells until the block mean is within 0.02 ns of the reference, as on the partition.
+set tree_root_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
+set tree_root_delay_tolerance 0.02
+
 # RAM clocks
 # A capture RAM read takes two cycles here, so the RAM clocks get no planned lead over their output
 # registers, and the paths into the RAMs keep the period less the tree's skew. Routed, the RAM clocks
