@@ -68,12 +68,15 @@ Each component has its own 32-bit accumulator ``acc``, cleared by reset. With
   clamp acts only when k was lowered while the accumulator held a large value)
 * ``d = x - mean``, an 18-bit result
 * ``u = sat16(d)`` is the stage's output
-* ``acc <= acc + d``, only for samples whose input valid bit is 1
+* ``acc <= acc + x - (acc >>> k)``, with the mean taken before the clamp,
+  only for samples whose input valid bit is 1
 
 With ``cfg_dc_enable`` at 0 the output is ``x``, and ``acc`` is held at 0.
 The DC fields of CH_CTRL are meant to be written while the channel is
 disabled. A change while it is enabled takes effect within 4 samples, and
-outputs computed across the change are not defined.
+outputs computed across the change are not defined. The partition takes the
+DC fields on its own clock, so a change made and undone while its gate is
+closed has no effect.
 The time constant is ``2**k`` samples. We expect k of 8 to 14 in use. The
 accumulator cannot overflow, because ``|acc|`` stays below ``2**(15+k)``.
 
@@ -223,17 +226,19 @@ Enable and disable
 ~~~~~~~~~~~~~~~~~~
 
 On disable (``cfg_enable`` falls), samples take input valid 0 from the next
-edge, so no later output is valid. The top closes the channel's regional gate
+edge, so no later output is valid. ``cfg_enable`` falls on the edge after the
+CH_CTRL write, so for a write taken at edge E the sample taken at E+2 is the
+first with input valid 0. The top closes the channel's regional gate
 20 edges after ``cfg_enable`` falls, once the pipeline has drained, and keeps the egress running
 until every channel's output is invalid. The DC accumulators and all sets keep
 their contents while the clock is stopped.
 
 On enable the top opens the channel's gate first and raises ``cfg_enable`` once
-the gate is open: two cycles after the CH_CTRL write when the gate was closed,
-and one cycle after it when the gate was already open (for a coefficient
-request, say). The partition reloads the current band, and outputs become valid
-as `Output valid`_ says: the first valid output is sample n0+N+2, where n0 is
-the enable reload's swap sample.
+the gate is open: three cycles after the CH_CTRL write when the gate was
+closed, and two cycles after it when the gate was already open (for a
+coefficient request, say). The partition reloads the current band, and
+outputs become valid as `Output valid`_ says: the first valid output is
+sample n0+N+2, where n0 is the enable reload's swap sample.
 
 Write buffer and commit
 ~~~~~~~~~~~~~~~~~~~~~~~
