@@ -150,6 +150,8 @@ reload, commit and read on one coefficient RAM  reload first, then commit, then 
 LMS and ring requests to one partition          one open request at a time; writes before
                                                 reads, the LMS before the ring
 band write during a reload                      the reload restarts with the latest band
+                                                if it would swap at E+3 or later; otherwise
+                                                it swaps, and the new band follows at E+7
 band write during a commit                      the reload starts at once, ahead of the
                                                 commit's RAM writes, and swaps at E+7
 word 3 to the active band                       a reload when the commit ends; the new set

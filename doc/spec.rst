@@ -197,30 +197,52 @@ takes on the swap edge and every later one. A reload starts on any of these:
 * a rising ``cfg_enable``;
 * the end of a commit of the write buffer to the band on ``band_sel``.
 
-A start before the swap edge of a reload restarts it with the latest
-``band_sel``, and a start at the swap edge begins a new reload after it. An
-enable reload that no other start meets swaps at sample m+8, where m is the first sample taken with the
-channel enabled, so ``out_valid`` first rises N+26 cycles after
-``cfg_enable`` (28 cycles for N of 2). If the top
-writes the BAND register at edge E, ``band_sel`` changes after edge E+1, the
-RAM takes the first address at E+2 and the others at E+3 to E+5, each word is
-registered at the RAM's pins one edge later, and the swap is edge E+7. The
-first sample that uses the new set is therefore the one taken at edge E+7.
+An enable reload that no other start meets swaps at sample m+8, where m is the
+first sample taken with the channel enabled, so ``out_valid`` first rises N+26
+cycles after ``cfg_enable`` (28 cycles for N of 2). If the top writes the BAND
+register at edge E, ``band_sel`` changes after edge E+1, the RAM takes the
+first address at E+2 and the others at E+3 to E+5, each word is registered at
+the RAM's pins one edge later, and the swap is edge E+7. The first sample that
+uses the new set is therefore the one taken at edge E+7.
+
+A start two or more edges before the swap edge of a reload restarts it with the
+latest ``band_sel``, and a later start begins a new reload after the swap. A
+BAND write at E starts at E+1, a rising ``cfg_enable`` at m+1, and a commit at
+the edge where the RAM takes its last word.
 
 The band change time is the count of ``clk_dsp`` edges from E to the edge that
-takes the first sample with the new set, so it is 7 for every BAND write
-against the limit of 8. The testbench places E from the ring ports: the ring
-node raises its request on the ``clk_ring`` edge after the one that takes the
-frame's last byte, the ``clk_dsp`` side takes the request on its third edge
-after that ring edge, and the BAND register takes the new value on the fourth,
-which is E. A synchronizer that resolves late moves E later and never earlier,
-so a count from this E is an upper bound.
+takes the first sample with the new set, so it is 7 for every BAND write that
+does not wait, against the limit of 8. The testbench places E from the ring
+ports: the ring node raises its request on the ``clk_ring`` edge after the one
+that takes the frame's last byte, the ``clk_dsp`` side takes the request on its
+third edge after that ring edge, and the BAND register takes the new value on
+the fourth, which is E. A request that follows another is raised once the ring
+node sees the previous acknowledge low, and E counts from the ``clk_ring`` edge
+that raises it. A synchronizer that resolves late moves E later and never
+earlier, so a count from this E is an upper bound.
 
-If all three sets are in use (two swaps within
-the 12 cycles that a sample takes from the input register to the FIR) the
-reload waits until one is free. Which free set a reload takes does not show
-at the ports. Band writes cross from the 25 MHz ring, so
-they are at least 24 cycles apart and the wait does not happen in operation.
+If all three sets are in use (two swaps within the 12 samples that the
+partition takes while a sample passes from its input register to the FIR),
+the reload waits until one is free. The partition takes no samples while the
+channel's gate is closed, so the count stops then. Which free set a reload
+takes does not show at the ports.
+
+A BAND write taken at E waits when the channel's last two swaps before edge
+E+3 both came on edge E-8 or later. It then swaps 18 edges after the earlier
+of them, so its band change is at most 14. Register writes come at least 7
+edges and more than 440 ns apart, because the ring carries a response and the
+next request between them. Of three band writes to a channel, the third
+therefore waits when it is taken at most 15 edges after the first, which needs
+a ``clk_dsp`` period over 110 ns, and its band change is then at most 11. At
+either rated period no BAND write waits.
+
+A coefficient request to a disabled channel opens its gate only while the
+request is open. A reload that a commit starts then stops half done when the
+gate closes, and the samples taken while the gate was open keep naming the
+sets that were current then. An enable reload after such requests can
+therefore wait for a free set, which delays the first valid output by at most
+7 cycles, or by at most 5 if no BAND write to the channel was taken since its
+disable.
 
 Enable and disable
 ~~~~~~~~~~~~~~~~~~
@@ -273,7 +295,7 @@ read                        10 cycles: a reload (4) and the read with its regist
 
 A request to a disabled channel first opens its gate, which adds 3 cycles. A
 band write during the wait restarts the reload and adds 7 cycles each time,
-and band writes are at least 24 cycles apart.
+and band writes are at least 7 cycles apart.
 
 Top
 ---
