@@ -106,10 +106,11 @@ address             name          type  reset  fields
 0x0001              TAPS          RO    N      ``IMAGE_TAPS``
 0x0010 + 0x10*C     CH_CTRL       RW    0x00   [0] enable, [1] dc_enable, [7:4] dc_shift
 0x0011 + 0x10*C     CH_BAND       RW    0x00   [5:0] band; every write starts a reload
-0x0012 + 0x10*C     CH_STATUS     RO    0x00   [0] output valid now
+0x0012 + 0x10*C     CH_STATUS     RO    0x00   [0] ``bfC_valid``
 0x0080 .. 0x0087    COEF_DATA     RW    0x00   the 64-bit word, byte 0x0080 is bits 7:0
 0x0088              COEF_ADDR     RW    0x00   band * 4 + word
-0x0089              COEF_CMD      WO    --     [1:0] channel, [4] 1 write / 0 read
+0x0089              COEF_CMD      WO    --     [1:0] channel, [4] 1 write / 0 read,
+                                               reads 0x00
 0x00A0              CAL_CTRL      RW    0x00   [3:0] channel mask, [7] start (reads 0,
                                                ignored while a run is busy)
 0x00A1              CAL_STATUS    RO    0x00   [0] busy, [1] done, [2] aborted,
@@ -170,7 +171,8 @@ coefficient write to another band before        the stored words of the first ba
 word 3                                          dropped
 CAL_CTRL start while a run is busy              ignored
 ring read of CAP_DATA while a run is busy       refused with BUSY
-request while the ``clk_dsp`` side is in reset  NOT_READY
+request, of any code or address, while the      NOT_READY
+``clk_dsp`` side is in reset
 any frame while the node owes a response        dropped
 coefficient request to a disabled channel       its gate opens; the access is then served
 disable while a coefficient request is open     the request completes

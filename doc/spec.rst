@@ -312,8 +312,9 @@ Calibration run
 
 A run is started by writing CAL_CTRL with ``start`` set and a non-zero channel
 mask while no run is busy. The start clears ``done``, ``aborted`` and the
-skipped bits, and latches TONE_INC and LMS_SHIFT for the run. The run goes
-through these steps:
+skipped bits, and latches the channel mask, TONE_INC and LMS_SHIFT for the
+run. A start with a zero mask is ignored and changes no status bit. The run
+goes through these steps:
 
 1. ``tone_req`` rises. The run waits for ``tone_ack`` high and then for a
    cycle in which ``tone_sync`` and ``tone_ack`` are both high.
@@ -325,11 +326,14 @@ through these steps:
    the direct term, ``20 + D`` cycles later. Both take 256 words. A channel
    disabled during the capture stops its ADC input register once its gate
    closes, so its later raw words repeat that register with ``raw_valid`` 0.
+   Only the masked channels' capture RAMs are written, and the others keep
+   their contents. After T the run ignores ``tone_ack`` and ``tone_sync``.
 3. ``tone_req`` falls after the last corrected word is written, on the edge
    that ends cycle T + 276 + D, one cycle after the beamformer port carried
    the last corrected output (cycle T + 275 + D).
 4. A masked channel whose 256 corrected words were not all valid is skipped:
-   its bit in CAL_STATUS is set and nothing is written for it.
+   its bit in CAL_STATUS is set at the end of the run, with ``done``, and
+   nothing is written for it.
 5. For each masked channel that is not skipped, in channel order, the
    correlator runs over its corrected capture, and then the LMS reads its
    latched band's set, updates the centre image tap ``b_D`` and writes the
@@ -339,9 +343,15 @@ through these steps:
 
 A write that a masked channel's BAND register takes on edge T or on any later
 edge before W, the edge where the LMS raises its first write request, aborts
-the run: only ``aborted`` is set, nothing is written and ``tone_req`` falls. A
+the run: ``aborted`` is set, with the skipped bits when the capture had
+already ended, nothing is written and ``tone_req`` falls. An abort during the
+capture stops it, and later words keep their old contents. An abort cancels a
+correlation in progress, so CORR keeps only the results completed before it. A
 band write taken on edge W or later lets the run finish into the latched band,
-and so does one taken on edge T - 1, whose band the run latches. From capture start to the end of the run, the ring's
+and so does one taken on edge T - 1, whose band the run latches. If every
+masked channel is skipped, the run ends on the edge after ``tone_req`` falls,
+and that edge takes the place of W. CAL_STATUS then shows ``done`` one edge
+later. From capture start to the end of the run, the ring's
 coefficient writes to a masked channel are refused with status BUSY, which
 keeps ring and LMS words out of each other's sets and out of the shared write
 buffer. Words that the ring stored in a masked channel's buffer before capture
@@ -436,12 +446,15 @@ Bytes 2 and 3 are the register address (high byte first) and byte 4 is the
 data, which a read request carries but the node ignores. Codes 0x8 to 0xB are responses, and every other code is a request. The
 node forwards every byte of a frame that is not for it one cycle later: a
 response unchanged, and a request with its hop count decremented. A request
-with hop count 0 and a code other than read or write is answered ERROR. A request with hop count 0
+with hop count 0 and a code other than read or write is answered ERROR, or
+NOT_READY while the ``clk_dsp`` side is in reset. A request with hop count 0
 is for this node: it is consumed, performed once, and answered with a response
 frame (hop count 0, the address echoed, and the read data or the written data)
 on four consecutive cycles. A response other than OK carries data 0. The ring
 master keeps at most one frame on the ring, and every frame that reaches the
-node while it still owes a response is dropped. Ring timing is checked at the ports against 16 ns budgets.
+node while it still owes a response is dropped. A frame whose first byte
+arrives by the edge that sends the response's last byte is dropped whole.
+Ring timing is checked at the ports against 16 ns budgets.
 
 The crossing into ``clk_dsp`` is a four-phase request and acknowledge. The held
 fields (code, address, write data, read data and status) have no reset, and
@@ -550,7 +563,11 @@ reset           minimum     what it does alone
                 clk_dsp)    their reset values. RAM contents stay. The ring
                             node answers every request with NOT_READY until
                             the ``clk_dsp`` side is out of reset, and a
-                            request it had taken completes at most once.
+                            request it had taken completes at most once. It
+                            is answered OK only if it was performed, and
+                            NOT_READY if it was not. A coefficient write
+                            answered NOT_READY may have written some or all
+                            of its words, so it is sent again.
 ``rst_ring_n``  160 ns      The ring side clears: ``ring_out_valid`` is 0, a
                 (4 cycles   partly received frame is dropped and no response
                 of          is owed. A request that the ``clk_dsp`` side had
@@ -563,9 +580,10 @@ first byte arrives at the third ``clk_ring`` edge after ``rst_ring_n`` rises,
 and the ``clk_dsp`` side leaves reset at the third ``clk_dsp`` edge after
 ``rst_dsp_n`` rises. The ring side sees that release through its own two-flop
 synchronizer, so a request whose first byte arrives at the fourth ``clk_ring``
-edge after that ``clk_dsp`` edge, or later, is served. The minimum lengths cover the synchronizers, the opening
-of the channel gates, the two-flop clear of the RAM controls and the return of
-the crossing's request to 0 on both sides.
+edge after that ``clk_dsp`` edge, or later, is served. An earlier request is
+served or answered NOT_READY without effect. The minimum lengths cover the
+synchronizers, the opening of the channel gates, the two-flop clear of the RAM
+controls and the return of the crossing's request to 0 on both sides.
 
 Modes
 ~~~~~
@@ -930,8 +948,8 @@ The abort window for band writes is the base's, from edge T up to the edge
 before W, the LMS's first write request, which is edge T + 1580 + D above. A
 write that a masked channel's BAND register takes in that window aborts the
 run, and one taken on edge W or later lets the run finish into the latched
-band. If every masked channel is skipped, no write request is raised
-and the window stays open to the end of the run. As in the base, ring
+band. If every masked channel is skipped, no write request is raised, and
+the edge after ``tone_req`` falls takes the place of W. As in the base, ring
 coefficient writes to a masked channel are refused with BUSY from capture
 start to the end of the run, and so are ring reads of CAP_DATA while a run is
 busy, so ring reads never meet the correlator's stream.
