@@ -350,8 +350,7 @@ correlation in progress, so CORR keeps only the results completed before it. A
 band write taken on edge W or later lets the run finish into the latched band,
 and so does one taken on edge T - 1, whose band the run latches. If every
 masked channel is skipped, the run ends on the edge after ``tone_req`` falls,
-and that edge takes the place of W. CAL_STATUS then shows ``done`` one edge
-later. From capture start to the end of the run, the ring's
+and that edge takes the place of W. From capture start to the end of the run, the ring's
 coefficient writes to a masked channel are refused with status BUSY, which
 keeps ring and LMS words out of each other's sets and out of the shared write
 buffer. Words that the ring stored in a masked channel's buffer before capture
