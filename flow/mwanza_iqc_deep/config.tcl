@@ -39,9 +39,10 @@ set keep_test_feed_cells 1
 # the partitions' means 0.03 ns later. The top's registers stand level with the partitions' here,
 # not 0.3 ns after them as in the base, so the ports' reference comes early against the partitions'
 # hold arcs, and hold repair padded the ADC feeds by 0.44 ns, up to the budget and 0.037 ns past
-# the half period in flat timing. The budget ends 0.1 ns before the half period, which bounds that
-# padding.
-set partition_input_margin 0.1
+# the half period in flat timing. The budget ends 0.2 ns before the half period, which bounds that
+# padding. With 0.1 ns, the layout on the kit's cut resistances put channel 3's ADC pins 0.037 ns
+# past the half period in flat timing at 6.06 ns.
+set partition_input_margin 0.2
 
 # Design repair holds 0.6 ns on every pin, under the SDC's 0.75 ns, since the top's edges grew by up
 # to 60% from the placement's estimate to extraction in release 2.1.
