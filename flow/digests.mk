@@ -1,9 +1,9 @@
-# Release 2.1's partition and base top stand in every later release, byte for byte. The digests
-# were written from release 2.1's build by
-#   sha256sum FILES > flow/release_2_1.sha256
+# Release 3.1's partition and base top stand in every later release that keeps their layout, byte
+# for byte. The digests were written from release 3.1's build by
+#   sha256sum FILES > flow/release_3_1.sha256
 # run in the build folder, with the comment line added by hand.
 
-BASE_DIGESTS := flow/release_2_1.sha256
+BASE_DIGESTS := flow/release_3_1.sha256
 
 .PHONY: check-base-digests check-base-digests-bad
 
