@@ -1,13 +1,13 @@
 # Hand-off of the partition and both tops for chip integration, in build/handoff
 #
-# Release 3.0 holds the base top and the deep-capture top over the same partition. Every level is
+# Release 3.1 holds the base top and the deep-capture top over the same partition. Every level is
 # laid out at clk_dsp 6.06 ns and signed off at 6.667 ns as well. The timing models are written at
 # the layout's period, and the functional constraints are resolved at both.
-# The manifest compares every file with release 2.2's hand-off, and lists the deep-capture top's
-# files as new. The reference is built from release 2.2's own commit, in a folder of its own, unless
-# HANDOFF_REFERENCE names a hand-off of it that is already built.
+# The manifest compares every file with release 3.0's hand-off. The reference is built from release
+# 3.0's own commit, in a folder of its own, unless HANDOFF_REFERENCE names a hand-off of it that is
+# already built.
 
-RELEASE := 3.0
+RELEASE := 3.1
 HANDOFF_CORNERS := slow typ fast
 HANDOFF ?= $(BUILD)/handoff
 
@@ -15,8 +15,8 @@ HANDOFF ?= $(BUILD)/handoff
 PERIOD_165 := 6.06
 PERIOD_150 := 6.667
 
-REFERENCE_RELEASE := 2.2
-REFERENCE_COMMIT := 5170292
+REFERENCE_RELEASE := 3.0
+REFERENCE_COMMIT := 6352dea
 REFERENCE_BUILD := $(BUILD)/release-$(REFERENCE_RELEASE)
 HANDOFF_REFERENCE ?= $(REFERENCE_BUILD)/build/handoff-$(REFERENCE_RELEASE)
 
@@ -117,17 +117,19 @@ cp $(BUILD)/$(1)/views/$(1)_func.sdc $(HANDOFF)/$(1)/func_165_resolved.sdc
 cp $(BUILD)/$(1)/views/$(1)_shift.sdc $(HANDOFF)/$(1)/shift_resolved.sdc
 endef
 
-# release 2.2's hand-off, from its own commit
-# Release 2.2's make reads the period from its own default, so no variable given to this make
-# reaches it. Its hand-off builds release 2.1's in turn, its manifest's reference, inside the same
-# folder, and that one the releases before it, back to 1.3.
+# release 3.0's hand-off, from its own commit
+# Release 3.0's make reads the period from its own default, so no variable given to this make
+# reaches it. Its hand-off builds release 2.2's in turn, its manifest's reference, inside the same
+# folder, and that one the releases before it, back to 1.3. Each of those takes its sources with
+# git archive from inside an archive that has no repository, so GIT_DIR names this one.
 $(HANDOFF_REFERENCE)/SHA256SUMS: MAKEOVERRIDES :=
 $(HANDOFF_REFERENCE)/SHA256SUMS:
 	rm -rf $(REFERENCE_BUILD)
 	mkdir -p $(REFERENCE_BUILD)/source $(REFERENCE_BUILD)/build
 	git archive $(REFERENCE_COMMIT) | tar -x -C $(REFERENCE_BUILD)/source
 	ln -s ../build $(REFERENCE_BUILD)/source/build
-	env -u CLK_DSP_PERIOD $(MAKE) -C $(REFERENCE_BUILD)/source --no-print-directory handoff \
+	env -u CLK_DSP_PERIOD GIT_DIR=$$(git rev-parse --path-format=absolute --git-common-dir) \
+		$(MAKE) -C $(REFERENCE_BUILD)/source --no-print-directory handoff \
 		HANDOFF=build/handoff-$(REFERENCE_RELEASE) THREADS=$(THREADS)
 
 handoff-reference: $(HANDOFF_REFERENCE)/SHA256SUMS
@@ -153,4 +155,4 @@ handoff: handoff-period gds-channel views gds-top views-top gds-deep views-deep 
 	set -o pipefail; $(MAKE) -s --no-print-directory checks-views CHECK_TOP=mwanza_iqc_deep \
 		| tee $(HANDOFF)/mwanza_iqc_deep/views_check.txt
 	python3 flow/handoff_manifest.py $(HANDOFF) --release $(RELEASE) --model-period $(CLK_DSP_PERIOD) \
-		--reference $(REFERENCE_RELEASE) $(HANDOFF_REFERENCE) --new-level mwanza_iqc_deep mwanza_iqc
+		--reference $(REFERENCE_RELEASE) $(HANDOFF_REFERENCE)
