@@ -92,6 +92,16 @@ release               iqc_channel      release 3.0 sign-off, PASS    +0.469   0 
 release               mwanza_iqc       release 3.0 sign-off, PASS    +0.721   0       +0.071  0         0    353,580
 release               mwanza_iqc_deep  release 3.0 sign-off, PASS    +0.919   0       +0.072  0         0    384,488
 release               all three        clean checkout of 6352dea     +0.469   0       +0.071  0         0
+kit_cuts              iqc_channel      routed, kit's cuts            +0.058   0       +0.086  0         0
+kit_cuts              mwanza_iqc       routed, kit's cuts            +0.111   0       +0.078  0         0
+kit_cuts              mwanza_iqc_deep  routed, margin 0.1            +0.141   0       +0.080  0         0
+kit_cuts              mwanza_iqc_deep  routed, margin 0.2            +0.207   0       +0.085  0         0
+kit_cuts              iqc_channel      sign-off, PASS, 6.667 ns      +0.719   0       +0.084            0    400,694
+kit_cuts              iqc_channel      sign-off, PASS, 6.06 ns       +0.127   0       +0.084            0    400,694
+kit_cuts              mwanza_iqc       sign-off, PASS, 6.667 ns      +0.820   0       +0.074            0    355,641
+kit_cuts              mwanza_iqc       sign-off, PASS, 6.06 ns       +0.213   0       +0.074            0    355,641
+kit_cuts              mwanza_iqc_deep  sign-off, PASS, 6.667 ns      +0.884   0       +0.078            0    378,662
+kit_cuts              mwanza_iqc_deep  sign-off, PASS, 6.06 ns       +0.277   0       +0.078            0    378,662
 ====================  ===============  ============================  =======  ======  ======  ========  ===  ==========
 
 Figures marked * are synthesis's own estimate of the layout. Placement figures rest on ideal
@@ -135,6 +145,10 @@ and sign-off's timing and layout checks at both grades, which pass but for power
 ``deep_layout_2.rst`` holds the deep-capture top's second routed layout, with the flow's budget at
 the partitions' pins ended 0.1 ns before the half period, why hold repair had padded the ADC feeds
 past the split, and the flat check that now passes.
+
+``kit_cuts.rst`` holds the layouts of all three levels built with the technology LEF's cut
+resistances at every stage, the two failures of the deep top that followed and their fixes, and
+the sign-off records, slews, flat timing and trunk figures before and after.
 
 ``signoff_deep.rst`` holds the sign-off of the deep-capture top at 150 and 165 MHz: of the second
 layout by itself, and of the first with the partition and base top, the two faults of the design
