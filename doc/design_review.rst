@@ -391,9 +391,10 @@ layout, so the findings that need one are planned for the next layout change and
        from 2.233 to 2.397 ns at the slow corner in func), and with it the origin of every port
        budget, while the partitions' own mean stayed within its window.
      - medium
-     - None in release 2.2, whose layout stays. The next layout change balances the strip against
-       the partitions' mean, which their views stage already writes, and holds the block's mean in
-       a stated window. Listed as open in ``doc/integration.rst`` and the README.
+     - None for the base top. Release 3.1 lays the base top out again only to extract with the
+       kit's cut resistances and keeps its tree settings. The deep top balances its strip against
+       the partitions' mean and holds the block's mean in a stated window. Listed as open in the
+       README.
      - none yet; the trunk report of record gives the means (``runs/trunk_report.txt``)
    * - W2
      - Flat timing reads +0.007 ns of shift hold at the fast corner from ``scan_in[16]`` into a
@@ -444,8 +445,9 @@ layout, so the findings that need one are planned for the next layout change and
        through an inv_1 that drives 176 fF with a 1.107 ns edge, and 46 of its nets and 80 of the
        top's are over 1.0 ns at the slow corner.
      - medium
-     - None in release 2.2. The specification sets 0.75 ns of data slew at the slow corner for
-       design repair at both levels in the next layout change, and the README lists it as open.
+     - None at the partition and the base top, whose layouts in release 3.1 keep their repair
+       settings. The specification sets 0.75 ns of data slew at the slow corner for design repair,
+       which the deep top holds, and the README lists it as open.
      - ``make slew-report`` (``runs/slew_2_1.rst``)
    * - W8
      - With ``clk_dsp`` stopped through a whole ring reset, the ``clk_dsp`` side never samples
@@ -499,8 +501,8 @@ behavioural model and against the built base.
      - medium
      - The depth is a parameter for widths and counts only. Each top takes its capture RAM
        wrapper by its file list, one module ``iqc_capture_ram`` with the instance ``u_macro``.
-     - ``make check-base-digests`` in CI, which compares the partition's netlists, DEF, SPEFs
-       and views and the base top's netlists and DEF with release 2.1's digests and is seen to
+     - ``make check-base-digests`` in CI, which holds the base top's synthesized netlist to its
+       digest, unchanged since release 2.1, and the routed files to release 3.1's, and is seen to
        refuse a DEF one byte longer. It passes with the deep top in place.
    * - D3
      - The RAM origins snap to rows. With the base's setting of 7.56 um for the band over the
@@ -521,10 +523,11 @@ behavioural model and against the built base.
      - The deep top's functional SDC sets 0.75 ns with ``set_max_transition``, so sign-off's
        electrical check holds it on sign-off's own extraction. The slew report gives both
        readings, and the cause of a difference is found.
-     - sign-off's electrical check on the deep top at both grades (worst pin 0.569 ns on the
-       layout of ``runs/deep_layout_2.rst``), and ``make slew-report-deep``. The two causes of a
+     - sign-off's electrical check on the deep top at both grades (worst pin 0.564 ns on the
+       layout of ``runs/kit_cuts.rst``), and ``make slew-report-deep``. The two causes of a
        difference, the platform's via resistance and nets held by case analysis, are in
-       ``runs/deep_layout_1.rst``.
+       ``runs/deep_layout_1.rst``. Every level now extracts with the kit's cut resistances
+       (``runs/kit_cuts.rst``).
    * - D5
      - The RAMs were taken to stand in R0 or MX only, but the kit's LEF declares ``SYMMETRY X Y
        R90``. Pairs rotated side by side could need about 113 to 116 strip rows (4.71 to
@@ -544,6 +547,6 @@ stream), full-load and idle power (the capture gate stays shut at full load), ab
 insertion and 1.75 ns of gate enable slack with the partitions 143.64 um further from the root, and
 CI time near 29 minutes with the deep top added.
 
-The deep top's layout is new, so it also takes the fixes of W1 and W7 that the base's layout waits
-for. Its strip is balanced against the partitions' mean clock arrival, with the block mean held in a
-window of 0.05 ns, and design repair in its strip holds 0.75 ns of data slew at the slow corner.
+The deep top also takes the fixes of W1 and W7, which the base top and the partition do not. Its
+strip is balanced against the partitions' mean clock arrival, with the block mean held in a window
+of 0.05 ns, and design repair in its strip holds 0.75 ns of data slew at the slow corner.

@@ -272,6 +272,41 @@ checks. Capture (``test_mode`` high, ``scan_en`` low) is not a timed mode, and
 the ring crossing's paths between the trees are live in it, so patterns should
 mask those registers in capture.
 
+Release 3.1
+-----------
+
+Release 3.1 builds the partition and both tops again from release 3.0's netlists, and every level
+now extracts with the kit's cut resistances, where release 3.0's partition and base top had a
+tenth of them. The function, the pins and their order, the outlines, the supply straps, the
+abstracts' pins and shapes and every port's cycles are release 3.0's, and the hand-off's manifest
+fails if a pin or shape of an abstract differs. The GDS, the databases, the netlists, the
+parasitics and the timing models are new, so the chip's clock tree should be balanced again
+against release 3.1's models, and the scan inputs' hold after ``clk_scan`` taken from its fast
+model. The routing inside is new as well, so the pins' antenna figures change and the chip's
+antenna check should read release 3.1's abstracts.
+
+===================================  ============  ============  ============  ============
+figure                               partition,    partition,    block,        block,
+                                     150 MHz       165 MHz       150 MHz       165 MHz
+===================================  ============  ============  ============  ============
+power at full load (mW)              33.0          36.4          139.2         153.2
+setup slack, slow corner (ns)        +0.719        +0.127        +0.820        +0.213
+hold slack, fast corner (ns)         +0.084        +0.084        +0.074        +0.074
+static drop (%)                      0.086         0.095         0.264         0.291
+===================================  ============  ============  ============  ============
+
+The block's hold slack in shift is +0.100 ns in its sign-off, and +0.099 ns in flat timing. Flat
+timing of the base top gives +0.665 ns of setup at 6.667 ns and +0.058 ns at 6.06 ns, and every
+partition pin is reached at least 0.082 ns before its half period. The trunk report
+(``runs/trunk_report.txt``) gives a largest insertion of 3.910 ns (``clk_scan`` in shift at the
+slow corner) and 2.935 ns for ``clk_dsp`` in func, 0.261 ns of skew in each partition and
+0.621 ns across the block, and an idle ratio of 2.1% at the typical corner at both grades. The
+block's slow model gives ``clk_dsp`` a minimum period of 6.002 ns, within the 6.06 ns of the
+faster grade, and so does the deep top's.
+
+The deep top's own figures at both grades are in the README. Its block mean, held within 0.05 ns
+of 2.370 ns, reads 2.410 ns in the trunk report.
+
 Deep-capture top
 ----------------
 
@@ -319,7 +354,7 @@ specification gives its edges.
 The deep top's strip is balanced against the partitions' mean clock arrival,
 and the block's mean arrival of ``clk_dsp`` from its clock pin at the slow
 corner in func is held within 0.05 ns of 2.370 ns (the trunk report reads
-2.388 ns on the routed layout of ``runs/deep_layout_2.rst``). The deep top's
+2.410 ns on the routed layout of ``runs/kit_cuts.rst``). The deep top's
 timing models carry that clock latency, so the chip balances its tree against
 the deep top's own models and not the base's figures under `Clocks`_. Its
 timing, power and static drop are its own sign-off figures at both grades,
@@ -405,7 +440,7 @@ static drop (%)                      0.079         0.087         0.264         0
 
 The goals were 34.3 and 143.8 mW at 150 MHz and 37.8 and 158.4 mW at 165 MHz. Power is sign-off's,
 at the typical corner over the workload's full-load window, and the block counts four partitions at
-channel 0's activity. The trunk report (``runs/trunk_report.txt``) gives a largest insertion of
+channel 0's activity. Release 2.1's trunk report gave a largest insertion of
 3.993 ns (``clk_scan`` in shift at the slow corner, against 4.702 ns in release 2.0, whose
 ``clk_ring`` tree carried delay cells), 0.283 ns of skew in each partition and 0.618 ns across the
 block, and an idle ratio of 2.0% at the typical corner at both grades.

@@ -1,6 +1,42 @@
 Release notes
 =============
 
+Release 3.1
+-----------
+
+Release 3.1 (commit 663a0b1) lays out the partition and both tops again on release 3.0's
+synthesized netlists, with the kit's cut resistances at every stage of every level. Its function,
+pins, outlines, supply straps, abstract pins and shapes, and the cycles at every port are release
+3.0's. ``signoff run --release`` passed at all six configurations, and ``make signoff`` from a
+clean checkout of the release commit passed (``runs/release.rst``).
+
+* Every stage times and extracts with the technology LEF's cut resistances, 20 ohm a cut on Via1
+  to Via4, 4.0 ohm on TopVia1 and 2.2 ohm on TopVia2, and stops where the database holds others.
+  In release 3.0 the partition and the base top extracted with a tenth of them, and so did the
+  partition's timing views, the hand-off's SPEFs and models of both levels, the trunk report and
+  flat timing (``runs/kit_cuts.rst``).
+* Every routed DEF, netlist, SPEF, abstract and timing model is new. ``make check-base-digests``
+  holds the partition's and the base top's files to release 3.1's digests.
+* The deep top's root takes delay cells to hold its block mean within 0.05 ns of 2.370 ns, and its
+  budget at the partitions' pins ends 0.2 ns before their half period.
+* ``make handoff`` compares every file with release 3.0's hand-off, named by ``HANDOFF_REFERENCE``
+  or built from its own commit. The reference builds run git on this repository, but the chain of
+  earlier releases stops at release 1.3, whose manifest needs release 1.2's hand-off.
+* The specification and the interface page state what the block does at its ports where they were
+  wrong or silent: the enable times (three cycles from a CH_CTRL write with the gate closed), the
+  DC accumulator's update, when a reload restarts or waits for a free set, the calibration
+  status and capture RAMs after an abort, and requests that a ``clk_dsp`` reset meets. The RTL is
+  unchanged.
+
+Known in this release:
+
+* With this release's testbench the base top's control mutant 101 survives in the 165 MHz sign-off
+  (16 of 20 caught, the bar is 14).
+* The deep top's ADC pins are reached 0.051 ns before the end of their half period at 6.06 ns in
+  flat timing, the smallest margin of the split in either top.
+* The partition keeps its design repair's slew setting and the base top its strip tree's balance,
+  which design review rows W7 and W1 would change.
+
 Release 3.0
 -----------
 

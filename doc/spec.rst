@@ -746,10 +746,10 @@ the slow corner in design repair at both levels, 30% of the kit's 2.507 ns. By t
 tables an x1 inverter stays within 0.75 ns up to about 120 fF and an x2 up to about 240 fF, so
 repair must size or split every such net, and extraction adds about 10% to the placement's
 estimate, which leaves the routed edges under about 0.85 ns. A trial repair on the routed
-databases put that at 90 buffers in the partition and 129 at the top. Sign-off reads some of the
-top's long nets far slower than our timer (2.447 ns against 1.029 ns at the end of a 1.3 mm wire),
-so the top's figure must be checked on sign-off's reading as well. Release 2.2 keeps release
-2.1's layout and its margins.
+databases put that at 90 buffers in the partition and 129 at the top. Release 3.1's layouts
+keep the old margins, and on them 48 of the partition's nets and 87 of the top's have edges over
+1.0 ns. Every stage extracts with the kit's cut resistances, so our timer reads the top's worst
+edges within 0.05 ns of sign-off (2.089 ns against 2.061 ns on the worst pin).
 
 Spare cells and decoupling
 --------------------------
@@ -827,7 +827,7 @@ and its noise falls by 3 dB. It is built from the same RTL with the define
 wrapper (``rtl/capture_512``) where the base's takes the 256-word one
 (``rtl/capture_256``). Both wrappers are the module ``iqc_capture_ram`` with
 the macro instance ``u_macro``, so the base's instance names and netlist do not
-change. The partition is release 2.1's layout, used as it stands by both tops.
+change. Both tops use the same partition layout as it stands.
 
 Ports, clocks, modes, the 20 scan chains, the port budgets, the latency of 20
 cycles in every channel and the band change of 7 cycles are the base's, and so
@@ -1040,32 +1040,31 @@ adds about 0.1 ns of insertion (about 4.1 ns in shift, against the 5.1 ns
 limit), and the gate enables keep their two-gate limit with about 1.75 ns of
 slack by the same estimate.
 
-The deep top's layout is new, so it takes two changes that the base's layout
-will take only at its next change:
+The deep top takes two changes that the base top does not:
 
 * The strip's registers are balanced against each partition's mean clock
   arrival, the origin of the partition's port budgets, and not against its
   latest clock path. The block mean is the mean arrival of ``clk_dsp`` from the
   block's clock port at every flop and RAM of the flat block, partitions
   included, at the slow corner in func (the block row of the trunk report,
-  2.454 ns on release 2.1's base top). For the deep top it is 2.370 ns, and
+  2.423 ns on the base top). For the deep top it is 2.370 ns, and
   every stage from the clock tree on holds it within 0.05 ns of that figure and
   fails outside. The flow reads it with each partition's registers at the mean
-  of the partition's timing view (1.377 ns from its pin). The trunk report
+  of the partition's timing view (1.362 ns from its pin). The trunk report
   times each partition's own tree in place, where its registers come about
-  0.03 ns later, and reads 2.388 ns on the routed layout of
-  ``runs/deep_layout_2.rst``, inside the same window, which the report also
-  holds.
+  0.03 ns later, and reads 2.410 ns on the routed layout of
+  ``runs/kit_cuts.rst``, inside the same window, which the report also
+  holds. The root takes delay cells until the flow's reading is within
+  0.02 ns of the figure.
 * Design repair in the strip holds 0.75 ns of data slew at the slow corner.
   The deep top's functional SDC sets that limit (``set_max_transition``), so
   sign-off's electrical check holds it on sign-off's own extraction, pins
-  driven from a partition's output pin included. Our timer and sign-off read
-  one net of the base top at 1.029 and 2.447 ns, so ``make slew-report`` gives
-  both readings for the deep top's worst nets, and the cause of a difference
-  is found before the flow's figure is trusted.
+  driven from a partition's output pin included. ``make slew-report-deep``
+  gives our timer's and sign-off's readings of the deep top's worst nets side
+  by side.
 
-The partition keeps release 2.1's repair settings and layout, so its own data
-slew stays as measured until its next layout.
+The partition keeps its repair settings, so its own data slew is not held to
+0.75 ns.
 
 The deep top's limits are the base's, level for level and grade for grade,
 with the die area above as a ceiling. Calibration is off at full load, so the

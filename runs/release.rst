@@ -1,6 +1,90 @@
 Releases
 ========
 
+Release 3.1
+-----------
+
+Release 3.1 is commit 663a0b1. It lays out all three levels again with the kit's cut resistances
+at every stage (``kit_cuts.rst``), on release 3.0's synthesized netlists.
+
+Release sign-off
+~~~~~~~~~~~~~~~~
+
+``signoff run --record`` ran at all six configurations on the layouts of 31e4050, whose records
+``runs/signoff.csv`` holds (``kit_cuts.rst``). ``signoff run --release`` then ran at all six
+configurations, one at a time, partition first, with ``--out build/so-rel/NAME``, in a clean
+checkout of 663a0b1, with ``signoff/pending`` empty. Every run passed, with every recorded figure
+within its record (23 of 23 at the partition and base top, 24 of 24 at the deep top)::
+
+    SIGNOFF PASS iqc_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS iqc_channel_165: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS mwanza_iqc: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS mwanza_iqc_165: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS mwanza_iqc_deep: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS mwanza_iqc_deep_165: 31 passed; not applicable: frozen, rebuilt, faults
+
+=============================  ============  ============  ============  ============  ============  ============
+figure                         iqc_channel   iqc_channel   mwanza_iqc    mwanza_iqc    mwanza_iqc    mwanza_iqc
+                               6.667 ns      _165, 6.06    6.667 ns      _165, 6.06    _deep, 6.667  _deep_165
+=============================  ============  ============  ============  ============  ============  ============
+power at full load, typ (mW)   33.049        36.358        139.21        153.16        139.29        153.25
+setup slack, slow (ns)         +0.719        +0.127        +0.820        +0.213        +0.884        +0.277
+hold slack, fast (ns)          +0.084        +0.084        +0.074        +0.074        +0.078        +0.078
+shift hold, fast (ns)          +0.084        +0.084        +0.100        +0.100        +0.112        +0.112
+static drop (% of supply)      0.086         0.095         0.264         0.291         0.263         0.290
+mutants, all / control         27/30, 19/20  27/30, 19/20  30/30, 17/20  30/30, 16/20  29/30, 17/20  29/30, 17/20
+=============================  ============  ============  ============  ============  ============  ============
+
+At ``mwanza_iqc_165`` the base top's control mutant 101 survives, as in release 3.0.
+
+CI (``.ci/run``) in a fresh clone of 663a0b1 with an empty HOME, on 8 threads, passed 27 of 27
+steps in 18 minutes, while the release runs above shared the machine. Its flow rebuilt every level
+from the sources and its digest step found the partition's and base top's files equal to
+``flow/release_3_1.sha256``.
+
+Clean checkout
+~~~~~~~~~~~~~~
+
+``make signoff`` in a fresh clone of 663a0b1 with an empty build folder, at 8 threads, passed in
+92 minutes, with a hand-off build sharing the machine for part of it. It gave SIGNOFF PASS at all
+six configurations, with the same lines as above but without the record check, and the project's
+scripts passed on both tops: scan shift, reset outputs, trunk, TopMetal2 spacing, flat timing, the
+stricter antenna deck, the spares' pin access and the three equivalence proofs (partition, base
+top, deep top) EQUIVALENT, and the mutant proofs with their bad case caught::
+
+    top95        PASS      105 s  abc pdr
+    top103       PASS       56 s  abc pdr
+    top107       PASS        7 s  abc pdr
+    partition12  PASS        0 s  abc pdr
+    slot1        FAIL       11 s  abc pdr
+    mutant-proofs-bad: caught, buffer_miter.sv:88.7-88.67 step 42
+
+Its routed DEFs equal the signed-off ones (``cebb3d40``, ``d94691b9``, ``c02b4334``), and its
+partition and base top files match ``flow/release_3_1.sha256``.
+
+Hand-off
+~~~~~~~~
+
+``make handoff HANDOFF_REFERENCE=...`` at 663a0b1 built the hand-off on the layouts above, and
+both views checks passed, with a minimum period of 6.002 ns for ``clk_dsp`` in each top's slow
+model. The reference is release 3.0's hand-off, built by ``make handoff`` at d2ebc50, whose flow
+and constraints are 6352dea's (the commits between change ``.ci/run`` and documents only). That
+build takes its own reference chain back to release 1.3. Without a repository inside the archives
+the chain stopped at release 2.1 (``fatal: not a git repository``), which f3fdb73 mends by
+giving the reference's make ``GIT_DIR``. With ``GIT_DIR`` given by hand the chain reached release
+1.3, whose manifest asks for release 1.2's hand-off, which release 1.3's make does not build.
+Release 1.3's manifest was therefore written by hand without a reference
+(``handoff_manifest.py build/handoff-1.3`` in its folder), and the chain went on from there. So
+``make handoff`` on a machine without a built reference still stops at release 1.3, and needs
+``HANDOFF_REFERENCE``. The
+manifest of release 3.1::
+
+    Files: 54, 8 equal to release 3.0's, 0 new, 46 differ
+    Every abstract that release 3.0 has keeps its pins, directions, shapes, outline and obstructions, and every such timing model its pins
+
+The SDCs are the eight equal files. Every abstract's antenna figures differ for some pins (217 of
+244 in the partition's), since the routing is new.
+
 Release 3.0
 -----------
 

@@ -20,71 +20,93 @@ with the floorplan and clocking), [doc/interface.rst](doc/interface.rst)
 block) and [doc/design_review.rst](doc/design_review.rst). The release note is
 [doc/release.rst](doc/release.rst).
 
-## Release 3.0
+## Release 3.1
 
-Release 3.0 (commit 6352dea) is the released design. It adds the deep-capture
-top `mwanza_iqc_deep` beside the base top `mwanza_iqc`, on the same partition.
-`signoff run --release` gave SIGNOFF PASS at all six configurations
-(`iqc_channel`, `mwanza_iqc` and `mwanza_iqc_deep`, each at 150 and 165 MHz)
-with `signoff/pending` empty, and `make signoff` from a clean checkout of
-6352dea passed, both tops' own checks and proofs included
-(`runs/release.rst`).
+Release 3.1 (commit 663a0b1) is the released design. It is release 3.0's
+function, pins, outlines and ports, with every level laid out again from the
+same synthesized netlists. Every stage of every level now times and extracts
+with the technology LEF's cut resistances (20 ohm a cut on Via1 to Via4), where
+the platform's settings had left a tenth of them in the partition's and the
+base top's extraction, and so in the partition's timing views, the hand-off's
+SPEFs and models, the trunk report and flat timing. A stage stops if its
+database holds any other value (`runs/kit_cuts.rst`). `signoff run --release`
+gave SIGNOFF PASS at all six configurations (`iqc_channel`, `mwanza_iqc` and
+`mwanza_iqc_deep`, each at 150 and 165 MHz) with `signoff/pending` empty, and
+`make signoff` from a clean checkout of 663a0b1 passed, both tops' own checks
+and proofs included (`runs/release.rst`).
 
-The deep-capture top is a second top on the same, unchanged partition, for
-arrays whose calibration tone reaches the ADCs weaker. Its eight capture RAMs
-are the kit's 512 x 32 RAMs instead of 256 x 32, so each correlation averages
-512 samples per channel and its noise falls by 3 dB. A read of these RAMs
-takes two cycles, the correlator streams a word every second cycle, and the
-capture address gains bit 8 in the register CAP_ADDR_HI. Ports, clocks, modes,
-scan chains, port budgets and the channel path are the base top's. Both tops
-are built from one RTL source: the define `MWANZA_IQC_DEEP` names the top
-`mwanza_iqc_deep` and its file list takes the 512-word capture RAM wrapper
-(`doc/spec.rst`, section "Deep-capture top"). The base top's netlist and
-routed DEF, and every file of the partition, stay release 2.1's byte for byte,
-which CI holds (`make check-base-digests`).
+Release 3.0 added the deep-capture top `mwanza_iqc_deep` beside the base top
+`mwanza_iqc`, on the same partition, for arrays whose calibration tone reaches
+the ADCs weaker. Its eight capture RAMs are the kit's 512 x 32 RAMs instead of
+256 x 32, so each correlation averages 512 samples per channel and its noise
+falls by 3 dB. A read of these RAMs takes two cycles, the correlator streams a
+word every second cycle, and the capture address gains bit 8 in the register
+CAP_ADDR_HI. Ports, clocks, modes, scan chains, port budgets and the channel
+path are the base top's. Both tops are built from one RTL source: the define
+`MWANZA_IQC_DEEP` names the top `mwanza_iqc_deep` and its file list takes the
+512-word capture RAM wrapper (`doc/spec.rst`, section "Deep-capture top").
 
-The partition's and the base top's figures therefore stand as release 2.1
-measured them (the table under [Release 2.2](#release-22)), and release 3.0's
-release runs at 6352dea read them again, each within its record
-(`runs/release.rst`):
+The figures below were measured on release 3.1's layouts by `signoff run
+--record` at commit 31e4050 and read again by `signoff run --release`
+(`runs/signoff.csv`, `runs/kit_cuts.rst`), and by the project's own checks on the
+same layouts (`make checks`, `make checks CHECK_TOP=mwanza_iqc_deep`, the
+stricter antenna deck, spare access and the equivalence proofs). Timing is at
+the slow corner (1.08 V, 125 C) for setup and the fast corner for hold, with
+extracted parasitics, 5% OCV derates and the clock uncertainty.
 
-| figure | `iqc_channel` 150 / 165 MHz | `mwanza_iqc` 150 / 165 MHz | from |
-|---|---|---|---|
-| power at full load | 32.9 / 36.2 mW | 139.2 / 153.1 mW | `signoff run --release`, 6352dea |
-| setup slack | +0.469 / +0.097 ns | +0.721 / +0.114 ns | the same runs |
-| hold slack, func and shift | +0.073 ns | +0.071 and +0.089 ns | the same runs |
-| static IR drop | 0.079 / 0.087% | 0.264 / 0.291% | the same runs |
-| mutants, all and control | 27/30, 19/20 | 30/30 and 17/20 at 150 MHz, 16/20 at 165 MHz | the same runs |
+| target | limit | `iqc_channel` 150 / 165 MHz | `mwanza_iqc` 150 / 165 MHz | from |
+|---|---|---|---|---|
+| power at full load | at most 34.3 and 143.8 mW (150 MHz), 37.8 and 158.4 mW (165 MHz) | 33.0 / 36.4 mW | 139.2 / 153.2 mW | sign-off `power`, `goals` |
+| clk_dsp period | 6.667 ns and 6.06 ns | setup slack +0.719 / +0.127 ns | +0.820 / +0.213 ns | sign-off |
+| hold | no negative slack | +0.084 ns | +0.074 ns func, +0.100 ns shift | sign-off |
+| flat timing across the hierarchy | no negative slack, both ends of the split | | +0.665 / +0.058 ns setup, +0.078 ns hold (func), +0.099 ns (shift); partition pins 0.082 ns inside their half period at 6.06 ns | `make checks`, flat |
+| block model | minimum period at most the grade's | | 6.002 ns (written at 6.06 ns; the same at 6.667 ns) | hand-off views |
+| throughput, latency, band change | 1 sample per cycle; at most 24 cycles, equal in every channel; at most 8 cycles | | 1.000, 20 cycles with spread 0, 7 cycles | bench, `+test=workload`, `band_change_cycles` |
+| trunk insertion delay | at most 5.1 ns, every mode and corner | | 3.910 ns (`clk_scan` in shift), 2.935 ns `clk_dsp` in func | trunk report |
+| skew within a partition, across the block | at most 0.6 and 0.8 ns | | 0.261 and 0.621 ns | trunk report |
+| idle standard-cell power | at most 15% of full load | | 2.1% (typical corner) at both grades | trunk report |
+| static IR drop | 1.5% per level | 0.086 / 0.095% | 0.264 / 0.291% | sign-off `ir` |
+| data slew | the kit's limit | largest edge 2.284 ns, against 2.507 ns | largest edge 2.061 ns, against 2.507 ns | sign-off `electrical`, `make slew-report` |
+| outline | fixed at RTL freeze | 646.56 x 1217.16 um | 2702.88 x 1659.42 um | sign-off `goals` |
+| cells as placed | about 126,000 | 29,339 | 21,114, block 138,470, fill, decap and diodes aside | routed netlists |
+| DRC and LVS | clean, no waiver | clean | clean | sign-off `drc`, `lvs` |
+| antennas at partition pins | ratio at most 220 by the stricter deck | | no marker on the top's GDS | `make checks-antenna` |
+| mutants | 85% of 30, 70% of 20 in control | 27/30 and 19/20 | 30/30, and 17/20 at 150 MHz, 16/20 at 165 MHz | sign-off `mutants` |
+| coverage | 90% of lines and branches | 100% and 100% | 100% and 99.8% | sign-off `coverage` |
+| output range | -8191 to +8191 on every output | | as release 1.3, in every channel | bench, `+test=symmetric` |
 
 ![Routed deep-capture top: the strip of 129 rows with stacked pairs of 512 x 32 RAMs](runs/mwanza_iqc_deep_routed.png)
 
-The figures below were measured on the deep top's second layout (routed DEF
-daa9f25f, `runs/deep_layout_2.rst`) by `signoff run --record` at commit
-ca2135b (`runs/signoff_deep.rst`), read again by `signoff run --release` at
-6352dea with the same figures (`runs/release.rst`), and by the project's own
-checks on the same layout (`make checks CHECK_TOP=mwanza_iqc_deep`, the
-stricter antenna deck, spare access and the equivalence proof).
+The deep top's own figures, from the same runs and checks:
 
 | target | limit | 150 MHz | 165 MHz | from |
 |---|---|---|---|---|
-| power at full load | at most 143.8 mW (150 MHz), 158.4 mW (165 MHz) | 139.6 mW | 153.6 mW | sign-off `power`, `goals` |
-| clk_dsp period | 6.667 ns and 6.06 ns | setup slack +0.919 ns | +0.312 ns | sign-off |
-| hold | no negative slack | +0.072 ns func, +0.107 ns shift | the same layout | sign-off |
-| flat timing across the hierarchy | no negative slack, both ends of the split | +0.680 ns setup, +0.084 ns hold (fast); ADC pins 0.334 ns inside their half period | +0.073 ns setup; ADC pins 0.031 ns inside their half period | `make checks`, flat |
+| power at full load | at most 143.8 mW (150 MHz), 158.4 mW (165 MHz) | 139.3 mW | 153.3 mW | sign-off `power`, `goals` |
+| clk_dsp period | 6.667 ns and 6.06 ns | setup slack +0.884 ns | +0.277 ns | sign-off |
+| hold | no negative slack | +0.078 ns func, +0.112 ns shift | the same layout | sign-off |
+| flat timing across the hierarchy | no negative slack, both ends of the split | +0.665 ns setup, +0.085 ns hold (fast); ADC pins 0.354 ns inside their half period | +0.058 ns setup; ADC pins 0.051 ns inside their half period | `make checks`, flat |
 | throughput, latency, band change | as the base | 1 sample per cycle, 20 cycles with spread 0, 7 cycles | the same | bench, `+test=workload`, `band_change_cycles` |
-| trunk insertion delay | at most 5.1 ns | 3.786 ns (`clk_scan` in shift) | the same tree | trunk report |
-| skew within a partition, across the block | at most 0.6 and 0.8 ns | 0.283 and 0.406 ns | the same | trunk report |
-| block mean clock arrival | within 0.05 ns of 2.370 ns | 2.364 ns in the flow, 2.388 ns in the trunk report | the same | flow stages, trunk report |
-| idle standard-cell power | at most 15% of full load | 2.0% (typical corner) | 2.0% | trunk report |
+| trunk insertion delay | at most 5.1 ns | 3.676 ns (`clk_scan` in shift) | the same tree | trunk report |
+| skew within a partition, across the block | at most 0.6 and 0.8 ns | 0.261 and 0.424 ns | the same | trunk report |
+| block mean clock arrival | within 0.05 ns of 2.370 ns | 2.384 ns in the flow, 2.410 ns in the trunk report | the same | flow stages, trunk report |
+| idle standard-cell power | at most 15% of full load | 1.9% (typical corner) | 1.9% | trunk report |
 | static IR drop | 1.5% | 0.263% | 0.290% | sign-off `ir` |
-| data slew | 0.75 ns (`set_max_transition`) | worst pin 0.569 ns | the same layout | sign-off `electrical` |
+| data slew | 0.75 ns (`set_max_transition`) | worst pin 0.564 ns | the same layout | sign-off `electrical` |
 | outline | at most 4,873,500 um2 | 2702.88 x 1803.06 um, 4,873,455 um2, 1.50:1 | the same | sign-off `goals` |
-| strip utilization | as the floorplan check allows | 53.8% as placed | the same | floorplan check |
-| cells | 36,000 at the top | 15,126 synthesized, 21,624 placed (base 20,901) | the same | synthesis, `runs/deep_layout_2.rst` |
+| cells | 36,000 at the top | 15,126 synthesized, 23,204 in the final netlist | the same | synthesis, routed netlist |
 | DRC and LVS | clean, no waiver | clean | clean | sign-off `drc`, `lvs` |
 | antennas at partition pins | ratio at most 220 by the stricter deck | no marker | the same GDS | `make checks-antenna CHECK_TOP=mwanza_iqc_deep` |
 | mutants | 26 of 30, 14 of 20 in control | 29/30 and 17/20 | the same bench | sign-off `mutants` |
 | coverage | 90% of lines and branches | 100% and 99.8% | the same bench | sign-off `coverage` |
+
+## Release 3.0
+
+Release 3.0 (commit 6352dea) added the deep-capture top on release 2.1's
+partition and base top, whose files it kept byte for byte, and extracted the
+deep top alone with the kit's cut resistances. `signoff run --release` passed at
+all six configurations and `make signoff` from a clean checkout of 6352dea
+passed (`runs/release.rst`, `runs/deep_layout_2.rst`). Release 3.1 replaces its
+layouts.
 
 ## Release 2.2
 
@@ -177,6 +199,7 @@ clean-checkout runs and CI).
 
 | release | commit | what it is | hand-off |
 |---|---|---|---|
+| 3.0 | 6352dea | the deep-capture top beside release 2.1's partition and base top, signed off at 150 and 165 MHz | `make handoff` |
 | 2.1 | da1dda1 | release 2.0's function with a low-power clock tree, signed off at 150 and 165 MHz; release 2.2 keeps its layout | `make handoff` |
 | 2.0 | 50d6dea | the 165 MHz grade on one layout per level, signed off at 150 and 165 MHz | `make handoff` |
 | 1.3 | 5b0a0e0 | release 1.2's function built from RTL at 150 MHz, with spare clusters beside the ECO-prone registers | `make handoff` |
@@ -189,29 +212,23 @@ Release 1.3 signed off at 150 MHz with setup slack of +0.400 ns (partition) and
 
 ## Status
 
-Closed for release 3.0: `signoff run --release` gives SIGNOFF PASS at all six
+Closed for release 3.1: `signoff run --release` gives SIGNOFF PASS at all six
 configurations, and every power goal is met; `make signoff` from a clean
-checkout of 6352dea passed in 137.7 minutes on a shared machine
-(`runs/release.rst`). For the base top and the partition, on release 2.1's
-layout, the project's own checks pass (scan shift through all 24 chains, known
-control outputs after reset, the trunk report in both modes at both corners
-and both periods, TopMetal2 spacing, flat timing at 6.667 and 6.06 ns on each
-corner's extraction with both ends of the split, the spares' pin access, the
-stricter antenna deck and the proofs of the mutant survivors). Global routing
-ends without overflow at both levels. The testbench passes every run at
-`clk_dsp` periods of 6.667, 6.06 and 5.0 ns.
-
-The deep-capture top's second layout passes `signoff run --release` at both
-grades, and all its own checks pass (`runs/signoff_deep.rst`); its first
-layout passed sign-off but missed flat timing's split. The bench passes every
-run on both tops at 6.667, 6.06 and 5.0 ns. The hand-off builds both tops with
-`make handoff` and passes both views checks, and its manifest finds every
-partition and base top file equal to release 2.2's but the base trunk report's
-run-time line (`runs/release.rst`). CI passed 26 of 26 steps
-in 33 minutes from a fresh clone of 6352dea with an empty HOME, alone on
-this machine, with the partition ECO's equivalence proof (20 minutes) after
-the whole flow. With the partition routed first, its ECO in a line of its own
-and the bench in two lines, CI passed 27 of 27 in 23.6 minutes at 7f1547f.
+checkout of 663a0b1 passed in 92 minutes (`runs/release.rst`). On both tops
+the project's own checks pass on release 3.1's layouts: scan shift through all
+24 chains, known control outputs after reset, the trunk report in both modes at
+both corners and both periods, TopMetal2 spacing, flat timing at 6.667 and
+6.06 ns on each corner's extraction with both ends of the split, the spares'
+pin access, the stricter antenna deck, the equivalence proofs and the proofs of
+the mutant survivors. Global routing ends without overflow at every level. The
+testbench passed every run on both tops at `clk_dsp` periods of 6.667, 6.06 and
+5.0 ns in release 3.0's runs, and the RTL and the bench are unchanged since.
+The hand-off builds the partition and both tops with `make handoff`, and
+both views checks pass. Its manifest, against release 3.0's hand-off, finds
+every abstract's pins, directions, shapes, outline and obstructions equal, and
+46 of 54 files new in content, the SDCs being the same (`runs/release.rst`).
+CI passed 27 of 27 steps in 18 minutes from a fresh clone of 663a0b1 with an
+empty HOME, on a machine shared with the release runs.
 
 Open:
 
@@ -219,31 +236,34 @@ Open:
   (16 of 20 control mutants caught, 17 at 150 MHz), where release 2.2's bench
   caught it at both periods. A better test is not written yet
   (`tb/README.rst`).
-- The deep top's ADC pins keep only 0.031 ns before their half period at
-  6.06 ns in flat timing. The flow ends their budget 0.1 ns early, a margin
-  taken from one layout's readings, and does not read the ports as the flat
-  check does (`runs/deep_layout_2.rst`).
+- The deep top's ADC pins keep 0.051 ns before their half period at 6.06 ns
+  in flat timing. The flow ends their budget 0.2 ns early, a margin taken from
+  two layouts' readings, and does not read the ports as the flat check does
+  (`runs/kit_cuts.rst`).
 - The deep top's NCO mutant `phase[7]` survives: the deep top advances the NCO
   every second edge and the bit never reaches the table index, which was
   argued and tried in simulation but not proved (`tb/README.rst`).
+- The reference model's DC removal adds the clamped difference to its
+  accumulator, where the RTL adds `x - (acc >>> k)` as the specification
+  states. The two differ only after `k` is lowered while the accumulator holds
+  a large value, and the model has not been changed.
+- The specification's "Coefficient port" says that a request to a disabled
+  channel waits 3 cycles more for its gate. A reading of the RTL gives 1
+  cycle, and no test measures it.
 - In the floorplan trial the rotated RAM pairs missed hold by 0.024 ns at
   global route and stood 0.2% under the strip's utilization ceiling, so the
   stacked pairs were kept; taken through routing, the rotated pairs also
   closed (`runs/deep_floorplan_trial.rst`).
-
 - The base top's strip tree balances its registers against the partitions'
   latest clock tree path, so a change inside a partition moves the block's
   clock latency and the origin of every port budget (design review W1). The
   deep top balances against the partitions' mean and holds the block mean
-  within 0.05 ns of 2.370 ns; the base top keeps its layout.
+  within 0.05 ns of 2.370 ns. Release 3.1's base layout keeps the base's tree
+  settings.
 - Design repair keeps 10% of the kit's slew limit in hand in the partition,
-  and 46 partition nets and 80 top nets have data edges over 1.0 ns at the
-  slow corner. The deep top holds 0.75 ns (worst 0.569 ns in sign-off), and
-  the partition waits for its next layout (design review W7,
-  `runs/slew_2_1.rst`). Sign-off reads one base top net at 2.447 ns against
-  its limit of 2.507 ns, where our timer reads 1.029 ns: the platform's via
-  resistance, a tenth of the kit's, which the deep top's extraction replaces
-  (`runs/deep_layout_1.rst`).
+  and 48 partition nets and 87 top nets have data edges over 1.0 ns at the
+  slow corner (`make slew-report`). The deep top holds 0.75 ns. Release 3.1's
+  partition layout keeps the partition's repair settings (design review W7).
 - With `clk_dsp` stopped through a whole ring reset, the next request can get
   a dropped access's answer. The specification asks the chip for a `clk_dsp`
   edge during a ring reset (design review W8). An RTL fix waits for the next
@@ -257,8 +277,14 @@ Open:
   clock tree alone met every goal. The strip keeps the tree builder's own
   leaves, because smaller ones moved the block's mean clock arrival
   (`runs/power_2_1.rst`).
-- Placement variant 2 ends the top's global route one track over capacity,
-  which the route check refuses, though its flat timing passes.
+- `make handoff` builds its reference, release 3.0's hand-off, from its
+  commit, and that build each earlier release's in turn. The chain stops at
+  release 1.3, whose manifest needs release 1.2's hand-off, which no make
+  builds, so a machine without a built reference needs `HANDOFF_REFERENCE`
+  (`runs/release.rst`).
+- On release 2.1's layout flow, placement variant 2 ended the top's global
+  route one track over capacity, which the route check refuses, though its
+  flat timing passed. It has not been tried on release 3.1's flow.
 
 What rests on estimates or is not checked:
 
@@ -268,7 +294,7 @@ What rests on estimates or is not checked:
 - Power and static drop come from a simulation without cell delays, so glitch
   power is left out. Sign-off counts each partition at channel 0's activity,
   so its full load (139.2 mW at 150 MHz) is above the trunk report's
-  112.4 mW.
+  112.9 mW.
 - The Booth multiply is proved at 8 x 5 and 10 x 8; at the design's widths it
   rests on simulation of every input pair.
 - The kit's SRAM views are used as given; the RAMs' insides are black boxes to
@@ -287,10 +313,10 @@ the committed files.
 |---|---|
 | `make flow` | both levels from RTL through detailed routing |
 | `make gds-channel views gds-top` | GDS of both levels and the partition's abstract and timing views |
-| `make handoff` | the hand-off views of the partition and both tops (GDS, LEF, Liberty, netlists, SPEF, SDC at each grade, trunk report) under `build/handoff`, with a manifest that compares every file with release 2.2's hand-off, named by `HANDOFF_REFERENCE` or built from its commit |
+| `make handoff` | the hand-off views of the partition and both tops (GDS, LEF, Liberty, netlists, SPEF, SDC at each grade, trunk report) under `build/handoff`, with a manifest that compares every file with release 3.0's hand-off, named by `HANDOFF_REFERENCE` or built from its commit |
 | `make route-deep gds-deep` | the deep-capture top from RTL through detailed routing and GDS, in `build/mwanza_iqc_deep` |
 | `make checks CHECK_TOP=mwanza_iqc_deep` | the project's own checks on the deep-capture top (also `checks-antenna`, `checks-views`); `make check-spares-deep`, `make equivalence-deep` and `make slew-report-deep` likewise |
-| `make check-base-digests` | the partition's and base top's netlists, DEFs, SPEFs and views against release 2.1's digests |
+| `make check-base-digests` | the partition's and base top's netlists, DEFs, SPEFs and views against release 3.1's digests |
 | `make sim TB_DESIGN=mwanza_iqc_deep` | the testbench on the deep-capture top; `make sim-reset-gate` shows its read rule's assertion stop a capture whose gates open in reset |
 | `make power-groups` | each level's sign-off power by group (clock tree, flops, logic, RAMs) and by unit |
 | `make slew-report` | each routed level's data slews at the slow corner in func: pins over 0.5 and 1.0 ns and the worst ten with their drivers, in `build/slew_report.txt` |
