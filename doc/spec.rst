@@ -228,8 +228,11 @@ channel's gate is closed, so the count stops then. Which free set a reload
 takes does not show at the ports.
 
 A BAND write taken at E waits when the channel's last two swaps before edge
-E+3 both came on edge E-8 or later. It then swaps 18 edges after the earlier
-of them, so its band change is at most 14. Register writes come at least 7
+E+3 both came on edge E-8 or later, and can wait when it is taken at most 14
+edges after the CH_CTRL write of an enable that follows a BAND write or
+coefficient requests to the disabled channel. In the first case it swaps 18
+edges after the earlier of the two swaps, and in either case its band change
+is at most 14. Register writes come at least 7
 edges and more than 440 ns apart, because the ring carries a response and the
 next request between them. Of three band writes to a channel, the third
 therefore waits when it is taken at most 15 edges after the first, which needs
@@ -293,8 +296,9 @@ write of word 3             13 cycles: a reload (4 RAM cycles) and the commit (4
 read                        10 cycles: a reload (4) and the read with its register
 ==========================  =====================================================
 
-A request to a disabled channel first opens its gate, which adds 3 cycles. A
-band write during the wait restarts the reload and adds 7 cycles each time,
+A request to a disabled channel whose gate has closed first opens the gate,
+which adds 1 cycle before ``coef_req`` rises. A band write during the wait
+restarts the reload and adds 7 cycles each time,
 and band writes are at least 7 cycles apart.
 
 Top

@@ -247,9 +247,6 @@ Open:
   accumulator, where the RTL adds `x - (acc >>> k)` as the specification
   states. The two differ only after `k` is lowered while the accumulator holds
   a large value, and the model has not been changed.
-- The specification's "Coefficient port" says that a request to a disabled
-  channel waits 3 cycles more for its gate. A reading of the RTL gives 1
-  cycle, and no test measures it.
 - In the floorplan trial the rotated RAM pairs missed hold by 0.024 ns at
   global route and stood 0.2% under the strip's utilization ceiling, so the
   stacked pairs were kept; taken through routing, the rotated pairs also
