@@ -247,6 +247,10 @@ Open:
   accumulator, where the RTL adds `x - (acc >>> k)` as the specification
   states. The two differ only after `k` is lowered while the accumulator holds
   a large value, and the model has not been changed.
+- No committed test places a BAND write within 14 edges of an enable, which
+  needs a `clk_dsp` period over 31 ns. The specification's bounds for that
+  case (a band change of at most 14, no wait after 14 edges) rest on random
+  trials of a probe that is not kept, and no proof covers them.
 - In the floorplan trial the rotated RAM pairs missed hold by 0.024 ns at
   global route and stood 0.2% under the strip's utilization ceiling, so the
   stacked pairs were kept; taken through routing, the rotated pairs also
