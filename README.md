@@ -243,14 +243,13 @@ Open:
 - The deep top's NCO mutant `phase[7]` survives: the deep top advances the NCO
   every second edge and the bit never reaches the table index, which was
   argued and tried in simulation but not proved (`tb/README.rst`).
-- The reference model's DC removal adds the clamped difference to its
-  accumulator, where the RTL adds `x - (acc >>> k)` as the specification
-  states. The two differ only after `k` is lowered while the accumulator holds
-  a large value, and the model has not been changed.
+- The reference model's DC removal differs from the specification and the
+  RTL in one case, which `model/README.rst` states. The model has not been
+  changed.
 - No committed test places a BAND write within 14 edges of an enable, which
   needs a `clk_dsp` period over 31 ns. The specification's bounds for that
-  case (a band change of at most 14, no wait after 14 edges) rest on random
-  trials of a probe that is not kept, and no proof covers them.
+  case ("Reload") rest on random trials of a probe that is not kept, and no
+  proof covers them.
 - In the floorplan trial the rotated RAM pairs missed hold by 0.024 ns at
   global route and stood 0.2% under the strip's utilization ceiling, so the
   stacked pairs were kept; taken through routing, the rotated pairs also
